@@ -1,0 +1,148 @@
+// Four-phase crossing of the register port from reg_clk into the core domain.
+module reg_port_sync (
+  input  logic        reg_clock,
+  input  logic        reg_rst_n,        // register reset, reg_clk domain
+  input  logic        clk,
+  input  logic        core_reg_rst_n,   // register reset, synchronized into the core domain
+  input  logic        core_live,        // the register file is out of core reset
+  input  logic        test_mode,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        access,
+  output logic        access_write,
+  output logic [5:0]  access_index,
+  output logic [31:0] access_wdata,
+  input  logic [31:0] read_data
+);
+
+  logic        req_q;
+  logic        xfer_req_q;
+  logic        ack_q;
+  logic        write_q;
+  logic [5:0]  index_q;
+  logic [31:0] wdata_q;
+  logic [31:0] rdata_q;
+  logic        xfer_ack_sync;
+  logic        start;
+  logic        complete;
+  logic        command_clk;
+  logic        rdata_clk;
+  logic [1:0]  unused_byte;
+
+  logic        xfer_req_sync;
+  logic        xfer_ack_q;
+  logic [31:0] core_rdata_q;
+  logic        perform;
+  logic        core_rdata_clk;
+
+  // REGISTER PORT SIDE
+  assign start = req_q & ~xfer_req_q & ~ack_q & ~xfer_ack_sync;
+  assign complete = xfer_req_q & xfer_ack_sync & ~ack_q;
+  assign unused_byte = reg_addr[1:0];
+
+  always_ff @(posedge reg_clock) begin
+    if (!reg_rst_n) begin
+      req_q <= 1'b0;
+      xfer_req_q <= 1'b0;
+      ack_q <= 1'b0;
+    end else begin
+      req_q <= reg_req;
+      if (start) begin
+        xfer_req_q <= 1'b1;
+      end else if (ack_q && !req_q) begin
+        xfer_req_q <= 1'b0;
+      end
+      if (complete) begin
+        ack_q <= 1'b1;
+      end else if (!xfer_req_q && !xfer_ack_sync) begin
+        ack_q <= 1'b0;
+      end
+    end
+  end
+
+  // The command is held from start to the end of the core acknowledge, so the core
+  // samples it only after its synchronized request has risen.
+  clock_gate u_command_gate (
+    .clk         (reg_clock),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    write_q <= reg_write;
+    index_q <= reg_addr[7:2];
+    wdata_q <= reg_wdata;
+  end
+
+  clock_gate u_rdata_gate (
+    .clk         (reg_clock),
+    .enable      (complete | ~reg_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (!reg_rst_n) begin
+      rdata_q <= '0;
+    end else begin
+      rdata_q <= core_rdata_q;
+    end
+  end
+
+  assign reg_ack = ack_q;
+  assign reg_rdata = rdata_q;
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_ack_sync (
+    .clk      (reg_clock),
+    .data_in  (xfer_ack_q),
+    .data_out (xfer_ack_sync)
+  );
+
+  // CORE SIDE
+  // Only the register reset clears this side. A core reset holds back the access until the
+  // register file has left reset, so an open access keeps its own acknowledge.
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_req_sync (
+    .clk      (clk),
+    .data_in  (xfer_req_q),
+    .data_out (xfer_req_sync)
+  );
+
+  assign perform = xfer_req_sync & ~xfer_ack_q & core_live & core_reg_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!core_reg_rst_n) begin
+      xfer_ack_q <= 1'b0;
+    end else if (perform) begin
+      xfer_ack_q <= 1'b1;
+    end else if (!xfer_req_sync) begin
+      xfer_ack_q <= 1'b0;
+    end
+  end
+
+  clock_gate u_core_rdata_gate (
+    .clk         (clk),
+    .enable      (perform),
+    .test_enable (test_mode),
+    .gated_clk   (core_rdata_clk)
+  );
+
+  always_ff @(posedge core_rdata_clk) begin
+    core_rdata_q <= read_data;
+  end
+
+  assign access = perform;
+  assign access_write = write_q;
+  assign access_index = index_q;
+  assign access_wdata = wdata_q;
+
+endmodule
