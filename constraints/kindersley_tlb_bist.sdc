@@ -1,0 +1,7 @@
+# MODE
+# Memory test runs at the core clock with the BIST engines owning the SRAMs and scan off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports mbist_mode]
+
+source [file join [file dirname [info script]] kindersley_tlb_core.sdc]

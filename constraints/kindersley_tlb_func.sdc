@@ -1,0 +1,7 @@
+# MODE
+# Functional mode holds scan and memory test off, as the mode pins do outside reset.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports mbist_mode]
+
+source [file join [file dirname [info script]] kindersley_tlb_core.sdc]

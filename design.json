@@ -1,0 +1,49 @@
+{
+  "top": "kindersley_tlb",
+  "files": [
+    "rtl/common/tlb_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_bank.sv",
+    "rtl/common/sram_spill.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "test_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "kindersley_tb",
+    "files": ["tb/kindersley_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "plusargs": [
+      "+test=sustained",
+      "+test=one_port",
+      "+test=idle",
+      "+test=latency",
+      "+test=miss_fill",
+      "+test=invalidate",
+      "+test=parity",
+      "+test=registers",
+      "+test=resets",
+      "+test=bist",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/tlb_model.py",
+  "macros": ["tlb_slice", "fakeram_256x128", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/kindersley_tlb_func.sdc"]},
+  "goal": {"figure": "bench_lookups_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
