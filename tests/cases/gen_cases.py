@@ -1,0 +1,712 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+import tlb_model as m  # noqa: E402
+
+HEADER = "// gen_cases.py made this file; edit the generator, not the file\n"
+WORKING_PAGES = 16
+SCRIPT_LINES = 4096
+PAGE_LINES = 4096
+
+# PAGE GROUPS (ctx ranges keep the groups apart)
+GROUP_WORKING = 1
+GROUP_RANDOM = 2
+GROUP_DIRECTED = 3
+
+# SCRIPT OPERATIONS
+OP_END = 0
+OP_LOOKUP = 1
+OP_LOOKUP_ASYNC = 2
+OP_WAIT_IDLE = 3
+OP_INVALIDATE = 4
+OP_INVALIDATE_ASYNC = 5
+OP_WAIT_INV_DONE = 6
+OP_WALKER = 7
+OP_REMAP = 8
+OP_REG_WRITE = 9
+OP_REG_READ = 10
+OP_WAIT_CYCLES = 11
+OP_CHECK_MISSES = 12
+OP_CORE_RESET = 13
+OP_STALE_FILL = 14
+OP_FILL_INJECT = 15
+
+EXPECT_HIT = 0
+EXPECT_MISS = 1
+EXPECT_ANY = 2
+NO_CHECK = 0xFFFFFFFF
+
+WALKER_RELEASE = 0
+WALKER_HOLD = 1
+WALKER_DELAY = 2
+FAULT_FLIP = 1 << 31
+
+
+def pack_script(op, port=0, expect=EXPECT_ANY, ctx=0, va=0, inv_op=0, address=0, data=0):
+    return (op | (port << 4) | (expect << 6) | (ctx << 8) | ((va & ((1 << 49) - 1)) << 16) | (inv_op << 65)
+            | (address << 72) | ((data & 0xFFFFFFFF) << 96))
+
+
+def pack_page(page, group):
+    return (page.vpn | (page.ctx << 37) | (page.size << 45) | (page.ppn << 47) | (page.perm << 83)
+            | (int(page.fault) << 85) | (group << 86))
+
+
+# PAGE SEARCH
+class PagePicker:
+    def __init__(self, rng, table):
+        self.rng = rng
+        self.table = table
+        self.added = []
+
+    def free(self, ctx, vpn, size):
+        span = m.SIZE_4K if size == m.SIZE_BAD else size
+        base = m.page_base(vpn, span)
+        for other in self.table.pages.values():
+            if other.ctx != ctx:
+                continue
+            wide = max(span, other.span)
+            if m.page_base(base, wide) == m.page_base(other.vpn, wide):
+                return False
+        return True
+
+    def candidate(self, ctx, size, region=None):
+        span = m.SIZE_4K if size == m.SIZE_BAD else size
+        if region is None:
+            vpn = self.rng.randrange(1 << 37)
+        else:
+            vpn = (region << 9) | self.rng.randrange(512)
+        return m.page_base(vpn, span)
+
+    def add(self, ctx, vpn, size, fault=False, perm=None):
+        span = m.SIZE_4K if size == m.SIZE_BAD else size
+        ppn = m.page_base(self.rng.randrange(1 << 36), span)
+        page = m.Page(ctx, vpn, size, ppn, self.rng.randrange(4) if perm is None else perm, fault)
+        self.table.add(page)
+        self.added.append(page)
+        return page
+
+    def pick(self, ctx, size=m.SIZE_4K, where=lambda vpn: True, region=None, fault=False, tries=400000):
+        for _ in range(tries):
+            vpn = self.candidate(ctx, size, region)
+            if where(vpn) and self.free(ctx, vpn, size):
+                return self.add(ctx, vpn, size, fault)
+        raise RuntimeError(f"no page for ctx {ctx:#x} size {size}")
+
+
+def main_location(ctx, vpn, size):
+    return m.slice_of(vpn, ctx), m.bank_of(vpn, size), m.row_of(vpn, ctx, size)
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def can_share(ctx, location, size):
+    # The slice fold and the bank fold see the same region bits, so the parity of the slice bits
+    # and of the bank base bits together always equals the parity of ctx.
+    slice_index, bank, _ = location
+    return parity(slice_index) ^ parity((bank - size) % m.BANKS) == parity(ctx)
+
+
+def pick_sharing(picker, page, contexts, size=m.SIZE_4K, other_region=False, spill_apart=False, tries=3000000):
+    # Pages of one row are found by search, since a random page shares a given row once in 8192 tries.
+    location = main_location(page.ctx, page.vpn, page.span)
+    ctx = next((c for c in contexts if can_share(c, location, size)), None)
+    if ctx is None:
+        raise RuntimeError(f"no context of {contexts} can share {location}")
+    for _ in range(tries):
+        vpn = picker.candidate(ctx, size)
+        if main_location(ctx, vpn, size) != location:
+            continue
+        if other_region and m.region_of(vpn) == m.region_of(page.vpn):
+            continue
+        if spill_apart and m.spill_row_of(vpn, ctx) == m.spill_row_of(page.vpn, page.ctx):
+            continue
+        if picker.free(ctx, vpn, size):
+            return picker.add(ctx, vpn, size)
+    raise RuntimeError("no page sharing the row")
+
+
+def same_region_sharing(picker, page, ctx=None):
+    # Flipping vpn bits 1 and 8 keeps the skewed 4 KB row fold, the region and the slice.
+    ctx = page.ctx if ctx is None else ctx
+    vpn = page.vpn ^ 0x102
+    assert main_location(ctx, vpn, 0) == main_location(page.ctx, page.vpn, 0)
+    return picker.add(ctx, vpn, m.SIZE_4K)
+
+
+# SCRIPT BUILDER
+class Script:
+    def __init__(self, name, tlb):
+        self.name = name
+        self.tlb = tlb
+        self.lines = []
+        self.port = 0
+        self.held = False
+        self.pending = []
+        self.stale = []
+        self.active_invalidate = None
+
+    def emit(self, op, **fields):
+        self.lines.append(pack_script(op, **fields))
+
+    def next_port(self):
+        self.port = (self.port + 1) % m.PORTS
+        return self.port
+
+    def _fill_pending(self):
+        for miss in list(self.pending):
+            self.tlb.fill(miss, self.active_invalidate)
+        self.pending = []
+
+    def lookup(self, page, offset=0, expect=None, port=None):
+        va = page.va(offset) | self.byte_offset()
+        outcome = self.tlb.lookup(page.ctx, va)
+        if outcome.kind == "miss":
+            if self.held:
+                self.pending.append(outcome.miss)
+            else:
+                self.tlb.fill(outcome.miss, self.active_invalidate)
+        if self.held and outcome.kind != "hit":
+            raise RuntimeError(f"{self.name}: a waiting lookup must use lookup_async")
+        observed = EXPECT_HIT if outcome.kind == "hit" else EXPECT_MISS
+        if expect is not None and expect != observed:
+            raise RuntimeError(f"{self.name}: model gives {outcome.kind} for {page}")
+        self.emit(OP_LOOKUP, port=self.next_port() if port is None else port, expect=observed, ctx=page.ctx, va=va)
+        return outcome
+
+    def byte_offset(self):
+        # The page offset is not used by the block, so it is never zero here.
+        return random.Random(len(self.lines)).randrange(1, 4096)
+
+    def lookup_async(self, page, offset=0, port=None):
+        va = page.va(offset) | self.byte_offset()
+        outcome = self.tlb.lookup(page.ctx, va)
+        if outcome.kind == "miss":
+            if self.held:
+                self.pending.append(outcome.miss)
+            else:
+                self.tlb.fill(outcome.miss, self.active_invalidate)
+        self.emit(OP_LOOKUP_ASYNC, port=self.next_port() if port is None else port, ctx=page.ctx, va=va)
+        return outcome
+
+    def hold(self):
+        self.held = True
+        self.emit(OP_WALKER, data=WALKER_HOLD)
+
+    def release(self):
+        self.held = False
+        self._fill_pending()
+        self.emit(OP_WALKER, data=WALKER_RELEASE)
+
+    def walker_delay(self, cycles):
+        self.emit(OP_WALKER, data=WALKER_DELAY | (cycles << 8))
+
+    def wait(self, cycles):
+        self.emit(OP_WAIT_CYCLES, data=cycles)
+
+    def wait_idle(self):
+        if self.held:
+            raise RuntimeError(f"{self.name}: idle with the walker held")
+        self.emit(OP_WAIT_IDLE)
+
+    def check_misses(self, count=None):
+        if count is not None and count != self.tlb.miss_count:
+            raise RuntimeError(f"{self.name}: model counts {self.tlb.miss_count} misses, script says {count}")
+        self.emit(OP_CHECK_MISSES, data=NO_CHECK if count is None else count)
+        self.tlb.miss_count = 0
+
+    def remap(self, page, flip=None, fault_flip=False):
+        flip = random.Random(page.vpn + len(self.lines)).randrange(1, 1 << 27) if flip is None else flip
+        self.tlb.page_table.remap(page.ctx, page.vpn, flip << 9, fault_flip)
+        self.emit(OP_REMAP, ctx=page.ctx, va=page.va(), data=flip | (FAULT_FLIP if fault_flip else 0))
+
+    def invalidate(self, op, ctx=0, va=0):
+        self.tlb.invalidate(op, ctx, (va >> 12) & m.VPN_MASK)
+        self.emit(OP_INVALIDATE, ctx=ctx, va=va, inv_op=op)
+
+    def invalidate_async(self, op, ctx=0, va=0):
+        self.tlb.invalidate(op, ctx, (va >> 12) & m.VPN_MASK)
+        self.active_invalidate = (m.INV_ALL if op == 3 else op, ctx, (va >> 12) & m.VPN_MASK)
+        self.emit(OP_INVALIDATE_ASYNC, ctx=ctx, va=va, inv_op=op)
+
+    def wait_inv_done(self):
+        self.active_invalidate = None
+        self.emit(OP_WAIT_INV_DONE)
+
+    def write(self, address, data):
+        self.tlb.write_register(address, data)
+        self.emit(OP_REG_WRITE, address=address, data=data)
+
+    def read(self, address, expected=None, mask=0xFFFFFFFF):
+        expected = self.tlb.read_register(address) if expected is None else expected
+        self.emit(OP_REG_READ, address=address, data=expected & mask, va=mask)
+
+    def core_reset(self, keep_stale=False):
+        if keep_stale:
+            self.stale = list(self.pending)
+        self.pending = []
+        self.held = False
+        self.tlb.core_reset()
+        self.emit(OP_CORE_RESET, data=int(keep_stale))
+
+    def stale_fill(self, own_tag):
+        self.tlb.drop_fill()
+        self.emit(OP_STALE_FILL, data=int(own_tag))
+
+    def fill_inject(self, page, slot=0, held_tag=False):
+        self.tlb.drop_fill()
+        self.emit(OP_FILL_INJECT, ctx=page.ctx, va=page.va(), data=slot | (int(held_tag) << 8))
+
+    def end(self):
+        if self.held or self.pending:
+            raise RuntimeError(f"{self.name}: ends with walks outstanding")
+        self.emit(OP_END)
+        if len(self.lines) > SCRIPT_LINES:
+            raise RuntimeError(f"{self.name}: {len(self.lines)} lines")
+
+
+# WORKING SET
+def working_set(picker):
+    # Sixteen 4 KB pages per slice, each in its own main row, so that warm traffic only hits.
+    pages = {s: [] for s in range(m.SLICES)}
+    taken = set()
+    ctx = 0x10
+    while any(len(v) < WORKING_PAGES for v in pages.values()):
+        vpn = picker.candidate(ctx, m.SIZE_4K)
+        where = main_location(ctx, vpn, 0)
+        slice_index = where[0]
+        if len(pages[slice_index]) < WORKING_PAGES and where not in taken and picker.free(ctx, vpn, 0):
+            pages[slice_index].append(picker.add(ctx, vpn, m.SIZE_4K, perm=len(taken) % 4))
+            taken.add(where)
+        ctx = 0x10 + (ctx + 1) % 16
+    tlb = m.Tlb(picker.table)
+    for rounds in range(2):
+        for s in range(m.SLICES):
+            for page in pages[s]:
+                outcome = tlb.serial_lookup(page.ctx, page.va())
+                assert outcome.kind == ("miss" if rounds == 0 else "hit")
+    return pages
+
+
+# RANDOM POOL
+def random_pool(picker):
+    rng = picker.rng
+    pool = []
+    contexts = [0x20, 0x21, 0x22, 0x23]
+    for index in range(72):
+        ctx = contexts[index % 4]
+        size = rng.choices([m.SIZE_4K, m.SIZE_64K, m.SIZE_2M, m.SIZE_BAD], [70, 18, 8, 4])[0]
+        pool.append(picker.pick(ctx, size, fault=rng.random() < 0.05))
+    # Rows shared by several pages, some with one spill row, so victims move and spill ways are replaced.
+    small = [p for p in pool if p.span == m.SIZE_4K and p.size != m.SIZE_BAD]
+    for base in rng.sample(small, 12):
+        pool.append(same_region_sharing(picker, base, base.ctx))
+    for index, base in enumerate(rng.sample(small, 8)):
+        pool.append(pick_sharing(picker, base, contexts[index % 4:] + contexts[:index % 4], size=rng.choice([0, 1]), other_region=True))
+    return pool
+
+
+# DIRECTED SCRIPTS
+def script_miss_fill(picker, table):
+    s = Script("miss_fill", m.Tlb(table))
+    s.walker_delay(24)
+
+    # every size, faults and size 3
+    sized = [picker.pick(0x01, m.SIZE_4K), picker.pick(0x01, m.SIZE_64K), picker.pick(0x01, m.SIZE_2M)]
+    for page in sized:
+        last = m.PAGE_BYTES[page.span] - 4096
+        s.lookup(page, last, EXPECT_MISS)
+        s.lookup(page, 0, EXPECT_HIT)
+        s.lookup(page, last // 2 & ~0xFFF, EXPECT_HIT)
+    faulted = picker.pick(0x01, m.SIZE_4K, fault=True)
+    bad_size = picker.pick(0x01, m.SIZE_BAD)
+    for page in (faulted, bad_size, faulted):
+        s.lookup(page, 0, EXPECT_MISS)
+    s.check_misses(6)
+
+    # merges on one 4 KB page, none across 4 KB pages of a 64 KB page
+    merged = picker.pick(0x02, m.SIZE_4K)
+    big = picker.pick(0x02, m.SIZE_64K)
+    s.hold()
+    for port in range(4):
+        s.lookup_async(merged, 0, port=port)
+    s.lookup_async(big, 0x1000)
+    s.lookup_async(big, 0x1000)
+    s.lookup_async(big, 0x7000)
+    s.wait(40)
+    s.check_misses(3)
+    s.release()
+    s.wait_idle()
+    s.check_misses(0)
+    s.lookup(merged, 0, EXPECT_HIT)
+    s.lookup(big, 0xF000, EXPECT_HIT)
+
+    # a lookup meeting its page's fill (replay or merge, whichever the timing gives)
+    replayed = picker.pick(0x02, m.SIZE_64K)
+    s.walker_delay(30)
+    for gap in range(18, 48, 2):
+        s.lookup_async(replayed, 0)
+        s.wait(gap)
+        s.lookup_async(replayed, 0x3000)
+        s.lookup_async(replayed, 0x5000)
+        s.wait_idle()
+        s.invalidate(m.INV_ADDR, replayed.ctx, replayed.va())
+    s.check_misses(None)
+    s.walker_delay(24)
+
+    # two pages of one region in one main row
+    first = picker.pick(0x02, m.SIZE_4K)
+    second = same_region_sharing(picker, first)
+    s.lookup(first, 0, EXPECT_MISS)
+    s.lookup(second, 0, EXPECT_MISS)
+    assert s.lookup(first, 0, EXPECT_HIT).location.array == "spill"
+    s.lookup(second, 0, EXPECT_HIT)
+
+    # a victim of another region and context goes to its own spill row
+    victim = picker.pick(0x03, m.SIZE_64K)
+    intruder = pick_sharing(picker, victim, (0x04, 0x05), m.SIZE_4K, other_region=True, spill_apart=True)
+    s.lookup(victim, 0x2000, EXPECT_MISS)
+    s.lookup(intruder, 0, EXPECT_MISS)
+    hit = s.lookup(victim, 0x4000, EXPECT_HIT)
+    assert hit.location.array == "spill" and hit.location.bank == m.spill_row_of(victim.vpn, victim.ctx)
+    s.remap(victim)
+    s.invalidate(m.INV_ADDR, victim.ctx, victim.va(0x8000))
+    s.lookup(victim, 0x4000, EXPECT_MISS)
+    s.lookup(intruder, 0, EXPECT_HIT)
+    s.check_misses(None)
+
+    # fills dropped for a mismatched tag and for a slot with no miss
+    waiting = picker.pick(0x05, m.SIZE_4K)
+    stranger = picker.pick(0x05, m.SIZE_4K, where=lambda vpn: m.slice_of(vpn, 0x05) != m.slice_of(waiting.vpn, 0x05))
+    s.write(m.REG_FILL_DROP_COUNT, 0)
+    s.hold()
+    s.lookup_async(waiting, 0)
+    s.wait(30)
+    s.fill_inject(stranger, held_tag=True)
+    s.wait(20)
+    s.read(m.REG_FILL_DROP_COUNT)
+    s.fill_inject(stranger, slot=3)
+    s.wait(20)
+    s.read(m.REG_FILL_DROP_COUNT)
+    s.release()
+    s.wait_idle()
+    s.lookup(waiting, 0, EXPECT_HIT)
+    s.lookup(stranger, 0, EXPECT_MISS)
+
+    # a walk begun before a core reset returns after its tag was reused
+    before = picker.pick(0x06, m.SIZE_4K)
+    after = picker.pick(0x07, m.SIZE_4K, where=lambda vpn: m.slice_of(vpn, 0x07) == m.slice_of(before.vpn, 0x06))
+    s.hold()
+    s.lookup_async(before, 0)
+    s.wait(30)
+    s.core_reset(keep_stale=True)
+    s.emit(OP_WALKER, data=WALKER_RELEASE)
+    s.stale_fill(own_tag=False)
+    s.lookup(after, 0, EXPECT_MISS)
+    s.read(m.REG_FILL_DROP_COUNT)
+    s.stale_fill(own_tag=True)
+    s.wait(20)
+    s.read(m.REG_FILL_DROP_COUNT)
+    s.lookup(before, 0, EXPECT_MISS)
+    s.lookup(after, 0, EXPECT_HIT)
+    s.write(m.REG_FILL_DROP_COUNT, 0x1234)
+    s.read(m.REG_FILL_DROP_COUNT)
+    s.end()
+    return s
+
+
+def script_invalidate(picker, table):
+    s = Script("invalidate", m.Tlb(table))
+    s.walker_delay(20)
+
+    # by address, one size at a time
+    pages = [picker.pick(0x08, m.SIZE_4K), picker.pick(0x08, m.SIZE_64K), picker.pick(0x08, m.SIZE_2M)]
+    for page in pages:
+        s.lookup(page, 0, EXPECT_MISS)
+    for index, page in enumerate(pages):
+        s.remap(page)
+        s.invalidate(m.INV_ADDR, page.ctx, page.va(m.PAGE_BYTES[page.span] - 4096))
+        s.lookup(page, 0, EXPECT_MISS)
+        for other in pages[index + 1:]:
+            s.lookup(other, 0, EXPECT_HIT)
+
+    # by context, with a victim in the spill array, and inv_busy while it walks
+    mine = [picker.pick(0x09, size) for size in (m.SIZE_4K, m.SIZE_64K, m.SIZE_2M)]
+    mine.append(same_region_sharing(picker, mine[0]))
+    theirs = [picker.pick(0x0A, size) for size in (m.SIZE_4K, m.SIZE_64K)]
+    for page in mine + theirs:
+        s.lookup(page, 0, EXPECT_MISS)
+    assert s.lookup(mine[0], 0, EXPECT_HIT).location.array == "spill"
+    for page in mine:
+        s.remap(page)
+    s.invalidate_async(m.INV_CTX, 0x09)
+    s.read(m.REG_STATUS, expected=0x3, mask=0x3)
+    s.wait_inv_done()
+    s.read(m.REG_STATUS, expected=0x1, mask=0x3)
+    for page in mine:
+        s.lookup(page, 0, EXPECT_MISS)
+    for page in theirs:
+        s.lookup(page, 0, EXPECT_HIT)
+
+    # all, and operation 3 taken as all
+    for op in (m.INV_ALL, 3):
+        for page in mine + theirs:
+            s.remap(page)
+        s.invalidate(op, 0x55, 0x123456789000)
+        for page in mine + theirs:
+            s.lookup(page, 0, EXPECT_MISS)
+
+    # fills into a row under an active invalidate (by context, then by address)
+    for op in (m.INV_CTX, m.INV_ADDR):
+        covered = picker.pick(0x0B, m.SIZE_4K)
+        incoming = pick_sharing(picker, covered, (0x0C, 0x0D), m.SIZE_4K, other_region=True, spill_apart=True)
+        for gap in (0, 4, 12, 40, 150, 300):
+            s.invalidate(m.INV_ADDR, covered.ctx, covered.va())
+            s.invalidate(m.INV_ADDR, incoming.ctx, incoming.va())
+            s.lookup(covered, 0, EXPECT_MISS)
+            s.hold()
+            s.lookup_async(incoming, 0)
+            s.wait(30)
+            s.remap(covered)
+            s.invalidate_async(op, covered.ctx, covered.va())
+            s.wait(gap)
+            s.release()
+            s.wait_inv_done()
+            s.wait_idle()
+            s.lookup(covered, 0, EXPECT_MISS)
+            s.lookup(incoming, 0, EXPECT_HIT)
+
+    # misses outstanding across an invalidate of their 2 MB region
+    for size in (m.SIZE_2M, m.SIZE_64K):
+        region_page = picker.pick(0x0D, size)
+        inside = 0x5000 if size == m.SIZE_2M else 0x3000
+        s.check_misses(None)
+        s.hold()
+        s.lookup_async(region_page, inside)
+        s.wait(30)
+        s.remap(region_page)
+        s.invalidate(m.INV_ADDR, region_page.ctx, region_page.va())
+        s.lookup_async(region_page, inside)
+        s.wait(30)
+        s.check_misses(2)
+        s.release()
+        s.wait_idle()
+        s.lookup(region_page, 0, EXPECT_HIT)
+
+    # marking stops at the region and at the context
+    near = picker.pick(0x0E, m.SIZE_4K)
+    far = picker.pick(0x0E, m.SIZE_4K, where=lambda vpn: m.region_of(vpn) != m.region_of(near.vpn))
+    other_context = picker.pick(0x0F, m.SIZE_4K)
+    s.hold()
+    for page in (near, far, other_context):
+        s.lookup_async(page, 0)
+    s.wait(30)
+    s.invalidate(m.INV_ADDR, near.ctx, (near.va() & ~0x1FFFFF) | ((near.vpn ^ 1) & 0x1FF) << 12)
+    s.release()
+    s.wait_idle()
+    s.lookup(near, 0, EXPECT_MISS)
+    s.lookup(far, 0, EXPECT_HIT)
+    s.hold()
+    s.lookup_async(near, 0)
+    s.lookup_async(picker.pick(0x0F, m.SIZE_64K), 0)
+    s.wait(30)
+    s.invalidate(m.INV_CTX, 0x0E)
+    s.release()
+    s.wait_idle()
+    s.lookup(near, 0, EXPECT_MISS)
+    s.lookup(other_context, 0, EXPECT_HIT)
+    s.end()
+    return s
+
+
+def script_parity(picker, table):
+    s = Script("parity", m.Tlb(table))
+    s.walker_delay(20)
+
+    # main entry
+    page = picker.pick(0x0D, m.SIZE_4K)
+    slice_index = m.slice_of(page.vpn, page.ctx)
+    s.write(m.REG_ERR_INJECT, 1 | (slice_index << 4))
+    s.read(m.REG_ERR_INJECT)
+    s.lookup(page, 0, EXPECT_MISS)
+    s.read(m.REG_ERR_INJECT)
+    assert s.lookup(page, 0, EXPECT_MISS).parity_error
+    s.read(m.REG_PARITY_COUNT)
+    s.lookup(page, 0, EXPECT_HIT)
+    s.read(m.REG_PARITY_COUNT)
+
+    # a lookup of another page that probes the bad entry also counts it
+    s.write(m.REG_ERR_INJECT, 1 | (slice_index << 4))
+    s.invalidate(m.INV_ADDR, page.ctx, page.va())
+    s.lookup(page, 0, EXPECT_MISS)
+    prober = pick_sharing(picker, page, (0x0E, 0x0C), m.SIZE_64K)
+    assert s.lookup(prober, 0, EXPECT_MISS).parity_error
+    s.read(m.REG_PARITY_COUNT)
+    s.lookup(page, 0, EXPECT_MISS)
+    s.lookup(prober, 0, EXPECT_HIT)
+    s.read(m.REG_PARITY_COUNT)
+
+    # spill victim
+    kept = picker.pick(0x0D, m.SIZE_4K)
+    evictor = same_region_sharing(picker, kept, 0x0D)
+    victim_slice = m.slice_of(kept.vpn, kept.ctx)
+    s.lookup(kept, 0, EXPECT_MISS)
+    s.write(m.REG_ERR_INJECT, 3 | (victim_slice << 4))
+    s.lookup(evictor, 0, EXPECT_MISS)
+    s.read(m.REG_ERR_INJECT)
+    assert s.lookup(kept, 0, EXPECT_MISS).parity_error
+    s.read(m.REG_PARITY_COUNT)
+    s.lookup(evictor, 0, EXPECT_HIT)
+    s.lookup(kept, 0, EXPECT_HIT)
+    s.write(m.REG_PARITY_COUNT, 0)
+    s.read(m.REG_PARITY_COUNT)
+
+    # the clear of a bad spill entry racing an invalidate of its row neighbour
+    bad = picker.pick(0x0D, m.SIZE_4K)
+    bad_evictor = pick_sharing(picker, bad, (0x0E, 0x0C), m.SIZE_4K, other_region=True, spill_apart=True)
+    spill_row = m.spill_row_of(bad.vpn, bad.ctx)
+    bad_slice = m.slice_of(bad.vpn, bad.ctx)
+    neighbour = picker.pick(0x0F, m.SIZE_4K, where=lambda vpn: m.slice_of(vpn, 0x0F) == bad_slice and m.spill_row_of(vpn, 0x0F) == spill_row
+                            and m.bank_base_of(vpn) != m.bank_base_of(bad.vpn))
+    neighbour_evictor = same_region_sharing(picker, neighbour, 0x0F)
+    for gap in range(0, 9):
+        s.invalidate(m.INV_ALL)
+        s.lookup(neighbour, 0, EXPECT_MISS)
+        s.lookup(neighbour_evictor, 0, EXPECT_MISS)
+        s.lookup(bad, 0, EXPECT_MISS)
+        s.write(m.REG_ERR_INJECT, 3 | (bad_slice << 4))
+        s.lookup(bad_evictor, 0, EXPECT_MISS)
+        ways = s.tlb.slices[bad_slice].spill[spill_row]
+        assert ways[0].ctx == 0x0F and ways[1].bad_parity, ways
+        s.remap(neighbour)
+        s.lookup_async(bad, 0)
+        s.wait(gap)
+        s.invalidate_async(m.INV_CTX, 0x0F)
+        s.wait_inv_done()
+        s.wait_idle()
+        s.lookup(neighbour, 0, EXPECT_MISS)
+        s.lookup(bad, 0, EXPECT_HIT)
+    s.read(m.REG_PARITY_COUNT)
+    s.end()
+    return s
+
+
+def script_registers(picker, table):
+    s = Script("registers", m.Tlb(table))
+    s.walker_delay(16)
+
+    # reset values
+    for address in range(0, 0x20, 4):
+        if address == m.REG_STATUS:
+            s.read(address, expected=0x1, mask=0xFF07)
+        else:
+            s.read(address)
+
+    # read-only and unused addresses
+    for address in (m.REG_ID, m.REG_STATUS, m.REG_BIST_STATUS):
+        s.write(address, 0xFFFFFFFF)
+    s.read(m.REG_ID)
+    s.read(m.REG_STATUS, expected=0x1, mask=0xFF07)
+    s.read(m.REG_BIST_STATUS)
+    for address in range(0x20, 0x100, 4):
+        s.write(address, 0xFFFFFFFF)
+        s.read(address)
+
+    # scratch patterns, and byte addresses within a word
+    patterns = [0xFFFFFFFF, 0x00000000, 0xA5A5A5A5, 0x5A5A5A5A] + [1 << bit for bit in range(32)] + [0xFFFFFFFF ^ (1 << bit) for bit in range(0, 32, 5)]
+    for pattern in patterns:
+        s.write(m.REG_SCRATCH, pattern)
+        s.read(m.REG_SCRATCH)
+    s.write(m.REG_SCRATCH | 2, 0x0BADF00D)
+    s.read(m.REG_SCRATCH | 1)
+    s.read(m.REG_SCRATCH | 3)
+
+    # start ignored outside BIST mode
+    s.write(m.REG_BIST_CTRL, 1)
+    s.read(m.REG_BIST_CTRL, expected=0)
+    s.read(m.REG_BIST_STATUS)
+
+    # error injection fields
+    for value in (0x72, 0x52, 0xFFFFFFFE, 0x00000000):
+        s.write(m.REG_ERR_INJECT, value)
+        s.read(m.REG_ERR_INJECT)
+
+    # counters clear on any write
+    page = picker.pick(0x0C, m.SIZE_4K)
+    s.fill_inject(page, slot=1)
+    s.fill_inject(page, slot=2)
+    s.wait(20)
+    s.read(m.REG_FILL_DROP_COUNT)
+    s.write(m.REG_FILL_DROP_COUNT, 0xFFFFFFFF)
+    s.read(m.REG_FILL_DROP_COUNT)
+    s.write(m.REG_ERR_INJECT, 1 | (m.slice_of(page.vpn, page.ctx) << 4))
+    s.lookup(page, 0, EXPECT_MISS)
+    s.lookup(page, 0, EXPECT_MISS)
+    s.read(m.REG_PARITY_COUNT)
+    s.write(m.REG_PARITY_COUNT, 0)
+    s.read(m.REG_PARITY_COUNT)
+    s.read(m.REG_ERR_INJECT)
+    s.read(m.REG_SCRATCH)
+    s.end()
+    return s
+
+
+# FOLD VECTORS
+def fold_vectors(rng):
+    vectors = [(1 << bit, 0) for bit in range(37)] + [(0, 1 << bit) for bit in range(8)]
+    vectors += [(rng.randrange(1 << 37), rng.randrange(256)) for _ in range(256 - len(vectors))]
+    lines = []
+    for vpn, ctx in vectors:
+        word = (vpn | (ctx << 37) | (m.slice_of(vpn, ctx) << 45) | (m.bank_base_of(vpn) << 48) | (m.row_of(vpn, ctx, 0) << 50)
+                | (m.row_of(vpn, ctx, 1) << 58) | (m.row_of(vpn, ctx, 2) << 66) | (m.spill_row_of(vpn, ctx) << 74))
+        lines.append(word)
+    return lines
+
+
+# OUTPUT
+def write_hex(path, words, digits):
+    path.write_text(HEADER + "".join(f"{word:0{digits}x}\n" for word in words))
+
+
+def generate(out):
+    rng = random.Random(20261216)
+    table = m.PageTable()
+    picker = PagePicker(rng, table)
+    groups = {}
+
+    working = working_set(picker)
+    for pages in working.values():
+        for page in pages:
+            groups[page.key] = GROUP_WORKING
+    for page in random_pool(picker):
+        groups[page.key] = GROUP_RANDOM
+    scripts = [script_miss_fill(picker, table), script_invalidate(picker, table), script_parity(picker, table),
+               script_registers(picker, table)]
+    for key in table.pages:
+        groups.setdefault(key, GROUP_DIRECTED)
+    if len(table.pages) > PAGE_LINES:
+        raise RuntimeError("page table too long")
+
+    # The scripts remap pages as they go; the file holds the mapping each run starts from.
+    out.mkdir(parents=True, exist_ok=True)
+    write_hex(out / "page_table.hex", [pack_page(page, groups[page.key]) for page in picker.added], 22)
+    write_hex(out / "working_set.hex", [page.vpn | (page.ctx << 37) | (s << 45) for s in range(m.SLICES) for page in working[s]], 12)
+    write_hex(out / "folds.hex", fold_vectors(rng), 20)
+    for script in scripts:
+        write_hex(out / f"script_{script.name}.hex", script.lines, 32)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent)
+    generate(parser.parse_args().out)
+
+
+if __name__ == "__main__":
+    main()
