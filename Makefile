@@ -9,3 +9,35 @@ all: sim
 
 include tools/tools.mk
 include $(wildcard tb/tb.mk formal/formal.mk flow/flow.mk signoff/signoff.mk scripts/scripts.mk)
+
+# SIGN-OFF
+SIGNOFF ?= signoff
+LEVELS := tlb_slice kindersley_tlb
+
+# Mutants join these checks once the testbench passes on both levels.
+DESIGN_BENCH_CHECKS ?= lock,design,bench
+
+# The slice's early run reads its placed layout where the flow has made one, else its netlist.
+SLICE_PLACED_DEF ?= $(BUILD)/flow/tlb_slice/place.def
+
+.PHONY: synth equiv early lock design-bench ci
+synth: synth-slice synth-top
+
+equiv: equiv-slice
+
+lock:
+	$(SIGNOFF) lock
+
+design-bench:
+	status=0; \
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --only $(DESIGN_BENCH_CHECKS) || status=1; \
+	done; \
+	exit $$status
+
+early: $(TOP_NETLIST)
+	status=0; \
+	if [ -f $(SLICE_PLACED_DEF) ]; then slice_input=$(SLICE_PLACED_DEF); else $(MAKE) synth-slice && slice_input=$(SLICE_NETLIST); fi; \
+	$(SIGNOFF) run signoff/tlb_slice.toml --early $$slice_input || status=1; \
+	$(SIGNOFF) run signoff/kindersley_tlb.toml --early $(TOP_NETLIST) || status=1; \
+	exit $$status

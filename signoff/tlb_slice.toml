@@ -20,9 +20,14 @@ sdc = ["constraints/tlb_slice_bist.sdc"]
 
 # Port budgets of the slice, derived from the top's pipeline in the constraints notes.
 [[timing.port]]
-name = ["rsp_ready"]
+name = ["rsp_ready", "miss_ready"]
 modes = ["func", "bist"]
 input_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["rsp_valid", "rsp_port", "miss_valid"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.739]
 
 [[timing.port]]
 name = ["*"]
