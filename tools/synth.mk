@@ -1,0 +1,51 @@
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_THREADS ?= 4
+SYNTH := gatesyn tools/synth.tcl -threads $(SYNTH_THREADS)
+
+# The RTL files of a level, in the order its design description gives them.
+design_files = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(name for pattern in json.load(open(sys.argv[1]))["files"] for name in (sorted(glob.glob(pattern)) or [pattern])))' $(1))
+
+SLICE_FILES := $(call design_files,designs/tlb_slice.json)
+SLICE_NETLIST := $(SYNTH_DIR)/tlb_slice/tlb_slice.v
+SLICE_SDC := constraints/tlb_slice_func.sdc
+
+# The top sees the slice through the slice's own timing view once the flow has written one,
+# and as a black box at the RTL's port list before that.
+TOP_FILES := $(filter-out rtl/slice/%,$(call design_files,design.json))
+TOP_NETLIST := $(SYNTH_DIR)/kindersley_tlb/kindersley_tlb.v
+TOP_SDC := constraints/kindersley_tlb_func.sdc
+SLICE_VIEWS ?= $(BUILD)/flow/tlb_slice
+SLICE_LIB := $(wildcard $(SLICE_VIEWS)/tlb_slice_slow.lib)
+SLICE_LEF := $(wildcard $(SLICE_VIEWS)/tlb_slice.lef)
+TOP_SLICE := $(if $(SLICE_LIB),-box_lib $(SLICE_LIB) $(addprefix -box_lef ,$(SLICE_LEF)),-box tlb_slice rtl/slice/tlb_slice.sv)
+
+.PHONY: synth-slice synth-top synth-units
+synth-slice: $(SLICE_NETLIST)
+synth-top: $(TOP_NETLIST)
+synth-units: $(SYNTH_DIR)/tlb_slice/units.txt $(SYNTH_DIR)/kindersley_tlb/units.txt
+
+$(SLICE_NETLIST): $(SLICE_FILES) $(SLICE_SDC) constraints/tlb_slice_core.sdc constraints/common.sdc tools/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH) -top tlb_slice -out $(@D) -sdc $(SLICE_SDC) $(SLICE_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]" $(@D)/synth.log
+	cat $(@D)/vt.txt
+
+$(TOP_NETLIST): $(TOP_FILES) rtl/slice/tlb_slice.sv $(SLICE_LIB) $(TOP_SDC) constraints/kindersley_tlb_core.sdc constraints/common.sdc tools/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH) -top kindersley_tlb -out $(@D) -sdc $(TOP_SDC) $(TOP_SLICE) $(TOP_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]" $(@D)/synth.log
+	cat $(@D)/vt.txt
+
+# CELLS BY UNIT
+$(SYNTH_DIR)/tlb_slice/units.txt: $(SLICE_NETLIST) scripts/cells_by_unit.py
+	$(SYNTH) -units -top tlb_slice -out $(@D)/units -sdc $(SLICE_SDC) $(SLICE_FILES) > $(@D)/units.log 2>&1 || (tail -20 $(@D)/units.log; exit 1)
+	$(PYTHON) scripts/cells_by_unit.py $(@D)/units/tlb_slice.v --top tlb_slice > $@
+	cat $@
+
+$(SYNTH_DIR)/kindersley_tlb/units.txt: $(TOP_NETLIST) scripts/cells_by_unit.py
+	$(SYNTH) -units -top kindersley_tlb -out $(@D)/units -sdc $(TOP_SDC) $(TOP_SLICE) $(TOP_FILES) > $(@D)/units.log 2>&1 || (tail -20 $(@D)/units.log; exit 1)
+	$(PYTHON) scripts/cells_by_unit.py $(@D)/units/kindersley_tlb.v --top kindersley_tlb > $@
+	cat $@
