@@ -19,7 +19,6 @@ module request_spine
   logic [SLICES-1:0] lane_valid_q [PORTS];
   logic [SLICES-1:0] lane_valid_next [PORTS];
   logic [SLICES-1:0] wake_q;
-  logic [SLICES-1:0] wake_hold_q;
   logic [SLICES-1:0] lane_wake;
 
   // LANE VALIDS
@@ -37,13 +36,11 @@ module request_spine
         lane_valid_q[p] <= '0;
       end
       wake_q <= '0;
-      wake_hold_q <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         lane_valid_q[p] <= lane_valid_next[p];
       end
       wake_q <= lane_wake | fill_wake | {SLICES{inv_wake}};
-      wake_hold_q <= wake_q;
     end
   end
 
@@ -76,8 +73,6 @@ module request_spine
     end
   end
 
-  // The wake covers the edge that delivers a transfer and the edge after it, so a slice whose
-  // busy register reflects a new request one edge late still gets its first internal edge.
-  assign wake = wake_q | wake_hold_q;
+  assign wake = wake_q;
 
 endmodule
