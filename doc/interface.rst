@@ -709,7 +709,7 @@ case marked free may end either way, and both ways are correct.
    * - A fill and a lookup of its page in flight
      - The lookup is answered once: from the fill when it merged, from the array when it was retried after the fill, or by a new miss when the fill was not written.
    * - A fill and an invalidate on one row or one 2 MB region (review R1, R2)
-     - The slice runs one of them at a time. An invalidate waits for a fill already being written, and no fill is written while the invalidate is open in that slice. Misses covered by the invalidate are marked when the slice takes it, including misses whose fill is already waiting in the slice, and their fills are not written. After ``inv_done`` nothing covered can be found.
+     - The slice runs one of them at a time. An invalidate waits for a fill already being written, and that fill writes no entry (new page or victim) that the invalidate covers. No fill starts while the invalidate is open in that slice. Misses covered by the invalidate are marked when the slice takes it, including misses whose fill is already waiting in the slice, and their fills are not written. After ``inv_done`` nothing covered can be found.
    * - A fill whose victim belongs to another region or context (review R3)
      - The victim moves to its own spill row (into an empty way, or else the way a per-slice toggle chooses). A later lookup of the victim hits in the spill array, and an invalidate that covers the victim removes it.
    * - Two fills to one row

@@ -1,0 +1,868 @@
+KINDERSLEY-TLB specification
+============================
+
+KINDERSLEY-TLB is the L2 translation lookaside buffer of one GPU L2 half, in
+ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C). The GPU carries two of them.
+Four lookup ports from the L2 crossbar enter on the south edge. Each request
+is hashed to one of eight translation slices, and hits come back through a
+response crossbar. Misses go to the page walker over one shared miss port,
+translations return on the fill port, and invalidations are broadcast to
+every slice.
+
+The top module is ``kindersley_tlb``. The slice ``tlb_slice`` is a partition,
+hardened once and placed eight times (``u_slice0`` to ``u_slice7``). Each slice
+holds 1,024 main entries in four 256 x 128 SRAM banks and 128 victims in one
+64 x 256 spill array, so the block has 40 macros. A lookup probes all three
+page sizes (4 KB, 64 KB, 2 MB) and the spill array in one cycle, and a hit
+returns 8 cycles after its request.
+
+The pins, the bus fields, the register map and the reset timing seen at the
+pins are given in the KINDERSLEY-TLB interface document and are not repeated
+here. The duties of the neighbours are in the KINDERSLEY-TLB integration
+notes.
+
+Data flow
+---------
+
+A request is registered at its port with the slice it hashes to. The
+request allocator grants up to four requests a cycle, one per port, against a
+credit count per slice, and the granted requests go into the spine lane
+registers. From there each slice takes the lanes that carry its valid bit
+into its own lane registers and a queue entry. The slice issues one operation
+a cycle into its SRAMs, compares the registered bank data in the cycle after,
+and writes hits into its response buffer. The response crossbar picks, per
+port, one slice response a cycle, and the port output FIFO drives the pins.
+
+A request that misses becomes a miss in its slice (or merges with one that is
+outstanding for the same page). The miss arbiter sends the slice misses to
+the miss port one at a time, tagged with the slice number. A fill is routed
+to the slice named in its tag, written into the array in a locked sequence,
+and answers every request that waits for it. An invalidate is broadcast to
+all slices, and ``inv_done`` pulses when the last slice has finished.
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - unit
+     - place
+     - job
+   * - ``port_input`` (four)
+     - south strip
+     - input register, slice select from the pins, skid register, registered ``req_ready``
+   * - ``request_allocator``
+     - south strip, centre
+     - credit counter per slice, grant of up to four port heads a cycle, port priority rotating every cycle
+   * - ``request_spine``
+     - spine
+     - one lane register per port (72 bits) with a valid bit per slice, wake register per slice
+   * - ``slice_clock_control``
+     - spine
+     - one root clock gate per slice, at the slice's clock pin
+   * - ``response_crossbar``
+     - spine
+     - per port, round-robin among the eight slices into one response register
+   * - ``port_output`` (four)
+     - south strip
+     - output FIFO with credits from the crossbar, drives ``rsp_valid`` and ``rsp_data``
+   * - ``miss_arbiter``
+     - spine to south strip
+     - round-robin of the eight slices onto the miss port
+   * - ``fill_router``
+     - south strip and spine
+     - fill input register, routing by the tag's slice field against two fill credits per slice
+   * - ``invalidate_control``
+     - south strip and spine
+     - invalidate register, broadcast, ``inv_done`` after all eight slices
+   * - ``register_block``, ``reg_port_sync``
+     - west end
+     - register file in the core domain, four-phase crossing, BIST sequencing, event counters
+   * - ``reset_control``, ``clock_mux`` (two)
+     - west end
+     - reset synchronizers and distribution, ``clk``/``test_clk`` and ``reg_clk``/``test_clk`` selection
+
+.. list-table:: Slice units
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - job
+   * - ``slice_input``
+     - four lane registers at the pin edge
+   * - ``request_queue``
+     - ``QUEUE_DEPTH`` entries, up to four writes a cycle, each request held until its result is registered
+   * - ``lookup_index``
+     - issue select, bank and row of each page size, spill row, SRAM addresses
+   * - ``hit_select``
+     - one-cycle compare of three sizes and two spill ways, parity check, priority select
+   * - ``entry_check``
+     - match and parity of one 128-bit entry, used by the compare and the sequences
+   * - ``fill_control``
+     - fill buffer (two entries), tag check, locked fill sequence with the victim move, answers
+   * - ``miss_control``
+     - one miss per slot, merging, marking by invalidates, miss output queue
+   * - ``invalidate_walker``
+     - array clear after reset, by-address probe, by-context and all walks, parity clear
+   * - ``response_buffer``
+     - small FIFO whose head is the slice response register
+   * - ``mbist_engine``
+     - March C- over the banks two at a time, then the spill array
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers
+``sram_bank``, ``sram_spill``, ``clock_gate``, ``clock_mux``, ``sync_cell`` and
+``reset_sync``.
+
+Array organization
+------------------
+
+Each slice has four ``fakeram_256x128`` banks with one entry per row and one
+``fakeram7_64x256`` spill array with two entries per row (way 0 in bits
+[127:0], way 1 in bits [255:128]). Every entry has the same 128-bit format.
+
+.. list-table:: Entry format
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - bits
+     - field
+     - content
+   * - 0
+     - valid
+     -
+   * - 2:1
+     - size
+     - 0 is 4 KB, 1 is 64 KB, 2 is 2 MB
+   * - 10:3
+     - ctx
+     - context
+   * - 47:11
+     - vpn
+     - 4 KB page number with the low 4 (64 KB) or 9 (2 MB) bits zero
+   * - 83:48
+     - ppn
+     - base physical page with the low 4 or 9 bits zero
+   * - 85:84
+     - perm
+     - permissions
+   * - 126:86
+     - zero
+     -
+   * - 127
+     - parity
+     - XOR of bits [126:0]
+
+An all-zero row is an invalid entry with good parity, so the array clear and
+every invalidate simply write zeros.
+
+Folds
+~~~~~
+
+All placement functions are XOR folds, defined in the package ``tlb_pkg``
+(``slice_of``, ``bank_of``, ``row_of``, ``spill_row_of``) and mirrored bit
+for bit by the reference model. Let ``vpn`` be ``va[48:12]`` (37 bits), ``c``
+the context (8 bits) and ``r = vpn[36:9]``, which is ``va[48:21]`` (28 bits).
+In every source vector below the context is the top part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - result
+     - source vector (bit 0 first)
+     - fold
+   * - slice (3 bits)
+     - ``{c, r}``, 36 bits
+     - bit j is the XOR of source bits i with i mod 3 = j
+   * - bank base b (2 bits)
+     - ``r``, 28 bits
+     - bit j is the XOR of source bits i with i mod 2 = j
+   * - bank of size s
+     -
+     - (b + s) mod 4, so one lookup reads three different banks
+   * - 4 KB row (8 bits)
+     - ``{c, vpn}``, 45 bits
+     - bit k is the XOR of source bits i with (i + i div 8) mod 8 = k
+   * - 64 KB row (8 bits)
+     - ``{c, vpn[36:4]}``, 41 bits
+     - as the 4 KB row
+   * - 2 MB row (8 bits)
+     - ``{c, vpn[36:10]}``, 35 bits
+     - as the 4 KB row
+   * - spill row (6 bits)
+     - ``{c, vpn[36:10]}``, 35 bits
+     - bit k is the XOR of source bits i with (i + i div 6) mod 6 = k
+
+Slice, bank and spill row depend only on ``va[48:21]`` and the context, so
+every page size of an address reaches the same slice and the same spill row,
+and a fill can find the spill copy of any page it writes. The row folds are
+skewed (each group of 8 or 6 source bits is rotated by one more bit than the
+group before). With plain folds the spill row and the slice were correlated:
+slice bit j equals spill bits j and j + 3 XORed, so one slice could reach only
+8 of its 64 spill rows, and the plain 2 MB row reached only 128 of 256 rows
+within one slice and bank. ``va[21]`` is left out of the 2 MB row and the spill
+row because within one slice it is fixed by the other bits of the slice fold.
+
+The folds set a capacity limit that we accept. All 4 KB pages of one 2 MB
+region in one context share one slice, one bank (256 rows, where pairs of
+pages share a row) and one spill row of two ways. A workload that touches more
+than about 256 distinct 4 KB pages of one region will miss in the TLB. The
+eight slices and 256 rows serve regions spread over the address space.
+
+Lookup and priority
+~~~~~~~~~~~~~~~~~~~
+
+A lookup reads the 4 KB row in bank b, the 64 KB row in bank b + 1, the 2 MB
+row in bank b + 2 and the spill row, all in the same cycle. An entry matches
+when it is valid, has good parity, its context equals the request's, and its
+vpn equals the request's vpn with the size's low bits cleared. When several
+match, the answer is the first in this order: 4 KB, 64 KB, 2 MB, spill way 0,
+spill way 1. A slice holds at most one copy of a page, so several matches
+arise only from overlapping pages that the walker returned without an
+invalidate between them.
+
+A probed entry with bad parity (valid or not) counts as no match. The lookup
+raises ``parity_error`` once, however many of its entries were bad, and the
+slice queues a parity clear (see Locked sequences).
+
+Hit pipeline
+------------
+
+Edges are counted from the request handshake, with no contention and
+``rsp_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 22 28
+
+   * - edge
+     - register
+     - unit
+     - place
+   * - 0
+     - port input register (slice select computed from the pins before it)
+     - ``port_input``
+     - south strip
+   * - 1
+     - spine lane register (grant computed from the port input registers and the credits), slice wake
+     - ``request_spine``
+     - spine
+   * - 2
+     - slice lane register
+     - ``slice_input``
+     - slice, pin edge
+   * - 3
+     - SRAM address (issue select and row folds, from the lane register or the queue)
+     - macros
+     - macro pins
+   * - 4
+     - hit result register (SRAM data 218 ps after edge 3, compare, parity, priority)
+     - ``hit_select``
+     - slice, above the macros
+   * - 5
+     - slice response register (head of the response buffer)
+     - ``response_buffer``
+     - slice, pin edge
+   * - 6
+     - response crossbar register
+     - ``response_crossbar``
+     - spine
+   * - 7
+     - port output register, drives ``rsp_valid``
+     - ``port_output``
+     - south strip
+   * - 8
+     - response handshake
+     -
+     - pins
+
+The hit latency is 8 cycles against the requirement of 11. The three spare
+cycles are kept for stages that placed timing shows to be too long (issue
+select, the allocator, the spine crossings), and every use of one is recorded
+in the run records. A request that arrives at a slice with an empty queue
+issues straight from its lane register (bypass), lane 0 first.
+
+Credit loop and queue depth
+---------------------------
+
+Every request takes a queue entry when it reaches the slice and holds it until
+its result is registered at edge 4. The allocator keeps one credit per entry
+and never grants to a slice without one, so the queue never overflows and the
+lane registers never stall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - credit
+   * - 1
+     - the grant consumes a credit
+   * - 4
+     - the hit result is registered, the entry is freed, and the slice sets ``credit_return``
+   * - 5
+     - the allocator's counter adds the credit
+   * - 6
+     - a grant registered on this edge can use it
+
+The loop is 5 cycles against the limit of 7. A slice that receives one request
+every cycle therefore needs 5 credits, and ``QUEUE_DEPTH`` 8 leaves 3 entries
+for a loop grown by spare cycles or for requests that wait a cycle to issue.
+In the sustained workload the four requests of each cycle go to four
+different slices, so no slice receives more than one request a cycle, each
+issues every request in the cycle after it arrives, and every port keeps one
+request a cycle moving. Any depth from 8 to 24 holds the 4,000 lookups per
+1,000 cycles. Above 24 the slot field (5 bits) would still fit, but the queue
+(about 470 cells an entry) would outgrow the slice budget.
+
+A hit frees its entry at the hit result although its response is still in the
+slice, because the response buffer reserved its room at issue. Issue holds
+back when the operations in flight could overflow the response buffer, so the
+pipeline after the SRAM read never stalls.
+
+``QUEUE_DEPTH`` is 16, the default of ``tlb_slice`` (the top overrides no
+parameter). It is checked against the first synthesis count and the placed
+count, and the sustained workload runs at 8, 16 and 24.
+
+Slice operation
+---------------
+
+Issue
+~~~~~
+
+The slice issues one operation a cycle. The candidates, highest first:
+
+- the locked sequencer (array clear, BIST, invalidate, fill, parity clear),
+- answers to requests that wait on a fill that has been written or dropped,
+- the oldest ready queue entry,
+- the lane registers (bypass), lane 0 first.
+
+A lookup is issued once, and again after a replay. Issue also stops while the
+response buffer could overflow.
+
+Misses, merging and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the hit result a request that found no match does one of three things:
+
+- It replays (returns to ready) when a fill of the same context and 2 MB
+  region is in the slice's fill buffer, so it is looked up again after the
+  fill has been written.
+- It merges with an outstanding miss of the same context and 4 KB vpn that is
+  not marked and whose fill has not reached the slice. It then waits on that
+  miss's slot.
+- Otherwise it becomes a new miss, with its own queue entry index as the slot,
+  and waits on it. ``miss_control`` queues the miss for the miss port.
+
+The slot is unique among the outstanding misses because its queue entry is
+held until the fill answers it. When the fill answers the requests that wait
+on a slot, the request that owns the slot is answered last. Otherwise its
+entry could be reused for a new miss with the same slot while older requests
+still wait on the first one.
+
+Fill
+~~~~
+
+A fill enters the two-entry fill buffer (the fill router sends only with a
+credit, and ``fill_credit`` returns one when an entry is freed). The slice
+drops and counts a fill whose slot has no outstanding miss, or whose context
+or vpn differ from that miss. A faulted fill, a fill with size 3, and a fill
+whose miss has been marked skip the array and go straight to the answers.
+Every other fill runs a locked sequence:
+
+1. Read the target row (bank and row of the fill's size) and the new page's
+   spill row.
+2. Write the new entry. Clear any spill way that holds the same page.
+3. When the old entry of the target row (the victim) is valid, is another
+   page and has another spill row, read the victim's own spill row, and then
+   write the victim into it. When the victim's spill row is the new page's,
+   it is written in step 2.
+
+The victim goes to an empty way, or a way with bad parity, and otherwise to
+the way chosen by a per-slice toggle. The sequence uses the spill array up to
+four cycles. While an invalidate is open in the slice, every entry that a fill
+would write (new entry or victim) is checked against it and not written when
+covered. After the sequence every request that waits on the slot is answered,
+one a cycle, from the fill's translation.
+
+A fill's entry is written with its parity inverted when ERR_INJECT is armed
+for the slice with target 0. With target 1 the next victim written to a spill
+row gets the inverted parity.
+
+Invalidate
+~~~~~~~~~~
+
+Every slice takes each invalidate, marks its outstanding misses (rules below)
+in the cycle it takes it, and then runs a locked sequence:
+
+- By address: read the three bank rows of the address and its spill row,
+  then clear every covered entry (the spill row as a read-modify-write of the
+  row just read). A few cycles.
+- By context: for each of the 256 rows, read all four banks and then write the
+  banks that hold an entry of the context. Then the same for the 64 spill
+  rows. At most 640 cycles.
+- All: write every row of all four banks invalid, then every spill row. 320
+  cycles.
+
+The slice pulses ``inv_done`` when the sequence ends. The top raises the
+block's ``inv_done`` after all eight slices have finished.
+
+Locked sequences
+~~~~~~~~~~~~~~~~
+
+The array clear, BIST, invalidates, fills and parity clears change the array
+in locked sequences. One holds the lock at a time, chosen in that order of
+priority. The lock is taken only when no lookup is between issue and the hit
+result register. Once the sequencer asks for the lock, no lookup or answer
+issues until it has it, so it waits at most one cycle for the pipeline to
+drain. While a sequence holds the lock, no lookup issues.
+
+Every spill row update is a read-modify-write inside a locked sequence, which
+reads the row after taking the lock and writes back the row it read with only
+the chosen ways changed. This covers the victim move, the clearing of a spill
+copy, the by-address probe, the by-context walk and the parity clear of a
+spill way. A main entry with bad parity is cleared by a single write of zeros,
+which can only remove an entry, so it needs no read.
+
+Ordering and invalidation rules
+-------------------------------
+
+These rules, with the pin-level outcomes in the interface document, are what
+the model checking and the testbench hold the design to.
+
+- A lookup accepted after the edge that samples ``inv_done`` never returns a
+  translation that the invalidate covers. A lookup accepted earlier may return
+  the old or the new translation.
+- A by-address invalidate covers every page size that contains the address.
+  Since a miss's page size is unknown until its fill, it marks every
+  outstanding miss of its context in the same 2 MB region.
+- An invalidate by context marks every outstanding miss of its context, and
+  an invalidate of all marks every outstanding miss. Without this, a fill
+  that the walker read before the invalidate would be written after the walk
+  and found after ``inv_done``.
+- A miss is outstanding, and can be marked, from the hit result that creates
+  it until its fill's sequence starts. This includes a miss whose fill is
+  already waiting in the fill buffer.
+- A marked miss's fill answers only the requests that merged before the mark
+  and is not written. Requests that miss after the mark never merge with it.
+- An invalidate waits for a fill sequence that holds the lock, and no fill
+  starts while the invalidate is open in the slice. Fills wait in the fill
+  buffer meanwhile.
+- A fill writes its page at its size's location, moves a valid victim of
+  another page to the victim's own spill row and clears any spill copy of its
+  page, so a slice holds at most one copy of a page.
+- Responses on one port may return out of order and carry their request's
+  ID. Hits from one port to one slice keep their order, because the queue
+  issues the oldest ready entry first.
+- The fill port never waits for the miss port and the miss port never waits
+  for the fill port. Every accepted fill is consumed. A fill can wait for
+  the responses it produces.
+- The walker reads the page tables for a miss no earlier than it takes the
+  miss, and a change to the tables is visible to the walker before the
+  invalidate for it is sent. The integration notes state this as a duty of
+  the neighbours.
+
+Protocol models
+---------------
+
+The ordering and replay rules are model-checked in Murphi (``make model``,
+outside CI). The message model has one port, one slice, the walker, the
+invalidate port and the core reset, with a message that a state does not
+expect counted as an error. The pipeline model follows one slice cycle by
+cycle with its queue, miss table, fill buffer, response buffer and lock, with
+only the stalls and bypasses given here. Both hold two pages that share a
+main row, two addresses in one 2 MB region and a page of another context,
+which is the smallest size at which the cases above collide. They check that
+a slice holds one copy of a page, that no stale translation is found after
+``inv_done``, that invalidates finish in order, and that every lookup, fill,
+miss and invalidate completes.
+
+The pipeline model keeps each of the following rules behind a switch, so
+that turning one off brings back the case that made it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule
+     - case without it
+   * - marking covers misses whose fill waits in the buffer
+     - The fill, read by the walker before the invalidate, is written after the walk, and a lookup after ``inv_done`` finds it.
+   * - the slot's own request is answered last
+     - Its entry is freed first and reused by a new miss with the same slot while older requests still wait on the first.
+   * - a lock request stops issue
+     - A steady stream of lookups keeps the pipeline busy, the lock is never taken and ``inv_done`` never comes.
+   * - fills are checked against an open invalidate
+     - A victim of a covered page moves into a spill row that the walk has already passed (review R1).
+   * - the walker may stop taking misses or sending fills
+     - Checks that hits, fills and misses do not wait for each other.
+
+The models abstract the four banks to two main rows and two spill rows, use a
+queue of two entries and allow two invalidates per run. They leave out the
+four ports, the response crossbar, the register port, BIST and the array
+clear (every run starts from a cleared array). Their counts and run times are
+recorded in the run records.
+
+Resets
+------
+
+Both resets are synchronous inside the block, on assertion and on release,
+because the ASAP7 scan flops have no reset pin. Each enters a two-flop
+``reset_sync`` and then a registered distribution. The pin-level timing and
+the minimum lengths are given in the interface document.
+
+.. list-table:: Core reset inside the block (edge 0 first samples ``rst_n`` low)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - register
+   * - 0, 1
+     - synchronizer stages
+   * - 2
+     - handshake output registers of the L2 ports forced low by the synchronizer output, top reset register set
+   * - 3
+     - top logic behind the ports reset, slice reset registers set (the slice's ``rst_n`` pin), root gate reset hold set
+   * - 4 to 6
+     - the slice's own reset pipeline, the deepest slice flop reset on edge 6, slice ``busy`` high and ``init_done`` low
+
+On release (edge R first samples ``rst_n`` high) the same chain runs one
+edge per stage. The top logic runs from R + 3, the slices from about R + 6.
+Each slice then clears its array in one locked sequence: banks 0 and 1 (256
+cycles), banks 2 and 3 (256 cycles), then the spill array (64 cycles). That
+is 576 cycles. When all eight slices report ``init_done``, the top raises the
+lookup, fill and invalidate readies, about 585 cycles after R.
+
+The clear writes two banks at a time, so a slice draws at most 8 mW of SRAM
+power (two banks at 4 mW, estimate) and all eight draw 64 mW, below the
+sustained workload's 68 mW.
+
+The root gate of a slice stays open through the reset by its reset hold,
+which is set from edge 3 and held for 7 cycles after the top reset releases.
+By then the slice's own ``busy`` output, which covers every reset stage and
+the clear, holds the gate. Without this the gate closes before the slice's
+last reset stage releases (review R8).
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for 16 core cycles. The reset reaches the deepest
+slice flop 6 edges after it is first sampled (2 synchronizer stages, the top
+and slice distribution registers, 2 stages inside the slice), and the slice's
+``init_done`` low reaches the top's register 2 edges later. The top leaves
+reset 3 edges after the release is sampled. A pulse of 6 cycles therefore
+keeps the top in reset until every slice has entered reset and shown
+``init_done`` low, so the readies cannot rise on stale status. We add one
+edge for an asynchronous release that misses setup and two for spare reset
+stages that placed timing may add, which makes 9, and require 16 to leave
+margin for a slow tester edge.
+
+``reg_rst_n`` must stay low for 4 ``reg_clk`` cycles. The register side needs
+2 synchronizer stages and one more edge to force ``reg_ack`` low, and one
+cycle covers an assertion that misses setup. The core-side copy of the
+register reset takes 2 core edges, well inside one ``reg_clk`` cycle.
+
+Each clock must run while its reset is low. The mode pins change only while
+``rst_n`` is low, and ``rst_n`` stays low 16 core cycles after the last
+change, so the clock select and every flop settle before the reset releases.
+
+One domain alone
+~~~~~~~~~~~~~~~~
+
+The handshake state of the register crossing, on both sides, belongs to
+``reg_rst_n``. Its core-side flops use a copy of ``reg_rst_n`` synchronized
+into the core domain. The register contents belong to ``rst_n``.
+
+- A core reset alone ends every open lookup, miss and invalidate, clears the
+  arrays and resets the register contents and the BIST state. An open
+  register access stays open. The core side performs it only when the top
+  has left reset, on the reset register file, and then acknowledges it. This
+  is the fix for review R5, where a reset core acknowledged a stale access and
+  the next access took that acknowledge.
+- A register reset alone leaves the core function and the register contents
+  as they are. An open access is abandoned and a write may or may not have
+  been performed. The master starts again with ``reg_req`` low.
+- Together (power-on) both are asserted and released in either order.
+
+A core reset does not reset the walker. The walker must be reset with
+``rst_n`` or cancel every walk begun before ``rst_n`` was released, because a
+pre-reset fill whose tag, context and page match a new miss would answer it
+with a translation that may have been invalidated meanwhile (second review,
+S1). The slice still drops every fill that does not match its slot's miss.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - mode
+     - use
+   * - func
+     - normal operation, ``test_mode``, ``scan_en`` and ``mbist_mode`` at 0
+   * - shift
+     - ``test_mode`` and ``scan_en`` at 1. ``test_clk`` reaches every flop through the clock muxes, every clock gate is open through its test enable, and the reset synchronizers pass the pin level
+   * - bist
+     - ``mbist_mode`` at 1 on the core clock. The lookup, fill and invalidate readies stay low, the root gates are open, and the BIST engines own the SRAMs after a start
+
+Each mode has its own constraint set. Both levels time ``core_clk`` in func and
+bist and ``test_clk`` in shift, under the same clock names, so flat timing and
+the two levels agree.
+
+Clocking and clock gating
+-------------------------
+
+``clk`` and ``test_clk`` meet in a ``clock_mux`` at the west edge, and so do
+``reg_clk`` and ``test_clk``. The mux select is ``test_mode``, which changes
+only in reset, so the AND-OR select cell is safe. The core trunk runs east
+along the spine, where the eight root gates sit beside the slices' clock
+pins at the middle of each slice's north edge.
+
+A slice's root gate enable is the OR of:
+
+- its wake register in the spine (a lane valid for the slice, a fill routed to
+  it, or an invalidate broadcast),
+- its own registered ``busy`` output,
+- its reset hold,
+- ``mbist_mode``.
+
+The test enable is ``test_mode``. The wake register loads at edge 1 together
+with the spine lane register, so the gate opens for the slice's edge 2, when
+the lane register in the slice takes the request. The path into the wake
+register starts at the port input registers and crosses the south row at
+full rate. It is one of the critical paths of the top. An RTL assertion checks
+that no lane, fill or invalidate valid reaches a slice in a cycle whose gate
+enable was low.
+
+``busy`` is high whenever anything in the slice is not idle: a reset stage,
+the array clear, BIST, a queue entry, a fill buffer entry, an invalidate,
+the response buffer, a pending miss, and every cycle in which a pulse output
+(``credit_return``, ``fill_credit``, ``inv_done``, ``parity_error``) is high.
+The last item keeps the clock running for the edge that lowers the pulse, so
+a pulse never sticks high behind a stopped clock.
+
+Inside both levels every register group with an enable sits behind a
+``clock_gate`` (an ``ICGx1_ASAP7_75t_L`` or larger), aiming at 95% or more of
+all flops behind a gate, the root gates included. The root gates alone are
+open about half the cycles in the one-port workload, so the 40% one-port
+power target rests on the gates inside the slices.
+
+Test
+----
+
+Scan is full, with 18 chains: ``scan_in[1:0]`` and ``scan_out[1:0]`` for the
+top's own flops, and ``scan_in[2k+3:2k+2]`` and ``scan_out[2k+3:2k+2]`` for
+slice k. The RTL ties ``scan_out`` low. The flow swaps the flops for scan flops
+after the floorplan and stitches the chains by location after the first
+global placement, at each level. A chain never ends on the first stage of a
+synchronizer. In shift all gates are open through their test enable and the
+reset synchronizers pass the pin level, which the tester holds high. A scan
+shift simulation through every chain on the final netlist shows the chains.
+
+Memory BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
+up r0) at the core clock. It is started by writing BIST_CTRL while
+``mbist_mode`` is 1, after the array clear. The register block starts slices
+0 to 3 (south row) and, when all four are done, slices 4 to 7 (north row).
+Each slice tests banks 0 and 1 together, then banks 2 and 3, then the spill
+array, the same order as the clear. At ten operations a row that is 5,760
+cycles per slice and 11,520 for the whole run. Each slice reports done and
+fail, which BIST_STATUS shows.
+
+Running one row of slices at a time, two banks at a time, keeps BIST at four
+slices of 8 mW (estimate) against the sustained workload's 68 mW. An earlier
+plan ran all 40 macros at once, which drew about twice the SRAM current of the
+IR case (review R10, second review S4). A BIST simulation on the final netlist
+counts the enabled macros in every cycle.
+
+Floorplan
+---------
+
+The top is a rectangle of about 704 x 282 um (2.5:1). From south to north it
+holds a south strip with the port registers in pin order, the south row of
+slices (``u_slice0`` to ``u_slice3``, R0, west to east), the spine, the north
+row (``u_slice4`` to ``u_slice7``, MX) and a small margin.
+
+.. list-table:: Top outline (rows of 0.27 um)
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - band
+     - rows
+     - height (um)
+     - content
+   * - north margin
+     - 14
+     - 3.78
+     - power grid edge
+   * - north row
+     - 422
+     - 113.94
+     - four slices, MX
+   * - spine
+     - 112
+     - 30.24
+     - lane registers, wake, root gates, response crossbar, fill and invalidate registers
+   * - south row
+     - 422
+     - 113.94
+     - four slices, R0
+   * - south strip
+     - 74
+     - 19.98
+     - port input and output registers, allocator, miss, fill and invalidate ports
+   * - total
+     - 1044
+     - 281.88
+     -
+
+The width is four slices of 164 um, three 12 um channels between them and
+6 um at each end, 704 um. Every height is a whole number of rows, and the
+slice, the spine and the south strip are each an even number of rows. A
+slice's boundary rails then meet the same supply in both orientations, and the
+MX copies in the north row sit on the same rail parity as the R0 copies (review
+R9). The channels between slices are plain (no macros), 12 um wide, and hold
+the repeaters of the top nets that cross the south row. Those nets otherwise
+run on M7 over the slices.
+
+The slice is about 164 x 114 um (422 rows, 18,700 um2). Its pins are all on
+its north edge in R0 (on M5), so both rows face the spine, with the clock pin
+at the middle of the edge. The five macros stand along the south edge, away
+from the pins. Banks 0 and 1 face their pin edges across one channel, as do
+banks 2 and 3 (the left bank of each pair is flipped, MY), and the spill
+array sits between the pairs with its pins toward bank 1. The channels at the
+SRAM pin edges are kept at half density for the hold buffers of the 816 SRAM
+inputs (138 per bank, 264 on the spill array). ``hit_select`` sits above the
+macros, and the queue and lane registers at the pin edge.
+
+South edge pin order, west to east: for each port 0 to 3, ``lk<p>_req_valid``,
+``lk<p>_req_ready``, ``lk<p>_req_data``, ``lk<p>_rsp_valid``,
+``lk<p>_rsp_ready``, ``lk<p>_rsp_data``, then ``miss_valid``, ``miss_ready``,
+``miss_data``, ``fill_valid``, ``fill_ready``, ``fill_data``, ``inv_valid``,
+``inv_ready``, ``inv_data``, ``inv_done``. These are 759 pins on about 700 um,
+a pitch of about 0.9 um. The four lookup ports take 528 of them, about 490 um
+of the edge, which is the distance the allocator gathers its slice selects
+from. The 119 register and test pins are on the west edge. A slice has 518
+pins on its 164 um north edge, a pitch of about 0.3 um.
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power. The floorplan check script in CI holds the placed design to these
+rules: utilization, keep-outs, pin sides, macro orientation, row counts,
+chains and routing layers.
+
+Power grid and IR drop
+----------------------
+
+A slice has M1 and M2 rails on every row and M5 and M6 straps, and M5 straps
+over the macros that reach the macros' M4 supply pins. Its supply pins are its
+M6 straps, placed symmetrically about its horizontal centre line so that both
+orientations present the same pattern to the top. The top adds M7, M8 and M9
+straps, and bumps on a 50 um pitch over the whole block, VDD and VSS in a
+checkerboard, are the sources of the top's IR analysis.
+
+The static IR limit of 3% per rail at 1.25 times the sustained workload's
+power is shared between the levels, because their drops add. At 1.0 times the
+slice may drop 0.8% (5.0 mV of 0.63 V) and the top 1.6% (10.1 mV), so the sum at
+1.25 times is 3.0% (18.9 mV). Each level's sign-off holds its own share.
+
+SRAM power is taken as 4 mW per bank and 5 mW per spill array when enabled
+every cycle, scaled by each macro's enable rate in the workload. These are
+estimates, because the macro views are typical-only. In the sustained workload
+each slice serves half a lookup a cycle, each reading three banks and the
+spill array, which is 8.5 mW per slice and 68 mW for the block (85 mW at 1.25
+times).
+
+An invalidate by context or of all enables all four banks of every slice at
+once, for up to 512 and 256 cycles. That is 16 mW per slice and 128 mW for
+the block (estimate), above the sustained case that the static IR analysis
+uses. Lookups stop in every slice meanwhile, which lowers the standard-cell
+power, but this case is not covered by the IR analysis and stays an open
+point.
+
+Sizes and margins
+-----------------
+
+Slice area
+~~~~~~~~~~
+
+The macros of one slice take 4 x 16.72 x 84 + 33.25 x 46.8 = 7,174 um2. The
+slice outline of 164 x 113.94 um is 18,686 um2, and its core (less a margin of
+1.08 um at the sides and 2.16 um at top and bottom) about 17,750 um2. At 53%
+utilization (standard cells and macros over the core) that is 9,400 um2, of
+which 2,230 um2 are left for standard cells. 24,000 cells fit at an average of
+0.093 um2 (6.4 sites). The outline is a first estimate. At RTL freeze the flow
+rescales it from the measured cell area at 53% and keeps its shape and even
+row count.
+
+Cell budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 26 26
+
+   * - level
+     - cells (estimate)
+     - cells in the locked limits
+     - macros
+   * - ``tlb_slice``
+     - 24,000
+     - 48,000
+     - 4 banks, 1 spill array
+   * - ``kindersley_tlb`` (own)
+     - 14,000
+     - 28,000
+     - none
+   * - whole block
+     - 206,000
+     -
+     - 40
+
+The locked limits are twice the estimates. Split of a slice (estimates):
+queue 7,500, index and issue 1,500, hit select 3,500, fill and spill 3,000,
+miss 1,500, invalidate 1,000, response buffer 1,500, BIST 2,500, lanes, busy
+and reset 2,000. Split of the top: port inputs 3,000, allocator 1,500, spine
+lanes and clock control 1,500, response crossbar 3,000, port outputs 2,000,
+miss arbiter 800, fill and invalidate 1,200, register block 1,000.
+
+The spine lanes are one 72-bit register per port with a valid bit per slice
+(4 x 72 + 32 flops). A lane register per slice and port would have been 2,016
+to 2,400 flops against the 1,500 cells (review R11). The hold buffers of the
+816 SRAM inputs per slice are inside the slice budget. The SRAM clock pins
+hang on the register tree with their skew chosen to cut that buffering, and
+the placed count, which includes repair and hold buffers, is checked against
+the budget and ``QUEUE_DEPTH`` (review R12).
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Setup is checked at SS with 5% OCV, 30 ps uncertainty, scan flops and clock
+gates in place.
+
+- The hit stage has the SRAM's clock-to-output of 218 ps (typical-only view,
+  derated 10% to 240 ps) and then the compare of five entries, parity and
+  the priority select. 909 ps less 30 ps uncertainty, 240 ps and about 40 ps
+  of setup and skew leaves about 600 ps for the logic. The macro's output
+  register is the registered bank data. If the stage cannot close, a flop
+  after the macro costs one spare cycle.
+- A lookup input has 909 - 360 - 30 = 519 ps from the pin to the port input
+  register, including the 36-input slice fold (six XOR levels). Miss, fill
+  and invalidate have 429 ps.
+- The allocator grants from four port input registers spread over 490 um of
+  the south strip into the spine lane and wake registers, in one cycle. This
+  path and the wake path to the north row are the top's long paths. A spare
+  cycle spent here adds to both the latency and the credit loop.
+
+Power targets
+~~~~~~~~~~~~~
+
+Standard-cell power is measured on the final netlist with extracted
+parasitics, in the testbench's idle, one-port and sustained workloads. Idle
+must be at most 15% and one port at most 40% of the sustained figure. Cells
+are LVT by default, with SLVT at most 25% of cells.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared. At freeze the outline is redone from the
+measured cell area, ``QUEUE_DEPTH`` is confirmed, and the outline joins the
+locked limits.
