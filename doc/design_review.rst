@@ -1,0 +1,183 @@
+KINDERSLEY-TLB design review
+============================
+
+The plan of KINDERSLEY-TLB was reviewed against the requirements before any
+design work, by working concrete cases through it. The first review found R1
+to R12, and a review of the revised plan found S1 to S4. Writing the
+specification and the protocol models found F1 to F10. Each row gives the
+failing case, its severity, the fix taken into the specification (or the
+reason for none) and the test or run that covers it. Results are recorded in
+the run records, not here.
+
+Tests are named by their testbench run (``test=...``). ``make model`` runs the
+Murphi models of the messages and of the slice pipeline, and ``make
+depth-sweep`` runs the sustained workload at ``QUEUE_DEPTH`` 8, 16 and 24.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An invalidate by context 5 walks the rows while a fill for a context 2 page evicts a context 5 entry not yet walked into a spill row already walked. After ``inv_done`` a lookup of the evicted page hits in the spill array.
+     - serious
+     - While an invalidate is open in a slice, every entry a fill writes (new entry and victim) is checked against it and not written when covered. No fill starts while the invalidate is open, and the walk covers the 64 spill rows.
+     - ``make model`` (both models), ``test=invalidate``
+   * - R2
+     - Context 1, VA 0x0_0020_5000 misses. A by-address invalidate of 0x0_0020_0000 finds nothing and completes, then the walker fills the old 2 MB page, which a lookup after ``inv_done`` returns.
+     - serious
+     - A by-address invalidate covers every size containing the address and marks every outstanding miss of its context in the same 2 MB region.
+     - ``make model`` (messages), ``test=invalidate`` with 64 KB and 2 MB fills
+   * - R3
+     - A 4 KB fill evicts a 64 KB page of another region and context into the new page's spill row. Lookups of the victim probe its own spill row, miss, and a duplicate stays that no by-address invalidate reaches.
+     - serious
+     - The fill sequence read-modify-writes the victim's own spill row, computed from the victim's page and context.
+     - ``test=miss_fill``, ``test=invalidate``
+   * - R4
+     - With the queue entry freed at response time the credit loop was 8 cycles, and one spare cycle made 9, so a port kept on one slice reached about 3,556 lookups per 1,000 cycles.
+     - moderate
+     - A hit frees its entry when its result is registered, the loop is 5 cycles against a limit of 7, and any spare cycle inside it is charged to it.
+     - ``make depth-sweep``, ``test=sustained`` (FIGURE lookups_per_kcycle), including one port kept on one slice
+   * - R5
+     - The core acknowledges a register read, and ``rst_n`` arrives while the acknowledge is in the synchronizer. The core performs the read again after reset and the next access takes that acknowledge with the old data.
+     - serious
+     - The handshake state on both sides of the register crossing belongs to ``reg_rst_n``. A core reset only delays the acknowledge until the core has left reset.
+     - ``test=resets`` (``rst_n`` in each cycle of a register read and write, then an access that must return its own data), ``test=registers``
+   * - R6
+     - A lookup in the first cycle after power-on reads rows never written. Valid, tag and parity are unknown in four-state simulation, and in silicon random rows raise parity errors.
+     - serious
+     - Each slice writes its whole array invalid after reset, and the readies stay low until all eight slices finish.
+     - the four-state reset simulation, ``test=resets`` (a lookup in the first cycle after the readies rise, after a reset in mid-traffic)
+   * - R7
+     - A miss with tag (2,0) is sent, a core reset follows, and a new miss reuses tag (2,0). The old fill answers the new miss with another page.
+     - serious
+     - The slice drops a fill whose context and page differ from its slot's miss. ``miss_valid`` and ``inv_done`` are forced low with the readies, and a core reset ends open invalidates.
+     - ``test=resets`` with a walker that returns a pre-reset fill, ``test=miss_fill``
+   * - R8
+     - An idle slice's root gate closes one cycle after reset release, before the slice's own reset stages release. The first request meets reset in the lane register and its credit never returns.
+     - moderate
+     - The slice's ``busy`` covers every reset stage and the array clear, and a reset hold keeps the gate open until ``busy`` does.
+     - ``test=resets`` (every slice idle across release, then one request to each), the gate assertion in every run
+   * - R9
+     - A 30 um spine is 111.1 rows, so the mirrored north row's boundary rails meet the opposite supply.
+     - moderate
+     - Every height is whole rows, and the slice, the spine and the south strip are each an even number of rows.
+     - the floorplan check script (row counts, orientations), the top's power grid check
+   * - R10
+     - March C- on all 40 macros at the core clock draws 128 to 168 mW against 68 mW (85 mW at 1.25 times) in the sustained workload.
+     - moderate
+     - BIST runs the south row, then the north row (see also S4).
+     - the BIST simulation on the final netlist with its count of enabled macros per cycle
+   * - R11
+     - A lane register per slice and port is 2,016 to 2,400 flops against 1,500 cells for spine lanes and clock control.
+     - moderate
+     - One 72-bit lane register per port with a valid bit per slice.
+     - the first synthesis cell count by unit, in the run records
+   * - R12
+     - 816 SRAM inputs per slice with 50 ps hold at every corner need thousands of hold buffers that no budget held.
+     - moderate
+     - SRAM clock pins on the register tree with skew chosen to cut the buffering, the buffers inside the slice budget, ``QUEUE_DEPTH`` checked on the placed count.
+     - the placed cell count and hold-buffer count per slice, in the run records
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After a core reset a new miss takes the same slot for the same page as a miss from before the reset. The old walk's fill arrives, matches the tag, context and page, and answers with a translation that was invalidated in between.
+     - serious
+     - The walker is reset with ``rst_n`` or cancels every walk begun before ``rst_n`` was released, stated in the interface document. The testbench walker obeys it, and the slice still drops every mismatching fill.
+     - ``test=resets``, ``test=miss_fill``
+   * - S2
+     - A parity clear of a spill way rewrites both ways from a read taken before an invalidate cleared the other way, and restores the cleared entry.
+     - serious
+     - Every spill row update is a locked read-modify-write that reads the row after taking the lock, and no lookup issues while a locked sequence holds the lock.
+     - ``test=parity``, ``test=invalidate``, ``make model`` (pipeline)
+   * - S3
+     - Reset assertion reached the port handshakes asynchronously, and ``rsp_valid`` was not among the outputs forced low, so a response could leave from logic in reset.
+     - serious
+     - Assertion is synchronized too. Every handshake output, every ``rsp_valid`` included, is low from the third edge that samples ``rst_n`` low, timed by registers against the port budgets.
+     - ``test=resets``
+   * - S4
+     - The array clear and BIST wrote all five macros of all slices at once, twice the SRAM current of the IR case.
+     - moderate
+     - Clear and BIST run two banks at a time and then the spill array (at most about 8 mW per slice), and BIST runs the south row, then the north row.
+     - ``test=bist``, the BIST simulation on the final netlist with its count of enabled macros per cycle
+
+Found while writing the specification and the models
+----------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A miss of context 3 is outstanding when an invalidate by context 3 (or of all) arrives. The walk finds nothing, ``inv_done`` pulses, and the fill with the walker's stale data is then written and found.
+     - serious
+     - Invalidates by context and of all mark outstanding misses too (every miss of the context, every miss).
+     - ``make model``, ``test=invalidate``, ``test=random,seed=1``, ``test=random,seed=2``
+   * - F2
+     - A fill waits in the fill buffer when an invalidate arrives. Marking only misses without a fill leaves it unmarked, the walk runs first, and the fill is written after ``inv_done``.
+     - serious
+     - A miss can be marked until its fill's sequence starts, including while the fill waits in the buffer.
+     - ``make model`` (pipeline), ``test=invalidate``
+   * - F3
+     - With plain folds, slice bit j equals spill bits j and j + 3 XORed, so a slice used only 8 of its 64 spill rows, and the 2 MB row reached only 128 of 256 rows within one slice and bank.
+     - moderate
+     - Skewed row and spill folds, with ``va[21]`` left out of the 2 MB row and the spill row.
+     - ``test=random,seed=1`` and ``test=random,seed=2`` against the reference model, which computes the folds as the package does
+   * - F4
+     - Requests A (owner of slot 3) and B wait on one fill. A is answered first, its entry is reused by C, which misses on another page with slot 3, and C's fill answers B.
+     - serious
+     - The request that owns the slot is answered last.
+     - ``make model`` (pipeline), ``test=miss_fill``
+   * - F5
+     - A steady stream of lookups keeps the pipeline busy, so a fill or invalidate never takes the lock and ``inv_done`` never comes.
+     - serious
+     - Once the sequencer asks for the lock, no lookup or answer issues until it has it.
+     - ``make model`` (pipeline), ``test=random,seed=1``, ``test=random,seed=2``
+   * - F6
+     - If the readies are forced low by the distributed reset on the same edge that resets the port logic, a request is taken on that edge into logic that is being reset.
+     - moderate
+     - The handshake outputs are forced low from the synchronizer output, one edge ahead of the logic, so no transfer completes from the third edge after ``rst_n`` is sampled low.
+     - ``test=resets``
+   * - F7
+     - A core reset lowers ``rsp_valid`` and ``miss_valid`` without a transfer, against the rule that valid holds until taken.
+     - moderate
+     - The interface states the exception, and the integration notes require the L2 crossbar and the walker to accept it.
+     - ``test=resets``
+   * - F8
+     - With a ``rst_n`` pulse of fewer than 6 cycles the top leaves reset before every slice has entered it, sees ``init_done`` still high from before, and raises the readies into slices that are about to reset.
+     - serious
+     - Minimum ``rst_n`` low time of 16 core cycles, derived in the specification.
+     - ``test=resets`` at the minimum length, alone and with ``reg_rst_n``
+   * - F9
+     - A fill needs response buffer room for its answers, so ``fill_ready`` can wait for ``rsp_ready``. An L2 crossbar that holds ``rsp_ready`` until a request is taken would deadlock with a full queue.
+     - moderate
+     - The integration notes require ``rsp_ready`` not to depend on any output of the block.
+     - ``test=random,seed=1`` and ``test=random,seed=2`` with ``rsp_ready`` held low in bursts
+   * - F10
+     - An invalidate by context or of all enables all four banks of every slice at once, for up to 512 or 256 cycles. That is 128 mW of SRAM power (estimate) against 68 mW in the sustained workload, the same class of case as S4.
+     - moderate
+     - None yet. Walking two banks at a time would double the walk to about 1,150 cycles. The case lies outside the static IR analysis, which uses the sustained workload, and stays open.
+     - not covered, recorded for the IR run
