@@ -1,0 +1,316 @@
+// Request queue: every lookup holds an entry from arrival until its result is registered.
+module request_queue
+  import tlb_pkg::*;
+#(
+  parameter int DEPTH = 16
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    test_mode,
+
+  // ALLOCATION
+  input  logic [PORTS-1:0]        lane_valid,
+  input  logic [PORTS*LANE_W-1:0] lane_data,
+  input  logic                    bypass_valid,     // lowest valid lane issues this cycle
+  output logic [SLOT_W-1:0]       bypass_entry,
+
+  // ISSUE
+  output logic                    pick_answer,
+  output logic                    pick_lookup,
+  output logic [SLOT_W-1:0]       pick_entry,
+  output logic [LANE_W-1:0]       pick_data,
+  output logic [1:0]              pick_port,
+  input  logic                    pick_take,
+
+  // RESULT
+  input  logic                    update_valid,
+  input  logic [SLOT_W-1:0]       update_entry,
+  input  logic                    update_free,
+  input  logic                    update_wait,
+  input  logic                    update_replay,
+  input  logic [SLOT_W-1:0]       update_slot,
+
+  // FILL ANSWERS
+  input  logic                    convert_valid,
+  input  logic [SLOT_W-1:0]       convert_slot,
+  output logic                    answer_pending,
+
+  // CONTENTS
+  output logic                    queue_busy,
+  output logic [DEPTH*VPN_W-1:0]  entry_vpn,
+  output logic [DEPTH*CTX_W-1:0]  entry_ctx
+);
+
+  logic [DEPTH-1:0]  valid_q;
+  logic [DEPTH-1:0]  ready_q;
+  logic [DEPTH-1:0]  waiting_q;
+  logic [DEPTH-1:0]  answer_q;
+  logic [SLOT_W-1:0] slot_q [DEPTH];
+  logic [LANE_W-1:0] data_q [DEPTH];
+  logic [1:0]        port_q [DEPTH];
+  logic [DEPTH-1:0]  older_q [DEPTH];   // bit j set: entry j arrived before this one
+
+  logic [DEPTH-1:0]  valid_next;
+  logic [DEPTH-1:0]  ready_next;
+  logic [DEPTH-1:0]  waiting_next;
+  logic [DEPTH-1:0]  answer_next;
+
+  // FREE ENTRY SEARCH
+  // Lanes 0 and 1 take the lowest free entries and lanes 2 and 3 the highest, so no
+  // lane waits on another's choice. Credits guarantee one free entry per valid lane.
+  logic [DEPTH-1:0] free;
+  logic [DEPTH-1:0] lowest;
+  logic [DEPTH-1:0] second_lowest;
+  logic [DEPTH-1:0] highest;
+  logic [DEPTH-1:0] second_highest;
+  logic [DEPTH:0]   below_one;
+  logic [DEPTH:0]   below_two;
+  logic [DEPTH:0]   above_one;
+  logic [DEPTH:0]   above_two;
+
+  assign free = ~valid_q;
+  assign below_one[0] = 1'b0;
+  assign below_two[0] = 1'b0;
+  assign above_one[DEPTH] = 1'b0;
+  assign above_two[DEPTH] = 1'b0;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_search
+    assign below_one[i+1] = below_one[i] | free[i];
+    assign below_two[i+1] = below_two[i] | (below_one[i] & free[i]);
+    assign above_one[i] = above_one[i+1] | free[i];
+    assign above_two[i] = above_two[i+1] | (above_one[i+1] & free[i]);
+    assign lowest[i] = free[i] & ~below_one[i];
+    assign second_lowest[i] = free[i] & below_one[i] & ~below_two[i];
+    assign highest[i] = free[i] & ~above_one[i+1];
+    assign second_highest[i] = free[i] & above_one[i+1] & ~above_two[i+1];
+  end
+
+  // LANE ALLOCATION
+  logic [DEPTH-1:0] lane_onehot [PORTS];
+  logic [DEPTH-1:0] earlier_alloc [PORTS];
+  logic [DEPTH-1:0] alloc;
+  logic [DEPTH-1:0] bypass_onehot;
+
+  assign lane_onehot[0] = lane_valid[0] ? lowest : '0;
+  assign lane_onehot[1] = lane_valid[1] ? (lane_valid[0] ? second_lowest : lowest) : '0;
+  assign lane_onehot[2] = lane_valid[2] ? (lane_valid[3] ? second_highest : highest) : '0;
+  assign lane_onehot[3] = lane_valid[3] ? highest : '0;
+
+  assign earlier_alloc[0] = '0;
+  assign earlier_alloc[1] = lane_onehot[0];
+  assign earlier_alloc[2] = lane_onehot[0] | lane_onehot[1];
+  assign earlier_alloc[3] = lane_onehot[0] | lane_onehot[1] | lane_onehot[2];
+  assign alloc = earlier_alloc[3] | lane_onehot[3];
+
+  always_comb begin
+    if (lane_valid[0]) begin
+      bypass_onehot = lane_onehot[0];
+    end else if (lane_valid[1]) begin
+      bypass_onehot = lane_onehot[1];
+    end else if (lane_valid[2]) begin
+      bypass_onehot = lane_onehot[2];
+    end else begin
+      bypass_onehot = lane_onehot[3];
+    end
+  end
+
+  always_comb begin
+    bypass_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      bypass_entry = bypass_entry | (bypass_onehot[i] ? SLOT_W'(i) : '0);
+    end
+  end
+
+  // ISSUE PICK
+  // Answers for an arrived fill go first, then the oldest ready lookup.
+  logic [DEPTH-1:0] oldest_ready;
+  logic [DEPTH-1:0] first_answer;
+  logic [DEPTH-1:0] pick_onehot;
+  logic [DEPTH:0]   answer_below;
+
+  assign answer_below[0] = 1'b0;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_pick
+    assign oldest_ready[i] = ready_q[i] & ~|(ready_q & older_q[i]);
+    assign first_answer[i] = answer_q[i] & ~answer_below[i];
+    assign answer_below[i+1] = answer_below[i] | answer_q[i];
+  end
+
+  assign pick_answer = |answer_q;
+  assign pick_lookup = |ready_q;
+  assign pick_onehot = pick_answer ? first_answer : oldest_ready;
+
+  always_comb begin
+    pick_entry = '0;
+    pick_data = '0;
+    pick_port = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      pick_entry = pick_entry | (pick_onehot[i] ? SLOT_W'(i) : '0);
+      pick_data = pick_data | (pick_onehot[i] ? data_q[i] : '0);
+      pick_port = pick_port | (pick_onehot[i] ? port_q[i] : '0);
+    end
+  end
+
+  // ENTRY STATE
+  always_comb begin
+    valid_next = valid_q;
+    ready_next = ready_q;
+    waiting_next = waiting_q;
+    answer_next = answer_q;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (alloc[i]) begin
+        valid_next[i] = 1'b1;
+        ready_next[i] = ~(bypass_valid & bypass_onehot[i]);
+        waiting_next[i] = 1'b0;
+        answer_next[i] = 1'b0;
+      end
+      if (pick_take && pick_onehot[i]) begin
+        ready_next[i] = 1'b0;
+        answer_next[i] = 1'b0;
+      end
+      if (update_valid && update_entry == SLOT_W'(i)) begin
+        if (update_free) begin
+          valid_next[i] = 1'b0;
+        end
+        if (update_wait) begin
+          waiting_next[i] = 1'b1;
+        end
+        if (update_replay) begin
+          ready_next[i] = 1'b1;
+        end
+      end
+      if (convert_valid && waiting_q[i] && slot_q[i] == convert_slot) begin
+        waiting_next[i] = 1'b0;
+        answer_next[i] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_q <= '0;
+      ready_q <= '0;
+      waiting_q <= '0;
+      answer_q <= '0;
+    end else begin
+      valid_q <= valid_next;
+      ready_q <= ready_next;
+      waiting_q <= waiting_next;
+      answer_q <= answer_next;
+    end
+  end
+
+  // WAIT SLOTS
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (update_valid & update_wait),
+    .test_enable (test_mode),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (update_entry == SLOT_W'(i)) begin
+        slot_q[i] <= update_slot;
+      end
+    end
+  end
+
+  // PAYLOAD
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic [LANE_W-1:0] data_next;
+    logic [1:0] port_next;
+    logic [LANE_W-1:0] data;
+    logic [1:0] port;
+
+    always_comb begin
+      data_next = '0;
+      port_next = '0;
+      for (int lane = 0; lane < PORTS; lane++) begin
+        data_next = data_next | (lane_onehot[lane][i] ? lane_data[lane*LANE_W +: LANE_W] : '0);
+        port_next = port_next | (lane_onehot[lane][i] ? 2'(lane) : 2'd0);
+      end
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc[i]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= data_next;
+      port <= port_next;
+    end
+
+    assign data_q[i] = data;
+    assign port_q[i] = port;
+
+    assign entry_vpn[i*VPN_W +: VPN_W] = data_q[i][LANE_VPN_LSB +: VPN_W];
+    assign entry_ctx[i*CTX_W +: CTX_W] = data_q[i][LANE_CTX_LSB +: CTX_W];
+  end
+
+  // AGE MATRIX
+  // A new entry is younger than every valid entry and than lower lanes of its own cycle.
+  logic age_clk;
+
+  clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (|alloc),
+    .test_enable (test_mode),
+    .gated_clk   (age_clk)
+  );
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_age
+    logic [DEPTH-1:0] arrived_before;
+
+    always_comb begin
+      arrived_before = valid_q;
+      for (int lane = 0; lane < PORTS; lane++) begin
+        arrived_before = arrived_before | (lane_onehot[lane][i] ? earlier_alloc[lane] : '0);
+      end
+    end
+
+    always_ff @(posedge age_clk) begin
+      if (alloc[i]) begin
+        older_q[i] <= arrived_before;
+      end else begin
+        older_q[i] <= older_q[i] & ~alloc;
+      end
+    end
+  end
+
+  assign queue_busy = |valid_q;
+  assign answer_pending = |answer_q;
+
+  // CHECKS
+  for (genvar lane = 0; lane < PORTS; lane++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (!reset && lane_valid[lane]) begin
+        assert (|lane_onehot[lane]) else $error("request queue overflow on lane %0d", lane);
+      end
+    end
+  end
+
+  logic [DEPTH-1:0] converted;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_converted
+    assign converted[i] = waiting_q[i] & (slot_q[i] == convert_slot);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && convert_valid) begin
+      assert (|converted) else $error("fill answer for slot %0d without a waiting request", convert_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && pick_take) begin
+      assert (|(pick_onehot & (ready_q | answer_q))) else $error("issue from an entry that is neither ready nor answering");
+    end
+  end
+
+endmodule
