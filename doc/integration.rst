@@ -1,0 +1,188 @@
+KINDERSLEY-TLB integration notes
+================================
+
+KINDERSLEY-TLB (``kindersley_tlb``) is the L2 TLB of one GPU L2 half, and the
+GPU carries two. It is a hard block of about 704 x 282 um in ASAP7 with eight
+``tlb_slice`` partitions and 40 SRAM macros inside. It abuts the L2 crossbar
+along its south edge, which carries every wide port. The page walker sits
+across the L2 half and reaches the miss, fill and invalidate ports at the
+east end of that edge. The register master and the test controller connect
+on the west edge.
+
+The pins, fields, registers and reset timing are given in the KINDERSLEY-TLB
+interface document. These notes list what the neighbours must do and what
+the block hands over.
+
+Neighbours
+----------
+
+L2 crossbar
+~~~~~~~~~~~
+
+- Drive the four lookup ports with the south-edge pin order of the interface
+  document, with 360 ps of the cycle on each side of the boundary.
+- Hold ``lk<p>_req_valid`` and ``lk<p>_req_data`` stable from the raise of
+  valid until the transfer.
+- Accept responses out of order. The ID is returned unchanged and the block
+  never interprets it. Hits of one port that go to one slice keep their order.
+- Never make ``lk<p>_rsp_ready`` depend on an output of the block (a request
+  ready in particular). A fill needs room for the responses it produces, so a
+  crossbar that holds responses until its requests are taken can deadlock
+  with the walker's fills.
+- Accept that a core reset lowers ``lk<p>_rsp_valid`` without a transfer. A
+  response that was pending at the reset is dropped and its request gets no
+  response. Every lookup not yet answered at a core reset must be retried by
+  the crossbar or ended by its own reset.
+- To get four lookups a cycle, spread each cycle's requests over different
+  slices. One slice serves at most one lookup a cycle, and all 4 KB pages of
+  one 2 MB region of one context live in one slice.
+
+Page walker
+~~~~~~~~~~~
+
+- Take misses and return exactly one fill per miss, with slot, slice,
+  context and vpn copied from the miss. Fills may return in any order.
+- Read the page tables for a miss no earlier than the cycle in which it takes
+  the miss.
+- Be reset with ``rst_n``, or cancel every walk begun before ``rst_n`` was
+  released. A fill for a miss from before a core reset is outside the
+  protocol. The block drops such a fill when its tag no longer holds a matching
+  miss, but a fill whose tag, context and page match a new miss would answer
+  it.
+- Accept that a core reset lowers ``miss_valid`` without a transfer.
+- Never make ``miss_ready`` depend on ``fill_ready`` or the reverse. The block
+  keeps the two ports independent, but ``fill_ready`` can wait for the L2
+  crossbar to take responses.
+
+Invalidate source
+~~~~~~~~~~~~~~~~~
+
+- Make every page table change visible to the walker before sending the
+  invalidate for it.
+- Send one invalidate at a time and wait for ``inv_done`` (``inv_ready`` stays
+  low until then). An invalidate by context or of all stops lookups in every
+  slice for up to 640 cycles.
+- After ``inv_done``, lookups accepted on later edges never return a
+  translation that the invalidate covered.
+
+Register master
+~~~~~~~~~~~~~~~
+
+- Use the four-phase protocol on ``reg_clk``, with ``reg_addr``,
+  ``reg_wdata`` and ``reg_write`` stable from the raise of ``reg_req`` until
+  ``reg_ack`` rises, and start the next access only after ``reg_ack`` is low.
+- After a register port reset, start again with ``reg_req`` low. A write that
+  was open at the reset may or may not have taken effect.
+- Expect an open access to wait through a core reset. It is performed on the
+  reset register file after the core has left reset.
+- In BIST mode, write BIST_CTRL only after STATUS init_done reads 1, then poll
+  BIST_CTRL until it reads 0 and read BIST_STATUS.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - pin
+     - period
+     - notes
+   * - ``clk``
+     - 0.909 ns
+     - core clock, west edge. It is also the clock of every L2 port. The block's clock tree starts at this pin, and its insertion delay is in the block's Liberty view.
+   * - ``reg_clk``
+     - 10 ns
+     - register port clock, asynchronous to ``clk``. The register port is timed to 4 ns against it.
+   * - ``test_clk``
+     - 10 ns
+     - scan shift clock. It replaces both other clocks inside the block when ``test_mode`` is 1.
+
+Both functional clocks must run while their resets are low and while the
+block is in use. The block stops its own slices' clocks when they are idle,
+so ``clk`` needs no gate outside the block.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are active low and may be driven asynchronously.
+The block synchronizes both edges.
+
+- ``rst_n`` low for at least 16 ``clk`` cycles, ``reg_rst_n`` low for at least
+  4 ``reg_clk`` cycles.
+- At power-on, assert both together and release them in either order.
+- Each can be applied alone. A core reset leaves an open register access
+  waiting, and a register port reset leaves the core running.
+- After ``rst_n`` rises the block clears its arrays and raises its lookup,
+  fill and invalidate readies 576 to 600 cycles later. STATUS init_done shows
+  the end of the clear.
+
+Mode pins
+---------
+
+``test_mode``, ``scan_en`` and ``mbist_mode`` are static within a mode. They
+change only while ``rst_n`` is low, and ``rst_n`` then stays low for at least
+16 ``clk`` cycles after the last change.
+
+- Into shift: assert ``rst_n``, set ``test_mode`` and ``scan_en`` to 1, run
+  ``clk`` for 16 cycles, then hold ``rst_n`` and ``reg_rst_n`` high and shift
+  on ``test_clk``. The 18 chains are given in the interface document.
+- Into BIST: assert ``rst_n``, set ``mbist_mode`` to 1, keep ``rst_n`` low for
+  16 cycles, release it, wait for init_done and start BIST through the
+  register port.
+- Back to func: assert ``rst_n``, set all three pins to 0, keep ``rst_n`` low
+  for 16 cycles and release it.
+
+Physical
+--------
+
+- Outline about 704 x 282 um, every height a whole number of 0.27 um rows.
+- Wide ports on the south edge in the interface order, register and test
+  pins on the west edge. Inputs assume a ``BUFx2_ASAP7_75t_L`` driver, and the
+  outputs are timed into 4 fF (10 fF on miss, fill and invalidate).
+- The block routes signals on M1 to M7, and M8 and M9 carry only its power
+  grid. The chip routes no signal over the block.
+- Supply comes from bumps on a 50 um pitch over the whole block, VDD and VSS
+  in a checkerboard. The block's static IR budget (3% per rail at 1.25 times
+  its full-load power) runs from the bumps to the cells, so the package and
+  bumps must hold their own drop outside it.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout and the installed
+tools and collects them under ``build/handoff/<level>/`` (``build/`` is the
+build folder, never committed). The top level is ``kindersley_tlb``, and the
+slice views are handed over as well because the top's GDS and netlist
+instantiate them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - view
+     - file
+     - content
+   * - GDS
+     - ``kindersley_tlb.gds``
+     - full layout, slices and SRAM macros merged in
+   * - LEF
+     - ``kindersley_tlb.lef``
+     - abstract: outline, pins, obstructions on M1 to M7, supply on M8 and M9
+   * - Liberty
+     - ``kindersley_tlb_slow.lib``, ``kindersley_tlb_fast.lib``
+     - timing views at the slow and fast corners, from the routed block
+   * - netlist
+     - ``kindersley_tlb.v``
+     - routed netlist with scan chains, fill and tap cells left out
+   * - SPEF
+     - ``kindersley_tlb_slow.spef``, ``kindersley_tlb_fast.spef``
+     - extracted parasitics at both corners
+   * - SDC
+     - ``kindersley_tlb_func.sdc``, ``kindersley_tlb_shift.sdc``, ``kindersley_tlb_bist.sdc``
+     - constraints of the three modes, with the port budgets of the interface document
+
+The SRAM macros' views are typical-only. Timing and power figures that rest on
+them are estimates, and the Liberty view of the block inherits that. The
+README gives the state of sign-off and the measured figures against the
+targets.
