@@ -147,7 +147,7 @@ Found while writing the specification and the models
      - Skewed row and spill folds, with ``va[21]`` left out of the 2 MB row and the spill row.
      - ``test=random,seed=1`` and ``test=random,seed=2`` against the reference model, which computes the folds as the package does
    * - F4
-     - Requests A (owner of slot 3) and B wait on one fill. A is answered first, its entry is reused by C, which misses on another page with slot 3, and C's fill answers B.
+     - Requests A (owner of slot 3) and B wait on one fill. A is answered first and its entry is reused by a new request C, which misses and takes slot 3 while the first miss on slot 3 is still open, so two misses share one tag.
      - serious
      - The request that owns the slot is answered last.
      - ``make model`` (pipeline), ``test=miss_fill``

@@ -647,7 +647,7 @@ Edge 0 is the first ``reg_clk`` edge that samples ``reg_rst_n`` low.
 ``reg_ack`` is 0 after edge 2 and stays 0 while the reset lasts.
 
 A register port reset alone does not touch the core function or the register
-contents. An open access is abandoned: a write may or may not have been
+contents. An open access is abandoned, and a write may or may not have been
 performed, and a read has no effect. After the reset the master starts again
 with ``reg_req`` low. ``reg_req`` may rise in the first ``reg_clk`` cycle
 after ``reg_rst_n`` rises, and that access completes normally.
@@ -707,7 +707,7 @@ case marked free may end either way, and both ways are correct.
    * - A hit and a miss on one page
      - A request that arrives after the fill was written hits and can respond before an older request that waits for the answer from the same fill. The order is free.
    * - A fill and a lookup of its page in flight
-     - The lookup is answered once: from the fill when it merged, from the array when it was retried after the fill, or by a new miss when the fill was not written.
+     - The lookup is answered once, from the fill when it merged, from the array when it was retried after the fill, or by a new miss when the fill was not written.
    * - A fill and an invalidate on one row or one 2 MB region (review R1, R2)
      - The slice runs one of them at a time. An invalidate waits for a fill already being written, and that fill writes no entry (new page or victim) that the invalidate covers. No fill starts while the invalidate is open in that slice. Misses covered by the invalidate are marked when the slice takes it, including misses whose fill is already waiting in the slice, and their fills are not written. After ``inv_done`` nothing covered can be found.
    * - A fill whose victim belongs to another region or context (review R3)
@@ -723,7 +723,7 @@ case marked free may end either way, and both ways are correct.
    * - A counter event and a clearing write on one edge
      - The event is counted after the clear.
    * - ERR_INJECT armed while a fill of that slice is being written
-     - Free: the error goes into that fill's entry or the next one.
+     - Free. The error goes into that fill's entry or the next one.
    * - A register access during a core reset
      - Stays open and is performed on the reset register file after edge R + 3.
    * - A register access during a register port reset
@@ -733,7 +733,7 @@ case marked free may end either way, and both ways are correct.
    * - Responses of one port from one slice
      - Hits leave in request order. A request that missed or was retried can be overtaken by later hits.
    * - A fill after a core reset for a miss from before it (second review, S1)
-     - Outside the protocol: the walker must be reset with ``rst_n`` or cancel its earlier walks. The block still drops a fill whose tag has no outstanding miss or whose ctx or vpn differ.
+     - Outside the protocol, because the walker must be reset with ``rst_n`` or cancel its earlier walks. The block still drops a fill whose tag has no outstanding miss or whose ctx or vpn differ.
    * - The fill port and the miss port
      - Never wait for each other.
    * - A BIST start before the array clear has finished
@@ -885,10 +885,10 @@ output is registered.
      - 1
      - level until the next start or reset
 
-The slice's own outputs follow the pin rules above: ``rsp_valid`` and
+The slice's own outputs follow the pin rules above. ``rsp_valid`` and
 ``miss_valid`` hold with stable data until taken, and the pulse outputs are
 high for one cycle per event. ``busy`` is high whenever anything in the slice
-is not idle: every reset stage, the array clear, BIST, a queue entry, a fill
+is not idle, which means every reset stage, the array clear, BIST, a queue entry, a fill
 buffer entry, an invalidate, the response buffer, a pending miss, and a cycle
 in which a pulse output is high. No lane, fill or invalidate valid reaches a
 slice in a cycle in which its root gate enable was low.

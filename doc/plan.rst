@@ -196,10 +196,10 @@ Slice, bank and spill row depend only on ``va[48:21]`` and the context, so
 every page size of an address reaches the same slice and the same spill row,
 and a fill can find the spill copy of any page it writes. The row folds are
 skewed (each group of 8 or 6 source bits is rotated by one more bit than the
-group before). With plain folds the spill row and the slice were correlated:
-slice bit j equals spill bits j and j + 3 XORed, so one slice could reach only
-8 of its 64 spill rows, and the plain 2 MB row reached only 128 of 256 rows
-within one slice and bank. ``va[21]`` is left out of the 2 MB row and the spill
+group before). With plain folds the spill row and the slice were correlated,
+since slice bit j equals spill bits j and j + 3 XORed. One slice could then
+reach only 8 of its 64 spill rows, and the plain 2 MB row reached only 128 of
+256 rows within one slice and bank. ``va[21]`` is left out of the 2 MB row and the spill
 row because within one slice it is fixed by the other bits of the slice fold.
 
 The folds set a capacity limit that we accept. All 4 KB pages of one 2 MB
@@ -278,8 +278,8 @@ Edges are counted from the request handshake, with no contention and
 The hit latency is 8 cycles against the requirement of 11. The three spare
 cycles are kept for stages that placed timing shows to be too long (issue
 select, the allocator, the spine crossings), and every use of one is recorded
-in the run records. A request that arrives at a slice with an empty queue
-issues straight from its lane register (bypass), lane 0 first.
+in the run records. A request that finds no older ready entry in its slice issues
+straight from its lane register (bypass), lane 0 first.
 
 Credit loop and queue depth
 ---------------------------
@@ -332,7 +332,7 @@ Issue
 The slice issues one operation a cycle. The candidates, highest first:
 
 - the locked sequencer (array clear, BIST, invalidate, fill, parity clear),
-- answers to requests that wait on a fill that has been written or dropped,
+- answers to the requests that wait on a fill whose sequence has ended,
 - the oldest ready queue entry,
 - the lane registers (bypass), lane 0 first.
 
@@ -366,8 +366,8 @@ A fill enters the two-entry fill buffer (the fill router sends only with a
 credit, and ``fill_credit`` returns one when an entry is freed). The slice
 drops and counts a fill whose slot has no outstanding miss, or whose context
 or vpn differ from that miss. A faulted fill, a fill with size 3, and a fill
-whose miss has been marked skip the array and go straight to the answers.
-Every other fill runs a locked sequence:
+whose miss has been marked write nothing and only answer. Every other fill
+runs a locked sequence:
 
 1. Read the target row (bank and row of the fill's size) and the new page's
    spill row.
@@ -527,7 +527,7 @@ the minimum lengths are given in the interface document.
 
 On release (edge R first samples ``rst_n`` high) the same chain runs one
 edge per stage. The top logic runs from R + 3, the slices from about R + 6.
-Each slice then clears its array in one locked sequence: banks 0 and 1 (256
+Each slice then clears its array in one locked sequence, banks 0 and 1 (256
 cycles), banks 2 and 3 (256 cycles), then the spill array (64 cycles). That
 is 576 cycles. When all eight slices report ``init_done``, the top raises the
 lookup, fill and invalidate readies, about 585 cycles after R.
@@ -634,7 +634,7 @@ full rate. It is one of the critical paths of the top. An RTL assertion checks
 that no lane, fill or invalidate valid reaches a slice in a cycle whose gate
 enable was low.
 
-``busy`` is high whenever anything in the slice is not idle: a reset stage,
+``busy`` is high whenever anything in the slice is not idle, which means a reset stage,
 the array clear, BIST, a queue entry, a fill buffer entry, an invalidate,
 the response buffer, a pending miss, and every cycle in which a pulse output
 (``credit_return``, ``fill_credit``, ``inv_done``, ``parity_error``) is high.
@@ -650,8 +650,8 @@ power target rests on the gates inside the slices.
 Test
 ----
 
-Scan is full, with 18 chains: ``scan_in[1:0]`` and ``scan_out[1:0]`` for the
-top's own flops, and ``scan_in[2k+3:2k+2]`` and ``scan_out[2k+3:2k+2]`` for
+Scan is full, with 18 chains. ``scan_in[1:0]`` and ``scan_out[1:0]`` serve the
+top's own flops, and ``scan_in[2k+3:2k+2]`` and ``scan_out[2k+3:2k+2]`` serve
 slice k. The RTL ties ``scan_out`` low. The flow swaps the flops for scan flops
 after the floorplan and stitches the chains by location after the first
 global placement, at each level. A chain never ends on the first stage of a
@@ -734,11 +734,9 @@ SRAM pin edges are kept at half density for the hold buffers of the 816 SRAM
 inputs (138 per bank, 264 on the spill array). ``hit_select`` sits above the
 macros, and the queue and lane registers at the pin edge.
 
-South edge pin order, west to east: for each port 0 to 3, ``lk<p>_req_valid``,
-``lk<p>_req_ready``, ``lk<p>_req_data``, ``lk<p>_rsp_valid``,
-``lk<p>_rsp_ready``, ``lk<p>_rsp_data``, then ``miss_valid``, ``miss_ready``,
-``miss_data``, ``fill_valid``, ``fill_ready``, ``fill_data``, ``inv_valid``,
-``inv_ready``, ``inv_data``, ``inv_done``. These are 759 pins on about 700 um,
+The south edge pins run from west to east in the order of the port table of
+the interface document (ports 0 to 3, each request then response, then miss,
+fill and invalidate). These are 759 pins on about 700 um,
 a pitch of about 0.9 um. The four lookup ports take 528 of them, about 490 um
 of the edge, which is the distance the allocator gathers its slice selects
 from. The 119 register and test pins are on the west edge. A slice has 518
