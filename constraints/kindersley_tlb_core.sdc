@@ -57,7 +57,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# SCAN PORTS
-# Scan data moves only in shift, where test_clk times these ports against their 4 ns budget.
-set_false_path -from [get_ports scan_in*]
+# SCAN OUTPUTS
+# Scan data moves only in shift, where test_clk times these ports against their budget.
 set_false_path -to $scan_outputs

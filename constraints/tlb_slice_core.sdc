@@ -40,7 +40,6 @@ set_output_delay {*}$core_outside -min 0 $arbiter_outputs
 set_input_delay {*}$core_outside -max 640 $arbiter_inputs
 set_input_delay {*}$core_outside -min 0 $arbiter_inputs
 
-# SCAN PORTS
-# Scan data moves only in shift, where test_clk times these ports.
-set_false_path -from [get_ports scan_in]
+# SCAN OUTPUTS
+# Scan data moves only in shift, where test_clk times these ports against their budget.
 set_false_path -to $scan_outputs

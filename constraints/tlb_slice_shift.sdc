@@ -10,6 +10,11 @@ create_clock -name test_clk -period 10000 [get_ports clk]
 
 source [file join [file dirname [info script]] common.sdc]
 
+# SRAM VIEWS
+# The SRAM views are typical only, so their delays carry a 10% derate each way on top of the design's.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+
 # LOADS
 set_load 4 [all_outputs]
 

@@ -18,6 +18,7 @@ file                     content
 ``tlb_slice_func``       functional mode of the slice
 ``tlb_slice_bist``       memory test mode of the slice
 ``tlb_slice_shift``      scan shift mode of the slice (stands alone)
+``tlb_slice_views``      the slice's timing views for the top
 ======================== =========================================================
 
 Port delays are given against the mean clock arrival at the registers, through
@@ -30,16 +31,18 @@ Clocks and modes
 ======= ====================== ========================================================
 mode    clocks                 case analysis
 ======= ====================== ========================================================
-func    core_clk 909 ps on     ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 0
-        ``clk``, reg_clk 10 ns
+func    core_clk 909 ps on     ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 0,
+        ``clk``, reg_clk 10 ns ``scan_in`` 0
         on ``reg_clk``
-bist    as func                ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 1
+bist    as func                ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 1,
+                               ``scan_in`` 0
 shift   test_clk 10 ns on      ``test_mode`` 1, ``scan_en`` 1, ``mbist_mode`` 0
         ``test_clk`` (slice:
         on ``clk``)
 ======= ====================== ========================================================
 
-The mode pins change only while ``rst_n`` is asserted, so case analysis on them is exact. In
+The mode pins change only while ``rst_n`` is asserted, so case analysis on them is exact. The
+scan inputs have no effect while ``scan_en`` is 0, so func and bist hold them too. In
 shift the clock selects pass ``test_clk`` to both clock trees, the gates are open through their
 test enables and the reset synchronizers pass the reset pins straight through. The slice names
 the clock on its ``clk`` pin ``core_clk`` in func and bist and ``test_clk`` in shift, so flat
@@ -157,9 +160,10 @@ reg_clk and core_clk
 ``rst_n`` and ``reg_rst_n``                     the bound keeps the wire to the first stage short
 ``set_false_path -hold`` from      func, bist   hold does not apply to an asynchronous input
 the reset pins
-``set_false_path`` from            func, bist   scan data moves only in shift, where test_clk
-``scan_in``, to ``scan_out``                    times these ports
-case analysis on the mode pins     all          the mode pins are static within a mode
+``set_false_path`` to              func, bist   scan data moves only in shift, where test_clk
+``scan_out``                                    times these ports
+case analysis on the mode pins     all          the mode pins are static within a mode, and
+and ``scan_in``                                 the scan inputs act only in shift
 ================================== ============ ================================================
 
 One core period bounds the register port crossing. The command and the request leave the
@@ -169,11 +173,12 @@ read data at least two ``reg_clk`` edges after the acknowledge. A bound of 909 p
 every bit settled in both directions.
 
 There are no multicycle paths and no clock groups. Scan outputs are tied low in the RTL until the
-flow stitches the chains, so the scan false paths match paths only in a stitched netlist.
+flow stitches the chains, so the false path to them matches paths only in a stitched netlist.
 
 Timing views of the slice
 -------------------------
 
-The top times each slice by the slice's own Liberty. The views are written from the func SDC
-with ``sdc_no_drivers`` set, which leaves out the port drivers, because the model writer would
-otherwise add the clock port's driver into every arc.
+The top times each slice by the slice's own Liberty, one view for every mode of the top. The views
+are therefore written from ``tlb_slice_views.sdc``, which sets no case analysis and no false path,
+so that the functional and the scan arcs are both in the view. It also leaves out the port
+drivers, because the model writer would otherwise add the clock port's driver into every arc.
