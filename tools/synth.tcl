@@ -77,6 +77,10 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
 
+# Port budgets count from the mean clock arrival at the registers, so the clock tree's depth is
+# not charged to the ports here.
+set_clock_latency 0 [all_clocks]
+
 if {$units} {
     synthesize
     write_netlist $out/$top.v
