@@ -167,7 +167,7 @@ Found while writing the specification and the models
      - The interface states the exception, and the integration notes require the L2 crossbar and the walker to accept it.
      - ``test=resets``
    * - F8
-     - With a ``rst_n`` pulse of fewer than 6 cycles the top leaves reset before every slice has entered it, sees ``init_done`` still high from before, and raises the readies into slices that are about to reset.
+     - With a ``rst_n`` pulse of 3 cycles the top leaves reset before every slice has entered it, sees ``init_done`` still high from before, and raises the readies into slices that are about to reset.
      - serious
      - Minimum ``rst_n`` low time of 16 core cycles, derived in the specification.
      - ``test=resets`` at the minimum length, alone and with ``reg_rst_n``

@@ -546,15 +546,16 @@ Minimum lengths
 ~~~~~~~~~~~~~~~
 
 ``rst_n`` must stay low for 16 core cycles. The reset reaches the deepest
-slice flop 6 edges after it is first sampled (2 synchronizer stages, the top
-and slice distribution registers, 2 stages inside the slice), and the slice's
-``init_done`` low reaches the top's register 2 edges later. The top leaves
-reset 3 edges after the release is sampled. A pulse of 6 cycles therefore
-keeps the top in reset until every slice has entered reset and shown
-``init_done`` low, so the readies cannot rise on stale status. We add one
-edge for an asynchronous release that misses setup and two for spare reset
-stages that placed timing may add, which makes 9, and require 16 to leave
-margin for a slow tester edge.
+slice flop on edge 6 (2 synchronizer stages, the top and slice distribution
+registers, 2 stages inside the slice), and the slice's ``init_done`` is low
+from then on. The top leaves reset 3 edges after the release is first
+sampled, and its first look at the slices' ``init_done`` is on that edge.
+With the release sampled on edge 4 or later, that look (edge 7 or later)
+finds every slice in reset, so the readies cannot rise on the status from
+before the reset. A pulse of 4 cycles is therefore the least that works. We
+add one edge for an asynchronous edge that misses setup and two for spare
+reset stages that placed timing may add, which makes 7, and require 16 to
+leave margin for a slow tester edge.
 
 ``reg_rst_n`` must stay low for 4 ``reg_clk`` cycles. The register side needs
 2 synchronizer stages and one more edge to force ``reg_ack`` low, and one
@@ -836,8 +837,8 @@ Timing margins
 Setup is checked at SS with 5% OCV, 30 ps uncertainty, scan flops and clock
 gates in place.
 
-- The hit stage has the SRAM's clock-to-output of 218 ps (typical-only view,
-  derated 10% to 240 ps) and then the compare of five entries, parity and
+- The hit stage has the SRAM's clock-to-output of 218 ps (an estimate, since
+  the macro view is typical-only, derated 10% to 240 ps) and then the compare of five entries, parity and
   the priority select. 909 ps less 30 ps uncertainty, 240 ps and about 40 ps
   of setup and skew leaves about 600 ps for the logic. The macro's output
   register is the registered bank data. If the stage cannot close, a flop
