@@ -715,7 +715,7 @@ case marked free may end either way, and both ways are correct.
    * - Two fills to one row
      - Written one after the other, in fill port order. For two different pages the first becomes the second's victim and moves to its spill row.
    * - A parity error on a spill row while an invalidate walks it (second review, S2)
-     - The parity clear and the invalidate are run one after the other in either order. The clear reads the row again after it has the slice to itself and clears only the ways that are still bad, so neither restores an entry that the other removed.
+     - The parity clear and the invalidate are run one after the other in either order. The clear reads the row again after it has the slice to itself and writes that row back with the bad way cleared, so neither restores an entry that the other removed. A way that a fill rewrote in between may be cleared too, which only costs a miss.
    * - An invalidate while misses are outstanding
      - Marking as in the Invalidations section. A marked miss's fill answers only the requests merged before the mark.
    * - Two lookups find one bad entry before its clear
