@@ -457,8 +457,9 @@ A fill is taken into the slice named by its tag. The slice drops the fill,
 and counts it in FILL_DROP_COUNT, when its slot holds no outstanding miss
 (a slot number at or above the queue depth included) or when its ctx or vpn
 differ from that miss. A dropped fill has no other effect. Otherwise the fill
-answers every request waiting on the miss and, unless it is a fault or the
-miss was marked by an invalidate, is written into the slice.
+answers every request waiting on the miss. It is written into the slice
+unless it is a fault, its miss was marked by an invalidate, or an invalidate
+still open in the slice covers it.
 
 The fill port never waits for the miss port, and the miss port never waits for
 the fill port. A fill can wait for the lookup responses it produces, so
