@@ -1,0 +1,134 @@
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Every Vt flavour is read so that a netlist may mix them; repair draws on LVT only.
+set vt_suffixes {L SL R}
+set vt_names {L LVT SL SLVT R RVT}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_SL *_R DFFHQx4* DFFLQ* DFFASRHQN* SDFL*}
+
+# MACROS
+set bank_master fakeram_256x128
+set spill_master fakeram7_64x256
+
+# LAYERS
+set min_signal_layer M2
+set min_clock_layer M4
+
+# RUN
+set flow_build $::env(FLOW_BUILD)
+if {[info exists ::env(FLOW_THREADS)]} {
+    set_thread_count $::env(FLOW_THREADS)
+}
+
+# LIBRARIES
+# A level that holds hardened blocks names their views in block_lef and block_liberty(CORNER).
+# The slow corner is SS (0.63 V, 100 C), the fast one FF; the SRAM views are typical only.
+set corner_kits {slow SS fast FF}
+proc read_libraries {corner} {
+    global lib_dir vt_suffixes vt_names bank_master spill_master corner_kits
+    set kit [dict get $corner_kits $corner]
+    foreach vt $vt_suffixes {
+        set name [dict get $vt_names $vt]
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${name}_${kit}_nldm_*.lib*]] 0]
+        }
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_${kit}_nldm_220123.lib
+    }
+    read_liberty $lib_dir/$bank_master.lib
+    read_liberty $lib_dir/$spill_master.lib
+    if {[info exists ::block_liberty($corner)]} {
+        read_liberty $::block_liberty($corner)
+    }
+}
+
+proc read_physical {} {
+    global platform_dir vt_suffixes bank_master spill_master
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt $vt_suffixes {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $platform_dir/lef/$bank_master.lef
+    read_lef $platform_dir/lef/$spill_master.lef
+    if {[info exists ::block_lef]} {
+        read_lef $::block_lef
+    }
+}
+
+# MODES
+# Each mode's constraints time a scene of its own at the slow corner, so that repair sees func and bist together.
+proc read_modes {level modes} {
+    global constraint_dir
+    set libraries [lmap library [get_libs *] {get_name $library}]
+    foreach mode $modes {
+        read_sdc -mode $mode $constraint_dir/${level}_$mode.sdc
+        define_scene $mode -mode $mode -liberty $libraries
+    }
+}
+
+# Wire values and layer settings that every session after the floorplan needs.
+proc set_layer_settings {top_signal_layer} {
+    global platform_dir min_signal_layer min_clock_layer dont_use_cells
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $min_signal_layer-$top_signal_layer -clock $min_clock_layer-$top_signal_layer
+    set_dont_use $dont_use_cells
+}
+
+# STAGE RESULTS
+proc save_stage {level stage} {
+    global flow_build
+    file mkdir $flow_build/$level
+    write_db $flow_build/$level/$stage.odb
+    write_def $flow_build/$level/$stage.def
+}
+
+# Figures of a stage, one "name value" line each, for the run table and the floorplan check.
+proc write_stage_figures {level stage {extra {}}} {
+    global flow_build
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set die [$block getDieArea]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+            if {[$master getType] ne "CORE_WELLTAP"} {
+                incr cells
+            }
+        }
+    }
+    set figures [list \
+        die_width_um [expr {[$die dx] / double($dbu)}] \
+        die_height_um [expr {[$die dy] / double($dbu)}] \
+        core_area_um2 [format %.1f $core_area] \
+        cell_area_um2 [format %.1f $cell_area] \
+        macro_area_um2 [format %.1f $macro_area] \
+        cells $cells \
+        util_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+        signal_layers $::min_signal_layer-$::top_signal_layer]
+    set out [open $flow_build/$level/$stage.figures w]
+    foreach {name value} [concat $figures $extra] {
+        puts $out "$name $value"
+    }
+    close $out
+}
+
+proc timing_figures {mode} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    list ${mode}_setup_ps [format %.1f $setup] ${mode}_tns_ps [format %.1f $tns] ${mode}_hold_ps [format %.1f $hold]
+}

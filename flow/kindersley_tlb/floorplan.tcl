@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_physical
+read_libraries slow
+read_verilog $netlist
+link_design $level
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SLICES
+# u_slice0 to u_slice3 form the south row (R0), u_slice4 to u_slice7 the north row (MX), west to east.
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master && [regexp {(\d+)$} [$inst getName] -> index]} {
+        lappend slices [list $index $inst]
+    }
+}
+set slices [lmap item [lsort -integer -index 0 $slices] {lindex $item 1}]
+if {[llength $slices] != 8} {
+    error "floorplan: expected eight $slice_master, found [llength $slices]"
+}
+set slice_width [expr {[[$db findMaster $slice_master] getWidth] / double($dbu)}]
+set slice_height [expr {[[$db findMaster $slice_master] getHeight] / double($dbu)}]
+set slice_rows [expr {round($slice_height / $row_height)}]
+if {$slice_rows % 2 || abs($slice_rows * $row_height - $slice_height) > 0.001} {
+    error "floorplan: the slice is [format %.3f $slice_height] um high, not an even number of rows"
+}
+
+# DIE AND CORE
+set die_rows [expr {$strip_rows + 2 * $slice_rows + $spine_rows + $north_rows}]
+set die_height [expr {$die_rows * $row_height}]
+set die_sites [expr {int(ceil((2 * $side_margin + 4 * $slice_width + 3 * $slice_channel) / $site_width))}]
+set die_width [expr {$die_sites * $site_width}]
+set core_x0 [expr {$core_margin_sites * $site_width}]
+set core_y0 [expr {$core_margin_rows * $row_height}]
+set core_x1 [expr {$die_width - $core_x0}]
+set core_y1 [expr {$die_height - $core_y0}]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, $die_rows rows"
+
+# SLICE PLACEMENT
+set south_y [expr {$strip_rows * $row_height}]
+set north_y [expr {($strip_rows + $slice_rows + $spine_rows) * $row_height}]
+set halo [expr {round($slice_halo * $dbu)}]
+foreach inst $slices index {0 1 2 3 4 5 6 7} {
+    set column [expr {$index % 4}]
+    set x [expr {round(($side_margin + $column * ($slice_width + $slice_channel)) / $site_width) * $site_width}]
+    if {$index < 4} {
+        place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation R0 -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation MX -exact
+    }
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# TAPS
+# The 12 um channels between slices are narrower than the tap step, so their rows get a tap at each end.
+cut_rows -halo_width_x $slice_halo -halo_width_y $slice_halo
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $slice_halo -halo_width_y $slice_halo
+
+source $flow_dir/$level/pins.tcl
+source $flow_dir/$level/pdn.tcl
+
+save_stage $level floorplan
+write_stage_figures $level floorplan [list die_rows $die_rows core_rows [expr {$die_rows - 2 * $core_margin_rows}] \
+    slice_rows $slice_rows spine_rows $spine_rows strip_rows $strip_rows]

@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_libraries slow
+read_db $flow_build/$level/floorplan.odb
+set_layer_settings $top_signal_layer
+
+# SCAN FLOPS
+swap_scan_flops
+read_modes $level {func bist}
+
+# FIRST PLACEMENT
+set placement_density 0.6
+global_placement -density $placement_density
+
+# SCAN CHAINS
+stitch_scan_chains $scan_chains $scan_band_height $synchronizer_first_stages
+buffer_fanout_tree scan_en $scan_enable_buffer $scan_enable_fanout scan_enable
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -routability_driven -skip_initial_place -density $placement_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# FIRST REPAIR
+repair_timing -setup
+detailed_placement
+check_placement
+
+save_stage $level place
+estimate_parasitics -placement
+write_stage_figures $level place [timing_figures both]

@@ -1,0 +1,51 @@
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/common/settings.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/pins.tcl
+
+set level kindersley_tlb
+set top_signal_layer M7
+set netlist $::env(TOP_NETLIST)
+set constraint_dir [file normalize $flow_dir/../constraints]
+
+# SLICE VIEWS
+set slice_master tlb_slice
+set block_lef $flow_build/$slice_master/$slice_master.lef
+set block_liberty(slow) $flow_build/$slice_master/${slice_master}_slow.lib
+set block_liberty(fast) $flow_build/$slice_master/${slice_master}_fast.lib
+
+# OUTLINE
+# From south to north: the port strip, the south row, the spine, the north row and a margin.
+# Every band is an even number of rows, so both rows of slices sit on the same rail parity.
+set strip_rows 74
+set spine_rows 112
+set north_rows 16
+set side_margin 6.0
+set slice_channel 12.0
+set slice_halo 0.54
+set core_margin_rows 4
+set core_margin_sites 20
+
+# PINS
+set south_pin_layer M5
+set west_pin_layer M4
+set pin_corner 10.0
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set upper_width 1.6
+set upper_pitch 12.5
+set bump_pitch 50.0
+
+# SCAN
+set scan_chains 2
+set scan_band_height 5.4
+set scan_enable_buffer BUFx4f_ASAP7_75t_L
+set scan_enable_fanout 24
+set synchronizer_first_stages {*sync*stage1*}

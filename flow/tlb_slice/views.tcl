@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# One corner a session: with several loaded, every view would get the slow clock-to-output.
+set corner $::env(FLOW_CORNER)
+read_libraries $corner
+read_db $flow_build/$level/place.odb
+set_layer_settings $top_signal_layer
+
+# The model is written without port drivers, which would otherwise add the clock driver into every arc.
+set ::sdc_no_drivers 1
+read_sdc $constraint_dir/${level}_func.sdc
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner $flow_build/$level/${level}_$corner.lib
+
+# The abstract blocks M1 to M6 over the whole block, so the top crosses it on M7 only.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $flow_build/$level/$level.lef
+}

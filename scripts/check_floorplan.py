@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import re
+import sys
+
+ROW_HEIGHT = 0.27
+SLICE_UTIL = (53.0, 4.0)
+SYNCHRONIZER_FIRST_STAGES = ["*sync*stage1*"]
+SIGNAL_LAYERS = {"tlb_slice": "M2-M6", "kindersley_tlb": "M2-M7"}
+SUPPLY_ONLY_LAYERS = {"M8", "M9"}
+SCAN_CHAINS = 2
+
+
+# DEF READING
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "rows": [], "blockages": 0, "nets": {}, "special_layers": {}}
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) for value in die.groups())
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) ", text, re.M):
+        design["rows"].append((int(match.group(1)), int(match.group(2))))
+
+    section = lambda name: re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+    components = section("COMPONENTS")
+    for entry in components.group(1).split(";") if components else []:
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", rest)
+        design["components"][unescape(name)] = {
+            "master": master,
+            "place": (int(place.group(1)), int(place.group(2))) if place else None,
+            "orient": place.group(3) if place else None,
+            "halo": "+ HALO" in rest,
+        }
+
+    pins = section("PINS")
+    for entry in pins.group(1).split(";") if pins else []:
+        match = re.search(r"-\s+(\S+)\s+\+ NET", entry)
+        if not match:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        shape = re.search(r"\+ LAYER \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        box = None
+        if place and shape:
+            x, y = int(place.group(1)), int(place.group(2))
+            x0, y0, x1, y1 = (int(value) for value in shape.groups())
+            box = (x + x0, y + y0, x + x1, y + y1)
+        design["pins"][match.group(1)] = {
+            "special": "+ SPECIAL" in entry,
+            "layers": set(re.findall(r"\+ LAYER (\w+)", entry)),
+            "place": (int(place.group(1)), int(place.group(2))) if place else None,
+            "box": box,
+        }
+
+    blockages = section("BLOCKAGES")
+    if blockages:
+        design["blockages"] = len(re.findall(r"- PLACEMENT", blockages.group(1)))
+
+    special = section("SPECIALNETS")
+    for entry in special.group(1).split(";") if special else []:
+        match = re.search(r"-\s+(\S+)", entry)
+        if match:
+            layers = set(re.findall(r"(?:ROUTED|NEW) (\w+) ", entry))
+            design["special_layers"].setdefault(match.group(1), set()).update(layers)
+
+    nets = section("NETS")
+    for entry in nets.group(1).split(";") if nets else []:
+        match = re.search(r"-\s+(\S+)", entry)
+        if match:
+            design["nets"][unescape(match.group(1))] = [
+                (unescape(owner), pin) for owner, pin in re.findall(r"\( (\S+) (\S+) \)", entry)
+            ]
+    return design
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_figures(path):
+    figures = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) == 2:
+            figures[words[0]] = words[1]
+    return figures
+
+
+# CHECKS
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def check(self, ok, what):
+        print(("ok    " if ok else "MISS  ") + what)
+        if not ok:
+            self.misses += 1
+
+
+def check_rows(design, report, dbu):
+    die_rows = (design["die"][3] - design["die"][1]) / (ROW_HEIGHT * dbu)
+    report.check(abs(die_rows - round(die_rows)) < 1e-6 and round(die_rows) % 2 == 0,
+                 f"die height is an even number of rows ({die_rows:g})")
+    heights = sorted({y for _, y in design["rows"]})
+    if not heights:
+        report.check(False, "the design has placement rows")
+        return None
+    core_rows = (heights[-1] - heights[0]) / (ROW_HEIGHT * dbu) + 1
+    report.check(abs(core_rows - round(core_rows)) < 1e-6 and round(core_rows) % 2 == 0,
+                 f"core is an even number of rows ({core_rows:g})")
+    return heights[0]
+
+
+def check_chains(design, report, patterns):
+    by_net = design["nets"]
+    net_of = {}
+    for net, pins in by_net.items():
+        for owner, pin in pins:
+            net_of[(owner, pin)] = net
+    scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
+    plain_flops = [name for name, component in design["components"].items()
+                   if re.match(r"DFF[HL]Q", component["master"])]
+    report.check(not plain_flops, f"every flop is a scan flop ({len(plain_flops)} plain)")
+
+    chained = set()
+    for chain in range(SCAN_CHAINS):
+        net = net_of.get(("PIN", f"scan_in[{chain}]"))
+        order = []
+        ends = False
+        while net is not None:
+            loads, ports = chain_loads(design, net_of, net, scan_flops)
+            if f"scan_out[{chain}]" in ports:
+                ends = True
+            if len(loads) != 1 or loads[0] in chained or loads[0] in order:
+                break
+            order.append(loads[0])
+            net = net_of.get((loads[0], "QN"))
+        report.check(bool(order) and ends, f"chain {chain} runs from scan_in[{chain}] through {len(order)} flops to scan_out[{chain}]")
+        if order:
+            last = order[-1]
+            report.check(not any(fnmatch.fnmatchcase(last, pattern) for pattern in patterns),
+                         f"chain {chain} does not end on a synchronizer's first stage ({last})")
+        chained.update(order)
+    report.check(scan_flops and chained == scan_flops,
+                 f"all {len(scan_flops)} scan flops are in the chains ({len(chained)} chained)")
+
+
+# Scan inputs and ports that a net reaches, through the buffers and inverters that repair put on it.
+def chain_loads(design, net_of, net, scan_flops):
+    loads, ports, seen, todo = [], set(), set(), [net]
+    while todo:
+        net = todo.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for owner, pin in design["nets"].get(net, []):
+            if owner == "PIN":
+                ports.add(pin)
+            elif pin == "SI" and owner in scan_flops:
+                loads.append(owner)
+            elif pin == "A" and re.match(r"(BUF|INV|HB)", design["components"].get(owner, {}).get("master", "")):
+                output = net_of.get((owner, "Y"))
+                if output is not None:
+                    todo.append(output)
+    return loads, ports
+
+
+def check_layers(design, figures, report, level):
+    report.check(figures.get("signal_layers") == SIGNAL_LAYERS[level],
+                 f"signal layers {figures.get('signal_layers')} (plan {SIGNAL_LAYERS[level]})")
+    top = int(SIGNAL_LAYERS[level].split("-M")[1])
+    high_pins = [name for name, pin in design["pins"].items()
+                 if not pin["special"] and any(int(layer[1:]) > top for layer in pin["layers"] if layer.startswith("M"))]
+    report.check(not high_pins, f"no signal pin above M{top} ({len(high_pins)})")
+    for net, layers in design["special_layers"].items():
+        if net not in ("VDD", "VSS"):
+            report.check(not layers & SUPPLY_ONLY_LAYERS, f"special net {net} keeps off M8 and M9")
+    signal_special = [net for net, layers in design["special_layers"].items()
+                      if net not in ("VDD", "VSS") and layers & SUPPLY_ONLY_LAYERS]
+    report.check(not signal_special, "M8 and M9 carry supply only")
+
+
+def check_slice(design, figures, report):
+    dbu = design["dbu"]
+    utilization = float(figures.get("util_pct", "nan"))
+    report.check(abs(utilization - SLICE_UTIL[0]) <= SLICE_UTIL[1],
+                 f"utilization {utilization:.1f}% is within {SLICE_UTIL[1]:g} points of {SLICE_UTIL[0]:g}%")
+    core_bottom = check_rows(design, report, dbu)
+
+    banks = sorted((name for name, c in design["components"].items() if c["master"] == "fakeram_256x128"),
+                   key=natural_key)
+    spills = [name for name, c in design["components"].items() if c["master"] == "fakeram7_64x256"]
+    report.check(len(banks) == 4 and len(spills) == 1, f"four banks and one spill array ({len(banks)}, {len(spills)})")
+    orients = [design["components"][name]["orient"] for name in banks + spills]
+    report.check(orients == ["FN", "N", "FN", "N", "N"],
+                 f"bank pairs face their channels, spill array R0 ({' '.join(str(o) for o in orients)})")
+    for name in banks + spills:
+        component = design["components"][name]
+        report.check(component["halo"], f"{name} has a halo")
+        report.check(component["place"] is not None and component["place"][1] == core_bottom,
+                     f"{name} stands on the south edge of the core")
+    report.check(design["blockages"] > 0, f"placement keep-outs present ({design['blockages']})")
+
+    top = design["die"][3]
+    signal_pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    off_north = [name for name, pin in signal_pins.items() if pin["box"] is None or pin["box"][3] != top]
+    report.check(signal_pins and not off_north, f"all {len(signal_pins)} signal pins on the north edge ({len(off_north)} off)")
+    clock = signal_pins.get("clk")
+    middle = (design["die"][0] + design["die"][2]) / 2
+    report.check(clock is not None and clock["place"] is not None and abs(clock["place"][0] - middle) <= 0.01 * middle,
+                 "clock pin at the middle of the north edge")
+
+
+def check_top(design, figures, report):
+    dbu = design["dbu"]
+    core_bottom = check_rows(design, report, dbu)
+    for key in ("slice_rows", "spine_rows"):
+        value = int(figures.get(key, "1"))
+        report.check(value % 2 == 0, f"{key.replace('_', ' ')} even ({value})")
+
+    slices = {name: c for name, c in design["components"].items() if c["master"] == "tlb_slice"}
+    report.check(sorted(slices) == [f"u_slice{index}" for index in range(8)], f"eight slices ({len(slices)})")
+    for index in range(8):
+        component = slices.get(f"u_slice{index}")
+        if component is None:
+            continue
+        expected = "N" if index < 4 else "FS"
+        report.check(component["orient"] == expected, f"u_slice{index} is {component['orient']} (plan {expected})")
+        report.check(component["halo"], f"u_slice{index} has a halo")
+        rows = (component["place"][1] - core_bottom) / (ROW_HEIGHT * dbu)
+        report.check(abs(rows - round(rows)) < 1e-6 and round(rows) % 2 == 0,
+                     f"u_slice{index} starts an even number of rows above the core edge ({rows:g})")
+    if len(slices) == 8:
+        report.check(max(slices[f"u_slice{i}"]["place"][1] for i in range(4))
+                     < min(slices[f"u_slice{i}"]["place"][1] for i in range(4, 8)), "u_slice0 to 3 form the south row")
+
+    south = sorted((pin["box"][0], name) for name, pin in design["pins"].items()
+                   if not pin["special"] and pin["box"] and pin["box"][1] == design["die"][1])
+    west = {name for name, pin in design["pins"].items()
+            if not pin["special"] and pin["box"] and pin["box"][0] == design["die"][0]}
+    expected_south = south_edge_order()
+    report.check([name for _, name in south] == expected_south,
+                 f"south edge holds the {len(expected_south)} wide-port pins in the crossbar's order ({len(south)} there)")
+    expected_west = west_edge_ports()
+    report.check(west == expected_west, f"west edge holds the {len(expected_west)} register and test pins ({len(west)} there)")
+
+
+# PORT ORDER
+def bus(name, width):
+    return [f"{name}[{bit}]" for bit in range(width)]
+
+
+def south_edge_order():
+    order = []
+    for port in range(4):
+        order += [f"lk{port}_req_valid", f"lk{port}_req_ready"] + bus(f"lk{port}_req_data", 72)
+        order += [f"lk{port}_rsp_valid", f"lk{port}_rsp_ready"] + bus(f"lk{port}_rsp_data", 56)
+    order += ["miss_valid", "miss_ready"] + bus("miss_data", 64)
+    order += ["fill_valid", "fill_ready"] + bus("fill_data", 96)
+    order += ["inv_valid", "inv_ready"] + bus("inv_data", 64) + ["inv_done"]
+    return order
+
+
+def west_edge_ports():
+    ports = ["clk", "rst_n", "reg_clk", "reg_rst_n", "reg_req", "reg_write", "reg_ack",
+             "test_clk", "test_mode", "scan_en", "mbist_mode"]
+    ports += bus("reg_addr", 8) + bus("reg_wdata", 32) + bus("reg_rdata", 32) + bus("scan_in", 18) + bus("scan_out", 18)
+    return set(ports)
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks a placed level's DEF and figures against the floorplan and scan targets.")
+    parser.add_argument("level", choices=sorted(SIGNAL_LAYERS))
+    parser.add_argument("def_file")
+    parser.add_argument("figures")
+    args = parser.parse_args()
+
+    design = read_def(args.def_file)
+    figures = read_figures(args.figures)
+    report = Report()
+    if args.level == "tlb_slice":
+        check_slice(design, figures, report)
+    else:
+        check_top(design, figures, report)
+    check_chains(design, report, SYNCHRONIZER_FIRST_STAGES)
+    check_layers(design, figures, report, args.level)
+    print(f"{args.level}: {report.misses} misses")
+    return 1 if report.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
