@@ -26,6 +26,7 @@ module fill_control
   input  logic [DEPTH*CTX_W-1:0]  entry_ctx,
 
   // LOCK
+  input  logic                    inv_active,
   output logic                    lock_request,
   input  logic                    lock_grant,
 
@@ -316,16 +317,20 @@ module fill_control
     case (state)
       IDLE: begin
         if (buffer_valid[head]) begin
-          if (tag_match) begin
+          if (!tag_match) begin
+            pop = 1'b1;
+          end else if (install) begin
             state_next = LOCK;
           end else begin
-            pop = 1'b1;
+            state_next = RELEASE;
           end
         end
       end
       LOCK: begin
         if (lock_grant) begin
-          state_next = install ? READ : RELEASE;
+          state_next = READ;
+        end else if (!install) begin
+          state_next = RELEASE;
         end
       end
       READ: begin
@@ -364,7 +369,8 @@ module fill_control
     end
   end
 
-  assign lock_request = (state == LOCK) | (state == READ) | (state == WRITE) | (state == VICTIM_READ) | (state == VICTIM_WRITE);
+  // No fill starts while an invalidate is open; its mark may still stop the write.
+  assign lock_request = ((state == LOCK) & (lock_grant | (install & ~inv_active))) | (state == READ) | (state == WRITE) | (state == VICTIM_READ) | (state == VICTIM_WRITE);
   assign convert_valid = state == RELEASE;
   assign convert_slot = fill_slot;
 

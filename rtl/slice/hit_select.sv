@@ -147,8 +147,8 @@ module hit_select
   logic hit;
 
   for (genvar size = 0; size < 3; size++) begin : g_size
-    assign size_match[size] = bank_match[2'(issue_base + 2'(size))];
-    assign size_bad[size] = bank_bad[2'(issue_base + 2'(size))];
+    assign size_match[size] = lookup & bank_match[2'(issue_base + 2'(size))];
+    assign size_bad[size] = lookup & bank_bad[2'(issue_base + 2'(size))];
   end
 
   assign size_select[0] = size_match[0];
@@ -220,7 +220,7 @@ module hit_select
   logic result_clk;
   logic any_bad;
 
-  assign any_bad = |size_bad | |way_bad;
+  assign any_bad = lookup & (|size_bad | |way_bad);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -27,7 +27,6 @@ module lookup_index
   output logic [4:0]              lock_owner,
 
   // DOWNSTREAM
-  input  logic                    result_lookup,    // hit result register holds a lookup
   input  logic                    result_respond,   // hit result register pushes a response
   input  logic [2:0]              response_count,
 
@@ -60,6 +59,7 @@ module lookup_index
 
   // LOCK ARBITRATION
   // The lock is granted only once no lookup sits between issue and the hit result register.
+  // Sequencers act from the cycle after the grant, when the last lookup's result has been applied.
   logic lock_held;
   logic owner_active;
   logic drained;
@@ -67,7 +67,7 @@ module lookup_index
 
   assign lock_held = |lock_owner;
   assign owner_active = |(lock_owner & lock_request);
-  assign drained = ~(issue_valid & ~issue_answer) & ~result_lookup;
+  assign drained = ~(issue_valid & ~issue_answer);
 
   always_comb begin
     lock_next = '0;
@@ -91,21 +91,20 @@ module lookup_index
   end
 
   // ISSUE SELECT
-  // Hold back whenever the ops in flight could overfill the response buffer.
+  // Hold back whenever the ops in flight could overfill the response buffer, and stop
+  // every issue while a sequencer asks for the lock so that it waits at most one cycle.
   logic room;
-  logic answer_allowed;
-  logic lookup_allowed;
+  logic issue_allowed;
   logic issue_queue;
   logic issue_next;
   logic [1:0] bypass_lane;
   logic [LANE_W-1:0] bypass_data;
 
   assign room = (4'(response_count) + 4'(issue_valid) + 4'(result_respond)) < 4'(RESPONSE_DEPTH);
-  assign answer_allowed = ~lock_held & room;
-  assign lookup_allowed = answer_allowed & ~|lock_request;
+  assign issue_allowed = ~lock_held & ~|lock_request & room;
 
-  assign issue_queue = pick_answer ? answer_allowed : (pick_lookup & lookup_allowed);
-  assign bypass_valid = ~pick_answer & ~pick_lookup & (|lane_valid) & lookup_allowed;
+  assign issue_queue = (pick_answer | pick_lookup) & issue_allowed;
+  assign bypass_valid = ~pick_answer & ~pick_lookup & (|lane_valid) & issue_allowed;
   assign pick_take = issue_queue;
   assign issue_next = issue_queue | bypass_valid;
 

@@ -23,6 +23,8 @@ module miss_control
   input  logic [SLOT_W-1:0]      result_entry,
 
   // INVALIDATE
+  input  logic                   inv_valid,
+  input  logic [SINV_W-1:0]      inv_data,
   input  logic                   inv_active,
   input  logic [1:0]             inv_op,
   input  logic [CTX_W-1:0]       inv_ctx,
@@ -50,6 +52,16 @@ module miss_control
   logic [DEPTH-1:0] inv_cover;
   logic [DEPTH-1:0] create;
   logic [DEPTH-1:0] clear;
+  logic marking;
+  logic [1:0] mark_op;
+  logic [CTX_W-1:0] mark_ctx;
+  logic [27:0] mark_region;
+
+  // The arriving invalidate marks in the cycle it is taken, the open one until it ends.
+  assign marking = inv_valid | inv_active;
+  assign mark_op = inv_valid ? inv_data[SINV_OP_LSB +: 2] : inv_op;
+  assign mark_ctx = inv_valid ? inv_data[SINV_CTX_LSB +: CTX_W] : inv_ctx;
+  assign mark_region = inv_valid ? inv_data[SINV_VPN_LSB + 9 +: 28] : inv_vpn[36:9];
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic [VPN_W-1:0] vpn;
@@ -62,10 +74,10 @@ module miss_control
     assign clear[slot] = clear_valid & (clear_slot == SLOT_W'(slot));
     assign merge_candidate[slot] = (ctx == issue_ctx) & (vpn == issue_vpn) & ((miss_outstanding[slot] & ~miss_marked[slot]) | create[slot]);
 
-    assign ctx_equal = ctx == inv_ctx;
+    assign ctx_equal = ctx == mark_ctx;
     always_comb begin
-      case (inv_op)
-        INV_ADDR: inv_cover[slot] = ctx_equal & (vpn[36:9] == inv_vpn[36:9]);
+      case (mark_op)
+        INV_ADDR: inv_cover[slot] = ctx_equal & (vpn[36:9] == mark_region);
         INV_CTX: inv_cover[slot] = ctx_equal;
         default: inv_cover[slot] = 1'b1;
       endcase
@@ -88,7 +100,7 @@ module miss_control
   logic [DEPTH-1:0] marked_next;
 
   assign outstanding_next = (miss_outstanding | create) & ~clear;
-  assign marked_next = outstanding_next & (miss_marked | (inv_active ? inv_cover : '0));
+  assign marked_next = outstanding_next & (miss_marked | (marking ? inv_cover : '0));
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -32,7 +32,7 @@ module request_queue
 
   // FILL ANSWERS
   input  logic                    convert_valid,
-  input  logic [SLOT_W-1:0]       convert_slot,
+  input  logic [SLOT_W-1:0]       convert_slot,     // also the slot being answered
   output logic                    answer_pending,
 
   // CONTENTS
@@ -122,17 +122,26 @@ module request_queue
   end
 
   // ISSUE PICK
-  // Answers for an arrived fill go first, then the oldest ready lookup.
+  // Answers for an arrived fill go first, then the oldest ready lookup. The entry that
+  // owns the slot is answered last, because once it is freed its index can carry a new
+  // miss while other requests still wait on the old one.
   logic [DEPTH-1:0] oldest_ready;
   logic [DEPTH-1:0] first_answer;
   logic [DEPTH-1:0] pick_onehot;
+  logic [DEPTH-1:0] answer_order;
+  logic [DEPTH-1:0] owner;
   logic [DEPTH:0]   answer_below;
 
+  for (genvar i = 0; i < DEPTH; i++) begin : g_owner
+    assign owner[i] = convert_slot == SLOT_W'(i);
+  end
+
+  assign answer_order = (|(answer_q & ~owner)) ? (answer_q & ~owner) : answer_q;
   assign answer_below[0] = 1'b0;
   for (genvar i = 0; i < DEPTH; i++) begin : g_pick
     assign oldest_ready[i] = ready_q[i] & ~|(ready_q & older_q[i]);
-    assign first_answer[i] = answer_q[i] & ~answer_below[i];
-    assign answer_below[i+1] = answer_below[i] | answer_q[i];
+    assign first_answer[i] = answer_order[i] & ~answer_below[i];
+    assign answer_below[i+1] = answer_below[i] | answer_order[i];
   end
 
   assign pick_answer = |answer_q;
@@ -290,7 +299,7 @@ module request_queue
   for (genvar lane = 0; lane < PORTS; lane++) begin : g_check
     always_ff @(posedge clk) begin
       if (!reset && lane_valid[lane]) begin
-        assert (|lane_onehot[lane]) else $error("request queue overflow on lane %0d", lane);
+        assert (|lane_onehot[lane] && (lane_onehot[lane] & earlier_alloc[lane]) == '0) else $error("request queue overflow on lane %0d", lane);
       end
     end
   end
