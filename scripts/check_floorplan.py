@@ -176,12 +176,9 @@ def check_layers(design, figures, report, level):
     high_pins = [name for name, pin in design["pins"].items()
                  if not pin["special"] and any(int(layer[1:]) > top for layer in pin["layers"] if layer.startswith("M"))]
     report.check(not high_pins, f"no signal pin above M{top} ({len(high_pins)})")
-    for net, layers in design["special_layers"].items():
-        if net not in ("VDD", "VSS"):
-            report.check(not layers & SUPPLY_ONLY_LAYERS, f"special net {net} keeps off M8 and M9")
     signal_special = [net for net, layers in design["special_layers"].items()
                       if net not in ("VDD", "VSS") and layers & SUPPLY_ONLY_LAYERS]
-    report.check(not signal_special, "M8 and M9 carry supply only")
+    report.check(not signal_special, f"M8 and M9 carry supply only ({' '.join(signal_special) or 'no other net'})")
 
 
 def check_slice(design, figures, report):

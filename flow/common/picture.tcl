@@ -7,8 +7,8 @@ foreach lef [split [string trim [expr {[info exists ::env(PICTURE_LEFS)] ? $::en
 read_def $::env(PICTURE_DEF)
 
 # VIEW
-# Cells, macros, pins and the upper supply straps; rows, tracks, rails and taps only hide the floorplan.
-set hidden {Rows/* Tracks/* Layers/M1 Layers/M2 Layers/V1 Layers/V2 Instances/Physical/* Misc/Labels}
+# Cells, macros and pins; rows, tracks, the supply grid and taps would hide the placement.
+set hidden {Rows/* Tracks/* Nets/Power Nets/Ground Instances/Physical/* Misc/Labels}
 save_image -resolution $::env(PICTURE_RESOLUTION) \
     {*}[concat {*}[lmap control $hidden {list -display_option [list $control false]}]] \
-    [file normalize $::env(PICTURE_PNG)]
+    -display_option {{Misc/Detailed view} true} [file normalize $::env(PICTURE_PNG)]

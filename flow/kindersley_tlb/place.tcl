@@ -29,4 +29,5 @@ check_placement
 
 save_stage $level place
 estimate_parasitics -placement
-write_stage_figures $level place [timing_figures both]
+set slice_rows [expr {round([[[ord::get_db] findMaster $slice_master] getHeight] / ([[ord::get_db_block] getDbUnitsPerMicron] * $row_height))}]
+write_stage_figures $level place [concat [timing_figures both] [list slice_rows $slice_rows spine_rows $spine_rows]]
