@@ -41,3 +41,16 @@ early: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/tlb_slice.toml --early $$slice_input || status=1; \
 	$(SIGNOFF) run signoff/kindersley_tlb.toml --early $(TOP_NETLIST) || status=1; \
 	exit $$status
+
+# CONTINUOUS INTEGRATION
+# Each step runs even after an earlier one failed, so that one run shows every failure.
+CI_STEPS := design-bench slice-place equiv early check-floorplan-slice check-floorplan-bad
+
+.PHONY: ci
+ci:
+	status=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || { echo "=== $$step failed"; status=1; }; \
+	done; \
+	exit $$status

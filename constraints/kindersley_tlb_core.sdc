@@ -58,5 +58,8 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # SCAN OUTPUTS
-# Scan data moves only in shift, where test_clk times these ports against their budget.
+# The chain ends carry nothing outside shift, where test_clk times them against 4 ns. The delay
+# only marks them as outputs of this mode, and the false path then cuts them.
+set_output_delay {*}$core_outside -max 450 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
 set_false_path -to $scan_outputs

@@ -13,13 +13,11 @@ set spine_inputs [get_ports {rst_n lane_valid lane_data fill_valid fill_data inv
 set arbiter_inputs [get_ports {rsp_ready miss_ready}]
 set arbiter_outputs [get_ports {rsp_valid rsp_port miss_valid}]
 set spine_outputs [get_ports {credit_return rsp_data miss_data fill_credit inv_done busy init_done parity_error fill_drop
-                              err_inject_used bist_done bist_fail}]
-set scan_outputs [get_ports scan_out]
+                              err_inject_used bist_done bist_fail scan_out}]
 
 # LOADS
 set_load 4 $arbiter_outputs
 set_load 4 $spine_outputs
-set_load 4 $scan_outputs
 
 source /opt/signoff/sdc.tcl
 
@@ -39,7 +37,3 @@ set_output_delay {*}$core_outside -max 739 $arbiter_outputs
 set_output_delay {*}$core_outside -min 0 $arbiter_outputs
 set_input_delay {*}$core_outside -max 640 $arbiter_inputs
 set_input_delay {*}$core_outside -min 0 $arbiter_inputs
-
-# SCAN OUTPUTS
-# Scan data moves only in shift, where test_clk times these ports against their budget.
-set_false_path -to $scan_outputs

@@ -18,6 +18,12 @@ sdc = ["constraints/kindersley_tlb_shift.sdc"]
 name = "bist"
 sdc = ["constraints/kindersley_tlb_bist.sdc"]
 
+# Scan outputs are cut by a false path outside shift; this budget only names their output delay there.
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.450]
+
 [[macro]]
 name = "tlb_slice"
 lef = "build/flow/tlb_slice/tlb_slice.lef"
