@@ -10,8 +10,9 @@ SLICE_FILES := $(call design_files,designs/tlb_slice.json)
 SLICE_NETLIST := $(SYNTH_DIR)/tlb_slice/tlb_slice.v
 SLICE_SDC := constraints/tlb_slice_func.sdc
 
-# The top sees the slice through the slice's own timing view once the flow has written one,
-# and as a black box at the RTL's port list before that.
+# The top sees the slice through the slice's own timing view where the flow has written one,
+# and as a black box at the RTL's port list before that. The view is read as it stands: a top
+# synthesis never starts the slice's layout.
 TOP_FILES := $(filter-out rtl/slice/%,$(call design_files,design.json))
 TOP_NETLIST := $(SYNTH_DIR)/kindersley_tlb/kindersley_tlb.v
 TOP_SDC := constraints/kindersley_tlb_func.sdc
@@ -32,7 +33,7 @@ $(SLICE_NETLIST): $(SLICE_FILES) $(SLICE_SDC) constraints/tlb_slice_core.sdc con
 	grep -E "FLOW-04[0-2]" $(@D)/synth.log
 	cat $(@D)/vt.txt
 
-$(TOP_NETLIST): $(TOP_FILES) rtl/slice/tlb_slice.sv $(SLICE_LIB) $(TOP_SDC) constraints/kindersley_tlb_core.sdc constraints/common.sdc tools/synth.tcl
+$(TOP_NETLIST): $(TOP_FILES) rtl/slice/tlb_slice.sv $(TOP_SDC) constraints/kindersley_tlb_core.sdc constraints/common.sdc tools/synth.tcl
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(SYNTH) -top kindersley_tlb -out $(@D) -sdc $(TOP_SDC) $(TOP_SLICE) $(TOP_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
