@@ -100,7 +100,8 @@ The lane registers stand at the slice's pin edge, so 339 ps inside is ample. We 
 larger share, since its wires are the long ones.
 
 Spine outputs (``credit_return``, ``rsp_data``, ``miss_data``, ``fill_credit``, ``inv_done``,
-``busy``, ``init_done``, the error and BIST flags): every one comes from a register of the slice,
+``busy``, ``init_done``, the error and BIST flags, and the scan outputs, which are timed like the
+others): every one comes from a register of the slice,
 which is allowed 180 ps from the mean clock arrival to its pin (clock to output 75 ps, an output
 buffer, skew to the mean). The output delay is 879 - 180 = 699 ps.
 
@@ -160,7 +161,7 @@ reg_clk and core_clk
 ``rst_n`` and ``reg_rst_n``                     the bound keeps the wire to the first stage short
 ``set_false_path -hold`` from      func, bist   hold does not apply to an asynchronous input
 the reset pins
-``set_false_path`` to              func, bist   scan data moves only in shift, where test_clk
+``set_false_path`` to the top's    func, bist   scan data moves only in shift, where test_clk
 ``scan_out``                                    times these ports
 case analysis on the mode pins     all          the mode pins are static within a mode, and
 and ``scan_in``                                 the scan inputs act only in shift
@@ -172,8 +173,10 @@ core edges after the request reaches the first synchronizer stage. The register 
 read data at least two ``reg_clk`` edges after the acknowledge. A bound of 909 ps therefore leaves
 every bit settled in both directions.
 
-There are no multicycle paths and no clock groups. Scan outputs are tied low in the RTL until the
-flow stitches the chains, so the false path to them matches paths only in a stitched netlist.
+There are no multicycle paths and no clock groups. The top's scan outputs get a nominal 450 ps
+in func and bist, which the false path then cuts, so that every output has a delay in every mode.
+They are tied low in the RTL until the flow stitches the chains, so the false path matches paths
+only in a stitched netlist or through the slices' views.
 
 Timing views of the slice
 -------------------------
