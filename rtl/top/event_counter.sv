@@ -10,6 +10,7 @@ module event_counter
   output logic [15:0]       count
 );
 
+  logic        clear_q;
   logic [3:0]  added;
   logic [16:0] sum;
   logic [15:0] count_q;
@@ -22,11 +23,20 @@ module event_counter
     end
   end
 
-  assign sum = (clear ? 17'd0 : {1'b0, count_q}) + 17'(added);
+  // The clearing write is registered, so the decode of the register access stays off the adder.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= clear;
+    end
+  end
+
+  assign sum = (clear_q ? 17'd0 : {1'b0, count_q}) + 17'(added);
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (~rst_n | clear | (events != '0)),
+    .enable      (~rst_n | clear_q | (events != '0)),
     .test_enable (test_mode),
     .gated_clk   (count_clk)
   );

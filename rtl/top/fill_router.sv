@@ -68,7 +68,16 @@ module fill_router
   assign send = head_valid & ((head_slice & has_credit) != '0);
   assign send_slice = send ? head_slice : '0;
 
-  always_ff @(posedge clk) begin
+  logic route_clk;
+
+  clock_gate u_route_gate (
+    .clk         (clk),
+    .enable      (~rst_n | send | (valid_q != '0) | (slice_fill_credit != '0)),
+    .test_enable (test_mode),
+    .gated_clk   (route_clk)
+  );
+
+  always_ff @(posedge route_clk) begin
     if (!rst_n) begin
       valid_q <= '0;
       for (int s = 0; s < SLICES; s++) begin

@@ -72,7 +72,7 @@ module kindersley_tlb
 
   // LOOKUP PATH
   logic [PORTS-1:0]        head_valid;
-  logic [SLICES-1:0]       head_slice [PORTS];
+  logic [SLICES-1:0]       head_request [PORTS];
   logic [LANE_W-1:0]       head_data [PORTS];
   logic [PORTS-1:0]        grant;
   logic [PORTS*LANE_W-1:0] lane_data;
@@ -168,7 +168,7 @@ module kindersley_tlb
     .req_ready     (lk0_req_ready),
     .req_data      (lk0_req_data),
     .head_valid    (head_valid[0]),
-    .head_slice    (head_slice[0]),
+    .head_request  (head_request[0]),
     .head_data     (head_data[0]),
     .head_pop      (grant[0])
   );
@@ -183,7 +183,7 @@ module kindersley_tlb
     .req_ready     (lk1_req_ready),
     .req_data      (lk1_req_data),
     .head_valid    (head_valid[1]),
-    .head_slice    (head_slice[1]),
+    .head_request  (head_request[1]),
     .head_data     (head_data[1]),
     .head_pop      (grant[1])
   );
@@ -198,7 +198,7 @@ module kindersley_tlb
     .req_ready     (lk2_req_ready),
     .req_data      (lk2_req_data),
     .head_valid    (head_valid[2]),
-    .head_slice    (head_slice[2]),
+    .head_request  (head_request[2]),
     .head_data     (head_data[2]),
     .head_pop      (grant[2])
   );
@@ -213,7 +213,7 @@ module kindersley_tlb
     .req_ready     (lk3_req_ready),
     .req_data      (lk3_req_data),
     .head_valid    (head_valid[3]),
-    .head_slice    (head_slice[3]),
+    .head_request  (head_request[3]),
     .head_data     (head_data[3]),
     .head_pop      (grant[3])
   );
@@ -223,8 +223,8 @@ module kindersley_tlb
   ) u_request_allocator (
     .clk           (core_clock),
     .rst_n         (core_rst_n),
-    .head_valid    (head_valid),
-    .head_slice    (head_slice),
+    .test_mode     (test_mode),
+    .head_request  (head_request),
     .credit_return (slice_credit_return),
     .grant         (grant)
   );
@@ -234,7 +234,7 @@ module kindersley_tlb
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .head_valid (head_valid),
-    .head_slice (head_slice),
+    .head_request (head_request),
     .head_data  (head_data),
     .grant      (grant),
     .fill_wake  (fill_wake),

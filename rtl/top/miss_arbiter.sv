@@ -26,11 +26,12 @@ module miss_arbiter
   round_robin_arbiter #(
     .WIDTH (SLICES)
   ) u_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (slice_miss_valid),
-    .advance (accept),
-    .grant   (grant)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .request   (slice_miss_valid),
+    .advance   (accept),
+    .grant     (grant)
   );
 
   always_comb begin

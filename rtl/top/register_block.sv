@@ -53,6 +53,40 @@ module register_block
   // WRITE DECODE
   assign write = access & access_write;
 
+  // SLICE STATUS
+  // The slices lie up to the far end of the block, so their pulses and levels are registered here
+  // before any counting or decoding.
+  logic [SLICES-1:0] parity_error_q;
+  logic [SLICES-1:0] fill_drop_q;
+  logic [SLICES-1:0] inject_used_q;
+  logic [SLICES-1:0] slice_done_q;
+  logic [SLICES-1:0] slice_fail_q;
+  logic              status_clk;
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (~rst_n | ({parity_error, fill_drop, err_inject_used, bist_done, bist_fail}
+                            != {parity_error_q, fill_drop_q, inject_used_q, slice_done_q, slice_fail_q})),
+    .test_enable (test_mode),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (!rst_n) begin
+      parity_error_q <= '0;
+      fill_drop_q <= '0;
+      inject_used_q <= '0;
+      slice_done_q <= '0;
+      slice_fail_q <= '0;
+    end else begin
+      parity_error_q <= parity_error;
+      fill_drop_q <= fill_drop;
+      inject_used_q <= err_inject_used;
+      slice_done_q <= bist_done;
+      slice_fail_q <= bist_fail;
+    end
+  end
+
   // SCRATCH
   logic [31:0] scratch_q;
   logic        scratch_clk;
@@ -84,9 +118,18 @@ module register_block
 
   assign bist_begin = write & (access_index == BIST_CTRL_INDEX) & access_wdata[0] & mbist_mode & (bist_state_q == BIST_IDLE);
   assign active_row = (bist_state_q == BIST_SOUTH) ? SOUTH_ROW : ((bist_state_q == BIST_NORTH) ? NORTH_ROW : '0);
-  assign row_finished = (guard_q == 3'd0) & ((bist_done & active_row) == active_row);
+  assign row_finished = (guard_q == 3'd0) & ((slice_done_q & active_row) == active_row);
 
-  always_ff @(posedge clk) begin
+  logic bist_clk;
+
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (~rst_n | bist_begin | (bist_state_q != BIST_IDLE) | (bist_start_q != '0)),
+    .test_enable (test_mode),
+    .gated_clk   (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk) begin
     if (!rst_n) begin
       bist_state_q <= BIST_IDLE;
       guard_q <= '0;
@@ -105,8 +148,8 @@ module register_block
         bist_fail_q <= '0;
         bist_start_q <= SOUTH_ROW;
       end else if (bist_state_q != BIST_IDLE && guard_q == 3'd0) begin
-        bist_done_q <= (bist_done_q & ~active_row) | (bist_done & active_row);
-        bist_fail_q <= (bist_fail_q & ~active_row) | (bist_fail & active_row);
+        bist_done_q <= (bist_done_q & ~active_row) | (slice_done_q & active_row);
+        bist_fail_q <= (bist_fail_q & ~active_row) | (slice_fail_q & active_row);
         if (row_finished && bist_state_q == BIST_SOUTH) begin
           bist_state_q <= BIST_NORTH;
           guard_q <= GUARD_CYCLES;
@@ -135,7 +178,7 @@ module register_block
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .clear     (parity_clear),
-    .events    (parity_error),
+    .events    (parity_error_q),
     .count     (parity_count_q)
   );
 
@@ -144,7 +187,7 @@ module register_block
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .clear     (fill_drop_clear),
-    .events    (fill_drop),
+    .events    (fill_drop_q),
     .count     (fill_drop_count_q)
   );
 
@@ -154,9 +197,18 @@ module register_block
   logic [2:0] inject_slice_q;
   logic       inject_used;
 
-  assign inject_used = err_inject_used[inject_slice_q];
+  assign inject_used = inject_used_q[inject_slice_q];
 
-  always_ff @(posedge clk) begin
+  logic inject_clk;
+
+  clock_gate u_inject_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (write & (access_index == ERR_INJECT_INDEX)) | inject_used),
+    .test_enable (test_mode),
+    .gated_clk   (inject_clk)
+  );
+
+  always_ff @(posedge inject_clk) begin
     if (!rst_n) begin
       inject_arm_q <= 1'b0;
       inject_target_q <= 1'b0;

@@ -6,7 +6,7 @@ module request_spine
   input  logic                     rst_n,
   input  logic                     test_mode,
   input  logic [PORTS-1:0]         head_valid,
-  input  logic [SLICES-1:0]        head_slice [PORTS],
+  input  logic [SLICES-1:0]        head_request [PORTS],
   input  logic [LANE_W-1:0]        head_data [PORTS],
   input  logic [PORTS-1:0]         grant,
   input  logic [SLICES-1:0]        fill_wake,
@@ -25,12 +25,33 @@ module request_spine
   always_comb begin
     lane_wake = '0;
     for (int p = 0; p < PORTS; p++) begin
-      lane_valid_next[p] = grant[p] ? head_slice[p] : '0;
+      lane_valid_next[p] = grant[p] ? head_request[p] : '0;
       lane_wake = lane_wake | lane_valid_next[p];
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The valids and wakes clock only while a port holds a request or one of them is set.
+  logic valid_clk;
+  logic any_head;
+  logic any_set;
+
+  always_comb begin
+    any_head = 1'b0;
+    any_set = (wake_q != '0) | (fill_wake != '0) | inv_wake;
+    for (int p = 0; p < PORTS; p++) begin
+      any_head = any_head | (head_request[p] != '0);
+      any_set = any_set | (lane_valid_q[p] != '0);
+    end
+  end
+
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (~rst_n | any_head | any_set),
+    .test_enable (test_mode),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!rst_n) begin
       for (int p = 0; p < PORTS; p++) begin
         lane_valid_q[p] <= '0;

@@ -45,19 +45,80 @@ module response_crossbar
     end
   end
 
+  // ROUND ROBIN
+  // Each port keeps the slices above its last grant as a mask. Slice t wins over slice s when
+  // it is masked and s is not, or when both are alike and t is the lower one. The matrix form
+  // keeps rsp_ready a few gates from the slice outputs, because it is the latest path to the slices.
+  logic [SLICES-1:0] mask_q [PORTS];
+  logic [SLICES-1:0] beats [PORTS][SLICES];    // beats[p][s][t]: slice t wins over slice s at port p
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int t = 0; t < SLICES; t++) begin
+          if (t < s) begin
+            beats[p][s][t] = mask_q[p][t] | ~mask_q[p][s];
+          end else if (t > s) begin
+            beats[p][s][t] = mask_q[p][t] & ~mask_q[p][s];
+          end else begin
+            beats[p][s][t] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // A slice is taken when no slice bound for the same port wins over it. Selecting the winner
+  // relation by the slice's own port keeps the port decode off the long side of the path.
+  logic [SLICES-1:0] same_port [SLICES];
+  logic [SLICES-1:0] beaten_by [SLICES];
+  logic [SLICES-1:0] unopposed;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int t = 0; t < SLICES; t++) begin
+        same_port[s][t] = (slice_rsp_port[t] == slice_rsp_port[s]);
+        beaten_by[s][t] = beats[slice_rsp_port[s]][s][t];
+      end
+      unopposed[s] = ((slice_rsp_valid & same_port[s] & beaten_by[s]) == '0);
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        grant[p][s] = request[p][s] & unopposed[s];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_order
+    logic mask_clk;
+    logic [SLICES-1:0] above_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (~rst_n | load[p]),
+      .test_enable (test_mode),
+      .gated_clk   (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      if (!rst_n) begin
+        above_q <= '1;
+      end else begin
+        for (int s = 0; s < SLICES; s++) begin
+          above_q[s] <= ((grant[p] & ((SLICES'(1) << s) - SLICES'(1))) != '0);
+        end
+      end
+    end
+
+    assign mask_q[p] = above_q;
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic rsp_clk;
     logic [RSP_W-1:0] data_q;
-
-    round_robin_arbiter #(
-      .WIDTH (SLICES)
-    ) u_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (request[p]),
-      .advance (can_load[p]),
-      .grant   (grant[p])
-    );
 
     always_comb begin
       selected[p] = '0;
@@ -82,7 +143,16 @@ module response_crossbar
   end
 
   // OUTPUT CREDITS
-  always_ff @(posedge clk) begin
+  logic credit_clk;
+
+  clock_gate u_credit_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (load != '0) | (move != '0) | (credit_return != '0)),
+    .test_enable (test_mode),
+    .gated_clk   (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk) begin
     if (!rst_n) begin
       valid_q <= '0;
       for (int p = 0; p < PORTS; p++) begin
@@ -97,9 +167,8 @@ module response_crossbar
   end
 
   always_comb begin
-    slice_rsp_ready = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      slice_rsp_ready = slice_rsp_ready | (grant[p] & {SLICES{can_load[p]}});
+    for (int s = 0; s < SLICES; s++) begin
+      slice_rsp_ready[s] = slice_rsp_valid[s] & unopposed[s] & can_load[slice_rsp_port[s]];
     end
   end
 
