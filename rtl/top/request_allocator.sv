@@ -28,6 +28,8 @@ module request_allocator
   logic [2:0]          granted_count [SLICES];
   logic [CREDIT_W-1:0] credit_next [SLICES];
   logic [4:1]          at_least_next [SLICES];
+  logic [2:0]          requested [SLICES];
+  logic [8:0]          at_least [SLICES];  // at_least[s][j]: credit_q[s] >= j
 
   // PORT ORDER
   // Port q is ahead of port p when the first port lies in the cyclic range after p up to q.
@@ -70,12 +72,10 @@ module request_allocator
     end
   end
 
+  // CREDIT UPDATE
   // The number granted is the number of requests up to the credits left, which needs no port
   // order. The next flags are picked by that number from thresholds of the current count, so the
   // credit update does not wait for the grant or for an adder.
-  logic [2:0] requested [SLICES];
-  logic [8:0] at_least [SLICES];   // at_least[s][j]: credit_q[s] >= j, for up to four taken and four needed
-
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       requested[s] = '0;
@@ -114,7 +114,6 @@ module request_allocator
     end
   end
 
-  // CREDITS
   // A returned credit is usable for a grant in the following cycle.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -122,7 +121,8 @@ module request_allocator
     end
   end
 
-  // The port order turns every cycle, as the specification states, so it is not gated.
+  // REGISTERS
+  // The port order turns every cycle, whether or not a port waits, so it has no clock gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_port_q <= PORTS'(1);

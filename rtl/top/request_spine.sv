@@ -20,6 +20,9 @@ module request_spine
   logic [SLICES-1:0] lane_valid_next [PORTS];
   logic [SLICES-1:0] wake_q;
   logic [SLICES-1:0] lane_wake;
+  logic              valid_clk;
+  logic              any_head;
+  logic              any_set;
 
   // LANE VALIDS
   always_comb begin
@@ -31,10 +34,6 @@ module request_spine
   end
 
   // The valids and wakes clock only while a port holds a request or one of them is set.
-  logic valid_clk;
-  logic any_head;
-  logic any_set;
-
   always_comb begin
     any_head = 1'b0;
     any_set = (wake_q != '0) | (fill_wake != '0) | inv_wake;

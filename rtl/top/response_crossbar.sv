@@ -1,9 +1,7 @@
 // Per-port round-robin choice among the slice responses into one response register.
 module response_crossbar
   import tlb_pkg::*;
-#(
-  parameter int OUTPUT_DEPTH = 3
-) (
+(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_mode,
@@ -16,16 +14,23 @@ module response_crossbar
   input  logic [PORTS-1:0]  credit_return
 );
 
+  localparam int OUTPUT_DEPTH = 3;   // entries of each port_output
   localparam int CREDIT_W = $clog2(OUTPUT_DEPTH + 1);
 
-  logic [SLICES-1:0] request [PORTS];
-  logic [SLICES-1:0] grant [PORTS];
-  logic [PORTS-1:0]  can_load;
-  logic [PORTS-1:0]  load;
-  logic [PORTS-1:0]  move;
-  logic [PORTS-1:0]  valid_q;
+  logic [SLICES-1:0]   request [PORTS];
+  logic [SLICES-1:0]   grant [PORTS];
+  logic [PORTS-1:0]    can_load;
+  logic [PORTS-1:0]    load;
+  logic [PORTS-1:0]    move;
+  logic [PORTS-1:0]    valid_q;
   logic [CREDIT_W-1:0] credit_q [PORTS];
-  logic [RSP_W-1:0]  selected [PORTS];
+  logic [RSP_W-1:0]    selected [PORTS];
+  logic [SLICES-1:0]   mask_q [PORTS];           // slices above the last grant of each port
+  logic [SLICES-1:0]   beats [PORTS][SLICES];    // beats[p][s][t]: slice t wins over slice s at port p
+  logic [SLICES-1:0]   same_port [SLICES];
+  logic [SLICES-1:0]   beaten_by [SLICES];
+  logic [SLICES-1:0]   unopposed;
+  logic                credit_clk;
 
   // REQUESTS
   always_comb begin
@@ -46,11 +51,9 @@ module response_crossbar
   end
 
   // ROUND ROBIN
-  // Each port keeps the slices above its last grant as a mask. Slice t wins over slice s when
-  // it is masked and s is not, or when both are alike and t is the lower one. The matrix form
-  // keeps rsp_ready a few gates from the slice outputs, because it is the latest path to the slices.
-  logic [SLICES-1:0] mask_q [PORTS];
-  logic [SLICES-1:0] beats [PORTS][SLICES];    // beats[p][s][t]: slice t wins over slice s at port p
+  // Slice t wins over slice s when t is above the port's last grant and s is not, or when both
+  // are alike and t is the lower one. The matrix form keeps rsp_ready a few gates from the slice
+  // outputs, because it is the latest path back into the slices.
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -70,9 +73,6 @@ module response_crossbar
 
   // A slice is taken when no slice bound for the same port wins over it. Selecting the winner
   // relation by the slice's own port keeps the port decode off the long side of the path.
-  logic [SLICES-1:0] same_port [SLICES];
-  logic [SLICES-1:0] beaten_by [SLICES];
-  logic [SLICES-1:0] unopposed;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -116,6 +116,7 @@ module response_crossbar
     assign mask_q[p] = above_q;
   end
 
+  // RESPONSE REGISTERS
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic rsp_clk;
     logic [RSP_W-1:0] data_q;
@@ -127,7 +128,6 @@ module response_crossbar
       end
     end
 
-    // RESPONSE REGISTER
     clock_gate u_gate (
       .clk         (clk),
       .enable      (load[p]),
@@ -143,8 +143,6 @@ module response_crossbar
   end
 
   // OUTPUT CREDITS
-  logic credit_clk;
-
   clock_gate u_credit_gate (
     .clk         (clk),
     .enable      (~rst_n | (load != '0) | (move != '0) | (credit_return != '0)),
@@ -166,6 +164,7 @@ module response_crossbar
     end
   end
 
+  // HANDSHAKES
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       slice_rsp_ready[s] = slice_rsp_valid[s] & unopposed[s] & can_load[slice_rsp_port[s]];
