@@ -37,6 +37,12 @@ close $out
 
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $flow_build/$level/$stage.$mode.timing
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $flow_build/$level/$stage.$mode.timing
+# ROUTABILITY
+# A global route of the placed cells shows where the channels and the spine run short of tracks.
+if {$mode eq "func"} {
+    global_route -allow_congestion -verbose
+}
+
 set out [open $flow_build/$level/$stage.$mode.figures w]
 foreach {name value} [timing_figures $mode] {
     puts $out "$name $value"
