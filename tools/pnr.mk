@@ -35,6 +35,8 @@ $(TOP_OUT)/place.def $(TOP_OUT)/place.figures: $(TOP_OUT)/place.odb ;
 # Timing of a placed level in each mode, one session a mode.
 $(FLOW_BUILD)/%/place.func.figures $(FLOW_BUILD)/%/place.bist.figures: $(FLOW_BUILD)/%/place.report.inputs
 	$(call pnr_run,flow/common/report.tcl,$(FLOW_BUILD)/$*/report.func.log,$(REPORT_THREADS),FLOW_LEVEL=$* FLOW_STAGE=place FLOW_MODE=func)
+	awk '/^Total +[0-9]/ {overflow = $$NF} END {print "overflow", overflow}' $(FLOW_BUILD)/$*/report.func.log \
+		>> $(FLOW_BUILD)/$*/place.func.figures
 	$(call pnr_run,flow/common/report.tcl,$(FLOW_BUILD)/$*/report.bist.log,$(REPORT_THREADS),FLOW_LEVEL=$* FLOW_STAGE=place FLOW_MODE=bist)
 
 # Slice views for the top, one corner a session.
