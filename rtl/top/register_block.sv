@@ -61,12 +61,13 @@ module register_block
   logic [SLICES-1:0] inject_used_q;
   logic [SLICES-1:0] slice_done_q;
   logic [SLICES-1:0] slice_fail_q;
+  logic [SLICES-1:0] slice_enable_q;
   logic              status_clk;
 
   clock_gate u_status_gate (
     .clk         (clk),
-    .enable      (~rst_n | ({parity_error, fill_drop, err_inject_used, bist_done, bist_fail}
-                            != {parity_error_q, fill_drop_q, inject_used_q, slice_done_q, slice_fail_q})),
+    .enable      (~rst_n | ({parity_error, fill_drop, err_inject_used, bist_done, bist_fail, slice_enable}
+                            != {parity_error_q, fill_drop_q, inject_used_q, slice_done_q, slice_fail_q, slice_enable_q})),
     .test_enable (test_mode),
     .gated_clk   (status_clk)
   );
@@ -78,12 +79,14 @@ module register_block
       inject_used_q <= '0;
       slice_done_q <= '0;
       slice_fail_q <= '0;
+      slice_enable_q <= '0;
     end else begin
       parity_error_q <= parity_error;
       fill_drop_q <= fill_drop;
       inject_used_q <= err_inject_used;
       slice_done_q <= bist_done;
       slice_fail_q <= bist_fail;
+      slice_enable_q <= slice_enable;
     end
   end
 
@@ -233,7 +236,7 @@ module register_block
     case (access_index)
       ID_INDEX: read_data = ID_VALUE;
       SCRATCH_INDEX: read_data = scratch_q;
-      STATUS_INDEX: read_data = {16'b0, slice_enable, 5'b0, bist_state_q != BIST_IDLE, inv_busy, init_done};
+      STATUS_INDEX: read_data = {16'b0, slice_enable_q, 5'b0, bist_state_q != BIST_IDLE, inv_busy, init_done};
       BIST_CTRL_INDEX: read_data = {31'b0, bist_state_q != BIST_IDLE};
       BIST_STATUS_INDEX: read_data = {16'b0, bist_fail_q, bist_done_q};
       PARITY_COUNT_INDEX: read_data = {16'b0, parity_count_q};
