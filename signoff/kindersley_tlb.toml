@@ -52,22 +52,22 @@ reason = "in scan shift test_mode passes both reset pins around their synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port_sync.xfer_req_q"]
+from = ["u_reg_port_sync.xfer_req_q*"]
 reason = "four-phase request level, held on the register side until the core acknowledge comes back"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port_sync.write_q", "u_reg_port_sync.index_q", "u_reg_port_sync.wdata_q"]
+from = ["u_reg_port_sync.write_q*", "u_reg_port_sync.index_q*", "u_reg_port_sync.wdata_q*"]
 reason = "command loaded at the start of an access and held until its acknowledge has fallen; the core reads it only behind the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port_sync.xfer_ack_q"]
+from = ["u_reg_port_sync.xfer_ack_q*"]
 reason = "four-phase acknowledge level from the core side"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port_sync.core_rdata_q"]
+from = ["u_reg_port_sync.core_rdata_q*"]
 reason = "read data loaded with the core acknowledge and held until the next access; the register side takes it only behind the synchronized acknowledge"
 
 [[inserted]]
