@@ -11,7 +11,7 @@ proc is_scan_flop {inst} {
     string match SDFH* [[$inst getMaster] getName]
 }
 
-# Replaces every plain flop by its scan twin under the same name, before any timing is read.
+# Replaces every plain flop by its scan twin under the same name and in the same fence, before any timing is read.
 proc swap_scan_flops {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -27,12 +27,16 @@ proc swap_scan_flops {} {
             continue
         }
         set name [$inst getName]
+        set group [$inst getGroup]
         set nets {}
         foreach pin {D CLK QN} {
             lappend nets $pin [[$inst findITerm $pin] getNet]
         }
         odb::dbInst_destroy $inst
         set swap [odb::dbInst_create $block [$db findMaster $twin] $name]
+        if {$group ne "NULL"} {
+            $group addInst $swap
+        }
         foreach {pin net} $nets {
             if {$net ne "NULL"} {
                 [$swap findITerm $pin] connect $net
