@@ -74,16 +74,17 @@ module fill_control
   fill_state_t state_next;
 
   // FILL BUFFER
+  // Entry 0 is always the head, so the sequence reads its fields straight from flops.
   logic [SFILL_W-1:0] buffer [2];
   logic [1:0] buffer_valid;
-  logic head;
-  logic tail;
   logic pop;
   logic [SFILL_W-1:0] head_data;
-  logic [1:0] buffer_write;
+  logic [1:0] buffer_load;
+  logic shift;
 
-  assign buffer_write[0] = fill_valid & ~tail;
-  assign buffer_write[1] = fill_valid & tail;
+  assign shift = pop & buffer_valid[1];
+  assign buffer_load[0] = shift | (fill_valid & (~buffer_valid[0] | (pop & ~buffer_valid[1])));
+  assign buffer_load[1] = fill_valid & ((buffer_valid[0] & ~pop) | shift);
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
     logic buffer_clk;
@@ -91,13 +92,19 @@ module fill_control
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (buffer_write[slot]),
+      .enable      (buffer_load[slot]),
       .test_enable (test_mode),
       .gated_clk   (buffer_clk)
     );
 
-    always_ff @(posedge buffer_clk) begin
-      data <= fill_data;
+    if (slot == 0) begin : g_head
+      always_ff @(posedge buffer_clk) begin
+        data <= shift ? buffer[1] : fill_data;
+      end
+    end else begin : g_tail
+      always_ff @(posedge buffer_clk) begin
+        data <= fill_data;
+      end
     end
 
     assign buffer[slot] = data;
@@ -106,26 +113,13 @@ module fill_control
   always_ff @(posedge clk) begin
     if (reset) begin
       buffer_valid <= '0;
-      head <= 1'b0;
-      tail <= 1'b0;
     end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (buffer_write[slot]) begin
-          buffer_valid[slot] <= 1'b1;
-        end else if (pop && head == 1'(slot)) begin
-          buffer_valid[slot] <= 1'b0;
-        end
-      end
-      if (fill_valid) begin
-        tail <= ~tail;
-      end
-      if (pop) begin
-        head <= ~head;
-      end
+      buffer_valid[0] <= (buffer_valid[0] & ~pop) | buffer_load[0];
+      buffer_valid[1] <= (buffer_valid[1] & ~pop) | buffer_load[1];
     end
   end
 
-  assign head_data = buffer[head];
+  assign head_data = buffer[0];
 
   // HEAD FIELDS
   logic [SLOT_W-1:0] fill_slot;
@@ -209,6 +203,8 @@ module fill_control
   end
 
   // TARGET ROW AND SPILL COPIES
+  // The target bank is registered from the stable head, keeping the fold off the data select.
+  logic [3:0] target_onehot;
   logic [ENTRY_W-1:0] target_data;
   logic target_valid;
   logic [1:0] target_size;
@@ -218,7 +214,16 @@ module fill_control
   logic victim_found;
   logic [1:0] copy;
 
-  assign target_data = bank_data[target_bank*ENTRY_W +: ENTRY_W];
+  always_ff @(posedge clk) begin
+    target_onehot <= 4'(1 << target_bank);
+  end
+
+  always_comb begin
+    target_data = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      target_data = target_data | (target_onehot[bank] ? bank_data[bank*ENTRY_W +: ENTRY_W] : '0);
+    end
+  end
 
   entry_check u_target (
     .entry        (target_data),
@@ -316,7 +321,7 @@ module fill_control
     pop = 1'b0;
     case (state)
       IDLE: begin
-        if (buffer_valid[head]) begin
+        if (buffer_valid[0]) begin
           if (!tag_match) begin
             pop = 1'b1;
           end else if (install) begin
@@ -431,7 +436,7 @@ module fill_control
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset && fill_valid) begin
-      assert (~buffer_valid[tail]) else $error("fill buffer overflow");
+      assert (~buffer_valid[1] | pop) else $error("fill buffer overflow");
     end
   end
 

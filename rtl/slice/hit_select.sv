@@ -94,7 +94,7 @@ module hit_select
       .page_match   (page_match)
     );
 
-    assign bank_match[bank] = lookup & (bank_size != 2'd3) & page_match & (size == bank_size) & ~bad;
+    assign bank_match[bank] = lookup & (bank_size != 2'd3) & page_match & (size == bank_size);
     assign bank_bad[bank] = lookup & (bank_size != 2'd3) & bad;
     assign bank_ppn[bank] = request_ppn(entry[ENT_PPN_LSB +: PPN_W], issue_vpn, bank_size);
     assign bank_perm[bank] = entry[ENT_PERM_LSB +: 2];
@@ -129,7 +129,7 @@ module hit_select
       .page_match   (page_match)
     );
 
-    assign way_match[way] = lookup & page_match & (size != 2'd3) & ~bad;
+    assign way_match[way] = lookup & page_match & (size != 2'd3);
     assign way_bad[way] = lookup & bad;
     assign way_ppn[way] = request_ppn(entry[ENT_PPN_LSB +: PPN_W], issue_vpn, size);
     assign way_perm[way] = entry[ENT_PERM_LSB +: 2];
@@ -137,7 +137,9 @@ module hit_select
   end
 
   // PRIORITY SELECT
-  // Order 4 KB, 64 KB, 2 MB, spill way 0, spill way 1.
+  // Order 4 KB, 64 KB, 2 MB, spill way 0, spill way 1. Parity stays off the select path:
+  // a lookup that probed any bad entry replays behind the parity clear, and the clean
+  // array then gives the priority answer over the good entries.
   logic [2:0] size_match;
   logic [2:0] size_bad;
   logic [2:0] size_select;
@@ -196,8 +198,10 @@ module hit_select
   // RESPONSE
   logic respond;
   logic [RSP_W-1:0] response;
+  logic any_bad;
 
-  assign respond = issue_answer | hit;
+  assign any_bad = lookup & (|size_bad | |way_bad);
+  assign respond = issue_answer | (hit & ~any_bad);
 
   always_comb begin
     response = '0;
@@ -218,9 +222,6 @@ module hit_select
 
   // HIT RESULT REGISTER
   logic result_clk;
-  logic any_bad;
-
-  assign any_bad = lookup & (|size_bad | |way_bad);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -237,9 +238,9 @@ module hit_select
       result_valid <= issue_valid;
       result_lookup <= lookup;
       result_respond <= issue_valid & respond;
-      result_new_miss <= lookup & ~hit & ~replay & ~merge_valid;
-      result_merge <= lookup & ~hit & ~replay & merge_valid;
-      result_replay <= lookup & ~hit & replay;
+      result_new_miss <= lookup & ~any_bad & ~hit & ~replay & ~merge_valid;
+      result_merge <= lookup & ~any_bad & ~hit & ~replay & merge_valid;
+      result_replay <= any_bad | (lookup & ~hit & replay);
       result_parity_error <= any_bad;
       credit_return <= issue_valid & respond;
       parity_error <= any_bad;

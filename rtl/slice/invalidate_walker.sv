@@ -322,7 +322,8 @@ module invalidate_walker
 
   assign clear_request = (state == CLEAR_LOCK) | (state == CLEAR_MAIN) | (state == CLEAR_SPILL);
   assign inv_request = (state == INV_LOCK) | (state == PROBE_READ) | (state == PROBE_WRITE) | (state == WALK_READ) | (state == WALK_WRITE) | (state == WALK_SPILL_READ) | (state == WALK_SPILL_WRITE) | (state == ALL_MAIN) | (state == ALL_SPILL);
-  assign parity_request = (state == PARITY_LOCK) | (state == PARITY_MAIN) | (state == PARITY_SPILL);
+  // A pending clear stops issue at once, so the lookup that found it replays after it.
+  assign parity_request = ((state == IDLE) & parity_pending & ~inv_active) | (state == PARITY_LOCK) | (state == PARITY_MAIN) | (state == PARITY_SPILL);
 
   // MAIN BANK COMMANDS
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank

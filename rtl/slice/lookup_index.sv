@@ -11,16 +11,27 @@ module lookup_index
   // LANES
   input  logic [PORTS-1:0]        lane_valid,
   input  logic [PORTS*LANE_W-1:0] lane_data,
+  output logic [PORTS*2-1:0]      lane_base,
+  output logic [PORTS*4*ROW_W-1:0] lane_bank_row,
+  output logic [PORTS*SPILL_ROW_W-1:0] lane_spill_row,
   input  logic [SLOT_W-1:0]       bypass_entry,
   output logic                    bypass_valid,
 
   // QUEUE
-  input  logic                    pick_answer,
-  input  logic                    pick_lookup,
-  input  logic [SLOT_W-1:0]       pick_entry,
-  input  logic [LANE_W-1:0]       pick_data,
-  input  logic [1:0]              pick_port,
-  output logic                    pick_take,
+  input  logic                    lookup_ready,
+  input  logic [SLOT_W-1:0]       lookup_entry,
+  input  logic [LANE_W-1:0]       lookup_data,
+  input  logic [1:0]              lookup_port,
+  input  logic [1:0]              lookup_base,
+  input  logic [4*ROW_W-1:0]      lookup_bank_row,
+  input  logic [SPILL_ROW_W-1:0]  lookup_spill_row,
+  output logic                    lookup_take,
+  input  logic                    answer_ready,
+  input  logic [SLOT_W-1:0]       answer_entry,
+  input  logic [ID_W-1:0]         answer_id,
+  input  logic [1:0]              answer_port,
+  input  logic [8:0]              answer_vpn_low,
+  output logic                    answer_take,
 
   // LOCK
   input  logic [4:0]              lock_request,     // clear, BIST, invalidate, fill, parity clear
@@ -90,23 +101,37 @@ module lookup_index
     end
   end
 
+  // LANE FOLDS
+  // Every lane is folded once; the queue keeps the result, so a queued lookup reaches
+  // the macro pins through its pick mux alone.
+  for (genvar lane = 0; lane < PORTS; lane++) begin : g_lane
+    index_fold u_fold (
+      .vpn       (lane_data[lane*LANE_W + LANE_VPN_LSB +: VPN_W]),
+      .ctx       (lane_data[lane*LANE_W + LANE_CTX_LSB +: CTX_W]),
+      .base      (lane_base[lane*2 +: 2]),
+      .bank_row  (lane_bank_row[lane*4*ROW_W +: 4*ROW_W]),
+      .spill_row (lane_spill_row[lane*SPILL_ROW_W +: SPILL_ROW_W])
+    );
+  end
+
   // ISSUE SELECT
-  // Hold back whenever the ops in flight could overfill the response buffer, and stop
-  // every issue while a sequencer asks for the lock so that it waits at most one cycle.
+  // Answers first, then the oldest ready lookup, then the lowest valid lane. Issue holds
+  // back whenever the ops in flight could overfill the response buffer, and stops while
+  // a sequencer asks for the lock so that it waits at most one cycle.
   logic room;
   logic issue_allowed;
-  logic issue_queue;
   logic issue_next;
+  logic lookup_issue;
   logic [1:0] bypass_lane;
-  logic [LANE_W-1:0] bypass_data;
 
   assign room = (4'(response_count) + 4'(issue_valid) + 4'(result_respond)) < 4'(RESPONSE_DEPTH);
   assign issue_allowed = ~lock_held & ~|lock_request & room;
 
-  assign issue_queue = (pick_answer | pick_lookup) & issue_allowed;
-  assign bypass_valid = ~pick_answer & ~pick_lookup & (|lane_valid) & issue_allowed;
-  assign pick_take = issue_queue;
-  assign issue_next = issue_queue | bypass_valid;
+  assign answer_take = answer_ready & issue_allowed;
+  assign lookup_take = ~answer_ready & lookup_ready & issue_allowed;
+  assign bypass_valid = ~answer_ready & ~lookup_ready & (|lane_valid) & issue_allowed;
+  assign lookup_issue = lookup_take | bypass_valid;
+  assign issue_next = answer_take | lookup_issue;
 
   always_comb begin
     if (lane_valid[0]) begin
@@ -120,46 +145,23 @@ module lookup_index
     end
   end
 
-  assign bypass_data = lane_data[bypass_lane*LANE_W +: LANE_W];
-
-  // INDEX FOLD
+  // LOOKUP ADDRESS
+  // The queue pick wins whenever an entry is ready; with none ready the lane is the candidate.
   logic [LANE_W-1:0] select_data;
-  logic [VPN_W-1:0] select_vpn;
-  logic [CTX_W-1:0] select_ctx;
   logic [1:0] select_base;
-  logic [ROW_W-1:0] size_row [3];
+  logic [4*ROW_W-1:0] select_bank_row;
   logic [SPILL_ROW_W-1:0] select_spill_row;
-  logic lookup_issue;
 
-  assign select_data = issue_queue ? pick_data : bypass_data;
-  assign select_vpn = select_data[LANE_VPN_LSB +: VPN_W];
-  assign select_ctx = select_data[LANE_CTX_LSB +: CTX_W];
-  assign select_base = bank_base_of(select_vpn);
-  assign size_row[0] = row_of(select_vpn, select_ctx, SIZE_4K);
-  assign size_row[1] = row_of(select_vpn, select_ctx, SIZE_64K);
-  assign size_row[2] = row_of(select_vpn, select_ctx, SIZE_2M);
-  assign select_spill_row = spill_row_of(select_vpn, select_ctx);
-  assign lookup_issue = (issue_queue & ~pick_answer) | bypass_valid;
+  assign select_data = lookup_ready ? lookup_data : lane_data[bypass_lane*LANE_W +: LANE_W];
+  assign select_base = lookup_ready ? lookup_base : lane_base[bypass_lane*2 +: 2];
+  assign select_bank_row = lookup_ready ? lookup_bank_row : lane_bank_row[bypass_lane*4*ROW_W +: 4*ROW_W];
+  assign select_spill_row = lookup_ready ? lookup_spill_row : lane_spill_row[bypass_lane*SPILL_ROW_W +: SPILL_ROW_W];
 
   // MACRO COMMANDS
-  // Size s reads bank (base + s) mod 4; the fourth bank stays disabled.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic [1:0] bank_size;
-    logic [ROW_W-1:0] lookup_row;
-
-    assign bank_size = 2'(bank) - select_base;
-
-    always_comb begin
-      case (bank_size)
-        2'd0: lookup_row = size_row[0];
-        2'd1: lookup_row = size_row[1];
-        default: lookup_row = size_row[2];
-      endcase
-    end
-
-    assign bank_enable[bank] = seq_bank_enable[bank] | (lookup_issue & (bank_size != 2'd3));
+    assign bank_enable[bank] = seq_bank_enable[bank] | (lookup_issue & (2'(bank) != 2'(select_base + 2'd3)));
     assign bank_write[bank] = seq_bank_write[bank];
-    assign bank_address[bank*ROW_W +: ROW_W] = lock_held ? seq_bank_address[bank*ROW_W +: ROW_W] : lookup_row;
+    assign bank_address[bank*ROW_W +: ROW_W] = lock_held ? seq_bank_address[bank*ROW_W +: ROW_W] : select_bank_row[bank*ROW_W +: ROW_W];
   end
 
   assign spill_enable = seq_spill_enable | lookup_issue;
@@ -175,7 +177,7 @@ module lookup_index
       issue_answer <= 1'b0;
     end else begin
       issue_valid <= issue_next;
-      issue_answer <= issue_queue & pick_answer;
+      issue_answer <= answer_take;
     end
   end
 
@@ -187,12 +189,21 @@ module lookup_index
   );
 
   always_ff @(posedge issue_clk) begin
-    issue_entry <= issue_queue ? pick_entry : bypass_entry;
-    issue_port <= issue_queue ? pick_port : bypass_lane;
-    issue_id <= select_data[LANE_ID_LSB +: ID_W];
-    issue_vpn <= select_vpn;
-    issue_ctx <= select_ctx;
-    issue_base <= select_base;
+    if (answer_take) begin
+      issue_entry <= answer_entry;
+      issue_port <= answer_port;
+      issue_id <= answer_id;
+      issue_vpn <= {28'd0, answer_vpn_low};
+      issue_ctx <= '0;
+      issue_base <= '0;
+    end else begin
+      issue_entry <= lookup_ready ? lookup_entry : bypass_entry;
+      issue_port <= lookup_ready ? lookup_port : bypass_lane;
+      issue_id <= select_data[LANE_ID_LSB +: ID_W];
+      issue_vpn <= select_data[LANE_VPN_LSB +: VPN_W];
+      issue_ctx <= select_data[LANE_CTX_LSB +: CTX_W];
+      issue_base <= select_base;
+    end
   end
 
   // CHECKS

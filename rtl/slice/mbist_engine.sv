@@ -130,8 +130,8 @@ module mbist_engine
   // Read data is compared in the cycle after the read, against the part that was read.
   logic check;
   logic check_one;
-  logic [1:0] check_part;
-  logic [2*ENTRY_W-1:0] check_data;
+  logic [2:0] check_part;              // one-hot, so each compare runs in parallel
+  logic [2:0] part_mismatch;
   logic mismatch;
 
   always_ff @(posedge clk) begin
@@ -144,18 +144,13 @@ module mbist_engine
 
   always_ff @(posedge step_clk) begin
     check_one <= expect_one;
-    check_part <= part;
+    check_part <= {part == 2'd2, part == 2'd1, part == 2'd0};
   end
 
-  always_comb begin
-    case (check_part)
-      2'd0: check_data = bank_data[0 +: 2*ENTRY_W];
-      2'd1: check_data = bank_data[2*ENTRY_W +: 2*ENTRY_W];
-      default: check_data = spill_data;
-    endcase
-  end
-
-  assign mismatch = check & (check_data != {2*ENTRY_W{check_one}});
+  assign part_mismatch[0] = check_part[0] & (bank_data[0 +: 2*ENTRY_W] != {2*ENTRY_W{check_one}});
+  assign part_mismatch[1] = check_part[1] & (bank_data[2*ENTRY_W +: 2*ENTRY_W] != {2*ENTRY_W{check_one}});
+  assign part_mismatch[2] = check_part[2] & (spill_data != {2*ENTRY_W{check_one}});
+  assign mismatch = check & (|part_mismatch);
 
   always_ff @(posedge clk) begin
     if (reset) begin

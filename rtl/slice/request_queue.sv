@@ -11,16 +11,29 @@ module request_queue
   // ALLOCATION
   input  logic [PORTS-1:0]        lane_valid,
   input  logic [PORTS*LANE_W-1:0] lane_data,
+  input  logic [PORTS*2-1:0]      lane_base,
+  input  logic [PORTS*4*ROW_W-1:0] lane_bank_row,
+  input  logic [PORTS*SPILL_ROW_W-1:0] lane_spill_row,
   input  logic                    bypass_valid,     // lowest valid lane issues this cycle
   output logic [SLOT_W-1:0]       bypass_entry,
 
-  // ISSUE
-  output logic                    pick_answer,
-  output logic                    pick_lookup,
-  output logic [SLOT_W-1:0]       pick_entry,
-  output logic [LANE_W-1:0]       pick_data,
-  output logic [1:0]              pick_port,
-  input  logic                    pick_take,
+  // LOOKUP ISSUE
+  output logic                    lookup_ready,
+  output logic [SLOT_W-1:0]       lookup_entry,
+  output logic [LANE_W-1:0]       lookup_data,
+  output logic [1:0]              lookup_port,
+  output logic [1:0]              lookup_base,
+  output logic [4*ROW_W-1:0]      lookup_bank_row,
+  output logic [SPILL_ROW_W-1:0]  lookup_spill_row,
+  input  logic                    lookup_take,
+
+  // ANSWER ISSUE
+  output logic                    answer_ready,
+  output logic [SLOT_W-1:0]       answer_entry,
+  output logic [ID_W-1:0]         answer_id,
+  output logic [1:0]              answer_port,
+  output logic [8:0]              answer_vpn_low,
+  input  logic                    answer_take,
 
   // RESULT
   input  logic                    update_valid,
@@ -48,6 +61,9 @@ module request_queue
   logic [SLOT_W-1:0] slot_q [DEPTH];
   logic [LANE_W-1:0] data_q [DEPTH];
   logic [1:0]        port_q [DEPTH];
+  logic [1:0]        base_q [DEPTH];
+  logic [4*ROW_W-1:0] bank_row_q [DEPTH];
+  logic [SPILL_ROW_W-1:0] spill_row_q [DEPTH];
   logic [DEPTH-1:0]  older_q [DEPTH];   // bit j set: entry j arrived before this one
 
   logic [DEPTH-1:0]  valid_next;
@@ -121,13 +137,12 @@ module request_queue
     end
   end
 
-  // ISSUE PICK
-  // Answers for an arrived fill go first, then the oldest ready lookup. The entry that
-  // owns the slot is answered last, because once it is freed its index can carry a new
-  // miss while other requests still wait on the old one.
+  // ISSUE PICKS
+  // The lookup pick feeds the SRAM address, so answers have a mux of their own. The entry
+  // that owns the slot is answered last, because once it is freed its index can carry a
+  // new miss while other requests still wait on the old one.
   logic [DEPTH-1:0] oldest_ready;
   logic [DEPTH-1:0] first_answer;
-  logic [DEPTH-1:0] pick_onehot;
   logic [DEPTH-1:0] answer_order;
   logic [DEPTH-1:0] owner;
   logic [DEPTH:0]   answer_below;
@@ -144,18 +159,36 @@ module request_queue
     assign answer_below[i+1] = answer_below[i] | answer_order[i];
   end
 
-  assign pick_answer = |answer_q;
-  assign pick_lookup = |ready_q;
-  assign pick_onehot = pick_answer ? first_answer : oldest_ready;
+  assign answer_ready = |answer_q;
+  assign lookup_ready = |ready_q;
 
   always_comb begin
-    pick_entry = '0;
-    pick_data = '0;
-    pick_port = '0;
+    lookup_entry = '0;
+    lookup_data = '0;
+    lookup_port = '0;
+    lookup_base = '0;
+    lookup_bank_row = '0;
+    lookup_spill_row = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      pick_entry = pick_entry | (pick_onehot[i] ? SLOT_W'(i) : '0);
-      pick_data = pick_data | (pick_onehot[i] ? data_q[i] : '0);
-      pick_port = pick_port | (pick_onehot[i] ? port_q[i] : '0);
+      lookup_entry = lookup_entry | (oldest_ready[i] ? SLOT_W'(i) : '0);
+      lookup_data = lookup_data | (oldest_ready[i] ? data_q[i] : '0);
+      lookup_port = lookup_port | (oldest_ready[i] ? port_q[i] : '0);
+      lookup_base = lookup_base | (oldest_ready[i] ? base_q[i] : '0);
+      lookup_bank_row = lookup_bank_row | (oldest_ready[i] ? bank_row_q[i] : '0);
+      lookup_spill_row = lookup_spill_row | (oldest_ready[i] ? spill_row_q[i] : '0);
+    end
+  end
+
+  always_comb begin
+    answer_entry = '0;
+    answer_id = '0;
+    answer_port = '0;
+    answer_vpn_low = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      answer_entry = answer_entry | (first_answer[i] ? SLOT_W'(i) : '0);
+      answer_id = answer_id | (first_answer[i] ? data_q[i][LANE_ID_LSB +: ID_W] : '0);
+      answer_port = answer_port | (first_answer[i] ? port_q[i] : '0);
+      answer_vpn_low = answer_vpn_low | (first_answer[i] ? data_q[i][LANE_VPN_LSB +: 9] : '0);
     end
   end
 
@@ -172,8 +205,10 @@ module request_queue
         waiting_next[i] = 1'b0;
         answer_next[i] = 1'b0;
       end
-      if (pick_take && pick_onehot[i]) begin
+      if (lookup_take && oldest_ready[i]) begin
         ready_next[i] = 1'b0;
+      end
+      if (answer_take && first_answer[i]) begin
         answer_next[i] = 1'b0;
       end
       if (update_valid && update_entry == SLOT_W'(i)) begin
@@ -231,15 +266,27 @@ module request_queue
     logic entry_clk;
     logic [LANE_W-1:0] data_next;
     logic [1:0] port_next;
+    logic [1:0] base_next;
+    logic [4*ROW_W-1:0] bank_row_next;
+    logic [SPILL_ROW_W-1:0] spill_row_next;
     logic [LANE_W-1:0] data;
     logic [1:0] port;
+    logic [1:0] base;
+    logic [4*ROW_W-1:0] bank_row;
+    logic [SPILL_ROW_W-1:0] spill_row;
 
     always_comb begin
       data_next = '0;
       port_next = '0;
+      base_next = '0;
+      bank_row_next = '0;
+      spill_row_next = '0;
       for (int lane = 0; lane < PORTS; lane++) begin
         data_next = data_next | (lane_onehot[lane][i] ? lane_data[lane*LANE_W +: LANE_W] : '0);
         port_next = port_next | (lane_onehot[lane][i] ? 2'(lane) : 2'd0);
+        base_next = base_next | (lane_onehot[lane][i] ? lane_base[lane*2 +: 2] : '0);
+        bank_row_next = bank_row_next | (lane_onehot[lane][i] ? lane_bank_row[lane*4*ROW_W +: 4*ROW_W] : '0);
+        spill_row_next = spill_row_next | (lane_onehot[lane][i] ? lane_spill_row[lane*SPILL_ROW_W +: SPILL_ROW_W] : '0);
       end
     end
 
@@ -253,10 +300,16 @@ module request_queue
     always_ff @(posedge entry_clk) begin
       data <= data_next;
       port <= port_next;
+      base <= base_next;
+      bank_row <= bank_row_next;
+      spill_row <= spill_row_next;
     end
 
     assign data_q[i] = data;
     assign port_q[i] = port;
+    assign base_q[i] = base;
+    assign bank_row_q[i] = bank_row;
+    assign spill_row_q[i] = spill_row;
 
     assign entry_vpn[i*VPN_W +: VPN_W] = data_q[i][LANE_VPN_LSB +: VPN_W];
     assign entry_ctx[i*CTX_W +: CTX_W] = data_q[i][LANE_CTX_LSB +: CTX_W];
@@ -264,11 +317,12 @@ module request_queue
 
   // AGE MATRIX
   // A new entry is younger than every valid entry and than lower lanes of its own cycle.
+  // Every valid lane allocates, so the lane valids open the gate without the entry search.
   logic age_clk;
 
   clock_gate u_age_gate (
     .clk         (clk),
-    .enable      (|alloc),
+    .enable      (|lane_valid),
     .test_enable (test_mode),
     .gated_clk   (age_clk)
   );
@@ -317,8 +371,14 @@ module request_queue
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && pick_take) begin
-      assert (|(pick_onehot & (ready_q | answer_q))) else $error("issue from an entry that is neither ready nor answering");
+    if (!reset && lookup_take) begin
+      assert (|oldest_ready) else $error("lookup issue with no ready entry");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && answer_take) begin
+      assert (|first_answer) else $error("answer issue with no answering entry");
     end
   end
 

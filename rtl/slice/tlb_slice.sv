@@ -75,14 +75,25 @@ module tlb_slice
   );
 
   // REQUEST QUEUE
+  logic [PORTS*2-1:0] lane_base;
+  logic [PORTS*4*ROW_W-1:0] lane_bank_row;
+  logic [PORTS*SPILL_ROW_W-1:0] lane_spill_row;
   logic bypass_valid;
   logic [SLOT_W-1:0] bypass_entry;
-  logic pick_answer;
-  logic pick_lookup;
-  logic [SLOT_W-1:0] pick_entry;
-  logic [LANE_W-1:0] pick_data;
-  logic [1:0] pick_port;
-  logic pick_take;
+  logic lookup_ready;
+  logic [SLOT_W-1:0] lookup_entry;
+  logic [LANE_W-1:0] lookup_data;
+  logic [1:0] lookup_port;
+  logic [1:0] lookup_base;
+  logic [4*ROW_W-1:0] lookup_bank_row;
+  logic [SPILL_ROW_W-1:0] lookup_spill_row;
+  logic lookup_take;
+  logic answer_ready;
+  logic [SLOT_W-1:0] answer_entry;
+  logic [ID_W-1:0] answer_id;
+  logic [1:0] answer_port;
+  logic [8:0] answer_vpn_low;
+  logic answer_take;
   logic convert_valid;
   logic [SLOT_W-1:0] convert_slot;
   logic answer_pending;
@@ -112,16 +123,27 @@ module tlb_slice
     .clk            (clk),
     .reset          (reset),
     .test_mode      (test_mode),
-    .lane_valid     (lane_valid_q),
-    .lane_data      (lane_data_q),
-    .bypass_valid   (bypass_valid),
-    .bypass_entry   (bypass_entry),
-    .pick_answer    (pick_answer),
-    .pick_lookup    (pick_lookup),
-    .pick_entry     (pick_entry),
-    .pick_data      (pick_data),
-    .pick_port      (pick_port),
-    .pick_take      (pick_take),
+    .lane_valid       (lane_valid_q),
+    .lane_data        (lane_data_q),
+    .lane_base        (lane_base),
+    .lane_bank_row    (lane_bank_row),
+    .lane_spill_row   (lane_spill_row),
+    .bypass_valid     (bypass_valid),
+    .bypass_entry     (bypass_entry),
+    .lookup_ready     (lookup_ready),
+    .lookup_entry     (lookup_entry),
+    .lookup_data      (lookup_data),
+    .lookup_port      (lookup_port),
+    .lookup_base      (lookup_base),
+    .lookup_bank_row  (lookup_bank_row),
+    .lookup_spill_row (lookup_spill_row),
+    .lookup_take      (lookup_take),
+    .answer_ready     (answer_ready),
+    .answer_entry     (answer_entry),
+    .answer_id        (answer_id),
+    .answer_port      (answer_port),
+    .answer_vpn_low   (answer_vpn_low),
+    .answer_take      (answer_take),
     .update_valid   (result_valid),
     .update_entry   (result_entry),
     .update_free    (result_respond),
@@ -196,14 +218,25 @@ module tlb_slice
     .test_mode         (test_mode),
     .lane_valid        (lane_valid_q),
     .lane_data         (lane_data_q),
+    .lane_base         (lane_base),
+    .lane_bank_row     (lane_bank_row),
+    .lane_spill_row    (lane_spill_row),
     .bypass_entry      (bypass_entry),
     .bypass_valid      (bypass_valid),
-    .pick_answer       (pick_answer),
-    .pick_lookup       (pick_lookup),
-    .pick_entry        (pick_entry),
-    .pick_data         (pick_data),
-    .pick_port         (pick_port),
-    .pick_take         (pick_take),
+    .lookup_ready      (lookup_ready),
+    .lookup_entry      (lookup_entry),
+    .lookup_data       (lookup_data),
+    .lookup_port       (lookup_port),
+    .lookup_base       (lookup_base),
+    .lookup_bank_row   (lookup_bank_row),
+    .lookup_spill_row  (lookup_spill_row),
+    .lookup_take       (lookup_take),
+    .answer_ready      (answer_ready),
+    .answer_entry      (answer_entry),
+    .answer_id         (answer_id),
+    .answer_port       (answer_port),
+    .answer_vpn_low    (answer_vpn_low),
+    .answer_take       (answer_take),
     .lock_request      (lock_request),
     .lock_owner        (lock_owner),
     .result_respond    (result_respond),
