@@ -33,7 +33,6 @@ module hit_select
 
   // HIT RESULT REGISTER
   output logic                   result_valid,
-  output logic                   result_lookup,
   output logic                   result_respond,
   output logic                   result_new_miss,
   output logic                   result_merge,
@@ -226,7 +225,6 @@ module hit_select
   always_ff @(posedge clk) begin
     if (reset) begin
       result_valid <= 1'b0;
-      result_lookup <= 1'b0;
       result_respond <= 1'b0;
       result_new_miss <= 1'b0;
       result_merge <= 1'b0;
@@ -236,7 +234,6 @@ module hit_select
       parity_error <= 1'b0;
     end else begin
       result_valid <= issue_valid;
-      result_lookup <= lookup;
       result_respond <= issue_valid & respond;
       result_new_miss <= lookup & ~any_bad & ~hit & ~replay & ~merge_valid;
       result_merge <= lookup & ~any_bad & ~hit & ~replay & merge_valid;

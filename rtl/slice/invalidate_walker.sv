@@ -11,9 +11,6 @@ module invalidate_walker
   input  logic [SINV_W-1:0]       inv_data,
   output logic                    inv_done,
   output logic                    inv_active,
-  output logic [1:0]              inv_op,
-  output logic [CTX_W-1:0]        inv_ctx,
-  output logic [VPN_W-1:0]        inv_vpn,
   output logic                    init_done,
 
   // PARITY ERRORS
@@ -76,6 +73,9 @@ module invalidate_walker
 
   // INVALIDATE REGISTER
   logic inv_clk;
+  logic [1:0] inv_op;
+  logic [CTX_W-1:0] inv_ctx;
+  logic [VPN_W-1:0] inv_vpn;
 
   clock_gate u_inv_gate (
     .clk         (clk),

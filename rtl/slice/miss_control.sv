@@ -25,10 +25,6 @@ module miss_control
   // INVALIDATE
   input  logic                   inv_valid,
   input  logic [SINV_W-1:0]      inv_data,
-  input  logic                   inv_active,
-  input  logic [1:0]             inv_op,
-  input  logic [CTX_W-1:0]       inv_ctx,
-  input  logic [VPN_W-1:0]       inv_vpn,
 
   // FILL
   input  logic                   clear_valid,
@@ -52,16 +48,15 @@ module miss_control
   logic [DEPTH-1:0] inv_cover;
   logic [DEPTH-1:0] create;
   logic [DEPTH-1:0] clear;
-  logic marking;
   logic [1:0] mark_op;
   logic [CTX_W-1:0] mark_ctx;
   logic [27:0] mark_region;
 
-  // The arriving invalidate marks in the cycle it is taken, the open one until it ends.
-  assign marking = inv_valid | inv_active;
-  assign mark_op = inv_valid ? inv_data[SINV_OP_LSB +: 2] : inv_op;
-  assign mark_ctx = inv_valid ? inv_data[SINV_CTX_LSB +: CTX_W] : inv_ctx;
-  assign mark_region = inv_valid ? inv_data[SINV_VPN_LSB + 9 +: 28] : inv_vpn[36:9];
+  // An invalidate marks in the cycle it is taken. A miss created later goes out after it,
+  // so the walker reads the changed tables for it.
+  assign mark_op = inv_data[SINV_OP_LSB +: 2];
+  assign mark_ctx = inv_data[SINV_CTX_LSB +: CTX_W];
+  assign mark_region = inv_data[SINV_VPN_LSB + 9 +: 28];
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic [VPN_W-1:0] vpn;
@@ -75,6 +70,7 @@ module miss_control
     assign merge_candidate[slot] = (ctx == issue_ctx) & (vpn == issue_vpn) & ((miss_outstanding[slot] & ~miss_marked[slot]) | create[slot]);
 
     assign ctx_equal = ctx == mark_ctx;
+
     always_comb begin
       case (mark_op)
         INV_ADDR: inv_cover[slot] = ctx_equal & (vpn[36:9] == mark_region);
@@ -100,7 +96,7 @@ module miss_control
   logic [DEPTH-1:0] marked_next;
 
   assign outstanding_next = (miss_outstanding | create) & ~clear;
-  assign marked_next = outstanding_next & (miss_marked | (marking ? inv_cover : '0));
+  assign marked_next = outstanding_next & (miss_marked | (inv_valid ? inv_cover : '0));
 
   always_ff @(posedge clk) begin
     if (reset) begin

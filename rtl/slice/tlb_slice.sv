@@ -102,7 +102,6 @@ module tlb_slice
   logic [QUEUE_DEPTH*CTX_W-1:0] entry_ctx;
 
   logic result_valid;
-  logic result_lookup;
   logic result_respond;
   logic result_new_miss;
   logic result_merge;
@@ -318,7 +317,6 @@ module tlb_slice
     .merge_slot          (merge_slot),
     .replay              (replay),
     .result_valid        (result_valid),
-    .result_lookup       (result_lookup),
     .result_respond      (result_respond),
     .result_new_miss     (result_new_miss),
     .result_merge        (result_merge),
@@ -355,9 +353,6 @@ module tlb_slice
 
   // MISSES
   logic inv_active;
-  logic [1:0] inv_op;
-  logic [CTX_W-1:0] inv_ctx;
-  logic [VPN_W-1:0] inv_vpn;
   logic [QUEUE_DEPTH-1:0] miss_outstanding;
   logic [QUEUE_DEPTH-1:0] miss_marked;
   logic miss_busy;
@@ -378,10 +373,6 @@ module tlb_slice
     .result_entry     (result_entry),
     .inv_valid        (inv_valid),
     .inv_data         (inv_data),
-    .inv_active       (inv_active),
-    .inv_op           (inv_op),
-    .inv_ctx          (inv_ctx),
-    .inv_vpn          (inv_vpn),
     .clear_valid      (convert_valid),
     .clear_slot       (convert_slot),
     .miss_outstanding (miss_outstanding),
@@ -449,9 +440,6 @@ module tlb_slice
     .inv_data            (inv_data),
     .inv_done            (inv_done),
     .inv_active          (inv_active),
-    .inv_op              (inv_op),
-    .inv_ctx             (inv_ctx),
-    .inv_vpn             (inv_vpn),
     .init_done           (init_done),
     .result_parity_error (result_parity_error),
     .result_bad_size     (result_bad_size),
