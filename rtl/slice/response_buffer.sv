@@ -30,7 +30,7 @@ module response_buffer
   logic pop;
   logic head_load;
   logic [ENTRY-1:0] head_next;
-  logic [BACK:0] fill_position;
+  logic [BACK-1:0] fill_position;
 
   assign pop = rsp_valid & rsp_ready;
   assign head_load = push & (~rsp_valid | (pop & ~back_valid[0])) | (pop & back_valid[0]);
@@ -60,10 +60,11 @@ module response_buffer
     {rsp_port, rsp_data} <= head_next;
   end
 
-  // Position a push lands in, counted among the back entries after any shift.
-  logic [BACK:0] occupied_after;
+  // PUSH POSITION
+  // A push that misses the head takes the first back entry still free after the shift.
+  logic [BACK-1:0] occupied_after;
 
-  assign occupied_after = pop ? {1'b0, back_valid[BACK-1:0]} >> 1 : {1'b0, back_valid};
+  assign occupied_after = pop ? (back_valid >> 1) : back_valid;
 
   always_comb begin
     fill_position = '0;
