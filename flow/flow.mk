@@ -53,6 +53,12 @@ $(TOP_OUT)/place.inputs: $(TOP_OUT)/floorplan.odb $(SLICE_VIEW_FILES) $(TOP_SETU
 		$(TOP_SDC_FILES) FORCE
 	$(content_stamp)
 
+$(SLICE_OUT)/picture.inputs: $(SLICE_OUT)/place.def flow/common/picture.tcl FORCE
+	$(content_stamp)
+
+$(TOP_OUT)/picture.inputs: $(TOP_OUT)/place.def $(SLICE_OUT)/tlb_slice.lef flow/common/picture.tcl FORCE
+	$(content_stamp)
+
 .PRECIOUS: %/place.report.inputs
 %/place.report.inputs: %/place.odb flow/common/report.tcl FORCE
 	$(content_stamp)
