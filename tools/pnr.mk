@@ -45,14 +45,14 @@ $(SLICE_VIEW_FILES) &: $(SLICE_OUT)/views.inputs
 	$(call pnr_run,flow/tlb_slice/views.tcl,$(SLICE_OUT)/views.fast.log,$(REPORT_THREADS),FLOW_CORNER=fast)
 
 # PICTURES
-doc/images/tlb_slice_placed.png: $(SLICE_OUT)/place.def flow/common/picture.tcl
+doc/images/tlb_slice_placed.png: $(SLICE_OUT)/picture.inputs
 	mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(SLICE_OUT)/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
 		$(LAYOUT_VIEWER) -no_init -exit flow/common/picture.tcl > $(SLICE_OUT)/picture.log 2>&1 </dev/null
 	test -s $@
 
-doc/images/kindersley_tlb_placed.png: $(TOP_OUT)/place.def $(SLICE_OUT)/tlb_slice.lef flow/common/picture.tcl
+doc/images/kindersley_tlb_placed.png: $(TOP_OUT)/picture.inputs
 	mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_LEFS=$(SLICE_OUT)/tlb_slice.lef PICTURE_PNG=$@ PICTURE_RESOLUTION=1.1 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(TOP_OUT)/place.def PICTURE_LEFS=$(SLICE_OUT)/tlb_slice.lef PICTURE_PNG=$@ PICTURE_RESOLUTION=1.1 QT_QPA_PLATFORM=offscreen \
 		$(LAYOUT_VIEWER) -no_init -exit flow/common/picture.tcl > $(TOP_OUT)/picture.log 2>&1 </dev/null
 	test -s $@
