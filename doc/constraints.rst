@@ -63,7 +63,7 @@ interface                           clock  input, output minimum  load
 lookup ports ``lk*``                core   360 ps        0        4 fF
 miss, fill, invalidate              core   450 ps        0        10 fF
 register port ``reg_*``             reg    4 ns          0        4 fF
-every port in shift                 test   4 ns          0        4 fF
+every port in shift                 test   4 ns          0        4 fF (10 fF on walker outputs)
 =================================== ====== ============= ======== ======
 
 The register port pins all meet ``reg_clk`` registers in the register port synchronizer, so
@@ -91,7 +91,7 @@ part of the path                          time
 ========================================= ==========
 spine register, clock to output           75 ps
 up to 350 um of repeated spine wire       280 ps
-derate and skew between the two trees    185 ps
+derate and skew between the two trees     185 ps
 **input delay at the slice pin**          **540 ps**
 slice: input buffer, enable, setup        339 ps
 ========================================= ==========
