@@ -21,7 +21,8 @@ TOP_SDC_FILES := constraints/common.sdc constraints/kindersley_tlb_core.sdc cons
 
 SLICE_OUT := $(FLOW_BUILD)/tlb_slice
 TOP_OUT := $(FLOW_BUILD)/kindersley_tlb
-SLICE_VIEW_FILES := $(SLICE_OUT)/tlb_slice.lef $(SLICE_OUT)/tlb_slice_slow.lib $(SLICE_OUT)/tlb_slice_fast.lib
+SLICE_VIEW_FILES := $(SLICE_OUT)/tlb_slice.lef $(SLICE_OUT)/tlb_slice_slow.lib $(SLICE_OUT)/tlb_slice_typical.lib \
+	$(SLICE_OUT)/tlb_slice_fast.lib
 IMAGES := doc/images/tlb_slice_placed.png doc/images/kindersley_tlb_placed.png
 
 # Content stamps: a stage's stamp is rewritten only when the content of its inputs changes, so a stage
@@ -42,7 +43,7 @@ $(SLICE_OUT)/floorplan.inputs: $(SLICE_NETLIST) $(SLICE_SETUP) flow/tlb_slice/fl
 $(SLICE_OUT)/place.inputs: $(SLICE_OUT)/floorplan.odb $(SLICE_SETUP) flow/tlb_slice/place.tcl $(SLICE_SDC_FILES) FORCE
 	$(content_stamp)
 
-$(SLICE_OUT)/views.inputs: $(SLICE_OUT)/place.odb $(SLICE_SETUP) flow/tlb_slice/views.tcl $(SLICE_SDC_FILES) FORCE
+$(SLICE_OUT)/views.inputs: $(SLICE_OUT)/place.odb $(SLICE_SETUP) flow/tlb_slice/views.tcl constraints/tlb_slice_views.sdc FORCE
 	$(content_stamp)
 
 $(TOP_OUT)/floorplan.inputs: $(TOP_NETLIST) $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/floorplan.tcl \

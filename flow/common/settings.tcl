@@ -28,8 +28,8 @@ if {[info exists ::env(FLOW_THREADS)]} {
 
 # LIBRARIES
 # A level that holds hardened blocks names their views in block_lef and block_liberty(CORNER).
-# The slow corner is SS (0.63 V, 100 C), the fast one FF; the SRAM views are typical only.
-set corner_kits {slow SS fast FF}
+# The slow corner is SS (0.63 V, 100 C), the typical one TT and the fast one FF; the SRAM views are typical only.
+set corner_kits {slow SS typical TT fast FF}
 proc read_libraries {corner} {
     global lib_dir vt_suffixes vt_names bank_master spill_master corner_kits
     set kit [dict get $corner_kits $corner]

@@ -32,6 +32,11 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# A supply net whose shapes do not all join stops the flow here. The top's grid has no pins: the bumps feed it.
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -dont_require_terminals
+}
+
 # BUMPS
 # VDD and VSS bumps alternate on a 50 um checkerboard over the whole block. Each bump's source points are
 # the M9 straps of its net under a 16 um pad; the list is the input of the drop analysis.

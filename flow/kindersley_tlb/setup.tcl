@@ -12,6 +12,7 @@ set constraint_dir [file normalize $flow_dir/../constraints]
 set slice_master tlb_slice
 set block_lef $flow_build/$slice_master/$slice_master.lef
 set block_liberty(slow) $flow_build/$slice_master/${slice_master}_slow.lib
+set block_liberty(typical) $flow_build/$slice_master/${slice_master}_typical.lib
 set block_liberty(fast) $flow_build/$slice_master/${slice_master}_fast.lib
 
 # OUTLINE

@@ -31,3 +31,8 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# A supply net whose shapes do not all join stops the flow here.
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}

@@ -6,9 +6,9 @@ read_libraries $corner
 read_db $flow_build/$level/place.odb
 set_layer_settings $top_signal_layer
 
-# The model is written without port drivers, which would otherwise add the clock driver into every arc.
-set ::sdc_no_drivers 1
-read_sdc $constraint_dir/${level}_func.sdc
+# The views' constraints leave the mode pins free and name no port drivers, so one view serves every mode of
+# the top and no arc carries the clock port's driver.
+read_sdc $constraint_dir/${level}_views.sdc
 estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner $flow_build/$level/${level}_$corner.lib
 
