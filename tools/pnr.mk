@@ -42,6 +42,7 @@ $(FLOW_BUILD)/%/place.func.figures $(FLOW_BUILD)/%/place.bist.figures: $(FLOW_BU
 # Slice views for the top, one corner a session.
 $(SLICE_VIEW_FILES) &: $(SLICE_OUT)/views.inputs
 	$(call pnr_run,flow/tlb_slice/views.tcl,$(SLICE_OUT)/views.slow.log,$(REPORT_THREADS),FLOW_CORNER=slow)
+	$(call pnr_run,flow/tlb_slice/views.tcl,$(SLICE_OUT)/views.typical.log,$(REPORT_THREADS),FLOW_CORNER=typical)
 	$(call pnr_run,flow/tlb_slice/views.tcl,$(SLICE_OUT)/views.fast.log,$(REPORT_THREADS),FLOW_CORNER=fast)
 
 # PICTURES
