@@ -5,7 +5,8 @@ module index_fold
   input  logic [VPN_W-1:0]       vpn,
   input  logic [CTX_W-1:0]       ctx,
   output logic [1:0]             base,
-  output logic [4*ROW_W-1:0]     bank_row,     // row each bank reads; bank base + 3 is unused
+  output logic [3:0]             bank_read,    // the three banks a lookup reads
+  output logic [4*ROW_W-1:0]     bank_row,     // row each bank reads
   output logic [SPILL_ROW_W-1:0] spill_row
 );
 
@@ -22,6 +23,7 @@ module index_fold
     logic [1:0] bank_size;
 
     assign bank_size = 2'(bank) - base;
+    assign bank_read[bank] = bank_size != 2'd3;
 
     always_comb begin
       case (bank_size)

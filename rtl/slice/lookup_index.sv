@@ -12,6 +12,7 @@ module lookup_index
   input  logic [PORTS-1:0]        lane_valid,
   input  logic [PORTS*LANE_W-1:0] lane_data,
   output logic [PORTS*2-1:0]      lane_base,
+  output logic [PORTS*4-1:0]      lane_bank_read,
   output logic [PORTS*4*ROW_W-1:0] lane_bank_row,
   output logic [PORTS*SPILL_ROW_W-1:0] lane_spill_row,
   input  logic [SLOT_W-1:0]       bypass_entry,
@@ -23,6 +24,7 @@ module lookup_index
   input  logic [LANE_W-1:0]       lookup_data,
   input  logic [1:0]              lookup_port,
   input  logic [1:0]              lookup_base,
+  input  logic [3:0]              lookup_bank_read,
   input  logic [4*ROW_W-1:0]      lookup_bank_row,
   input  logic [SPILL_ROW_W-1:0]  lookup_spill_row,
   output logic                    lookup_take,
@@ -109,6 +111,7 @@ module lookup_index
       .vpn       (lane_data[lane*LANE_W + LANE_VPN_LSB +: VPN_W]),
       .ctx       (lane_data[lane*LANE_W + LANE_CTX_LSB +: CTX_W]),
       .base      (lane_base[lane*2 +: 2]),
+      .bank_read (lane_bank_read[lane*4 +: 4]),
       .bank_row  (lane_bank_row[lane*4*ROW_W +: 4*ROW_W]),
       .spill_row (lane_spill_row[lane*SPILL_ROW_W +: SPILL_ROW_W])
     );
@@ -149,17 +152,19 @@ module lookup_index
   // The queue pick wins whenever an entry is ready; with none ready the lane is the candidate.
   logic [LANE_W-1:0] select_data;
   logic [1:0] select_base;
+  logic [3:0] select_bank_read;
   logic [4*ROW_W-1:0] select_bank_row;
   logic [SPILL_ROW_W-1:0] select_spill_row;
 
   assign select_data = lookup_ready ? lookup_data : lane_data[bypass_lane*LANE_W +: LANE_W];
   assign select_base = lookup_ready ? lookup_base : lane_base[bypass_lane*2 +: 2];
+  assign select_bank_read = lookup_ready ? lookup_bank_read : lane_bank_read[bypass_lane*4 +: 4];
   assign select_bank_row = lookup_ready ? lookup_bank_row : lane_bank_row[bypass_lane*4*ROW_W +: 4*ROW_W];
   assign select_spill_row = lookup_ready ? lookup_spill_row : lane_spill_row[bypass_lane*SPILL_ROW_W +: SPILL_ROW_W];
 
   // MACRO COMMANDS
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    assign bank_enable[bank] = seq_bank_enable[bank] | (lookup_issue & (2'(bank) != 2'(select_base + 2'd3)));
+    assign bank_enable[bank] = seq_bank_enable[bank] | (lookup_issue & select_bank_read[bank]);
     assign bank_write[bank] = seq_bank_write[bank];
     assign bank_address[bank*ROW_W +: ROW_W] = lock_held ? seq_bank_address[bank*ROW_W +: ROW_W] : select_bank_row[bank*ROW_W +: ROW_W];
   end

@@ -98,7 +98,16 @@ module miss_control
   assign outstanding_next = (miss_outstanding | create) & ~clear;
   assign marked_next = outstanding_next & (miss_marked | (inv_valid ? inv_cover : '0));
 
-  always_ff @(posedge clk) begin
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (reset | result_new_miss | clear_valid | inv_valid),
+    .test_enable (test_mode),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (reset) begin
       miss_outstanding <= '0;
       miss_marked <= '0;

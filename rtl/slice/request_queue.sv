@@ -12,6 +12,7 @@ module request_queue
   input  logic [PORTS-1:0]        lane_valid,
   input  logic [PORTS*LANE_W-1:0] lane_data,
   input  logic [PORTS*2-1:0]      lane_base,
+  input  logic [PORTS*4-1:0]      lane_bank_read,
   input  logic [PORTS*4*ROW_W-1:0] lane_bank_row,
   input  logic [PORTS*SPILL_ROW_W-1:0] lane_spill_row,
   input  logic                    bypass_valid,     // lowest valid lane issues this cycle
@@ -23,6 +24,7 @@ module request_queue
   output logic [LANE_W-1:0]       lookup_data,
   output logic [1:0]              lookup_port,
   output logic [1:0]              lookup_base,
+  output logic [3:0]              lookup_bank_read,
   output logic [4*ROW_W-1:0]      lookup_bank_row,
   output logic [SPILL_ROW_W-1:0]  lookup_spill_row,
   input  logic                    lookup_take,
@@ -62,6 +64,7 @@ module request_queue
   logic [LANE_W-1:0] data_q [DEPTH];
   logic [1:0]        port_q [DEPTH];
   logic [1:0]        base_q [DEPTH];
+  logic [3:0]        bank_read_q [DEPTH];
   logic [4*ROW_W-1:0] bank_row_q [DEPTH];
   logic [SPILL_ROW_W-1:0] spill_row_q [DEPTH];
   logic [DEPTH-1:0]  older_q [DEPTH];   // bit j set: entry j arrived before this one
@@ -167,6 +170,7 @@ module request_queue
     lookup_data = '0;
     lookup_port = '0;
     lookup_base = '0;
+    lookup_bank_read = '0;
     lookup_bank_row = '0;
     lookup_spill_row = '0;
     for (int i = 0; i < DEPTH; i++) begin
@@ -174,6 +178,7 @@ module request_queue
       lookup_data = lookup_data | (oldest_ready[i] ? data_q[i] : '0);
       lookup_port = lookup_port | (oldest_ready[i] ? port_q[i] : '0);
       lookup_base = lookup_base | (oldest_ready[i] ? base_q[i] : '0);
+      lookup_bank_read = lookup_bank_read | (oldest_ready[i] ? bank_read_q[i] : '0);
       lookup_bank_row = lookup_bank_row | (oldest_ready[i] ? bank_row_q[i] : '0);
       lookup_spill_row = lookup_spill_row | (oldest_ready[i] ? spill_row_q[i] : '0);
     end
@@ -229,7 +234,16 @@ module request_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic state_clk;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (reset | (|lane_valid) | lookup_take | answer_take | update_valid | convert_valid),
+    .test_enable (test_mode),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (reset) begin
       valid_q <= '0;
       ready_q <= '0;
@@ -267,11 +281,13 @@ module request_queue
     logic [LANE_W-1:0] data_next;
     logic [1:0] port_next;
     logic [1:0] base_next;
+    logic [3:0] bank_read_next;
     logic [4*ROW_W-1:0] bank_row_next;
     logic [SPILL_ROW_W-1:0] spill_row_next;
     logic [LANE_W-1:0] data;
     logic [1:0] port;
     logic [1:0] base;
+    logic [3:0] bank_read;
     logic [4*ROW_W-1:0] bank_row;
     logic [SPILL_ROW_W-1:0] spill_row;
 
@@ -279,12 +295,14 @@ module request_queue
       data_next = '0;
       port_next = '0;
       base_next = '0;
+      bank_read_next = '0;
       bank_row_next = '0;
       spill_row_next = '0;
       for (int lane = 0; lane < PORTS; lane++) begin
         data_next = data_next | (lane_onehot[lane][i] ? lane_data[lane*LANE_W +: LANE_W] : '0);
         port_next = port_next | (lane_onehot[lane][i] ? 2'(lane) : 2'd0);
         base_next = base_next | (lane_onehot[lane][i] ? lane_base[lane*2 +: 2] : '0);
+        bank_read_next = bank_read_next | (lane_onehot[lane][i] ? lane_bank_read[lane*4 +: 4] : '0);
         bank_row_next = bank_row_next | (lane_onehot[lane][i] ? lane_bank_row[lane*4*ROW_W +: 4*ROW_W] : '0);
         spill_row_next = spill_row_next | (lane_onehot[lane][i] ? lane_spill_row[lane*SPILL_ROW_W +: SPILL_ROW_W] : '0);
       end
@@ -301,6 +319,7 @@ module request_queue
       data <= data_next;
       port <= port_next;
       base <= base_next;
+      bank_read <= bank_read_next;
       bank_row <= bank_row_next;
       spill_row <= spill_row_next;
     end
@@ -308,6 +327,7 @@ module request_queue
     assign data_q[i] = data;
     assign port_q[i] = port;
     assign base_q[i] = base;
+    assign bank_read_q[i] = bank_read;
     assign bank_row_q[i] = bank_row;
     assign spill_row_q[i] = spill_row;
 

@@ -76,6 +76,7 @@ module tlb_slice
 
   // REQUEST QUEUE
   logic [PORTS*2-1:0] lane_base;
+  logic [PORTS*4-1:0] lane_bank_read;
   logic [PORTS*4*ROW_W-1:0] lane_bank_row;
   logic [PORTS*SPILL_ROW_W-1:0] lane_spill_row;
   logic bypass_valid;
@@ -85,6 +86,7 @@ module tlb_slice
   logic [LANE_W-1:0] lookup_data;
   logic [1:0] lookup_port;
   logic [1:0] lookup_base;
+  logic [3:0] lookup_bank_read;
   logic [4*ROW_W-1:0] lookup_bank_row;
   logic [SPILL_ROW_W-1:0] lookup_spill_row;
   logic lookup_take;
@@ -125,6 +127,7 @@ module tlb_slice
     .lane_valid       (lane_valid_q),
     .lane_data        (lane_data_q),
     .lane_base        (lane_base),
+    .lane_bank_read   (lane_bank_read),
     .lane_bank_row    (lane_bank_row),
     .lane_spill_row   (lane_spill_row),
     .bypass_valid     (bypass_valid),
@@ -134,6 +137,7 @@ module tlb_slice
     .lookup_data      (lookup_data),
     .lookup_port      (lookup_port),
     .lookup_base      (lookup_base),
+    .lookup_bank_read (lookup_bank_read),
     .lookup_bank_row  (lookup_bank_row),
     .lookup_spill_row (lookup_spill_row),
     .lookup_take      (lookup_take),
@@ -218,6 +222,7 @@ module tlb_slice
     .lane_valid        (lane_valid_q),
     .lane_data         (lane_data_q),
     .lane_base         (lane_base),
+    .lane_bank_read    (lane_bank_read),
     .lane_bank_row     (lane_bank_row),
     .lane_spill_row    (lane_spill_row),
     .bypass_entry      (bypass_entry),
@@ -227,6 +232,7 @@ module tlb_slice
     .lookup_data       (lookup_data),
     .lookup_port       (lookup_port),
     .lookup_base       (lookup_base),
+    .lookup_bank_read  (lookup_bank_read),
     .lookup_bank_row   (lookup_bank_row),
     .lookup_spill_row  (lookup_spill_row),
     .lookup_take       (lookup_take),
