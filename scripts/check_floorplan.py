@@ -49,7 +49,13 @@ def read_def(path):
             x, y = int(place.group(1)), int(place.group(2))
             x0, y0, x1, y1 = (int(value) for value in shape.groups())
             box = (x + x0, y + y0, x + x1, y + y1)
+        rects = []
+        if place:
+            x, y = int(place.group(1)), int(place.group(2))
+            rects = [(layer, y + int(y0), y + int(y1)) for layer, _, y0, _, y1 in
+                     re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)]
         design["pins"][match.group(1)] = {
+            "rects": rects,
             "special": "+ SPECIAL" in entry,
             "layers": set(re.findall(r"\+ LAYER (\w+)", entry)),
             "place": (int(place.group(1)), int(place.group(2))) if place else None,
@@ -202,7 +208,13 @@ def check_slice(design, figures, report):
                      f"{name} stands on the south edge of the core")
     report.check(design["blockages"] > 0, f"placement keep-outs present ({design['blockages']})")
 
-    top = design["die"][3]
+    # An MX copy must offer the top the same supply straps as an R0 copy.
+    straps = {(net, layer, y0, y1) for net in ("VDD", "VSS") for layer, y0, y1 in design["pins"].get(net, {}).get("rects", [])}
+    bottom, top = design["die"][1], design["die"][3]
+    mirrored = {(net, layer, bottom + top - y1, bottom + top - y0) for net, layer, y0, y1 in straps}
+    report.check(straps and straps == mirrored,
+                 f"the {len(straps)} supply pin straps are symmetric about the horizontal centre line")
+
     signal_pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
     off_north = [name for name, pin in signal_pins.items() if pin["box"] is None or pin["box"][3] != top]
     report.check(signal_pins and not off_north, f"all {len(signal_pins)} signal pins on the north edge ({len(off_north)} off)")

@@ -16,7 +16,12 @@ COMPONENTS 7 ;
     - u_queue.head_q$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 80000 100000 ) N ;
     - u_input.lane_valid_q$_DFF_P_ DFFHQNx1_ASAP7_75t_L + PLACED ( 82000 100000 ) N ;
 END COMPONENTS
-PINS 5 ;
+PINS 6 ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT
+        + LAYER M6 ( -80000 -144 ) ( 80000 144 )
+        + LAYER M6 ( -80000 -5544 ) ( 80000 -5256 )
+        + FIXED ( 82000 100000 ) N ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
