@@ -13,6 +13,7 @@ package tlb_pkg;
   localparam int ROW_W = 8;
   localparam int SPILL_ROW_W = 6;
   localparam int ENTRY_W = 128;
+  localparam int SLICE_QUEUE_DEPTH = 16;  // accepted 8 to 24
 
   // PAGE SIZES
   localparam logic [1:0] SIZE_4K = 2'd0;

@@ -2,7 +2,7 @@
 module tlb_slice
   import tlb_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = SLICE_QUEUE_DEPTH
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -57,8 +57,8 @@ module kindersley_tlb
   output logic [17:0] scan_out
 );
 
-  // The slice queue depth; it must equal the default QUEUE_DEPTH of tlb_slice.
-  localparam int QUEUE_DEPTH = 16;
+  // Credits per slice, from the package that also sets the slice's default depth
+  localparam int QUEUE_DEPTH = SLICE_QUEUE_DEPTH;
 
   // CLOCKS AND RESETS
   logic core_clock;
