@@ -8,3 +8,6 @@ place-004,2026-12-22,uncommitted,kindersley_tlb,place,-139.3,-5284.5,-7.8,,,,,,p
 place-005,2026-12-22,56fea78,kindersley_tlb,place,-84.4,-1515.9,-7.8,,,,,,same netlist without the fence; func only
 place-006,2026-12-22,3cf6600,tlb_slice,place,-14.1,-135.0,-7.4,0,,3435.2,22742,54.4,slice netlist 919749bb (20210 cells); outline 171.8 x 119.3; func and bist equal
 place-006,2026-12-22,3cf6600,kindersley_tlb,place,-64.7,-711.1,-7.9,0,,2729.3,17727,78.2,top netlist fd5e0c5f (8653 cells); bist -64.7 / -703.7; 8400 repair buffers; see place_002.rst
+place-007,2026-12-22,c621988,tlb_slice,place,0.0,0.0,-7.5,0,,3458.6,23110,54.5,clean checkout; slice netlist 5a158d3e (20403 cells); setup slack +16.6 in func and bist
+place-007,2026-12-22,c621988,kindersley_tlb,place,-53.1,-1334.0,-7.9,0,,2729.4,17728,78.2,top netlist 2fcd8c32 (8840 cells) on the slice views of this run; bist the same; see place_003.rst
+place-008,2026-12-22,c621988,kindersley_tlb,place,-41.0,-523.4,-7.9,,,,,,best of eight draws (density 0.6 and 0.8; seeds 1 to 4); worst -71.1; density 0.6 kept
