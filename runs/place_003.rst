@@ -41,6 +41,6 @@ Hold into the SRAMs
 -------------------
 
 A hold check of the placed slice of place-006 at the fast corner, with ideal clocks, found every SRAM input met by
-11 ps or more; the 285 failing ends are lane inputs with no minimum input delay, which 299 buffers would mend. The
-hold buffers that the SRAM inputs need therefore depend on the skew of the clock tree, which this pass does not
-build.
+11 ps or more; the 285 failing ends are lane inputs whose minimum input delay is 0, which 299 buffers would mend.
+The hold buffers that the SRAM inputs need therefore depend on the skew of the clock tree, which this pass does
+not build.
