@@ -61,7 +61,6 @@ foreach inst $slices index {0 1 2 3 4 5 6 7} {
 
 # TAPS
 # The endcaps are tap cells too, so rows in the 12 um channels, shorter than the tap step, still get one at each end.
-cut_rows -halo_width_x $slice_halo -halo_width_y $slice_halo
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $slice_halo -halo_width_y $slice_halo
 

@@ -29,5 +29,6 @@ check_placement
 
 save_stage $level place
 estimate_parasitics -placement
-set slice_rows [expr {round([[[ord::get_db] findMaster $slice_master] getHeight] / ([[ord::get_db_block] getDbUnitsPerMicron] * $row_height))}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set slice_rows [expr {round([[[ord::get_db] findMaster $slice_master] getHeight] / ($dbu * $row_height))}]
 write_stage_figures $level place [concat [timing_figures both] [list slice_rows $slice_rows spine_rows $spine_rows]]

@@ -27,7 +27,8 @@ foreach inst [$block getInsts] {
     }
 }
 set core_need [expr {($cell_area + $macro_area) / $target_util}]
-set planned_core [expr {($planned_width - 2 * $core_margin_sites * $site_width) * ($planned_height - 2 * $core_margin_rows * $row_height)}]
+set planned_core [expr {($planned_width - 2 * $core_margin_sites * $site_width) \
+    * ($planned_height - 2 * $core_margin_rows * $row_height)}]
 set scale [expr {sqrt($core_need / $planned_core)}]
 puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, outline scale [format %.3f $scale]"
 
@@ -96,7 +97,7 @@ foreach item $pin_edges {
 }
 
 # TAPS
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+# Rows are cut at the halos, and pieces under 14 um, which would get no tap, are dropped.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
@@ -104,4 +105,4 @@ source $flow_dir/$level/pins.tcl
 source $flow_dir/$level/pdn.tcl
 
 save_stage $level floorplan
-write_stage_figures $level floorplan [list rows [llength [$block getRows]] core_rows [expr {$die_rows - 2 * $core_margin_rows}] die_rows $die_rows]
+write_stage_figures $level floorplan [list die_rows $die_rows core_rows [expr {$die_rows - 2 * $core_margin_rows}]]
