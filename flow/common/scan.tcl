@@ -67,7 +67,8 @@ proc port_net {block name} {
 # CHAIN ORDER
 # Flops are split west to east into equal chains; each chain runs in bands from north to south, turning at each
 # band's end. A chain never ends on a synchronizer's first stage, whose output would then reach a port.
-proc stitch_scan_chains {chains band_height first_stage_patterns} {
+# The order goes to chain_file, one line per flop (chain, place in the chain, instance), for the shift test.
+proc stitch_scan_chains {chains band_height first_stage_patterns chain_file} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set band [expr {round($band_height * $dbu)}]
@@ -82,6 +83,7 @@ proc stitch_scan_chains {chains band_height first_stage_patterns} {
     set count [llength $flops]
     set top [tcl::mathfunc::max {*}[lmap flop $flops {lindex $flop 1}]]
     set scan_enable [port_net $block scan_en]
+    set listing [open $chain_file w]
 
     for {set chain 0} {$chain < $chains} {incr chain} {
         set part [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
@@ -103,7 +105,9 @@ proc stitch_scan_chains {chains band_height first_stage_patterns} {
         }
 
         set previous [port_net $block "scan_in\[$chain\]"]
+        set position 0
         foreach inst $order {
+            puts $listing "$chain [incr position] [$inst getName]"
             [$inst findITerm SI] connect $previous
             [$inst findITerm SE] connect $scan_enable
             set output [$inst findITerm QN]
@@ -116,6 +120,7 @@ proc stitch_scan_chains {chains band_height first_stage_patterns} {
         connect_scan_out $block "scan_out\[$chain\]" $previous
         puts "scan: chain $chain has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
     }
+    close $listing
 }
 
 proc matches_any {name patterns} {

@@ -13,7 +13,7 @@ set placement_density 0.6
 global_placement -density $placement_density
 
 # SCAN CHAINS
-stitch_scan_chains $scan_chains $scan_band_height $synchronizer_first_stages
+stitch_scan_chains $scan_chains $scan_band_height $synchronizer_first_stages $flow_build/$level/place.chains
 buffer_fanout_tree scan_en $scan_enable_buffer $scan_enable_fanout scan_enable
 
 # TIMING-DRIVEN PLACEMENT
