@@ -126,6 +126,13 @@ slice's 239 ps carry ``rsp_ready`` to the head register's clock gate and to the 
 each way besides the arbitration: the arbiters must sit near the middle of the spine, with the
 nets on M7, or the ready must be registered.
 
+Every minimum delay at the slice's ports is 0. We take no credit for the spine register's
+clock-to-output at the fast corner, because the slice's clock comes through the root gate and the
+slice's own tree, and the top matches the two arrivals only to its skew target. The price is hold
+buffering at the lane registers, which stand right behind the pins: on the placed slice about 300
+lane inputs miss hold at the fast corner with ideal clocks, some 1.5% of the slice's cells in
+buffers.
+
 In shift every slice port gets 5 ns each way against ``test_clk``: the top's 4 ns at its pins plus
 up to 1 ns of its own wiring. Slice inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs load
 4 fF (a repeater input and about 15 um of wire), in every mode.
