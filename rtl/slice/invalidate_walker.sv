@@ -68,7 +68,7 @@ module invalidate_walker
   walker_state_t state_next;
   logic [ROW_W-1:0] row;
   logic [ROW_W-1:0] row_next;
-  logic half;                          // clear: banks 0+1, then 2+3
+  logic half;                          // banks 0+1, then 2+3
   logic half_next;
 
   // INVALIDATE REGISTER
@@ -249,7 +249,13 @@ module invalidate_walker
       end
       WALK_WRITE: begin
         row_next = row + 1'b1;
-        state_next = last_main_row ? WALK_SPILL_READ : WALK_READ;
+        state_next = WALK_READ;
+        if (last_main_row) begin
+          half_next = 1'b1;
+          if (half) begin
+            state_next = WALK_SPILL_READ;
+          end
+        end
       end
       WALK_SPILL_READ: begin
         state_next = WALK_SPILL_WRITE;
@@ -261,7 +267,10 @@ module invalidate_walker
       ALL_MAIN: begin
         row_next = row + 1'b1;
         if (last_main_row) begin
-          state_next = ALL_SPILL;
+          half_next = 1'b1;
+          if (half) begin
+            state_next = ALL_SPILL;
+          end
         end
       end
       ALL_SPILL: begin
@@ -326,14 +335,18 @@ module invalidate_walker
   assign parity_request = ((state == IDLE) & parity_pending & ~inv_active) | (state == PARITY_LOCK) | (state == PARITY_MAIN) | (state == PARITY_SPILL);
 
   // MAIN BANK COMMANDS
+  // The clear and the walks take two banks at a time, so a slice never enables more than
+  // two banks for the whole length of a sequence.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [1:0] bank_size;
     logic probed;
+    logic in_half;
     logic [ROW_W-1:0] size_row;
     logic [3:0] parity_bank;
 
     assign bank_size = 2'(bank) - probe_base;
     assign probed = bank_size != 2'd3;
+    assign in_half = half == 1'(bank / 2);
     assign parity_bank = {1'b0, parity_size};
 
     always_comb begin
@@ -349,9 +362,9 @@ module invalidate_walker
       bank_write[bank] = 1'b0;
       bank_address[bank*ROW_W +: ROW_W] = row;
       case (state)
-        CLEAR_MAIN: begin
-          bank_enable[bank] = half == 1'(bank / 2);
-          bank_write[bank] = half == 1'(bank / 2);
+        CLEAR_MAIN, ALL_MAIN: begin
+          bank_enable[bank] = in_half;
+          bank_write[bank] = in_half;
         end
         PROBE_READ: begin
           bank_enable[bank] = probed;
@@ -363,15 +376,11 @@ module invalidate_walker
           bank_address[bank*ROW_W +: ROW_W] = size_row;
         end
         WALK_READ: begin
-          bank_enable[bank] = 1'b1;
+          bank_enable[bank] = in_half;
         end
         WALK_WRITE: begin
-          bank_enable[bank] = bank_ctx_match[bank];
-          bank_write[bank] = bank_ctx_match[bank];
-        end
-        ALL_MAIN: begin
-          bank_enable[bank] = 1'b1;
-          bank_write[bank] = 1'b1;
+          bank_enable[bank] = in_half & bank_ctx_match[bank];
+          bank_write[bank] = in_half & bank_ctx_match[bank];
         end
         PARITY_MAIN: begin
           bank_enable[bank] = parity_bank[bank_size];
