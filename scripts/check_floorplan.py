@@ -10,6 +10,7 @@ SYNCHRONIZER_FIRST_STAGES = ["*sync*stage1*"]
 SIGNAL_LAYERS = {"tlb_slice": "M2-M6", "kindersley_tlb": "M2-M7"}
 SUPPLY_ONLY_LAYERS = {"M8", "M9"}
 SCAN_CHAINS = 2
+SLVT_SHARE = 25.0
 
 
 # DEF READING
@@ -168,7 +169,7 @@ def chain_loads(design, net_of, net, scan_flops):
                 ports.add(pin)
             elif pin == "SI" and owner in scan_flops:
                 loads.append(owner)
-            elif pin == "A" and re.match(r"(BUF|INV|HB)", design["components"].get(owner, {}).get("master", "")):
+            elif pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", design["components"].get(owner, {}).get("master", "")):
                 output = net_of.get((owner, "Y"))
                 if output is not None:
                     todo.append(output)
@@ -301,6 +302,8 @@ def main():
         check_top(design, figures, report)
     check_chains(design, report, SYNCHRONIZER_FIRST_STAGES)
     check_layers(design, figures, report, args.level)
+    slvt = float(figures.get("slvt_pct", "nan"))
+    report.check(slvt <= SLVT_SHARE, f"SLVT cells {slvt:.1f}% of the cells (at most {SLVT_SHARE:g}%)")
     print(f"{args.level}: {report.misses} misses")
     return 1 if report.misses else 0
 

@@ -7,10 +7,10 @@ set row_height 0.270
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# Every Vt flavour is read so that a netlist may mix them; repair draws on LVT only.
+# Every Vt flavour is read so that a netlist may mix them; repair draws on LVT and SLVT.
 set vt_suffixes {L SL R}
 set vt_names {L LVT SL SLVT R RVT}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_SL *_R DFFHQx4* DFFLQ* DFFASRHQN* SDFL*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_R DFFHQx4* DFFLQ* DFFASRHQN* SDFL*}
 
 # MACROS
 set bank_master fakeram_256x128
@@ -79,6 +79,32 @@ proc set_layer_settings {top_signal_layer} {
     set_dont_use $dont_use_cells
 }
 
+# THRESHOLD VOLTAGE
+# Repair sizes into SLVT wherever it helps. Afterwards every SLVT cell whose outputs keep more than the margin
+# of setup slack goes back to its LVT twin, which has the same footprint, so SLVT stays on the paths that need it.
+proc recover_lvt {margin} {
+    set db [ord::get_db]
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $name]} continue
+        set worst Inf
+        foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && $slack < $worst} {
+                set worst $slack
+            }
+        }
+        set twin [$db findMaster [string range $name 0 end-2]L]
+        if {$worst > $margin && $twin ne "NULL"} {
+            $inst swapMaster $twin
+            incr swapped
+        }
+    }
+    estimate_parasitics -placement
+    puts "threshold voltage: $swapped SLVT cells back to LVT"
+}
+
 # STAGE RESULTS
 proc save_stage {level stage} {
     global flow_build
@@ -98,6 +124,7 @@ proc write_stage_figures {level stage {extra {}}} {
     set cell_area 0.0
     set macro_area 0.0
     set cells 0
+    set slvt 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -107,6 +134,9 @@ proc write_stage_figures {level stage {extra {}}} {
             set cell_area [expr {$cell_area + $area}]
             if {[$master getType] ne "CORE_WELLTAP"} {
                 incr cells
+                if {[string match *_SL [$master getName]]} {
+                    incr slvt
+                }
             }
         }
     }
@@ -118,6 +148,7 @@ proc write_stage_figures {level stage {extra {}}} {
         macro_area_um2 [format %.1f $macro_area] \
         cells $cells \
         util_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+        slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]] \
         signal_layers $::min_signal_layer-$::top_signal_layer]
     set out [open $flow_build/$level/$stage.figures w]
     foreach {name value} [concat $figures $extra] {

@@ -44,6 +44,10 @@ set upper_width 1.6
 set upper_pitch 12.5
 set bump_pitch 50.0
 
+# THRESHOLD VOLTAGE
+# Setup slack in ps above which an SLVT cell goes back to LVT after repair.
+set lvt_recovery_margin 40
+
 # SCAN
 set scan_chains 2
 set scan_band_height 5.4

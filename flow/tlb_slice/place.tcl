@@ -25,6 +25,7 @@ detailed_placement
 # FIRST REPAIR
 repair_timing -setup
 detailed_placement
+recover_lvt $lvt_recovery_margin
 check_placement
 
 save_stage $level place

@@ -32,6 +32,10 @@ set m6_width 0.288
 set m6_pitch 5.4
 set macro_m5_pitch 2.7
 
+# THRESHOLD VOLTAGE
+# Setup slack in ps above which an SLVT cell goes back to LVT after repair.
+set lvt_recovery_margin 40
+
 # SCAN
 set scan_chains 2
 set scan_band_height 5.4
