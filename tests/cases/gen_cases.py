@@ -589,10 +589,12 @@ def script_parity(picker, table):
         s.wait(gap)
         s.invalidate_async(m.INV_CTX, 0x0F)
         s.wait_inv_done()
+        s.read(m.REG_PARITY_COUNT)
         s.wait_idle()
+        s.read(m.REG_PARITY_COUNT)
         s.lookup(neighbour, 0, EXPECT_MISS)
         s.lookup(bad, 0, EXPECT_HIT)
-    s.read(m.REG_PARITY_COUNT)
+        s.read(m.REG_PARITY_COUNT)
     s.end()
     return s
 

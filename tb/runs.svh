@@ -1,0 +1,677 @@
+  // BENCH START AND END
+  task automatic init_state();
+    cycle = 0;
+    error_count = 0;
+    bench_done = 1'b0;
+    max_cycles = 150000;
+    request_number = 0;
+    accepted_count = 0;
+    response_count = 0;
+    order_all = 1'b0;
+    latency_max = 0;
+    latency_min = FOREVER;
+    rsp_waiting = '0;
+    rsp_stall_permille = 0;
+    miss_count = 0;
+    miss_total = 0;
+    last_miss_ctx = '0;
+    last_miss_vpn = '0;
+    miss_waiting = 1'b0;
+    miss_waiting_data = '0;
+    fill_busy = 1'b0;
+    walker_hold = 1'b0;
+    walker_shuffle = 1'b0;
+    walker_corrupt = $test$plusargs("corrupt_fills");
+    keep_stale = 1'b0;
+    stale_on_next_miss = 1'b0;
+    walker_delay_min = 16;
+    walker_delay_max = 16;
+    fill_total = 0;
+    inv_open = 1'b0;
+    inv_accepted_at = 0;
+    inv_done_total = 0;
+    inv_late_reported = 1'b0;
+    reset_edge = -1;
+    release_edge = 0;
+    outputs_trusted = 1'b0;
+    edge_rst_n = 1'b0;
+    edge_mbist = 1'b0;
+    s_lk_req_ready = '0;
+    s_lk_rsp_valid = '0;
+    s_miss_valid = 1'b0;
+    s_miss_data = '0;
+    s_fill_ready = 1'b0;
+    s_inv_ready = 1'b0;
+    s_inv_done = 1'b0;
+    reg_edge_rst_n = 1'b0;
+    reg_edge_req = 1'b0;
+    reset_total = 0;
+    init_waiting = 1'b0;
+    init_complete = 1'b0;
+    reg_reset_edge = -1;
+    reg_ack_before = 1'b0;
+    reg_access_total = 0;
+    for (int p = 0; p < 4; p++) begin
+      port_queue[p].delete();
+      port_gap[p] = 0;
+      port_sequence[p] = '0;
+      rsp_ready_percent[p] = 100;
+      rsp_stall[p] = 0;
+      rsp_waiting_data[p] = '0;
+      s_lk_rsp_data[p] = '0;
+      last_key[p] = -1;
+    end
+    foreach (last_in_order[i]) begin
+      last_in_order[i] = -1;
+    end
+    foreach (ready_rise[i]) begin
+      ready_rise[i] = -1;
+    end
+    foreach (ready_at_reset_edge[i]) begin
+      ready_at_reset_edge[i] = '0;
+    end
+    miss_ready_percent = 100;
+    outstanding.delete();
+    walks.delete();
+    injections.delete();
+    stale_walks.delete();
+    walk_open.delete();
+    region_misses.delete();
+    region_activity.delete();
+    inv_queue.delete();
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    mbist_mode = 1'b0;
+    scan_in = '0;
+    lk_req_valid <= '0;
+    lk_rsp_ready <= '0;
+    for (int p = 0; p < 4; p++) begin
+      lk_req_data[p] <= '0;
+    end
+    miss_ready <= 1'b0;
+    fill_valid <= 1'b0;
+    fill_data <= '0;
+    inv_valid <= 1'b0;
+    inv_data <= '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    repeat (5) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_for("init", 1000);
+  endtask
+
+  task automatic finish_bench();
+    if (bench_done) begin
+      return;
+    end
+    bench_done = 1'b1;
+    note($sformatf("%0d requests, %0d responses, %0d misses, %0d fills, %0d invalidates, %0d register accesses, %0d core resets",
+                   accepted_count, response_count, miss_total, fill_total, inv_done_total, reg_access_total, reset_total));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic settle(string run);
+    wait_for("idle", 40000);
+    if (walker_hold) begin
+      fail($sformatf("%s ends with the walker held", run));
+    end
+  endtask
+
+  task automatic configure(int rsp_percent, int miss_percent, int delay_min, int delay_max, bit shuffle, int gap);
+    @(negedge clk);
+    for (int p = 0; p < 4; p++) begin
+      rsp_ready_percent[p] = rsp_percent;
+      port_gap[p] = gap;
+    end
+    miss_ready_percent = miss_percent;
+    walker_delay_min = delay_min;
+    walker_delay_max = delay_max;
+    walker_shuffle = shuffle;
+  endtask
+
+  function automatic lookup_t working_lookup(int slice, int page);
+    logic [31:0] offset;
+    offset = random32();
+    return {working_ctx[slice][page], working_vpn[slice][page], offset[11:0]};
+  endfunction
+
+  // Every working page once, spread over the ports; each must miss exactly once.
+  task automatic warm_up(int pages);
+    @(negedge clk);
+    miss_count = 0;
+    for (int s = 0; s < 8; s++) begin
+      for (int j = 0; j < pages; j++) begin
+        port_queue[(s + j) % 4].push_back(working_lookup(s, j));
+      end
+    end
+    wait_for("idle", 20000);
+    if (miss_count != 8 * pages) begin
+      fail($sformatf("warm-up gave %0d misses for %0d new pages", miss_count, 8 * pages));
+    end
+    miss_count = 0;
+  endtask
+
+  // SUSTAINED
+  localparam int WINDOW_STEPS = 1200;
+  localparam int WINDOW_START = 100;
+
+  task automatic measure_window(input bit fixed, output longint delivered);
+    longint start;
+    longint count_start;
+    @(negedge clk);
+    order_all = 1'b1;
+    miss_count = 0;
+    for (int k = 0; k < WINDOW_STEPS; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (fixed) begin
+          port_queue[p].push_back(working_lookup(2 * p, (k + 3 * p) % WORKING_PAGES));
+        end else begin
+          port_queue[p].push_back(working_lookup((p + k) % 8, (k / 8 + p) % WORKING_PAGES));
+        end
+      end
+    end
+    start = cycle;
+    wait_cycles(WINDOW_START);
+    count_start = response_count;
+    wait_cycles(1000);
+    delivered = response_count - count_start;
+    wait_for("idle", 20000);
+    order_all = 1'b0;
+    if (miss_count != 0) begin
+      fail($sformatf("%0d misses in a window of hits", miss_count));
+    end
+  endtask
+
+  task automatic run_sustained();
+    longint rotating;
+    longint fixed;
+    longint figure;
+    configure(100, 100, 8, 8, 1'b0, 0);
+    warm_up(WORKING_PAGES);
+    measure_window(1'b0, rotating);
+    measure_window(1'b1, fixed);
+    note($sformatf("responses in 1000 cycles: %0d with the slices rotating, %0d with each port on one slice", rotating, fixed));
+    figure = (rotating < fixed) ? rotating : fixed;
+    $display("FIGURE lookups_per_kcycle %0d", figure);
+    if (figure < 4000) begin
+      fail($sformatf("%0d responses in 1000 cycles of four-port hits, at least 4000 required", figure));
+    end
+  endtask
+
+  // ONE PORT
+  task automatic run_one_port();
+    longint count_start;
+    configure(100, 100, 8, 8, 1'b0, 0);
+    warm_up(WORKING_PAGES);
+    @(negedge clk);
+    order_all = 1'b1;
+    for (int k = 0; k < 2400; k++) begin
+      port_queue[0].push_back(working_lookup(k % 8, (k / 8) % WORKING_PAGES));
+    end
+    wait_cycles(WINDOW_START);
+    count_start = response_count;
+    wait_cycles(1000);
+    note($sformatf("one port delivered %0d responses in 1000 cycles", response_count - count_start));
+    if (response_count - count_start < 1000) begin
+      fail($sformatf("one port at full rate delivered %0d responses in 1000 cycles", response_count - count_start));
+    end
+    wait_for("idle", 20000);
+    order_all = 1'b0;
+    if (miss_count != 0) begin
+      fail($sformatf("%0d misses among hits on one port", miss_count));
+    end
+  endtask
+
+  // IDLE
+  task automatic run_idle();
+    configure(100, 100, 8, 8, 1'b0, 0);
+    for (int k = 0; k < 2500; k++) begin
+      @(negedge clk);
+      if (lk_rsp_valid != '0 || miss_valid || inv_done || readies() != '1) begin
+        fail($sformatf("idle block shows rsp_valid %b miss_valid %b inv_done %b readies %b", lk_rsp_valid, miss_valid, inv_done, readies()));
+        break;
+      end
+    end
+    reg_read_check(REG_STATUS, 32'h0000_0001, 32'h0000_FF07);
+  endtask
+
+  // LATENCY
+  task automatic run_latency();
+    configure(100, 100, 8, 8, 1'b0, 0);
+    warm_up(2);
+    latency_max = 0;
+    latency_min = FOREVER;
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int s = 0; s < 8; s++) begin
+          @(negedge clk);
+          port_queue[p].push_back(working_lookup(s, (s + round) % 2));
+          wait_answered(p);
+          wait_cycles(4);
+        end
+      end
+    end
+    if (miss_count != 0) begin
+      fail($sformatf("%0d misses among the latency hits", miss_count));
+    end
+    note($sformatf("hit latency %0d to %0d cycles", latency_min, latency_max));
+    $display("FIGURE hit_latency_cycles %0d", latency_max);
+    if (latency_max > 11) begin
+      fail($sformatf("hit latency %0d cycles, at most 11 allowed", latency_max));
+    end
+  endtask
+
+  // DIRECTED SCRIPTS
+  task automatic run_directed(string name);
+    configure(100, 100, 16, 16, 1'b0, 0);
+    run_script({"tests/cases/script_", name, ".hex"});
+    settle(name);
+  endtask
+
+  // RANDOM TRAFFIC
+  int pool [$];
+  bit traffic_on;
+
+  function automatic lookup_t pool_lookup();
+    int page;
+    logic [36:0] vpn;
+    logic [31:0] offset;
+    page = pool[random_below(pool.size())];
+    vpn = page_vpn[page];
+    offset = random32();
+    if (page_now[page].size == SIZE_64K) begin
+      vpn[3:0] = offset[15:12];
+    end else if (page_now[page].size == SIZE_2M) begin
+      vpn[8:0] = {6'h0, offset[14:12]} ^ {offset[20:18], 6'h0};
+    end
+    return {page_ctx[page], vpn, offset[11:0]};
+  endfunction
+
+  task automatic traffic(int cycles, int depth);
+    repeat (cycles) begin
+      @(negedge clk);
+      for (int p = 0; p < 4; p++) begin
+        while (port_queue[p].size() < depth) begin
+          port_queue[p].push_back(pool_lookup());
+        end
+      end
+    end
+  endtask
+
+  task automatic random_invalidates();
+    while (traffic_on) begin
+      int choice;
+      int page;
+      logic [36:0] vpn;
+      logic [31:0] draw;
+      logic [31:0] flip;
+      wait_cycles(150 + random_below(350));
+      if (!traffic_on) begin
+        break;
+      end
+      wait_for("inv_done", 2000);
+      @(negedge clk);
+      choice = random_below(100);
+      page = pool[random_below(pool.size())];
+      draw = random32();
+      flip = random32();
+      vpn = page_vpn[page] | (37'(draw[8:0]) & low_mask(page_now[page].size));
+      if (choice < 45) begin
+        remap_page(page, flip[26:0], draw[31:29] == 3'd0);
+        inv_queue.push_back({INV_ADDR, page_ctx[page], vpn});
+      end else if (choice < 60) begin
+        inv_queue.push_back({INV_ADDR, page_ctx[page], vpn});
+      end else if (choice < 80) begin
+        foreach (pool[i]) begin
+          if (page_ctx[pool[i]] == page_ctx[page]) begin
+            remap_page(pool[i], flip[26:0] ^ 27'(i), 1'b0);
+          end
+        end
+        inv_queue.push_back({INV_CTX, page_ctx[page], draw[28:24] == 5'd0 ? vpn : vpn ^ 37'h1_2345_6789});
+      end else if (choice < 92) begin
+        foreach (pool[i]) begin
+          remap_page(pool[i], flip[26:0] ^ 27'(i * 7), 1'b0);
+        end
+        inv_queue.push_back({draw[0] ? 2'd3 : INV_ALL, page_ctx[page], vpn});
+      end else begin
+        inv_queue.push_back({INV_ADDR, 8'hEE, vpn});
+      end
+    end
+  endtask
+
+  task automatic random_registers();
+    logic [31:0] pattern;
+    while (traffic_on) begin
+      case (random_below(5))
+        0: reg_read_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+        1: begin
+          pattern = random32();
+          reg_write_check(REG_SCRATCH, pattern);
+          reg_read_check(REG_SCRATCH, pattern, 32'hFFFF_FFFF);
+        end
+        2: reg_read_check(REG_PARITY_COUNT, 32'h0, 32'hFFFF_FFFF);
+        3: reg_read_check(REG_FILL_DROP_COUNT, 32'h0, 32'hFFFF_FFFF);
+        default: reg_read_check(REG_STATUS, 32'h0000_0001, 32'h0000_0005);
+      endcase
+    end
+  endtask
+
+  task automatic run_random();
+    pool.delete();
+    for (int i = 0; i < page_count; i++) begin
+      if (page_group[i] == 2'd2) begin
+        pool.push_back(i);
+      end
+    end
+    configure(75, 80, 4, 60, 1'b1, 30);
+    rsp_stall_permille = 4;
+    traffic_on = 1'b1;
+    fork
+      begin
+        traffic(4000, 2);
+        traffic_on = 1'b0;
+      end
+      random_invalidates();
+      random_registers();
+    join
+    rsp_stall_permille = 0;
+    configure(100, 100, 4, 30, 1'b1, 0);
+    settle("random");
+    reg_read_check(REG_PARITY_COUNT, 32'h0, 32'hFFFF_FFFF);
+    reg_read_check(REG_FILL_DROP_COUNT, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // RESETS
+  task automatic check_reset_edges(string which);
+    if (ready_at_reset_edge[0] != '1 || ready_at_reset_edge[1] != '1 || ready_at_reset_edge[2] != '1 || ready_at_reset_edge[3] != '0) begin
+      fail($sformatf("%s: readies at reset edges 0 to 3 were %b %b %b %b, expected 111111 three times then 000000",
+                     which, ready_at_reset_edge[0], ready_at_reset_edge[1], ready_at_reset_edge[2], ready_at_reset_edge[3]));
+    end
+  endtask
+
+  task automatic one_request_per_slice();
+    @(negedge clk);
+    for (int s = 0; s < 8; s++) begin
+      port_queue[s % 4].push_back(working_lookup(s, 0));
+    end
+    wait_for("idle", 5000);
+  endtask
+
+  task automatic reg_reset_pulse();
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic check_register_port(logic [31:0] pattern);
+    reg_read_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    reg_write_check(REG_SCRATCH, pattern);
+    reg_read_check(REG_SCRATCH, pattern, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic run_resets();
+    longint resets_before;
+    logic [31:0] data;
+    bit completed;
+    configure(90, 90, 5, 40, 1'b1, 20);
+    pool.delete();
+    for (int i = 0; i < page_count; i++) begin
+      if (page_group[i] == 2'd2) begin
+        pool.push_back(i);
+      end
+    end
+
+    // idle ports: readies fall exactly after edge 2, then each slice idle across the release
+    wait_cycles(50);
+    core_reset_pulse(16);
+    check_reset_edges("idle reset");
+    wait_for("init", 1000);
+    wait_cycles(100);
+    one_request_per_slice();
+    wait_cycles(100);
+    one_request_per_slice();
+
+    // core reset alone in mid-traffic, with a register access and an invalidate open
+    fork
+      traffic(300, 3);
+      begin
+        wait_cycles(200);
+        inv_queue.push_back({INV_CTX, 8'h21, 37'h0});
+      end
+      begin
+        wait_cycles(150);
+        reg_write_check(REG_SCRATCH, 32'h1234_5678);
+        reg_access(1'b0, REG_SCRATCH, 32'h0, data, completed);
+        if (!completed || (data !== 32'h1234_5678 && data !== 32'h0)) begin
+          fail($sformatf("read racing a core reset returned %h", data));
+        end
+      end
+      begin
+        wait_cycles(215);
+        core_reset_pulse(16);
+      end
+    join
+    wait_for("init", 1000);
+    traffic(300, 3);
+    settle("core reset in traffic");
+    check_register_port(32'h0F0F_0F0F);
+
+    // register reset alone in mid-traffic
+    resets_before = reset_total;
+    fork
+      traffic(400, 3);
+      begin
+        wait_cycles(60);
+        reg_access(1'b0, REG_ID, 32'h0, data, completed);
+        if (completed && data !== ID_VALUE) begin
+          fail($sformatf("ID read %h", data));
+        end
+      end
+      begin
+        wait_cycles(64);
+        reg_reset_pulse();
+        check_register_port(32'hF0F0_F0F0);
+      end
+    join
+    settle("register reset in traffic");
+    if (reset_total != resets_before) begin
+      fail("core saw a reset during the register port reset");
+    end
+
+    // both resets together at their minimum length
+    fork
+      traffic(300, 3);
+      begin
+        wait_cycles(120);
+        fork
+          core_reset_pulse(16);
+          reg_reset_pulse();
+        join
+        check_register_port(32'h3C3C_3C3C);
+      end
+    join
+    wait_for("init", 1000);
+    traffic(200, 3);
+    settle("both resets");
+
+    // core reset in each cycle of a register read and of a write
+    configure(100, 100, 8, 8, 1'b0, 0);
+    for (int k = 0; k < 16; k++) begin
+      for (int write = 0; write < 2; write++) begin
+        logic [31:0] earlier;
+        logic [31:0] value;
+        earlier = 32'h5A5A_0000 | k;
+        value = 32'hC3C3_0000 | k;
+        reg_write_check(REG_SCRATCH, earlier);
+        fork
+          begin
+            reg_access(write[0], REG_SCRATCH, value, data, completed);
+            if (!completed) begin
+              fail("register access racing a core reset was lost");
+            end
+            if (!write && data !== earlier && data !== 32'h0) begin
+              fail($sformatf("read racing a core reset at reg edge %0d returned %h", k, data));
+            end
+          end
+          begin
+            @(negedge reg_clk);
+            repeat (k * 11 + (k * 3) % 11) @(negedge clk);
+            core_reset_pulse(16);
+          end
+        join
+        wait_for("init", 1000);
+        reg_read(REG_SCRATCH, data);
+        if (data !== 32'h0 && (!write || data !== value)) begin
+          fail($sformatf("SCRATCH reads %h after a core reset at reg edge %0d", data, k));
+        end
+        check_register_port(value ^ 32'hFFFF_0000);
+      end
+    end
+
+    // register port reset in each cycle of a register read and of a write
+    for (int k = 0; k < 16; k++) begin
+      for (int write = 0; write < 2; write++) begin
+        fork
+          begin
+            reg_access(write[0], write ? REG_SCRATCH : REG_ID, 32'h6969_0000 | k, data, completed);
+            if (completed && !write && data !== ID_VALUE) begin
+              fail($sformatf("ID read %h with a register reset at edge %0d", data, k));
+            end
+          end
+          begin
+            @(negedge reg_clk);
+            repeat (k) @(negedge reg_clk);
+            reg_reset_pulse();
+          end
+        join
+        check_register_port(32'h9696_0000 | k);
+      end
+    end
+
+    // each slice served after the last release
+    wait_cycles(100);
+    one_request_per_slice();
+    if (reset_total == 0) begin
+      fail("no core reset was applied");
+    end
+  endtask
+
+  // BIST
+  task automatic run_bist();
+    logic [31:0] status;
+    logic [31:0] control;
+    longint start;
+    bit south_only_seen;
+    bit running_seen;
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    mbist_mode = 1'b1;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    start = cycle;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (cycle - start > 2000) begin
+        fail("init_done never read 1 in BIST mode");
+        break;
+      end
+    end while (!status[0]);
+    reg_write_check(REG_BIST_CTRL, 32'h1);
+    start = cycle;
+    south_only_seen = 1'b0;
+    running_seen = 1'b0;
+    while (1) begin
+      reg_read(REG_BIST_STATUS, status);
+      if (status[7:4] != 4'h0 && status[3:0] != 4'hF) begin
+        fail($sformatf("BIST_STATUS %h: the north row finished before the south row", status));
+      end
+      if (status[3:0] == 4'hF && status[7:4] == 4'h0) begin
+        south_only_seen = 1'b1;
+      end
+      if (status[15:8] != 8'h0) begin
+        fail($sformatf("BIST_STATUS %h reports a failure", status));
+      end
+      reg_read(REG_BIST_CTRL, control);
+      if (!control[0]) begin
+        break;
+      end
+      reg_read(REG_STATUS, status);
+      running_seen = running_seen || status[2];
+      if (cycle - start > 12500) begin
+        fail("BIST did not end within 12,000 core cycles");
+        break;
+      end
+    end
+    note($sformatf("BIST ran for about %0d core cycles", cycle - start));
+    reg_read_check(REG_BIST_STATUS, 32'h0000_00FF, 32'hFFFF_FFFF);
+    reg_read_check(REG_STATUS, 32'h0, 32'h4);
+    if (!running_seen) begin
+      fail("STATUS bist_running never read 1 during BIST");
+    end
+    if (!south_only_seen) begin
+      fail("BIST_STATUS never showed the south row done before the north row");
+    end
+
+    // back to func through a core reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    mbist_mode = 1'b0;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    wait_for("init", 1000);
+    reg_read_check(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF);
+    configure(100, 100, 8, 8, 1'b0, 0);
+    one_request_per_slice();
+    one_request_per_slice();
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    init_state();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), 32'(seed) * 32'h2545_F491};
+    void'(random32());
+    note($sformatf("run %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns));
+    load_cases();
+    power_on();
+    case (test_name)
+      "sustained": run_sustained();
+      "one_port": run_one_port();
+      "idle": run_idle();
+      "latency": run_latency();
+      "miss_fill": run_directed("miss_fill");
+      "invalidate": run_directed("invalidate");
+      "parity": run_directed("parity");
+      "registers": run_directed("registers");
+      "resets": run_resets();
+      "bist": run_bist();
+      "random": run_random();
+      default: fail($sformatf("no run is called %s", test_name));
+    endcase
+    finish_bench();
+  end

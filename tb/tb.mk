@@ -1,0 +1,88 @@
+# TESTBENCH
+TB_OUT := $(BUILD)/tb
+TB_RTL = rtl/common/tlb_pkg.sv $(filter-out rtl/common/tlb_pkg.sv,$(wildcard rtl/common/*.sv)) \
+         $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv) $(wildcard tb/models/*.sv)
+TB_SOURCES := tb/kit_cells.sv tb/kindersley_tb.sv
+TB_DEPENDS = $(TB_RTL) $(TB_SOURCES) $(wildcard tb/*.svh) $(wildcard tests/cases/*.hex)
+TB_RUNS := sustained one_port idle latency miss_fill invalidate parity registers resets bist random:1 random:2
+TB_PERIOD_NS := 0.909
+TB_DEPTHS := 8 16 24
+VERILATOR ?= verilator
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
+
+.PHONY: sim sim-alt depth-sweep cases model-test xcheck
+
+# Runs a bench command for each run, keeps its log and passes only when the bench's last line is
+# BENCH PASS (the simulator's own closing lines start with "- ").
+# tb_runs(command, log folder, runs)
+define tb_runs
+	@mkdir -p $(2); status=0; \
+	for run in $(3); do \
+	  args="+test=$${run%%:*}"; \
+	  case $$run in *:*) args="$$args +seed=$${run#*:}";; esac; \
+	  timeout 300 $(1) $$args +period_ns=$(TB_PERIOD_NS) > $(2)/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(2)/$$run.log | tail -n 1); \
+	  figures=$$(grep '^FIGURE' $(2)/$$run.log | cut -d' ' -f2- | tr '\n' ' '); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(2)/$$run.log; then \
+	    echo "PASS $$run $$figures"; \
+	  else \
+	    echo "FAIL $$run: $$last (log $(2)/$$run.log)"; status=1; \
+	  fi; \
+	done; exit $$status
+endef
+
+# VERILATOR
+$(TB_OUT)/verilator/Vkindersley_tb: $(TB_DEPENDS)
+	@mkdir -p $(TB_OUT)
+	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(TB_OUT)/verilator -Itb --top-module kindersley_tb \
+	  $(TB_RTL) $(TB_SOURCES) > $(TB_OUT)/verilator.log 2>&1 || (grep -E '%Error' $(TB_OUT)/verilator.log | head -20; exit 1)
+
+sim: $(TB_OUT)/verilator/Vkindersley_tb
+	$(call tb_runs,$<,$(TB_OUT)/logs,$(TB_RUNS))
+
+# SECOND SIMULATOR
+$(TB_OUT)/files.f: $(TB_DEPENDS)
+	@mkdir -p $(TB_OUT)
+	@printf '%s\n' $(TB_RTL) $(TB_SOURCES) > $@
+
+sim-alt: $(TB_OUT)/files.f
+	$(call tb_runs,$(call sim_run,$(TB_OUT)/alt_cache,$<,kindersley_tb,),$(TB_OUT)/alt_logs,$(TB_RUNS))
+
+# FOUR-STATE RESET CHECK
+$(TB_OUT)/xcheck_files.f: $(TB_DEPENDS) tb/xcheck_tb.sv
+	@mkdir -p $(TB_OUT)
+	@printf '%s\n' $(TB_RTL) tb/kit_cells.sv tb/xcheck_tb.sv > $@
+
+xcheck: $(TB_OUT)/xcheck_files.f
+	@timeout 300 $(call sim_run,$(TB_OUT)/xcheck_cache,$<,kindersley_xcheck_tb,+period_ns=$(TB_PERIOD_NS)) > $(TB_OUT)/xcheck.log 2>&1; \
+	last=$$(grep -v '^- ' $(TB_OUT)/xcheck.log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(TB_OUT)/xcheck.log; then echo "PASS xcheck"; \
+	else grep '^BENCH FAIL' $(TB_OUT)/xcheck.log | head -10; echo "FAIL xcheck: $$last (log $(TB_OUT)/xcheck.log)"; exit 1; fi
+
+# QUEUE DEPTH SWEEP
+# The bench may not override parameters, so each depth is a copy of the RTL with only the default changed.
+depth-sweep: $(TB_DEPENDS)
+	@status=0; \
+	for depth in $(TB_DEPTHS); do \
+	  dir=$(TB_OUT)/depth$$depth; rm -rf $$dir; mkdir -p $$dir; \
+	  cp -r rtl tb tests $$dir/; \
+	  sed -i "s/\(parameter int QUEUE_DEPTH = \)[0-9][0-9]*/\1$$depth/" $$dir/rtl/slice/tlb_slice.sv; \
+	  if ! grep -q "parameter int QUEUE_DEPTH = $$depth\b" $$dir/rtl/slice/tlb_slice.sv; then \
+	    echo "FAIL depth $$depth: no QUEUE_DEPTH default found in tlb_slice.sv"; status=1; continue; fi; \
+	  (cd $$dir && $(VERILATOR) $(VERILATOR_FLAGS) --Mdir obj -Itb --top-module kindersley_tb \
+	    $(TB_RTL) $(TB_SOURCES) > verilator.log 2>&1) || { echo "FAIL depth $$depth: build failed ($$dir/verilator.log)"; status=1; continue; }; \
+	  (cd $$dir && timeout 300 obj/Vkindersley_tb +test=sustained +period_ns=$(TB_PERIOD_NS) > sustained.log 2>&1); \
+	  last=$$(grep -v '^- ' $$dir/sustained.log | tail -n 1); \
+	  figure=$$(grep '^FIGURE lookups_per_kcycle' $$dir/sustained.log | cut -d' ' -f3); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "PASS depth $$depth lookups_per_kcycle $$figure"; \
+	  else echo "FAIL depth $$depth lookups_per_kcycle $$figure: $$last ($$dir/sustained.log)"; status=1; fi; \
+	done; exit $$status
+
+# CASES AND MODEL
+cases:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tests/cases/gen_cases.py --out tests/cases
+	@git diff --exit-code --stat -- tests/cases && test -z "$$(git status --porcelain -- tests/cases)" \
+	  || (echo "tests/cases differs from what gen_cases.py writes"; exit 1)
+
+model-test:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model
