@@ -11,3 +11,6 @@ place-006,2026-12-22,3cf6600,kindersley_tlb,place,-64.7,-711.1,-7.9,0,,2729.3,17
 place-007,2026-12-22,c621988,tlb_slice,place,0.0,0.0,-7.5,0,,3458.6,23110,54.5,clean checkout; slice netlist 5a158d3e (20403 cells); setup slack +16.6 in func and bist
 place-007,2026-12-22,c621988,kindersley_tlb,place,-53.1,-1334.0,-7.9,0,,2729.4,17728,78.2,top netlist 2fcd8c32 (8840 cells) on the slice views of this run; bist the same; see place_003.rst
 place-008,2026-12-22,c621988,kindersley_tlb,place,-41.0,-523.4,-7.9,,,,,,best of eight draws (density 0.6 and 0.8; seeds 1 to 4); worst -71.1; density 0.6 kept
+place-009,2026-12-22,uncommitted,kindersley_tlb,place,0.0,0.0,-7.9,,,,,,SLVT open to placement and repair on the top of place-007: +18.1 with 33% SLVT cells; SLVT in repair_timing alone -51.6
+place-010,2026-12-22,057845b,tlb_slice,place,0.0,0.0,-7.5,0,,3451.9,22794,54.4,clean checkout; slice netlist e9c7218f (20382 cells); +26.1 in func and bist; SLVT 1.7%
+place-010,2026-12-22,057845b,kindersley_tlb,place,0.0,0.0,-7.9,0,,2703.7,16800,78.1,top netlist b0cdeb3f (8648 cells); +10.5 in func and bist; SLVT 2.1%; see place_004.rst
