@@ -7,6 +7,7 @@ module fill_control
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    test_mode,
+  input  logic                    check_enable,      // checks only
 
   // FILL PORT
   input  logic                    fill_valid,
@@ -435,7 +436,7 @@ module fill_control
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!reset && fill_valid) begin
+    if (check_enable && fill_valid) begin
       assert (~buffer_valid[1] | pop) else $error("fill buffer overflow");
     end
   end

@@ -5,6 +5,7 @@ module invalidate_walker
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    test_mode,
+  input  logic                    check_enable,      // checks only
 
   // INVALIDATE PORT
   input  logic                    inv_valid,
@@ -452,7 +453,7 @@ module invalidate_walker
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!reset && inv_valid) begin
+    if (check_enable && inv_valid) begin
       assert (~inv_active) else $error("second invalidate before inv_done");
     end
   end

@@ -7,6 +7,7 @@ module lookup_index
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    test_mode,
+  input  logic                    check_enable,      // checks only
 
   // LANES
   input  logic [PORTS-1:0]        lane_valid,
@@ -213,13 +214,13 @@ module lookup_index
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!reset && lock_held) begin
+    if (check_enable && lock_held) begin
       assert (~lookup_issue) else $error("lookup issued under the lock");
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable) begin
       assert ((lock_owner & (lock_owner - 5'd1)) == 5'd0) else $error("two locked sequences at once");
     end
   end

@@ -7,6 +7,7 @@ module miss_control
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   test_mode,
+  input  logic                   check_enable,      // checks only
 
   // QUEUE CONTENTS
   input  logic [DEPTH*VPN_W-1:0] entry_vpn,
@@ -202,13 +203,13 @@ module miss_control
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!reset && push) begin
+    if (check_enable && push) begin
       assert (~miss_outstanding[POINTER_W'(result_entry)]) else $error("second miss for slot %0d", result_entry);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable) begin
       assert (fifo_count <= (POINTER_W+1)'(DEPTH)) else $error("miss FIFO overflow");
     end
   end

@@ -7,6 +7,7 @@ module request_queue
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    test_mode,
+  input  logic                    check_enable,      // checks only
 
   // ALLOCATION
   input  logic [PORTS-1:0]        lane_valid,
@@ -372,7 +373,7 @@ module request_queue
   // CHECKS
   for (genvar lane = 0; lane < PORTS; lane++) begin : g_check
     always_ff @(posedge clk) begin
-      if (!reset && lane_valid[lane]) begin
+      if (check_enable && lane_valid[lane]) begin
         assert (|lane_onehot[lane] && (lane_onehot[lane] & earlier_alloc[lane]) == '0) else $error("request queue overflow on lane %0d", lane);
       end
     end
@@ -385,19 +386,19 @@ module request_queue
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && convert_valid) begin
+    if (check_enable && convert_valid) begin
       assert (|converted) else $error("fill answer for slot %0d without a waiting request", convert_slot);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && lookup_take) begin
+    if (check_enable && lookup_take) begin
       assert (|oldest_ready) else $error("lookup issue with no ready entry");
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && answer_take) begin
+    if (check_enable && answer_take) begin
       assert (|first_answer) else $error("answer issue with no answering entry");
     end
   end

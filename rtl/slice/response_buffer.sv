@@ -7,6 +7,7 @@ module response_buffer
   input  logic             clk,
   input  logic             reset,
   input  logic             test_mode,
+  input  logic             check_enable,      // checks only
 
   input  logic             push,
   input  logic [RSP_W-1:0] push_data,
@@ -129,7 +130,7 @@ module response_buffer
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!reset && push) begin
+    if (check_enable && push) begin
       assert ((count < 3'(DEPTH)) | pop) else $error("response buffer overflow");
     end
   end

@@ -60,6 +60,25 @@ module tlb_slice
 
   assign reset = ~reset_stage[1];
 
+  // CHECK ENABLE
+  // Simulations start from random states, the top's registers that drive rst_n included, so
+  // the checks wait until a reset has filled the whole reset pipeline and has then ended.
+  // Nothing else reads these bits, and synthesis leaves them out.
+  logic checks_armed;
+  logic check_enable;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n && !reset_stage[0] && !reset_stage[1]) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assign check_enable = checks_armed & ~reset;
+
   // LANE REGISTERS
   logic [PORTS-1:0] lane_valid_q;
   logic [PORTS*LANE_W-1:0] lane_data_q;
@@ -121,9 +140,10 @@ module tlb_slice
   request_queue #(
     .DEPTH (QUEUE_DEPTH)
   ) u_queue (
-    .clk            (clk),
-    .reset          (reset),
-    .test_mode      (test_mode),
+    .clk              (clk),
+    .reset            (reset),
+    .test_mode        (test_mode),
+    .check_enable     (check_enable),
     .lane_valid       (lane_valid_q),
     .lane_data        (lane_data_q),
     .lane_base        (lane_base),
@@ -147,18 +167,18 @@ module tlb_slice
     .answer_port      (answer_port),
     .answer_vpn_low   (answer_vpn_low),
     .answer_take      (answer_take),
-    .update_valid   (result_valid),
-    .update_entry   (result_entry),
-    .update_free    (result_respond),
-    .update_wait    (result_new_miss | result_merge),
-    .update_replay  (result_replay),
-    .update_slot    (result_merge ? result_slot : result_entry),
-    .convert_valid  (convert_valid),
-    .convert_slot   (convert_slot),
-    .answer_pending (answer_pending),
-    .queue_busy     (queue_busy),
-    .entry_vpn      (entry_vpn),
-    .entry_ctx      (entry_ctx)
+    .update_valid     (result_valid),
+    .update_entry     (result_entry),
+    .update_free      (result_respond),
+    .update_wait      (result_new_miss | result_merge),
+    .update_replay    (result_replay),
+    .update_slot      (result_merge ? result_slot : result_entry),
+    .convert_valid    (convert_valid),
+    .convert_slot     (convert_slot),
+    .answer_pending   (answer_pending),
+    .queue_busy       (queue_busy),
+    .entry_vpn        (entry_vpn),
+    .entry_ctx        (entry_ctx)
   );
 
   // ISSUE AND ARRAY COMMANDS
@@ -219,6 +239,7 @@ module tlb_slice
     .clk               (clk),
     .reset             (reset),
     .test_mode         (test_mode),
+    .check_enable      (check_enable),
     .lane_valid        (lane_valid_q),
     .lane_data         (lane_data_q),
     .lane_base         (lane_base),
@@ -344,17 +365,18 @@ module tlb_slice
   response_buffer #(
     .DEPTH (RESPONSE_DEPTH)
   ) u_response (
-    .clk       (clk),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .push      (result_respond),
-    .push_data (result_data),
-    .push_port (result_port),
-    .rsp_valid (rsp_valid),
-    .rsp_data  (rsp_data),
-    .rsp_port  (rsp_port),
-    .rsp_ready (rsp_ready),
-    .count     (response_count)
+    .clk          (clk),
+    .reset        (reset),
+    .test_mode    (test_mode),
+    .check_enable (check_enable),
+    .push         (result_respond),
+    .push_data    (result_data),
+    .push_port    (result_port),
+    .rsp_valid    (rsp_valid),
+    .rsp_data     (rsp_data),
+    .rsp_port     (rsp_port),
+    .rsp_ready    (rsp_ready),
+    .count        (response_count)
   );
 
   // MISSES
@@ -369,6 +391,7 @@ module tlb_slice
     .clk              (clk),
     .reset            (reset),
     .test_mode        (test_mode),
+    .check_enable     (check_enable),
     .entry_vpn        (entry_vpn),
     .entry_ctx        (entry_ctx),
     .issue_vpn        (issue_vpn),
@@ -398,6 +421,7 @@ module tlb_slice
     .clk              (clk),
     .reset            (reset),
     .test_mode        (test_mode),
+    .check_enable     (check_enable),
     .fill_valid       (fill_valid),
     .fill_data        (fill_data),
     .fill_credit      (fill_credit),
@@ -442,6 +466,7 @@ module tlb_slice
     .clk                 (clk),
     .reset               (reset),
     .test_mode           (test_mode),
+    .check_enable        (check_enable),
     .inv_valid           (inv_valid),
     .inv_data            (inv_data),
     .inv_done            (inv_done),
@@ -513,31 +538,31 @@ module tlb_slice
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable) begin
       assert ((^{bank_enable, spill_enable}) !== 1'bx) else $error("unknown SRAM enable");
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && (|{fill_bank_enable, fill_spill_enable})) begin
+    if (check_enable && (|{fill_bank_enable, fill_spill_enable})) begin
       assert (lock_owner[3]) else $error("fill sequence drives the array without the lock");
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && (|{walk_bank_enable, walk_spill_enable})) begin
+    if (check_enable && (|{walk_bank_enable, walk_spill_enable})) begin
       assert ((lock_owner[0] | lock_owner[2] | lock_owner[4])) else $error("walker drives the array without the lock");
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && (|{bist_bank_enable, bist_spill_enable})) begin
+    if (check_enable && (|{bist_bank_enable, bist_spill_enable})) begin
       assert (lock_owner[1]) else $error("memory test drives the array without the lock");
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && (|(bank_enable & bank_write))) begin
+    if (check_enable && (|(bank_enable & bank_write))) begin
       assert (~issue_valid | issue_answer | (|lock_owner)) else $error("array write with a lookup in flight");
     end
   end
