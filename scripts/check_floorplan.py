@@ -11,6 +11,7 @@ SIGNAL_LAYERS = {"tlb_slice": "M2-M6", "kindersley_tlb": "M2-M7"}
 SUPPLY_ONLY_LAYERS = {"M8", "M9"}
 SCAN_CHAINS = 2
 SLVT_SHARE = 25.0
+CHANNEL_UM = 12.0
 
 
 # DEF READING
@@ -247,6 +248,12 @@ def check_top(design, figures, report):
     if len(slices) == 8:
         report.check(max(slices[f"u_slice{i}"]["place"][1] for i in range(4))
                      < min(slices[f"u_slice{i}"]["place"][1] for i in range(4, 8)), "u_slice0 to 3 form the south row")
+        width = float(figures.get("slice_width_um", "nan")) * dbu
+        for row in (range(4), range(4, 8)):
+            xs = [slices[f"u_slice{i}"]["place"][0] for i in row]
+            widest = max(b - a for a, b in zip(xs, xs[1:])) - width
+            report.check(widest <= CHANNEL_UM * dbu,
+                         f"channels between u_slice{row[0]} to u_slice{row[-1]} at most {CHANNEL_UM:g} um ({widest / dbu:.3f})")
 
     south = sorted((pin["box"][0], name) for name, pin in design["pins"].items()
                    if not pin["special"] and pin["box"] and pin["box"][1] == design["die"][1])

@@ -44,12 +44,15 @@ source $platform_dir/openRoad/make_tracks.tcl
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, $die_rows rows"
 
 # SLICE PLACEMENT
+# The channel is rounded down to whole sites, so no channel is wider than the 12 um allowed.
+set channel [expr {floor($slice_channel / $site_width + 1e-9) * $site_width}]
+set west_x [expr {round($side_margin / $site_width) * $site_width}]
 set south_y [expr {$strip_rows * $row_height}]
 set north_y [expr {($strip_rows + $slice_rows + $spine_rows) * $row_height}]
 set halo [expr {round($slice_halo * $dbu)}]
 foreach inst $slices index {0 1 2 3 4 5 6 7} {
     set column [expr {$index % 4}]
-    set x [expr {round(($side_margin + $column * ($slice_width + $slice_channel)) / $site_width) * $site_width}]
+    set x [expr {$west_x + $column * ($slice_width + $channel)}]
     if {$index < 4} {
         place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation R0 -exact
     } else {
@@ -69,4 +72,4 @@ source $flow_dir/$level/pdn.tcl
 
 save_stage $level floorplan
 write_stage_figures $level floorplan [list die_rows $die_rows core_rows [expr {$die_rows - 2 * $core_margin_rows}] \
-    slice_rows $slice_rows spine_rows $spine_rows strip_rows $strip_rows]
+    slice_rows $slice_rows spine_rows $spine_rows strip_rows $strip_rows slice_width_um $slice_width]

@@ -31,5 +31,7 @@ check_placement
 save_stage $level place
 estimate_parasitics -placement
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set slice_rows [expr {round([[[ord::get_db] findMaster $slice_master] getHeight] / ($dbu * $row_height))}]
-write_stage_figures $level place [concat [timing_figures both] [list slice_rows $slice_rows spine_rows $spine_rows]]
+set slice [[ord::get_db] findMaster $slice_master]
+set slice_rows [expr {round([$slice getHeight] / ($dbu * $row_height))}]
+write_stage_figures $level place [concat [timing_figures both] \
+    [list slice_rows $slice_rows spine_rows $spine_rows slice_width_um [expr {[$slice getWidth] / double($dbu)}]]]
