@@ -441,8 +441,11 @@
 
     // idle ports: readies fall exactly after edge 2, then each slice idle across the release
     wait_cycles(50);
+    reg_write_check(REG_ERR_INJECT, 32'h0000_0052);
     core_reset_pulse(16);
     check_reset_edges("idle reset");
+    reg_read_check(REG_STATUS, 32'h0, 32'h0000_0007);
+    reg_read_check(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF);
     wait_for("init", 1000);
     wait_cycles(100);
     one_request_per_slice();
@@ -549,6 +552,9 @@
     // register port reset in each cycle of a register read and of a write
     for (int k = 0; k < 16; k++) begin
       for (int write = 0; write < 2; write++) begin
+        logic [31:0] kept;
+        kept = 32'h9696_0000 | k;
+        reg_write_check(REG_SCRATCH, kept);
         fork
           begin
             reg_access(write[0], write ? REG_SCRATCH : REG_ID, 32'h6969_0000 | k, data, completed);
@@ -562,7 +568,11 @@
             reg_reset_pulse();
           end
         join
-        check_register_port(32'h9696_0000 | k);
+        reg_read(REG_SCRATCH, data);
+        if (data !== kept && (!write || data !== (32'h6969_0000 | k))) begin
+          fail($sformatf("SCRATCH reads %h after a register port reset at reg edge %0d, expected %h", data, k, kept));
+        end
+        check_register_port(32'hA5A5_0000 | k);
       end
     end
 
@@ -604,8 +614,13 @@
       if (status[7:4] != 4'h0 && status[3:0] != 4'hF) begin
         fail($sformatf("BIST_STATUS %h: the north row finished before the south row", status));
       end
-      if (status[3:0] == 4'hF && status[7:4] == 4'h0) begin
+      if (status[3:0] == 4'hF && status[7:4] == 4'h0 && !south_only_seen) begin
         south_only_seen = 1'b1;
+        reg_write_check(REG_BIST_CTRL, 32'h1);
+        reg_read(REG_BIST_STATUS, status);
+        if (status[3:0] != 4'hF) begin
+          fail($sformatf("a start written during BIST changed BIST_STATUS to %h", status));
+        end
       end
       if (status[15:8] != 8'h0) begin
         fail($sformatf("BIST_STATUS %h reports a failure", status));
@@ -630,6 +645,11 @@
     if (!south_only_seen) begin
       fail("BIST_STATUS never showed the south row done before the north row");
     end
+
+    // a new start clears the status, and a core reset ends the run
+    reg_write_check(REG_BIST_CTRL, 32'h1);
+    reg_read_check(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF);
+    reg_read_check(REG_BIST_CTRL, 32'h1, 32'h1);
 
     // back to func through a core reset
     @(negedge clk);

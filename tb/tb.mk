@@ -60,15 +60,18 @@ xcheck: $(TB_OUT)/xcheck_files.f
 	else grep '^BENCH FAIL' $(TB_OUT)/xcheck.log | head -10; echo "FAIL xcheck: $$last (log $(TB_OUT)/xcheck.log)"; exit 1; fi
 
 # QUEUE DEPTH SWEEP
-# The bench may not override parameters, so each depth is a copy of the RTL with only the default changed.
+# The bench may not override parameters, so each depth is a copy of the RTL with only the default
+# depth changed (the package constant, or the slice's parameter where it holds a number).
 depth-sweep: $(TB_DEPENDS)
 	@status=0; \
 	for depth in $(TB_DEPTHS); do \
 	  dir=$(TB_OUT)/depth$$depth; rm -rf $$dir; mkdir -p $$dir; \
 	  cp -r rtl tb tests $$dir/; \
+	  sed -i "s/\(localparam int SLICE_QUEUE_DEPTH = \)[0-9][0-9]*/\1$$depth/" $$dir/rtl/common/tlb_pkg.sv; \
 	  sed -i "s/\(parameter int QUEUE_DEPTH = \)[0-9][0-9]*/\1$$depth/" $$dir/rtl/slice/tlb_slice.sv; \
-	  if ! grep -q "parameter int QUEUE_DEPTH = $$depth\b" $$dir/rtl/slice/tlb_slice.sv; then \
-	    echo "FAIL depth $$depth: no QUEUE_DEPTH default found in tlb_slice.sv"; status=1; continue; fi; \
+	  if ! grep -q "SLICE_QUEUE_DEPTH = $$depth;" $$dir/rtl/common/tlb_pkg.sv \
+	     && ! grep -q "parameter int QUEUE_DEPTH = $$depth\b" $$dir/rtl/slice/tlb_slice.sv; then \
+	    echo "FAIL depth $$depth: no queue depth default found in the package or the slice"; status=1; continue; fi; \
 	  (cd $$dir && $(VERILATOR) $(VERILATOR_FLAGS) --Mdir obj -Itb --top-module kindersley_tb \
 	    $(TB_RTL) $(TB_SOURCES) > verilator.log 2>&1) || { echo "FAIL depth $$depth: build failed ($$dir/verilator.log)"; status=1; continue; }; \
 	  (cd $$dir && timeout 300 obj/Vkindersley_tb +test=sustained +period_ns=$(TB_PERIOD_NS) > sustained.log 2>&1); \

@@ -643,6 +643,7 @@ def script_registers(picker, table):
     page = picker.pick(0x0C, m.SIZE_4K)
     s.fill_inject(page, slot=1)
     s.fill_inject(page, slot=2)
+    s.fill_inject(page, slot=31)
     s.wait(20)
     s.read(m.REG_FILL_DROP_COUNT)
     s.write(m.REG_FILL_DROP_COUNT, 0xFFFFFFFF)
