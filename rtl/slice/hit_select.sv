@@ -11,6 +11,7 @@ module hit_select
   input  logic                   issue_answer,
   input  logic [SLOT_W-1:0]      issue_entry,
   input  logic [1:0]             issue_port,
+  input  logic                   issue_counted,
   input  logic [ID_W-1:0]        issue_id,
   input  logic [VPN_W-1:0]       issue_vpn,
   input  logic [CTX_W-1:0]       issue_ctx,
@@ -240,7 +241,7 @@ module hit_select
       result_replay <= any_bad | (lookup & ~hit & replay);
       result_parity_error <= any_bad;
       credit_return <= issue_valid & respond;
-      parity_error <= any_bad;
+      parity_error <= any_bad & ~issue_counted;
     end
   end
 

@@ -24,6 +24,7 @@ module lookup_index
   input  logic [SLOT_W-1:0]       lookup_entry,
   input  logic [LANE_W-1:0]       lookup_data,
   input  logic [1:0]              lookup_port,
+  input  logic                    lookup_counted,
   input  logic [1:0]              lookup_base,
   input  logic [3:0]              lookup_bank_read,
   input  logic [4*ROW_W-1:0]      lookup_bank_row,
@@ -65,6 +66,7 @@ module lookup_index
   output logic                    issue_answer,
   output logic [SLOT_W-1:0]       issue_entry,
   output logic [1:0]              issue_port,
+  output logic                    issue_counted,
   output logic [ID_W-1:0]         issue_id,
   output logic [VPN_W-1:0]        issue_vpn,
   output logic [CTX_W-1:0]        issue_ctx,
@@ -198,6 +200,7 @@ module lookup_index
     if (answer_take) begin
       issue_entry <= answer_entry;
       issue_port <= answer_port;
+      issue_counted <= 1'b0;
       issue_id <= answer_id;
       issue_vpn <= {28'd0, answer_vpn_low};
       issue_ctx <= '0;
@@ -205,6 +208,7 @@ module lookup_index
     end else begin
       issue_entry <= lookup_ready ? lookup_entry : bypass_entry;
       issue_port <= lookup_ready ? lookup_port : bypass_lane;
+      issue_counted <= lookup_ready & lookup_counted;
       issue_id <= select_data[LANE_ID_LSB +: ID_W];
       issue_vpn <= select_data[LANE_VPN_LSB +: VPN_W];
       issue_ctx <= select_data[LANE_CTX_LSB +: CTX_W];

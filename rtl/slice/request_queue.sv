@@ -24,6 +24,7 @@ module request_queue
   output logic [SLOT_W-1:0]       lookup_entry,
   output logic [LANE_W-1:0]       lookup_data,
   output logic [1:0]              lookup_port,
+  output logic                    lookup_counted,   // parity error already counted
   output logic [1:0]              lookup_base,
   output logic [3:0]              lookup_bank_read,
   output logic [4*ROW_W-1:0]      lookup_bank_row,
@@ -44,6 +45,7 @@ module request_queue
   input  logic                    update_free,
   input  logic                    update_wait,
   input  logic                    update_replay,
+  input  logic                    update_counted,
   input  logic [SLOT_W-1:0]       update_slot,
 
   // FILL ANSWERS
@@ -61,6 +63,7 @@ module request_queue
   logic [DEPTH-1:0]  ready_q;
   logic [DEPTH-1:0]  waiting_q;
   logic [DEPTH-1:0]  answer_q;
+  logic [DEPTH-1:0]  counted_q;
   logic [SLOT_W-1:0] slot_q [DEPTH];
   logic [LANE_W-1:0] data_q [DEPTH];
   logic [1:0]        port_q [DEPTH];
@@ -74,6 +77,7 @@ module request_queue
   logic [DEPTH-1:0]  ready_next;
   logic [DEPTH-1:0]  waiting_next;
   logic [DEPTH-1:0]  answer_next;
+  logic [DEPTH-1:0]  counted_next;
 
   // FREE ENTRY SEARCH
   // Lanes 0 and 1 take the lowest free entries and lanes 2 and 3 the highest, so no
@@ -170,6 +174,7 @@ module request_queue
     lookup_entry = '0;
     lookup_data = '0;
     lookup_port = '0;
+    lookup_counted = 1'b0;
     lookup_base = '0;
     lookup_bank_read = '0;
     lookup_bank_row = '0;
@@ -178,6 +183,7 @@ module request_queue
       lookup_entry = lookup_entry | (oldest_ready[i] ? SLOT_W'(i) : '0);
       lookup_data = lookup_data | (oldest_ready[i] ? data_q[i] : '0);
       lookup_port = lookup_port | (oldest_ready[i] ? port_q[i] : '0);
+      lookup_counted = lookup_counted | (oldest_ready[i] & counted_q[i]);
       lookup_base = lookup_base | (oldest_ready[i] ? base_q[i] : '0);
       lookup_bank_read = lookup_bank_read | (oldest_ready[i] ? bank_read_q[i] : '0);
       lookup_bank_row = lookup_bank_row | (oldest_ready[i] ? bank_row_q[i] : '0);
@@ -204,12 +210,14 @@ module request_queue
     ready_next = ready_q;
     waiting_next = waiting_q;
     answer_next = answer_q;
+    counted_next = counted_q;
     for (int i = 0; i < DEPTH; i++) begin
       if (alloc[i]) begin
         valid_next[i] = 1'b1;
         ready_next[i] = ~(bypass_valid & bypass_onehot[i]);
         waiting_next[i] = 1'b0;
         answer_next[i] = 1'b0;
+        counted_next[i] = 1'b0;
       end
       if (lookup_take && oldest_ready[i]) begin
         ready_next[i] = 1'b0;
@@ -226,6 +234,9 @@ module request_queue
         end
         if (update_replay) begin
           ready_next[i] = 1'b1;
+        end
+        if (update_counted) begin
+          counted_next[i] = 1'b1;
         end
       end
       if (convert_valid && waiting_q[i] && slot_q[i] == convert_slot) begin
@@ -256,6 +267,12 @@ module request_queue
       waiting_q <= waiting_next;
       answer_q <= answer_next;
     end
+  end
+
+  // A lookup that found a bad entry replays behind the parity clear, and may meet the
+  // entry again if an invalidate takes the lock first. It counts once all the same.
+  always_ff @(posedge state_clk) begin
+    counted_q <= counted_next;
   end
 
   // WAIT SLOTS

@@ -104,6 +104,7 @@ module tlb_slice
   logic [SLOT_W-1:0] lookup_entry;
   logic [LANE_W-1:0] lookup_data;
   logic [1:0] lookup_port;
+  logic lookup_counted;
   logic [1:0] lookup_base;
   logic [3:0] lookup_bank_read;
   logic [4*ROW_W-1:0] lookup_bank_row;
@@ -156,6 +157,7 @@ module tlb_slice
     .lookup_entry     (lookup_entry),
     .lookup_data      (lookup_data),
     .lookup_port      (lookup_port),
+    .lookup_counted   (lookup_counted),
     .lookup_base      (lookup_base),
     .lookup_bank_read (lookup_bank_read),
     .lookup_bank_row  (lookup_bank_row),
@@ -172,6 +174,7 @@ module tlb_slice
     .update_free      (result_respond),
     .update_wait      (result_new_miss | result_merge),
     .update_replay    (result_replay),
+    .update_counted   (result_parity_error),
     .update_slot      (result_merge ? result_slot : result_entry),
     .convert_valid    (convert_valid),
     .convert_slot     (convert_slot),
@@ -201,6 +204,7 @@ module tlb_slice
   logic issue_answer;
   logic [SLOT_W-1:0] issue_entry;
   logic [1:0] issue_port;
+  logic issue_counted;
   logic [ID_W-1:0] issue_id;
   logic [VPN_W-1:0] issue_vpn;
   logic [CTX_W-1:0] issue_ctx;
@@ -252,6 +256,7 @@ module tlb_slice
     .lookup_entry      (lookup_entry),
     .lookup_data       (lookup_data),
     .lookup_port       (lookup_port),
+    .lookup_counted    (lookup_counted),
     .lookup_base       (lookup_base),
     .lookup_bank_read  (lookup_bank_read),
     .lookup_bank_row   (lookup_bank_row),
@@ -283,6 +288,7 @@ module tlb_slice
     .issue_answer      (issue_answer),
     .issue_entry       (issue_entry),
     .issue_port        (issue_port),
+    .issue_counted     (issue_counted),
     .issue_id          (issue_id),
     .issue_vpn         (issue_vpn),
     .issue_ctx         (issue_ctx),
@@ -330,6 +336,7 @@ module tlb_slice
     .issue_answer        (issue_answer),
     .issue_entry         (issue_entry),
     .issue_port          (issue_port),
+    .issue_counted       (issue_counted),
     .issue_id            (issue_id),
     .issue_vpn           (issue_vpn),
     .issue_ctx           (issue_ctx),
