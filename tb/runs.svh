@@ -321,7 +321,7 @@
       logic [36:0] vpn;
       logic [31:0] draw;
       logic [31:0] flip;
-      wait_cycles(150 + random_below(350));
+      wait_cycles(60 + random_below(300));
       if (!traffic_on) begin
         break;
       end
@@ -329,6 +329,17 @@
       @(negedge clk);
       choice = random_below(100);
       page = pool[random_below(pool.size())];
+
+      // Half the time the page of a walk in flight, so that its miss is marked (review R2).
+      if (walks.size() != 0 && random_percent(50)) begin
+        int walked;
+        int index;
+        index = random_below(walks.size());
+        walked = find_page(walks[index].ctx, walks[index].vpn);
+        if (walked >= 0 && page_group[walked] == 2'd2) begin
+          page = walked;
+        end
+      end
       draw = random32();
       flip = random32();
       vpn = page_vpn[page] | (37'(draw[8:0]) & low_mask(page_now[page].size));
