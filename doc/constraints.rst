@@ -99,32 +99,30 @@ slice: input buffer, enable, setup        339 ps
 The lane registers stand at the slice's pin edge, so 339 ps inside is ample. We give the top the
 larger share, since its wires are the long ones.
 
-Spine outputs (``credit_return``, ``rsp_data``, ``miss_data``, ``fill_credit``, ``inv_done``,
-``busy``, ``init_done``, the error and BIST flags, and the scan outputs, which are timed like the
-others): every one comes from a register of the slice,
-which is allowed 180 ps from the mean clock arrival to its pin (clock to output 75 ps, an output
-buffer, skew to the mean). The output delay is 879 - 180 = 699 ps.
+Spine outputs (``credit_return``, ``rsp_valid``, ``rsp_port``, ``rsp_data``, ``miss_data``,
+``fill_credit``, ``inv_done``, ``busy``, ``init_done``, the error and BIST flags, and the scan
+outputs, which are timed like the others): every one comes from a register of the slice, which is
+allowed 180 ps from the mean clock arrival to its pin (clock to output 75 ps, an output buffer,
+skew to the mean). The output delay is 879 - 180 = 699 ps. The response crossbar keeps a small
+buffer with a registered ready beside each slice's pins, so ``rsp_ready`` is a spine input too.
 
-The arbiter loop is the exception. The response crossbar and the miss arbiter grant
-combinationally on the ``rsp_valid``, ``rsp_port`` and ``miss_valid`` that the slices send, and
-return ``rsp_ready`` and ``miss_ready`` in the same cycle, so one period covers the slice's
-output, the top's round trip and the slice's pop logic:
+The miss arbiter is the exception. It grants combinationally on the ``miss_valid`` of all eight
+slices and returns ``miss_ready`` in the same cycle, so one period covers the slice's output, the
+top's round trip and the slice's pop logic:
 
 ========================================= ==========
 part of the loop                          time
 ========================================= ==========
 slice register to its pin                 140 ps
 top: wire out, round robin, wire back     500 ps
-slice: ready to the response buffer head  239 ps
+slice: ready to the miss queue pointers   239 ps
 **total after uncertainty**               **879 ps**
 ========================================= ==========
 
-This gives an output delay of 879 - 140 = 739 ps on ``rsp_valid``, ``rsp_port`` and
-``miss_valid``, and an input delay of 140 + 500 = 640 ps on ``rsp_ready`` and ``miss_ready``. The
-slice's 239 ps carry ``rsp_ready`` to the head register's clock gate and to the select of about
-60 data bits, which needs a buffer tree. Note that the top's 500 ps hold only about 250 um of wire
-each way besides the arbitration: the arbiters must sit near the middle of the spine, with the
-nets on M7, or the ready must be registered.
+This gives an output delay of 879 - 140 = 739 ps on ``miss_valid`` and an input delay of
+140 + 500 = 640 ps on ``miss_ready``. Note that the top's 500 ps hold only about 250 um of wire
+each way besides the arbitration, so the arbiter must sit near the middle of the spine, with its
+nets on M7, or its ready must be registered as the crossbar's is.
 
 Every minimum delay at the slice's ports is 0. We take no credit for the spine register's
 clock-to-output at the fast corner, because the slice's clock comes through the root gate and the
@@ -141,9 +139,8 @@ up to 1 ns of its own wiring. Slice inputs are driven by ``BUFx2_ASAP7_75t_L`` a
 slice ports                           mode     input     output  load
 ===================================== ======== ========= ======= ======
 spine inputs and outputs              func     540 ps    699 ps  4 fF
-``rsp_ready``, ``miss_ready``         func     640 ps            
-``rsp_valid``, ``rsp_port``,          func               739 ps  4 fF
-``miss_valid``
+``miss_ready``                        func     640 ps
+``miss_valid``                        func               739 ps  4 fF
 every port                            shift    5 ns      5 ns    4 fF
 ===================================== ======== ========= ======= ======
 

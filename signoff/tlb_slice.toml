@@ -20,12 +20,12 @@ sdc = ["constraints/tlb_slice_bist.sdc"]
 
 # Port budgets of the slice, derived from the top's pipeline in the constraints notes.
 [[timing.port]]
-name = ["rsp_ready", "miss_ready"]
+name = ["miss_ready"]
 modes = ["func", "bist"]
 input_ns = [0.0, 0.640]
 
 [[timing.port]]
-name = ["rsp_valid", "rsp_port", "miss_valid"]
+name = ["miss_valid"]
 modes = ["func", "bist"]
 output_ns = [0.0, 0.739]
 
