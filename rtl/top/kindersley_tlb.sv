@@ -87,6 +87,7 @@ module kindersley_tlb
   logic [SLICES-1:0]  wake;
   logic [SLICES-1:0]  gate_enable;
   logic [SLICES-1:0]  delivery;
+  logic [SLICES-1:0]  collection;
   logic [PORTS-1:0]   slice_lane_valid [SLICES];
   logic [SLICES-1:0]  slice_credit_return;
   logic [SLICES-1:0]  slice_rsp_valid;
@@ -248,6 +249,7 @@ module kindersley_tlb
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       delivery[s] = (slice_lane_valid[s] != '0) | slice_fill_valid[s] | slice_inv_valid;
+      collection[s] = slice_rsp_valid[s] & slice_rsp_ready[s];
     end
   end
 
@@ -260,6 +262,7 @@ module kindersley_tlb
     .busy       (slice_busy),
     .reset_hold (reset_hold),
     .delivery   (delivery),
+    .collection (collection),
     .enable     (gate_enable),
     .slice_clk  (slice_clk)
   );

@@ -1,4 +1,4 @@
-// Per-port round-robin choice among the slice responses into one response register.
+// Per-slice response buffers and the per-port round-robin choice among them into one response register.
 module response_crossbar
   import tlb_pkg::*;
 (
@@ -16,7 +16,12 @@ module response_crossbar
 
   localparam int OUTPUT_DEPTH = 3;   // entries of each port_output
   localparam int CREDIT_W = $clog2(OUTPUT_DEPTH + 1);
+  localparam int HELD_W = RSP_W + 2;
 
+  logic [SLICES-1:0]   held_valid;
+  logic [1:0]          held_port [SLICES];
+  logic [RSP_W-1:0]    held_data [SLICES];
+  logic [SLICES-1:0]   held_pop;
   logic [SLICES-1:0]   request [PORTS];
   logic [SLICES-1:0]   grant [PORTS];
   logic [PORTS-1:0]    can_load;
@@ -32,11 +37,38 @@ module response_crossbar
   logic [SLICES-1:0]   unopposed;
   logic                credit_clk;
 
+  // SLICE BUFFERS
+  // Each slice hands its response to a two-entry buffer beside its pins, whose ready is a
+  // register. The ready into a slice therefore depends on nothing from the other slices, and
+  // the round robin below reads only registers of the top.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic [HELD_W-1:0] head_entry;
+
+    skid_buffer #(
+      .WIDTH (HELD_W)
+    ) u_buffer (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .early_rst_n (rst_n),
+      .test_mode   (test_mode),
+      .enable      (1'b1),
+      .push_valid  (slice_rsp_valid[s]),
+      .push_data   ({slice_rsp_port[s], slice_rsp_data[s]}),
+      .ready       (slice_rsp_ready[s]),
+      .head_valid  (held_valid[s]),
+      .head_data   (head_entry),
+      .pop         (held_pop[s])
+    );
+
+    assign held_port[s] = head_entry[RSP_W +: 2];
+    assign held_data[s] = head_entry[RSP_W-1:0];
+  end
+
   // REQUESTS
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < SLICES; s++) begin
-        request[p][s] = slice_rsp_valid[s] & (slice_rsp_port[s] == 2'(p));
+        request[p][s] = held_valid[s] & (held_port[s] == 2'(p));
       end
     end
   end
@@ -52,8 +84,8 @@ module response_crossbar
 
   // ROUND ROBIN
   // Slice t wins over slice s when t is above the port's last grant and s is not, or when both
-  // are alike and t is the lower one. The matrix form keeps rsp_ready a few gates from the slice
-  // outputs, because it is the latest path back into the slices.
+  // are alike and t is the lower one. The matrix form keeps the pop a few gates from the buffer
+  // heads, because it runs the length of the spine and back.
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -77,10 +109,10 @@ module response_crossbar
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       for (int t = 0; t < SLICES; t++) begin
-        same_port[s][t] = (slice_rsp_port[t] == slice_rsp_port[s]);
-        beaten_by[s][t] = beats[slice_rsp_port[s]][s][t];
+        same_port[s][t] = (held_port[t] == held_port[s]);
+        beaten_by[s][t] = beats[held_port[s]][s][t];
       end
-      unopposed[s] = ((slice_rsp_valid & same_port[s] & beaten_by[s]) == '0);
+      unopposed[s] = ((held_valid & same_port[s] & beaten_by[s]) == '0);
     end
   end
 
@@ -124,7 +156,7 @@ module response_crossbar
     always_comb begin
       selected[p] = '0;
       for (int s = 0; s < SLICES; s++) begin
-        selected[p] = selected[p] | (grant[p][s] ? slice_rsp_data[s] : '0);
+        selected[p] = selected[p] | (grant[p][s] ? held_data[s] : '0);
       end
     end
 
@@ -164,10 +196,10 @@ module response_crossbar
     end
   end
 
-  // HANDSHAKES
+  // BUFFER POPS
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      slice_rsp_ready[s] = slice_rsp_valid[s] & unopposed[s] & can_load[slice_rsp_port[s]];
+      held_pop[s] = held_valid[s] & unopposed[s] & can_load[held_port[s]];
     end
   end
 
