@@ -20,6 +20,7 @@ module invalidate_control
 
   logic              ready_q;
   logic              done_q;
+  logic              taken_q;
   logic              send_q;
   logic              outstanding_q;
   logic [SLICES-1:0] finished_q;
@@ -41,13 +42,15 @@ module invalidate_control
     if (!rst_n || !early_rst_n) begin
       ready_q <= 1'b0;
       done_q <= 1'b0;
+      taken_q <= 1'b0;
       send_q <= 1'b0;
       outstanding_q <= 1'b0;
       finished_q <= '0;
     end else begin
       ready_q <= accept_enable & ~outstanding_next;
       done_q <= finish;
-      send_q <= accept;
+      taken_q <= accept;
+      send_q <= taken_q;
       outstanding_q <= outstanding_next;
       if (accept) begin
         finished_q <= '0;
@@ -59,6 +62,8 @@ module invalidate_control
 
   // BROADCAST
   // The input register holds the invalidate until done, so it is also the bus to the slices.
+  // The broadcast and the slice wakes start one edge after the acceptance, from taken_q, because
+  // inv_valid arrives late at the east end and the wake registers lie along the whole spine.
   clock_gate u_data_gate (
     .clk         (clk),
     .enable      (accept),
@@ -74,7 +79,7 @@ module invalidate_control
   assign inv_done = done_q;
   assign slice_inv_valid = send_q;
   assign slice_inv_data = data_q;
-  assign wake = accept;
+  assign wake = taken_q;
   assign busy = outstanding_q;
 
 endmodule
