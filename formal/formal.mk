@@ -15,8 +15,11 @@ messages_SOURCE := formal/messages.m
 
 # COUNTEREXAMPLES
 # Each switches one rule off and must fail with the given message.
-COUNTEREXAMPLES := no_buffered_fill_mark own_entry_first lock_request_no_hold late_slot_release walker_not_reset
+COUNTEREXAMPLES := no_region_mark no_buffered_fill_mark own_entry_first lock_request_no_hold late_slot_release walker_not_reset
 
+no_region_mark_SOURCE := formal/pipeline.m
+no_region_mark_SET := MARK_WHOLE_REGION=false
+no_region_mark_EXPECT := stale translation returned after inv_done
 no_buffered_fill_mark_SOURCE := formal/pipeline.m
 no_buffered_fill_mark_SET := MARK_BUFFERED_FILLS=false
 no_buffered_fill_mark_EXPECT := stale translation returned after inv_done

@@ -135,6 +135,11 @@ begin
   return false;
 end;
 
+function same_region(first: Key; second: Key): boolean;
+begin
+  return (first = K2) = (second = K2);
+end;
+
 function main_row_of(page: Page): MainRow;
 begin
   if page = P0 | page = P1 then return M0; endif;
@@ -408,8 +413,8 @@ end;
 ruleset entry: Slot do
 rule "slice looks up"
   reset_state != ARRAY_CLEAR & queue[entry].state = READY & !response_valid
-  -- replays while a fill for its page is being processed
-  & !(fill_buffer.valid & fill_buffer.key = queue[entry].key)
+  -- replays while a fill of the same 2 MB region waits
+  & !(fill_buffer.valid & same_region(fill_buffer.key, queue[entry].key))
 ==>
 var key: Key; found: boolean; data: Translation; row: SpillRow; merged: boolean;
 begin

@@ -5,6 +5,7 @@ const
 
 -- SLICE RULES
 -- Each switch is a rule of the specification, true in every checked run.
+  MARK_WHOLE_REGION: true;
   MARK_BUFFERED_FILLS: true;
   OWN_ENTRY_LAST: true;
   LOCK_REQUEST_HOLDS_ISSUE: true;
@@ -128,6 +129,11 @@ begin
   return false;
 end;
 
+function same_region(first: Key; second: Key): boolean;
+begin
+  return (first = K2) = (second = K2);
+end;
+
 function main_row_of(page: Page): MainRow;
 begin
   if page = P0 | page = P1 then return M0; endif;
@@ -174,6 +180,7 @@ function inv_marks(op: InvOp; key: Key): boolean;
 begin
   if op = ALL then return true; endif;
   if op = CTX_C1 then return key = K2; endif;
+  if !MARK_WHOLE_REGION then return key = K0; endif;
   return key != K2;
 end;
 
@@ -281,8 +288,10 @@ begin
     return;
   endif;
 
-  -- miss: replay, merge or new miss
-  replay := exists f: FillIndex do old.fills[f].valid & old.fills[f].key = key endexists;
+  -- miss: replay while a fill of the same 2 MB region waits, else merge or new miss
+  replay := exists f: FillIndex do
+              old.fills[f].valid & same_region(old.fills[f].key, key)
+            endexists;
   if replay then
     slice.queue[entry].state := READY;
     return;
