@@ -164,7 +164,7 @@ class Script:
             self.tlb.fill(miss, self.active_invalidate)
         self.pending = []
 
-    def lookup(self, page, offset=0, expect=None, port=None):
+    def lookup(self, page, offset=0, expect=None, port=None, free=False):
         va = page.va(offset) | self.byte_offset()
         outcome = self.tlb.lookup(page.ctx, va)
         if outcome.kind == "miss":
@@ -177,7 +177,8 @@ class Script:
         observed = EXPECT_HIT if outcome.kind == "hit" else EXPECT_MISS
         if expect is not None and expect != observed:
             raise RuntimeError(f"{self.name}: model gives {outcome.kind} for {page}")
-        self.emit(OP_LOOKUP, port=self.next_port() if port is None else port, expect=observed, ctx=page.ctx, va=va)
+        self.emit(OP_LOOKUP, port=self.next_port() if port is None else port, expect=EXPECT_ANY if free else observed,
+                  ctx=page.ctx, va=va)
         return outcome
 
     def byte_offset(self):
@@ -379,6 +380,28 @@ def script_miss_fill(picker, table):
     s.invalidate(m.INV_ADDR, victim.ctx, victim.va(0x8000))
     s.lookup(victim, 0x4000, EXPECT_MISS)
     s.lookup(intruder, 0, EXPECT_HIT)
+    s.check_misses(None)
+
+    # a third victim for a full spill row replaces the way the toggle picks, whichever that is
+    owners = [picker.pick(0x06, m.SIZE_4K)]
+    owners += [picker.add(0x06, owners[0].vpn ^ flip, m.SIZE_4K) for flip in (0x1, 0x2, 0x4)]
+    assert len({m.spill_row_of(page.vpn, page.ctx) for page in owners}) == 1
+    evictors = [pick_sharing(picker, page, (0x07, 0x06), m.SIZE_4K, other_region=True, spill_apart=True) for page in owners]
+    for page, evictor in zip(owners[:2], evictors[:2]):
+        s.lookup(page, 0, EXPECT_MISS)
+        s.lookup(evictor, 0, EXPECT_MISS)
+    s.lookup(owners[2], 0, EXPECT_MISS)
+    s.lookup(evictors[2], 0, EXPECT_MISS)
+    s.lookup(owners[2], 0, EXPECT_HIT)
+    s.check_misses(None)
+    s.lookup(owners[0], 0, free=True)
+    s.lookup(owners[1], 0, free=True)
+    s.check_misses(1)
+    s.lookup(owners[3], 0, EXPECT_MISS)
+    s.lookup(evictors[3], 0, EXPECT_MISS)
+    s.lookup(owners[3], 0, EXPECT_HIT)
+    s.lookup(owners[2], 0, free=True)
+    s.invalidate(m.INV_ALL)
     s.check_misses(None)
 
     # fills dropped for a mismatched tag and for a slot with no miss
