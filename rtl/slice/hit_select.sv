@@ -65,11 +65,15 @@ module hit_select
   endfunction
 
   // MAIN BANKS
+  // Bank b holds size b - issue_base of this address, so its page mask and its place in the
+  // priority come from the issue register before the array data arrives, and the stored size
+  // only has to equal the expected one.
   logic [3:0] bank_match;
   logic [3:0] bank_bad;
+  logic [3:0] bank_outranked_by [4];  // banks of smaller pages
   logic [PPN_W-1:0] bank_ppn [4];
   logic [1:0] bank_perm [4];
-  logic [1:0] bank_entry_size [4];
+  logic [1:0] bank_expected_size [4];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [ENTRY_W-1:0] entry;
@@ -79,9 +83,12 @@ module hit_select
     logic ctx_match;
     logic page_match;
     logic [1:0] bank_size;
+    logic [VPN_W-1:0] compare_mask;
+    logic vpn_equal;
 
     assign entry = bank_data[bank*ENTRY_W +: ENTRY_W];
     assign bank_size = 2'(bank) - issue_base;
+    assign compare_mask = ~low_mask_of(bank_size);
 
     entry_check u_check (
       .entry        (entry),
@@ -94,11 +101,16 @@ module hit_select
       .page_match   (page_match)
     );
 
-    assign bank_match[bank] = lookup & (bank_size != 2'd3) & page_match & (size == bank_size);
+    assign vpn_equal = ((entry[ENT_VPN_LSB +: VPN_W] ^ issue_vpn) & compare_mask) == '0;
+    assign bank_match[bank] = lookup & (bank_size != 2'd3) & valid & ctx_match & (size == bank_size) & vpn_equal;
     assign bank_bad[bank] = lookup & (bank_size != 2'd3) & bad;
     assign bank_ppn[bank] = request_ppn(entry[ENT_PPN_LSB +: PPN_W], issue_vpn, bank_size);
     assign bank_perm[bank] = entry[ENT_PERM_LSB +: 2];
-    assign bank_entry_size[bank] = bank_size;
+    assign bank_expected_size[bank] = bank_size;
+
+    for (genvar other = 0; other < 4; other++) begin : g_rank
+      assign bank_outranked_by[bank][other] = (2'(other) - issue_base) < bank_size;
+    end
   end
 
   // SPILL WAYS
@@ -140,32 +152,23 @@ module hit_select
   // Order 4 KB, 64 KB, 2 MB, spill way 0, spill way 1. Parity stays off the select path:
   // a lookup that probed any bad entry replays behind the parity clear, and the clean
   // array then gives the priority answer over the good entries.
-  logic [2:0] size_match;
-  logic [2:0] size_bad;
-  logic [2:0] size_select;
-  logic [3:0] size_select_padded;
   logic [3:0] bank_select;
   logic [1:0] way_select;
+  logic bank_hit;
   logic hit;
-
-  for (genvar size = 0; size < 3; size++) begin : g_size
-    assign size_match[size] = lookup & bank_match[2'(issue_base + 2'(size))];
-    assign size_bad[size] = lookup & bank_bad[2'(issue_base + 2'(size))];
-  end
-
-  assign size_select[0] = size_match[0];
-  assign size_select[1] = size_match[1] & ~size_match[0];
-  assign size_select[2] = size_match[2] & ~|size_match[1:0];
-  assign way_select[0] = way_match[0] & ~|size_match;
-  assign way_select[1] = way_match[1] & ~way_match[0] & ~|size_match;
-  assign hit = |size_match | |way_match;
-  assign size_select_padded = {1'b0, size_select};
+  logic [2:0] size_bad;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_select
-    logic [1:0] bank_size;
+    assign bank_select[bank] = bank_match[bank] & ~|(bank_match & bank_outranked_by[bank]);
+  end
 
-    assign bank_size = 2'(bank) - issue_base;
-    assign bank_select[bank] = size_select_padded[bank_size];
+  assign bank_hit = |bank_match;
+  assign way_select[0] = way_match[0] & ~bank_hit;
+  assign way_select[1] = way_match[1] & ~way_match[0] & ~bank_hit;
+  assign hit = bank_hit | (|way_match);
+
+  for (genvar size = 0; size < 3; size++) begin : g_size
+    assign size_bad[size] = bank_bad[2'(issue_base + 2'(size))];
   end
 
   logic [PPN_W-1:0] hit_ppn;
@@ -179,7 +182,7 @@ module hit_select
     for (int bank = 0; bank < 4; bank++) begin
       hit_ppn = hit_ppn | (bank_select[bank] ? bank_ppn[bank] : '0);
       hit_perm = hit_perm | (bank_select[bank] ? bank_perm[bank] : '0);
-      hit_size = hit_size | (bank_select[bank] ? bank_entry_size[bank] : '0);
+      hit_size = hit_size | (bank_select[bank] ? bank_expected_size[bank] : '0);
     end
     for (int way = 0; way < 2; way++) begin
       hit_ppn = hit_ppn | (way_select[way] ? way_ppn[way] : '0);
@@ -190,34 +193,29 @@ module hit_select
 
   // FILL ANSWER
   logic answer_faulted;
+  logic answer_translated;
   logic [PPN_W-1:0] fill_ppn;
 
   assign answer_faulted = answer_fault | (answer_size == 2'd3);
+  assign answer_translated = issue_answer & ~answer_faulted;
   assign fill_ppn = request_ppn(answer_ppn, issue_vpn, answer_size);
 
   // RESPONSE
+  // The hit selects are all low for an answer, so the two sources are simply ORed.
   logic respond;
   logic [RSP_W-1:0] response;
   logic any_bad;
 
-  assign any_bad = lookup & (|size_bad | |way_bad);
+  assign any_bad = |bank_bad | |way_bad;
   assign respond = issue_answer | (hit & ~any_bad);
 
   always_comb begin
     response = '0;
     response[RSP_ID_LSB +: ID_W] = issue_id;
-    if (issue_answer) begin
-      response[RSP_FAULT_BIT] = answer_faulted;
-      if (!answer_faulted) begin
-        response[RSP_PPN_LSB +: PPN_W] = fill_ppn;
-        response[RSP_SIZE_LSB +: 2] = answer_size;
-        response[RSP_PERM_LSB +: 2] = answer_perm;
-      end
-    end else begin
-      response[RSP_PPN_LSB +: PPN_W] = hit_ppn;
-      response[RSP_SIZE_LSB +: 2] = hit_size;
-      response[RSP_PERM_LSB +: 2] = hit_perm;
-    end
+    response[RSP_FAULT_BIT] = issue_answer & answer_faulted;
+    response[RSP_PPN_LSB +: PPN_W] = hit_ppn | (answer_translated ? fill_ppn : '0);
+    response[RSP_SIZE_LSB +: 2] = hit_size | (answer_translated ? answer_size : '0);
+    response[RSP_PERM_LSB +: 2] = hit_perm | (answer_translated ? answer_perm : '0);
   end
 
   // HIT RESULT REGISTER
