@@ -41,6 +41,8 @@
   int region_misses [logic [35:0]];
   longint region_activity [logic [35:0]];
   longint fill_total;
+  int fill_wait;                             // cycles the presented fill has waited for fill_ready
+  int fill_wait_limit;                       // 0 leaves the wait unchecked
 
   // INVALIDATES
   invalidate_t inv_queue [$];
@@ -385,7 +387,14 @@
     miss_ready <= random_percent(miss_ready_percent);
 
     // fills
+    if (fill_valid && !s_fill_ready) begin
+      fill_wait++;
+      if (fill_wait_limit != 0 && fill_wait == fill_wait_limit) begin
+        fail($sformatf("a fill waited %0d cycles for fill_ready while the miss port was held", fill_wait));
+      end
+    end
     if (fill_valid && s_fill_ready) begin
+      fill_wait = 0;
       fill_total++;
       if (fill_walk.real_walk && walk_open.exists(int'(fill_walk.tag))) begin
         logic [35:0] region;

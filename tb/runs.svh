@@ -27,6 +27,8 @@
     walker_delay_min = 16;
     walker_delay_max = 16;
     fill_total = 0;
+    fill_wait = 0;
+    fill_wait_limit = 0;
     inv_open = 1'b0;
     inv_accepted_at = 0;
     inv_done_total = 0;
@@ -315,6 +317,10 @@
   endtask
 
   task automatic random_invalidates();
+    int kind_order [8];
+    int kind_count;
+    kind_order = '{0, 2, 0, 1, 3, 0, 2, 4};
+    kind_count = random_below(8);
     while (traffic_on) begin
       int choice;
       int page;
@@ -327,7 +333,10 @@
       end
       wait_for("inv_done", 2000);
       @(negedge clk);
-      choice = random_below(100);
+
+      // Every kind comes round within eight invalidates, whatever the seed.
+      choice = kind_order[kind_count % 8];
+      kind_count++;
       page = pool[random_below(pool.size())];
 
       // Half the time the page of a walk in flight, so that its miss is marked (review R2).
@@ -343,19 +352,19 @@
       draw = random32();
       flip = random32();
       vpn = page_vpn[page] | (37'(draw[8:0]) & low_mask(page_now[page].size));
-      if (choice < 45) begin
+      if (choice == 0) begin
         remap_page(page, flip[26:0], draw[31:29] == 3'd0);
         inv_queue.push_back({INV_ADDR, page_ctx[page], vpn});
-      end else if (choice < 60) begin
+      end else if (choice == 1) begin
         inv_queue.push_back({INV_ADDR, page_ctx[page], vpn});
-      end else if (choice < 80) begin
+      end else if (choice == 2) begin
         foreach (pool[i]) begin
           if (page_ctx[pool[i]] == page_ctx[page]) begin
             remap_page(pool[i], flip[26:0] ^ 27'(i), 1'b0);
           end
         end
         inv_queue.push_back({INV_CTX, page_ctx[page], draw[28:24] == 5'd0 ? vpn : vpn ^ 37'h1_2345_6789});
-      end else if (choice < 92) begin
+      end else if (choice == 3) begin
         foreach (pool[i]) begin
           remap_page(pool[i], flip[26:0] ^ 27'(i * 7), 1'b0);
         end
@@ -402,6 +411,15 @@
       random_registers();
     join
     rsp_stall_permille = 0;
+
+    // the fill port keeps taking fills while the miss port is held
+    wait_for("inv_done", 2000);
+    configure(100, 100, 80, 120, 1'b1, 30);
+    traffic(100, 2);
+    configure(100, 0, 80, 120, 1'b1, 30);
+    fill_wait_limit = 200;
+    traffic(300, 2);
+    fill_wait_limit = 0;
     configure(100, 100, 4, 30, 1'b1, 0);
     settle("random");
     reg_read_check(REG_PARITY_COUNT, 32'h0, 32'hFFFF_FFFF);
