@@ -168,6 +168,14 @@ def test_spill_toggle_when_both_ways_full():
     assert array.spill[victim_row] == [entry, fillers[1]] and array.toggle == 1
     array.install(victim[0], victim[1], m.Translation(0, 9, 0))
     assert array.spill[victim_row][0] is None
+    array.spill[victim_row] = [fillers[0], replace_parity(fillers[1])]
+    array.put(m.Location("main", m.bank_of(victim[1], 0), m.row_of(victim[1], victim[0], 0)), entry)
+    array.install(new[0], new[1], m.Translation(0, 11, 0))
+    assert array.spill[victim_row] == [fillers[0], entry] and array.toggle == 1
+
+
+def replace_parity(entry):
+    return m.Entry(entry.size, entry.ctx, entry.vpn, entry.ppn, entry.perm, bad_parity=True)
 
 
 # INVALIDATES

@@ -383,9 +383,9 @@ class SliceArray:
             return True, False
         victim_row = spill_row_of(victim.vpn, victim.ctx)
         ways = self.spill[victim_row]
-        if ways[0] is None:
+        if ways[0] is None or ways[0].bad_parity:
             way = 0
-        elif ways[1] is None:
+        elif ways[1] is None or ways[1].bad_parity:
             way = 1
         else:
             way = self.toggle
