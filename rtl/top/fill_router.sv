@@ -6,6 +6,7 @@ module fill_router
   input  logic               rst_n,
   input  logic               early_rst_n,
   input  logic               test_mode,
+  input  logic               check_enable,  // checks only
   input  logic               accept_enable,
   input  logic               fill_valid,
   output logic               fill_ready,
@@ -42,17 +43,18 @@ module fill_router
   skid_buffer #(
     .WIDTH (QUEUED_W)
   ) u_buffer (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .early_rst_n (early_rst_n),
-    .test_mode   (test_mode),
-    .enable      (accept_enable),
-    .push_valid  (fill_valid),
-    .push_data   ({SLICES'(1) << pin_slice, pin_fill}),
-    .ready       (fill_ready),
-    .head_valid  (head_valid),
-    .head_data   (head_entry),
-    .pop         (send)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .early_rst_n  (early_rst_n),
+    .test_mode    (test_mode),
+    .check_enable (check_enable),
+    .enable       (accept_enable),
+    .push_valid   (fill_valid),
+    .push_data    ({SLICES'(1) << pin_slice, pin_fill}),
+    .ready        (fill_ready),
+    .head_valid   (head_valid),
+    .head_data    (head_entry),
+    .pop          (send)
   );
 
   assign head_slice = head_entry[SFILL_W +: SLICES];
@@ -109,7 +111,7 @@ module fill_router
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       for (int s = 0; s < SLICES; s++) begin
         assert (credit_q[s] <= 2'(BUFFER_DEPTH)) else $error("slice %0d fill credits above the buffer depth", s);
       end

@@ -69,6 +69,7 @@ module kindersley_tlb
   logic core_reg_rst_n;
   logic init_done;
   logic accept_enable;
+  logic check_enable;
 
   // LOOKUP PATH
   logic [PORTS-1:0]        head_valid;
@@ -155,7 +156,8 @@ module kindersley_tlb
     .reg_side_rst_n  (reg_side_rst_n),
     .core_reg_rst_n  (core_reg_rst_n),
     .init_done       (init_done),
-    .accept_enable   (accept_enable)
+    .accept_enable   (accept_enable),
+    .check_enable    (check_enable)
   );
 
   // LOOKUP REQUESTS
@@ -164,6 +166,7 @@ module kindersley_tlb
     .rst_n         (core_rst_n),
     .early_rst_n   (early_rst_n),
     .test_mode     (test_mode),
+    .check_enable  (check_enable),
     .accept_enable (accept_enable),
     .req_valid     (lk0_req_valid),
     .req_ready     (lk0_req_ready),
@@ -179,6 +182,7 @@ module kindersley_tlb
     .rst_n         (core_rst_n),
     .early_rst_n   (early_rst_n),
     .test_mode     (test_mode),
+    .check_enable  (check_enable),
     .accept_enable (accept_enable),
     .req_valid     (lk1_req_valid),
     .req_ready     (lk1_req_ready),
@@ -194,6 +198,7 @@ module kindersley_tlb
     .rst_n         (core_rst_n),
     .early_rst_n   (early_rst_n),
     .test_mode     (test_mode),
+    .check_enable  (check_enable),
     .accept_enable (accept_enable),
     .req_valid     (lk2_req_valid),
     .req_ready     (lk2_req_ready),
@@ -209,6 +214,7 @@ module kindersley_tlb
     .rst_n         (core_rst_n),
     .early_rst_n   (early_rst_n),
     .test_mode     (test_mode),
+    .check_enable  (check_enable),
     .accept_enable (accept_enable),
     .req_valid     (lk3_req_valid),
     .req_ready     (lk3_req_ready),
@@ -225,6 +231,7 @@ module kindersley_tlb
     .clk           (core_clock),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
+    .check_enable  (check_enable),
     .head_request  (head_request),
     .credit_return (slice_credit_return),
     .grant         (grant)
@@ -254,17 +261,17 @@ module kindersley_tlb
   end
 
   slice_clock_control u_slice_clock_control (
-    .clk        (core_clock),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .mbist_mode (mbist_mode),
-    .wake       (wake),
-    .busy       (slice_busy),
-    .reset_hold (reset_hold),
-    .delivery   (delivery),
-    .collection (collection),
-    .enable     (gate_enable),
-    .slice_clk  (slice_clk)
+    .clk          (core_clock),
+    .test_mode    (test_mode),
+    .check_enable (check_enable),
+    .mbist_mode   (mbist_mode),
+    .wake         (wake),
+    .busy         (slice_busy),
+    .reset_hold   (reset_hold),
+    .delivery     (delivery),
+    .collection   (collection),
+    .enable       (gate_enable),
+    .slice_clk    (slice_clk)
   );
 
   // LOOKUP RESPONSES
@@ -272,6 +279,7 @@ module kindersley_tlb
     .clk             (core_clock),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
+    .check_enable    (check_enable),
     .slice_rsp_valid (slice_rsp_valid),
     .slice_rsp_port  (slice_rsp_port),
     .slice_rsp_data  (slice_rsp_data),
@@ -286,6 +294,7 @@ module kindersley_tlb
     .rst_n         (core_rst_n),
     .early_rst_n   (early_rst_n),
     .test_mode     (test_mode),
+    .check_enable  (check_enable),
     .push          (output_push[0]),
     .push_data     (output_data[0]),
     .credit_return (output_credit[0]),
@@ -299,6 +308,7 @@ module kindersley_tlb
     .rst_n         (core_rst_n),
     .early_rst_n   (early_rst_n),
     .test_mode     (test_mode),
+    .check_enable  (check_enable),
     .push          (output_push[1]),
     .push_data     (output_data[1]),
     .credit_return (output_credit[1]),
@@ -312,6 +322,7 @@ module kindersley_tlb
     .rst_n         (core_rst_n),
     .early_rst_n   (early_rst_n),
     .test_mode     (test_mode),
+    .check_enable  (check_enable),
     .push          (output_push[2]),
     .push_data     (output_data[2]),
     .credit_return (output_credit[2]),
@@ -325,6 +336,7 @@ module kindersley_tlb
     .rst_n         (core_rst_n),
     .early_rst_n   (early_rst_n),
     .test_mode     (test_mode),
+    .check_enable  (check_enable),
     .push          (output_push[3]),
     .push_data     (output_data[3]),
     .credit_return (output_credit[3]),
@@ -339,6 +351,7 @@ module kindersley_tlb
     .rst_n            (core_rst_n),
     .early_rst_n      (early_rst_n),
     .test_mode        (test_mode),
+    .check_enable     (check_enable),
     .slice_miss_valid (slice_miss_valid),
     .slice_miss_data  (slice_miss_data),
     .slice_miss_ready (slice_miss_ready),
@@ -352,6 +365,7 @@ module kindersley_tlb
     .rst_n             (core_rst_n),
     .early_rst_n       (early_rst_n),
     .test_mode         (test_mode),
+    .check_enable      (check_enable),
     .accept_enable     (accept_enable),
     .fill_valid        (fill_valid),
     .fill_ready        (fill_ready),

@@ -6,6 +6,7 @@ module miss_arbiter
   input  logic              rst_n,
   input  logic              early_rst_n,
   input  logic              test_mode,
+  input  logic              check_enable,  // checks only
   input  logic [SLICES-1:0] slice_miss_valid,
   input  logic [SMISS_W-1:0] slice_miss_data [SLICES],
   output logic [SLICES-1:0] slice_miss_ready,
@@ -50,17 +51,18 @@ module miss_arbiter
   skid_buffer #(
     .WIDTH (QUEUED_W)
   ) u_buffer (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .early_rst_n (early_rst_n),
-    .test_mode   (test_mode),
-    .enable      (1'b1),
-    .push_valid  (slice_miss_valid != '0),
-    .push_data   ({selected[SMISS_W-1:SMISS_CTX_LSB], selected_slice, selected[SMISS_SLOT_LSB +: SLOT_W]}),
-    .ready       (accept),
-    .head_valid  (head_valid),
-    .head_data   (head_entry),
-    .pop         (head_valid & miss_ready)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .early_rst_n  (early_rst_n),
+    .test_mode    (test_mode),
+    .check_enable (check_enable),
+    .enable       (1'b1),
+    .push_valid   (slice_miss_valid != '0),
+    .push_data    ({selected[SMISS_W-1:SMISS_CTX_LSB], selected_slice, selected[SMISS_SLOT_LSB +: SLOT_W]}),
+    .ready        (accept),
+    .head_valid   (head_valid),
+    .head_data    (head_entry),
+    .pop          (head_valid & miss_ready)
   );
 
   assign miss_valid = head_valid;

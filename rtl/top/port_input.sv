@@ -6,6 +6,7 @@ module port_input
   input  logic              rst_n,
   input  logic              early_rst_n,
   input  logic              test_mode,
+  input  logic              check_enable,  // checks only
   input  logic              accept_enable,
   input  logic              req_valid,
   output logic              req_ready,
@@ -107,7 +108,7 @@ module port_input
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && early_rst_n) begin
+    if (check_enable && early_rst_n) begin
       assert (!(push && valid_q[write_index_q])) else $error("port_input overflow");
       assert (!(head_pop && !valid_q[read_index_q])) else $error("port_input pop while empty");
       assert (head_select_q == (valid_q & (read_index_q ? 2'b10 : 2'b01))) else $error("port_input head select out of step");

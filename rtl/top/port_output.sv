@@ -6,6 +6,7 @@ module port_output
   input  logic             rst_n,
   input  logic             early_rst_n,
   input  logic             test_mode,
+  input  logic             check_enable,  // checks only
   input  logic             push,
   input  logic [RSP_W-1:0] push_data,
   output logic             credit_return,
@@ -92,7 +93,7 @@ module port_output
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && early_rst_n) begin
+    if (check_enable && early_rst_n) begin
       assert (!(queue_write && (queue_count_q == 2'd2) && !head_from_queue)) else $error("port_output overflow");
     end
   end

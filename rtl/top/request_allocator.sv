@@ -7,6 +7,7 @@ module request_allocator
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,
+  input  logic                   check_enable,  // checks only
   input  logic [SLICES-1:0]      head_request [PORTS],
   input  logic [SLICES-1:0]      credit_return,
   output logic [PORTS-1:0]       grant
@@ -167,7 +168,7 @@ module request_allocator
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       for (int s = 0; s < SLICES; s++) begin
         assert (granted_count[s] == 3'(granted[s][0]) + 3'(granted[s][1]) + 3'(granted[s][2]) + 3'(granted[s][3]))
           else $error("slice %0d grant count differs from the grants", s);

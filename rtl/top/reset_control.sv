@@ -16,7 +16,8 @@ module reset_control
   output logic              reg_side_rst_n,   // register port, reg_clk domain
   output logic              core_reg_rst_n,   // register port, core side
   output logic              init_done,
-  output logic              accept_enable     // lookup, fill and invalidate readies may rise
+  output logic              accept_enable,    // lookup, fill and invalidate readies may rise
+  output logic              check_enable      // checks only
 );
 
   // Cycles that a root gate stays open after the slice reset releases, to carry the release
@@ -66,6 +67,24 @@ module reset_control
       init_done_q <= (slice_init_done == '1);
     end
   end
+
+  // CHECK ENABLE
+  // Simulations start from random states, the reset registers included, so the checks wait
+  // until a reset from the pin has filled every stage up to the slice reset registers and has
+  // then been released. Only the checks read these bits, and synthesis leaves them out.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n && !core_sync_n && !core_rst_n_q && (slice_rst_n_q == '0)) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assign check_enable = checks_armed & core_rst_n_q;
 
   assign early_rst_n = core_sync_n;
   assign core_rst_n = core_rst_n_q;

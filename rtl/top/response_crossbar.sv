@@ -5,6 +5,7 @@ module response_crossbar
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_mode,
+  input  logic              check_enable,  // checks only
   input  logic [SLICES-1:0] slice_rsp_valid,
   input  logic [1:0]        slice_rsp_port [SLICES],
   input  logic [RSP_W-1:0]  slice_rsp_data [SLICES],
@@ -47,17 +48,18 @@ module response_crossbar
     skid_buffer #(
       .WIDTH (HELD_W)
     ) u_buffer (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .early_rst_n (rst_n),
-      .test_mode   (test_mode),
-      .enable      (1'b1),
-      .push_valid  (slice_rsp_valid[s]),
-      .push_data   ({slice_rsp_port[s], slice_rsp_data[s]}),
-      .ready       (slice_rsp_ready[s]),
-      .head_valid  (held_valid[s]),
-      .head_data   (head_entry),
-      .pop         (held_pop[s])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .early_rst_n  (rst_n),
+      .test_mode    (test_mode),
+      .check_enable (check_enable),
+      .enable       (1'b1),
+      .push_valid   (slice_rsp_valid[s]),
+      .push_data    ({slice_rsp_port[s], slice_rsp_data[s]}),
+      .ready        (slice_rsp_ready[s]),
+      .head_valid   (held_valid[s]),
+      .head_data    (head_entry),
+      .pop          (held_pop[s])
     );
 
     assign held_port[s] = head_entry[RSP_W +: 2];
@@ -207,7 +209,7 @@ module response_crossbar
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       for (int p = 0; p < PORTS; p++) begin
         assert (!(credit_return[p] && (credit_q[p] == CREDIT_W'(OUTPUT_DEPTH)))) else $error("port %0d returned an output credit it did not hold", p);
       end

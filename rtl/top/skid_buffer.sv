@@ -6,6 +6,7 @@ module skid_buffer #(
   input  logic             rst_n,
   input  logic             early_rst_n,
   input  logic             test_mode,
+  input  logic             check_enable, // checks only
   input  logic             enable,       // upstream may be accepted
   input  logic             push_valid,
   input  logic [WIDTH-1:0] push_data,
@@ -83,7 +84,7 @@ module skid_buffer #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && early_rst_n) begin
+    if (check_enable && early_rst_n) begin
       assert (!(push && skid_valid_q && !pop)) else $error("skid_buffer overflow");
       assert (!(pop && !head_valid_q)) else $error("skid_buffer pop while empty");
     end

@@ -3,8 +3,8 @@ module slice_clock_control
   import tlb_pkg::*;
 (
   input  logic              clk,
-  input  logic              rst_n,
   input  logic              test_mode,
+  input  logic              check_enable, // checks only
   input  logic              mbist_mode,
   input  logic [SLICES-1:0] wake,
   input  logic [SLICES-1:0] busy,
@@ -28,7 +28,7 @@ module slice_clock_control
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       for (int s = 0; s < SLICES; s++) begin
         assert (!delivery[s] || enable[s]) else $error("slice %0d receives a transfer with its clock stopped", s);
         assert (!collection[s] || enable[s]) else $error("slice %0d hands over a response with its clock stopped", s);
