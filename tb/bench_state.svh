@@ -53,6 +53,7 @@
     translation_t value;
     longint due;
     bit real_walk;
+    bit released;                            // answered even while the walker holds the rest
   } walk_t;
 
   typedef struct packed {

@@ -11,6 +11,8 @@
   bit order_all;                             // requests taken now are hits and keep their order
   longint latency_max;
   longint latency_min;
+  logic [7:0] watch_ctx;                     // responses of this context are timed on their own
+  longint watch_latency;
   logic [3:0] rsp_waiting;
   logic [55:0] rsp_waiting_data [4];
   int rsp_ready_percent [4];
@@ -301,6 +303,9 @@
               last_in_order[lane] = request.number;
             end
           end
+          if (request.ctx == watch_ctx) begin
+            watch_latency = cycle - request.accepted;
+          end
           if (cycle - request.accepted > latency_max) begin
             latency_max = cycle - request.accepted;
           end
@@ -376,9 +381,10 @@
         walk.tag = tag;
         walk.ctx = ctx;
         walk.vpn = vpn;
-        walk.value = walk_now(ctx, vpn);
+        walk.value = walk_table(ctx, vpn);
         walk.due = cycle + walker_delay_min + random_below(walker_delay_max - walker_delay_min + 1);
         walk.real_walk = 1'b1;
+        walk.released = 1'b0;
         walks.push_back(walk);
       end
     end
@@ -423,11 +429,11 @@
       if (injections.size() != 0) begin
         fill_walk = injections.pop_front();
         chosen = 0;
-      end else if (!walker_hold) begin
+      end else begin
         int due [$];
         due.delete();
         foreach (walks[i]) begin
-          if (walks[i].due <= cycle) begin
+          if (walks[i].due <= cycle && (!walker_hold || walks[i].released)) begin
             due.push_back(i);
           end
         end

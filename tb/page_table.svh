@@ -5,6 +5,7 @@
   logic [7:0] page_ctx [PAGE_LINES];
   logic [36:0] page_vpn [PAGE_LINES];
   translation_t page_now [PAGE_LINES];
+  translation_t page_walked [PAGE_LINES];    // what the walker reads: a remap reaches it when its invalidate is taken
   int page_index [logic [46:0]];
 
   // Older translations of a page stay allowed until the inv_done that follows their remap.
@@ -63,6 +64,7 @@
       value.ppn = page_lines[i][82:47];
       value.size = value.bad_size ? SIZE_4K : page_lines[i][46:45];
       page_now[i] = value;
+      page_walked[i] = value;
       page_old[i].delete();
       page_old_dead[i].delete();
       span = value.size;
@@ -130,6 +132,14 @@
     return page_now[page];
   endfunction
 
+  // The walker may still read a remapped page's old translation until the invalidate that covers
+  // the remap is taken, which is the latest a walker may switch.
+  function automatic translation_t walk_table(logic [7:0] ctx, logic [36:0] vpn);
+    int page;
+    page = find_page(ctx, vpn);
+    return (page < 0) ? walk_now(ctx, vpn) : page_walked[page];
+  endfunction
+
   // EXPECTED ANSWERS
   function automatic answer_t answer_of(translation_t value, logic [36:0] vpn);
     answer_t answer;
@@ -190,6 +200,7 @@
   function automatic void arm_retiring();
     foreach (retiring_armed[i]) begin
       retiring_armed[i] = 1'b1;
+      page_walked[retiring_page[i]] = page_now[retiring_page[i]];
     end
   endfunction
 
@@ -197,9 +208,12 @@
   function automatic void retire(bit armed_only);
     int keep_page [$];
     int keep_position [$];
+    keep_page.delete();
+    keep_position.delete();
     for (int i = 0; i < retiring_page.size(); i++) begin
       if (retiring_armed[i] || !armed_only) begin
         page_old_dead[retiring_page[i]][retiring_position[i]] = cycle;
+        page_walked[retiring_page[i]] = page_now[retiring_page[i]];
       end else begin
         keep_page.push_back(retiring_page[i]);
         keep_position.push_back(retiring_position[i]);

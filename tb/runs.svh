@@ -10,6 +10,8 @@
     order_all = 1'b0;
     latency_max = 0;
     latency_min = FOREVER;
+    watch_ctx = 8'hFF;
+    watch_latency = -1;
     rsp_waiting = '0;
     rsp_stall_permille = 0;
     miss_count = 0;
@@ -277,6 +279,38 @@
     if (latency_max > 11) begin
       fail($sformatf("hit latency %0d cycles, at most 11 allowed", latency_max));
     end
+    stream_to_one_slice();
+  endtask
+
+  // A stream of hits to one slice keeps neither an invalidate nor a fill of that slice waiting.
+  task automatic stream_to_one_slice();
+    logic [36:0] stranger;
+    longint stream_end;
+    stranger = 37'h0_1357_9000;
+    while (slice_for(8'h3F, stranger) != 3'd0) begin
+      stranger = stranger + 37'h200;
+    end
+    @(negedge clk);
+    watch_ctx = 8'h3F;
+    watch_latency = -1;
+    for (int k = 0; k < 800; k++) begin
+      for (int p = 0; p < 3; p++) begin
+        port_queue[p].push_back(working_lookup(0, (k + 5 * p) % WORKING_PAGES));
+      end
+    end
+    wait_cycles(300);
+    inv_queue.push_back({INV_ADDR, 8'h3F, stranger ^ 37'h1});
+    wait_cycles(200);
+    port_queue[3].push_back({8'h3F, stranger, 12'h0});
+    while (port_queue[0].size() != 0) begin
+      @(negedge clk);
+    end
+    stream_end = cycle;
+    wait_for("idle", 20000);
+    if (watch_latency < 0 || watch_latency > 700) begin
+      fail($sformatf("a miss in a slice fed a hit every cycle took %0d cycles", watch_latency));
+    end
+    note($sformatf("miss answered in %0d cycles while the stream ran until cycle %0d", watch_latency, stream_end));
   endtask
 
   // DIRECTED SCRIPTS

@@ -141,9 +141,22 @@
           case (data[1:0])
             2'd0: walker_hold = 1'b0;
             2'd1: walker_hold = 1'b1;
-            default: begin
+            2'd2: begin
               walker_delay_min = int'(data[31:8]);
               walker_delay_max = int'(data[31:8]);
+            end
+            default: begin
+              bit found;
+              found = 1'b0;
+              foreach (walks[w]) begin
+                if (walks[w].ctx == ctx && walks[w].vpn == va[48:12]) begin
+                  walks[w].released = 1'b1;
+                  found = 1'b1;
+                end
+              end
+              if (!found) begin
+                fail($sformatf("script line %0d releases a walk for ctx %h va %h that the walker does not hold", i + 2, ctx, va));
+              end
             end
           endcase
         end
@@ -193,6 +206,7 @@
           walk.value = walk_now(ctx, va[48:12]);
           walk.due = cycle;
           walk.real_walk = 1'b0;
+          walk.released = 1'b1;
           if (data[8]) begin
             if (walks.size() == 0) begin
               fail("no held walk lends its tag");

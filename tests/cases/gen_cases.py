@@ -43,6 +43,7 @@ NO_CHECK = 0xFFFFFFFF
 WALKER_RELEASE = 0
 WALKER_HOLD = 1
 WALKER_DELAY = 2
+WALKER_RELEASE_ONE = 3
 FAULT_FLIP = 1 << 31
 
 
@@ -204,6 +205,13 @@ class Script:
         self.held = False
         self._fill_pending()
         self.emit(OP_WALKER, data=WALKER_RELEASE)
+
+    def release_one(self, page, offset=0):
+        vpn = (page.va(offset) >> 12) & m.VPN_MASK
+        miss = next(x for x in self.pending if x.ctx == page.ctx and x.vpn == vpn)
+        self.pending.remove(miss)
+        self.tlb.fill(miss, self.active_invalidate)
+        self.emit(OP_WALKER, ctx=page.ctx, va=page.va(offset), data=WALKER_RELEASE_ONE)
 
     def walker_delay(self, cycles):
         self.emit(OP_WALKER, data=WALKER_DELAY | (cycles << 8))
@@ -422,6 +430,36 @@ def script_miss_fill(picker, table):
     s.lookup(waiting, 0, EXPECT_HIT)
     s.lookup(stranger, 0, EXPECT_MISS)
 
+    # a slot freed by its last answer is taken by a new miss while an invalidate splits the answers
+    shared = picker.pick(0x05, m.SIZE_4K)
+    shared_slice = m.slice_of(shared.vpn, shared.ctx)
+    in_slice = lambda vpn: m.slice_of(vpn, 0x05) == shared_slice
+    newcomer = picker.pick(0x05, m.SIZE_4K, where=in_slice)
+    occupants = [picker.pick(0x05, m.SIZE_4K, where=in_slice) for _ in range(10)]
+    unrelated = picker.pick(0x05, m.SIZE_4K, where=in_slice)
+    s.walker_delay(12)
+    s.hold()
+    for page in occupants:
+        s.lookup_async(page, 0)
+    for gap in (0, 2, 4, 6, 8):
+        s.lookup_async(shared, 0)
+        s.lookup_async(shared, 0)
+        s.wait(30)
+        s.release_one(shared)
+        s.wait(gap)
+        s.invalidate_async(m.INV_ADDR, unrelated.ctx, unrelated.va())
+        s.lookup_async(newcomer, 0)
+        s.wait_inv_done()
+        s.wait(30)
+        s.release_one(newcomer)
+        s.wait(60)
+        s.invalidate(m.INV_ADDR, shared.ctx, shared.va())
+        s.invalidate(m.INV_ADDR, newcomer.ctx, newcomer.va())
+    s.release()
+    s.wait_idle()
+    s.check_misses(None)
+    s.walker_delay(24)
+
     # a walk begun before a core reset returns after its tag was reused
     before = picker.pick(0x06, m.SIZE_4K)
     after = picker.pick(0x07, m.SIZE_4K, where=lambda vpn: m.slice_of(vpn, 0x07) == m.slice_of(before.vpn, 0x06))
@@ -521,6 +559,46 @@ def script_invalidate(picker, table):
         s.release()
         s.wait_idle()
         s.lookup(region_page, 0, EXPECT_HIT)
+
+    # an invalidate by address offered around the miss handshake of a lookup in its 2 MB region
+    s.walker_delay(10)
+    for size in (m.SIZE_2M, m.SIZE_64K):
+        region_page = picker.pick(0x0C, size)
+        inside = 0x5000 if size == m.SIZE_2M else 0x3000
+        for gap in range(0, 13):
+            s.lookup_async(region_page, inside)
+            s.wait(gap)
+            s.remap(region_page)
+            s.invalidate(m.INV_ADDR, region_page.ctx, region_page.va())
+            s.wait_idle()
+            s.lookup(region_page, 0, free=True)
+            s.invalidate(m.INV_ADDR, region_page.ctx, region_page.va())
+    s.check_misses(None)
+
+    # an invalidate offered around the handshake of a fill that waits for a second lookup to drain
+    refilled = picker.pick(0x0C, m.SIZE_4K)
+    for op in (m.INV_ADDR, m.INV_CTX, m.INV_ALL):
+        for order, gap in (("first", 2), ("first", 0), ("after", 0), ("after", 1), ("after", 2), ("after", 4), ("after", 6)):
+            s.hold()
+            s.lookup_async(refilled, 0)
+            s.wait(30)
+            s.remap(refilled)
+            if order == "first":
+                s.invalidate_async(op, refilled.ctx, refilled.va())
+                s.wait(gap)
+                s.release()
+                s.lookup_async(refilled, 0)
+            else:
+                s.release()
+                s.lookup_async(refilled, 0)
+                s.wait(gap)
+                s.invalidate_async(op, refilled.ctx, refilled.va())
+            s.wait_inv_done()
+            s.wait_idle()
+            s.lookup(refilled, 0, free=True)
+            s.invalidate(m.INV_ADDR, refilled.ctx, refilled.va())
+    s.check_misses(None)
+    s.walker_delay(20)
 
     # marking stops at the region and at the context
     near = picker.pick(0x0E, m.SIZE_4K)
