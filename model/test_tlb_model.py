@@ -292,10 +292,13 @@ def test_page_table_rejects_overlap():
         table.add(m.Page(2, 0x200, m.SIZE_2M, 0, 0))
 
 
-def test_slice_and_bank_parity_follow_context():
-    # For one context a slice's regions use only two of the four bank bases.
+def test_every_bank_base_reaches_every_slice_in_one_context():
+    # The slice and bank folds must stay independent for a fixed context, or a
+    # context reaches only half of a slice's main entries.
     rng = random.Random(11)
-    for _ in range(2000):
-        vpn, ctx = rng.randrange(1 << 37), rng.randrange(256)
-        parity = bin(m.slice_of(vpn, ctx)).count("1") + bin(m.bank_base_of(vpn)).count("1") + bin(ctx).count("1")
-        assert parity % 2 == 0
+    for ctx in (0, 1, 0x5A, 0xFF):
+        seen = set()
+        for _ in range(4000):
+            vpn = rng.randrange(1 << 37)
+            seen.add((m.slice_of(vpn, ctx), m.bank_base_of(vpn)))
+        assert len(seen) == 32

@@ -62,7 +62,7 @@ def slice_of(vpn, ctx):
 
 
 def bank_base_of(vpn):
-    return _fold(region_of(vpn), 28, 2, 0)
+    return _fold(region_of(vpn) >> 2, 26, 2, 0)
 
 
 def bank_of(vpn, size):

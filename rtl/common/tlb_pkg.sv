@@ -109,12 +109,14 @@ package tlb_pkg;
 
   // BANK BASE
   // Size s lives in bank (bank_base + s) mod 4.
+  // The source leaves out va[22:21]: with them, the slice and bank parities
+  // summed to the context's parity, and one context reached only two bank bases per slice.
   function automatic logic [1:0] bank_base_of(input logic [VPN_W-1:0] vpn);
-    logic [27:0] source;
+    logic [25:0] source;
     logic [1:0] folded;
-    source = vpn[36:9];
+    source = vpn[36:11];
     folded = '0;
-    for (int i = 0; i < 28; i++) begin
+    for (int i = 0; i < 26; i++) begin
       folded[i % 2] = folded[i % 2] ^ source[i];
     end
     return folded;
