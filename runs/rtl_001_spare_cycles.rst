@@ -42,6 +42,6 @@ credit loop (cycles)          5       5
 top cells at synthesis        8,648   10,702
 ============================  ======  =======
 
-The latency and throughput figures are from ``make sim`` on the RTL at a3ab2d4. The cell counts are the top's
+The latency and throughput figures are from ``make sim``: before at bfeb41f (the commit ahead of the change), after at a3ab2d4. The cell counts are the top's
 own synthesis with the slices as black boxes. The placed slack of the new top has not been measured in this
 record. Two spare cycles remain.
