@@ -14,7 +14,7 @@ hardened once and placed eight times (``u_slice0`` to ``u_slice7``). Each slice
 holds 1,024 main entries in four 256 x 128 SRAM banks and 128 victims in one
 64 x 256 spill array, so the block has 40 macros. A lookup probes all three
 page sizes (4 KB, 64 KB, 2 MB) and the spill array in one cycle, and a hit
-returns 8 cycles after its request.
+returns 9 cycles after its request.
 
 The pins, the bus fields, the register map and the reset timing seen at the
 pins are given in the KINDERSLEY-TLB interface document and are not repeated
@@ -30,15 +30,18 @@ credit count per slice, and the granted requests go into the spine lane
 registers. From there each slice takes the lanes that carry its valid bit
 into its own lane registers and a queue entry. The slice issues one operation
 a cycle into its SRAMs, compares the registered bank data in the cycle after,
-and writes hits into its response buffer. The response crossbar picks, per
-port, one slice response a cycle, and the port output FIFO drives the pins.
+and writes hits into its response buffer. Each slice hands its responses to a
+small buffer in the spine beside its pins, the response crossbar picks, per
+port, one of the buffered responses a cycle, and the port output FIFO drives
+the pins.
 
 A request that misses becomes a miss in its slice (or merges with one that is
 outstanding for the same page). The miss arbiter sends the slice misses to
 the miss port one at a time, tagged with the slice number. A fill is routed
 to the slice named in its tag, written into the array in a locked sequence,
-and answers every request that waits for it. An invalidate is broadcast to
-all slices, and ``inv_done`` pulses when the last slice has finished.
+and answers every request that waits for it. An invalidate is registered at
+its port, broadcast to all slices one edge later, and ``inv_done`` pulses when
+the last slice has finished.
 
 .. list-table:: Top units
    :header-rows: 1
@@ -61,19 +64,19 @@ all slices, and ``inv_done`` pulses when the last slice has finished.
      - one root clock gate per slice, at the slice's clock pin
    * - ``response_crossbar``
      - spine
-     - per port, round-robin among the eight slices into one response register
+     - a two-entry buffer per slice with a registered ready, then per port a round robin among the eight buffer heads into one response register
    * - ``port_output`` (four)
      - south strip
-     - output FIFO with credits from the crossbar, drives ``rsp_valid`` and ``rsp_data``
+     - three-entry output FIFO with credits from the crossbar, drives ``rsp_valid`` and ``rsp_data``
    * - ``miss_arbiter``
      - spine to south strip
-     - round-robin of the eight slices onto the miss port
+     - round robin of the eight slices into a two-entry buffer that drives the miss port
    * - ``fill_router``
      - south strip and spine
-     - fill input register, routing by the tag's slice field against two fill credits per slice
+     - two-entry fill input buffer, routing by the tag's slice field against two fill credits per slice
    * - ``invalidate_control``
      - south strip and spine
-     - invalidate register, broadcast, ``inv_done`` after all eight slices
+     - invalidate and acceptance registers, broadcast and slice wakes one edge after acceptance, ``inv_done`` after all eight slices
    * - ``register_block``, ``reg_port_sync``
      - west end
      - register file in the core domain, four-phase crossing, BIST sequencing, event counters
@@ -104,7 +107,7 @@ all slices, and ``inv_done`` pulses when the last slice has finished.
    * - ``invalidate_walker``
      - array clear after reset, by-address probe, by-context and all walks, parity clear
    * - ``response_buffer``
-     - small FIFO whose head is the slice response register
+     - four-entry FIFO whose head is the slice response register
    * - ``mbist_engine``
      - March C- over the banks two at a time, then the spill array
 
@@ -221,8 +224,9 @@ arise only from overlapping pages that the walker returned without an
 invalidate between them.
 
 A probed entry with bad parity (valid or not) counts as no match. The lookup
-raises ``parity_error`` once, however many of its entries were bad, and the
-slice queues a parity clear (see Locked sequences).
+raises ``parity_error`` once, however many of its entries were bad, the slice
+queues a parity clear (see Locked sequences), and the lookup replays. It is
+looked up again after the clear and does not raise ``parity_error`` again.
 
 Hit pipeline
 ------------
@@ -251,8 +255,8 @@ Edges are counted from the request handshake, with no contention and
      - ``slice_input``
      - slice, pin edge
    * - 3
-     - SRAM address (issue select and row folds, from the lane register or the queue)
-     - macros
+     - SRAM address and issue register (issue select and row folds, from the lane register or the queue)
+     - macros, ``lookup_index``
      - macro pins
    * - 4
      - hit result register (SRAM data 218 ps after edge 3, compare, parity, priority)
@@ -263,23 +267,61 @@ Edges are counted from the request handshake, with no contention and
      - ``response_buffer``
      - slice, pin edge
    * - 6
-     - response crossbar register
+     - spine response buffer head, beside the slice's pins
      - ``response_crossbar``
      - spine
    * - 7
+     - response crossbar register (round robin among the buffer heads)
+     - ``response_crossbar``
+     - spine
+   * - 8
      - port output register, drives ``rsp_valid``
      - ``port_output``
      - south strip
-   * - 8
+   * - 9
      - response handshake
      -
      - pins
 
-The hit latency is 8 cycles against the requirement of 11. The three spare
-cycles are kept for stages that placed timing shows to be too long (issue
-select, the allocator, the spine crossings), and every use of one is recorded
-in the run records. A request that finds no older ready entry in its slice issues
-straight from its lane register (bypass), lane 0 first.
+The hit latency is 9 cycles against the requirement of 11. A request that
+finds no older ready entry in its slice issues straight from its lane register
+(bypass), lane 0 first.
+
+Three spare cycles were kept for stages that placed timing shows to be too
+long, and one of them has gone to the response handshake (edge 6). Without it,
+the ``rsp_ready`` of a slice depended in the same cycle on the ``rsp_valid``
+and ``rsp_port`` of all eight slices through the crossbar's round robin, about
+550 um of wire out and back for the end slices. That loop was the top's worst
+path in place-006 (-64.7 ps) and place-007 (-53.1 ps), and place-010 met it
+with 10.5 ps to spare only by letting repair use SLVT cells, before any clock
+tree or routing (run records of those runs). Each slice now hands its response
+to a two-entry buffer in the spine whose ready is a register, and the round
+robin reads only the buffer heads, so no response path leaves a slice and
+returns to it in one cycle (design review P1). Two spare cycles remain for the
+issue select, the allocator and the spine crossings, and every use of one is
+recorded in the run records.
+
+Every buffer of the response path carries one response a cycle:
+
+.. list-table:: Response path
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - buffer
+     - entries
+     - flow control
+   * - slice response buffer
+     - 4 per slice
+     - an operation issues only while the entries held, the operation in the issue register and a response in the hit result register number fewer than four
+   * - spine buffer
+     - 2 per slice
+     - ``rsp_ready`` is a register, high while at most one entry will be held after the edge
+   * - crossbar response register
+     - 1 per port
+     - loads when empty or when it passes its response on in the same cycle
+   * - port output FIFO
+     - 3 per port
+     - the crossbar register holds three credits and gets one back for each response taken at the pins
 
 Credit loop and queue depth
 ---------------------------
@@ -304,9 +346,11 @@ lane registers never stall.
    * - 6
      - a grant registered on this edge can use it
 
-The loop is 5 cycles against the limit of 7. A slice that receives one request
-every cycle therefore needs 5 credits, and ``QUEUE_DEPTH`` 8 leaves 3 entries
-for a loop grown by spare cycles or for requests that wait a cycle to issue.
+The loop is 5 cycles against the limit of 7. The response path lies after
+edge 4, so the spine buffer of the response handshake did not lengthen it. A
+slice that receives one request every cycle therefore needs 5 credits, and
+``QUEUE_DEPTH`` 8 leaves 3 entries for a loop grown by spare cycles or for
+requests that wait a cycle to issue.
 In the sustained workload the four requests of each cycle go to four
 different slices, so no slice receives more than one request a cycle, each
 issues every request in the cycle after it arrives, and every port keeps one
@@ -315,9 +359,8 @@ request a cycle moving. Any depth from 8 to 24 holds the 4,000 lookups per
 (about 470 cells an entry) would outgrow the slice budget.
 
 A hit frees its entry at the hit result although its response is still in the
-slice, because the response buffer reserved its room at issue. Issue holds
-back when the operations in flight could overflow the response buffer, so the
-pipeline after the SRAM read never stalls.
+slice, because the response buffer reserved its room at issue (see Response
+path above). The pipeline after the SRAM read therefore never stalls.
 
 ``QUEUE_DEPTH`` is 16, the default of ``tlb_slice`` (the top overrides no
 parameter). It is checked against the first synthesis count and the placed
@@ -337,7 +380,8 @@ The slice issues one operation a cycle. The candidates, highest first:
 - the lane registers (bypass), lane 0 first.
 
 A lookup is issued once, and again after a replay. Issue also stops while the
-response buffer could overflow.
+response buffer could overflow (see Response path) and while a locked
+sequence asks for or holds the lock.
 
 Misses, merging and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,10 +398,16 @@ At the hit result a request that found no match does one of three things:
   and waits on it. ``miss_control`` queues the miss for the miss port.
 
 The slot is unique among the outstanding misses because its queue entry is
-held until the fill answers it. When the fill answers the requests that wait
-on a slot, the request that owns the slot is answered last. Otherwise its
-entry could be reused for a new miss with the same slot while older requests
-still wait on the first one.
+held until the fill answers it. Two rules keep it so while a fill answers:
+
+- The request that owns the slot is answered last. Otherwise its entry could
+  be reused for a new miss with the same slot while older requests still wait
+  on the first one (design review F4).
+- The slot's miss record and the fill's buffer entry are released on the edge
+  that registers the slot's last answer, and never later. A release one edge
+  late lets a new request take the owner's freed entry, miss and find its
+  slot still holding the old miss, whose fill would then answer the new
+  requests (design review F11).
 
 Fill
 ~~~~
@@ -372,17 +422,23 @@ runs a locked sequence:
 1. Read the target row (bank and row of the fill's size) and the new page's
    spill row.
 2. Write the new entry. Clear any spill way that holds the same page.
-3. When the old entry of the target row (the victim) is valid, is another
-   page and has another spill row, read the victim's own spill row, and then
-   write the victim into it. When the victim's spill row is the new page's,
-   it is written in step 2.
+3. When the old entry of the target row (the victim) is valid, has good
+   parity and is another page, read the victim's own spill row (from the
+   victim's page and context) and write the victim into it. This is a
+   read-modify-write of its own even when that row is the new page's spill
+   row, so it sees the clearing of step 2.
 
 The victim goes to an empty way, or a way with bad parity, and otherwise to
 the way chosen by a per-slice toggle. The sequence uses the spill array up to
-four cycles. While an invalidate is open in the slice, every entry that a fill
-would write (new entry or victim) is checked against it and not written when
-covered. After the sequence every request that waits on the slot is answered,
-one a cycle, from the fill's translation.
+four cycles. After the sequence every request that waits on the slot is
+answered, one a cycle, from the fill's translation.
+
+No fill takes the lock while an invalidate is open in the slice. An
+invalidate that a slice takes while a fill holds the lock waits for the
+sequence, and its probe or walk then removes whatever the fill wrote that it
+covers, the victim included (design review R1). The fill's writes are
+therefore not checked against the open invalidate. The protocol models show
+that such a check never fires.
 
 A fill's entry is written with its parity inverted when ERR_INJECT is armed
 for the slice with target 0. With target 1 the next victim written to a spill
@@ -391,20 +447,54 @@ row gets the inverted parity.
 Invalidate
 ~~~~~~~~~~
 
-Every slice takes each invalidate, marks its outstanding misses (rules below)
-in the cycle it takes it, and then runs a locked sequence:
+Let edge A be the edge that accepts an invalidate at the pins. The
+invalidate control registers the invalidate and its acceptance on edge A. On
+edge A + 1 the broadcast register and the wake registers of all eight slices
+load from that acceptance register, so the invalidate and the open root gate
+reach every slice in the same cycle. The acceptance is registered first
+because ``inv_valid`` enters late at the east end of the south edge and cannot
+reach the wake registers along the whole spine in the same cycle (design
+review P2).
+
+Every slice takes the invalidate on edge A + 2 and marks its outstanding
+misses on that edge (rules below). From edge A + 3 it asks for the lock, so
+no lookup or answer issues after that edge, and it gets the lock on edge
+A + 4 when no lookup issued on A + 3. It then runs one locked sequence:
 
 - By address: read the three bank rows of the address and its spill row,
   then clear every covered entry (the spill row as a read-modify-write of the
-  row just read). A few cycles.
-- By context: for each of the 256 rows, read all four banks and then write the
-  banks that hold an entry of the context. Then the same for the 64 spill
-  rows. At most 640 cycles.
-- All: write every row of all four banks invalid, then every spill row. 320
-  cycles.
+  row just read). 2 cycles.
+- By context: for each of the 256 rows, read banks 0 and 1 and then write
+  those that hold an entry of the context, then the same for banks 2 and 3,
+  then read each of the 64 spill rows and write it back with the ways of the
+  context cleared. 1,152 cycles.
+- All: write every row of banks 0 and 1 invalid, then of banks 2 and 3, then
+  every spill row. 576 cycles.
 
-The slice pulses ``inv_done`` when the sequence ends. The top raises the
-block's ``inv_done`` after all eight slices have finished.
+The walks take two banks at a time, as the array clear does, so a slice never
+enables more than two banks during a walk (design review F10). The slice
+pulses ``inv_done`` when the sequence ends, and the top raises the block's
+``inv_done`` one edge after the last slice has pulsed.
+
+.. list-table:: Invalidate timing without other traffic
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - op
+     - sequence in each slice
+     - first edge that samples ``inv_done`` high
+   * - by address
+     - 2 cycles
+     - A + 10
+   * - by context
+     - 1,152 cycles
+     - A + 1,160
+   * - all
+     - 576 cycles
+     - A + 584
+
+A lookup that must drain, or a fill or parity clear that holds the lock, adds
+a few cycles. The bound on ``inv_done`` is given in the interface document.
 
 Locked sequences
 ~~~~~~~~~~~~~~~~
@@ -414,7 +504,7 @@ in locked sequences. One holds the lock at a time, chosen in that order of
 priority. The lock is taken only when no lookup is between issue and the hit
 result register. Once the sequencer asks for the lock, no lookup or answer
 issues until it has it, so it waits at most one cycle for the pipeline to
-drain. While a sequence holds the lock, no lookup issues.
+drain. While a sequence holds the lock, no lookup or answer issues.
 
 Every spill row update is a read-modify-write inside a locked sequence, which
 reads the row after taking the lock and writes back the row it read with only
@@ -439,9 +529,12 @@ the model checking and the testbench hold the design to.
   an invalidate of all marks every outstanding miss. Without this, a fill
   that the walker read before the invalidate would be written after the walk
   and found after ``inv_done``.
-- A miss is outstanding, and can be marked, from the hit result that creates
-  it until its fill's sequence starts. This includes a miss whose fill is
-  already waiting in the fill buffer.
+- A miss can be marked from the hit result that creates it until its fill is
+  written, including while the fill waits in the fill buffer or for the lock.
+  The mark is kept in the miss slot, and the fill reads it when its sequence
+  takes the lock, so a fill taken on the edge that takes the invalidate
+  cannot miss it. An invalidate taken after that waits for the sequence and
+  removes what the fill wrote.
 - A marked miss's fill answers only the requests that merged before the mark
   and is not written. Requests that miss after the mark never merge with it.
 - An invalidate waits for a fill sequence that holds the lock, and no fill
@@ -464,43 +557,43 @@ the model checking and the testbench hold the design to.
 Protocol models
 ---------------
 
-The ordering and replay rules are model-checked in Murphi (``make model``,
-outside CI). The message model has one port, one slice, the walker, the
-invalidate port and the core reset, with a message that a state does not
-expect counted as an error. The pipeline model follows one slice cycle by
-cycle with its queue, miss table, fill buffer, response buffer and lock, with
-only the stalls and bypasses given here. Both hold two pages that share a
-main row, two addresses in one 2 MB region and a page of another context,
-which is the smallest size at which the cases above collide. They check that
-a slice holds one copy of a page, that no stale translation is found after
-``inv_done``, that invalidates finish in order, and that every lookup, fill,
-miss and invalidate completes.
+The slice's ordering, invalidation and replay rules are model-checked in
+Murphi with two models, which ``make model`` runs outside CI. Both use the
+smallest address set at which the cases above collide: two addresses of one
+context in one 2 MB region but in different 64 KB pages, whose 4 KB pages
+share a main row, and a page of a second context that shares a main row with
+their 2 MB page.
 
-The pipeline model keeps each of the following rules behind a switch, so
-that turning one off brings back the case that made it:
+- The pipeline model follows one slice edge by edge with its tables: one lane
+  register, a queue of two entries, one stage between issue and the hit
+  result, a response buffer of two, two miss slots, the two-entry fill buffer,
+  two main rows, two spill rows and the way toggle, and the lock with the fill
+  sequence, the invalidate probe or walk and the parity clear. It leaves out
+  the credit return delay, the ports, the spine, the response crossbar, the
+  core reset, the array clear and BIST, and walks the rows in two steps. One
+  configuration has invalidates and a second has parity errors.
+- The message model follows the messages between one lookup port, one slice,
+  the walker, the invalidate source and the core reset, with each slice action
+  one atomic step in any order. A message that its receiver does not expect
+  is an error. It leaves out cycles, the lock and the response holdback.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+They check that a slice holds one copy of a page, that no lookup accepted
+after ``inv_done`` is answered from a copy that the invalidate covered, that
+every answer is a translation of a page containing the address, that every
+lookup gets one response and every invalidate one ``inv_done``, and that the
+slice reaches idle from every quiet state, also with the miss port or the
+fill port stalled for good.
 
-   * - rule
-     - case without it
-   * - marking covers misses whose fill waits in the buffer
-     - The fill, read by the walker before the invalidate, is written after the walk, and a lookup after ``inv_done`` finds it.
-   * - the slot's own request is answered last
-     - Its entry is freed first and reused by a new miss with the same slot while older requests still wait on the first.
-   * - a lock request stops issue
-     - A steady stream of lookups keeps the pipeline busy, the lock is never taken and ``inv_done`` never comes.
-   * - fills are checked against an open invalidate
-     - A victim of a covered page moves into a spill row that the walk has already passed (review R1).
-   * - the walker may stop taking misses or sending fills
-     - Checks that hits, fills and misses do not wait for each other.
-
-The models abstract the four banks to two main rows and two spill rows, use a
-queue of two entries and allow two invalidates per run. They leave out the
-four ports, the response crossbar, the register port, BIST and the array
-clear (every run starts from a cleared array). Their counts and run times are
-recorded in the run records.
+Each rule that the models fixed is a rule of this specification: the region
+mark of a by-address invalidate, marking until the fill is written, the
+release of a slot with its last answer, the owner answered last, the lock
+request that stops issue, the lock going to an invalidate before a fill, the
+replay by 2 MB region, and the duties of the neighbours at a core reset
+(interface document, section Resets). ``make model-counterexamples`` switches
+the first five rules and the walker reset off in turn and requires each of
+the six counterexamples back, and each counterexample has a case in the
+testbench. The models, their cuts, the counterexamples and the run figures
+are described in the KINDERSLEY-TLB protocol models document.
 
 Resets
 ------
@@ -525,12 +618,21 @@ the minimum lengths are given in the interface document.
    * - 4 to 6
      - the slice's own reset pipeline, the deepest slice flop reset on edge 6, slice ``busy`` high and ``init_done`` low
 
+Edge 0 ends every lookup, miss and invalidate that is open at the ports.
+Because the handshake outputs are forced low only on edge 2, transfers can
+still complete on edges 0, 1 and 2. A request, fill or invalidate taken on
+those edges is lost with the state of the logic behind the port, which is
+reset from edge 2 to edge 6, and the responses, misses and ``inv_done`` that
+leave on them belong to transfers that the reset has ended. What the
+neighbours see and must do is stated in the interface document.
+
 On release (edge R first samples ``rst_n`` high) the same chain runs one
-edge per stage. The top logic runs from R + 3, the slices from about R + 6.
+edge per stage. The top logic runs from R + 3, the slices from R + 6.
 Each slice then clears its array in one locked sequence, banks 0 and 1 (256
 cycles), banks 2 and 3 (256 cycles), then the spill array (64 cycles). That
-is 576 cycles. When all eight slices report ``init_done``, the top raises the
-lookup, fill and invalidate readies, about 585 cycles after R.
+is 576 cycles, which end on edge R + 583. The slices raise ``init_done`` on
+R + 584, the top registers it on R + 585 and raises the lookup, fill and
+invalidate readies on R + 586.
 
 The clear writes two banks at a time, so a slice draws at most 8 mW of SRAM
 power (two banks at 4 mW, estimate) and all eight draw 64 mW, below the
@@ -631,9 +733,11 @@ The test enable is ``test_mode``. The wake register loads at edge 1 together
 with the spine lane register, so the gate opens for the slice's edge 2, when
 the lane register in the slice takes the request. The path into the wake
 register starts at the port input registers and crosses the south row at
-full rate. It is one of the critical paths of the top. An RTL assertion checks
-that no lane, fill or invalidate valid reaches a slice in a cycle whose gate
-enable was low.
+full rate. It is one of the critical paths of the top. A fill's wake loads
+with the spine fill register, and an invalidate's wake with the broadcast
+register one edge after the acceptance (see Invalidate). RTL assertions check
+that no lane, fill or invalidate valid reaches a slice, and that no response
+is taken from a slice, in a cycle whose gate enable was low.
 
 ``busy`` is high whenever anything in the slice is not idle, which means a reset stage,
 the array clear, BIST, a queue entry, a fill buffer entry, an invalidate,
@@ -770,12 +874,12 @@ each slice serves half a lookup a cycle, each reading three banks and the
 spill array, which is 8.5 mW per slice and 68 mW for the block (85 mW at 1.25
 times).
 
-An invalidate by context or of all enables all four banks of every slice at
-once, for up to 512 and 256 cycles. That is 16 mW per slice and 128 mW for
-the block (estimate), above the sustained case that the static IR analysis
-uses. Lookups stop in every slice meanwhile, which lowers the standard-cell
-power, but this case is not covered by the IR analysis and stays an open
-point.
+An invalidate by context or of all walks at most two banks of each slice at
+once, as the array clear does, for 1,152 or 576 cycles. That is at most about
+8 mW per slice and 64 mW for the block (estimate), below the sustained
+workload's 68 mW that the static IR analysis uses, and lookups stop in every
+slice meanwhile. Walking all four banks at once would have drawn 128 mW
+(design review F10).
 
 Sizes and margins
 -----------------
@@ -850,6 +954,15 @@ gates in place.
   the south strip into the spine lane and wake registers, in one cycle. This
   path and the wake path to the north row are the top's long paths. A spare
   cycle spent here adds to both the latency and the credit loop.
+- The response handshake and the invalidate wake were the top's worst placed
+  paths, both mostly repeaters on 450 to 550 um of wire. The response path now
+  passes the spine buffers (one spare cycle, see Hit pipeline), and the
+  invalidate wake starts from the acceptance register (one cycle more on
+  ``inv_done``). Only the miss handshake still crosses the spine and returns
+  in one cycle.
+- The slice's port budgets follow from these top paths. They are derived,
+  together with the hold buffering that a minimum input delay of 0 costs at
+  the lane registers, in the Constraints document (section Slice ports).
 
 Power targets
 ~~~~~~~~~~~~~
