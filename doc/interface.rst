@@ -428,7 +428,7 @@ invalidate between them. The answer is then taken in this order: the 4 KB,
 
 Hit latency counts from the edge of the request transfer to the edge of the
 response transfer, with ``lk<p>_rsp_ready`` high and no other traffic. It is
-8 cycles, and the requirement is at most 11.
+9 cycles, and the requirement is at most 11.
 
 With all four ports presenting a request every cycle, the four requests of
 each cycle going to four different slices and every lookup a hit, the block
@@ -458,8 +458,8 @@ and counts it in FILL_DROP_COUNT, when its slot holds no outstanding miss
 (a slot number at or above the queue depth included) or when its ctx or vpn
 differ from that miss. A dropped fill has no other effect. Otherwise the fill
 answers every request waiting on the miss. It is written into the slice
-unless it is a fault, its miss was marked by an invalidate, or an invalidate
-still open in the slice covers it.
+unless it is a fault, has size 3, or its miss was marked by an invalidate
+before the fill was written.
 
 The fill port never waits for the miss port, and the miss port never waits for
 the fill port. A fill can wait for the lookup responses it produces, so
@@ -489,8 +489,9 @@ Invalidations
 
 ``inv_ready`` is low from the edge that accepts an invalidate until
 ``inv_done``, so one invalidate is outstanding at a time. ``inv_done`` pulses
-once per accepted invalidate, after all eight slices have finished, at most
-700 cycles after acceptance. ``inv_ready`` can be high in the same cycle as
+once per accepted invalidate, after all eight slices have finished. The
+first edge that samples it high is at most 1,200 cycles after the edge that
+accepted the invalidate. ``inv_ready`` can be high in the same cycle as
 ``inv_done``, so the next invalidate can be taken on the edge that samples
 ``inv_done``.
 
@@ -609,8 +610,10 @@ low, and edge R is the first edge that samples it high again.
 
    * - edge
      - effect at the pins
+   * - 0
+     - every lookup, miss and invalidate open at the L2 ports is ended, in the block and in the neighbours
    * - 0, 1 and 2
-     - transfers still complete on every L2 port. A response transferred on these edges is delivered, and a request, fill or invalidate taken on them is then ended by the reset
+     - transfers can still complete on every L2 port. The block drops every request, fill and invalidate that it takes on these edges, and the neighbours must ignore every response, miss and ``inv_done`` that they receive on them
    * - after 2
      - ``lk<p>_req_ready``, ``lk<p>_rsp_valid``, ``miss_valid``, ``fill_ready``, ``inv_ready`` and ``inv_done`` are all 0
    * - 3 onwards
@@ -628,13 +631,13 @@ and served like any other.
 
 A core reset ends every open lookup, miss and invalidate. No response follows
 for a lookup accepted before edge 3, no fill is expected by the block for a
-miss sent before it, and no ``inv_done`` follows for an invalidate accepted
-before it. The arrays are cleared, so no translation from before the reset
-survives. The walker must be reset with ``rst_n``, or cancel every walk begun
-before ``rst_n`` was released, so that no fill for a miss from before the
-reset arrives after it. A fill that arrives anyway is dropped and counted
-unless its tag, ctx and vpn match a miss sent after the reset, which it would
-then wrongly answer.
+miss sent before edge 3, and no ``inv_done`` follows for an invalidate
+accepted before edge 3. The arrays are cleared, so no translation from before
+the reset survives. The walker must be reset with ``rst_n``, or cancel every
+walk begun before ``rst_n`` was released, so that no fill for a miss from
+before the reset arrives after it. A fill that arrives anyway is dropped and
+counted unless its tag, ctx and vpn match a miss sent after the reset, which
+it would then wrongly answer.
 
 A core reset alone resets the register contents and the BIST state. An open
 register access stays open. Its ``reg_ack`` is only delayed, the access is
@@ -710,7 +713,7 @@ case marked free may end either way, and both ways are correct.
    * - A fill and a lookup of its page in flight
      - The lookup is answered once, from the fill when it merged, from the array when it was retried after the fill, or by a new miss when the fill was not written.
    * - A fill and an invalidate on one row or one 2 MB region (review R1, R2)
-     - The slice runs one of them at a time. An invalidate waits for a fill already being written, and that fill writes no entry (new page or victim) that the invalidate covers. No fill starts while the invalidate is open in that slice. Misses covered by the invalidate are marked when the slice takes it, including misses whose fill is already waiting in the slice, and their fills are not written. After ``inv_done`` nothing covered can be found.
+     - The slice runs one of them at a time. An invalidate waits for a fill already being written and then removes every entry of that fill (new page or victim) that it covers. No fill starts while the invalidate is open in that slice. Misses covered by the invalidate are marked when the slice takes it, including misses whose fill is already waiting in the slice, and their fills are not written. After ``inv_done`` nothing covered can be found.
    * - A fill whose victim belongs to another region or context (review R3)
      - The victim moves to its own spill row (into an empty way, or else the way a per-slice toggle chooses). A later lookup of the victim hits in the spill array, and an invalidate that covers the victim removes it.
    * - Two fills to one row
@@ -812,7 +815,7 @@ output is registered.
    * - ``rsp_ready``
      - in
      - 1
-     - the crossbar takes the response this cycle
+     - the response is taken this cycle (a register of the crossbar's buffer beside the slice)
    * - ``miss_valid``
      - out
      - 1
@@ -892,4 +895,5 @@ high for one cycle per event. ``busy`` is high whenever anything in the slice
 is not idle, which means every reset stage, the array clear, BIST, a queue entry, a fill
 buffer entry, an invalidate, the response buffer, a pending miss, and a cycle
 in which a pulse output is high. No lane, fill or invalidate valid reaches a
-slice in a cycle in which its root gate enable was low.
+slice, and no response is taken from it, in a cycle in which its root gate
+enable was low.
