@@ -4,14 +4,17 @@ KINDERSLEY-TLB design review
 The plan of KINDERSLEY-TLB was reviewed against the requirements before any
 design work, by working concrete cases through it. The first review found R1
 to R12, and a review of the revised plan found S1 to S4. Writing the
-specification and the protocol models found F1 to F10. Each row gives the
+specification and the protocol models found F1 to F11, and the placement of
+the top found P1 and P2, which changed the architecture. Each row gives the
 failing case, its severity, the fix taken into the specification (or the
 reason for none) and the test or run that covers it. Results are recorded in
 the run records, not here.
 
 Tests are named by their testbench run (``test=...``). ``make model`` runs the
-Murphi models of the messages and of the slice pipeline, and ``make
-depth-sweep`` runs the sustained workload at ``QUEUE_DEPTH`` 8, 16 and 24.
+Murphi models of the messages and of the slice pipeline, ``make
+model-counterexamples`` switches each rule that the models fixed off in turn
+and requires its counterexample back, and ``make depth-sweep`` runs the
+sustained workload at ``QUEUE_DEPTH`` 8, 16 and 24.
 
 First review
 ------------
@@ -28,13 +31,13 @@ First review
    * - R1
      - An invalidate by context 5 walks the rows while a fill for a context 2 page evicts a context 5 entry not yet walked into a spill row already walked. After ``inv_done`` a lookup of the evicted page hits in the spill array.
      - serious
-     - While an invalidate is open in a slice, every entry a fill writes (new entry and victim) is checked against it and not written when covered. No fill starts while the invalidate is open, and the walk covers the 64 spill rows.
+     - No fill takes the lock while an invalidate is open in a slice. An invalidate taken during a fill sequence waits for it and then removes what the fill wrote, victim included, and the walk covers the 64 spill rows. The protocol models show that a check of the fill's writes against the open invalidate never fires, so the RTL has none.
      - ``make model`` (both models), ``test=invalidate``
    * - R2
      - Context 1, VA 0x0_0020_5000 misses. A by-address invalidate of 0x0_0020_0000 finds nothing and completes, then the walker fills the old 2 MB page, which a lookup after ``inv_done`` returns.
      - serious
      - A by-address invalidate covers every size containing the address and marks every outstanding miss of its context in the same 2 MB region.
-     - ``make model`` (messages), ``test=invalidate`` with 64 KB and 2 MB fills
+     - ``make model`` (both models), ``test=invalidate`` with 64 KB and 2 MB fills and an invalidate offered around the miss handshake
    * - R3
      - A 4 KB fill evicts a 64 KB page of another region and context into the new page's spill row. Lookups of the victim probe its own spill row, miss, and a duplicate stays that no by-address invalidate reaches.
      - serious
@@ -139,8 +142,8 @@ Found while writing the specification and the models
    * - F2
      - A fill waits in the fill buffer when an invalidate arrives. Marking only misses without a fill leaves it unmarked, the walk runs first, and the fill is written after ``inv_done``.
      - serious
-     - A miss can be marked until its fill's sequence starts, including while the fill waits in the buffer.
-     - ``make model`` (pipeline), ``test=invalidate``
+     - A miss can be marked until its fill is written, including while the fill waits in the buffer or for the lock. The mark is kept in the miss slot and read as the fill's sequence takes the lock.
+     - ``make model`` (pipeline), ``test=invalidate`` with an invalidate offered around the handshake of a fill that waits for a drain
    * - F3
      - With plain folds, slice bit j equals spill bits j and j + 3 XORed, so a slice used only 8 of its 64 spill rows, and the 2 MB row reached only 128 of 256 rows within one slice and bank.
      - moderate
@@ -150,12 +153,12 @@ Found while writing the specification and the models
      - Requests A (owner of slot 3) and B wait on one fill. A is answered first and its entry is reused by a new request C, which misses and takes slot 3 while the first miss on slot 3 is still open, so two misses share one tag.
      - serious
      - The request that owns the slot is answered last.
-     - ``make model`` (pipeline), ``test=miss_fill``
+     - ``make model`` (messages), ``test=miss_fill`` with a freed slot taken by a new miss between two answers
    * - F5
      - A steady stream of lookups keeps the pipeline busy, so a fill or invalidate never takes the lock and ``inv_done`` never comes.
      - serious
      - Once the sequencer asks for the lock, no lookup or answer issues until it has it.
-     - ``make model`` (pipeline), ``test=random,seed=1``, ``test=random,seed=2``
+     - ``make model`` (pipeline), ``test=latency`` with an invalidate and a miss in a slice fed a hit every cycle, ``test=random,seed=1``, ``test=random,seed=2``
    * - F6
      - If the readies are forced low by the distributed reset on the same edge that resets the port logic, a request is taken on that edge into logic that is being reset.
      - moderate
@@ -172,12 +175,40 @@ Found while writing the specification and the models
      - Minimum ``rst_n`` low time of 16 core cycles, derived in the specification.
      - ``test=resets`` at the minimum length, alone and with ``reg_rst_n``
    * - F9
-     - A fill needs response buffer room for its answers, so ``fill_ready`` can wait for ``rsp_ready``. An L2 crossbar that holds ``rsp_ready`` until a request is taken would deadlock with a full queue.
+     - A fill needs response buffer room for its answers, so ``fill_ready`` can wait for ``lk<p>_rsp_ready``. An L2 crossbar that holds ``lk<p>_rsp_ready`` until a request is taken would deadlock with a full queue.
      - moderate
-     - The integration notes require ``rsp_ready`` not to depend on any output of the block.
+     - The integration notes require ``lk<p>_rsp_ready`` not to depend on any output of the block.
      - ``test=random,seed=1`` and ``test=random,seed=2`` with ``rsp_ready`` held low in bursts
    * - F10
      - An invalidate by context or of all enables all four banks of every slice at once, for up to 512 or 256 cycles. That is 128 mW of SRAM power (estimate) against 68 mW in the sustained workload, the same class of case as S4.
      - moderate
-     - None yet. Walking two banks at a time would double the walk to about 1,150 cycles. The case lies outside the static IR analysis, which uses the sustained workload, and stays open.
-     - not covered, recorded for the IR run
+     - Fixed. The walks take banks 0 and 1, then banks 2 and 3, then the spill array, as the array clear does, so a slice enables at most two banks (about 8 mW, 64 mW for the block). A walk by context takes 1,152 cycles and a walk of all 576, and the bound on ``inv_done`` in the interface document grew with them.
+     - ``test=invalidate``, the count of enabled macros per cycle in the simulation on the final netlist
+   * - F11
+     - Lookup A owns slot 0 and is answered from its fill. The slot and the fill buffer entry are released one step after that answer. In between, lookup B takes A's freed queue entry 0 and misses, and its new miss needs slot 0, which still holds A's miss. Answers still due from A's fill would reach the requests that wait on B's miss, with A's page.
+     - serious
+     - A slot's miss record and its fill buffer entry are released on the edge that registers the slot's last answer.
+     - ``make model`` (messages), ``test=miss_fill`` with a freed slot taken by a new miss between two answers
+
+Found by placement
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A slice's ``rsp_ready`` depends in the same cycle on the ``rsp_valid`` and ``rsp_port`` of all eight slices through the crossbar's round robin, about 550 um of wire each way for the end slices. Placement of the top missed it by 64.7 ps (place-006) and 53.1 ps (place-007), and met it by 10.5 ps only with SLVT cells in repair (place-010), before the clock tree and routing.
+     - moderate
+     - Each slice's response goes into a two-entry buffer in the spine with a registered ready, and the round robin reads only the buffer heads. This spends one spare cycle, so a hit takes 9 cycles against 11. The credit loop stays at 5 cycles.
+     - ``test=latency`` (FIGURE hit_latency_cycles), ``test=sustained``, the assertion on responses taken from a slice with its root gate closed, the next placement of the top
+   * - P2
+     - ``inv_valid`` enters with 450 ps of input delay at the east end of the south edge and must reach the wake registers of all eight slices in the same cycle, about 450 um and 11 cells. Placement missed it by 24 ps (place-006) and 43.6 ps (place-007), and met it only with SLVT cells in repair (place-010).
+     - moderate
+     - The acceptance is registered in the invalidate control, and the slice wakes and the broadcast load from that register one edge later. ``inv_done`` comes one cycle later.
+     - ``test=invalidate``, the assertion on valids reaching a slice with its root gate closed, the next placement of the top
