@@ -29,10 +29,11 @@ L2 crossbar
   ready in particular). A fill needs room for the responses it produces, so a
   crossbar that holds responses until its requests are taken can deadlock
   with the walker's fills.
-- Accept that a core reset lowers ``lk<p>_rsp_valid`` without a transfer. A
-  response that was pending at the reset is dropped and its request gets no
-  response. Every lookup not yet answered at a core reset must be retried by
-  the crossbar or ended by its own reset.
+- Accept that a core reset lowers ``lk<p>_rsp_valid`` without a transfer.
+  From the first edge that samples ``rst_n`` low, treat every lookup not yet
+  answered as ended, and ignore a response transferred on that edge or on the
+  two after it. Such lookups get no response from the block and must be
+  retried by the crossbar or ended by its own reset.
 - To get four lookups a cycle, spread each cycle's requests over different
   slices. One slice serves at most one lookup a cycle, and all 4 KB pages of
   one 2 MB region of one context live in one slice.
@@ -49,7 +50,9 @@ Page walker
   protocol. The block drops such a fill when its tag no longer holds a matching
   miss, but a fill whose tag, context and page match a new miss would answer
   it.
-- Accept that a core reset lowers ``miss_valid`` without a transfer.
+- Accept that a core reset lowers ``miss_valid`` without a transfer, and walk
+  no miss taken on the first edge that samples ``rst_n`` low or on the two
+  after it.
 - Never make ``miss_ready`` depend on ``fill_ready`` or the reverse. The block
   keeps the two ports independent, but ``fill_ready`` can wait for the L2
   crossbar to take responses.
@@ -60,8 +63,11 @@ Invalidate source
 - Make every page table change visible to the walker before sending the
   invalidate for it.
 - Send one invalidate at a time and wait for ``inv_done`` (``inv_ready`` stays
-  low until then). An invalidate by context or of all stops lookups in every
-  slice for up to 640 cycles.
+  low until then). An invalidate by context stops lookups in every slice for
+  about 1,160 cycles, and an invalidate of all for about 580.
+- At a core reset, treat an open invalidate as ended from the first edge that
+  samples ``rst_n`` low, and ignore an ``inv_done`` on that edge or on the two
+  after it.
 - After ``inv_done``, lookups accepted on later edges never return a
   translation that the invalidate covered.
 
