@@ -177,7 +177,7 @@ In every source vector below the context is the top part.
      - ``{c, r}``, 36 bits
      - bit j is the XOR of source bits i with i mod 3 = j
    * - bank base b (2 bits)
-     - ``r``, 28 bits
+     - ``r[27:2]``, which is ``va[48:23]``, 26 bits
      - bit j is the XOR of source bits i with i mod 2 = j
    * - bank of size s
      -
@@ -202,8 +202,12 @@ skewed (each group of 8 or 6 source bits is rotated by one more bit than the
 group before). With plain folds the spill row and the slice were correlated,
 since slice bit j equals spill bits j and j + 3 XORed. One slice could then
 reach only 8 of its 64 spill rows, and the plain 2 MB row reached only 128 of
-256 rows within one slice and bank. ``va[21]`` is left out of the 2 MB row and the spill
-row because within one slice it is fixed by the other bits of the slice fold.
+256 rows within one slice and bank. ``va[21]`` is left out of the 2 MB row
+and the spill row because within one slice it is fixed by the other bits of
+the slice fold. ``va[22:21]`` are left out of the bank base, because with them
+the parities of the slice and the bank base always summed to the context's
+parity, and one context reached only two bank bases in each slice, half of
+its main entries (design review F12).
 
 The folds set a capacity limit that we accept. All 4 KB pages of one 2 MB
 region in one context share one slice, one bank (256 rows, where pairs of
@@ -290,11 +294,13 @@ finds no older ready entry in its slice issues straight from its lane register
 Three spare cycles were kept for stages that placed timing shows to be too
 long, and one of them has gone to the response handshake (edge 6). Without it,
 the ``rsp_ready`` of a slice depended in the same cycle on the ``rsp_valid``
-and ``rsp_port`` of all eight slices through the crossbar's round robin, about
-550 um of wire out and back for the end slices. That loop was the top's worst
+and ``rsp_port`` of all eight slices through the crossbar's round robin, up
+to about 550 um of wire from a slice at one end of the spine to a slice at the
+other. That loop was the top's worst
 path in place-006 (-64.7 ps) and place-007 (-53.1 ps), and place-010 met it
 with 10.5 ps to spare only by letting repair use SLVT cells, before any clock
-tree or routing (run records of those runs). Each slice now hands its response
+tree or routing (run records of those runs, and the record of the spare
+cycle). Each slice now hands its response
 to a two-entry buffer in the spine whose ready is a register, and the round
 robin reads only the buffer heads, so no response path leaves a slice and
 returns to it in one cycle (design review P1). Two spare cycles remain for the
