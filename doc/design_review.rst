@@ -4,11 +4,11 @@ KINDERSLEY-TLB design review
 The plan of KINDERSLEY-TLB was reviewed against the requirements before any
 design work, by working concrete cases through it. The first review found R1
 to R12, and a review of the revised plan found S1 to S4. Writing the
-specification and the protocol models found F1 to F11, and the placement of
-the top found P1 and P2, which changed the architecture. Each row gives the
-failing case, its severity, the fix taken into the specification (or the
-reason for none) and the test or run that covers it. Results are recorded in
-the run records, not here.
+specification, the reference model and the protocol models found F1 to F12,
+and the placement of the top found P1 and P2, which changed the architecture.
+Each row gives the failing case, its severity, the fix taken into the
+specification (or the reason for none) and the test or run that covers it.
+Results are recorded in the run records, not here.
 
 Tests are named by their testbench run (``test=...``). ``make model`` runs the
 Murphi models of the messages and of the slice pipeline, ``make
@@ -189,6 +189,11 @@ Found while writing the specification and the models
      - serious
      - A slot's miss record and its fill buffer entry are released on the edge that registers the slot's last answer.
      - ``make model`` (messages), ``test=miss_fill`` with a freed slot taken by a new miss between two answers
+   * - F12
+     - With ``va[22:21]`` in both the slice fold and the bank fold, the parities of the slice and of the bank base always sum to the context's parity. One context then reaches only two of the four bank bases in each slice, half of its main entries.
+     - moderate
+     - The bank base folds ``va[48:23]`` only.
+     - the reference model's test that all 32 pairs of slice and bank base occur for one context (it fails on the old fold), ``test=random,seed=1`` and ``test=random,seed=2`` against the reference model
 
 Found by placement
 ------------------
@@ -203,7 +208,7 @@ Found by placement
      - fix
      - covered by
    * - P1
-     - A slice's ``rsp_ready`` depends in the same cycle on the ``rsp_valid`` and ``rsp_port`` of all eight slices through the crossbar's round robin, about 550 um of wire each way for the end slices. Placement of the top missed it by 64.7 ps (place-006) and 53.1 ps (place-007), and met it by 10.5 ps only with SLVT cells in repair (place-010), before the clock tree and routing.
+     - A slice's ``rsp_ready`` depends in the same cycle on the ``rsp_valid`` and ``rsp_port`` of all eight slices through the crossbar's round robin, up to about 550 um of wire from a slice at one end of the spine to a slice at the other. Placement of the top missed it by 64.7 ps (place-006) and 53.1 ps (place-007), and met it by 10.5 ps only with SLVT cells in repair (place-010), before the clock tree and routing.
      - moderate
      - Each slice's response goes into a two-entry buffer in the spine with a registered ready, and the round robin reads only the buffer heads. This spends one spare cycle, so a hit takes 9 cycles against 11. The credit loop stays at 5 cycles.
      - ``test=latency`` (FIGURE hit_latency_cycles), ``test=sustained``, the assertion on responses taken from a slice with its root gate closed, the next placement of the top
