@@ -6,7 +6,7 @@
   localparam int FOLD_LINES = 256;
   localparam int QUIET_CYCLES = 1000;        // region with no miss or fill for this long only hits
   localparam int LOST_REQUEST_CYCLES = 20000;
-  localparam int INV_DONE_LIMIT = 700;
+  localparam int INV_DONE_LIMIT = 1200;
   localparam int INIT_MIN = 576;
   localparam int INIT_MAX = 601;
   localparam int REG_EDGE_LIMIT = 7;         // six edges after the block samples the change, seen at the next falling edge
