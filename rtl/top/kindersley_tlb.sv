@@ -256,7 +256,7 @@ module kindersley_tlb
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       delivery[s] = (slice_lane_valid[s] != '0) | slice_fill_valid[s] | slice_inv_valid;
-      collection[s] = slice_rsp_valid[s] & slice_rsp_ready[s];
+      collection[s] = (slice_rsp_valid[s] & slice_rsp_ready[s]) | (slice_miss_valid[s] & slice_miss_ready[s]);
     end
   end
 

@@ -10,7 +10,7 @@ module slice_clock_control
   input  logic [SLICES-1:0] busy,
   input  logic [SLICES-1:0] reset_hold,
   input  logic [SLICES-1:0] delivery,     // a lane, fill or invalidate valid at a slice input
-  input  logic [SLICES-1:0] collection,   // a response taken from a slice
+  input  logic [SLICES-1:0] collection,   // a response or miss taken from a slice
   output logic [SLICES-1:0] enable,
   output logic [SLICES-1:0] slice_clk
 );
@@ -31,7 +31,7 @@ module slice_clock_control
     if (check_enable) begin
       for (int s = 0; s < SLICES; s++) begin
         assert (!delivery[s] || enable[s]) else $error("slice %0d receives a transfer with its clock stopped", s);
-        assert (!collection[s] || enable[s]) else $error("slice %0d hands over a response with its clock stopped", s);
+        assert (!collection[s] || enable[s]) else $error("slice %0d hands over a response or miss with its clock stopped", s);
       end
     end
   end
