@@ -18,12 +18,19 @@ SLICE_SDC_FILES := constraints/common.sdc constraints/tlb_slice_core.sdc constra
 	constraints/tlb_slice_bist.sdc
 TOP_SDC_FILES := constraints/common.sdc constraints/kindersley_tlb_core.sdc constraints/kindersley_tlb_func.sdc \
 	constraints/kindersley_tlb_bist.sdc
+# From the clock tree on, shift mode is timed too.
+SLICE_TIMED_SDC_FILES := $(SLICE_SDC_FILES) constraints/tlb_slice_shift.sdc
+TOP_TIMED_SDC_FILES := $(TOP_SDC_FILES) constraints/kindersley_tlb_shift.sdc
 
 SLICE_OUT := $(FLOW_BUILD)/tlb_slice
 TOP_OUT := $(FLOW_BUILD)/kindersley_tlb
 SLICE_VIEW_FILES := $(SLICE_OUT)/tlb_slice.lef $(SLICE_OUT)/tlb_slice_slow.lib $(SLICE_OUT)/tlb_slice_typical.lib \
 	$(SLICE_OUT)/tlb_slice_fast.lib
-IMAGES := doc/images/tlb_slice_placed.png doc/images/kindersley_tlb_placed.png
+IMAGES := doc/images/tlb_slice_placed.png doc/images/kindersley_tlb_placed.png \
+	doc/images/tlb_slice_routed.png doc/images/kindersley_tlb_routed.png
+
+# Threads of one clock tree, routing or final session; the slice and the top may run side by side.
+ROUTE_THREADS ?= 6
 
 # Content stamps: a stage's stamp is rewritten only when the content of its inputs changes, so a stage
 # reruns on a changed input and never on a file that was only touched.
@@ -43,7 +50,17 @@ $(SLICE_OUT)/floorplan.inputs: $(SLICE_NETLIST) $(SLICE_SETUP) flow/tlb_slice/fl
 $(SLICE_OUT)/place.inputs: $(SLICE_OUT)/floorplan.odb $(SLICE_SETUP) flow/tlb_slice/place.tcl $(SLICE_SDC_FILES) FORCE
 	$(content_stamp)
 
-$(SLICE_OUT)/views.inputs: $(SLICE_OUT)/place.odb $(SLICE_SETUP) flow/tlb_slice/views.tcl constraints/tlb_slice_views.sdc FORCE
+$(SLICE_OUT)/cts.inputs: $(SLICE_OUT)/place.odb $(SLICE_SETUP) flow/tlb_slice/cts.tcl $(SLICE_TIMED_SDC_FILES) FORCE
+	$(content_stamp)
+
+$(SLICE_OUT)/route.inputs: $(SLICE_OUT)/cts.odb $(SLICE_SETUP) flow/tlb_slice/route.tcl $(SLICE_TIMED_SDC_FILES) FORCE
+	$(content_stamp)
+
+$(SLICE_OUT)/final.inputs: $(SLICE_OUT)/route.odb $(SLICE_SETUP) flow/tlb_slice/final.tcl FORCE
+	$(content_stamp)
+
+$(SLICE_OUT)/views.inputs: $(SLICE_OUT)/final.odb $(SLICE_OUT)/final.spef $(SLICE_SETUP) flow/tlb_slice/views.tcl \
+		constraints/tlb_slice_views.sdc FORCE
 	$(content_stamp)
 
 $(TOP_OUT)/floorplan.inputs: $(TOP_NETLIST) $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/floorplan.tcl \
@@ -54,11 +71,52 @@ $(TOP_OUT)/place.inputs: $(TOP_OUT)/floorplan.odb $(SLICE_VIEW_FILES) $(TOP_SETU
 		$(TOP_SDC_FILES) FORCE
 	$(content_stamp)
 
+$(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/cts.tcl \
+		$(TOP_TIMED_SDC_FILES) FORCE
+	$(content_stamp)
+
+$(TOP_OUT)/route.inputs: $(TOP_OUT)/cts.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/route.tcl \
+		$(TOP_TIMED_SDC_FILES) FORCE
+	$(content_stamp)
+
+$(TOP_OUT)/final.inputs: $(TOP_OUT)/route.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/final.tcl FORCE
+	$(content_stamp)
+
 $(SLICE_OUT)/picture.inputs: $(SLICE_OUT)/place.def flow/common/picture.tcl FORCE
 	$(content_stamp)
 
 $(TOP_OUT)/picture.inputs: $(TOP_OUT)/place.def $(SLICE_OUT)/tlb_slice.lef flow/common/picture.tcl FORCE
 	$(content_stamp)
+
+$(SLICE_OUT)/routed_picture.inputs: $(SLICE_OUT)/final.def flow/common/picture.tcl FORCE
+	$(content_stamp)
+
+$(TOP_OUT)/routed_picture.inputs: $(TOP_OUT)/final.def $(SLICE_OUT)/tlb_slice.lef flow/common/picture.tcl FORCE
+	$(content_stamp)
+
+# GDS
+# KLayout streams each level's final DEF with the kit's cell layouts; the top takes the slice's GDS as the
+# layout of its eight slices. The kit has no drawn SRAMs, so they stay abstract cells.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_64x256.lef
+KIT_GDS := $(foreach vt,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_PYTHON ?= $(PYTHON_EXE)
+merge_gds = $(GDS_PYTHON) scripts/merge_gds.py --tech $(KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(KIT_LEFS) $(2)) \
+	$(addprefix --gds ,$(KIT_GDS) $(3)) --empty 'fakeram*' --def $(1) --out $@
+
+$(SLICE_OUT)/gds.inputs: $(SLICE_OUT)/final.def scripts/merge_gds.py FORCE
+	$(content_stamp)
+
+$(TOP_OUT)/gds.inputs: $(TOP_OUT)/final.def $(SLICE_OUT)/final.gds $(SLICE_OUT)/tlb_slice.lef scripts/merge_gds.py FORCE
+	$(content_stamp)
+
+$(SLICE_OUT)/final.gds: $(SLICE_OUT)/gds.inputs
+	$(call merge_gds,$(SLICE_OUT)/final.def) > $(SLICE_OUT)/gds.log 2>&1 || (tail -5 $(SLICE_OUT)/gds.log; exit 1)
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/gds.inputs
+	$(call merge_gds,$(TOP_OUT)/final.def,$(SLICE_OUT)/tlb_slice.lef,$(SLICE_OUT)/final.gds) > $(TOP_OUT)/gds.log 2>&1 \
+		|| (tail -5 $(TOP_OUT)/gds.log; exit 1)
 
 .PRECIOUS: %/place.report.inputs
 %/place.report.inputs: %/place.odb flow/common/report.tcl FORCE

@@ -12,6 +12,15 @@ set vt_suffixes {L SL R}
 set vt_names {L LVT SL SLVT R RVT}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_R DFFHQx4* DFFLQ* DFFASRHQN* SDFL*}
 
+# Fillers and decaps, with every threshold voltage's own implant, and the cells that a netlist leaves out.
+set fill_cells {}
+foreach vt $vt_suffixes {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${name}_ASAP7_75t_$vt
+    }
+}
+set physical_cells {TAPCELL_* FILLER* DECAP*}
+
 # MACROS
 set bank_master fakeram_256x128
 set spill_master fakeram7_64x256
@@ -30,21 +39,30 @@ if {[info exists ::env(FLOW_THREADS)]} {
 # A level that holds hardened blocks names their views in block_lef and block_liberty(CORNER).
 # The slow corner is SS (0.63 V, 100 C), the typical one TT and the fast one FF; the SRAM views are typical only.
 set corner_kits {slow SS typical TT fast FF}
+# Returns the files that make up the corner. The SRAM views, read once, serve every corner.
 proc read_libraries {corner} {
     global lib_dir vt_suffixes vt_names bank_master spill_master corner_kits
     set kit [dict get $corner_kits $corner]
+    set files {}
     foreach vt $vt_suffixes {
         set name [dict get $vt_names $vt]
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${name}_${kit}_nldm_*.lib*]] 0]
+            lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${name}_${kit}_nldm_*.lib*]] 0]
         }
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_${kit}_nldm_220123.lib
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${name}_${kit}_nldm_220123.lib
     }
-    read_liberty $lib_dir/$bank_master.lib
-    read_liberty $lib_dir/$spill_master.lib
+    lappend files $lib_dir/$bank_master.lib $lib_dir/$spill_master.lib
     if {[info exists ::block_liberty($corner)]} {
-        read_liberty $::block_liberty($corner)
+        lappend files $::block_liberty($corner)
     }
+    foreach file $files {
+        if {![info exists ::libraries_read($file)]} {
+            read_liberty $file
+            set ::libraries_read($file) 1
+        }
+    }
+    set ::corner_libraries($corner) $files
+    return $files
 }
 
 proc read_physical {} {
@@ -61,13 +79,19 @@ proc read_physical {} {
 }
 
 # MODES
-# Each mode's constraints time a scene of its own at the slow corner, so that repair sees func and bist together.
+# Each mode's constraints time a scene of its own at each corner read, so that repair sees every mode together.
+# With one corner a scene takes the mode's name, else MODE_CORNER.
 proc read_modes {level modes} {
     global constraint_dir
-    set libraries [lmap library [get_libs *] {get_name $library}]
+    set corners [array names ::corner_libraries]
     foreach mode $modes {
+        set_mode $mode
+        foreach corner $corners {
+            set scene [expr {[llength $corners] > 1 ? "${mode}_$corner" : $mode}]
+            define_scene $scene -mode $mode -liberty $::corner_libraries($corner)
+        }
+        # The constraints are read once the mode is timed, so that their port budgets find the clock tree.
         read_sdc -mode $mode $constraint_dir/${level}_$mode.sdc
-        define_scene $mode -mode $mode -liberty $libraries
     }
 }
 
@@ -131,8 +155,11 @@ proc write_stage_figures {level stage {extra {}}} {
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
         } else {
+            # Fillers and decaps count neither as cells nor in the utilization, taps only in the latter.
+            set type [$master getType]
+            if {$type eq "CORE_SPACER"} continue
             set cell_area [expr {$cell_area + $area}]
-            if {[$master getType] ne "CORE_WELLTAP"} {
+            if {$type ne "CORE_WELLTAP"} {
                 incr cells
                 if {[string match *_SL [$master getName]]} {
                     incr slvt
@@ -162,4 +189,51 @@ proc timing_figures {mode} {
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     list ${mode}_setup_ps [format %.1f $setup] ${mode}_tns_ps [format %.1f $tns] ${mode}_hold_ps [format %.1f $hold]
+}
+
+# Worst setup and hold slack and their totals, one set a scene.
+proc scene_figures {} {
+    set figures {}
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        foreach {key side} {setup max hold min} {
+            lappend figures ${name}_${key}_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+            lappend figures ${name}_${key}_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        }
+    }
+    return $figures
+}
+
+# ROUTING RESULTS
+# Global route with its report kept in the log; returns the total overflow of the last table.
+proc global_route_overflow {args} {
+    with_output_to_variable text {global_route {*}$args -verbose}
+    puts $text
+    set overflow 0
+    foreach line [split $text \n] {
+        if {[regexp {^Total\s.*/\s*(\d+)\s*$} $line -> total]} {
+            set overflow $total
+        }
+    }
+    return $overflow
+}
+
+proc detailed_route_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set count 0
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $in
+    return $count
+}
+
+# Buffers that hold repair added, by the name that repair gives them.
+proc hold_buffer_count {} {
+    llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] hold*]
 }

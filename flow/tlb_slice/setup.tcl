@@ -43,3 +43,9 @@ set scan_enable_buffer BUFx4f_ASAP7_75t_L
 set scan_enable_fanout 24
 # Synchronizer first stages, by instance name; no chain may end on one.
 set synchronizer_first_stages {*sync*stage1*}
+
+# TIMING AFTER PLACEMENT
+# From the clock tree on, every mode is timed at the slow and the fast corner.
+set timed_modes {func bist shift}
+set setup_margin 5
+set hold_margin 8

@@ -3,13 +3,15 @@ source [file join [file dirname [info script]] setup.tcl]
 # One corner a session: with several loaded, every view would get the slow clock-to-output.
 set corner $::env(FLOW_CORNER)
 read_libraries $corner
-read_db $flow_build/$level/place.odb
+read_db $flow_build/$level/final.odb
 set_layer_settings $top_signal_layer
+read_spef $flow_build/$level/final.spef
 
 # The views' constraints leave the mode pins free and name no port drivers, so one view serves every mode of
-# the top and no arc carries the clock port's driver.
+# the top and no arc carries the clock port's driver. The clock is propagated, so the model carries the
+# tree's latency that the top's tree must allow for.
 read_sdc $constraint_dir/${level}_views.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 write_timing_model -library_name ${level}_$corner $flow_build/$level/${level}_$corner.lib
 
 # The abstract blocks M1 to M6 over the whole block, so the top crosses it on M7 only.

@@ -1,0 +1,133 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_libraries slow
+read_libraries fast
+read_db $flow_build/$level/place.odb
+set_layer_settings $top_signal_layer
+# Clock wires are estimated on M5, where the tree is routed, not by the platform's signal average.
+set_wire_rc -clock -layer M5
+read_modes $level $timed_modes
+estimate_parasitics -placement
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked apart from the registers that
+# feed them. Their clock pins are taken off before the tree and hung on the register tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend srams $inst
+        $pin disconnect
+    }
+}
+
+# CLOCK TREE
+# Copies of a clock gate stand next to their registers, so the gate's clock comes later and its enable,
+# which the registers of the same cycle compute, gets more of the period. The slew aim keeps the clock pins
+# under 60 ps at the typical corner.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -clone_clock_gates -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 15 \
+    -sink_clustering_size 24 -max_slew 60
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# UNGATED TAPS
+# Nets of the tree ahead of every clock gate, with the arrival at their driver. The SRAMs are enabled by
+# their own ce_in and must see every edge, so they never hang behind a gate.
+set taps {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        set inst [$load getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        lappend taps [list $output $inst [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+        lappend pending $output
+    }
+}
+
+# SRAM CLOCK BRANCHES
+# Each SRAM gets a buffer beside its clock pin, fed from the ungated tap that brings its edge closest to
+# sram_clock_advance ahead of the mean edge at the registers that launch its inputs. The earlier edge
+# widens hold at the 816 SRAM inputs and lengthens the read stage, at the cost of setup into the SRAM.
+set sram_clock_advance 30
+set buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
+foreach sram $srams {
+    set name [$sram getName]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set launch {}
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[get_property $pin is_register_clock] && [string is double -strict $arrival] && $arrival > -1e6} {
+            lappend launch $arrival
+        }
+    }
+    set target [expr {[tcl::mathop::+ {*}$launch] / [llength $launch] - $sram_clock_advance}]
+
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_[llength [$block getInsts]]]
+    set branch [odb::dbNet_create $block [$buffer getName]_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm Y] connect $branch
+    [$sram findITerm clk] connect $branch
+    lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+    set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
+    $buffer setLocation [expr {$pin_x + $side * round(($macro_halo + 1.0) * $dbu)}] [expr {$pin_y - round(0.5 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set input [$buffer findITerm A]
+
+    # A tap is ranked by its driver's arrival, 20 ps for the buffer and 0.6 ps a micron of wire to the buffer;
+    # the four best are tried and measured.
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set ranked [lsort -real -index 0 [lmap tap $taps {
+        lassign $tap net driver arrival
+        lassign [$driver getLocation] x y
+        set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+        list [expr {abs($arrival + 20.0 + 0.6 * $distance - $target)}] $net
+    }]]
+    set best ""
+    foreach candidate [lrange $ranked 0 3] {
+        set net [lindex $candidate 1]
+        $input connect $net
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+            set best [list $arrival $net]
+        }
+        $input disconnect
+    }
+    $input connect [lindex $best 1]
+    puts [format "sram clock: %s on %s, edge %.1f ps, target %.1f ps (launch mean %.1f over %d registers)" \
+        $name [[lindex $best 1] getName] [lindex $best 0] $target [expr {$target + $sram_clock_advance}] [llength $launch]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival at the registers, which the constraints find once the tree is
+# built; they are read again for that.
+set ::clock_tree_built 1
+foreach mode $timed_modes {
+    read_sdc -mode $mode $constraint_dir/${level}_$mode.sdc
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# REPAIR
+set cells_before_repair [llength [$block getInsts]]
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+save_stage $level cts
+estimate_parasitics -placement
+write_stage_figures $level cts [concat [scene_figures] [list \
+    repair_cells [expr {[llength [$block getInsts]] - $cells_before_repair}] hold_buffers [hold_buffer_count]]]
