@@ -7,12 +7,19 @@ LAYOUT_VIEWER ?= openroad
 # One session of the router on a flow script: pnr_run(script, log, threads, extra environment)
 pnr_run = FLOW_THREADS=$(3) $(4) $(PNR) -exit $(1) > $(2) 2>&1 || (grep -E "ERROR|Error" $(2) | tail -5; tail -5 $(2); exit 1)
 
-.PHONY: slice-floorplan slice-place slice-views top-floorplan top-place pictures
+.PHONY: slice-floorplan slice-place slice-cts slice-route slice-final slice-views top-floorplan top-place top-cts \
+	top-route top-final pictures
 slice-floorplan: $(SLICE_OUT)/floorplan.odb
 slice-place: $(SLICE_OUT)/place.odb $(SLICE_OUT)/place.func.figures $(SLICE_OUT)/place.bist.figures
+slice-cts: $(SLICE_OUT)/cts.odb
+slice-route: $(SLICE_OUT)/route.odb
+slice-final: $(SLICE_OUT)/final.odb $(SLICE_VIEW_FILES) $(SLICE_OUT)/final.gds
 slice-views: $(SLICE_VIEW_FILES)
 top-floorplan: $(TOP_OUT)/floorplan.odb
 top-place: $(TOP_OUT)/place.odb $(TOP_OUT)/place.func.figures $(TOP_OUT)/place.bist.figures
+top-cts: $(TOP_OUT)/cts.odb
+top-route: $(TOP_OUT)/route.odb
+top-final: $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds
 pictures: $(IMAGES)
 
 $(SLICE_OUT)/floorplan.odb: $(SLICE_OUT)/floorplan.inputs
@@ -26,6 +33,17 @@ $(TOP_OUT)/floorplan.odb: $(TOP_OUT)/floorplan.inputs
 
 $(TOP_OUT)/place.odb: $(TOP_OUT)/place.inputs
 	$(call pnr_run,flow/kindersley_tlb/place.tcl,$(TOP_OUT)/place.log,$(PLACE_THREADS))
+
+$(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/cts.inputs
+	$(call pnr_run,flow/$*/cts.tcl,$(FLOW_BUILD)/$*/cts.log,$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/route.inputs
+	$(call pnr_run,flow/$*/route.tcl,$(FLOW_BUILD)/$*/route.log,$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.inputs
+	$(call pnr_run,flow/$*/final.tcl,$(FLOW_BUILD)/$*/final.log,$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.spef: $(FLOW_BUILD)/%/final.odb ;
 
 $(SLICE_OUT)/floorplan.def: $(SLICE_OUT)/floorplan.odb ;
 $(SLICE_OUT)/place.def $(SLICE_OUT)/place.figures: $(SLICE_OUT)/place.odb ;
@@ -50,6 +68,18 @@ doc/images/tlb_slice_placed.png: $(SLICE_OUT)/picture.inputs
 	mkdir -p $(@D)
 	PICTURE_DEF=$(SLICE_OUT)/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
 		$(LAYOUT_VIEWER) -no_init -exit flow/common/picture.tcl > $(SLICE_OUT)/picture.log 2>&1 </dev/null
+	test -s $@
+
+doc/images/tlb_slice_routed.png: $(SLICE_OUT)/routed_picture.inputs
+	mkdir -p $(@D)
+	PICTURE_DEF=$(SLICE_OUT)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
+		$(LAYOUT_VIEWER) -no_init -exit flow/common/picture.tcl > $(SLICE_OUT)/routed_picture.log 2>&1 </dev/null
+	test -s $@
+
+doc/images/kindersley_tlb_routed.png: $(TOP_OUT)/routed_picture.inputs
+	mkdir -p $(@D)
+	PICTURE_DEF=$(TOP_OUT)/final.def PICTURE_LEFS=$(SLICE_OUT)/tlb_slice.lef PICTURE_PNG=$@ PICTURE_RESOLUTION=1.1 QT_QPA_PLATFORM=offscreen \
+		$(LAYOUT_VIEWER) -no_init -exit flow/common/picture.tcl > $(TOP_OUT)/routed_picture.log 2>&1 </dev/null
 	test -s $@
 
 doc/images/kindersley_tlb_placed.png: $(TOP_OUT)/picture.inputs
