@@ -1,0 +1,128 @@
+# NETLIST CHECKS
+CHECKS_OUT := $(BUILD)/checks
+FLOW_BUILD ?= $(BUILD)/flow
+LEVEL ?= tlb_slice
+NETLIST_LEVELS := tlb_slice kindersley_tlb
+# A level's netlist is that of the first of these stages that the flow has reached.
+NETLIST_STAGES ?= final place
+NETLIST_THREADS ?= 4
+VERILATOR ?= verilator
+NETSIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(NETLIST_THREADS) \
+	--x-initial unique --x-assign unique
+NETSIM_SEED ?= 1
+NETSIM_RUN := +verilator+rand+reset+2 +verilator+seed+$(NETSIM_SEED)
+NETSIM_TIMEOUT ?= 3600
+
+# KIT CELLS
+# The kit describes its RVT cells only; the LVT and SLVT cells the netlists use are renamed copies.
+# Its sequential cells are replaced by the bench's own models, which avoid zero-delay clock races.
+NETSIM_KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+NETSIM_KIT_SOURCES := $(filter-out %_SEQ_RVT_TT_220101.v,$(wildcard $(NETSIM_KIT_VERILOG)/asap7sc7p5t_*_RVT_*.v))
+NETSIM_CELLS := $(NETSIM_KIT_SOURCES) tb/netlist/kit_sequential.sv \
+	$(foreach vt,L SL,$(patsubst $(NETSIM_KIT_VERILOG)/%.v,$(CHECKS_OUT)/kit/%_$(vt).v,$(NETSIM_KIT_SOURCES)) \
+	$(CHECKS_OUT)/kit/kit_sequential_$(vt).sv)
+
+$(CHECKS_OUT)/kit/%_L.v: $(NETSIM_KIT_VERILOG)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS_OUT)/kit/%_SL.v: $(NETSIM_KIT_VERILOG)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+$(CHECKS_OUT)/kit/kit_sequential_%.sv: tb/netlist/kit_sequential.sv
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
+
+netsim_kit_present = @test -n "$(NETSIM_KIT_SOURCES)" || { echo "no kit cell models under $(NETSIM_KIT_VERILOG)"; exit 1; }
+
+# NETLISTS
+# netlist_stage(level): the latest stage of NETLIST_STAGES with a netlist or a database
+netlist_stage = $(firstword $(foreach stage,$(NETLIST_STAGES),\
+	$(if $(wildcard $(FLOW_BUILD)/$(1)/$(stage).v $(FLOW_BUILD)/$(1)/$(stage).odb),$(stage))))
+# netlist_of(level): the copy here of that stage's netlist
+netlist_of = $(CHECKS_OUT)/netlists/$(1).$(or $(call netlist_stage,$(1)),missing).v
+# chains_of(level): the chain order of that stage, else the one written at placement
+chains_of = $(firstword $(wildcard $(FLOW_BUILD)/$(1)/$(call netlist_stage,$(1)).chains) $(FLOW_BUILD)/$(1)/place.chains)
+
+# Chosen once, so that a flow run finishing meanwhile cannot mix two stages in one check.
+SLICE_CHECK_NETLIST := $(call netlist_of,tlb_slice)
+TOP_CHECK_NETLIST := $(call netlist_of,kindersley_tlb)
+LEVEL_CHECK_NETLIST := $(call netlist_of,$(LEVEL))
+SLICE_CHAINS := $(call chains_of,tlb_slice)
+TOP_CHAINS := $(call chains_of,kindersley_tlb)
+LEVEL_CHAINS := $(call chains_of,$(LEVEL))
+
+# The flow's own netlist of the stage is copied, or else written from the stage's database, and only
+# when that is newer than the copy, so the simulations rebuild only then. The checks never start the flow.
+$(CHECKS_OUT)/netlists/%.v: FORCE
+	@mkdir -p $(@D)
+	@level=$(word 1,$(subst ., ,$*)); stage=$(word 2,$(subst ., ,$*)); \
+	netlist=$(FLOW_BUILD)/$$level/$$stage.v; database=$(FLOW_BUILD)/$$level/$$stage.odb; \
+	if [ -f $$netlist ]; then \
+	  if [ ! -f $@ ] || [ $$netlist -nt $@ ]; then echo "taking $$netlist"; cp $$netlist $@; fi; \
+	elif [ -f $$database ]; then \
+	  if [ ! -f $@ ] || [ $$database -nt $@ ]; then \
+	    echo "writing $@ from $$database"; \
+	    $(call pnr_run,scripts/write_netlist.tcl,$(@:.v=.log),$(NETLIST_THREADS),NETLIST_DB=$$database NETLIST_OUT=$@); \
+	  fi; \
+	else \
+	  echo "no netlist or database of $$level for any of the stages $(NETLIST_STAGES)"; exit 1; \
+	fi
+
+# SCAN SHIFT
+.PHONY: scan-shift scan-shift-bad scan-shift-levels
+SCAN_OUT = $(CHECKS_OUT)/scan/$(LEVEL)
+SCAN_NETLISTS = $(SLICE_CHECK_NETLIST) $(if $(filter kindersley_tlb,$(LEVEL)),$(TOP_CHECK_NETLIST))
+SCAN_DEFINES = $(if $(filter kindersley_tlb,$(LEVEL)),+define+SCAN_TOP)
+SCAN_BENCH := tb/netlist/scan_shift_tb.sv
+
+# scan_build(object folder, netlists)
+define scan_build
+	@mkdir -p $(1)
+	$(VERILATOR) $(NETSIM_FLAGS) $(SCAN_DEFINES) --Mdir $(1) --top-module scan_shift_tb \
+	  $(NETSIM_CELLS) $(wildcard tb/models/*.sv) $(2) $(SCAN_BENCH) > $(1)/build.log 2>&1 \
+	  || { grep -E '%Error' $(1)/build.log | head -20; echo "scan bench build failed ($(1)/build.log)"; exit 1; }
+endef
+
+# scan_run(object folder, netlist name, report)
+define scan_run
+	@cycles=$$($(PYTHON) scripts/scan_shift.py stimulus --level $(LEVEL) --slice-chains $(SLICE_CHAINS) \
+	    --top-chains $(TOP_CHAINS) --out $(1)) || exit 1; \
+	timeout $(NETSIM_TIMEOUT) $(1)/Vscan_shift_tb $(NETSIM_RUN) +stimulus=$(1)/stimulus.hex +record=$(1)/record.hex \
+	    +cycles=$$cycles > $(1)/run.log 2>&1; \
+	grep -q '^SCAN SHIFT DONE' $(1)/run.log || { tail -5 $(1)/run.log; echo "scan shift simulation did not finish ($(1)/run.log)"; }; \
+	$(PYTHON) scripts/scan_shift.py check --netlist $(2) --lengths $(1)/lengths.txt --stimulus $(1)/stimulus.hex \
+	    --record $(1)/record.hex --report $(3)
+endef
+
+$(CHECKS_OUT)/scan/%/obj/Vscan_shift_tb: $(NETSIM_CELLS) $(SCAN_NETLISTS) $(SCAN_BENCH) $(wildcard tb/models/*.sv)
+	$(netsim_kit_present)
+	$(call scan_build,$(@D),$(SCAN_NETLISTS))
+
+scan-shift: $(SCAN_OUT)/obj/Vscan_shift_tb
+	$(call scan_run,$(SCAN_OUT)/obj,$(LEVEL_CHECK_NETLIST),$(CHECKS_OUT)/scan_shift_$(LEVEL).txt)
+
+# A copy of the level's netlist with two scan inputs swapped must fail.
+SCAN_BAD_OUT = $(CHECKS_OUT)/scan_bad/$(LEVEL)
+SCAN_BAD_NETLIST = $(SCAN_BAD_OUT)/$(LEVEL).broken.v
+SCAN_BAD_NETLISTS = $(if $(filter kindersley_tlb,$(LEVEL)),$(SLICE_CHECK_NETLIST)) $(SCAN_BAD_NETLIST)
+
+scan-shift-bad: $(NETSIM_CELLS) $(SCAN_NETLISTS)
+	$(netsim_kit_present)
+	@mkdir -p $(SCAN_BAD_OUT)
+	$(PYTHON) scripts/scan_shift.py break --netlist $(LEVEL_CHECK_NETLIST) --chains $(LEVEL_CHAINS) \
+	  --out $(SCAN_BAD_NETLIST)
+	$(call scan_build,$(SCAN_BAD_OUT)/obj,$(SCAN_BAD_NETLISTS))
+	@if $(MAKE) --no-print-directory scan-shift-bad-run > $(SCAN_BAD_OUT)/check.log 2>&1; then \
+	  cat $(SCAN_BAD_OUT)/check.log; echo "the scan shift check passed a broken chain"; exit 1; \
+	else \
+	  grep -E '^ +[0-9]+ |^SCAN SHIFT' $(SCAN_BAD_OUT)/check.log; echo "the scan shift check rejected the broken chain, as it must"; fi
+
+.PHONY: scan-shift-bad-run
+scan-shift-bad-run:
+	$(call scan_run,$(SCAN_BAD_OUT)/obj,$(SCAN_BAD_NETLIST),$(CHECKS_OUT)/scan_shift_bad_$(LEVEL).txt)
+
+scan-shift-levels:
+	@status=0; for level in $(NETLIST_LEVELS); do $(MAKE) --no-print-directory scan-shift LEVEL=$$level || status=1; done; \
+	exit $$status
