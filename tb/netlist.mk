@@ -126,3 +126,24 @@ scan-shift-bad-run:
 scan-shift-levels:
 	@status=0; for level in $(NETLIST_LEVELS); do $(MAKE) --no-print-directory scan-shift LEVEL=$$level || status=1; done; \
 	exit $$status
+
+# CLOCK GATING
+.PHONY: gating-report gating-report-bad
+NETSIM_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+GATING_LEFS := $(foreach vt,L SL R,$(NETSIM_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(NETSIM_LEF_DIR)/fakeram_256x128.lef $(NETSIM_LEF_DIR)/fakeram7_64x256.lef
+GATING_REPORT = $(PYTHON) scripts/gating_report.py --slice-netlist $(SLICE_CHECK_NETLIST) $(addprefix --lef ,$(GATING_LEFS))
+
+gating-report: $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	$(GATING_REPORT) --top-netlist $(TOP_CHECK_NETLIST) --report $(CHECKS_OUT)/gating_report.txt
+
+# A copy of the top whose slices take the clock ahead of their root gates must fail.
+gating-report-bad: $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	@mkdir -p $(CHECKS_OUT)/gating_bad
+	$(GATING_REPORT) --top-netlist $(TOP_CHECK_NETLIST) --bypass-root-gates $(CHECKS_OUT)/gating_bad/kindersley_tlb.v
+	@if $(GATING_REPORT) --top-netlist $(CHECKS_OUT)/gating_bad/kindersley_tlb.v \
+	    --report $(CHECKS_OUT)/gating_report_bad.txt > $(CHECKS_OUT)/gating_bad/check.log; then \
+	  cat $(CHECKS_OUT)/gating_bad/check.log; echo "the gating report passed slices without root gates"; exit 1; \
+	else \
+	  grep -E '^FAIL|^GATING|roots included' $(CHECKS_OUT)/gating_bad/check.log; \
+	  echo "the gating report rejected the slices without root gates, as it must"; fi
