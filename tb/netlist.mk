@@ -147,3 +147,55 @@ gating-report-bad: $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	else \
 	  grep -E '^FAIL|^GATING|roots included' $(CHECKS_OUT)/gating_bad/check.log; \
 	  echo "the gating report rejected the slices without root gates, as it must"; fi
+
+# SRAM ENABLES
+# The testbench's idle and sustained workloads on the RTL, with a monitor bound into every slice and macro.
+.PHONY: sram-enables sram-enables-bad
+SRAM_OUT := $(CHECKS_OUT)/sram
+SRAM_RUNS := idle sustained
+SRAM_BENCH := tb/netlist/sram_probe.sv tb/netlist/sram_monitor_tb.sv
+SRAM_FIGURES := $(CHECKS_OUT)/sram_enables.figures
+
+# sram_build(folder, object folder); the folder holds the sources
+define sram_build
+	@mkdir -p $(2)
+	@test -n "$(TB_RTL)" || { echo "no testbench sources"; exit 1; }
+	cd $(1) && $(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(abspath $(2)) -Itb --top-module kindersley_tb \
+	  $(TB_RTL) $(TB_SOURCES) $(SRAM_BENCH) > $(abspath $(2))/build.log 2>&1 \
+	  || { grep -E '%Error' $(abspath $(2))/build.log | head -20; echo "SRAM monitor build failed ($(2)/build.log)"; exit 1; }
+endef
+
+# sram_check(object folder, report, figures)
+define sram_check
+	@for run in $(SRAM_RUNS); do \
+	  timeout 600 $(1)/Vkindersley_tb +test=$$run +period_ns=$(TB_PERIOD_NS) > $(1)/$$run.log 2>&1; \
+	done; \
+	$(PYTHON) scripts/sram_enables.py $(foreach run,$(SRAM_RUNS),--run $(run) $(1)/$(run).log) --report $(2) $(3)
+endef
+
+$(SRAM_OUT)/obj/Vkindersley_tb: $(TB_DEPENDS) $(SRAM_BENCH)
+	$(call sram_build,.,$(@D))
+
+sram-enables: $(SRAM_OUT)/obj/Vkindersley_tb
+	@rm -f $(SRAM_FIGURES)
+	$(call sram_check,$(SRAM_OUT)/obj,$(CHECKS_OUT)/sram_enables.txt,--figures $(SRAM_FIGURES))
+
+# A copy of the RTL in which every lookup also reads the bank that holds none of its sizes must fail.
+SRAM_BAD_OUT := $(CHECKS_OUT)/sram_bad
+sram-enables-bad: $(TB_DEPENDS) $(SRAM_BENCH)
+	@rm -rf $(SRAM_BAD_OUT)/source; mkdir -p $(SRAM_BAD_OUT)/source
+	@cp -r rtl tb tests $(SRAM_BAD_OUT)/source/
+	@sed -i "s/assign bank_read\[bank\] = bank_size != 2'd3;/assign bank_read[bank] = 1'b1;/" \
+	  $(SRAM_BAD_OUT)/source/rtl/slice/index_fold.sv
+	@grep -q "assign bank_read\[bank\] = 1'b1;" $(SRAM_BAD_OUT)/source/rtl/slice/index_fold.sv \
+	  || { echo "the bad RTL copy could not be made: index_fold.sv has changed"; exit 1; }
+	$(call sram_build,$(SRAM_BAD_OUT)/source,$(SRAM_BAD_OUT)/obj)
+	@if $(MAKE) --no-print-directory sram-enables-bad-run > $(SRAM_BAD_OUT)/check.log 2>&1; then \
+	  cat $(SRAM_BAD_OUT)/check.log; echo "the SRAM enable check passed lookups that read a fourth bank"; exit 1; \
+	else \
+	  grep -E '^FAIL|^SRAM ENABLES|^sustained ' $(SRAM_BAD_OUT)/check.log; \
+	  echo "the SRAM enable check rejected lookups that read a fourth bank, as it must"; fi
+
+.PHONY: sram-enables-bad-run
+sram-enables-bad-run:
+	$(call sram_check,$(SRAM_BAD_OUT)/obj,$(CHECKS_OUT)/sram_enables_bad.txt,)
