@@ -1,0 +1,70 @@
+# POWER, DROP, FLAT TIMING AND DESIGN FIGURES
+# Each check reads the latest stage that the flow has finished at each level (ANALYSIS_STAGE=place or another
+# stage name holds both levels to one) and writes a short report under build/checks.
+ANALYSIS_OUT := $(BUILD)/analysis
+CHECKS_OUT ?= $(BUILD)/checks
+ANALYSIS_THREADS ?= 4
+ANALYSIS_STAGE ?=
+SIGNOFF_OUT ?= $(BUILD)/signoff
+ANALYSIS_INPUTS := $(ANALYSIS_OUT)/inputs.json
+REGISTER_RECORDS := kindersley_tlb=$(SYNTH_DIR)/kindersley_tlb/registers.txt tlb_slice=$(SYNTH_DIR)/tlb_slice/registers.txt
+
+# One session of the layout tool on an analysis script: analysis_session(script, log, environment)
+analysis_session = FLOW_THREADS=$(ANALYSIS_THREADS) ANALYSIS_INPUTS=$(ANALYSIS_OUT)/inputs.tcl $(3) $(PNR) -exit $(1) > $(2) 2>&1 \
+	|| (grep -E "ERROR|^Error" $(2) | tail -5; echo "$(1) failed (log $(2))"; exit 1)
+
+.PHONY: power-workloads power-workloads-bad ir-report ir-report-bad flat-timing flat-timing-bad design-figures \
+	design-figures-bad analysis-bad
+
+# The inputs file changes only when the choice of netlists or parasitics does, so later steps rerun only then.
+$(ANALYSIS_INPUTS): FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/analysis_inputs.py --flow $(FLOW_BUILD) --signoff $(SIGNOFF_OUT) --views $(ANALYSIS_OUT)/views \
+		--stage "$(ANALYSIS_STAGE)" --out $@ --pnr "$(PNR)" --threads $(ANALYSIS_THREADS)
+
+# WORKLOAD POWER
+POWER_OUT := $(ANALYSIS_OUT)/power
+POWER_RUNS := sustained one_port idle
+POWER_CORNER ?= typical
+POWER_BENCH := $(POWER_OUT)/sim/Vpower_window
+
+$(POWER_BENCH): $(TB_DEPENDS) scripts/power_window.sv
+	@mkdir -p $(POWER_OUT)
+	$(VERILATOR) $(VERILATOR_FLAGS) --trace --Mdir $(POWER_OUT)/sim -Itb --top-module power_window \
+		$(TB_RTL) $(TB_SOURCES) scripts/power_window.sv > $(POWER_OUT)/sim.log 2>&1 \
+		|| (grep -E '%Error' $(POWER_OUT)/sim.log | head -20; exit 1)
+
+# A dump counts only from a run that passes and reached its steady load.
+$(POWER_OUT)/%.vcd: $(POWER_BENCH)
+	timeout 300 $(POWER_BENCH) +test=$* +period_ns=$(TB_PERIOD_NS) +dump=$@ > $(POWER_OUT)/$*.log 2>&1; \
+	last=$$(grep -v '^- ' $(POWER_OUT)/$*.log | tail -n 1); \
+	if [ "$$last" != "BENCH PASS" ] || ! grep -q '^POWER WINDOW' $(POWER_OUT)/$*.log; then \
+		rm -f $@; echo "run $* failed or never reached its load: $$last (log $(POWER_OUT)/$*.log)"; exit 1; fi
+
+$(POWER_OUT)/%.saif: $(POWER_OUT)/%.vcd $(ANALYSIS_INPUTS) scripts/power_activity.py
+	$(PYTHON) scripts/power_activity.py --vcd $< --window $(POWER_OUT)/$*.log --inputs $(ANALYSIS_INPUTS) \
+		$(addprefix --registers ,$(REGISTER_RECORDS)) --saif $@ --summary $(POWER_OUT)/$*.activity.json
+
+$(POWER_OUT)/%.groups: $(POWER_OUT)/%.saif scripts/power.tcl scripts/analysis_design.tcl
+	$(call analysis_session,scripts/power.tcl,$(POWER_OUT)/$*.power.log,POWER_SAIF=$< POWER_OUT=$(POWER_OUT)/$* \
+		POWER_CORNER=$(POWER_CORNER))
+
+.PRECIOUS: $(POWER_OUT)/%.vcd $(POWER_OUT)/%.saif $(POWER_OUT)/%.groups
+
+power-workloads: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).groups)
+	$(PYTHON) scripts/power_report.py --power $(POWER_OUT) --inputs $(ANALYSIS_INPUTS) --corner $(POWER_CORNER) \
+		--report $(CHECKS_OUT)/power_workloads.txt
+
+# Bad cases: a one-port limit below the measured share, and a dump cut off inside its window, must both fail.
+power-workloads-bad: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).groups)
+	@mkdir -p $(ANALYSIS_OUT)/bad
+	@if $(PYTHON) scripts/power_report.py --power $(POWER_OUT) --inputs $(ANALYSIS_INPUTS) --one-port-limit 0.01 \
+		--report $(ANALYSIS_OUT)/bad/power_workloads.txt > $(ANALYSIS_OUT)/bad/power_limit.log 2>&1; then \
+		echo "power report passed a one-port limit of 1%"; exit 1; fi
+	@middle=$$(awk '/^POWER WINDOW/ {printf "%d", ($$5 + $$7) * 500}' $(POWER_OUT)/sustained.log); \
+	awk -v middle=$$middle '/^#/ && substr($$0, 2) + 0 > middle {exit} {print}' $(POWER_OUT)/sustained.vcd > $(ANALYSIS_OUT)/bad/cut.vcd
+	@if $(PYTHON) scripts/power_activity.py --vcd $(ANALYSIS_OUT)/bad/cut.vcd --window $(POWER_OUT)/sustained.log \
+		--inputs $(ANALYSIS_INPUTS) $(addprefix --registers ,$(REGISTER_RECORDS)) --saif $(ANALYSIS_OUT)/bad/cut.saif \
+		--summary $(ANALYSIS_OUT)/bad/cut.json > $(ANALYSIS_OUT)/bad/power_cut.log 2>&1; then \
+		echo "activity mapping passed a dump cut off inside its window"; exit 1; fi
+	@echo "power checks rejected a 1% one-port limit and a cut-off dump, as they must"
