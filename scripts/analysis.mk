@@ -68,3 +68,21 @@ power-workloads-bad: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).groups)
 		--summary $(ANALYSIS_OUT)/bad/cut.json > $(ANALYSIS_OUT)/bad/power_cut.log 2>&1; then \
 		echo "activity mapping passed a dump cut off inside its window"; exit 1; fi
 	@echo "power checks rejected a 1% one-port limit and a cut-off dump, as they must"
+
+# STATIC DROP
+IR_OUT := $(ANALYSIS_OUT)/ir
+IR_BUMPS ?= $(FLOW_BUILD)/kindersley_tlb/bumps.csv
+IR_REPORT = FLOW_BUILD=$(FLOW_BUILD) $(PYTHON) scripts/ir_report.py --inputs $(ANALYSIS_INPUTS) --power $(POWER_OUT) \
+	--signoff $(SIGNOFF_OUT) --pnr "$(PNR)" --threads $(ANALYSIS_THREADS)
+
+ir-report: $(POWER_OUT)/sustained.groups scripts/ir.tcl
+	$(IR_REPORT) --bumps $(IR_BUMPS) --out $(IR_OUT) --report $(CHECKS_OUT)/ir_report.txt
+
+# Bad case: a bump list without VDD bumps must fail.
+ir-report-bad: $(POWER_OUT)/sustained.groups scripts/ir.tcl
+	@mkdir -p $(ANALYSIS_OUT)/bad
+	@grep -v '^VDD,' $(IR_BUMPS) > $(ANALYSIS_OUT)/bad/bumps.csv
+	@if $(IR_REPORT) --bumps $(ANALYSIS_OUT)/bad/bumps.csv --signoff $(ANALYSIS_OUT)/bad --out $(ANALYSIS_OUT)/bad/ir \
+		--report $(ANALYSIS_OUT)/bad/ir_report.txt > $(ANALYSIS_OUT)/bad/ir.log 2>&1; then \
+		echo "drop report passed a top without VDD bumps"; exit 1; fi
+	@echo "drop report rejected a top without VDD bumps, as it must"
