@@ -298,6 +298,10 @@ module fill_control
   assign inject_main = err_inject[0] & ~err_inject[1] & ~inject_spent & (state == WRITE);
   assign inject_spill = err_inject[0] & err_inject[1] & ~inject_spent & (state == VICTIM_WRITE);
 
+  logic [ENTRY_W-1:0] victim_entry;
+
+  assign victim_entry = {victim[ENT_PARITY_BIT] ^ inject_spill, victim[ENT_PARITY_BIT-1:0]};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       inject_spent <= 1'b0;
@@ -425,7 +429,12 @@ module fill_control
         spill_write = 1'b1;
         spill_address = victim_spill_row;
         spill_write_data = spill_data;
-        spill_write_data[victim_way*ENTRY_W +: ENTRY_W] = {victim[ENT_PARITY_BIT] ^ inject_spill, victim[ENT_PARITY_BIT-1:0]};
+        // Fixed halves, since one front end wrote an indexed part-select with a one-bit index as zeros.
+        if (victim_way) begin
+          spill_write_data[ENTRY_W +: ENTRY_W] = victim_entry;
+        end else begin
+          spill_write_data[0 +: ENTRY_W] = victim_entry;
+        end
       end
       default: begin
       end
