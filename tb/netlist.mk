@@ -199,3 +199,46 @@ sram-enables-bad: $(TB_DEPENDS) $(SRAM_BENCH)
 .PHONY: sram-enables-bad-run
 sram-enables-bad-run:
 	$(call sram_check,$(SRAM_BAD_OUT)/obj,$(CHECKS_OUT)/sram_enables_bad.txt,)
+
+# MEMORY BIST
+# BIST on the top netlist with the slice netlists and the macro models: a clean run, and a run with one
+# stuck read bit that must fail exactly that slice. The enable counts are held to the sustained run's.
+.PHONY: bist-netlist bist-netlist-bad
+BIST_OUT := $(CHECKS_OUT)/bist
+BIST_BENCH := tb/netlist/sram_probe.sv tb/netlist/bist_netlist_tb.sv
+BIST_NETLISTS = $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+BIST_FAULT_SLICE ?= 5
+
+$(BIST_OUT)/obj/Vbist_netlist_tb: $(NETSIM_CELLS) $(BIST_NETLISTS) $(BIST_BENCH) $(wildcard tb/models/*.sv)
+	$(netsim_kit_present)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(NETSIM_FLAGS) --Mdir $(@D) --top-module bist_netlist_tb \
+	  $(NETSIM_CELLS) $(wildcard tb/models/*.sv) $(BIST_NETLISTS) $(BIST_BENCH) > $(@D)/build.log 2>&1 \
+	  || { grep -E '%Error' $(@D)/build.log | head -20; echo "BIST bench build failed ($(@D)/build.log)"; exit 1; }
+
+# bist_run(name, plusargs): passes when the run's report ends in a pass
+define bist_run
+	most=$$(awk '$$1 == "sustained_most_macros_per_cycle" {print $$2}' $(SRAM_FIGURES) 2>/dev/null); \
+	if [ -z "$$most" ]; then echo "no sustained enable count in $(SRAM_FIGURES)"; false; else \
+	rm -f $(BIST_OUT)/$(1).txt; \
+	timeout $(NETSIM_TIMEOUT) $(BIST_OUT)/obj/Vbist_netlist_tb $(NETSIM_RUN) +period_ns=$(TB_PERIOD_NS) \
+	  +most_macros=$$most +report=$(BIST_OUT)/$(1).txt $(2) > $(BIST_OUT)/$(1).log 2>&1; \
+	test -f $(BIST_OUT)/$(1).txt || { tail -5 $(BIST_OUT)/$(1).log; echo "FAIL the $(1) run wrote no report" > $(BIST_OUT)/$(1).txt; }; \
+	tail -n 1 $(BIST_OUT)/$(1).txt | grep -q '^BIST NETLIST PASS'; fi
+endef
+
+bist-netlist: sram-enables $(BIST_OUT)/obj/Vbist_netlist_tb
+	@status=0; \
+	$(call bist_run,clean,) || status=1; \
+	$(call bist_run,fault,+fault_slice=$(BIST_FAULT_SLICE)) || status=1; \
+	cat $(BIST_OUT)/clean.txt > $(CHECKS_OUT)/bist_netlist.txt; echo >> $(CHECKS_OUT)/bist_netlist.txt; \
+	cat $(BIST_OUT)/fault.txt >> $(CHECKS_OUT)/bist_netlist.txt; \
+	cat $(CHECKS_OUT)/bist_netlist.txt; exit $$status
+
+# Slice 4 started together with the south row must fail the order and count checks.
+bist-netlist-bad: sram-enables $(BIST_OUT)/obj/Vbist_netlist_tb
+	@if $(call bist_run,early,+early_slice=4); then \
+	  cat $(BIST_OUT)/early.txt; echo "the BIST check passed a north slice started with the south row"; exit 1; \
+	else \
+	  cp $(BIST_OUT)/early.txt $(CHECKS_OUT)/bist_netlist_bad.txt; grep -E '^FAIL|^BIST NETLIST' $(BIST_OUT)/early.txt; \
+	  echo "the BIST check rejected a north slice started with the south row, as it must"; fi
