@@ -86,3 +86,22 @@ ir-report-bad: $(POWER_OUT)/sustained.groups scripts/ir.tcl
 		--report $(ANALYSIS_OUT)/bad/ir_report.txt > $(ANALYSIS_OUT)/bad/ir.log 2>&1; then \
 		echo "drop report passed a top without VDD bumps"; exit 1; fi
 	@echo "drop report rejected a top without VDD bumps, as it must"
+
+# FLAT TIMING
+TIMING_OUT := $(ANALYSIS_OUT)/timing
+TIMING_REPORT = FLOW_BUILD=$(FLOW_BUILD) $(PYTHON) scripts/timing_report.py --pnr "$(PNR)" --threads $(ANALYSIS_THREADS)
+
+flat-timing: $(ANALYSIS_INPUTS) scripts/timing.tcl
+	$(TIMING_REPORT) --inputs $(ANALYSIS_INPUTS) --out $(TIMING_OUT) --report $(CHECKS_OUT)/flat_timing.txt
+
+# Bad case: a slice parasitics file cut off halfway must fail.
+flat-timing-bad: $(ANALYSIS_INPUTS) scripts/timing.tcl
+	@mkdir -p $(ANALYSIS_OUT)/bad
+	@spef=$$(sed -n 's/^set level_spef(tlb_slice,slow) {\(.*\)}$$/\1/p' $(ANALYSIS_OUT)/inputs.tcl); \
+	head -c $$(( $$(stat -c %s $$spef) / 2 )) $$spef > $(ANALYSIS_OUT)/bad/cut.spef; \
+	sed "s#$$spef#$(abspath $(ANALYSIS_OUT))/bad/cut.spef#" $(ANALYSIS_OUT)/inputs.tcl > $(ANALYSIS_OUT)/bad/inputs.tcl; \
+	sed "s#$$spef#$(abspath $(ANALYSIS_OUT))/bad/cut.spef#" $(ANALYSIS_INPUTS) > $(ANALYSIS_OUT)/bad/inputs.json
+	@if $(TIMING_REPORT) --inputs $(ANALYSIS_OUT)/bad/inputs.json --out $(ANALYSIS_OUT)/bad/timing --modes func \
+		--corners slow --report $(ANALYSIS_OUT)/bad/flat_timing.txt > $(ANALYSIS_OUT)/bad/timing.log 2>&1; then \
+		echo "flat timing passed a slice parasitics file cut off halfway"; exit 1; fi
+	@echo "flat timing rejected a slice parasitics file cut off halfway, as it must"
