@@ -105,3 +105,21 @@ flat-timing-bad: $(ANALYSIS_INPUTS) scripts/timing.tcl
 		--corners slow --report $(ANALYSIS_OUT)/bad/flat_timing.txt > $(ANALYSIS_OUT)/bad/timing.log 2>&1; then \
 		echo "flat timing passed a slice parasitics file cut off halfway"; exit 1; fi
 	@echo "flat timing rejected a slice parasitics file cut off halfway, as it must"
+
+# DESIGN FIGURES
+FIGURES_OUT := $(ANALYSIS_OUT)/figures
+FIGURES_REPORT = FLOW_BUILD=$(FLOW_BUILD) $(PYTHON) scripts/design_figures.py --pnr "$(PNR)" --threads $(ANALYSIS_THREADS)
+
+design-figures: $(ANALYSIS_INPUTS) scripts/figures.tcl
+	$(FIGURES_REPORT) --inputs $(ANALYSIS_INPUTS) --out $(FIGURES_OUT) --report $(CHECKS_OUT)/design_figures.txt
+
+# Bad case: an SLVT limit of 1% must fail.
+design-figures-bad: $(ANALYSIS_INPUTS) scripts/figures.tcl
+	@mkdir -p $(ANALYSIS_OUT)/bad
+	@if $(FIGURES_REPORT) --inputs $(ANALYSIS_INPUTS) --out $(ANALYSIS_OUT)/bad/figures --slvt-limit 1 \
+		--report $(ANALYSIS_OUT)/bad/design_figures.txt > $(ANALYSIS_OUT)/bad/figures.log 2>&1; then \
+		echo "design figures passed an SLVT limit of 1%"; exit 1; fi
+	@echo "design figures rejected an SLVT limit of 1%, as they must"
+
+# Every bad case at once.
+analysis-bad: power-workloads-bad ir-report-bad flat-timing-bad design-figures-bad
