@@ -101,7 +101,7 @@ def check(args):
         seen_words = None
         unknown = str(error)
     cycles = len(sent_words)
-    lines = [f"scan shift of {args.netlist}", f"{cycles} test clock cycles at 100 MHz, {len(lengths)} chains",
+    lines = [f"scan shift of {', '.join(args.netlist.split())}", f"{cycles} test clock cycles at 100 MHz, {len(lengths)} chains",
              "", f"{'chain':>5} {'flops':>6} {'inverts':>7} {'errors':>7} {'measured':>8}  result"]
     failed = 0
     if seen_words is None or len(seen_words) != cycles:

@@ -77,6 +77,12 @@ SCAN_NETLISTS = $(SLICE_CHECK_NETLIST) $(if $(filter kindersley_tlb,$(LEVEL)),$(
 SCAN_DEFINES = $(if $(filter kindersley_tlb,$(LEVEL)),+define+SCAN_TOP)
 SCAN_BENCH := tb/netlist/scan_shift_tb.sv
 
+ifneq ($(filter scan-shift scan-shift-bad,$(MAKECMDGOALS)),)
+ifeq ($(filter $(LEVEL),$(NETLIST_LEVELS)),)
+$(error LEVEL must be one of $(NETLIST_LEVELS))
+endif
+endif
+
 # scan_build(object folder, netlists)
 define scan_build
 	@mkdir -p $(1)
@@ -92,7 +98,7 @@ define scan_run
 	timeout $(NETSIM_TIMEOUT) $(1)/Vscan_shift_tb $(NETSIM_RUN) +stimulus=$(1)/stimulus.hex +record=$(1)/record.hex \
 	    +cycles=$$cycles > $(1)/run.log 2>&1; \
 	grep -q '^SCAN SHIFT DONE' $(1)/run.log || { tail -5 $(1)/run.log; echo "scan shift simulation did not finish ($(1)/run.log)"; }; \
-	$(PYTHON) scripts/scan_shift.py check --netlist $(2) --lengths $(1)/lengths.txt --stimulus $(1)/stimulus.hex \
+	$(PYTHON) scripts/scan_shift.py check --netlist "$(2)" --lengths $(1)/lengths.txt --stimulus $(1)/stimulus.hex \
 	    --record $(1)/record.hex --report $(3)
 endef
 
@@ -101,7 +107,7 @@ $(CHECKS_OUT)/scan/%/obj/Vscan_shift_tb: $(NETSIM_CELLS) $(SCAN_NETLISTS) $(SCAN
 	$(call scan_build,$(@D),$(SCAN_NETLISTS))
 
 scan-shift: $(SCAN_OUT)/obj/Vscan_shift_tb
-	$(call scan_run,$(SCAN_OUT)/obj,$(LEVEL_CHECK_NETLIST),$(CHECKS_OUT)/scan_shift_$(LEVEL).txt)
+	$(call scan_run,$(SCAN_OUT)/obj,$(SCAN_NETLISTS),$(CHECKS_OUT)/scan_shift_$(LEVEL).txt)
 
 # A copy of the level's netlist with two scan inputs swapped must fail.
 SCAN_BAD_OUT = $(CHECKS_OUT)/scan_bad/$(LEVEL)
@@ -121,7 +127,7 @@ scan-shift-bad: $(NETSIM_CELLS) $(SCAN_NETLISTS)
 
 .PHONY: scan-shift-bad-run
 scan-shift-bad-run:
-	$(call scan_run,$(SCAN_BAD_OUT)/obj,$(SCAN_BAD_NETLIST),$(CHECKS_OUT)/scan_shift_bad_$(LEVEL).txt)
+	$(call scan_run,$(SCAN_BAD_OUT)/obj,$(SCAN_BAD_NETLISTS),$(CHECKS_OUT)/scan_shift_bad_$(LEVEL).txt)
 
 scan-shift-levels:
 	@status=0; for level in $(NETLIST_LEVELS); do $(MAKE) --no-print-directory scan-shift LEVEL=$$level || status=1; done; \
@@ -208,6 +214,9 @@ BIST_OUT := $(CHECKS_OUT)/bist
 BIST_BENCH := tb/netlist/sram_probe.sv tb/netlist/bist_netlist_tb.sv
 BIST_NETLISTS = $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 BIST_FAULT_SLICE ?= 5
+netsim_comma := ,
+netsim_empty :=
+netsim_space := $(netsim_empty) $(netsim_empty)
 
 $(BIST_OUT)/obj/Vbist_netlist_tb: $(NETSIM_CELLS) $(BIST_NETLISTS) $(BIST_BENCH) $(wildcard tb/models/*.sv)
 	$(netsim_kit_present)
@@ -222,7 +231,7 @@ define bist_run
 	if [ -z "$$most" ]; then echo "no sustained enable count in $(SRAM_FIGURES)"; false; else \
 	rm -f $(BIST_OUT)/$(1).txt; \
 	timeout $(NETSIM_TIMEOUT) $(BIST_OUT)/obj/Vbist_netlist_tb $(NETSIM_RUN) +period_ns=$(TB_PERIOD_NS) \
-	  +most_macros=$$most +report=$(BIST_OUT)/$(1).txt $(2) > $(BIST_OUT)/$(1).log 2>&1; \
+	  +most_macros=$$most +netlists=$(subst $(netsim_space),$(netsim_comma),$(strip $(BIST_NETLISTS))) +report=$(BIST_OUT)/$(1).txt $(2) > $(BIST_OUT)/$(1).log 2>&1; \
 	test -f $(BIST_OUT)/$(1).txt || { tail -5 $(BIST_OUT)/$(1).log; echo "FAIL the $(1) run wrote no report" > $(BIST_OUT)/$(1).txt; }; \
 	tail -n 1 $(BIST_OUT)/$(1).txt | grep -q '^BIST NETLIST PASS'; fi
 endef
@@ -242,3 +251,15 @@ bist-netlist-bad: sram-enables $(BIST_OUT)/obj/Vbist_netlist_tb
 	else \
 	  cp $(BIST_OUT)/early.txt $(CHECKS_OUT)/bist_netlist_bad.txt; grep -E '^FAIL|^BIST NETLIST' $(BIST_OUT)/early.txt; \
 	  echo "the BIST check rejected a north slice started with the south row, as it must"; fi
+
+# ALL
+# Every check on both levels and each bad input, going on after a failure so that one run shows them all.
+NETLIST_CHECKS := scan-shift-levels scan-shift-bad gating-report gating-report-bad sram-enables sram-enables-bad \
+	bist-netlist bist-netlist-bad
+
+.PHONY: netlist-checks
+netlist-checks:
+	@status=0; \
+	for check in $(NETLIST_CHECKS); do \
+	  echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "=== $$check failed"; status=1; }; \
+	done; exit $$status

@@ -1,4 +1,4 @@
-// Memory BIST on the top netlist, started over the register port, with the macros enabled in each core cycle counted.
+// Memory BIST on the top netlist, started over the register port.
 `timescale 1ns/1ps
 
 module bist_netlist_tb;
@@ -274,6 +274,7 @@ module bist_netlist_tb;
   // RUN
   initial begin
     string report_file;
+    string netlists;
     logic [31:0] status;
     logic [31:0] control;
     logic [7:0] expect_fail;
@@ -286,12 +287,16 @@ module bist_netlist_tb;
       $fatal(1, "BIST bench needs +report=FILE +most_macros=N");
     end
     report = $fopen(report_file, "w");
+    if (!$value$plusargs("netlists=%s", netlists)) begin
+      netlists = "not named";
+    end
     void'($value$plusargs("fault_slice=%d", fault_slice));
     void'($value$plusargs("early_slice=%d", early_slice));
     expect_fail = fault_slice >= 0 ? 8'(1 << fault_slice) : 8'h00;
     line($sformatf("memory BIST on the top netlist, core clock %0.3f ns%s%s", 2.0 * core_half,
                    fault_slice >= 0 ? $sformatf(", read bit 17 of bank 2 of slice %0d stuck at 0", fault_slice) : "",
                    early_slice >= 0 ? $sformatf(", slice %0d started early", early_slice) : ""));
+    line($sformatf("netlists %s", netlists));
     if (fault_slice >= 0) begin
       inject_fault(fault_slice);
     end

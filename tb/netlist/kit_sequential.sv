@@ -1,4 +1,4 @@
-// Sequential kit cells for zero-delay netlist simulation, with the behaviour of the kit's own models.
+// Sequential kit cells for zero-delay netlist simulation.
 
 // The kit's flop models update their outputs at once, so a flop behind a clock gate or a clock
 // buffer, which sees its edge a delta later, would take its neighbour's new value. These models

@@ -1,4 +1,4 @@
-// Scan shift of every chain of a netlist at 100 MHz on the test clock, recording what leaves each chain.
+// Scan shift of every chain of a netlist at 100 MHz on the test clock.
 `timescale 1ns/1ps
 
 module scan_shift_tb;

@@ -1,4 +1,4 @@
-// SRAM access monitor, bound into the RTL slices and top while the testbench runs a workload.
+// SRAM access monitor bound into the RTL slices and top.
 `timescale 1ns/1ps
 
 // An enabled cycle is an access when it writes, or when it reads and the unit that asked for the read

@@ -1,4 +1,4 @@
-// SRAM enable probe, bound into every macro model, for the per-cycle enable counts of the RTL and netlist runs.
+// Enable probe bound into every SRAM macro model.
 `timescale 1ns/1ps
 
 package sram_tally;
