@@ -56,7 +56,10 @@ $(SLICE_OUT)/cts.inputs: $(SLICE_OUT)/place.odb $(SLICE_SETUP) flow/tlb_slice/ct
 $(SLICE_OUT)/route.inputs: $(SLICE_OUT)/cts.odb $(SLICE_SETUP) flow/tlb_slice/route.tcl $(SLICE_TIMED_SDC_FILES) FORCE
 	$(content_stamp)
 
-$(SLICE_OUT)/final.inputs: $(SLICE_OUT)/route.odb $(SLICE_SETUP) flow/tlb_slice/final.tcl FORCE
+$(SLICE_OUT)/eco.inputs: $(SLICE_OUT)/route.odb $(SLICE_SETUP) flow/tlb_slice/eco.tcl $(SLICE_TIMED_SDC_FILES) FORCE
+	$(content_stamp)
+
+$(SLICE_OUT)/final.inputs: $(SLICE_OUT)/eco.odb $(SLICE_SETUP) flow/tlb_slice/final.tcl FORCE
 	$(content_stamp)
 
 $(SLICE_OUT)/views.inputs: $(SLICE_OUT)/final.odb $(SLICE_OUT)/final.spef $(SLICE_SETUP) flow/tlb_slice/views.tcl \
@@ -79,7 +82,11 @@ $(TOP_OUT)/route.inputs: $(TOP_OUT)/cts.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flo
 		$(TOP_TIMED_SDC_FILES) FORCE
 	$(content_stamp)
 
-$(TOP_OUT)/final.inputs: $(TOP_OUT)/route.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/final.tcl FORCE
+$(TOP_OUT)/eco.inputs: $(TOP_OUT)/route.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/eco.tcl \
+		$(TOP_TIMED_SDC_FILES) FORCE
+	$(content_stamp)
+
+$(TOP_OUT)/final.inputs: $(TOP_OUT)/eco.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/final.tcl FORCE
 	$(content_stamp)
 
 $(SLICE_OUT)/picture.inputs: $(SLICE_OUT)/place.def flow/common/picture.tcl FORCE

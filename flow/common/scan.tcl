@@ -206,3 +206,26 @@ proc buffer_fanout_tree {net_name buffer_master max_fanout prefix} {
     }
     puts "fanout tree: $net_name got $buffers buffers in $stage stages"
 }
+
+# Takes out the buffers that repair put behind a port and builds the port's tree anew by place, for a net
+# whose case analysis hides its slew from repair.
+proc rebuild_fanout_tree {port buffer_master max_fanout prefix} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $port] getNet]
+    set buffers {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[$load isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend buffers [$inst getName]
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {[llength $buffers]} {
+        remove_buffers $buffers
+    }
+    buffer_fanout_tree [$root getName] $buffer_master $max_fanout $prefix
+}

@@ -108,6 +108,12 @@ foreach sram $srams {
 detailed_placement
 estimate_parasitics -placement
 
+# TEST ENABLE
+# The test enable reaches every clock gate and their copies. Held by case analysis in each mode it shows no
+# slew to repair, so it gets a buffer tree by place, as scan_en does.
+rebuild_fanout_tree test_mode $scan_enable_buffer $scan_enable_fanout test_enable
+detailed_placement
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the registers, which the constraints find once the tree is
 # built; they are read again for that.
@@ -122,8 +128,9 @@ report_clock_latency -digits 1
 
 # REPAIR
 set cells_before_repair [llength [$block getInsts]]
-repair_design
+repair_design -case_ports
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+recover_lvt $lvt_recovery_margin
 detailed_placement
 check_placement
 

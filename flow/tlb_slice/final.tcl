@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_libraries slow
-read_db $flow_build/$level/route.odb
+read_db $flow_build/$level/eco.odb
 set_layer_settings $top_signal_layer
 
 # FINAL DATABASE

@@ -16,8 +16,9 @@ global_route_overflow -congestion_report_file $flow_build/$level/route.congestio
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+repair_design -case_ports
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+recover_lvt $lvt_recovery_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -25,6 +26,11 @@ check_placement
 
 # Detailed routing starts only from a global route without overflow and with setup nearly met.
 set overflow [global_route_overflow -congestion_report_file $flow_build/$level/route.congestion.rpt -allow_congestion]
+# A few gcells over capacity after the repairs clear with more rounds of the router.
+if {$overflow > 0} {
+    set overflow [global_route_overflow -congestion_report_file $flow_build/$level/route.congestion.rpt -allow_congestion \
+        -congestion_iterations 200]
+}
 estimate_parasitics -global_routing
 set worst_setup [tcl::mathfunc::min {*}[lmap {name value} [scene_figures] {
     if {![string match *_setup_ps $name]} continue
