@@ -7,18 +7,20 @@ LAYOUT_VIEWER ?= openroad
 # One session of the router on a flow script: pnr_run(script, log, threads, extra environment)
 pnr_run = FLOW_THREADS=$(3) $(4) $(PNR) -exit $(1) > $(2) 2>&1 || (grep -E "ERROR|Error" $(2) | tail -5; tail -5 $(2); exit 1)
 
-.PHONY: slice-floorplan slice-place slice-cts slice-route slice-final slice-views top-floorplan top-place top-cts \
-	top-route top-final pictures
+.PHONY: slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-views top-floorplan top-place \
+	top-cts top-route top-eco top-final pictures
 slice-floorplan: $(SLICE_OUT)/floorplan.odb
 slice-place: $(SLICE_OUT)/place.odb $(SLICE_OUT)/place.func.figures $(SLICE_OUT)/place.bist.figures
 slice-cts: $(SLICE_OUT)/cts.odb
 slice-route: $(SLICE_OUT)/route.odb
+slice-eco: $(SLICE_OUT)/eco.odb
 slice-final: $(SLICE_OUT)/final.odb $(SLICE_VIEW_FILES) $(SLICE_OUT)/final.gds
 slice-views: $(SLICE_VIEW_FILES)
 top-floorplan: $(TOP_OUT)/floorplan.odb
 top-place: $(TOP_OUT)/place.odb $(TOP_OUT)/place.func.figures $(TOP_OUT)/place.bist.figures
 top-cts: $(TOP_OUT)/cts.odb
 top-route: $(TOP_OUT)/route.odb
+top-eco: $(TOP_OUT)/eco.odb
 top-final: $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds
 pictures: $(IMAGES)
 
@@ -39,6 +41,9 @@ $(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/cts.inputs
 
 $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/route.inputs
 	$(call pnr_run,flow/$*/route.tcl,$(FLOW_BUILD)/$*/route.log,$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/eco.inputs
+	$(call pnr_run,flow/$*/eco.tcl,$(FLOW_BUILD)/$*/eco.log,$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.inputs
 	$(call pnr_run,flow/$*/final.tcl,$(FLOW_BUILD)/$*/final.log,$(ROUTE_THREADS))
