@@ -14,8 +14,8 @@ include $(wildcard tb/tb.mk tb/netlist.mk formal/formal.mk flow/flow.mk signoff/
 SIGNOFF ?= signoff
 LEVELS := tlb_slice kindersley_tlb
 
-# Mutants join these checks once the testbench passes on both levels.
-DESIGN_BENCH_CHECKS ?= lock,design,bench
+DESIGN_BENCH_CHECKS ?= lock,design,bench,mutants
+DESIGN_BENCH_CORES ?= 7
 
 # The slice's early run reads its placed layout where the flow has made one, else its netlist.
 SLICE_PLACED_DEF ?= $(BUILD)/flow/tlb_slice/place.def
@@ -28,10 +28,18 @@ equiv: equiv-slice
 lock:
 	$(SIGNOFF) lock
 
+# Both levels side by side, each with its own log, since the mutants take most of CI's time.
 design-bench:
+	mkdir -p $(BUILD)/signoff
 	status=0; \
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only $(DESIGN_BENCH_CHECKS) || status=1; \
+	    ( $(SIGNOFF) run signoff/$$level.toml --only $(DESIGN_BENCH_CHECKS) -j $(DESIGN_BENCH_CORES) > $(BUILD)/signoff/$$level.design_bench.log 2>&1; \
+	      echo $$? > $(BUILD)/signoff/$$level.design_bench.rc ) & \
+	done; \
+	wait; \
+	for level in $(LEVELS); do \
+	    cat $(BUILD)/signoff/$$level.design_bench.log; \
+	    test "$$(cat $(BUILD)/signoff/$$level.design_bench.rc)" = 0 || status=1; \
 	done; \
 	exit $$status
 
@@ -44,13 +52,15 @@ early: $(TOP_NETLIST)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after an earlier one failed, so that one run shows every failure.
-CI_STEPS := design-bench slice-place equiv early check-floorplan-slice check-floorplan-bad
+CI_STEPS := model-test cases design-bench slice-place equiv early check-floorplan-slice check-floorplan-bad
 
 .PHONY: ci
 ci:
-	status=0; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    $(MAKE) --no-print-directory $$step || { echo "=== $$step failed"; status=1; }; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else echo "=== $$step failed"; failed=$$((failed + 1)); fi; \
 	done; \
-	exit $$status
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed = 0
