@@ -44,9 +44,17 @@ source $platform_dir/openRoad/make_tracks.tcl
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, $die_rows rows"
 
 # SLICE PLACEMENT
-# The channel is rounded down to whole sites, so no channel is wider than the 12 um allowed.
-set channel [expr {floor($slice_channel / $site_width + 1e-9) * $site_width}]
-set west_x [expr {round($side_margin / $site_width) * $site_width}]
+# Slices stand on a grid of whole sites and whole M5 tracks, so that their M5 pins fall on the top's tracks.
+# The step between slices is rounded down to that grid, so no channel is wider than the 12 um allowed.
+set m5_pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+set site_dbu [expr {round($site_width * $dbu)}]
+set grid_dbu $site_dbu
+while {$grid_dbu % $m5_pitch} {
+    incr grid_dbu $site_dbu
+}
+set grid [expr {$grid_dbu / double($dbu)}]
+set channel [expr {floor(($slice_width + $slice_channel) / $grid + 1e-9) * $grid - $slice_width}]
+set west_x [expr {round($side_margin / $grid) * $grid}]
 set south_y [expr {$strip_rows * $row_height}]
 set north_y [expr {($strip_rows + $slice_rows + $spine_rows) * $row_height}]
 set halo [expr {round($slice_halo * $dbu)}]

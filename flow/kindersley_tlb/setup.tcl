@@ -19,13 +19,18 @@ set block_liberty(fast) $flow_build/$slice_master/${slice_master}_fast.lib
 # From south to north: the port strip, the south row, the spine, the north row and a margin.
 # Every band is an even number of rows, so both rows of slices sit on the same rail parity.
 set strip_rows 74
-set spine_rows 112
+set spine_rows 134
 set north_rows 16
 set side_margin 6.0
 set slice_channel 12.0
 set slice_halo 0.54
 set core_margin_rows 4
 set core_margin_sites 20
+
+# LAYERS
+# The trunk runs along the spine on M6, which has the least resistance of the horizontal layers, and leaves
+# M4 to the lanes.
+set min_clock_layer M5
 
 # PINS
 set south_pin_layer M5
@@ -59,4 +64,4 @@ set synchronizer_first_stages {*sync*stage1*}
 # From the clock tree on, every mode is timed at the slow and the fast corner.
 set timed_modes {func bist shift}
 set setup_margin 5
-set hold_margin 8
+set hold_margin 4

@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_libraries slow
+read_libraries fast
+read_db $flow_build/$level/place.odb
+set_layer_settings $top_signal_layer
+# Clock wires are estimated on M5, where the trunk is routed, not by the platform's signal average.
+set_wire_rc -clock -layer M5
+read_modes $level $timed_modes
+estimate_parasitics -placement
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK TREE
+# The slices' clock pins are sinks whose latency the slice views give, so the trunk puts them ahead of the
+# top's own registers by the slices' inner tree. Copies of a clock gate stand next to their registers, as in
+# the slice, so that enables from the ports reach a gate whose clock is not far ahead of the registers.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -clone_clock_gates -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 15 \
+    -sink_clustering_size 24 -max_slew 60
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TEST ENABLE
+# The test enable reaches every clock gate and their copies. Held by case analysis in each mode it shows no
+# slew to repair, so it gets a buffer tree by place, as scan_en does.
+rebuild_fanout_tree test_mode $scan_enable_buffer $scan_enable_fanout test_enable
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+set ::clock_tree_built 1
+foreach mode $timed_modes {
+    read_sdc -mode $mode $constraint_dir/${level}_$mode.sdc
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1
+
+# REPAIR
+set cells_before_repair [llength [$block getInsts]]
+repair_design -case_ports
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+recover_lvt $lvt_recovery_margin
+detailed_placement
+check_placement
+
+save_stage $level cts
+estimate_parasitics -placement
+write_stage_figures $level cts [concat [scene_figures] [list \
+    repair_cells [expr {[llength [$block getInsts]] - $cells_before_repair}] hold_buffers [hold_buffer_count]]]

@@ -1,0 +1,44 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_libraries slow
+read_db $flow_build/$level/route.odb
+set_layer_settings $top_signal_layer
+set cells_before [llength [[ord::get_db_block] getInsts]]
+set hold_before [hold_buffer_count]
+
+# SLEW AND LOAD
+# The mode pins are held by case analysis in every mode, which hides the slew of the nets behind them from
+# repair, but not from the Liberty limits. Slew and load are therefore repaired first at the slow corner under
+# the functional constraints with the mode pins set free. Fillers make way for the new cells.
+read_sdc $constraint_dir/${level}_func.sdc
+unset_case_analysis [get_ports {test_mode scan_en mbist_mode scan_in*}]
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+remove_fillers
+global_route -start_incremental
+repair_design
+
+# TIMING
+# Every mode is timed again at both corners, and what hold and setup lost to the extracted wires is mended.
+# Hold is mended only to 2 ps, since the route already carries the flow's margin.
+read_libraries fast
+set ::clock_tree_built 1
+read_modes $level $timed_modes
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 2
+detailed_placement
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ROUTE
+detailed_route -output_drc $flow_build/$level/eco.drc.rpt -verbose 1
+check_antennas -report_file $flow_build/$level/eco.antenna.rpt
+
+save_stage $level eco
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_stage_figures $level eco [concat [scene_figures] [list drc [detailed_route_violations $flow_build/$level/eco.drc.rpt] \
+    eco_cells [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] \
+    eco_hold_buffers [expr {[hold_buffer_count] - $hold_before}] hold_buffers [hold_buffer_count]]]

@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_libraries slow
+read_libraries fast
+read_db $flow_build/$level/cts.odb
+set_layer_settings $top_signal_layer
+set ::clock_tree_built 1
+read_modes $level $timed_modes
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# A twentieth of each layer's tracks is kept back for the detailed route. The spine, where the lanes and the
+# hold buffers of the port registers meet the middle channel, overflowed with a tenth.
+set_global_routing_layer_adjustment $min_signal_layer-$top_signal_layer 0.05
+global_route_overflow -congestion_report_file $flow_build/$level/route.congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+
+# REPAIR ON GLOBAL ROUTES
+repair_design -case_ports
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+recover_lvt $lvt_recovery_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# Detailed routing starts only from a global route without overflow and with setup nearly met.
+set overflow [global_route_overflow -congestion_report_file $flow_build/$level/route.congestion.rpt -allow_congestion]
+# A few gcells over capacity after the repairs clear with more rounds of the router.
+if {$overflow > 0} {
+    set overflow [global_route_overflow -congestion_report_file $flow_build/$level/route.congestion.rpt -allow_congestion \
+        -congestion_iterations 200]
+}
+estimate_parasitics -global_routing
+set worst_setup [tcl::mathfunc::min {*}[lmap {name value} [scene_figures] {
+    if {![string match *_setup_ps $name]} continue
+    set value
+}]]
+save_stage $level groute
+write_stage_figures $level groute [concat [scene_figures] [list overflow $overflow hold_buffers [hold_buffer_count]]]
+if {$overflow > 0} {
+    error "route: the global route overflows by $overflow; detailed routing not started"
+}
+# On this kit setup has come out 20 to 45 ps better after the detailed route than at global route, and the
+# top, whose late wires cross the whole spine, is let through with a miss of up to 50 ps.
+if {$worst_setup < -50} {
+    error "route: setup misses by [expr {-$worst_setup}] ps at global route; detailed routing not started"
+}
+
+# FILL
+# Fillers go in ahead of the detailed route, so the router sees their rails and nothing is placed under wires.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# DETAILED ROUTE
+detailed_route -output_drc $flow_build/$level/route.drc.rpt -verbose 1
+check_antennas -report_file $flow_build/$level/route.antenna.rpt
+
+# The database is written ahead of the extraction, which drops the router's patches.
+save_stage $level route
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_stage_figures $level route [concat [scene_figures] [list overflow $overflow \
+    drc [detailed_route_violations $flow_build/$level/route.drc.rpt] hold_buffers [hold_buffer_count]]]
