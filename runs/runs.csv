@@ -14,3 +14,17 @@ place-008,2026-12-22,c621988,kindersley_tlb,place,-41.0,-523.4,-7.9,,,,,,best of
 place-009,2026-12-22,uncommitted,kindersley_tlb,place,0.0,0.0,-7.9,,,,,,SLVT open to placement and repair on the top of place-007: +18.1 with 33% SLVT cells; SLVT in repair_timing alone -51.6
 place-010,2026-12-22,057845b,tlb_slice,place,0.0,0.0,-7.5,0,,3451.9,22794,54.4,clean checkout; slice netlist e9c7218f (20382 cells); +26.1 in func and bist; SLVT 1.7%
 place-010,2026-12-22,057845b,kindersley_tlb,place,0.0,0.0,-7.9,0,,2703.7,16800,78.1,top netlist b0cdeb3f (8648 cells); +10.5 in func and bist; SLVT 2.1%; see place_004.rst
+cts-001,2026-12-23,uncommitted,tlb_slice,cts,24.4,0.0,8.0,,,3655.2,25012,55.5,SRAM clocks 30 ps ahead of their launching registers; sweep of 30/60/80 ps and of tree skew and gate copies; no hold buffer on an SRAM input; see cts_001.rst
+route-001,2026-12-23,uncommitted,tlb_slice,groute,,,-127.7,593,,,,,kit's quarter kept back on every layer: overflow at the spill array's pin edge; shift mode read without its port budgets; see route_001.rst
+route-002,2026-12-23,uncommitted,tlb_slice,route,31.9,0.0,4.9,0,0,,25759,,a tenth and a half kept back; detailed route clean in 6 s
+route-003,2026-12-23,3943ac9,tlb_slice,route,19.9,0.0,7.2,0,0,3784.9,25853,56.1,make slice-final from the slice netlist of 2026-12-23 00:21; sign-off slack passes; 58 slew pins and 40 unbuffered ports; 2894 hold buffers; see eco_001.rst
+route-004,2026-12-23,uncommitted,tlb_slice,eco,14.1,0.0,7.6,0,0,3803.2,27001,56.2,ports buffered at placement; slew at the copies of the clock gates 722 ps (102 pins)
+route-005,2026-12-23,uncommitted,tlb_slice,eco,17.5,0.0,8.1,0,0,3811.9,26237,56.3,test enable tree rebuilt after the tree; 9 slew pins left on one net; 2803 hold buffers
+route-006,2026-12-23,e5460b4,tlb_slice,eco,18.1,0.0,8.1,0,0,3812.4,26243,56.3,ECO repairs slew with the mode pins free: sign-off slack and electrical pass every item; 2808 hold buffers (94 from the ECO)
+top-001,2026-12-23,uncommitted,kindersley_tlb,cts,-79.6,-957.1,8.0,,,3608.4,22820,78.6,root gates where the placer put them (ICGx1); gating check of g_root[7] from slice busy; registers at 600 ps; see top_001.rst
+top-002,2026-12-23,uncommitted,kindersley_tlb,route,,,,,,,,,detailed route stopped: 4144 slice pins off the M5 track grid (DRT-0073)
+top-003,2026-12-23,uncommitted,kindersley_tlb,groute,-19.3,-201.1,-0.8,247,,4822.7,35886,79.1,root gates fixed beside the clock pins; spine overflow; 9225 hold buffers; SLVT 22.5%
+top-004,2026-12-23,uncommitted,kindersley_tlb,groute,27.3,0.0,6.9,46,,,,,slices on the 0.432 um grid; SLVT 25.6%
+top-005,2026-12-23,uncommitted,kindersley_tlb,groute,-52.4,,5.4,11,,,,,delay cells in repair: used as setup repeaters; rejected
+top-006,2026-12-23,uncommitted,kindersley_tlb,groute,-41.8,-1122.2,-3.6,70,,4802.3,34781,79.1,LVT recovery after each repair; gate copies at the top; test enable tree
+top-007,2026-12-23,4383c19,kindersley_tlb,eco,5.7,0.0,7.2,0,0,4612.5,33628,77.5,36 um spine; clock on M5 to M7; -43.6 at global route; routed clean; ECO 950 hold buffers; sign-off slack and electrical pass; 7083 hold buffers
