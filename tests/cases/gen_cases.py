@@ -322,7 +322,7 @@ def random_pool(picker):
 
 
 # DIRECTED SCRIPTS
-def script_miss_fill(picker, table):
+def script_miss_fill(picker, table, extra):
     s = Script("miss_fill", m.Tlb(table))
     s.walker_delay(24)
 
@@ -478,11 +478,75 @@ def script_miss_fill(picker, table):
     s.lookup(after, 0, EXPECT_HIT)
     s.write(m.REG_FILL_DROP_COUNT, 0x1234)
     s.read(m.REG_FILL_DROP_COUNT)
+    bank_positions(s, extra)
+    victim_ways(s, extra)
     s.end()
     return s
 
 
-def script_invalidate(picker, table):
+def in_slice(slice_index, ctx):
+    return lambda vpn: m.slice_of(vpn, ctx) == slice_index
+
+
+def spill_neighbours(picker, slice_index, ctx, count):
+    # Flipping the low vpn bits keeps the region, so the pages share a spill row but not a main row.
+    first = picker.pick(ctx, m.SIZE_4K, where=in_slice(slice_index, ctx))
+    pages = [first] + [picker.add(ctx, first.vpn ^ flip, m.SIZE_4K) for flip in (0x1, 0x2, 0x4)[:count - 1]]
+    assert len({main_location(page.ctx, page.vpn, 0) for page in pages}) == count
+    return pages
+
+
+def bank_positions(s, picker):
+    # Every size at every bank base of every slice, each from its own main row and hit from every
+    # port, so that each lane's fold is used for each bank a size can land in.
+    ctx = 0x38
+    used = set()
+    s.invalidate(m.INV_ALL)
+    s.check_misses(None)
+    for slice_index in range(m.SLICES):
+        for base in range(m.BANKS):
+            for size in (m.SIZE_4K, m.SIZE_64K, m.SIZE_2M):
+                def where(vpn, slice_index=slice_index, base=base, size=size):
+                    return (m.slice_of(vpn, ctx) == slice_index and m.bank_base_of(vpn) == base
+                            and main_location(ctx, vpn, size) not in used)
+                page = picker.pick(ctx, size, where=where)
+                used.add(main_location(ctx, page.vpn, size))
+                s.lookup(page, m.PAGE_BYTES[size] - 4096, EXPECT_MISS)
+                for port in range(m.PORTS):
+                    offset = (port * 5 + 3) * 4096 % m.PAGE_BYTES[size]
+                    hit = s.lookup(page, offset, EXPECT_HIT, port=port)
+                    assert hit.location == m.Location("main", (base + size) % m.BANKS, m.row_of(page.vpn, ctx, size))
+    s.check_misses(m.SLICES * m.BANKS * 3)
+
+
+def victim_ways(s, picker):
+    # In every slice four victims go to one spill row. The first two take the empty ways and the
+    # next two replace one way each, whatever the toggle, so the last two are found and the first is not.
+    for slice_index in range(m.SLICES):
+        owners = spill_neighbours(picker, slice_index, 0x39, 4)
+        evictors = [pick_sharing(picker, page, (0x3A, 0x3B), m.SIZE_4K, other_region=True, spill_apart=True) for page in owners]
+        s.invalidate(m.INV_ALL)
+        s.check_misses(None)
+        for page, evictor in zip(owners, evictors):
+            s.lookup(page, 0, EXPECT_MISS)
+            s.lookup(evictor, 0, EXPECT_MISS)
+        for page in owners[2:]:
+            assert s.lookup(page, 0, EXPECT_HIT).location.array == "spill"
+
+        # A dropped fill of a page held in the spill array changes nothing, also for the lookups after it.
+        s.fill_inject(owners[3], slot=7)
+        s.wait(20)
+        s.read(m.REG_FILL_DROP_COUNT)
+        for port in range(3):
+            s.lookup_async(owners[3], 0, port=port)
+        s.wait_idle()
+        for page in owners[2:]:
+            assert s.lookup(page, 0, EXPECT_HIT).location.array == "spill"
+        s.lookup(owners[0], 0, EXPECT_MISS)
+        s.check_misses(9)
+
+
+def script_invalidate(picker, table, extra):
     s = Script("invalidate", m.Tlb(table))
     s.walker_delay(20)
 
@@ -622,11 +686,45 @@ def script_invalidate(picker, table):
     s.wait_idle()
     s.lookup(near, 0, EXPECT_MISS)
     s.lookup(other_context, 0, EXPECT_HIT)
+    every_slot_marked(s, extra)
     s.end()
     return s
 
 
-def script_parity(picker, table):
+def every_slot_marked(s, picker):
+    # Every queue slot of every slice holds a miss when the invalidate marks it. The marked fills
+    # answer with the old translation and write nothing, so each page misses again after inv_done.
+    depth = 16
+    for op, ctx in ((m.INV_CTX, 0x30), (m.INV_ADDR, 0x31), (m.INV_ALL, 0x32)):
+        regions = {}
+        pages = []
+        s.check_misses(None)
+        for slice_index in range(m.SLICES):
+            first = picker.pick(ctx, m.SIZE_4K, where=in_slice(slice_index, ctx))
+            regions[slice_index] = first
+            pages.append(first)
+            pages += [picker.pick(ctx, m.SIZE_4K, region=m.region_of(first.vpn)) for _ in range(depth - 1)]
+        s.hold()
+        for index, page in enumerate(pages):
+            s.lookup_async(page, 0, port=index % m.PORTS)
+        s.wait(400)
+        for page in pages:
+            s.remap(page)
+        if op == m.INV_ADDR:
+            for first in regions.values():
+                s.invalidate(op, ctx, first.va(0x1000 * 77))
+        else:
+            s.invalidate(op, ctx, 0)
+        s.release()
+        s.wait_idle()
+        s.check_misses(None)
+        for index, page in enumerate(pages):
+            s.lookup_async(page, 0, port=(index + 1) % m.PORTS)
+        s.wait_idle()
+        s.check_misses(len(pages))
+
+
+def script_parity(picker, table, extra):
     s = Script("parity", m.Tlb(table))
     s.walker_delay(20)
 
@@ -696,8 +794,55 @@ def script_parity(picker, table):
         s.lookup(neighbour, 0, EXPECT_MISS)
         s.lookup(bad, 0, EXPECT_HIT)
         s.read(m.REG_PARITY_COUNT)
+    errors_in_every_slice(s, extra)
     s.end()
     return s
+
+
+def errors_in_every_slice(s, picker):
+    for slice_index in range(m.SLICES):
+        ctx = 0x3C
+        s.invalidate(m.INV_ALL)
+
+        # main entry
+        page = picker.pick(ctx, m.SIZE_4K, where=in_slice(slice_index, ctx))
+        s.write(m.REG_ERR_INJECT, 1 | (slice_index << 4))
+        s.lookup(page, 0, EXPECT_MISS)
+        s.read(m.REG_ERR_INJECT)
+        assert s.lookup(page, 0, EXPECT_MISS).parity_error
+        s.read(m.REG_PARITY_COUNT)
+        s.lookup(page, 0, EXPECT_HIT)
+
+        # spill victim
+        kept = picker.pick(ctx, m.SIZE_4K, where=in_slice(slice_index, ctx))
+        evictor = same_region_sharing(picker, kept)
+        s.lookup(kept, 0, EXPECT_MISS)
+        s.write(m.REG_ERR_INJECT, 3 | (slice_index << 4))
+        s.lookup(evictor, 0, EXPECT_MISS)
+        s.read(m.REG_ERR_INJECT)
+        assert s.lookup(kept, 0, EXPECT_MISS).parity_error
+        s.read(m.REG_PARITY_COUNT)
+        s.lookup(evictor, 0, EXPECT_HIT)
+        s.lookup(kept, 0, EXPECT_HIT)
+
+        # A corrupt spill way takes the next victim although the other way is empty.
+        owners = spill_neighbours(picker, slice_index, ctx, 3)
+        evictors = [pick_sharing(picker, owner, (0x3D, 0x3F), m.SIZE_4K, other_region=True, spill_apart=True) for owner in owners]
+        for owner in owners:
+            s.lookup(owner, 0, EXPECT_MISS)
+        s.write(m.REG_ERR_INJECT, 3 | (slice_index << 4))
+        s.lookup(evictors[0], 0, EXPECT_MISS)
+        s.read(m.REG_ERR_INJECT)
+        s.lookup(evictors[1], 0, EXPECT_MISS)
+        s.lookup(evictors[2], 0, EXPECT_MISS)
+        for owner in owners[1:]:
+            assert s.lookup(owner, 0, EXPECT_HIT).location.array == "spill"
+        s.read(m.REG_PARITY_COUNT)
+
+        # a fill for a slot with no miss
+        s.fill_inject(page, slot=5 + slice_index)
+        s.wait(20)
+        s.read(m.REG_FILL_DROP_COUNT)
 
 
 def script_registers(picker, table):
@@ -790,8 +935,11 @@ def generate(out):
             groups[page.key] = GROUP_WORKING
     for page in random_pool(picker):
         groups[page.key] = GROUP_RANDOM
-    scripts = [script_miss_fill(picker, table), script_invalidate(picker, table), script_parity(picker, table),
-               script_registers(picker, table)]
+    # Later sections draw from their own generator, so the pages of the earlier ones stay as they were.
+    extra = PagePicker(random.Random(20261217), table)
+    extra.added = picker.added
+    scripts = [script_miss_fill(picker, table, extra), script_invalidate(picker, table, extra),
+               script_parity(picker, table, extra), script_registers(picker, table)]
     for key in table.pages:
         groups.setdefault(key, GROUP_DIRECTED)
     if len(table.pages) > PAGE_LINES:
