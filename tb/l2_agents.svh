@@ -18,6 +18,7 @@
   int rsp_ready_percent [4];
   int rsp_stall [4];
   int rsp_stall_permille;                    // chance per cycle that a port starts a long stall
+  longint port_wait_cycles [4];              // cycles a presented request was not taken
 
   // MISSES AND FILLS
   longint miss_count;
@@ -45,6 +46,8 @@
   longint fill_total;
   int fill_wait;                             // cycles the presented fill has waited for fill_ready
   int fill_wait_limit;                       // 0 leaves the wait unchecked
+  bit miss_record;
+  int miss_slices [$];                       // slice of each miss taken while miss_record is set
 
   // INVALIDATES
   invalidate_t inv_queue [$];
@@ -254,6 +257,8 @@
         outstanding[key] = request;
         last_key[p] = key;
         accepted_count++;
+      end else if (lk_req_valid[p]) begin
+        port_wait_cycles[p]++;
       end
       if (!lk_req_valid[p] || taken) begin
         if (port_queue[p].size() != 0 && !random_percent(port_gap[p])) begin
@@ -342,6 +347,9 @@
       vpn = s_miss_data[52:16];
       miss_total++;
       miss_count++;
+      if (miss_record) begin
+        miss_slices.push_back(int'(s_miss_data[7:5]));
+      end
       last_miss_ctx = ctx;
       last_miss_vpn = vpn;
       if (s_miss_data[63:53] != '0) begin

@@ -31,6 +31,8 @@
     fill_total = 0;
     fill_wait = 0;
     fill_wait_limit = 0;
+    miss_record = 1'b0;
+    miss_slices.delete();
     inv_open = 1'b0;
     inv_accepted_at = 0;
     inv_done_total = 0;
@@ -61,6 +63,7 @@
       port_sequence[p] = '0;
       rsp_ready_percent[p] = 100;
       rsp_stall[p] = 0;
+      port_wait_cycles[p] = 0;
       rsp_waiting_data[p] = '0;
       s_lk_rsp_data[p] = '0;
       last_key[p] = -1;
@@ -280,6 +283,114 @@
       fail($sformatf("hit latency %0d cycles, at most 11 allowed", latency_max));
     end
     stream_to_one_slice();
+    warm_pages(6);
+    one_port_streams();
+    credits_at_the_edge();
+  endtask
+
+  // Looks up the first pages of every slice's working set, whether or not they are held already.
+  task automatic warm_pages(int pages);
+    @(negedge clk);
+    for (int s = 0; s < 8; s++) begin
+      for (int j = 0; j < pages; j++) begin
+        port_queue[(s + j) % 4].push_back(working_lookup(s, j));
+      end
+    end
+    wait_for("idle", 5000);
+  endtask
+
+  // Pages of one context that the page table does not hold, so their fills are faults and are never
+  // written. Each lies in its own 2 MB region.
+  task automatic strangers(logic [7:0] ctx, int count, output logic [36:0] vpn [8][$]);
+    logic [36:0] candidate;
+    candidate = 37'h0_5A5A_0000;
+    foreach (vpn[s]) begin
+      vpn[s].delete();
+    end
+    for (int found = 0; found < 8 * count; candidate = candidate + 37'h200) begin
+      logic [2:0] s;
+      s = slice_for(ctx, candidate);
+      if (vpn[s].size() < count && find_page(ctx, candidate | 37'(found % 512)) < 0) begin
+        vpn[s].push_back(candidate | 37'(found % 512));
+        found++;
+      end
+    end
+  endtask
+
+  // One port sending hits to one slice every cycle needs five credits of the slice's queue, so the
+  // port never waits and the stream is answered at one response a cycle.
+  task automatic one_port_streams();
+    for (int s = 0; s < 8; s++) begin
+      int p;
+      longint start;
+      longint waits;
+      p = (s + 1) % 4;
+      @(negedge clk);
+      start = cycle;
+      waits = port_wait_cycles[p];
+      for (int k = 0; k < 48; k++) begin
+        port_queue[p].push_back(working_lookup(s, k % 4));
+      end
+      wait_answered(p);
+      if (port_wait_cycles[p] != waits || cycle - start > 48 + 14) begin
+        fail($sformatf("48 hits from port %0d to slice %0d waited %0d cycles at the port and took %0d cycles",
+                       p, s, port_wait_cycles[p] - waits, cycle - start));
+      end
+    end
+  endtask
+
+  // With n free queue entries in a slice, n requests to it in one cycle are all passed on in that
+  // cycle and leave one a cycle, so the last is answered n - 1 cycles after a lone hit would be.
+  // In the second and third forms a hit taken 4 or 5 cycles ahead returns its credit as the n are
+  // passed on, and one more request in the next cycle uses that credit at once.
+  task automatic credits_at_the_edge();
+    logic [36:0] held [8][$];
+    strangers(8'h7B, SLICE_QUEUE_DEPTH, held);
+    configure(100, 100, 8, 8, 1'b0, 0);
+    for (int s = 0; s < 8; s++) begin
+      for (int free = 1; free <= 4; free++) begin
+        for (int lead = 3; lead <= 5; lead++) begin
+          longint misses_before;
+          longint start;
+          int holding;
+          holding = SLICE_QUEUE_DEPTH - free - (lead > 3 ? 1 : 0);
+          @(negedge clk);
+          walker_hold = 1'b1;
+          misses_before = miss_total;
+          for (int j = 0; j < holding; j++) begin
+            port_queue[j % 4].push_back({8'h7B, held[s][j], 12'h0});
+          end
+          start = cycle;
+          while (miss_total - misses_before < holding && cycle - start < 2000) begin
+            @(negedge clk);
+          end
+          wait_cycles(8);
+          latency_max = 0;
+          latency_min = FOREVER;
+          if (lead > 3) begin
+            port_queue[3].push_back(working_lookup(s, 4));
+            wait_cycles(lead);
+          end
+          for (int p = 0; p < free; p++) begin
+            port_queue[p].push_back(working_lookup(s, p));
+          end
+          if (lead > 3) begin
+            port_queue[0].push_back(working_lookup(s, 5));
+          end
+          for (int p = 0; p < 4; p++) begin
+            if (p < free || (p == 3 && lead > 3)) begin
+              wait_answered(p);
+            end
+          end
+          if (latency_max > 8 + free) begin
+            fail($sformatf("slice %0d with %0d free queue entries%s: hits took up to %0d cycles, at most %0d expected", s, free,
+                           lead > 3 ? $sformatf(" and a credit returning %0d cycles on", lead) : "", latency_max, 8 + free));
+          end
+          walker_hold = 1'b0;
+          wait_for("idle", 5000);
+        end
+      end
+    end
   endtask
 
   // A stream of hits to one slice keeps neither an invalidate nor a fill of that slice waiting.
@@ -318,6 +429,47 @@
     configure(100, 100, 16, 16, 1'b0, 0);
     run_script({"tests/cases/script_", name, ".hex"});
     settle(name);
+  endtask
+
+  // Misses waiting in every slice while the walker holds miss_ready low leave in round robin, so
+  // until the slices run dry no slice is more than one miss ahead of another.
+  task automatic miss_port_rotation();
+    logic [36:0] missing [8][$];
+    int sent [8];
+    int most;
+    int least;
+    strangers(8'h7C, 6, missing);
+    configure(100, 0, 8, 8, 1'b0, 0);
+    for (int j = 0; j < 6; j++) begin
+      for (int s = 0; s < 8; s++) begin
+        port_queue[(s + j) % 4].push_back({8'h7C, missing[s][j], 12'h0});
+      end
+    end
+    wait_cycles(300);
+    miss_slices.delete();
+    miss_record = 1'b1;
+    miss_ready_percent = 100;
+    wait_for("idle", 5000);
+    miss_record = 1'b0;
+    if (miss_slices.size() != 48) begin
+      fail($sformatf("%0d misses for 48 lookups of new pages", miss_slices.size()));
+    end
+    foreach (sent[s]) begin
+      sent[s] = 0;
+    end
+    for (int i = 0; i < 40 && i < miss_slices.size(); i++) begin
+      sent[miss_slices[i]]++;
+      most = 0;
+      least = 48;
+      foreach (sent[s]) begin
+        most = (sent[s] > most) ? sent[s] : most;
+        least = (sent[s] < least) ? sent[s] : least;
+      end
+      if (most - least > 2) begin
+        fail($sformatf("miss %0d: slices have sent %p misses, not in round robin", i, sent));
+        break;
+      end
+    end
   endtask
 
   // RANDOM TRAFFIC
@@ -639,6 +791,10 @@
       end
     end
 
+    reset_near_invalidates();
+    reset_near_held_responses();
+    reset_in_bist();
+
     // each slice served after the last release
     wait_cycles(100);
     one_request_per_slice();
@@ -647,19 +803,110 @@
     end
   endtask
 
+  // A core reset on each of the cycles after an invalidate is taken ends it while it is broadcast,
+  // marked and walked. No inv_done may follow for it.
+  task automatic reset_near_invalidates();
+    configure(100, 100, 8, 8, 1'b0, 0);
+    for (int gap = 0; gap < 14; gap++) begin
+      longint start;
+      one_request_per_slice();
+      @(negedge clk);
+      inv_queue.push_back({gap[0] ? INV_CTX : INV_ADDR, working_ctx[gap % 8][0], working_vpn[gap % 8][0]});
+      start = cycle;
+      while (!inv_open && cycle - start < 100) begin
+        @(negedge clk);
+      end
+      wait_cycles(gap);
+      core_reset_pulse(16);
+      wait_for("init", 1000);
+      wait_cycles(20);
+    end
+    one_request_per_slice();
+  endtask
+
+  // Responses wait in the port output FIFOs while rsp_ready is low, and rsp_ready rises on each
+  // cycle around a core reset. None may leave after the reset has ended them.
+  task automatic reset_near_held_responses();
+    configure(100, 100, 8, 8, 1'b0, 0);
+    for (int offset = -4; offset < 8; offset++) begin
+      @(negedge clk);
+      for (int p = 0; p < 4; p++) begin
+        rsp_ready_percent[p] = 0;
+        for (int j = 0; j < 5; j++) begin
+          port_queue[p].push_back(working_lookup((p + 2 * j) % 8, j));
+        end
+      end
+      wait_cycles(150);
+      fork
+        core_reset_pulse(16);
+        begin
+          wait_cycles(offset + 4);
+          for (int p = 0; p < 4; p++) begin
+            rsp_ready_percent[p] = 100;
+          end
+        end
+      join
+      wait_for("init", 1000);
+      one_request_per_slice();
+    end
+  endtask
+
+  // A core reset ends a BIST run and clears its status, and a whole run follows.
+  task automatic reset_in_bist();
+    enter_mode(1'b1);
+    wait_init_status();
+    reg_write_check(REG_BIST_CTRL, 32'h1);
+    wait_cycles(2500);
+    reg_read_check(REG_STATUS, 32'h4, 32'h4);
+    core_reset_pulse(16);
+    wait_init_status();
+    reg_read_check(REG_BIST_CTRL, 32'h0, 32'hFFFF_FFFF);
+    reg_read_check(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF);
+    reg_read_check(REG_STATUS, 32'h0, 32'h4);
+    bist_whole_run(faulted_slices(), 1'b0);
+    enter_mode(1'b0);
+    wait_for("init", 1000);
+  endtask
+
   // BIST
-  task automatic run_bist();
-    logic [31:0] status;
-    logic [31:0] control;
-    longint start;
-    bit south_only_seen;
-    bit running_seen;
+  // Slices whose SRAM models were given a fault by +sram_fault, read as the models read it.
+  function automatic logic [7:0] faulted_slices();
+    string faults;
+    logic [7:0] slices;
+    slices = '0;
+    if ($value$plusargs("sram_fault=%s", faults)) begin
+      for (int start = 0; start < faults.len(); ) begin
+        int stop;
+        int fields [4];
+        stop = start;
+        while (stop < faults.len() && faults[stop] != ",") begin
+          stop++;
+        end
+        if ($sscanf(faults.substr(start, stop - 1), "%d:%d:%d:%d", fields[0], fields[1], fields[2], fields[3]) != 4
+            || fields[0] < 0 || fields[0] > 7 || fields[1] < 0 || fields[1] > 4 || fields[2] < 0
+            || fields[2] >= (fields[1] == 4 ? 64 : 256) || fields[3] < 0 || fields[3] >= (fields[1] == 4 ? 256 : 128)) begin
+          fail($sformatf("sram_fault entry %s is not SLICE:MACRO:ROW:BIT", faults.substr(start, stop - 1)));
+        end else begin
+          slices[fields[0]] = 1'b1;
+        end
+        start = stop + 1;
+      end
+    end
+    return slices;
+  endfunction
+
+  task automatic enter_mode(bit bist);
     @(negedge clk);
     rst_n = 1'b0;
     wait_cycles(4);
-    mbist_mode = 1'b1;
+    mbist_mode = bist;
     wait_cycles(20);
     rst_n = 1'b1;
+  endtask
+
+  task automatic wait_init_status();
+    logic [31:0] status;
+    longint start;
     start = cycle;
     do begin
       reg_read(REG_STATUS, status);
@@ -668,6 +915,15 @@
         break;
       end
     end while (!status[0]);
+  endtask
+
+  // One whole BIST run from a start, which must fail exactly the slices in failing.
+  task automatic bist_whole_run(logic [7:0] failing, bit try_restart);
+    logic [31:0] status;
+    logic [31:0] control;
+    longint start;
+    bit south_only_seen;
+    bit running_seen;
     reg_write_check(REG_BIST_CTRL, 32'h1);
     start = cycle;
     south_only_seen = 1'b0;
@@ -677,16 +933,21 @@
       if (status[7:4] != 4'h0 && status[3:0] != 4'hF) begin
         fail($sformatf("BIST_STATUS %h: the north row finished before the south row", status));
       end
+      if (status[15:12] != 4'h0 && status[3:0] != 4'hF) begin
+        fail($sformatf("BIST_STATUS %h: a north slice failed before the south row finished", status));
+      end
       if (status[3:0] == 4'hF && status[7:4] == 4'h0 && !south_only_seen) begin
         south_only_seen = 1'b1;
-        reg_write_check(REG_BIST_CTRL, 32'h1);
-        reg_read(REG_BIST_STATUS, status);
-        if (status[3:0] != 4'hF) begin
-          fail($sformatf("a start written during BIST changed BIST_STATUS to %h", status));
+        if (try_restart) begin
+          reg_write_check(REG_BIST_CTRL, 32'h1);
+          reg_read(REG_BIST_STATUS, status);
+          if (status[3:0] != 4'hF) begin
+            fail($sformatf("a start written during BIST changed BIST_STATUS to %h", status));
+          end
         end
       end
-      if (status[15:8] != 8'h0) begin
-        fail($sformatf("BIST_STATUS %h reports a failure", status));
+      if ((status[15:8] & ~failing) != 8'h0) begin
+        fail($sformatf("BIST_STATUS %h reports a failure of a slice whose SRAMs have no fault", status));
       end
       reg_read(REG_BIST_CTRL, control);
       if (!control[0]) begin
@@ -699,8 +960,8 @@
         break;
       end
     end
-    note($sformatf("BIST ran for about %0d core cycles", cycle - start));
-    reg_read_check(REG_BIST_STATUS, 32'h0000_00FF, 32'hFFFF_FFFF);
+    note($sformatf("BIST ran for about %0d core cycles, fail bits %b expected", cycle - start, failing));
+    reg_read_check(REG_BIST_STATUS, {16'h0, failing, 8'hFF}, 32'hFFFF_FFFF);
     reg_read_check(REG_STATUS, 32'h0, 32'h4);
     if (!running_seen) begin
       fail("STATUS bist_running never read 1 during BIST");
@@ -708,6 +969,12 @@
     if (!south_only_seen) begin
       fail("BIST_STATUS never showed the south row done before the north row");
     end
+  endtask
+
+  task automatic run_bist();
+    enter_mode(1'b1);
+    wait_init_status();
+    bist_whole_run(faulted_slices(), 1'b1);
 
     // a new start clears the status, and a core reset ends the run
     reg_write_check(REG_BIST_CTRL, 32'h1);
@@ -715,12 +982,7 @@
     reg_read_check(REG_BIST_CTRL, 32'h1, 32'h1);
 
     // back to func through a core reset
-    @(negedge clk);
-    rst_n = 1'b0;
-    wait_cycles(4);
-    mbist_mode = 1'b0;
-    wait_cycles(20);
-    rst_n = 1'b1;
+    enter_mode(1'b0);
     wait_for("init", 1000);
     reg_read_check(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF);
     configure(100, 100, 8, 8, 1'b0, 0);
@@ -747,7 +1009,10 @@
       "one_port": run_one_port();
       "idle": run_idle();
       "latency": run_latency();
-      "miss_fill": run_directed("miss_fill");
+      "miss_fill": begin
+        run_directed("miss_fill");
+        miss_port_rotation();
+      end
       "invalidate": run_directed("invalidate");
       "parity": run_directed("parity");
       "registers": run_directed("registers");

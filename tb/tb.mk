@@ -7,6 +7,8 @@ TB_DEPENDS = $(TB_RTL) $(TB_SOURCES) $(wildcard tb/*.svh) $(wildcard tests/cases
 TB_RUNS := sustained one_port idle latency miss_fill invalidate parity registers resets bist random:1 random:2
 TB_PERIOD_NS := 0.909
 TB_DEPTHS := 8 16 24
+# Read bits held at 0 in the BIST run, all in the zero field of an entry, so lookups never see them.
+TB_SRAM_FAULTS := 0:1:0:100,2:2:255:86,5:4:31:230,7:4:63:126
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 
@@ -19,16 +21,18 @@ define tb_runs
 	@mkdir -p $(2); status=0; \
 	for run in $(3); do \
 	  args="+test=$${run%%:*}"; \
-	  case $$run in *:*) args="$$args +seed=$${run#*:}";; esac; \
+	  case $$run in *:*) args="$$args +seed=$${run#*:}";; bist) args="$$args +sram_fault=$(TB_SRAM_FAULTS)";; esac; \
+	  start=$$(date +%s%N); \
 	  timeout 300 $(1) $$args +period_ns=$(TB_PERIOD_NS) > $(2)/$$run.log 2>&1; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$(( $${total:-0} + milliseconds )); \
 	  last=$$(grep -v '^- ' $(2)/$$run.log | tail -n 1); \
 	  figures=$$(grep '^FIGURE' $(2)/$$run.log | cut -d' ' -f2- | tr '\n' ' '); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(2)/$$run.log; then \
-	    echo "PASS $$run $$figures"; \
+	    echo "PASS $$run $$figures($$milliseconds ms)"; \
 	  else \
 	    echo "FAIL $$run: $$last (log $(2)/$$run.log)"; status=1; \
 	  fi; \
-	done; exit $$status
+	done; echo "all runs $$total ms"; exit $$status
 endef
 
 # VERILATOR
