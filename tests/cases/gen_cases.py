@@ -103,23 +103,9 @@ def main_location(ctx, vpn, size):
     return m.slice_of(vpn, ctx), m.bank_of(vpn, size), m.row_of(vpn, ctx, size)
 
 
-def parity(value):
-    return bin(value).count("1") & 1
-
-
-def can_share(ctx, location, size):
-    # The slice fold and the bank fold see the same region bits, so the parity of the slice bits
-    # and of the bank base bits together always equals the parity of ctx.
-    slice_index, bank, _ = location
-    return parity(slice_index) ^ parity((bank - size) % m.BANKS) == parity(ctx)
-
-
-def pick_sharing(picker, page, contexts, size=m.SIZE_4K, other_region=False, spill_apart=False, tries=3000000):
+def pick_sharing(picker, page, ctx, size=m.SIZE_4K, other_region=False, spill_apart=False, tries=3000000):
     # Pages of one row are found by search, since a random page shares a given row once in 8192 tries.
     location = main_location(page.ctx, page.vpn, page.span)
-    ctx = next((c for c in contexts if can_share(c, location, size)), None)
-    if ctx is None:
-        raise RuntimeError(f"no context of {contexts} can share {location}")
     for _ in range(tries):
         vpn = picker.candidate(ctx, size)
         if main_location(ctx, vpn, size) != location:
@@ -317,7 +303,7 @@ def random_pool(picker):
     for base in rng.sample(small, 12):
         pool.append(same_region_sharing(picker, base, base.ctx))
     for index, base in enumerate(rng.sample(small, 8)):
-        pool.append(pick_sharing(picker, base, contexts[index % 4:] + contexts[:index % 4], size=rng.choice([0, 1]), other_region=True))
+        pool.append(pick_sharing(picker, base, contexts[index % 4], size=rng.choice([0, 1]), other_region=True))
     return pool
 
 
@@ -379,7 +365,7 @@ def script_miss_fill(picker, table, extra):
 
     # a victim of another region and context goes to its own spill row
     victim = picker.pick(0x03, m.SIZE_64K)
-    intruder = pick_sharing(picker, victim, (0x04, 0x05), m.SIZE_4K, other_region=True, spill_apart=True)
+    intruder = pick_sharing(picker, victim, 0x04, m.SIZE_4K, other_region=True, spill_apart=True)
     s.lookup(victim, 0x2000, EXPECT_MISS)
     s.lookup(intruder, 0, EXPECT_MISS)
     hit = s.lookup(victim, 0x4000, EXPECT_HIT)
@@ -394,7 +380,7 @@ def script_miss_fill(picker, table, extra):
     owners = [picker.pick(0x06, m.SIZE_4K)]
     owners += [picker.add(0x06, owners[0].vpn ^ flip, m.SIZE_4K) for flip in (0x1, 0x2, 0x4)]
     assert len({m.spill_row_of(page.vpn, page.ctx) for page in owners}) == 1
-    evictors = [pick_sharing(picker, page, (0x07, 0x06), m.SIZE_4K, other_region=True, spill_apart=True) for page in owners]
+    evictors = [pick_sharing(picker, page, 0x07, m.SIZE_4K, other_region=True, spill_apart=True) for page in owners]
     for page, evictor in zip(owners[:2], evictors[:2]):
         s.lookup(page, 0, EXPECT_MISS)
         s.lookup(evictor, 0, EXPECT_MISS)
@@ -524,7 +510,7 @@ def victim_ways(s, picker):
     # next two replace one way each, whatever the toggle, so the last two are found and the first is not.
     for slice_index in range(m.SLICES):
         owners = spill_neighbours(picker, slice_index, 0x39, 4)
-        evictors = [pick_sharing(picker, page, (0x3A, 0x3B), m.SIZE_4K, other_region=True, spill_apart=True) for page in owners]
+        evictors = [pick_sharing(picker, page, 0x3A, m.SIZE_4K, other_region=True, spill_apart=True) for page in owners]
         s.invalidate(m.INV_ALL)
         s.check_misses(None)
         for page, evictor in zip(owners, evictors):
@@ -590,7 +576,7 @@ def script_invalidate(picker, table, extra):
     # fills into a row under an active invalidate (by context, then by address)
     for op in (m.INV_CTX, m.INV_ADDR):
         covered = picker.pick(0x0B, m.SIZE_4K)
-        incoming = pick_sharing(picker, covered, (0x0C, 0x0D), m.SIZE_4K, other_region=True, spill_apart=True)
+        incoming = pick_sharing(picker, covered, 0x0C, m.SIZE_4K, other_region=True, spill_apart=True)
         for gap in (0, 4, 12, 40, 150, 300):
             s.invalidate(m.INV_ADDR, covered.ctx, covered.va())
             s.invalidate(m.INV_ADDR, incoming.ctx, incoming.va())
@@ -712,7 +698,7 @@ def every_slot_marked(s, picker):
             s.remap(page)
         if op == m.INV_ADDR:
             for first in regions.values():
-                s.invalidate(op, ctx, first.va(0x1000 * 77))
+                s.invalidate(op, ctx, (m.region_of(first.vpn) << 21) | (77 << 12))
         else:
             s.invalidate(op, ctx, 0)
         s.release()
@@ -744,7 +730,7 @@ def script_parity(picker, table, extra):
     s.write(m.REG_ERR_INJECT, 1 | (slice_index << 4))
     s.invalidate(m.INV_ADDR, page.ctx, page.va())
     s.lookup(page, 0, EXPECT_MISS)
-    prober = pick_sharing(picker, page, (0x0E, 0x0C), m.SIZE_64K)
+    prober = pick_sharing(picker, page, 0x0E, m.SIZE_64K)
     assert s.lookup(prober, 0, EXPECT_MISS).parity_error
     s.read(m.REG_PARITY_COUNT)
     s.lookup(page, 0, EXPECT_MISS)
@@ -768,7 +754,7 @@ def script_parity(picker, table, extra):
 
     # the clear of a bad spill entry racing an invalidate of its row neighbour
     bad = picker.pick(0x0D, m.SIZE_4K)
-    bad_evictor = pick_sharing(picker, bad, (0x0E, 0x0C), m.SIZE_4K, other_region=True, spill_apart=True)
+    bad_evictor = pick_sharing(picker, bad, 0x0E, m.SIZE_4K, other_region=True, spill_apart=True)
     spill_row = m.spill_row_of(bad.vpn, bad.ctx)
     bad_slice = m.slice_of(bad.vpn, bad.ctx)
     neighbour = picker.pick(0x0F, m.SIZE_4K, where=lambda vpn: m.slice_of(vpn, 0x0F) == bad_slice and m.spill_row_of(vpn, 0x0F) == spill_row
@@ -827,7 +813,7 @@ def errors_in_every_slice(s, picker):
 
         # A corrupt spill way takes the next victim although the other way is empty.
         owners = spill_neighbours(picker, slice_index, ctx, 3)
-        evictors = [pick_sharing(picker, owner, (0x3D, 0x3F), m.SIZE_4K, other_region=True, spill_apart=True) for owner in owners]
+        evictors = [pick_sharing(picker, owner, 0x3D, m.SIZE_4K, other_region=True, spill_apart=True) for owner in owners]
         for owner in owners:
             s.lookup(owner, 0, EXPECT_MISS)
         s.write(m.REG_ERR_INJECT, 3 | (slice_index << 4))
