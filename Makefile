@@ -64,3 +64,34 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed = 0
+
+# HAND-OFF VIEWS
+# Each level's GDS, netlist, parasitics and constraints, and the slice's LEF and Liberty for the top.
+HANDOFF := $(BUILD)/handoff
+SLICE_HANDOFF := final.gds final.v final.spef final.def tlb_slice.lef tlb_slice_slow.lib tlb_slice_typical.lib tlb_slice_fast.lib
+TOP_HANDOFF := final.gds final.v final.spef final.def
+
+.PHONY: handoff
+handoff: slice-final top-final
+	mkdir -p $(HANDOFF)/tlb_slice $(HANDOFF)/kindersley_tlb
+	for file in $(SLICE_HANDOFF); do cp $(BUILD)/flow/tlb_slice/$$file $(HANDOFF)/tlb_slice/ || exit 1; done
+	for file in $(TOP_HANDOFF); do cp $(BUILD)/flow/kindersley_tlb/$$file $(HANDOFF)/kindersley_tlb/ || exit 1; done
+	cp constraints/tlb_slice_*.sdc constraints/common.sdc $(HANDOFF)/tlb_slice/
+	cp constraints/kindersley_tlb_*.sdc constraints/common.sdc $(HANDOFF)/kindersley_tlb/
+
+# WHOLE SIGN-OFF
+# Every level to GDS, then one whole sign-off run at a time (slice first, since the top reads its verdict),
+# then the project's own checks. Each step runs after a failed one, and the target fails if any did.
+SIGNOFF_CHECKS := netlist-checks power-workloads ir-report flat-timing design-figures xcheck model
+
+.PHONY: signoff
+signoff: handoff
+	status=0; \
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	done; \
+	for step in $(SIGNOFF_CHECKS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || { echo "=== $$step failed"; status=1; }; \
+	done; \
+	exit $$status
