@@ -286,6 +286,7 @@
     warm_pages(6);
     one_port_streams();
     credits_at_the_edge();
+    bursts_to_each_slice();
   endtask
 
   // Looks up the first pages of every slice's working set, whether or not they are held already.
@@ -337,6 +338,36 @@
                        p, s, port_wait_cycles[p] - waits, cycle - start));
       end
     end
+  endtask
+
+  // Several ports send hits to one slice every cycle, or with random gaps, so requests from every
+  // lane wait in every queue entry and issue from it. All are hits, and each port's hits keep their order.
+  task automatic bursts_to_each_slice();
+    configure(100, 100, 8, 8, 1'b0, 0);
+    warm_pages(WORKING_PAGES);
+    for (int form = 0; form < 4; form++) begin
+      for (int s = 0; s < 8; s++) begin
+        @(negedge clk);
+        order_all = 1'b1;
+        miss_count = 0;
+        for (int p = 0; p < 4; p++) begin
+          port_gap[p] = (form == 1) ? 40 : 0;
+        end
+        for (int k = 0; k < 40; k++) begin
+          for (int p = form / 2; p < 4; p++) begin
+            if (form != 3 || p != 2) begin
+              port_queue[p].push_back(working_lookup(s, (k + 5 * p) % WORKING_PAGES));
+            end
+          end
+        end
+        wait_for("idle", 5000);
+        order_all = 1'b0;
+        if (miss_count != 0) begin
+          fail($sformatf("%0d misses among hits from several ports to slice %0d", miss_count, s));
+        end
+      end
+    end
+    configure(100, 100, 8, 8, 1'b0, 0);
   endtask
 
   // With n free queue entries in a slice, n requests to it in one cycle are all passed on in that

@@ -673,8 +673,40 @@ def script_invalidate(picker, table, extra):
     s.lookup(near, 0, EXPECT_MISS)
     s.lookup(other_context, 0, EXPECT_HIT)
     every_slot_marked(s, extra)
+    by_address_everywhere(s, extra)
     s.end()
     return s
+
+
+def by_address_everywhere(s, picker):
+    # An invalidate by address removes a page of each size from each bank of every slice, and a
+    # victim from the spill array, while a page sharing its row or spill row stays.
+    ctx = 0x33
+    for slice_index in range(m.SLICES):
+        used = set()
+        pages = []
+        s.invalidate(m.INV_ALL)
+        for base in range(m.BANKS):
+            for size in (m.SIZE_4K, m.SIZE_64K, m.SIZE_2M):
+                def where(vpn, base=base, size=size):
+                    return (m.slice_of(vpn, ctx) == slice_index and m.bank_base_of(vpn) == base
+                            and main_location(ctx, vpn, size) not in used)
+                page = picker.pick(ctx, size, where=where)
+                used.add(main_location(ctx, page.vpn, size))
+                pages.append(page)
+                s.lookup(page, 0, EXPECT_MISS)
+        for page in pages:
+            s.remap(page)
+            s.invalidate(m.INV_ADDR, ctx, page.va(m.PAGE_BYTES[page.span] - 4096))
+            s.lookup(page, 0, EXPECT_MISS)
+        kept = picker.pick(ctx, m.SIZE_4K, where=in_slice(slice_index, ctx))
+        evictor = same_region_sharing(picker, kept)
+        s.lookup(kept, 0, EXPECT_MISS)
+        s.lookup(evictor, 0, EXPECT_MISS)
+        s.remap(kept)
+        s.invalidate(m.INV_ADDR, ctx, kept.va())
+        s.lookup(evictor, 0, EXPECT_HIT)
+        s.lookup(kept, 0, EXPECT_MISS)
 
 
 def every_slot_marked(s, picker):
