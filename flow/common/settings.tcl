@@ -237,3 +237,12 @@ proc detailed_route_violations {report} {
 proc hold_buffer_count {} {
     llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] hold*]
 }
+
+# EXTRACTED TIMING
+# The routed wires are extracted and handed to the timer through a SPEF file of the stage.
+proc time_extracted {spef} {
+    global platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}

@@ -40,7 +40,7 @@ report_clock_latency -digits 1
 
 # REPAIR
 set cells_before_repair [llength [$block getInsts]]
-repair_design -case_ports
+repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 recover_lvt $lvt_recovery_margin
 detailed_placement

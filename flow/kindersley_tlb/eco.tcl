@@ -13,7 +13,7 @@ set hold_before [hold_buffer_count]
 read_sdc $constraint_dir/${level}_func.sdc
 unset_case_analysis [get_ports {test_mode scan_en mbist_mode scan_in*}]
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+time_extracted $flow_build/$level/eco_before.spef
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -25,7 +25,8 @@ read_libraries fast
 set ::clock_tree_built 1
 read_modes $level $timed_modes
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# New cells keep no wires until the route; the rest keep the extraction from before the edits.
+read_spef $flow_build/$level/eco_before.spef
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 2
 detailed_placement
 global_route -end_incremental
@@ -38,7 +39,7 @@ detailed_route -output_drc $flow_build/$level/eco.drc.rpt -verbose 1
 check_antennas -report_file $flow_build/$level/eco.antenna.rpt
 
 save_stage $level eco
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+time_extracted $flow_build/$level/eco.spef
 write_stage_figures $level eco [concat [scene_figures] [list drc [detailed_route_violations $flow_build/$level/eco.drc.rpt] \
     eco_cells [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] \
     eco_hold_buffers [expr {[hold_buffer_count] - $hold_before}] hold_buffers [hold_buffer_count]]]

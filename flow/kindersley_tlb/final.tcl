@@ -44,3 +44,39 @@ foreach net {VDD VSS} {
     analyze_power_grid -net $net -vsrc $file -voltage_file $flow_build/$level/final_$net.voltage.csv \
         -error_file $flow_build/$level/final_$net.grid.rpt
 }
+
+# SOURCES FOR SIGN-OFF
+# The same feed points, one on each M9 strap of the bump's net under its pad, in the form of sign-off's
+# power sources.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [open $flow_build/$level/power_sources.toml w]
+foreach net {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set points {}
+    foreach source [dict get $sources $net] {
+        lassign [split $source ,] x y
+        set x0 [expr {round(($x - 8) * $dbu)}]
+        set x1 [expr {round(($x + 8) * $dbu)}]
+        set y0 [expr {round(($y - 8) * $dbu)}]
+        set y1 [expr {round(($y + 8) * $dbu)}]
+        foreach strap $straps {
+            lassign $strap sx0 sy0 sx1 sy1
+            set ix0 [expr {max($x0, $sx0)}]
+            set ix1 [expr {min($x1, $sx1)}]
+            set iy0 [expr {max($y0, $sy0)}]
+            set iy1 [expr {min($y1, $sy1)}]
+            if {$ix0 < $ix1 && $iy0 < $iy1} {
+                lappend points [format {["M9", %.3f, %.3f]} [expr {($ix0 + $ix1) / 2.0 / $dbu}] [expr {($iy0 + $iy1) / 2.0 / $dbu}]]
+            }
+        }
+    }
+    puts $out "sources.$net = \[[join $points {, }]\]"
+}
+close $out

@@ -16,7 +16,7 @@ global_route_overflow -congestion_report_file $flow_build/$level/route.congestio
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
-repair_design -case_ports
+repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 recover_lvt $lvt_recovery_margin
 global_route -start_incremental
@@ -30,6 +30,12 @@ set overflow [global_route_overflow -congestion_report_file $flow_build/$level/r
 if {$overflow > 0} {
     set overflow [global_route_overflow -congestion_report_file $flow_build/$level/route.congestion.rpt -allow_congestion \
         -congestion_iterations 200]
+}
+# A gcell or two over at the mouth of the middle channel is left to the detailed route, which gets every
+# track there: the global route is made once more with nothing kept back.
+if {$overflow > 0 && $overflow < 10} {
+    set_global_routing_layer_adjustment $min_signal_layer-$top_signal_layer 0.0
+    set overflow [global_route_overflow -congestion_report_file $flow_build/$level/route.congestion.rpt -allow_congestion]
 }
 estimate_parasitics -global_routing
 set worst_setup [tcl::mathfunc::min {*}[lmap {name value} [scene_figures] {
@@ -59,6 +65,6 @@ check_antennas -report_file $flow_build/$level/route.antenna.rpt
 
 # The database is written ahead of the extraction, which drops the router's patches.
 save_stage $level route
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+time_extracted $flow_build/$level/route.spef
 write_stage_figures $level route [concat [scene_figures] [list overflow $overflow \
     drc [detailed_route_violations $flow_build/$level/route.drc.rpt] hold_buffers [hold_buffer_count]]]

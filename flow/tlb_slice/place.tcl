@@ -19,9 +19,9 @@ buffer_fanout_tree scan_en $scan_enable_buffer $scan_enable_fanout scan_enable
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -skip_initial_place -density $placement_density
 estimate_parasitics -placement
-# Every port that switches meets a buffer of its own; the mode nets, held by case analysis, are buffered for slew too.
+# Every port that switches meets a buffer of its own.
 buffer_ports -inputs -outputs
-repair_design -case_ports
+repair_design
 detailed_placement
 
 # FIRST REPAIR

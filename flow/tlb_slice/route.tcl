@@ -16,7 +16,7 @@ global_route_overflow -congestion_report_file $flow_build/$level/route.congestio
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
-repair_design -case_ports
+repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 recover_lvt $lvt_recovery_margin
 global_route -start_incremental
@@ -57,6 +57,6 @@ check_antennas -report_file $flow_build/$level/route.antenna.rpt
 
 # The database is written ahead of the extraction, which drops the router's patches.
 save_stage $level route
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+time_extracted $flow_build/$level/route.spef
 write_stage_figures $level route [concat [scene_figures] [list overflow $overflow \
     drc [detailed_route_violations $flow_build/$level/route.drc.rpt] hold_buffers [hold_buffer_count]]]
