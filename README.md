@@ -1,0 +1,66 @@
+# KINDERSLEY-TLB
+
+KINDERSLEY-TLB is the L2 translation lookaside buffer of one GPU L2 half in ASAP7 at 1.1 GHz (909 ps). Four
+lookup ports from the L2 crossbar enter on the south edge, each request is hashed to one of eight translation
+slices, and hits return through a response crossbar. Misses go to the page walker over one miss port, fills come
+back on the fill port, and invalidates are broadcast to every slice. The top `kindersley_tlb` holds eight
+hardened `tlb_slice` partitions in two rows of four, each with four 256x128 banks and one 64x256 spill array
+(40 SRAM macros in all).
+
+![routed top level](doc/images/kindersley_tlb_routed.png)
+
+The block is **not signed off**. Both levels are routed to GDS, but no whole `signoff` run has been made yet, and
+the items below marked open stand in `signoff/pending` with their figures.
+
+## Targets and measured results
+
+| target | limit | measured | source |
+|---|---|---|---|
+| lookups per 1,000 cycles, four ports sustained | at least 4,000 | 4,000 | `make sim`, test=sustained, at 43aedf9 |
+| the same at `QUEUE_DEPTH` 8, 16 and 24 | at least 4,000 | 4,000 at each depth | `make depth-sweep` on the RTL after c1dbe0f |
+| hit latency, request pin to response pin | at most 11 cycles | 9 (one spare cycle used, runs/rtl_001_spare_cycles.rst) | `make sim`, test=latency |
+| setup slack at slow, slice (func, bist) | at least 0 | +18.1 ps, hold +8.1 ps, 0 router violations | run route-006 (e5460b4) |
+| setup slack at slow, top (func, bist) | at least 0 | +5.7 ps, hold +7.2 ps, 0 router violations | run top-007 (4383c19) |
+| flat setup across the hierarchy | at least 0 | -19.9 ps in func and bist at slow (open) | `make flat-timing`, top after its clock tree |
+| idle standard-cell power | at most 15% of full load | 4.1% (2.20 of 54.03 mW) | `make power-workloads`, routed levels |
+| one port at full rate | at most 40% of full load | 40.6% (open) | `make power-workloads`, routed levels |
+| flops behind clock gates | at least 95% | slice 97.8%, top 95.9%, block 99.5% | `make gating-report` |
+| SRAM enabled without an access | none | none in idle and sustained | `make sram-enables` |
+| static IR drop, slice | at most 0.8% | 0.49% VDD, 0.54% VSS | `make ir-report` |
+| static IR drop, top | at most 1.6% | 11.18% VDD (open: 4,055 top cells with open supply pins) | `make ir-report` |
+| SLVT share | at most 25% of cells | top 22.9%, block 3.9% | `make design-figures` |
+| partition utilization at RTL freeze | 53% | 56.3% routed slice (54.4% placed) | runs route-006, place-010 |
+| scan, 18 chains | every chain shifts | 18 of 18 on the top netlist | `make scan-shift LEVEL=kindersley_tlb` |
+| memory BIST on the netlist | done, no fail, south row first | 8 of 8 done, none failing, 11,725 cycles | `make bist-netlist` |
+| mutants caught | 26 of 30, 14 of 20 control | slice passes; top 25 of 30 (open) | CI run of `make design-bench` |
+
+SRAM power and timing rest on the kit's typical-only abstract views and are estimates. Figures of runs listed in
+runs/runs.csv name their commit there; figures of the analysis scripts were read on the routed databases of
+runs route-006 and top-007. The routed slice was built before commit ee24549 (a fix to the spill write of way 1),
+so `make signoff` must rebuild both levels before the whole sign-off run.
+
+## Status
+
+- Closed: specification (doc/plan.rst, doc/interface.rst), design review table (doc/design_review.rst), protocol
+  models (`make model`, doc/protocol_models.rst), reference model (model/), the full RTL at full size, the
+  self-checking testbench with twelve runs, constraints for both levels in func, shift and bist, both levels
+  placed, routed and streamed to GDS, CI.
+- Open: a whole `signoff` run of each level, the top's supply connections and IR drop, one-port power,
+  flat timing (slice busy into its root gate enable), the top's mutant score, RTL freeze and coverage.
+
+## Building
+
+The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` is signed off. The
+flow's tools and the step each one runs are listed in tools/README.rst. The Murphi models need the Debian package
+rumur.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model tests, vectors, `signoff run --only lock,design,bench,mutants` on both levels, the slice through placement, the equivalence check, the early runs and the floorplan check |
+| `make sim` | the twelve testbench runs in Verilator |
+| `make model` | the two Murphi models (outside CI) |
+| `make slice-final top-final` | both levels to GDS |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC under build/handoff/ |
+| `make signoff` | every level from a clean checkout to GDS, a whole sign-off run of each, then the project's own checks |
+
+`build/` is a working folder; every result in it is rebuilt by `make` from the committed files.
