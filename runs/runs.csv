@@ -28,3 +28,5 @@ top-004,2026-12-23,uncommitted,kindersley_tlb,groute,27.3,0.0,6.9,46,,,,,slices 
 top-005,2026-12-23,uncommitted,kindersley_tlb,groute,-52.4,,5.4,11,,,,,delay cells in repair: used as setup repeaters; rejected
 top-006,2026-12-23,uncommitted,kindersley_tlb,groute,-41.8,-1122.2,-3.6,70,,4802.3,34781,79.1,LVT recovery after each repair; gate copies at the top; test enable tree
 top-007,2026-12-23,4383c19,kindersley_tlb,eco,5.7,0.0,7.2,0,0,4612.5,33628,77.5,36 um spine; clock on M5 to M7; -43.6 at global route; routed clean; ECO 950 hold buffers; sign-off slack and electrical pass; 7083 hold buffers
+route-007,2026-12-23,644482d,tlb_slice,eco,17.7,0.0,8.2,0,0,3812.0,26238,56.3,clean rebuild from floorplan; extraction through SPEF; sign-off slack and electrical PASS; 2803 hold buffers (89 from the ECO); 1 SRAM input buffered
+top-008,2026-12-23,644482d,kindersley_tlb,eco,21.1,0.0,6.9,0,0,4511.9,32181,77.4,clean rebuild on route-007; -28.5 at global route and +31.2 routed; ECO 282 hold buffers; sign-off slack and electrical PASS; 5327 hold buffers

@@ -71,4 +71,13 @@ views. The extracted latency of the top's registers is 514 to 553 ps at SS and 3
 slices' clock pins see 344 to 367 ps at SS. The flow's drop analysis of the top, fed by the bumps with the
 slices' own current left out, reads 1.72% on VDD and 1.13% on VSS at 0.63 V.
 
-Not run: flat timing across the levels, DRC and LVS of the merged GDS, and the rest of sign-off.
+A clean rebuild of both levels (top-008, on the slice of route-007) came out better on the top's newer
+netlist: -28.5 ps at global route, +31.2 ps setup and +5.7 ps hold routed, and after 282 ECO hold buffers
++21.1 ps setup and +6.9 ps hold at sign-off, with 5,327 hold buffers in all. One gcell at the mouth of the
+middle channel still overflowed after the repairs; the last global route there keeps no tracks back, and
+the detailed route ended with no violation.
+
+Sign-off's placement, macros, routing, antenna and clocks checks pass on top-007. Its grid check fails only
+for want of sources: the top has no supply pins, and the bumps must be given to sign-off as power sources
+(the flow writes them in that form). Not run: flat timing across the levels, DRC and LVS of the merged GDS,
+power and drop.
