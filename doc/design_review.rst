@@ -217,3 +217,13 @@ Found by placement
      - moderate
      - The acceptance is registered in the invalidate control, and the slice wakes and the broadcast load from that register one edge later. ``inv_done`` comes one cycle later.
      - ``test=invalidate``, the assertion on valids reaching a slice with its root gate closed, the next placement of the top
+   * - P3
+     - The miss arbiter granted among the eight slices' ``miss_valid`` and returned ``miss_ready`` in the same cycle, a loop of up to about 250 um of spine each way into the slice's miss queue, with about 11 ps to spare before wires at synthesis.
+     - moderate
+     - Each slice hands its misses to a one-entry buffer in the spine whose ready comes from a flop, and the arbiter picks round robin among the buffer heads (commit 1c86ef2). A miss reaches the walker one cycle later, and one slice alone sends at most one miss every two cycles, while two or more slices still give one a cycle.
+     - ``test=miss_fill``, ``test=random,seed=1``, the routed top (top-007)
+   * - P4
+     - Flat timing of the routed slice under the top after its clock tree: the slice's ``busy`` register, clocked behind the root gate and the slice's own tree, feeds the root gate's enable, which is clocked ahead of both. The path misses setup by 19.9 ps in func and bist at slow.
+     - moderate
+     - Open. The fix planned is to clock the busy register from the slice's clock pin ahead of the tree, as the SRAM clocks are hung, so that the insertion delay no longer counts against the enable.
+     - ``make flat-timing``
