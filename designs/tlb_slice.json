@@ -34,7 +34,7 @@
       "+test=parity",
       "+test=registers",
       "+test=resets",
-      "+test=bist",
+      "+test=bist +sram_fault=0:1:0:100,2:2:255:86,5:4:31:230,7:4:63:126",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
