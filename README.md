@@ -19,25 +19,25 @@ the items below marked open stand in `signoff/pending` with their figures.
 | lookups per 1,000 cycles, four ports sustained | at least 4,000 | 4,000 | `make sim`, test=sustained, at 43aedf9 |
 | the same at `QUEUE_DEPTH` 8, 16 and 24 | at least 4,000 | 4,000 at each depth | `make depth-sweep` on the RTL after c1dbe0f |
 | hit latency, request pin to response pin | at most 11 cycles | 9 (one spare cycle used, runs/rtl_001_spare_cycles.rst) | `make sim`, test=latency |
-| setup slack at slow, slice (func, bist) | at least 0 | +18.1 ps, hold +8.1 ps, 0 router violations | run route-006 (e5460b4) |
-| setup slack at slow, top (func, bist) | at least 0 | +5.7 ps, hold +7.2 ps, 0 router violations | run top-007 (4383c19) |
+| slack, slice, worst of every mode and corner | at least 0 | +17.7 ps, hold +8.2 ps, 0 router violations; sign-off slack and electrical pass | run route-007 (644482d) |
+| slack, top, worst of every mode and corner | at least 0 | +21.1 ps, hold +6.9 ps, 0 router violations; sign-off slack and electrical pass | run top-008 (644482d) |
 | flat setup across the hierarchy | at least 0 | -19.9 ps in func and bist at slow (open) | `make flat-timing`, top after its clock tree |
 | idle standard-cell power | at most 15% of full load | 4.1% (2.20 of 54.03 mW) | `make power-workloads`, routed levels |
 | one port at full rate | at most 40% of full load | 40.6% (open) | `make power-workloads`, routed levels |
 | flops behind clock gates | at least 95% | slice 97.8%, top 95.9%, block 99.5% | `make gating-report` |
 | SRAM enabled without an access | none | none in idle and sustained | `make sram-enables` |
 | static IR drop, slice | at most 0.8% | 0.49% VDD, 0.54% VSS | `make ir-report` |
-| static IR drop, top | at most 1.6% | 11.18% VDD (open: 4,055 top cells with open supply pins) | `make ir-report` |
+| static IR drop, top | at most 1.6% | 1.72% VDD, 1.13% VSS at 0.63 V (open) | the flow's own analysis of top-008 |
 | SLVT share | at most 25% of cells | top 22.9%, block 3.9% | `make design-figures` |
-| partition utilization at RTL freeze | 53% | 56.3% routed slice (54.4% placed) | runs route-006, place-010 |
+| partition utilization at RTL freeze | 53% | 56.3% routed slice (54.4% placed) | runs route-007, place-010 |
 | scan, 18 chains | every chain shifts | 18 of 18 on the top netlist | `make scan-shift LEVEL=kindersley_tlb` |
 | memory BIST on the netlist | done, no fail, south row first | 8 of 8 done, none failing, 11,725 cycles | `make bist-netlist` |
 | mutants caught | 26 of 30, 14 of 20 control | slice passes; top 25 of 30 (open) | CI run of `make design-bench` |
 
 SRAM power and timing rest on the kit's typical-only abstract views and are estimates. Figures of runs listed in
-runs/runs.csv name their commit there; figures of the analysis scripts were read on the routed databases of
-runs route-006 and top-007. The routed slice was built before commit ee24549 (a fix to the spill write of way 1),
-so `make signoff` must rebuild both levels before the whole sign-off run.
+runs/runs.csv name their commit there; power, drop, flat-timing and netlist-check figures were read on the routed slice
+of route-006 and the top after its clock tree or route (top-007), before the clean rebuild of route-007 and
+top-008; they have not been read again on the rebuild.
 
 ## Status
 
