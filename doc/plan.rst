@@ -835,6 +835,15 @@ R9). The channels between slices are plain (no macros), 12 um wide, and hold
 the repeaters of the top nets that cross the south row. Those nets otherwise
 run on M7 over the slices.
 
+The layout as built differs from this first estimate (runs route-007 and
+top-008). The slice is 171.9 x 119.3 um (442 rows), sized from the measured
+cell area at 53%. The spine grew to 134 rows (36.2 um), because global routing
+of the top overflowed in a 30 um spine, and the clock of the top runs on M5 to
+M7 there. The slices sit on the 0.432 um M5 track grid, so that their pins meet
+the top's tracks, which makes the channels 11.718 um, within the 12 um limit.
+The top die is 735.5 x 299.2 um (2.46:1). These changes add no logic and keep
+every rule above (whole and even row counts, orientations, pin sides).
+
 The slice is about 164 x 114 um (422 rows, 18,700 um2). Its pins are all on
 its north edge in R0 (on M5), so both rows face the spine, with the clock pin
 at the middle of the edge. The five macros stand along the south edge, away
