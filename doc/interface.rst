@@ -827,7 +827,7 @@ output is registered.
    * - ``miss_ready``
      - in
      - 1
-     - the miss arbiter takes the miss
+     - the slice's miss buffer in the spine takes the miss (a register in the top, independent of the other slices)
    * - ``fill_valid``
      - in
      - 1

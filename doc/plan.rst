@@ -36,8 +36,9 @@ port, one of the buffered responses a cycle, and the port output FIFO drives
 the pins.
 
 A request that misses becomes a miss in its slice (or merges with one that is
-outstanding for the same page). The miss arbiter sends the slice misses to
-the miss port one at a time, tagged with the slice number. A fill is routed
+outstanding for the same page). Each slice hands its misses to a one-entry
+buffer in the spine, and the miss arbiter sends the buffered misses to the miss
+port round robin, tagged with the slice number. A fill is routed
 to the slice named in its tag, written into the array in a locked sequence,
 and answers every request that waits for it. An invalidate is registered at
 its port, broadcast to all slices one edge later, and ``inv_done`` pulses when
@@ -70,7 +71,7 @@ the last slice has finished.
      - three-entry output FIFO with credits from the crossbar, drives ``rsp_valid`` and ``rsp_data``
    * - ``miss_arbiter``
      - spine to south strip
-     - round robin of the eight slices into a two-entry buffer that drives the miss port
+     - one-entry miss buffer per slice with a registered ready; round robin among the buffer heads into a two-entry buffer that drives the miss port
    * - ``fill_router``
      - south strip and spine
      - two-entry fill input buffer, routing by the tag's slice field against two fill credits per slice
