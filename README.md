@@ -32,7 +32,7 @@ the items below marked open stand in `signoff/pending` with their figures.
 | partition utilization at RTL freeze | 53% | 56.3% routed slice (54.4% placed) | runs route-007, place-010 |
 | scan, 18 chains | every chain shifts | 18 of 18 on the top netlist | `make scan-shift LEVEL=kindersley_tlb` |
 | memory BIST on the netlist | done, no fail, south row first | 8 of 8 done, none failing, 11,725 cycles | `make bist-netlist` |
-| mutants caught | 26 of 30, 14 of 20 control | slice passes; top 25 of 30 (open) | CI run of `make design-bench` |
+| mutants caught | 26 of 30, 14 of 20 control | top level passes (`signoff run --only lock,design,bench,mutants` at 48661d3); slice passes | sign-off mutants check |
 
 SRAM power and timing rest on the kit's typical-only abstract views and are estimates. Figures of runs listed in
 runs/runs.csv name their commit there; power, drop, flat-timing and netlist-check figures were read on the routed slice
@@ -46,7 +46,7 @@ top-008; they have not been read again on the rebuild.
   self-checking testbench with twelve runs, constraints for both levels in func, shift and bist, both levels
   placed, routed and streamed to GDS, CI.
 - Open: a whole `signoff` run of each level, the top's supply connections and IR drop, one-port power,
-  flat timing (slice busy into its root gate enable), the top's mutant score, RTL freeze and coverage.
+  flat timing (slice busy into its root gate enable), RTL freeze and coverage.
 
 ## Building
 
