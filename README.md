@@ -32,7 +32,7 @@ the items below marked open stand in `signoff/pending` with their figures.
 | partition utilization at RTL freeze | 53% | 56.3% routed slice (54.4% placed) | runs route-007, place-010 |
 | scan, 18 chains | every chain shifts | 18 of 18 on the top netlist | `make scan-shift LEVEL=kindersley_tlb` |
 | memory BIST on the netlist | done, no fail, south row first | 8 of 8 done, none failing, 11,725 cycles | `make bist-netlist` |
-| mutants caught | 26 of 30, 14 of 20 control | top level passes (`signoff run --only lock,design,bench,mutants` at 48661d3); slice passes | sign-off mutants check |
+| mutants caught | 26 of 30, 14 of 20 control | both levels pass (`signoff run --only lock,design,bench,mutants` at 48661d3) | sign-off mutants check |
 
 SRAM power and timing rest on the kit's typical-only abstract views and are estimates. Figures of runs listed in
 runs/runs.csv name their commit there; power, drop, flat-timing and netlist-check figures were read on the routed slice
