@@ -16,17 +16,23 @@ analysis_session = FLOW_THREADS=$(ANALYSIS_THREADS) ANALYSIS_INPUTS=$(ANALYSIS_O
 .PHONY: power-workloads power-workloads-bad ir-report ir-report-bad flat-timing flat-timing-bad design-figures \
 	design-figures-bad analysis-bad
 
-# The inputs file changes only when the choice of netlists or parasitics does, so later steps rerun only then.
-$(ANALYSIS_INPUTS): FORCE
+# The inputs are chosen again on each call, but not in the calls that a check makes of make itself.
+$(ANALYSIS_INPUTS): $(if $(ANALYSIS_FROZEN),,FORCE)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/analysis_inputs.py --flow $(FLOW_BUILD) --signoff $(SIGNOFF_OUT) --views $(ANALYSIS_OUT)/views \
+	$(PYTHON) scripts/analysis_inputs.py --flow $(FLOW_BUILD) --signoff $(SIGNOFF_OUT) --design $(ANALYSIS_OUT)/design \
 		--stage "$(ANALYSIS_STAGE)" --out $@ --pnr "$(PNR)" --threads $(ANALYSIS_THREADS)
 
 # WORKLOAD POWER
+# Activity comes from the testbench's register-level run, mapped to the netlist by names (POWER_ACTIVITY=rtl),
+# or from the same run on the netlists (POWER_ACTIVITY=netlist). auto takes the netlist run once both levels
+# are final, as sign-off does, and wherever the names reach too few flops or clock gates. On the first final
+# netlists the names, with the timer's propagation between the registers, read the slices' cells 22% high.
 POWER_OUT := $(ANALYSIS_OUT)/power
 POWER_RUNS := sustained one_port idle
 POWER_CORNER ?= typical
+POWER_ACTIVITY ?= auto
 POWER_BENCH := $(POWER_OUT)/sim/Vpower_window
+POWER_NETLIST_BENCH := $(POWER_OUT)/netlist/Vpower_window
 
 $(POWER_BENCH): $(TB_DEPENDS) scripts/power_window.sv
 	@mkdir -p $(POWER_OUT)
@@ -34,28 +40,58 @@ $(POWER_BENCH): $(TB_DEPENDS) scripts/power_window.sv
 		$(TB_RTL) $(TB_SOURCES) scripts/power_window.sv > $(POWER_OUT)/sim.log 2>&1 \
 		|| (grep -E '%Error' $(POWER_OUT)/sim.log | head -20; exit 1)
 
-# A dump counts only from a run that passes and reached its steady load.
+# The netlist bench takes the kit's cell models of the netlist checks, and the testbench without its own cells.
+$(POWER_NETLIST_BENCH): $(ANALYSIS_INPUTS) $(NETSIM_CELLS) $(TB_DEPENDS) scripts/power_window.sv
+	$(netsim_kit_present)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(NETSIM_FLAGS) --trace --trace-underscore --trace-depth 4 --Mdir $(@D) -Itb --top-module power_window $(NETSIM_CELLS) \
+		$(wildcard tb/models/*.sv) $$(sed -n 's/^set level_netlist([a-z_]*) {\(.*\)}$$/\1/p' $(ANALYSIS_OUT)/inputs.tcl) \
+		$(filter %_pkg.sv,$(TB_RTL)) $(filter-out tb/kit_cells.sv,$(TB_SOURCES)) scripts/power_window.sv > $(@D)/build.log 2>&1 \
+		|| (grep -E '%Error' $(@D)/build.log | head -20; exit 1)
+
+# A register-level dump counts only from a run that passes and reached its steady load. A netlist run ends
+# with its window and must not have failed before.
 $(POWER_OUT)/%.vcd: $(POWER_BENCH)
 	timeout 300 $(POWER_BENCH) +test=$* +period_ns=$(TB_PERIOD_NS) +dump=$@ > $(POWER_OUT)/$*.log 2>&1; \
 	last=$$(grep -v '^- ' $(POWER_OUT)/$*.log | tail -n 1); \
 	if [ "$$last" != "BENCH PASS" ] || ! grep -q '^POWER WINDOW' $(POWER_OUT)/$*.log; then \
 		rm -f $@; echo "run $* failed or never reached its load: $$last (log $(POWER_OUT)/$*.log)"; exit 1; fi
 
-$(POWER_OUT)/%.saif: $(POWER_OUT)/%.vcd $(ANALYSIS_INPUTS) scripts/power_activity.py
+$(POWER_OUT)/%.netlist.vcd: $(POWER_NETLIST_BENCH)
+	timeout $(NETSIM_TIMEOUT) $(POWER_NETLIST_BENCH) $(NETSIM_RUN) +test=$* +period_ns=$(TB_PERIOD_NS) +dump=$@ \
+		+stop_after_window > $(POWER_OUT)/$*.netlist.log 2>&1; \
+	if grep -q '^BENCH FAIL' $(POWER_OUT)/$*.netlist.log || ! grep -q '^POWER WINDOW' $(POWER_OUT)/$*.netlist.log; then \
+		rm -f $@; echo "netlist run $* failed or never reached its load (log $(POWER_OUT)/$*.netlist.log)"; exit 1; fi
+
+$(POWER_OUT)/%.rtl.saif: $(POWER_OUT)/%.vcd $(ANALYSIS_INPUTS) scripts/power_activity.py
 	$(PYTHON) scripts/power_activity.py --vcd $< --window $(POWER_OUT)/$*.log --inputs $(ANALYSIS_INPUTS) \
-		$(addprefix --registers ,$(REGISTER_RECORDS)) --saif $@ --summary $(POWER_OUT)/$*.activity.json
+		$(addprefix --registers ,$(REGISTER_RECORDS)) --saif $@ --summary $(POWER_OUT)/$*.rtl.json
+
+$(POWER_OUT)/%.netlist.saif: $(POWER_OUT)/%.netlist.vcd scripts/netlist_activity.py scripts/power_activity.py
+	$(PYTHON) scripts/netlist_activity.py --vcd $< --window $(POWER_OUT)/$*.netlist.log --inputs $(ANALYSIS_INPUTS) \
+		--saif $@ --summary $(POWER_OUT)/$*.netlist.json
+
+$(POWER_OUT)/%.saif: $(POWER_OUT)/%.rtl.saif FORCE
+	@finals=$$(grep -c '"stage": "final"' $(ANALYSIS_INPUTS)); \
+	if [ "$(POWER_ACTIVITY)" = netlist ] || { [ "$(POWER_ACTIVITY)" = auto ] && { [ $$finals -eq 2 ] || \
+		! grep -q '"mapping_complete": true' $(POWER_OUT)/$*.rtl.json; }; }; then source=netlist; else source=rtl; fi; \
+	if [ $$source = netlist ]; then $(MAKE) --no-print-directory ANALYSIS_FROZEN=1 $(POWER_OUT)/$*.netlist.saif || exit 1; fi; \
+	if ! cmp -s $(POWER_OUT)/$*.$$source.saif $@ || ! cmp -s $(POWER_OUT)/$*.$$source.json $(POWER_OUT)/$*.activity.json; then \
+		echo "$* activity from the $$source run"; cp $(POWER_OUT)/$*.$$source.saif $@; \
+		cp $(POWER_OUT)/$*.$$source.json $(POWER_OUT)/$*.activity.json; fi
 
 $(POWER_OUT)/%.groups: $(POWER_OUT)/%.saif scripts/power.tcl scripts/analysis_design.tcl
 	$(call analysis_session,scripts/power.tcl,$(POWER_OUT)/$*.power.log,POWER_SAIF=$< POWER_OUT=$(POWER_OUT)/$* \
 		POWER_CORNER=$(POWER_CORNER))
 
-.PRECIOUS: $(POWER_OUT)/%.vcd $(POWER_OUT)/%.saif $(POWER_OUT)/%.groups
+.PRECIOUS: $(POWER_OUT)/%.vcd $(POWER_OUT)/%.netlist.vcd $(POWER_OUT)/%.rtl.saif $(POWER_OUT)/%.netlist.saif \
+	$(POWER_OUT)/%.saif $(POWER_OUT)/%.groups
 
 power-workloads: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).groups)
 	$(PYTHON) scripts/power_report.py --power $(POWER_OUT) --inputs $(ANALYSIS_INPUTS) --corner $(POWER_CORNER) \
 		--report $(CHECKS_OUT)/power_workloads.txt
 
-# Bad cases: a one-port limit below the measured share, and a dump cut off inside its window, must both fail.
+# Bad case: a one-port limit below the measured share, and a dump cut off inside its window, must both fail.
 power-workloads-bad: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).groups)
 	@mkdir -p $(ANALYSIS_OUT)/bad
 	@if $(PYTHON) scripts/power_report.py --power $(POWER_OUT) --inputs $(ANALYSIS_INPUTS) --one-port-limit 0.01 \
@@ -72,17 +108,20 @@ power-workloads-bad: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).groups)
 # STATIC DROP
 IR_OUT := $(ANALYSIS_OUT)/ir
 IR_BUMPS ?= $(FLOW_BUILD)/kindersley_tlb/bumps.csv
+# Sign-off runs made with --out elsewhere: IR_SIGNOFF_RUNS="tlb_slice=build/signoff/slice_layout ..."
+IR_SIGNOFF_RUNS ?=
 IR_REPORT = FLOW_BUILD=$(FLOW_BUILD) $(PYTHON) scripts/ir_report.py --inputs $(ANALYSIS_INPUTS) --power $(POWER_OUT) \
-	--signoff $(SIGNOFF_OUT) --pnr "$(PNR)" --threads $(ANALYSIS_THREADS)
+	--pnr "$(PNR)" --threads $(ANALYSIS_THREADS)
 
 ir-report: $(POWER_OUT)/sustained.groups scripts/ir.tcl
-	$(IR_REPORT) --bumps $(IR_BUMPS) --out $(IR_OUT) --report $(CHECKS_OUT)/ir_report.txt
+	$(IR_REPORT) --signoff $(SIGNOFF_OUT) $(addprefix --signoff-run ,$(IR_SIGNOFF_RUNS)) --bumps $(IR_BUMPS) --out $(IR_OUT) \
+		--report $(CHECKS_OUT)/ir_report.txt
 
-# Bad case: a bump list without VDD bumps must fail.
+# Bad case: a bump list without VDD bumps must fail. No sign-off results are read, so the top is analysed here.
 ir-report-bad: $(POWER_OUT)/sustained.groups scripts/ir.tcl
 	@mkdir -p $(ANALYSIS_OUT)/bad
 	@grep -v '^VDD,' $(IR_BUMPS) > $(ANALYSIS_OUT)/bad/bumps.csv
-	@if $(IR_REPORT) --bumps $(ANALYSIS_OUT)/bad/bumps.csv --signoff $(ANALYSIS_OUT)/bad --out $(ANALYSIS_OUT)/bad/ir \
+	@if $(IR_REPORT) --signoff $(ANALYSIS_OUT)/bad --bumps $(ANALYSIS_OUT)/bad/bumps.csv --out $(ANALYSIS_OUT)/bad/ir \
 		--report $(ANALYSIS_OUT)/bad/ir_report.txt > $(ANALYSIS_OUT)/bad/ir.log 2>&1; then \
 		echo "drop report passed a top without VDD bumps"; exit 1; fi
 	@echo "drop report rejected a top without VDD bumps, as it must"
@@ -100,7 +139,7 @@ flat-timing-bad: $(ANALYSIS_INPUTS) scripts/timing.tcl
 	@spef=$$(sed -n 's/^set level_spef(tlb_slice,slow) {\(.*\)}$$/\1/p' $(ANALYSIS_OUT)/inputs.tcl); \
 	head -c $$(( $$(stat -c %s $$spef) / 2 )) $$spef > $(ANALYSIS_OUT)/bad/cut.spef; \
 	sed "s#$$spef#$(abspath $(ANALYSIS_OUT))/bad/cut.spef#" $(ANALYSIS_OUT)/inputs.tcl > $(ANALYSIS_OUT)/bad/inputs.tcl; \
-	sed "s#$$spef#$(abspath $(ANALYSIS_OUT))/bad/cut.spef#" $(ANALYSIS_INPUTS) > $(ANALYSIS_OUT)/bad/inputs.json
+	cp $(ANALYSIS_INPUTS) $(ANALYSIS_OUT)/bad/inputs.json
 	@if $(TIMING_REPORT) --inputs $(ANALYSIS_OUT)/bad/inputs.json --out $(ANALYSIS_OUT)/bad/timing --modes func \
 		--corners slow --report $(ANALYSIS_OUT)/bad/flat_timing.txt > $(ANALYSIS_OUT)/bad/timing.log 2>&1; then \
 		echo "flat timing passed a slice parasitics file cut off halfway"; exit 1; fi

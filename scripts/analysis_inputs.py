@@ -1,19 +1,23 @@
 #!/usr/bin/env python3
-"""Chooses the netlist and parasitics of each level for the analysis sessions."""
+"""Chooses the database, netlist and parasitics of each level for the analysis sessions, and copies them, so
+that a flow run that finishes meanwhile cannot mix two stages in one check."""
 
 import argparse
 import glob
 import json
 import os
 import re
+import shutil
 import sys
 
 from analysis_common import run_session
 
 LEVELS = ["tlb_slice", "kindersley_tlb"]
-STAGES = ["final", "route", "cts", "place"]
+STAGES = ["final", "route", "groute", "cts", "place"]
 CORNERS = {"slow": r"(slow|ss|wc)", "typical": r"(typ\w*|tt|tc|nom\w*)", "fast": r"(fast|ff|bc)"}
 SLICE = "tlb_slice"
+ESTIMATES = {"place": "estimated from placement", "cts": "estimated from placement",
+             "groute": "estimated from global routes"}
 
 
 def newer(path, than):
@@ -24,8 +28,7 @@ def latest_stage(flow, level):
     """The last stage whose database and DEF were both written, the DEF last."""
     for stage in STAGES:
         odb = os.path.join(flow, level, f"{stage}.odb")
-        definition = os.path.join(flow, level, f"{stage}.def")
-        if os.path.exists(odb) and newer(definition, odb):
+        if os.path.exists(odb) and newer(os.path.join(flow, level, f"{stage}.def"), odb):
             return stage
     return None
 
@@ -39,30 +42,39 @@ def corner_file(files, corner):
     return sorted(unnamed)[0] if len(unnamed) == 1 else None
 
 
-def choose(level, stage, flow, signoff, views):
-    """{netlist, spef: {corner: path}, parasitics: label, source, own: what this script must write}."""
-    odb = os.path.join(flow, level, f"{stage}.odb")
+def outside_choice(level, stage, odb, flow, signoff):
+    """Netlist and parasitics that sign-off or the flow wrote for the stage's database: (netlist, {corner: spef},
+    label); each may be None where this script must write its own."""
     if stage == "final":
         folder = os.path.join(signoff, level)
         netlist = os.path.join(folder, "layout", "final.v")
         files = glob.glob(os.path.join(folder, "parasitics", "*.spef"))
         spef = {corner: corner_file(files, corner) for corner in CORNERS}
         if newer(netlist, odb) and all(spef.values()) and all(newer(path, odb) for path in spef.values()):
-            return {"netlist": netlist, "spef": spef, "parasitics": "extracted by sign-off", "own": []}
-
-    own = os.path.join(views, level, stage)
-    chosen = {"netlist": os.path.join(own, "netlist.v"), "own": ["netlist"]}
-    flow_netlist = os.path.join(flow, level, f"{stage}.v")
-    if newer(flow_netlist, odb):
-        chosen.update(netlist=flow_netlist, own=[])
+            return netlist, spef, "extracted by sign-off"
+    netlist = os.path.join(flow, level, f"{stage}.v")
+    netlist = netlist if newer(netlist, odb) else None
     if stage in ("route", "final"):
         files = [path for path in glob.glob(os.path.join(flow, level, f"{stage}*.spef")) if newer(path, odb)]
         spef = {corner: corner_file(files, corner) for corner in CORNERS}
         if all(spef.values()):
-            return dict(chosen, spef=spef, parasitics="extracted by the flow")
-    label = "estimated from placement" if stage in ("place", "cts") else "extracted here with the kit's rules"
-    return dict(chosen, spef={corner: os.path.join(own, "parasitics.spef") for corner in CORNERS}, parasitics=label,
-                own=chosen["own"] + ["parasitics"])
+            return netlist, spef, "extracted by the flow"
+    return netlist, None, ESTIMATES.get(stage, "extracted here with the kit's rules")
+
+
+def stamp(path):
+    status = os.stat(path)
+    return f"{status.st_size}:{int(status.st_mtime)}"
+
+
+def copy(source, target, record):
+    """Copies the file unless the copy already holds this version of it; records where it came from."""
+    if record.get(target) != [source, stamp(source)] or not os.path.exists(target):
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copyfile(source, target + ".new")
+        os.replace(target + ".new", target)
+    record[target] = [source, stamp(source)]
+    return target
 
 
 def slice_instances(netlist):
@@ -70,59 +82,71 @@ def slice_instances(netlist):
                   key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
 
 
-def tcl_word(text):
-    return "{" + text + "}"
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flow", required=True, help="folder of the flow's results")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs")
-    parser.add_argument("--views", required=True, help="folder of the netlists and parasitics written here")
+    parser.add_argument("--design", required=True, help="folder of the copies and of what this script writes")
     parser.add_argument("--stage", default="", help="stage to analyze at every level; default the latest")
     parser.add_argument("--out", required=True, help="inputs file (.json), written with a .tcl twin")
     parser.add_argument("--pnr", required=True, help="command of the layout tool")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
-    stages = {level: args.stage or latest_stage(args.flow, level) for level in LEVELS}
-    missing = [level for level, stage in stages.items() if not stage]
-    if missing:
-        sys.exit(f"analysis inputs: no placed database of {', '.join(missing)} under {args.flow}")
-
+    record_path = os.path.join(args.design, "copies.json")
+    record = json.load(open(record_path)) if os.path.exists(record_path) else {}
     inputs = {"levels": {}}
     for level in LEVELS:
-        odb = os.path.join(args.flow, level, f"{stages[level]}.odb")
-        if not os.path.exists(odb):
-            sys.exit(f"analysis inputs: {odb} is missing")
-        chosen = choose(level, stages[level], args.flow, args.signoff, args.views)
-        own = os.path.join(args.views, level, stages[level])
-        done = os.path.join(own, "views.txt")
-        wanted = " ".join(chosen["own"])
-        if chosen["own"] and not (newer(done, odb) and open(done).read().split("\n")[0] == wanted):
-            print(f"{level}: writing the {' and '.join(chosen['own'])} of {odb}")
-            if not run_session(args.pnr, "level_views.tcl", os.path.join(own, "views.log"), args.threads,
-                               {"ANALYSIS_LEVEL": level, "ANALYSIS_STAGE": stages[level], "ANALYSIS_VIEWS": own,
-                                "ANALYSIS_WRITE": wanted}):
+        stage = args.stage or latest_stage(args.flow, level)
+        odb = os.path.join(args.flow, level, f"{stage}.odb")
+        if not stage or not os.path.exists(odb):
+            sys.exit(f"analysis inputs: no database of {level} for the stage {stage or 'place'} under {args.flow}")
+        folder = os.path.join(args.design, level)
+        netlist, spef, label = outside_choice(level, stage, odb, args.flow, args.signoff)
+        chosen = {"stage": stage, "tree": stage != "place", "parasitics": label,
+                  "odb": copy(odb, os.path.join(folder, f"{level}.odb"), record)}
+
+        # Own netlist and parasitics, written from the copied database whenever it is newer than they are.
+        wanted = [part for part, outside in (("netlist", netlist), ("parasitics", spef)) if not outside]
+        done = os.path.join(folder, "written.txt")
+        if wanted and not (newer(done, chosen["odb"]) and open(done).read().split() == [stage] + wanted):
+            print(f"{level}: writing the {' and '.join(wanted)} of {odb}")
+            if not run_session(args.pnr, "level_views.tcl", os.path.join(folder, "written.log"), args.threads,
+                               {"ANALYSIS_LEVEL": level, "ANALYSIS_STAGE": stage, "ANALYSIS_ODB": chosen["odb"],
+                                "ANALYSIS_VIEWS": folder, "ANALYSIS_WRITE": " ".join(wanted)}):
                 sys.exit(1)
+            with open(done, "w") as out:
+                out.write(" ".join([stage] + wanted) + "\n")
+        chosen["source"] = {"database": odb, "netlist": netlist or f"written from {odb}",
+                            "parasitics": sorted(set(spef.values())) if spef else f"written from {odb}"}
+        chosen["netlist"] = copy(netlist, os.path.join(folder, f"{level}.v"), record) if netlist \
+            else os.path.join(folder, "netlist.v")
+        if spef:
+            shared = len(set(spef.values())) == 1
+            chosen["spef"] = {corner: copy(path, os.path.join(folder, f"{level}.spef" if shared else f"{level}.{corner}.spef"),
+                                           record) for corner, path in spef.items()}
+        else:
+            chosen["spef"] = {corner: os.path.join(folder, "parasitics.spef") for corner in CORNERS}
         for path in [chosen["netlist"], *chosen["spef"].values()]:
             if not os.path.exists(path):
                 sys.exit(f"analysis inputs: {path} is missing")
-        chosen.update(stage=stages[level], tree=stages[level] != "place", odb=odb)
-        del chosen["own"]
+        chosen["stamps"] = {os.path.basename(path): stamp(path) for path in [chosen["odb"], chosen["netlist"], *chosen["spef"].values()]}
         inputs["levels"][level] = chosen
+    with open(record_path, "w") as out:
+        json.dump(record, out, indent=1)
+
     inputs["slice_instances"] = slice_instances(inputs["levels"]["kindersley_tlb"]["netlist"])
     if not inputs["slice_instances"]:
         sys.exit("analysis inputs: the top netlist holds no slice")
 
+    # The inputs change only when a chosen file does, so later steps rerun only then.
     text = json.dumps(inputs, indent=1, sort_keys=True) + "\n"
-    lines = [f"set slice_instances {tcl_word(' '.join(inputs['slice_instances']))}"]
+    braced = lambda path: "{" + os.path.abspath(path) + "}"
+    lines = [f"set slice_instances {{{' '.join(inputs['slice_instances'])}}}"]
     for level, chosen in inputs["levels"].items():
-        lines += [f"set level_stage({level}) {chosen['stage']}",
-                  f"set level_tree({level}) {int(chosen['tree'])}",
-                  f"set level_odb({level}) {tcl_word(os.path.abspath(chosen['odb']))}",
-                  f"set level_netlist({level}) {tcl_word(os.path.abspath(chosen['netlist']))}"]
-        lines += [f"set level_spef({level},{corner}) {tcl_word(os.path.abspath(path))}" for corner, path in chosen["spef"].items()]
+        lines += [f"set level_stage({level}) {chosen['stage']}", f"set level_tree({level}) {int(chosen['tree'])}",
+                  f"set level_odb({level}) {braced(chosen['odb'])}", f"set level_netlist({level}) {braced(chosen['netlist'])}"]
+        lines += [f"set level_spef({level},{corner}) {braced(path)}" for corner, path in chosen["spef"].items()]
     for path, content in [(args.out, text), (re.sub(r"\.json$", "", args.out) + ".tcl", "\n".join(lines) + "\n")]:
         if not os.path.exists(path) or open(path).read() != content:
             with open(path, "w") as out:

@@ -51,7 +51,7 @@ def main():
                 failures.append(f"{scope} at the {corner} corner: no figures (log {prefix}.log)")
 
     sections = []
-    rows = [[level, chosen["stage"], os.path.relpath(chosen["odb"])] for level, chosen in levels.items()]
+    rows = [[level, chosen["stage"], chosen["source"]["database"]] for level, chosen in levels.items()]
     sections.append("Counts and areas come from each level's database; clock arrivals from the same database "
                     "timed in func with its parasitics, at the slow and the fast corner. Cells are the instances "
                     "with signal pins, so taps, fillers and decaps are not counted.")
@@ -74,9 +74,10 @@ def main():
                          int(figures["clock_gates"]), int(figures["macros"]), int(figures["vt_L"]), int(figures["vt_SL"]),
                          int(figures["vt_R"]), f"{share:.1f}", verdict])
         sections.append(f"Cells by level (the top's own, without its slices; the block counts {copies} slices), "
-                        f"against the plan's estimate and the locked limit, and the SLVT share against "
+                        f"against the plan's estimate and the size set in the locked limits (sign-off holds the synthesized "
+                        f"count to 1.5 times that), and the SLVT share against "
                         f"{args.slvt_limit:.0f}%. The top's macros are its slices, and the block's its SRAMs:")
-        sections.append(table(["level", "cells", "planned", "locked", "flops", "clock gates", "macros", "LVT", "SLVT",
+        sections.append(table(["level", "cells", "planned", "size set", "flops", "clock gates", "macros", "LVT", "SLVT",
                                "RVT", "SLVT %", ""], rows))
 
         rows = [[level, f"{own[level]['core_area_um2']:.0f}", f"{own[level]['cell_area_um2']:.0f}",

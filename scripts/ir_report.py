@@ -33,17 +33,20 @@ def nominal_voltage(corner_kit="TT"):
 
 
 def signoff_drop(folder, level):
-    """{rail: percent} from a sign-off run that judged the drop, else None."""
-    path = os.path.join(folder, level, "report.json")
+    """{rail: percent} from a sign-off run of the level that judged the drop, else None."""
+    path = os.path.join(folder, "report.json")
     if not os.path.exists(path):
         return None
-    check = json.load(open(path)).get("checks", {}).get("ir")
+    report = json.load(open(path))
+    if report.get("top", level) != level:
+        sys.exit(f"{path} is a sign-off run of {report.get('top')}, not of {level}")
+    check = report.get("checks", {}).get("ir")
     if not check or check.get("status") not in ("pass", "fail"):
         return None
     worst = check.get("figures", {}).get("ir_drop_pct", {}).get("value")
     rails = {}
     for item in check.get("items", []):
-        match = re.search(r"([\d.]+)\s*%", item.get("text", ""))
+        match = re.match(r"\s*([-+\d.eE]+)\s*%", item.get("text", ""))
         for rail in ("VDD", "VSS"):
             if rail in item.get("name", "") and match:
                 rails[rail] = float(match.group(1))
@@ -52,11 +55,13 @@ def signoff_drop(folder, level):
     return {rail: rails.get(rail, worst) for rail in ("VDD", "VSS")}, path
 
 
-def worst_place(path, rail, supply):
-    """(drop in volts, instance, x, y) of the worst pin of a voltage file."""
+def worst_place(path, rail, supply, only=None):
+    """(drop in volts, instance, x, y) of the worst pin of a voltage file, of the named instances alone if given."""
     worst = None
     with open(path) as source:
         for row in csv.DictReader(source):
+            if only is not None and row["Instance"].replace("\\", "") not in only:
+                continue
             voltage = float(row["Voltage"])
             drop = supply - voltage if rail == "VDD" else voltage
             if worst is None or drop > worst[0]:
@@ -74,7 +79,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--inputs", required=True)
     parser.add_argument("--power", required=True, help="folder of the workload power runs")
-    parser.add_argument("--signoff", required=True, help="folder of the sign-off runs")
+    parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, one folder a level by its name")
+    parser.add_argument("--signoff-run", action="append", default=[],
+                        help="LEVEL=FOLDER, a sign-off run of the level in a folder of its own (signoff run --out)")
     parser.add_argument("--bumps", required=True, help="the top's bump list (net, x, y)")
     parser.add_argument("--bump-size", type=float, default=16.0, help="side of a bump pad in um")
     parser.add_argument("--out", required=True)
@@ -115,11 +122,14 @@ def main():
     supply = nominal_voltage()
     drops = {}
     sources = {}
+    runs = {level: os.path.join(args.signoff, level) for level in (SLICE, TOP)}
+    runs.update(item.split("=", 1) for item in args.signoff_run)
     for level in (SLICE, TOP):
-        found = signoff_drop(args.signoff, level)
+        found = signoff_drop(runs[level], level)
         if found:
             drops[level], path = found
-            sources[level] = f"sign-off run ({os.path.relpath(path)})"
+            sources[level] = (f"sign-off run ({os.path.relpath(path)}), at sign-off's own power of its workload, with "
+                              f"the SRAMs as its configuration gives them (macro_mw where set, else their Liberty)")
             continue
         prefix = os.path.join(args.out, level)
         lines = []
@@ -157,9 +167,12 @@ def main():
             voltage_file = f"{prefix}.{net}.csv"
             volts_drop, instance, x, y = worst_place(voltage_file, net, float(volts))
             places.append(f"{net} {1e3 * volts_drop:.2f} mV at ({x:.1f}, {y:.1f}) um, {instance}")
+            if level == TOP:
+                volts_drop, instance, x, y = worst_place(voltage_file, net, float(volts), set(slices))
+                places.append(f"{net} at the slices' pins {1e3 * volts_drop:.2f} mV ({instance})")
         figures = dict(line.split() for line in open(prefix + ".figures") if line.strip())
         opened = int(figures.get("open_supply_cells", 0))
-        sources[level] = (f"own analysis of {os.path.relpath(inputs['levels'][level]['odb'])}, "
+        sources[level] = (f"own analysis of {inputs['levels'][level]['source']['database']}, "
                           f"{float(blocks[0][1]) * 1e3:.1f} mW drawn; worst pins: " + "; ".join(places))
         if opened:
             sources[level] += (f". {opened} cells have supply pins that the database leaves open; they are "

@@ -5,7 +5,7 @@ set wanted $::env(ANALYSIS_WRITE)
 source [file join [file dirname [info script]] .. flow $level setup.tcl]
 
 read_libraries typical
-read_db $flow_build/$level/$stage.odb
+read_db $::env(ANALYSIS_ODB)
 set_layer_settings $top_signal_layer
 if {[info exists clock_wire_layer]} {
     set_wire_rc -clock -layer $clock_wire_layer
@@ -29,17 +29,15 @@ if {"netlist" in $wanted} {
 }
 
 # PARASITICS
-# Placed stages get the placement estimate of the flow's own wire values; routed ones are extracted with the kit's rules.
+# Placed stages get the estimate of the flow's own wire values, from the global routes once there are any;
+# routed ones are extracted with the kit's rules.
 if {"parasitics" in $wanted} {
     if {$stage in {place cts}} {
         estimate_parasitics -placement -spef_file $out/parasitics.spef
+    } elseif {$stage eq "groute"} {
+        estimate_parasitics -global_routing -spef_file $out/parasitics.spef
     } else {
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
         write_spef $out/parasitics.spef
     }
 }
-
-# The first line names what was written, so that a later choice that needs more writes again.
-set done [open $out/views.txt w]
-puts $done $wanted
-close $done

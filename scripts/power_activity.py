@@ -12,6 +12,9 @@ FLOP_MASTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(")
 SLICE = "tlb_slice"
+# Least share of the netlist's flops, and of its clock gates, whose activity must come from the dump.
+FLOPS_MAPPED = 0.995
+GATES_MAPPED = 1.0
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
 
@@ -176,6 +179,16 @@ def read_changes(stream, tracked, start, end, edges):
     return rises, samples
 
 
+def read_window(path):
+    """The window that the run's log states, as a summary entry."""
+    for line in open(path):
+        match = re.match(r"POWER WINDOW (\S+) start_ns ([\d.]+) end_ns ([\d.]+) cycles (\d+) requests (\d+) responses (\d+)", line)
+        if match:
+            return {"run": match.group(1), "start_ns": float(match.group(2)), "end_ns": float(match.group(3)),
+                    "cycles": int(match.group(4)), "requests": int(match.group(5)), "responses": int(match.group(6))}
+    sys.exit(f"{path} has no POWER WINDOW line; the run never reached its steady load")
+
+
 # SAIF
 def escape(name):
     return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
@@ -230,18 +243,11 @@ def main():
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
 
-    window = None
-    for line in open(args.window):
-        match = re.match(r"POWER WINDOW (\S+) start_ns ([\d.]+) end_ns ([\d.]+) cycles (\d+) requests (\d+) responses (\d+)", line)
-        if match:
-            window = match
-    if not window:
-        sys.exit(f"power_activity: {args.window} has no POWER WINDOW line; the run never reached its steady load")
-
+    window = read_window(args.window)
     stream = open(args.vcd)
     codes, scopes, unit_ps = read_header(stream, args.scope)
-    start = round(float(window.group(2)) * 1000 / unit_ps)
-    end = round(float(window.group(3)) * 1000 / unit_ps)
+    start = round(window["start_ns"] * 1000 / unit_ps)
+    end = round(window["end_ns"] * 1000 / unit_ps)
     by_name = {}
     for code, groups in codes.items():
         for names in groups:
@@ -251,9 +257,7 @@ def main():
 
     bits = {}
     annotations = collections.defaultdict(dict)
-    summary = {"window": {"run": window.group(1), "start_ns": float(window.group(2)), "end_ns": float(window.group(3)),
-                          "cycles": int(window.group(4)), "requests": int(window.group(5)),
-                          "responses": int(window.group(6))}, "levels": {}}
+    summary = {"activity": "register-level run mapped to the netlist", "window": window, "levels": {}}
     macro_clocks = []
 
     def bit_of(name):
@@ -354,6 +358,9 @@ def main():
                           "cycles": rises[id(clock)]} for path, instance, master, clock, enable in macro_clocks]
     write_saif(args.saif, top, end - start, unit_ps, annotations)
     summary["annotated_pins"] = sum(len(pins) for pins in annotations.values())
+    summary["mapping_complete"] = all(level["flops_mapped"] >= FLOPS_MAPPED * level["flops"] and
+                                      level["clock_gates_mapped"] >= GATES_MAPPED * level["clock_gates"]
+                                      for level in summary["levels"].values())
     json.dump(summary, open(args.summary, "w"), indent=1)
 
     for name, level in summary["levels"].items():

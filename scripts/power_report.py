@@ -14,7 +14,8 @@ WORKLOADS = ["sustained", "one_port", "idle"]
 LOAD = {"sustained": 4, "one_port": 1, "idle": 0}
 GROUP = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
-SHARE_OF_FLOPS = 0.995
+# Least share of the netlist's nets whose activity a netlist run's dump must give.
+NETS_FROM_DUMP = 0.99
 
 
 def read_groups(path):
@@ -91,17 +92,19 @@ def main():
             failures.append(f"idle: {window['requests']} requests in the idle window")
         elif workload != "idle" and min(window["requests"], window["responses"]) < 0.99 * nominal:
             failures.append(f"{workload}: {window['responses']} responses in a window that should carry {nominal}")
+        if "mapping_complete" in summary and not summary["mapping_complete"]:
+            failures.append(f"{workload}: the dump's names reach too few of the netlist's flops or clock gates, and no "
+                            f"netlist run was made")
         for name, level in summary["levels"].items():
-            if level["flops_mapped"] < SHARE_OF_FLOPS * level["flops"] or level["clock_gates_mapped"] < level["clock_gates"]:
-                failures.append(f"{workload}: the dump's names reach only {level['flops_mapped']} of {level['flops']} flops and "
-                                f"{level['clock_gates_mapped']} of {level['clock_gates']} clock gates in {name}")
+            if "nets" in level and level["nets_from_dump"] < NETS_FROM_DUMP * level["nets"]:
+                failures.append(f"{workload}: the netlist run gives {level['nets_from_dump']} of {level['nets']} nets of {name}")
         total = sum(level[3] for level in levels.values())
         if abs(total - cells[3]) > 0.01 * cells[3] + 1e-6:
             failures.append(f"{workload}: the cells add up to {total * 1e3:.3f} mW against {cells[3] * 1e3:.3f} mW in the groups")
 
     # DESIGN DATA
     sections = []
-    rows = [[level, chosen["stage"], os.path.relpath(chosen["netlist"]), chosen["parasitics"]]
+    rows = [[level, chosen["stage"], chosen["source"]["netlist"], chosen["parasitics"]]
             for level, chosen in inputs["levels"].items()]
     final = all(chosen["stage"] == "final" and "estimated" not in chosen["parasitics"] for chosen in inputs["levels"].values())
     sections.append(
@@ -114,28 +117,43 @@ def main():
 
     # ACTIVITY
     if results:
-        any_result = next(iter(results.values()))
-        rows = [[name, f"{level['flops_mapped']} of {level['flops']}", f"{level['clock_gates_mapped']} of {level['clock_gates']}",
-                 level["clock_gate_copies"], level["registers_unmatched"]]
-                for name, level in any_result["summary"]["levels"].items() if name in ("kindersley_tlb", slices[0])]
-        sections.append(
-            "Activity comes from the testbench's own register-level runs. The simulator dumps the block in a "
-            "window of each run, and the dump's register and kit-cell names are mapped to the netlist through the "
-            "synthesis register record. Flops, clock gates (their copies from the clock tree included), macro pins "
-            "and ports get their activity from the dump, and the timer propagates it through the logic between "
-            "them. Each slice instance is mapped alike; the first stands for all in the table below.")
-        sections.append(table(["level", "flops from the dump", "clock gates from the dump", "gate copies", "records unmatched"], rows))
+        sources = {result["summary"]["activity"] for result in results.values()}
+        shown = [name for name in ("kindersley_tlb", slices[0])]
+        if any("mapped" in source for source in sources):
+            summary = next(result["summary"] for result in results.values() if "mapped" in result["summary"]["activity"])
+            rows = [[name, f"{level['flops_mapped']} of {level['flops']}", f"{level['clock_gates_mapped']} of {level['clock_gates']}",
+                     level["clock_gate_copies"], level["registers_unmatched"]]
+                    for name, level in summary["levels"].items() if name in shown]
+            sections.append(
+                "Activity comes from the testbench's own register-level runs. The simulator dumps the block in a "
+                "window of each run, and the dump's register and kit-cell names are mapped to the netlist through "
+                "the synthesis register record. Flops, clock gates (their copies from the clock tree included), macro "
+                "pins and ports get their activity from the dump, and the timer propagates it through the logic "
+                "between them. Each slice instance is mapped alike; the first stands for all in the table below.")
+            sections.append(table(["level", "flops from the dump", "clock gates from the dump", "gate copies",
+                                   "records unmatched"], rows))
+        if "netlist run" in sources:
+            summary = next(result["summary"] for result in results.values() if result["summary"]["activity"] == "netlist run")
+            rows = [[name, f"{level['nets_from_dump']} of {level['nets']}", level["pins"]]
+                    for name, level in summary["levels"].items() if name in shown]
+            sections.append(
+                "Activity comes from the testbench's own runs on the netlists (zero delay, the kit's cell models), "
+                "dumped in a window of each run, and every pin takes the activity of its net. "
+                + ("Every run used it" if len(sources) == 1 else "Only the runs marked so below used it")
+                + (", since both levels are final and sign-off measures its workload on the final netlist alike."
+                   if final else ", as asked or since the register names reached too little of the netlist."))
+            sections.append(table(["level", "nets from the dump", "pins"], rows))
         rows = []
         for workload, result in results.items():
             window = result["summary"]["window"]
             annotated = result["annotation"].get("saif", 0)
-            rows.append([workload, f"{window['start_ns']:.1f}", f"{window['end_ns']:.1f}", window["cycles"], window["requests"],
-                         window["responses"], annotated])
+            rows.append([workload, result["summary"]["activity"].split()[0], f"{window['start_ns']:.1f}",
+                         f"{window['end_ns']:.1f}", window["cycles"], window["requests"], window["responses"], annotated])
         sections.append(
             "Each window opens 32 edges after the run's load has settled (all four ports taking a request and "
             "returning a response every edge for sustained, port 0 alone for one_port, every port ready and no "
             "valid anywhere for idle) and lasts 1,000 edges of the 909 ps clock.")
-        sections.append(table(["run", "from (ns)", "to (ns)", "edges", "requests", "responses", "pins from the dump"], rows))
+        sections.append(table(["run", "dump", "from (ns)", "to (ns)", "edges", "requests", "responses", "pins from the dump"], rows))
 
     # POWER
     if "sustained" in results:

@@ -67,6 +67,10 @@ module power_window;
       end else begin
         $display("POWER WINDOW %s start_ns %0.3f end_ns %0.3f cycles %0d requests %0d responses %0d", test_name,
                  start_ns, $realtime, WINDOW_CYCLES, requests, responses);
+        // The simulator cannot close a dump, so a netlist run, whose dump is large, ends with its window.
+        if ($test$plusargs("stop_after_window")) begin
+          $finish;
+        end
       end
     end
   end
