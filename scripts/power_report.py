@@ -147,6 +147,8 @@ def main():
         for workload, result in results.items():
             window = result["summary"]["window"]
             annotated = result["annotation"].get("saif", 0)
+            share = annotated / max(1, annotated + result["annotation"].get("unannotated", 0))
+            annotated = f"{annotated} ({100 * share:.1f}%)"
             rows.append([workload, result["summary"]["activity"].split()[0], f"{window['start_ns']:.1f}",
                          f"{window['end_ns']:.1f}", window["cycles"], window["requests"], window["responses"], annotated])
         sections.append(
