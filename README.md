@@ -9,8 +9,9 @@ hardened `tlb_slice` partitions in two rows of four, each with four 256x128 bank
 
 ![routed top level](doc/images/kindersley_tlb_routed.png)
 
-The block is **not signed off**. Both levels are routed to GDS, but no whole `signoff` run has been made yet, and
-the items below marked open stand in `signoff/pending` with their figures.
+The block is **not signed off**. Both levels are routed to GDS. The slice `tlb_slice` gives SIGNOFF PASS in a whole
+`signoff` run on route-007 (figures in runs/signoff.csv); the top has no whole run yet, and the items below marked
+open stand in `signoff/pending` with their figures.
 
 ## Targets and measured results
 
@@ -21,23 +22,23 @@ the items below marked open stand in `signoff/pending` with their figures.
 | hit latency, request pin to response pin | at most 11 cycles | 9 (one spare cycle used, runs/rtl_001_spare_cycles.rst) | `make sim`, test=latency |
 | slack, slice, worst of every mode and corner | at least 0 | +17.7 ps, hold +8.2 ps, 0 router violations; sign-off slack and electrical pass | run route-007 (644482d) |
 | slack, top, worst of every mode and corner | at least 0 | +21.1 ps, hold +6.9 ps, 0 router violations; sign-off slack and electrical pass | run top-008 (644482d) |
-| flat setup across the hierarchy | at least 0 | -19.9 ps in func and bist at slow (open) | `make flat-timing`, top after its clock tree |
-| idle standard-cell power | at most 15% of full load | 4.1% (2.20 of 54.03 mW) | `make power-workloads`, routed levels |
-| one port at full rate | at most 40% of full load | 40.6% (open) | `make power-workloads`, routed levels |
+| flat timing across the hierarchy | at least 0 | setup +5.2 ps, hold +7.5 ps | `make flat-timing`, final netlists of route-007 and top-008 |
+| idle standard-cell power | at most 15% of full load | 4.4% (of 54.4 mW) | `make power-workloads`, final netlists |
+| one port at full rate | at most 40% of full load | 40.8% (open) | `make power-workloads`, final netlists |
 | flops behind clock gates | at least 95% | slice 97.8%, top 95.9%, block 99.5% | `make gating-report` |
 | SRAM enabled without an access | none | none in idle and sustained | `make sram-enables` |
-| static IR drop, slice | at most 0.8% | 0.49% VDD, 0.54% VSS | `make ir-report` |
-| static IR drop, top | at most 1.6% | 1.72% VDD, 1.13% VSS at 0.63 V (open) | the flow's own analysis of top-008 |
-| SLVT share | at most 25% of cells | top 22.9%, block 3.9% | `make design-figures` |
+| static IR drop, slice | at most 0.8% | 0.49% VDD, 0.54% VSS; sign-off ir passes | `make ir-report`, whole sign-off run |
+| static IR drop, top | at most 1.6% | 6.61% VDD, 5.25% VSS (open) | `make ir-report`, final top |
+| SLVT share | at most 25% of cells | slice 1.0%, top 1.5%, block 1.0% | `make design-figures`, final netlists |
 | partition utilization at RTL freeze | 53% | 56.3% routed slice (54.4% placed) | runs route-007, place-010 |
 | scan, 18 chains | every chain shifts | 18 of 18 on the top netlist | `make scan-shift LEVEL=kindersley_tlb` |
 | memory BIST on the netlist | done, no fail, south row first | 8 of 8 done, none failing, 11,725 cycles | `make bist-netlist` |
 | mutants caught | 26 of 30, 14 of 20 control | both levels pass (`signoff run --only lock,design,bench,mutants` at 48661d3) | sign-off mutants check |
 
 SRAM power and timing rest on the kit's typical-only abstract views and are estimates. Figures of runs listed in
-runs/runs.csv name their commit there; power, drop, flat-timing and netlist-check figures were read on the routed slice
-of route-006 and the top after its clock tree or route (top-007), before the clean rebuild of route-007 and
-top-008; they have not been read again on the rebuild.
+runs/runs.csv name their commit there. Power, drop, flat-timing and Vt figures were read on the final netlists of
+route-007 and top-008; the scan, BIST, gating and SRAM-enable figures on the earlier routed slice (route-006) and
+the placed or routed top, and have not been read again on the rebuild.
 
 ## Status
 
