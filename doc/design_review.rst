@@ -225,5 +225,5 @@ Found by placement
    * - P4
      - Flat timing of the routed slice under the top after its clock tree: the slice's ``busy`` register, clocked behind the root gate and the slice's own tree, feeds the root gate's enable, which is clocked ahead of both. The path misses setup by 19.9 ps in func and bist at slow.
      - moderate
-     - Open. The fix planned is to clock the busy register from the slice's clock pin ahead of the tree, as the SRAM clocks are hung, so that the insertion delay no longer counts against the enable.
+     - No design change. On the final netlists of both levels (route-007, top-008) the flat run meets setup by 5.2 ps and hold by 7.5 ps; if the path returns, the busy register is to be clocked from the slice's clock pin ahead of the tree, as the SRAM clocks are hung.
      - ``make flat-timing``
