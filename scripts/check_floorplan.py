@@ -12,12 +12,16 @@ SUPPLY_ONLY_LAYERS = {"M8", "M9"}
 SCAN_CHAINS = 2
 SLVT_SHARE = 25.0
 CHANNEL_UM = 12.0
+# The top's own cells in the port strip, the spine and the channels are fed by M5 straps of each net at this
+# pitch (doc/plan.rst, power grid); a wider gap leaves their M1 rails to carry the current.
+TOP_M5_STRAP_PITCH_UM = 5.4
 
 
 # DEF READING
 def read_def(path):
     text = open(path).read()
-    design = {"components": {}, "pins": {}, "rows": [], "blockages": 0, "nets": {}, "special_layers": {}}
+    design = {"components": {}, "pins": {}, "rows": [], "blockages": 0, "nets": {}, "special_layers": {},
+              "stripes": {}}
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) for value in die.groups())
@@ -74,6 +78,12 @@ def read_def(path):
         if match:
             layers = set(re.findall(r"(?:ROUTED|NEW) (\w+) ", entry))
             design["special_layers"].setdefault(match.group(1), set()).update(layers)
+            stripes = design["stripes"].setdefault(match.group(1), [])
+            for layer, width, x0, y0, x1, y1 in re.findall(
+                    r"(?:ROUTED|NEW) (\w+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", entry):
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                stripes.append((layer, int(width), int(x0), int(y0), int(x1), int(y1)))
 
     nets = section("NETS")
     for entry in nets.group(1).split(";") if nets else []:
@@ -262,8 +272,32 @@ def check_top(design, figures, report):
     expected_south = south_edge_order()
     report.check([name for _, name in south] == expected_south,
                  f"south edge holds the {len(expected_south)} wide-port pins in the crossbar's order ({len(south)} there)")
+    check_top_straps(design, figures, report)
     expected_west = west_edge_ports()
     report.check(west == expected_west, f"west edge holds the {len(expected_west)} register and test pins ({len(west)} there)")
+
+
+def check_top_straps(design, figures, report):
+    """In every band of upright M5 straps clear of the slices (strip, spine, margin), each supply net's straps
+    stand at most one strap pitch apart."""
+    dbu = design["dbu"]
+    height = int(figures.get("slice_rows", "0")) * ROW_HEIGHT * dbu
+    slice_spans = [(c["place"][1], c["place"][1] + height) for c in design["components"].values()
+                   if c["master"] == "tlb_slice" and c["place"]]
+    limit = TOP_M5_STRAP_PITCH_UM * dbu + 1
+    for net in ("VDD", "VSS"):
+        straps = [(x0, min(y0, y1), max(y0, y1)) for layer, width, x0, y0, x1, y1 in design["stripes"].get(net, [])
+                  if layer == "M5" and x0 == x1 and width > 0]
+        bands = {(low, high) for _, low, high in straps
+                 if not any(low < top and high > bottom for bottom, top in slice_spans)}
+        widest = 0
+        for low, high in bands:
+            # A band is fed by every strap that spans it, the channels' full-height straps too.
+            xs = sorted({x for x, bottom, top in straps if bottom <= low and top >= high})
+            widest = max([widest] + [b - a for a, b in zip(xs, xs[1:])])
+        report.check(bands and widest <= limit,
+                     f"{net} M5 straps clear of the slices at most {TOP_M5_STRAP_PITCH_UM:g} um apart "
+                     f"({len(bands)} bands, widest gap {widest / dbu:.2f} um)")
 
 
 # PORT ORDER

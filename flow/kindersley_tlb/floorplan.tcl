@@ -46,10 +46,11 @@ puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, $d
 # SLICE PLACEMENT
 # Slices stand on a grid of whole sites and whole M5 tracks, so that their M5 pins fall on the top's tracks.
 # The step between slices is rounded down to that grid, so no channel is wider than the 12 um allowed.
-set m5_pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+# The track pitch is in database units; m5_pitch, the grid's strap pitch in um, stays as the setup gives it.
+set m5_track_dbu [[[ord::get_db_tech] findLayer M5] getPitch]
 set site_dbu [expr {round($site_width * $dbu)}]
 set grid_dbu $site_dbu
-while {$grid_dbu % $m5_pitch} {
+while {$grid_dbu % $m5_track_dbu} {
     incr grid_dbu $site_dbu
 }
 set grid [expr {$grid_dbu / double($dbu)}]
