@@ -2,6 +2,7 @@
 
 import argparse
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -17,6 +18,16 @@ def main():
                         help="pattern of cells that may stay without a drawn layout (abstract memories)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    # The reader resolves relative LEF paths from the DEF's folder and skips a file it cannot find with no more
+    # than a warning; a block placed from a missing LEF then loses its size, and a mirrored copy lands one block
+    # height off. Every input is made absolute and must exist.
+    args.lef = [os.path.abspath(path) for path in args.lef]
+    args.gds = [os.path.abspath(path) for path in args.gds]
+    absent = [path for path in [args.def_file, args.tech] + args.lef + args.gds if not os.path.isfile(path)]
+    if absent:
+        print("merge_gds: missing input " + ", ".join(absent), file=sys.stderr)
+        return 1
 
     # DEF AND LEF
     # Cells come in as empty placeholders; their drawn layouts replace them below.
