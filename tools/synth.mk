@@ -26,14 +26,24 @@ synth-slice: $(SLICE_NETLIST)
 synth-top: $(TOP_NETLIST)
 synth-units: $(SYNTH_DIR)/tlb_slice/units.txt $(SYNTH_DIR)/kindersley_tlb/units.txt
 
-$(SLICE_NETLIST): $(SLICE_FILES) $(SLICE_SDC) constraints/tlb_slice_core.sdc constraints/common.sdc tools/synth.tcl
+# Each netlist is redone when the content of its inputs changes; the stamps stand beside the output folders,
+# which each run empties.
+$(SYNTH_DIR)/tlb_slice.inputs: $(SLICE_FILES) $(SLICE_SDC) constraints/tlb_slice_core.sdc constraints/common.sdc \
+		tools/synth.tcl FORCE
+	$(content_stamp)
+
+$(SYNTH_DIR)/kindersley_tlb.inputs: $(TOP_FILES) rtl/slice/tlb_slice.sv $(TOP_SDC) constraints/kindersley_tlb_core.sdc \
+		constraints/common.sdc tools/synth.tcl FORCE
+	$(content_stamp)
+
+$(SLICE_NETLIST): $(SYNTH_DIR)/tlb_slice.inputs
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(SYNTH) -top tlb_slice -out $(@D) -sdc $(SLICE_SDC) $(SLICE_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]" $(@D)/synth.log
 	cat $(@D)/vt.txt
 
-$(TOP_NETLIST): $(TOP_FILES) rtl/slice/tlb_slice.sv $(TOP_SDC) constraints/kindersley_tlb_core.sdc constraints/common.sdc tools/synth.tcl
+$(TOP_NETLIST): $(SYNTH_DIR)/kindersley_tlb.inputs
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(SYNTH) -top kindersley_tlb -out $(@D) -sdc $(TOP_SDC) $(TOP_SLICE) $(TOP_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
