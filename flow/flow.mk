@@ -50,7 +50,7 @@ $(SLICE_OUT)/floorplan.inputs: $(SLICE_NETLIST) $(SLICE_SETUP) flow/tlb_slice/fl
 $(SLICE_OUT)/place.inputs: $(SLICE_OUT)/floorplan.odb $(SLICE_SETUP) flow/tlb_slice/place.tcl $(SLICE_SDC_FILES) FORCE
 	$(content_stamp)
 
-$(SLICE_OUT)/cts.inputs: $(SLICE_OUT)/place.odb $(SLICE_SETUP) flow/tlb_slice/cts.tcl $(SLICE_TIMED_SDC_FILES) FORCE
+$(SLICE_OUT)/cts.inputs: $(SLICE_OUT)/place.odb $(SLICE_SETUP) flow/tlb_slice/cts.tcl flow/common/clock_power.tcl $(SLICE_TIMED_SDC_FILES) FORCE
 	$(content_stamp)
 
 $(SLICE_OUT)/route.inputs: $(SLICE_OUT)/cts.odb $(SLICE_SETUP) flow/tlb_slice/route.tcl $(SLICE_TIMED_SDC_FILES) FORCE
@@ -74,7 +74,7 @@ $(TOP_OUT)/place.inputs: $(TOP_OUT)/floorplan.odb $(SLICE_VIEW_FILES) $(TOP_SETU
 		$(TOP_SDC_FILES) FORCE
 	$(content_stamp)
 
-$(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/cts.tcl \
+$(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/cts.tcl flow/common/clock_power.tcl \
 		$(TOP_TIMED_SDC_FILES) FORCE
 	$(content_stamp)
 

@@ -23,6 +23,15 @@ clock_tree_synthesis -clone_clock_gates -root_buf BUFx16f_ASAP7_75t_L -buf_list 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK BUFFER SIZES
+# The tree behind the core clock's mux switches on every edge, idle or not; as in the slice, each of its
+# buffers is brought down to the smallest that keeps its loads' slew within the aim.
+source $flow_dir/common/clock_power.tcl
+set clock_slew_aim 45
+set core_clock_root [[[$block findInst u_core_clock_mux.u_select] findITerm Y] getNet]
+downsize_clock_buffers [list [$core_clock_root getName]] $clock_buffers $clock_slew_aim
+estimate_parasitics -placement
+
 # TEST ENABLE
 # The test enable reaches every clock gate and their copies. Held by case analysis in each mode it shows no
 # slew to repair, so it gets a buffer tree by place, as scan_en does.

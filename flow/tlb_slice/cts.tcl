@@ -35,6 +35,15 @@ clock_tree_synthesis -clone_clock_gates -root_buf BUFx16f_ASAP7_75t_L -buf_list 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK BUFFER SIZES
+# The tree ahead of the clock gates switches whenever the slice's root gate is open, one lookup in flight or
+# four, and its buffers came out mostly as BUFx12f and BUFx16f driving six to ten gates each at 20 to 30 ps.
+# Smaller buffers there cut the power that does not follow the load.
+source $flow_dir/common/clock_power.tcl
+set clock_slew_aim 45
+downsize_clock_buffers clk $clock_buffers $clock_slew_aim
+estimate_parasitics -placement
+
 # UNGATED TAPS
 # Nets of the tree ahead of every clock gate, with the arrival at their driver. The SRAMs are enabled by
 # their own ce_in and must see every edge, so they never hang behind a gate.
