@@ -30,3 +30,5 @@ top-006,2026-12-23,uncommitted,kindersley_tlb,groute,-41.8,-1122.2,-3.6,70,,4802
 top-007,2026-12-23,4383c19,kindersley_tlb,eco,5.7,0.0,7.2,0,0,4612.5,33628,77.5,36 um spine; clock on M5 to M7; -43.6 at global route; routed clean; ECO 950 hold buffers; sign-off slack and electrical pass; 7083 hold buffers
 route-007,2026-12-23,644482d,tlb_slice,eco,17.7,0.0,8.2,0,0,3812.0,26238,56.3,clean rebuild from floorplan; extraction through SPEF; sign-off slack and electrical PASS; 2803 hold buffers (89 from the ECO); 1 SRAM input buffered
 top-008,2026-12-23,644482d,kindersley_tlb,eco,21.1,0.0,6.9,0,0,4511.9,32181,77.4,clean rebuild on route-007; -28.5 at global route and +31.2 routed; ECO 282 hold buffers; sign-off slack and electrical PASS; 5327 hold buffers
+signoff-top-001,2026-12-23,644482d,kindersley_tlb,signoff,21.1,0.0,6.9,0,,4511.9,32181,77.4,whole sign-off run of top-008: SIGNOFF FAIL on drop 5.24% (M5 straps 48 um apart) and drc and lvs (north slices misplaced in the stream); see top_002.rst
+top-009,2026-12-23,52db4a4,kindersley_tlb,eco,17.6,0.0,5.9,0,0,4497.0,32297,77.4,top rebuilt from the floorplan with M5 straps every 5.4 um; sign-off ir 0.77% VDD and 0.69% VSS; drc and lvs pass; sign-off slack +13.8 and +6.5; see top_002.rst
