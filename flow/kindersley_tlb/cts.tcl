@@ -25,9 +25,11 @@ estimate_parasitics -placement
 
 # CLOCK BUFFER SIZES
 # The tree behind the core clock's mux switches on every edge, idle or not; as in the slice, each of its
-# buffers is brought down to the smallest that keeps its loads' slew within the aim.
+# buffers is brought down to the smallest that keeps its loads' slew within the aim. The aim is 55 ps here,
+# within the 60 ps that the clock pins may see at the typical corner; the slice keeps 45 ps, since its global
+# route overflowed at 55 (runs/power_001.rst).
 source $flow_dir/common/clock_power.tcl
-set clock_slew_aim 45
+set clock_slew_aim 55
 set core_clock_root [[[$block findInst u_core_clock_mux.u_select] findITerm Y] getNet]
 downsize_clock_buffers [list [$core_clock_root getName]] $clock_buffers $clock_slew_aim
 estimate_parasitics -placement

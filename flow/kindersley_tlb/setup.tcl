@@ -63,5 +63,7 @@ set synchronizer_first_stages {*sync*stage1*}
 # TIMING AFTER PLACEMENT
 # From the clock tree on, every mode is timed at the slow and the fast corner.
 set timed_modes {func bist shift}
-set setup_margin 5
+# Flat timing read the top's input port paths 8 ps worse than the top alone (lk3_rsp_ready into
+# u_port_output3, -2.0 against +6.2 ps, runs/power_001.rst), so setup is repaired to 15 ps.
+set setup_margin 15
 set hold_margin 4
