@@ -14,7 +14,8 @@ include $(wildcard tb/tb.mk tb/netlist.mk formal/formal.mk flow/flow.mk signoff/
 SIGNOFF ?= signoff
 LEVELS := tlb_slice kindersley_tlb
 
-DESIGN_BENCH_CHECKS ?= lock,design,bench,mutants
+# Coverage is checked from RTL freeze on.
+DESIGN_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 DESIGN_BENCH_CORES ?= 7
 
 # The slice's early run reads its placed layout where the flow has made one, else its netlist.
@@ -84,11 +85,14 @@ handoff: slice-final top-final
 # then the project's own checks. Each step runs after a failed one, and the target fails if any did.
 SIGNOFF_CHECKS := netlist-checks power-workloads ir-report flat-timing design-figures xcheck model
 
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv, for a run whose figures are to be kept.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: handoff
 	status=0; \
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	    $(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/$$level.toml || status=1; \
 	done; \
 	for step in $(SIGNOFF_CHECKS); do \
 	    echo "=== $$step"; \
