@@ -5,7 +5,8 @@ The plan of KINDERSLEY-TLB was reviewed against the requirements before any
 design work, by working concrete cases through it. The first review found R1
 to R12, and a review of the revised plan found S1 to S4. Writing the
 specification, the reference model and the protocol models found F1 to F12,
-and the placement of the top found P1 and P2, which changed the architecture.
+the placement of the top found P1 to P4, and the first full pass to GDS and
+sign-off found G1 to G4.
 Each row gives the failing case, its severity, the fix taken into the
 specification (or the reason for none) and the test or run that covers it.
 Results are recorded in the run records, not here.
@@ -225,5 +226,38 @@ Found by placement
    * - P4
      - Flat timing of the routed slice under the top after its clock tree: the slice's ``busy`` register, clocked behind the root gate and the slice's own tree, feeds the root gate's enable, which is clocked ahead of both. The path misses setup by 19.9 ps in func and bist at slow.
      - moderate
-     - No design change. On the final netlists of both levels (route-007, top-008) the flat run meets setup by 5.2 ps and hold by 7.5 ps; if the path returns, the busy register is to be clocked from the slice's clock pin ahead of the tree, as the SRAM clocks are hung.
+     - No design change. The flat run on the final netlists meets it (runs/runs.csv); if the path returns, the busy register is to be clocked from the slice's clock pin ahead of the tree, as the SRAM clocks are hung.
+     - ``make flat-timing``
+
+Found by the first full pass
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The top's own cells in the south strip, the spine and the channels were fed along their M1 rails between M5 straps 48 um apart, where the plan gives one pair every 5.4 um. Sign-off read 5.24% drop against 1.6% (runs/top_002.rst).
+     - major
+     - The floorplan keeps the M5 track pitch under a name of its own, so the grid gets its 5.4 um pitch.
+     - sign-off ``ir``; the floorplan check's strap gap item, which fails the old layout
+   * - G2
+     - The four north-row slices (MX) were streamed one slice height low, over the spine and the south row, because the stream script's relative LEF path was skipped. Sign-off's drc and lvs failed (runs/top_002.rst).
+     - major
+     - The stream script makes every input path absolute and stops on a missing file.
+     - sign-off ``lvs`` and ``drc`` on the top
+   * - G3
+     - One port at full rate drew 40.8% of full-load standard-cell power. Each slice's root gate is open about three quarters of the time with one port, and the tree ahead of its clock gates, with 169 copies of 38 gates, switches on every such edge (runs/power_001.rst).
+     - moderate
+     - The buffers ahead of the clock gates are brought down to the smallest that keeps their loads within 45 ps in the slice and 55 ps in the top. The copies of the clock gates stay, since without them the top missed setup (runs/power_001.rst).
+     - ``make power-workloads``
+   * - G4
+     - Flat timing read the top's input port paths 8 ps worse than the top alone, -2.0 ps on ``lk3_rsp_ready`` once the clock buffers were smaller (runs/power_001.rst).
+     - moderate
+     - The top repairs setup to a margin of 15 ps.
      - ``make flat-timing``

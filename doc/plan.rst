@@ -991,6 +991,44 @@ are LVT by default, with SLVT at most 25% of cells.
 RTL freeze
 ----------
 
-RTL freeze has not been declared. At freeze the outline is redone from the
-measured cell area, ``QUEUE_DEPTH`` is confirmed, and the outline joins the
-locked limits.
+RTL freeze is declared at the commit that adds this paragraph. The RTL has not
+changed since the trial netlist's last fix (rtl_002_part_select.rst in runs/);
+the runs of the first full pass called for no RTL change, and the one-port
+power miss was closed in the clock tree (power_001.rst in runs/). From here on
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit. ``QUEUE_DEPTH`` stays 16: the depth sweep gives 4,000 lookups
+per 1,000 cycles at 8, 16 and 24.
+
+Measured areas and the outline at 53% partition utilization (standard cells
+plus macros over the partition core):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - figure
+     - value
+     - source
+   * - slice standard cells, synthesized netlist with scan flops
+     - 2,986 um2 (20,347 cells)
+     - floorplan stage of the slice
+   * - slice macros
+     - 7,174 um2
+     - four banks and the spill array
+   * - slice core at 53%
+     - 19,521 um2 (52.0% at the floorplan)
+     - core of 169.722 x 115.02 um, margins of 20 sites and 8 rows
+   * - slice outline
+     - 171.882 x 119.34 um, 442 rows, 3,183 sites; 20,512 um2
+     - floorplan stage of the slice
+   * - slice standard cells, routed
+     - 3,812 um2 (26,256 cells), 56.3% of the same core
+     - final slice of the first full pass
+   * - top outline
+     - 735.534 x 299.16 um, 1,108 rows; 220,042 um2
+     - floorplan stage of the top
+
+The routed slice's cells (clock tree, scan enable tree, repair and 2,820 hold
+buffers) fill 3.3 points more than the floorplan's 53%; the floorplan check
+allows 4 points. The slice outline, and with it the top outline, is the
+figure that can join the limits as a goal on ``die_area_um2``.
