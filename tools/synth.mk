@@ -10,16 +10,10 @@ SLICE_FILES := $(call design_files,designs/tlb_slice.json)
 SLICE_NETLIST := $(SYNTH_DIR)/tlb_slice/tlb_slice.v
 SLICE_SDC := constraints/tlb_slice_func.sdc
 
-# The top sees the slice through the slice's own timing view where the flow has written one,
-# and as a black box at the RTL's port list before that. The view is read as it stands: a top
-# synthesis never starts the slice's layout.
-TOP_FILES := $(filter-out rtl/slice/%,$(call design_files,design.json))
-TOP_NETLIST := $(SYNTH_DIR)/kindersley_tlb/kindersley_tlb.v
-TOP_SDC := constraints/kindersley_tlb_func.sdc
-SLICE_VIEWS ?= $(BUILD)/flow/tlb_slice
-SLICE_LIB := $(wildcard $(SLICE_VIEWS)/tlb_slice_slow.lib)
-SLICE_LEF := $(wildcard $(SLICE_VIEWS)/tlb_slice.lef)
-TOP_SLICE := $(if $(SLICE_LIB),-box_lib $(SLICE_LIB) $(addprefix -box_lef ,$(SLICE_LEF)),-box tlb_slice rtl/slice/tlb_slice.sv)
+# The top sees the slice as a black box at the RTL's port list, whatever the build folder holds, so that a
+# clean checkout and a rebuilt one give the same top netlist. (Reading the slice's timing view where the flow
+# had written one gave another netlist from the same files.)
+TOP_SLICE := -box tlb_slice rtl/slice/tlb_slice.sv
 
 .PHONY: synth-slice synth-top synth-units
 synth-slice: $(SLICE_NETLIST)
