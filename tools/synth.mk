@@ -10,10 +10,16 @@ SLICE_FILES := $(call design_files,designs/tlb_slice.json)
 SLICE_NETLIST := $(SYNTH_DIR)/tlb_slice/tlb_slice.v
 SLICE_SDC := constraints/tlb_slice_func.sdc
 
-# The top sees the slice as a black box at the RTL's port list, whatever the build folder holds, so that a
-# clean checkout and a rebuilt one give the same top netlist. (Reading the slice's timing view where the flow
-# had written one gave another netlist from the same files.)
-TOP_SLICE := -box tlb_slice rtl/slice/tlb_slice.sv
+# The top is synthesized against the slice's slow timing view and its abstract, which the slice's layout
+# writes, so that the paths into and out of the slices are timed. The view is an input like the RTL: the top
+# is redone when it changes, and a clean checkout lays out the slice first. Against a black box at the RTL's
+# port list the top missed setup by 68 ps after its clock tree.
+TOP_FILES := $(filter-out rtl/slice/%,$(call design_files,design.json))
+TOP_NETLIST := $(SYNTH_DIR)/kindersley_tlb/kindersley_tlb.v
+TOP_SDC := constraints/kindersley_tlb_func.sdc
+SLICE_VIEW_LIB := $(BUILD)/flow/tlb_slice/tlb_slice_slow.lib
+SLICE_VIEW_LEF := $(BUILD)/flow/tlb_slice/tlb_slice.lef
+TOP_SLICE := -box_lib $(SLICE_VIEW_LIB) -box_lef $(SLICE_VIEW_LEF)
 
 .PHONY: synth-slice synth-top synth-units
 synth-slice: $(SLICE_NETLIST)
@@ -27,7 +33,7 @@ $(SYNTH_DIR)/tlb_slice.inputs: $(SLICE_FILES) $(SLICE_SDC) constraints/tlb_slice
 	$(content_stamp)
 
 $(SYNTH_DIR)/kindersley_tlb.inputs: $(TOP_FILES) rtl/slice/tlb_slice.sv $(TOP_SDC) constraints/kindersley_tlb_core.sdc \
-		constraints/common.sdc tools/synth.tcl FORCE
+		constraints/common.sdc tools/synth.tcl $(SLICE_VIEW_LIB) $(SLICE_VIEW_LEF) FORCE
 	$(content_stamp)
 
 $(SLICE_NETLIST): $(SYNTH_DIR)/tlb_slice.inputs
