@@ -10,20 +10,24 @@ SLICE_FILES := $(call design_files,designs/tlb_slice.json)
 SLICE_NETLIST := $(SYNTH_DIR)/tlb_slice/tlb_slice.v
 SLICE_SDC := constraints/tlb_slice_func.sdc
 
-# The top is synthesized against the slice's slow timing view and its abstract, which the slice's layout
-# writes, so that the paths into and out of the slices are timed. The view is an input like the RTL: the top
-# is redone when it changes, and a clean checkout lays out the slice first. Against a black box at the RTL's
-# port list the top missed setup by 68 ps after its clock tree.
+# The top's netlist is frozen: netlists/kindersley_tlb.v, with the register record of the same run, is the
+# synthesis of the frozen RTL (2026-12-23 00:27) that the top's layouts from top-008 on were built from. Synthesized again from the same RTL against later slice views, or against a black box at
+# the RTL's port list, the top missed setup by 68 to 90 ps after its clock tree on the paths from its input
+# pins into the port clock gates (netlists/README.rst). make synth-top-fresh still runs that synthesis, into
+# a folder of its own, for comparison.
 TOP_FILES := $(filter-out rtl/slice/%,$(call design_files,design.json))
 TOP_NETLIST := $(SYNTH_DIR)/kindersley_tlb/kindersley_tlb.v
 TOP_SDC := constraints/kindersley_tlb_func.sdc
+TOP_FROZEN := netlists/kindersley_tlb.v netlists/kindersley_tlb.registers.txt
+TOP_FRESH := $(SYNTH_DIR)/kindersley_tlb_fresh/kindersley_tlb.v
 SLICE_VIEW_LIB := $(BUILD)/flow/tlb_slice/tlb_slice_slow.lib
 SLICE_VIEW_LEF := $(BUILD)/flow/tlb_slice/tlb_slice.lef
 TOP_SLICE := -box_lib $(SLICE_VIEW_LIB) -box_lef $(SLICE_VIEW_LEF)
 
-.PHONY: synth-slice synth-top synth-units
+.PHONY: synth-slice synth-top synth-top-fresh synth-units
 synth-slice: $(SLICE_NETLIST)
 synth-top: $(TOP_NETLIST)
+synth-top-fresh: $(TOP_FRESH)
 synth-units: $(SYNTH_DIR)/tlb_slice/units.txt $(SYNTH_DIR)/kindersley_tlb/units.txt
 
 # Each netlist is redone when the content of its inputs changes; the stamps stand beside the output folders,
@@ -32,7 +36,10 @@ $(SYNTH_DIR)/tlb_slice.inputs: $(SLICE_FILES) $(SLICE_SDC) constraints/tlb_slice
 		tools/synth.tcl FORCE
 	$(content_stamp)
 
-$(SYNTH_DIR)/kindersley_tlb.inputs: $(TOP_FILES) rtl/slice/tlb_slice.sv $(TOP_SDC) constraints/kindersley_tlb_core.sdc \
+$(SYNTH_DIR)/kindersley_tlb.inputs: $(TOP_FROZEN) FORCE
+	$(content_stamp)
+
+$(SYNTH_DIR)/kindersley_tlb_fresh.inputs: $(TOP_FILES) rtl/slice/tlb_slice.sv $(TOP_SDC) constraints/kindersley_tlb_core.sdc \
 		constraints/common.sdc tools/synth.tcl $(SLICE_VIEW_LIB) $(SLICE_VIEW_LEF) FORCE
 	$(content_stamp)
 
@@ -44,6 +51,12 @@ $(SLICE_NETLIST): $(SYNTH_DIR)/tlb_slice.inputs
 	cat $(@D)/vt.txt
 
 $(TOP_NETLIST): $(SYNTH_DIR)/kindersley_tlb.inputs
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp netlists/kindersley_tlb.v $@
+	cp netlists/kindersley_tlb.registers.txt $(@D)/registers.txt
+
+$(TOP_FRESH): $(SYNTH_DIR)/kindersley_tlb_fresh.inputs
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(SYNTH) -top kindersley_tlb -out $(@D) -sdc $(TOP_SDC) $(TOP_SLICE) $(TOP_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
