@@ -45,21 +45,21 @@ Each row is a rebuild of the slice from its clock tree and of the top from its f
 ``make power-workloads`` (netlist runs of the testbench, typical corner) and ``make flat-timing`` on the result.
 The share is one port over full load; setup is the flow's own figure after the ECO stage, at the slow corner.
 
-=====================================  ========  =========  =====  ===========  =========  ==========
-run                                    one port  full load  share  slice setup  top setup  flat setup
-=====================================  ========  =========  =====  ===========  =========  ==========
-route-007 and top-008                  22.16 mW  54.36 mW   40.8%  +17.7 ps     +21.1 ps   +5.2 ps
-buffers at 45 ps, both levels          21.19 mW  53.17 mW   39.9%  +21.7 ps     +5.0 ps    -2.0 ps
-the same, top repaired to 15 ps        21.33 mW  53.20 mW   40.1%  +21.7 ps     +15.2 ps   +9.4 ps
-the same, top repaired to 10 ps        21.27 mW  53.30 mW   39.9%  +21.7 ps     +11.0 ps   +5.2 ps
-top repaired to 15 ps, top at 55 ps    21.31 mW  53.51 mW   39.8%  +21.7 ps     +15.2 ps   +15.2 ps
-=====================================  ========  =========  =====  ===========  =========  ==========
+=====================================================  ========  =========  =====  ===========  =========  ==========
+run                                                    one port  full load  share  slice setup  top setup  flat setup
+=====================================================  ========  =========  =====  ===========  =========  ==========
+route-007 and top-008                                  22.16 mW  54.36 mW   40.8%  +17.7 ps     +21.1 ps   +5.2 ps
+route-008 and top-010: buffers at 45 ps, both levels   21.19 mW  53.17 mW   39.9%  +21.7 ps     +5.0 ps    -2.0 ps
+route-008 and top-011: top repaired to 15 ps           21.33 mW  53.20 mW   40.1%  +21.7 ps     +15.2 ps   +9.4 ps
+route-008 and top-013: top repaired to 10 ps           21.27 mW  53.30 mW   39.9%  +21.7 ps     +11.0 ps   +5.2 ps
+route-008 and top-014: 15 ps, top's tree at 55 ps      21.31 mW  53.51 mW   39.8%  +21.7 ps     +15.2 ps   +15.2 ps
+=====================================================  ========  =========  =====  ===========  =========  ==========
 
 Two more tries stopped in the flow and were not measured:
 
-- Buffers at 55 ps in the slice too: the slice's global route was left with 2 gcell edges one track over and
+- Buffers at 55 ps in the slice too (route-009): the slice's global route was left with 2 gcell edges one track over and
   the route stage stopped.
-- No copies of the slice's clock gates (38 gates in place of 169 copies), which cut the tree ahead of the
+- No copies of the slice's clock gates (route-010 and top-012; 38 gates in place of 169 copies), which cut the tree ahead of the
   gates to a third of its power in a probe without activity: the slice's clock insertion rose from 189 to
   215 ps, and the top, whose tree puts the slices' clock pins that much ahead of its own registers, missed
   setup by 59.4 ps at global route on the input paths into its port clock gates

@@ -32,3 +32,13 @@ route-007,2026-12-23,644482d,tlb_slice,eco,17.7,0.0,8.2,0,0,3812.0,26238,56.3,cl
 top-008,2026-12-23,644482d,kindersley_tlb,eco,21.1,0.0,6.9,0,0,4511.9,32181,77.4,clean rebuild on route-007; -28.5 at global route and +31.2 routed; ECO 282 hold buffers; sign-off slack and electrical PASS; 5327 hold buffers
 signoff-top-001,2026-12-23,644482d,kindersley_tlb,signoff,21.1,0.0,6.9,0,,4511.9,32181,77.4,whole sign-off run of top-008: SIGNOFF FAIL on drop 5.24% (M5 straps 48 um apart) and drc and lvs (north slices misplaced in the stream); see top_002.rst
 top-009,2026-12-23,52db4a4,kindersley_tlb,eco,17.6,0.0,5.9,0,0,4497.0,32297,77.4,top rebuilt from the floorplan with M5 straps every 5.4 um; sign-off ir 0.77% VDD and 0.69% VSS; drc and lvs pass; sign-off slack +13.8 and +6.5; see top_002.rst
+route-008,2026-12-23,d3dde30,tlb_slice,eco,21.7,0.0,8.1,0,0,3812.1,26256,56.3,clock buffers ahead of the gates sized down at a 45 ps aim (29 of 44); see power_001.rst
+top-010,2026-12-23,d3dde30,kindersley_tlb,eco,5.0,0.0,7.7,0,0,,31629,,on route-008 with the top's tree at 45 ps; one port 39.9% of full load; flat setup -2.0 ps on lk3_rsp_ready; see power_001.rst
+top-011,2026-12-23,uncommitted,kindersley_tlb,eco,15.2,0.0,7.7,0,0,,30400,,top repaired to 15 ps; one port 40.1%; flat setup +9.4 ps
+route-009,2026-12-23,uncommitted,tlb_slice,groute,,,,2,,,,,slice clock buffers at a 55 ps aim: 2 gcell edges one track over; stopped before detailed routing
+route-010,2026-12-23,uncommitted,tlb_slice,eco,12.7,0.0,8.6,0,0,3802.7,26382,,clock gates not copied (38 in place of 169) and 8% of tracks kept back; slice insertion 215 ps against 189
+top-012,2026-12-23,uncommitted,kindersley_tlb,groute,-59.4,,,,,,,,on route-010: pin-to-clock-gate paths miss setup; stopped before detailed routing
+top-013,2026-12-23,uncommitted,kindersley_tlb,eco,11.0,0.0,7.8,0,0,,30990,,top repaired to 10 ps; one port 39.9%; flat setup +5.2 ps with the top alone at -17.8 ps in the flat script
+top-014,2026-12-23,ba615ad,kindersley_tlb,eco,15.2,0.0,7.8,0,0,,31908,,top repaired to 15 ps with its tree at a 55 ps aim; one port 39.8% of full load (21.31 of 53.51 mW); flat setup +15.2 ps; chosen
+top-015,2026-12-23,uncommitted,kindersley_tlb,groute,-59.4,,,,,,,,top synthesized again against route-008's view (11203 cells): -90.4 ps after the tree on lk0_req_valid into u_port_input0 clock gates; stopped; see netlists/README.rst
+top-016,2026-12-23,0fc9e71,kindersley_tlb,cts,-68.3,,2.8,,,,21490,,clean checkout with the top synthesized against the slice's RTL port list (11228 cells); run stopped after the tree
