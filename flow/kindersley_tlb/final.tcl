@@ -46,10 +46,12 @@ foreach net {VDD VSS} {
 }
 
 # SOURCES FOR SIGN-OFF
-# The same feed points, one on each M9 strap of the bump's net under its pad, in the form of sign-off's
-# power sources.
+# The same bumps in the form of sign-off's power sources. A pad joins every M9 strap of its net that it covers
+# over the whole of that overlap, so each overlap gets a feed point every source_step um along the strap. One
+# point a strap put 6 mV of the drop at the feed points themselves, where the current crowds into the thin M9.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set source_step 2.0
 set out [open $flow_build/$level/power_sources.toml w]
 foreach net {VDD VSS} {
     set straps {}
@@ -73,7 +75,21 @@ foreach net {VDD VSS} {
             set iy0 [expr {max($y0, $sy0)}]
             set iy1 [expr {min($y1, $sy1)}]
             if {$ix0 < $ix1 && $iy0 < $iy1} {
-                lappend points [format {["M9", %.3f, %.3f]} [expr {($ix0 + $ix1) / 2.0 / $dbu}] [expr {($iy0 + $iy1) / 2.0 / $dbu}]]
+                # Along the overlap's long side, with the points centred on the short side.
+                set long_x [expr {($ix1 - $ix0) > ($iy1 - $iy0)}]
+                set length [expr {$long_x ? $ix1 - $ix0 : $iy1 - $iy0}]
+                set count [expr {max(1, int($length / double($source_step * $dbu)) + 1)}]
+                for {set i 0} {$i < $count} {incr i} {
+                    set along [expr {$count == 1 ? 0.5 : double($i) / ($count - 1)}]
+                    if {$long_x} {
+                        set px [expr {$ix0 + $along * ($ix1 - $ix0)}]
+                        set py [expr {($iy0 + $iy1) / 2.0}]
+                    } else {
+                        set px [expr {($ix0 + $ix1) / 2.0}]
+                        set py [expr {$iy0 + $along * ($iy1 - $iy0)}]
+                    }
+                    lappend points [format {["M9", %.3f, %.3f]} [expr {$px / $dbu}] [expr {$py / $dbu}]]
+                }
             }
         }
     }
