@@ -876,7 +876,10 @@ over the macros that reach the macros' M4 supply pins. Its supply pins are its
 M6 straps, placed symmetrically about its horizontal centre line so that both
 orientations present the same pattern to the top. The top adds M7, M8 and M9
 straps, and bumps on a 50 um pitch over the whole block, VDD and VSS in a
-checkerboard, are the sources of the top's IR analysis.
+checkerboard, are the sources of the top's IR analysis. As built, the top's M5
+and M6 straps stand 5.4 um apart, M7 straps 10.8 um, M8 straps 12.5 um and M9
+straps 8 um, so that each 16 um bump pad covers two M9 straps of its net and
+feeds them along the whole overlap (runs/signoff_002.rst).
 
 The static IR limit of 3% per rail at 1.25 times the sustained workload's
 power is shared between the levels, because their drops add. At 1.0 times the

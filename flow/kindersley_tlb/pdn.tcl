@@ -6,8 +6,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1/M2 rails and M5/M6 straps feed the top's own cells in the strip, spine and channels. M7 straps run over
-# the slices and land on their M6 supply pins. M8 and M9 carry power only, at a pitch that puts straps of both
-# nets under every bump.
+# the slices and land on their M6 supply pins. M8 and M9 carry power only, M9 at a pitch that puts two straps
+# of each net under every bump.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -16,8 +16,8 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m6_pitch /
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -pitch $m7_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {$upper_pitch / 2.0 - $upper_width}] \
     -pitch $upper_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing [expr {$upper_pitch / 2.0 - $upper_width}] \
-    -pitch $upper_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing [expr {$m9_pitch / 2.0 - $upper_width}] \
+    -pitch $m9_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
