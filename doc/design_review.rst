@@ -6,7 +6,7 @@ design work, by working concrete cases through it. The first review found R1
 to R12, and a review of the revised plan found S1 to S4. Writing the
 specification, the reference model and the protocol models found F1 to F12,
 the placement of the top found P1 to P4, and the first full pass to GDS and
-sign-off found G1 to G4.
+sign-off found G1 to G5.
 Each row gives the failing case, its severity, the fix taken into the
 specification (or the reason for none) and the test or run that covers it.
 Results are recorded in the run records, not here.
@@ -252,7 +252,7 @@ Found by the first full pass
      - The stream script makes every input path absolute and stops on a missing file.
      - sign-off ``lvs`` and ``drc`` on the top
    * - G3
-     - One port at full rate drew 40.8% of full-load standard-cell power. Each slice's root gate is open about three quarters of the time with one port, and the tree ahead of its clock gates, with 169 copies of 38 gates, switches on every such edge (runs/power_001.rst).
+     - One port at full rate drew 40.8% of full-load standard-cell power, and still 40.1% with sign-off's extraction after the fix below (runs/signoff_001.rst). Each slice's root gate is open about three quarters of the time with one port, and the tree ahead of its clock gates, with 169 copies of 38 gates, switches on every such edge (runs/power_001.rst).
      - moderate
      - The buffers ahead of the clock gates are brought down to the smallest that keeps their loads within 45 ps in the slice and 55 ps in the top. The copies of the clock gates stay, since without them the top missed setup (runs/power_001.rst).
      - ``make power-workloads``
@@ -261,3 +261,8 @@ Found by the first full pass
      - moderate
      - The top repairs setup to a margin of 15 ps.
      - ``make flat-timing``
+   * - G5
+     - A whole sign-off run counts each slice's 19.75 mW in the top's drop, which ``--only`` runs leave out: the top read 2.99% VDD and 2.93% VSS against 1.6%, worst at the slices, and cells beside a bump lost 6.2 mV where the current crowded into one feed point on each thin M9 strap (runs/signoff_001.rst).
+     - major
+     - Each bump feeds its straps at points every 2 um under its 16 um pad, and the M9 straps stand 8 um apart so that every pad covers two straps of its net (runs/signoff_002.rst).
+     - sign-off ``ir`` in a whole run; ``make ir-report`` at 1.25 times full load
