@@ -10,15 +10,15 @@ SLICE_FILES := $(call design_files,designs/tlb_slice.json)
 SLICE_NETLIST := $(SYNTH_DIR)/tlb_slice/tlb_slice.v
 SLICE_SDC := constraints/tlb_slice_func.sdc
 
-# The top's netlist is frozen: netlists/kindersley_tlb.v, with the register record of the same run, is the
+# The top's netlist is frozen: tools/frozen/kindersley_tlb.v, with the register record of the same run, is the
 # synthesis of the frozen RTL (2026-12-23 00:27) that the top's layouts from top-008 on were built from. Synthesized again from the same RTL against later slice views, or against a black box at
 # the RTL's port list, the top missed setup by 68 to 90 ps after its clock tree on the paths from its input
-# pins into the port clock gates (netlists/README.rst). make synth-top-fresh still runs that synthesis, into
+# pins into the port clock gates (tools/frozen/README.rst). make synth-top-fresh still runs that synthesis, into
 # a folder of its own, for comparison.
 TOP_FILES := $(filter-out rtl/slice/%,$(call design_files,design.json))
 TOP_NETLIST := $(SYNTH_DIR)/kindersley_tlb/kindersley_tlb.v
 TOP_SDC := constraints/kindersley_tlb_func.sdc
-TOP_FROZEN := netlists/kindersley_tlb.v netlists/kindersley_tlb.registers.txt
+TOP_FROZEN := tools/frozen/kindersley_tlb.v tools/frozen/kindersley_tlb.registers.txt
 TOP_FRESH := $(SYNTH_DIR)/kindersley_tlb_fresh/kindersley_tlb.v
 SLICE_VIEW_LIB := $(BUILD)/flow/tlb_slice/tlb_slice_slow.lib
 SLICE_VIEW_LEF := $(BUILD)/flow/tlb_slice/tlb_slice.lef
@@ -53,8 +53,8 @@ $(SLICE_NETLIST): $(SYNTH_DIR)/tlb_slice.inputs
 $(TOP_NETLIST): $(SYNTH_DIR)/kindersley_tlb.inputs
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp netlists/kindersley_tlb.v $@
-	cp netlists/kindersley_tlb.registers.txt $(@D)/registers.txt
+	cp tools/frozen/kindersley_tlb.v $@
+	cp tools/frozen/kindersley_tlb.registers.txt $(@D)/registers.txt
 
 $(TOP_FRESH): $(SYNTH_DIR)/kindersley_tlb_fresh.inputs
 	rm -rf $(@D)
