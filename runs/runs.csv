@@ -40,7 +40,7 @@ route-010,2026-12-23,uncommitted,tlb_slice,eco,12.7,0.0,8.6,0,0,3802.7,26382,,cl
 top-012,2026-12-23,uncommitted,kindersley_tlb,groute,-59.4,,,,,,,,on route-010: pin-to-clock-gate paths miss setup; stopped before detailed routing
 top-013,2026-12-23,uncommitted,kindersley_tlb,eco,11.0,0.0,7.8,0,0,,30990,,top repaired to 10 ps; one port 39.9%; flat setup +5.2 ps with the top alone at -17.8 ps in the flat script
 top-014,2026-12-23,ba615ad,kindersley_tlb,eco,15.2,0.0,7.8,0,0,,31908,,top repaired to 15 ps with its tree at a 55 ps aim; one port 39.8% of full load (21.31 of 53.51 mW); flat setup +15.2 ps; chosen
-top-015,2026-12-23,uncommitted,kindersley_tlb,groute,-59.4,,,,,,,,top synthesized again against route-008's view (11203 cells): -90.4 ps after the tree on lk0_req_valid into u_port_input0 clock gates; stopped; see netlists/README.rst
+top-015,2026-12-23,uncommitted,kindersley_tlb,groute,-59.4,,,,,,,,top synthesized again against route-008's view (11203 cells): -90.4 ps after the tree on lk0_req_valid into u_port_input0 clock gates; stopped; see tools/frozen/README.rst
 top-016,2026-12-23,0fc9e71,kindersley_tlb,cts,-68.3,,2.8,,,,21490,,clean checkout with the top synthesized against the slice's RTL port list (11228 cells); run stopped after the tree
 signoff-002,2026-12-23,6d722ef,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,56.3,make signoff from a clean checkout: SIGNOFF PASS; see signoff_001.rst
 signoff-003,2026-12-23,6d722ef,kindersley_tlb,signoff,27.8,0.0,7.7,0,0,4116.3,31908,77.4,make signoff from a clean checkout (top-014): SIGNOFF FAIL on ir only (2.99% VDD, 2.93% VSS); one port 40.1%; see signoff_001.rst

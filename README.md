@@ -17,9 +17,9 @@ failed only its static drop, which two grid changes then brought within the limi
 that layout gives **SIGNOFF PASS** (runs/signoff_002.rst). Excerpts of the reports are in runs/reports/, the
 recorded figures in runs/signoff.csv.
 
-RTL freeze is declared (doc/plan.rst, section RTL freeze). The top's synthesized netlist is frozen in netlists/,
+RTL freeze is declared (doc/plan.rst, section RTL freeze). The top's synthesized netlist is frozen in tools/frozen/,
 since synthesis of the same RTL now gives netlists that miss setup after the top's clock tree
-(netlists/README.rst).
+(tools/frozen/README.rst).
 
 ## Targets and measured results
 
@@ -58,7 +58,7 @@ share that read 39.8% with the flow's extraction and 40.1% with sign-off's; the 
   placed, routed and streamed to GDS, the slice's LEF and per-corner Liberty views, a whole sign-off run of each
   level from a clean checkout, the project's own checks, RTL freeze, coverage in CI.
 - Open: one-port power at 40.1% of full load (signoff/pending). The top's netlist is frozen, since synthesis of
-  the same RTL now misses setup after the top's tree on the pin-to-clock-gate paths (netlists/README.rst). The
+  the same RTL now misses setup after the top's tree on the pin-to-clock-gate paths (tools/frozen/README.rst). The
   top's VSS drop has 0.01 points to spare. The top's mutants 4 and 11 survive and are argued undetectable at the
   pins. Sign-off's rtl check of the slice rests 4 of 11,249 compare points on random cycles, not a proof.
 
