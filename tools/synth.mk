@@ -10,24 +10,20 @@ SLICE_FILES := $(call design_files,designs/tlb_slice.json)
 SLICE_NETLIST := $(SYNTH_DIR)/tlb_slice/tlb_slice.v
 SLICE_SDC := constraints/tlb_slice_func.sdc
 
-# The top's netlist is frozen: tools/frozen/kindersley_tlb.v, with the register record of the same run, is the
-# synthesis of the frozen RTL (2026-12-23 00:27) that the top's layouts from top-008 on were built from. Synthesized again from the same RTL against later slice views, or against a black box at
-# the RTL's port list, the top missed setup by 68 to 90 ps after its clock tree on the paths from its input
-# pins into the port clock gates (tools/frozen/README.rst). make synth-top-fresh still runs that synthesis, into
-# a folder of its own, for comparison.
+# The top is synthesized with each slice as a black box at the ports of its RTL, so its netlist depends on
+# the committed files alone and CI and the layout read the same one. The slice's timing views enter at
+# placement. The tree clocks the top's port gates 50 to 136 ps ahead of the registers behind them, and up to
+# 90 ps ahead of the register whose arrival the port budgets count from (top-017): that lead is charged to
+# every gating check, or the enables from the input pins miss after the tree (runs/top_003.rst).
 TOP_FILES := $(filter-out rtl/slice/%,$(call design_files,design.json))
 TOP_NETLIST := $(SYNTH_DIR)/kindersley_tlb/kindersley_tlb.v
 TOP_SDC := constraints/kindersley_tlb_func.sdc
-TOP_FROZEN := tools/frozen/kindersley_tlb.v tools/frozen/kindersley_tlb.registers.txt
-TOP_FRESH := $(SYNTH_DIR)/kindersley_tlb_fresh/kindersley_tlb.v
-SLICE_VIEW_LIB := $(BUILD)/flow/tlb_slice/tlb_slice_slow.lib
-SLICE_VIEW_LEF := $(BUILD)/flow/tlb_slice/tlb_slice.lef
-TOP_SLICE := -box_lib $(SLICE_VIEW_LIB) -box_lef $(SLICE_VIEW_LEF)
+TOP_GATE_LEAD := 90
+TOP_SLICE := -box tlb_slice rtl/slice/tlb_slice.sv
 
-.PHONY: synth-slice synth-top synth-top-fresh synth-units
+.PHONY: synth-slice synth-top synth-units
 synth-slice: $(SLICE_NETLIST)
 synth-top: $(TOP_NETLIST)
-synth-top-fresh: $(TOP_FRESH)
 synth-units: $(SYNTH_DIR)/tlb_slice/units.txt $(SYNTH_DIR)/kindersley_tlb/units.txt
 
 # Each netlist is redone when the content of its inputs changes; the stamps stand beside the output folders,
@@ -36,11 +32,8 @@ $(SYNTH_DIR)/tlb_slice.inputs: $(SLICE_FILES) $(SLICE_SDC) constraints/tlb_slice
 		tools/synth.tcl FORCE
 	$(content_stamp)
 
-$(SYNTH_DIR)/kindersley_tlb.inputs: $(TOP_FROZEN) FORCE
-	$(content_stamp)
-
-$(SYNTH_DIR)/kindersley_tlb_fresh.inputs: $(TOP_FILES) rtl/slice/tlb_slice.sv $(TOP_SDC) constraints/kindersley_tlb_core.sdc \
-		constraints/common.sdc tools/synth.tcl $(SLICE_VIEW_LIB) $(SLICE_VIEW_LEF) FORCE
+$(SYNTH_DIR)/kindersley_tlb.inputs: $(TOP_FILES) rtl/slice/tlb_slice.sv $(TOP_SDC) constraints/kindersley_tlb_core.sdc \
+		constraints/common.sdc tools/synth.tcl tools/synth.mk FORCE
 	$(content_stamp)
 
 $(SLICE_NETLIST): $(SYNTH_DIR)/tlb_slice.inputs
@@ -53,13 +46,8 @@ $(SLICE_NETLIST): $(SYNTH_DIR)/tlb_slice.inputs
 $(TOP_NETLIST): $(SYNTH_DIR)/kindersley_tlb.inputs
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp tools/frozen/kindersley_tlb.v $@
-	cp tools/frozen/kindersley_tlb.registers.txt $(@D)/registers.txt
-
-$(TOP_FRESH): $(SYNTH_DIR)/kindersley_tlb_fresh.inputs
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	$(SYNTH) -top kindersley_tlb -out $(@D) -sdc $(TOP_SDC) $(TOP_SLICE) $(TOP_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(SYNTH) -top kindersley_tlb -out $(@D) -sdc $(TOP_SDC) -gate_lead $(TOP_GATE_LEAD) $(TOP_SLICE) $(TOP_FILES) \
+		> $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]" $(@D)/synth.log
 	cat $(@D)/vt.txt
 

@@ -4,6 +4,7 @@ set box_lib ""
 set box_lef ""
 set threads 4
 set slvt_share 0.25
+set gate_lead 0
 set units 0
 set files {}
 while {[llength $argv]} {
@@ -17,6 +18,7 @@ while {[llength $argv]} {
         -box_lef { set argv [lassign $argv box_lef] }
         -threads { set argv [lassign $argv threads] }
         -slvt_share { set argv [lassign $argv slvt_share] }
+        -gate_lead { set argv [lassign $argv gate_lead] }
         -units { set units 1 }
         default { lappend files $word }
     }
@@ -80,6 +82,12 @@ read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
 # Port budgets count from the mean clock arrival at the registers, so the clock tree's depth is
 # not charged to the ports here.
 set_clock_latency 0 [all_clocks]
+
+# The clock tree puts a clock gate ahead of the registers behind it, so its enable has less of the period than
+# a register's data. The lead, in ps, is charged to every gating check.
+if {$gate_lead > 0} {
+    set_clock_gating_check -setup $gate_lead
+}
 
 if {$units} {
     synthesize
