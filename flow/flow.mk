@@ -75,6 +75,7 @@ $(TOP_OUT)/place.inputs: $(TOP_OUT)/floorplan.odb $(SLICE_VIEW_FILES) $(TOP_SETU
 	$(content_stamp)
 
 $(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/cts.tcl flow/common/clock_power.tcl \
+		flow/common/scan_order.tcl \
 		$(TOP_TIMED_SDC_FILES) FORCE
 	$(content_stamp)
 

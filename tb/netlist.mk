@@ -42,8 +42,10 @@ netlist_stage = $(firstword $(foreach stage,$(NETLIST_STAGES),\
 	$(if $(wildcard $(FLOW_BUILD)/$(1)/$(stage).v $(FLOW_BUILD)/$(1)/$(stage).odb),$(stage))))
 # netlist_of(level): the copy here of that stage's netlist
 netlist_of = $(CHECKS_OUT)/netlists/$(1).$(or $(call netlist_stage,$(1)),missing).v
-# chains_of(level): the chain order of that stage, else the one written at placement
-chains_of = $(firstword $(wildcard $(FLOW_BUILD)/$(1)/$(call netlist_stage,$(1)).chains) $(FLOW_BUILD)/$(1)/place.chains)
+# chains_of(level): the chain order of that stage, else the one that the clock tree stage wrote for a later
+# stage, else the one written at placement
+chains_of = $(firstword $(wildcard $(FLOW_BUILD)/$(1)/$(call netlist_stage,$(1)).chains) \
+	$(if $(filter place,$(call netlist_stage,$(1))),,$(wildcard $(FLOW_BUILD)/$(1)/cts.chains)) $(FLOW_BUILD)/$(1)/place.chains)
 
 # Chosen once, so that a flow run finishing meanwhile cannot mix two stages in one check.
 SLICE_CHECK_NETLIST := $(call netlist_of,tlb_slice)

@@ -40,6 +40,12 @@ estimate_parasitics -placement
 rebuild_fanout_tree test_mode $scan_enable_buffer $scan_enable_fanout test_enable
 detailed_placement
 
+# SCAN ORDER
+# Shift steps between flops of different clock branches took most of the scan inputs' hold buffers
+# (runs/top_003.rst); each chain now runs branch by branch.
+source $flow_dir/common/scan_order.tcl
+restitch_scan_chains_by_clock $flow_build/$level/place.chains $synchronizer_first_stages $flow_build/$level/cts.chains
+
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1
 foreach mode $timed_modes {

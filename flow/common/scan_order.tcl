@@ -1,0 +1,69 @@
+# CHAIN ORDER BY CLOCK BRANCH
+# After the clock tree, each chain keeps its flops but takes them branch by branch: the flops that one leaf net
+# of the tree clocks follow each other, so that nearly every shift step launches and captures on the same
+# edge and needs no hold buffer. Branches keep the order of their first flop in the placed chain, and flops
+# within a branch keep their placed order. The new order goes to chain_file.
+proc restitch_scan_chains_by_clock {placed_chain_file first_stage_patterns chain_file} {
+    set block [ord::get_db_block]
+    set chains {}
+    set input [open $placed_chain_file]
+    while {[gets $input line] >= 0} {
+        lassign $line chain position name
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "scan: $name of $placed_chain_file is not in the design"
+        }
+        dict lappend chains $chain $inst
+    }
+    close $input
+
+    set scan_enable [port_net $block scan_en]
+    set listing [open $chain_file w]
+    set hops_before 0
+    set hops_after 0
+    dict for {chain flops} $chains {
+        set branches {}
+        set branch_of {}
+        foreach inst $flops {
+            set clock_net [[$inst findITerm CLK] getNet]
+            set key [expr {$clock_net eq "NULL" ? "none" : [$clock_net getName]}]
+            dict lappend branches $key $inst
+            lappend branch_of $key
+        }
+        for {set index 1} {$index < [llength $branch_of]} {incr index} {
+            if {[lindex $branch_of $index] ne [lindex $branch_of [expr {$index - 1}]]} {
+                incr hops_before
+            }
+        }
+        set order [concat {*}[dict values $branches]]
+        set hops_after [expr {$hops_after + [dict size $branches] - 1}]
+
+        if {[matches_any [[lindex $order end] getName] $first_stage_patterns]} {
+            for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+                if {![matches_any [[lindex $order $index] getName] $first_stage_patterns]} break
+            }
+            set moved [lindex $order $index]
+            lset order $index [lindex $order end]
+            lset order end $moved
+        }
+
+        set previous [port_net $block "scan_in\[$chain\]"]
+        set position 0
+        foreach inst $order {
+            puts $listing "$chain [incr position] [$inst getName]"
+            set scan_input [$inst findITerm SI]
+            $scan_input disconnect
+            $scan_input connect $previous
+            set output [$inst findITerm QN]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getId]"]
+                $output connect $previous
+            }
+        }
+        connect_scan_out $block "scan_out\[$chain\]" $previous
+        puts "scan: chain $chain takes [llength $order] flops in [dict size $branches] clock branches"
+    }
+    close $listing
+    puts "scan: shift steps between clock branches, $hops_before before and $hops_after after"
+}
