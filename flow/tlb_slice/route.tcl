@@ -31,6 +31,12 @@ if {$overflow > 0} {
     set overflow [global_route_overflow -congestion_report_file $flow_build/$level/route.congestion.rpt -allow_congestion \
         -congestion_iterations 200]
 }
+# A gcell or two over by one track is left to the detailed route, which gets every
+# track there: the global route is made once more with nothing kept back.
+if {$overflow > 0 && $overflow < 10} {
+    set_global_routing_layer_adjustment $min_signal_layer-$top_signal_layer 0.0
+    set overflow [global_route_overflow -congestion_report_file $flow_build/$level/route.congestion.rpt -allow_congestion]
+}
 estimate_parasitics -global_routing
 set worst_setup [tcl::mathfunc::min {*}[lmap {name value} [scene_figures] {
     if {![string match *_setup_ps $name]} continue
