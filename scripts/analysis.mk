@@ -161,4 +161,33 @@ design-figures-bad: $(ANALYSIS_INPUTS) scripts/figures.tcl
 	@echo "design figures rejected an SLVT limit of 1%, as they must"
 
 # Every bad case at once.
-analysis-bad: power-workloads-bad ir-report-bad flat-timing-bad design-figures-bad
+analysis-bad: power-workloads-bad ir-report-bad flat-timing-bad design-figures-bad top-cell-classes-bad
+
+# TOP CELLS AND HOLD BUFFERS
+# Any database of the top can be read through TOP_CELLS_ODB and TOP_CELLS_SPEF. The target never builds the
+# top, so that it can read a database from elsewhere; a missing file fails it.
+TOP_CELLS_ODB ?= $(TOP_OUT)/final.odb
+TOP_CELLS_SPEF ?= $(TOP_OUT)/final.spef
+TOP_CELLS_OUT ?= $(ANALYSIS_OUT)/top_cells
+TOP_CELLS = $(PYTHON) scripts/top_cells.py --pnr "$(PNR)" --threads $(ANALYSIS_THREADS)
+
+.PHONY: top-cell-classes top-cell-classes-bad
+top-cell-classes:
+	$(TOP_CELLS) --odb $(TOP_CELLS_ODB) --spef $(TOP_CELLS_SPEF) --out $(TOP_CELLS_OUT) --report $(ANALYSIS_OUT)/top_cells.txt
+
+# Bad cases: a missing database, and a copy of the database with a spare gate that no rule names, must fail.
+top-cell-classes-bad:
+	@mkdir -p $(ANALYSIS_OUT)/bad
+	@if $(TOP_CELLS) --odb $(ANALYSIS_OUT)/bad/missing.odb --spef $(TOP_CELLS_SPEF) --out $(ANALYSIS_OUT)/bad/top_cells \
+		--report $(ANALYSIS_OUT)/bad/top_cells_missing.txt > $(ANALYSIS_OUT)/bad/top_cells_missing.log 2>&1 \
+		|| ! grep -q '^- no file' $(ANALYSIS_OUT)/bad/top_cells_missing.txt; then \
+		echo "top cells passed a missing database, or failed for another reason"; exit 1; fi
+	@TOP_CELLS_ODB=$(abspath $(TOP_CELLS_ODB)) TOP_CELLS_BAD_ODB=$(abspath $(ANALYSIS_OUT))/bad/spare_cell.odb \
+		$(PNR) -exit tests/cases/top_cells_bad/spare_cell.tcl > $(ANALYSIS_OUT)/bad/spare_cell.log 2>&1 \
+		|| { tail -5 $(ANALYSIS_OUT)/bad/spare_cell.log; exit 1; }
+	@if $(TOP_CELLS) --odb $(ANALYSIS_OUT)/bad/spare_cell.odb --spef $(TOP_CELLS_SPEF) --out $(ANALYSIS_OUT)/bad/top_cells \
+		--report $(ANALYSIS_OUT)/bad/top_cells_spare.txt > $(ANALYSIS_OUT)/bad/top_cells_spare.log 2>&1 \
+		|| ! grep -q '^- no rule matches 1 of the cells, for example spare_nand' $(ANALYSIS_OUT)/bad/top_cells_spare.txt; then \
+		echo "top cells passed a database with a spare gate, or failed for another reason"; exit 1; fi
+	@rm -f $(ANALYSIS_OUT)/bad/spare_cell.odb
+	@echo "top cells rejected a missing database and a spare gate that no rule names, as they must"
