@@ -164,16 +164,18 @@ design-figures-bad: $(ANALYSIS_INPUTS) scripts/figures.tcl
 analysis-bad: power-workloads-bad ir-report-bad flat-timing-bad design-figures-bad top-cell-classes-bad
 
 # TOP CELLS AND HOLD BUFFERS
-# Any database of the top can be read through TOP_CELLS_ODB and TOP_CELLS_SPEF. The target never builds the
-# top, so that it can read a database from elsewhere; a missing file fails it.
+# Any database of the top can be read through TOP_CELLS_ODB and TOP_CELLS_SPEF, with TOP_CELLS_OUT and
+# TOP_CELLS_REPORT kept apart for each. The target never builds the top, so that it can read a database from
+# elsewhere, and a missing file fails it.
 TOP_CELLS_ODB ?= $(TOP_OUT)/final.odb
 TOP_CELLS_SPEF ?= $(TOP_OUT)/final.spef
 TOP_CELLS_OUT ?= $(ANALYSIS_OUT)/top_cells
+TOP_CELLS_REPORT ?= $(ANALYSIS_OUT)/top_cells.txt
 TOP_CELLS = $(PYTHON) scripts/top_cells.py --pnr "$(PNR)" --threads $(ANALYSIS_THREADS)
 
 .PHONY: top-cell-classes top-cell-classes-bad
 top-cell-classes:
-	$(TOP_CELLS) --odb $(TOP_CELLS_ODB) --spef $(TOP_CELLS_SPEF) --out $(TOP_CELLS_OUT) --report $(ANALYSIS_OUT)/top_cells.txt
+	$(TOP_CELLS) --odb $(TOP_CELLS_ODB) --spef $(TOP_CELLS_SPEF) --out $(TOP_CELLS_OUT) --report $(TOP_CELLS_REPORT)
 
 # Bad cases: a missing database, and a copy of the database with a spare gate that no rule names, must fail.
 top-cell-classes-bad:
