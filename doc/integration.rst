@@ -2,57 +2,449 @@ KINDERSLEY-TLB integration notes
 ================================
 
 KINDERSLEY-TLB (``kindersley_tlb``) is the L2 TLB of one GPU L2 half, and the
-GPU carries two. It is a hard block of about 704 x 282 um in ASAP7 with eight
-``tlb_slice`` partitions and 40 SRAM macros inside. It abuts the L2 crossbar
-along its south edge, which carries every wide port. The page walker sits
-across the L2 half and reaches the miss, fill and invalidate ports at the
-east end of that edge. The register master and the test controller connect
-on the west edge.
+GPU places two of them, one per half. Each is a hard block of 735.534 x
+299.16 um in ASAP7 at 1.1 GHz. Eight ``tlb_slice`` partitions of 171.882 x
+119.34 um stand in two rows of four with a spine between them, and the 40 SRAM
+macros are inside the slices. The long south edge abuts the L2 crossbar and
+carries every wide port. The page walker sits across the L2 half and reaches
+the miss, fill and invalidate ports at the east end of that edge. The clock,
+the register master and the test controller connect on the west edge.
 
-The pins, fields, registers and reset timing are given in the KINDERSLEY-TLB
-interface document. These notes list what the neighbours must do and what
-the block hands over.
+The pins, bus fields, registers and reset timing are specified in the
+KINDERSLEY-TLB interface document, and the design behind them in the
+KINDERSLEY-TLB specification. Here we give what the chip must provide and what
+it can rely on. The layout is the final top of run top-017 (commit 652d6d6),
+built on the slice of run route-008 in the clean checkout's ``make signoff`` at
+6d722ef. Sign-off figures come from the whole runs signoff-005 (top) and
+signoff-002 (slice), and the project's own checks were run on the same pair of
+layouts. The block is not signed off, because one-port power misses its limit
+by 0.1 point (see Open items).
 
-Neighbours
-----------
+Outline
+-------
+
+The die is 735.534 x 299.16 um (220,042 um2), which is 13,621 sites of
+0.054 um by 1,108 rows of 0.27 um, so the outline lies on the site and row
+grid in every orientation. Its aspect is 2.46:1. From south to north it holds
+these bands (final DEF of top-017):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 54
+
+   * - band
+     - rows
+     - height (um)
+     - content
+   * - south strip
+     - 74
+     - 19.98
+     - port input and output registers, allocator, miss, fill and invalidate ports
+   * - south row
+     - 442
+     - 119.34
+     - ``u_slice0`` to ``u_slice3``, R0, west to east
+   * - spine
+     - 134
+     - 36.18
+     - lane registers, root clock gates, response crossbar, fill and invalidate registers
+   * - north row
+     - 442
+     - 119.34
+     - ``u_slice4`` to ``u_slice7``, MX, west to east
+   * - north margin
+     - 16
+     - 4.32
+     - edge of the power grid
+
+The slices stand at x = 6.048, 189.648, 373.248 and 556.848 um, with plain
+channels of 11.718 um between them. The block's own core is 1.08 um inside
+the die on every side.
+
+Pin map
+-------
+
+Every signal pin is on the south or the west edge, and the north and east
+edges carry none. The block has no supply pins at its edges (see Supply). The
+order below is written by the top's pin script (``flow/kindersley_tlb/pins.tcl``)
+and read back from the final DEF of top-017.
+
+- South edge: 759 pins on M5, 0.912 um apart (19 M5 tracks), from
+  x = 9.996 um to 701.292 um. The east 34 um of the edge is free.
+- West edge: 119 pins on M4, 1.008 um apart (21 M4 tracks), from the
+  middle of the spine (y = 157.404 um) northwards to y = 276.348 um.
+- Each pin is a 0.024 um wide shape reaching 0.084 um into the die. Bus bits
+  run from bit 0 upwards, westmost first on the south edge and southmost first
+  on the west edge.
+
+.. list-table:: Pins, west to east along the south edge, then south to north along the west edge
+   :header-rows: 1
+   :widths: 7 5 44 8 24 12
+
+   * - edge
+     - order
+     - group, in pin order
+     - pins
+     - extent (um)
+     - layer
+   * - south
+     - 1
+     - ``lk0_req_valid``, ``lk0_req_ready``, ``lk0_req_data[0:71]``, ``lk0_rsp_valid``, ``lk0_rsp_ready``, ``lk0_rsp_data[0:55]``
+     - 132
+     - x 9.996 to 129.468
+     - M5
+   * - south
+     - 2
+     - lookup port 1, the same order
+     - 132
+     - x 130.380 to 249.852
+     - M5
+   * - south
+     - 3
+     - lookup port 2, the same order
+     - 132
+     - x 250.764 to 370.236
+     - M5
+   * - south
+     - 4
+     - lookup port 3, the same order
+     - 132
+     - x 371.148 to 490.620
+     - M5
+   * - south
+     - 5
+     - ``miss_valid``, ``miss_ready``, ``miss_data[0:63]``
+     - 66
+     - x 491.532 to 550.812
+     - M5
+   * - south
+     - 6
+     - ``fill_valid``, ``fill_ready``, ``fill_data[0:95]``
+     - 98
+     - x 551.724 to 640.188
+     - M5
+   * - south
+     - 7
+     - ``inv_valid``, ``inv_ready``, ``inv_data[0:63]``, ``inv_done``
+     - 67
+     - x 641.100 to 701.292
+     - M5
+   * - west
+     - 1
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[0:7]``, ``reg_wdata[0:31]``, ``reg_ack``, ``reg_rdata[0:31]``
+     - 79
+     - y 157.404 to 236.028
+     - M4
+   * - west
+     - 2
+     - ``test_clk``, ``test_mode``, ``scan_en``, ``mbist_mode``, ``scan_in[0:17]``, ``scan_out[0:17]``
+     - 40
+     - y 237.036 to 276.348
+     - M4
+
+Some pins have no logic behind them, as the interface document defines those
+bits. The inputs ``lk<p>_req_data[11:0]`` (page offset), ``fill_data[95:94]``,
+``inv_data[63:47]`` and ``reg_addr[1:0]`` are not read, and the outputs
+``miss_data[63:53]`` are always 0. The top's sign-off configuration lists
+them, and its structure check passes (signoff-005).
+
+Placing the second block
+------------------------
+
+Both copies are the same layout. The chip may place the second copy in any
+of the four orientations below, and must not rotate it. No run built or
+checked a mirrored copy, so what follows is read from the final DEF of top-017
+and the bump list that its floorplan writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 29 22 36
+
+   * - orientation
+     - wide ports
+     - register, clock and test pins
+     - supply
+   * - R0 (N)
+     - south edge, crossbar order from west to east
+     - west edge, northwards from y = 157.404 um
+     - as built
+   * - MX (FS)
+     - north edge, the same order from west to east
+     - west edge, southwards from y = 141.756 um
+     - unchanged (M9 straps at the same x, every bump site keeps its net)
+   * - MY (FN)
+     - south edge, order reversed (``inv_done`` westmost, ``lk0_req_valid`` easternmost), bits descending from west to east
+     - east edge, northwards from y = 157.404 um
+     - M9 straps move east by 1.374 um, and every bump site takes the other net
+   * - R180 (S)
+     - north edge, order reversed
+     - east edge, southwards from y = 141.756 um
+     - as MY
+
+The supply follows from the grid. The M9 straps run north to south, VSS at
+x = 3.08 + 8k um and VDD at x = 7.08 + 8k um. Mirrored about the vertical axis
+they fall at 4.454 + 8k and 8.454 + 8k um. The bumps form a checkerboard of
+14 columns by 5 rows centred on the die. An even number of columns swaps the
+net of every site under MY, while an odd number of rows keeps it under MX.
+The chip must therefore give an MY or R180 copy the opposite bump net at each
+site.
+
+Mirroring about the vertical axis also moves the M5 pins off the track phase of
+an R0 copy. In R0 they stand 0.012 um past a multiple of the 0.048 um M5
+pitch, and in MY or R180 0.018 um past it, so the chip places such a copy
+0.006 um (modulo 0.048 um) further west than an R0 copy on the same tracks.
+In run top-002 the router stopped on slice pins that were off the top's M5
+tracks, so the phase matters. MX keeps both the M4 and the M5 pins on the R0
+phase.
+
+Rotation by 90 or 270 degrees, mirrored or not, is not allowed. It would put
+the south-edge pins (M5, vertical) and the west-edge pins (M4, horizontal)
+along edges that run in their own direction, where no track of their layer
+leaves the edge. It would also turn the rows and every strap across the
+preferred direction of its layer, and leave the 735 um edge with every wide
+port facing east or west instead of the crossbar.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 11 15 50
+
+   * - clock
+     - pin
+     - period
+     - modes
+     - use
+   * - ``core_clk``
+     - ``clk``
+     - 909 ps
+     - func, bist
+     - every L2 port, the register file, the slices
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 10 ns
+     - func, bist
+     - the register port pins, asynchronous to ``core_clk``
+   * - ``test_clk``
+     - ``test_clk``
+     - 10 ns
+     - shift
+     - every flop of the block, through the clock selects at the west end
+
+Every clock carries 30 ps of setup and 8 ps of hold uncertainty in every mode,
+and cells and nets are derated by 5% early and late. The slices derate their
+SRAMs by another 10%, since the macro views are typical only. The modes are
+set by static pins (see Test and BIST).
+
+Both functional clocks must run while their resets are low and while the
+block is in use. The block stops its slices' clocks itself when they are idle,
+so ``clk`` needs no gate outside it.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers,
+so that arrival is the insertion delay to which the chip balances its tree.
+It is measured from the clock pin, with the pin driven by a
+``BUFx2_ASAP7_75t_L`` as every input is.
+
+.. list-table:: Mean clock arrival at the top's registers (ps), sign-off run signoff-005
+   :header-rows: 1
+   :widths: 16 20 16 16 16
+
+   * - clock
+     - modes
+     - slow (SS)
+     - typical (TT)
+     - fast (FF)
+   * - ``core_clk``
+     - func, bist
+     - 493.5
+     - 371.9
+     - 303.3
+   * - ``reg_clk``
+     - func, bist
+     - 174.5
+     - 127.1
+     - 100.0
+   * - ``test_clk``
+     - shift
+     - 554.9
+     - 418.1
+     - 340.1
+
+The registers at the ports sit close to that mean. Sign-off's clocks check
+found the 1,132 port registers of ``core_clk`` within 15.7 ps (slow), 18.1 ps
+(typical) and 19.7 ps (fast) of it, against 45.5 ps allowed, and the 73 of
+``reg_clk`` within 4.6 ps. No register clock pin sees more than 44.3 ps of
+slew at the typical corner, against 60 ps allowed (signoff-005).
+
+Behind the ports the arrivals spread further. The top's tree drives the
+slices' clock pins ahead of its own registers by the slice's own mean arrival
+from its clock pin, 175.2 ps slow, 126.9 ps typical and 100.0 ps fast (slice
+sign-off run signoff-002), so that the two levels meet.
+
+.. list-table:: Clock arrival at the flops in func (ps), ``make design-figures`` on route-008 and top-017
+   :header-rows: 1
+   :widths: 34 12 12 14 14
+
+   * - flops
+     - corner
+     - count
+     - earliest
+     - latest
+   * - top's own, ``core_clk``
+     - slow
+     - 3,977
+     - 439.6
+     - 545.6
+   * - top's own, ``core_clk``
+     - fast
+     - 3,977
+     - 268.1
+     - 344.5
+   * - top's own, ``reg_clk``
+     - slow
+     - 78
+     - 154.7
+     - 190.8
+   * - whole block, ``core_clk``
+     - slow
+     - 31,465
+     - 429.0
+     - 561.6
+   * - whole block, ``core_clk``
+     - fast
+     - 31,465
+     - 263.2
+     - 357.5
+
+Skew between the block's mean arrival and the chip's registers at a port is
+not inside the block's budgets. For setup it comes out of the neighbour's
+share of the cycle, and for hold out of the neighbour's own clock-to-output,
+because every minimum delay at the pins is 0.
+
+Port budgets and loads
+----------------------
+
+Each budget is the external input or output delay that the neighbour may use,
+counted from the block's mean clock arrival. The block keeps the rest of the
+period, less the uncertainty, between the pin and its first or last register,
+which is 519 ps on a lookup input and 429 ps on a walker input. Every output is driven
+by a register, and no input reaches an output through logic alone.
+
+.. list-table:: Budgets and loads of the constraints (func and bist unless stated)
+   :header-rows: 1
+   :widths: 44 12 12 9 11 12
+
+   * - ports
+     - clock
+     - maximum delay
+     - minimum
+     - input driver
+     - output load
+   * - ``lk<p>_req_valid``, ``lk<p>_req_data``, ``lk<p>_rsp_ready`` in, ``lk<p>_req_ready``, ``lk<p>_rsp_valid``, ``lk<p>_rsp_data`` out
+     - core_clk
+     - 360 ps
+     - 0
+     - BUFx2
+     - 4 fF
+   * - ``miss_ready``, ``fill_valid``, ``fill_data``, ``inv_valid``, ``inv_data`` in, ``miss_valid``, ``miss_data``, ``fill_ready``, ``inv_ready``, ``inv_done`` out
+     - core_clk
+     - 450 ps
+     - 0
+     - BUFx2
+     - 10 fF
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
+     - reg_clk
+     - 4 ns
+     - 0
+     - BUFx2
+     - 4 fF
+   * - every port in shift
+     - test_clk
+     - 4 ns
+     - 0
+     - BUFx2
+     - 4 fF, 10 fF on the walker outputs
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - asynchronous
+     -
+     - BUFx2
+     -
+   * - ``test_mode``, ``scan_en``, ``mbist_mode``, ``scan_in``
+     - none
+     - static outside shift
+     -
+     - BUFx2
+     -
+   * - ``scan_out`` outside shift
+     - none
+     - not timed
+     -
+     -
+     - 4 fF
+
+``BUFx2`` stands for ``BUFx2_ASAP7_75t_L``. The reset pins enter two-flop
+synchronizers, and the constraints only bound the wire from each pin to its
+first stage to one core period. The scan outputs carry nothing outside shift
+and are cut by a false path there.
+
+All paths, the port paths included, meet their budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - run
+     - setup
+     - hold
+     - corners
+   * - signoff-005, the top timed with the slices' views, every mode
+     - +33.1 ps
+     - +7.8 ps
+     - SS, TT, FF
+   * - ``make flat-timing`` on route-008 and top-017, both levels flat, every mode
+     - +22.3 ps
+     - +7.8 ps
+     - slow, fast
+
+The worst flat setup path is a port path, ``fill_data[26]`` into the fill
+router's input buffer, in func and bist at the slow corner. The flat run takes
+the mean arrival over the slices' registers too (495.4 ps slow, 312.0 ps fast),
+which moves the port paths by 1.8 and 8.7 ps against the top alone.
+
+Neighbours in normal operation
+------------------------------
 
 L2 crossbar
 ~~~~~~~~~~~
 
-- Drive the four lookup ports with the south-edge pin order of the interface
-  document, with 360 ps of the cycle on each side of the boundary.
-- Hold ``lk<p>_req_valid`` and ``lk<p>_req_data`` stable from the raise of
+- Hold ``lk<p>_req_valid`` and ``lk<p>_req_data`` stable from the rise of
   valid until the transfer.
-- Accept responses out of order. The ID is returned unchanged and the block
-  never interprets it. Hits of one port that go to one slice keep their order.
+- Accept responses out of order. The ID is returned unchanged and never
+  interpreted. Hits of one port that go to one slice keep their order.
 - Never make ``lk<p>_rsp_ready`` depend on an output of the block (a request
   ready in particular). A fill needs room for the responses it produces, so a
-  crossbar that holds responses until its requests are taken can deadlock
-  with the walker's fills.
-- Accept that a core reset lowers ``lk<p>_rsp_valid`` without a transfer.
-  From the first edge that samples ``rst_n`` low, treat every lookup not yet
-  answered as ended, and ignore a response transferred on that edge or on the
-  two after it. Such lookups get no response from the block and must be
-  retried by the crossbar or ended by its own reset.
+  crossbar that holds responses until its requests are taken can deadlock with
+  the walker's fills.
 - To get four lookups a cycle, spread each cycle's requests over different
   slices. One slice serves at most one lookup a cycle, and all 4 KB pages of
   one 2 MB region of one context live in one slice.
 
+A hit returns 9 cycles after its request, against at most 11, and the
+sustained workload delivers 4,000 lookups in 1,000 cycles (sign-off bench
+goals, signoff-005).
+
 Page walker
 ~~~~~~~~~~~
 
-- Take misses and return exactly one fill per miss, with slot, slice,
-  context and vpn copied from the miss. Fills may return in any order.
-- Read the page tables for a miss no earlier than the cycle in which it takes
-  the miss.
-- Be reset with ``rst_n``, or cancel every walk begun before ``rst_n`` was
-  released. A fill for a miss from before a core reset is outside the
-  protocol. The block drops such a fill when its tag no longer holds a matching
-  miss, but a fill whose tag, context and page match a new miss would answer
-  it.
-- Accept that a core reset lowers ``miss_valid`` without a transfer, and walk
-  no miss taken on the first edge that samples ``rst_n`` low or on the two
-  after it.
+- Take misses and return exactly one fill per miss, with slot, slice, context
+  and vpn copied from the miss. Fills may return in any order.
+- Read the page tables for a miss no earlier than the cycle in which the miss
+  is taken.
 - Never make ``miss_ready`` depend on ``fill_ready`` or the reverse. The block
   keeps the two ports independent, but ``fill_ready`` can wait for the L2
   crossbar to take responses.
@@ -63,132 +455,380 @@ Invalidate source
 - Make every page table change visible to the walker before sending the
   invalidate for it.
 - Send one invalidate at a time and wait for ``inv_done`` (``inv_ready`` stays
-  low until then). An invalidate by context stops lookups in every slice for
-  about 1,160 cycles, and an invalidate of all for about 580.
-- At a core reset, treat an open invalidate as ended from the first edge that
-  samples ``rst_n`` low, and ignore an ``inv_done`` on that edge or on the two
-  after it.
-- After ``inv_done``, lookups accepted on later edges never return a
+  low until then). The first edge that samples ``inv_done`` comes at most
+  1,200 cycles after acceptance. An invalidate by context holds every slice
+  for a walk of 1,152 cycles and an invalidate of all for 576 cycles, and
+  lookups wait meanwhile (specification, section Invalidate).
+- After ``inv_done``, a lookup accepted on a later edge never returns a
   translation that the invalidate covered.
 
 Register master
 ~~~~~~~~~~~~~~~
 
 - Use the four-phase protocol on ``reg_clk``, with ``reg_addr``,
-  ``reg_wdata`` and ``reg_write`` stable from the raise of ``reg_req`` until
+  ``reg_wdata`` and ``reg_write`` stable from the rise of ``reg_req`` until
   ``reg_ack`` rises, and start the next access only after ``reg_ack`` is low.
-- After a register port reset, start again with ``reg_req`` low. A write that
-  was open at the reset may or may not have taken effect.
-- Expect an open access to wait through a core reset. It is performed on the
-  reset register file after the core has left reset.
-- In BIST mode, write BIST_CTRL only after STATUS init_done reads 1, then poll
-  BIST_CTRL until it reads 0 and read BIST_STATUS.
-
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 14 72
-
-   * - pin
-     - period
-     - notes
-   * - ``clk``
-     - 0.909 ns
-     - core clock, west edge. It is also the clock of every L2 port. The block's clock tree starts at this pin, and its insertion delay is in the block's Liberty view.
-   * - ``reg_clk``
-     - 10 ns
-     - register port clock, asynchronous to ``clk``. The register port is timed to 4 ns against it.
-   * - ``test_clk``
-     - 10 ns
-     - scan shift clock. It replaces both other clocks inside the block when ``test_mode`` is 1.
-
-Both functional clocks must run while their resets are low and while the
-block is in use. The block stops its own slices' clocks when they are idle,
-so ``clk`` needs no gate outside the block.
+- While the core is out of reset, ``reg_ack`` rises no later than the sixth
+  ``reg_clk`` edge after ``reg_req`` is first sampled high.
 
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are active low and may be driven asynchronously.
-The block synchronizes both edges.
+Each domain has its own active-low reset, which may be driven asynchronously.
+The block synchronizes both edges of each.
 
-- ``rst_n`` low for at least 16 ``clk`` cycles, ``reg_rst_n`` low for at least
-  4 ``reg_clk`` cycles.
-- At power-on, assert both together and release them in either order.
-- Each can be applied alone. A core reset leaves an open register access
-  waiting, and a register port reset leaves the core running.
-- After ``rst_n`` rises the block clears its arrays and raises its lookup,
-  fill and invalidate readies 576 to 600 cycles later. STATUS init_done shows
-  the end of the clear.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 58
 
-Mode pins
----------
+   * - reset
+     - clock
+     - minimum low
+     - resets
+   * - ``rst_n``
+     - ``clk``
+     - 16 cycles
+     - the core, the arrays (cleared after release), the register contents, BIST state
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 cycles
+     - the register port handshake on both sides of its crossing
 
-``test_mode``, ``scan_en`` and ``mbist_mode`` are static within a mode. They
-change only while ``rst_n`` is low, and ``rst_n`` then stays low for at least
-16 ``clk`` cycles after the last change.
+At power-on both are asserted together and may be released in either order.
+Each clock must run while its reset is low. After ``rst_n`` is first sampled
+high, every slice clears its arrays, and in func the lookup, fill and
+invalidate readies rise 576 to 600 cycles later, together with STATUS
+init_done.
 
-- Into shift: assert ``rst_n``, set ``test_mode`` and ``scan_en`` to 1, run
-  ``clk`` for 16 cycles, then hold ``rst_n`` and ``reg_rst_n`` high and shift
-  on ``test_clk``. The 18 chains are given in the interface document.
-- Into BIST: assert ``rst_n``, set ``mbist_mode`` to 1, keep ``rst_n`` low for
-  16 cycles, release it, wait for init_done and start BIST through the
-  register port.
-- Back to func: assert ``rst_n``, set all three pins to 0, keep ``rst_n`` low
-  for 16 cycles and release it.
+A core reset alone ends every open lookup, miss and invalidate. Transfers can
+still complete on the first edge that samples ``rst_n`` low and on the two
+after it. The block drops every request, fill and invalidate that it takes on
+those edges, and the neighbours must ignore every response, miss and
+``inv_done`` that they receive on them. From then on the block's readies and
+valids are 0, so a core reset lowers ``lk<p>_rsp_valid`` and ``miss_valid``
+without a transfer, and the crossbar and the walker must accept that. An open
+register access stays open and is performed on the reset register file once
+the core has left reset, three edges after the release, so a read then returns
+the reset value.
 
-Physical
---------
+A register port reset alone leaves the core and the register contents as they
+are. An open access is abandoned, and a write may or may not have taken effect.
+The master starts again with ``reg_req`` low, and may raise it in the first
+``reg_clk`` cycle after the release.
 
-- Outline about 704 x 282 um, every height a whole number of 0.27 um rows.
-- Wide ports on the south edge in the interface order, register and test
-  pins on the west edge. Inputs assume a ``BUFx2_ASAP7_75t_L`` driver, and the
-  outputs are timed into 4 fF (10 fF on miss, fill and invalidate).
-- The block routes signals on M1 to M7, and M8 and M9 carry only its power
-  grid. The chip routes no signal over the block.
-- Supply comes from bumps on a 50 um pitch over the whole block, VDD and VSS
-  in a checkerboard. The block's static IR budget (3% per rail at 1.25 times
-  its full-load power) runs from the bumps to the cells, so the package and
-  bumps must hold their own drop outside it.
+The edge-by-edge timing is given in the interface document, section Resets.
+The testbench's resets run applies each reset alone in mid-traffic and in each
+cycle of a register access, and both together at their minimum length. It
+passes on the RTL and on the top's synthesized and final netlists (sign-off
+bench and gatesim, signoff-005).
+
+The walker across a core reset
+------------------------------
+
+A core reset does not reset the walker, and the block cannot tell a fill of a
+walk from before the reset from a fill of a new one. The walker must therefore
+be reset with ``rst_n``, or cancel every walk begun before ``rst_n`` was
+released. It also walks no miss taken on the first edge that samples ``rst_n``
+low or on the two after it.
+
+Without this, a miss taken before the reset leaves an old walk running. After
+the reset a new miss can take the same slot for the same context and page, and
+the old fill then matches its tag, context and page and answers it with a
+translation that may have been invalidated meanwhile. The message model finds
+that trace in 20 steps when the walker keeps its walks (protocol models
+document, counterexample 6), and the design review lists it as S1. The block
+still drops a fill whose slot holds no outstanding miss or whose context or
+vpn differ, and counts it in FILL_DROP_COUNT, but that does not replace the
+rule.
+
+Test and BIST
+-------------
+
+The mode pins are static within a mode. They change only while ``rst_n`` is
+low, and ``rst_n`` then stays low for at least 16 ``clk`` cycles after the last
+change. A mode is left through a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 11 9 12 58
+
+   * - mode
+     - test_mode
+     - scan_en
+     - mbist_mode
+     - behaviour
+   * - func
+     - 0
+     - 0
+     - 0
+     - normal operation on ``clk`` and ``reg_clk``
+   * - shift
+     - 1
+     - 1
+     - 0
+     - ``test_clk`` clocks every flop, every clock gate is open, the reset synchronizers pass the pin level
+   * - bist
+     - 0
+     - 0
+     - 1
+     - BIST on ``clk``, started through the register port, with the lookup, fill and invalidate readies at 0
+
+Scan
+~~~~
+
+Scan is full, with 18 chains that shift at 100 MHz on ``test_clk``. To shift,
+assert ``rst_n``, set ``test_mode`` and ``scan_en`` to 1, run ``clk`` for 16
+cycles, then hold ``rst_n`` and ``reg_rst_n`` high and shift on ``test_clk``.
+
+.. list-table:: Scan chains, ``make scan-shift-levels`` on route-008 and top-017
+   :header-rows: 1
+   :widths: 14 30 14 14 28
+
+   * - chain
+     - pins
+     - flops
+     - count
+     - output
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``, top
+     - 2,027
+     - 1
+     - complement of the input
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``, top
+     - 2,028
+     - 1
+     - the input
+   * - 2 to 17
+     - ``scan_in[2k+2]``, ``scan_in[2k+3]`` and the same ``scan_out`` bits, slice k
+     - 1,718
+     - 16
+     - the input
+
+Each scan flop passes its inverted output along the chain, so a chain of odd
+length delivers the complement of the bits shifted in. The 31,543 flops are
+every flop of the block. The shift simulation on the top's final netlist with the slices' final
+netlists ran 14,196 ``test_clk`` cycles, and all 18 chains delivered their
+patterns after exactly their length.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- over every SRAM at the core clock, one row of slices at a
+time. It is driven entirely through the register port:
+
+1. Assert ``rst_n``, set ``mbist_mode`` to 1, keep ``rst_n`` low for 16
+   cycles and release it.
+2. Wait until STATUS (0x08) reads init_done 1.
+3. Write 1 to BIST_CTRL (0x0C). Slices 0 to 3 run first, then slices 4 to 7.
+4. Poll BIST_CTRL until it reads 0. The run ends within 12,000 core cycles of
+   the start.
+5. Read BIST_STATUS (0x10). Bits [7:0] are done and bits [15:8] fail, one bit
+   per slice.
+
+BIST_STATUS is cleared by a new start and by a core reset. ``make bist-netlist``
+on the final netlists of route-008 and top-017 ran 11,725 core cycles from the
+start write until BIST_CTRL read 0, with all eight slices done and none failing
+(BIST_STATUS 0x000000ff). With read bit 17 of bank 2 of slice 5 stuck at 0,
+slice 5 alone failed (0x000020ff). At most two macros of a slice and four slices
+ran at once.
+
+Supply
+------
+
+The block has no supply pins at its edges. VDD and VSS enter only from bumps on
+a 50 um pitch that land on its M9 straps, so the chip must place a bump of the
+right net at every site below.
+
+.. list-table:: Power grid of the top, final DEF of top-017
+   :header-rows: 1
+   :widths: 14 14 12 16 44
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch per net (um)
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - every row
+     - rails of the top's own cells
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps over the strip, spine and channels
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps over the strip, spine and channels
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - straps over the whole die, landing on the slices' M6 supply pins
+   * - M8
+     - horizontal
+     - 1.6
+     - 12.5
+     - straps over the whole die
+   * - M9
+     - vertical
+     - 1.6
+     - 8.0
+     - straps over the whole die, fed by the bumps (VSS at x = 3.08 + 8k um, VDD at x = 7.08 + 8k um)
+
+The block routes signals on M7 and below, and M8 and M9 carry nothing but its
+grid. The chip routes no signal over the block.
+
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+The 70 bumps form a checkerboard of 14 columns and 5 rows on the 50 um pitch,
+centred on the die, 35 of each net. Their centres are at
+x = 42.767 + 50i um (i = 0 to 13) and y = 49.58 + 50j um (j = 0 to 4), and a
+site carries VDD where i + j is even and VSS where it is odd. Each bump has a
+16 um pad, which covers two M9 straps of its net (and at a few sites the edge
+of a third). The drop analysis feeds each covered strap at points 2 um apart
+along the whole overlap, 711 points on VDD and 702 on VSS (signoff-005). With
+one point a strap, cells next to a bump lost 6.2 mV, because the current
+crowded into the thin M9 (signoff-003). With M9 straps 12.5 um apart, a VSS
+pad covered only one strap of its net (signoff-004).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Standard-cell power of the testbench's workloads comes from ``make
+power-workloads`` on the final netlists of route-008 and top-017, with
+sign-off's extraction, at the typical corner in func. SRAMs are left out of
+these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 10 14 14 16
+
+   * - workload
+     - cells (mW)
+     - of full load
+     - limit
+     - top's own (mW)
+     - slices (mW)
+     - clock network (mW)
+   * - four ports sustained
+     - 52.38
+     - 100%
+     -
+     - 17.05
+     - 35.33
+     - 10.49
+   * - one port
+     - 20.99
+     - 40.1%
+     - 40%
+     - 6.17
+     - 14.83
+     - 6.82
+   * - idle
+     - 2.16
+     - 4.1%
+     - 15%
+     - 1.77
+     - 0.39
+     - 1.42
+
+The SRAMs draw 68.0 mW in the sustained workload by the plan's 4 mW a bank and
+5 mW a spill array, scaled by each macro's enable rate (``make ir-report`` on
+route-008 and top-017). This is an estimate, since the macro views are
+typical-only abstracts. No SRAM is enabled without an access in the idle or the
+sustained run, and in idle none is enabled after the array clear (``make
+sram-enables``).
+
+Sign-off's own power run of the sustained workload gives 170.8 mW for the
+block at the typical corner (signoff-005). It counts each slice at the
+19.75 mW of the slice's run (signoff-002), of which 15.51 mW are SRAMs at their
+Liberty figures, and the top's own cells at 12.8 mW. The drop below rests on
+this larger figure. At 0.70 V it is 244 mA, or about 7 mA for each bump of a
+net.
+
+.. list-table:: Static drop at full load
+   :header-rows: 1
+   :widths: 30 16 16 12 26
+
+   * - level
+     - VDD
+     - VSS
+     - limit
+     - run
+   * - ``tlb_slice``, fed at its M6 pins
+     - 0.36% (2.53 mV)
+     - 0.51% (3.54 mV)
+     - 0.8%
+     - signoff-002
+   * - ``kindersley_tlb``, fed at the bumps
+     - 1.54% (10.78 mV)
+     - 1.59% (11.16 mV)
+     - 1.6%
+     - signoff-005
+   * - both levels at 1.25 times full load
+     - 2.38% (16.65 mV)
+     - 2.62% (18.37 mV)
+     - 3%
+     - ``make ir-report`` on route-008 and top-017
+
+The worst drop of the top lies at ``u_slice5`` (275.589, 235.17). The
+specification's 3% per rail runs from the bump to the cells with ideal
+supplies at the feed points, so the package, the bumps and the chip's own grid
+must hold their drop outside it.
+
+Open items
+----------
+
+The block is not signed off. One-port power is 40.1% of full load against at
+most 40% (``make power-workloads`` on route-008 and top-017), the one miss that
+stands in the project's pending list. Both sign-off runs gave SIGNOFF PASS
+(signoff-002 for the slice, signoff-005 for the top). Other open items:
+
+- The top's netlist is frozen, because synthesis of the same RTL now misses
+  setup after the top's clock tree on the paths from the input pins into the
+  clock gates of the port registers.
+- The top's VSS drop has 0.01 point to spare.
+- The top's mutants 4 and 11 survive, and are argued to be undetectable at the
+  pins.
+- Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
+  20,000 random cycles, not on a proof.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+These are left out by sign-off's own notes in signoff-002 and signoff-005, or
+were never run:
+
+- The SRAMs are the kit's abstract macros with typical-only views and no
+  layout. Their timing (derated by 10%) and power are estimates, and the GDS
+  holds them as empty cells, so DRC and LVS do not reach inside them.
+- DRC ran the kit's deck on 444 of the top's 2,220 windows and 44 of the
+  slice's 216. Markers in the rules that stock blocks break too (242,660 at the
+  top) are not judged.
+- The kit has no LVS deck. Metal and vias were traced to the cells' pins, no
+  device was extracted, and the slices were traced to their pins at the top.
+- The kit has no antenna rules, so no antenna check was made.
+- One set of RC rules serves the slow and the fast corner.
+- Sign-off times the top with the slices' Liberty views. Flat timing of both
+  levels is the project's own script, at the slow and fast corners only.
+- Equivalence was proved with ``scan_en`` at 0, and the scan outputs were not
+  compared. The crossing check reads structure only and does not search shift.
+- Power activity comes from zero-delay simulation, so glitch power is left out.
+- The drop is static. No dynamic drop, electromigration or package analysis
+  was run, and no analysis covers both blocks together.
+- Scan was simulated in shift only. No capture mode is constrained or
+  simulated, and no test patterns or fault coverage exist.
+- The flow places filler cells but no metal fill.
+- No mirrored copy of the block was built, timed or checked.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout and the installed
-tools and collects them under ``build/handoff/<level>/`` (``build/`` is the
-build folder, never committed). The top level is ``kindersley_tlb``, and the
-slice views are handed over as well because the top's GDS and netlist
-instantiate them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 36 48
-
-   * - view
-     - file
-     - content
-   * - GDS
-     - ``kindersley_tlb.gds``
-     - full layout, slices and SRAM macros merged in
-   * - LEF
-     - ``kindersley_tlb.lef``
-     - abstract: outline, pins, obstructions on M1 to M7, supply on M8 and M9
-   * - Liberty
-     - ``kindersley_tlb_slow.lib``, ``kindersley_tlb_fast.lib``
-     - timing views at the slow and fast corners, from the routed block
-   * - netlist
-     - ``kindersley_tlb.v``
-     - routed netlist with scan chains, fill and tap cells left out
-   * - SPEF
-     - ``kindersley_tlb_slow.spef``, ``kindersley_tlb_fast.spef``
-     - extracted parasitics at both corners
-   * - SDC
-     - ``kindersley_tlb_func.sdc``, ``kindersley_tlb_shift.sdc``, ``kindersley_tlb_bist.sdc``
-     - constraints of the three modes, with the port budgets of the interface document
-
-The SRAM macros' views are typical-only. Timing and power figures that rest on
-them are estimates, and the Liberty view of the block inherits that. The
-README gives the state of sign-off and the measured figures against the
-targets.
+The views that ``make handoff`` builds, and the run that makes each of them,
+are listed in this section.
