@@ -1,0 +1,195 @@
+KINDERSLEY-TLB release 1.0 (draft)
+===================================
+
+KINDERSLEY-TLB (``kindersley_tlb``) is the L2 translation lookaside buffer of
+one GPU L2 half in ASAP7 at 1.1 GHz, and the GPU places two of them. Four
+lookup ports from the L2 crossbar enter on the south edge, eight hardened
+``tlb_slice`` partitions hold the translations in 40 SRAM macros, and misses go
+to the page walker over one miss port. Release 1.0 is the block as it is handed
+to chip integration.
+
+This is a draft. The commit of the release's sign-off run and the figures it
+gives are left open in the table of section Figures, to be filled from that
+run.
+
+Contents
+--------
+
+The release is one repository. It builds from its own checkout with the
+installed tools and holds no GDS, parasitics or routed database. The one
+netlist in it is the top's synthesized netlist, frozen in ``tools/frozen/``
+because synthesis of the same RTL now gives netlists that miss setup after the
+top's clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - part
+     - where
+     - content
+   * - RTL
+     - ``rtl/``
+     - the top, the slice and the wrappers of SRAMs, clock gates, clock selects and synchronizers, in SystemVerilog, one module per file
+   * - reference model
+     - ``model/``
+     - the specification's behaviour in Python, with its own tests
+   * - testbench
+     - ``tb/``, ``tests/cases/``
+     - the self-checking top-level testbench with twelve runs (sustained, one port, idle, latency, miss and fill, invalidate, parity, registers, resets, BIST and two random seeds), the netlist benches for scan shift, BIST and SRAM enables, and the four-state reset check
+   * - protocol models
+     - ``formal/``
+     - the message and pipeline models in Murphi, with their counterexamples
+   * - constraints
+     - ``constraints/``
+     - SDC of the func, shift and bist modes at each level, and the slice's constraints for its timing views
+   * - flow
+     - ``flow/``, ``tools/``
+     - synthesis, scan, floorplan, pins, power grid, placement, clock tree, routing, ECO and final stages of each level, driven by make, with the tools' own rules and versions in ``tools/``
+   * - sign-off configuration
+     - ``signoff/``
+     - each level's configuration, the locked limits and the pending list
+   * - project checks
+     - ``scripts/``
+     - power of the workloads, static drop at 1.25 times full load, flat timing, clock gating, SRAM enables, design figures and the floorplan check
+   * - documents
+     - ``doc/``
+     - the specification, the interface, the integration notes, the constraints, the design review, the protocol models and these notes
+   * - runs
+     - ``runs/``
+     - the run table, the recorded sign-off figures, a record of each run that decided something, and excerpts of the sign-off and check reports
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` builds the views that chip integration uses, for the top
+``kindersley_tlb`` and for the slice ``tlb_slice``, whose copies the top's GDS
+and netlist instantiate. Each level gets its GDS, a LEF abstract, Liberty at
+the slow, typical and fast corners, the final netlist, SPEF and the SDC of each
+mode (func, shift and bist). The SRAMs stay abstract cells in the GDS, since
+the kit's macros have no layout. The files and the run that makes each are
+listed in the integration notes, section Hand-off views.
+
+Building the views
+------------------
+
+The build needs the installed ``signoff`` command, the tools and versions
+listed in the notes of the ``tools/`` folder, the ASAP7 platform of the open flow scripts in
+``$FLOW_HOME``, Python 3 and make. From a clean checkout:
+
+.. code-block:: sh
+
+   make handoff BUILD=build
+
+This synthesizes the slice and lays it out to GDS with its timing views, lays
+out the top from its frozen netlist on the slice's views, merges the GDS of
+both levels and collects the views under ``build/handoff/<level>/``. Each stage
+is redone only when the content of its inputs changes, so a second call on the
+same build folder leaves the layouts alone.
+
+.. code-block:: sh
+
+   make signoff BUILD=build SIGNOFF_FLAGS=--record
+
+This builds the same views, then runs a whole sign-off of the slice and then
+of the top, and then the project's own checks. With ``--record`` it writes each
+level's figures to the table of recorded sign-off figures in ``runs/``. A
+``make signoff`` from a clean checkout at 6d722ef took 71 minutes on 15 cores
+(run record "make signoff from a clean checkout"). Only SIGNOFF PASS at both levels, with every project check
+passing, signs the block off.
+
+Figures
+-------
+
+Every value in this table is taken from the release's sign-off run and the
+project's checks on the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 26 26
+
+   * - item
+     - target
+     - release
+   * - commit of the sign-off run
+     -
+     - (release run)
+   * - sign-off verdict, ``tlb_slice``
+     - SIGNOFF PASS
+     - (release run)
+   * - sign-off verdict, ``kindersley_tlb``
+     - SIGNOFF PASS
+     - (release run)
+   * - lookups per 1,000 cycles, four ports sustained
+     - at least 4,000
+     - (release run)
+   * - hit latency, request pin to response pin
+     - at most 11 cycles
+     - (release run)
+   * - setup and hold slack, slice, every mode and corner
+     - at least 0
+     - (release run)
+   * - setup and hold slack, top, every mode and corner
+     - at least 0
+     - (release run)
+   * - flat setup and hold slack across the hierarchy
+     - at least 0
+     - (release run)
+   * - idle standard-cell power, share of full load
+     - at most 15%
+     - (release run)
+   * - one port at full rate, share of full load
+     - at most 40%
+     - (release run)
+   * - static drop of the slice, VDD and VSS
+     - at most 0.8%
+     - (release run)
+   * - static drop of the top, VDD and VSS
+     - at most 1.6%
+     - (release run)
+   * - both levels at 1.25 times full load, VDD and VSS
+     - at most 3% a rail
+     - (release run)
+   * - flops behind clock gates, slice, top and block
+     - at least 95%
+     - (release run)
+   * - SRAM enabled without an access, idle and sustained
+     - none
+     - (release run)
+   * - SLVT share of cells
+     - at most 25%
+     - (release run)
+   * - scan chains that shift on the final netlist
+     - 18 of 18
+     - (release run)
+   * - memory BIST on the final netlist
+     - every slice done, none failing
+     - (release run)
+   * - no control output unknown after reset
+     - none
+     - (release run)
+   * - mutants and coverage
+     - sign-off's bars
+     - (release run)
+
+Open items
+----------
+
+The block is not signed off. These items are open as the README lists them
+today:
+
+- One-port power is 40.1% of full load against at most 40%, a miss of the
+  project's own power check that stands in the pending list (``make
+  power-workloads`` on route-008 and top-017).
+- The top's netlist is frozen, since synthesis of the same RTL now misses setup
+  after the top's clock tree on the paths from the input pins into the clock
+  gates of the port registers.
+- The top's VSS drop has 0.01 point to spare (1.59% against 1.6%, sign-off run
+  signoff-005).
+- The top's mutants 4 and 11 survive, and are argued to be undetectable at the
+  pins.
+- Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
+  random cycles, not on a proof.
+
+What sign-off and the project's checks leave unchecked is listed in the
+integration notes, section Open items.
