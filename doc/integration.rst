@@ -362,7 +362,7 @@ by a register, and no input reaches an output through logic alone.
      - 0
      - BUFx2
      - 4 fF
-   * - every port in shift
+   * - every data port and reset in shift
      - test_clk
      - 4 ns
      - 0
@@ -374,9 +374,15 @@ by a register, and no input reaches an output through logic alone.
      -
      - BUFx2
      -
-   * - ``test_mode``, ``scan_en``, ``mbist_mode``, ``scan_in``
+   * - ``test_mode``, ``scan_en``, ``mbist_mode``
      - none
-     - static outside shift
+     - static
+     -
+     - BUFx2
+     -
+   * - ``scan_in`` outside shift
+     - none
+     - static
      -
      - BUFx2
      -
@@ -668,7 +674,7 @@ right net at every site below.
      - vertical
      - 0.544
      - 10.8
-     - straps over the whole die, landing on the slices' M6 supply pins
+     - straps across the die, landing on the slices' M6 supply pins
    * - M8
      - horizontal
      - 1.6
@@ -738,7 +744,8 @@ these figures.
      - 0.39
      - 1.42
 
-The SRAMs draw 68.0 mW in the sustained workload by the plan's 4 mW a bank and
+The clock network (gates and tree buffers) is part of the top's and the
+slices' figures. The SRAMs draw 68.0 mW in the sustained workload by the plan's 4 mW a bank and
 5 mW a spill array, scaled by each macro's enable rate (``make ir-report`` on
 route-008 and top-017). This is an estimate, since the macro views are
 typical-only abstracts. No SRAM is enabled without an access in the idle or the
