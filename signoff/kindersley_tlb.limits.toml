@@ -67,3 +67,15 @@ min = 4000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 11
+
+# Top outline from the partition outline at RTL freeze: 735.534 x 299.16 um, about 2.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 215600
+max = 224500
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 2.4
+max = 2.6

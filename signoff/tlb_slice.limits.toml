@@ -20,3 +20,9 @@ name = "test_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Partition outline at RTL freeze: 53% utilization, 171.882 x 119.34 um
+[[goal]]
+figure = "die_area_um2"
+min = 20300
+max = 20720
