@@ -125,6 +125,42 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/gds.inputs
 	$(call merge_gds,$(TOP_OUT)/final.def,$(SLICE_OUT)/tlb_slice.lef,$(SLICE_OUT)/final.gds) > $(TOP_OUT)/gds.log 2>&1 \
 		|| (tail -5 $(TOP_OUT)/gds.log; exit 1)
 
+# HAND-OFF SESSIONS
+# Parasitics of each level at every corner, the clock arrivals that the hand-off constraints count their port
+# budgets from, and the top's timing views and abstract; each session reruns when the content of its inputs
+# changes.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_DIR := $(HANDOFF)
+export HANDOFF_DIR
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift bist
+SLICE_HANDOFF := $(HANDOFF)/tlb_slice
+TOP_HANDOFF := $(HANDOFF)/kindersley_tlb
+SLICE_HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_HANDOFF)/tlb_slice_$(corner).spef)
+TOP_HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/kindersley_tlb_$(corner).spef)
+
+$(SLICE_OUT)/handoff/parasitics.inputs: $(SLICE_OUT)/final.def $(SLICE_SETUP) flow/common/parasitics.tcl FORCE
+	$(content_stamp)
+
+$(TOP_OUT)/handoff/parasitics.inputs: $(TOP_OUT)/final.def $(SLICE_OUT)/tlb_slice.lef $(TOP_SETUP) \
+		flow/common/parasitics.tcl FORCE
+	$(content_stamp)
+
+$(SLICE_OUT)/handoff/arrival.inputs: $(SLICE_OUT)/handoff/final.odb $(SLICE_HANDOFF_SPEF) $(SLICE_SETUP) \
+		flow/common/clock_arrival.tcl $(SLICE_TIMED_SDC_FILES) FORCE
+	$(content_stamp)
+
+$(TOP_OUT)/handoff/arrival.inputs: $(TOP_OUT)/handoff/final.odb $(TOP_HANDOFF_SPEF) $(SLICE_VIEW_FILES) $(TOP_SETUP) \
+		flow/common/clock_arrival.tcl $(TOP_TIMED_SDC_FILES) FORCE
+	$(content_stamp)
+
+$(TOP_OUT)/handoff/views.inputs: $(TOP_OUT)/final.odb $(TOP_HANDOFF_SPEF) $(SLICE_VIEW_FILES) $(TOP_SETUP) \
+		flow/kindersley_tlb/views.tcl constraints/kindersley_tlb_views.sdc FORCE
+	$(content_stamp)
+
+$(TOP_OUT)/handoff/abstract.inputs: $(TOP_OUT)/final.odb $(TOP_SETUP) flow/kindersley_tlb/abstract.tcl FORCE
+	$(content_stamp)
+
 .PRECIOUS: %/place.report.inputs
 %/place.report.inputs: %/place.odb flow/common/report.tcl FORCE
 	$(content_stamp)
