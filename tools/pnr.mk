@@ -92,3 +92,35 @@ doc/images/kindersley_tlb_placed.png: $(TOP_OUT)/picture.inputs
 	PICTURE_DEF=$(TOP_OUT)/place.def PICTURE_LEFS=$(SLICE_OUT)/tlb_slice.lef PICTURE_PNG=$@ PICTURE_RESOLUTION=1.1 QT_QPA_PLATFORM=offscreen \
 		$(LAYOUT_VIEWER) -no_init -exit flow/common/picture.tcl > $(TOP_OUT)/picture.log 2>&1 </dev/null
 	test -s $@
+
+# HAND-OFF SESSIONS
+# One thread a session, so that make -j HANDOFF_JOBS bounds the threads. The parasitics and the clock arrivals
+# of the hand-off constraints come from the open extractor and timer that sign-off runs, so that the views
+# carry what the block was signed off with: the router's own extraction reads the slice's nets 7% higher.
+OPENROAD ?= openroad
+HANDOFF_THREADS ?= 1
+openroad_run = FLOW_THREADS=$(3) $(4) $(OPENROAD) -no_init -no_splash -threads $(3) -exit $(1) > $(2) 2>&1 </dev/null \
+	|| (grep -E "ERROR|Error" $(2) | tail -5; tail -5 $(2); exit 1)
+# The mode and corner of a stem such as func_slow.
+handoff_mode = FLOW_MODE=$(word 1,$(subst _, ,$(1))) FLOW_CORNER=$(word 2,$(subst _, ,$(1)))
+
+$(SLICE_HANDOFF_SPEF) $(SLICE_OUT)/handoff/final.odb &: $(SLICE_OUT)/handoff/parasitics.inputs
+	mkdir -p $(SLICE_HANDOFF)
+	$(call openroad_run,flow/common/parasitics.tcl,$(SLICE_OUT)/handoff/parasitics.log,$(HANDOFF_THREADS),FLOW_LEVEL=tlb_slice)
+
+$(TOP_HANDOFF_SPEF) $(TOP_OUT)/handoff/final.odb &: $(TOP_OUT)/handoff/parasitics.inputs
+	mkdir -p $(TOP_HANDOFF)
+	$(call openroad_run,flow/common/parasitics.tcl,$(TOP_OUT)/handoff/parasitics.log,$(HANDOFF_THREADS),FLOW_LEVEL=kindersley_tlb)
+
+$(SLICE_OUT)/handoff/%.arrival: $(SLICE_OUT)/handoff/arrival.inputs
+	$(call openroad_run,flow/common/clock_arrival.tcl,$(SLICE_OUT)/handoff/$*.log,$(HANDOFF_THREADS),FLOW_LEVEL=tlb_slice $(call handoff_mode,$*))
+
+$(TOP_OUT)/handoff/%.arrival: $(TOP_OUT)/handoff/arrival.inputs
+	$(call openroad_run,flow/common/clock_arrival.tcl,$(TOP_OUT)/handoff/$*.log,$(HANDOFF_THREADS),FLOW_LEVEL=kindersley_tlb $(call handoff_mode,$*))
+
+# The top's timing views, one corner a session, and its abstract.
+$(TOP_HANDOFF)/kindersley_tlb_%.lib: $(TOP_OUT)/handoff/views.inputs
+	$(call pnr_run,flow/kindersley_tlb/views.tcl,$(TOP_OUT)/handoff/views.$*.log,$(HANDOFF_THREADS),FLOW_CORNER=$*)
+
+$(TOP_HANDOFF)/kindersley_tlb.lef: $(TOP_OUT)/handoff/abstract.inputs
+	$(call pnr_run,flow/kindersley_tlb/abstract.tcl,$(TOP_OUT)/handoff/abstract.log,$(HANDOFF_THREADS))
