@@ -67,18 +67,53 @@ ci:
 	test $$failed = 0
 
 # HAND-OFF VIEWS
-# Each level's GDS, netlist, parasitics and constraints, and the slice's LEF and Liberty for the top.
-HANDOFF := $(BUILD)/handoff
-SLICE_HANDOFF := final.gds final.v final.spef final.def tlb_slice.lef tlb_slice_slow.lib tlb_slice_typical.lib tlb_slice_fast.lib
-TOP_HANDOFF := final.gds final.v final.spef final.def
+# Each level's GDS, DEF, netlist, LEF, Liberty and parasitics at every corner, and its constraints of every mode
+# and corner, under build/handoff/LEVEL/. The sessions run HANDOFF_JOBS at a time, one thread each.
+HANDOFF_JOBS ?= 6
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib \
+	_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
+SLICE_HANDOFF_FILES := $(call handoff_files,tlb_slice)
+TOP_HANDOFF_FILES := $(call handoff_files,kindersley_tlb)
 
-.PHONY: handoff
+# The layout, netlist and DEF of the final stage, and the slice's views that the top was built with.
+$(addprefix $(SLICE_HANDOFF)/tlb_slice.,gds def v): $(SLICE_HANDOFF)/tlb_slice.%: $(SLICE_OUT)/final.%
+	mkdir -p $(@D)
+	cp $< $@.new && mv $@.new $@
+
+$(addprefix $(TOP_HANDOFF)/kindersley_tlb.,gds def v): $(TOP_HANDOFF)/kindersley_tlb.%: $(TOP_OUT)/final.%
+	mkdir -p $(@D)
+	cp $< $@.new && mv $@.new $@
+
+$(addprefix $(SLICE_HANDOFF)/,$(notdir $(SLICE_VIEW_FILES))): $(SLICE_HANDOFF)/%: $(SLICE_OUT)/%
+	mkdir -p $(@D)
+	cp $< $@.new && mv $@.new $@
+
+# Constraints that stand alone: the sourced files copied in, and the port budgets with the clock arrival of
+# the corner as numbers.
+handoff_sdc = $(PYTHON) scripts/handoff_sdc.py --sdc constraints/$(1)_$(word 1,$(subst _, ,$(2))).sdc \
+	--corner $(word 2,$(subst _, ,$(2))) --arrivals $(3) --out $@
+
+$(filter %.sdc,$(SLICE_HANDOFF_FILES)): $(SLICE_HANDOFF)/tlb_slice_%.sdc: $(SLICE_OUT)/handoff/%.arrival \
+		scripts/handoff_sdc.py $(SLICE_TIMED_SDC_FILES)
+	$(call handoff_sdc,tlb_slice,$*,$<)
+
+$(filter %.sdc,$(TOP_HANDOFF_FILES)): $(TOP_HANDOFF)/kindersley_tlb_%.sdc: $(TOP_OUT)/handoff/%.arrival \
+		scripts/handoff_sdc.py $(TOP_TIMED_SDC_FILES)
+	$(call handoff_sdc,kindersley_tlb,$*,$<)
+
+# A checksum of every view. Files from an earlier set of views are removed, so the folder holds these alone.
+$(HANDOFF)/MD5SUMS: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
+	for file in $(filter-out $^,$(wildcard $(SLICE_HANDOFF)/* $(TOP_HANDOFF)/*)); do echo "removing $$file"; rm -rf $$file; done
+	cd $(HANDOFF) && md5sum $(patsubst $(HANDOFF)/%,%,$^) > MD5SUMS.new && mv MD5SUMS.new MD5SUMS
+
+.PHONY: handoff handoff-views
 handoff: slice-final top-final
-	mkdir -p $(HANDOFF)/tlb_slice $(HANDOFF)/kindersley_tlb
-	for file in $(SLICE_HANDOFF); do cp $(BUILD)/flow/tlb_slice/$$file $(HANDOFF)/tlb_slice/ || exit 1; done
-	for file in $(TOP_HANDOFF); do cp $(BUILD)/flow/kindersley_tlb/$$file $(HANDOFF)/kindersley_tlb/ || exit 1; done
-	cp constraints/tlb_slice_*.sdc constraints/common.sdc $(HANDOFF)/tlb_slice/
-	cp constraints/kindersley_tlb_*.sdc constraints/common.sdc $(HANDOFF)/kindersley_tlb/
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views || exit 1; \
+	echo "hand-off views in $(HANDOFF), $$(( $$(date +%s) - start )) s"; \
+	cd $(HANDOFF) && ls -l $(patsubst $(HANDOFF)/%,%,$(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES))
+
+handoff-views: $(HANDOFF)/MD5SUMS
 
 # WHOLE SIGN-OFF
 # Every level to GDS, then one whole sign-off run at a time (slice first, since the top reads its verdict),
