@@ -106,14 +106,46 @@ $(HANDOFF)/MD5SUMS: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
 	for file in $(filter-out $^,$(wildcard $(SLICE_HANDOFF)/* $(TOP_HANDOFF)/*)); do echo "removing $$file"; rm -rf $$file; done
 	cd $(HANDOFF) && md5sum $(patsubst $(HANDOFF)/%,%,$^) > MD5SUMS.new && mv MD5SUMS.new MD5SUMS
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views check-views check-views-bad
 handoff: slice-final top-final
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views || exit 1; \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views && $(MAKE) --no-print-directory check-views || exit 1; \
 	echo "hand-off views in $(HANDOFF), $$(( $$(date +%s) - start )) s"; \
 	cd $(HANDOFF) && ls -l $(patsubst $(HANDOFF)/%,%,$(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES))
 
 handoff-views: $(HANDOFF)/MD5SUMS
+
+# TIMING VIEW CHECK
+# The top's slow view against flat timing on the port paths of every mode, and its abstract against the pin
+# order. The bad cases, which must fail: the typical view handed over as the slow one, and a copy of the slow
+# view whose clock-to-output delays are 3 ps late.
+VIEWS_CHECK = FLOW_BUILD=$(FLOW_BUILD) $(PYTHON) scripts/check_views.py --handoff $(HANDOFF) --pnr "$(PNR)" \
+	--threads $(HANDOFF_JOBS)
+VIEWS_CHECK_INPUTS := $(filter %.v %_slow.spef %_slow.sdc %_slow.lib,$(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)) \
+	scripts/check_views.py scripts/check_floorplan.py scripts/port_budgets.tcl scripts/analysis_design.tcl
+
+check-views: $(CHECKS_OUT)/views.txt
+
+# The report stands only after a pass, so a failed check runs again.
+$(CHECKS_OUT)/views.txt: $(VIEWS_CHECK_INPUTS) $(TOP_HANDOFF)/kindersley_tlb.lef
+	$(VIEWS_CHECK) --out $(ANALYSIS_OUT)/views --report $@.new
+	mv $@.new $@
+
+# Each bad view must fail on a difference, not for another reason.
+check-views-bad: $(VIEWS_CHECK_INPUTS) $(TOP_HANDOFF)/kindersley_tlb_typical.lib
+	@mkdir -p $(ANALYSIS_OUT)/bad
+	@rm -f $(ANALYSIS_OUT)/bad/views.txt $(ANALYSIS_OUT)/bad/views_late.txt
+	@cp $(TOP_HANDOFF)/kindersley_tlb_typical.lib $(ANALYSIS_OUT)/bad/kindersley_tlb_slow.lib
+	@if $(VIEWS_CHECK) --liberty $(ANALYSIS_OUT)/bad/kindersley_tlb_slow.lib --out $(ANALYSIS_OUT)/bad/views \
+		--report $(ANALYSIS_OUT)/bad/views.txt > $(ANALYSIS_OUT)/bad/views.log 2>&1 \
+		|| ! grep -q DIFFERS $(ANALYSIS_OUT)/bad/views.txt; then \
+		echo "the view check did not reject the typical view as the slow one (log $(ANALYSIS_OUT)/bad/views.log)"; exit 1; fi
+	@if $(VIEWS_CHECK) --late-outputs 3 --out $(ANALYSIS_OUT)/bad/views_late \
+		--report $(ANALYSIS_OUT)/bad/views_late.txt > $(ANALYSIS_OUT)/bad/views_late.log 2>&1 \
+		|| ! grep -q DIFFERS $(ANALYSIS_OUT)/bad/views_late.txt; then \
+		echo "the view check did not reject a view with outputs 3 ps late (log $(ANALYSIS_OUT)/bad/views_late.log)"; exit 1; fi
+	@grep -h -A2 '^Failed' $(ANALYSIS_OUT)/bad/views.txt $(ANALYSIS_OUT)/bad/views_late.txt
+	@echo "the view check rejected the typical view as the slow one and a view 3 ps late, as it must"
 
 # WHOLE SIGN-OFF
 # Every level to GDS, then one whole sign-off run at a time (slice first, since the top reads its verdict),

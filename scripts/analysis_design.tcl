@@ -5,8 +5,9 @@ set constraint_dir $project_dir/constraints
 
 # The whole block: both netlists linked under the top, the top's constraints, and the slice's parasitics read
 # once for each instance. Clocks are propagated only when both levels have their trees, since an ideal top
-# in front of built slice trees would time the slices' latency against nothing.
-proc read_flat_design {corner mode} {
+# in front of built slice trees would time the slices' latency against nothing. Other constraints of the top
+# can stand in for the mode's.
+proc read_flat_design {corner mode {sdc ""}} {
     global level_netlist level_spef level_tree slice_instances constraint_dir
     read_libraries $corner
     read_verilog $level_netlist(tlb_slice)
@@ -14,7 +15,7 @@ proc read_flat_design {corner mode} {
     link_design kindersley_tlb
 
     set ::clock_tree_built $level_tree(kindersley_tlb)
-    read_sdc $constraint_dir/kindersley_tlb_$mode.sdc
+    read_sdc [expr {$sdc ne "" ? $sdc : "$constraint_dir/kindersley_tlb_$mode.sdc"}]
     if {$level_tree(kindersley_tlb) && $level_tree(tlb_slice)} {
         set_propagated_clock [all_clocks]
     }
