@@ -156,39 +156,96 @@ Physical
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout and the installed
-tools and collects them under ``build/handoff/<level>/`` (``build/`` is the
-build folder, never committed). The top level is ``kindersley_tlb``, and the
-slice views are handed over as well because the top's GDS and netlist
-instantiate them.
+``make handoff`` builds the views of both levels from the routed layouts and
+collects them under ``build/handoff/<level>/``, with a checksum of every file
+in ``build/handoff/MD5SUMS``. The slice's views are handed over as well,
+because the top's GDS, DEF and netlist instantiate the slice. The views listed
+here were made from the slice of the clean-checkout build at 6d722ef
+(signoff-002) and the top of top-017 (signoff-005). After the layouts the
+target takes about 2.5 minutes, the check included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 36 48
+   :widths: 24 46 30
 
-   * - view
-     - file
+   * - file
      - content
-   * - GDS
-     - ``kindersley_tlb.gds``
-     - full layout, slices and SRAM macros merged in
-   * - LEF
-     - ``kindersley_tlb.lef``
-     - abstract: outline, pins, obstructions on M1 to M7, supply on M8 and M9
-   * - Liberty
-     - ``kindersley_tlb_slow.lib``, ``kindersley_tlb_fast.lib``
-     - timing views at the slow and fast corners, from the routed block
-   * - netlist
-     - ``kindersley_tlb.v``
-     - routed netlist with scan chains, fill and tap cells left out
-   * - SPEF
-     - ``kindersley_tlb_slow.spef``, ``kindersley_tlb_fast.spef``
-     - extracted parasitics at both corners
-   * - SDC
-     - ``kindersley_tlb_func.sdc``, ``kindersley_tlb_shift.sdc``, ``kindersley_tlb_bist.sdc``
-     - constraints of the three modes, with the port budgets of the interface document
+     - made by
+   * - ``kindersley_tlb.gds``
+     - Full layout of the top with the eight slices merged in. The 40 SRAMs
+       stay abstract cells (``fakeram_256x128``, ``fakeram7_64x256``), since
+       the kit's SRAM macros have no layout.
+     - final stage, GDS merge of the final DEF (``scripts/merge_gds.py``)
+   * - ``kindersley_tlb.def``
+     - routed top as DEF
+     - final stage (``flow/kindersley_tlb/final.tcl``)
+   * - ``kindersley_tlb.v``
+     - final netlist with the scan chains; taps, fillers and decaps left out
+     - final stage
+   * - ``kindersley_tlb.lef``
+     - Abstract of 735.534 x 299.16 um. The 759 wide-port pins stand on the
+       south edge (M5) in the L2 crossbar's order, and the 119 register and
+       test pins on the west edge (M4). M1 to M7 are closed over the whole
+       block, the M8 straps are obstructions, and the M9 straps are the pins of
+       VDD and VSS.
+     - ``flow/kindersley_tlb/abstract.tcl`` on the final database
+   * - ``kindersley_tlb_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing view at each corner, written in a session of its own, with the
+       clock tree's latency inside. See the notes below on derates.
+     - ``flow/kindersley_tlb/views.tcl`` with
+       ``constraints/kindersley_tlb_views.sdc``, on the final database and the
+       corner's parasitics
+   * - ``kindersley_tlb_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Parasitics of the routed top at each corner sign-off uses. The kit has
+       one set of extraction rules, so the three files hold one extraction, and
+       it equals sign-off's own.
+     - ``flow/common/parasitics.tcl`` on the final DEF, with the kit's rules
+       and via resistances
+   * - ``kindersley_tlb_<mode>_<corner>.sdc``
+     - Constraints of func, shift and bist at each corner, standing alone
+     - ``scripts/handoff_sdc.py`` from ``constraints/`` and the clock arrivals
+       of ``flow/common/clock_arrival.tcl``
+   * - ``tlb_slice.gds``, ``.def``, ``.v``
+     - the slice's layout, routed DEF and final netlist, SRAMs abstract as above
+     - the slice's final stage and GDS merge
+   * - ``tlb_slice.lef``
+     - Abstract of 171.882 x 119.34 um with its pins on M5 along the north
+       edge, M1 to M6 closed and the M6 straps as the pins of VDD and VSS
+     - slow session of ``flow/tlb_slice/views.tcl``
+   * - ``tlb_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the slice's timing views, which the top was built and signed off with
+     - ``flow/tlb_slice/views.tcl`` with ``constraints/tlb_slice_views.sdc``,
+       one session a corner, on the slice's own extraction
+   * - ``tlb_slice_<corner>.spef``, ``tlb_slice_<mode>_<corner>.sdc``
+     - as for the top
+     - as for the top
 
-The SRAM macros' views are typical-only. Timing and power figures that rest on
-them are estimates, and the Liberty view of the block inherits that. The
-README gives the state of sign-off and the measured figures against the
-targets.
+The timing views leave the mode pins free, so one view holds the arcs of all
+three modes, and they are written without port drivers. In the top's views
+each port's setup and hold check counts the derated paths inside the block
+(5% each way), as flat timing does, while the clock-to-output delays carry no
+derate. The chip's own derate on cell delays must therefore apply to the view,
+and no derate may be put on its checks. The slice's views carry no derate at
+all.
+
+In the constraints every port budget counts from the clock's mean arrival at
+the registers, taken at the register nearest that mean. The hand-off files give
+that arrival at their corner as numbers: an input's ``-max`` delay is its
+budget plus the late arrival and its ``-min`` delay the budget plus the early
+one, and an output's delays are the budgets less the same arrivals. The clocks
+are propagated. A level's netlist and parasitics timed with its hand-off
+constraints give the same port slack as the project's constraints in sign-off's
+timer, to 0.001 ps at every port, mode and corner (runs/handoff_001.rst).
+
+``make handoff`` ends with ``make check-views``. It times the top's slow view
+alone and the flat block with both levels' netlists and parasitics, each with
+the hand-off constraints, and compares the worst setup and hold slack at every
+port group of each mode. The view read within 0.9 ps of flat timing everywhere,
+and the check allows 2 ps. It also holds the abstract to the pin order above.
+``make check-views-bad`` shows that the check rejects the typical view handed
+over as the slow one, and a slow view whose clock-to-output delays are 3 ps
+late.
+
+The SRAM views are typical only. Timing and power figures that rest on them
+are estimates, and the timing views of both levels inherit that. The README
+gives the state of sign-off and the measured figures against the targets.
