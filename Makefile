@@ -67,18 +67,85 @@ ci:
 	test $$failed = 0
 
 # HAND-OFF VIEWS
-# Each level's GDS, netlist, parasitics and constraints, and the slice's LEF and Liberty for the top.
-HANDOFF := $(BUILD)/handoff
-SLICE_HANDOFF := final.gds final.v final.spef final.def tlb_slice.lef tlb_slice_slow.lib tlb_slice_typical.lib tlb_slice_fast.lib
-TOP_HANDOFF := final.gds final.v final.spef final.def
+# Each level's GDS, DEF, netlist, LEF, Liberty and parasitics at every corner, and its constraints of every mode
+# and corner, under build/handoff/LEVEL/. The sessions run HANDOFF_JOBS at a time, one thread each.
+HANDOFF_JOBS ?= 6
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib \
+	_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
+SLICE_HANDOFF_FILES := $(call handoff_files,tlb_slice)
+TOP_HANDOFF_FILES := $(call handoff_files,kindersley_tlb)
 
-.PHONY: handoff
+# The layout, netlist and DEF of the final stage, and the slice's views that the top was built with.
+$(addprefix $(SLICE_HANDOFF)/tlb_slice.,gds def v): $(SLICE_HANDOFF)/tlb_slice.%: $(SLICE_OUT)/final.%
+	mkdir -p $(@D)
+	cp $< $@.new && mv $@.new $@
+
+$(addprefix $(TOP_HANDOFF)/kindersley_tlb.,gds def v): $(TOP_HANDOFF)/kindersley_tlb.%: $(TOP_OUT)/final.%
+	mkdir -p $(@D)
+	cp $< $@.new && mv $@.new $@
+
+$(addprefix $(SLICE_HANDOFF)/,$(notdir $(SLICE_VIEW_FILES))): $(SLICE_HANDOFF)/%: $(SLICE_OUT)/%
+	mkdir -p $(@D)
+	cp $< $@.new && mv $@.new $@
+
+# Constraints that stand alone: the sourced files copied in, and the port budgets with the clock arrival of
+# the corner as numbers.
+handoff_sdc = $(PYTHON) scripts/handoff_sdc.py --sdc constraints/$(1)_$(word 1,$(subst _, ,$(2))).sdc \
+	--corner $(word 2,$(subst _, ,$(2))) --arrivals $(3) --out $@
+
+$(filter %.sdc,$(SLICE_HANDOFF_FILES)): $(SLICE_HANDOFF)/tlb_slice_%.sdc: $(SLICE_OUT)/handoff/%.arrival \
+		scripts/handoff_sdc.py $(SLICE_TIMED_SDC_FILES)
+	$(call handoff_sdc,tlb_slice,$*,$<)
+
+$(filter %.sdc,$(TOP_HANDOFF_FILES)): $(TOP_HANDOFF)/kindersley_tlb_%.sdc: $(TOP_OUT)/handoff/%.arrival \
+		scripts/handoff_sdc.py $(TOP_TIMED_SDC_FILES)
+	$(call handoff_sdc,kindersley_tlb,$*,$<)
+
+# A checksum of every view. Files from an earlier set of views are removed, so the folder holds these alone.
+$(HANDOFF)/MD5SUMS: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
+	for file in $(filter-out $^,$(wildcard $(SLICE_HANDOFF)/* $(TOP_HANDOFF)/*)); do echo "removing $$file"; rm -rf $$file; done
+	cd $(HANDOFF) && md5sum $(patsubst $(HANDOFF)/%,%,$^) > MD5SUMS.new && mv MD5SUMS.new MD5SUMS
+
+.PHONY: handoff handoff-views check-views check-views-bad
 handoff: slice-final top-final
-	mkdir -p $(HANDOFF)/tlb_slice $(HANDOFF)/kindersley_tlb
-	for file in $(SLICE_HANDOFF); do cp $(BUILD)/flow/tlb_slice/$$file $(HANDOFF)/tlb_slice/ || exit 1; done
-	for file in $(TOP_HANDOFF); do cp $(BUILD)/flow/kindersley_tlb/$$file $(HANDOFF)/kindersley_tlb/ || exit 1; done
-	cp constraints/tlb_slice_*.sdc constraints/common.sdc $(HANDOFF)/tlb_slice/
-	cp constraints/kindersley_tlb_*.sdc constraints/common.sdc $(HANDOFF)/kindersley_tlb/
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views && $(MAKE) --no-print-directory check-views || exit 1; \
+	echo "hand-off views in $(HANDOFF), $$(( $$(date +%s) - start )) s"; \
+	cd $(HANDOFF) && ls -l $(patsubst $(HANDOFF)/%,%,$(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES))
+
+handoff-views: $(HANDOFF)/MD5SUMS
+
+# TIMING VIEW CHECK
+# The top's slow view against flat timing on the port paths of every mode, and its abstract against the pin
+# order. The bad cases, which must fail: the typical view handed over as the slow one, and a copy of the slow
+# view whose clock-to-output delays are 3 ps late.
+VIEWS_CHECK = FLOW_BUILD=$(FLOW_BUILD) $(PYTHON) scripts/check_views.py --handoff $(HANDOFF) --pnr "$(PNR)" \
+	--threads $(HANDOFF_JOBS)
+VIEWS_CHECK_INPUTS := $(filter %.v %_slow.spef %_slow.sdc %_slow.lib,$(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)) \
+	scripts/check_views.py scripts/check_floorplan.py scripts/port_budgets.tcl scripts/analysis_design.tcl
+
+check-views: $(CHECKS_OUT)/views.txt
+
+# The report stands only after a pass, so a failed check runs again.
+$(CHECKS_OUT)/views.txt: $(VIEWS_CHECK_INPUTS) $(TOP_HANDOFF)/kindersley_tlb.lef
+	$(VIEWS_CHECK) --out $(ANALYSIS_OUT)/views --report $@.new
+	mv $@.new $@
+
+# Each bad view must fail on a difference, not for another reason.
+check-views-bad: $(VIEWS_CHECK_INPUTS) $(TOP_HANDOFF)/kindersley_tlb_typical.lib
+	@mkdir -p $(ANALYSIS_OUT)/bad
+	@rm -f $(ANALYSIS_OUT)/bad/views.txt $(ANALYSIS_OUT)/bad/views_late.txt
+	@cp $(TOP_HANDOFF)/kindersley_tlb_typical.lib $(ANALYSIS_OUT)/bad/kindersley_tlb_slow.lib
+	@if $(VIEWS_CHECK) --liberty $(ANALYSIS_OUT)/bad/kindersley_tlb_slow.lib --out $(ANALYSIS_OUT)/bad/views \
+		--report $(ANALYSIS_OUT)/bad/views.txt > $(ANALYSIS_OUT)/bad/views.log 2>&1 \
+		|| ! grep -q DIFFERS $(ANALYSIS_OUT)/bad/views.txt; then \
+		echo "the view check did not reject the typical view as the slow one (log $(ANALYSIS_OUT)/bad/views.log)"; exit 1; fi
+	@if $(VIEWS_CHECK) --late-outputs 3 --out $(ANALYSIS_OUT)/bad/views_late \
+		--report $(ANALYSIS_OUT)/bad/views_late.txt > $(ANALYSIS_OUT)/bad/views_late.log 2>&1 \
+		|| ! grep -q DIFFERS $(ANALYSIS_OUT)/bad/views_late.txt; then \
+		echo "the view check did not reject a view with outputs 3 ps late (log $(ANALYSIS_OUT)/bad/views_late.log)"; exit 1; fi
+	@grep -h -A2 '^Failed' $(ANALYSIS_OUT)/bad/views.txt $(ANALYSIS_OUT)/bad/views_late.txt
+	@echo "the view check rejected the typical view as the slow one and a view 3 ps late, as it must"
 
 # WHOLE SIGN-OFF
 # Every level to GDS, then one whole sign-off run at a time (slice first, since the top reads its verdict),
