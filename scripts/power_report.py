@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import glob
 import json
 import os
 import re
@@ -16,6 +17,28 @@ GROUP = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
 # Least share of the netlist's nets whose activity a netlist run's dump must give.
 NETS_FROM_DUMP = 0.99
+CONSTRAINTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "constraints")
+
+# CELL KINDS
+STANDARD_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
+# Every output pin of the kit's cells has one of these names.
+OUTPUT_PINS = {"Y", "GCLK", "Q", "QN", "CON", "SN", "H", "L"}
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+CLOCK_GATE = re.compile(r"^ICG")
+LATCH = re.compile(r"^(DHL|DLL)")
+# The clock mux is one AND-OR cell, which takes its two clocks on A1 and B1.
+CLOCK_SELECT = re.compile(r"(^|\.)u_\w*clock_mux\.u_select$")
+HOLD_BUFFER = re.compile(r"^hold\d")
+# Repair and the tree builder name their cells with a prefix and a number; synthesis names its own _N_ or by
+# the RTL instance path.
+REPAIR_NAME = re.compile(r"^(clone_\d+_)?(rebuffer|load_slew|max_length|max_cap|max_fanout|split|wire|gain|input|"
+                         r"output|remap|clkgate_enable|test_enable|scan_enable)_?\d")
+SYNTHESIZED = re.compile(r"^(_\d+_|[ug]_\S+)$")
+KINDS = ["clock tree ahead of the gates", "clock gates", "clock tree behind the gates", "flops", "hold buffers",
+         "repair buffers and inverters", "logic"]
+# Largest difference between the kinds' sum and the standard-cell total.
+KINDS_TOLERANCE = 0.005
 
 
 def read_groups(path):
@@ -29,9 +52,9 @@ def read_groups(path):
     return groups
 
 
-def read_levels(path, macros, slices):
-    """Standard-cell power by level (the top's own cells and each slice), in watts."""
-    power = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
+def read_instances(path, macros):
+    """Power of each leaf instance but the macros, in watts, by the name without escapes."""
+    instances = {}
     for line in open(path):
         match = INSTANCE.match(line)
         if not match:
@@ -41,12 +64,183 @@ def read_levels(path, macros, slices):
         except ValueError:
             continue
         name = match.group(5).replace("\\", "")
-        if name in macros:
-            continue
+        if name not in macros:
+            instances[name] = [total + value for total, value in zip(instances.get(name, [0.0] * 4), values)]
+    return instances
+
+
+def read_levels(instances, slices):
+    """Standard-cell power by level (the top's own cells and each slice), in watts."""
+    power = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
+    for name, values in instances.items():
         head = name.split("/", 1)[0]
         level = head if head in slices and "/" in name else "top"
         power[level] = [total + value for total, value in zip(power[level], values)]
     return power
+
+
+def read_netlist(path):
+    """Module name, ports and cells of a flat structural netlist: {name: (master, {pin: [nets]})}."""
+    module = None
+    ports = {}
+    cells = {}
+    statement = []
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        if not text or text.startswith("//"):
+            continue
+        statement.append(text)
+        if text == "endmodule":
+            statement = []
+            continue
+        if not text.endswith(";"):
+            continue
+        whole = " ".join(statement)
+        statement = []
+        keyword = whole.split(None, 1)[0]
+        if keyword == "module":
+            module = whole.split()[1].split("(")[0]
+        elif keyword in ("input", "output", "inout"):
+            for name in re.sub(r"^\w+\s*(\[\d+:\d+\])?", "", whole).rstrip(";").split(","):
+                ports[name.strip().lstrip("\\")] = keyword
+        elif keyword != "wire":
+            match = re.match(r"^(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;$", whole)
+            if not match:
+                raise ValueError(f"{path} line {number}: no cell in {whole[:80]}")
+            master, name, body = match.groups()
+            pins = {}
+            for pin in re.finditer(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^(){}]*?)\s*\)", body):
+                nets = [net.strip().lstrip("\\") for net in pin.group(2).strip("{}").split(",")]
+                pins[pin.group(1)] = [net for net in nets if net]
+            if re.sub(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^(){}]*?)\s*\)", "", body).strip(" ,"):
+                raise ValueError(f"{path} line {number}: unread connections of {name}")
+            cells[name.lstrip("\\")] = (master, pins)
+    if module is None or statement:
+        raise ValueError(f"{path}: no module, or a statement cut off")
+    return module, ports, cells
+
+
+def clock_ports(level):
+    ports = set()
+    for path in glob.glob(os.path.join(CONSTRAINTS, f"{level}_*.sdc")):
+        for line in open(path):
+            if line.startswith("create_clock"):
+                ports.update(re.findall(r"\[get_ports\s+\{?([^]}]+)\}?\]", line))
+    if not ports:
+        raise ValueError(f"no create_clock on a port in {CONSTRAINTS}/{level}_*.sdc")
+    return ports
+
+
+def clock_tree(cells, ports):
+    """Buffers, inverters and clock selects met from the clock ports, each ahead of or behind the first gate."""
+    loads = collections.defaultdict(list)
+    for name, (master, pins) in cells.items():
+        for pin, nets in pins.items():
+            if not (STANDARD_CELL.search(master) and pin in OUTPUT_PINS):
+                for net in nets:
+                    loads[net].append((name, pin))
+    tree = {}
+    problems = []
+    pending = [(port, "ahead") for port in sorted(ports)]
+    visited = set()
+    while pending:
+        net, place = pending.pop()
+        if (net, place) in visited:
+            continue
+        visited.add((net, place))
+        for name, pin in loads.get(net, []):
+            master, pins = cells[name]
+            if not STANDARD_CELL.search(master):
+                if pin != "clk":
+                    problems.append(f"a clock reaches pin {pin} of {name} ({master})")
+                continue
+            if FLOP.match(master) and pin == "CLK":
+                continue
+            if CLOCK_GATE.match(master) and pin == "CLK":
+                pending += [(output, "behind") for output in pins.get("GCLK", [])]
+                continue
+            if PASS_THROUGH.match(master) or (CLOCK_SELECT.search(name) and pin in ("A1", "B1")):
+                if tree.setdefault(name, place) != place:
+                    problems.append(f"{name} is met both ahead of and behind a clock gate")
+                pending += [(output, place) for output in pins.get("Y", [])]
+                continue
+            problems.append(f"a clock reaches pin {pin} of {name} ({master})")
+    return tree, problems
+
+
+def cell_kind(name, master, tree):
+    if name in tree:
+        return KINDS[0] if tree[name] == "ahead" else KINDS[2]
+    if CLOCK_GATE.match(master):
+        return "clock gates"
+    if FLOP.match(master):
+        return "flops"
+    if LATCH.match(master):
+        return None
+    if PASS_THROUGH.match(master):
+        if HOLD_BUFFER.match(name):
+            return "hold buffers"
+        if REPAIR_NAME.match(name):
+            return "repair buffers and inverters"
+        return "logic" if SYNTHESIZED.match(name) else None
+    return "logic"
+
+
+def read_kinds(inputs):
+    """Kind of each cell of the top and of the slice, the macros by their full names, and the problems met."""
+    netlists = {level: read_netlist(chosen["netlist"]) for level, chosen in inputs["levels"].items()}
+    modules = {module for module, _, _ in netlists.values()}
+    slices = inputs["slice_instances"]
+    kinds = {}
+    macros = set()
+    problems = []
+    for level, (module, ports, cells) in netlists.items():
+        blocks = sorted(name for name, (master, _) in cells.items() if master in modules)
+        place = "top" if blocks else "slices"
+        if place in kinds or (blocks and blocks != sorted(slices)):
+            problems.append(f"{level}: partitions {' '.join(blocks) or 'none'} where the top holds {' '.join(slices)}")
+            continue
+        clocks = clock_ports(level)
+        if clocks - set(ports):
+            problems.append(f"{level}: no clock port {' '.join(sorted(clocks - set(ports)))} in the netlist")
+        tree, found = clock_tree(cells, clocks & set(ports))
+        problems += [f"{level}: {problem}" for problem in found]
+        kinds[place] = {}
+        unknown = []
+        for name, (master, _) in cells.items():
+            if master in modules:
+                continue
+            if not STANDARD_CELL.search(master):
+                macros.update([name] if blocks else [f"{instance}/{name}" for instance in slices])
+                continue
+            kinds[place][name] = cell_kind(name, master, tree)
+            if kinds[place][name] is None:
+                unknown.append(f"{name} ({master})")
+        if unknown:
+            problems.append(f"{level}: no kind for {len(unknown)} cells, for example {', '.join(sorted(unknown)[:3])}")
+    if set(kinds) != {"top", "slices"}:
+        problems.append(f"netlists of {' and '.join(sorted(kinds))} only, where the top and the slice are needed")
+    return kinds, macros, problems
+
+
+def kind_power(instances, kinds, slices):
+    """Power in watts by (level, kind), the power report's instances that the netlists lack, and the netlists'
+    cells that the power report lacks."""
+    power = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
+    missing = []
+    found = collections.defaultdict(set)
+    for name, values in instances.items():
+        head, _, leaf = name.partition("/")
+        level, cell = ("slices", leaf) if head in slices and leaf else ("top", name)
+        kind = kinds[level].get(cell)
+        if kind is None:
+            missing.append(name)
+            continue
+        found[head if level == "slices" else level].add(cell)
+        power[level, kind] = [total + value for total, value in zip(power[level, kind], values)]
+    unpowered = [f"{name}/{cell}" for name in slices for cell in sorted(set(kinds["slices"]) - found[name])]
+    unpowered += sorted(set(kinds["top"]) - found["top"])
+    return power, missing, unpowered
 
 
 def read_annotation(path):
@@ -71,6 +265,12 @@ def main():
     failures = []
     inputs = json.load(open(args.inputs))
     slices = inputs["slice_instances"]
+    try:
+        kinds, netlist_macros, problems = read_kinds(inputs)
+        failures += problems
+    except (OSError, ValueError, KeyError) as error:
+        kinds, netlist_macros = {}, set()
+        failures.append(f"no cell kinds ({error})")
     results = {}
     for workload in WORKLOADS:
         stem = os.path.join(args.power, workload)
@@ -78,7 +278,8 @@ def main():
             summary = json.load(open(stem + ".activity.json"))
             groups = read_groups(stem + ".groups")
             macros = {line.strip().replace("\\", "") for line in open(stem + ".macros") if line.strip()}
-            levels = read_levels(stem + ".instances", macros, set(slices))
+            instances = read_instances(stem + ".instances", macros)
+            levels = read_levels(instances, set(slices))
             annotation = read_annotation(stem + ".annotation")
         except (OSError, ValueError, KeyError) as error:
             failures.append(f"{workload}: no power figures ({error})")
@@ -101,6 +302,23 @@ def main():
         total = sum(level[3] for level in levels.values())
         if abs(total - cells[3]) > 0.01 * cells[3] + 1e-6:
             failures.append(f"{workload}: the cells add up to {total * 1e3:.3f} mW against {cells[3] * 1e3:.3f} mW in the groups")
+
+        if set(kinds) != {"top", "slices"}:
+            continue
+        if macros != netlist_macros:
+            failures.append(f"{workload}: {len(macros)} macros in the power run against {len(netlist_macros)} in the netlists")
+        power, missing, unpowered = kind_power(instances, kinds, slices)
+        if missing:
+            failures.append(f"{workload}: the netlists lack {len(missing)} of the power run's instances, for example "
+                            f"{', '.join(missing[:3])}")
+        if unpowered:
+            failures.append(f"{workload}: the power run has no figure for {len(unpowered)} of the netlists' cells, for "
+                            f"example {', '.join(unpowered[:3])}")
+        total = sum(values[3] for values in power.values())
+        if abs(total - cells[3]) > KINDS_TOLERANCE * cells[3]:
+            failures.append(f"{workload}: the cell kinds add up to {total * 1e3:.3f} mW against {cells[3] * 1e3:.3f} mW "
+                            f"in the groups")
+        results[workload]["kinds"] = power
 
     # DESIGN DATA
     sections = []
@@ -186,9 +404,45 @@ def main():
     else:
         failures.append("no full-load power, so no ratio can be formed")
 
+    # POWER BY CELL KIND
+    shown = [workload for workload, result in results.items() if "kinds" in result]
+    if shown:
+        counts = {level: collections.Counter(kinds[level].values()) for level in ("top", "slices")}
+        counts["slices"] = collections.Counter({kind: count * len(slices) for kind, count in counts["slices"].items()})
+        milliwatts = {workload: {key: values[3] * 1e3 for key, values in results[workload]["kinds"].items()}
+                      for workload in shown}
+        rows = []
+        for level in ("slices", "top"):
+            for kind in KINDS:
+                rows.append([level, kind, counts[level][kind],
+                             *(f"{milliwatts[workload].get((level, kind), 0.0):.3f}" for workload in shown)])
+            rows.append([level, "all", sum(counts[level].values()),
+                         *(f"{sum(value for key, value in milliwatts[workload].items() if key[0] == level):.3f}"
+                           for workload in shown)])
+        rows.append(["both", "all", sum(sum(count.values()) for count in counts.values()),
+                     *(f"{sum(milliwatts[workload].values()):.3f}" for workload in shown)])
+        spread = max(abs(sum(milliwatts[workload].values()) / (results[workload]["cells"][3] * 1e3) - 1)
+                     for workload in shown)
+        sections.append(
+            "Standard-cell power by level and cell kind (mW), with the cells of each kind. The kinds come from each "
+            "cell's name and its master in the netlists above, and the eight slices are summed. The clock tree is "
+            "traced in each level's netlist from its clock ports through buffers, inverters and the clock selects "
+            "(u_*_clock_mux.u_select) to the clock pins of the gates, flops, macros and slices. Its cells count as "
+            "behind the gates once the trace has passed a gate, and as ahead of them otherwise, which takes in the "
+            "branches to flops and macros that no gate stops. The slices are traced from their own clock port, so "
+            "their tree ahead of their own gates still runs behind the top's gate of each slice. Clock gates are "
+            "every ICG cell, from the RTL or copied by the tree builder. Hold buffers are the buffers named holdN. "
+            "Repair buffers and inverters are the other buffers and inverters that repair and the tree builder add "
+            "(rebufferN, load_slewN, inputN, clkgate_enableN and alike). Logic is every other cell, synthesis's own "
+            f"inverters and tie cells included. The kinds add up to the standard-cell totals above within "
+            f"{100 * spread:.2f}% (at most {100 * KINDS_TOLERANCE:.1f}% allowed).")
+        sections.append(table(["level", "kind", "cells", *shown], rows))
+
     status = write_report(args.report, "Power of the testbench workloads", sections, failures)
     json.dump({workload: {"cells_mw": [value * 1e3 for value in result["cells"]],
                           "levels_mw": {name: [value * 1e3 for value in values] for name, values in result["levels"].items()},
+                          "kinds_mw": {f"{level}: {kind}": [value * 1e3 for value in values]
+                                       for (level, kind), values in result.get("kinds", {}).items()},
                           "macros": result["summary"]["macros"]}
                for workload, result in results.items()},
               open(os.path.join(args.power, "power.json"), "w"), indent=1)
