@@ -91,19 +91,31 @@ power-workloads: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).groups)
 	$(PYTHON) scripts/power_report.py --power $(POWER_OUT) --inputs $(ANALYSIS_INPUTS) --corner $(POWER_CORNER) \
 		--report $(CHECKS_OUT)/power_workloads.txt
 
-# Bad case: a one-port limit below the measured share, and a dump cut off inside its window, must both fail.
+# Bad cases: a one-port limit below the measured share, a dump cut off inside its window, and a power run with
+# an instance that the netlists lack, must all fail.
 power-workloads-bad: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).groups)
 	@mkdir -p $(ANALYSIS_OUT)/bad
 	@if $(PYTHON) scripts/power_report.py --power $(POWER_OUT) --inputs $(ANALYSIS_INPUTS) --one-port-limit 0.01 \
 		--report $(ANALYSIS_OUT)/bad/power_workloads.txt > $(ANALYSIS_OUT)/bad/power_limit.log 2>&1; then \
 		echo "power report passed a one-port limit of 1%"; exit 1; fi
+	@rm -rf $(ANALYSIS_OUT)/bad/power && mkdir -p $(ANALYSIS_OUT)/bad/power
+	@for run in $(POWER_RUNS); do for suffix in activity.json groups macros annotation instances; do \
+		ln -s $(abspath $(POWER_OUT))/$$run.$$suffix $(ANALYSIS_OUT)/bad/power/$$run.$$suffix; done; done
+	@rm $(ANALYSIS_OUT)/bad/power/sustained.instances
+	@awk '!renamed && $$5 ~ /^hold[0-9]+$$/ {sub(/hold[0-9]+$$/, "spare_buffer"); renamed = 1} {print}' \
+		$(POWER_OUT)/sustained.instances > $(ANALYSIS_OUT)/bad/power/sustained.instances
+	@if $(PYTHON) scripts/power_report.py --power $(ANALYSIS_OUT)/bad/power --inputs $(ANALYSIS_INPUTS) \
+		--report $(ANALYSIS_OUT)/bad/power_instance.txt > $(ANALYSIS_OUT)/bad/power_instance.log 2>&1 \
+		|| ! grep -q "^- sustained: the netlists lack 1 of the power run's instances, for example spare_buffer$$" \
+		$(ANALYSIS_OUT)/bad/power_instance.txt; then \
+		echo "power report passed an instance that the netlists lack, or failed for another reason"; exit 1; fi
 	@middle=$$(awk '/^POWER WINDOW/ {printf "%d", ($$5 + $$7) * 500}' $(POWER_OUT)/sustained.log); \
 	awk -v middle=$$middle '/^#/ && substr($$0, 2) + 0 > middle {exit} {print}' $(POWER_OUT)/sustained.vcd > $(ANALYSIS_OUT)/bad/cut.vcd
 	@if $(PYTHON) scripts/power_activity.py --vcd $(ANALYSIS_OUT)/bad/cut.vcd --window $(POWER_OUT)/sustained.log \
 		--inputs $(ANALYSIS_INPUTS) $(addprefix --registers ,$(REGISTER_RECORDS)) --saif $(ANALYSIS_OUT)/bad/cut.saif \
 		--summary $(ANALYSIS_OUT)/bad/cut.json > $(ANALYSIS_OUT)/bad/power_cut.log 2>&1; then \
 		echo "activity mapping passed a dump cut off inside its window"; exit 1; fi
-	@echo "power checks rejected a 1% one-port limit and a cut-off dump, as they must"
+	@echo "power checks rejected a 1% one-port limit, a cut-off dump and an instance that the netlists lack, as they must"
 
 # STATIC DROP
 IR_OUT := $(ANALYSIS_OUT)/ir
