@@ -111,7 +111,7 @@ proc recover_lvt {margin} {
     set swapped 0
     foreach inst [[ord::get_db_block] getInsts] {
         set name [[$inst getMaster] getName]
-        if {![string match *_ASAP7_75t_SL $name]} continue
+        if {![string match *_ASAP7_75t_SL $name] || [$inst isDoNotTouch]} continue
         set worst Inf
         foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] {
             set slack [get_property $pin slack_max]

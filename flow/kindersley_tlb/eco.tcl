@@ -18,6 +18,32 @@ remove_fillers
 global_route -start_incremental
 repair_design
 
+# PORT BUFFERS
+# Every input pin that switches must meet a buffer of its own. Setup repair may take out the buffer that the
+# placement put there (it joined inv_valid straight to a gate once), so a pin whose net reaches any other cell
+# gets a new buffer beside it, which the repairs below keep.
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {[regexp {^(test_mode|scan_en|scan_in|mbist_mode)} $name]} continue
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    if {$net eq "NULL"} continue
+    set unbuffered 0
+    foreach load [$net getITerms] {
+        if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+            set unbuffered 1
+        }
+    }
+    if {!$unbuffered} continue
+    set buffer [insert_buffer -buffer_cell [$port_buffer_master getName] -net [$net getName] -buffer_name port_buffer \
+        -net_name port_buffer_net]
+    if {[catch {$buffer getName} buffer_name]} {
+        set buffer_name [get_full_name $buffer]
+    }
+    set_dont_touch [get_cells $buffer_name]
+    puts "port buffers: $name buffered again"
+}
+
 # TIMING
 # Every mode is timed again at both corners, and what hold and setup lost to the extracted wires is mended.
 # Hold is mended only to 2 ps, since the route already carries the flow's margin.
