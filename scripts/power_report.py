@@ -103,6 +103,10 @@ def read_netlist(path):
         elif keyword in ("input", "output", "inout"):
             for name in re.sub(r"^\w+\s*(\[\d+:\d+\])?", "", whole).rstrip(";").split(","):
                 ports[name.strip().lstrip("\\")] = keyword
+        elif keyword == "assign":
+            # A port joined to an inner net, as a chain's last flop to its scan output; no cell.
+            if not re.match(r"^assign\s+(\\\S+|[\w$\[\]]+)\s*=\s*(\\\S+|[\w$\[\]]+|1'b[01])\s*;$", whole):
+                raise ValueError(f"{path} line {number}: unread assignment {whole[:80]}")
         elif keyword != "wire":
             match = re.match(r"^(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;$", whole)
             if not match:
