@@ -47,3 +47,20 @@ signoff-003,2026-12-23,6d722ef,kindersley_tlb,signoff,27.8,0.0,7.7,0,0,4116.3,31
 signoff-004,2026-12-23,19a97ec,kindersley_tlb,signoff,,,,,,,,,feed points along the straps on top-014: VDD 1.54% passes, VSS 1.91% fails; stopped during drc; see signoff_002.rst
 top-017,2026-12-23,652d6d6,kindersley_tlb,eco,15.8,0.0,7.8,0,0,,31906,77.4,M9 straps 8 um apart; rebuilt from the floorplan
 signoff-005,2026-12-23,652d6d6,kindersley_tlb,signoff,33.1,0.0,7.8,0,0,4116.8,31906,77.4,whole run on top-017: SIGNOFF PASS; drop 1.54% VDD and 1.59% VSS; one port 40.1% (own check); see signoff_002.rst
+top-018,2026-12-23,35fd02a,kindersley_tlb,eco,15.4,0.0,7.4,0,0,4647.0,33105,77.5,netlist synthesized from the RTL with the 90 ps gating charge; M8 and M9 straps 2.0 um; see top_003.rst
+route-011,2026-12-23,uncommitted,tlb_slice,groute,,,,2,,,,,no clock gate copies; global route overflow 2; stopped; see power_002.rst
+route-012,2026-12-23,uncommitted,tlb_slice,eco,13.4,0.0,8.8,0,0,,26322,,no copies with the last global route keeping no tracks back; see power_002.rst
+top-020,2026-12-23,uncommitted,kindersley_tlb,groute,-92.0,,2.9,0,,,36318,,top on route-012: paths into the slices' inputs miss; stopped; see power_002.rst
+top-019,2026-12-23,5b99dd7,kindersley_tlb,eco,14.5,0.0,8.8,0,0,,31745,77.5,scan chains by clock branch: hold buffers 6540 to 5355; see top_003.rst
+top-021,2026-12-23,uncommitted,kindersley_tlb,cts,,,,,,,,,input registers' gates on taps by arrival: trunk loaded and edges 70 to 160 ps late; stopped; see top_003.rst
+top-022,2026-12-23,uncommitted,kindersley_tlb,groute,-52.5,,7.6,0,,,33600,,input registers' gates one level up the tree: pin-to-gate setup -49.6 at cts; stopped; see top_003.rst
+route-013,2026-12-23,uncommitted,tlb_slice,eco,7.2,0.0,8.1,0,0,,26320,,buffers ahead of the gates at a 55 ps aim; see power_002.rst
+top-023,2026-12-23,uncommitted,kindersley_tlb,eco,15.6,0.0,8.9,0,0,,31756,,top on route-013; one port 40.0% (21.32 of 53.31 mW) with the flow's extraction; see power_002.rst
+signoff-006,2026-12-23,5b99dd7,kindersley_tlb,signoff,11.1,0.0,,0,0,4200.7,,,whole run on top-019: FAIL on lock (limits copied again after), electrical (inv_valid without a port buffer), levels and record; see top_003.rst
+top-024,2026-12-23,uncommitted,kindersley_tlb,groute,-50.1,,7.5,0,,,31098,,nets between pins and port buffers kept from repair: cts -93.0; stopped; see top_003.rst
+top-025,2026-12-23,uncommitted,kindersley_tlb,groute,-60.7,,,0,,,34335,,port buffers kept from repair: cts -32.5 and 8083 hold buffers; stopped; see top_003.rst
+route-014,2026-12-23,uncommitted,tlb_slice,eco,18.2,0.0,7.9,0,0,,26870,,clusters of 48 sinks: 167 clock gates; see power_002.rst
+top-026,2026-12-23,6f46240,kindersley_tlb,eco,17.7,0.0,8.8,0,0,,31746,77.5,port buffers restored at the ECO stage (inv_valid); see top_003.rst
+top-027,2026-12-23,uncommitted,kindersley_tlb,eco,-9.8,,8.6,0,0,,32344,,top on route-014; one port 40.6% (21.91 of 53.93 mW) with the flow's extraction; see power_002.rst
+signoff-007,2026-12-23,6f46240,tlb_slice,signoff,,,,0,0,3736.4,26256,56.3,whole run on route-008 rebuilt unchanged in the main build: SIGNOFF PASS
+signoff-008,2026-12-23,6f46240,kindersley_tlb,signoff,15.0,0.0,8.1,0,0,4200.8,31746,,whole run on top-026: only record fails; drop 1.22% VDD and 1.32% VSS at 171 mW; see top_003.rst
