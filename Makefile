@@ -150,7 +150,7 @@ check-views-bad: $(VIEWS_CHECK_INPUTS) $(TOP_HANDOFF)/kindersley_tlb_typical.lib
 # WHOLE SIGN-OFF
 # Every level to GDS, then one whole sign-off run at a time (slice first, since the top reads its verdict),
 # then the project's own checks. Each step runs after a failed one, and the target fails if any did.
-SIGNOFF_CHECKS := netlist-checks power-workloads ir-report flat-timing design-figures xcheck model
+SIGNOFF_CHECKS := netlist-checks power-workloads ir-report drop-map flat-timing design-figures xcheck model
 
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv, for a run whose figures are to be kept.
 SIGNOFF_FLAGS ?=

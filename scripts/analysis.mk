@@ -138,6 +138,35 @@ ir-report-bad: $(POWER_OUT)/sustained.groups scripts/ir.tcl
 		echo "drop report passed a top without VDD bumps"; exit 1; fi
 	@echo "drop report rejected a top without VDD bumps, as it must"
 
+# DROP MAP
+# The top's drop and rise at every cell of sign-off's drop analysis, over the die and the slice outlines.
+DROP_SIGNOFF ?= $(SIGNOFF_OUT)/kindersley_tlb
+DROP_SLICE_SIGNOFF ?= $(SIGNOFF_OUT)/tlb_slice
+DROP_MAP_PNG ?= doc/images/kindersley_tlb_drop.png
+DROP_MAP = $(PYTHON) scripts/drop_map.py --top-def $(DROP_SIGNOFF)/layout/final.def \
+	--slice-def $(DROP_SLICE_SIGNOFF)/layout/final.def
+
+.PHONY: drop-map drop-map-bad
+drop-map:
+	$(DROP_MAP) --vdd $(DROP_SIGNOFF)/ir/VDD.voltage.csv --vss $(DROP_SIGNOFF)/ir/VSS.voltage.csv --png $(DROP_MAP_PNG)
+
+# Bad cases: a VDD file cut off inside a row and an empty VSS file must each fail on that file.
+drop-map-bad:
+	@mkdir -p $(ANALYSIS_OUT)/bad/drop
+	@awk -F, 'NR <= 1000 {print} NR == 1001 {print $$1 "," $$2 "," $$3; exit}' $(DROP_SIGNOFF)/ir/VDD.voltage.csv \
+		> $(ANALYSIS_OUT)/bad/drop/VDD.voltage.csv
+	@: > $(ANALYSIS_OUT)/bad/drop/VSS.voltage.csv
+	@if $(DROP_MAP) --vdd $(ANALYSIS_OUT)/bad/drop/VDD.voltage.csv --vss $(DROP_SIGNOFF)/ir/VSS.voltage.csv \
+		--png $(ANALYSIS_OUT)/bad/drop/cut.png > $(ANALYSIS_OUT)/bad/drop/cut.log 2>&1 \
+		|| ! grep -q 'VDD.voltage.csv line 1001: unparsed' $(ANALYSIS_OUT)/bad/drop/cut.log; then \
+		cat $(ANALYSIS_OUT)/bad/drop/cut.log; echo "drop map passed a VDD file cut off inside a row, or failed for another reason"; exit 1; fi
+	@if $(DROP_MAP) --vdd $(DROP_SIGNOFF)/ir/VDD.voltage.csv --vss $(ANALYSIS_OUT)/bad/drop/VSS.voltage.csv \
+		--png $(ANALYSIS_OUT)/bad/drop/empty.png > $(ANALYSIS_OUT)/bad/drop/empty.log 2>&1 \
+		|| ! grep -q 'VSS.voltage.csv is empty' $(ANALYSIS_OUT)/bad/drop/empty.log; then \
+		cat $(ANALYSIS_OUT)/bad/drop/empty.log; echo "drop map passed an empty VSS file, or failed for another reason"; exit 1; fi
+	@cat $(ANALYSIS_OUT)/bad/drop/cut.log $(ANALYSIS_OUT)/bad/drop/empty.log
+	@echo "drop map rejected a VDD file cut off inside a row and an empty VSS file, as it must"
+
 # FLAT TIMING
 TIMING_OUT := $(ANALYSIS_OUT)/timing
 TIMING_REPORT = FLOW_BUILD=$(FLOW_BUILD) $(PYTHON) scripts/timing_report.py --pnr "$(PNR)" --threads $(ANALYSIS_THREADS)
@@ -173,7 +202,7 @@ design-figures-bad: $(ANALYSIS_INPUTS) scripts/figures.tcl
 	@echo "design figures rejected an SLVT limit of 1%, as they must"
 
 # Every bad case at once.
-analysis-bad: power-workloads-bad ir-report-bad flat-timing-bad design-figures-bad top-cell-classes-bad
+analysis-bad: power-workloads-bad ir-report-bad drop-map-bad flat-timing-bad design-figures-bad top-cell-classes-bad
 
 # TOP CELLS AND HOLD BUFFERS
 # Any database of the top can be read through TOP_CELLS_ODB and TOP_CELLS_SPEF, with TOP_CELLS_OUT and
