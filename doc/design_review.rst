@@ -266,3 +266,36 @@ Found by the first full pass
      - major
      - Each bump feeds its straps at points every 2 um under its 16 um pad, and the M9 straps stand 8 um apart so that every pad covers two straps of its net (runs/signoff_002.rst).
      - sign-off ``ir`` in a whole run; ``make ir-report`` at 1.25 times full load
+
+Found in closure
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Synthesized again from its RTL, the top missed setup by 68 to 90 ps after its tree on the paths from the input pins into the port registers' clock gates (``lk0_req_valid`` into ``u_port_input0.g_entry[1].u_gate.u_icg/ENA``), since synthesis timed each gate with an ideal clock and the tree clocks it up to 90 ps ahead of the register that the port budgets count from. The top had been built from a committed netlist instead (runs/top_003.rst).
+     - major
+     - Synthesis charges every clock gating check of the top with 90 ps and reads each slice as a black box at its RTL ports, so the committed RTL alone gives the netlist; the committed netlist is gone.
+     - the top's flow stages; ``make synth-top`` in two empty build folders gives the same netlist
+   * - H2
+     - A repair at global route took out the port buffer of ``inv_valid`` and joined the pin straight to a gate, and sign-off's port_buffers item failed (signoff-006).
+     - moderate
+     - The ECO stage gives every switching input pin that reaches another cell a buffer of its own again and keeps it from later repair.
+     - sign-off ``electrical``
+   * - H3
+     - The top's VSS drop stood 0.01 points under its limit (1.59% against 1.6%), so any late change could fail it.
+     - moderate
+     - M8 and M9 straps 2.0 um wide and M8 10 um apart: 1.22% VDD and 1.32% VSS (signoff-008, runs/top_003.rst).
+     - sign-off ``ir`` in a whole run
+   * - H4
+     - One port at full rate stays at about 40% of full load: each slice's tree ahead of its clock gates runs whenever the root gate is open, three quarters of the time with one port (runs/power_002.rst).
+     - moderate
+     - Open. Three tries on the slice's tree did not reach 38%; an enable that follows the slice pipeline more closely, or gates between the root and the copies, changes the gating structure and needs a review of its own.
+     - ``make power-workloads``; signoff/pending
