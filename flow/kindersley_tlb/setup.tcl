@@ -45,8 +45,8 @@ set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
-set upper_width 1.6
-set upper_pitch 12.5
+set upper_width 2.0
+set upper_pitch 10.0
 # M9 straps 8 um apart put two straps of each net under every 16 um bump pad; at 12.5 um a VSS pad covered one,
 # and VSS dropped 1.91% against 1.54% for VDD (runs/signoff_002.rst).
 set m9_pitch 8.0
