@@ -17,21 +17,13 @@ set dbu [$block getDbUnitsPerMicron]
 # The slices' clock pins are sinks whose latency the slice views give, so the trunk puts them ahead of the
 # top's own registers by the slices' inner tree. Copies of a clock gate stand next to their registers, as in
 # the slice, so that enables from the ports reach a gate whose clock is not far ahead of the registers.
+# The buffers keep the sizes that the tree was balanced with. Bringing each one down to the smallest that met a
+# 55 ps slew moved the branches apart: the top's flops spread over 43 ps in place of 9 ps at placement and over
+# 68 ps after the route (runs/top_004.rst).
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -clone_clock_gates -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 15 \
     -sink_clustering_size 24 -max_slew 60
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# CLOCK BUFFER SIZES
-# The tree behind the core clock's mux switches on every edge, idle or not; as in the slice, each of its
-# buffers is brought down to the smallest that keeps its loads' slew within the aim. The aim is 55 ps here,
-# within the 60 ps that the clock pins may see at the typical corner; the slice keeps 45 ps, since its global
-# route overflowed at 55 (runs/power_001.rst).
-source $flow_dir/common/clock_power.tcl
-set clock_slew_aim 55
-set core_clock_root [[[$block findInst u_core_clock_mux.u_select] findITerm Y] getNet]
-downsize_clock_buffers [list [$core_clock_root getName]] $clock_buffers $clock_slew_aim
 estimate_parasitics -placement
 
 # TEST ENABLE
