@@ -20,7 +20,7 @@ repair_design
 
 # TIMING
 # Every mode is timed again at both corners, and what hold and setup lost to the extracted wires is mended.
-# Hold is mended only to 2 ps, since the route already carries the flow's margin.
+# Hold is mended only to 2 ps, since the tree stage already carries the flow's margin.
 read_libraries fast
 set ::clock_tree_built 1
 read_modes $level $timed_modes

@@ -16,8 +16,11 @@ global_route_overflow -congestion_report_file $flow_build/$level/route.congestio
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
+# Only setup is repaired here. The global routes time the top's flops nearly 60 ps later than the extraction
+# after the detailed route, and 20 to 30 ps wider apart, so hold stays with the tree stage and the ECO, whose
+# clock arrivals keep the order of the routed tree (runs/top_004.rst).
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
 recover_lvt $lvt_recovery_margin
 global_route -start_incremental
 detailed_placement
