@@ -17,14 +17,14 @@ We timed the clock of the tree stage's and the global route's databases with the
 compared them with the extracted final database, flop by flop (a probe outside the flow, in the router with
 the functional constraints):
 
-=====================================  ===========  ======  =====  ====================
-database and wires                     top flops    spread  mean   slice clock pins
-=====================================  ===========  ======  =====  ====================
-tree as built, placement estimate      577.0-585.6  8.6     580.9  388.4
-tree stage, placement estimate         576.2-627.5  51.3    606.1  390.6
-global route, estimate from the routes 579.8-679.6  99.8    628.3  392.4
-final, extracted                       534.6-602.7  68.1    570.4  358.6
-=====================================  ===========  ======  =====  ====================
+======================================  ===========  ======  =====  ====================
+database and wires                      top flops    spread  mean   slice clock pins
+======================================  ===========  ======  =====  ====================
+tree as built, placement estimate       577.0-585.6  8.6     580.9  388.4
+tree stage, placement estimate          576.2-627.5  51.3    606.1  390.6
+global route, estimate from the routes  579.8-679.6  99.8    628.3  392.4
+final, extracted                        534.6-602.7  68.1    570.4  358.6
+======================================  ===========  ======  =====  ====================
 
 Two things widen the spread.
 
