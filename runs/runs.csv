@@ -64,3 +64,7 @@ top-026,2026-12-23,6f46240,kindersley_tlb,eco,17.7,0.0,8.8,0,0,,31746,77.5,port 
 top-027,2026-12-23,uncommitted,kindersley_tlb,eco,-9.8,,8.6,0,0,,32344,,top on route-014; one port 40.6% (21.91 of 53.93 mW) with the flow's extraction; see power_002.rst
 signoff-007,2026-12-23,6f46240,tlb_slice,signoff,,,,0,0,3736.4,26256,56.3,whole run on route-008 rebuilt unchanged in the main build: SIGNOFF PASS
 signoff-008,2026-12-23,6f46240,kindersley_tlb,signoff,15.0,0.0,8.1,0,0,4200.8,31746,,whole run on top-026: only record fails; drop 1.22% VDD and 1.32% VSS at 171 mW; see top_003.rst
+top-028,2026-12-23,bba6e5f,kindersley_tlb,eco,15.2,0.0,8.1,0,0,,33180,77.4,top's tree keeps the sizes it was balanced with; flops 528.6 to 566.0 ps (37.4 ps); 4698 hold buffers; see top_004.rst
+top-029,2026-12-23,uncommitted,kindersley_tlb,groute,-66.3,,5.0,0,,,,,top-028 with no non-default rule on the clock nets: setup missed at global route; stopped; see top_004.rst
+top-030,2026-12-23,611a2c1,kindersley_tlb,eco,15.1,0.0,8.0,0,0,,31308,77.4,hold repaired at the tree stage and the ECO only; flops 530.3 to 570.3 ps (40.1 ps); 2836 hold buffers; one port 40.5% with the flow's extraction; see top_004.rst
+top-031,2026-12-23,uncommitted,kindersley_tlb,eco,16.7,0.0,8.8,0,0,,29484,,smaller tree buffers kept and no hold repair on global routes: 71.9 ps spread; 3234 hold buffers; one port 40.4% with the flow's extraction; see top_004.rst

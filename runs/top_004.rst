@@ -56,12 +56,12 @@ Fix
 Results
 -------
 
-Each run rebuilt the top from its tree on the same placement, about 4.5 minutes with 6 threads. top-020 was
+Each run rebuilt the top from its tree on the same placement, about 4.5 minutes with 6 threads. top-030 was
 built again from the committed scripts and gave the same figures and databases. Figures after the ECO at the slow corner for
 setup and the worst scene for hold, clock insertion by ``make top-cell-classes`` on the final database.
 
 ===========================  ==================  ==================  ==================
-figure                       main (before)       top-018             top-020
+figure                       top-026             top-028             top-030
 ===========================  ==================  ==================  ==================
 change                       none                tree keeps sizes    and no hold repair
                                                                      on global routes
@@ -88,7 +88,7 @@ DRC                          0                   0                   0
 Tries that failed or stopped
 ----------------------------
 
-- No non-default rule on the clock nets (top-019, on top of top-018): the tree came out the same, and the
+- No non-default rule on the clock nets (top-029, on top of top-028): the tree came out the same, and the
   global route missed setup by 66.3 ps with 4,270 hold buffers, so the route stage stopped.
 - Tree-only probes on the placement estimate, not routed. The area of the buffers ahead of the gates stands in
   for their power:
@@ -120,3 +120,13 @@ Open
   the current one.
 - The ECO now inserts 1,140 hold buffers after the detailed route and reroutes them. It left no DRC here.
   Sign-off was not run on these tops.
+
+Power of the balanced tree
+--------------------------
+
+``make power-workloads`` with the flow's extraction read one port at 40.5% of full load on top-030 (21.65 of
+53.51 mW). A variant that kept the smaller buffers and only left hold out of the global route's repair
+(top-031) read 40.4% (21.48 of 53.19 mW), with 3,234 hold buffers and the flops 530.3 to 602.2 ps apart
+(71.9 ps). The 0.1 point that the smaller buffers save does not pay for a tree that the route unbalances, so
+top-030's tree is kept. Both miss the one-port limit, as the top of runs/top_003.rst did (runs/power_002.rst).
+
