@@ -32,7 +32,7 @@ CLOCK_SELECT = re.compile(r"(^|\.)u_\w*clock_mux\.u_select$")
 HOLD_BUFFER = re.compile(r"^hold\d")
 # Repair and the tree builder name their cells with a prefix and a number; synthesis names its own _N_ or by
 # the RTL instance path.
-REPAIR_NAME = re.compile(r"^(clone_\d+_)?(rebuffer|load_slew|max_length|max_cap|max_fanout|split|wire|gain|input|"
+REPAIR_NAME = re.compile(r"^(clone_\d+_)?(rebuffer|load_slew|max_length|max_cap|max_fanout|split|wire|gain|input|port_buffer|"
                          r"output|remap|clkgate_enable|test_enable|scan_enable)_?\d")
 SYNTHESIZED = re.compile(r"^(_\d+_|[ug]_\S+)$")
 KINDS = ["clock tree ahead of the gates", "clock gates", "clock tree behind the gates", "flops", "hold buffers",

@@ -19,7 +19,7 @@ BIN_UM = 50.0
 # Repair and the clock tree builder name each cell they add with a prefix and a number; synthesis names its
 # cells _N_ or by the RTL instance path.
 HOLD_BUFFER = re.compile(r"^hold\d+$")
-REPAIR_PREFIX = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|max_fanout|split|wire|gain|input|output|clone)"
+REPAIR_PREFIX = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|max_fanout|split|wire|gain|input|output|port_buffer|clone)"
                            r"_?\d")
 REMAP_PREFIX = re.compile(r"^(remap|clone_\d+_)")
 ENABLE_BUFFER = re.compile(r"^clkgate_enable\d+$")
