@@ -954,6 +954,18 @@ hang on the register tree with their skew chosen to cut that buffering, and
 the placed count, which includes repair and hold buffers, is checked against
 the budget and ``QUEUE_DEPTH`` (review R12).
 
+The top as built holds about 31,300 cells of its own against the 14,000 of the
+estimate. Synthesis gives 11,220, with its 4,055 flops and 91 clock gates.
+The layout adds 228 gate copies, about 200 clock buffers, about 16,700 repair
+buffers (the long wires of the port strip, the spine and the broadcasts to the
+far row take most of them) and 2,836 hold buffers (top-030, runs/top_004.rst).
+The hold buffers sit behind the input pins (1,021), behind the slices' outputs
+(1,001), between the top's own registers (651) and on scan inputs (163). The
+first two follow from the port budgets, which count an input from the early
+clock of the reference register, and from the slices' registers, which are
+clocked about where the top's registers are. The top's flops see 530 to 570 ps
+of insertion at SS.
+
 Timing margins
 ~~~~~~~~~~~~~~
 
