@@ -254,7 +254,7 @@ Found by the first full pass
    * - G3
      - One port at full rate drew 40.8% of full-load standard-cell power, and still 40.1% with sign-off's extraction after the fix below (runs/signoff_001.rst). Each slice's root gate is open about three quarters of the time with one port, and the tree ahead of its clock gates, with 169 copies of 38 gates, switches on every such edge (runs/power_001.rst).
      - moderate
-     - The buffers ahead of the clock gates are brought down to the smallest that keeps their loads within 45 ps in the slice and 55 ps in the top. The copies of the clock gates stay, since without them the top missed setup (runs/power_001.rst).
+     - The buffers ahead of the clock gates are brought down to the smallest that keeps their loads within 45 ps in the slice and 55 ps in the top. The copies of the clock gates stay, since without them the top missed setup (runs/power_001.rst). The top later kept the sizes its tree was balanced with, since the smaller buffers spread its flops over 68 ps after the route (runs/top_004.rst); the share stays open as H4.
      - ``make power-workloads``
    * - G4
      - Flat timing read the top's input port paths 8 ps worse than the top alone, -2.0 ps on ``lk3_rsp_ready`` once the clock buffers were smaller (runs/power_001.rst).
