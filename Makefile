@@ -109,11 +109,12 @@ $(HANDOFF)/MD5SUMS: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
 .PHONY: handoff handoff-views check-views check-views-bad
 handoff: slice-final top-final
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views && $(MAKE) --no-print-directory check-views || exit 1; \
+	$(MAKE) --no-print-directory handoff-views && $(MAKE) --no-print-directory check-views || exit 1; \
 	echo "hand-off views in $(HANDOFF), $$(( $$(date +%s) - start )) s"; \
 	cd $(HANDOFF) && ls -l $(patsubst $(HANDOFF)/%,%,$(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES))
 
-handoff-views: $(HANDOFF)/MD5SUMS
+handoff-views:
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF)/MD5SUMS
 
 # TIMING VIEW CHECK
 # The top's slow view against flat timing on the port paths of every mode, and its abstract against the pin
@@ -149,14 +150,15 @@ check-views-bad: $(VIEWS_CHECK_INPUTS) $(TOP_HANDOFF)/kindersley_tlb_typical.lib
 
 # WHOLE SIGN-OFF
 # Every level to GDS, then one whole sign-off run at a time (slice first, since the top reads its verdict),
-# then the project's own checks. Each step runs after a failed one, and the target fails if any did.
-SIGNOFF_CHECKS := netlist-checks power-workloads ir-report drop-map flat-timing design-figures xcheck model
+# then the hand-off views and the project's own checks. Each step runs after a failed one, and the target fails
+# if any did.
+SIGNOFF_CHECKS := handoff-views check-views netlist-checks power-workloads ir-report drop-map flat-timing design-figures xcheck model
 
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv, for a run whose figures are to be kept.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: handoff
+signoff: slice-final top-final
 	status=0; \
 	for level in $(LEVELS); do \
 	    $(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/$$level.toml || status=1; \
