@@ -13,12 +13,13 @@ the register master and the test controller connect on the west edge.
 The pins, bus fields, registers and reset timing are specified in the
 KINDERSLEY-TLB interface document, and the design behind them in the
 KINDERSLEY-TLB specification. Here we give what the chip must provide and what
-it can rely on. The layout is the final top of run top-017 (commit 652d6d6),
-built on the slice of run route-008 in the clean checkout's ``make signoff`` at
-6d722ef. Sign-off figures come from the whole runs signoff-005 (top) and
-signoff-002 (slice), and the project's own checks were run on the same pair of
-layouts. The block is not signed off, because one-port power misses its limit
-by 0.1 point (see Open items).
+it can rely on. The layout is that of the release run, a ``make signoff`` from
+a clean checkout at (release run). It rebuilds the slice of run route-008
+unchanged and the top of run top-030, whose netlist is synthesized from the
+committed RTL as in every build. The sign-off figures below come from that
+run's whole sign-off runs of both levels, and the project's own checks ran on
+the same pair of layouts. Whether the block is signed off is given under Open
+items.
 
 Outline
 -------
@@ -26,7 +27,7 @@ Outline
 The die is 735.534 x 299.16 um (220,042 um2), which is 13,621 sites of
 0.054 um by 1,108 rows of 0.27 um, so the outline lies on the site and row
 grid in every orientation. Its aspect is 2.46:1. From south to north it holds
-these bands (final DEF of top-017):
+these bands (final DEF of the release run):
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +68,7 @@ Pin map
 Every signal pin is on the south or the west edge, and the north and east
 edges carry none. The block has no supply pins at its edges (see Supply). The
 order below is written by the top's pin script (``flow/kindersley_tlb/pins.tcl``)
-and read back from the final DEF of top-017.
+and read back from the final DEF of the release run.
 
 - South edge: 759 pins on M5, 0.912 um apart (19 M5 tracks), from
   x = 9.996 um to 701.292 um. The east 34 um of the edge is free.
@@ -146,14 +147,14 @@ Some pins have no logic behind them, as the interface document defines those
 bits. The inputs ``lk<p>_req_data[11:0]`` (page offset), ``fill_data[95:94]``,
 ``inv_data[63:47]`` and ``reg_addr[1:0]`` are not read, and the outputs
 ``miss_data[63:53]`` are always 0. The top's sign-off configuration lists
-them, and its structure check passes (signoff-005).
+them, and its structure check passes (release run).
 
 Placing the second block
 ------------------------
 
 Both copies are the same layout. The chip may place the second copy in any
 of the four orientations below, and must not rotate it. No run built or
-checked a mirrored copy, so what follows is read from the final DEF of top-017
+checked a mirrored copy, so what follows is read from the final DEF of the release run
 and the bump list that its floorplan writes.
 
 .. list-table::
@@ -249,7 +250,7 @@ so that arrival is the insertion delay to which the chip balances its tree.
 It is measured from the clock pin, with the pin driven by a
 ``BUFx2_ASAP7_75t_L`` as every input is.
 
-.. list-table:: Mean clock arrival at the top's registers (ps), sign-off run signoff-005
+.. list-table:: Mean clock arrival at the top's registers (ps), sign-off of the top in the release run
    :header-rows: 1
    :widths: 16 20 16 16 16
 
@@ -260,32 +261,32 @@ It is measured from the clock pin, with the pin driven by a
      - fast (FF)
    * - ``core_clk``
      - func, bist
-     - 493.5
-     - 371.9
-     - 303.3
+     - (release run)
+     - (release run)
+     - (release run)
    * - ``reg_clk``
      - func, bist
-     - 174.5
-     - 127.1
-     - 100.0
+     - (release run)
+     - (release run)
+     - (release run)
    * - ``test_clk``
      - shift
-     - 554.9
-     - 418.1
-     - 340.1
+     - (release run)
+     - (release run)
+     - (release run)
 
 The registers at the ports sit close to that mean. Sign-off's clocks check
-found the 1,132 port registers of ``core_clk`` within 15.7 ps (slow), 18.1 ps
-(typical) and 19.7 ps (fast) of it, against 45.5 ps allowed, and the 73 of
-``reg_clk`` within 4.6 ps. No register clock pin sees more than 44.3 ps of
-slew at the typical corner, against 60 ps allowed (signoff-005).
+found the (release run) port registers of ``core_clk`` within (release run) (slow), (release run)
+(typical) and (release run) (fast) of it, against 45.5 ps allowed, and the (release run) of
+``reg_clk`` within (release run). No register clock pin sees more than (release run) of
+slew at the typical corner, against 60 ps allowed (release run).
 
 Behind the ports the arrivals spread further. The top's tree drives the
 slices' clock pins ahead of its own registers by the slice's own mean arrival
-from its clock pin, 175.2 ps slow, 126.9 ps typical and 100.0 ps fast (slice
-sign-off run signoff-002), so that the two levels meet.
+from its clock pin, (release run) slow, (release run) typical and (release run) fast (sign-off of
+the slice in the release run), so that the two levels meet.
 
-.. list-table:: Clock arrival at the flops in func (ps), ``make design-figures`` on route-008 and top-017
+.. list-table:: Clock arrival at the flops in func (ps), ``make design-figures`` in the release run
    :header-rows: 1
    :widths: 34 12 12 14 14
 
@@ -296,29 +297,29 @@ sign-off run signoff-002), so that the two levels meet.
      - latest
    * - top's own, ``core_clk``
      - slow
-     - 3,977
-     - 439.6
-     - 545.6
+     - (release run)
+     - (release run)
+     - (release run)
    * - top's own, ``core_clk``
      - fast
-     - 3,977
-     - 268.1
-     - 344.5
+     - (release run)
+     - (release run)
+     - (release run)
    * - top's own, ``reg_clk``
      - slow
-     - 78
-     - 154.7
-     - 190.8
+     - (release run)
+     - (release run)
+     - (release run)
    * - whole block, ``core_clk``
      - slow
-     - 31,465
-     - 429.0
-     - 561.6
+     - (release run)
+     - (release run)
+     - (release run)
    * - whole block, ``core_clk``
      - fast
-     - 31,465
-     - 263.2
-     - 357.5
+     - (release run)
+     - (release run)
+     - (release run)
 
 Skew between the block's mean arrival and the chip's registers at a port is
 not inside the block's budgets. For setup it comes out of the neighbour's
@@ -408,19 +409,18 @@ All paths, the port paths included, meet their budgets:
      - setup
      - hold
      - corners
-   * - signoff-005, the top timed with the slices' views, every mode
-     - +33.1 ps
-     - +7.8 ps
+   * - sign-off of the top in the release run, timed with the slices' views, every mode
+     - (release run)
+     - (release run)
      - SS, TT, FF
-   * - ``make flat-timing`` on route-008 and top-017, both levels flat, every mode
-     - +22.3 ps
-     - +7.8 ps
+   * - ``make flat-timing`` in the release run, both levels flat, every mode
+     - (release run)
+     - (release run)
      - slow, fast
 
-The worst flat setup path is a port path, ``fill_data[26]`` into the fill
-router's input buffer, in func and bist at the slow corner. The flat run takes
-the mean arrival over the slices' registers too (495.4 ps slow, 312.0 ps fast),
-which moves the port paths by 1.8 and 8.7 ps against the top alone.
+The worst flat setup path is (release run). The flat run takes the mean arrival over the
+slices' registers too ((release run) slow, (release run) fast), which moves the port paths by
+(release run) and (release run) against the top alone.
 
 Neighbours in normal operation
 ------------------------------
@@ -442,7 +442,7 @@ L2 crossbar
 
 A hit returns 9 cycles after its request, against at most 11, and the
 sustained workload delivers 4,000 lookups in 1,000 cycles (sign-off bench
-goals, signoff-005).
+goals, release run).
 
 Page walker
 ~~~~~~~~~~~
@@ -526,7 +526,7 @@ The edge-by-edge timing is given in the interface document, section Resets.
 The testbench's resets run applies each reset alone in mid-traffic and in each
 cycle of a register access, and both together at their minimum length. It
 passes on the RTL and on the top's synthesized and final netlists (sign-off
-bench and gatesim, signoff-005).
+bench and gatesim, release run).
 
 The walker across a core reset
 ------------------------------
@@ -586,7 +586,7 @@ Scan is full, with 18 chains that shift at 100 MHz on ``test_clk``. To shift,
 assert ``rst_n``, set ``test_mode`` and ``scan_en`` to 1, run ``clk`` for 16
 cycles, then hold ``rst_n`` and ``reg_rst_n`` high and shift on ``test_clk``.
 
-.. list-table:: Scan chains, ``make scan-shift-levels`` on route-008 and top-017
+.. list-table:: Scan chains, ``make scan-shift-levels`` in the release run
    :header-rows: 1
    :widths: 14 30 14 14 28
 
@@ -597,24 +597,26 @@ cycles, then hold ``rst_n`` and ``reg_rst_n`` high and shift on ``test_clk``.
      - output
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``, top
-     - 2,027
+     - (release run)
      - 1
-     - complement of the input
+     - (release run)
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``, top
-     - 2,028
+     - (release run)
      - 1
-     - the input
+     - (release run)
    * - 2 to 17
      - ``scan_in[2k+2]``, ``scan_in[2k+3]`` and the same ``scan_out`` bits, slice k
-     - 1,718
+     - (release run)
      - 16
-     - the input
+     - (release run)
 
-Each scan flop passes its inverted output along the chain, so a chain of odd
-length delivers the complement of the bits shifted in. The 31,543 flops are
-every flop of the block. The shift simulation on the top's final netlist with the slices' final
-netlists ran 14,196 ``test_clk`` cycles, and all 18 chains delivered their
+The top's two chains are ordered by clock branch after the clock tree, so
+that a shift step seldom joins flops of two branches. Each scan flop passes
+its inverted output along the chain, so a chain of odd length delivers the
+complement of the bits shifted in. The (release run) flops are every flop of the block.
+The shift simulation on the top's final netlist with the slices' final
+netlists ran (release run) ``test_clk`` cycles, and (release run) chains delivered their
 patterns after exactly their length.
 
 Memory BIST
@@ -633,11 +635,10 @@ time. It is driven entirely through the register port:
    per slice.
 
 BIST_STATUS is cleared by a new start and by a core reset. ``make bist-netlist``
-on the final netlists of route-008 and top-017 ran 11,725 core cycles from the
-start write until BIST_CTRL read 0, with all eight slices done and none failing
-(BIST_STATUS 0x000000ff). With read bit 17 of bank 2 of slice 5 stuck at 0,
-slice 5 alone failed (0x000020ff). At most two macros of a slice and four slices
-ran at once.
+on the final netlists of the release run ran (release run) core cycles from the
+start write until BIST_CTRL read 0, with (release run) (BIST_STATUS (release run)). With read bit
+17 of bank 2 of slice 5 stuck at 0, (release run) ((release run)). At most (release run) macros of a slice
+and (release run) slices ran at once.
 
 Supply
 ------
@@ -646,7 +647,7 @@ The block has no supply pins at its edges. VDD and VSS enter only from bumps on
 a 50 um pitch that land on its M9 straps, so the chip must place a bump of the
 right net at every site below.
 
-.. list-table:: Power grid of the top, final DEF of top-017
+.. list-table:: Power grid of the top, final DEF of the release run
    :header-rows: 1
    :widths: 14 14 12 16 44
 
@@ -677,12 +678,12 @@ right net at every site below.
      - straps across the die, landing on the slices' M6 supply pins
    * - M8
      - horizontal
-     - 1.6
-     - 12.5
+     - 2.0
+     - 10.0
      - straps over the whole die
    * - M9
      - vertical
-     - 1.6
+     - 2.0
      - 8.0
      - straps over the whole die, fed by the bumps (VSS at x = 3.08 + 8k um, VDD at x = 7.08 + 8k um)
 
@@ -698,16 +699,19 @@ x = 42.767 + 50i um (i = 0 to 13) and y = 49.58 + 50j um (j = 0 to 4), and a
 site carries VDD where i + j is even and VSS where it is odd. Each bump has a
 16 um pad, which covers two M9 straps of its net (and at a few sites the edge
 of a third). The drop analysis feeds each covered strap at points 2 um apart
-along the whole overlap, 711 points on VDD and 702 on VSS (signoff-005). With
+along the whole overlap, (release run) points on VDD and (release run) on VSS (release run). With
 one point a strap, cells next to a bump lost 6.2 mV, because the current
-crowded into the thin M9 (signoff-003). With M9 straps 12.5 um apart, a VSS
-pad covered only one strap of its net (signoff-004).
+crowded into the M9 straps, then 1.6 um wide (signoff-003). With M9 straps
+12.5 um apart, a VSS pad covered only one strap of its net (signoff-004).
+M8 and M9 were then widened to 2.0 um, the widest that the kit's rules allow,
+and M8 set 10 um apart, which brought the top's drop from 1.54% (VDD) and
+1.59% (VSS) to 1.22% and 1.32% (signoff-005 and signoff-008).
 
 Power and drop
 ~~~~~~~~~~~~~~
 
 Standard-cell power of the testbench's workloads comes from ``make
-power-workloads`` on the final netlists of route-008 and top-017, with
+power-workloads`` on the final netlists of the release run, with
 sign-off's extraction, at the typical corner in func. SRAMs are left out of
 these figures.
 
@@ -723,41 +727,40 @@ these figures.
      - slices (mW)
      - clock network (mW)
    * - four ports sustained
-     - 52.38
+     - (release run)
      - 100%
      -
-     - 17.05
-     - 35.33
-     - 10.49
+     - (release run)
+     - (release run)
+     - (release run)
    * - one port
-     - 20.99
-     - 40.1%
+     - (release run)
+     - (release run)
      - 40%
-     - 6.17
-     - 14.83
-     - 6.82
+     - (release run)
+     - (release run)
+     - (release run)
    * - idle
-     - 2.16
-     - 4.1%
+     - (release run)
+     - (release run)
      - 15%
-     - 1.77
-     - 0.39
-     - 1.42
+     - (release run)
+     - (release run)
+     - (release run)
 
 The clock network (gates and tree buffers) is part of the top's and the
-slices' figures. The SRAMs draw 68.0 mW in the sustained workload by the plan's 4 mW a bank and
-5 mW a spill array, scaled by each macro's enable rate (``make ir-report`` on
-route-008 and top-017). This is an estimate, since the macro views are
+slices' figures. The SRAMs draw (release run) in the sustained workload by the plan's
+4 mW a bank and 5 mW a spill array, scaled by each macro's enable rate (``make
+ir-report``, release run). This is an estimate, since the macro views are
 typical-only abstracts. No SRAM is enabled without an access in the idle or the
 sustained run, and in idle none is enabled after the array clear (``make
 sram-enables``).
 
-Sign-off's own power run of the sustained workload gives 170.8 mW for the
-block at the typical corner (signoff-005). It counts each slice at the
-19.75 mW of the slice's run (signoff-002), of which 15.51 mW are SRAMs at their
-Liberty figures, and the top's own cells at 12.8 mW. The drop below rests on
-this larger figure. At 0.70 V it is 244 mA, or about 7 mA for each bump of a
-net.
+Sign-off's own power run of the sustained workload gives (release run) for the
+block at the typical corner. It counts each slice at the (release run) of the slice's
+run, of which (release run) are SRAMs at their Liberty figures, and the top's own cells
+at (release run) (release run). The drop below rests on this larger figure. At 0.70 V
+it is (release run), or about (release run) for each bump of a net.
 
 .. list-table:: Static drop at full load
    :header-rows: 1
@@ -769,22 +772,22 @@ net.
      - limit
      - run
    * - ``tlb_slice``, fed at its M6 pins
-     - 0.36% (2.53 mV)
-     - 0.51% (3.54 mV)
+     - (release run)
+     - (release run)
      - 0.8%
-     - signoff-002
+     - sign-off of the slice
    * - ``kindersley_tlb``, fed at the bumps
-     - 1.54% (10.78 mV)
-     - 1.59% (11.16 mV)
+     - (release run)
+     - (release run)
      - 1.6%
-     - signoff-005
+     - sign-off of the top
    * - both levels at 1.25 times full load
-     - 2.38% (16.65 mV)
-     - 2.62% (18.37 mV)
+     - (release run)
+     - (release run)
      - 3%
-     - ``make ir-report`` on route-008 and top-017
+     - ``make ir-report``
 
-The worst drop of the top lies at ``u_slice5`` (275.589, 235.17). The
+The worst drop of the top lies at (release run). The
 specification's 3% per rail runs from the bump to the cells with ideal
 supplies at the feed points, so the package, the bumps and the chip's own grid
 must hold their drop outside it.
@@ -792,15 +795,13 @@ must hold their drop outside it.
 Open items
 ----------
 
-The block is not signed off. One-port power is 40.1% of full load against at
-most 40% (``make power-workloads`` on route-008 and top-017), the one miss that
-stands in the project's pending list. Both sign-off runs gave SIGNOFF PASS
-(signoff-002 for the slice, signoff-005 for the top). Other open items:
+Sign-off state of the release run: (release run). One-port power stood at 40.5% of
+full load against at most 40% on the top of top-030 with the flow's
+extraction, and stays in the project's pending list until a run meets it.
+Three changes to the slice's clock tree did not bring it below 40%, since each
+slice's tree ahead of its clock gates runs whenever the slice's root gate is
+open. Other open items:
 
-- The top's netlist is frozen, because synthesis of the same RTL now misses
-  setup after the top's clock tree on the paths from the input pins into the
-  clock gates of the port registers.
-- The top's VSS drop has 0.01 point to spare.
 - The top's mutants 4 and 11 survive, and are argued to be undetectable at the
   pins.
 - Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
@@ -809,14 +810,14 @@ stands in the project's pending list. Both sign-off runs gave SIGNOFF PASS
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-These are left out by sign-off's own notes in signoff-002 and signoff-005, or
-were never run:
+These are left out by sign-off's own notes in the release run, or were never
+run:
 
 - The SRAMs are the kit's abstract macros with typical-only views and no
   layout. Their timing (derated by 10%) and power are estimates, and the GDS
   holds them as empty cells, so DRC and LVS do not reach inside them.
-- DRC ran the kit's deck on 444 of the top's 2,220 windows and 44 of the
-  slice's 216. Markers in the rules that stock blocks break too (242,660 at the
+- DRC ran the kit's deck on (release run) of the top's (release run) windows and (release run) of the
+  slice's (release run). Markers in the rules that stock blocks break too ((release run) at the
   top) are not judged.
 - The kit has no LVS deck. Metal and vias were traced to the cells' pins, no
   device was extracted, and the slices were traced to their pins at the top.
@@ -840,10 +841,11 @@ Hand-off views
 ``make handoff`` builds the views of both levels from the routed layouts and
 collects them under ``build/handoff/<level>/``, with a checksum of every file
 in ``build/handoff/MD5SUMS``. The slice's views are handed over as well,
-because the top's GDS, DEF and netlist instantiate the slice. The views listed
-here were made from the slice of the clean-checkout build at 6d722ef
-(signoff-002) and the top of top-017 (signoff-005). After the layouts the
-target takes about 2.5 minutes, the check included.
+because the top's GDS, DEF and netlist instantiate the slice. The top's
+netlist is synthesized from the committed RTL, with each slice as a black box
+at its RTL ports, and laid out on the slice's timing views. The views listed
+here were made by the release run. After the layouts the target takes about
+2.5 minutes, the check included (run record of the hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -916,13 +918,15 @@ budget plus the late arrival and its ``-min`` delay the budget plus the early
 one, and an output's delays are the budgets less the same arrivals. The clocks
 are propagated. A level's netlist and parasitics timed with its hand-off
 constraints give the same port slack as the project's constraints in sign-off's
-timer, to 0.001 ps at every port, mode and corner (runs/handoff_001.rst).
+timer, to 0.001 ps at every port, mode and corner. That comparison was made
+once by hand, on the views of top-017, and is not part of ``make handoff``
+(run record Hand-off views of both levels, section Constraints).
 
 ``make handoff`` ends with ``make check-views``. It times the top's slow view
 alone and the flat block with both levels' netlists and parasitics, each with
 the hand-off constraints, and compares the worst setup and hold slack at every
-port group of each mode. The view read within 0.9 ps of flat timing everywhere,
-and the check allows 2 ps. It also holds the abstract to the pin order above.
+port group of each mode. The view read within (release run) of flat timing
+everywhere in the release run, and the check allows 2 ps. It also holds the abstract to the pin order above.
 ``make check-views-bad`` shows that the check rejects the typical view handed
 over as the slow one, and a slow view whose clock-to-output delays are 3 ps
 late.

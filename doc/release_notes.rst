@@ -16,10 +16,8 @@ Contents
 --------
 
 The release is one repository. It builds from its own checkout with the
-installed tools and holds no GDS, parasitics or routed database. The one
-netlist in it is the top's synthesized netlist, frozen in ``tools/frozen/``
-because synthesis of the same RTL now gives netlists that miss setup after the
-top's clock tree.
+installed tools and holds no netlist, GDS, parasitics or routed database. Both
+levels are synthesized from the committed RTL in every build.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +68,23 @@ mode (func, shift and bist). The SRAMs stay abstract cells in the GDS, since
 the kit's macros have no layout. The files and the run that makes each are
 listed in the integration notes, section Hand-off views.
 
+The layouts
+-----------
+
+The release rebuilds both levels from a clean checkout. The slice is the
+layout of run route-008, which the build gives again unchanged, and the top is
+that of run top-030:
+
+- The top's netlist is synthesized from its RTL in every build. Synthesis
+  charges every clock gating check with the 90 ps by which the tree clocks a
+  port's clock gate ahead of the registers that the port budgets count from.
+- The top's two scan chains are ordered by clock branch after the clock tree.
+- The ECO gives every switching input pin that reaches logic a port buffer of
+  its own again, where a repair had taken it out.
+- The top's clock tree keeps the buffer sizes that it was balanced with, and
+  hold is repaired at the clock tree stage and in the ECO only.
+- The top's M8 and M9 straps are 2.0 um wide, M8 10 um apart and M9 8 um apart.
+
 Building the views
 ------------------
 
@@ -81,9 +96,10 @@ listed in the notes of the ``tools/`` folder, the ASAP7 platform of the open flo
 
    make handoff BUILD=build
 
-This synthesizes the slice and lays it out to GDS with its timing views, lays
-out the top from its frozen netlist on the slice's views, merges the GDS of
-both levels and collects the views under ``build/handoff/<level>/``. Each stage
+This synthesizes the slice and lays it out to GDS with its timing views,
+synthesizes the top from its RTL with each slice as a black box at its RTL
+ports, lays the top out on the slice's views, merges the GDS of both levels and
+collects the views under ``build/handoff/<level>/``. Each stage
 is redone only when the content of its inputs changes, so a second call on the
 same build folder leaves the layouts alone.
 
@@ -93,10 +109,9 @@ same build folder leaves the layouts alone.
 
 This builds the same views, then runs a whole sign-off of the slice and then
 of the top, and then the project's own checks. With ``--record`` it writes each
-level's figures to the table of recorded sign-off figures in ``runs/``. A
-``make signoff`` from a clean checkout at 6d722ef took 71 minutes on 15 cores
-(run record "make signoff from a clean checkout"). Only SIGNOFF PASS at both levels, with every project check
-passing, signs the block off.
+level's figures to the table of recorded sign-off figures in ``runs/``. The
+release run took (release run) on 15 cores. Only SIGNOFF PASS at both levels,
+with every project check passing, signs the block off.
 
 Figures
 -------
@@ -175,17 +190,11 @@ project's checks on the same build.
 Open items
 ----------
 
-The block is not signed off. These items are open as the README lists them
-today:
+Sign-off state of the release run: (release run). These items are open:
 
-- One-port power is 40.1% of full load against at most 40%, a miss of the
-  project's own power check that stands in the pending list (``make
-  power-workloads`` on route-008 and top-017).
-- The top's netlist is frozen, since synthesis of the same RTL now misses setup
-  after the top's clock tree on the paths from the input pins into the clock
-  gates of the port registers.
-- The top's VSS drop has 0.01 point to spare (1.59% against 1.6%, sign-off run
-  signoff-005).
+- One-port power read 40.5% of full load on the top of top-030 with the flow's
+  extraction, against at most 40%, a miss of the project's own power check that
+  stands in the pending list. The release run's figure is (release run).
 - The top's mutants 4 and 11 survive, and are argued to be undetectable at the
   pins.
 - Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on

@@ -9,7 +9,7 @@ and the rules for placing the block are in the integration notes.
 
 Every figure below comes from the release run, which is
 ``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean checkout. It
-builds both levels to GDS, runs one whole sign-off of the slice and then of
+synthesizes both levels from their RTL, builds them to GDS, runs one whole sign-off of the slice and then of
 the top, and then the project's own checks on the same layouts. Each table
 names the check that wrote its figures.
 
@@ -63,7 +63,8 @@ inverters and the clock selects, and its cells count as ahead of the gates
 until the trace passes a clock gate. The slices' own tree ahead of their gates
 still runs behind the top's root gate of each slice. Hold buffers are those
 that the hold repair added (named holdN), and repair buffers and inverters are
-those that the other repairs and the tree builder added. Logic is every other
+those that the other repairs and the tree builder added, with the port buffers
+that the ECO gives back to the top's input pins. Logic is every other
 cell. The eight slices are summed.
 
 .. table:: Standard-cell power by level and cell kind (mW), ``make power-workloads``, release run
@@ -161,7 +162,8 @@ Scan and BIST on the final netlists
 -----------------------------------
 
 Scan is full. The chains are stitched by the flow, two in each slice and two
-in the top's own flops, and the shift simulation runs the final netlists with
+in the top's own flops, and the top's two are ordered by clock branch after
+the clock tree. The shift simulation runs the final netlists with
 the kit's cell models. ``make scan-shift-levels`` shifts a pattern into every
 chain on ``test_clk`` at 100 MHz in the shift mode, and passes a chain only
 when its output gives the pattern back after exactly its length. It runs once
