@@ -299,3 +299,8 @@ Found in closure
      - moderate
      - Open. Three tries on the slice's tree did not reach 38%; an enable that follows the slice pipeline more closely, or gates between the root and the copies, changes the gating structure and needs a review of its own.
      - ``make power-workloads``; signoff/pending
+   * - H5
+     - The top's slow timing view read the setup of the shift inputs 8.96 ps later than flat timing (5,015.10 against 5,006.14 ps), against the view check's 2 ps. Flat timing's worst path runs from ``scan_in[9]`` to a scan flop inside ``u_slice3``, the view's ends at the slice's pin. The slice's timing views are written without the 5% derates, so a path that ends inside a slice loses them in every view above it (runs/signoff_003.rst).
+     - minor
+     - Open. Writing the slice's views with the derates changes the top, which is built on them; the shift inputs have over 5 ns of slack.
+     - ``make check-views``

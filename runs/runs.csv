@@ -68,3 +68,4 @@ top-028,2026-12-23,bba6e5f,kindersley_tlb,eco,15.2,0.0,8.1,0,0,,33180,77.4,top's
 top-029,2026-12-23,uncommitted,kindersley_tlb,groute,-66.3,,5.0,0,,,,,top-028 with no non-default rule on the clock nets: setup missed at global route; stopped; see top_004.rst
 top-030,2026-12-23,611a2c1,kindersley_tlb,eco,15.1,0.0,8.0,0,0,,31308,77.4,hold repaired at the tree stage and the ECO only; flops 530.3 to 570.3 ps (40.1 ps); 2836 hold buffers; one port 40.5% with the flow's extraction; see top_004.rst
 top-031,2026-12-23,uncommitted,kindersley_tlb,eco,16.7,0.0,8.8,0,0,,29484,,smaller tree buffers kept and no hold repair on global routes: 71.9 ps spread; 3234 hold buffers; one port 40.4% with the flow's extraction; see top_004.rst
+signoff-009,2026-12-23,cf7aa3d,kindersley_tlb,handoff,15.1,0.0,8.0,0,0,,31309,77.4,make signoff from a clean checkout: route-008 and top-030 rebuilt unchanged; stopped at the view check (shift input setup 8.96 ps off flat timing) before sign-off; see signoff_003.rst
