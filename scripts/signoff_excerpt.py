@@ -32,6 +32,14 @@ def main():
         for item in items:
             if item.get("status") not in ("pass", None):
                 lines.append(f"      {item.get('status')} {item.get('name')}: {item.get('text', '')}")
+        # A check that had nothing to judge gives its reason, so that it cannot be taken for a skipped one.
+        if check.get("status") == "n/a":
+            notes = check.get("notes") or []
+            if not notes:
+                print(f"signoff_excerpt: {name} is N/A without a reason in {args.report}", file=sys.stderr)
+                return 1
+            for note in notes:
+                lines.append(f"      reason: {note}")
     lines.append("")
     figures = []
     for name, check in checks.items():
