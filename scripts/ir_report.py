@@ -10,7 +10,7 @@ import sys
 import tomllib
 
 from analysis_common import run_session, table, write_report
-from power_report import read_levels
+from power_report import read_instances, read_levels
 
 TOP = "kindersley_tlb"
 SLICE = "tlb_slice"
@@ -102,7 +102,7 @@ def main():
     # FULL-LOAD POWER
     stem = os.path.join(args.power, "sustained")
     macros = {line.strip().replace("\\", "") for line in open(stem + ".macros") if line.strip()}
-    cells = read_levels(stem + ".instances", macros, set(slices))
+    cells = read_levels(read_instances(stem + ".instances", macros), set(slices))
     activity = json.load(open(stem + ".activity.json"))
     sram = {name: [] for name in slices}
     for macro in activity["macros"]:
