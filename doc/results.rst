@@ -8,20 +8,42 @@ measured results that go to chip integration with the release. The interface
 and the rules for placing the block are in the integration notes.
 
 Every figure below comes from the release run, which is
-``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean checkout. It
-synthesizes both levels from their RTL, builds them to GDS, runs one whole sign-off of the slice and then of
-the top, and then the project's own checks on the same layouts. Each table
-names the check that wrote its figures.
+``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean checkout at
+commit c49b2da. It synthesizes both levels from their RTL, builds them to GDS,
+runs one whole sign-off of the slice and then of the top, and then the
+project's own checks on the same layouts. It took 92 minutes on 15 cores. Each
+table names the check that wrote its figures, and "release run" in a caption
+means this run.
 
 .. table:: Runs of the release
 
-   ==============  ================================================  =============  ===================
-   run             command                                           commit         verdict
-   ==============  ================================================  =============  ===================
-   slice sign-off  ``signoff run signoff/tlb_slice.toml``            (release run)  (release run)
-   top sign-off    ``signoff run signoff/kindersley_tlb.toml``       (release run)  (release run)
-   project checks  the checks that ``make signoff`` runs after them  (release run)  in each table below
-   ==============  ================================================  =============  ===================
+   ==============  ================================================  =======  =================================
+   run             command                                           commit   verdict
+   ==============  ================================================  =======  =================================
+   slice sign-off  ``signoff run signoff/tlb_slice.toml``            c49b2da  SIGNOFF PASS, 28 checks passed
+   top sign-off    ``signoff run signoff/kindersley_tlb.toml``       c49b2da  SIGNOFF PASS, 29 checks passed
+   project checks  the checks that ``make signoff`` runs after them  c49b2da  four failed, listed below
+   ==============  ================================================  =======  =================================
+
+Both sign-off runs passed, but the block is not signed off, because four of
+the project's checks failed in the same run:
+
+- ``make check-views`` read the top's slow timing view 8.96 ps late against
+  flat timing on setup at the shift inputs (5015.10 against 5006.14 ps), where
+  it allows 2 ps. Every other port group of every mode agreed within 1.27 ps.
+- ``make power-workloads`` gave one-port power at 40.7% of full load, against
+  at most 40%.
+- ``make ir-report`` stopped with a Python error (``read_levels()`` called with
+  one argument too many) before it wrote its report, so it gave no figure.
+- ``make flat-timing`` missed hold by 3.1 ps (22.5 ps in total) in shift at
+  the fast corner, on the path from ``lk2_req_data[17]`` into
+  ``u_port_input2``.
+
+The other steps of the run passed: the hand-off views, scan shift, clock
+gating, SRAM enables, memory BIST on the netlists, the drop map, the design
+figures, the four-state reset check and the protocol models. Each of the bad inputs of the scan, gating, SRAM
+enable and BIST checks was rejected, as it must be. ``make signoff`` ended with
+exit code 2.
 
 SRAM figures are estimates. The kit's SRAM macros have typical-only abstract
 views with no layout, so their power, and every drop figure that draws on it,
@@ -45,16 +67,17 @@ not counted, because the activity comes from a zero-delay run.
 
 The specification sets the idle and the one-port power as shares of full load,
 which is the sustained workload. A share over its limit fails the report, and
-the miss then stands in the project's pending list.
+the miss then stands in the project's pending list. In the release run the
+one-port workload draws 40.7% of full load, so the report fails on it.
 
 .. table:: Standard-cell power of the workloads (mW), ``make power-workloads``, release run
 
    ====================  =============  =============  =============  =============  =============  ===========  =============
    workload              internal       switching      leakage        total          of full load   limit        verdict
    ====================  =============  =============  =============  =============  =============  ===========  =============
-   four ports sustained  (release run)  (release run)  (release run)  (release run)  (release run)
-   one port              (release run)  (release run)  (release run)  (release run)  (release run)  at most 40%  (release run)
-   idle                  (release run)  (release run)  (release run)  (release run)  (release run)  at most 15%  (release run)
+   four ports sustained  26.08          25.81          0.455          52.35          100.0%
+   one port              10.25          10.58          0.487          21.32          40.7%          at most 40%  missed
+   idle                  0.92           0.96           0.525          2.41           4.6%           at most 15%  met
    ====================  =============  =============  =============  =============  =============  ===========  =============
 
 The report also splits each workload by level and by the kind of cell. The
@@ -72,23 +95,23 @@ cell. The eight slices are summed.
    ======  =============================  =============  =============  =============  =============
    level   kind                           cells          sustained      one port       idle
    ======  =============================  =============  =============  =============  =============
-   slices  clock tree ahead of the gates  (release run)  (release run)  (release run)  (release run)
-   slices  clock gates                    (release run)  (release run)  (release run)  (release run)
-   slices  clock tree behind the gates    (release run)  (release run)  (release run)  (release run)
-   slices  flops                          (release run)  (release run)  (release run)  (release run)
-   slices  hold buffers                   (release run)  (release run)  (release run)  (release run)
-   slices  repair buffers and inverters   (release run)  (release run)  (release run)  (release run)
-   slices  logic                          (release run)  (release run)  (release run)  (release run)
-   slices  all                            (release run)  (release run)  (release run)  (release run)
-   top     clock tree ahead of the gates  (release run)  (release run)  (release run)  (release run)
-   top     clock gates                    (release run)  (release run)  (release run)  (release run)
-   top     clock tree behind the gates    (release run)  (release run)  (release run)  (release run)
-   top     flops                          (release run)  (release run)  (release run)  (release run)
-   top     hold buffers                   (release run)  (release run)  (release run)  (release run)
-   top     repair buffers and inverters   (release run)  (release run)  (release run)  (release run)
-   top     logic                          (release run)  (release run)  (release run)  (release run)
-   top     all                            (release run)  (release run)  (release run)  (release run)
-   both    all                            (release run)  (release run)  (release run)  (release run)
+   slices  clock tree ahead of the gates  392            5.308          3.981          0.002
+   slices  clock gates                    1,352          2.135          0.978          0.008
+   slices  clock tree behind the gates    1,328          0.794          0.190          0.006
+   slices  flops                          27,488         8.293          2.715          0.084
+   slices  hold buffers                   22,560         2.899          0.707          0.038
+   slices  repair buffers and inverters   23,120         5.569          1.727          0.065
+   slices  logic                          133,808        10.351         4.531          0.185
+   slices  all                            210,048        35.349         14.830         0.388
+   top     clock tree ahead of the gates  128            1.455          1.455          1.455
+   top     clock gates                    319            0.892          0.406          0.157
+   top     clock tree behind the gates    65             0.074          0.021          0.000
+   top     flops                          4,055          3.430          1.211          0.259
+   top     hold buffers                   2,836          0.282          0.049          0.005
+   top     repair buffers and inverters   16,754         9.488          2.868          0.129
+   top     logic                          7,152          1.377          0.482          0.017
+   top     all                            31,309         16.997         6.491          2.022
+   both    all                            241,357        52.346         21.321         2.410
    ======  =============================  =============  =============  =============  =============
 
 Static drop at full load
@@ -101,28 +124,29 @@ is fed at the points where its bump pads cover the M9 straps, and each slice
 draws its own run's power at the slice's pins. Sign-off takes the SRAMs'
 power from their Liberty views. ``make ir-report`` also estimates the SRAMs
 from the specification's figure per macro when enabled every cycle, scaled by
-each macro's enable rate in the same workload, as a check on the first.
+each macro's enable rate in the same workload, as a check on the first. In the
+release run ``make ir-report`` stopped with an error before its report, so
+that estimate was not made and the table holds sign-off's figures only.
 
-.. table:: Power of the sustained workload that each drop analysis draws (mW), release run
+.. table:: Power of the sustained workload that each drop analysis draws (mW), sign-off power item, release run
 
-   ==================  ===================  =============  =============  =============================================
-   level               source               whole level    macros         macros are
-   ==================  ===================  =============  =============  =============================================
-   ``tlb_slice``       sign-off power item  (release run)  (release run)  the five SRAMs (estimate)
-   ``kindersley_tlb``  sign-off power item  (release run)  (release run)  the eight slices at their own run's power
-   block               ``make ir-report``                  (release run)  the 40 SRAMs at their enable rates (estimate)
-   ==================  ===================  =============  =============  =============================================
+   ==================  ===================  ===========  ======  =========================================
+   level               source               whole level  macros  macros are
+   ==================  ===================  ===========  ======  =========================================
+   ``tlb_slice``       sign-off power item  19.75        15.51   the five SRAMs (estimate)
+   ``kindersley_tlb``  sign-off power item  170.85       158.03  the eight slices at their own run's power
+   ==================  ===================  ===========  ======  =========================================
 
 .. table:: Static drop at full load, sign-off ir item, release run
 
-   ==================  ====================  ====  =============  =============  ============  =============
-   level               fed at                rail  drop %         drop mV        limit         worst point
-   ==================  ====================  ====  =============  =============  ============  =============
-   ``tlb_slice``       its M6 supply pins    VDD   (release run)  (release run)  at most 0.8%  (release run)
-   ``tlb_slice``       its M6 supply pins    VSS   (release run)  (release run)  at most 0.8%  (release run)
-   ``kindersley_tlb``  the bump feed points  VDD   (release run)  (release run)  at most 1.6%  (release run)
-   ``kindersley_tlb``  the bump feed points  VSS   (release run)  (release run)  at most 1.6%  (release run)
-   ==================  ====================  ====  =============  =============  ============  =============
+   ==================  ====================  ====  ======  =======  ============  ==================================================
+   level               fed at                rail  drop %  drop mV  limit         worst point (um)
+   ==================  ====================  ====  ======  =======  ============  ==================================================
+   ``tlb_slice``       its M6 supply pins    VDD   0.36    2.53     at most 0.8%  ``sram_clock_buffer_26282`` at (78.138, 48.33)
+   ``tlb_slice``       its M6 supply pins    VSS   0.51    3.54     at most 0.8%  ``sram_clock_buffer_26279`` at (38.232, 85.32)
+   ``kindersley_tlb``  the bump feed points  VDD   1.22    8.57     at most 1.6%  ``u_slice5`` at (275.589, 235.17)
+   ``kindersley_tlb``  the bump feed points  VSS   1.33    9.28     at most 1.6%  ``u_slice5`` at (275.589, 235.17)
+   ==================  ====================  ====  ======  =======  ============  ==================================================
 
 The two levels' drops add, since the slices' supply pins sit on the top's
 grid. A static drop also scales with the current, so at 1.25 times full load
@@ -133,14 +157,10 @@ power (specification, section Power grid and IR drop). Each level's own
 limit is its share of that limit at full load, so when both levels meet their
 own limits the sum stays within it.
 
-.. table:: Both levels added at 1.25 times full load, ``make ir-report``, release run
-
-   ====  =============  =============  ==========  =============
-   rail  drop %         drop mV        limit       verdict
-   ====  =============  =============  ==========  =============
-   VDD   (release run)  (release run)  at most 3%  (release run)
-   VSS   (release run)  (release run)  at most 3%  (release run)
-   ====  =============  =============  ==========  =============
+The release run has no figure for the sum. ``make ir-report`` stopped with a
+Python error (``read_levels()`` called with one argument too many) before it
+wrote its report, so the sum at 1.25 times full load was not computed. Both
+levels meet their own limits in the same run.
 
 The limit covers the path from the feed points to the cells. The package, the
 bumps and the chip's own grid must hold their drop outside it.
@@ -173,38 +193,38 @@ so a chain of odd length returns the complement of its pattern.
 
 .. table:: Scan shift runs, ``make scan-shift-levels``, release run
 
-   =========================  =============  ===================  =============
-   netlists                   chains         ``test_clk`` cycles  verdict
-   =========================  =============  ===================  =============
-   top with its eight slices  (release run)  (release run)        (release run)
-   slice alone                (release run)  (release run)        (release run)
-   =========================  =============  ===================  =============
+   =========================  ======  ===================  ==========================
+   netlists                   chains  ``test_clk`` cycles  verdict
+   =========================  ======  ===================  ==========================
+   top with its eight slices  18      14,196               pass, 18 of 18 chains
+   slice alone                2       12,026               pass, 2 of 2 chains
+   =========================  ======  ===================  ==========================
 
 .. table:: Scan chains, ``make scan-shift-levels``, release run
 
    ===============  ============  ===============  =============  ===============  =============  =============
    chain            flops of      input            flops          output inverted  errors         result
    ===============  ============  ===============  =============  ===============  =============  =============
-   0                top           ``scan_in[0]``   (release run)  (release run)    (release run)  (release run)
-   1                top           ``scan_in[1]``   (release run)  (release run)    (release run)  (release run)
-   2                ``u_slice0``  ``scan_in[2]``   (release run)  (release run)    (release run)  (release run)
-   3                ``u_slice0``  ``scan_in[3]``   (release run)  (release run)    (release run)  (release run)
-   4                ``u_slice1``  ``scan_in[4]``   (release run)  (release run)    (release run)  (release run)
-   5                ``u_slice1``  ``scan_in[5]``   (release run)  (release run)    (release run)  (release run)
-   6                ``u_slice2``  ``scan_in[6]``   (release run)  (release run)    (release run)  (release run)
-   7                ``u_slice2``  ``scan_in[7]``   (release run)  (release run)    (release run)  (release run)
-   8                ``u_slice3``  ``scan_in[8]``   (release run)  (release run)    (release run)  (release run)
-   9                ``u_slice3``  ``scan_in[9]``   (release run)  (release run)    (release run)  (release run)
-   10               ``u_slice4``  ``scan_in[10]``  (release run)  (release run)    (release run)  (release run)
-   11               ``u_slice4``  ``scan_in[11]``  (release run)  (release run)    (release run)  (release run)
-   12               ``u_slice5``  ``scan_in[12]``  (release run)  (release run)    (release run)  (release run)
-   13               ``u_slice5``  ``scan_in[13]``  (release run)  (release run)    (release run)  (release run)
-   14               ``u_slice6``  ``scan_in[14]``  (release run)  (release run)    (release run)  (release run)
-   15               ``u_slice6``  ``scan_in[15]``  (release run)  (release run)    (release run)  (release run)
-   16               ``u_slice7``  ``scan_in[16]``  (release run)  (release run)    (release run)  (release run)
-   17               ``u_slice7``  ``scan_in[17]``  (release run)  (release run)    (release run)  (release run)
-   0 (slice alone)  slice         ``scan_in[0]``   (release run)  (release run)    (release run)  (release run)
-   1 (slice alone)  slice         ``scan_in[1]``   (release run)  (release run)    (release run)  (release run)
+   0                top           ``scan_in[0]``   2,027          yes              0              pass
+   1                top           ``scan_in[1]``   2,028          no               0              pass
+   2                ``u_slice0``  ``scan_in[2]``   1,718          no               0              pass
+   3                ``u_slice0``  ``scan_in[3]``   1,718          no               0              pass
+   4                ``u_slice1``  ``scan_in[4]``   1,718          no               0              pass
+   5                ``u_slice1``  ``scan_in[5]``   1,718          no               0              pass
+   6                ``u_slice2``  ``scan_in[6]``   1,718          no               0              pass
+   7                ``u_slice2``  ``scan_in[7]``   1,718          no               0              pass
+   8                ``u_slice3``  ``scan_in[8]``   1,718          no               0              pass
+   9                ``u_slice3``  ``scan_in[9]``   1,718          no               0              pass
+   10               ``u_slice4``  ``scan_in[10]``  1,718          no               0              pass
+   11               ``u_slice4``  ``scan_in[11]``  1,718          no               0              pass
+   12               ``u_slice5``  ``scan_in[12]``  1,718          no               0              pass
+   13               ``u_slice5``  ``scan_in[13]``  1,718          no               0              pass
+   14               ``u_slice6``  ``scan_in[14]``  1,718          no               0              pass
+   15               ``u_slice6``  ``scan_in[15]``  1,718          no               0              pass
+   16               ``u_slice7``  ``scan_in[16]``  1,718          no               0              pass
+   17               ``u_slice7``  ``scan_in[17]``  1,718          no               0              pass
+   0 (slice alone)  slice         ``scan_in[0]``   1,718          no               0              pass
+   1 (slice alone)  slice         ``scan_in[1]``   1,718          no               0              pass
    ===============  ============  ===============  =============  ===============  =============  =============
 
 ``make bist-netlist`` runs memory BIST on the same netlists at the core clock,
@@ -220,8 +240,8 @@ hold them to the sustained workload's count.
    ===========================================  =============  =============  =============  =======================================  =============
    run                                          array clear    BIST cycles    BIST_STATUS    expected                                 verdict
    ===========================================  =============  =============  =============  =======================================  =============
-   clean                                        (release run)  (release run)  (release run)  every slice done, none failing           (release run)
-   read bit 17 of bank 2 of slice 5 stuck at 0  (release run)  (release run)  (release run)  every slice done, slice 5 alone failing  (release run)
+   clean                                        728            11,725         0x000000ff     every slice done, none failing           pass
+   read bit 17 of bank 2 of slice 5 stuck at 0  728            11,725         0x000020ff     every slice done, slice 5 alone failing  pass
    ===========================================  =============  =============  =============  =======================================  =============
 
 The array clear counts core cycles from the release of reset until STATUS reads
@@ -233,14 +253,14 @@ reads 0.
    ============  =============  =============
    slice         first          last
    ============  =============  =============
-   ``u_slice0``  (release run)  (release run)
-   ``u_slice1``  (release run)  (release run)
-   ``u_slice2``  (release run)  (release run)
-   ``u_slice3``  (release run)  (release run)
-   ``u_slice4``  (release run)  (release run)
-   ``u_slice5``  (release run)  (release run)
-   ``u_slice6``  (release run)  (release run)
-   ``u_slice7``  (release run)  (release run)
+   ``u_slice0``  35             5,794
+   ``u_slice1``  35             5,794
+   ``u_slice2``  35             5,794
+   ``u_slice3``  35             5,794
+   ``u_slice4``  5,801          11,560
+   ``u_slice5``  5,801          11,560
+   ``u_slice6``  5,801          11,560
+   ``u_slice7``  5,801          11,560
    ============  =============  =============
 
 .. table:: Macros enabled at once, ``make bist-netlist``, release run
@@ -248,10 +268,10 @@ reads 0.
    ============================================  =============
    count                                         clean run
    ============================================  =============
-   most macros in one cycle after the reset      (release run)
-   the same in the sustained workload            (release run)
-   most macros of one slice at once during BIST  (release run)
-   most slices at once during BIST               (release run)
+   most macros in one cycle after the reset      16
+   the same in the sustained workload            18
+   most macros of one slice at once during BIST  2
+   most slices at once during BIST               4
    ============================================  =============
 
 ``make xcheck`` runs the RTL in the four-state simulator with every input known
@@ -260,15 +280,18 @@ edges of its clock, no control output may be unknown (the lookup readies and
 response valids, ``miss_valid``, ``fill_ready``, ``inv_ready``, ``inv_done``
 and ``reg_ack``), nor any response or miss data while its valid is asserted.
 The run then makes lookups on every port, serves the misses with fills and
-reads registers. This check runs on the RTL, not on the netlists.
+reads registers. This check runs on the RTL, not on the netlists. The
+testbench prints a line for every unknown output it sees and fails on any, so
+its pass in the release run means that none was seen. The log of the run holds
+the verdict line only.
 
 .. table:: Four-state reset check, ``make xcheck``, release run
 
    ===================================  =============
    item                                 result
    ===================================  =============
-   unknown control outputs after reset  (release run)
-   verdict                              (release run)
+   unknown control outputs after reset  none
+   verdict                              ``PASS xcheck``
    ===================================  =============
 
 Design figures
@@ -284,11 +307,11 @@ behind gates to reach its target.
    ======================================  =============  =============  =============  ============
    flops                                   count          behind a gate  share          target
    ======================================  =============  =============  =============  ============
-   slice, behind its own gates             (release run)  (release run)  (release run)
-   slice, its own gates and the root gate  (release run)  (release run)  (release run)  at least 95%
-   top's own                               (release run)  (release run)  (release run)
-   whole block, root gates included        (release run)  (release run)  (release run)  at least 95%
-   slices with a root gate at the top      8              (release run)                 every slice
+   slice, behind its own gates             3,436          3,359          97.8%
+   slice, its own gates and the root gate  3,436          3,436          100.0%         at least 95%
+   top's own                               4,055          3,887          95.9%
+   whole block, root gates included        31,543         31,375         99.5%          at least 95%
+   slices with a root gate at the top      8              8                             every slice
    ======================================  =============  =============  =============  ============
 
 ``make sram-enables`` binds a monitor into every macro of the RTL and runs the
@@ -301,8 +324,8 @@ it. No SRAM may be enabled in a cycle without an access.
    =========  =============  ===================  =================  =============  =========================
    run        cycles         most macros a cycle  most in one slice  most slices    enabled without an access
    =========  =============  ===================  =================  =============  =========================
-   idle       (release run)  (release run)        (release run)      (release run)  (release run)
-   sustained  (release run)  (release run)        (release run)      (release run)  (release run)
+   idle       3,255          16                   2                  8              0
+   sustained  3,295          18                   4                  8              0
    =========  =============  ===================  =================  =============  =========================
 
 ``make design-figures`` counts cells from each level's final database, where
@@ -310,16 +333,17 @@ cells are the instances with signal pins (taps, fillers and decaps left out).
 The top's figures are its own cells without the slices, and the block counts
 the eight slices once each. Utilization is the cells, taps and macros over the
 core. Sign-off's placement item gives the same ratio from its own reading of
-the final layout.
+the final layout. The top's macros are its eight slices, and the block's are
+its 40 SRAMs.
 
 .. table:: Cells, SLVT share and utilization, ``make design-figures`` and the sign-off placement item, release run
 
    ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
    level               cells          flops          clock gates    macros         SLVT %         limit        utilization %  sign-off utilization %
    ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
-   ``tlb_slice``       (release run)  (release run)  (release run)  (release run)  (release run)  at most 25%  (release run)  (release run)
-   ``kindersley_tlb``  (release run)  (release run)  (release run)  (release run)  (release run)  at most 25%  (release run)  (release run)
-   block               (release run)  (release run)  (release run)  (release run)  (release run)  at most 25%
+   ``tlb_slice``       26,256         3,436          169            5              1.7            at most 25%  56.3           56.28
+   ``kindersley_tlb``  31,309         4,055          319            8              10.1           at most 25%  77.4           77.36
+   block               241,357        31,543         1,671          40             2.8            at most 25%
    ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
 
 The insertion delay is the clock arrival at the flops from the level's clock
@@ -333,16 +357,16 @@ uncertainty and CRPR included.
    ==================  ======  ============  =============  =============  =============  =============  =============
    level               corner  clock         flops          earliest       latest         spread         worst skew
    ==================  ======  ============  =============  =============  =============  =============  =============
-   ``tlb_slice``       slow    ``core_clk``  (release run)  (release run)  (release run)  (release run)  (release run)
-   ``tlb_slice``       fast    ``core_clk``  (release run)  (release run)  (release run)  (release run)  (release run)
-   ``kindersley_tlb``  slow    ``core_clk``  (release run)  (release run)  (release run)  (release run)  (release run)
-   ``kindersley_tlb``  slow    ``reg_clk``   (release run)  (release run)  (release run)  (release run)  (release run)
-   ``kindersley_tlb``  fast    ``core_clk``  (release run)  (release run)  (release run)  (release run)  (release run)
-   ``kindersley_tlb``  fast    ``reg_clk``   (release run)  (release run)  (release run)  (release run)  (release run)
-   flat                slow    ``core_clk``  (release run)  (release run)  (release run)  (release run)  (release run)
-   flat                slow    ``reg_clk``   (release run)  (release run)  (release run)  (release run)  (release run)
-   flat                fast    ``core_clk``  (release run)  (release run)  (release run)  (release run)  (release run)
-   flat                fast    ``reg_clk``   (release run)  (release run)  (release run)  (release run)  (release run)
+   ``tlb_slice``       slow    ``core_clk``  3,436          145.0          207.0          62.0           163.0
+   ``tlb_slice``       fast    ``core_clk``  3,436          81.3           117.1          35.8           107.5
+   ``kindersley_tlb``  slow    ``core_clk``  3,977          468.8          581.0          112.2          280.2
+   ``kindersley_tlb``  slow    ``reg_clk``   78             157.4          190.7          33.4           280.2
+   ``kindersley_tlb``  fast    ``core_clk``  3,977          297.6          370.3          72.7           176.9
+   ``kindersley_tlb``  fast    ``reg_clk``   78             91.2           108.6          17.4           176.9
+   flat                slow    ``core_clk``  31,465         437.7          581.0          143.3          280.2
+   flat                slow    ``reg_clk``   78             157.4          190.7          33.4           280.2
+   flat                fast    ``core_clk``  31,465         278.7          370.3          91.6           176.9
+   flat                fast    ``reg_clk``   78             91.2           108.6          17.4           176.9
    ==================  ======  ============  =============  =============  =============  =============  =============
 
 Sign-off's clocks item gives the mean arrival at each level's registers, from
@@ -356,11 +380,11 @@ its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
    ==================  ============  ==========  =============  =============  =============
    level               clock         modes       SS             TT             FF
    ==================  ============  ==========  =============  =============  =============
-   ``tlb_slice``       ``core_clk``  func, bist  (release run)  (release run)  (release run)
-   ``tlb_slice``       ``test_clk``  shift       (release run)  (release run)  (release run)
-   ``kindersley_tlb``  ``core_clk``  func, bist  (release run)  (release run)  (release run)
-   ``kindersley_tlb``  ``reg_clk``   func, bist  (release run)  (release run)  (release run)
-   ``kindersley_tlb``  ``test_clk``  shift       (release run)  (release run)  (release run)
+   ``tlb_slice``       ``core_clk``  func, bist  175.2          126.9          100.0
+   ``tlb_slice``       ``test_clk``  shift       175.2          126.9          100.0
+   ``kindersley_tlb``  ``core_clk``  func, bist  521.8          400.6          332.0
+   ``kindersley_tlb``  ``reg_clk``   func, bist  174.4          126.7          99.8
+   ``kindersley_tlb``  ``test_clk``  shift       580.8          444.8          366.9
    ==================  ============  ==========  =============  =============  =============
 
 .. table:: Clock figures of sign-off's clocks item, release run
@@ -368,26 +392,34 @@ its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
    ==================  ==============  ==============  =============  ===============
    level               port skew (ps)  tree skew (ps)  latency (ps)   clock slew (ps)
    ==================  ==============  ==============  =============  ===============
-   ``tlb_slice``       (release run)   (release run)   (release run)  (release run)
-   ``kindersley_tlb``  (release run)   (release run)   (release run)  (release run)
+   ``tlb_slice``       15.5            29.7            175.2          40.2
+   ``kindersley_tlb``  39.4            52.9            580.8          38.7
    ==================  ==============  ==============  =============  ===============
 
 ``make flat-timing`` links both levels flat and takes the mean arrival over
 the slices' registers as well, so the flat mean differs from the top's own.
 The chip balances its tree to the top's mean arrival of its hand-off
-constraints.
+constraints. The flat mean is 21.3 ps (slow) and 11.9 ps (fast) earlier than
+the top's own for ``core_clk``, and 20.9 ps and 11.3 ps earlier for
+``test_clk``.
+
+``make flat-timing`` failed in the release run. Hold in shift at the fast
+corner is -3.1 ps (22.5 ps in total), on the top's input path from
+``lk2_req_data[17]`` to ``u_port_input2.g_entry[0].data_q[5]``. Timed alone,
+the top's worst hold in the same mode and corner is 7.8 ps. Every other mode and corner meets setup and hold,
+with the worst flat setup at 22.0 ps in func and bist at the slow corner.
 
 .. table:: Mean clock arrival for the port budgets, flat and each level alone (ps), ``make flat-timing``, release run
 
    =====  ======  ============  =============  =============  =============
    mode   corner  clock         flat           slice          top
    =====  ======  ============  =============  =============  =============
-   func   slow    ``core_clk``  (release run)  (release run)  (release run)
-   func   slow    ``reg_clk``   (release run)                 (release run)
-   func   fast    ``core_clk``  (release run)  (release run)  (release run)
-   func   fast    ``reg_clk``   (release run)                 (release run)
-   shift  slow    ``test_clk``  (release run)  (release run)  (release run)
-   shift  fast    ``test_clk``  (release run)  (release run)  (release run)
+   func   slow    ``core_clk``  500.5          175.1          521.8
+   func   slow    ``reg_clk``   174.4                         174.4
+   func   fast    ``core_clk``  320.1          100.0          332.0
+   func   fast    ``reg_clk``   99.8                          99.8
+   shift  slow    ``test_clk``  559.8          175.1          580.7
+   shift  fast    ``test_clk``  355.6          100.0          366.9
    =====  ======  ============  =============  =============  =============
 
 What these results leave out
@@ -398,5 +430,8 @@ What these results leave out
 - Scan was simulated in shift only. No capture mode, test patterns or fault
   coverage exist.
 - The four-state reset check and the SRAM enable check run on the RTL only.
+- The release run gives no sum of both levels' drops at 1.25 times full load
+  and no estimate of the SRAMs from the specification's figures, because
+  ``make ir-report`` stopped with an error.
 - Memory BIST runs on behavioural models of the SRAMs, since the kit's macros
   have no netlist or layout.
