@@ -14,7 +14,7 @@ The pins, bus fields, registers and reset timing are specified in the
 KINDERSLEY-TLB interface document, and the design behind them in the
 KINDERSLEY-TLB specification. Here we give what the chip must provide and what
 it can rely on. The layout is that of the release run, a ``make signoff`` from
-a clean checkout at (release run). It rebuilds the slice of run route-008
+a clean checkout at c49b2da. It rebuilds the slice of run route-008
 unchanged and the top of run top-030, whose netlist is synthesized from the
 committed RTL as in every build. The sign-off figures below come from that
 run's whole sign-off runs of both levels, and the project's own checks ran on
@@ -147,7 +147,7 @@ Some pins have no logic behind them, as the interface document defines those
 bits. The inputs ``lk<p>_req_data[11:0]`` (page offset), ``fill_data[95:94]``,
 ``inv_data[63:47]`` and ``reg_addr[1:0]`` are not read, and the outputs
 ``miss_data[63:53]`` are always 0. The top's sign-off configuration lists
-them, and its structure check passes (release run).
+them, and its structure check passes (sign-off of the top in the release run).
 
 Placing the second block
 ------------------------
@@ -261,30 +261,31 @@ It is measured from the clock pin, with the pin driven by a
      - fast (FF)
    * - ``core_clk``
      - func, bist
-     - (release run)
-     - (release run)
-     - (release run)
+     - 521.8
+     - 400.6
+     - 332.0
    * - ``reg_clk``
      - func, bist
-     - (release run)
-     - (release run)
-     - (release run)
+     - 174.4
+     - 126.7
+     - 99.8
    * - ``test_clk``
      - shift
-     - (release run)
-     - (release run)
-     - (release run)
+     - 580.8
+     - 444.8
+     - 366.9
 
 The registers at the ports sit close to that mean. Sign-off's clocks check
-found the (release run) port registers of ``core_clk`` within (release run) (slow), (release run)
-(typical) and (release run) (fast) of it, against 45.5 ps allowed, and the (release run) of
-``reg_clk`` within (release run). No register clock pin sees more than (release run) of
-slew at the typical corner, against 60 ps allowed (release run).
+found the 1,132 port registers of ``core_clk`` within 17.2 ps (slow), 13.7 ps
+(typical) and 11.9 ps (fast) of it, against 45.5 ps allowed, and the 73 of
+``reg_clk`` within 3.1 ps. No register clock pin sees more than 38.7 ps of
+slew at the typical corner, against 60 ps allowed (sign-off of the top in the
+release run).
 
 Behind the ports the arrivals spread further. The top's tree drives the
 slices' clock pins ahead of its own registers by the slice's own mean arrival
-from its clock pin, (release run) slow, (release run) typical and (release run) fast (sign-off of
-the slice in the release run), so that the two levels meet.
+from its clock pin, 175.2 ps slow, 126.9 ps typical and 100.0 ps fast
+(sign-off of the slice in the release run), so that the two levels meet.
 
 .. list-table:: Clock arrival at the flops in func (ps), ``make design-figures`` in the release run
    :header-rows: 1
@@ -297,29 +298,29 @@ the slice in the release run), so that the two levels meet.
      - latest
    * - top's own, ``core_clk``
      - slow
-     - (release run)
-     - (release run)
-     - (release run)
+     - 3,977
+     - 468.8
+     - 581.0
    * - top's own, ``core_clk``
      - fast
-     - (release run)
-     - (release run)
-     - (release run)
+     - 3,977
+     - 297.6
+     - 370.3
    * - top's own, ``reg_clk``
      - slow
-     - (release run)
-     - (release run)
-     - (release run)
+     - 78
+     - 157.4
+     - 190.7
    * - whole block, ``core_clk``
      - slow
-     - (release run)
-     - (release run)
-     - (release run)
+     - 31,465
+     - 437.7
+     - 581.0
    * - whole block, ``core_clk``
      - fast
-     - (release run)
-     - (release run)
-     - (release run)
+     - 31,465
+     - 278.7
+     - 370.3
 
 Skew between the block's mean arrival and the chip's registers at a port is
 not inside the block's budgets. For setup it comes out of the neighbour's
@@ -399,7 +400,8 @@ synchronizers, and the constraints only bound the wire from each pin to its
 first stage to one core period. The scan outputs carry nothing outside shift
 and are cut by a false path there.
 
-All paths, the port paths included, meet their budgets:
+Sign-off of the top meets every budget, the port paths included. Flat timing
+of both levels misses hold in shift at the fast corner:
 
 .. list-table::
    :header-rows: 1
@@ -410,17 +412,24 @@ All paths, the port paths included, meet their budgets:
      - hold
      - corners
    * - sign-off of the top in the release run, timed with the slices' views, every mode
-     - (release run)
-     - (release run)
+     - +8.3 ps
+     - +7.8 ps
      - SS, TT, FF
    * - ``make flat-timing`` in the release run, both levels flat, every mode
-     - (release run)
-     - (release run)
+     - +22.0 ps
+     - -3.1 ps (shift, fast)
      - slow, fast
 
-The worst flat setup path is (release run). The flat run takes the mean arrival over the
-slices' registers too ((release run) slow, (release run) fast), which moves the port paths by
-(release run) and (release run) against the top alone.
+The worst flat setup path is a port path of the top, from
+``u_port_output0.head_data_q[36]`` to ``lk0_rsp_data[36]``, in func and bist
+at the slow corner. The flat run takes the mean arrival over the slices'
+registers too (500.5 ps slow, 320.1 ps fast for ``core_clk``), which moves the
+port paths by 21.3 and 11.9 ps against the top alone. The hold miss is on the
+input path from ``lk2_req_data[17]`` to ``u_port_input2.g_entry[0].data_q[5]``,
+with 22.5 ps of negative slack in total. In shift at the fast corner the flat
+mean arrival of ``test_clk`` is 11.3 ps earlier than the top's own (355.6
+against 366.9 ps). Sign-off of the top, which counts from the top's own mean,
+holds 7.8 ps there. The miss is open (see Open items).
 
 Neighbours in normal operation
 ------------------------------
@@ -597,26 +606,26 @@ cycles, then hold ``rst_n`` and ``reg_rst_n`` high and shift on ``test_clk``.
      - output
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``, top
-     - (release run)
+     - 2,027
      - 1
-     - (release run)
+     - complement of the input
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``, top
-     - (release run)
+     - 2,028
      - 1
-     - (release run)
+     - the input
    * - 2 to 17
      - ``scan_in[2k+2]``, ``scan_in[2k+3]`` and the same ``scan_out`` bits, slice k
-     - (release run)
+     - 1,718
      - 16
-     - (release run)
+     - the input
 
 The top's two chains are ordered by clock branch after the clock tree, so
 that a shift step seldom joins flops of two branches. Each scan flop passes
 its inverted output along the chain, so a chain of odd length delivers the
-complement of the bits shifted in. The (release run) flops are every flop of the block.
-The shift simulation on the top's final netlist with the slices' final
-netlists ran (release run) ``test_clk`` cycles, and (release run) chains delivered their
+complement of the bits shifted in. The 31,543 flops are every flop of the
+block. The shift simulation on the top's final netlist with the slices' final
+netlists ran 14,196 ``test_clk`` cycles, and all 18 chains delivered their
 patterns after exactly their length.
 
 Memory BIST
@@ -635,10 +644,11 @@ time. It is driven entirely through the register port:
    per slice.
 
 BIST_STATUS is cleared by a new start and by a core reset. ``make bist-netlist``
-on the final netlists of the release run ran (release run) core cycles from the
-start write until BIST_CTRL read 0, with (release run) (BIST_STATUS (release run)). With read bit
-17 of bank 2 of slice 5 stuck at 0, (release run) ((release run)). At most (release run) macros of a slice
-and (release run) slices ran at once.
+on the final netlists of the release run ran 11,725 core cycles from the
+start write until BIST_CTRL read 0, with all eight slices done and none
+failing (BIST_STATUS 0x000000ff). With read bit 17 of bank 2 of slice 5 stuck
+at 0, slice 5 alone failed (0x000020ff). At most two macros of a slice and
+four slices ran at once.
 
 Supply
 ------
@@ -699,7 +709,8 @@ x = 42.767 + 50i um (i = 0 to 13) and y = 49.58 + 50j um (j = 0 to 4), and a
 site carries VDD where i + j is even and VSS where it is odd. Each bump has a
 16 um pad, which covers two M9 straps of its net (and at a few sites the edge
 of a third). The drop analysis feeds each covered strap at points 2 um apart
-along the whole overlap, (release run) points on VDD and (release run) on VSS (release run). With
+along the whole overlap, 711 points on VDD and 702 on VSS (sign-off of the
+top in the release run). With
 one point a strap, cells next to a bump lost 6.2 mV, because the current
 crowded into the M9 straps, then 1.6 um wide (signoff-003). With M9 straps
 12.5 um apart, a VSS pad covered only one strap of its net (signoff-004).
@@ -727,40 +738,44 @@ these figures.
      - slices (mW)
      - clock network (mW)
    * - four ports sustained
-     - (release run)
+     - 52.35
      - 100%
      -
-     - (release run)
-     - (release run)
-     - (release run)
+     - 17.00
+     - 35.35
+     - 10.65
    * - one port
-     - (release run)
-     - (release run)
+     - 21.32
+     - 40.7%
      - 40%
-     - (release run)
-     - (release run)
-     - (release run)
+     - 6.49
+     - 14.83
+     - 7.02
    * - idle
-     - (release run)
-     - (release run)
+     - 2.41
+     - 4.6%
      - 15%
-     - (release run)
-     - (release run)
-     - (release run)
+     - 2.02
+     - 0.39
+     - 1.62
 
-The clock network (gates and tree buffers) is part of the top's and the
-slices' figures. The SRAMs draw (release run) in the sustained workload by the plan's
-4 mW a bank and 5 mW a spill array, scaled by each macro's enable rate (``make
-ir-report``, release run). This is an estimate, since the macro views are
-typical-only abstracts. No SRAM is enabled without an access in the idle or the
+One-port power misses its limit at 40.7% of full load, so ``make
+power-workloads`` fails in the release run (see Open items). The clock network
+(gates and tree buffers) is part of the top's and the slices' figures.
+
+``make ir-report`` estimates what the SRAMs draw in the sustained workload
+from the plan's 4 mW a bank and 5 mW a spill array, scaled by each macro's
+enable rate. In the release run it stopped with an error before its report, so
+that estimate was not made. No SRAM is enabled without an access in the idle or the
 sustained run, and in idle none is enabled after the array clear (``make
 sram-enables``).
 
-Sign-off's own power run of the sustained workload gives (release run) for the
-block at the typical corner. It counts each slice at the (release run) of the slice's
-run, of which (release run) are SRAMs at their Liberty figures, and the top's own cells
-at (release run) (release run). The drop below rests on this larger figure. At 0.70 V
-it is (release run), or about (release run) for each bump of a net.
+Sign-off's own power run of the sustained workload gives 170.8 mW for the
+block at the typical corner. It counts each slice at the 19.75 mW of the
+slice's run, of which 15.51 mW are SRAMs at their Liberty figures, and the
+top's own cells at 12.8 mW (sign-off of both levels in the release run). The
+drop below rests on this larger figure. At 0.70 V it is 244 mA, or about 7 mA
+for each bump of a net.
 
 .. list-table:: Static drop at full load
    :header-rows: 1
@@ -772,38 +787,55 @@ it is (release run), or about (release run) for each bump of a net.
      - limit
      - run
    * - ``tlb_slice``, fed at its M6 pins
-     - (release run)
-     - (release run)
+     - 0.36% (2.53 mV)
+     - 0.51% (3.54 mV)
      - 0.8%
      - sign-off of the slice
    * - ``kindersley_tlb``, fed at the bumps
-     - (release run)
-     - (release run)
+     - 1.22% (8.57 mV)
+     - 1.33% (9.28 mV)
      - 1.6%
      - sign-off of the top
-   * - both levels at 1.25 times full load
-     - (release run)
-     - (release run)
-     - 3%
-     - ``make ir-report``
 
-The worst drop of the top lies at (release run). The
-specification's 3% per rail runs from the bump to the cells with ideal
-supplies at the feed points, so the package, the bumps and the chip's own grid
+Both levels meet their own limits in the release run. The sum of both levels
+at 1.25 times full load, which the specification's 3% per rail holds, is added
+up by ``make ir-report``, and that step stopped with an error before its
+report, so the release run gives no figure for it. The worst drop of the top
+lies at ``u_slice5`` (275.589, 235.17 um) on both rails, the point at which the
+top's analysis sees that slice. The specification's 3% per rail runs from the
+bump to the cells with ideal supplies at the feed points, so the package, the bumps and the chip's own grid
 must hold their drop outside it.
 
 Open items
 ----------
 
-Sign-off state of the release run: (release run). One-port power stood at 40.5% of
-full load against at most 40% on the top of top-030 with the flow's
-extraction, and stays in the project's pending list until a run meets it.
-Three changes to the slice's clock tree did not bring it below 40%, since each
-slice's tree ahead of its clock gates runs whenever the slice's root gate is
-open. Other open items:
+The block is not signed off. In the release run both sign-off runs gave
+SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29),
+but four of the project's own checks failed:
+
+- One-port power is 40.7% of full load against at most 40% (``make
+  power-workloads``). It stood at 40.5% on the top of top-030 with the flow's
+  extraction, and stays in the project's pending list until a run meets it.
+  Three changes to the slice's clock tree did not bring it below 40%, since
+  each slice's tree ahead of its clock gates runs whenever the slice's root
+  gate is open.
+- Flat timing misses hold by 3.1 ps in shift at the fast corner (``make
+  flat-timing``, see Port budgets and loads).
+- The top's slow timing view reads 8.96 ps late against flat timing on setup
+  at the shift inputs, where 2 ps is allowed (``make check-views``, see
+  Hand-off views).
+- ``make ir-report`` stopped with a Python error (``read_levels()`` called
+  with one argument too many), so the release run gives no sum of both levels'
+  drops at 1.25 times full load and no estimate of the SRAMs' power.
+
+Other open items:
 
 - The top's mutants 4 and 11 survive, and are argued to be undetectable at the
   pins.
+- The slice's mutants 10 and 18 survive as well (28 of 30 caught, against at
+  least 85%). Mutant 10 holds ``high_equal`` of the invalidate walker's first
+  way check at 1, and mutant 18 holds bit 3 of a spill-row term of the request
+  queue at 1.
 - Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
   20,000 random cycles, not on a proof.
 
@@ -816,9 +848,9 @@ run:
 - The SRAMs are the kit's abstract macros with typical-only views and no
   layout. Their timing (derated by 10%) and power are estimates, and the GDS
   holds them as empty cells, so DRC and LVS do not reach inside them.
-- DRC ran the kit's deck on (release run) of the top's (release run) windows and (release run) of the
-  slice's (release run). Markers in the rules that stock blocks break too ((release run) at the
-  top) are not judged.
+- DRC ran the kit's deck on 444 of the top's 2,220 windows and 44 of the
+  slice's 216. Markers in the rules that stock blocks break too (272,055 at the
+  top and 28,115 in the slice) are not judged.
 - The kit has no LVS deck. Metal and vias were traced to the cells' pins, no
   device was extracted, and the slices were traced to their pins at the top.
 - The kit has no antenna rules, so no antenna check was made.
@@ -925,8 +957,15 @@ once by hand, on the views of top-017, and is not part of ``make handoff``
 ``make handoff`` ends with ``make check-views``. It times the top's slow view
 alone and the flat block with both levels' netlists and parasitics, each with
 the hand-off constraints, and compares the worst setup and hold slack at every
-port group of each mode. The view read within (release run) of flat timing
-everywhere in the release run, and the check allows 2 ps. It also holds the abstract to the pin order above.
+port group of each mode, and allows 2 ps. It also holds the abstract to the
+pin order above. In the release run the check failed. The view read 8.96 ps
+late on setup at the shift inputs (5015.10 ps against 5006.14 ps of flat
+timing), on the path from ``scan_in[9]`` to a scan flop inside ``u_slice3``.
+Every other port group of func, bist and shift agreed within 1.27 ps, and the
+abstract held the pin order. The slice's views carry no derate, so the top's
+view leaves out the 5% derates on the part of that path inside the slice (run
+record The release runs, review row H5). On that path the view overstates the
+setup slack by 8.96 ps, out of some 5 ns left in shift.
 ``make check-views-bad`` shows that the check rejects the typical view handed
 over as the slow one, and a slow view whose clock-to-output delays are 3 ps
 late.
