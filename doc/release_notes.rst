@@ -8,9 +8,9 @@ lookup ports from the L2 crossbar enter on the south edge, eight hardened
 to the page walker over one miss port. Release 1.0 is the block as it is handed
 to chip integration.
 
-This is a draft. The commit of the release's sign-off run and the figures it
-gives are left open in the table of section Figures, to be filled from that
-run.
+This is a draft, because the block is not signed off (see Open items). The
+figures in section Figures come from the release's sign-off run, ``make
+signoff`` from a clean checkout at c49b2da.
 
 Contents
 --------
@@ -110,7 +110,7 @@ same build folder leaves the layouts alone.
 This builds the same views, then runs a whole sign-off of the slice and then
 of the top, and then the project's own checks. With ``--record`` it writes each
 level's figures to the table of recorded sign-off figures in ``runs/``. The
-release run took (release run) on 15 cores. Only SIGNOFF PASS at both levels,
+release run took 92 minutes on 15 cores. Only SIGNOFF PASS at both levels,
 with every project check passing, signs the block off.
 
 Figures
@@ -128,75 +128,84 @@ project's checks on the same build.
      - release
    * - commit of the sign-off run
      -
-     - (release run)
+     - c49b2da
    * - sign-off verdict, ``tlb_slice``
      - SIGNOFF PASS
-     - (release run)
+     - SIGNOFF PASS, 28 checks passed
    * - sign-off verdict, ``kindersley_tlb``
      - SIGNOFF PASS
-     - (release run)
+     - SIGNOFF PASS, 29 checks passed
    * - lookups per 1,000 cycles, four ports sustained
      - at least 4,000
-     - (release run)
+     - 4,000
    * - hit latency, request pin to response pin
      - at most 11 cycles
-     - (release run)
+     - 9 cycles
    * - setup and hold slack, slice, every mode and corner
      - at least 0
-     - (release run)
+     - setup +27.4 ps, hold +8.1 ps
    * - setup and hold slack, top, every mode and corner
      - at least 0
-     - (release run)
+     - setup +8.3 ps, hold +7.8 ps
    * - flat setup and hold slack across the hierarchy
      - at least 0
-     - (release run)
+     - setup +22.0 ps, hold -3.1 ps in shift at the fast corner (missed)
    * - idle standard-cell power, share of full load
      - at most 15%
-     - (release run)
+     - 4.6%
    * - one port at full rate, share of full load
      - at most 40%
-     - (release run)
+     - 40.7% (missed)
    * - static drop of the slice, VDD and VSS
      - at most 0.8%
-     - (release run)
+     - 0.36% and 0.51%
    * - static drop of the top, VDD and VSS
      - at most 1.6%
-     - (release run)
+     - 1.22% and 1.33%
    * - both levels at 1.25 times full load, VDD and VSS
      - at most 3% a rail
-     - (release run)
+     - no figure, ``make ir-report`` stopped with an error
    * - flops behind clock gates, slice, top and block
      - at least 95%
-     - (release run)
+     - slice 100.0% (97.8% behind its own gates), top 95.9%, block 99.5%
    * - SRAM enabled without an access, idle and sustained
      - none
-     - (release run)
+     - none (0 in both runs)
    * - SLVT share of cells
      - at most 25%
-     - (release run)
+     - slice 1.7%, top 10.1%, block 2.8%
    * - scan chains that shift on the final netlist
      - 18 of 18
-     - (release run)
+     - 18 of 18
    * - memory BIST on the final netlist
      - every slice done, none failing
-     - (release run)
+     - every slice done, none failing (0x000000ff)
    * - no control output unknown after reset
      - none
-     - (release run)
+     - none (``PASS xcheck``)
    * - mutants and coverage
      - sign-off's bars
-     - (release run)
+     - mutants 28 of 30 caught at each level (93.3%), lines 99.7% and 99.6%, branches 99.4% and 99.1% (slice and top)
 
 Open items
 ----------
 
-Sign-off state of the release run: (release run). These items are open:
+Both sign-off runs of the release run gave SIGNOFF PASS, but the block is not
+signed off, because four of the project's own checks failed in the same run.
+These items are open:
 
-- One-port power read 40.5% of full load on the top of top-030 with the flow's
-  extraction, against at most 40%, a miss of the project's own power check that
-  stands in the pending list. The release run's figure is (release run).
+- One-port power is 40.7% of full load in the release run, against at most
+  40%, a miss of the project's own power check that stands in the pending
+  list. It read 40.5% on the top of top-030 with the flow's extraction.
+- Flat timing of both levels misses hold by 3.1 ps in shift at the fast
+  corner, on the input path from ``lk2_req_data[17]`` into ``u_port_input2``.
+- The top's slow timing view reads 8.96 ps late against flat timing on setup
+  at the shift inputs, where the view check allows 2 ps, because the slice's
+  views carry no derate.
+- ``make ir-report`` stopped with a Python error before its report, so the sum
+  of both levels' drops at 1.25 times full load was not computed.
 - The top's mutants 4 and 11 survive, and are argued to be undetectable at the
-  pins.
+  pins. The slice's mutants 10 and 18 survive as well.
 - Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
   random cycles, not on a proof.
 
