@@ -164,7 +164,7 @@ project's checks on the same build.
      - 1.22% and 1.33%
    * - both levels at 1.25 times full load, VDD and VSS
      - at most 3% a rail
-     - no figure, ``make ir-report`` stopped with an error
+     - 1.98% VDD and 2.29% VSS, from the mended ``make ir-report`` run again on the release run's build (it stopped with an error in the run)
    * - flops behind clock gates, slice, top and block
      - at least 95%
      - slice 100.0% (97.8% behind its own gates), top 95.9%, block 99.5%
@@ -202,8 +202,7 @@ These items are open:
 - The top's slow timing view reads 8.96 ps late against flat timing on setup
   at the shift inputs, where the view check allows 2 ps, because the slice's
   views carry no derate.
-- ``make ir-report`` stopped with a Python error before its report, so the sum
-  of both levels' drops at 1.25 times full load was not computed.
+- ``make ir-report`` stopped with a Python error in the release run. Mended at the next commit and run again on the release run's build, it gives 1.98% VDD and 2.29% VSS at 1.25 times full load against 3% (68.0 mW estimated for the SRAMs).
 - The top's mutants 4 and 11 survive, and are argued to be undetectable at the
   pins. The slice's mutants 10 and 18 survive as well.
 - Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on

@@ -34,7 +34,8 @@ the project's checks failed in the same run:
 - ``make power-workloads`` gave one-port power at 40.7% of full load, against
   at most 40%.
 - ``make ir-report`` stopped with a Python error (``read_levels()`` called with
-  one argument too many) before it wrote its report, so it gave no figure.
+  one argument too many). Mended and run again on the same build, it gives
+  1.98% VDD and 2.29% VSS at 1.25 times full load, against 3%.
 - ``make flat-timing`` missed hold by 3.1 ps (22.5 ps in total) in shift at
   the fast corner, on the path from ``lk2_req_data[17]`` into
   ``u_port_input2``.
@@ -126,7 +127,7 @@ power from their Liberty views. ``make ir-report`` also estimates the SRAMs
 from the specification's figure per macro when enabled every cycle, scaled by
 each macro's enable rate in the same workload, as a check on the first. In the
 release run ``make ir-report`` stopped with an error before its report, so
-that estimate was not made and the table holds sign-off's figures only.
+the table holds sign-off's figures only. Mended at the next commit and run again on the release run's build, it gives 1.98% VDD and 2.29% VSS at 1.25 times full load against 3% (68.0 mW estimated for the SRAMs).
 
 .. table:: Power of the sustained workload that each drop analysis draws (mW), sign-off power item, release run
 
@@ -157,10 +158,7 @@ power (specification, section Power grid and IR drop). Each level's own
 limit is its share of that limit at full load, so when both levels meet their
 own limits the sum stays within it.
 
-The release run has no figure for the sum. ``make ir-report`` stopped with a
-Python error (``read_levels()`` called with one argument too many) before it
-wrote its report, so the sum at 1.25 times full load was not computed. Both
-levels meet their own limits in the same run.
+``make ir-report`` stopped in the release run with a Python error (``read_levels()`` called with one argument too many, mended at the commit after it). The mended script, run on the release run's build and results, gives both levels added at 1.25 times full load as 1.98% (13.88 mV) on VDD and 2.29% (16.02 mV) on VSS against 3%, with 68.0 mW estimated for the 40 SRAMs. Both levels meet their own limits in the same run.
 
 The limit covers the path from the feed points to the cells. The package, the
 bumps and the chip's own grid must hold their drop outside it.
@@ -430,8 +428,7 @@ What these results leave out
 - Scan was simulated in shift only. No capture mode, test patterns or fault
   coverage exist.
 - The four-state reset check and the SRAM enable check run on the RTL only.
-- The release run gives no sum of both levels' drops at 1.25 times full load
-  and no estimate of the SRAMs from the specification's figures, because
-  ``make ir-report`` stopped with an error.
+- In the release run ``make ir-report`` stopped with an error; its figures
+  come from the mended script run again on the same build.
 - Memory BIST runs on behavioural models of the SRAMs, since the kit's macros
   have no netlist or layout.

@@ -69,3 +69,6 @@ top-029,2026-12-23,uncommitted,kindersley_tlb,groute,-66.3,,5.0,0,,,,,top-028 wi
 top-030,2026-12-23,611a2c1,kindersley_tlb,eco,15.1,0.0,8.0,0,0,,31308,77.4,hold repaired at the tree stage and the ECO only; flops 530.3 to 570.3 ps (40.1 ps); 2836 hold buffers; one port 40.5% with the flow's extraction; see top_004.rst
 top-031,2026-12-23,uncommitted,kindersley_tlb,eco,16.7,0.0,8.8,0,0,,29484,,smaller tree buffers kept and no hold repair on global routes: 71.9 ps spread; 3234 hold buffers; one port 40.4% with the flow's extraction; see top_004.rst
 signoff-009,2026-12-23,cf7aa3d,kindersley_tlb,handoff,15.1,0.0,8.0,0,0,,31309,77.4,make signoff from a clean checkout: route-008 and top-030 rebuilt unchanged; stopped at the view check (shift input setup 8.96 ps off flat timing) before sign-off; see signoff_003.rst
+signoff-010,2026-12-23,c49b2da,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,56.3,release run: make signoff from a clean checkout; SIGNOFF PASS; see signoff_003.rst
+signoff-011,2026-12-23,c49b2da,kindersley_tlb,signoff,8.3,0.0,7.8,0,0,4027.0,31309,77.4,release run: SIGNOFF PASS; drop 1.22% VDD and 1.33% VSS; project checks: one port 40.7%, flat hold -3.1 ps in shift at fast, view check 8.96 ps at shift inputs, ir-report stopped on a script error (1.98%/2.29% at 1.25x when mended); see signoff_003.rst
+signoff-012,2026-12-23,c49b2da,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,56.3,signoff run --release on the release run's build: SIGNOFF PASS; see signoff_003.rst

@@ -23,3 +23,53 @@ views with derates would change the top, which is built on them, so the miss sta
 ``make signoff`` now builds the views and runs their check after the sign-off runs, as one of its checks.
 
 The second, at c49b2da, is the release run below.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at c49b2da took 92 minutes on 15 cores. Both
+levels rebuilt as before (route-008 and top-030, the top's netlist again ``f0ef9487...``), and both whole
+sign-off runs passed (excerpts in runs/reports/signoff-slice-release.txt and signoff-top-release.txt, with
+the reason of every N/A check):
+
+::
+
+    SIGNOFF PASS tlb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kindersley_tlb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ===================  =====================
+figure                      tlb_slice            kindersley_tlb
+==========================  ===================  =====================
+setup, worst                +27.4 ps             +8.3 ps
+hold, worst                 +8.1 ps              +7.8 ps
+drop VDD / VSS              0.36% / 0.51%        1.22% / 1.33%
+placed cells                26,256               31,309
+mutants caught              28 of 30             28 of 30
+==========================  ===================  =====================
+
+The top's setup read +15.1 ps in the flow and +8.3 ps at sign-off. Four of the project's checks failed
+(runs/reports/checks/):
+
+::
+
+    one_port: 40.7% of full-load power, at most 40% allowed
+    flat hold in shift at the fast corner: -3.1 ps, total -22.5 ps
+    shift shift_inputs setup: the view reads 5015.10 ps, flat timing 5006.14 ps (+8.96 ps)
+    TypeError: read_levels() takes 2 positional arguments but 3 were given
+
+- One-port power stays open (runs/power_002.rst). Idle is 4.6%.
+- The flat hold miss is on ``lk2_req_data[17]`` into ``u_port_input2.g_entry[0].data_q[5]``. The top alone
+  holds +7.8 ps there, but the flat run counts the port budgets from a mean clock arrival 11.3 ps away from
+  the top's own, and the top's ECO repairs hold to 2 ps since the tree stage now repairs it first
+  (runs/top_004.rst). It came with the balanced tree and was not seen before the release run.
+- The view check's miss is that of signoff-009 (review row H5).
+- ``make ir-report`` called the power report's level reader in its old form. Mended at the next commit and
+  run on the same build and results, it gives both levels at 1.25 times full load as 1.98% VDD and 2.29% VSS
+  against 3%.
+
+Passed in the same run: scan shift 18 of 18 chains (14,196 cycles at 100 MHz) and 2 of 2 alone, gating
+97.8% (slice), 95.9% (top) and 99.5% (block), no SRAM enabled without an access, BIST on the netlist with the
+injected fault failing its slice alone, the four-state check, design figures (SLVT 1.7%, 10.1% and 2.8%) and
+the three protocol model configurations. The drop map is doc/images/kindersley_tlb_drop.png.
+
+``signoff run --release`` on the slice, in its own folder on the release run's build, gave SIGNOFF PASS.
