@@ -304,3 +304,13 @@ Found in closure
      - minor
      - Open. Writing the slice's views with the derates changes the top, which is built on them; the shift inputs have over 5 ns of slack.
      - ``make check-views``
+   * - H6
+     - Flat timing missed hold by 3.1 ps in shift at the fast corner on ``lk2_req_data[17]`` into ``u_port_input2`` in the release run, where the top alone holds +7.8 ps: the flat run counts the port budgets from a mean clock arrival 11.3 ps away from the top's own, and the top's ECO repairs hold to 2 ps since hold moved off the global route's repair (runs/signoff_003.rst).
+     - minor
+     - Open. Hold at the top's input registers is to be repaired against the flat reference, or to a margin that covers the 11 ps.
+     - ``make flat-timing``; signoff/pending
+   * - H7
+     - The top's tree, sized down after it was built, spread the top's flops over 68 ps after the route, and hold repair on the global route's estimate, which reads the clock 58 ps late and 32 ps wide, added over 3,000 hold buffers (runs/top_004.rst).
+     - moderate
+     - The tree keeps the sizes it was balanced with, and hold is repaired at the tree stage and the ECO only: 40.1 ps of spread and 2,836 hold buffers (from 5,355).
+     - ``make top-cell-classes``
