@@ -210,3 +210,11 @@ These items are open:
 
 What sign-off and the project's checks leave unchecked is listed in the
 integration notes, section Open items.
+
+Release runs
+------------
+
+``signoff run --release`` on each level, in folders of their own on the release run's build at c49b2da, gave
+SIGNOFF PASS: ``tlb_slice`` with 29 checks and ``kindersley_tlb`` with 30. The tag ``v1.0`` marks the commit
+that carries these notes. The commits after c49b2da change documents, run records, the report excerpt script and
+the drop report script mended after the run (``make ir-report``); none changes the RTL, the constraints or the flow.

@@ -72,3 +72,4 @@ signoff-009,2026-12-23,cf7aa3d,kindersley_tlb,handoff,15.1,0.0,8.0,0,0,,31309,77
 signoff-010,2026-12-23,c49b2da,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,56.3,release run: make signoff from a clean checkout; SIGNOFF PASS; see signoff_003.rst
 signoff-011,2026-12-23,c49b2da,kindersley_tlb,signoff,8.3,0.0,7.8,0,0,4027.0,31309,77.4,release run: SIGNOFF PASS; drop 1.22% VDD and 1.33% VSS; project checks: one port 40.7%, flat hold -3.1 ps in shift at fast, view check 8.96 ps at shift inputs, ir-report stopped on a script error (1.98%/2.29% at 1.25x when mended); see signoff_003.rst
 signoff-012,2026-12-23,c49b2da,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,56.3,signoff run --release on the release run's build: SIGNOFF PASS; see signoff_003.rst
+signoff-013,2026-12-23,c49b2da,kindersley_tlb,signoff,8.3,0.0,7.8,0,0,4027.0,31309,77.4,signoff run --release on the release run's build: SIGNOFF PASS (30 checks); see signoff_003.rst

@@ -72,4 +72,4 @@ Passed in the same run: scan shift 18 of 18 chains (14,196 cycles at 100 MHz) an
 injected fault failing its slice alone, the four-state check, design figures (SLVT 1.7%, 10.1% and 2.8%) and
 the three protocol model configurations. The drop map is doc/images/kindersley_tlb_drop.png.
 
-``signoff run --release`` on the slice, in its own folder on the release run's build, gave SIGNOFF PASS.
+``signoff run --release`` on each level, in folders of their own on the release run's build, gave SIGNOFF PASS: the slice with 29 checks, the top with 30.

@@ -12,7 +12,7 @@ hardened `tlb_slice` partitions in two rows of four, each with four 256x128 bank
 The block is **not signed off**. The release run, `make signoff` from a clean checkout at c49b2da
 (runs/signoff_003.rst), built both levels from the committed RTL to GDS, ran a whole `signoff` run of each in
 func, shift and bist at the slow, typical and fast corners, then built the hand-off views and ran the project's
-checks. {VERDICTS} The open items stand in `signoff/pending` with their figures and below. Excerpts of the reports
+checks. Both sign-off runs gave **SIGNOFF PASS** (`tlb_slice` 28 checks, `kindersley_tlb` 29), and `signoff run --release` gave SIGNOFF PASS on both levels. Four of the project's own checks failed in the same run: one-port power at 40.7% of full load, flat hold at -3.1 ps in shift at the fast corner, the top's timing view 8.96 ps off flat timing at the shift inputs, and `make ir-report`, which stopped on a script error and passes once mended (runs/signoff_003.rst). The open items stand in `signoff/pending` with their figures and below. Excerpts of the reports
 are in runs/reports/, the recorded figures in runs/signoff.csv, and the results handed to chip integration in
 doc/results.rst.
 
@@ -23,7 +23,29 @@ every build; tools/README.rst says how.
 
 Every figure is from the release run at c49b2da unless the row says otherwise.
 
-{TABLE}
+| target | limit | measured | source |
+|---|---|---|---|
+| lookups per 1,000 cycles, four ports sustained | at least 4,000 | 4,000 | sign-off goals |
+| the same at `QUEUE_DEPTH` 8, 16 and 24 | at least 4,000 | 4,000 at each depth | `make depth-sweep` on the RTL after c1dbe0f |
+| hit latency, request pin to response pin | at most 11 cycles | 9 (one spare cycle used, runs/rtl_001_spare_cycles.rst) | sign-off goals |
+| slack, slice, worst of every mode and corner | at least 0 | setup +27.4 ps, hold +8.1 ps | sign-off of the slice |
+| slack, top, worst of every mode and corner | at least 0 | setup +8.3 ps, hold +7.8 ps | sign-off of the top |
+| flat timing across the hierarchy | at least 0 | setup +22.0 ps; **hold -3.1 ps** in shift at the fast corner, open | `make flat-timing` |
+| idle standard-cell power | at most 15% of full load | 4.6% (2.41 of 52.35 mW) | `make power-workloads`, sign-off's extraction |
+| one port at full rate | at most 40% of full load | **40.7%** (21.32 mW), open | the same |
+| static IR drop, slice | at most 0.8% | 0.36% VDD, 0.51% VSS | sign-off ir |
+| static IR drop, top | at most 1.6% | 1.22% VDD, 1.33% VSS at 170.8 mW | sign-off ir |
+| the same, both levels at 1.25 times full load | at most 3% a rail | 1.98% VDD, 2.29% VSS | `make ir-report`, mended after the run and run on its build |
+| flops behind clock gates | at least 95% | slice 97.8%, top 95.9%, block 99.5% | `make gating-report` |
+| SRAM enabled without an access | none | none in idle and sustained | `make sram-enables` |
+| SLVT share | at most 25% of cells | slice 1.7%, top 10.1%, block 2.8% | `make design-figures` |
+| outline | slice 20,300 to 20,720 um2; top 215,600 to 224,500 um2 at 2.4 to 2.6:1 | slice 20,512 um2 (56.3% routed); top 220,042 um2 at 2.46:1 | sign-off goals |
+| scan, 18 chains | every chain shifts | 18 of 18 on the top netlist, 2 of 2 on the slice's, 100 MHz | `make scan-shift-levels` |
+| memory BIST on the netlist | done, no fail, south row first | 8 of 8 done, none failing, 11,725 cycles; an injected fault fails its slice alone | `make bist-netlist` |
+| no control output unknown after reset | none | none | `make xcheck` |
+| mutants caught | sign-off's bars | 28 of 30 at each level, every control mutant | sign-off mutants |
+| coverage | sign-off's bars | lines 99.7% and 99.6%, branches 99.4% and 99.1% (slice, top) | sign-off coverage |
+| hand-off views | the top's slow view agrees with flat timing within 2 ps | every port group but **shift inputs, 8.96 ps**, open | `make check-views` |
 
 SRAM power and timing rest on the kit's typical-only abstract views and are estimates.
 
@@ -35,7 +57,12 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
   synthesized from the RTL, placed, routed and streamed to GDS, the hand-off views of both levels (`make
   handoff`, doc/integration.rst), the results and integration notes (doc/results.rst, doc/integration.rst),
   release notes (doc/release_notes.rst), coverage in CI.
-{OPEN}
+- Open, each in `signoff/pending` or below with its figure and cause: one-port power at 40.7% of full load
+  (runs/power_002.rst); flat hold -3.1 ps in shift at the fast corner and the view check's 8.96 ps at the shift
+  inputs (runs/signoff_003.rst, review rows H4 and H5). The top's hold buffers are 2,836 against an aim of half of
+  5,327 (runs/top_004.rst). The top's mutants 4 and 11 and the slice's mutants 10 and 18 survive; no test or
+  proof for them has landed. Sign-off's rtl check of the slice rests 4 of 11,249 compare points on random
+  cycles, not a proof.
 
 ## Building
 
@@ -56,4 +83,4 @@ rumur.
 | `make signoff` | every level from a clean checkout to GDS, a whole sign-off run of each, then the hand-off views and the project's own checks; `SIGNOFF_FLAGS=--record` records the figures |
 
 `build/` is a working folder; every result in it is rebuilt by `make` from the committed files. A `make signoff`
-from a clean checkout took {MINUTES} minutes on 15 cores (runs/signoff_003.rst).
+from a clean checkout took 92 minutes on 15 cores (runs/signoff_003.rst).
