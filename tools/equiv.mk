@@ -55,3 +55,62 @@ equiv-run:
 	    "log_file: 'eqcheck.log'" > $(EQUIV_DIR)/$(EQUIV_NAME)/job.yaml
 	cd $(EQUIV_DIR)/$(EQUIV_NAME) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -E "Verdict|Found difference" run.log; exit $$status
+
+# MUTANT PROOFS
+# A survivor of sign-off's mutant check that no pin can show is proved equal to the RTL here. The RTL
+# and a copy with the mutant's patch applied are synthesized alike inside a wrapper that keeps the
+# core reset rule, and the checker compares the two netlists from a reset. MUTANT_EDGES=1 lifts the
+# rule, under which the port output mutant must come back as a difference.
+MUTANT_DIR = $(EQUIV_DIR)/mutants
+MUTANT_NAMES := output_reset broadcast_reset
+MUTANT_EDGES ?= 2
+MUTANT_THREADS ?= 6
+MUTANT_WALL ?= 1500
+
+.PHONY: equiv-mutants $(addprefix equiv-mutant-,$(MUTANT_NAMES))
+equiv-mutants:
+	status=0; \
+	for name in $(MUTANT_NAMES); do $(MAKE) --no-print-directory equiv-mutant-$$name || status=1; done; \
+	exit $$status
+
+# The port output mutant is proved on the units that it lies between. The whole top gave no answer
+# within 2,700 s: the checker finds no relation through the kit cell of the core clock select.
+equiv-mutant-output_reset: MUTANT_TOP = output_path_rule
+equiv-mutant-output_reset: MUTANT_FILES = rtl/common/tlb_pkg.sv rtl/common/clock_gate.sv rtl/common/sync_cell.sv \
+    rtl/common/reset_sync.sv rtl/top/reset_control.sv rtl/top/skid_buffer.sv rtl/top/response_crossbar.sv \
+    rtl/top/port_output.sv tests/cases/output_path_rule.sv
+equiv-mutant-output_reset: MUTANT_BOX =
+equiv-mutant-output_reset: MUTANT_CONSTANTS = {test_mode: 0}
+
+# The broadcast mutant reaches into the slices, which are synthesized with the top.
+equiv-mutant-broadcast_reset: MUTANT_TOP = kindersley_reset_rule
+equiv-mutant-broadcast_reset: MUTANT_FILES = $(call design_files,design.json) tests/cases/reset_rule.sv
+equiv-mutant-broadcast_reset: MUTANT_BOX =
+equiv-mutant-broadcast_reset: MUTANT_CONSTANTS = {test_mode: 0, scan_en: 0, test_clk: 0}
+
+$(addprefix equiv-mutant-,$(MUTANT_NAMES)): equiv-mutant-%: tests/cases/mutant_%.patch tools/mutant_equiv.yaml
+	rm -rf $(MUTANT_DIR)/$*
+	mkdir -p $(MUTANT_DIR)/$*/source/tests $(MUTANT_DIR)/$*/golden $(MUTANT_DIR)/$*/candidate $(MUTANT_DIR)/$*/boxes
+	cp -r rtl $(MUTANT_DIR)/$*/source/
+	cp -r tests/cases $(MUTANT_DIR)/$*/source/tests/
+	patch -d $(MUTANT_DIR)/$*/source -p1 --quiet < tests/cases/mutant_$*.patch
+	gatesyn ref --top $(MUTANT_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(MUTANT_BOX) -G MIN_LOW_EDGES=$(MUTANT_EDGES) \
+	    -o $(MUTANT_DIR)/$*/golden/reference.v $(MUTANT_FILES) > $(MUTANT_DIR)/$*/reference.log 2>&1
+	cp $(MUTANT_DIR)/$*/golden/reference.v.boxes $(MUTANT_DIR)/$*/boxes/boxes.v
+	rm $(MUTANT_DIR)/$*/golden/reference.v*
+	for side in golden candidate; do \
+	    if [ $$side = golden ]; then files="$(MUTANT_FILES)"; else files="$(addprefix $(MUTANT_DIR)/$*/source/,$(MUTANT_FILES))"; fi; \
+	    gatesyn --top $(MUTANT_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(MUTANT_BOX) -G MIN_LOW_EDGES=$(MUTANT_EDGES) \
+	        --registers keep --same-polarity --threads $(MUTANT_THREADS) -o $(MUTANT_DIR)/$*/$$side/netlist.v \
+	        $$files > $(MUTANT_DIR)/$*/$$side.log 2>&1 || { tail -5 $(MUTANT_DIR)/$*/$$side.log; exit 1; }; \
+	done
+	cp tools/mutant_equiv.yaml $(MUTANT_DIR)/$*/job.yaml
+	printf '%s\n' \
+	    "verilog_design1_top: '$(MUTANT_TOP)'" \
+	    "verilog_design2_top: '$(MUTANT_TOP)'" \
+	    "constants: $(MUTANT_CONSTANTS)" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+	    "threads: $(MUTANT_THREADS)" \
+	    "budget_wall_s: $(MUTANT_WALL)" >> $(MUTANT_DIR)/$*/job.yaml
+	cd $(MUTANT_DIR)/$* && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -E "Verdict" run.log; echo "equiv-mutant-$* (MUTANT_EDGES=$(MUTANT_EDGES)): exit $$status"; exit $$status
