@@ -597,6 +597,10 @@ Both resets are synchronized inside the block, on assertion and on release.
 Each clock must run while its reset is low. ``rst_n`` must stay low for at
 least 16 core cycles, and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles.
 At power-on both are asserted together and may be released in either order.
+A core reset shorter than 16 cycles is outside the protocol. The block needs
+at least 4 to keep its readies low until the slices have cleared their
+arrays, and the rest is margin (KINDERSLEY-TLB specification, section
+Minimum lengths).
 
 Core reset
 ~~~~~~~~~~
@@ -888,6 +892,12 @@ output is registered.
      - out
      - 1
      - level until the next start or reset
+
+A slice's ``inv_valid`` is high only in the cycle before edge A + 2 of an
+invalidate accepted at the pins on edge A, and in no other cycle, also not
+while a core reset runs. A core reset reaches the slice's logic three edges
+after the top's, so an invalidate raised by the reset would be taken and
+started before the slice is reset.
 
 The slice's own outputs follow the pin rules above. ``rsp_valid`` and
 ``miss_valid`` hold with stable data until taken, and the pulse outputs are
