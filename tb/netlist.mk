@@ -208,6 +208,67 @@ sram-enables-bad: $(TB_DEPENDS) $(SRAM_BENCH)
 sram-enables-bad-run:
 	$(call sram_check,$(SRAM_BAD_OUT)/obj,$(CHECKS_OUT)/sram_enables_bad.txt,)
 
+# INVALIDATE BROADCAST
+# The testbench's resets and invalidate runs on the RTL, with a monitor of the slices' invalidate valid bound
+# into the top. Each run must pass and show broadcasts and no error, and the core resets seen after the first
+# must be more than none.
+.PHONY: broadcast-check broadcast-check-bad
+BROADCAST_OUT := $(CHECKS_OUT)/broadcast
+BROADCAST_RUNS := resets invalidate
+BROADCAST_BENCH := tb/netlist/broadcast_monitor.sv
+
+# broadcast_build(source folder, object folder)
+define broadcast_build
+	@mkdir -p $(2)
+	cd $(1) && $(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(abspath $(2)) -Itb --top-module kindersley_tb \
+	  $(TB_RTL) $(TB_SOURCES) $(BROADCAST_BENCH) > $(abspath $(2))/build.log 2>&1 \
+	  || { grep -E '%Error' $(abspath $(2))/build.log | head -20; echo "broadcast monitor build failed ($(2)/build.log)"; exit 1; }
+endef
+
+# broadcast_check(object folder); the summary reads acceptances, broadcasts, resets and errors in fields 3, 5, 7, 9
+define broadcast_check
+	@status=0; resets=0; \
+	for run in $(BROADCAST_RUNS); do \
+	  timeout 600 $(1)/Vkindersley_tb +test=$$run +period_ns=$(TB_PERIOD_NS) > $(1)/$$run.log 2>&1; \
+	  summary=$$(grep '^BROADCAST acceptances' $(1)/$$run.log); \
+	  last=$$(grep -v -e '^- ' -e '^BROADCAST' $(1)/$$run.log | tail -n 1); \
+	  if [ -z "$$summary" ]; then \
+	    grep -E '^BROADCAST ERROR|%Error' $(1)/$$run.log | head -5; \
+	    echo "FAIL $$run: the monitor gave no summary ($(1)/$$run.log)"; status=1; continue; fi; \
+	  set -- $$summary; resets=$$((resets + $$7)); \
+	  if [ "$$last" != "BENCH PASS" ]; then echo "FAIL $$run: $$last ($(1)/$$run.log)"; status=1; \
+	  elif [ "$$9" != 0 ]; then grep '^BROADCAST ERROR' $(1)/$$run.log; echo "FAIL $$run: $$summary"; status=1; \
+	  elif [ "$$5" = 0 ]; then echo "FAIL $$run: no broadcast was checked"; status=1; \
+	  else echo "PASS $$run: $$summary"; fi; \
+	done; \
+	if [ $$resets = 0 ]; then echo "FAIL no core reset was checked"; status=1; fi; \
+	exit $$status
+endef
+
+$(BROADCAST_OUT)/obj/Vkindersley_tb: $(TB_DEPENDS) $(BROADCAST_BENCH)
+	$(call broadcast_build,.,$(@D))
+
+broadcast-check: $(BROADCAST_OUT)/obj/Vkindersley_tb
+	$(call broadcast_check,$(BROADCAST_OUT)/obj)
+
+# The top's mutant 11, which raises the slices' invalidate valid through the core reset, must fail.
+BROADCAST_BAD_OUT := $(CHECKS_OUT)/broadcast_bad
+broadcast-check-bad: $(TB_DEPENDS) $(BROADCAST_BENCH) tests/cases/mutant_broadcast_reset.patch
+	@rm -rf $(BROADCAST_BAD_OUT)/source; mkdir -p $(BROADCAST_BAD_OUT)/source
+	@cp -r rtl tb tests $(BROADCAST_BAD_OUT)/source/
+	@patch -d $(BROADCAST_BAD_OUT)/source -p1 --quiet < tests/cases/mutant_broadcast_reset.patch \
+	  || { echo "the bad RTL copy could not be made: invalidate_control.sv has changed"; exit 1; }
+	$(call broadcast_build,$(BROADCAST_BAD_OUT)/source,$(BROADCAST_BAD_OUT)/obj)
+	@if $(MAKE) --no-print-directory broadcast-check-bad-run > $(BROADCAST_BAD_OUT)/check.log 2>&1; then \
+	  cat $(BROADCAST_BAD_OUT)/check.log; echo "the broadcast check passed an invalidate raised by the core reset"; exit 1; \
+	else \
+	  grep -E '^FAIL|^BROADCAST ERROR' $(BROADCAST_BAD_OUT)/check.log | head -8; \
+	  echo "the broadcast check rejected an invalidate raised by the core reset, as it must"; fi
+
+.PHONY: broadcast-check-bad-run
+broadcast-check-bad-run:
+	$(call broadcast_check,$(BROADCAST_BAD_OUT)/obj)
+
 # MEMORY BIST
 # BIST on the top netlist with the slice netlists and the macro models: a clean run, and a run with one
 # stuck read bit that must fail exactly that slice. The enable counts are held to the sustained run's.
@@ -257,7 +318,7 @@ bist-netlist-bad: sram-enables $(BIST_OUT)/obj/Vbist_netlist_tb
 # ALL
 # Every check on both levels and each bad input, going on after a failure so that one run shows them all.
 NETLIST_CHECKS := scan-shift-levels scan-shift-bad gating-report gating-report-bad sram-enables sram-enables-bad \
-	bist-netlist bist-netlist-bad
+	broadcast-check broadcast-check-bad bist-netlist bist-netlist-bad
 
 .PHONY: netlist-checks
 netlist-checks:
