@@ -314,3 +314,13 @@ Found in closure
      - moderate
      - The tree keeps the sizes it was balanced with, and hold is repaired at the tree stage and the ECO only: 40.1 ps of spread and 2,836 hold buffers (from 5,355).
      - ``make top-cell-classes``
+   * - M1
+     - Sign-off's mutants check leaves the top's mutant 4 alive, which ties the logic reset of ``u_port_output2`` off, so that port 2's output FIFO is reset by the handshake reset alone and leaves reset one edge early. No pin sequence within the interface's resets shows it.
+     - minor
+     - No design change. The interface puts a core reset shorter than 16 cycles outside the protocol. With the reset held low for at least two sampled edges, the mutant is proved equal to the RTL on the reset control, the response crossbar and the four port outputs (exit 0), and with a one-edge reset the same proof finds a difference at port 2's response valid.
+     - ``make equiv-mutants``, and ``MUTANT_EDGES=1`` for the difference
+   * - M2
+     - Sign-off's mutants check leaves the top's mutant 11 alive, which resets the broadcast register of ``u_invalidate_control`` to 1. The slices' ``inv_valid`` then rises on edge 2 of a core reset, and each slice takes an invalidate that was never accepted on edges 3 to 5, before its own reset reaches it. The invalidate takes the slice's lock, which changes its SRAM enables. The array clear after the reset rewrites every row, so the block's pins show nothing and the testbench passes.
+     - minor
+     - No design change. The interface states that a slice's ``inv_valid`` is high only on edge A + 2 of an accepted invalidate. The proof of the mutant against the RTL compares the SRAMs at their pins, where the mutant does differ, and ended without an answer (exit 2). Sign-off still counts the mutant as a survivor, since its testbench sees only the pins.
+     - ``make broadcast-check``, which fails on the mutant (``make broadcast-check-bad``)

@@ -60,9 +60,20 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
 - Open, each in `signoff/pending` or below with its figure and cause: one-port power at 40.7% of full load
   (runs/power_002.rst); flat hold -3.1 ps in shift at the fast corner and the view check's 8.96 ps at the shift
   inputs (runs/signoff_003.rst, review rows H4 and H5). The top's hold buffers are 2,836 against an aim of half of
-  5,327 (runs/top_004.rst). The top's mutants 4 and 11 and the slice's mutants 10 and 18 survive; no test or
-  proof for them has landed. Sign-off's rtl check of the slice rests 4 of 11,249 compare points on random
+  5,327 (runs/top_004.rst). The top's mutants 4 and 11 and the slice's mutants 10 and 18 survive sign-off's
+  mutants check (below). Sign-off's rtl check of the slice rests 4 of 11,249 compare points on random
   cycles, not a proof.
+
+Sign-off's mutants check passes at 28 of 30 on each level. The top's mutant 4 ties off the logic reset of
+port 2's output FIFO, which then leaves a core reset one edge early. `make equiv-mutants` proves it equal to
+the RTL on the units it lies between while the core reset stays low for two sampled edges or more, as every
+legal reset does (exit 0 in 32 s), and finds a difference at port 2's response valid with a one-edge reset.
+The top's mutant 11 resets the invalidate broadcast register to 1, so every slice takes an invalidate on edges
+3 to 5 of a core reset, before its own reset reaches it. The array clear hides this at the pins. Its proof
+ended without an answer (exit 2), since the SRAM pins do differ, but `make broadcast-check`, which holds the
+slices' `inv_valid` to the invalidates accepted at the pins through the testbench's resets and invalidate
+runs, fails on it. Sign-off still counts both as survivors. The slice's mutants 10 and 18 have no test or
+proof yet.
 
 ## Building
 
