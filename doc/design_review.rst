@@ -6,7 +6,8 @@ design work, by working concrete cases through it. The first review found R1
 to R12, and a review of the revised plan found S1 to S4. Writing the
 specification, the reference model and the protocol models found F1 to F12,
 the placement of the top found P1 to P4, and the first full pass to GDS and
-sign-off found G1 to G5.
+sign-off found G1 to G5. Closure found H1 to H7 and M1 and M2, and a review of
+its own of a second gate level in the slice found PG1 to PG15.
 Each row gives the failing case, its severity, the fix taken into the
 specification (or the reason for none) and the test or run that covers it.
 Results are recorded in the run records, not here.
@@ -297,7 +298,7 @@ Found in closure
    * - H4
      - One port at full rate stays at about 40% of full load: each slice's tree ahead of its clock gates runs whenever the root gate is open, three quarters of the time with one port (runs/power_002.rst).
      - moderate
-     - Open. Three tries on the slice's tree did not reach 38%; an enable that follows the slice pipeline more closely, or gates between the root and the copies, changes the gating structure and needs a review of its own.
+     - Open. Three tries on the slice's tree did not reach 38%. A fourth put a payload gate between the root and the copies of the queue's entry and age gates, reviewed on its own (section "Payload gate review"): the share fell from 40.5% to 39.8% with the flow's extraction only because full load rose 3.3 mW, so it was not taken (runs/power_003.rst).
      - ``make power-workloads``; signoff/pending
    * - H5
      - The top's slow timing view read the setup of the shift inputs 8.96 ps later than flat timing (5,015.10 against 5,006.14 ps), against the view check's 2 ps. Flat timing's worst path runs from ``scan_in[9]`` to a scan flop inside ``u_slice3``, the view's ends at the slice's pin. The slice's timing views are written without the 5% derates, so a path that ends inside a slice loses them in every view above it (runs/signoff_003.rst).
@@ -324,3 +325,96 @@ Found in closure
      - minor
      - No design change. The interface states that a slice's ``inv_valid`` is high only on edge A + 2 of an accepted invalidate. The proof of the mutant against the RTL compares the SRAMs at their pins, where the mutant does differ, and ended without an answer (exit 2). Sign-off still counts the mutant as a survivor, since its testbench sees only the pins.
      - ``make broadcast-check``, which fails on the mutant (``make broadcast-check-bad``)
+
+Payload gate review
+-------------------
+
+A payload gate in each slice's request queue, enabled by the OR of the four registered lane valids and placed
+ahead of the 16 entry gates and the age gate, was reviewed before it was built, by a review that read only the
+requirements, the plan and the change. It was then built and measured (route-015, top-032), and not taken
+(runs/power_003.rst). The rows keep the review's findings with what the build showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PG1
+     - The saving needs the payload gate at the slice's clock root. If the tree builder copies it beside the entry gates' copies, the tree ahead of it stays ungated.
+     - blocking
+     - The tree builder made three copies, all on the first net after the slice's clock pin, with 101 entry-gate copies behind them. The tree ahead of the slice's gates fell from 49 buffers and 169 gate copies to 39 and 123.
+     - the tree stage of route-015
+   * - PG2
+     - No power figure was given, and the gate also lowers full load, so the share falls less than the one-port figure. The review's estimate put the 38% aim out of reach.
+     - major
+     - Measured: 39.8% (22.64 of 56.85 mW) against 40.5% (21.65 of 53.51 mW) on the release netlists, with the same extraction. Full load rose, so the change was not taken.
+     - ``make power-workloads`` on route-015 and top-032
+   * - PG3
+     - Idle power does not fall, so its share rises as full load falls, and balancing buffers on the ungated branches add to every workload.
+     - minor
+     - Idle read 4.7% of full load (limit 15%).
+     - ``make power-workloads``
+   * - PG4
+     - The entry and age flops sit behind three gates, so either they launch later or the slice's insertion delay grows, which moves the slice's view and the top's budgets.
+     - major
+     - The insertion delay rose from 172.8 to 180.7 ps to 184.3 to 192.8 ps at the tree stage, the slice's slow setup fell from +21.7 to +5.5 ps at its ECO, and the top took a longer trunk.
+     - the flow's stage reports of route-015 and top-032
+   * - PG5
+     - Earlier launch into the later, double-gated clock adds hold buffers, which switch with the request data.
+     - major
+     - Hold buffers rose from 2,820 to 3,274 in the slice and from 2,836 to 5,235 in the top, and drew 0.27 mW more in the slices with one port.
+     - ``make power-workloads``, the ECO stage figures
+   * - PG6
+     - The payload enable is launched on a late leaf clock and checked at the clock root, and loses the slice's insertion delay.
+     - minor
+     - Not reported on its own. Both levels met setup after their ECO in every mode at the flow's reading; no sign-off run was made.
+     - not run
+   * - PG7
+     - The age gate has the same enable as the payload gate in front of it, so it gates nothing further.
+     - minor
+     - Not changed, since the change was not taken.
+     - none
+   * - PG8
+     - No register that needs an edge is denied one, in any mode, by the review's trace of the module.
+     - note
+     - The testbench's twelve runs passed on the change.
+     - ``make sim`` on route-015's RTL
+   * - PG9
+     - The assertion that no entry is allocated without a lane valid holds by construction and says nothing about the netlist.
+     - minor
+     - Seen to fail on a copy whose lane 0 allocates without its valid; with the payload enable tied low every run fails (7,258 errors in one_port). No check on the netlist was written.
+     - two bad copies, runs/power_003.rst
+   * - PG10
+     - The change needs a lockstep or equivalence proof against the RTL before it, the testbench on the netlist and the mutants check.
+     - major
+     - Not run, since the change was not taken.
+     - not run
+   * - PG11
+     - Chains stitched by place join flops at different gating depths, which adds shift hold at the fast corner.
+     - minor
+     - Shift hold at fast read +7.7 ps in the slice at its ECO (flow reading).
+     - the ECO stage figures
+   * - PG12
+     - Every gate's test enable is ``test_mode``, so capture runs with all gates open and scan does not test any gate's enable cone; a stuck enable is found only by function. This holds for every gate of the design, not only the new one.
+     - note
+     - Stands, as the plan gives ``test_mode`` as the gates' test enable. The enable cones are exercised by the testbench and the mutants check only.
+     - testbench, sign-off ``mutants``
+   * - PG13
+     - Three gates in series on the entry clocks narrow the pulse at the slow corner.
+     - minor
+     - Not run, since the change was not taken.
+     - not run
+   * - PG14
+     - The plan has no second gate level inside the slice, so its clocking text and this table must follow the change.
+     - minor
+     - This section; the plan stays as it is, since the change was not taken.
+     - none
+   * - PG15
+     - The review could not judge the tree builder's handling of gates in series, the floorplan's distances or how the clock power was split by kind.
+     - note
+     - Answered by the build (PG1, PG4) and by the power table of runs/power_003.rst.
+     - route-015, top-032

@@ -73,3 +73,9 @@ signoff-010,2026-12-23,c49b2da,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,5
 signoff-011,2026-12-23,c49b2da,kindersley_tlb,signoff,8.3,0.0,7.8,0,0,4027.0,31309,77.4,release run: SIGNOFF PASS; drop 1.22% VDD and 1.33% VSS; project checks: one port 40.7%, flat hold -3.1 ps in shift at fast, view check 8.96 ps at shift inputs, ir-report stopped on a script error (1.98%/2.29% at 1.25x when mended); see signoff_003.rst
 signoff-012,2026-12-23,c49b2da,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,56.3,signoff run --release on the release run's build: SIGNOFF PASS; see signoff_003.rst
 signoff-013,2026-12-23,c49b2da,kindersley_tlb,signoff,8.3,0.0,7.8,0,0,4027.0,31309,77.4,signoff run --release on the release run's build: SIGNOFF PASS (30 checks); see signoff_003.rst
+mutants-001,2026-12-23,438f8da,kindersley_tlb,mutants,,,,,,,,,signoff run --only mutants -j 4: mutants PASS in 579 s; 28 of 30 caught over all modules (2 more proved equivalent) and 20 of 20 in control logic (1 set aside); survivors 4 (u_port_output2 reset) and 11 (u_invalidate_control.send_q reset value)
+equiv-mutant-001,2026-12-23,fd0970a,kindersley_tlb,equiv,,,,,,,5470,,make equiv-mutants (output_reset) with 4 threads: EQUIVALENT exit 0 in 47 s; MUTANT_EDGES=1 at 438f8da: NOT-EQUIVALENT exit 1 at rsp_valid[2]
+equiv-mutant-002,2026-12-23,fd0970a,kindersley_tlb,equiv,,,,,,,181713,,make equiv-mutant-broadcast_reset with 4 threads: INCONCLUSIVE exit 2 after 13 min (search share spent at 750 s); the mutant changes the SRAM enables during the reset
+broadcast-001,2026-12-23,fd0970a,kindersley_tlb,bench,,,,,,,,,make broadcast-check PASS: resets run 15 acceptances 15 broadcasts 64 core resets and invalidate run 262 and 262 with no error; broadcast-check-bad fails on mutant 11 at the first checked core reset
+route-015,2026-12-23,uncommitted,tlb_slice,eco,5.5,0.0,7.7,0,0,,26962,56.6,payload gate ahead of the queue's entry and age gates: 3 copies on the first net after the clock pin; 3274 hold buffers; see power_003.rst
+top-032,2026-12-23,uncommitted,kindersley_tlb,eco,12.4,0.0,8.0,0,0,,31650,77.4,top on route-015: 5235 hold buffers; one port 39.8% (22.64 of 56.85 mW) with the flow's extraction, against 40.5% (21.65 of 53.51) on route-008 and top-030; not taken; see power_003.rst
