@@ -25,7 +25,8 @@ TOP_TIMED_SDC_FILES := $(TOP_SDC_FILES) constraints/kindersley_tlb_shift.sdc
 SLICE_OUT := $(FLOW_BUILD)/tlb_slice
 TOP_OUT := $(FLOW_BUILD)/kindersley_tlb
 SLICE_VIEW_FILES := $(SLICE_OUT)/tlb_slice.lef $(SLICE_OUT)/tlb_slice_slow.lib $(SLICE_OUT)/tlb_slice_typical.lib \
-	$(SLICE_OUT)/tlb_slice_fast.lib
+	$(SLICE_OUT)/tlb_slice_fast.lib $(SLICE_OUT)/tlb_slice_slow.clock $(SLICE_OUT)/tlb_slice_typical.clock \
+	$(SLICE_OUT)/tlb_slice_fast.clock
 IMAGES := doc/images/tlb_slice_placed.png doc/images/kindersley_tlb_placed.png \
 	doc/images/tlb_slice_routed.png doc/images/kindersley_tlb_routed.png
 
@@ -63,7 +64,7 @@ $(SLICE_OUT)/final.inputs: $(SLICE_OUT)/eco.odb $(SLICE_SETUP) flow/tlb_slice/fi
 	$(content_stamp)
 
 $(SLICE_OUT)/views.inputs: $(SLICE_OUT)/final.odb $(SLICE_OUT)/final.spef $(SLICE_SETUP) flow/tlb_slice/views.tcl \
-		constraints/tlb_slice_views.sdc FORCE
+		flow/common/clock_sinks.tcl constraints/tlb_slice_views.sdc FORCE
 	$(content_stamp)
 
 $(TOP_OUT)/floorplan.inputs: $(TOP_NETLIST) $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/floorplan.tcl \
@@ -84,7 +85,7 @@ $(TOP_OUT)/route.inputs: $(TOP_OUT)/cts.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flo
 	$(content_stamp)
 
 $(TOP_OUT)/eco.inputs: $(TOP_OUT)/route.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/eco.tcl \
-		$(TOP_TIMED_SDC_FILES) FORCE
+		flow/common/clock_sinks.tcl $(TOP_TIMED_SDC_FILES) FORCE
 	$(content_stamp)
 
 $(TOP_OUT)/final.inputs: $(TOP_OUT)/eco.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/final.tcl FORCE

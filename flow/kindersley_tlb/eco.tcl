@@ -46,14 +46,65 @@ foreach port [all_inputs -no_clocks] {
 
 # TIMING
 # Every mode is timed again at both corners, and what hold and setup lost to the extracted wires is mended.
-# Hold is mended only to 2 ps, since the tree stage already carries the flow's margin.
+# Hold is mended only to 2 ps, since the tree stage already carries the flow's margin. Each mode is read once for
+# each corner, as a mode of its own, so that the input budgets below can differ by corner.
 read_libraries fast
 set ::clock_tree_built 1
-read_modes $level $timed_modes
+set eco_hold_margin 2
+set corners {slow fast}
+foreach mode $timed_modes {
+    foreach corner $corners {
+        set_mode ${mode}_$corner
+        define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $corner_libraries($corner)
+    }
+}
+foreach mode $timed_modes {
+    foreach corner $corners {
+        read_sdc -mode ${mode}_$corner $constraint_dir/${level}_$mode.sdc
+    }
+}
 set_propagated_clock [all_clocks]
 # New cells keep no wires until the route; the rest keep the extraction from before the edits.
 read_spef $flow_build/$level/eco_before.spef
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 2
+
+# HOLD AGAINST THE FLAT REFERENCE
+# Flat timing counts the port budgets from the mean arrival over the slices' registers as well. In the release
+# run that mean lay 11.3 ps ahead of the top's own at the fast corner, and lk2_req_data[17] missed hold by
+# 3.1 ps in shift. Wherever the flat mean lies ahead, the inputs' hold budgets are counted from it during the
+# repair: the constraints' reference moves earlier by the lead, estimated from the arrival at each slice's clock
+# pin and the slice's own register count and mean arrival. The tree stage never saw that lead, so these inputs
+# are held to the flow's hold margin here, not to the ECO's. The constraints' budget of 0 is set back after the
+# repair.
+source $flow_dir/common/clock_sinks.tcl
+set slice_clock_pins [lmap slice [get_cells -filter "ref_name == $slice_master"] {
+    get_pins [get_full_name $slice]/$slice_clock_pin
+}]
+set core_inputs [concat $lookup_inputs $walker_inputs]
+set flat_counted {}
+foreach {mode clock ports} [list func core_clk $core_inputs bist core_clk $core_inputs shift test_clk $shift_inputs] {
+    foreach corner $corners {
+        set scene ${mode}_$corner
+        set_mode $scene
+        set reference [at_mean_arrival $clock]
+        if {[llength $reference] != 4} {
+            error "$clock has no register to count its port budgets from in $scene"
+        }
+        set sinks [read_clock_sinks $flow_build/$slice_master/${slice_master}_$corner.clock]
+        set flat_mean [flat_mean_arrival $clock $scene $slice_clock_pins $sinks]
+        set lead [expr {[mid_arrival [lindex $reference 3] $clock $scene] - $flat_mean}]
+        if {$lead > 0} {
+            set_input_delay {*}$reference -min [expr {-$lead - ($hold_margin - $eco_hold_margin)}] $ports
+            lappend flat_counted $scene $reference $ports
+            puts [format "flat reference: hold budgets of %s in %s counted %.1f ps earlier" $clock $scene $lead]
+        }
+    }
+}
+
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
+foreach {scene reference ports} $flat_counted {
+    set_mode $scene
+    set_input_delay {*}$reference -min 0 $ports
+}
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells

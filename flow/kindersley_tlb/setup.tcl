@@ -14,6 +14,7 @@ set block_lef $flow_build/$slice_master/$slice_master.lef
 set block_liberty(slow) $flow_build/$slice_master/${slice_master}_slow.lib
 set block_liberty(typical) $flow_build/$slice_master/${slice_master}_typical.lib
 set block_liberty(fast) $flow_build/$slice_master/${slice_master}_fast.lib
+set slice_clock_pin clk
 
 # OUTLINE
 # From south to north: the port strip, the south row, the spine, the north row and a margin.

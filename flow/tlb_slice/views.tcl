@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/clock_sinks.tcl
 
 # One corner a session: with several loaded, every view would get the slow clock-to-output.
 set corner $::env(FLOW_CORNER)
@@ -13,6 +14,10 @@ read_spef $flow_build/$level/final.spef
 read_sdc $constraint_dir/${level}_views.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${level}_$corner $flow_build/$level/${level}_$corner.lib
+
+# CLOCK SINKS
+# The top estimates flat timing's mean clock arrival from the slice's register count and mean arrival.
+write_clock_sinks core_clk $flow_build/$level/${level}_$corner.clock
 
 # The abstract blocks M1 to M6 over the whole block, so the top crosses it on M7 only.
 if {$corner eq "slow"} {
