@@ -331,7 +331,7 @@ Payload gate review
 
 A payload gate in each slice's request queue, enabled by the OR of the four registered lane valids and placed
 ahead of the 16 entry gates and the age gate, was reviewed before it was built, by a review that read only the
-requirements, the plan and the change. It was then built and measured (route-015, top-032), and not taken
+requirements, the plan and the change. It was then built and measured (route-015, top-034), and not taken
 (runs/power_003.rst). The rows keep the review's findings with what the build showed.
 
 .. list-table::
@@ -352,7 +352,7 @@ requirements, the plan and the change. It was then built and measured (route-015
      - No power figure was given, and the gate also lowers full load, so the share falls less than the one-port figure. The review's estimate put the 38% aim out of reach.
      - major
      - Measured: 39.8% (22.64 of 56.85 mW) against 40.5% (21.65 of 53.51 mW) on the release netlists, with the same extraction. Full load rose, so the change was not taken.
-     - ``make power-workloads`` on route-015 and top-032
+     - ``make power-workloads`` on route-015 and top-034
    * - PG3
      - Idle power does not fall, so its share rises as full load falls, and balancing buffers on the ungated branches add to every workload.
      - minor
@@ -362,7 +362,7 @@ requirements, the plan and the change. It was then built and measured (route-015
      - The entry and age flops sit behind three gates, so either they launch later or the slice's insertion delay grows, which moves the slice's view and the top's budgets.
      - major
      - The insertion delay rose from 172.8 to 180.7 ps to 184.3 to 192.8 ps at the tree stage, the slice's slow setup fell from +21.7 to +5.5 ps at its ECO, and the top took a longer trunk.
-     - the flow's stage reports of route-015 and top-032
+     - the flow's stage reports of route-015 and top-034
    * - PG5
      - Earlier launch into the later, double-gated clock adds hold buffers, which switch with the request data.
      - major
@@ -417,4 +417,4 @@ requirements, the plan and the change. It was then built and measured (route-015
      - The review could not judge the tree builder's handling of gates in series, the floorplan's distances or how the clock power was split by kind.
      - note
      - Answered by the build (PG1, PG4) and by the power table of runs/power_003.rst.
-     - route-015, top-032
+     - route-015, top-034

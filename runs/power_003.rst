@@ -45,7 +45,7 @@ Results
 -------
 
 Both columns are ``make power-workloads`` with the flow's extraction (typical corner, the netlists' own runs).
-The release build is signoff-010/011's (route-008, top-030), the payload gate's is route-015 and top-032.
+The release build is signoff-010/011's (route-008, top-030), the payload gate's is route-015 and top-034.
 
 =============================  ==================  ==================
 mW, sustained / one port       release netlists    payload gate
@@ -64,7 +64,7 @@ idle of full load              4.5%                4.7%
 =============================  ==================  ==================
 
 =====================  ===================  ===================
-eco stage (flow)       route-008 / top-030  route-015 / top-032
+eco stage (flow)       route-008 / top-030  route-015 / top-034
 =====================  ===================  ===================
 slice setup, slow      +21.7 ps             +5.5 ps (bist)
 slice hold buffers     2,820                3,274
@@ -81,4 +81,4 @@ better block, so the change is not taken. One-port power stays open in signoff/p
 Not checked
 -----------
 
-No sign-off run was made on route-015 or top-032, and the share was not read with sign-off's extraction.
+No sign-off run was made on route-015 or top-034, and the share was not read with sign-off's extraction.

@@ -78,4 +78,4 @@ equiv-mutant-001,2026-12-23,fd0970a,kindersley_tlb,equiv,,,,,,,5470,,make equiv-
 equiv-mutant-002,2026-12-23,fd0970a,kindersley_tlb,equiv,,,,,,,181713,,make equiv-mutant-broadcast_reset with 4 threads: INCONCLUSIVE exit 2 after 13 min (search share spent at 750 s); the mutant changes the SRAM enables during the reset
 broadcast-001,2026-12-23,fd0970a,kindersley_tlb,bench,,,,,,,,,make broadcast-check PASS: resets run 15 acceptances 15 broadcasts 64 core resets and invalidate run 262 and 262 with no error; broadcast-check-bad fails on mutant 11 at the first checked core reset
 route-015,2026-12-23,uncommitted,tlb_slice,eco,5.5,0.0,7.7,0,0,,26962,56.6,payload gate ahead of the queue's entry and age gates: 3 copies on the first net after the clock pin; 3274 hold buffers; see power_003.rst
-top-032,2026-12-23,uncommitted,kindersley_tlb,eco,12.4,0.0,8.0,0,0,,31650,77.4,top on route-015: 5235 hold buffers; one port 39.8% (22.64 of 56.85 mW) with the flow's extraction, against 40.5% (21.65 of 53.51) on route-008 and top-030; not taken; see power_003.rst
+top-034,2026-12-23,uncommitted,kindersley_tlb,eco,12.4,0.0,8.0,0,0,,31650,77.4,top on route-015: 5235 hold buffers; one port 39.8% (22.64 of 56.85 mW) with the flow's extraction, against 40.5% (21.65 of 53.51) on route-008 and top-030; not taken; see power_003.rst

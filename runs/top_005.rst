@@ -60,7 +60,7 @@ Fix
   clocked input's hold budget is counted from it during the repair, and those inputs are held to the flow's
   4 ps margin, since the tree stage never saw the lead. Each mode is read once per corner, so the lead can
   differ by corner. The constraints' own budget is set back after the repair (d6bc1d1).
-- The slice's views are written with the derates of its constraints (c1a84d2).
+- A second change, tried and not taken, wrote the slice's views with the derates of its constraints.
 
 The estimate is taken afresh from each build, so a rebuilt slice brings its own count and mean. On the release
 layout the ECO read these leads. At the fast corner they lie within 0.4 ps of the difference that flat timing
@@ -77,8 +77,8 @@ Results
 
 top-032 is the release layout with the new ECO (d6bc1d1). The slice's views were unchanged, so the layout up
 to the route is the release one. It was built before the estimate got its check for a clock that reaches no
-slice pin, which does not change the result. top-033 adds the derated slice views (c1a84d2). They change the
-top's placement and tree, so the top was rebuilt from its floorplan, and built again from c1a84d2 with the same
+slice pin, which does not change the result. top-033 adds the derated slice views. They change the
+top's placement and tree, so the top was rebuilt from its floorplan, and built twice with the same
 figures. Sign-off is ``signoff run --only timing`` of the top, and flat timing is ``make flat-timing`` on
 sign-off's extraction of both levels. Slack in ps, worst of each mode and corner. Bist reads as func at every
 point.
