@@ -532,7 +532,7 @@ def victim_ways(s, picker):
         s.check_misses(9)
 
 
-def script_invalidate(picker, table, extra):
+def script_invalidate(picker, table, extra, spare):
     s = Script("invalidate", m.Tlb(table))
     s.walker_delay(20)
 
@@ -674,6 +674,8 @@ def script_invalidate(picker, table, extra):
     s.lookup(other_context, 0, EXPECT_HIT)
     every_slot_marked(s, extra)
     by_address_everywhere(s, extra)
+    spill_pairs = high_part_neighbours(s, spare)
+    queue_behind_invalidate(s, spill_pairs)
     s.end()
     return s
 
@@ -707,6 +709,55 @@ def by_address_everywhere(s, picker):
         s.invalidate(m.INV_ADDR, ctx, kept.va())
         s.lookup(evictor, 0, EXPECT_HIT)
         s.lookup(kept, 0, EXPECT_MISS)
+
+
+def high_part_neighbours(s, picker):
+    # Two victims fill both ways of one spill row in every slice. An invalidate by address of
+    # another region with the same spill row and the same vpn[8:0] as one victim removes neither.
+    # The rows have bit 3 clear, so that a lookup reading the row with that bit set misses.
+    ctx = 0x34
+    pairs = {}
+    s.invalidate(m.INV_ALL)
+    s.check_misses(None)
+    for slice_index in range(m.SLICES):
+        first = picker.pick(ctx, m.SIZE_4K, where=lambda vpn: in_slice(slice_index, ctx)(vpn) and not m.spill_row_of(vpn, ctx) & 0x8)
+        owners = [first, picker.add(ctx, first.vpn ^ 0x1, m.SIZE_4K)]
+        evictors = [pick_sharing(picker, owner, 0x35, m.SIZE_4K, other_region=True, spill_apart=True) for owner in owners]
+        spill_row = m.spill_row_of(first.vpn, ctx)
+        for owner, evictor in zip(owners, evictors):
+            s.lookup(owner, 0, EXPECT_MISS)
+            s.lookup(evictor, 0, EXPECT_MISS)
+        for way, owner in enumerate(owners):
+            assert s.lookup(owner, 0, EXPECT_HIT).location == m.Location("spill", spill_row, way)
+        while True:
+            region = picker.rng.randrange(1 << 28)
+            if (region != m.region_of(first.vpn) and m.slice_of(region << 9, ctx) == slice_index
+                    and m.spill_row_of(region << 9, ctx) == spill_row):
+                break
+        for owner in owners:
+            s.invalidate(m.INV_ADDR, ctx, (region << 21) | ((owner.vpn & 0x1FF) << 12))
+            for kept in owners:
+                assert s.lookup(kept, 0, EXPECT_HIT).location.array == "spill"
+        pairs[slice_index] = owners
+    s.check_misses(4 * m.SLICES)
+    return pairs
+
+
+def queue_behind_invalidate(s, pairs):
+    # While an invalidate by context of an unused context holds every slice, each slice takes
+    # sixteen lookups of its two spill victims, one per queue entry. None may issue before the
+    # walk ends, so every entry issues from the queue and must hit in the spill array.
+    depth = 16
+    s.invalidate_async(m.INV_CTX, 0x3E)
+
+    # Every slice asks for the lock before the first of these lookups reaches it.
+    s.wait(10)
+    for index in range(depth):
+        for slice_index in range(m.SLICES):
+            s.lookup_async(pairs[slice_index][index % 2], 0, port=(index + slice_index) % m.PORTS)
+    s.wait_inv_done()
+    s.wait_idle()
+    s.check_misses(0)
 
 
 def every_slot_marked(s, picker):
@@ -956,7 +1007,9 @@ def generate(out):
     # Later sections draw from their own generator, so the pages of the earlier ones stay as they were.
     extra = PagePicker(random.Random(20261217), table)
     extra.added = picker.added
-    scripts = [script_miss_fill(picker, table, extra), script_invalidate(picker, table, extra),
+    spare = PagePicker(random.Random(20261218), table)
+    spare.added = picker.added
+    scripts = [script_miss_fill(picker, table, extra), script_invalidate(picker, table, extra, spare),
                script_parity(picker, table, extra), script_registers(picker, table)]
     for key in table.pages:
         groups.setdefault(key, GROUP_DIRECTED)
