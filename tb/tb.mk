@@ -12,7 +12,7 @@ TB_SRAM_FAULTS := 0:1:0:100,2:2:255:86,5:4:31:230,7:4:63:126
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 
-.PHONY: sim sim-alt depth-sweep cases model-test xcheck
+.PHONY: sim sim-alt depth-sweep mutant-runs cases model-test xcheck
 
 # Runs a bench command for each run, keeps its log and passes only when the bench's last line is
 # BENCH PASS (the simulator's own closing lines start with "- ").
@@ -83,6 +83,30 @@ depth-sweep: $(TB_DEPENDS)
 	  figure=$$(grep '^FIGURE lookups_per_kcycle' $$dir/sustained.log | cut -d' ' -f3); \
 	  if [ "$$last" = "BENCH PASS" ]; then echo "PASS depth $$depth lookups_per_kcycle $$figure"; \
 	  else echo "FAIL depth $$depth lookups_per_kcycle $$figure: $$last ($$dir/sustained.log)"; status=1; fi; \
+	done; exit $$status
+
+# SLICE MUTANT RUNS
+# Each patch puts one of the slice's mutants into a copy of the RTL, and the invalidate run must fail on it.
+# The spill way patch makes way 0 of the invalidate walker take every high part as equal, and the queue patch
+# sets bit 3 of the spill row that queue entry 13 stores.
+MUTANT_OUT := $(TB_OUT)/mutants
+MUTANT_PATCHES := tests/cases/mutant_spill_way_high.patch tests/cases/mutant_queue_spill_row.patch
+MUTANT_RUN := invalidate
+
+mutant-runs: $(TB_DEPENDS) $(MUTANT_PATCHES)
+	@status=0; \
+	for patch in $(MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); dir=$(MUTANT_OUT)/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  cp -r rtl tb tests $$dir/; \
+	  patch -d $$dir -p1 --quiet < $$patch || { echo "FAIL $$name: the patch does not apply to the RTL"; status=1; continue; }; \
+	  (cd $$dir && $(VERILATOR) $(VERILATOR_FLAGS) --Mdir obj -Itb --top-module kindersley_tb \
+	    $(TB_RTL) $(TB_SOURCES) > verilator.log 2>&1) || { echo "FAIL $$name: build failed ($$dir/verilator.log)"; status=1; continue; }; \
+	  (cd $$dir && timeout 300 obj/Vkindersley_tb +test=$(MUTANT_RUN) +period_ns=$(TB_PERIOD_NS) > $(MUTANT_RUN).log 2>&1); \
+	  last=$$(grep -v '^- ' $$dir/$(MUTANT_RUN).log | tail -n 1); \
+	  first=$$(grep -m 1 '^BENCH FAIL cycle' $$dir/$(MUTANT_RUN).log); \
+	  if [ "$$last" = "BENCH PASS" ] || [ -z "$$first" ]; then \
+	    echo "FAIL $$name: the $(MUTANT_RUN) run did not fail on a bench check: $$last ($$dir/$(MUTANT_RUN).log)"; status=1; \
+	  else echo "PASS $$name: the $(MUTANT_RUN) run failed, $$first"; fi; \
 	done; exit $$status
 
 # CASES AND MODEL
