@@ -69,5 +69,6 @@ bench,coverage,mutants -j 4`` at bdc61fc drew the same 50 mutants as the release
      - 99.7%, 99.4%
      - 99.7%, 99.4%
 
-The top's bench (``--only bench``) passed 17 of 17 items on the new cases. The top's coverage and mutants
-were not run again, and its mutants 4 and 11 are not touched by this change.
+On the top at c43e8a1 the bench passed 17 of 17 items on the new cases, coverage gave lines 99.6% and branches
+99.1%, and the mutants check gave 28 of 30 and 20 of 20, as in the release run. Its survivors are still
+mutants 4 and 11, which the new sections do not reach.
