@@ -6,7 +6,7 @@ design work, by working concrete cases through it. The first review found R1
 to R12, and a review of the revised plan found S1 to S4. Writing the
 specification, the reference model and the protocol models found F1 to F12,
 the placement of the top found P1 to P4, and the first full pass to GDS and
-sign-off found G1 to G5. Closure found H1 to H7 and M1 and M2, and a review of
+sign-off found G1 to G5. Closure found H1 to H7 and M1 to M4, and a review of
 its own of a second gate level in the slice found PG1 to PG15.
 Each row gives the failing case, its severity, the fix taken into the
 specification (or the reason for none) and the test or run that covers it.
@@ -303,13 +303,13 @@ Found in closure
    * - H5
      - The top's slow timing view read the setup of the shift inputs 8.96 ps later than flat timing (5,015.10 against 5,006.14 ps), against the view check's 2 ps. Flat timing's worst path runs from ``scan_in[9]`` to a scan flop inside ``u_slice3``, the view's ends at the slice's pin. The slice's timing views are written without the 5% derates, so a path that ends inside a slice loses them in every view above it (runs/signoff_003.rst).
      - minor
-     - Open. Writing the slice's views with the derates changes the top, which is built on them; the shift inputs have over 5 ns of slack.
-     - ``make check-views``
+     - Open. The slice's views written with the derates of its own constraints read the shift inputs 2.48 ps early, because the view alone drives the lumped pin capacitance of ``scan_in[9]``, and the top rebuilt on them missed its sign-off setup by 23.9 ps from ``lk0_req_valid`` into the gates of ``u_port_input0``, so they were not taken (runs/top_005.rst). The shift inputs have over 4.9 ns of slack.
+     - ``make check-views``; signoff/pending
    * - H6
      - Flat timing missed hold by 3.1 ps in shift at the fast corner on ``lk2_req_data[17]`` into ``u_port_input2`` in the release run, where the top alone holds +7.8 ps: the flat run counts the port budgets from a mean clock arrival 11.3 ps away from the top's own, and the top's ECO repairs hold to 2 ps since hold moved off the global route's repair (runs/signoff_003.rst).
      - minor
-     - Open. Hold at the top's input registers is to be repaired against the flat reference, or to a margin that covers the 11 ps.
-     - ``make flat-timing``; signoff/pending
+     - The ECO counts each clocked input's hold budget from flat timing's mean where it lies ahead, estimated from the slice's register count and mean arrival and the arrival at each slice's clock pin, and holds those inputs to the flow's 4 ps margin. Flat hold in shift read +7.8 ps at fast and +18.4 ps at slow, for 352 more hold buffers (top-032, runs/top_005.rst).
+     - ``make flat-timing``
    * - H7
      - The top's tree, sized down after it was built, spread the top's flops over 68 ps after the route, and hold repair on the global route's estimate, which reads the clock 58 ps late and 32 ps wide, added over 3,000 hold buffers (runs/top_004.rst).
      - moderate
@@ -325,6 +325,16 @@ Found in closure
      - minor
      - No design change. The interface states that a slice's ``inv_valid`` is high only on edge A + 2 of an accepted invalidate. The proof of the mutant against the RTL compares the SRAMs at their pins, where the mutant does differ, and ended without an answer (exit 2). Sign-off still counts the mutant as a survivor, since its testbench sees only the pins.
      - ``make broadcast-check``, which fails on the mutant (``make broadcast-check-bad``)
+   * - M3
+     - Sign-off's mutants check leaves the slice's mutant 10 alive, which holds ``high_equal`` at 1 in the entry check of spill way 0 in the invalidate walker. An invalidate by address then also removes a way 0 victim of another 2 MB region that shares the victim's spill row, when the victim's ``vpn[8:0]`` equals that of the invalidated page. The interface removes only the page of the address and the pages that contain it, so the victim must still hit. No run had placed a victim in the spill row of an invalidated address of another region.
+     - minor
+     - No design change. The invalidate run now fills both ways of one spill row in every slice and invalidates, for each victim, another region with the same spill row and the victim's ``vpn[8:0]``. Both victims must hit afterwards (runs/slice_mutants_001.rst).
+     - ``test=invalidate``; ``make mutant-runs``, which fails on the mutant
+   * - M4
+     - Sign-off's mutants check leaves the slice's mutant 18 alive, which sets bit 3 of the spill row that queue entry 13 stores. A lookup held in entry 13 that issues from the queue then reads the wrong spill row and misses a page that the spill array holds. The runs that fill the queue looked up working set pages, which live in the main array.
+     - minor
+     - No design change. In the invalidate run an invalidate by context of an unused context holds every slice while each takes 16 lookups of its spill victims, whose spill rows have bit 3 clear. Every queue entry then issues from the queue, and all 128 lookups must hit (runs/slice_mutants_001.rst).
+     - ``test=invalidate``; ``make mutant-runs``, which fails on the mutant
 
 Payload gate review
 -------------------

@@ -79,3 +79,11 @@ equiv-mutant-002,2026-12-23,fd0970a,kindersley_tlb,equiv,,,,,,,181713,,make equi
 broadcast-001,2026-12-23,fd0970a,kindersley_tlb,bench,,,,,,,,,make broadcast-check PASS: resets run 15 acceptances 15 broadcasts 64 core resets and invalidate run 262 and 262 with no error; broadcast-check-bad fails on mutant 11 at the first checked core reset
 route-015,2026-12-23,uncommitted,tlb_slice,eco,5.5,0.0,7.7,0,0,,26962,56.6,payload gate ahead of the queue's entry and age gates: 3 copies on the first net after the clock pin; 3274 hold buffers; see power_003.rst
 top-034,2026-12-23,uncommitted,kindersley_tlb,eco,12.4,0.0,8.0,0,0,,31650,77.4,top on route-015: 5235 hold buffers; one port 39.8% (22.64 of 56.85 mW) with the flow's extraction, against 40.5% (21.65 of 53.51) on route-008 and top-030; not taken; see power_003.rst
+top-032,2026-12-23,08a3b5f,kindersley_tlb,eco,15.1,0.0,8.0,0,0,,31661,77.4,release layout with input hold repaired at the ECO against the estimated flat reference; 3188 hold buffers (+352); see top_005.rst
+signoff-014,2026-12-23,08a3b5f,tlb_slice,timing,27.4,0.0,8.1,,,,26256,,signoff run --only timing on route-008 unchanged: pass; see top_005.rst
+signoff-015,2026-12-23,08a3b5f,kindersley_tlb,timing,8.3,0.0,7.8,,,,31661,,signoff run --only timing on top-032: pass; flat timing met in every mode and corner (shift fast hold +7.8); view check +8.96 ps at shift inputs; see top_005.rst
+top-033,2026-12-23,uncommitted,kindersley_tlb,eco,-8.2,-16.4,8.3,0,0,,30841,77.4,top rebuilt on slice views with derates: new placement and tree (core clock about 40 ps later); 4082 hold buffers; not taken; see top_005.rst
+signoff-016,2026-12-23,uncommitted,kindersley_tlb,timing,-23.9,-84.7,8.1,,,,30841,,signoff run --only timing on top-033: setup misses from lk0_req_valid into u_port_input0's gates (12 endpoints); flat timing met; view check -2.48 ps at shift inputs; see top_005.rst
+mutants-002,2026-12-23,bdc61fc,tlb_slice,mutants,,,,,,,,,signoff run --only bench,coverage,mutants -j 4: mutants PASS in 169 s; 30 of 30 caught over all modules and 20 of 20 in control logic with the release run's draw; mutants 10 and 18 caught by test=invalidate; lines 99.7% branches 99.4%; see slice_mutants_001.rst
+mutant-runs-001,2026-12-23,bdc61fc,tlb_slice,bench,,,,,,,,,make mutant-runs: the invalidate run fails on both patches, mutant_spill_way_high at script line 2349 (a spill victim missed) and mutant_queue_spill_row at line 2571 (8 misses among queued spill hits); make sim 12 of 12 in 12.2 s and sim-alt 12 of 12 in 36.3 s on the RTL
+mutants-003,2026-12-23,c43e8a1,kindersley_tlb,mutants,,,,,,,,,signoff run --only coverage,mutants -j 4 on the new cases: mutants PASS in 569 s; 28 of 30 (2 proved equivalent) and 20 of 20 (1 set aside); survivors 4 and 11 as before; lines 99.6% branches 99.1%; bench 17 of 17
