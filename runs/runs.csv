@@ -87,3 +87,5 @@ signoff-016,2026-12-23,uncommitted,kindersley_tlb,timing,-23.9,-84.7,8.1,,,,3084
 mutants-002,2026-12-23,bdc61fc,tlb_slice,mutants,,,,,,,,,signoff run --only bench,coverage,mutants -j 4: mutants PASS in 169 s; 30 of 30 caught over all modules and 20 of 20 in control logic with the release run's draw; mutants 10 and 18 caught by test=invalidate; lines 99.7% branches 99.4%; see slice_mutants_001.rst
 mutant-runs-001,2026-12-23,bdc61fc,tlb_slice,bench,,,,,,,,,make mutant-runs: the invalidate run fails on both patches, mutant_spill_way_high at script line 2349 (a spill victim missed) and mutant_queue_spill_row at line 2571 (8 misses among queued spill hits); make sim 12 of 12 in 12.2 s and sim-alt 12 of 12 in 36.3 s on the RTL
 mutants-003,2026-12-23,c43e8a1,kindersley_tlb,mutants,,,,,,,,,signoff run --only coverage,mutants -j 4 on the new cases: mutants PASS in 569 s; 28 of 30 (2 proved equivalent) and 20 of 20 (1 set aside); survivors 4 and 11 as before; lines 99.6% branches 99.1%; bench 17 of 17
+signoff-017,2026-12-24,a5c9364,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,56.3,release run: make signoff from a clean checkout; SIGNOFF PASS; see signoff_004.rst
+signoff-018,2026-12-24,a5c9364,kindersley_tlb,signoff,8.3,0.0,7.8,0,0,,31661,77.4,release run: SIGNOFF PASS; flat timing met (shift fast hold +7.8); project checks failed: one port 40.7% (21.35 of 52.45 mW) and view check +8.96 ps at shift inputs; see signoff_004.rst

@@ -9,19 +9,22 @@ hardened `tlb_slice` partitions in two rows of four, each with four 256x128 bank
 
 ![routed top level](doc/images/kindersley_tlb_routed.png)
 
-The block is **not signed off**. The release run, `make signoff` from a clean checkout at c49b2da
-(runs/signoff_003.rst), built both levels from the committed RTL to GDS, ran a whole `signoff` run of each in
+The block is **not signed off**. The release run, `make signoff` from a clean checkout at a5c9364
+(runs/signoff_004.rst), built both levels from the committed RTL to GDS, ran a whole `signoff` run of each in
 func, shift and bist at the slow, typical and fast corners, then built the hand-off views and ran the project's
-checks. Both sign-off runs gave **SIGNOFF PASS** (`tlb_slice` 28 checks, `kindersley_tlb` 29), and `signoff run --release` gave SIGNOFF PASS on both levels. Four of the project's own checks failed in the same run: one-port power at 40.7% of full load, flat hold at -3.1 ps in shift at the fast corner, the top's timing view 8.96 ps off flat timing at the shift inputs, and `make ir-report`, which stopped on a script error and passes once mended (runs/signoff_003.rst). The open items stand in `signoff/pending` with their figures and below. Excerpts of the reports
-are in runs/reports/, the recorded figures in runs/signoff.csv, and the results handed to chip integration in
-doc/results.rst.
+checks. Both sign-off runs gave **SIGNOFF PASS** (`tlb_slice` 28 checks, `kindersley_tlb` 29). Two of the
+project's own checks failed in the same run: one-port power at 40.7% of full load, and the top's timing view
+8.96 ps off flat timing at the shift inputs. Both stand in `signoff/pending` with their figures and below.
+Excerpts of the reports are in runs/reports/, the recorded figures in runs/signoff.csv, and the results handed
+to chip integration in doc/results.rst, which still gives the figures of the earlier release run at c49b2da
+(runs/signoff_003.rst).
 
 RTL freeze is declared (doc/plan.rst, section RTL freeze). Both levels are synthesized from the committed RTL in
 every build; tools/README.rst says how.
 
 ## Targets and measured results
 
-Every figure is from the release run at c49b2da unless the row says otherwise.
+Every figure is from the release run at a5c9364 unless the row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -30,12 +33,12 @@ Every figure is from the release run at c49b2da unless the row says otherwise.
 | hit latency, request pin to response pin | at most 11 cycles | 9 (one spare cycle used, runs/rtl_001_spare_cycles.rst) | sign-off goals |
 | slack, slice, worst of every mode and corner | at least 0 | setup +27.4 ps, hold +8.1 ps | sign-off of the slice |
 | slack, top, worst of every mode and corner | at least 0 | setup +8.3 ps, hold +7.8 ps | sign-off of the top |
-| flat timing across the hierarchy | at least 0 | setup +22.0 ps; **hold -3.1 ps** in shift at the fast corner, open | `make flat-timing` |
-| idle standard-cell power | at most 15% of full load | 4.6% (2.41 of 52.35 mW) | `make power-workloads`, sign-off's extraction |
-| one port at full rate | at most 40% of full load | **40.7%** (21.32 mW), open | the same |
+| flat timing across the hierarchy | at least 0 | setup +22.0 ps, hold +7.8 ps | `make flat-timing` |
+| idle standard-cell power | at most 15% of full load | 4.6% (2.41 of 52.45 mW) | `make power-workloads`, sign-off's extraction |
+| one port at full rate | at most 40% of full load | **40.7%** (21.35 mW), open | the same |
 | static IR drop, slice | at most 0.8% | 0.36% VDD, 0.51% VSS | sign-off ir |
 | static IR drop, top | at most 1.6% | 1.22% VDD, 1.33% VSS at 170.8 mW | sign-off ir |
-| the same, both levels at 1.25 times full load | at most 3% a rail | 1.98% VDD, 2.29% VSS | `make ir-report`, mended after the run and run on its build |
+| the same, both levels at 1.25 times full load | at most 3% a rail | 1.98% VDD, 2.29% VSS | `make ir-report` |
 | flops behind clock gates | at least 95% | slice 97.8%, top 95.9%, block 99.5% | `make gating-report` |
 | SRAM enabled without an access | none | none in idle and sustained | `make sram-enables` |
 | SLVT share | at most 25% of cells | slice 1.7%, top 10.1%, block 2.8% | `make design-figures` |
@@ -43,7 +46,7 @@ Every figure is from the release run at c49b2da unless the row says otherwise.
 | scan, 18 chains | every chain shifts | 18 of 18 on the top netlist, 2 of 2 on the slice's, 100 MHz | `make scan-shift-levels` |
 | memory BIST on the netlist | done, no fail, south row first | 8 of 8 done, none failing, 11,725 cycles; an injected fault fails its slice alone | `make bist-netlist` |
 | no control output unknown after reset | none | none | `make xcheck` |
-| mutants caught | sign-off's bars | 28 of 30 at each level, every control mutant | sign-off mutants |
+| mutants caught | sign-off's bars | slice 30 of 30, top 28 of 30, every control mutant | sign-off mutants |
 | coverage | sign-off's bars | lines 99.7% and 99.6%, branches 99.4% and 99.1% (slice, top) | sign-off coverage |
 | hand-off views | the top's slow view agrees with flat timing within 2 ps | every port group but **shift inputs, 8.96 ps**, open | `make check-views` |
 
@@ -58,13 +61,15 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
   handoff`, doc/integration.rst), the results and integration notes (doc/results.rst, doc/integration.rst),
   release notes (doc/release_notes.rst), coverage in CI.
 - Open, each in `signoff/pending` or below with its figure and cause: one-port power at 40.7% of full load
-  (runs/power_002.rst); flat hold -3.1 ps in shift at the fast corner and the view check's 8.96 ps at the shift
-  inputs (runs/signoff_003.rst, review rows H4 and H5). The top's hold buffers are 2,836 against an aim of half of
-  5,327 (runs/top_004.rst). The top's mutants 4 and 11 and the slice's mutants 10 and 18 survive sign-off's
-  mutants check (below). Sign-off's rtl check of the slice rests 4 of 11,249 compare points on random
-  cycles, not a proof.
+  after four tries, the last a second gate level in the slice that was reviewed, built and not taken
+  (runs/power_002.rst, runs/power_003.rst, review rows H4 and PG1 to PG15); the view check's 8.96 ps at the
+  shift inputs (runs/top_005.rst, review row H5). Flat hold in shift is met since the top's ECO repairs its
+  input hold against flat timing's reference, for 3,188 hold buffers against an aim of half of 5,327
+  (runs/top_005.rst). The top's mutants 4 and 11 survive sign-off's mutants check (below). Sign-off's rtl check
+  of the slice rests 4 of 11,249 compare points on random cycles, not a proof. doc/results.rst,
+  doc/integration.rst and doc/release_notes.rst are not yet brought to the run at a5c9364.
 
-Sign-off's mutants check passes at 28 of 30 on each level. The top's mutant 4 ties off the logic reset of
+Sign-off's mutants check passes at 30 of 30 on the slice and 28 of 30 on the top. The top's mutant 4 ties off the logic reset of
 port 2's output FIFO, which then leaves a core reset one edge early. `make equiv-mutants` proves it equal to
 the RTL on the units it lies between while the core reset stays low for two sampled edges or more, as every
 legal reset does (exit 0 in 32 s), and finds a difference at port 2's response valid with a one-edge reset.
@@ -72,8 +77,10 @@ The top's mutant 11 resets the invalidate broadcast register to 1, so every slic
 3 to 5 of a core reset, before its own reset reaches it. The array clear hides this at the pins. Its proof
 ended without an answer (exit 2), since the SRAM pins do differ, but `make broadcast-check`, which holds the
 slices' `inv_valid` to the invalidates accepted at the pins through the testbench's resets and invalidate
-runs, fails on it. Sign-off still counts both as survivors. The slice's mutants 10 and 18 have no test or
-proof yet.
+runs, fails on it. Sign-off still counts both as survivors. The slice's mutants 10 and 18 are caught by two sections of the invalidate run, an invalidate by address of a
+region that shares a spill row with two victims and lookups of spill victims queued behind an invalidate by
+context, and sign-off's mutants check now gives 30 of 30 on the slice (runs/slice_mutants_001.rst). `make
+mutant-runs` shows the invalidate run failing on each mutant applied to a copy of the RTL.
 
 ## Building
 
@@ -91,7 +98,10 @@ rumur.
 | `make check-views-bad` | shows the view check rejecting the typical view handed over as the slow one and a view 3 ps late |
 | `make top-cell-classes` | the top's cells by kind, its hold buffers by class and the clock insertion at its flops and slice pins, into build/analysis/top_cells.txt |
 | `make drop-map` | the top's static drop and rise as a picture, doc/images/kindersley_tlb_drop.png, from sign-off's drop analysis |
+| `make equiv-mutants` | proves the top's mutant 4 equal to the RTL under the core reset rule (tools/README.rst) |
+| `make broadcast-check` | holds the slices' `inv_valid` to the invalidates accepted at the pins; `broadcast-check-bad` fails on the top's mutant 11 |
+| `make mutant-runs` | applies the slice's mutants 10 and 18 to a copy of the RTL and requires the invalidate run to fail on each |
 | `make signoff` | every level from a clean checkout to GDS, a whole sign-off run of each, then the hand-off views and the project's own checks; `SIGNOFF_FLAGS=--record` records the figures |
 
 `build/` is a working folder; every result in it is rebuilt by `make` from the committed files. A `make signoff`
-from a clean checkout took 92 minutes on 15 cores (runs/signoff_003.rst).
+from a clean checkout took 89 minutes on 15 cores (runs/signoff_004.rst).
