@@ -101,7 +101,7 @@ rumur.
 | `make equiv-mutants` | proves the top's mutant 4 equal to the RTL under the core reset rule (tools/README.rst) |
 | `make broadcast-check` | holds the slices' `inv_valid` to the invalidates accepted at the pins; `broadcast-check-bad` fails on the top's mutant 11 |
 | `make mutant-runs` | applies the slice's mutants 10 and 18 to a copy of the RTL and requires the invalidate run to fail on each |
-| `make signoff` | every level from a clean checkout to GDS, a whole sign-off run of each, then the hand-off views and the project's own checks; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | every level from a clean checkout to GDS, a whole sign-off run of each, then the hand-off views and the project's own checks; `SIGNOFF_FLAGS=--record` records the figures. Its last step runs the Murphi models, so install the Debian package rumur first (`apt-get install rumur`) |
 
 `build/` is a working folder; every result in it is rebuilt by `make` from the committed files. A `make signoff`
 from a clean checkout took 89 minutes on 15 cores (runs/signoff_004.rst).
