@@ -95,6 +95,37 @@ foreach inst [$block getInsts] {
     puts "place: [$gate getName] placed beside [$inst getName]/clk"
 }
 
+# CHANNELS AND STRIP
+# The south strip, the channels between the slices and the margins beside them carry the port buffers, wires
+# and repair buffers, not logic. Left open, the placer legalized some of a port's registers into a margin or a
+# channel next to their data pins, or into the strip, and copied their clock gates to them, so that an enable
+# from a valid pin crossed the south row to its logic in the spine and came back down to a gate beside the
+# pins (runs/top_006.rst). Soft blockages keep the placer out and let repair buffer there.
+set slice [[ord::get_db] findMaster $slice_master]
+set core [$block getCoreArea]
+set south_y [expr {round($strip_rows * $row_height * $dbu)}]
+set blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $south_y]
+$blockage setSoft
+set blocked 1
+foreach row_y [list $south_y [expr {round(($strip_rows + $spine_rows) * $row_height * $dbu) + [$slice getHeight]}]] {
+    set edges [list [$core xMin]]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $slice_master} continue
+        set box [$inst getBBox]
+        if {abs([$box yMin] - $row_y) > [$slice getHeight] / 2} continue
+        lappend edges [$box xMin] [$box xMax]
+    }
+    lappend edges [$core xMax]
+    set edges [lsort -integer $edges]
+    foreach {left right} $edges {
+        if {$right <= $left} continue
+        set blockage [odb::dbBlockage_create $block $left $row_y $right [expr {$row_y + [$slice getHeight]}]]
+        $blockage setSoft
+        incr blocked
+    }
+}
+puts "place: $blocked areas blocked for placement"
+
 # FIRST PLACEMENT
 set placement_density 0.6
 global_placement -density $placement_density

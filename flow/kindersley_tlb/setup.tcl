@@ -53,6 +53,11 @@ set upper_pitch 10.0
 set m9_pitch 8.0
 set bump_pitch 50.0
 
+# CLOCK GATES
+# The DC clock gates need about 30 ps more enable setup than the plain ones up to ICGx5 at the slow corner, and
+# the gates whose enables come from the pins have the least time to spare.
+lappend dont_use_cells ICGx*DC_ASAP7_75t_*
+
 # THRESHOLD VOLTAGE
 # Setup slack in ps above which an SLVT cell goes back to LVT after repair.
 set lvt_recovery_margin 40
