@@ -38,6 +38,24 @@ detailed_placement
 source $flow_dir/common/scan_order.tcl
 restitch_scan_chains_by_clock $flow_build/$level/place.chains $synchronizer_first_stages $flow_build/$level/cts.chains
 
+# SCAN INPUT BUFFERS
+# Port buffering leaves the scan inputs to the slices alone, and the chain order takes each chain head from the
+# port itself, so each scan input gets a buffer at its pin here. The timing view then sees a pin load in place
+# of the lumped wire to the first buffer, which read the shift inputs 5 ps slow against the routed net
+# (runs/top_005.rst). The net from the pin stays untouched by repair, so hold buffers go behind the buffer.
+set core_area [$block getCoreArea]
+foreach port [$block getBTerms] {
+    if {![string match scan_in* [$port getName]]} continue
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$core_area xMin] + 2 * $dbu) / double($dbu)}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set net [$port getNet]
+    insert_buffer -buffer_cell $scan_input_buffer -net [$net getName] -location [list $x $y] \
+        -buffer_name scan_input -net_name scan_input]
+    set_dont_touch [get_nets [$net getName]]
+}
+detailed_placement
+
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1
 foreach mode $timed_modes {
