@@ -234,3 +234,18 @@ top-cell-classes-bad:
 		echo "top cells passed a database with a spare gate, or failed for another reason"; exit 1; fi
 	@rm -f $(ANALYSIS_OUT)/bad/spare_cell.odb
 	@echo "top cells rejected a missing database and a spare gate that no rule names, as they must"
+
+# PORT GATE PATHS
+# The worst setup from each valid, ready and fill or invalidate pin into the top's clock gate enables, at the
+# slow corner in func. PORT_GATES_SPEF empty times a database before routing on placement estimates.
+PORT_GATES_ODB ?= $(TOP_OUT)/final.odb
+PORT_GATES_SPEF ?= $(TOP_OUT)/final.spef
+PORT_GATES_REPORT ?= $(ANALYSIS_OUT)/port_gates.txt
+
+.PHONY: port-gate-paths
+port-gate-paths:
+	@mkdir -p $(dir $(PORT_GATES_REPORT))
+	PORT_GATES_ODB=$(abspath $(PORT_GATES_ODB)) PORT_GATES_SPEF=$(if $(PORT_GATES_SPEF),$(abspath $(PORT_GATES_SPEF))) \
+		PORT_GATES_REPORT=$(abspath $(PORT_GATES_REPORT)) FLOW_THREADS=$(ANALYSIS_THREADS) \
+		$(PNR) -exit scripts/port_gates.tcl > $(PORT_GATES_REPORT).log 2>&1 || { tail -5 $(PORT_GATES_REPORT).log; exit 1; }
+	cat $(PORT_GATES_REPORT)

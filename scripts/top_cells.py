@@ -24,6 +24,7 @@ REPAIR_PREFIX = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|max_fanout|
 REMAP_PREFIX = re.compile(r"^(remap|clone_\d+_)")
 ENABLE_BUFFER = re.compile(r"^clkgate_enable\d+$")
 TEST_TREE = re.compile(r"^(test_enable|scan_enable)_\d+_\d+$")
+SCAN_INPUT_BUFFER = re.compile(r"^scan_input\d+$")
 GATE_COPY = re.compile(r"^clone_\d+_")
 SYNTHESIZED = re.compile(r"^(_\d+_|u_\S+)$")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -144,6 +145,8 @@ KINDS = [
      lambda d, n, c: ENABLE_BUFFER.match(n) and PASS_THROUGH.match(c["master"])),
     ("test enable tree", "the flow's own fanout tree of test_mode and scan_en",
      lambda d, n, c: TEST_TREE.match(n) and PASS_THROUGH.match(c["master"])),
+    ("scan input buffers", "the flow's own buffers at the scan input pins, named scan_inputN",
+     lambda d, n, c: SCAN_INPUT_BUFFER.match(n) and PASS_THROUGH.match(c["master"])),
     ("other repair buffers", "buffers that repair names rebufferN, load_slewN, max_lengthN, inputN, outputN and alike",
      lambda d, n, c: REPAIR_PREFIX.match(n) and PASS_THROUGH.match(c["master"])),
     ("logic from repair", "logic that repair remapped (remapN) or cloned (clone_N_)",
