@@ -20,7 +20,7 @@ to chip integration in doc/results.rst, which still gives the figures of the ear
 (runs/signoff_003.rst).
 
 RTL freeze is declared (doc/plan.rst, section RTL freeze). Both levels are synthesized from the committed RTL in
-every build; tools/README.rst says how.
+every build, as tools/README.rst describes.
 
 ## Targets and measured results
 
@@ -42,9 +42,9 @@ Every figure is from the release run at a5c9364 unless the row says otherwise.
 | flops behind clock gates | at least 95% | slice 97.8%, top 95.9%, block 99.5% | `make gating-report` |
 | SRAM enabled without an access | none | none in idle and sustained | `make sram-enables` |
 | SLVT share | at most 25% of cells | slice 1.7%, top 10.1%, block 2.8% | `make design-figures` |
-| outline | slice 20,300 to 20,720 um2; top 215,600 to 224,500 um2 at 2.4 to 2.6:1 | slice 20,512 um2 (56.3% routed); top 220,042 um2 at 2.46:1 | sign-off goals |
+| outline | slice 20,300 to 20,720 um2, top 215,600 to 224,500 um2 at 2.4 to 2.6:1 | slice 20,512 um2 (56.3% routed), top 220,042 um2 at 2.46:1 | sign-off goals |
 | scan, 18 chains | every chain shifts | 18 of 18 on the top netlist, 2 of 2 on the slice's, 100 MHz | `make scan-shift-levels` |
-| memory BIST on the netlist | done, no fail, south row first | 8 of 8 done, none failing, 11,725 cycles; an injected fault fails its slice alone | `make bist-netlist` |
+| memory BIST on the netlist | done, no fail, south row first | 8 of 8 done, none failing, 11,725 cycles, and an injected fault fails its slice alone | `make bist-netlist` |
 | no control output unknown after reset | none | none | `make xcheck` |
 | mutants caught | sign-off's bars | slice 30 of 30, top 28 of 30, every control mutant | sign-off mutants |
 | coverage | sign-off's bars | lines 99.7% and 99.6%, branches 99.4% and 99.1% (slice, top) | sign-off coverage |
@@ -60,31 +60,36 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
   synthesized from the RTL, placed, routed and streamed to GDS, the hand-off views of both levels (`make
   handoff`, doc/integration.rst), the results and integration notes (doc/results.rst, doc/integration.rst),
   release notes (doc/release_notes.rst), coverage in CI.
-- Open, each in `signoff/pending` or below with its figure and cause: one-port power at 40.7% of full load
-  after four tries, the last a second gate level in the slice that was reviewed, built and not taken
-  (runs/power_002.rst, runs/power_003.rst, review rows H4 and PG1 to PG15); the view check's 8.96 ps at the
-  shift inputs (runs/top_005.rst, review row H5). Flat hold in shift is met since the top's ECO repairs its
-  input hold against flat timing's reference, for 3,188 hold buffers against an aim of half of 5,327
-  (runs/top_005.rst). The top's mutants 4 and 11 survive sign-off's mutants check (below). Sign-off's rtl check
-  of the slice rests 4 of 11,249 compare points on random cycles, not a proof. doc/results.rst,
-  doc/integration.rst and doc/release_notes.rst are not yet brought to the run at a5c9364.
+- Open, each in `signoff/pending` or below with its figure and cause:
+  - one-port power at 40.7% of full load after four tries, the last a second gate level in the slice that was
+    reviewed, built and not taken (runs/power_002.rst, runs/power_003.rst, review rows H4 and PG1 to PG15)
+  - the view check's 8.96 ps at the shift inputs (runs/top_005.rst, review row H5)
+  - the top's mutants 4 and 11, which survive sign-off's mutants check (below)
+  - sign-off's rtl check of the slice, which rests 4 of 11,249 compare points on random cycles, not a proof
+  - doc/results.rst, doc/integration.rst and doc/release_notes.rst, which are not yet brought to the run at
+    a5c9364
 
-Sign-off's mutants check passes at 30 of 30 on the slice and 28 of 30 on the top. The top's mutant 4 ties off the logic reset of
-port 2's output FIFO, which then leaves a core reset one edge early. `make equiv-mutants` proves it equal to
-the RTL on the units it lies between while the core reset stays low for two sampled edges or more, as every
-legal reset does (exit 0 in 32 s), and finds a difference at port 2's response valid with a one-edge reset.
-The top's mutant 11 resets the invalidate broadcast register to 1, so every slice takes an invalidate on edges
-3 to 5 of a core reset, before its own reset reaches it. The array clear hides this at the pins. Its proof
-ended without an answer (exit 2), since the SRAM pins do differ, but `make broadcast-check`, which holds the
-slices' `inv_valid` to the invalidates accepted at the pins through the testbench's resets and invalidate
-runs, fails on it. Sign-off still counts both as survivors. The slice's mutants 10 and 18 are caught by two sections of the invalidate run, an invalidate by address of a
-region that shares a spill row with two victims and lookups of spill victims queued behind an invalidate by
-context, and sign-off's mutants check now gives 30 of 30 on the slice (runs/slice_mutants_001.rst). `make
-mutant-runs` shows the invalidate run failing on each mutant applied to a copy of the RTL.
+Flat hold in shift is met, since the top's ECO repairs its input hold against flat timing's reference, for 3,188
+hold buffers against an aim of half of 5,327 (runs/top_005.rst).
+
+Sign-off's mutants check passes at 30 of 30 on the slice and 28 of 30 on the top. The slice's mutants 10 and 18
+are caught by two sections of the invalidate run, an invalidate by address of a region that shares a spill row
+with two victims, and lookups of spill victims queued behind an invalidate by context
+(runs/slice_mutants_001.rst). `make mutant-runs` shows the invalidate run failing on each mutant applied to a copy
+of the RTL.
+
+The top's mutant 4 ties off the logic reset of port 2's output FIFO, which then leaves a core reset one edge
+early. `make equiv-mutants` proves it equal to the RTL on the units it lies between while the core reset stays
+low for two sampled edges or more, as every legal reset does (exit 0 in 32 s), and finds a difference at port 2's
+response valid with a one-edge reset. The top's mutant 11 resets the invalidate broadcast register to 1, so every
+slice takes an invalidate on edges 3 to 5 of a core reset, before its own reset reaches it. The array clear hides
+this at the pins. Its proof ended without an answer (exit 2), since the SRAM pins do differ, but `make
+broadcast-check`, which holds the slices' `inv_valid` to the invalidates accepted at the pins through the
+testbench's resets and invalidate runs, fails on it. Sign-off still counts both as survivors.
 
 ## Building
 
-The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` is signed off. The
+The installed `signoff` command is the project's sign-off, and only its `SIGNOFF PASS` counts as signed off. The
 flow's tools and the step each one runs are listed in tools/README.rst. The Murphi models need the Debian package
 rumur.
 
@@ -94,14 +99,14 @@ rumur.
 | `make sim` | the twelve testbench runs in Verilator |
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-final top-final` | both levels to GDS |
-| `make handoff` | each level's GDS, DEF, netlist, LEF, and Liberty and SPEF at slow, typical and fast, with SDC for every mode and corner, under build/handoff/; ends with `make check-views`, the top's slow view against flat timing (doc/integration.rst, Hand-off views) |
+| `make handoff` | each level's GDS, DEF, netlist, LEF, and Liberty and SPEF at slow, typical and fast, with SDC for every mode and corner, under build/handoff/, and ends with `make check-views`, the top's slow view against flat timing (doc/integration.rst, Hand-off views) |
 | `make check-views-bad` | shows the view check rejecting the typical view handed over as the slow one and a view 3 ps late |
 | `make top-cell-classes` | the top's cells by kind, its hold buffers by class and the clock insertion at its flops and slice pins, into build/analysis/top_cells.txt |
 | `make drop-map` | the top's static drop and rise as a picture, doc/images/kindersley_tlb_drop.png, from sign-off's drop analysis |
 | `make equiv-mutants` | proves the top's mutant 4 equal to the RTL under the core reset rule (tools/README.rst) |
-| `make broadcast-check` | holds the slices' `inv_valid` to the invalidates accepted at the pins; `broadcast-check-bad` fails on the top's mutant 11 |
+| `make broadcast-check` | holds the slices' `inv_valid` to the invalidates accepted at the pins, and `make broadcast-check-bad` fails on the top's mutant 11 |
 | `make mutant-runs` | applies the slice's mutants 10 and 18 to a copy of the RTL and requires the invalidate run to fail on each |
-| `make signoff` | every level from a clean checkout to GDS, a whole sign-off run of each, then the hand-off views and the project's own checks; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | every level from a clean checkout to GDS, a whole sign-off run of each, then the hand-off views and the project's own checks, and `SIGNOFF_FLAGS=--record` records the figures |
 
-`build/` is a working folder; every result in it is rebuilt by `make` from the committed files. A `make signoff`
+`build/` is a working folder, and every result in it is rebuilt by `make` from the committed files. A `make signoff`
 from a clean checkout took 89 minutes on 15 cores (runs/signoff_004.rst).
