@@ -22,8 +22,8 @@ file                     content
 ======================== =========================================================
 
 Port delays are given against the mean clock arrival at the registers, through
-``at_mean_arrival`` of the sign-off command's helper, so a budget means the same before and
-after the clock tree is built.
+``at_mean_arrival`` of the SDC library that the ``signoff`` command installs
+(``/opt/signoff/sdc.tcl``), so a budget means the same before and after the clock tree is built.
 
 Clocks and modes
 ----------------
@@ -55,7 +55,8 @@ macros by a further 10% each way.
 Top ports
 ---------
 
-The top's budgets are the specification's. Every input is driven by ``BUFx2_ASAP7_75t_L``.
+The top's budgets are those of the KINDERSLEY-TLB interface document (section Ports). Every
+input is driven by ``BUFx2_ASAP7_75t_L``.
 
 =================================== ====== ============= ======== ======
 interface                           clock  input, output minimum  load
@@ -79,9 +80,13 @@ the invalidate broadcast, the register block, the reset distribution), and a sli
 a register of the top (allocator credits, the crossbar register, the miss arbiter's buffer). After
 the 30 ps of uncertainty, 879 ps of the period are shared between the two levels.
 
-We take these slow-corner figures for LVT cells: a ``DFFHQNx1`` gives its output 75 ps after
-the clock into 4.5 fF, a ``BUFx4`` repeater stage carries about 60 um of M6 in 50 ps, and setup
-is about 16 ps. The top is 704 um long, and its spine registers drive the lane buses to pins up to
+We take these slow-corner figures for LVT cells:
+
+- a ``DFFHQNx1`` gives its output 75 ps after the clock into 4.5 fF,
+- a ``BUFx4`` repeater stage carries about 60 um of M6 in 50 ps,
+- setup is about 16 ps.
+
+The top is 704 um long, and its spine registers drive the lane buses to pins up to
 about 350 um away.
 
 Spine inputs (lanes, fill, invalidate, reset, error injection, BIST start):
@@ -99,11 +104,11 @@ slice: input buffer, enable, setup        339 ps
 The lane registers stand at the slice's pin edge, so 339 ps inside is ample. We give the top the
 larger share, since its wires are the long ones.
 
-Spine outputs (``credit_return``, ``rsp_valid``, ``rsp_port``, ``rsp_data``, ``miss_data``,
+The spine outputs (``credit_return``, ``rsp_valid``, ``rsp_port``, ``rsp_data``, ``miss_data``,
 ``fill_credit``, ``inv_done``, ``busy``, ``init_done``, the error and BIST flags, and the scan
-outputs, which are timed like the others): every one comes from a register of the slice, which is
-allowed 180 ps from the mean clock arrival to its pin (clock to output 75 ps, an output buffer,
-skew to the mean). The output delay is 879 - 180 = 699 ps. The response crossbar keeps a small
+outputs, which are timed like the others) all come from registers of the slice. Each is allowed
+180 ps from the mean clock arrival to its pin (clock to output 75 ps, an output buffer, skew to
+the mean), so the output delay is 879 - 180 = 699 ps. The response crossbar keeps a small
 buffer with a registered ready beside each slice's pins, so ``rsp_ready`` is a spine input too.
 
 The miss arbiter is the exception. It grants combinationally on the ``miss_valid`` of all eight
@@ -127,13 +132,13 @@ nets on M7, or its ready must be registered as the crossbar's is.
 Every minimum delay at the slice's ports is 0. We take no credit for the spine register's
 clock-to-output at the fast corner, because the slice's clock comes through the root gate and the
 slice's own tree, and the top matches the two arrivals only to its skew target. The price is hold
-buffering at the lane registers, which stand right behind the pins: on the placed slice about 300
-lane inputs miss hold at the fast corner with ideal clocks, some 1.5% of the slice's cells in
-buffers.
+buffering at the lane registers, which stand right behind the pins. On the placed slice of run
+place-006 about 300 lane inputs missed hold at the fast corner with ideal clocks (285 ends, which
+299 buffers would mend, runs/place_003.rst), some 1.5% of the slice's cells in buffers.
 
-In shift every slice port gets 5 ns each way against ``test_clk``: the top's 4 ns at its pins plus
-up to 1 ns of its own wiring. Slice inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs load
-4 fF (a repeater input and about 15 um of wire), in every mode.
+In shift every slice port gets 5 ns each way against ``test_clk``, which is the top's 4 ns at its
+pins plus up to 1 ns of its own wiring. Slice inputs are driven by ``BUFx2_ASAP7_75t_L`` and
+outputs load 4 fF (a repeater input and about 15 um of wire), in every mode.
 
 ===================================== ======== ========= ======= ======
 slice ports                           mode     input     output  load
@@ -144,25 +149,27 @@ spine inputs and outputs              func     540 ps    699 ps  4 fF
 every port                            shift    5 ns      5 ns    4 fF
 ===================================== ======== ========= ======= ======
 
-Bist uses the func budgets. These budgets stand in the slice's sign-off configuration, since
-the specification locks only the top's.
+Bist uses the func budgets. The slice's budgets stand in its sign-off configuration
+(``signoff/tlb_slice.toml``), because the locked limits hold only the top's, which the interface
+document specifies.
 
 Exceptions
 ----------
 
-Each exception has its reason written above it in the SDC. The list is short:
+Each exception has its reason written above it in the SDC.
 
 ================================== ============ ================================================
 exception                          modes        reason
 ================================== ============ ================================================
-``set_max_delay 909``              func, bist   the register port handshake: request and
-``-ignore_clock_latency``                       acknowledge cross through two-flop synchronizers,
-reg_clk to core_clk and back                    command and read data are held stable while the
-                                                other side samples them
+``set_max_delay 909``              func, bist   the register port handshake, whose request and
+``-ignore_clock_latency``                       acknowledge cross through two-flop synchronizers
+reg_clk to core_clk and back                    while command and read data are held stable for
+                                                the other side to sample
 ``set_false_path -hold`` between   func, bist   hold has no meaning between unrelated clocks
 reg_clk and core_clk
-``set_max_delay 909`` from         func, bist   asynchronous reset pins into their synchronizers;
-``rst_n`` and ``reg_rst_n``                     the bound keeps the wire to the first stage short
+``set_max_delay 909`` from         func, bist   asynchronous reset pins into their
+``rst_n`` and ``reg_rst_n``                     synchronizers, bounded to keep the wire to the
+                                                first stage short
 ``set_false_path -hold`` from      func, bist   hold does not apply to an asynchronous input
 the reset pins
 ``set_false_path`` to the top's    func, bist   scan data moves only in shift, where test_clk
