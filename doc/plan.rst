@@ -300,8 +300,8 @@ to about 550 um of wire from a slice at one end of the spine to a slice at the
 other. That loop was the top's worst
 path in place-006 (-64.7 ps) and place-007 (-53.1 ps), and place-010 met it
 with 10.5 ps to spare only by letting repair use SLVT cells, before any clock
-tree or routing (run records of those runs, and the record of the spare
-cycle). Each slice now hands its response
+tree or routing (runs/place_002.rst, runs/place_003.rst, runs/place_004.rst
+and runs/rtl_001_spare_cycles.rst). Each slice now hands its response
 to a two-entry buffer in the spine whose ready is a register, and the round
 robin reads only the buffer heads, so no response path leaves a slice and
 returns to it in one cycle (design review P1). Two spare cycles remain for the
@@ -746,10 +746,11 @@ register one edge after the acceptance (see Invalidate). RTL assertions check
 that no lane, fill or invalidate valid reaches a slice, and that no response
 is taken from a slice, in a cycle whose gate enable was low.
 
-``busy`` is high whenever anything in the slice is not idle, which means a reset stage,
-the array clear, BIST, a queue entry, a fill buffer entry, an invalidate,
-the response buffer, a pending miss, and every cycle in which a pulse output
-(``credit_return``, ``fill_credit``, ``inv_done``, ``parity_error``) is high.
+``busy`` is high whenever anything in the slice is not idle, which means a
+reset stage, the array clear, BIST, a queue entry, a fill buffer entry, an
+invalidate, the response buffer, a pending miss, and every cycle in which a
+pulse output (``credit_return``, ``fill_credit``, ``inv_done``,
+``parity_error``) is high.
 The last item keeps the clock running for the edge that lowers the pulse, so
 a pulse never sticks high behind a stopped clock.
 
@@ -837,7 +838,7 @@ the repeaters of the top nets that cross the south row. Those nets otherwise
 run on M7 over the slices.
 
 The layout as built differs from this first estimate (runs route-007 and
-top-008). The slice is 171.9 x 119.3 um (442 rows), sized from the measured
+top-008, runs/top_001.rst). The slice is 171.9 x 119.3 um (442 rows), sized from the measured
 cell area at 53%. The spine grew to 134 rows (36.2 um), because global routing
 of the top overflowed in a 30 um spine, and the clock of the top runs on M5 to
 M7 there. The slices sit on the 0.432 um M5 track grid, so that their pins meet
@@ -964,7 +965,7 @@ The hold buffers sit behind the input pins (1,021), behind the slices' outputs
 first two follow from the port budgets, which count an input from the early
 clock of the reference register, and from the slices' registers, which are
 clocked about where the top's registers are. The top's flops see 530 to 570 ps
-of insertion at SS.
+of insertion at SS in the same run.
 
 Timing margins
 ~~~~~~~~~~~~~~
@@ -973,8 +974,8 @@ Setup is checked at SS with 5% OCV, 30 ps uncertainty, scan flops and clock
 gates in place.
 
 - The hit stage has the SRAM's clock-to-output of 218 ps (an estimate, since
-  the macro view is typical-only, derated 10% to 240 ps) and then the compare of five entries, parity and
-  the priority select. 909 ps less 30 ps uncertainty, 240 ps and about 40 ps
+  the macro view is typical-only, derated 10% to 240 ps) and then the compare
+  of five entries, parity and the priority select. 909 ps less 30 ps uncertainty, 240 ps and about 40 ps
   of setup and skew leaves about 600 ps for the logic. The macro's output
   register is the registered bank data. If the stage cannot close, a flop
   after the macro costs one spare cycle.
@@ -1006,13 +1007,14 @@ are LVT by default, with SLVT at most 25% of cells.
 RTL freeze
 ----------
 
-RTL freeze is declared at the commit that adds this paragraph. The RTL has not
-changed since the trial netlist's last fix (rtl_002_part_select.rst in runs/);
-the runs of the first full pass called for no RTL change, and the one-port
-power miss was closed in the clock tree (power_001.rst in runs/). From here on
-an RTL change needs a reason from a report, a review or a failing test, named
-in its commit. ``QUEUE_DEPTH`` stays 16: the depth sweep gives 4,000 lookups
-per 1,000 cycles at 8, 16 and 24.
+RTL freeze was declared at 0fc9e71. The RTL had not changed since the trial
+netlist's last fix (runs/rtl_002_part_select.rst), and the runs of the first
+full pass called for no RTL change. The one-port power miss was then met at
+39.8% by a change in the clock tree (runs/power_001.rst), and has since
+reopened at 40.7% in the release run (runs/signoff_004.rst). From here on an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit. ``QUEUE_DEPTH`` stays 16, since the depth sweep gives 4,000
+lookups per 1,000 cycles at 8, 16 and 24.
 
 Measured areas and the outline at 53% partition utilization (standard cells
 plus macros over the partition core):
@@ -1034,16 +1036,16 @@ plus macros over the partition core):
      - 19,521 um2 (52.0% at the floorplan)
      - core of 169.722 x 115.02 um, margins of 20 sites and 8 rows
    * - slice outline
-     - 171.882 x 119.34 um, 442 rows, 3,183 sites; 20,512 um2
+     - 171.882 x 119.34 um, 442 rows, 3,183 sites, 20,512 um2
      - floorplan stage of the slice
    * - slice standard cells, routed
      - 3,812 um2 (26,256 cells), 56.3% of the same core
-     - final slice of the first full pass
+     - final stage of run route-008 (runs/runs.csv)
    * - top outline
-     - 735.534 x 299.16 um, 1,108 rows; 220,042 um2
+     - 735.534 x 299.16 um, 1,108 rows, 220,042 um2
      - floorplan stage of the top
 
 The routed slice's cells (clock tree, scan enable tree, repair and 2,820 hold
-buffers) fill 3.3 points more than the floorplan's 53%; the floorplan check
-allows 4 points. The slice outline, and with it the top outline, is the
+buffers) fill 3.3 points more than the floorplan's 53%, and the floorplan
+check allows 4 points. The slice outline, and with it the top outline, is the
 figure that can join the limits as a goal on ``die_area_um2``.
