@@ -9,9 +9,9 @@ their own port and are broadcast to all eight slices. A four-phase register
 port on its own clock gives status, counters, error injection and the memory
 BIST control.
 
-This document gives what is seen at the pins. The design behind it is
-described in the KINDERSLEY-TLB specification, and the duties of the
-neighbours in the KINDERSLEY-TLB integration notes.
+The design behind the pins is described in the KINDERSLEY-TLB
+specification, and the duties of the neighbours in the KINDERSLEY-TLB
+integration notes.
 
 Clocks
 ------
@@ -681,7 +681,7 @@ Modes
      - 1
      - 1
      - 0
-     - ``test_clk`` clocks every flop, every clock gate is open, the reset synchronizers pass the pin level, and the tester holds ``rst_n`` and ``reg_rst_n`` high. 18 chains: ``scan_in[1:0]`` and ``scan_out[1:0]`` for the top, ``scan_in[2k+3:2k+2]`` and ``scan_out[2k+3:2k+2]`` for slice k
+     - ``test_clk`` clocks every flop, every clock gate is open, the reset synchronizers pass the pin level, and the tester holds ``rst_n`` and ``reg_rst_n`` high. The 18 chains are ``scan_in[1:0]`` and ``scan_out[1:0]`` for the top and ``scan_in[2k+3:2k+2]`` and ``scan_out[2k+3:2k+2]`` for slice k
    * - bist
      - 0
      - 0
@@ -716,13 +716,13 @@ case marked free may end either way, and both ways are correct.
      - A request that arrives after the fill was written hits and can respond before an older request that waits for the answer from the same fill. The order is free.
    * - A fill and a lookup of its page in flight
      - The lookup is answered once, from the fill when it merged, from the array when it was retried after the fill, or by a new miss when the fill was not written.
-   * - A fill and an invalidate on one row or one 2 MB region (review R1, R2)
+   * - A fill and an invalidate on one row or one 2 MB region (design review, R1 and R2)
      - The slice runs one of them at a time. An invalidate waits for a fill already being written and then removes every entry of that fill (new page or victim) that it covers. No fill starts while the invalidate is open in that slice. Misses covered by the invalidate are marked when the slice takes it, including misses whose fill is already waiting in the slice, and their fills are not written. After ``inv_done`` nothing covered can be found.
-   * - A fill whose victim belongs to another region or context (review R3)
+   * - A fill whose victim belongs to another region or context (design review, R3)
      - The victim moves to its own spill row (into an empty way, or else the way a per-slice toggle chooses). A later lookup of the victim hits in the spill array, and an invalidate that covers the victim removes it.
    * - Two fills to one row
      - Written one after the other, in fill port order. For two different pages the first becomes the second's victim and moves to its spill row.
-   * - A parity error on a spill row while an invalidate walks it (second review, S2)
+   * - A parity error on a spill row while an invalidate walks it (design review, S2)
      - The parity clear and the invalidate are run one after the other in either order. The clear reads the row again after it has the slice to itself and writes that row back with the bad way cleared, so neither restores an entry that the other removed. A way that a fill rewrote in between may be cleared too, which only costs a miss.
    * - An invalidate while misses are outstanding
      - Marking as in the Invalidations section. A marked miss's fill answers only the requests merged before the mark.
@@ -740,7 +740,7 @@ case marked free may end either way, and both ways are correct.
      - Free order. The ID identifies the request.
    * - Responses of one port from one slice
      - Hits leave in request order. A request that missed or was retried can be overtaken by later hits.
-   * - A fill after a core reset for a miss from before it (second review, S1)
+   * - A fill after a core reset for a miss from before it (design review, S1)
      - Outside the protocol, because the walker must be reset with ``rst_n`` or cancel its earlier walks. The block still drops a fill whose tag has no outstanding miss or whose ctx or vpn differ.
    * - The fill port and the miss port
      - Never wait for each other.
