@@ -15,7 +15,8 @@ Addresses and pages
 -------------------
 
 Both models use the smallest address set at which the cases of the
-specification (section Ordering and invalidation rules) collide:
+KINDERSLEY-TLB specification (section Ordering and invalidation rules)
+collide:
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +29,11 @@ specification (section Ordering and invalidation rules) collide:
    * - K2
      - a lookup address of context 1 in another region
    * - P0, P1
-     - the 4 KB pages of K0 and K1; they share main row M0 and spill row S0
+     - the 4 KB pages of K0 and K1, which share main row M0 and spill row S0
    * - R
      - the 2 MB page of K0 and K1, in main row M1 and spill row S0
    * - Q
-     - the 4 KB page of K2; it shares main row M1 with R and has its own spill row S1
+     - the 4 KB page of K2, which shares main row M1 with R and has its own spill row S1
 
 The walker answers a miss of K0 or K1 with the 4 KB page, the 2 MB page or a
 fault, and a miss of K2 with Q or a fault. A 64 KB page is left out, because
@@ -47,18 +48,18 @@ One rule is one clock edge. It reads the state before the edge and writes the
 state after it, so every table changes as a register would. The model holds:
 
 - one lane register and a queue of two entries (free, ready, issued, waiting on
-  a slot), issued oldest first, with the lane bypass last;
+  a slot), issued oldest first, with the lane bypass last
 - one pipeline stage between issue and the hit result register, and a response
-  buffer of two;
-- two miss slots (marked, sent, fill accepted) and the walker's walks;
-- the two-entry fill buffer, processed in order;
-- main rows M0 and M1, spill rows S0 and S1 of two ways each, and the way toggle;
+  buffer of two
+- two miss slots (marked, sent, fill accepted) and the walker's walks
+- the two-entry fill buffer, processed in order
+- main rows M0 and M1, spill rows S0 and S1 of two ways each, and the way toggle
 - the lock with the fill sequence (read rows, write entry and new spill row,
   read and write the victim's spill row), the invalidate probe or walk, and
   the parity clear (a main entry by one write, a spill way by a locked
-  read-modify-write);
-- the issue priority of the specification (section Issue): locked sequencer,
-  answers, oldest ready entry, lane.
+  read-modify-write)
+- the issue priority of the specification (section Issue), which puts the
+  locked sequencer first, then answers, the oldest ready entry and the lane
 
 Inputs are the lookup arrivals (only with a free queue entry, as the credits
 guarantee), the response and miss readies, the fills, the invalidates and a
@@ -111,7 +112,7 @@ Checks
    * - property
      - how it is checked
    * - one copy of a page
-     - Invariant: no page is in two places of main and spill. Assertion: a new miss finds its slot free, and the walker never gets a second miss for a slot it is walking.
+     - An invariant holds that no page is in two places of main and spill. Assertions require that a new miss finds its slot free and that the walker never gets a second miss for a slot it is walking.
    * - no stale translation
      - One invalidate, chosen freely, is watched. Every copy of a covered page that exists when it is accepted (array, fill buffer, fill in flight, victim register, walker) is marked old, since the walker reads the page table when it takes the miss. A lookup accepted after its ``inv_done`` must never be answered from an old copy. Invalidates are otherwise unlimited.
    * - right page
@@ -119,7 +120,7 @@ Checks
    * - order
      - The invalidate source expects exactly one ``inv_done`` per invalidate, and the port exactly one response per lookup unless a core reset ended it.
    * - deadlock
-     - From any state the environment may go quiet for good (no new lookups or invalidates, ports ready). From every quiet state the slice must reach idle (rumur liveness). The miss port or the fill port may instead stall for good: fills and invalidates must still finish without the miss port, and misses must still leave without the fill port. In the pipeline model a locked sequence must never wait more than one cycle for the drain.
+     - From any state the environment may go quiet for good (no new lookups or invalidates, ports ready). From every quiet state the slice must reach idle (rumur liveness). The miss port or the fill port may instead stall for good, and then fills and invalidates must still finish without the miss port, and misses must still leave without the fill port. In the pipeline model a locked sequence must never wait more than one cycle for the drain.
 
 Rules found
 -----------
@@ -154,8 +155,8 @@ gives the counterexample below.
    fires in the models. With the switch ``CHECK_FILL_AGAINST_INV`` off, both
    configurations still pass. A fill that writes while an invalidate is open
    in the slice started before it, and the invalidate's probe or walk follows
-   that fill. The lock alone covers R1, and the check is kept as a second
-   guard.
+   that fill. The lock alone covers R1. The models keep the check as a second
+   guard, and the RTL has none (specification, section Fill).
 10. The walker must be reset with ``rst_n``. Dropping fills whose context or
     page differ from the slot's miss does not replace this rule (counterexample
     6).
@@ -171,64 +172,98 @@ Each trace is the shortest that the model found. Pipeline traces count slice
 edges, and message traces count steps. Each ends with the case that the
 testbench must cover at the pins.
 
-**1. By-address mark limited to the 4 KB page** (``no_region_mark``, pipeline,
-11 edges). Review R2, found again.
+1. By-address mark limited to the 4 KB page
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- edge 1-3: lookup K1 misses and makes the miss in slot 0;
-- edge 4: the miss goes to the walker on the edge that accepts an invalidate
-  by address of K0 (watched), which does not mark the miss of K1;
-- edge 5-6: the probe finds nothing and ``inv_done`` pulses. The walker returns
-  the old 2 MB page R for slot 0;
-- edge 7-8: the fill writes R into M1;
-- edge 9-11: lookup K0, accepted after ``inv_done``, hits the old R.
+The configuration ``no_region_mark`` of the pipeline model gives this trace
+in 11 edges. It is review R2, found again.
 
-Testbench: context 0, lookup 0x0_0020_5000 misses. Invalidate by address
-0x0_0020_0000, offered from 2 cycles before to 6 cycles after the miss
-handshake. The walker answers with the 2 MB page as it was before the
-invalidate. A lookup of 0x0_0020_0000 accepted after ``inv_done`` must not
-return the old PPN. The same is needed with a 64 KB page.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
-**2. Fill waiting in the buffer not marked** (``no_buffered_fill_mark``,
-pipeline, 15 edges).
+   * - edges
+     - event
+   * - 1 to 3
+     - Lookup K1 misses and makes the miss in slot 0.
+   * - 4
+     - The miss goes to the walker on the edge that accepts an invalidate by address of K0 (watched), which does not mark the miss of K1.
+   * - 5 and 6
+     - The probe finds nothing and ``inv_done`` pulses. The walker returns the old 2 MB page R for slot 0.
+   * - 7 and 8
+     - The fill writes R into M1.
+   * - 9 to 11
+     - Lookup K0, accepted after ``inv_done``, hits the old R.
 
-- edge 1-3: lookup K0 (L0) misses and makes the miss in slot 0;
-- edge 4: the miss goes to the walker, and a second lookup K0 (L1) enters the lane;
-- edge 5: the fill of P0 (old translation) enters the fill buffer, and L1 issues;
-- edge 6: the invalidate by address of K0 is accepted. Slot 0 is not marked,
-  because its fill is already in the buffer. L1 misses and replays. The fill
-  could not take the lock on this edge, because L1 was in the pipeline;
-- edge 7-8: the invalidate takes the lock ahead of the fill, finds nothing and
-  pulses ``inv_done``;
-- edge 9-10: the fill takes the lock and writes the old P0 into M0;
-- edge 11-13: L0 and L1 are answered (old translation, allowed);
-- edge 13-15: lookup K0 (L2), accepted after ``inv_done``, hits the old P0.
+In the testbench a lookup of 0x0_0020_5000 in context 0 misses, and an
+invalidate by address 0x0_0020_0000 is offered from 2 cycles before to 6
+cycles after the miss handshake. The walker answers with the 2 MB page as it
+was before the invalidate. A lookup of 0x0_0020_0000 accepted after
+``inv_done`` must not return the old PPN. The same is needed with a 64 KB
+page.
 
-Testbench: lookup A misses. The walker returns A's fill with the old PPN and,
-in the same cycle or the next, a second lookup to A is offered, so that the fill
-waits one cycle for the drain. Sweep an invalidate by address A from 2 cycles
-before to 6 cycles after the fill handshake, and repeat with an invalidate by
-context and all. After ``inv_done`` the walker's table holds a new PPN. A
-lookup of A accepted after ``inv_done`` must return the new PPN.
+2. Fill waiting in the buffer not marked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-**3. Slot released after its last answer** (``late_slot_release``, messages,
-13 steps).
+The configuration ``no_buffered_fill_mark`` of the pipeline model gives this
+trace in 15 edges.
 
-- lookup K0 is accepted into entry 0, misses and makes the miss in slot 0. The
-  walker returns P0, the fill writes it and entry 0 is answered;
-- the fill buffer entry and slot 0 are still held (the release is one step
-  later), when lookup K1 takes the free entry 0 and misses;
-- its new miss needs slot 0, which still holds the miss of K0.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edges
+     - event
+   * - 1 to 3
+     - Lookup K0 (L0) misses and makes the miss in slot 0.
+   * - 4
+     - The miss goes to the walker, and a second lookup K0 (L1) enters the lane.
+   * - 5
+     - The fill of P0 (old translation) enters the fill buffer, and L1 issues.
+   * - 6
+     - The invalidate by address of K0 is accepted. Slot 0 is not marked, because its fill is already in the buffer. L1 misses and replays. The fill could not take the lock on this edge, because L1 was in the pipeline.
+   * - 7 and 8
+     - The invalidate takes the lock ahead of the fill, finds nothing and pulses ``inv_done``.
+   * - 9 and 10
+     - The fill takes the lock and writes the old P0 into M0.
+   * - 11 to 13
+     - L0 and L1 are answered (old translation, allowed).
+   * - 13 to 15
+     - Lookup K0 (L2), accepted after ``inv_done``, hits the old P0.
+
+In the testbench lookup A misses. The walker returns A's fill with the old PPN
+and, in the same cycle or the next, a second lookup to A is offered, so that
+the fill waits one cycle for the drain. An invalidate by address A is swept
+from 2 cycles before to 6 cycles after the fill handshake, and the sweep is
+repeated with an invalidate by context and all. After ``inv_done`` the
+walker's table holds a new PPN. A lookup of A accepted after ``inv_done``
+must return the new PPN.
+
+3. Slot released after its last answer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration ``late_slot_release`` of the message model gives this trace
+in 13 steps.
+
+- Lookup K0 is accepted into entry 0, misses and makes the miss in slot 0. The
+  walker returns P0, the fill writes it and entry 0 is answered.
+- The fill buffer entry and slot 0 are still held (the release is one step
+  later), when lookup K1 takes the free entry 0 and misses.
+- Its new miss needs slot 0, which still holds the miss of K0.
 
 In RTL the second miss would take over the slot record. The answers still due
 to the old fill would then reach requests waiting on the new miss, with the
 old page.
 
-**4. Owner of the slot answered first** (``own_entry_first``, messages, 16
-steps).
+4. Owner of the slot answered first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- two lookups K0 merge on slot 0 (entry 0 owns it, entry 1 waits on it);
-- the walker returns P0, the fill writes it and entry 0 is answered first;
-- lookup K1 takes entry 0 and misses before entry 1 is answered. Its new miss
+The configuration ``own_entry_first`` of the message model gives this trace in
+16 steps.
+
+- Two lookups K0 merge on slot 0 (entry 0 owns it, entry 1 waits on it).
+- The walker returns P0, the fill writes it and entry 0 is answered first.
+- Lookup K1 takes entry 0 and misses before entry 1 is answered. Its new miss
   needs slot 0, which is still busy.
 
 The pipeline model found the same case, when the release came one edge after
@@ -236,53 +271,70 @@ the last answer. Two lookups K0 merged on slot 0. The fill was a fault. Entry 0
 was answered, an invalidate took the lock before the answer of entry 1, and a
 lookup K1 took entry 0 and missed in the meantime.
 
-Testbench for cases 3 and 4: two lookups to page A of one slice merge. While
-the fill answers them, an invalidate is accepted (so the lock separates the
-answers), and a lookup to page B of the same slice is offered as soon as the
-first answer leaves. The other queue entries hold outstanding misses, so that
-B gets the entry just freed. Check that B's miss leaves with its own slot and
-that B's response carries B's translation, never A's.
+In the testbench case for counterexamples 3 and 4, two lookups to page A of
+one slice merge. While the fill answers them, an invalidate is accepted (so
+the lock separates the answers), and a lookup to page B of the same slice is
+offered as soon as the first answer leaves. The other queue entries hold
+outstanding misses, so that B gets the entry just freed. The testbench checks
+that B's miss leaves with its own slot and that B's response carries B's
+translation, never A's.
 
-**5. Lock request without holding issue** (``lock_request_no_hold``,
-pipeline, 4 edges).
+5. Lock request without holding issue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- edge 1: lookup K0 (L0) enters the lane, and an invalidate is on the pins;
-- edge 2: the invalidate is accepted and asks for the lock. L0 issues from
-  the lane and lookup L1 enters the lane;
-- edge 3: L1 issues, so the pipeline is still not empty;
-- edge 4: the lock has waited two cycles. A steady stream of lookups, or of
-  requests that keep replaying on a waiting fill, would keep it out for good.
+The configuration ``lock_request_no_hold`` of the pipeline model gives this
+trace in 4 edges.
 
-Testbench: the sustained workload on one slice with every request a hit, then
-an invalidate, and separately a fill to that slice. ``inv_done`` must come within
-the limit of the interface document, and the fill's answers must come out
-while the stream goes on.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
-**6. Walker not reset** (``walker_not_reset``, messages, 20 steps). This is
-outside the protocol.
+   * - edge
+     - event
+   * - 1
+     - Lookup K0 (L0) enters the lane, and an invalidate is on the pins.
+   * - 2
+     - The invalidate is accepted and asks for the lock. L0 issues from the lane and lookup L1 enters the lane.
+   * - 3
+     - L1 issues, so the pipeline is still not empty.
+   * - 4
+     - The lock has waited two cycles. A steady stream of lookups, or of requests that keep replaying on a waiting fill, would keep it out for good.
 
-- lookup K0 misses in slot 0, and the walker takes the miss and reads the old
-  page table entry;
-- an invalidate by address of K0 (watched) is accepted and marks the miss.
-  ``inv_done`` follows;
+The testbench runs the sustained workload on one slice with every request a
+hit, then an invalidate, and separately a fill to that slice. ``inv_done``
+must come within the limit of the KINDERSLEY-TLB interface document (section
+Invalidations), and the fill's answers must come out while the stream goes
+on.
+
+6. Walker not reset
+~~~~~~~~~~~~~~~~~~~
+
+The configuration ``walker_not_reset`` of the message model gives this trace
+in 20 steps. The case is outside the protocol.
+
+- Lookup K0 misses in slot 0, and the walker takes the miss and reads the old
+  page table entry.
+- An invalidate by address of K0 (watched) is accepted and marks the miss.
+  ``inv_done`` follows.
 - ``rst_n`` falls. The slice, with the mark, is reset, but the walker keeps
-  its walk;
-- after the array clear, lookup K0 (accepted after ``inv_done``) misses, again
-  in slot 0;
-- the walker sends the fill of its old walk. Its slot, context and page match
+  its walk.
+- After the array clear, lookup K0 (accepted after ``inv_done``) misses, again
+  in slot 0.
+- The walker sends the fill of its old walk. Its slot, context and page match
   the new miss, so the slice takes it, and K0 is answered with the old
   translation.
 
-Testbench: the pre-reset fill case of review R7 must use another context or
-page than the new miss in that slot. The fill is then dropped and counted in
-FILL_DROP_COUNT. With the same context and page the block cannot tell the fill
-apart, which is why the walker must be reset with ``rst_n``.
+In the testbench the pre-reset fill case of review R7 must use another context
+or page than the new miss in that slot. The fill is then dropped and counted
+in FILL_DROP_COUNT. With the same context and page the block cannot tell the
+fill apart, which is why the walker must be reset with ``rst_n``.
 
 Runs
 ----
 
 All figures are from ``make model`` and ``make model-counterexamples`` on the
-development machine, with rumur 2025.02.02 and four verifier threads. The
+models of cd20511, which have not changed since, with rumur 2025.02.02 and
+four verifier threads. The
 time of each run includes its liveness pass. The whole ``make model`` took
 3 min 0 s including generation and compilation.
 
