@@ -6,7 +6,7 @@ design work, by working concrete cases through it. The first review found R1
 to R12, and a review of the revised plan found S1 to S4. Writing the
 specification, the reference model and the protocol models found F1 to F12,
 the placement of the top found P1 to P4, and the first full pass to GDS and
-sign-off found G1 to G5. Closure found H1 to H7 and M1 to M4, and a review of
+sign-off found G1 to G5. Closure found H1 to H8 and M1 to M4, and a review of
 its own of a second gate level in the slice found PG1 to PG15.
 Each row gives the failing case, its severity, the fix taken into the
 specification (or the reason for none) and the test or run that covers it.
@@ -303,8 +303,8 @@ Found in closure
    * - H5
      - The top's slow timing view read the setup of the shift inputs 8.96 ps later than flat timing (5,015.10 against 5,006.14 ps), against the view check's 2 ps. Flat timing's worst path runs from ``scan_in[9]`` to a scan flop inside ``u_slice3``, the view's ends at the slice's pin. The slice's timing views are written without the 5% derates, so a path that ends inside a slice loses them in every view above it (runs/signoff_003.rst).
      - minor
-     - Open. The slice's views written with the derates of its own constraints read the shift inputs 2.48 ps early, because the view alone drives the lumped pin capacitance of ``scan_in[9]``, and the top rebuilt on them missed its sign-off setup by 23.9 ps from ``lk0_req_valid`` into the gates of ``u_port_input0``, so they were not taken (runs/top_005.rst). The shift inputs have over 4.9 ns of slack.
-     - ``make check-views``; signoff/pending
+     - The slice's views are written with the derates of its own constraints. They then read the shift inputs 2.48 ps early, because the top's view drove the lumped capacitance of the wire from ``scan_in[9]`` to its first repair buffer (runs/top_005.rst). Port buffering had left the scan inputs alone, so each scan input now drives a buffer at its pin. The view check then read the shift inputs 0.32 ps late, and every group within 1.96 ps (runs/top_006.rst). The top rebuilt on the derated views is row H8.
+     - ``make check-views``
    * - H6
      - Flat timing missed hold by 3.1 ps in shift at the fast corner on ``lk2_req_data[17]`` into ``u_port_input2`` in the release run, where the top alone holds +7.8 ps: the flat run counts the port budgets from a mean clock arrival 11.3 ps away from the top's own, and the top's ECO repairs hold to 2 ps since hold moved off the global route's repair (runs/signoff_003.rst).
      - minor
@@ -315,6 +315,11 @@ Found in closure
      - moderate
      - The tree keeps the sizes it was balanced with, and hold is repaired at the tree stage and the ECO only: 40.1 ps of spread and 2,836 hold buffers (from 5,355).
      - ``make top-cell-classes``
+   * - H8
+     - The top rebuilt on the derated slice views (top-033) missed sign-off setup by 23.9 ps from ``lk0_req_valid`` into the gate copies of ``u_port_input0``, and at the tree stage by 76.7 ps. Port 0's pins lie under ``u_slice0``. The placer legalized some of the port's registers into the side margin or a channel next to their data pins, the tree builder copied their gate to each group, and the enable crossed the south row to its logic in the spine and came back down. The tree itself came 40 ps later, because its trunk to the east root gates took a detour in that placement. A rebuild of the old views with the clock select moved showed ``fill_valid`` at -75.8 ps the same way, into a gate copy in a channel.
+     - major
+     - Soft blockages keep the top's logic out of the south strip, the channels and the side margins, so each gated group, its gate copies and its enable logic stay in the spine and every enable crosses the south row once. The top uses no DC clock gates, whose enable setup is about 30 ps longer. On the old and the derated views the port gate paths read +15.9 and +23.5 ps at the tree stage and +15.8 and +49.4 ps on sign-off's extraction. Sign-off timing passed on both, with 3,087 and 3,063 hold buffers (runs/top_006.rst).
+     - ``make port-gate-paths`` at the tree stage and after routing; sign-off timing
    * - M1
      - Sign-off's mutants check leaves the top's mutant 4 alive, which ties the logic reset of ``u_port_output2`` off, so that port 2's output FIFO is reset by the handshake reset alone and leaves reset one edge early. No pin sequence within the interface's resets shows it.
      - minor

@@ -52,10 +52,10 @@ the last slice has finished.
      - place
      - job
    * - ``port_input`` (four)
-     - south strip
+     - spine, above the port's pins
      - input register, slice select from the pins, skid register, registered ``req_ready``
    * - ``request_allocator``
-     - south strip, centre
+     - spine, centre
      - credit counter per slice, grant of up to four port heads a cycle, port priority rotating every cycle
    * - ``request_spine``
      - spine
@@ -67,16 +67,16 @@ the last slice has finished.
      - spine
      - a two-entry buffer per slice with a registered ready, then per port a round robin among the eight buffer heads into one response register
    * - ``port_output`` (four)
-     - south strip
+     - spine, above the port's pins
      - three-entry output FIFO with credits from the crossbar, drives ``rsp_valid`` and ``rsp_data``
    * - ``miss_arbiter``
-     - spine to south strip
+     - spine
      - one-entry miss buffer per slice with a registered ready; round robin among the buffer heads into a two-entry buffer that drives the miss port
    * - ``fill_router``
-     - south strip and spine
+     - spine
      - two-entry fill input buffer, routing by the tag's slice field against two fill credits per slice
    * - ``invalidate_control``
-     - south strip and spine
+     - spine
      - invalidate and acceptance registers, broadcast and slice wakes one edge after acceptance, ``inv_done`` after all eight slices
    * - ``register_block``, ``reg_port_sync``
      - west end
@@ -250,7 +250,7 @@ Edges are counted from the request handshake, with no contention and
    * - 0
      - port input register (slice select computed from the pins before it)
      - ``port_input``
-     - south strip
+     - spine
    * - 1
      - spine lane register (grant computed from the port input registers and the credits), slice wake
      - ``request_spine``
@@ -282,7 +282,7 @@ Edges are counted from the request handshake, with no contention and
    * - 8
      - port output register, drives ``rsp_valid``
      - ``port_output``
-     - south strip
+     - spine
    * - 9
      - response handshake
      -
@@ -791,7 +791,7 @@ Floorplan
 ---------
 
 The top is a rectangle of about 704 x 282 um (2.5:1). From south to north it
-holds a south strip with the port registers in pin order, the south row of
+holds a south strip for the port buffers, the south row of
 slices (``u_slice0`` to ``u_slice3``, R0, west to east), the spine, the north
 row (``u_slice4`` to ``u_slice7``, MX) and a small margin.
 
@@ -814,7 +814,7 @@ row (``u_slice4`` to ``u_slice7``, MX) and a small margin.
    * - spine
      - 112
      - 30.24
-     - lane registers, wake, root gates, response crossbar, fill and invalidate registers
+     - port registers, allocator, lane registers, wake, root gates, response crossbar, miss, fill and invalidate registers
    * - south row
      - 422
      - 113.94
@@ -822,7 +822,7 @@ row (``u_slice4`` to ``u_slice7``, MX) and a small margin.
    * - south strip
      - 74
      - 19.98
-     - port input and output registers, allocator, miss, fill and invalidate ports
+     - port buffers, repair and hold buffers, no logic
    * - total
      - 1044
      - 281.88
@@ -845,6 +845,17 @@ M7 there. The slices sit on the 0.432 um M5 track grid, so that their pins meet
 the top's tracks, which makes the channels 11.718 um, within the 12 um limit.
 The top die is 735.5 x 299.2 um (2.46:1). These changes add no logic and keep
 every rule above (whole and even row counts, orientations, pin sides).
+
+The first estimate put the port registers in the south strip. Left free, the
+placer put them in the spine instead, and some of a port's registers in a side
+margin or a channel next to their data pins, where the clock tree builder
+copied their gate. An
+enable from a valid pin then crossed the south row to its logic in the spine
+and came back down to the gate copy, and the top's setup on these paths
+depended on the placement (review row H8). Soft blockages now keep the placer
+out of the south strip, the channels and the side margins. Repair and hold
+buffers still go there, and every register group of the top stands in the
+spine with its gate copies and enable logic (runs/top_006.rst).
 
 The slice is about 164 x 114 um (422 rows, 18,700 um2). Its pins are all on
 its north edge in R0 (on M5), so both rows face the spine, with the clock pin
@@ -983,7 +994,7 @@ gates in place.
   register, including the 36-input slice fold (six XOR levels). Miss, fill
   and invalidate have 429 ps.
 - The allocator grants from four port input registers spread over 490 um of
-  the south strip into the spine lane and wake registers, in one cycle. This
+  the spine into the spine lane and wake registers, in one cycle. This
   path and the wake path to the north row are the top's long paths. A spare
   cycle spent here adds to both the latency and the credit loop.
 - The response handshake and the invalidate wake were the top's worst placed

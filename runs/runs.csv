@@ -89,3 +89,17 @@ mutant-runs-001,2026-12-23,bdc61fc,tlb_slice,bench,,,,,,,,,make mutant-runs: the
 mutants-003,2026-12-23,c43e8a1,kindersley_tlb,mutants,,,,,,,,,signoff run --only coverage,mutants -j 4 on the new cases: mutants PASS in 569 s; 28 of 30 (2 proved equivalent) and 20 of 20 (1 set aside); survivors 4 and 11 as before; lines 99.6% branches 99.1%; bench 17 of 17
 signoff-017,2026-12-24,a5c9364,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,56.3,release run: make signoff from a clean checkout; SIGNOFF PASS; see signoff_004.rst
 signoff-018,2026-12-24,a5c9364,kindersley_tlb,signoff,8.3,0.0,7.8,0,0,,31661,77.4,release run: SIGNOFF PASS; flat timing met (shift fast hold +7.8); project checks failed: one port 40.7% (21.35 of 52.45 mW) and view check +8.96 ps at shift inputs; see signoff_004.rst
+top-035,2026-12-24,4d2951e,kindersley_tlb,eco,15.1,0.0,8.0,0,0,4414.8,31661,77.4,release layout rebuilt from 4d2951e on another machine: same cells and 3188 hold buffers as top-032; core clock tree 364.9-557.9 ps; port gates +15.7 ps at the tree stage and +29.7 after the ECO; see top_006.rst
+top-036,2026-12-24,df33290,kindersley_tlb,cts,-80.1,-733.7,17.0,,,3486.3,20702,76.9,top-033 again (release scripts on the derated slice views) to the tree stage: tree 405.3-606.0 ps; lk0_req_valid into u_port_input0's gate copies -76.7 and fill_valid -29.5; 1856 hold buffers; routing stopped; see top_006.rst
+top-037,2026-12-24,uncommitted,kindersley_tlb,cts,-56.5,-125.7,17.4,,,3693.7,23094,77.0,port input registers in regions in the south strip (derated views): port gates met but fill_valid into the fill buffer's gate -48.5 and the miss outputs missed; 3814 hold buffers at the tree stage; not taken; see top_006.rst
+top-038,2026-12-24,uncommitted,kindersley_tlb,eco,16.4,0.0,8.5,0,0,4393.1,29957,77.4,core clock select at the centre of the spine (derated views): tree 394.8-588.1 ps; port gates +14.2 at the tree stage and +37.0 after the ECO; signoff run --only timing func slow +10.6; not taken; see top_006.rst
+top-039,2026-12-24,uncommitted,kindersley_tlb,eco,16.8,0.0,8.9,0,0,4203.4,29602,77.3,core clock select at the centre of the spine (views without derates): tree 348.1-539.7 ps; fill_valid -75.8 at the tree stage into a gate copy in a channel; signoff run --only timing func slow +7.7; not taken; see top_006.rst
+top-040,2026-12-24,c3bdefa,kindersley_tlb,cts,-122.6,,-1.7,,,,,,spine regions for each port's registers and the miss fill and invalidate buffers (views without derates): inv_data broadcast from the east-end region and port 0's response gates missed; not taken; see top_006.rst
+top-041,2026-12-24,c3bdefa,kindersley_tlb,cts,-99.9,,5.2,,,,,,the same on the derated views: port 0's response gates -101.8; not taken; see top_006.rst
+top-042,2026-12-24,0237484,kindersley_tlb,cts,-44.3,,5.9,,,,,,soft blockages over the channels and side margins alone (views without derates): miss buffer registers moved into the strip and miss_ready -44.1; 3195 hold buffers at the tree stage; not taken; see top_006.rst
+top-043,2026-12-24,0237484,kindersley_tlb,cts,-68.7,,4.4,,,,,,the same on the derated views: miss_ready -58.9 and fill_valid -26.8; 3500 hold buffers at the tree stage; not taken; see top_006.rst
+top-044,2026-12-24,uncommitted,kindersley_tlb,place,-689.4,-226012.4,9.8,,,4206.2,24933,77.3,spine regions with the port outputs added (views without derates): placement spread with 2660 long wires; stopped; see top_006.rst
+top-045,2026-12-24,87d354d,kindersley_tlb,eco,21.0,0.0,8.2,0,0,4259.8,29222,77.3,final scripts on the views without derates: soft blockages over strip channels and margins; no DC clock gates; scan input buffers; tree 348.0-550.1 ps; port gates +15.9 at the tree stage and +23.7 after the ECO; 3087 hold buffers; see top_006.rst
+top-046,2026-12-24,87d354d,kindersley_tlb,eco,15.3,0.0,8.0,0,0,4309.9,29589,77.3,final scripts on the derated slice views: tree 338.2-545.8 ps; port gates +23.5 at the tree stage and +49.9 after the ECO; 3063 hold buffers; see top_006.rst
+signoff-019,2026-12-24,87d354d,kindersley_tlb,timing,16.3,0.0,7.9,,,,29222,,signoff run --only timing on top-045 (views without derates): pass; port gates +15.8 on sign-off's extraction; see top_006.rst
+signoff-020,2026-12-24,87d354d,kindersley_tlb,timing,12.4,0.0,7.3,,,,29589,,signoff run --only timing on top-046 (derated views): pass; port gates +49.4 on sign-off's extraction; make handoff view check passes (shift inputs +0.32 ps; largest difference 1.96 ps at shift outputs); see top_006.rst
