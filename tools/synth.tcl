@@ -107,7 +107,7 @@ report_estimate -path_count 4 > $out/estimate.txt
 write_register_record $out/registers.txt
 
 # VT MIX
-# The specification allows SLVT on at most a quarter of the cells.
+# SLVT at most a quarter of the cells
 set total 0
 set fast 0
 set netlist [open $out/$top.v]
