@@ -1,8 +1,5 @@
 # CLOCK BUFFER SIZES
-# The buffers of a tree ahead of its clock gates switch on every edge that reaches them, whatever the load.
-# The tree builder sizes them for its own slew and wire estimates; here each one, deepest first, is brought
-# down to the smallest buffer of the list whose loads keep their slew within the aim at every corner read.
-# Only the master changes: the place, the tree's shape and its wires stay.
+# Only each buffer's master is swapped, so the placement, the tree's shape and its wires stay as built.
 
 # Buffers of the tree under net root, reached through buffers only, each with its depth.
 proc clock_tree_buffers {root} {

@@ -1,8 +1,6 @@
 # CHAIN ORDER BY CLOCK BRANCH
-# After the clock tree, each chain keeps its flops but takes them branch by branch: the flops that one leaf net
-# of the tree clocks follow each other, so that nearly every shift step launches and captures on the same
-# edge and needs no hold buffer. Branches keep the order of their first flop in the placed chain, and flops
-# within a branch keep their placed order. The new order goes to chain_file.
+# Flops on one leaf net of the tree are chained next to each other, because a shift step that launches and
+# captures on the same edge needs no hold buffer.
 proc restitch_scan_chains_by_clock {placed_chain_file first_stage_patterns chain_file} {
     set block [ord::get_db_block]
     set chains {}

@@ -68,13 +68,11 @@ set_propagated_clock [all_clocks]
 read_spef $flow_build/$level/eco_before.spef
 
 # HOLD AGAINST THE FLAT REFERENCE
-# Flat timing counts the port budgets from the mean arrival over the slices' registers as well. In the release
-# run that mean lay 11.3 ps ahead of the top's own at the fast corner, and lk2_req_data[17] missed hold by
-# 3.1 ps in shift. Wherever the flat mean lies ahead, the inputs' hold budgets are counted from it during the
-# repair: the constraints' reference moves earlier by the lead, estimated from the arrival at each slice's clock
-# pin and the slice's own register count and mean arrival. The tree stage never saw that lead, so these inputs
-# are held to the flow's hold margin here, not to the ECO's. The constraints' budget of 0 is set back after the
-# repair.
+# Flat timing counts the port budgets from the mean arrival over the slices' registers as well, and that mean
+# can lie ahead of the top's own (runs/top_005.rst). Wherever it does, the constraints' reference is moved
+# earlier during the repair, by a lead estimated from the arrival at each slice's clock pin and the slice's own
+# register count and mean arrival. The tree stage never saw that lead, so these inputs are held to
+# the flow's hold margin here, not to the ECO's. The constraints' budget of 0 is set back after the repair.
 source $flow_dir/common/clock_sinks.tcl
 set slice_clock_pins [lmap slice [get_cells -filter "ref_name == $slice_master"] {
     get_pins [get_full_name $slice]/$slice_clock_pin
