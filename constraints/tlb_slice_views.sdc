@@ -1,7 +1,3 @@
-# The slice's timing views for the top are written from this file. It leaves the mode pins and scan
-# ports free, so that a view keeps the arcs of every mode, and it has no port drivers, because the
-# model writer would add the clock port's driver into every arc.
-
 # CLOCKS
 create_clock -name core_clk -period 909 [get_ports clk]
 
@@ -14,6 +10,10 @@ set_timing_derate -late 1.05
 # The SRAM views are typical only, so their delays carry a 10% derate each way on top of the design's.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+
+# PORT DRIVERS AND MODES
+# No port has a driver, because the model writer would add the clock port's driver into every arc. The mode
+# pins and scan ports stay free, so that a view keeps the arcs of every mode.
 
 # LOADS
 set_load 4 [all_outputs]
