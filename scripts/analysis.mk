@@ -1,9 +1,8 @@
 # POWER, DROP, FLAT TIMING AND DESIGN FIGURES
-# Each check reads the latest stage that the flow has finished at each level (ANALYSIS_STAGE=place or another
-# stage name holds both levels to one) and writes a short report under build/checks.
 ANALYSIS_OUT := $(BUILD)/analysis
 CHECKS_OUT ?= $(BUILD)/checks
 ANALYSIS_THREADS ?= 4
+# Empty reads the latest stage finished at each level, and a stage name (place, for example) holds both to it.
 ANALYSIS_STAGE ?=
 SIGNOFF_OUT ?= $(BUILD)/signoff
 ANALYSIS_INPUTS := $(ANALYSIS_OUT)/inputs.json

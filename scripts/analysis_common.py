@@ -1,5 +1,3 @@
-"""Helpers shared by the power, drop, timing and figure reports."""
-
 import os
 import shlex
 import subprocess

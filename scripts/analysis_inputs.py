@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Chooses the database, netlist and parasitics of each level for the analysis sessions, and copies them, so
-that a flow run that finishes meanwhile cannot mix two stages in one check."""
-
 import argparse
 import glob
 import json
@@ -83,7 +80,7 @@ def slice_instances(netlist):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Copy each level's database, netlist and parasitics for the analysis sessions.")
     parser.add_argument("--flow", required=True, help="folder of the flow's results")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs")
     parser.add_argument("--design", required=True, help="folder of the copies and of what this script writes")
@@ -93,6 +90,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
+    # Sessions read copies, so that a flow run that finishes meanwhile cannot mix two stages in one check.
     record_path = os.path.join(args.design, "copies.json")
     record = json.load(open(record_path)) if os.path.exists(record_path) else {}
     inputs = {"levels": {}}

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Cell and flop counts of each unit under the top of a hierarchical netlist."""
-
 import argparse
 import collections
 import re
@@ -47,7 +45,7 @@ def totals(modules, name, memo):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Count the cells and flops of each unit in a hierarchical netlist.")
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
     arguments = parser.parse_args()

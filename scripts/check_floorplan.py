@@ -13,7 +13,7 @@ SCAN_CHAINS = 2
 SLVT_SHARE = 25.0
 CHANNEL_UM = 12.0
 # The top's own cells in the port strip, the spine and the channels are fed by M5 straps of each net at this
-# pitch (doc/plan.rst, power grid); a wider gap leaves their M1 rails to carry the current.
+# pitch. A wider gap leaves their M1 rails to carry the current.
 TOP_M5_STRAP_PITCH_UM = 5.4
 
 
@@ -189,7 +189,7 @@ def chain_loads(design, net_of, net, scan_flops):
 
 def check_layers(design, figures, report, level):
     report.check(figures.get("signal_layers") == SIGNAL_LAYERS[level],
-                 f"signal layers {figures.get('signal_layers')} (plan {SIGNAL_LAYERS[level]})")
+                 f"signal layers {figures.get('signal_layers')} (expected {SIGNAL_LAYERS[level]})")
     top = int(SIGNAL_LAYERS[level].split("-M")[1])
     high_pins = [name for name, pin in design["pins"].items()
                  if not pin["special"] and any(int(layer[1:]) > top for layer in pin["layers"] if layer.startswith("M"))]
@@ -250,7 +250,7 @@ def check_top(design, figures, report):
         if component is None:
             continue
         expected = "N" if index < 4 else "FS"
-        report.check(component["orient"] == expected, f"u_slice{index} is {component['orient']} (plan {expected})")
+        report.check(component["orient"] == expected, f"u_slice{index} is {component['orient']} (expected {expected})")
         report.check(component["halo"], f"u_slice{index} has a halo")
         rows = (component["place"][1] - core_bottom) / (ROW_HEIGHT * dbu)
         report.check(abs(rows - round(rows)) < 1e-6 and round(rows) % 2 == 0,

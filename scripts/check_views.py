@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Holds the top's slow timing view to flat timing on the port paths: at every port group of each mode, the
-worst setup and hold slack of the view, timed alone, must come within the tolerance of the flat block's, both
-with the hand-off constraints of the mode. Also holds the top's abstract to the interface's pin order."""
-
 import argparse
 import os
 import re
@@ -107,7 +103,7 @@ def lef_pin_failures(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Check the top's slow timing view against flat timing and its abstract's pin order.")
     parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
     parser.add_argument("--liberty", help="timing view to check; default the top's slow view in --handoff")
     parser.add_argument("--out", required=True)

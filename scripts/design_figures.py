@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Threshold-voltage mix, partition utilization, clock latency and skew, and cell counts of each level."""
-
 import argparse
 import json
 import os
@@ -13,7 +11,7 @@ from analysis_common import read_figures, run_session, table, write_report
 TOP = "kindersley_tlb"
 SLICE = "tlb_slice"
 CORNERS = ["slow", "fast"]
-# Cell estimates of the plan's budget table.
+# CELL ESTIMATES
 PLANNED_CELLS = {SLICE: 24000, TOP: 14000, "block": 206000}
 
 
@@ -23,7 +21,7 @@ def locked_cells(level):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Report each level's VT mix, utilization, clock latency and skew, and cell counts.")
     parser.add_argument("--inputs", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
@@ -74,7 +72,7 @@ def main():
                          int(figures["clock_gates"]), int(figures["macros"]), int(figures["vt_L"]), int(figures["vt_SL"]),
                          int(figures["vt_R"]), f"{share:.1f}", verdict])
         sections.append(f"Cells by level (the top's own, without its slices; the block counts {copies} slices), "
-                        f"against the plan's estimate and the size set in the locked limits (sign-off holds the synthesized "
+                        f"against the estimate and the size set in the locked limits (sign-off holds the synthesized "
                         f"count to 1.5 times that), and the SLVT share against "
                         f"{args.slvt_limit:.0f}%. The top's macros are its slices, and the block's its SRAMs:")
         sections.append(table(["level", "cells", "planned", "size set", "flops", "clock gates", "macros", "LVT", "SLVT",
@@ -83,7 +81,7 @@ def main():
         rows = [[level, f"{own[level]['core_area_um2']:.0f}", f"{own[level]['cell_area_um2']:.0f}",
                  f"{own[level]['tap_area_um2']:.0f}", f"{own[level]['macro_area_um2']:.0f}",
                  f"{own[level]['utilization_pct']:.1f}"] for level in (SLICE, TOP)]
-        sections.append("Utilization (cells, taps and macros over the core; the plan sets 53% for the slice at RTL "
+        sections.append("Utilization (cells, taps and macros over the core; 53% is set for the slice at RTL "
                         "freeze, which the floorplan check holds):")
         sections.append(table(["level", "core um2", "cells um2", "taps um2", "macros um2", "utilization %"], rows))
 

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a level's constraints of one mode and corner as one file that stands alone in another timer: the
-files that it sources are copied in, and each port budget that counts from the registers' mean clock arrival
-gets that arrival as a number, from the routed block at the corner."""
-
 import argparse
 import os
 import re
@@ -58,7 +54,7 @@ def port_delay(match, references, arrivals, used):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write a level's constraints of one mode and corner as one self-contained file.")
     parser.add_argument("--sdc", required=True, help="the level's constraints of the mode")
     parser.add_argument("--arrivals", required=True, help="clock, register pin, early and late arrival (ps)")
     parser.add_argument("--corner", required=True)
@@ -83,13 +79,14 @@ def main():
         elif SOURCE_OTHER.match(line):
             sys.exit(f"handoff_sdc: {args.sdc} sources a file that the hand-off cannot copy in: {line.strip()}")
         elif any(word in line for word in LEFT_OVER):
-            sys.exit(f"handoff_sdc: cannot write this line of {args.sdc} without its helper: {line.strip()}")
+            sys.exit(f"handoff_sdc: cannot write this line of {args.sdc} without the sign-off SDC library: {line.strip()}")
         else:
             lines.append(line)
     if helper_at is None or not used:
         sys.exit(f"handoff_sdc: {args.sdc} has no port budget that counts from the clock arrival")
 
-    # The clock arrival helper stood here: it propagates the built trees, and its arrivals are now numbers.
+    # The sign-off SDC library was sourced here. Its clock propagation stays as a plain command and its arrivals
+    # become numbers.
     notes = ["# CLOCK TREES", "set_propagated_clock [all_clocks]", "",
              "# CLOCK ARRIVAL",
              "# Port budgets count from the mean clock arrival at the registers, taken at the register nearest that",

@@ -34,8 +34,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_connect
 
 # MACRO POWER
-# The SRAM views are typical-only abstracts, so each macro draws the plan's estimate at its enable rate; at the
-# top each slice draws what its cells and macros drew in the flat run.
+# The SRAM views are typical-only abstracts, so each macro draws the estimate of 4 mW a bank and 5 mW a spill
+# array at its enable rate. At the top each slice draws what its cells and macros drew in the flat run.
 foreach {instance watts} $instance_power {
     set_pdnsim_inst_power -inst $instance -power $watts
 }

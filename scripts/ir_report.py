@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Static drop of each level at full load, against the locked limits and the 3% per rail at 1.25 times full load."""
-
 import argparse
 import csv
 import json
@@ -14,7 +12,8 @@ from power_report import read_instances, read_levels
 
 TOP = "kindersley_tlb"
 SLICE = "tlb_slice"
-# Plan estimates of SRAM power when enabled every cycle; the macro views are typical-only abstracts.
+# SRAM POWER ESTIMATES
+# The macro views are typical-only abstracts, so each macro is given its power when enabled every cycle.
 SRAM_MW = {"fakeram_256x128": 4.0, "fakeram7_64x256": 5.0}
 IR_BLOCK = re.compile(r"Net\s*:\s*(\S+).*?Total power\s*:\s*(\S+) W.*?Supply voltage\s*:\s*(\S+) V.*?"
                       r"Worstcase IR drop\s*:\s*(\S+) V.*?Percentage drop\s*:\s*(\S+) %", re.S)
@@ -75,7 +74,7 @@ def tcl_list(pairs):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Report the static drop of each level at full load and at 1.25 times full load.")
     parser.add_argument("--inputs", required=True)
     parser.add_argument("--power", required=True, help="folder of the workload power runs")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, one folder a level by its name")
@@ -204,7 +203,7 @@ def main():
     sections.append(
         f"The drop is the static drop of each level at the power of the sustained four-port workload, at the "
         f"typical corner ({supply:.2f} V). Standard cells draw what the flat power run of that workload gives "
-        f"({cells_total:.1f} mW for the block). ESTIMATE: the SRAMs draw the plan's 4 mW a bank and 5 mW a spill "
+        f"({cells_total:.1f} mW for the block). ESTIMATE: the SRAMs draw 4 mW a bank and 5 mW a spill "
         f"array when enabled every cycle, scaled by each macro's enable rate in the same window "
         f"({sram_total:.1f} mW for the 40 macros), since their views are typical-only abstracts. The slice is "
         f"analysed fed over its M6 supply pins, with the power of {loaded}, the most loaded slice "

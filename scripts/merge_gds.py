@@ -1,5 +1,4 @@
-"""Stream a routed DEF out to GDS with the drawn layouts of its cells and blocks."""
-
+#!/usr/bin/env python3
 import argparse
 import fnmatch
 import os
@@ -9,7 +8,7 @@ import klayout.db as db
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Stream a routed DEF out to GDS with the layouts of its cells and blocks.")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the level")
     parser.add_argument("--tech", required=True, help="KLayout technology file, for its LEF/DEF layer map")
     parser.add_argument("--lef", action="append", default=[], help="LEF files, technology first")

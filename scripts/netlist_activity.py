@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Switching activity of a netlist from a dump of its own simulation, as a SAIF file of every connected pin."""
-
 import argparse
 import collections
 import json
@@ -72,7 +70,7 @@ def read_connections(path, module):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write a netlist's switching activity from its own simulation dump as SAIF.")
     parser.add_argument("--vcd", required=True)
     parser.add_argument("--window", required=True, help="the run's log, with its POWER WINDOW line")
     parser.add_argument("--scope", default="power_window.bench.dut")

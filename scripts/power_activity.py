@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Switching activity of a netlist from a register-level dump, as a SAIF file in the netlist's names."""
-
 import argparse
 import collections
 import json
@@ -232,7 +230,7 @@ def write_saif(path, top, duration, unit_ps, annotations):
 
 # MAPPING
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write a SAIF file in a netlist's names from a register-level dump.")
     parser.add_argument("--vcd", required=True)
     parser.add_argument("--window", required=True, help="the run's log, with its POWER WINDOW line")
     parser.add_argument("--scope", default="power_window.bench.dut")

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the testbench's idle, one-port and sustained workloads, and the ratios to full load."""
-
 import argparse
 import collections
 import glob
@@ -257,7 +255,7 @@ def read_annotation(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Report the standard-cell power of the idle, one-port and sustained workloads.")
     parser.add_argument("--power", required=True, help="folder of the power runs")
     parser.add_argument("--inputs", required=True)
     parser.add_argument("--report", required=True)

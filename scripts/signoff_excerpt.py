@@ -1,14 +1,11 @@
 #!/usr/bin/env python3
-"""Writes a short excerpt of a sign-off run's report.json: the verdict, one line per check with its status and
-item count, every item that did not pass, and the run's figures. The excerpt names its source and generator."""
-
 import argparse
 import json
 import sys
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write a short excerpt of a sign-off run's report.json.")
     parser.add_argument("report", help="report.json of a sign-off run")
     parser.add_argument("--label", required=True, help="what the run was, for the excerpt's heading")
     parser.add_argument("--out", required=True)

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Flat timing of the whole block against each level's own slack, in every mode at the slow and fast corners."""
-
 import argparse
 import json
 import os
@@ -42,7 +40,7 @@ def read_paths(path, slices):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Report flat timing of the whole block against each level's own slack.")
     parser.add_argument("--inputs", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
