@@ -4,7 +4,7 @@ const
   RESPONSE_DEPTH: 2;
 
 -- SLICE RULES
--- Each switch is a rule of the specification, true in every checked run.
+-- Each switch is true in every checked run, and false gives its counterexample.
   MARK_WHOLE_REGION: true;
   MARK_BUFFERED_FILLS: true;
   OWN_ENTRY_LAST: true;
@@ -199,7 +199,7 @@ begin
   return count;
 end;
 
--- ENTRY HELPERS
+-- QUEUE ENTRY PROCEDURES
 procedure free_entry(entry: Slot);
 begin
   slice.queue[entry].state := FREE;
