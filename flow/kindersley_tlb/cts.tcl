@@ -51,7 +51,7 @@ foreach port [$block getBTerms] {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set net [$port getNet]
     insert_buffer -buffer_cell $scan_input_buffer -net [$net getName] -location [list $x $y] \
-        -buffer_name scan_input -net_name scan_input]
+        -buffer_name scan_input -net_name scan_input
     set_dont_touch [get_nets [$net getName]]
 }
 detailed_placement
