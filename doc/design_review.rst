@@ -6,8 +6,9 @@ design work, by working concrete cases through it. The first review found R1
 to R12, and a review of the revised plan found S1 to S4. Writing the
 specification, the reference model and the protocol models found F1 to F12,
 the placement of the top found P1 to P4, and the first full pass to GDS and
-sign-off found G1 to G5. Closure found H1 to H8 and M1 to M4, and a review of
-its own of a second gate level in the slice found PG1 to PG15.
+sign-off found G1 to G5. Closure found H1 to H8 and M1 to M4, a review of
+its own of a second gate level in the slice found PG1 to PG15, and a review of
+the top's port placement and views found PP1 to PP3.
 Each row gives the failing case, its severity, the fix taken into the
 specification (or the reason for none) and the test or run that covers it.
 Results are recorded in the run records, not here.
@@ -433,3 +434,35 @@ requirements, the plan and the change. It was then built and measured (route-015
      - note
      - Answered by the build (PG1, PG4) and by the power table of runs/power_003.rst.
      - route-015, top-034
+
+Port placement review
+---------------------
+
+The slice's derated views, the soft blockages that keep the top's logic out of the south strip, the channels
+and the side margins, the top without DC clock gates and the scan input buffers (row H8) were reviewed from the
+requirements, the specification and the change (56ac2f7 to 87d354d), before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PP1
+     - The specification still put the port registers, the allocator and the miss, fill and invalidate registers in the south strip, which the change closes to placement. Its input budget of 519 ps counted no wire, though each pin now crosses at least 139 um to the spine, about 120 um of it over a slice with no site for a repeater (10 to 13 ps on M7). Its clocking text still had the wake path cross the south row.
+     - minor
+     - The specification's units, pipeline and floorplan tables, the floorplan text, the input budget and the clocking text now describe the spine placement (section Floorplan, Timing margins).
+     - the specification; ``make port-gate-paths``; sign-off timing
+   * - PP2
+     - With the port registers in the spine, the raw pin nets of 381 used data bits (60 a lookup port, 94 of ``fill_data``, 47 of ``inv_data``) cross the south row. The interface asks data to hold only while valid is high, so a neighbour may toggle them in cycles without a request. At half the bits changing each cycle, the wires would draw about 0.9 to 1.1 mW, about 2 points of idle share at 50 mW of full load. The testbench changes request data only with a request, so no workload shows it.
+     - minor
+     - No design change. The port registers stood in the spine in every layout since the first placement, so the release figures already include this layout. The estimate leaves idle at about 7% of full load against 15% (4.6% in the release run at a5c9364). An idle run with toggling data was not made, and the figure is not measured.
+     - not covered; listed in the release notes
+   * - PP3
+     - The tool notes and the pending list's cause of the view check still said that the slice's views carry no derates, which is false after the change.
+     - minor
+     - The tool notes say that both levels' views carry the derates, and the view check's pending row is gone, since the check passes (runs/top_006.rst).
+     - ``make check-views``

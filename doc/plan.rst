@@ -739,8 +739,9 @@ A slice's root gate enable is the OR of:
 The test enable is ``test_mode``. The wake register loads at edge 1 together
 with the spine lane register, so the gate opens for the slice's edge 2, when
 the lane register in the slice takes the request. The path into the wake
-register starts at the port input registers and crosses the south row at
-full rate. It is one of the critical paths of the top. A fill's wake loads
+register starts at the port input registers in the spine and reaches the
+north row's wake registers at full rate. It is one of the critical paths of
+the top. A fill's wake loads
 with the spine fill register, and an invalidate's wake with the broadcast
 register one edge after the acceptance (see Invalidate). RTL assertions check
 that no lane, fill or invalidate valid reaches a slice, and that no response
@@ -991,8 +992,12 @@ gates in place.
   register is the registered bank data. If the stage cannot close, a flop
   after the macro costs one spare cycle.
 - A lookup input has 909 - 360 - 30 = 519 ps from the pin to the port input
-  register, including the 36-input slice fold (six XOR levels). Miss, fill
-  and invalidate have 429 ps.
+  register, including the 36-input slice fold (six XOR levels) and the
+  crossing of the south row to the spine. That crossing is at least 139 um,
+  about 120 um of it over a slice, where no repeater can stand. On M7 that
+  stretch alone adds 10 to 13 ps. Miss, fill and invalidate have 429 ps. A
+  clock gate whose enable comes from a pin also loses the gate's own delay
+  and its enable setup, 41 to 46 ps for ICGx1 to ICGx5 at SS.
 - The allocator grants from four port input registers spread over 490 um of
   the spine into the spine lane and wake registers, in one cycle. This
   path and the wake path to the north row are the top's long paths. A spare
