@@ -3,27 +3,27 @@ KINDERSLEY-TLB results
 
 KINDERSLEY-TLB (``kindersley_tlb``) is the L2 TLB of one GPU L2 half in ASAP7
 at 1.1 GHz. The top holds eight ``tlb_slice`` partitions with the 40 SRAM
-macros, and the chip places two copies of the block. Here we give the
-measured results that go to chip integration with the release. The interface
-and the rules for placing the block are in the integration notes.
+macros, and the chip places two copies of the block.
+
+Release run
+-----------
 
 Every figure below comes from the release run, which is
-``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean checkout at
-commit c49b2da. It synthesizes both levels from their RTL, builds them to GDS,
-runs one whole sign-off of the slice and then of the top, and then the
-project's own checks on the same layouts. It took 92 minutes on 15 cores. Each
-table names the check that wrote its figures, and "release run" in a caption
-means this run.
+``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean checkout of
+the release commit. The release commit is c49b2da. The run synthesizes both
+levels from their RTL, builds them to GDS, runs one whole sign-off of the
+slice and then of the top, and then the project's own checks on the same
+layouts. It took 92 minutes on 15 cores.
 
 .. table:: Runs of the release
 
-   ==============  ================================================  =======  =================================
-   run             command                                           commit   verdict
-   ==============  ================================================  =======  =================================
-   slice sign-off  ``signoff run signoff/tlb_slice.toml``            c49b2da  SIGNOFF PASS, 28 checks passed
-   top sign-off    ``signoff run signoff/kindersley_tlb.toml``       c49b2da  SIGNOFF PASS, 29 checks passed
-   project checks  the checks that ``make signoff`` runs after them  c49b2da  four failed, listed below
-   ==============  ================================================  =======  =================================
+   ==============  ================================================  =================================
+   run             command                                           verdict
+   ==============  ================================================  =================================
+   slice sign-off  ``signoff run signoff/tlb_slice.toml``            SIGNOFF PASS, 28 checks passed
+   top sign-off    ``signoff run signoff/kindersley_tlb.toml``       SIGNOFF PASS, 29 checks passed
+   project checks  the checks that ``make signoff`` runs after them  four failed, listed below
+   ==============  ================================================  =================================
 
 Both sign-off runs passed, but the block is not signed off, because four of
 the project's checks failed in the same run:
@@ -33,18 +33,17 @@ the project's checks failed in the same run:
   it allows 2 ps. Every other port group of every mode agreed within 1.27 ps.
 - ``make power-workloads`` gave one-port power at 40.7% of full load, against
   at most 40%.
-- ``make ir-report`` stopped with a Python error (``read_levels()`` called with
-  one argument too many). Mended and run again on the same build, it gives
-  1.98% VDD and 2.29% VSS at 1.25 times full load, against 3%.
+- ``make ir-report`` stopped with an error before its report (see Static drop
+  at full load).
 - ``make flat-timing`` missed hold by 3.1 ps (22.5 ps in total) in shift at
   the fast corner, on the path from ``lk2_req_data[17]`` into
   ``u_port_input2``.
 
 The other steps of the run passed: the hand-off views, scan shift, clock
 gating, SRAM enables, memory BIST on the netlists, the drop map, the design
-figures, the four-state reset check and the protocol models. Each of the bad inputs of the scan, gating, SRAM
-enable and BIST checks was rejected, as it must be. ``make signoff`` ended with
-exit code 2.
+figures, the four-state reset check and the protocol models. Each of the bad
+inputs of the scan, gating, SRAM enable and BIST checks was rejected.
+``make signoff`` ended with exit code 2.
 
 SRAM figures are estimates. The kit's SRAM macros have typical-only abstract
 views with no layout, so their power, and every drop figure that draws on it,
