@@ -49,6 +49,114 @@ SRAM figures are estimates. The kit's SRAM macros have typical-only abstract
 views with no layout, so their power, and every drop figure that draws on it,
 rests on those views or on the specification's per-macro figures.
 
+Timing
+------
+
+Sign-off times each level alone in func, shift and bist at the slow, typical
+and fast corners, the top with the slices' timing views in place of their
+netlists. ``make flat-timing`` links the final netlists of both levels flat,
+with each slice's parasitics from sign-off's extraction, and times the same
+modes at the slow and fast corners. Each figure is the worst slack of its
+mode and corner, and every limit is 0.
+
+.. table:: Worst setup and hold slack (ps), sign-off slack item of each level and ``make flat-timing``, release run
+
+   =====  =======  ===========  ==========  =========  ========  ==========  =============
+   mode   corner   slice setup  slice hold  top setup  top hold  flat setup  flat hold
+   =====  =======  ===========  ==========  =========  ========  ==========  =============
+   func   slow     27.4         22.6        8.3        21.5      22.0        21.5
+   func   typical  75.2         14.6        114.6      13.8      not run     not run
+   func   fast     89.9         8.1         174.8      7.8       171.0       7.8
+   shift  slow     4662.3       18.5        4968.7     21.5      4900.5      4.8
+   shift  typical  4746.5       13.3        5261.8     13.8      not run     not run
+   shift  fast     4780.0       8.1         5429.7     7.8       5391.7      -3.1 (missed)
+   bist   slow     27.4         22.6        8.3        21.5      22.0        21.5
+   bist   typical  75.2         14.6        114.6      13.8      not run     not run
+   bist   fast     89.9         8.1         174.8      7.8       171.0       7.8
+   =====  =======  ===========  ==========  =========  ========  ==========  =============
+
+Both levels meet setup and hold in every mode and corner at sign-off. The
+worst flat setup path is a port path of the top, from
+``u_port_output0.head_data_q[36]`` to ``lk0_rsp_data[36]``, in func and bist
+at the slow corner.
+
+``make flat-timing`` failed in the release run. Hold in shift at the fast
+corner is -3.1 ps (22.5 ps in total), on the top's input path from
+``lk2_req_data[17]`` to ``u_port_input2.g_entry[0].data_q[5]``. Timed alone,
+the top's worst hold in the same mode and corner is 7.8 ps. The difference
+lies in the reference of the port budgets. Flat timing takes the mean clock
+arrival over the slices' registers as well, so its mean differs from the
+top's own, to which the chip balances its tree through the hand-off
+constraints. The flat mean is 21.3 ps (slow) and 11.9 ps (fast) earlier than
+the top's own for ``core_clk``, and 20.9 ps and 11.3 ps earlier for
+``test_clk``, and flat timing launches every input that much earlier.
+
+.. table:: Mean clock arrival for the port budgets, flat and each level alone (ps), ``make flat-timing``, release run
+
+   =====  ======  ============  =============  =============  =============
+   mode   corner  clock         flat           slice          top
+   =====  ======  ============  =============  =============  =============
+   func   slow    ``core_clk``  500.5          175.1          521.8
+   func   slow    ``reg_clk``   174.4                         174.4
+   func   fast    ``core_clk``  320.1          100.0          332.0
+   func   fast    ``reg_clk``   99.8                          99.8
+   shift  slow    ``test_clk``  559.8          175.1          580.7
+   shift  fast    ``test_clk``  355.6          100.0          366.9
+   =====  ======  ============  =============  =============  =============
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The insertion delay is the clock arrival at the flops from the level's clock
+port, timed in func on the final database with its parasitics at the slow and
+fast corners. The flat rows count from the top's clock port to every flop of
+the block. The worst skew is the timer's, between related registers, with
+uncertainty and CRPR included.
+
+.. table:: Clock insertion delay at the flops in func (ps), ``make design-figures``, release run
+
+   ==================  ======  ============  =============  =============  =============  =============  =============
+   level               corner  clock         flops          earliest       latest         spread         worst skew
+   ==================  ======  ============  =============  =============  =============  =============  =============
+   ``tlb_slice``       slow    ``core_clk``  3,436          145.0          207.0          62.0           163.0
+   ``tlb_slice``       fast    ``core_clk``  3,436          81.3           117.1          35.8           107.5
+   ``kindersley_tlb``  slow    ``core_clk``  3,977          468.8          581.0          112.2          280.2
+   ``kindersley_tlb``  slow    ``reg_clk``   78             157.4          190.7          33.4           280.2
+   ``kindersley_tlb``  fast    ``core_clk``  3,977          297.6          370.3          72.7           176.9
+   ``kindersley_tlb``  fast    ``reg_clk``   78             91.2           108.6          17.4           176.9
+   flat                slow    ``core_clk``  31,465         437.7          581.0          143.3          280.2
+   flat                slow    ``reg_clk``   78             157.4          190.7          33.4           280.2
+   flat                fast    ``core_clk``  31,465         278.7          370.3          91.6           176.9
+   flat                fast    ``reg_clk``   78             91.2           108.6          17.4           176.9
+   ==================  ======  ============  =============  =============  =============  =============  =============
+
+Sign-off's clocks item gives the mean arrival at each level's registers, from
+which the port budgets count, at every corner. Its port skew is the largest
+distance of a port register's arrival from that mean over every mode and
+corner (figure ``port_skew_ns``). The clock skew, latency and slew columns are
+its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
+
+.. table:: Mean clock arrival at the registers (ps), sign-off clocks item, release run
+
+   ==================  ============  ==========  =============  =============  =============
+   level               clock         modes       SS             TT             FF
+   ==================  ============  ==========  =============  =============  =============
+   ``tlb_slice``       ``core_clk``  func, bist  175.2          126.9          100.0
+   ``tlb_slice``       ``test_clk``  shift       175.2          126.9          100.0
+   ``kindersley_tlb``  ``core_clk``  func, bist  521.8          400.6          332.0
+   ``kindersley_tlb``  ``reg_clk``   func, bist  174.4          126.7          99.8
+   ``kindersley_tlb``  ``test_clk``  shift       580.8          444.8          366.9
+   ==================  ============  ==========  =============  =============  =============
+
+.. table:: Clock figures of sign-off's clocks item, release run
+
+   ==================  ==============  ==============  =============  ===============
+   level               port skew (ps)  tree skew (ps)  latency (ps)   clock slew (ps)
+   ==================  ==============  ==============  =============  ===============
+   ``tlb_slice``       15.5            29.7            175.2          40.2
+   ``kindersley_tlb``  39.4            52.9            580.8          38.7
+   ==================  ==============  ==============  =============  ===============
+
 Workload power
 --------------
 
@@ -342,82 +450,6 @@ its 40 SRAMs.
    ``kindersley_tlb``  31,309         4,055          319            8              10.1           at most 25%  77.4           77.36
    block               241,357        31,543         1,671          40             2.8            at most 25%
    ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
-
-The insertion delay is the clock arrival at the flops from the level's clock
-port, timed in func on the final database with its parasitics at the slow and
-fast corners. The flat rows count from the top's clock port to every flop of
-the block. The worst skew is the timer's, between related registers, with
-uncertainty and CRPR included.
-
-.. table:: Clock insertion delay at the flops in func (ps), ``make design-figures``, release run
-
-   ==================  ======  ============  =============  =============  =============  =============  =============
-   level               corner  clock         flops          earliest       latest         spread         worst skew
-   ==================  ======  ============  =============  =============  =============  =============  =============
-   ``tlb_slice``       slow    ``core_clk``  3,436          145.0          207.0          62.0           163.0
-   ``tlb_slice``       fast    ``core_clk``  3,436          81.3           117.1          35.8           107.5
-   ``kindersley_tlb``  slow    ``core_clk``  3,977          468.8          581.0          112.2          280.2
-   ``kindersley_tlb``  slow    ``reg_clk``   78             157.4          190.7          33.4           280.2
-   ``kindersley_tlb``  fast    ``core_clk``  3,977          297.6          370.3          72.7           176.9
-   ``kindersley_tlb``  fast    ``reg_clk``   78             91.2           108.6          17.4           176.9
-   flat                slow    ``core_clk``  31,465         437.7          581.0          143.3          280.2
-   flat                slow    ``reg_clk``   78             157.4          190.7          33.4           280.2
-   flat                fast    ``core_clk``  31,465         278.7          370.3          91.6           176.9
-   flat                fast    ``reg_clk``   78             91.2           108.6          17.4           176.9
-   ==================  ======  ============  =============  =============  =============  =============  =============
-
-Sign-off's clocks item gives the mean arrival at each level's registers, from
-which the port budgets count, at every corner. Its port skew is the largest
-distance of a port register's arrival from that mean over every mode and
-corner (figure ``port_skew_ns``). The clock skew, latency and slew columns are
-its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
-
-.. table:: Mean clock arrival at the registers (ps), sign-off clocks item, release run
-
-   ==================  ============  ==========  =============  =============  =============
-   level               clock         modes       SS             TT             FF
-   ==================  ============  ==========  =============  =============  =============
-   ``tlb_slice``       ``core_clk``  func, bist  175.2          126.9          100.0
-   ``tlb_slice``       ``test_clk``  shift       175.2          126.9          100.0
-   ``kindersley_tlb``  ``core_clk``  func, bist  521.8          400.6          332.0
-   ``kindersley_tlb``  ``reg_clk``   func, bist  174.4          126.7          99.8
-   ``kindersley_tlb``  ``test_clk``  shift       580.8          444.8          366.9
-   ==================  ============  ==========  =============  =============  =============
-
-.. table:: Clock figures of sign-off's clocks item, release run
-
-   ==================  ==============  ==============  =============  ===============
-   level               port skew (ps)  tree skew (ps)  latency (ps)   clock slew (ps)
-   ==================  ==============  ==============  =============  ===============
-   ``tlb_slice``       15.5            29.7            175.2          40.2
-   ``kindersley_tlb``  39.4            52.9            580.8          38.7
-   ==================  ==============  ==============  =============  ===============
-
-``make flat-timing`` links both levels flat and takes the mean arrival over
-the slices' registers as well, so the flat mean differs from the top's own.
-The chip balances its tree to the top's mean arrival of its hand-off
-constraints. The flat mean is 21.3 ps (slow) and 11.9 ps (fast) earlier than
-the top's own for ``core_clk``, and 20.9 ps and 11.3 ps earlier for
-``test_clk``.
-
-``make flat-timing`` failed in the release run. Hold in shift at the fast
-corner is -3.1 ps (22.5 ps in total), on the top's input path from
-``lk2_req_data[17]`` to ``u_port_input2.g_entry[0].data_q[5]``. Timed alone,
-the top's worst hold in the same mode and corner is 7.8 ps. Every other mode and corner meets setup and hold,
-with the worst flat setup at 22.0 ps in func and bist at the slow corner.
-
-.. table:: Mean clock arrival for the port budgets, flat and each level alone (ps), ``make flat-timing``, release run
-
-   =====  ======  ============  =============  =============  =============
-   mode   corner  clock         flat           slice          top
-   =====  ======  ============  =============  =============  =============
-   func   slow    ``core_clk``  500.5          175.1          521.8
-   func   slow    ``reg_clk``   174.4                         174.4
-   func   fast    ``core_clk``  320.1          100.0          332.0
-   func   fast    ``reg_clk``   99.8                          99.8
-   shift  slow    ``test_clk``  559.8          175.1          580.7
-   shift  fast    ``test_clk``  355.6          100.0          366.9
-   =====  ======  ============  =============  =============  =============
 
 What these results leave out
 ----------------------------
