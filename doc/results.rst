@@ -174,9 +174,10 @@ The SRAMs are left out, so these are standard-cell figures. Glitch power is
 not counted, because the activity comes from a zero-delay run.
 
 The specification sets the idle and the one-port power as shares of full load,
-which is the sustained workload. A share over its limit fails the report, and
-the miss then stands in the project's pending list. In the release run the
-one-port workload draws 40.7% of full load, so the report fails on it.
+which is the sustained workload (KINDERSLEY-TLB specification, section Power
+targets). A share over its limit fails the report, and the miss then stands in
+``signoff/pending``. In the release run the one-port workload draws 40.7% of
+full load, so the report fails on it.
 
 .. table:: Standard-cell power of the workloads (mW), ``make power-workloads``, release run
 
@@ -225,16 +226,16 @@ cell. The eight slices are summed.
 Static drop at full load
 ------------------------
 
-Each level's drop is the static drop of sign-off's ir item at the power of
-its own run of the sustained workload, at the typical corner, with ideal
-supplies at the feed points. The slice is fed over its M6 supply pins. The top
-is fed at the points where its bump pads cover the M9 straps, and each slice
-draws its own run's power at the slice's pins. Sign-off takes the SRAMs'
-power from their Liberty views. ``make ir-report`` also estimates the SRAMs
-from the specification's figure per macro when enabled every cycle, scaled by
-each macro's enable rate in the same workload, as a check on the first. In the
-release run ``make ir-report`` stopped with an error before its report, so
-the table holds sign-off's figures only. Mended at the next commit and run again on the release run's build, it gives 1.98% VDD and 2.29% VSS at 1.25 times full load against 3% (68.0 mW estimated for the SRAMs).
+Each level's drop is the static drop of sign-off's ir item at the power of its
+own run of the sustained workload, at the typical corner, with ideal supplies
+at the feed points. The slice is fed over its M6 supply pins. The top is fed
+at the points where its bump pads cover the M9 straps, and each slice draws
+its own run's power at the slice's pins. Sign-off takes the SRAMs' power from
+their Liberty views. ``make ir-report`` also estimates the SRAMs from the
+specification's figure per macro when enabled every cycle (KINDERSLEY-TLB
+specification, section Power grid and IR drop), scaled by each macro's enable
+rate in the same workload, as a check on the first. The tables hold sign-off's
+figures.
 
 .. table:: Power of the sustained workload that each drop analysis draws (mW), sign-off power item, release run
 
@@ -261,11 +262,16 @@ grid. A static drop also scales with the current, so at 1.25 times full load
 each level's drop grows by that factor. ``make ir-report`` adds the levels'
 figures of the sign-off runs and scales the sum, which is what the
 specification's limit per rail holds at 1.25 times the sustained workload's
-power (specification, section Power grid and IR drop). Each level's own
-limit is its share of that limit at full load, so when both levels meet their
-own limits the sum stays within it.
+power (KINDERSLEY-TLB specification, section Power grid and IR drop). Each
+level's own limit is its share of that limit at full load, so when both levels
+meet their own limits the sum stays within it.
 
-``make ir-report`` stopped in the release run with a Python error (``read_levels()`` called with one argument too many, mended at the commit after it). The mended script, run on the release run's build and results, gives both levels added at 1.25 times full load as 1.98% (13.88 mV) on VDD and 2.29% (16.02 mV) on VSS against 3%, with 68.0 mW estimated for the 40 SRAMs. Both levels meet their own limits in the same run.
+Both levels meet their own limits in the release run. ``make ir-report``
+stopped in that run with a Python error before its report (``read_levels()``
+called with one argument too many). The script was mended at the next commit
+and run again on the release run's build and sign-off results. It gives both
+levels added at 1.25 times full load as 1.98% (13.88 mV) on VDD and 2.29%
+(16.02 mV) on VSS against 3%, with 68.0 mW estimated for the 40 SRAMs.
 
 The limit covers the path from the feed points to the cells. The package, the
 bumps and the chip's own grid must hold their drop outside it.
@@ -333,12 +339,13 @@ so a chain of odd length returns the complement of its pattern.
    ===============  ============  ===============  =============  ===============  =============  =============
 
 ``make bist-netlist`` runs memory BIST on the same netlists at the core clock,
-with the testbench's behavioural models of the two SRAM macros. BIST is driven through the
-register port as the integration notes describe. The clean run must end with
-every slice done and none failing, the south row of slices first and then the
-north row. A second run holds one read bit of one SRAM stuck at 0 and must
-fail that slice alone. Both runs also count the macros enabled at once and
-hold them to the sustained workload's count.
+with the testbench's behavioural models of the two SRAM macros. BIST is driven
+through the register port (KINDERSLEY-TLB integration notes, section Memory
+BIST). The clean run must end with every slice done and none failing, the
+south row of slices first and then the north row. A second run holds one read
+bit of one SRAM stuck at 0 and must fail that slice alone. Both runs also
+count the macros enabled at once and hold them to the sustained workload's
+count.
 
 .. table:: Memory BIST on the final netlists, ``make bist-netlist``, release run
 
@@ -405,7 +412,8 @@ Design figures
 ``make gating-report`` reads the final netlists of both levels and traces each
 flop's clock back to a clock gate. The specification asks for every slice to
 have a gate at the top that stops it as a whole, and for the share of flops
-behind gates to reach its target.
+behind gates to reach its target (KINDERSLEY-TLB specification, section
+Clocking and clock gating).
 
 .. table:: Flops behind clock gates, ``make gating-report``, release run
 
@@ -454,12 +462,7 @@ its 40 SRAMs.
 What these results leave out
 ----------------------------
 
-- The drop is static. No dynamic drop, electromigration or package analysis
-  was run, and no analysis covers both blocks of the GPU together.
-- Scan was simulated in shift only. No capture mode, test patterns or fault
-  coverage exist.
-- The four-state reset check and the SRAM enable check run on the RTL only.
-- In the release run ``make ir-report`` stopped with an error; its figures
-  come from the mended script run again on the same build.
-- Memory BIST runs on behavioural models of the SRAMs, since the kit's macros
-  have no netlist or layout.
+The figures of ``make ir-report`` come from the mended script, run again on
+the release run's build, and not from the release run itself. Everything else
+that sign-off and the project's checks leave unchecked is listed in the
+KINDERSLEY-TLB integration notes, section What was not checked.
