@@ -12,14 +12,13 @@ the register master and the test controller connect on the west edge.
 
 The pins, bus fields, registers and reset timing are specified in the
 KINDERSLEY-TLB interface document, and the design behind them in the
-KINDERSLEY-TLB specification. Here we give what the chip must provide and what
-it can rely on. The layout is that of the release run, a ``make signoff`` from
-a clean checkout at c49b2da. It rebuilds the slice of run route-008
-unchanged and the top of run top-030, whose netlist is synthesized from the
-committed RTL as in every build. The sign-off figures below come from that
-run's whole sign-off runs of both levels, and the project's own checks ran on
-the same pair of layouts. Whether the block is signed off is given under Open
-items.
+KINDERSLEY-TLB specification. The layout is that of the release run, a
+``make signoff`` from a clean checkout of the release commit. The release
+commit is c49b2da. The run rebuilds the slice of run route-008 unchanged and
+the top of run top-030, whose netlist is synthesized from the committed RTL as
+in every build. The sign-off figures below come from that run's whole sign-off
+runs of both levels, and the project's own checks ran on the same pair of
+layouts.
 
 Outline
 -------
@@ -805,66 +804,6 @@ top's analysis sees that slice. The specification's 3% per rail runs from the
 bump to the cells with ideal supplies at the feed points, so the package, the bumps and the chip's own grid
 must hold their drop outside it.
 
-Open items
-----------
-
-The block is not signed off. In the release run both sign-off runs gave
-SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29),
-but four of the project's own checks failed:
-
-- One-port power is 40.7% of full load against at most 40% (``make
-  power-workloads``). It stood at 40.5% on the top of top-030 with the flow's
-  extraction, and stays in the project's pending list until a run meets it.
-  Three changes to the slice's clock tree did not bring it below 40%, since
-  each slice's tree ahead of its clock gates runs whenever the slice's root
-  gate is open.
-- Flat timing misses hold by 3.1 ps in shift at the fast corner (``make
-  flat-timing``, see Port budgets and loads).
-- The top's slow timing view reads 8.96 ps late against flat timing on setup
-  at the shift inputs, where 2 ps is allowed (``make check-views``, see
-  Hand-off views).
-- ``make ir-report`` stopped with a Python error (``read_levels()`` called
-  with one argument too many) in the release run. Mended at the next commit and run again on the release run's build, it gives 1.98% VDD and 2.29% VSS at 1.25 times full load against 3% (68.0 mW estimated for the SRAMs).
-
-Other open items:
-
-- The top's mutants 4 and 11 survive, and are argued to be undetectable at the
-  pins.
-- The slice's mutants 10 and 18 survive as well (28 of 30 caught, against at
-  least 85%). Mutant 10 holds ``high_equal`` of the invalidate walker's first
-  way check at 1, and mutant 18 holds bit 3 of a spill-row term of the request
-  queue at 1.
-- Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
-  20,000 random cycles, not on a proof.
-
-What was not checked
-~~~~~~~~~~~~~~~~~~~~
-
-These are left out by sign-off's own notes in the release run, or were never
-run:
-
-- The SRAMs are the kit's abstract macros with typical-only views and no
-  layout. Their timing (derated by 10%) and power are estimates, and the GDS
-  holds them as empty cells, so DRC and LVS do not reach inside them.
-- DRC ran the kit's deck on 444 of the top's 2,220 windows and 44 of the
-  slice's 216. Markers in the rules that stock blocks break too (272,055 at the
-  top and 28,115 in the slice) are not judged.
-- The kit has no LVS deck. Metal and vias were traced to the cells' pins, no
-  device was extracted, and the slices were traced to their pins at the top.
-- The kit has no antenna rules, so no antenna check was made.
-- One set of RC rules serves the slow and the fast corner.
-- Sign-off times the top with the slices' Liberty views. Flat timing of both
-  levels is the project's own script, at the slow and fast corners only.
-- Equivalence was proved with ``scan_en`` at 0, and the scan outputs were not
-  compared. The crossing check reads structure only and does not search shift.
-- Power activity comes from zero-delay simulation, so glitch power is left out.
-- The drop is static. No dynamic drop, electromigration or package analysis
-  was run, and no analysis covers both blocks together.
-- Scan was simulated in shift only. No capture mode is constrained or
-  simulated, and no test patterns or fault coverage exist.
-- The flow places filler cells but no metal fill.
-- No mirrored copy of the block was built, timed or checked.
-
 Hand-off views
 --------------
 
@@ -969,5 +908,64 @@ over as the slow one, and a slow view whose clock-to-output delays are 3 ps
 late.
 
 The SRAM views are typical only. Timing and power figures that rest on them
-are estimates, and the timing views of both levels inherit that. The README
-gives the state of sign-off and the measured figures against the targets.
+are estimates, and the timing views of both levels inherit that.
+
+Open items
+----------
+
+The block is not signed off. In the release run both sign-off runs gave
+SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29),
+but four of the project's own checks failed:
+
+- One-port power is 40.7% of full load against at most 40% (``make
+  power-workloads``). It stood at 40.5% on the top of top-030 with the flow's
+  extraction, and stays in the project's pending list until a run meets it.
+  Three changes to the slice's clock tree did not bring it below 40%, since
+  each slice's tree ahead of its clock gates runs whenever the slice's root
+  gate is open.
+- Flat timing misses hold by 3.1 ps in shift at the fast corner (``make
+  flat-timing``, see Port budgets and loads).
+- The top's slow timing view reads 8.96 ps late against flat timing on setup
+  at the shift inputs, where 2 ps is allowed (``make check-views``, see
+  Hand-off views).
+- ``make ir-report`` stopped with a Python error (``read_levels()`` called
+  with one argument too many) in the release run. Mended at the next commit and run again on the release run's build, it gives 1.98% VDD and 2.29% VSS at 1.25 times full load against 3% (68.0 mW estimated for the SRAMs).
+
+Other open items:
+
+- The top's mutants 4 and 11 survive, and are argued to be undetectable at the
+  pins.
+- The slice's mutants 10 and 18 survive as well (28 of 30 caught, against at
+  least 85%). Mutant 10 holds ``high_equal`` of the invalidate walker's first
+  way check at 1, and mutant 18 holds bit 3 of a spill-row term of the request
+  queue at 1.
+- Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
+  20,000 random cycles, not on a proof.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+These are left out by sign-off's own notes in the release run, or were never
+run:
+
+- The SRAMs are the kit's abstract macros with typical-only views and no
+  layout. Their timing (derated by 10%) and power are estimates, and the GDS
+  holds them as empty cells, so DRC and LVS do not reach inside them.
+- DRC ran the kit's deck on 444 of the top's 2,220 windows and 44 of the
+  slice's 216. Markers in the rules that stock blocks break too (272,055 at the
+  top and 28,115 in the slice) are not judged.
+- The kit has no LVS deck. Metal and vias were traced to the cells' pins, no
+  device was extracted, and the slices were traced to their pins at the top.
+- The kit has no antenna rules, so no antenna check was made.
+- One set of RC rules serves the slow and the fast corner.
+- Sign-off times the top with the slices' Liberty views. Flat timing of both
+  levels is the project's own script, at the slow and fast corners only.
+- Equivalence was proved with ``scan_en`` at 0, and the scan outputs were not
+  compared. The crossing check reads structure only and does not search shift.
+- Power activity comes from zero-delay simulation, so glitch power is left out.
+- The drop is static. No dynamic drop, electromigration or package analysis
+  was run, and no analysis covers both blocks together.
+- Scan was simulated in shift only. No capture mode is constrained or
+  simulated, and no test patterns or fault coverage exist.
+- The flow places filler cells but no metal fill.
+- No mirrored copy of the block was built, timed or checked.
