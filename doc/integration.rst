@@ -873,12 +873,13 @@ here were made by the release run. After the layouts the target takes about
      - as for the top
 
 The timing views leave the mode pins free, so one view holds the arcs of all
-three modes, and they are written without port drivers. In the top's views
-each port's setup and hold check counts the derated paths inside the block
-(5% each way), as flat timing does, while the clock-to-output delays carry no
-derate. The chip's own derate on cell delays must therefore apply to the view,
-and no derate may be put on its checks. The slice's views carry no derate at
-all.
+three modes, and they are written without port drivers. Both levels' views
+are written from constraints that carry the 5% early and late derates, and the
+slice's also the 10% derate on the typical-only SRAM views. Each input's setup
+and hold check counts the derated paths inside the level, as flat timing does,
+while the clock-to-output delays carry no derate. The chip's own derate on
+cell delays must therefore apply to the view, and no derate may be put on its
+checks.
 
 In the constraints every port budget counts from the clock's mean arrival at
 the registers, taken at the register nearest that mean. The hand-off files give
@@ -899,16 +900,35 @@ pin order above. In the release run the check failed. The view read 8.96 ps
 late on setup at the shift inputs (5015.10 ps against 5006.14 ps of flat
 timing), on the path from ``scan_in[9]`` to a scan flop inside ``u_slice3``.
 Every other port group of func, bist and shift agreed within 1.27 ps, and the
-abstract held the pin order. The slice's views carry no derate, so the top's
-view leaves out the 5% derates on the part of that path inside the slice (run
-record The release runs, review row H5). On that path the view overstates the
-setup slack by 8.96 ps, out of some 5 ns left in shift.
-``make check-views-bad`` shows that the check rejects the typical view handed
-over as the slow one, and a slow view whose clock-to-output delays are 3 ps
-late.
+abstract held the pin order. The slice's views of that run were written
+without derates, so the top's view left out the 5% derates on the part of that
+path inside the slice (runs/signoff_003.rst, design review H5). On that path
+the view overstated the setup slack by 8.96 ps, out of some 5 ns left in
+shift. ``make check-views-bad`` shows that the check rejects the typical view
+handed over as the slow one, and a slow view whose clock-to-output delays are
+3 ps late.
 
 The SRAM views are typical only. Timing and power figures that rest on them
 are estimates, and the timing views of both levels inherit that.
+
+Changes from the views of c49b2da
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We changed three things in the flow since the views of c49b2da:
+
+- The slice's Liberty views are now written from constraints that carry the
+  5% early and late derates and the 10% derate on the typical-only SRAM views.
+  Each input's setup and hold check arc then carries the on-chip variation as
+  flat timing counts it. The clock-to-output arcs are written without derate,
+  as before, and the top's own derate applies to them once. Against the views
+  of c49b2da the slice's input check arcs rise by about 14 ps at the slow
+  corner and 8 ps at the fast corner (runs/top_005.rst).
+- Each of the top's 18 scan inputs drives a buffer at its pin. The top's view
+  of a scan input is therefore the buffer's input capacitance, not the lumped
+  wire to the first stage.
+- The top's placement keeps its logic out of the south strip, the channels
+  between the slices and the side margins, and the top uses no DC clock gate
+  cells. Neither changes a port or a view's format.
 
 Open items
 ----------
