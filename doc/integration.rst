@@ -66,8 +66,9 @@ Pin map
 
 Every signal pin is on the south or the west edge, and the north and east
 edges carry none. The block has no supply pins at its edges (see Supply). The
-order below is written by the top's pin script (``flow/kindersley_tlb/pins.tcl``)
-and read back from the final DEF of the release run.
+order below is written by the top's pin script
+(``flow/kindersley_tlb/pins.tcl``) and read back from the final DEF of the
+release run.
 
 - South edge: 759 pins on M5, 0.912 um apart (19 M5 tracks), from
   x = 9.996 um to 701.292 um. The east 34 um of the edge is free.
@@ -151,9 +152,9 @@ them, and its structure check passes (sign-off of the top in the release run).
 Placing the second block
 ------------------------
 
-Both copies are the same layout. The chip may place the second copy in any
-of the four orientations below, and must not rotate it. No run built or
-checked a mirrored copy, so what follows is read from the final DEF of the release run
+Both copies are the same layout. The chip may place the second copy in any of
+the four orientations below, and must not rotate it. No run built or checked a
+mirrored copy, so what follows is read from the final DEF of the release run
 and the bump list that its floorplan writes.
 
 .. list-table::
@@ -332,8 +333,8 @@ Port budgets and loads
 Each budget is the external input or output delay that the neighbour may use,
 counted from the block's mean clock arrival. The block keeps the rest of the
 period, less the uncertainty, between the pin and its first or last register,
-which is 519 ps on a lookup input and 429 ps on a walker input. Every output is driven
-by a register, and no input reaches an output through logic alone.
+which is 519 ps on a lookup input and 429 ps on a walker input. Every output
+is driven by a register, and no input reaches an output through logic alone.
 
 .. list-table:: Budgets and loads of the constraints (func and bist unless stated)
    :header-rows: 1
@@ -472,7 +473,7 @@ Invalidate source
   low until then). The first edge that samples ``inv_done`` comes at most
   1,200 cycles after acceptance. An invalidate by context holds every slice
   for a walk of 1,152 cycles and an invalidate of all for 576 cycles, and
-  lookups wait meanwhile (specification, section Invalidate).
+  lookups wait meanwhile (KINDERSLEY-TLB specification, section Invalidate).
 - After ``inv_done``, a lookup accepted on a later edge never returns a
   translation that the invalidate covered.
 
@@ -530,11 +531,11 @@ are. An open access is abandoned, and a write may or may not have taken effect.
 The master starts again with ``reg_req`` low, and may raise it in the first
 ``reg_clk`` cycle after the release.
 
-The edge-by-edge timing is given in the interface document, section Resets.
-The testbench's resets run applies each reset alone in mid-traffic and in each
-cycle of a register access, and both together at their minimum length. It
-passes on the RTL and on the top's synthesized and final netlists (sign-off
-bench and gatesim, release run).
+The edge-by-edge timing is given in the KINDERSLEY-TLB interface document,
+section Resets. The testbench's resets run applies each reset alone in
+mid-traffic and in each cycle of a register access, and both together at their
+minimum length. It passes on the RTL and on the top's synthesized and final
+netlists (sign-off's bench and gate-level simulation checks, release run).
 
 The walker across a core reset
 ------------------------------
@@ -549,8 +550,9 @@ Without this, a miss taken before the reset leaves an old walk running. After
 the reset a new miss can take the same slot for the same context and page, and
 the old fill then matches its tag, context and page and answers it with a
 translation that may have been invalidated meanwhile. The message model finds
-that trace in 20 steps when the walker keeps its walks (protocol models
-document, counterexample 6), and the design review lists it as S1. The block
+that trace in 20 steps when the walker keeps its walks (KINDERSLEY-TLB
+protocol models, section Counterexamples, 6. Walker not reset), and the design
+review lists it as S1. The block
 still drops a fill whose slot holds no outstanding miss or whose context or
 vpn differ, and counts it in FILL_DROP_COUNT, but that does not replace the
 rule.
@@ -763,11 +765,11 @@ power-workloads`` fails in the release run (see Open items). The clock network
 (gates and tree buffers) is part of the top's and the slices' figures.
 
 ``make ir-report`` estimates what the SRAMs draw in the sustained workload
-from the plan's 4 mW a bank and 5 mW a spill array, scaled by each macro's
-enable rate. In the release run it stopped with an error before its report, so
-that estimate was not made. No SRAM is enabled without an access in the idle or the
-sustained run, and in idle none is enabled after the array clear (``make
-sram-enables``).
+from the KINDERSLEY-TLB specification's 4 mW a bank and 5 mW a spill array
+(section Power grid and IR drop), scaled by each macro's enable rate. It
+stopped with an error in the release run (see Open items). No SRAM is enabled
+without an access in the idle or the sustained run, and in idle none is
+enabled after the array clear (``make sram-enables``).
 
 Sign-off's own power run of the sustained workload gives 170.8 mW for the
 block at the typical corner. It counts each slice at the 19.75 mW of the
@@ -796,13 +798,13 @@ for each bump of a net.
      - 1.6%
      - sign-off of the top
 
-Both levels meet their own limits in the release run. The sum of both levels
-at 1.25 times full load, which the specification's 3% per rail holds, is added
-up by ``make ir-report``, which stopped with an error in the release run. Mended at the next commit and run again on the release run's build, it gives 1.98% VDD and 2.29% VSS at 1.25 times full load against 3% (68.0 mW estimated for the SRAMs). The worst drop of the top
-lies at ``u_slice5`` (275.589, 235.17 um) on both rails, the point at which the
-top's analysis sees that slice. The specification's 3% per rail runs from the
-bump to the cells with ideal supplies at the feed points, so the package, the bumps and the chip's own grid
-must hold their drop outside it.
+Both levels meet their own limits in the release run. The worst drop of the
+top lies at ``u_slice5`` (275.589, 235.17 um) on both rails, the point at
+which the top's analysis sees that slice. ``make ir-report`` adds both levels
+up at 1.25 times full load, which the specification's 3% per rail holds from
+the bump to the cells with ideal supplies at the feed points. Its figures for
+the release run are given under Open items. The package, the bumps and the
+chip's own grid must hold their drop outside that 3%.
 
 Hand-off views
 --------------
@@ -814,7 +816,7 @@ because the top's GDS, DEF and netlist instantiate the slice. The top's
 netlist is synthesized from the committed RTL, with each slice as a black box
 at its RTL ports, and laid out on the slice's timing views. The views listed
 here were made by the release run. After the layouts the target takes about
-2.5 minutes, the check included (run record of the hand-off views).
+2.5 minutes, the check included (runs/handoff_001.rst).
 
 .. list-table::
    :header-rows: 1
@@ -832,7 +834,7 @@ here were made by the release run. After the layouts the target takes about
      - routed top as DEF
      - final stage (``flow/kindersley_tlb/final.tcl``)
    * - ``kindersley_tlb.v``
-     - final netlist with the scan chains; taps, fillers and decaps left out
+     - final netlist with the scan chains, without taps, fillers and decaps
      - final stage
    * - ``kindersley_tlb.lef``
      - Abstract of 735.534 x 299.16 um. The 759 wide-port pins stand on the
@@ -883,14 +885,14 @@ checks.
 
 In the constraints every port budget counts from the clock's mean arrival at
 the registers, taken at the register nearest that mean. The hand-off files give
-that arrival at their corner as numbers: an input's ``-max`` delay is its
+that arrival at their corner as numbers. An input's ``-max`` delay is its
 budget plus the late arrival and its ``-min`` delay the budget plus the early
 one, and an output's delays are the budgets less the same arrivals. The clocks
 are propagated. A level's netlist and parasitics timed with its hand-off
 constraints give the same port slack as the project's constraints in sign-off's
 timer, to 0.001 ps at every port, mode and corner. That comparison was made
 once by hand, on the views of top-017, and is not part of ``make handoff``
-(run record Hand-off views of both levels, section Constraints).
+(runs/handoff_001.rst, section Constraints).
 
 ``make handoff`` ends with ``make check-views``. It times the top's slow view
 alone and the flat block with both levels' netlists and parasitics, each with
@@ -935,30 +937,32 @@ Open items
 
 The block is not signed off. In the release run both sign-off runs gave
 SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29),
-but four of the project's own checks failed:
+but four of the project's own checks failed. These items are open:
 
 - One-port power is 40.7% of full load against at most 40% (``make
   power-workloads``). It stood at 40.5% on the top of top-030 with the flow's
-  extraction, and stays in the project's pending list until a run meets it.
-  Three changes to the slice's clock tree did not bring it below 40%, since
-  each slice's tree ahead of its clock gates runs whenever the slice's root
-  gate is open.
+  extraction, and stays in ``signoff/pending`` until a run meets it. Each
+  slice's tree ahead of its clock gates runs whenever the slice's root gate is
+  open. Three changes to the slice's clock tree and a payload gate ahead of the
+  request queue's gates did not bring the share below 40% (runs/power_002.rst,
+  runs/power_003.rst).
 - Flat timing misses hold by 3.1 ps in shift at the fast corner (``make
   flat-timing``, see Port budgets and loads).
 - The top's slow timing view reads 8.96 ps late against flat timing on setup
   at the shift inputs, where 2 ps is allowed (``make check-views``, see
   Hand-off views).
 - ``make ir-report`` stopped with a Python error (``read_levels()`` called
-  with one argument too many) in the release run. Mended at the next commit and run again on the release run's build, it gives 1.98% VDD and 2.29% VSS at 1.25 times full load against 3% (68.0 mW estimated for the SRAMs).
-
-Other open items:
-
-- The top's mutants 4 and 11 survive, and are argued to be undetectable at the
-  pins.
-- The slice's mutants 10 and 18 survive as well (28 of 30 caught, against at
-  least 85%). Mutant 10 holds ``high_equal`` of the invalidate walker's first
-  way check at 1, and mutant 18 holds bit 3 of a spill-row term of the request
-  queue at 1.
+  with one argument too many) in the release run. The script was mended at the
+  next commit and run again on the release run's build. It gives both levels
+  at 1.25 times full load as 1.98% on VDD and 2.29% on VSS against 3%, with
+  68.0 mW estimated for the SRAMs.
+- Sign-off's mutants check caught 28 of 30 mutants at each level in the
+  release run. The top's mutants 4 and 11 survive, and sign-off counts both as
+  survivors. Mutant 4 is proved equal to the RTL whenever the core reset is
+  held for two sampled edges or more, as every legal reset is, and ``make
+  broadcast-check`` fails on mutant 11 (runs/runs.csv, rows equiv-mutant-001
+  and broadcast-001). The slice's mutants 10 and 18 are caught by two sections
+  added to the invalidate run since (runs/slice_mutants_001.rst).
 - Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
   20,000 random cycles, not on a proof.
 
@@ -971,6 +975,8 @@ run:
 - The SRAMs are the kit's abstract macros with typical-only views and no
   layout. Their timing (derated by 10%) and power are estimates, and the GDS
   holds them as empty cells, so DRC and LVS do not reach inside them.
+- Memory BIST runs on behavioural models of the SRAMs, since the kit's macros
+  have no netlist or layout.
 - DRC ran the kit's deck on 444 of the top's 2,220 windows and 44 of the
   slice's 216. Markers in the rules that stock blocks break too (272,055 at the
   top and 28,115 in the slice) are not judged.
@@ -982,6 +988,7 @@ run:
   levels is the project's own script, at the slow and fast corners only.
 - Equivalence was proved with ``scan_en`` at 0, and the scan outputs were not
   compared. The crossing check reads structure only and does not search shift.
+- The four-state reset check and the SRAM enable check run on the RTL only.
 - Power activity comes from zero-delay simulation, so glitch power is left out.
 - The drop is static. No dynamic drop, electromigration or package analysis
   was run, and no analysis covers both blocks together.
