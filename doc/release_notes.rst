@@ -1,5 +1,5 @@
-KINDERSLEY-TLB release 1.0 (draft)
-===================================
+KINDERSLEY-TLB release 1.0
+==========================
 
 KINDERSLEY-TLB (``kindersley_tlb``) is the L2 translation lookaside buffer of
 one GPU L2 half in ASAP7 at 1.1 GHz, and the GPU places two of them. Four
@@ -8,9 +8,63 @@ lookup ports from the L2 crossbar enter on the south edge, eight hardened
 to the page walker over one miss port. Release 1.0 is the block as it is handed
 to chip integration.
 
-This is a draft, because the block is not signed off (see Open items). The
-figures in section Figures come from the release's sign-off run, ``make
-signoff`` from a clean checkout at c49b2da.
+The block is not signed off. In the release run both levels gave SIGNOFF PASS,
+but four of the project's own checks failed, and the items below are open.
+The release run is ``make signoff`` from a clean checkout of the release
+commit, and every figure in these notes comes from it unless an item says
+otherwise. The release commit is c49b2da. The tag ``v1.0`` is to be set on the
+release commit.
+
+Open items
+----------
+
+- One-port power is 40.7% of full load (21.32 of 52.35 mW) against at most
+  40% (``make power-workloads``). Each slice's clock tree ahead of its clock
+  gates runs whenever the top's root gate of the slice is open, and that gate
+  follows every lookup in the slice. Smaller buffers ahead of the gates are in
+  the flow (runs/power_001.rst). Three other trees in the slice did not bring
+  the share down (runs/power_002.rst), and a payload gate ahead of the request
+  queue's gates lowered it only by raising full load, so it was not taken
+  (runs/power_003.rst, design review H4 and PG1 to PG15).
+- Flat timing misses hold by 3.1 ps (22.5 ps in total) in shift at the fast
+  corner, from ``lk2_req_data[17]`` into ``u_port_input2``, where the top alone
+  holds +7.8 ps (``make flat-timing``). Flat timing counts the port budgets
+  from the mean clock arrival over the slices' registers too, 11.3 ps ahead of
+  the top's own, while the top's ECO repaired hold against its own mean. An ECO
+  that repairs the top's clocked inputs against an estimate of the flat mean
+  brought flat hold in shift to +7.8 ps at fast and +18.4 ps at slow on the
+  release layout, for 352 more hold buffers (top-032, runs/top_005.rst).
+- The top's slow timing view reads setup at the shift inputs 8.96 ps later
+  than flat timing (5015.10 against 5006.14 ps), where 2 ps is allowed
+  (``make check-views``). The slice's views were written without derates, so
+  the top's view leaves out the 5% derates on the part of the path from
+  ``scan_in[9]`` that lies inside ``u_slice3`` (runs/signoff_003.rst, design
+  review H5). Slice views with derates read the shift inputs 2.48 ps early,
+  because the view alone drove the lumped pin capacitance of ``scan_in[9]``,
+  and the top rebuilt on them missed its sign-off setup by 23.9 ps (top-033,
+  runs/top_005.rst).
+- ``make ir-report`` stopped with a Python error before its report, because it
+  called the power report's level reader in its old form. Mended at the next
+  commit and run again on the release run's build, it gives both levels at
+  1.25 times full load as 1.98% on VDD and 2.29% on VSS against 3%
+  (runs/signoff_003.rst).
+- Sign-off's mutants check caught 28 of 30 mutants at each level. The top's
+  mutants 4 and 11 survive, and sign-off counts both as survivors. Mutant 4
+  ties off the logic reset of port 2's output FIFO, which then leaves a core
+  reset one edge early, and it is proved equal to the RTL whenever the core
+  reset is held for two sampled edges or more. Mutant 11 resets the invalidate
+  broadcast register to 1, and every slice then takes an invalidate during a
+  core reset, which the array clear hides at the pins. Its proof ended without
+  an answer, and ``make broadcast-check`` fails on it (runs/runs.csv, rows
+  equiv-mutant-001, equiv-mutant-002 and broadcast-001). The slice's mutants 10
+  and 18 are caught by two sections added to the invalidate run since
+  (runs/slice_mutants_001.rst).
+- Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
+  20,000 random cycles, not on a proof. No run record covers a try to prove
+  them.
+
+What sign-off and the project's checks leave unchecked is listed in the
+KINDERSLEY-TLB integration notes, section What was not checked.
 
 Contents
 --------
@@ -116,8 +170,8 @@ with every project check passing, signs the block off.
 Figures
 -------
 
-Every value in this table is taken from the release's sign-off run and the
-project's checks on the same build.
+Every value in this table is taken from the release run and the project's
+checks on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -126,9 +180,6 @@ project's checks on the same build.
    * - item
      - target
      - release
-   * - commit of the sign-off run
-     -
-     - c49b2da
    * - sign-off verdict, ``tlb_slice``
      - SIGNOFF PASS
      - SIGNOFF PASS, 28 checks passed
@@ -187,34 +238,9 @@ project's checks on the same build.
      - sign-off's bars
      - mutants 28 of 30 caught at each level (93.3%), lines 99.7% and 99.6%, branches 99.4% and 99.1% (slice and top)
 
-Open items
-----------
-
-Both sign-off runs of the release run gave SIGNOFF PASS, but the block is not
-signed off, because four of the project's own checks failed in the same run.
-These items are open:
-
-- One-port power is 40.7% of full load in the release run, against at most
-  40%, a miss of the project's own power check that stands in the pending
-  list. It read 40.5% on the top of top-030 with the flow's extraction.
-- Flat timing of both levels misses hold by 3.1 ps in shift at the fast
-  corner, on the input path from ``lk2_req_data[17]`` into ``u_port_input2``.
-- The top's slow timing view reads 8.96 ps late against flat timing on setup
-  at the shift inputs, where the view check allows 2 ps, because the slice's
-  views carry no derate.
-- ``make ir-report`` stopped with a Python error in the release run. Mended at the next commit and run again on the release run's build, it gives 1.98% VDD and 2.29% VSS at 1.25 times full load against 3% (68.0 mW estimated for the SRAMs).
-- The top's mutants 4 and 11 survive, and are argued to be undetectable at the
-  pins. The slice's mutants 10 and 18 survive as well.
-- Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
-  random cycles, not on a proof.
-
-What sign-off and the project's checks leave unchecked is listed in the
-integration notes, section Open items.
-
 Release runs
 ------------
 
-``signoff run --release`` on each level, in folders of their own on the release run's build at c49b2da, gave
-SIGNOFF PASS: ``tlb_slice`` with 29 checks and ``kindersley_tlb`` with 30. The tag ``v1.0`` marks the commit
-that carries these notes. The commits after c49b2da change documents, run records, the report excerpt script and
-the drop report script mended after the run (``make ir-report``); none changes the RTL, the constraints or the flow.
+``signoff run --release`` on each level, in folders of their own on the
+release run's build, gave SIGNOFF PASS: ``tlb_slice`` with 29 checks and
+``kindersley_tlb`` with 30.
