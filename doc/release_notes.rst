@@ -66,8 +66,8 @@ Open items
 What sign-off and the project's checks leave unchecked is listed in the
 KINDERSLEY-TLB integration notes, section What was not checked.
 
-Contents
---------
+What the release holds
+----------------------
 
 The release is one repository. It builds from its own checkout with the
 installed tools and holds no netlist, GDS, parasitics or routed database. Both
@@ -82,45 +82,45 @@ levels are synthesized from the committed RTL in every build.
      - content
    * - RTL
      - ``rtl/``
-     - the top, the slice and the wrappers of SRAMs, clock gates, clock selects and synchronizers, in SystemVerilog, one module per file
+     - the top, the slice and the wrappers of SRAMs, clock gates, clock
+       selects and synchronizers, in SystemVerilog, one module per file
    * - reference model
      - ``model/``
      - the specification's behaviour in Python, with its own tests
    * - testbench
      - ``tb/``, ``tests/cases/``
-     - the self-checking top-level testbench with twelve runs (sustained, one port, idle, latency, miss and fill, invalidate, parity, registers, resets, BIST and two random seeds), the netlist benches for scan shift, BIST and SRAM enables, and the four-state reset check
+     - the self-checking top-level testbench with twelve runs (sustained, one
+       port, idle, latency, miss and fill, invalidate, parity, registers,
+       resets, BIST and two random seeds), the netlist benches for scan
+       shift, BIST and SRAM enables, and the four-state reset check
    * - protocol models
      - ``formal/``
      - the message and pipeline models in Murphi, with their counterexamples
    * - constraints
      - ``constraints/``
-     - SDC of the func, shift and bist modes at each level, and the slice's constraints for its timing views
+     - SDC of the func, shift and bist modes at each level, and the
+       constraints of each level's timing views
    * - flow
      - ``flow/``, ``tools/``
-     - synthesis, scan, floorplan, pins, power grid, placement, clock tree, routing, ECO and final stages of each level, driven by make, with the tools' own rules and versions in ``tools/``
+     - synthesis, scan, floorplan, pins, power grid, placement, clock tree,
+       routing, ECO and final stages of each level, driven by make, with the
+       tools' own rules and versions in ``tools/``
    * - sign-off configuration
      - ``signoff/``
      - each level's configuration, the locked limits and the pending list
    * - project checks
      - ``scripts/``
-     - power of the workloads, static drop at 1.25 times full load, flat timing, clock gating, SRAM enables, design figures and the floorplan check
+     - power of the workloads, static drop at 1.25 times full load, flat
+       timing, clock gating, SRAM enables, design figures and the floorplan
+       check
    * - documents
      - ``doc/``
-     - the specification, the interface, the integration notes, the constraints, the design review, the protocol models and these notes
+     - the specification, the interface, the integration notes, the
+       constraints, the design review, the protocol models and these notes
    * - runs
      - ``runs/``
-     - the run table, the recorded sign-off figures, a record of each run that decided something, and excerpts of the sign-off and check reports
-
-Hand-off views
-~~~~~~~~~~~~~~
-
-``make handoff`` builds the views that chip integration uses, for the top
-``kindersley_tlb`` and for the slice ``tlb_slice``, whose copies the top's GDS
-and netlist instantiate. Each level gets its GDS, a LEF abstract, Liberty at
-the slow, typical and fast corners, the final netlist, SPEF and the SDC of each
-mode (func, shift and bist). The SRAMs stay abstract cells in the GDS, since
-the kit's macros have no layout. The files and the run that makes each are
-listed in the integration notes, section Hand-off views.
+     - the run table, the recorded sign-off figures, a record of each run
+       that decided something, and excerpts of the sign-off and check reports
 
 The layouts
 -----------
@@ -142,8 +142,8 @@ that of run top-030:
 Building the views
 ------------------
 
-The build needs the installed ``signoff`` command, the tools and versions
-listed in the notes of the ``tools/`` folder, the ASAP7 platform of the open flow scripts in
+The build needs the installed ``signoff`` command, the tools listed in
+tools/README.rst, the ASAP7 platform of the open flow scripts in
 ``$FLOW_HOME``, Python 3 and make. From a clean checkout:
 
 .. code-block:: sh
@@ -153,9 +153,9 @@ listed in the notes of the ``tools/`` folder, the ASAP7 platform of the open flo
 This synthesizes the slice and lays it out to GDS with its timing views,
 synthesizes the top from its RTL with each slice as a black box at its RTL
 ports, lays the top out on the slice's views, merges the GDS of both levels and
-collects the views under ``build/handoff/<level>/``. Each stage
-is redone only when the content of its inputs changes, so a second call on the
-same build folder leaves the layouts alone.
+collects the views under ``build/handoff/<level>/``. Each stage is redone only
+when the content of its inputs changes, so a second call on the same build
+folder leaves the layouts alone.
 
 .. code-block:: sh
 
@@ -167,11 +167,24 @@ level's figures to the table of recorded sign-off figures in ``runs/``. The
 release run took 92 minutes on 15 cores. Only SIGNOFF PASS at both levels,
 with every project check passing, signs the block off.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` builds the views that chip integration uses, for the top
+``kindersley_tlb`` and for the slice ``tlb_slice``, whose copies the top's GDS
+and netlist instantiate. Each level gets its GDS, a LEF abstract, Liberty at
+the slow, typical and fast corners, the final netlist, SPEF and the SDC of each
+mode (func, shift and bist). The SRAMs stay abstract cells in the GDS, since
+the kit's macros have no layout. The files and the run that makes each are
+listed in the KINDERSLEY-TLB integration notes, section Hand-off views.
+
 Figures
 -------
 
 Every value in this table is taken from the release run and the project's
-checks on the same build.
+checks on the same build. ``signoff run --release`` was also run on each
+level, in a folder of its own on the release run's build, and its check count
+stands beside that of the whole run.
 
 .. list-table::
    :header-rows: 1
@@ -182,10 +195,12 @@ checks on the same build.
      - release
    * - sign-off verdict, ``tlb_slice``
      - SIGNOFF PASS
-     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 28 checks passed in the whole run and 29 with
+       ``--release``
    * - sign-off verdict, ``kindersley_tlb``
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 29 checks passed in the whole run and 30 with
+       ``--release``
    * - lookups per 1,000 cycles, four ports sustained
      - at least 4,000
      - 4,000
@@ -215,7 +230,8 @@ checks on the same build.
      - 1.22% and 1.33%
    * - both levels at 1.25 times full load, VDD and VSS
      - at most 3% a rail
-     - 1.98% VDD and 2.29% VSS, from the mended ``make ir-report`` run again on the release run's build (it stopped with an error in the run)
+     - 1.98% VDD and 2.29% VSS, from the mended ``make ir-report`` (see
+       Open items)
    * - flops behind clock gates, slice, top and block
      - at least 95%
      - slice 100.0% (97.8% behind its own gates), top 95.9%, block 99.5%
@@ -236,11 +252,5 @@ checks on the same build.
      - none (``PASS xcheck``)
    * - mutants and coverage
      - sign-off's bars
-     - mutants 28 of 30 caught at each level (93.3%), lines 99.7% and 99.6%, branches 99.4% and 99.1% (slice and top)
-
-Release runs
-------------
-
-``signoff run --release`` on each level, in folders of their own on the
-release run's build, gave SIGNOFF PASS: ``tlb_slice`` with 29 checks and
-``kindersley_tlb`` with 30.
+     - mutants 28 of 30 caught at each level (93.3%), lines 99.7% and 99.6%,
+       branches 99.4% and 99.1% (slice and top)
