@@ -23,9 +23,9 @@ Open items
   gates runs whenever the top's root gate of the slice is open, and that gate
   follows every lookup in the slice. Smaller buffers ahead of the gates are in
   the flow (runs/power_001.rst). Three other trees in the slice did not bring
-  the share down (runs/power_002.rst), and a payload gate ahead of the request
-  queue's gates lowered it only by raising full load, so it was not taken
-  (runs/power_003.rst, design review H4 and PG1 to PG15).
+  the share below 40% (runs/power_002.rst), and a payload gate ahead of the
+  request queue's gates lowered it only by raising full load, so it was not
+  taken (runs/power_003.rst, design review H4 and PG1 to PG15).
 - Flat timing misses hold by 3.1 ps (22.5 ps in total) in shift at the fast
   corner, from ``lk2_req_data[17]`` into ``u_port_input2``, where the top alone
   holds +7.8 ps (``make flat-timing``). Flat timing counts the port budgets
@@ -37,7 +37,7 @@ Open items
 - The top's slow timing view reads setup at the shift inputs 8.96 ps later
   than flat timing (5015.10 against 5006.14 ps), where 2 ps is allowed
   (``make check-views``). The slice's views were written without derates, so
-  the top's view leaves out the 5% derates on the part of the path from
+  the top's view left out the 5% derates on the part of the path from
   ``scan_in[9]`` that lies inside ``u_slice3`` (runs/signoff_003.rst, design
   review H5). Slice views with derates read the shift inputs 2.48 ps early,
   because the view alone drove the lumped pin capacitance of ``scan_in[9]``,
