@@ -12,14 +12,13 @@ the register master and the test controller connect on the west edge.
 
 The pins, bus fields, registers and reset timing are specified in the
 KINDERSLEY-TLB interface document, and the design behind them in the
-KINDERSLEY-TLB specification. Here we give what the chip must provide and what
-it can rely on. The layout is that of the release run, a ``make signoff`` from
-a clean checkout at c49b2da. It rebuilds the slice of run route-008
-unchanged and the top of run top-030, whose netlist is synthesized from the
-committed RTL as in every build. The sign-off figures below come from that
-run's whole sign-off runs of both levels, and the project's own checks ran on
-the same pair of layouts. Whether the block is signed off is given under Open
-items.
+KINDERSLEY-TLB specification. The layout is that of the release run, a
+``make signoff`` from a clean checkout of the release commit. The release
+commit is c49b2da. The run rebuilds the slice of run route-008 unchanged and
+the top of run top-030, whose netlist is synthesized from the committed RTL as
+in every build. The sign-off figures below come from that run's whole sign-off
+runs of both levels, and the project's own checks ran on the same pair of
+layouts.
 
 Outline
 -------
@@ -67,8 +66,9 @@ Pin map
 
 Every signal pin is on the south or the west edge, and the north and east
 edges carry none. The block has no supply pins at its edges (see Supply). The
-order below is written by the top's pin script (``flow/kindersley_tlb/pins.tcl``)
-and read back from the final DEF of the release run.
+order below is written by the top's pin script
+(``flow/kindersley_tlb/pins.tcl``) and read back from the final DEF of the
+release run.
 
 - South edge: 759 pins on M5, 0.912 um apart (19 M5 tracks), from
   x = 9.996 um to 701.292 um. The east 34 um of the edge is free.
@@ -152,9 +152,9 @@ them, and its structure check passes (sign-off of the top in the release run).
 Placing the second block
 ------------------------
 
-Both copies are the same layout. The chip may place the second copy in any
-of the four orientations below, and must not rotate it. No run built or
-checked a mirrored copy, so what follows is read from the final DEF of the release run
+Both copies are the same layout. The chip may place the second copy in any of
+the four orientations below, and must not rotate it. No run built or checked a
+mirrored copy, so what follows is read from the final DEF of the release run
 and the bump list that its floorplan writes.
 
 .. list-table::
@@ -333,8 +333,8 @@ Port budgets and loads
 Each budget is the external input or output delay that the neighbour may use,
 counted from the block's mean clock arrival. The block keeps the rest of the
 period, less the uncertainty, between the pin and its first or last register,
-which is 519 ps on a lookup input and 429 ps on a walker input. Every output is driven
-by a register, and no input reaches an output through logic alone.
+which is 519 ps on a lookup input and 429 ps on a walker input. Every output
+is driven by a register, and no input reaches an output through logic alone.
 
 .. list-table:: Budgets and loads of the constraints (func and bist unless stated)
    :header-rows: 1
@@ -473,7 +473,7 @@ Invalidate source
   low until then). The first edge that samples ``inv_done`` comes at most
   1,200 cycles after acceptance. An invalidate by context holds every slice
   for a walk of 1,152 cycles and an invalidate of all for 576 cycles, and
-  lookups wait meanwhile (specification, section Invalidate).
+  lookups wait meanwhile (KINDERSLEY-TLB specification, section Invalidate).
 - After ``inv_done``, a lookup accepted on a later edge never returns a
   translation that the invalidate covered.
 
@@ -531,11 +531,11 @@ are. An open access is abandoned, and a write may or may not have taken effect.
 The master starts again with ``reg_req`` low, and may raise it in the first
 ``reg_clk`` cycle after the release.
 
-The edge-by-edge timing is given in the interface document, section Resets.
-The testbench's resets run applies each reset alone in mid-traffic and in each
-cycle of a register access, and both together at their minimum length. It
-passes on the RTL and on the top's synthesized and final netlists (sign-off
-bench and gatesim, release run).
+The edge-by-edge timing is given in the KINDERSLEY-TLB interface document,
+section Resets. The testbench's resets run applies each reset alone in
+mid-traffic and in each cycle of a register access, and both together at their
+minimum length. It passes on the RTL and on the top's synthesized and final
+netlists (sign-off's bench and gate-level simulation checks, release run).
 
 The walker across a core reset
 ------------------------------
@@ -550,8 +550,9 @@ Without this, a miss taken before the reset leaves an old walk running. After
 the reset a new miss can take the same slot for the same context and page, and
 the old fill then matches its tag, context and page and answers it with a
 translation that may have been invalidated meanwhile. The message model finds
-that trace in 20 steps when the walker keeps its walks (protocol models
-document, counterexample 6), and the design review lists it as S1. The block
+that trace in 20 steps when the walker keeps its walks (KINDERSLEY-TLB
+protocol models, section Counterexamples, 6. Walker not reset), and the design
+review lists it as S1. The block
 still drops a fill whose slot holds no outstanding miss or whose context or
 vpn differ, and counts it in FILL_DROP_COUNT, but that does not replace the
 rule.
@@ -764,11 +765,11 @@ power-workloads`` fails in the release run (see Open items). The clock network
 (gates and tree buffers) is part of the top's and the slices' figures.
 
 ``make ir-report`` estimates what the SRAMs draw in the sustained workload
-from the plan's 4 mW a bank and 5 mW a spill array, scaled by each macro's
-enable rate. In the release run it stopped with an error before its report, so
-that estimate was not made. No SRAM is enabled without an access in the idle or the
-sustained run, and in idle none is enabled after the array clear (``make
-sram-enables``).
+from the KINDERSLEY-TLB specification's 4 mW a bank and 5 mW a spill array
+(section Power grid and IR drop), scaled by each macro's enable rate. It
+stopped with an error in the release run (see Open items). No SRAM is enabled
+without an access in the idle or the sustained run, and in idle none is
+enabled after the array clear (``make sram-enables``).
 
 Sign-off's own power run of the sustained workload gives 170.8 mW for the
 block at the typical corner. It counts each slice at the 19.75 mW of the
@@ -797,73 +798,13 @@ for each bump of a net.
      - 1.6%
      - sign-off of the top
 
-Both levels meet their own limits in the release run. The sum of both levels
-at 1.25 times full load, which the specification's 3% per rail holds, is added
-up by ``make ir-report``, which stopped with an error in the release run. Mended at the next commit and run again on the release run's build, it gives 1.98% VDD and 2.29% VSS at 1.25 times full load against 3% (68.0 mW estimated for the SRAMs). The worst drop of the top
-lies at ``u_slice5`` (275.589, 235.17 um) on both rails, the point at which the
-top's analysis sees that slice. The specification's 3% per rail runs from the
-bump to the cells with ideal supplies at the feed points, so the package, the bumps and the chip's own grid
-must hold their drop outside it.
-
-Open items
-----------
-
-The block is not signed off. In the release run both sign-off runs gave
-SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29),
-but four of the project's own checks failed:
-
-- One-port power is 40.7% of full load against at most 40% (``make
-  power-workloads``). It stood at 40.5% on the top of top-030 with the flow's
-  extraction, and stays in the project's pending list until a run meets it.
-  Three changes to the slice's clock tree did not bring it below 40%, since
-  each slice's tree ahead of its clock gates runs whenever the slice's root
-  gate is open.
-- Flat timing misses hold by 3.1 ps in shift at the fast corner (``make
-  flat-timing``, see Port budgets and loads).
-- The top's slow timing view reads 8.96 ps late against flat timing on setup
-  at the shift inputs, where 2 ps is allowed (``make check-views``, see
-  Hand-off views).
-- ``make ir-report`` stopped with a Python error (``read_levels()`` called
-  with one argument too many) in the release run. Mended at the next commit and run again on the release run's build, it gives 1.98% VDD and 2.29% VSS at 1.25 times full load against 3% (68.0 mW estimated for the SRAMs).
-
-Other open items:
-
-- The top's mutants 4 and 11 survive, and are argued to be undetectable at the
-  pins.
-- The slice's mutants 10 and 18 survive as well (28 of 30 caught, against at
-  least 85%). Mutant 10 holds ``high_equal`` of the invalidate walker's first
-  way check at 1, and mutant 18 holds bit 3 of a spill-row term of the request
-  queue at 1.
-- Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
-  20,000 random cycles, not on a proof.
-
-What was not checked
-~~~~~~~~~~~~~~~~~~~~
-
-These are left out by sign-off's own notes in the release run, or were never
-run:
-
-- The SRAMs are the kit's abstract macros with typical-only views and no
-  layout. Their timing (derated by 10%) and power are estimates, and the GDS
-  holds them as empty cells, so DRC and LVS do not reach inside them.
-- DRC ran the kit's deck on 444 of the top's 2,220 windows and 44 of the
-  slice's 216. Markers in the rules that stock blocks break too (272,055 at the
-  top and 28,115 in the slice) are not judged.
-- The kit has no LVS deck. Metal and vias were traced to the cells' pins, no
-  device was extracted, and the slices were traced to their pins at the top.
-- The kit has no antenna rules, so no antenna check was made.
-- One set of RC rules serves the slow and the fast corner.
-- Sign-off times the top with the slices' Liberty views. Flat timing of both
-  levels is the project's own script, at the slow and fast corners only.
-- Equivalence was proved with ``scan_en`` at 0, and the scan outputs were not
-  compared. The crossing check reads structure only and does not search shift.
-- Power activity comes from zero-delay simulation, so glitch power is left out.
-- The drop is static. No dynamic drop, electromigration or package analysis
-  was run, and no analysis covers both blocks together.
-- Scan was simulated in shift only. No capture mode is constrained or
-  simulated, and no test patterns or fault coverage exist.
-- The flow places filler cells but no metal fill.
-- No mirrored copy of the block was built, timed or checked.
+Both levels meet their own limits in the release run. The worst drop of the
+top lies at ``u_slice5`` (275.589, 235.17 um) on both rails, the point at
+which the top's analysis sees that slice. ``make ir-report`` adds both levels
+up at 1.25 times full load, which the specification's 3% per rail holds from
+the bump to the cells with ideal supplies at the feed points. Its figures for
+the release run are given under Open items. The package, the bumps and the
+chip's own grid must hold their drop outside that 3%.
 
 Hand-off views
 --------------
@@ -875,7 +816,7 @@ because the top's GDS, DEF and netlist instantiate the slice. The top's
 netlist is synthesized from the committed RTL, with each slice as a black box
 at its RTL ports, and laid out on the slice's timing views. The views listed
 here were made by the release run. After the layouts the target takes about
-2.5 minutes, the check included (run record of the hand-off views).
+2.5 minutes, the check included (runs/handoff_001.rst).
 
 .. list-table::
    :header-rows: 1
@@ -893,7 +834,7 @@ here were made by the release run. After the layouts the target takes about
      - routed top as DEF
      - final stage (``flow/kindersley_tlb/final.tcl``)
    * - ``kindersley_tlb.v``
-     - final netlist with the scan chains; taps, fillers and decaps left out
+     - final netlist with the scan chains, without taps, fillers and decaps
      - final stage
    * - ``kindersley_tlb.lef``
      - Abstract of 735.534 x 299.16 um. The 759 wide-port pins stand on the
@@ -934,23 +875,24 @@ here were made by the release run. After the layouts the target takes about
      - as for the top
 
 The timing views leave the mode pins free, so one view holds the arcs of all
-three modes, and they are written without port drivers. In the top's views
-each port's setup and hold check counts the derated paths inside the block
-(5% each way), as flat timing does, while the clock-to-output delays carry no
-derate. The chip's own derate on cell delays must therefore apply to the view,
-and no derate may be put on its checks. The slice's views carry no derate at
-all.
+three modes, and they are written without port drivers. Both levels' views
+are written from constraints that carry the 5% early and late derates, and the
+slice's also the 10% derate on the typical-only SRAM views. Each input's setup
+and hold check counts the derated paths inside the level, as flat timing does,
+while the clock-to-output delays carry no derate. The chip's own derate on
+cell delays must therefore apply to the view, and no derate may be put on its
+checks.
 
 In the constraints every port budget counts from the clock's mean arrival at
 the registers, taken at the register nearest that mean. The hand-off files give
-that arrival at their corner as numbers: an input's ``-max`` delay is its
+that arrival at their corner as numbers. An input's ``-max`` delay is its
 budget plus the late arrival and its ``-min`` delay the budget plus the early
 one, and an output's delays are the budgets less the same arrivals. The clocks
 are propagated. A level's netlist and parasitics timed with its hand-off
 constraints give the same port slack as the project's constraints in sign-off's
 timer, to 0.001 ps at every port, mode and corner. That comparison was made
 once by hand, on the views of top-017, and is not part of ``make handoff``
-(run record Hand-off views of both levels, section Constraints).
+(runs/handoff_001.rst, section Constraints).
 
 ``make handoff`` ends with ``make check-views``. It times the top's slow view
 alone and the flat block with both levels' netlists and parasitics, each with
@@ -960,14 +902,97 @@ pin order above. In the release run the check failed. The view read 8.96 ps
 late on setup at the shift inputs (5015.10 ps against 5006.14 ps of flat
 timing), on the path from ``scan_in[9]`` to a scan flop inside ``u_slice3``.
 Every other port group of func, bist and shift agreed within 1.27 ps, and the
-abstract held the pin order. The slice's views carry no derate, so the top's
-view leaves out the 5% derates on the part of that path inside the slice (run
-record The release runs, review row H5). On that path the view overstates the
-setup slack by 8.96 ps, out of some 5 ns left in shift.
-``make check-views-bad`` shows that the check rejects the typical view handed
-over as the slow one, and a slow view whose clock-to-output delays are 3 ps
-late.
+abstract held the pin order. The slice's views of that run were written
+without derates, so the top's view left out the 5% derates on the part of that
+path inside the slice (runs/signoff_003.rst, design review H5). On that path
+the view overstated the setup slack by 8.96 ps, out of some 5 ns left in
+shift. ``make check-views-bad`` shows that the check rejects the typical view
+handed over as the slow one, and a slow view whose clock-to-output delays are
+3 ps late.
 
 The SRAM views are typical only. Timing and power figures that rest on them
-are estimates, and the timing views of both levels inherit that. The README
-gives the state of sign-off and the measured figures against the targets.
+are estimates, and the timing views of both levels inherit that.
+
+Changes from the views of c49b2da
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We changed three things in the flow since the views of c49b2da:
+
+- The slice's Liberty views are now written from constraints that carry the
+  5% early and late derates and the 10% derate on the typical-only SRAM views.
+  Each input's setup and hold check arc then carries the on-chip variation as
+  flat timing counts it. The clock-to-output arcs are written without derate,
+  as before, and the top's own derate applies to them once. Against the views
+  of c49b2da the slice's input check arcs rise by about 14 ps at the slow
+  corner and 8 ps at the fast corner (runs/top_005.rst).
+- Each of the top's 18 scan inputs drives a buffer at its pin. The top's view
+  of a scan input is therefore the buffer's input capacitance, not the lumped
+  wire to the first stage.
+- The top's placement keeps its logic out of the south strip, the channels
+  between the slices and the side margins, and the top uses no DC clock gate
+  cells. Neither changes a port or a view's format.
+
+Open items
+----------
+
+The block is not signed off. In the release run both sign-off runs gave
+SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29),
+but four of the project's own checks failed. These items are open:
+
+- One-port power is 40.7% of full load against at most 40% (``make
+  power-workloads``). It stood at 40.5% on the top of top-030 with the flow's
+  extraction, and stays in ``signoff/pending`` until a run meets it. Each
+  slice's tree ahead of its clock gates runs whenever the slice's root gate is
+  open. Three changes to the slice's clock tree and a payload gate ahead of the
+  request queue's gates did not bring the share below 40% (runs/power_002.rst,
+  runs/power_003.rst).
+- Flat timing misses hold by 3.1 ps in shift at the fast corner (``make
+  flat-timing``, see Port budgets and loads).
+- The top's slow timing view reads 8.96 ps late against flat timing on setup
+  at the shift inputs, where 2 ps is allowed (``make check-views``, see
+  Hand-off views).
+- ``make ir-report`` stopped with a Python error (``read_levels()`` called
+  with one argument too many) in the release run. The script was mended at the
+  next commit and run again on the release run's build. It gives both levels
+  at 1.25 times full load as 1.98% on VDD and 2.29% on VSS against 3%, with
+  68.0 mW estimated for the SRAMs.
+- Sign-off's mutants check caught 28 of 30 mutants at each level in the
+  release run. The top's mutants 4 and 11 survive, and sign-off counts both as
+  survivors. Mutant 4 is proved equal to the RTL whenever the core reset is
+  held for two sampled edges or more, as every legal reset is, and ``make
+  broadcast-check`` fails on mutant 11 (runs/runs.csv, rows equiv-mutant-001
+  and broadcast-001). The slice's mutants 10 and 18 are caught by two sections
+  added to the invalidate run since (runs/slice_mutants_001.rst).
+- Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
+  20,000 random cycles, not on a proof.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+These are left out by sign-off's own notes in the release run, or were never
+run:
+
+- The SRAMs are the kit's abstract macros with typical-only views and no
+  layout. Their timing (derated by 10%) and power are estimates, and the GDS
+  holds them as empty cells, so DRC and LVS do not reach inside them.
+- Memory BIST runs on behavioural models of the SRAMs, since the kit's macros
+  have no netlist or layout.
+- DRC ran the kit's deck on 444 of the top's 2,220 windows and 44 of the
+  slice's 216. Markers in the rules that stock blocks break too (272,055 at the
+  top and 28,115 in the slice) are not judged.
+- The kit has no LVS deck. Metal and vias were traced to the cells' pins, no
+  device was extracted, and the slices were traced to their pins at the top.
+- The kit has no antenna rules, so no antenna check was made.
+- One set of RC rules serves the slow and the fast corner.
+- Sign-off times the top with the slices' Liberty views. Flat timing of both
+  levels is the project's own script, at the slow and fast corners only.
+- Equivalence was proved with ``scan_en`` at 0, and the scan outputs were not
+  compared. The crossing check reads structure only and does not search shift.
+- The four-state reset check and the SRAM enable check run on the RTL only.
+- Power activity comes from zero-delay simulation, so glitch power is left out.
+- The drop is static. No dynamic drop, electromigration or package analysis
+  was run, and no analysis covers both blocks together.
+- Scan was simulated in shift only. No capture mode is constrained or
+  simulated, and no test patterns or fault coverage exist.
+- The flow places filler cells but no metal fill.
+- No mirrored copy of the block was built, timed or checked.

@@ -3,27 +3,27 @@ KINDERSLEY-TLB results
 
 KINDERSLEY-TLB (``kindersley_tlb``) is the L2 TLB of one GPU L2 half in ASAP7
 at 1.1 GHz. The top holds eight ``tlb_slice`` partitions with the 40 SRAM
-macros, and the chip places two copies of the block. Here we give the
-measured results that go to chip integration with the release. The interface
-and the rules for placing the block are in the integration notes.
+macros, and the chip places two copies of the block.
+
+Release run
+-----------
 
 Every figure below comes from the release run, which is
-``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean checkout at
-commit c49b2da. It synthesizes both levels from their RTL, builds them to GDS,
-runs one whole sign-off of the slice and then of the top, and then the
-project's own checks on the same layouts. It took 92 minutes on 15 cores. Each
-table names the check that wrote its figures, and "release run" in a caption
-means this run.
+``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean checkout of
+the release commit. The release commit is c49b2da. The run synthesizes both
+levels from their RTL, builds them to GDS, runs one whole sign-off of the
+slice and then of the top, and then the project's own checks on the same
+layouts. It took 92 minutes on 15 cores.
 
 .. table:: Runs of the release
 
-   ==============  ================================================  =======  =================================
-   run             command                                           commit   verdict
-   ==============  ================================================  =======  =================================
-   slice sign-off  ``signoff run signoff/tlb_slice.toml``            c49b2da  SIGNOFF PASS, 28 checks passed
-   top sign-off    ``signoff run signoff/kindersley_tlb.toml``       c49b2da  SIGNOFF PASS, 29 checks passed
-   project checks  the checks that ``make signoff`` runs after them  c49b2da  four failed, listed below
-   ==============  ================================================  =======  =================================
+   ==============  ================================================  =================================
+   run             command                                           verdict
+   ==============  ================================================  =================================
+   slice sign-off  ``signoff run signoff/tlb_slice.toml``            SIGNOFF PASS, 28 checks passed
+   top sign-off    ``signoff run signoff/kindersley_tlb.toml``       SIGNOFF PASS, 29 checks passed
+   project checks  the checks that ``make signoff`` runs after them  four failed, listed below
+   ==============  ================================================  =================================
 
 Both sign-off runs passed, but the block is not signed off, because four of
 the project's checks failed in the same run:
@@ -33,22 +33,129 @@ the project's checks failed in the same run:
   it allows 2 ps. Every other port group of every mode agreed within 1.27 ps.
 - ``make power-workloads`` gave one-port power at 40.7% of full load, against
   at most 40%.
-- ``make ir-report`` stopped with a Python error (``read_levels()`` called with
-  one argument too many). Mended and run again on the same build, it gives
-  1.98% VDD and 2.29% VSS at 1.25 times full load, against 3%.
+- ``make ir-report`` stopped with an error before its report (see Static drop
+  at full load).
 - ``make flat-timing`` missed hold by 3.1 ps (22.5 ps in total) in shift at
   the fast corner, on the path from ``lk2_req_data[17]`` into
   ``u_port_input2``.
 
 The other steps of the run passed: the hand-off views, scan shift, clock
 gating, SRAM enables, memory BIST on the netlists, the drop map, the design
-figures, the four-state reset check and the protocol models. Each of the bad inputs of the scan, gating, SRAM
-enable and BIST checks was rejected, as it must be. ``make signoff`` ended with
-exit code 2.
+figures, the four-state reset check and the protocol models. Each of the bad
+inputs of the scan, gating, SRAM enable and BIST checks was rejected.
+``make signoff`` ended with exit code 2.
 
 SRAM figures are estimates. The kit's SRAM macros have typical-only abstract
 views with no layout, so their power, and every drop figure that draws on it,
 rests on those views or on the specification's per-macro figures.
+
+Timing
+------
+
+Sign-off times each level alone in func, shift and bist at the slow, typical
+and fast corners, the top with the slices' timing views in place of their
+netlists. ``make flat-timing`` links the final netlists of both levels flat,
+with each slice's parasitics from sign-off's extraction, and times the same
+modes at the slow and fast corners. Each figure is the worst slack of its
+mode and corner, and every limit is 0.
+
+.. table:: Worst setup and hold slack (ps), sign-off slack item of each level and ``make flat-timing``, release run
+
+   =====  =======  ===========  ==========  =========  ========  ==========  =============
+   mode   corner   slice setup  slice hold  top setup  top hold  flat setup  flat hold
+   =====  =======  ===========  ==========  =========  ========  ==========  =============
+   func   slow     27.4         22.6        8.3        21.5      22.0        21.5
+   func   typical  75.2         14.6        114.6      13.8      not run     not run
+   func   fast     89.9         8.1         174.8      7.8       171.0       7.8
+   shift  slow     4662.3       18.5        4968.7     21.5      4900.5      4.8
+   shift  typical  4746.5       13.3        5261.8     13.8      not run     not run
+   shift  fast     4780.0       8.1         5429.7     7.8       5391.7      -3.1 (missed)
+   bist   slow     27.4         22.6        8.3        21.5      22.0        21.5
+   bist   typical  75.2         14.6        114.6      13.8      not run     not run
+   bist   fast     89.9         8.1         174.8      7.8       171.0       7.8
+   =====  =======  ===========  ==========  =========  ========  ==========  =============
+
+Both levels meet setup and hold in every mode and corner at sign-off. The
+worst flat setup path is a port path of the top, from
+``u_port_output0.head_data_q[36]`` to ``lk0_rsp_data[36]``, in func and bist
+at the slow corner.
+
+``make flat-timing`` failed in the release run. Hold in shift at the fast
+corner is -3.1 ps (22.5 ps in total), on the top's input path from
+``lk2_req_data[17]`` to ``u_port_input2.g_entry[0].data_q[5]``. Timed alone,
+the top's worst hold in the same mode and corner is 7.8 ps. The difference
+lies in the reference of the port budgets. Flat timing takes the mean clock
+arrival over the slices' registers as well, so its mean differs from the
+top's own, to which the chip balances its tree through the hand-off
+constraints. The flat mean is 21.3 ps (slow) and 11.9 ps (fast) earlier than
+the top's own for ``core_clk``, and 20.9 ps and 11.3 ps earlier for
+``test_clk``, and flat timing launches every input that much earlier.
+
+.. table:: Mean clock arrival for the port budgets, flat and each level alone (ps), ``make flat-timing``, release run
+
+   =====  ======  ============  =============  =============  =============
+   mode   corner  clock         flat           slice          top
+   =====  ======  ============  =============  =============  =============
+   func   slow    ``core_clk``  500.5          175.1          521.8
+   func   slow    ``reg_clk``   174.4                         174.4
+   func   fast    ``core_clk``  320.1          100.0          332.0
+   func   fast    ``reg_clk``   99.8                          99.8
+   shift  slow    ``test_clk``  559.8          175.1          580.7
+   shift  fast    ``test_clk``  355.6          100.0          366.9
+   =====  ======  ============  =============  =============  =============
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The insertion delay is the clock arrival at the flops from the level's clock
+port, timed in func on the final database with its parasitics at the slow and
+fast corners. The flat rows count from the top's clock port to every flop of
+the block. The worst skew is the timer's, between related registers, with
+uncertainty and CRPR included.
+
+.. table:: Clock insertion delay at the flops in func (ps), ``make design-figures``, release run
+
+   ==================  ======  ============  =============  =============  =============  =============  =============
+   level               corner  clock         flops          earliest       latest         spread         worst skew
+   ==================  ======  ============  =============  =============  =============  =============  =============
+   ``tlb_slice``       slow    ``core_clk``  3,436          145.0          207.0          62.0           163.0
+   ``tlb_slice``       fast    ``core_clk``  3,436          81.3           117.1          35.8           107.5
+   ``kindersley_tlb``  slow    ``core_clk``  3,977          468.8          581.0          112.2          280.2
+   ``kindersley_tlb``  slow    ``reg_clk``   78             157.4          190.7          33.4           280.2
+   ``kindersley_tlb``  fast    ``core_clk``  3,977          297.6          370.3          72.7           176.9
+   ``kindersley_tlb``  fast    ``reg_clk``   78             91.2           108.6          17.4           176.9
+   flat                slow    ``core_clk``  31,465         437.7          581.0          143.3          280.2
+   flat                slow    ``reg_clk``   78             157.4          190.7          33.4           280.2
+   flat                fast    ``core_clk``  31,465         278.7          370.3          91.6           176.9
+   flat                fast    ``reg_clk``   78             91.2           108.6          17.4           176.9
+   ==================  ======  ============  =============  =============  =============  =============  =============
+
+Sign-off's clocks item gives the mean arrival at each level's registers, from
+which the port budgets count, at every corner. Its port skew is the largest
+distance of a port register's arrival from that mean over every mode and
+corner (figure ``port_skew_ns``). The clock skew, latency and slew columns are
+its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
+
+.. table:: Mean clock arrival at the registers (ps), sign-off clocks item, release run
+
+   ==================  ============  ==========  =============  =============  =============
+   level               clock         modes       SS             TT             FF
+   ==================  ============  ==========  =============  =============  =============
+   ``tlb_slice``       ``core_clk``  func, bist  175.2          126.9          100.0
+   ``tlb_slice``       ``test_clk``  shift       175.2          126.9          100.0
+   ``kindersley_tlb``  ``core_clk``  func, bist  521.8          400.6          332.0
+   ``kindersley_tlb``  ``reg_clk``   func, bist  174.4          126.7          99.8
+   ``kindersley_tlb``  ``test_clk``  shift       580.8          444.8          366.9
+   ==================  ============  ==========  =============  =============  =============
+
+.. table:: Clock figures of sign-off's clocks item, release run
+
+   ==================  ==============  ==============  =============  ===============
+   level               port skew (ps)  tree skew (ps)  latency (ps)   clock slew (ps)
+   ==================  ==============  ==============  =============  ===============
+   ``tlb_slice``       15.5            29.7            175.2          40.2
+   ``kindersley_tlb``  39.4            52.9            580.8          38.7
+   ==================  ==============  ==============  =============  ===============
 
 Workload power
 --------------
@@ -67,9 +174,10 @@ The SRAMs are left out, so these are standard-cell figures. Glitch power is
 not counted, because the activity comes from a zero-delay run.
 
 The specification sets the idle and the one-port power as shares of full load,
-which is the sustained workload. A share over its limit fails the report, and
-the miss then stands in the project's pending list. In the release run the
-one-port workload draws 40.7% of full load, so the report fails on it.
+which is the sustained workload (KINDERSLEY-TLB specification, section Power
+targets). A share over its limit fails the report, and the miss then stands in
+``signoff/pending``. In the release run the one-port workload draws 40.7% of
+full load, so the report fails on it.
 
 .. table:: Standard-cell power of the workloads (mW), ``make power-workloads``, release run
 
@@ -118,16 +226,16 @@ cell. The eight slices are summed.
 Static drop at full load
 ------------------------
 
-Each level's drop is the static drop of sign-off's ir item at the power of
-its own run of the sustained workload, at the typical corner, with ideal
-supplies at the feed points. The slice is fed over its M6 supply pins. The top
-is fed at the points where its bump pads cover the M9 straps, and each slice
-draws its own run's power at the slice's pins. Sign-off takes the SRAMs'
-power from their Liberty views. ``make ir-report`` also estimates the SRAMs
-from the specification's figure per macro when enabled every cycle, scaled by
-each macro's enable rate in the same workload, as a check on the first. In the
-release run ``make ir-report`` stopped with an error before its report, so
-the table holds sign-off's figures only. Mended at the next commit and run again on the release run's build, it gives 1.98% VDD and 2.29% VSS at 1.25 times full load against 3% (68.0 mW estimated for the SRAMs).
+Each level's drop is the static drop of sign-off's ir item at the power of its
+own run of the sustained workload, at the typical corner, with ideal supplies
+at the feed points. The slice is fed over its M6 supply pins. The top is fed
+at the points where its bump pads cover the M9 straps, and each slice draws
+its own run's power at the slice's pins. Sign-off takes the SRAMs' power from
+their Liberty views. ``make ir-report`` also estimates the SRAMs from the
+specification's figure per macro when enabled every cycle (KINDERSLEY-TLB
+specification, section Power grid and IR drop), scaled by each macro's enable
+rate in the same workload, as a check on the first. The tables hold sign-off's
+figures.
 
 .. table:: Power of the sustained workload that each drop analysis draws (mW), sign-off power item, release run
 
@@ -154,11 +262,16 @@ grid. A static drop also scales with the current, so at 1.25 times full load
 each level's drop grows by that factor. ``make ir-report`` adds the levels'
 figures of the sign-off runs and scales the sum, which is what the
 specification's limit per rail holds at 1.25 times the sustained workload's
-power (specification, section Power grid and IR drop). Each level's own
-limit is its share of that limit at full load, so when both levels meet their
-own limits the sum stays within it.
+power (KINDERSLEY-TLB specification, section Power grid and IR drop). Each
+level's own limit is its share of that limit at full load, so when both levels
+meet their own limits the sum stays within it.
 
-``make ir-report`` stopped in the release run with a Python error (``read_levels()`` called with one argument too many, mended at the commit after it). The mended script, run on the release run's build and results, gives both levels added at 1.25 times full load as 1.98% (13.88 mV) on VDD and 2.29% (16.02 mV) on VSS against 3%, with 68.0 mW estimated for the 40 SRAMs. Both levels meet their own limits in the same run.
+Both levels meet their own limits in the release run. ``make ir-report``
+stopped in that run with a Python error before its report (``read_levels()``
+called with one argument too many). The script was mended at the next commit
+and run again on the release run's build and sign-off results. It gives both
+levels added at 1.25 times full load as 1.98% (13.88 mV) on VDD and 2.29%
+(16.02 mV) on VSS against 3%, with 68.0 mW estimated for the 40 SRAMs.
 
 The limit covers the path from the feed points to the cells. The package, the
 bumps and the chip's own grid must hold their drop outside it.
@@ -226,12 +339,13 @@ so a chain of odd length returns the complement of its pattern.
    ===============  ============  ===============  =============  ===============  =============  =============
 
 ``make bist-netlist`` runs memory BIST on the same netlists at the core clock,
-with the testbench's behavioural models of the two SRAM macros. BIST is driven through the
-register port as the integration notes describe. The clean run must end with
-every slice done and none failing, the south row of slices first and then the
-north row. A second run holds one read bit of one SRAM stuck at 0 and must
-fail that slice alone. Both runs also count the macros enabled at once and
-hold them to the sustained workload's count.
+with the testbench's behavioural models of the two SRAM macros. BIST is driven
+through the register port (KINDERSLEY-TLB integration notes, section Memory
+BIST). The clean run must end with every slice done and none failing, the
+south row of slices first and then the north row. A second run holds one read
+bit of one SRAM stuck at 0 and must fail that slice alone. Both runs also
+count the macros enabled at once and hold them to the sustained workload's
+count.
 
 .. table:: Memory BIST on the final netlists, ``make bist-netlist``, release run
 
@@ -298,7 +412,8 @@ Design figures
 ``make gating-report`` reads the final netlists of both levels and traces each
 flop's clock back to a clock gate. The specification asks for every slice to
 have a gate at the top that stops it as a whole, and for the share of flops
-behind gates to reach its target.
+behind gates to reach its target (KINDERSLEY-TLB specification, section
+Clocking and clock gating).
 
 .. table:: Flops behind clock gates, ``make gating-report``, release run
 
@@ -344,91 +459,10 @@ its 40 SRAMs.
    block               241,357        31,543         1,671          40             2.8            at most 25%
    ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
 
-The insertion delay is the clock arrival at the flops from the level's clock
-port, timed in func on the final database with its parasitics at the slow and
-fast corners. The flat rows count from the top's clock port to every flop of
-the block. The worst skew is the timer's, between related registers, with
-uncertainty and CRPR included.
-
-.. table:: Clock insertion delay at the flops in func (ps), ``make design-figures``, release run
-
-   ==================  ======  ============  =============  =============  =============  =============  =============
-   level               corner  clock         flops          earliest       latest         spread         worst skew
-   ==================  ======  ============  =============  =============  =============  =============  =============
-   ``tlb_slice``       slow    ``core_clk``  3,436          145.0          207.0          62.0           163.0
-   ``tlb_slice``       fast    ``core_clk``  3,436          81.3           117.1          35.8           107.5
-   ``kindersley_tlb``  slow    ``core_clk``  3,977          468.8          581.0          112.2          280.2
-   ``kindersley_tlb``  slow    ``reg_clk``   78             157.4          190.7          33.4           280.2
-   ``kindersley_tlb``  fast    ``core_clk``  3,977          297.6          370.3          72.7           176.9
-   ``kindersley_tlb``  fast    ``reg_clk``   78             91.2           108.6          17.4           176.9
-   flat                slow    ``core_clk``  31,465         437.7          581.0          143.3          280.2
-   flat                slow    ``reg_clk``   78             157.4          190.7          33.4           280.2
-   flat                fast    ``core_clk``  31,465         278.7          370.3          91.6           176.9
-   flat                fast    ``reg_clk``   78             91.2           108.6          17.4           176.9
-   ==================  ======  ============  =============  =============  =============  =============  =============
-
-Sign-off's clocks item gives the mean arrival at each level's registers, from
-which the port budgets count, at every corner. Its port skew is the largest
-distance of a port register's arrival from that mean over every mode and
-corner (figure ``port_skew_ns``). The clock skew, latency and slew columns are
-its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
-
-.. table:: Mean clock arrival at the registers (ps), sign-off clocks item, release run
-
-   ==================  ============  ==========  =============  =============  =============
-   level               clock         modes       SS             TT             FF
-   ==================  ============  ==========  =============  =============  =============
-   ``tlb_slice``       ``core_clk``  func, bist  175.2          126.9          100.0
-   ``tlb_slice``       ``test_clk``  shift       175.2          126.9          100.0
-   ``kindersley_tlb``  ``core_clk``  func, bist  521.8          400.6          332.0
-   ``kindersley_tlb``  ``reg_clk``   func, bist  174.4          126.7          99.8
-   ``kindersley_tlb``  ``test_clk``  shift       580.8          444.8          366.9
-   ==================  ============  ==========  =============  =============  =============
-
-.. table:: Clock figures of sign-off's clocks item, release run
-
-   ==================  ==============  ==============  =============  ===============
-   level               port skew (ps)  tree skew (ps)  latency (ps)   clock slew (ps)
-   ==================  ==============  ==============  =============  ===============
-   ``tlb_slice``       15.5            29.7            175.2          40.2
-   ``kindersley_tlb``  39.4            52.9            580.8          38.7
-   ==================  ==============  ==============  =============  ===============
-
-``make flat-timing`` links both levels flat and takes the mean arrival over
-the slices' registers as well, so the flat mean differs from the top's own.
-The chip balances its tree to the top's mean arrival of its hand-off
-constraints. The flat mean is 21.3 ps (slow) and 11.9 ps (fast) earlier than
-the top's own for ``core_clk``, and 20.9 ps and 11.3 ps earlier for
-``test_clk``.
-
-``make flat-timing`` failed in the release run. Hold in shift at the fast
-corner is -3.1 ps (22.5 ps in total), on the top's input path from
-``lk2_req_data[17]`` to ``u_port_input2.g_entry[0].data_q[5]``. Timed alone,
-the top's worst hold in the same mode and corner is 7.8 ps. Every other mode and corner meets setup and hold,
-with the worst flat setup at 22.0 ps in func and bist at the slow corner.
-
-.. table:: Mean clock arrival for the port budgets, flat and each level alone (ps), ``make flat-timing``, release run
-
-   =====  ======  ============  =============  =============  =============
-   mode   corner  clock         flat           slice          top
-   =====  ======  ============  =============  =============  =============
-   func   slow    ``core_clk``  500.5          175.1          521.8
-   func   slow    ``reg_clk``   174.4                         174.4
-   func   fast    ``core_clk``  320.1          100.0          332.0
-   func   fast    ``reg_clk``   99.8                          99.8
-   shift  slow    ``test_clk``  559.8          175.1          580.7
-   shift  fast    ``test_clk``  355.6          100.0          366.9
-   =====  ======  ============  =============  =============  =============
-
 What these results leave out
 ----------------------------
 
-- The drop is static. No dynamic drop, electromigration or package analysis
-  was run, and no analysis covers both blocks of the GPU together.
-- Scan was simulated in shift only. No capture mode, test patterns or fault
-  coverage exist.
-- The four-state reset check and the SRAM enable check run on the RTL only.
-- In the release run ``make ir-report`` stopped with an error; its figures
-  come from the mended script run again on the same build.
-- Memory BIST runs on behavioural models of the SRAMs, since the kit's macros
-  have no netlist or layout.
+The figures of ``make ir-report`` come from the mended script, run again on
+the release run's build, and not from the release run itself. Everything else
+that sign-off and the project's checks leave unchecked is listed in the
+KINDERSLEY-TLB integration notes, section What was not checked.
