@@ -38,6 +38,35 @@ detailed_placement
 source $flow_dir/common/scan_order.tcl
 restitch_scan_chains_by_clock $flow_build/$level/place.chains $synchronizer_first_stages $flow_build/$level/cts.chains
 
+# DEAD BUFFERS
+# The new order leaves the repair buffers of old shift steps, and the port buffer of a chain end that moved,
+# driving nothing. A dead port buffer keeps its net under the port's name, which a netlist written from the
+# layout then joins to the port as a second driver. Each dead buffer goes with its output net, until none is left.
+set removed 0
+while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+                lappend dead [list $inst $net]
+            }
+        }
+    }
+    if {[llength $dead] == 0} break
+    foreach item $dead {
+        lassign $item inst net
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+    }
+}
+puts "scan: $removed buffers without a load removed"
+
 # SCAN INPUT BUFFERS
 # Port buffering leaves the scan inputs to the slices alone, and the chain order takes each chain head from the
 # port itself, so each scan input gets a buffer at its pin here. The timing view then sees a pin load in place
