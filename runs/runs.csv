@@ -103,3 +103,7 @@ top-045,2026-12-24,87d354d,kindersley_tlb,eco,21.0,0.0,8.2,0,0,4259.8,29222,77.3
 top-046,2026-12-24,87d354d,kindersley_tlb,eco,15.3,0.0,8.0,0,0,4309.9,29589,77.3,final scripts on the derated slice views: tree 338.2-545.8 ps; port gates +23.5 at the tree stage and +49.9 after the ECO; 3063 hold buffers; see top_006.rst
 signoff-019,2026-12-24,87d354d,kindersley_tlb,timing,16.3,0.0,7.9,,,,29222,,signoff run --only timing on top-045 (views without derates): pass; port gates +15.8 on sign-off's extraction; see top_006.rst
 signoff-020,2026-12-24,87d354d,kindersley_tlb,timing,12.4,0.0,7.3,,,,29589,,signoff run --only timing on top-046 (derated views): pass; port gates +49.4 on sign-off's extraction; make handoff view check passes (shift inputs +0.32 ps; largest difference 1.96 ps at shift outputs); see top_006.rst
+signoff-021,2026-12-24,d6b9550,tlb_slice,signoff,,,,,,,26256,,release run attempt (make signoff SIGNOFF_FLAGS=--record from a clean checkout): SIGNOFF PASS (28 checks); the slice came out as route-008; see top_006.rst
+signoff-022,2026-12-24,d6b9550,kindersley_tlb,signoff,,,,,,,29589,,release run attempt: structure failed (scan_out[0] with a second driver from a dead port buffer left by the chain order); the layout was top-046 again; run stopped before the project checks; see top_006.rst
+top-047,2026-12-24,uncommitted,kindersley_tlb,eco,23.1,0.0,8.0,0,0,4309.4,29693,77.3,top-046 with the dead buffers removed after the chain order (45 at the tree stage): same tree; port gates +23.4 at the tree stage and +33.5 after the ECO; 3201 hold buffers; see top_006.rst
+signoff-023,2026-12-24,uncommitted,kindersley_tlb,timing,16.6,0.0,7.8,,,,29693,,signoff run --only structure,timing on top-047: pass; make handoff view check passes (shift inputs +0.43 ps; largest difference 1.32 ps); see top_006.rst

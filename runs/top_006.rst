@@ -127,6 +127,41 @@ leaves the net from the pin alone (87d354d). On the derated-views build, ``make 
 The check passes at the first of the attempts the pending list allowed. The shift outputs now lie 0.04 ps
 inside the tolerance, against 0.73 ps before. That group was not changed, so a later build can cross it.
 
+Dead buffers after the chain order
+----------------------------------
+
+The first release run of these scripts (d6b9550) failed sign-off's structure check on the top:
+
+::
+
+    FAIL  structure    6 of 7 items passed, 30 s
+            fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0]
+
+The chain order at the tree stage moved the end of chain 0 to another flop and connected ``scan_out[0]`` to it.
+The port buffer of the old end, ``output8199``, was left driving a net that still bore the port's name, and the
+netlist written from the layout joined that net to the port as a second driver. Eight repair buffers of old shift
+steps were also left without a load. The release layout of a5c9364 had 13 such buffers, but none on a port's net.
+The tree stage now removes every buffer without a load, with its output net, until none is left (45 at the tree
+stage). The tree is the same as before. Repair after it came out differently (top-047):
+
+====================================  ===============
+figure                                top-047
+====================================  ===============
+port gates at the tree stage (ps)     +23.4
+port gates after the ECO (ps)         +33.5
+sign-off setup, func slow (ps)        +16.6
+sign-off hold, fast (ps)              +7.8
+sign-off structure                    pass
+view check, largest difference        1.32 ps (shift outputs), shift inputs +0.43 ps
+hold buffers in all                   3,201
+buffers without a load                0
+====================================  ===============
+
+By class its hold buffers are 1,307 behind the port inputs, 149 on scan inputs, 1,198 behind slice outputs and
+547 between the top's own registers. Against the release layout that is 236 more behind the slice outputs and
+13 more in all. The top's flops sit 184.7 ps behind the slices' clock pins on average (532.4 against 347.7 ps),
+8.6 ps closer than in the release layout, which takes that class up as above.
+
 Tried and not taken
 -------------------
 
