@@ -31,7 +31,7 @@ HOLD_BUFFER = re.compile(r"^hold\d")
 # Repair and the tree builder name their cells with a prefix and a number; synthesis names its own _N_ or by
 # the RTL instance path.
 REPAIR_NAME = re.compile(r"^(clone_\d+_)?(rebuffer|load_slew|max_length|max_cap|max_fanout|split|wire|gain|input|port_buffer|"
-                         r"output|remap|clkgate_enable|test_enable|scan_enable)_?\d")
+                         r"output|remap|clkgate_enable|test_enable|scan_enable|scan_input)_?\d")
 SYNTHESIZED = re.compile(r"^(_\d+_|[ug]_\S+)$")
 KINDS = ["clock tree ahead of the gates", "clock gates", "clock tree behind the gates", "flops", "hold buffers",
          "repair buffers and inverters", "logic"]
@@ -435,7 +435,7 @@ def main():
             "their tree ahead of their own gates still runs behind the top's gate of each slice. Clock gates are "
             "every ICG cell, from the RTL or copied by the tree builder. Hold buffers are the buffers named holdN. "
             "Repair buffers and inverters are the other buffers and inverters that repair and the tree builder add "
-            "(rebufferN, load_slewN, inputN, clkgate_enableN and alike). Logic is every other cell, synthesis's own "
+            "(rebufferN, load_slewN, inputN, clkgate_enableN, scan_inputN and alike). Logic is every other cell, synthesis's own "
             f"inverters and tie cells included. The kinds add up to the standard-cell totals above within "
             f"{100 * spread:.2f}% (at most {100 * KINDS_TOLERANCE:.1f}% allowed).")
         sections.append(table(["level", "kind", "cells", *shown], rows))
