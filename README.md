@@ -9,22 +9,22 @@ hardened `tlb_slice` partitions in two rows of four, each with four 256x128 bank
 
 ![routed top level](doc/images/kindersley_tlb_routed.png)
 
-The block is **not signed off**. The release run, `make signoff` from a clean checkout at a5c9364
-(runs/signoff_004.rst), built both levels from the committed RTL to GDS, ran a whole `signoff` run of each in
+The block is **not signed off**. The release run, `make signoff` from a clean checkout at e6d0b6a
+(runs/signoff_005.rst), built both levels from the committed RTL to GDS, ran a whole `signoff` run of each in
 func, shift and bist at the slow, typical and fast corners, then built the hand-off views and ran the project's
-checks. Both sign-off runs gave **SIGNOFF PASS** (`tlb_slice` 28 checks, `kindersley_tlb` 29). Two of the
-project's own checks failed in the same run: one-port power at 40.7% of full load, and the top's timing view
-8.96 ps off flat timing at the shift inputs. Both stand in `signoff/pending` with their figures and below.
-Excerpts of the reports are in runs/reports/, the recorded figures in runs/signoff.csv, and the results handed
-to chip integration in doc/results.rst, which still gives the figures of the earlier release run at c49b2da
-(runs/signoff_003.rst).
+checks. Both sign-off runs gave **SIGNOFF PASS** (`tlb_slice` 28 checks, `kindersley_tlb` 29), and `signoff run
+--release` on the same build gave RELEASE_SUMMARY. One of the project's own checks failed: one-port power at 40.9%
+of full load, which stands in `signoff/pending` with its figure and below. The release commit is e6d0b6a, named
+by the tag v1.0 in this repository. Excerpts of the reports are in runs/reports/, the recorded figures in
+runs/signoff.csv, and the results handed to chip integration in doc/results.rst, doc/integration.rst and
+doc/release_notes.rst.
 
 RTL freeze is declared (doc/plan.rst, section RTL freeze). Both levels are synthesized from the committed RTL in
 every build, as tools/README.rst describes.
 
 ## Targets and measured results
 
-Every figure is from the release run at a5c9364 unless the row says otherwise.
+Every figure is from the release run at e6d0b6a unless the row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -32,23 +32,23 @@ Every figure is from the release run at a5c9364 unless the row says otherwise.
 | the same at `QUEUE_DEPTH` 8, 16 and 24 | at least 4,000 | 4,000 at each depth | `make depth-sweep` on the RTL after c1dbe0f |
 | hit latency, request pin to response pin | at most 11 cycles | 9 (one spare cycle used, runs/rtl_001_spare_cycles.rst) | sign-off goals |
 | slack, slice, worst of every mode and corner | at least 0 | setup +27.4 ps, hold +8.1 ps | sign-off of the slice |
-| slack, top, worst of every mode and corner | at least 0 | setup +8.3 ps, hold +7.8 ps | sign-off of the top |
-| flat timing across the hierarchy | at least 0 | setup +22.0 ps, hold +7.8 ps | `make flat-timing` |
-| idle standard-cell power | at most 15% of full load | 4.6% (2.41 of 52.45 mW) | `make power-workloads`, sign-off's extraction |
-| one port at full rate | at most 40% of full load | **40.7%** (21.35 mW), open | the same |
+| slack, top, worst of every mode and corner | at least 0 | setup +16.6 ps, hold +7.8 ps | sign-off of the top |
+| flat timing across the hierarchy | at least 0 | setup +30.2 ps, hold +7.8 ps | `make flat-timing` |
+| idle standard-cell power | at most 15% of full load | 4.5% (2.31 of 51.91 mW) | `make power-workloads`, sign-off's extraction |
+| one port at full rate | at most 40% of full load | **40.9%** (21.22 mW), open | the same |
 | static IR drop, slice | at most 0.8% | 0.36% VDD, 0.51% VSS | sign-off ir |
-| static IR drop, top | at most 1.6% | 1.22% VDD, 1.33% VSS at 170.8 mW | sign-off ir |
-| the same, both levels at 1.25 times full load | at most 3% a rail | 1.98% VDD, 2.29% VSS | `make ir-report` |
+| static IR drop, top | at most 1.6% | 1.23% VDD, 1.33% VSS at 170.5 mW | sign-off ir |
+| the same, both levels at 1.25 times full load | at most 3% a rail | 1.99% VDD, 2.29% VSS | `make ir-report` |
 | flops behind clock gates | at least 95% | slice 97.8%, top 95.9%, block 99.5% | `make gating-report` |
 | SRAM enabled without an access | none | none in idle and sustained | `make sram-enables` |
-| SLVT share | at most 25% of cells | slice 1.7%, top 10.1%, block 2.8% | `make design-figures` |
+| SLVT share | at most 25% of cells | slice 1.7%, top 1.2%, block 1.6% | `make design-figures` |
 | outline | slice 20,300 to 20,720 um2, top 215,600 to 224,500 um2 at 2.4 to 2.6:1 | slice 20,512 um2 (56.3% routed), top 220,042 um2 at 2.46:1 | sign-off goals |
 | scan, 18 chains | every chain shifts | 18 of 18 on the top netlist, 2 of 2 on the slice's, 100 MHz | `make scan-shift-levels` |
 | memory BIST on the netlist | done, no fail, south row first | 8 of 8 done, none failing, 11,725 cycles, and an injected fault fails its slice alone | `make bist-netlist` |
 | no control output unknown after reset | none | none | `make xcheck` |
 | mutants caught | sign-off's bars | slice 30 of 30, top 28 of 30, every control mutant | sign-off mutants |
 | coverage | sign-off's bars | lines 99.7% and 99.6%, branches 99.4% and 99.1% (slice, top) | sign-off coverage |
-| hand-off views | the top's slow view agrees with flat timing within 2 ps | every port group but **shift inputs, 8.96 ps**, open | `make check-views` |
+| hand-off views | the top's slow view agrees with flat timing within 2 ps | every port group, largest difference 1.32 ps | `make check-views` |
 
 SRAM power and timing rest on the kit's typical-only abstract views and are estimates.
 
@@ -61,16 +61,18 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
   handoff`, doc/integration.rst), the results and integration notes (doc/results.rst, doc/integration.rst),
   release notes (doc/release_notes.rst), coverage in CI.
 - Open, each in `signoff/pending` or below with its figure and cause:
-  - one-port power at 40.7% of full load after four tries, the last a second gate level in the slice that was
+  - one-port power at 40.9% of full load after four tries, the last a second gate level in the slice that was
     reviewed, built and not taken (runs/power_002.rst, runs/power_003.rst, review rows H4 and PG1 to PG15)
-  - the view check's 8.96 ps at the shift inputs (runs/top_005.rst, review row H5)
+  - idle power with request data that toggles while valid is low, which no workload measures (an estimate of
+    0.9 to 1.1 mW, review row PP2)
   - the top's mutants 4 and 11, which survive sign-off's mutants check (below)
   - sign-off's rtl check of the slice, which rests 4 of 11,249 compare points on random cycles, not a proof
-  - doc/results.rst, doc/integration.rst and doc/release_notes.rst, which are not yet brought to the run at
-    a5c9364
 
-Flat hold in shift is met, since the top's ECO repairs its input hold against flat timing's reference, for 3,188
-hold buffers against an aim of half of 5,327 (runs/top_005.rst).
+The top is built on slice views that carry the slice's derates. Its logic is kept out of the south strip, the
+channels and the side margins, so that every enable from a pin crosses the south row once, and its port gate
+paths meet at the tree stage and at sign-off on slice views with and without the derates (runs/top_006.rst,
+review row H8). Its 3,201 hold buffers are 13 more than in the release at a5c9364, 236 more behind the slice
+outputs and fewer in every other class.
 
 Sign-off's mutants check passes at 30 of 30 on the slice and 28 of 30 on the top. The slice's mutants 10 and 18
 are caught by two sections of the invalidate run, an invalidate by address of a region that shares a spill row
@@ -110,4 +112,4 @@ rumur.
 | `make signoff` | every level from a clean checkout to GDS, a whole sign-off run of each, then the hand-off views and the project's own checks, and `SIGNOFF_FLAGS=--record` records the figures. Its last step runs the Murphi models, so install the Debian package rumur first (`apt-get install rumur`) |
 
 `build/` is a working folder, and every result in it is rebuilt by `make` from the committed files. A `make signoff`
-from a clean checkout took 89 minutes on 15 cores (runs/signoff_004.rst).
+from a clean checkout took 85 minutes on 15 cores (runs/signoff_005.rst).
