@@ -109,3 +109,5 @@ top-047,2026-12-24,uncommitted,kindersley_tlb,eco,23.1,0.0,8.0,0,0,4309.4,29693,
 signoff-023,2026-12-24,uncommitted,kindersley_tlb,timing,16.6,0.0,7.8,,,,29693,,signoff run --only structure,timing on top-047: pass; make handoff view check passes (shift inputs +0.43 ps; largest difference 1.32 ps); see top_006.rst
 signoff-024,2026-12-24,e6d0b6a,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,56.3,release run: make signoff from a clean checkout (85 minutes); SIGNOFF PASS (28 checks); signoff run --release SIGNOFF PASS (29 checks); the slice came out as route-008; see signoff_005.rst
 signoff-025,2026-12-24,e6d0b6a,kindersley_tlb,signoff,16.6,0.0,7.8,0,0,3946.7,29693,77.3,release run: SIGNOFF PASS (29 checks); the top came out as top-047; flat timing +30.2/+7.8; view check passes (1.32 ps); one port 40.9% (21.22 of 51.91 mW) fails; see signoff_005.rst
+signoff-026,2026-12-24,e6d0b6a,tlb_slice,release,27.4,0.0,8.1,,,,26256,,signoff run --release -j 4 on the release run's build: SIGNOFF PASS (29 checks); see signoff_005.rst
+signoff-027,2026-12-24,e6d0b6a,kindersley_tlb,release,16.6,0.0,7.8,,,,29693,,signoff run --release -j 4 on the release run's build: SIGNOFF PASS (30 checks) in 65 minutes; see signoff_005.rst

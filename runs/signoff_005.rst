@@ -16,7 +16,7 @@ from a dead port buffer) and was stopped after the top's sign-off run (signoff-0
 figure                   tlb_slice                       kindersley_tlb
 =======================  ==============================  ==============================
 verdict                  SIGNOFF PASS (28 checks)        SIGNOFF PASS (29 checks)
-release bars             RELEASE_SLICE                   RELEASE_TOP
+release bars             SIGNOFF PASS (29 checks)        SIGNOFF PASS (30 checks)
 setup / hold, worst      +27.4 / +8.1 ps                 +16.6 / +7.8 ps
 static drop VDD / VSS    0.36% / 0.51%                   1.23% / 1.33%
 cells, utilization       26,256, 56.3%                   29,693, 77.3%
@@ -77,7 +77,12 @@ every other class (runs/top_006.rst).
 
 ::
 
-RELEASE_LINES
+    SIGNOFF PASS tlb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kindersley_tlb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars add the check ``record`` to each level, and found no open sign-off item. Excerpts are in
+runs/reports/signoff-slice-release.txt and runs/reports/signoff-top-release.txt. The top's release run took 65
+minutes on four cores, most of it in DRC, which ended after 1,429 s in the whole run of ``make signoff``.
 
 Not run or not checked in this run: an idle workload with toggling request data (review row PP2), and the
 power figures rest on the typical-only SRAM views, so they are estimates.

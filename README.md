@@ -13,7 +13,7 @@ The block is **not signed off**. The release run, `make signoff` from a clean ch
 (runs/signoff_005.rst), built both levels from the committed RTL to GDS, ran a whole `signoff` run of each in
 func, shift and bist at the slow, typical and fast corners, then built the hand-off views and ran the project's
 checks. Both sign-off runs gave **SIGNOFF PASS** (`tlb_slice` 28 checks, `kindersley_tlb` 29), and `signoff run
---release` on the same build gave RELEASE_SUMMARY. One of the project's own checks failed: one-port power at 40.9%
+--release` on the same build gave SIGNOFF PASS at both levels (29 and 30 checks). One of the project's own checks failed: one-port power at 40.9%
 of full load, which stands in `signoff/pending` with its figure and below. The release commit is e6d0b6a, named
 by the tag v1.0 in this repository. Excerpts of the reports are in runs/reports/, the recorded figures in
 runs/signoff.csv, and the results handed to chip integration in doc/results.rst, doc/integration.rst and
