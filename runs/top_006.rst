@@ -50,8 +50,8 @@ two do not share. The enable path itself took 426 ps against 356 ps in top-032:
 Port 0's pins lie under ``u_slice0``, so its registers want to sit on the straight line from their data pins to
 the spine, over the slice. The placer legalized some of them into the 5 um side margin beside the slice or into a
 channel, and the builder copied their gate to each group. The enable then crossed the south row to its logic in
-the spine and came back down to a gate copy in the margin. The release layout got away with it (+15.7 ps at the
-tree stage). Another placement of the same netlist did not. In one rebuild on the old views the fill buffer's
+the spine and came back down to a gate copy in the margin. The release layout met these paths by +15.7 ps at the
+tree stage. Another placement of the same netlist did not. In one rebuild on the old views the fill buffer's
 gate copy stood in a channel at y = 42 um, and ``fill_valid`` read -75.8 ps at the tree stage.
 
 Fix
@@ -124,8 +124,8 @@ leaves the net from the pin alone (87d354d). On the derated-views build, ``make 
     shift  outputs           setup  4930.57    4928.61    -1.96        agrees
     Tolerance 2.0 ps; the largest difference is 1.96 ps.
 
-The check passes at the first of the attempts the pending list allowed. The shift outputs now lie 0.04 ps
-inside the tolerance, against 0.73 ps before. That group was not changed, so a later build can cross it.
+This first attempt passes the check. The shift outputs now lie 0.04 ps inside the tolerance, against 0.73 ps
+before. That group was not changed, so a later build can cross it. In top-047 they read 1.32 ps (below).
 
 Dead buffers after the chain order
 ----------------------------------
