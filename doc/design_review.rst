@@ -319,7 +319,7 @@ Found in closure
    * - H8
      - The top rebuilt on the derated slice views (top-033) missed sign-off setup by 23.9 ps from ``lk0_req_valid`` into the gate copies of ``u_port_input0``, and at the tree stage by 76.7 ps. Port 0's pins lie under ``u_slice0``. The placer legalized some of the port's registers into the side margin or a channel next to their data pins, the tree builder copied their gate to each group, and the enable crossed the south row to its logic in the spine and came back down. The tree itself came 40 ps later, because its trunk to the east root gates took a detour in that placement. A rebuild of the old views with the clock select moved showed ``fill_valid`` at -75.8 ps the same way, into a gate copy in a channel.
      - major
-     - Soft blockages keep the top's logic out of the south strip, the channels and the side margins, so each gated group, its gate copies and its enable logic stay in the spine and every enable crosses the south row once. The top uses no DC clock gates, whose enable setup is about 30 ps longer. On the old and the derated views the port gate paths read +15.9 and +23.5 ps at the tree stage and +15.8 and +49.4 ps on sign-off's extraction, and sign-off timing passed on both. The release layout (top-047) reads +23.4 ps at the tree stage and +33.5 ps after the ECO, with 3,201 hold buffers, 236 more than the release of a5c9364 behind the slice outputs and fewer in every other class (runs/top_006.rst).
+     - Soft blockages keep the global placer out of the south strip, the channels and the side margins, so the gated groups, their gate copies and their enable logic stand in the spine and an enable crosses the south row once. Repair and legalization still leave a few cells there. In top-047 these are 22 registers and 4 gates of the register port beside the west pins, and six slice-select registers of port 0 with three gate copies in the channel beside ``u_slice0``, against 597 registers and 37 gates before. The top uses no DC clock gates, whose enable setup is about 30 ps longer. On the old and the derated views the port gate paths read +15.9 and +23.5 ps at the tree stage and +15.8 and +49.4 ps on sign-off's extraction, and sign-off timing passed on both. The release layout (top-047) reads +23.4 ps at the tree stage and +33.5 ps after the ECO, with 3,201 hold buffers, 236 more than the release of a5c9364 behind the slice outputs and fewer in every other class (runs/top_006.rst).
      - ``make port-gate-paths`` at the tree stage and after routing; sign-off timing
    * - M1
      - Sign-off's mutants check leaves the top's mutant 4 alive, which ties the logic reset of ``u_port_output2`` off, so that port 2's output FIFO is reset by the handshake reset alone and leaves reset one edge early. No pin sequence within the interface's resets shows it.

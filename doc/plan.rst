@@ -853,10 +853,13 @@ margin or a channel next to their data pins, where the clock tree builder
 copied their gate. An
 enable from a valid pin then crossed the south row to its logic in the spine
 and came back down to the gate copy, and the top's setup on these paths
-depended on the placement (review row H8). Soft blockages now keep the placer
-out of the south strip, the channels and the side margins. Repair and hold
-buffers still go there, and every register group of the top stands in the
-spine with its gate copies and enable logic (runs/top_006.rst).
+depended on the placement (review row H8). Soft blockages now keep the global
+placer out of the south strip, the channels and the side margins, where repair
+and hold buffers still go. In the release layout (top-047) 28 registers, 7 clock
+gates and 127 logic cells still stand there after repair and legalization,
+against 597, 37 and 854 in the layout of a5c9364. Of these registers, 22 are
+the register port's, beside the west pins, and six are slice-select registers
+of port 0 in the channel beside ``u_slice0`` (runs/top_006.rst).
 
 The slice is about 164 x 114 um (422 rows, 18,700 um2). Its pins are all on
 its north edge in R0 (on M5), so both rows face the spine, with the clock pin

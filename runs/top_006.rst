@@ -58,9 +58,13 @@ Fix
 ---
 
 - The top's placement puts soft blockages over the south strip, the channels between the slices and the side
-  margins of both rows (e8949dd). Global placement then keeps all logic in the spine, where each gated register
-  group, its gate copies and its enable logic stay together, and every enable from a pin crosses the south row
-  once. Repair and hold buffers may still go into the blocked areas.
+  margins of both rows (e8949dd). Global placement then keeps the logic in the spine, where each gated register
+  group, its gate copies and its enable logic stay together, and an enable from a pin crosses the south row
+  once. Repair and hold buffers may still go into the blocked areas. The blockages are soft, so repair and
+  legalization still left 28 registers, 7 clock gates and 127 logic cells there in top-047, against 597, 37 and
+  854 in the release layout of a5c9364. 22 registers and 4 gates are the register port's, beside the west pins.
+  Six are slice-select registers of port 0 in the channel beside ``u_slice0``, with three gate copies, so port
+  0's enable still reaches three gates in that channel. Port 0's worst gate path read +58.2 ps after the ECO.
 - The top uses no DC clock gate (ICGx2p67DC to ICGx8DC). At the slow corner they need 74 to 86 ps of enable
   setup, against 41 to 46 ps for ICGx1 to ICGx5, and the builder had sized several port gate copies to them.
 - The slice's views carry the derates (df33290).

@@ -68,8 +68,9 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
   - the top's mutants 4 and 11, which survive sign-off's mutants check (below)
   - sign-off's rtl check of the slice, which rests 4 of 11,249 compare points on random cycles, not a proof
 
-The top is built on slice views that carry the slice's derates. Its logic is kept out of the south strip, the
-channels and the side margins, so that every enable from a pin crosses the south row once, and its port gate
+The top is built on slice views that carry the slice's derates. Soft blockages keep its logic out of the south
+strip, the channels and the side margins, apart from 28 registers and 7 clock gates that repair and legalization
+leave there, so that an enable from a pin crosses the south row once, and its port gate
 paths meet at the tree stage and at sign-off on slice views with and without the derates (runs/top_006.rst,
 review row H8). Its 3,201 hold buffers are 13 more than in the release at a5c9364, 236 more behind the slice
 outputs and fewer in every other class.
