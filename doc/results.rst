@@ -8,42 +8,42 @@ macros, and the chip places two copies of the block.
 Release run
 -----------
 
-Every figure below comes from the release run, which is
-``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean checkout of
-the release commit. The release commit is c49b2da. The run synthesizes both
+Unless a table says otherwise, every figure below comes from the release
+run, which is ``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean checkout of
+the release commit. The release commit is e6d0b6a. The run synthesizes both
 levels from their RTL, builds them to GDS, runs one whole sign-off of the
 slice and then of the top, and then the project's own checks on the same
-layouts. It took 92 minutes on 15 cores.
+layouts. It took 85 minutes on 15 cores. The slice came out as the layout of
+run route-008 and the top as that of run top-047. ``signoff run --release``
+then ran on each level, in a folder of its own on the same build.
 
 .. table:: Runs of the release
 
-   ==============  ================================================  =================================
-   run             command                                           verdict
-   ==============  ================================================  =================================
-   slice sign-off  ``signoff run signoff/tlb_slice.toml``            SIGNOFF PASS, 28 checks passed
-   top sign-off    ``signoff run signoff/kindersley_tlb.toml``       SIGNOFF PASS, 29 checks passed
-   project checks  the checks that ``make signoff`` runs after them  four failed, listed below
-   ==============  ================================================  =================================
+   ===================  ================================================  =================================
+   run                  command                                           verdict
+   ===================  ================================================  =================================
+   slice sign-off       ``signoff run signoff/tlb_slice.toml``            SIGNOFF PASS, 28 checks passed
+   top sign-off         ``signoff run signoff/kindersley_tlb.toml``       SIGNOFF PASS, 29 checks passed
+   project checks       the checks that ``make signoff`` runs after them  one failed, given below
+   slice, release bars  ``signoff run --release`` on the same build       SIGNOFF PASS, 29 checks passed
+   ===================  ================================================  =================================
 
-Both sign-off runs passed, but the block is not signed off, because four of
-the project's checks failed in the same run:
+Both sign-off runs passed, but the block is not signed off, because one of
+the project's checks failed in the same run. ``make power-workloads`` gave
+one-port power at 40.9% of full load (21.22 of 51.91 mW), against at most
+40%. In the run itself the report also failed on 18 scan input buffers of the
+top, for which its script had no kind of cell. The script was fixed after the
+release commit (2d0ac0b) and ``make power-workloads`` was run again on the
+same build. It gave the same totals and failed on the one-port share alone,
+and the power tables below come from that rerun.
 
-- ``make check-views`` read the top's slow timing view 8.96 ps late against
-  flat timing on setup at the shift inputs (5015.10 against 5006.14 ps), where
-  it allows 2 ps. Every other port group of every mode agreed within 1.27 ps.
-- ``make power-workloads`` gave one-port power at 40.7% of full load, against
-  at most 40%.
-- ``make ir-report`` stopped with an error before its report (see Static drop
-  at full load).
-- ``make flat-timing`` missed hold by 3.1 ps (22.5 ps in total) in shift at
-  the fast corner, on the path from ``lk2_req_data[17]`` into
-  ``u_port_input2``.
-
-The other steps of the run passed: the hand-off views, scan shift, clock
-gating, SRAM enables, memory BIST on the netlists, the drop map, the design
+The other steps of the run passed: the hand-off views and their check against
+flat timing, scan shift, clock gating, SRAM enables, the invalidate broadcast
+check, the runs of the slice's mutants, memory BIST on the netlists, the
+static drop at 1.25 times full load, the drop map, flat timing, the design
 figures, the four-state reset check and the protocol models. Each of the bad
-inputs of the scan, gating, SRAM enable and BIST checks was rejected.
-``make signoff`` ended with exit code 2.
+inputs of the scan, gating, SRAM enable, broadcast and BIST checks was
+rejected. ``make signoff`` ended with exit code 2.
 
 SRAM figures are estimates. The kit's SRAM macros have typical-only abstract
 views with no layout, so their power, and every drop figure that draws on it,
@@ -64,44 +64,45 @@ mode and corner, and every limit is 0.
    =====  =======  ===========  ==========  =========  ========  ==========  =============
    mode   corner   slice setup  slice hold  top setup  top hold  flat setup  flat hold
    =====  =======  ===========  ==========  =========  ========  ==========  =============
-   func   slow     27.4         22.6        8.3        21.5      22.0        21.5
-   func   typical  75.2         14.6        114.6      13.8      not run     not run
-   func   fast     89.9         8.1         174.8      7.8       171.0       7.8
-   shift  slow     4662.3       18.5        4968.7     21.5      4900.5      4.8
-   shift  typical  4746.5       13.3        5261.8     13.8      not run     not run
-   shift  fast     4780.0       8.1         5429.7     7.8       5391.7      -3.1 (missed)
-   bist   slow     27.4         22.6        8.3        21.5      22.0        21.5
-   bist   typical  75.2         14.6        114.6      13.8      not run     not run
-   bist   fast     89.9         8.1         174.8      7.8       171.0       7.8
+   func   slow     27.4         22.6        16.6       26.2      30.2        22.6
+   func   typical  75.2         14.6        131.1      15.2      not run     not run
+   func   fast     89.9         8.1         189.0      7.8       192.0       7.8
+   shift  slow     4662.3       18.5        4916.6     26.2      4877.6      22.6
+   shift  typical  4746.5       13.3        5224.7     15.2      not run     not run
+   shift  fast     4780.0       8.1         5396.2     7.8       5379.5      7.8
+   bist   slow     27.4         22.6        16.6       26.2      30.2        22.6
+   bist   typical  75.2         14.6        131.1      15.2      not run     not run
+   bist   fast     89.9         8.1         189.0      7.8       192.0       7.8
    =====  =======  ===========  ==========  =========  ========  ==========  =============
 
-Both levels meet setup and hold in every mode and corner at sign-off. The
-worst flat setup path is a port path of the top, from
-``u_port_output0.head_data_q[36]`` to ``lk0_rsp_data[36]``, in func and bist
-at the slow corner.
+Both levels meet setup and hold in every mode and corner at sign-off, and so
+does flat timing. The worst flat setup path is a port path of the top, from
+``lk3_req_data[44]`` to ``u_port_input3.g_entry[0].slice_q[3]``, in func and
+bist at the slow corner.
 
-``make flat-timing`` failed in the release run. Hold in shift at the fast
-corner is -3.1 ps (22.5 ps in total), on the top's input path from
-``lk2_req_data[17]`` to ``u_port_input2.g_entry[0].data_q[5]``. Timed alone,
-the top's worst hold in the same mode and corner is 7.8 ps. The difference
-lies in the reference of the port budgets. Flat timing takes the mean clock
-arrival over the slices' registers as well, so its mean differs from the
-top's own, to which the chip balances its tree through the hand-off
-constraints. The flat mean is 21.3 ps (slow) and 11.9 ps (fast) earlier than
-the top's own for ``core_clk``, and 20.9 ps and 11.3 ps earlier for
-``test_clk``, and flat timing launches every input that much earlier.
+The worst flat hold is 7.8 ps at the fast corner in every mode, on a shift
+step between two flops of the top, from ``u_port_output3.g_entry[0].entry_q[9]``
+to the scan input of ``u_port_output3.g_entry[1].entry_q[44]``. The top timed
+alone gives the same 7.8 ps there. The port budgets count from the mean clock
+arrival at the registers, and flat timing takes that mean over the slices'
+registers as well, so its mean differs from the top's own, to which the chip
+balances its tree through the hand-off constraints. The flat mean is 13.5 ps
+(slow) and 8.7 ps (fast) earlier than the top's own for ``core_clk``, and
+13.7 ps and 8.4 ps earlier for ``test_clk``, and flat timing launches every
+input that much earlier. The top's ECO therefore repairs the hold of its
+clocked inputs against an estimate of the flat mean (runs/top_005.rst).
 
 .. table:: Mean clock arrival for the port budgets, flat and each level alone (ps), ``make flat-timing``, release run
 
    =====  ======  ============  =============  =============  =============
    mode   corner  clock         flat           slice          top
    =====  ======  ============  =============  =============  =============
-   func   slow    ``core_clk``  500.5          175.1          521.8
-   func   slow    ``reg_clk``   174.4                         174.4
-   func   fast    ``core_clk``  320.1          100.0          332.0
-   func   fast    ``reg_clk``   99.8                          99.8
-   shift  slow    ``test_clk``  559.8          175.1          580.7
-   shift  fast    ``test_clk``  355.6          100.0          366.9
+   func   slow    ``core_clk``  488.3          175.1          501.8
+   func   slow    ``reg_clk``   142.3                         142.3
+   func   fast    ``core_clk``  311.2          100.0          319.9
+   func   fast    ``reg_clk``   81.3                          81.3
+   shift  slow    ``test_clk``  557.3          175.1          571.0
+   shift  fast    ``test_clk``  352.6          100.0          361.0
    =====  ======  ============  =============  =============  =============
 
 Clock arrival
@@ -120,14 +121,14 @@ uncertainty and CRPR included.
    ==================  ======  ============  =============  =============  =============  =============  =============
    ``tlb_slice``       slow    ``core_clk``  3,436          145.0          207.0          62.0           163.0
    ``tlb_slice``       fast    ``core_clk``  3,436          81.3           117.1          35.8           107.5
-   ``kindersley_tlb``  slow    ``core_clk``  3,977          468.8          581.0          112.2          280.2
-   ``kindersley_tlb``  slow    ``reg_clk``   78             157.4          190.7          33.4           280.2
-   ``kindersley_tlb``  fast    ``core_clk``  3,977          297.6          370.3          72.7           176.9
-   ``kindersley_tlb``  fast    ``reg_clk``   78             91.2           108.6          17.4           176.9
-   flat                slow    ``core_clk``  31,465         437.7          581.0          143.3          280.2
-   flat                slow    ``reg_clk``   78             157.4          190.7          33.4           280.2
-   flat                fast    ``core_clk``  31,465         278.7          370.3          91.6           176.9
-   flat                fast    ``reg_clk``   78             91.2           108.6          17.4           176.9
+   ``kindersley_tlb``  slow    ``core_clk``  3,977          450.4          558.7          108.4          274.9
+   ``kindersley_tlb``  slow    ``reg_clk``   78             121.0          166.5          45.5           274.9
+   ``kindersley_tlb``  fast    ``core_clk``  3,977          285.7          353.1          67.5           182.4
+   ``kindersley_tlb``  fast    ``reg_clk``   78             68.8           99.7           30.9           182.4
+   flat                slow    ``core_clk``  31,465         419.9          558.7          138.8          274.9
+   flat                slow    ``reg_clk``   78             121.0          166.5          45.5           274.9
+   flat                fast    ``core_clk``  31,465         263.1          353.1          90.1           182.4
+   flat                fast    ``reg_clk``   78             68.8           99.7           30.9           182.4
    ==================  ======  ============  =============  =============  =============  =============  =============
 
 Sign-off's clocks item gives the mean arrival at each level's registers, from
@@ -143,9 +144,9 @@ its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
    ==================  ============  ==========  =============  =============  =============
    ``tlb_slice``       ``core_clk``  func, bist  175.2          126.9          100.0
    ``tlb_slice``       ``test_clk``  shift       175.2          126.9          100.0
-   ``kindersley_tlb``  ``core_clk``  func, bist  521.8          400.6          332.0
-   ``kindersley_tlb``  ``reg_clk``   func, bist  174.4          126.7          99.8
-   ``kindersley_tlb``  ``test_clk``  shift       580.8          444.8          366.9
+   ``kindersley_tlb``  ``core_clk``  func, bist  501.8          385.8          319.9
+   ``kindersley_tlb``  ``reg_clk``   func, bist  142.3          103.2          81.3
+   ``kindersley_tlb``  ``test_clk``  shift       571.1          437.7          361.0
    ==================  ============  ==========  =============  =============  =============
 
 .. table:: Clock figures of sign-off's clocks item, release run
@@ -154,7 +155,7 @@ its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
    level               port skew (ps)  tree skew (ps)  latency (ps)   clock slew (ps)
    ==================  ==============  ==============  =============  ===============
    ``tlb_slice``       15.5            29.7            175.2          40.2
-   ``kindersley_tlb``  39.4            52.9            580.8          38.7
+   ``kindersley_tlb``  23.7            36.5            571.1          41.9
    ==================  ==============  ==============  =============  ===============
 
 Workload power
