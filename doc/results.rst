@@ -177,17 +177,19 @@ not counted, because the activity comes from a zero-delay run.
 The specification sets the idle and the one-port power as shares of full load,
 which is the sustained workload (KINDERSLEY-TLB specification, section Power
 targets). A share over its limit fails the report, and the miss then stands in
-``signoff/pending``. In the release run the one-port workload draws 40.7% of
-full load, so the report fails on it.
+``signoff/pending``. In the release run the one-port workload draws 40.9% of
+full load, so the report fails on it. The tables of this section come from
+the rerun of ``make power-workloads`` on the release run's build (see Release
+run), which reused that run's power runs.
 
-.. table:: Standard-cell power of the workloads (mW), ``make power-workloads``, release run
+.. table:: Standard-cell power of the workloads (mW), ``make power-workloads`` rerun on the release run's build
 
    ====================  =============  =============  =============  =============  =============  ===========  =============
    workload              internal       switching      leakage        total          of full load   limit        verdict
    ====================  =============  =============  =============  =============  =============  ===========  =============
-   four ports sustained  26.08          25.81          0.455          52.35          100.0%
-   one port              10.25          10.58          0.487          21.32          40.7%          at most 40%  missed
-   idle                  0.92           0.96           0.525          2.41           4.6%           at most 15%  met
+   four ports sustained  25.82          25.69          0.396          51.91          100.0%
+   one port              10.17          10.63          0.425          21.22          40.9%          at most 40%  missed
+   idle                  0.90           0.96           0.454          2.31           4.5%           at most 15%  met
    ====================  =============  =============  =============  =============  =============  ===========  =============
 
 The report also splits each workload by level and by the kind of cell. The
@@ -197,10 +199,10 @@ until the trace passes a clock gate. The slices' own tree ahead of their gates
 still runs behind the top's root gate of each slice. Hold buffers are those
 that the hold repair added (named holdN), and repair buffers and inverters are
 those that the other repairs and the tree builder added, with the port buffers
-that the ECO gives back to the top's input pins. Logic is every other
-cell. The eight slices are summed.
+that the ECO gives back to the top's input pins and the buffers at the top's
+scan inputs. Logic is every other cell. The eight slices are summed.
 
-.. table:: Standard-cell power by level and cell kind (mW), ``make power-workloads``, release run
+.. table:: Standard-cell power by level and cell kind (mW), ``make power-workloads`` rerun on the release run's build
 
    ======  =============================  =============  =============  =============  =============
    level   kind                           cells          sustained      one port       idle
@@ -210,18 +212,18 @@ cell. The eight slices are summed.
    slices  clock tree behind the gates    1,328          0.794          0.190          0.006
    slices  flops                          27,488         8.293          2.715          0.084
    slices  hold buffers                   22,560         2.899          0.707          0.038
-   slices  repair buffers and inverters   23,120         5.569          1.727          0.065
+   slices  repair buffers and inverters   23,120         5.550          1.723          0.065
    slices  logic                          133,808        10.351         4.531          0.185
-   slices  all                            210,048        35.349         14.830         0.388
-   top     clock tree ahead of the gates  128            1.455          1.455          1.455
-   top     clock gates                    319            0.892          0.406          0.157
-   top     clock tree behind the gates    65             0.074          0.021          0.000
-   top     flops                          4,055          3.430          1.211          0.259
-   top     hold buffers                   2,836          0.282          0.049          0.005
-   top     repair buffers and inverters   16,754         9.488          2.868          0.129
-   top     logic                          7,152          1.377          0.482          0.017
-   top     all                            31,309         16.997         6.491          2.022
-   both    all                            241,357        52.346         21.321         2.410
+   slices  all                            210,048        35.329         14.826         0.388
+   top     clock tree ahead of the gates  119            1.423          1.423          1.423
+   top     clock gates                    340            0.892          0.405          0.156
+   top     clock tree behind the gates    53             0.068          0.047          0.000
+   top     flops                          4,055          3.443          1.220          0.262
+   top     hold buffers                   3,201          0.374          0.084          0.005
+   top     repair buffers and inverters   14,749         9.061          2.773          0.060
+   top     logic                          7,176          1.316          0.446          0.016
+   top     all                            29,693         16.578         6.398          1.922
+   both    all                            239,741        51.907         21.224         2.310
    ======  =============================  =============  =============  =============  =============
 
 Static drop at full load
@@ -244,7 +246,7 @@ figures.
    level               source               whole level  macros  macros are
    ==================  ===================  ===========  ======  =========================================
    ``tlb_slice``       sign-off power item  19.75        15.51   the five SRAMs (estimate)
-   ``kindersley_tlb``  sign-off power item  170.85       158.03  the eight slices at their own run's power
+   ``kindersley_tlb``  sign-off power item  170.48       158.03  the eight slices at their own run's power
    ==================  ===================  ===========  ======  =========================================
 
 .. table:: Static drop at full load, sign-off ir item, release run
@@ -254,8 +256,8 @@ figures.
    ==================  ====================  ====  ======  =======  ============  ==================================================
    ``tlb_slice``       its M6 supply pins    VDD   0.36    2.53     at most 0.8%  ``sram_clock_buffer_26282`` at (78.138, 48.33)
    ``tlb_slice``       its M6 supply pins    VSS   0.51    3.54     at most 0.8%  ``sram_clock_buffer_26279`` at (38.232, 85.32)
-   ``kindersley_tlb``  the bump feed points  VDD   1.22    8.57     at most 1.6%  ``u_slice5`` at (275.589, 235.17)
-   ``kindersley_tlb``  the bump feed points  VSS   1.33    9.28     at most 1.6%  ``u_slice5`` at (275.589, 235.17)
+   ``kindersley_tlb``  the bump feed points  VDD   1.23    8.59     at most 1.6%  ``u_slice5`` at (275.589, 235.17)
+   ``kindersley_tlb``  the bump feed points  VSS   1.33    9.30     at most 1.6%  ``u_slice5`` at (275.589, 235.17)
    ==================  ====================  ====  ======  =======  ============  ==================================================
 
 The two levels' drops add, since the slices' supply pins sit on the top's
@@ -267,12 +269,10 @@ power (KINDERSLEY-TLB specification, section Power grid and IR drop). Each
 level's own limit is its share of that limit at full load, so when both levels
 meet their own limits the sum stays within it.
 
-Both levels meet their own limits in the release run. ``make ir-report``
-stopped in that run with a Python error before its report (``read_levels()``
-called with one argument too many). The script was mended at the next commit
-and run again on the release run's build and sign-off results. It gives both
-levels added at 1.25 times full load as 1.98% (13.88 mV) on VDD and 2.29%
-(16.02 mV) on VSS against 3%, with 68.0 mW estimated for the 40 SRAMs.
+Both levels meet their own limits in the release run. ``make ir-report`` in
+the same run gives both levels added at 1.25 times full load as 1.99%
+(13.90 mV) on VDD and 2.29% (16.04 mV) on VSS against 3%, with 68.0 mW
+estimated for the 40 SRAMs.
 
 The limit covers the path from the feed points to the cells. The package, the
 bumps and the chip's own grid must hold their drop outside it.
@@ -456,14 +456,14 @@ its 40 SRAMs.
    level               cells          flops          clock gates    macros         SLVT %         limit        utilization %  sign-off utilization %
    ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
    ``tlb_slice``       26,256         3,436          169            5              1.7            at most 25%  56.3           56.28
-   ``kindersley_tlb``  31,309         4,055          319            8              10.1           at most 25%  77.4           77.36
-   block               241,357        31,543         1,671          40             2.8            at most 25%
+   ``kindersley_tlb``  29,693         4,055          340            8              1.2            at most 25%  77.3           77.32
+   block               239,741        31,543         1,692          40             1.6            at most 25%
    ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
 
 What these results leave out
 ----------------------------
 
-The figures of ``make ir-report`` come from the mended script, run again on
-the release run's build, and not from the release run itself. Everything else
-that sign-off and the project's checks leave unchecked is listed in the
-KINDERSLEY-TLB integration notes, section What was not checked.
+The power tables come from the rerun of ``make power-workloads`` described
+under Release run, and every other figure from the release run itself.
+Everything that sign-off and the project's checks leave unchecked is listed in
+the KINDERSLEY-TLB integration notes, section What was not checked.
