@@ -14,8 +14,8 @@ The pins, bus fields, registers and reset timing are specified in the
 KINDERSLEY-TLB interface document, and the design behind them in the
 KINDERSLEY-TLB specification. The layout is that of the release run, a
 ``make signoff`` from a clean checkout of the release commit. The release
-commit is c49b2da. The run rebuilds the slice of run route-008 unchanged and
-the top of run top-030, whose netlist is synthesized from the committed RTL as
+commit is e6d0b6a. The run rebuilds the slice of run route-008 unchanged and
+the top of run top-047, whose netlist is synthesized from the committed RTL as
 in every build. The sign-off figures below come from that run's whole sign-off
 runs of both levels, and the project's own checks ran on the same pair of
 layouts.
@@ -39,7 +39,7 @@ these bands (final DEF of the release run):
    * - south strip
      - 74
      - 19.98
-     - port input and output registers, allocator, miss, fill and invalidate ports
+     - port buffers, repair and hold buffers
    * - south row
      - 442
      - 119.34
@@ -47,7 +47,7 @@ these bands (final DEF of the release run):
    * - spine
      - 134
      - 36.18
-     - lane registers, root clock gates, response crossbar, fill and invalidate registers
+     - port registers, allocator, lane registers, wake, root clock gates, response crossbar, miss, fill and invalidate registers
    * - north row
      - 442
      - 119.34
@@ -60,6 +60,15 @@ these bands (final DEF of the release run):
 The slices stand at x = 6.048, 189.648, 373.248 and 556.848 um, with plain
 channels of 11.718 um between them. The block's own core is 1.08 um inside
 the die on every side.
+
+Soft placement blockages keep the top's logic out of the south strip, the
+channels and the side margins, and repair and hold buffers may still go
+there. The blockages are soft, so a few cells of logic still stand in those
+areas in the final DEF of the release run. The strip holds 19, among them
+the buffers and tie cells of the constant ``miss_data`` bits next to their
+pins. Six registers of port 0, three clock gate copies and two gates stand in
+the channel between ``u_slice0`` and ``u_slice1``, and 22 registers of the
+register port, four gate copies and 31 gates in the west margin.
 
 Pin map
 -------
@@ -147,7 +156,8 @@ Some pins have no logic behind them, as the interface document defines those
 bits. The inputs ``lk<p>_req_data[11:0]`` (page offset), ``fill_data[95:94]``,
 ``inv_data[63:47]`` and ``reg_addr[1:0]`` are not read, and the outputs
 ``miss_data[63:53]`` are always 0. The top's sign-off configuration lists
-them, and its structure check passes (sign-off of the top in the release run).
+them, 69 inputs and 11 outputs, and its structure check passes (sign-off of
+the top in the release run).
 
 Placing the second block
 ------------------------
@@ -261,24 +271,24 @@ It is measured from the clock pin, with the pin driven by a
      - fast (FF)
    * - ``core_clk``
      - func, bist
-     - 521.8
-     - 400.6
-     - 332.0
+     - 501.8
+     - 385.8
+     - 319.9
    * - ``reg_clk``
      - func, bist
-     - 174.4
-     - 126.7
-     - 99.8
+     - 142.3
+     - 103.2
+     - 81.3
    * - ``test_clk``
      - shift
-     - 580.8
-     - 444.8
-     - 366.9
+     - 571.1
+     - 437.7
+     - 361.0
 
 The registers at the ports sit close to that mean. Sign-off's clocks check
-found the 1,132 port registers of ``core_clk`` within 17.2 ps (slow), 13.7 ps
-(typical) and 11.9 ps (fast) of it, against 45.5 ps allowed, and the 73 of
-``reg_clk`` within 3.1 ps. No register clock pin sees more than 38.7 ps of
+found the 1,132 port registers of ``core_clk`` within 21.0 ps (slow), 13.5 ps
+(typical) and 9.1 ps (fast) of it, against 45.5 ps allowed, and the 73 of
+``reg_clk`` within 10.8 ps. No register clock pin sees more than 41.9 ps of
 slew at the typical corner, against 60 ps allowed (sign-off of the top in the
 release run).
 
@@ -299,28 +309,28 @@ from its clock pin, 175.2 ps slow, 126.9 ps typical and 100.0 ps fast
    * - top's own, ``core_clk``
      - slow
      - 3,977
-     - 468.8
-     - 581.0
+     - 450.4
+     - 558.7
    * - top's own, ``core_clk``
      - fast
      - 3,977
-     - 297.6
-     - 370.3
+     - 285.7
+     - 353.1
    * - top's own, ``reg_clk``
      - slow
      - 78
-     - 157.4
-     - 190.7
+     - 121.0
+     - 166.5
    * - whole block, ``core_clk``
      - slow
      - 31,465
-     - 437.7
-     - 581.0
+     - 419.9
+     - 558.7
    * - whole block, ``core_clk``
      - fast
      - 31,465
-     - 278.7
-     - 370.3
+     - 263.1
+     - 353.1
 
 Skew between the block's mean arrival and the chip's registers at a port is
 not inside the block's budgets. For setup it comes out of the neighbour's
@@ -400,8 +410,8 @@ synchronizers, and the constraints only bound the wire from each pin to its
 first stage to one core period. The scan outputs carry nothing outside shift
 and are cut by a false path there.
 
-Sign-off of the top meets every budget, the port paths included. Flat timing
-of both levels misses hold in shift at the fast corner:
+Sign-off of the top meets every budget, the port paths included, and so does
+flat timing of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -412,24 +422,24 @@ of both levels misses hold in shift at the fast corner:
      - hold
      - corners
    * - sign-off of the top in the release run, timed with the slices' views, every mode
-     - +8.3 ps
+     - +16.6 ps
      - +7.8 ps
      - SS, TT, FF
    * - ``make flat-timing`` in the release run, both levels flat, every mode
-     - +22.0 ps
-     - -3.1 ps (shift, fast)
+     - +30.2 ps
+     - +7.8 ps
      - slow, fast
 
 The worst flat setup path is a port path of the top, from
-``u_port_output0.head_data_q[36]`` to ``lk0_rsp_data[36]``, in func and bist
-at the slow corner. The flat run takes the mean arrival over the slices'
-registers too (500.5 ps slow, 320.1 ps fast for ``core_clk``), which moves the
-port paths by 21.3 and 11.9 ps against the top alone. The hold miss is on the
-input path from ``lk2_req_data[17]`` to ``u_port_input2.g_entry[0].data_q[5]``,
-with 22.5 ps of negative slack in total. In shift at the fast corner the flat
-mean arrival of ``test_clk`` is 11.3 ps earlier than the top's own (355.6
-against 366.9 ps). Sign-off of the top, which counts from the top's own mean,
-holds 7.8 ps there. The miss is open (see Open items).
+``lk3_req_data[44]`` to ``u_port_input3.g_entry[0].slice_q[3]``, in func and
+bist at the slow corner. The flat run takes the mean arrival over the slices'
+registers too (488.3 ps slow, 311.2 ps fast for ``core_clk``), which moves the
+port paths by 13.5 and 8.7 ps against the top alone. In shift the flat mean of
+``test_clk`` is 13.7 ps (slow) and 8.4 ps (fast) earlier than the top's own.
+The top's ECO repairs the hold of its clocked inputs against an estimate of
+that flat mean (runs/top_005.rst), and the worst flat hold, 7.8 ps at the fast
+corner, lies on a shift step between two flops of ``u_port_output3``, not on
+a port path.
 
 Neighbours in normal operation
 ------------------------------
