@@ -733,9 +733,9 @@ Power and drop
 ~~~~~~~~~~~~~~
 
 Standard-cell power of the testbench's workloads comes from ``make
-power-workloads`` on the final netlists of the release run, with
-sign-off's extraction, at the typical corner in func. SRAMs are left out of
-these figures.
+power-workloads`` on the final netlists of the release run, with sign-off's
+extraction, at the typical corner in func. SRAMs are left out of these
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -749,42 +749,46 @@ these figures.
      - slices (mW)
      - clock network (mW)
    * - four ports sustained
-     - 52.35
+     - 51.91
      - 100%
      -
-     - 17.00
-     - 35.35
-     - 10.65
+     - 16.58
+     - 35.33
+     - 10.61
    * - one port
-     - 21.32
-     - 40.7%
+     - 21.22
+     - 40.9%
      - 40%
-     - 6.49
+     - 6.40
      - 14.83
-     - 7.02
+     - 7.01
    * - idle
-     - 2.41
-     - 4.6%
+     - 2.31
+     - 4.5%
      - 15%
-     - 2.02
+     - 1.92
      - 0.39
-     - 1.62
+     - 1.58
 
-One-port power misses its limit at 40.7% of full load, so ``make
-power-workloads`` fails in the release run (see Open items). The clock network
-(gates and tree buffers) is part of the top's and the slices' figures.
+One-port power misses its limit at 40.9% of full load, so ``make
+power-workloads`` fails in the release run (see Open items). In the run
+itself the report also failed on the 18 buffers at the top's scan inputs, for
+which its script had no kind of cell. The script was fixed after the release
+commit (2d0ac0b), and the figures above come from its rerun on the same build,
+which gave the same totals. The clock network (gates and tree buffers) is part
+of the top's and the slices' figures.
 
 ``make ir-report`` estimates what the SRAMs draw in the sustained workload
 from the KINDERSLEY-TLB specification's 4 mW a bank and 5 mW a spill array
-(section Power grid and IR drop), scaled by each macro's enable rate. It
-stopped with an error in the release run (see Open items). No SRAM is enabled
-without an access in the idle or the sustained run, and in idle none is
-enabled after the array clear (``make sram-enables``).
+(section Power grid and IR drop), scaled by each macro's enable rate, at
+68.0 mW for the 40 macros in the release run. No SRAM is enabled without an
+access in the idle or the sustained run, and in idle none is enabled after
+the array clear (``make sram-enables``).
 
-Sign-off's own power run of the sustained workload gives 170.8 mW for the
+Sign-off's own power run of the sustained workload gives 170.5 mW for the
 block at the typical corner. It counts each slice at the 19.75 mW of the
 slice's run, of which 15.51 mW are SRAMs at their Liberty figures, and the
-top's own cells at 12.8 mW (sign-off of both levels in the release run). The
+top's own cells at 12.5 mW (sign-off of both levels in the release run). The
 drop below rests on this larger figure. At 0.70 V it is 244 mA, or about 7 mA
 for each bump of a net.
 
@@ -803,8 +807,8 @@ for each bump of a net.
      - 0.8%
      - sign-off of the slice
    * - ``kindersley_tlb``, fed at the bumps
-     - 1.22% (8.57 mV)
-     - 1.33% (9.28 mV)
+     - 1.23% (8.59 mV)
+     - 1.33% (9.30 mV)
      - 1.6%
      - sign-off of the top
 
@@ -812,8 +816,8 @@ Both levels meet their own limits in the release run. The worst drop of the
 top lies at ``u_slice5`` (275.589, 235.17 um) on both rails, the point at
 which the top's analysis sees that slice. ``make ir-report`` adds both levels
 up at 1.25 times full load, which the specification's 3% per rail holds from
-the bump to the cells with ideal supplies at the feed points. Its figures for
-the release run are given under Open items. The package, the bumps and the
+the bump to the cells with ideal supplies at the feed points. In the release
+run it gives 1.99% on VDD and 2.29% on VSS. The package, the bumps and the
 chip's own grid must hold their drop outside that 3%.
 
 Hand-off views
@@ -908,17 +912,12 @@ once by hand, on the views of top-017, and is not part of ``make handoff``
 alone and the flat block with both levels' netlists and parasitics, each with
 the hand-off constraints, and compares the worst setup and hold slack at every
 port group of each mode, and allows 2 ps. It also holds the abstract to the
-pin order above. In the release run the check failed. The view read 8.96 ps
-late on setup at the shift inputs (5015.10 ps against 5006.14 ps of flat
-timing), on the path from ``scan_in[9]`` to a scan flop inside ``u_slice3``.
-Every other port group of func, bist and shift agreed within 1.27 ps, and the
-abstract held the pin order. The slice's views of that run were written
-without derates, so the top's view left out the 5% derates on the part of that
-path inside the slice (runs/signoff_003.rst, design review H5). On that path
-the view overstated the setup slack by 8.96 ps, out of some 5 ns left in
-shift. ``make check-views-bad`` shows that the check rejects the typical view
-handed over as the slow one, and a slow view whose clock-to-output delays are
-3 ps late.
+pin order above. The check passes in the release run. The largest difference
+is 1.32 ps, on setup at the shift outputs, and the shift inputs agree within
+0.43 ps. The abstract held the pin order. ``make check-views-bad`` is not part
+of ``make signoff``. On the builds of runs/top_005.rst it showed that the check
+rejects the typical view handed over as the slow one, and a slow view whose
+clock-to-output delays are 3 ps late.
 
 The SRAM views are typical only. Timing and power figures that rest on them
 are estimates, and the timing views of both levels inherit that.
@@ -926,7 +925,7 @@ are estimates, and the timing views of both levels inherit that.
 Changes from the views of c49b2da
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We changed three things in the flow since the views of c49b2da:
+We changed these things in the flow since the views of c49b2da:
 
 - The slice's Liberty views are now written from constraints that carry the
   5% early and late derates and the 10% derate on the typical-only SRAM views.
@@ -938,43 +937,42 @@ We changed three things in the flow since the views of c49b2da:
 - Each of the top's 18 scan inputs drives a buffer at its pin. The top's view
   of a scan input is therefore the buffer's input capacitance, not the lumped
   wire to the first stage.
+- The top's ECO repairs the hold of its clocked inputs against an estimate of
+  flat timing's mean clock arrival (runs/top_005.rst).
 - The top's placement keeps its logic out of the south strip, the channels
-  between the slices and the side margins, and the top uses no DC clock gate
-  cells. Neither changes a port or a view's format.
+  between the slices and the side margins, the top uses no DC clock gate
+  cells, and its tree stage removes the buffers that the chain order leaves
+  without a load (runs/top_006.rst). None of these changes a port or a view's
+  format.
 
 Open items
 ----------
 
 The block is not signed off. In the release run both sign-off runs gave
 SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29),
-but four of the project's own checks failed. These items are open:
+but one of the project's own checks failed. The block is signed off only when
+every project check passes as well. These items are open:
 
-- One-port power is 40.7% of full load against at most 40% (``make
-  power-workloads``). It stood at 40.5% on the top of top-030 with the flow's
-  extraction, and stays in ``signoff/pending`` until a run meets it. Each
-  slice's tree ahead of its clock gates runs whenever the slice's root gate is
-  open. Three changes to the slice's clock tree and a payload gate ahead of the
-  request queue's gates did not bring the share below 40% (runs/power_002.rst,
-  runs/power_003.rst).
-- Flat timing misses hold by 3.1 ps in shift at the fast corner (``make
-  flat-timing``, see Port budgets and loads).
-- The top's slow timing view reads 8.96 ps late against flat timing on setup
-  at the shift inputs, where 2 ps is allowed (``make check-views``, see
-  Hand-off views).
-- ``make ir-report`` stopped with a Python error (``read_levels()`` called
-  with one argument too many) in the release run. The script was mended at the
-  next commit and run again on the release run's build. It gives both levels
-  at 1.25 times full load as 1.98% on VDD and 2.29% on VSS against 3%, with
-  68.0 mW estimated for the SRAMs.
-- Sign-off's mutants check caught 28 of 30 mutants at each level in the
-  release run. The top's mutants 4 and 11 survive, and sign-off counts both as
-  survivors. Mutant 4 is proved equal to the RTL whenever the core reset is
-  held for two sampled edges or more, as every legal reset is, and ``make
-  broadcast-check`` fails on mutant 11 (runs/runs.csv, rows equiv-mutant-001
-  and broadcast-001). The slice's mutants 10 and 18 are caught by two sections
-  added to the invalidate run since (runs/slice_mutants_001.rst).
+- One-port power is 40.9% of full load (21.22 of 51.91 mW) against at most 40%
+  (``make power-workloads``, see Power and drop). It stays in
+  ``signoff/pending`` until a run meets it. Each slice's tree ahead of its
+  clock gates runs whenever the slice's root gate is open. Three changes to
+  the slice's clock tree and a payload gate ahead of the request queue's gates
+  did not bring the share below 40% (runs/power_002.rst, runs/power_003.rst).
+- No workload measures the idle power of a request bus whose data toggles
+  while valid is low, since the testbench changes request data only with a
+  request. The KINDERSLEY-TLB design review estimates it at 0.9 to 1.1 mW (row
+  PP2).
+- Sign-off's mutants check caught 30 of 30 mutants on the slice and 28 of 30
+  on the top in the release run. The top's mutants 4 and 11 survive, and
+  sign-off counts both as survivors. Mutant 4 is proved equal to the RTL
+  whenever the core reset is held for two sampled edges or more, as every
+  legal reset is (runs/runs.csv, row equiv-mutant-001). The broadcast check
+  fails on mutant 11, as ``make broadcast-check-bad`` showed in the release
+  run.
 - Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
-  20,000 random cycles, not on a proof.
+  20,000 random cycles, not on a proof. The count stands in the sign-off
+  report of the release run, and no run record gives it.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -988,8 +986,8 @@ run:
 - Memory BIST runs on behavioural models of the SRAMs, since the kit's macros
   have no netlist or layout.
 - DRC ran the kit's deck on 444 of the top's 2,220 windows and 44 of the
-  slice's 216. Markers in the rules that stock blocks break too (272,055 at the
-  top and 28,115 in the slice) are not judged.
+  slice's 216. Markers in the rules that stock blocks break too (271,570 in 13
+  rules at the top and 28,115 in 12 rules in the slice) are not judged.
 - The kit has no LVS deck. Metal and vias were traced to the cells' pins, no
   device was extracted, and the slices were traced to their pins at the top.
 - The kit has no antenna rules, so no antenna check was made.
