@@ -8,60 +8,51 @@ lookup ports from the L2 crossbar enter on the south edge, eight hardened
 to the page walker over one miss port. Release 1.0 is the block as it is handed
 to chip integration.
 
-The block is not signed off. In the release run both levels gave SIGNOFF PASS,
-but four of the project's own checks failed, and the items below are open.
-The release run is ``make signoff`` from a clean checkout of the release
-commit, and every figure in these notes comes from it unless an item says
-otherwise. The release commit is c49b2da. The tag ``v1.0`` is to be set on the
-release commit.
+The block is not signed off. Both levels gave SIGNOFF PASS in the release
+run, but the block is signed off only when every project check passes as
+well, and one of them failed. The items below are open. The release run is
+``make signoff`` from a clean checkout of the release commit, and every figure
+in these notes comes from it unless an item says otherwise. The release commit
+is e6d0b6a, and the tag ``v1.0`` names it.
 
 Open items
 ----------
 
-- One-port power is 40.7% of full load (21.32 of 52.35 mW) against at most
-  40% (``make power-workloads``). Each slice's clock tree ahead of its clock
-  gates runs whenever the top's root gate of the slice is open, and that gate
-  follows every lookup in the slice. Smaller buffers ahead of the gates are in
-  the flow (runs/power_001.rst). Three other trees in the slice did not bring
-  the share below 40% (runs/power_002.rst), and a payload gate ahead of the
-  request queue's gates lowered it only by raising full load, so it was not
-  taken (runs/power_003.rst, design review H4 and PG1 to PG15).
-- Flat timing misses hold by 3.1 ps (22.5 ps in total) in shift at the fast
-  corner, from ``lk2_req_data[17]`` into ``u_port_input2``, where the top alone
-  holds +7.8 ps (``make flat-timing``). Flat timing counts the port budgets
-  from the mean clock arrival over the slices' registers too, 11.3 ps ahead of
-  the top's own, while the top's ECO repaired hold against its own mean. An ECO
-  that repairs the top's clocked inputs against an estimate of the flat mean
-  brought flat hold in shift to +7.8 ps at fast and +18.4 ps at slow on the
-  release layout, for 352 more hold buffers (top-032, runs/top_005.rst).
-- The top's slow timing view reads setup at the shift inputs 8.96 ps later
-  than flat timing (5015.10 against 5006.14 ps), where 2 ps is allowed
-  (``make check-views``). The slice's views were written without derates, so
-  the top's view left out the 5% derates on the part of the path from
-  ``scan_in[9]`` that lies inside ``u_slice3`` (runs/signoff_003.rst, design
-  review H5). Slice views with derates read the shift inputs 2.48 ps early,
-  because the view alone drove the lumped pin capacitance of ``scan_in[9]``,
-  and the top rebuilt on them missed its sign-off setup by 23.9 ps (top-033,
-  runs/top_005.rst).
-- ``make ir-report`` stopped with a Python error before its report, because it
-  called the power report's level reader in its old form. Mended at the next
-  commit and run again on the release run's build, it gives both levels at
-  1.25 times full load as 1.98% on VDD and 2.29% on VSS against 3%
-  (runs/signoff_003.rst).
-- Sign-off's mutants check caught 28 of 30 mutants at each level. The top's
-  mutants 4 and 11 survive, and sign-off counts both as survivors. Mutant 4
-  ties off the logic reset of port 2's output FIFO, which then leaves a core
-  reset one edge early, and it is proved equal to the RTL whenever the core
-  reset is held for two sampled edges or more. Mutant 11 resets the invalidate
-  broadcast register to 1, and every slice then takes an invalidate during a
-  core reset, which the array clear hides at the pins. Its proof ended without
-  an answer, and ``make broadcast-check`` fails on it (runs/runs.csv, rows
-  equiv-mutant-001, equiv-mutant-002 and broadcast-001). The slice's mutants 10
-  and 18 are caught by two sections added to the invalidate run since
-  (runs/slice_mutants_001.rst).
+- One-port power is 40.9% of full load (21.22 of 51.91 mW) against at most
+  40% (``make power-workloads``), the one project check that failed. Each
+  slice's clock tree ahead of its clock gates runs whenever the top's root gate
+  of the slice is open, and that gate follows every lookup in the slice.
+  Smaller buffers ahead of the gates are in the flow (runs/power_001.rst).
+  Three other trees in the slice did not bring the share below 40%
+  (runs/power_002.rst), and a payload gate ahead of the request queue's gates
+  lowered it only by raising full load, so it was not taken
+  (runs/power_003.rst, design review H4 and PG1 to PG15). In the release run
+  the power report also failed on the 18 buffers at the top's scan inputs,
+  which its script had no kind of cell for. The script was fixed after the
+  release commit (2d0ac0b), and its rerun on the same build failed on the
+  one-port share alone, with the same totals.
+- No workload measures the idle power of a request bus whose data toggles
+  while valid is low, since the testbench changes request data only with a
+  request. The KINDERSLEY-TLB design review estimates it at 0.9 to 1.1 mW (row
+  PP2), and no run has measured it.
+- Sign-off's mutants check caught 30 of 30 mutants on the slice and 28 of 30
+  on the top. The top's mutants 4 and 11 survive, and sign-off counts both as
+  survivors. Mutant 4 ties off the logic reset of port 2's output FIFO, which
+  then leaves a core reset one edge early, and it is proved equal to the RTL
+  whenever the core reset is held for two sampled edges or more. Mutant 11
+  resets the invalidate broadcast register to 1, and every slice then takes an
+  invalidate during a core reset, which the array clear hides at the pins. Its
+  proof ended without an answer (runs/runs.csv, rows equiv-mutant-001 and
+  equiv-mutant-002), and the broadcast check fails on it, as ``make
+  broadcast-check-bad`` showed in the release run. The slice's mutants 10 and
+  18 are caught by two sections of the invalidate run (runs/slice_mutants_001.rst).
 - Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
-  20,000 random cycles, not on a proof. No run record covers a try to prove
+  20,000 random cycles, not on a proof. The count stands in the sign-off report
+  of the release run. No run record gives it, and none covers a try to prove
   them.
+
+Flat timing, the hand-off view check and ``make ir-report``, which failed in
+the release run at c49b2da, pass in this one.
 
 What sign-off and the project's checks leave unchecked is listed in the
 KINDERSLEY-TLB integration notes, section What was not checked.
@@ -109,10 +100,12 @@ levels are synthesized from the committed RTL in every build.
      - ``signoff/``
      - each level's configuration, the locked limits and the pending list
    * - project checks
-     - ``scripts/``
+     - ``scripts/``, ``tb/``, ``tools/``
      - power of the workloads, static drop at 1.25 times full load, flat
-       timing, clock gating, SRAM enables, design figures and the floorplan
-       check
+       timing, the hand-off view check, clock gating, SRAM enables, design
+       figures, the floorplan check, the port gate paths, the invalidate
+       broadcast check, the runs of the slice's mutants and the proof of the
+       top's mutant 4
    * - documents
      - ``doc/``
      - the specification, the interface, the integration notes, the
@@ -127,7 +120,7 @@ The layouts
 
 The release rebuilds both levels from a clean checkout. The slice is the
 layout of run route-008, which the build gives again unchanged, and the top is
-that of run top-030:
+that of run top-047:
 
 - The top's netlist is synthesized from its RTL in every build. Synthesis
   charges every clock gating check with the 90 ps by which the tree clocks a
@@ -138,6 +131,21 @@ that of run top-030:
 - The top's clock tree keeps the buffer sizes that it was balanced with, and
   hold is repaired at the clock tree stage and in the ECO only.
 - The top's M8 and M9 straps are 2.0 um wide, M8 10 um apart and M9 8 um apart.
+
+Since the release run at c49b2da we changed these:
+
+- The top's ECO repairs the hold of its clocked inputs against an estimate of
+  the mean clock arrival that flat timing counts the port budgets from, which
+  takes in the slices' registers (runs/top_005.rst).
+- The slice's timing views are written with the derates of its constraints,
+  and the top is built on them.
+- Each of the top's scan inputs drives a buffer at its pin.
+- Soft placement blockages keep the top's logic out of the south strip, the
+  channels between the slices and the side margins, and the top uses no DC
+  clock gate cells.
+- The top's tree stage removes the buffers that the chain order leaves
+  without a load, one of which had given ``scan_out[0]`` a second driver
+  (runs/top_006.rst).
 
 Building the views
 ------------------
@@ -164,7 +172,7 @@ folder leaves the layouts alone.
 This builds the same views, then runs a whole sign-off of the slice and then
 of the top, and then the project's own checks. With ``--record`` it writes each
 level's figures to the table of recorded sign-off figures in ``runs/``. The
-release run took 92 minutes on 15 cores. Only SIGNOFF PASS at both levels,
+release run took 85 minutes on 15 cores. Only SIGNOFF PASS at both levels,
 with every project check passing, signs the block off.
 
 Hand-off views
@@ -182,9 +190,10 @@ Figures
 -------
 
 Every value in this table is taken from the release run and the project's
-checks on the same build. ``signoff run --release`` was also run on each
-level, in a folder of its own on the release run's build, and its check count
-stands beside that of the whole run.
+checks on the same build, and the power shares from the power report's rerun
+on that build (see Open items). ``signoff run --release`` was also run on
+each level, in a folder of its own on the release run's build, and its check
+count stands beside that of the whole run.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +208,7 @@ stands beside that of the whole run.
        ``--release``
    * - sign-off verdict, ``kindersley_tlb``
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks passed in the whole run and 30 with
-       ``--release``
+     - SIGNOFF PASS, 29 checks passed in the whole run
    * - lookups per 1,000 cycles, four ports sustained
      - at least 4,000
      - 4,000
@@ -212,26 +220,28 @@ stands beside that of the whole run.
      - setup +27.4 ps, hold +8.1 ps
    * - setup and hold slack, top, every mode and corner
      - at least 0
-     - setup +8.3 ps, hold +7.8 ps
+     - setup +16.6 ps, hold +7.8 ps
    * - flat setup and hold slack across the hierarchy
      - at least 0
-     - setup +22.0 ps, hold -3.1 ps in shift at the fast corner (missed)
+     - setup +30.2 ps, hold +7.8 ps
+   * - top's slow timing view against flat timing, every port group
+     - within 2 ps
+     - within 1.32 ps
    * - idle standard-cell power, share of full load
      - at most 15%
-     - 4.6%
+     - 4.5%
    * - one port at full rate, share of full load
      - at most 40%
-     - 40.7% (missed)
+     - 40.9% (missed)
    * - static drop of the slice, VDD and VSS
      - at most 0.8%
      - 0.36% and 0.51%
    * - static drop of the top, VDD and VSS
      - at most 1.6%
-     - 1.22% and 1.33%
+     - 1.23% and 1.33%
    * - both levels at 1.25 times full load, VDD and VSS
      - at most 3% a rail
-     - 1.98% VDD and 2.29% VSS, from the mended ``make ir-report`` (see
-       Open items)
+     - 1.99% VDD and 2.29% VSS
    * - flops behind clock gates, slice, top and block
      - at least 95%
      - slice 100.0% (97.8% behind its own gates), top 95.9%, block 99.5%
@@ -240,7 +250,7 @@ stands beside that of the whole run.
      - none (0 in both runs)
    * - SLVT share of cells
      - at most 25%
-     - slice 1.7%, top 10.1%, block 2.8%
+     - slice 1.7%, top 1.2%, block 1.6%
    * - scan chains that shift on the final netlist
      - 18 of 18
      - 18 of 18
@@ -252,5 +262,6 @@ stands beside that of the whole run.
      - none (``PASS xcheck``)
    * - mutants and coverage
      - sign-off's bars
-     - mutants 28 of 30 caught at each level (93.3%), lines 99.7% and 99.6%,
-       branches 99.4% and 99.1% (slice and top)
+     - mutants 30 of 30 caught on the slice (100%) and 28 of 30 on the top
+       (93.3%), lines 99.7% and 99.6%, branches 99.4% and 99.1% (slice and
+       top)
