@@ -950,7 +950,8 @@ Open items
 
 The block is not signed off. In the release run both sign-off runs gave
 SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29),
-but one of the project's own checks failed. The block is signed off only when
+and so did ``signoff run --release`` on the same build (29 and 30 checks). One
+of the project's own checks failed, and the block is signed off only when
 every project check passes as well. These items are open:
 
 - One-port power is 40.9% of full load (21.22 of 51.91 mW) against at most 40%

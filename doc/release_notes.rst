@@ -45,7 +45,8 @@ Open items
   proof ended without an answer (runs/runs.csv, rows equiv-mutant-001 and
   equiv-mutant-002), and the broadcast check fails on it, as ``make
   broadcast-check-bad`` showed in the release run. The slice's mutants 10 and
-  18 are caught by two sections of the invalidate run (runs/slice_mutants_001.rst).
+  18 are caught by two sections of the invalidate run
+  (runs/slice_mutants_001.rst).
 - Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
   20,000 random cycles, not on a proof. The count stands in the sign-off report
   of the release run. No run record gives it, and none covers a try to prove
@@ -208,7 +209,8 @@ count stands beside that of the whole run.
        ``--release``
    * - sign-off verdict, ``kindersley_tlb``
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks passed in the whole run
+     - SIGNOFF PASS, 29 checks passed in the whole run and 30 with
+       ``--release``
    * - lookups per 1,000 cycles, four ports sustained
      - at least 4,000
      - 4,000

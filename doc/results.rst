@@ -9,13 +9,14 @@ Release run
 -----------
 
 Unless a table says otherwise, every figure below comes from the release
-run, which is ``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean checkout of
-the release commit. The release commit is e6d0b6a. The run synthesizes both
-levels from their RTL, builds them to GDS, runs one whole sign-off of the
-slice and then of the top, and then the project's own checks on the same
-layouts. It took 85 minutes on 15 cores. The slice came out as the layout of
-run route-008 and the top as that of run top-047. ``signoff run --release``
-then ran on each level, in a folder of its own on the same build.
+run, which is ``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean
+checkout of the release commit. The release commit is e6d0b6a. The run
+synthesizes both levels from their RTL, builds them to GDS, runs one whole
+sign-off of the slice and then of the top, and then the project's own checks
+on the same layouts. It took 85 minutes on 15 cores. The slice came out as the
+layout of run route-008 and the top as that of run top-047.
+``signoff run --release`` then ran on each level, in a folder of its own on
+the same build.
 
 .. table:: Runs of the release
 
@@ -26,6 +27,7 @@ then ran on each level, in a folder of its own on the same build.
    top sign-off         ``signoff run signoff/kindersley_tlb.toml``       SIGNOFF PASS, 29 checks passed
    project checks       the checks that ``make signoff`` runs after them  one failed, given below
    slice, release bars  ``signoff run --release`` on the same build       SIGNOFF PASS, 29 checks passed
+   top, release bars    ``signoff run --release`` on the same build       SIGNOFF PASS, 30 checks passed
    ===================  ================================================  =================================
 
 Both sign-off runs passed, but the block is not signed off, because one of
