@@ -14,8 +14,8 @@ The pins, bus fields, registers and reset timing are specified in the
 KINDERSLEY-TLB interface document, and the design behind them in the
 KINDERSLEY-TLB specification. The layout is that of the release run, a
 ``make signoff`` from a clean checkout of the release commit. The release
-commit is c49b2da. The run rebuilds the slice of run route-008 unchanged and
-the top of run top-030, whose netlist is synthesized from the committed RTL as
+commit is e6d0b6a. The run rebuilds the slice of run route-008 unchanged and
+the top of run top-047, whose netlist is synthesized from the committed RTL as
 in every build. The sign-off figures below come from that run's whole sign-off
 runs of both levels, and the project's own checks ran on the same pair of
 layouts.
@@ -39,7 +39,7 @@ these bands (final DEF of the release run):
    * - south strip
      - 74
      - 19.98
-     - port input and output registers, allocator, miss, fill and invalidate ports
+     - port buffers, repair and hold buffers
    * - south row
      - 442
      - 119.34
@@ -47,7 +47,7 @@ these bands (final DEF of the release run):
    * - spine
      - 134
      - 36.18
-     - lane registers, root clock gates, response crossbar, fill and invalidate registers
+     - port registers, allocator, lane registers, wake, root clock gates, response crossbar, miss, fill and invalidate registers
    * - north row
      - 442
      - 119.34
@@ -60,6 +60,15 @@ these bands (final DEF of the release run):
 The slices stand at x = 6.048, 189.648, 373.248 and 556.848 um, with plain
 channels of 11.718 um between them. The block's own core is 1.08 um inside
 the die on every side.
+
+Soft placement blockages keep the top's logic out of the south strip, the
+channels and the side margins, and repair and hold buffers may still go
+there. The blockages are soft, so a few cells of logic still stand in those
+areas in the final DEF of the release run. The strip holds 19, among them
+the buffers and tie cells of the constant ``miss_data`` bits next to their
+pins. Six registers of port 0, three clock gate copies and two gates stand in
+the channel between ``u_slice0`` and ``u_slice1``, and 22 registers of the
+register port, four gate copies and 31 gates in the west margin.
 
 Pin map
 -------
@@ -147,7 +156,8 @@ Some pins have no logic behind them, as the interface document defines those
 bits. The inputs ``lk<p>_req_data[11:0]`` (page offset), ``fill_data[95:94]``,
 ``inv_data[63:47]`` and ``reg_addr[1:0]`` are not read, and the outputs
 ``miss_data[63:53]`` are always 0. The top's sign-off configuration lists
-them, and its structure check passes (sign-off of the top in the release run).
+them, 69 inputs and 11 outputs, and its structure check passes (sign-off of
+the top in the release run).
 
 Placing the second block
 ------------------------
@@ -261,24 +271,24 @@ It is measured from the clock pin, with the pin driven by a
      - fast (FF)
    * - ``core_clk``
      - func, bist
-     - 521.8
-     - 400.6
-     - 332.0
+     - 501.8
+     - 385.8
+     - 319.9
    * - ``reg_clk``
      - func, bist
-     - 174.4
-     - 126.7
-     - 99.8
+     - 142.3
+     - 103.2
+     - 81.3
    * - ``test_clk``
      - shift
-     - 580.8
-     - 444.8
-     - 366.9
+     - 571.1
+     - 437.7
+     - 361.0
 
 The registers at the ports sit close to that mean. Sign-off's clocks check
-found the 1,132 port registers of ``core_clk`` within 17.2 ps (slow), 13.7 ps
-(typical) and 11.9 ps (fast) of it, against 45.5 ps allowed, and the 73 of
-``reg_clk`` within 3.1 ps. No register clock pin sees more than 38.7 ps of
+found the 1,132 port registers of ``core_clk`` within 21.0 ps (slow), 13.5 ps
+(typical) and 9.1 ps (fast) of it, against 45.5 ps allowed, and the 73 of
+``reg_clk`` within 10.8 ps. No register clock pin sees more than 41.9 ps of
 slew at the typical corner, against 60 ps allowed (sign-off of the top in the
 release run).
 
@@ -299,28 +309,28 @@ from its clock pin, 175.2 ps slow, 126.9 ps typical and 100.0 ps fast
    * - top's own, ``core_clk``
      - slow
      - 3,977
-     - 468.8
-     - 581.0
+     - 450.4
+     - 558.7
    * - top's own, ``core_clk``
      - fast
      - 3,977
-     - 297.6
-     - 370.3
+     - 285.7
+     - 353.1
    * - top's own, ``reg_clk``
      - slow
      - 78
-     - 157.4
-     - 190.7
+     - 121.0
+     - 166.5
    * - whole block, ``core_clk``
      - slow
      - 31,465
-     - 437.7
-     - 581.0
+     - 419.9
+     - 558.7
    * - whole block, ``core_clk``
      - fast
      - 31,465
-     - 278.7
-     - 370.3
+     - 263.1
+     - 353.1
 
 Skew between the block's mean arrival and the chip's registers at a port is
 not inside the block's budgets. For setup it comes out of the neighbour's
@@ -400,8 +410,8 @@ synchronizers, and the constraints only bound the wire from each pin to its
 first stage to one core period. The scan outputs carry nothing outside shift
 and are cut by a false path there.
 
-Sign-off of the top meets every budget, the port paths included. Flat timing
-of both levels misses hold in shift at the fast corner:
+Sign-off of the top meets every budget, the port paths included, and so does
+flat timing of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -412,24 +422,24 @@ of both levels misses hold in shift at the fast corner:
      - hold
      - corners
    * - sign-off of the top in the release run, timed with the slices' views, every mode
-     - +8.3 ps
+     - +16.6 ps
      - +7.8 ps
      - SS, TT, FF
    * - ``make flat-timing`` in the release run, both levels flat, every mode
-     - +22.0 ps
-     - -3.1 ps (shift, fast)
+     - +30.2 ps
+     - +7.8 ps
      - slow, fast
 
 The worst flat setup path is a port path of the top, from
-``u_port_output0.head_data_q[36]`` to ``lk0_rsp_data[36]``, in func and bist
-at the slow corner. The flat run takes the mean arrival over the slices'
-registers too (500.5 ps slow, 320.1 ps fast for ``core_clk``), which moves the
-port paths by 21.3 and 11.9 ps against the top alone. The hold miss is on the
-input path from ``lk2_req_data[17]`` to ``u_port_input2.g_entry[0].data_q[5]``,
-with 22.5 ps of negative slack in total. In shift at the fast corner the flat
-mean arrival of ``test_clk`` is 11.3 ps earlier than the top's own (355.6
-against 366.9 ps). Sign-off of the top, which counts from the top's own mean,
-holds 7.8 ps there. The miss is open (see Open items).
+``lk3_req_data[44]`` to ``u_port_input3.g_entry[0].slice_q[3]``, in func and
+bist at the slow corner. The flat run takes the mean arrival over the slices'
+registers too (488.3 ps slow, 311.2 ps fast for ``core_clk``), which moves the
+port paths by 13.5 and 8.7 ps against the top alone. In shift the flat mean of
+``test_clk`` is 13.7 ps (slow) and 8.4 ps (fast) earlier than the top's own.
+The top's ECO repairs the hold of its clocked inputs against an estimate of
+that flat mean (runs/top_005.rst), and the worst flat hold, 7.8 ps at the fast
+corner, lies on a shift step between two flops of ``u_port_output3``, not on
+a port path.
 
 Neighbours in normal operation
 ------------------------------
@@ -723,9 +733,9 @@ Power and drop
 ~~~~~~~~~~~~~~
 
 Standard-cell power of the testbench's workloads comes from ``make
-power-workloads`` on the final netlists of the release run, with
-sign-off's extraction, at the typical corner in func. SRAMs are left out of
-these figures.
+power-workloads`` on the final netlists of the release run, with sign-off's
+extraction, at the typical corner in func. SRAMs are left out of these
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -739,42 +749,46 @@ these figures.
      - slices (mW)
      - clock network (mW)
    * - four ports sustained
-     - 52.35
+     - 51.91
      - 100%
      -
-     - 17.00
-     - 35.35
-     - 10.65
+     - 16.58
+     - 35.33
+     - 10.61
    * - one port
-     - 21.32
-     - 40.7%
+     - 21.22
+     - 40.9%
      - 40%
-     - 6.49
+     - 6.40
      - 14.83
-     - 7.02
+     - 7.01
    * - idle
-     - 2.41
-     - 4.6%
+     - 2.31
+     - 4.5%
      - 15%
-     - 2.02
+     - 1.92
      - 0.39
-     - 1.62
+     - 1.58
 
-One-port power misses its limit at 40.7% of full load, so ``make
-power-workloads`` fails in the release run (see Open items). The clock network
-(gates and tree buffers) is part of the top's and the slices' figures.
+One-port power misses its limit at 40.9% of full load, so ``make
+power-workloads`` fails in the release run (see Open items). In the run
+itself the report also failed on the 18 buffers at the top's scan inputs, for
+which its script had no kind of cell. The script was fixed after the release
+commit (2d0ac0b), and the figures above come from its rerun on the same build,
+which gave the same totals. The clock network (gates and tree buffers) is part
+of the top's and the slices' figures.
 
 ``make ir-report`` estimates what the SRAMs draw in the sustained workload
 from the KINDERSLEY-TLB specification's 4 mW a bank and 5 mW a spill array
-(section Power grid and IR drop), scaled by each macro's enable rate. It
-stopped with an error in the release run (see Open items). No SRAM is enabled
-without an access in the idle or the sustained run, and in idle none is
-enabled after the array clear (``make sram-enables``).
+(section Power grid and IR drop), scaled by each macro's enable rate, at
+68.0 mW for the 40 macros in the release run. No SRAM is enabled without an
+access in the idle or the sustained run, and in idle none is enabled after
+the array clear (``make sram-enables``).
 
-Sign-off's own power run of the sustained workload gives 170.8 mW for the
+Sign-off's own power run of the sustained workload gives 170.5 mW for the
 block at the typical corner. It counts each slice at the 19.75 mW of the
 slice's run, of which 15.51 mW are SRAMs at their Liberty figures, and the
-top's own cells at 12.8 mW (sign-off of both levels in the release run). The
+top's own cells at 12.5 mW (sign-off of both levels in the release run). The
 drop below rests on this larger figure. At 0.70 V it is 244 mA, or about 7 mA
 for each bump of a net.
 
@@ -793,8 +807,8 @@ for each bump of a net.
      - 0.8%
      - sign-off of the slice
    * - ``kindersley_tlb``, fed at the bumps
-     - 1.22% (8.57 mV)
-     - 1.33% (9.28 mV)
+     - 1.23% (8.59 mV)
+     - 1.33% (9.30 mV)
      - 1.6%
      - sign-off of the top
 
@@ -802,8 +816,8 @@ Both levels meet their own limits in the release run. The worst drop of the
 top lies at ``u_slice5`` (275.589, 235.17 um) on both rails, the point at
 which the top's analysis sees that slice. ``make ir-report`` adds both levels
 up at 1.25 times full load, which the specification's 3% per rail holds from
-the bump to the cells with ideal supplies at the feed points. Its figures for
-the release run are given under Open items. The package, the bumps and the
+the bump to the cells with ideal supplies at the feed points. In the release
+run it gives 1.99% on VDD and 2.29% on VSS. The package, the bumps and the
 chip's own grid must hold their drop outside that 3%.
 
 Hand-off views
@@ -898,17 +912,12 @@ once by hand, on the views of top-017, and is not part of ``make handoff``
 alone and the flat block with both levels' netlists and parasitics, each with
 the hand-off constraints, and compares the worst setup and hold slack at every
 port group of each mode, and allows 2 ps. It also holds the abstract to the
-pin order above. In the release run the check failed. The view read 8.96 ps
-late on setup at the shift inputs (5015.10 ps against 5006.14 ps of flat
-timing), on the path from ``scan_in[9]`` to a scan flop inside ``u_slice3``.
-Every other port group of func, bist and shift agreed within 1.27 ps, and the
-abstract held the pin order. The slice's views of that run were written
-without derates, so the top's view left out the 5% derates on the part of that
-path inside the slice (runs/signoff_003.rst, design review H5). On that path
-the view overstated the setup slack by 8.96 ps, out of some 5 ns left in
-shift. ``make check-views-bad`` shows that the check rejects the typical view
-handed over as the slow one, and a slow view whose clock-to-output delays are
-3 ps late.
+pin order above. The check passes in the release run. The largest difference
+is 1.32 ps, on setup at the shift outputs, and the shift inputs agree within
+0.43 ps. The abstract held the pin order. ``make check-views-bad`` is not part
+of ``make signoff``. On the builds of runs/top_005.rst it showed that the check
+rejects the typical view handed over as the slow one, and a slow view whose
+clock-to-output delays are 3 ps late.
 
 The SRAM views are typical only. Timing and power figures that rest on them
 are estimates, and the timing views of both levels inherit that.
@@ -916,7 +925,7 @@ are estimates, and the timing views of both levels inherit that.
 Changes from the views of c49b2da
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We changed three things in the flow since the views of c49b2da:
+We changed these things in the flow since the views of c49b2da:
 
 - The slice's Liberty views are now written from constraints that carry the
   5% early and late derates and the 10% derate on the typical-only SRAM views.
@@ -928,43 +937,43 @@ We changed three things in the flow since the views of c49b2da:
 - Each of the top's 18 scan inputs drives a buffer at its pin. The top's view
   of a scan input is therefore the buffer's input capacitance, not the lumped
   wire to the first stage.
+- The top's ECO repairs the hold of its clocked inputs against an estimate of
+  flat timing's mean clock arrival (runs/top_005.rst).
 - The top's placement keeps its logic out of the south strip, the channels
-  between the slices and the side margins, and the top uses no DC clock gate
-  cells. Neither changes a port or a view's format.
+  between the slices and the side margins, the top uses no DC clock gate
+  cells, and its tree stage removes the buffers that the chain order leaves
+  without a load (runs/top_006.rst). None of these changes a port or a view's
+  format.
 
 Open items
 ----------
 
 The block is not signed off. In the release run both sign-off runs gave
 SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29),
-but four of the project's own checks failed. These items are open:
+and so did ``signoff run --release`` on the same build (29 and 30 checks). One
+of the project's own checks failed, and the block is signed off only when
+every project check passes as well. These items are open:
 
-- One-port power is 40.7% of full load against at most 40% (``make
-  power-workloads``). It stood at 40.5% on the top of top-030 with the flow's
-  extraction, and stays in ``signoff/pending`` until a run meets it. Each
-  slice's tree ahead of its clock gates runs whenever the slice's root gate is
-  open. Three changes to the slice's clock tree and a payload gate ahead of the
-  request queue's gates did not bring the share below 40% (runs/power_002.rst,
-  runs/power_003.rst).
-- Flat timing misses hold by 3.1 ps in shift at the fast corner (``make
-  flat-timing``, see Port budgets and loads).
-- The top's slow timing view reads 8.96 ps late against flat timing on setup
-  at the shift inputs, where 2 ps is allowed (``make check-views``, see
-  Hand-off views).
-- ``make ir-report`` stopped with a Python error (``read_levels()`` called
-  with one argument too many) in the release run. The script was mended at the
-  next commit and run again on the release run's build. It gives both levels
-  at 1.25 times full load as 1.98% on VDD and 2.29% on VSS against 3%, with
-  68.0 mW estimated for the SRAMs.
-- Sign-off's mutants check caught 28 of 30 mutants at each level in the
-  release run. The top's mutants 4 and 11 survive, and sign-off counts both as
-  survivors. Mutant 4 is proved equal to the RTL whenever the core reset is
-  held for two sampled edges or more, as every legal reset is, and ``make
-  broadcast-check`` fails on mutant 11 (runs/runs.csv, rows equiv-mutant-001
-  and broadcast-001). The slice's mutants 10 and 18 are caught by two sections
-  added to the invalidate run since (runs/slice_mutants_001.rst).
+- One-port power is 40.9% of full load (21.22 of 51.91 mW) against at most 40%
+  (``make power-workloads``, see Power and drop). It stays in
+  ``signoff/pending`` until a run meets it. Each slice's tree ahead of its
+  clock gates runs whenever the slice's root gate is open. Three changes to
+  the slice's clock tree and a payload gate ahead of the request queue's gates
+  did not bring the share below 40% (runs/power_002.rst, runs/power_003.rst).
+- No workload measures the idle power of a request bus whose data toggles
+  while valid is low, since the testbench changes request data only with a
+  request. The KINDERSLEY-TLB design review estimates it at 0.9 to 1.1 mW (row
+  PP2).
+- Sign-off's mutants check caught 30 of 30 mutants on the slice and 28 of 30
+  on the top in the release run. The top's mutants 4 and 11 survive, and
+  sign-off counts both as survivors. Mutant 4 is proved equal to the RTL
+  whenever the core reset is held for two sampled edges or more, as every
+  legal reset is (runs/runs.csv, row equiv-mutant-001). The broadcast check
+  fails on mutant 11, as ``make broadcast-check-bad`` showed in the release
+  run.
 - Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
-  20,000 random cycles, not on a proof.
+  20,000 random cycles, not on a proof. The count stands in the sign-off
+  report of the release run, and no run record gives it.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -978,8 +987,8 @@ run:
 - Memory BIST runs on behavioural models of the SRAMs, since the kit's macros
   have no netlist or layout.
 - DRC ran the kit's deck on 444 of the top's 2,220 windows and 44 of the
-  slice's 216. Markers in the rules that stock blocks break too (272,055 at the
-  top and 28,115 in the slice) are not judged.
+  slice's 216. Markers in the rules that stock blocks break too (271,570 in 13
+  rules at the top and 28,115 in 12 rules in the slice) are not judged.
 - The kit has no LVS deck. Metal and vias were traced to the cells' pins, no
   device was extracted, and the slices were traced to their pins at the top.
 - The kit has no antenna rules, so no antenna check was made.

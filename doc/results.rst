@@ -8,42 +8,44 @@ macros, and the chip places two copies of the block.
 Release run
 -----------
 
-Every figure below comes from the release run, which is
-``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean checkout of
-the release commit. The release commit is c49b2da. The run synthesizes both
-levels from their RTL, builds them to GDS, runs one whole sign-off of the
-slice and then of the top, and then the project's own checks on the same
-layouts. It took 92 minutes on 15 cores.
+Unless a table says otherwise, every figure below comes from the release
+run, which is ``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean
+checkout of the release commit. The release commit is e6d0b6a. The run
+synthesizes both levels from their RTL, builds them to GDS, runs one whole
+sign-off of the slice and then of the top, and then the project's own checks
+on the same layouts. It took 85 minutes on 15 cores. The slice came out as the
+layout of run route-008 and the top as that of run top-047.
+``signoff run --release`` then ran on each level, in a folder of its own on
+the same build.
 
 .. table:: Runs of the release
 
-   ==============  ================================================  =================================
-   run             command                                           verdict
-   ==============  ================================================  =================================
-   slice sign-off  ``signoff run signoff/tlb_slice.toml``            SIGNOFF PASS, 28 checks passed
-   top sign-off    ``signoff run signoff/kindersley_tlb.toml``       SIGNOFF PASS, 29 checks passed
-   project checks  the checks that ``make signoff`` runs after them  four failed, listed below
-   ==============  ================================================  =================================
+   ===================  ================================================  =================================
+   run                  command                                           verdict
+   ===================  ================================================  =================================
+   slice sign-off       ``signoff run signoff/tlb_slice.toml``            SIGNOFF PASS, 28 checks passed
+   top sign-off         ``signoff run signoff/kindersley_tlb.toml``       SIGNOFF PASS, 29 checks passed
+   project checks       the checks that ``make signoff`` runs after them  one failed, given below
+   slice, release bars  ``signoff run --release`` on the same build       SIGNOFF PASS, 29 checks passed
+   top, release bars    ``signoff run --release`` on the same build       SIGNOFF PASS, 30 checks passed
+   ===================  ================================================  =================================
 
-Both sign-off runs passed, but the block is not signed off, because four of
-the project's checks failed in the same run:
+Both sign-off runs passed, but the block is not signed off, because one of
+the project's checks failed in the same run. ``make power-workloads`` gave
+one-port power at 40.9% of full load (21.22 of 51.91 mW), against at most
+40%. In the run itself the report also failed on 18 scan input buffers of the
+top, for which its script had no kind of cell. The script was fixed after the
+release commit (2d0ac0b) and ``make power-workloads`` was run again on the
+same build. It gave the same totals and failed on the one-port share alone,
+and the power tables below come from that rerun.
 
-- ``make check-views`` read the top's slow timing view 8.96 ps late against
-  flat timing on setup at the shift inputs (5015.10 against 5006.14 ps), where
-  it allows 2 ps. Every other port group of every mode agreed within 1.27 ps.
-- ``make power-workloads`` gave one-port power at 40.7% of full load, against
-  at most 40%.
-- ``make ir-report`` stopped with an error before its report (see Static drop
-  at full load).
-- ``make flat-timing`` missed hold by 3.1 ps (22.5 ps in total) in shift at
-  the fast corner, on the path from ``lk2_req_data[17]`` into
-  ``u_port_input2``.
-
-The other steps of the run passed: the hand-off views, scan shift, clock
-gating, SRAM enables, memory BIST on the netlists, the drop map, the design
+The other steps of the run passed: the hand-off views and their check against
+flat timing, scan shift, clock gating, SRAM enables, the invalidate broadcast
+check, the runs of the slice's mutants, memory BIST on the netlists, the
+static drop at 1.25 times full load, the drop map, flat timing, the design
 figures, the four-state reset check and the protocol models. Each of the bad
-inputs of the scan, gating, SRAM enable and BIST checks was rejected.
-``make signoff`` ended with exit code 2.
+inputs of the scan, gating, SRAM enable, broadcast and BIST checks was
+rejected. ``make signoff`` ended with exit code 2.
 
 SRAM figures are estimates. The kit's SRAM macros have typical-only abstract
 views with no layout, so their power, and every drop figure that draws on it,
@@ -64,44 +66,45 @@ mode and corner, and every limit is 0.
    =====  =======  ===========  ==========  =========  ========  ==========  =============
    mode   corner   slice setup  slice hold  top setup  top hold  flat setup  flat hold
    =====  =======  ===========  ==========  =========  ========  ==========  =============
-   func   slow     27.4         22.6        8.3        21.5      22.0        21.5
-   func   typical  75.2         14.6        114.6      13.8      not run     not run
-   func   fast     89.9         8.1         174.8      7.8       171.0       7.8
-   shift  slow     4662.3       18.5        4968.7     21.5      4900.5      4.8
-   shift  typical  4746.5       13.3        5261.8     13.8      not run     not run
-   shift  fast     4780.0       8.1         5429.7     7.8       5391.7      -3.1 (missed)
-   bist   slow     27.4         22.6        8.3        21.5      22.0        21.5
-   bist   typical  75.2         14.6        114.6      13.8      not run     not run
-   bist   fast     89.9         8.1         174.8      7.8       171.0       7.8
+   func   slow     27.4         22.6        16.6       26.2      30.2        22.6
+   func   typical  75.2         14.6        131.1      15.2      not run     not run
+   func   fast     89.9         8.1         189.0      7.8       192.0       7.8
+   shift  slow     4662.3       18.5        4916.6     26.2      4877.6      22.6
+   shift  typical  4746.5       13.3        5224.7     15.2      not run     not run
+   shift  fast     4780.0       8.1         5396.2     7.8       5379.5      7.8
+   bist   slow     27.4         22.6        16.6       26.2      30.2        22.6
+   bist   typical  75.2         14.6        131.1      15.2      not run     not run
+   bist   fast     89.9         8.1         189.0      7.8       192.0       7.8
    =====  =======  ===========  ==========  =========  ========  ==========  =============
 
-Both levels meet setup and hold in every mode and corner at sign-off. The
-worst flat setup path is a port path of the top, from
-``u_port_output0.head_data_q[36]`` to ``lk0_rsp_data[36]``, in func and bist
-at the slow corner.
+Both levels meet setup and hold in every mode and corner at sign-off, and so
+does flat timing. The worst flat setup path is a port path of the top, from
+``lk3_req_data[44]`` to ``u_port_input3.g_entry[0].slice_q[3]``, in func and
+bist at the slow corner.
 
-``make flat-timing`` failed in the release run. Hold in shift at the fast
-corner is -3.1 ps (22.5 ps in total), on the top's input path from
-``lk2_req_data[17]`` to ``u_port_input2.g_entry[0].data_q[5]``. Timed alone,
-the top's worst hold in the same mode and corner is 7.8 ps. The difference
-lies in the reference of the port budgets. Flat timing takes the mean clock
-arrival over the slices' registers as well, so its mean differs from the
-top's own, to which the chip balances its tree through the hand-off
-constraints. The flat mean is 21.3 ps (slow) and 11.9 ps (fast) earlier than
-the top's own for ``core_clk``, and 20.9 ps and 11.3 ps earlier for
-``test_clk``, and flat timing launches every input that much earlier.
+The worst flat hold is 7.8 ps at the fast corner in every mode, on a shift
+step between two flops of the top, from ``u_port_output3.g_entry[0].entry_q[9]``
+to the scan input of ``u_port_output3.g_entry[1].entry_q[44]``. The top timed
+alone gives the same 7.8 ps there. The port budgets count from the mean clock
+arrival at the registers, and flat timing takes that mean over the slices'
+registers as well, so its mean differs from the top's own, to which the chip
+balances its tree through the hand-off constraints. The flat mean is 13.5 ps
+(slow) and 8.7 ps (fast) earlier than the top's own for ``core_clk``, and
+13.7 ps and 8.4 ps earlier for ``test_clk``, and flat timing launches every
+input that much earlier. The top's ECO therefore repairs the hold of its
+clocked inputs against an estimate of the flat mean (runs/top_005.rst).
 
 .. table:: Mean clock arrival for the port budgets, flat and each level alone (ps), ``make flat-timing``, release run
 
    =====  ======  ============  =============  =============  =============
    mode   corner  clock         flat           slice          top
    =====  ======  ============  =============  =============  =============
-   func   slow    ``core_clk``  500.5          175.1          521.8
-   func   slow    ``reg_clk``   174.4                         174.4
-   func   fast    ``core_clk``  320.1          100.0          332.0
-   func   fast    ``reg_clk``   99.8                          99.8
-   shift  slow    ``test_clk``  559.8          175.1          580.7
-   shift  fast    ``test_clk``  355.6          100.0          366.9
+   func   slow    ``core_clk``  488.3          175.1          501.8
+   func   slow    ``reg_clk``   142.3                         142.3
+   func   fast    ``core_clk``  311.2          100.0          319.9
+   func   fast    ``reg_clk``   81.3                          81.3
+   shift  slow    ``test_clk``  557.3          175.1          571.0
+   shift  fast    ``test_clk``  352.6          100.0          361.0
    =====  ======  ============  =============  =============  =============
 
 Clock arrival
@@ -120,14 +123,14 @@ uncertainty and CRPR included.
    ==================  ======  ============  =============  =============  =============  =============  =============
    ``tlb_slice``       slow    ``core_clk``  3,436          145.0          207.0          62.0           163.0
    ``tlb_slice``       fast    ``core_clk``  3,436          81.3           117.1          35.8           107.5
-   ``kindersley_tlb``  slow    ``core_clk``  3,977          468.8          581.0          112.2          280.2
-   ``kindersley_tlb``  slow    ``reg_clk``   78             157.4          190.7          33.4           280.2
-   ``kindersley_tlb``  fast    ``core_clk``  3,977          297.6          370.3          72.7           176.9
-   ``kindersley_tlb``  fast    ``reg_clk``   78             91.2           108.6          17.4           176.9
-   flat                slow    ``core_clk``  31,465         437.7          581.0          143.3          280.2
-   flat                slow    ``reg_clk``   78             157.4          190.7          33.4           280.2
-   flat                fast    ``core_clk``  31,465         278.7          370.3          91.6           176.9
-   flat                fast    ``reg_clk``   78             91.2           108.6          17.4           176.9
+   ``kindersley_tlb``  slow    ``core_clk``  3,977          450.4          558.7          108.4          274.9
+   ``kindersley_tlb``  slow    ``reg_clk``   78             121.0          166.5          45.5           274.9
+   ``kindersley_tlb``  fast    ``core_clk``  3,977          285.7          353.1          67.5           182.4
+   ``kindersley_tlb``  fast    ``reg_clk``   78             68.8           99.7           30.9           182.4
+   flat                slow    ``core_clk``  31,465         419.9          558.7          138.8          274.9
+   flat                slow    ``reg_clk``   78             121.0          166.5          45.5           274.9
+   flat                fast    ``core_clk``  31,465         263.1          353.1          90.1           182.4
+   flat                fast    ``reg_clk``   78             68.8           99.7           30.9           182.4
    ==================  ======  ============  =============  =============  =============  =============  =============
 
 Sign-off's clocks item gives the mean arrival at each level's registers, from
@@ -143,9 +146,9 @@ its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
    ==================  ============  ==========  =============  =============  =============
    ``tlb_slice``       ``core_clk``  func, bist  175.2          126.9          100.0
    ``tlb_slice``       ``test_clk``  shift       175.2          126.9          100.0
-   ``kindersley_tlb``  ``core_clk``  func, bist  521.8          400.6          332.0
-   ``kindersley_tlb``  ``reg_clk``   func, bist  174.4          126.7          99.8
-   ``kindersley_tlb``  ``test_clk``  shift       580.8          444.8          366.9
+   ``kindersley_tlb``  ``core_clk``  func, bist  501.8          385.8          319.9
+   ``kindersley_tlb``  ``reg_clk``   func, bist  142.3          103.2          81.3
+   ``kindersley_tlb``  ``test_clk``  shift       571.1          437.7          361.0
    ==================  ============  ==========  =============  =============  =============
 
 .. table:: Clock figures of sign-off's clocks item, release run
@@ -154,7 +157,7 @@ its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
    level               port skew (ps)  tree skew (ps)  latency (ps)   clock slew (ps)
    ==================  ==============  ==============  =============  ===============
    ``tlb_slice``       15.5            29.7            175.2          40.2
-   ``kindersley_tlb``  39.4            52.9            580.8          38.7
+   ``kindersley_tlb``  23.7            36.5            571.1          41.9
    ==================  ==============  ==============  =============  ===============
 
 Workload power
@@ -176,17 +179,19 @@ not counted, because the activity comes from a zero-delay run.
 The specification sets the idle and the one-port power as shares of full load,
 which is the sustained workload (KINDERSLEY-TLB specification, section Power
 targets). A share over its limit fails the report, and the miss then stands in
-``signoff/pending``. In the release run the one-port workload draws 40.7% of
-full load, so the report fails on it.
+``signoff/pending``. In the release run the one-port workload draws 40.9% of
+full load, so the report fails on it. The tables of this section come from
+the rerun of ``make power-workloads`` on the release run's build (see Release
+run), which reused that run's power runs.
 
-.. table:: Standard-cell power of the workloads (mW), ``make power-workloads``, release run
+.. table:: Standard-cell power of the workloads (mW), ``make power-workloads`` rerun on the release run's build
 
    ====================  =============  =============  =============  =============  =============  ===========  =============
    workload              internal       switching      leakage        total          of full load   limit        verdict
    ====================  =============  =============  =============  =============  =============  ===========  =============
-   four ports sustained  26.08          25.81          0.455          52.35          100.0%
-   one port              10.25          10.58          0.487          21.32          40.7%          at most 40%  missed
-   idle                  0.92           0.96           0.525          2.41           4.6%           at most 15%  met
+   four ports sustained  25.82          25.69          0.396          51.91          100.0%
+   one port              10.17          10.63          0.425          21.22          40.9%          at most 40%  missed
+   idle                  0.90           0.96           0.454          2.31           4.5%           at most 15%  met
    ====================  =============  =============  =============  =============  =============  ===========  =============
 
 The report also splits each workload by level and by the kind of cell. The
@@ -196,10 +201,10 @@ until the trace passes a clock gate. The slices' own tree ahead of their gates
 still runs behind the top's root gate of each slice. Hold buffers are those
 that the hold repair added (named holdN), and repair buffers and inverters are
 those that the other repairs and the tree builder added, with the port buffers
-that the ECO gives back to the top's input pins. Logic is every other
-cell. The eight slices are summed.
+that the ECO gives back to the top's input pins and the buffers at the top's
+scan inputs. Logic is every other cell. The eight slices are summed.
 
-.. table:: Standard-cell power by level and cell kind (mW), ``make power-workloads``, release run
+.. table:: Standard-cell power by level and cell kind (mW), ``make power-workloads`` rerun on the release run's build
 
    ======  =============================  =============  =============  =============  =============
    level   kind                           cells          sustained      one port       idle
@@ -209,18 +214,18 @@ cell. The eight slices are summed.
    slices  clock tree behind the gates    1,328          0.794          0.190          0.006
    slices  flops                          27,488         8.293          2.715          0.084
    slices  hold buffers                   22,560         2.899          0.707          0.038
-   slices  repair buffers and inverters   23,120         5.569          1.727          0.065
+   slices  repair buffers and inverters   23,120         5.550          1.723          0.065
    slices  logic                          133,808        10.351         4.531          0.185
-   slices  all                            210,048        35.349         14.830         0.388
-   top     clock tree ahead of the gates  128            1.455          1.455          1.455
-   top     clock gates                    319            0.892          0.406          0.157
-   top     clock tree behind the gates    65             0.074          0.021          0.000
-   top     flops                          4,055          3.430          1.211          0.259
-   top     hold buffers                   2,836          0.282          0.049          0.005
-   top     repair buffers and inverters   16,754         9.488          2.868          0.129
-   top     logic                          7,152          1.377          0.482          0.017
-   top     all                            31,309         16.997         6.491          2.022
-   both    all                            241,357        52.346         21.321         2.410
+   slices  all                            210,048        35.329         14.826         0.388
+   top     clock tree ahead of the gates  119            1.423          1.423          1.423
+   top     clock gates                    340            0.892          0.405          0.156
+   top     clock tree behind the gates    53             0.068          0.047          0.000
+   top     flops                          4,055          3.443          1.220          0.262
+   top     hold buffers                   3,201          0.374          0.084          0.005
+   top     repair buffers and inverters   14,749         9.061          2.773          0.060
+   top     logic                          7,176          1.316          0.446          0.016
+   top     all                            29,693         16.578         6.398          1.922
+   both    all                            239,741        51.907         21.224         2.310
    ======  =============================  =============  =============  =============  =============
 
 Static drop at full load
@@ -243,7 +248,7 @@ figures.
    level               source               whole level  macros  macros are
    ==================  ===================  ===========  ======  =========================================
    ``tlb_slice``       sign-off power item  19.75        15.51   the five SRAMs (estimate)
-   ``kindersley_tlb``  sign-off power item  170.85       158.03  the eight slices at their own run's power
+   ``kindersley_tlb``  sign-off power item  170.48       158.03  the eight slices at their own run's power
    ==================  ===================  ===========  ======  =========================================
 
 .. table:: Static drop at full load, sign-off ir item, release run
@@ -253,8 +258,8 @@ figures.
    ==================  ====================  ====  ======  =======  ============  ==================================================
    ``tlb_slice``       its M6 supply pins    VDD   0.36    2.53     at most 0.8%  ``sram_clock_buffer_26282`` at (78.138, 48.33)
    ``tlb_slice``       its M6 supply pins    VSS   0.51    3.54     at most 0.8%  ``sram_clock_buffer_26279`` at (38.232, 85.32)
-   ``kindersley_tlb``  the bump feed points  VDD   1.22    8.57     at most 1.6%  ``u_slice5`` at (275.589, 235.17)
-   ``kindersley_tlb``  the bump feed points  VSS   1.33    9.28     at most 1.6%  ``u_slice5`` at (275.589, 235.17)
+   ``kindersley_tlb``  the bump feed points  VDD   1.23    8.59     at most 1.6%  ``u_slice5`` at (275.589, 235.17)
+   ``kindersley_tlb``  the bump feed points  VSS   1.33    9.30     at most 1.6%  ``u_slice5`` at (275.589, 235.17)
    ==================  ====================  ====  ======  =======  ============  ==================================================
 
 The two levels' drops add, since the slices' supply pins sit on the top's
@@ -266,12 +271,10 @@ power (KINDERSLEY-TLB specification, section Power grid and IR drop). Each
 level's own limit is its share of that limit at full load, so when both levels
 meet their own limits the sum stays within it.
 
-Both levels meet their own limits in the release run. ``make ir-report``
-stopped in that run with a Python error before its report (``read_levels()``
-called with one argument too many). The script was mended at the next commit
-and run again on the release run's build and sign-off results. It gives both
-levels added at 1.25 times full load as 1.98% (13.88 mV) on VDD and 2.29%
-(16.02 mV) on VSS against 3%, with 68.0 mW estimated for the 40 SRAMs.
+Both levels meet their own limits in the release run. ``make ir-report`` in
+the same run gives both levels added at 1.25 times full load as 1.99%
+(13.90 mV) on VDD and 2.29% (16.04 mV) on VSS against 3%, with 68.0 mW
+estimated for the 40 SRAMs.
 
 The limit covers the path from the feed points to the cells. The package, the
 bumps and the chip's own grid must hold their drop outside it.
@@ -455,14 +458,14 @@ its 40 SRAMs.
    level               cells          flops          clock gates    macros         SLVT %         limit        utilization %  sign-off utilization %
    ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
    ``tlb_slice``       26,256         3,436          169            5              1.7            at most 25%  56.3           56.28
-   ``kindersley_tlb``  31,309         4,055          319            8              10.1           at most 25%  77.4           77.36
-   block               241,357        31,543         1,671          40             2.8            at most 25%
+   ``kindersley_tlb``  29,693         4,055          340            8              1.2            at most 25%  77.3           77.32
+   block               239,741        31,543         1,692          40             1.6            at most 25%
    ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
 
 What these results leave out
 ----------------------------
 
-The figures of ``make ir-report`` come from the mended script, run again on
-the release run's build, and not from the release run itself. Everything else
-that sign-off and the project's checks leave unchecked is listed in the
-KINDERSLEY-TLB integration notes, section What was not checked.
+The power tables come from the rerun of ``make power-workloads`` described
+under Release run, and every other figure from the release run itself.
+Everything that sign-off and the project's checks leave unchecked is listed in
+the KINDERSLEY-TLB integration notes, section What was not checked.
