@@ -13,11 +13,11 @@ The block is **not signed off**. The release run, `make signoff` from a clean ch
 (runs/signoff_005.rst), built both levels from the committed RTL to GDS, ran a whole `signoff` run of each in
 func, shift and bist at the slow, typical and fast corners, then built the hand-off views and ran the project's
 checks. Both sign-off runs gave **SIGNOFF PASS** (`tlb_slice` 28 checks, `kindersley_tlb` 29), and `signoff run
---release` on the same build gave SIGNOFF PASS at both levels (29 and 30 checks). One of the project's own checks failed: one-port power at 40.9%
-of full load, which stands in `signoff/pending` with its figure and below. The release commit is e6d0b6a, named
-by the tag v1.0 in this repository. Excerpts of the reports are in runs/reports/, the recorded figures in
-runs/signoff.csv, and the results handed to chip integration in doc/results.rst, doc/integration.rst and
-doc/release_notes.rst.
+--release` on the same build gave SIGNOFF PASS at both levels (29 and 30 checks). One of the project's own checks
+failed: one-port power at 40.9% of full load, which stands in `signoff/pending` with its figure and below. The
+release commit is e6d0b6a, named by the tag v1.0 in this repository. Excerpts of the reports are in runs/reports/,
+the recorded figures in runs/signoff.csv, and the results handed to chip integration in doc/results.rst,
+doc/integration.rst and doc/release_notes.rst.
 
 RTL freeze is declared (doc/plan.rst, section RTL freeze). Both levels are synthesized from the committed RTL in
 every build, as tools/README.rst describes.
@@ -70,10 +70,10 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
 
 The top is built on slice views that carry the slice's derates. Soft blockages keep its logic out of the south
 strip, the channels and the side margins, apart from 28 registers and 7 clock gates that repair and legalization
-leave there, so that an enable from a pin crosses the south row once, and its port gate
-paths meet at the tree stage and at sign-off on slice views with and without the derates (runs/top_006.rst,
-review row H8). Its 3,201 hold buffers are 13 more than in the release at a5c9364, 236 more behind the slice
-outputs and fewer in every other class.
+leave there, so that an enable from a pin crosses the south row once, and its port gate paths meet at the tree
+stage and at sign-off on slice views with and without the derates (runs/top_006.rst, review row H8). Its 3,201
+hold buffers are 13 more than in the release at a5c9364, 236 more behind the slice outputs and fewer in every
+other class.
 
 Sign-off's mutants check passes at 30 of 30 on the slice and 28 of 30 on the top. The slice's mutants 10 and 18
 are caught by two sections of the invalidate run, an invalidate by address of a region that shares a spill row
