@@ -5,7 +5,7 @@ import re
 import sys
 
 SOURCE_BESIDE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]\s*$")
-HELPER = re.compile(r"^\s*source\s+/opt/signoff/sdc\.tcl\s*$")
+SIGNOFF_SDC_LIBRARY = re.compile(r"^\s*source\s+/opt/signoff/sdc\.tcl\s*$")
 SOURCE_OTHER = re.compile(r"^\s*source\s")
 REFERENCE = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 PORT_DELAY = re.compile(r"^(\s*)set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-(max|min)\s+(-?[0-9.]+)\s+(.*)$")
@@ -65,7 +65,7 @@ def main():
     references = {}
     used = set()
     lines = [f"# Written by scripts/handoff_sdc.py from {args.sdc} for the {args.corner} corner of the routed block.", ""]
-    helper_at = None
+    library_at = None
     for line in inline(args.sdc):
         reference = REFERENCE.match(line)
         delay = PORT_DELAY.match(line)
@@ -73,16 +73,16 @@ def main():
             references[reference.group(1)] = reference.group(2)
         elif delay:
             lines.append(port_delay(delay, references, arrivals, used))
-        elif HELPER.match(line):
-            if helper_at is None:
-                helper_at = len(lines)
+        elif SIGNOFF_SDC_LIBRARY.match(line):
+            if library_at is None:
+                library_at = len(lines)
         elif SOURCE_OTHER.match(line):
             sys.exit(f"handoff_sdc: {args.sdc} sources a file that the hand-off cannot copy in: {line.strip()}")
         elif any(word in line for word in LEFT_OVER):
             sys.exit(f"handoff_sdc: cannot write this line of {args.sdc} without the sign-off SDC library: {line.strip()}")
         else:
             lines.append(line)
-    if helper_at is None or not used:
+    if library_at is None or not used:
         sys.exit(f"handoff_sdc: {args.sdc} has no port budget that counts from the clock arrival")
 
     # The sign-off SDC library was sourced here. Its clock propagation stays as a plain command and its arrivals
@@ -95,7 +95,7 @@ def main():
     for clock in sorted(used):
         pin, early, late = arrivals[clock]
         notes.append(f"# {clock} at {pin}: early {early:.3f} ps, late {late:.3f} ps")
-    lines[helper_at:helper_at] = notes
+    lines[library_at:library_at] = notes
     text = "\n".join(lines).rstrip() + "\n"
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out + ".new", "w") as out:
