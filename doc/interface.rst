@@ -904,6 +904,8 @@ The slice's own outputs follow the pin rules above. ``rsp_valid`` and
 high for one cycle per event. ``busy`` is high whenever anything in the slice
 is not idle, which means every reset stage, the array clear, BIST, a queue entry, a fill
 buffer entry, an invalidate, the response buffer, a pending miss, and a cycle
-in which a pulse output is high. No lane, fill or invalidate valid reaches a
-slice, and no response is taken from it, in a cycle in which its root gate
-enable was low.
+in which a pulse output is high. A last response that the spine takes in a
+cycle does not count, since the edge that takes it is already open. No lane,
+fill or invalidate valid reaches a slice, and no response is taken from it, in
+a cycle in which its root gate enable was low, and no response or miss waits
+at a slice output in such a cycle.

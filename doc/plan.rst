@@ -751,15 +751,24 @@ is taken from a slice, in a cycle whose gate enable was low.
 reset stage, the array clear, BIST, a queue entry, a fill buffer entry, an
 invalidate, the response buffer, a pending miss, and every cycle in which a
 pulse output (``credit_return``, ``fill_credit``, ``inv_done``,
-``parity_error``) is high.
-The last item keeps the clock running for the edge that lowers the pulse, so
+``parity_error``, ``fill_drop``, ``err_inject_used``) is high.
+The pulse item keeps the clock running for the edge that lowers the pulse, so
 a pulse never sticks high behind a stopped clock.
+
+The response buffer counts unless its last response is taken in the cycle.
+The edge that takes it is open already, because ``busy`` was high for the push
+or for the response that waited in the cycle before. An isolated hit then
+opens its slice's root gate on five edges: the lane capture (from the wake
+register), the queue and array issue, the hit stage, the response push and the
+response pop. An earlier ``busy`` counted every valid response and added a
+sixth edge after the pop.
 
 Inside both levels every register group with an enable sits behind a
 ``clock_gate`` (an ``ICGx1_ASAP7_75t_L`` or larger), aiming at 95% or more of
-all flops behind a gate, the root gates included. The root gates alone are
-open about half the cycles in the one-port workload, so the 40% one-port
-power target rests on the gates inside the slices.
+all flops behind a gate, the root gates included. In the one-port workload each
+slice takes a lookup every eighth edge, so its root gate is open on five
+edges in eight (62.5%, register-level run), and the 40% one-port power target
+rests on the gates inside the slices.
 
 Test
 ----

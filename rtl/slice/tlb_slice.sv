@@ -530,12 +530,17 @@ module tlb_slice
 
   // BUSY
   // Arrivals count too, so the root gate stays open for the edge after one is captured.
+  // A response taken on this edge with none behind it needs no later edge, so the
+  // response term leaves it out and the gate closes one edge sooner after a lookup.
   logic busy_next;
+  logic response_waiting;
+
+  assign response_waiting = rsp_valid & (~rsp_ready | (response_count > 3'd1));
 
   assign busy_next = ~rst_n | reset | ~reset_stage[0] | ~init_done
                    | (|lane_valid) | fill_valid | inv_valid | bist_start
                    | (|lane_valid_q) | queue_busy | issue_valid | result_valid
-                   | rsp_valid | (|lock_owner) | (|lock_request)
+                   | response_waiting | (|lock_owner) | (|lock_request)
                    | fill_busy | walker_busy | miss_busy | bist_busy
                    | credit_return | fill_credit | inv_done | parity_error | fill_drop | err_inject_used;
 

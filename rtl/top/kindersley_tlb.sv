@@ -89,6 +89,7 @@ module kindersley_tlb
   logic [SLICES-1:0]  gate_enable;
   logic [SLICES-1:0]  delivery;
   logic [SLICES-1:0]  collection;
+  logic [SLICES-1:0]  waiting;
   logic [PORTS-1:0]   slice_lane_valid [SLICES];
   logic [SLICES-1:0]  slice_credit_return;
   logic [SLICES-1:0]  slice_rsp_valid;
@@ -257,6 +258,7 @@ module kindersley_tlb
     for (int s = 0; s < SLICES; s++) begin
       delivery[s] = (slice_lane_valid[s] != '0) | slice_fill_valid[s] | slice_inv_valid;
       collection[s] = (slice_rsp_valid[s] & slice_rsp_ready[s]) | (slice_miss_valid[s] & slice_miss_ready[s]);
+      waiting[s] = slice_rsp_valid[s] | slice_miss_valid[s];
     end
   end
 
@@ -270,6 +272,7 @@ module kindersley_tlb
     .reset_hold   (reset_hold),
     .delivery     (delivery),
     .collection   (collection),
+    .waiting      (waiting),
     .enable       (gate_enable),
     .slice_clk    (slice_clk)
   );

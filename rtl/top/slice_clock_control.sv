@@ -11,6 +11,7 @@ module slice_clock_control
   input  logic [SLICES-1:0] reset_hold,
   input  logic [SLICES-1:0] delivery,     // a lane, fill or invalidate valid at a slice input
   input  logic [SLICES-1:0] collection,   // a response or miss taken from a slice
+  input  logic [SLICES-1:0] waiting,      // a response or miss held at a slice output
   output logic [SLICES-1:0] enable,
   output logic [SLICES-1:0] slice_clk
 );
@@ -32,6 +33,7 @@ module slice_clock_control
       for (int s = 0; s < SLICES; s++) begin
         assert (!delivery[s] || enable[s]) else $error("slice %0d receives a transfer with its clock stopped", s);
         assert (!collection[s] || enable[s]) else $error("slice %0d hands over a response or miss with its clock stopped", s);
+        assert (!waiting[s] || enable[s]) else $error("slice %0d holds a response or miss with its clock stopped", s);
       end
     end
   end
