@@ -116,6 +116,33 @@ power-workloads-bad: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).groups)
 		echo "activity mapping passed a dump cut off inside its window"; exit 1; fi
 	@echo "power checks rejected a 1% one-port limit, a cut-off dump and an instance that the netlists lack, as they must"
 
+# ROOT GATE EDGES
+# An isolated lookup opens its slice's root gate on five edges, and the one-port workload sends each slice a
+# lookup every eighth edge, so the mean open share there is five in eight. The limit leaves half a point for
+# a window that starts or ends inside a lookup; six edges a lookup read 75%.
+GATE_TERMS_ONE_PORT_LIMIT := 63
+
+.PHONY: gate-terms gate-terms-bad
+
+gate-terms: $(POWER_OUT)/one_port.vcd $(POWER_OUT)/sustained.vcd scripts/gate_terms.py
+	@mkdir -p $(CHECKS_OUT)
+	$(PYTHON) scripts/gate_terms.py --vcd $(POWER_OUT)/sustained.vcd --window $(POWER_OUT)/sustained.log \
+		--report $(CHECKS_OUT)/gate_terms_sustained.txt
+	$(PYTHON) scripts/gate_terms.py --vcd $(POWER_OUT)/one_port.vcd --window $(POWER_OUT)/one_port.log \
+		--max-open $(GATE_TERMS_ONE_PORT_LIMIT) --report $(CHECKS_OUT)/gate_terms_one_port.txt
+
+# Bad cases: a limit below the measured share, and a dump without the response term.
+gate-terms-bad: $(POWER_OUT)/one_port.vcd scripts/gate_terms.py
+	@mkdir -p $(ANALYSIS_OUT)/bad
+	@if $(PYTHON) scripts/gate_terms.py --vcd $(POWER_OUT)/one_port.vcd --window $(POWER_OUT)/one_port.log \
+		--max-open 50 --report $(ANALYSIS_OUT)/bad/gate_terms_limit.txt > $(ANALYSIS_OUT)/bad/gate_terms_limit.log 2>&1; then \
+		echo "gate terms passed a limit of 50%"; exit 1; fi
+	@if $(PYTHON) scripts/gate_terms.py --vcd $(POWER_OUT)/one_port.vcd --window $(POWER_OUT)/one_port.log \
+		--response-term no_such_term --report $(ANALYSIS_OUT)/bad/gate_terms_missing.txt \
+		> $(ANALYSIS_OUT)/bad/gate_terms_missing.log 2>&1; then \
+		echo "gate terms passed a dump that lacks a term"; exit 1; fi
+	@echo "gate terms rejected a 50% limit and a missing term, as they must"
+
 # STATIC DROP
 IR_OUT := $(ANALYSIS_OUT)/ir
 IR_BUMPS ?= $(FLOW_BUILD)/kindersley_tlb/bumps.csv
@@ -201,7 +228,7 @@ design-figures-bad: $(ANALYSIS_INPUTS) scripts/figures.tcl
 	@echo "design figures rejected an SLVT limit of 1%, as they must"
 
 # Every bad case at once.
-analysis-bad: power-workloads-bad ir-report-bad drop-map-bad flat-timing-bad design-figures-bad top-cell-classes-bad
+analysis-bad: power-workloads-bad gate-terms-bad ir-report-bad drop-map-bad flat-timing-bad design-figures-bad top-cell-classes-bad
 
 # TOP CELLS AND HOLD BUFFERS
 # Any database of the top can be read through TOP_CELLS_ODB and TOP_CELLS_SPEF, with TOP_CELLS_OUT and
