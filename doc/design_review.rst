@@ -299,8 +299,8 @@ Found in closure
    * - H4
      - One port at full rate stays at about 40% of full load: each slice's tree ahead of its clock gates runs whenever the root gate is open, three quarters of the time with one port (runs/power_002.rst).
      - moderate
-     - Open. Three tries on the slice's tree did not reach 38%. A fourth put a payload gate between the root and the copies of the queue's entry and age gates, reviewed on its own (section "Payload gate review"): the share fell from 40.5% to 39.8% with the flow's extraction only because full load rose 3.3 mW, so it was not taken (runs/power_003.rst).
-     - ``make power-workloads``; signoff/pending
+     - Three tries on the slice's tree did not reach 38%. A fourth put a payload gate between the root and the copies of the queue's entry and age gates, reviewed on its own (section "Payload gate review"): the share fell from 40.5% to 39.8% with the flow's extraction only because full load rose 3.3 mW, so it was not taken (runs/power_003.rst). The fifth closes each slice's root gate one edge sooner after a lookup and clocks each SRAM through a gate of its own, both reviewed (sections "Root gate response term review" and "SRAM clock gate review"). With the flow's extraction one port then read 37.6% (18.52 of 49.31 mW), against 40.5% for the release netlists (runs/power_004.rst).
+     - ``make power-workloads``, ``make gate-terms``
    * - H5
      - The top's slow timing view read the setup of the shift inputs 8.96 ps later than flat timing (5,015.10 against 5,006.14 ps), against the view check's 2 ps. Flat timing's worst path runs from ``scan_in[9]`` to a scan flop inside ``u_slice3``, the view's ends at the slice's pin. The slice's timing views are written without the 5% derates, so a path that ends inside a slice loses them in every view above it (runs/signoff_003.rst).
      - minor
@@ -459,10 +459,85 @@ requirements, the specification and the change (56ac2f7 to 87d354d), before the 
    * - PP2
      - With the port registers in the spine, the raw pin nets of 381 used data bits (60 a lookup port, 94 of ``fill_data``, 47 of ``inv_data``) cross the south row. The interface asks data to hold only while valid is high, so a neighbour may toggle them in cycles without a request. At half the bits changing each cycle, the wires would draw about 0.9 to 1.1 mW, about 2 points of idle share at 50 mW of full load. The testbench changes request data only with a request, so no workload shows it.
      - minor
-     - No design change. The port registers stood in the spine in every layout since the first placement, so the release figures already include this layout. The estimate leaves idle at about 7% of full load against 15% (4.6% in the release run at a5c9364). An idle run with toggling data was not made, and the figure is not measured.
-     - not covered; listed in the release notes
+     - No design change. The port registers stood in the spine in every layout since the first placement, so the release figures already include this layout. Measured on the release 1.0 netlists with every request, fill and invalidate data bit changing on about half the edges and every valid low: 5.11 mW, 9.8% of full load, against 2.31 mW (4.5%) for plain idle. The estimate had counted the wires only; most of the 2.80 mW is in the repair and hold buffers on the pin nets (runs/power_005.rst).
+     - ``make power-idle-toggle``
    * - PP3
      - The tool notes and the pending list's cause of the view check still said that the slice's views carry no derates, which is false after the change.
      - minor
      - The tool notes say that both levels' views carry the derates, and the view check's pending row is gone, since the check passes (runs/top_006.rst).
      - ``make check-views``
+
+Root gate response term review
+------------------------------
+
+The change of each slice's ``busy`` response term, which leaves out a last response that the spine takes in
+the cycle, was reviewed before it was built, by a review that read only the requirements, the specification,
+the interface and the change. It showed no functional or timing fault. It proved that a valid response always
+has ``busy`` high in its cycle, so that its pop edge is open, and worked the cases of a pop with a push, a pop
+with back entries, a held response, ready without valid, a lookup, fill or invalidate on the pop cycle, the
+pulse outputs, a core reset on the pop cycle, scan and BIST, and an unknown ready after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RT1
+     - The specification and the interface still said that ``busy`` is high whenever the response buffer is not idle, which is false for a head response taken in the cycle with nothing behind it.
+     - minor
+     - Both now say that such a response does not count, and why its edge is open.
+     - the specification and the interface
+   * - RT2
+     - The specification's list of pulse outputs that hold ``busy`` left out ``fill_drop`` and ``err_inject_used``.
+     - minor
+     - Added.
+     - the specification
+   * - RT3
+     - The specification gave the root gates as open about half the one-port cycles; the release RTL opened them on 75% of the edges.
+     - minor
+     - The specification gives five edges in eight, which the check holds to at most 63%.
+     - ``make gate-terms`` (62.5%, six edges a lookup and 75.0% for the release RTL)
+   * - RT4
+     - Restoring the old response term only costs power, so no functional test kills that mutant.
+     - minor
+     - ``make gate-terms`` fails it. The top checks that no response or miss waits at a slice output while the slice's gate enable is low; dropping the term, or its back-entry condition, fails that check in the random run.
+     - ``make gate-terms``; the RTL check in ``slice_clock_control``
+
+SRAM clock gate review
+----------------------
+
+A clock gate in each SRAM wrapper, enabled by the macro's chip enable, with the clock tree script placing it
+beside the macro's clock pin on an ungated tap, was reviewed before the release build by a review that read
+only the requirements, the specification, the interface, the change and the units that read the macros. It
+showed no functional fault. It worked every unit's use of read data cycle by cycle (lookups and answers, the
+fill with and without a victim, the invalidate walks and parity clears, each March C- element of BIST) and
+found each reads a macro's data only in the cycle after its own read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG1
+     - The SRAM models give unknown read data after every edge that is not a read. With the macro clock gated they see no such edge in function or BIST, so a unit that wrongly read a macro two edges after its read would now read the old row. The testbench would see it only as wrong data when two lookups meet one bank, and a four-state run could no longer flag it.
+     - minor
+     - No design change. The specification states the rule that read data is used only in the cycle after its own read. The check that the models gave is weaker and stands as a known weakness; a simulation-only unknown on the wrappers' read data was not added, since the RTL would then differ from the netlist that equivalence proves.
+     - testbench scoreboard only; listed in the release notes
+   * - SG2
+     - The wrapper's comment said that read data holds between reads and that the logic behind switches only on a new read. After a write the model's read data is unknown, and the gate's own clock pin still sees every edge.
+     - minor
+     - The comment and the specification say that read data holds until the next access, is unknown after a write, and that the gate's clock pin sees every edge.
+     - the RTL and the specification
+   * - SG3
+     - The enable now has to reach the gate ahead of the gate's clock, about the gate's delay and setup (41 to 46 ps at SS) earlier than it had to reach ``ce_in``. CI stops at global placement with ideal clocks and does not see this path.
+     - minor
+     - Timed after the tree, after routing and in sign-off.
+     - sign-off ``timing``; the slice's ECO figures

@@ -770,6 +770,26 @@ slice takes a lookup every eighth edge, so its root gate is open on five
 edges in eight (62.5%, register-level run), and the 40% one-port power target
 rests on the gates inside the slices.
 
+Each SRAM is clocked through a ``clock_gate`` of its own in its wrapper,
+enabled by the macro's chip enable (the same net as ``ce_in``), with
+``test_mode`` as the test enable. A lookup reads the macros on one of its five
+edges, and fills, invalidates, the array clear and BIST on their own access
+edges, so the macro's clock pin and clock buffering stop on the others, and
+its read data holds from a read until the next access. Every unit reads a
+macro's data only in the cycle after its own read. Read data is unknown after
+a write. Synthesis gives the gate as ``ICGx1_ASAP7_75t_L``, and the clock
+tree script sizes it to ``ICGx4_ASAP7_75t_L``, places it beside the macro's
+clock pin and feeds it from an ungated tap, so the gate's clock pin still
+sees every edge of the slice clock. The macro's edge is aimed 30 ps ahead of
+the mean edge of the registers that launch its inputs, and the gate's edge
+comes about its own delay earlier. Its enable then has 909 - 30 - 30 ps, less
+the gate's delay and setup (41 to 46 ps at SS), from the launching edge,
+against the macro's own ``ce_in`` setup before. Before this change the macros
+were clocked on every open edge. In the netlist runs, whose SRAM models give
+unknown read data after every edge that is not a read, the read data then
+took a new value after each lookup and switched the hit, fill, invalidate and
+BIST logic behind it (runs/power_004.rst).
+
 Test
 ----
 
@@ -974,7 +994,7 @@ miss arbiter 800, fill and invalidate 1,200, register block 1,000.
 The spine lanes are one 72-bit register per port with a valid bit per slice
 (4 x 72 + 32 flops). A lane register per slice and port would have been 2,016
 to 2,400 flops against the 1,500 cells (review R11). The hold buffers of the
-816 SRAM inputs per slice are inside the slice budget. The SRAM clock pins
+816 SRAM inputs per slice are inside the slice budget. The SRAM clock gates
 hang on the register tree with their skew chosen to cut that buffering, and
 the placed count, which includes repair and hold buffers, is checked against
 the budget and ``QUEUE_DEPTH`` (review R12).

@@ -13,15 +13,19 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, clocked apart from the registers that
-# feed them. Their clock pins are taken off before the tree and hung on the register tree afterwards.
+# SRAM CLOCK GATES
+# Each SRAM is clocked through a gate of its own. The tree builder would put the SRAMs and these gates on a
+# macro tree of their own, clocked apart from the registers that feed them, so the gates' clock pins are
+# taken off before the tree and hung on the register tree afterwards.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        lappend srams $inst
-        $pin disconnect
+        set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "SRAM [$inst getName] is clocked by [$gate getName], not by a clock gate"
+        }
+        lappend srams [list $inst $gate]
+        [$gate findITerm CLK] disconnect
     }
 }
 
@@ -45,8 +49,8 @@ downsize_clock_buffers clk $clock_buffers $clock_slew_aim
 estimate_parasitics -placement
 
 # UNGATED TAPS
-# Nets of the tree ahead of every clock gate, with the arrival at their driver. The SRAMs are enabled by
-# their own ce_in and must see every edge, so they never hang behind a gate.
+# Nets of the tree ahead of every clock gate, with the arrival at their driver. The SRAM gates hang on these,
+# never behind another gate.
 set taps {}
 set pending [list [$block findNet clk]]
 while {[llength $pending]} {
@@ -62,12 +66,14 @@ while {[llength $pending]} {
 }
 
 # SRAM CLOCK BRANCHES
-# Each SRAM gets a buffer beside its clock pin, fed from the ungated tap that brings its edge closest to
-# sram_clock_advance ahead of the mean edge at the registers that launch its inputs. The earlier edge
-# widens hold at the 816 SRAM inputs and lengthens the read stage, at the cost of setup into the SRAM.
+# Each SRAM's gate stands beside its clock pin, fed from the ungated tap that brings the SRAM's edge closest
+# to sram_clock_advance ahead of the mean edge at the registers that launch its inputs. The earlier edge
+# widens hold at the 816 SRAM inputs and lengthens the read stage, at the cost of setup into the SRAM and
+# its gate. The gate is sized up to drive the macro's clock pin.
 set sram_clock_advance 30
-set buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
-foreach sram $srams {
+set sram_gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+foreach pair $srams {
+    lassign $pair sram gate
     set name [$sram getName]
     set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
     set launch {}
@@ -79,25 +85,24 @@ foreach sram $srams {
     }
     set target [expr {[tcl::mathop::+ {*}$launch] / [llength $launch] - $sram_clock_advance}]
 
-    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_[llength [$block getInsts]]]
-    set branch [odb::dbNet_create $block [$buffer getName]_net]
-    $branch setSigType CLOCK
-    [$buffer findITerm Y] connect $branch
-    [$sram findITerm clk] connect $branch
+    $gate swapMaster $sram_gate_master
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
     lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
     set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
-    $buffer setLocation [expr {$pin_x + $side * round(($macro_halo + 1.0) * $dbu)}] [expr {$pin_y - round(0.5 * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    set input [$buffer findITerm A]
+    set gate_width [[$gate getMaster] getWidth]
+    set gate_x [expr {$pin_x + $side * round(($macro_halo + 1.0) * $dbu) - ($side < 0 ? $gate_width : 0)}]
+    $gate setLocation $gate_x [expr {$pin_y - round(0.5 * $dbu)}]
+    $gate setPlacementStatus PLACED
+    set input [$gate findITerm CLK]
 
-    # A tap is ranked by its driver's arrival, 20 ps for the buffer and 0.6 ps a micron of wire to the buffer;
+    # A tap is ranked by its driver's arrival, 30 ps for the gate and 0.6 ps a micron of wire to the gate;
     # the four best are tried and measured.
-    lassign [$buffer getLocation] buffer_x buffer_y
+    lassign [$gate getLocation] gate_x gate_y
     set ranked [lsort -real -index 0 [lmap tap $taps {
         lassign $tap net driver arrival
         lassign [$driver getLocation] x y
-        set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
-        list [expr {abs($arrival + 20.0 + 0.6 * $distance - $target)}] $net
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        list [expr {abs($arrival + 30.0 + 0.6 * $distance - $target)}] $net
     }]]
     set best ""
     foreach candidate [lrange $ranked 0 3] {
@@ -111,8 +116,9 @@ foreach sram $srams {
         $input disconnect
     }
     $input connect [lindex $best 1]
-    puts [format "sram clock: %s on %s, edge %.1f ps, target %.1f ps (launch mean %.1f over %d registers)" \
-        $name [[lindex $best 1] getName] [lindex $best 0] $target [expr {$target + $sram_clock_advance}] [llength $launch]]
+    puts [format "sram clock: %s through %s on %s, edge %.1f ps, target %.1f ps (launch mean %.1f over %d registers)" \
+        $name [$gate getName] [[lindex $best 1] getName] [lindex $best 0] $target [expr {$target + $sram_clock_advance}] \
+        [llength $launch]]
 }
 detailed_placement
 estimate_parasitics -placement

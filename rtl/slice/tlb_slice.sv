@@ -302,6 +302,7 @@ module tlb_slice
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_bank u_bank (
       .clk        (clk),
+      .test_mode  (test_mode),
       .enable     (bank_enable[bank]),
       .write      (bank_write[bank]),
       .address    (bank_address[bank*ROW_W +: ROW_W]),
@@ -312,6 +313,7 @@ module tlb_slice
 
   sram_spill u_spill (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (spill_enable),
     .write      (spill_write),
     .address    (spill_address),
