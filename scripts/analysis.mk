@@ -32,21 +32,33 @@ POWER_CORNER ?= typical
 POWER_ACTIVITY ?= auto
 POWER_BENCH := $(POWER_OUT)/sim/Vpower_window
 POWER_NETLIST_BENCH := $(POWER_OUT)/netlist/Vpower_window
+# The block's scope in a window's dump; a window of another name sets it for its own runs.
+POWER_SCOPE = power_window.bench.dut
 
-$(POWER_BENCH): $(TB_DEPENDS) scripts/power_window.sv
+# Register-level build of a window around the testbench, in the target's folder: window_bench(top module, source)
+define window_bench
 	@mkdir -p $(POWER_OUT)
-	$(VERILATOR) $(VERILATOR_FLAGS) --trace --Mdir $(POWER_OUT)/sim -Itb --top-module power_window \
-		$(TB_RTL) $(TB_SOURCES) scripts/power_window.sv > $(POWER_OUT)/sim.log 2>&1 \
-		|| (grep -E '%Error' $(POWER_OUT)/sim.log | head -20; exit 1)
+	$(VERILATOR) $(VERILATOR_FLAGS) --trace --Mdir $(@D) -Itb --top-module $(1) \
+		$(TB_RTL) $(TB_SOURCES) $(2) > $(@D).log 2>&1 \
+		|| (grep -E '%Error' $(@D).log | head -20; exit 1)
+endef
 
 # The netlist bench takes the kit's cell models of the netlist checks, and the testbench without its own cells.
-$(POWER_NETLIST_BENCH): $(ANALYSIS_INPUTS) $(NETSIM_CELLS) $(TB_DEPENDS) scripts/power_window.sv
+# window_netlist_bench(top module, source)
+define window_netlist_bench
 	$(netsim_kit_present)
 	@mkdir -p $(@D)
-	$(VERILATOR) $(NETSIM_FLAGS) --trace --trace-underscore --trace-depth 4 --Mdir $(@D) -Itb --top-module power_window $(NETSIM_CELLS) \
+	$(VERILATOR) $(NETSIM_FLAGS) --trace --trace-underscore --trace-depth 4 --Mdir $(@D) -Itb --top-module $(1) $(NETSIM_CELLS) \
 		$(wildcard tb/models/*.sv) $$(sed -n 's/^set level_netlist([a-z_]*) {\(.*\)}$$/\1/p' $(ANALYSIS_OUT)/inputs.tcl) \
-		$(filter %_pkg.sv,$(TB_RTL)) $(filter-out tb/kit_cells.sv,$(TB_SOURCES)) scripts/power_window.sv > $(@D)/build.log 2>&1 \
+		$(filter %_pkg.sv,$(TB_RTL)) $(filter-out tb/kit_cells.sv,$(TB_SOURCES)) $(2) > $(@D)/build.log 2>&1 \
 		|| (grep -E '%Error' $(@D)/build.log | head -20; exit 1)
+endef
+
+$(POWER_BENCH): $(TB_DEPENDS) scripts/power_window.sv
+	$(call window_bench,power_window,scripts/power_window.sv)
+
+$(POWER_NETLIST_BENCH): $(ANALYSIS_INPUTS) $(NETSIM_CELLS) $(TB_DEPENDS) scripts/power_window.sv
+	$(call window_netlist_bench,power_window,scripts/power_window.sv)
 
 # A register-level dump counts only from a run that passes and reached its steady load. A netlist run ends
 # with its window and must not have failed before.
@@ -63,12 +75,12 @@ $(POWER_OUT)/%.netlist.vcd: $(POWER_NETLIST_BENCH)
 		rm -f $@; echo "netlist run $* failed or never reached its load (log $(POWER_OUT)/$*.netlist.log)"; exit 1; fi
 
 $(POWER_OUT)/%.rtl.saif: $(POWER_OUT)/%.vcd $(ANALYSIS_INPUTS) scripts/power_activity.py
-	$(PYTHON) scripts/power_activity.py --vcd $< --window $(POWER_OUT)/$*.log --inputs $(ANALYSIS_INPUTS) \
+	$(PYTHON) scripts/power_activity.py --vcd $< --window $(POWER_OUT)/$*.log --scope $(POWER_SCOPE) --inputs $(ANALYSIS_INPUTS) \
 		$(addprefix --registers ,$(REGISTER_RECORDS)) --saif $@ --summary $(POWER_OUT)/$*.rtl.json
 
 $(POWER_OUT)/%.netlist.saif: $(POWER_OUT)/%.netlist.vcd scripts/netlist_activity.py scripts/power_activity.py
-	$(PYTHON) scripts/netlist_activity.py --vcd $< --window $(POWER_OUT)/$*.netlist.log --inputs $(ANALYSIS_INPUTS) \
-		--saif $@ --summary $(POWER_OUT)/$*.netlist.json
+	$(PYTHON) scripts/netlist_activity.py --vcd $< --window $(POWER_OUT)/$*.netlist.log --scope $(POWER_SCOPE) \
+		--inputs $(ANALYSIS_INPUTS) --saif $@ --summary $(POWER_OUT)/$*.netlist.json
 
 $(POWER_OUT)/%.saif: $(POWER_OUT)/%.rtl.saif FORCE
 	@finals=$$(grep -c '"stage": "final"' $(ANALYSIS_INPUTS)); \

@@ -10,7 +10,7 @@ import sys
 from analysis_common import table, write_report
 
 WORKLOADS = ["sustained", "one_port", "idle"]
-LOAD = {"sustained": 4, "one_port": 1, "idle": 0}
+LOAD = {"sustained": 4, "one_port": 1, "idle": 0, "idle_toggle": 0}
 GROUP = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
 # Least share of the netlist's nets whose activity a netlist run's dump must give.
@@ -262,6 +262,8 @@ def main():
     parser.add_argument("--corner", default="typical")
     parser.add_argument("--idle-limit", type=float, default=0.15, help="idle power over full-load power, at most")
     parser.add_argument("--one-port-limit", type=float, default=0.40, help="one-port power over full-load power, at most")
+    parser.add_argument("--workloads", default=",".join(WORKLOADS), help="runs to report, full load first")
+    parser.add_argument("--json", help="figures as JSON; default power.json in the folder of the power runs")
     args = parser.parse_args()
 
     failures = []
@@ -274,7 +276,12 @@ def main():
         kinds, netlist_macros = {}, set()
         failures.append(f"no cell kinds ({error})")
     results = {}
-    for workload in WORKLOADS:
+    workloads = args.workloads.split(",")
+    unknown = [workload for workload in workloads if workload not in LOAD]
+    if unknown or workloads[0] != "sustained":
+        sys.exit(f"power_report: runs {' '.join(workloads)}, of which the first must be sustained and each one of "
+                 f"{' '.join(LOAD)}")
+    for workload in workloads:
         stem = os.path.join(args.power, workload)
         try:
             summary = json.load(open(stem + ".activity.json"))
@@ -291,9 +298,9 @@ def main():
 
         window = summary["window"]
         nominal = LOAD[workload] * window["cycles"]
-        if workload == "idle" and (window["requests"] or window["responses"]):
-            failures.append(f"idle: {window['requests']} requests in the idle window")
-        elif workload != "idle" and min(window["requests"], window["responses"]) < 0.99 * nominal:
+        if LOAD[workload] == 0 and (window["requests"] or window["responses"]):
+            failures.append(f"{workload}: {window['requests']} requests in the idle window")
+        elif LOAD[workload] and min(window["requests"], window["responses"]) < 0.99 * nominal:
             failures.append(f"{workload}: {window['responses']} responses in a window that should carry {nominal}")
         if "mapping_complete" in summary and not summary["mapping_complete"]:
             failures.append(f"{workload}: the dump's names reach too few of the netlist's flops or clock gates, and no "
@@ -374,14 +381,17 @@ def main():
         sections.append(
             "Each window opens 32 edges after the run's load has settled (all four ports taking a request and "
             "returning a response every edge for sustained, port 0 alone for one_port, every port ready and no "
-            "valid anywhere for idle) and lasts 1,000 edges of the 909 ps clock.")
+            "valid anywhere for idle) and lasts 1,000 edges of the 909 ps clock."
+            + (" The idle_toggle run is the idle run with every bit of the four lookup request buses and of the fill "
+               "and invalidate data driven with new pseudo-random values on each edge of its window, every valid "
+               "low." if "idle_toggle" in results else ""))
         sections.append(table(["run", "dump", "from (ns)", "to (ns)", "edges", "requests", "responses", "pins from the dump"], rows))
 
     # POWER
     if "sustained" in results:
         full = results["sustained"]["cells"][3]
         rows = []
-        limits = {"one_port": args.one_port_limit, "idle": args.idle_limit}
+        limits = {"one_port": args.one_port_limit, "idle": args.idle_limit, "idle_toggle": args.idle_limit}
         for workload, result in results.items():
             internal, switching, leakage, total = (value * 1e3 for value in result["cells"])
             ratio = result["cells"][3] / full if full else float("inf")
@@ -447,7 +457,7 @@ def main():
                                        for (level, kind), values in result.get("kinds", {}).items()},
                           "macros": result["summary"]["macros"]}
                for workload, result in results.items()},
-              open(os.path.join(args.power, "power.json"), "w"), indent=1)
+              open(args.json or os.path.join(args.power, "power.json"), "w"), indent=1)
     sys.exit(status)
 
 
