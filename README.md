@@ -106,6 +106,7 @@ rumur.
 | `make check-views-bad` | shows the view check rejecting the typical view handed over as the slow one and a view 3 ps late |
 | `make top-cell-classes` | the top's cells by kind, its hold buffers by class and the clock insertion at its flops and slice pins, into build/analysis/top_cells.txt |
 | `make port-gate-paths` | the worst setup from each valid, ready, fill and invalidate pin into the top's clock gate enables, after routing or (with `PORT_GATES_ODB` and an empty `PORT_GATES_SPEF`) at the tree stage |
+| `make power-idle-toggle` | idle power with the lookup, fill and invalidate data changing on every edge and every valid low, beside sustained and plain idle against the 15% idle limit (runs/power_005.rst), and `make power-idle-toggle-bad` shows its checks failing |
 | `make drop-map` | the top's static drop and rise as a picture, doc/images/kindersley_tlb_drop.png, from sign-off's drop analysis |
 | `make equiv-mutants` | proves the top's mutant 4 equal to the RTL under the core reset rule (tools/README.rst) |
 | `make broadcast-check` | holds the slices' `inv_valid` to the invalidates accepted at the pins, and `make broadcast-check-bad` fails on the top's mutant 11 |
