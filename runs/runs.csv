@@ -111,3 +111,8 @@ signoff-024,2026-12-24,e6d0b6a,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,5
 signoff-025,2026-12-24,e6d0b6a,kindersley_tlb,signoff,16.6,0.0,7.8,0,0,3946.7,29693,77.3,release run: SIGNOFF PASS (29 checks); the top came out as top-047; flat timing +30.2/+7.8; view check passes (1.32 ps); one port 40.9% (21.22 of 51.91 mW) fails; see signoff_005.rst
 signoff-026,2026-12-24,e6d0b6a,tlb_slice,release,27.4,0.0,8.1,,,,26256,,signoff run --release -j 4 on the release run's build: SIGNOFF PASS (29 checks); see signoff_005.rst
 signoff-027,2026-12-24,e6d0b6a,kindersley_tlb,release,16.6,0.0,7.8,,,,29693,,signoff run --release -j 4 on the release run's build: SIGNOFF PASS (30 checks) in 65 minutes; see signoff_005.rst
+route-016,2026-12-24,05ec994,tlb_slice,eco,15.0,0.0,8.6,0,0,3812.8,26358,56.3,busy leaves out a response taken in the cycle; 202 gate copies against 169; see power_004.rst
+top-048,2026-12-24,05ec994,kindersley_tlb,eco,15.1,0.0,,0,0,4314.1,29250,77.3,on route-016; one port 39.9% (21.80 of 54.62 mW) on the flow's extraction; see power_004.rst
+route-017,2026-12-24,ee36194,tlb_slice,eco,12.6,0.0,8.6,0,0,3815.7,26461,56.3,SRAM clocks gated by their enables; sign-off timing missed shift hold by 2.9 ps on scan_in[1]; see power_004.rst
+top-049,2026-12-24,ee36194,kindersley_tlb,eco,17.3,0.0,8.5,0,0,,28814,,on route-017; 2726 hold buffers; one port 37.6% (18.52 of 49.31 mW) on the flow's extraction; see power_004.rst
+route-018,2026-12-24,uncommitted,tlb_slice,eco,13.0,0.0,7.9,0,0,,26595,,route-017 with the shift inputs held to 8 ps in the ECO repair: shift hold +7.9 ps at fast; see power_004.rst

@@ -26,7 +26,19 @@ read_modes $level $timed_modes
 set_propagated_clock [all_clocks]
 # New cells keep no wires until the route; the rest keep the extraction from before the edits.
 read_spef $flow_build/$level/eco_before.spef
+
+# SHIFT INPUT HOLD
+# Sign-off's extraction read hold from the shift inputs up to 6 ps below the flow's after this stage (scan_in[1]
+# into a lane register: +3.0 ps here, -2.9 ps at SS in sign-off, runs/power_004.rst), so those inputs are held to
+# the flow's hold margin during the repair, and the constraints' budget of 0 is set back after it.
+set_mode shift
+set shift_reference [at_mean_arrival test_clk]
+set shift_ports [get_ports {rst_n scan_in lane_valid lane_data rsp_ready miss_ready fill_valid fill_data inv_valid inv_data
+                            err_inject bist_start}]
+set_input_delay {*}$shift_reference -min [expr {-($hold_margin - 2)}] $shift_ports
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 2
+set_mode shift
+set_input_delay {*}$shift_reference -min 0 $shift_ports
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
