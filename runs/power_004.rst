@@ -116,7 +116,8 @@ Sign-off's timing on the b2 slice (``signoff run --only timing``) passed setup a
 hold in shift from ``scan_in[1]`` into ``u_input.g_lane[3].data[38]`` missed by 2.9 ps at SS, 1.6 ps at TT
 and 1.0 ps at FF, where the flow's ECO read +3.0 ps. The slice's ECO now holds the shift inputs to the flow's
 8 ps hold margin during its repair. Rebuilt from the ECO, the slice read +7.9 ps of shift hold at fast and
-+13.0 ps of setup, with 134 more cells.
++13.0 ps of setup, with 134 more cells (route-018). Sign-off's timing on it then passed all 54 slack items:
+setup +16.6 ps in function at SS, hold +7.9 ps in function at FF and +20.0 ps in shift at SS.
 
 What is open
 ------------
@@ -124,8 +125,8 @@ What is open
 - Every figure above is the flow's extraction on builds made outside a release run. The one-port figure on
   sign-off's extraction, the whole sign-off run and release 1.1 have not been made, so one-port power stays
   in signoff/pending with the release figure.
-- Sign-off's timing of the slice after the shift input change, the top rebuilt on it, the view check, the
-  scan and BIST netlist runs and the mutants on the changed RTL have not been run.
+- The top rebuilt on route-018, the view check, the scan and BIST netlist runs and the mutants on the
+  changed RTL have not been run.
 - The SRAM models' unknown read data no longer checks, in function and BIST, that a unit reads a macro only
   in the cycle after its own read (review row SG1).
 - Idle rose from 4.4% to 5.2% of full load, since full load fell and the top's tree ahead of its gates grew.

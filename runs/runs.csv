@@ -115,4 +115,4 @@ route-016,2026-12-24,05ec994,tlb_slice,eco,15.0,0.0,8.6,0,0,3812.8,26358,56.3,bu
 top-048,2026-12-24,05ec994,kindersley_tlb,eco,15.1,0.0,,0,0,4314.1,29250,77.3,on route-016; one port 39.9% (21.80 of 54.62 mW) on the flow's extraction; see power_004.rst
 route-017,2026-12-24,ee36194,tlb_slice,eco,12.6,0.0,8.6,0,0,3815.7,26461,56.3,SRAM clocks gated by their enables; sign-off timing missed shift hold by 2.9 ps on scan_in[1]; see power_004.rst
 top-049,2026-12-24,ee36194,kindersley_tlb,eco,17.3,0.0,8.5,0,0,,28814,,on route-017; 2726 hold buffers; one port 37.6% (18.52 of 49.31 mW) on the flow's extraction; see power_004.rst
-route-018,2026-12-24,uncommitted,tlb_slice,eco,13.0,0.0,7.9,0,0,,26595,,route-017 with the shift inputs held to 8 ps in the ECO repair: shift hold +7.9 ps at fast; see power_004.rst
+route-018,2026-12-24,97d0e05,tlb_slice,eco,13.0,0.0,7.9,0,0,,26595,,route-017 with the shift inputs held to 8 ps in the ECO repair: shift hold +7.9 ps at fast; signoff run --only timing passes (54 of 54 slack items); see power_004.rst
