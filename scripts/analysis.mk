@@ -167,7 +167,8 @@ ir-report: $(POWER_OUT)/sustained.groups scripts/ir.tcl
 	$(IR_REPORT) --signoff $(SIGNOFF_OUT) $(addprefix --signoff-run ,$(IR_SIGNOFF_RUNS)) --bumps $(IR_BUMPS) --out $(IR_OUT) \
 		--report $(CHECKS_OUT)/ir_report.txt
 
-# Bad case: a bump list without VDD bumps must fail. No sign-off results are read, so the top is analysed here.
+# Bad cases: a bump list without VDD bumps must fail, with no sign-off results read, so that the top is analysed
+# here; and a macro enabled on more edges than its window has must fail.
 ir-report-bad: $(POWER_OUT)/sustained.groups scripts/ir.tcl
 	@mkdir -p $(ANALYSIS_OUT)/bad
 	@grep -v '^VDD,' $(IR_BUMPS) > $(ANALYSIS_OUT)/bad/bumps.csv
@@ -175,6 +176,16 @@ ir-report-bad: $(POWER_OUT)/sustained.groups scripts/ir.tcl
 		--report $(ANALYSIS_OUT)/bad/ir_report.txt > $(ANALYSIS_OUT)/bad/ir.log 2>&1; then \
 		echo "drop report passed a top without VDD bumps"; exit 1; fi
 	@echo "drop report rejected a top without VDD bumps, as it must"
+	@rm -rf $(ANALYSIS_OUT)/bad/power && mkdir -p $(ANALYSIS_OUT)/bad/power
+	@for file in $(POWER_OUT)/sustained.*; do ln -s $(abspath $(POWER_OUT))/$$(basename $$file) $(ANALYSIS_OUT)/bad/power/; done
+	@rm $(ANALYSIS_OUT)/bad/power/sustained.activity.json
+	@$(PYTHON) -c 'import json, sys; a = json.load(open(sys.argv[1])); a["macros"][0]["enabled_cycles"] = a["window"]["cycles"] + 1; \
+		json.dump(a, open(sys.argv[2], "w"))' $(POWER_OUT)/sustained.activity.json $(ANALYSIS_OUT)/bad/power/sustained.activity.json
+	@if $(IR_REPORT) --power $(ANALYSIS_OUT)/bad/power --signoff $(SIGNOFF_OUT) --bumps $(IR_BUMPS) --out $(ANALYSIS_OUT)/bad/ir_rate \
+		--report $(ANALYSIS_OUT)/bad/ir_rate.txt > $(ANALYSIS_OUT)/bad/ir_rate.log 2>&1 \
+		|| ! grep -q "edges of a [0-9]*-edge window" $(ANALYSIS_OUT)/bad/ir_rate.txt; then \
+		echo "drop report passed a macro enabled on more edges than its window has, or failed for another reason"; exit 1; fi
+	@echo "drop report rejected a macro enabled on more edges than its window has, as it must"
 
 # DROP MAP
 # The top's drop and rise at every cell of sign-off's drop analysis, over the die and the slice outlines.

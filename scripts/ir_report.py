@@ -104,10 +104,17 @@ def main():
     cells = read_levels(read_instances(stem + ".instances", macros), set(slices))
     activity = json.load(open(stem + ".activity.json"))
     sram = {name: [] for name in slices}
+    # Each macro is clocked through its own gate, so its clock pin rises only on its enabled edges; the rate
+    # counts against every edge of the window.
+    window_cycles = activity["window"]["cycles"]
     for macro in activity["macros"]:
-        rate = macro["enabled_cycles"] / macro["cycles"] if macro["cycles"] else None
+        rate = macro["enabled_cycles"] / window_cycles if window_cycles and macro["cycles"] else None
         if rate is None:
             failures.append(f"{macro['path']}/{macro['instance']}: no clock edge in the window, so no enable rate")
+            continue
+        if macro["enabled_cycles"] > window_cycles:
+            failures.append(f"{macro['path']}/{macro['instance']}: enabled on {macro['enabled_cycles']} edges of a "
+                            f"{window_cycles}-edge window")
             continue
         sram[macro["path"]].append((macro["instance"], macro["master"], rate, SRAM_MW[macro["master"]] * rate / 1e3))
     if any(len(sram[name]) != 5 for name in slices):
