@@ -115,7 +115,6 @@ def main():
         if macro["enabled_cycles"] > window_cycles:
             failures.append(f"{macro['path']}/{macro['instance']}: enabled on {macro['enabled_cycles']} edges of a "
                             f"{window_cycles}-edge window")
-            continue
         sram[macro["path"]].append((macro["instance"], macro["master"], rate, SRAM_MW[macro["master"]] * rate / 1e3))
     if any(len(sram[name]) != 5 for name in slices):
         failures.append("the dump gives the enable rate of " + ", ".join(f"{len(sram[name])}" for name in slices) +
