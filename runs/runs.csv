@@ -116,3 +116,8 @@ top-048,2026-12-24,05ec994,kindersley_tlb,eco,15.1,0.0,,0,0,4314.1,29250,77.3,on
 route-017,2026-12-24,ee36194,tlb_slice,eco,12.6,0.0,8.6,0,0,3815.7,26461,56.3,SRAM clocks gated by their enables; sign-off timing missed shift hold by 2.9 ps on scan_in[1]; see power_004.rst
 top-049,2026-12-24,ee36194,kindersley_tlb,eco,17.3,0.0,8.5,0,0,,28814,,on route-017; 2726 hold buffers; one port 37.6% (18.52 of 49.31 mW) on the flow's extraction; see power_004.rst
 route-018,2026-12-24,97d0e05,tlb_slice,eco,13.0,0.0,7.9,0,0,,26595,,route-017 with the shift inputs held to 8 ps in the ECO repair: shift hold +7.9 ps at fast; signoff run --only timing passes (54 of 54 slack items); see power_004.rst
+top-050,2026-12-24,b616f18,kindersley_tlb,eco,15.2,0.0,7.5,0,0,4441.2,30382,77.4,the top of the release run on route-018: tree 386.1-597.8 ps; 4705 hold buffers (port inputs 2129; behind slice outputs 1622; other registers 824; scan inputs 130); see signoff_006.rst
+signoff-028,2026-12-24,b616f18,tlb_slice,signoff,16.6,0.0,7.9,0,0,3750.4,26595,56.3,release run: make signoff from a clean checkout (82 minutes); SIGNOFF PASS (28 checks); the slice came out as route-018; see signoff_006.rst
+signoff-029,2026-12-24,b616f18,kindersley_tlb,signoff,10.1,0.0,8.0,0,0,4078.5,30382,77.4,release run: SIGNOFF PASS (29 checks); the top came out as top-050; flat timing +14.6/+3.3; one port 37.2% (18.05 of 48.55 mW) met; view check fails (shift outputs setup -4.34 ps against 2 ps); see signoff_006.rst
+signoff-030,2026-12-24,b616f18,tlb_slice,release,16.6,0.0,7.9,,,,26595,,signoff run --release -j 4 on the release run's build: SIGNOFF PASS (29 checks) in 24 minutes; see signoff_006.rst
+signoff-031,2026-12-24,b616f18,kindersley_tlb,release,10.1,0.0,8.0,,,,30382,,signoff run --release -j 4 on the release run's build: SIGNOFF PASS (30 checks) in 74 minutes; see signoff_006.rst
