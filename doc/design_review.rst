@@ -299,7 +299,7 @@ Found in closure
    * - H4
      - One port at full rate stays at about 40% of full load: each slice's tree ahead of its clock gates runs whenever the root gate is open, three quarters of the time with one port (runs/power_002.rst).
      - moderate
-     - Three tries on the slice's tree did not reach 38%. A fourth put a payload gate between the root and the copies of the queue's entry and age gates, reviewed on its own (section "Payload gate review"): the share fell from 40.5% to 39.8% with the flow's extraction only because full load rose 3.3 mW, so it was not taken (runs/power_003.rst). The fifth closes each slice's root gate one edge sooner after a lookup and clocks each SRAM through a gate of its own, both reviewed (sections "Root gate response term review" and "SRAM clock gate review"). With the flow's extraction one port then read 37.6% (18.52 of 49.31 mW), against 40.5% for the release netlists (runs/power_004.rst).
+     - Three tries on the slice's tree did not reach 38%. A fourth put a payload gate between the root and the copies of the queue's entry and age gates, reviewed on its own (section "Payload gate review"): the share fell from 40.5% to 39.8% with the flow's extraction only because full load rose 3.3 mW, so it was not taken (runs/power_003.rst). The fifth closes each slice's root gate one edge sooner after a lookup and clocks each SRAM through a gate of its own, both reviewed (sections "Root gate response term review" and "SRAM clock gate review"). With the flow's extraction one port then read 37.6% (18.52 of 49.31 mW), against 40.5% for the release netlists (runs/power_004.rst). In the release run of b616f18 it read 37.2% (18.05 of 48.55 mW) on sign-off's extraction, against 40.9% in release 1.0 (runs/signoff_006.rst).
      - ``make power-workloads``, ``make gate-terms``
    * - H5
      - The top's slow timing view read the setup of the shift inputs 8.96 ps later than flat timing (5,015.10 against 5,006.14 ps), against the view check's 2 ps. Flat timing's worst path runs from ``scan_in[9]`` to a scan flop inside ``u_slice3``, the view's ends at the slice's pin. The slice's timing views are written without the 5% derates, so a path that ends inside a slice loses them in every view above it (runs/signoff_003.rst).
@@ -321,6 +321,16 @@ Found in closure
      - major
      - Soft blockages keep the global placer out of the south strip, the channels and the side margins, so the gated groups, their gate copies and their enable logic stand in the spine and an enable crosses the south row once. Repair and legalization still leave a few cells there. In top-047 these are 22 registers and 4 gates of the register port beside the west pins, and six slice-select registers of port 0 with three gate copies in the channel beside ``u_slice0``, against 597 registers and 37 gates before. The top uses no DC clock gates, whose enable setup is about 30 ps longer. On the old and the derated views the port gate paths read +15.9 and +23.5 ps at the tree stage and +15.8 and +49.4 ps on sign-off's extraction, and sign-off timing passed on both. The release layout (top-047) reads +23.4 ps at the tree stage and +33.5 ps after the ECO, with 3,201 hold buffers, 236 more than the release of a5c9364 behind the slice outputs and fewer in every other class (runs/top_006.rst).
      - ``make port-gate-paths`` at the tree stage and after routing; sign-off timing
+   * - H9
+     - In the release run of b616f18 the top's slow timing view read the setup of the shift outputs 4.34 ps below flat timing at ``scan_out[9]``, against the view check's 2 ps. The slice's views are written on the router's own extraction, while flat timing reads the hand-off parasitics of sign-off's extractor (about 1.7 ps), and the model writer's table for ``scan_out[9]`` jumps from 2.56 to 46.08 fF of load, which the check reads at 6.56 fF (about 1.7 ps). Release 1.0 read 1.32 ps on the same path.
+     - minor
+     - Open. The view is pessimistic there. Writing the slice's views from the hand-off parasitics left 2.64 ps in a scratch build; it moves the top's layout and was not done in release 1.1 (runs/signoff_006.rst).
+     - ``make check-views``
+   * - H10
+     - The top built on the route-018 slice views has 4,705 hold buffers against 3,201 in release 1.0, with the same netlist and scripts. Its tree came out deeper (latency 386.1 to 597.8 ps against 338.2 to 545.8 ps) and stands the top's flops 210 ps behind the slices' clock pins against 185 ps, so flat timing's mean clock arrival lies 35.3 ps ahead of the top's own (13.5 ps in 1.0), and the ports' paths and the paths out of the slices need more hold delay.
+     - minor
+     - Open. Timing, power and every check but the view check pass; the buffers draw 0.71 mW at full load and 0.10 mW with one port (runs/signoff_006.rst).
+     - ``make top-cell-classes``, ``make flat-timing``
    * - M1
      - Sign-off's mutants check leaves the top's mutant 4 alive, which ties the logic reset of ``u_port_output2`` off, so that port 2's output FIFO is reset by the handshake reset alone and leaves reset one edge early. No pin sequence within the interface's resets shows it.
      - minor
@@ -541,3 +551,8 @@ found each reads a macro's data only in the cycle after its own read.
      - minor
      - Timed after the tree, after routing and in sign-off.
      - sign-off ``timing``; the slice's ECO figures
+   * - SG4
+     - The drop report counted each SRAM's enable rate against the rising edges of the macro's own clock pin. Behind its gate that pin rises only on enabled edges, so every macro read 1.00 in the release run of b616f18 and the report's SRAM estimate rose from 68.0 to 168.0 mW. Sign-off's drop and the 1.25-times figures do not use that estimate.
+     - minor
+     - The rate counts against every edge of the window, and a macro enabled on more edges than its window has fails the report (1d5169b). Run again on the release build, the estimate reads 68.0 mW.
+     - ``make ir-report``, ``make ir-report-bad``

@@ -2,8 +2,8 @@ KINDERSLEY-TLB integration notes
 ================================
 
 KINDERSLEY-TLB (``kindersley_tlb``) is the L2 TLB of one GPU L2 half, and the
-GPU places two of them, one per half. Each is a hard block of 735.534 x
-299.16 um in ASAP7 at 1.1 GHz. Eight ``tlb_slice`` partitions of 171.882 x
+GPU places two of them, one per half. Each is a hard block of 735.75 x
+299.16 um in ASAP7 at 1.1 GHz. Eight ``tlb_slice`` partitions of 171.936 x
 119.34 um stand in two rows of four with a spine between them, and the 40 SRAM
 macros are inside the slices. The long south edge abuts the L2 crossbar and
 carries every wide port. The page walker sits across the L2 half and reaches
@@ -14,16 +14,16 @@ The pins, bus fields, registers and reset timing are specified in the
 KINDERSLEY-TLB interface document, and the design behind them in the
 KINDERSLEY-TLB specification. The layout is that of the release run, a
 ``make signoff`` from a clean checkout of the release commit. The release
-commit is e6d0b6a. The run rebuilds the slice of run route-008 unchanged and
-the top of run top-047, whose netlist is synthesized from the committed RTL as
-in every build. The sign-off figures below come from that run's whole sign-off
-runs of both levels, and the project's own checks ran on the same pair of
-layouts.
+commit is b616f18 (release 1.1). The run rebuilds the slice of run route-018
+unchanged, and its top is run top-050, whose netlist is synthesized from the
+committed RTL as in every build. The sign-off figures below come from that
+run's whole sign-off runs of both levels, and the project's own checks ran on
+the same pair of layouts.
 
 Outline
 -------
 
-The die is 735.534 x 299.16 um (220,042 um2), which is 13,621 sites of
+The die is 735.75 x 299.16 um (220,107 um2), which is 13,625 sites of
 0.054 um by 1,108 rows of 0.27 um, so the outline lies on the site and row
 grid in every orientation. Its aspect is 2.46:1. From south to north it holds
 these bands (final DEF of the release run):
@@ -58,17 +58,19 @@ these bands (final DEF of the release run):
      - edge of the power grid
 
 The slices stand at x = 6.048, 189.648, 373.248 and 556.848 um, with plain
-channels of 11.718 um between them. The block's own core is 1.08 um inside
+channels of 11.664 um between them. The block's own core is 1.08 um inside
 the die on every side.
 
 Soft placement blockages keep the top's logic out of the south strip, the
 channels and the side margins, and repair and hold buffers may still go
 there. The blockages are soft, so a few cells of logic still stand in those
-areas in the final DEF of the release run. The strip holds 19, among them
-the buffers and tie cells of the constant ``miss_data`` bits next to their
-pins. Six registers of port 0, three clock gate copies and two gates stand in
-the channel between ``u_slice0`` and ``u_slice1``, and 22 registers of the
-register port, four gate copies and 31 gates in the west margin.
+areas in the final DEF of the release run. The strip holds 16, among them
+the 11 buffers and two tie cells of the constant ``miss_data`` bits next to
+their pins. Two gates stand in the channel between ``u_slice0`` and
+``u_slice1``, and none in the other channels. The west margin holds 20
+registers of the register port, one of its clock gates with a copy, and 30
+gates, three of those registers and two of the gates at its north end above
+the north row.
 
 Pin map
 -------
@@ -186,7 +188,7 @@ and the bump list that its floorplan writes.
    * - MY (FN)
      - south edge, order reversed (``inv_done`` westmost, ``lk0_req_valid`` easternmost), bits descending from west to east
      - east edge, northwards from y = 157.404 um
-     - M9 straps move east by 1.374 um, and every bump site takes the other net
+     - M9 straps move east by 1.59 um, and every bump site takes the other net
    * - R180 (S)
      - north edge, order reversed
      - east edge, southwards from y = 141.756 um
@@ -194,7 +196,7 @@ and the bump list that its floorplan writes.
 
 The supply follows from the grid. The M9 straps run north to south, VSS at
 x = 3.08 + 8k um and VDD at x = 7.08 + 8k um. Mirrored about the vertical axis
-they fall at 4.454 + 8k and 8.454 + 8k um. The bumps form a checkerboard of
+they fall at 4.67 + 8k and 8.67 + 8k um. The bumps form a checkerboard of
 14 columns by 5 rows centred on the die. An even number of columns swaps the
 net of every site under MY, while an odd number of rows keeps it under MX.
 The chip must therefore give an MY or R180 copy the opposite bump net at each
@@ -202,8 +204,8 @@ site.
 
 Mirroring about the vertical axis also moves the M5 pins off the track phase of
 an R0 copy. In R0 they stand 0.012 um past a multiple of the 0.048 um M5
-pitch, and in MY or R180 0.018 um past it, so the chip places such a copy
-0.006 um (modulo 0.048 um) further west than an R0 copy on the same tracks.
+pitch, and in MY or R180 0.042 um past it, so the chip places such a copy
+0.030 um (modulo 0.048 um) further west than an R0 copy on the same tracks.
 In run top-002 the router stopped on slice pins that were off the top's M5
 tracks, so the phase matters. MX keeps both the M4 and the M5 pins on the R0
 phase.
@@ -271,31 +273,35 @@ It is measured from the clock pin, with the pin driven by a
      - fast (FF)
    * - ``core_clk``
      - func, bist
-     - 501.8
-     - 385.8
-     - 319.9
+     - 565.8
+     - 437.8
+     - 365.0
    * - ``reg_clk``
      - func, bist
-     - 142.3
-     - 103.2
-     - 81.3
+     - 147.3
+     - 108.1
+     - 86.1
    * - ``test_clk``
      - shift
-     - 571.1
-     - 437.7
-     - 361.0
+     - 642.8
+     - 495.2
+     - 410.6
 
 The registers at the ports sit close to that mean. Sign-off's clocks check
-found the 1,132 port registers of ``core_clk`` within 21.0 ps (slow), 13.5 ps
-(typical) and 9.1 ps (fast) of it, against 45.5 ps allowed, and the 73 of
-``reg_clk`` within 10.8 ps. No register clock pin sees more than 41.9 ps of
+found the 1,132 port registers of ``core_clk`` within 18.2 ps (slow), 15.7 ps
+(typical) and 15.3 ps (fast) of it, against 45.5 ps allowed, and the 73 of
+``reg_clk`` within 20.6 ps. No register clock pin sees more than 42.8 ps of
 slew at the typical corner, against 60 ps allowed (sign-off of the top in the
 release run).
 
 Behind the ports the arrivals spread further. The top's tree drives the
-slices' clock pins ahead of its own registers by the slice's own mean arrival
-from its clock pin, 175.2 ps slow, 126.9 ps typical and 100.0 ps fast
-(sign-off of the slice in the release run), so that the two levels meet.
+slices' clock pins ahead of its own registers to bring the two levels
+together. The slice's own mean arrival from its clock pin is 171.7 ps slow,
+124.0 ps typical and 97.6 ps fast (sign-off of the slice in the release run).
+In the release run the top's flops sit 210.4 ps behind the slices' clock pins
+at the slow corner (589.4 against 379.0 ps, ``make top-cell-classes`` on the
+top's final database), which is more than the slice's own arrival, so the
+slices' flops clock ahead of the top's own.
 
 .. list-table:: Clock arrival at the flops in func (ps), ``make design-figures`` in the release run
    :header-rows: 1
@@ -309,28 +315,28 @@ from its clock pin, 175.2 ps slow, 126.9 ps typical and 100.0 ps fast
    * - top's own, ``core_clk``
      - slow
      - 3,977
-     - 450.4
-     - 558.7
+     - 506.9
+     - 617.2
    * - top's own, ``core_clk``
      - fast
      - 3,977
-     - 285.7
-     - 353.1
+     - 322.3
+     - 403.4
    * - top's own, ``reg_clk``
      - slow
      - 78
-     - 121.0
-     - 166.5
+     - 125.1
+     - 181.4
    * - whole block, ``core_clk``
      - slow
      - 31,465
-     - 419.9
-     - 558.7
+     - 464.1
+     - 617.2
    * - whole block, ``core_clk``
      - fast
      - 31,465
-     - 263.1
-     - 353.1
+     - 299.3
+     - 403.4
 
 Skew between the block's mean arrival and the chip's registers at a port is
 not inside the block's budgets. For setup it comes out of the neighbour's
@@ -422,24 +428,26 @@ flat timing of both levels:
      - hold
      - corners
    * - sign-off of the top in the release run, timed with the slices' views, every mode
-     - +16.6 ps
-     - +7.8 ps
+     - +10.1 ps
+     - +8.0 ps
      - SS, TT, FF
    * - ``make flat-timing`` in the release run, both levels flat, every mode
-     - +30.2 ps
-     - +7.8 ps
+     - +14.6 ps
+     - +3.3 ps
      - slow, fast
 
-The worst flat setup path is a port path of the top, from
-``lk3_req_data[44]`` to ``u_port_input3.g_entry[0].slice_q[3]``, in func and
-bist at the slow corner. The flat run takes the mean arrival over the slices'
-registers too (488.3 ps slow, 311.2 ps fast for ``core_clk``), which moves the
-port paths by 13.5 and 8.7 ps against the top alone. In shift the flat mean of
-``test_clk`` is 13.7 ps (slow) and 8.4 ps (fast) earlier than the top's own.
-The top's ECO repairs the hold of its clocked inputs against an estimate of
-that flat mean (runs/top_005.rst), and the worst flat hold, 7.8 ps at the fast
-corner, lies on a shift step between two flops of ``u_port_output3``, not on
-a port path.
+The worst flat setup path runs into a slice, from
+``u_invalidate_control.data_q[41]`` to ``u_slice4/u_miss.miss_marked[12]``, in
+func and bist at the slow corner. The flat run takes the mean arrival over the
+slices' registers too (530.6 ps slow, 341.0 ps fast for ``core_clk``), which
+moves the port paths by 35.3 and 24.0 ps against the top alone. In shift the
+flat mean of ``test_clk`` is 33.9 ps (slow) and 22.7 ps (fast) earlier than
+the top's own. The top's ECO repairs the hold of its clocked inputs against an
+estimate of that flat mean (runs/top_005.rst), which put the shift inputs at
+the fast corner 20.2 ps earlier. The worst flat hold, 3.3 ps in shift at the
+fast corner, lies on such a port path, from ``lk1_req_data[57]`` to
+``u_port_input1.g_entry[0].data_q[45]``. In func and bist it is 7.9 ps, on a
+shift step inside a slice.
 
 Neighbours in normal operation
 ------------------------------
@@ -716,7 +724,7 @@ Bumps and feed points
 
 The 70 bumps form a checkerboard of 14 columns and 5 rows on the 50 um pitch,
 centred on the die, 35 of each net. Their centres are at
-x = 42.767 + 50i um (i = 0 to 13) and y = 49.58 + 50j um (j = 0 to 4), and a
+x = 42.875 + 50i um (i = 0 to 13) and y = 49.58 + 50j um (j = 0 to 4), and a
 site carries VDD where i + j is even and VSS where it is odd. Each bump has a
 16 um pad, which covers two M9 straps of its net (and at a few sites the edge
 of a third). The drop analysis feeds each covered strap at points 2 um apart
@@ -749,48 +757,54 @@ figures.
      - slices (mW)
      - clock network (mW)
    * - four ports sustained
-     - 51.91
+     - 48.55
      - 100%
      -
-     - 16.58
-     - 35.33
-     - 10.61
+     - 16.71
+     - 31.84
+     - 10.59
    * - one port
-     - 21.22
-     - 40.9%
+     - 18.05
+     - 37.2%
      - 40%
-     - 6.40
-     - 14.83
-     - 7.01
+     - 6.28
+     - 11.77
+     - 6.24
    * - idle
-     - 2.31
-     - 4.5%
+     - 2.30
+     - 4.7%
      - 15%
-     - 1.92
-     - 0.39
-     - 1.58
+     - 1.84
+     - 0.45
+     - 1.48
 
-One-port power misses its limit at 40.9% of full load, so ``make
-power-workloads`` fails in the release run (see Open items). In the run
-itself the report also failed on the 18 buffers at the top's scan inputs, for
-which its script had no kind of cell. The script was fixed after the release
-commit (2d0ac0b), and the figures above come from its rerun on the same build,
-which gave the same totals. The clock network (gates and tree buffers) is part
-of the top's and the slices' figures.
+Both shares meet their limits, and ``make power-workloads`` passes in the
+release run. One port was 40.9% of full load in release 1.0 (21.22 of
+51.91 mW). Each slice's root gate now closes one edge sooner after a lookup,
+and each SRAM is clocked through a gate of its own (see Changes from the views
+of release 1.0). The clock network (gates and tree buffers) is part of the
+top's and the slices' figures.
 
 ``make ir-report`` estimates what the SRAMs draw in the sustained workload
 from the KINDERSLEY-TLB specification's 4 mW a bank and 5 mW a spill array
-(section Power grid and IR drop), scaled by each macro's enable rate, at
-68.0 mW for the 40 macros in the release run. No SRAM is enabled without an
-access in the idle or the sustained run, and in idle none is enabled after
-the array clear (``make sram-enables``).
+(section Power grid and IR drop), scaled by each macro's enable rate. In the
+release run its report gives 168.0 mW for the 40 macros, with every rate at
+1.00, because it divides each macro's enabled edges by the edges of the
+macro's own clock, which is now gated. The report was fixed after the release
+commit (1d5169b) to count against the 1,000 edges of the window, and run again
+on the release build it gives 68.0 mW, as in release 1.0
+(runs/reports/checks/ir_report_rerun.txt). The drop below does not use this
+estimate. No SRAM is enabled without an access in the idle or the sustained
+run, and in idle none is enabled after the array clear (``make
+sram-enables``).
 
-Sign-off's own power run of the sustained workload gives 170.5 mW for the
-block at the typical corner. It counts each slice at the 19.75 mW of the
-slice's run, of which 15.51 mW are SRAMs at their Liberty figures, and the
-top's own cells at 12.5 mW (sign-off of both levels in the release run). The
-drop below rests on this larger figure. At 0.70 V it is 244 mA, or about 7 mA
-for each bump of a net.
+Sign-off's own power run of the sustained workload gives 110.6 mW for the
+block at the typical corner. It counts each slice at the 12.26 mW of the
+slice's run, of which 8.34 mW are SRAMs at their Liberty figures, and the
+top's own cells at 12.6 mW (sign-off of both levels in the release run). A
+slice's SRAMs drew 15.51 mW in release 1.0, and they draw less now because
+each macro is clocked only on an access. The drop below rests on this
+figure. At 0.70 V it is 158 mA, or about 4.5 mA for each bump of a net.
 
 .. list-table:: Static drop at full load
    :header-rows: 1
@@ -802,22 +816,22 @@ for each bump of a net.
      - limit
      - run
    * - ``tlb_slice``, fed at its M6 pins
-     - 0.36% (2.53 mV)
-     - 0.51% (3.54 mV)
+     - 0.20% (1.37 mV)
+     - 0.41% (2.90 mV)
      - 0.8%
      - sign-off of the slice
    * - ``kindersley_tlb``, fed at the bumps
-     - 1.23% (8.59 mV)
-     - 1.33% (9.30 mV)
+     - 0.77% (5.37 mV)
+     - 0.83% (5.83 mV)
      - 1.6%
      - sign-off of the top
 
 Both levels meet their own limits in the release run. The worst drop of the
-top lies at ``u_slice5`` (275.589, 235.17 um) on both rails, the point at
+top lies at ``u_slice5`` (275.616, 235.17 um) on both rails, the point at
 which the top's analysis sees that slice. ``make ir-report`` adds both levels
 up at 1.25 times full load, which the specification's 3% per rail holds from
 the bump to the cells with ideal supplies at the feed points. In the release
-run it gives 1.99% on VDD and 2.29% on VSS. The package, the bumps and the
+run it gives 1.20% on VDD and 1.56% on VSS. The package, the bumps and the
 chip's own grid must hold their drop outside that 3%.
 
 Hand-off views
@@ -851,7 +865,7 @@ here were made by the release run. After the layouts the target takes about
      - final netlist with the scan chains, without taps, fillers and decaps
      - final stage
    * - ``kindersley_tlb.lef``
-     - Abstract of 735.534 x 299.16 um. The 759 wide-port pins stand on the
+     - Abstract of 735.75 x 299.16 um. The 759 wide-port pins stand on the
        south edge (M5) in the L2 crossbar's order, and the 119 register and
        test pins on the west edge (M4). M1 to M7 are closed over the whole
        block, the M8 straps are obstructions, and the M9 straps are the pins of
@@ -877,7 +891,7 @@ here were made by the release run. After the layouts the target takes about
      - the slice's layout, routed DEF and final netlist, SRAMs abstract as above
      - the slice's final stage and GDS merge
    * - ``tlb_slice.lef``
-     - Abstract of 171.882 x 119.34 um with its pins on M5 along the north
+     - Abstract of 171.936 x 119.34 um with its pins on M5 along the north
        edge, M1 to M6 closed and the M6 straps as the pins of VDD and VSS
      - slow session of ``flow/tlb_slice/views.tcl``
    * - ``tlb_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
@@ -912,58 +926,85 @@ once by hand, on the views of top-017, and is not part of ``make handoff``
 alone and the flat block with both levels' netlists and parasitics, each with
 the hand-off constraints, and compares the worst setup and hold slack at every
 port group of each mode, and allows 2 ps. It also holds the abstract to the
-pin order above. The check passes in the release run. The largest difference
-is 1.32 ps, on setup at the shift outputs, and the shift inputs agree within
-0.43 ps. The abstract held the pin order. ``make check-views-bad`` is not part
-of ``make signoff``. On the builds of runs/top_005.rst it showed that the check
+pin order above. The check fails in the release run. The top's slow view reads
+the setup slack of the shift outputs 4.34 ps below flat timing (4,948.13
+against 4,952.47 ps), on the path from ``u_slice3/u_fill.victim[39]`` to
+``scan_out[9]``. Every other port group agrees within 1.37 ps, the shift
+inputs within 0.72 ps, and the abstract held the pin order. The view is
+pessimistic there, since it reads less slack than flat timing. The cause was
+measured on a scratch build outside the release run (runs/signoff_006.rst).
+About 1.7 ps come from the slice's timing views, which are written on the
+router's own extraction while flat timing reads the hand-off extraction. With
+a slow view of the slice rewritten from the hand-off SPEF the difference was
+2.64 ps. Of the rest, about 1.7 ps come from the model writer's table for
+``scan_out[9]``, whose load index steps from 2.56 fF to 46.08 fF and is read
+at 6.56 fF by linear interpolation, and 0.66 ps from the slew of the clock pin
+in the view's shell. The miss is open (see Open items). ``make
+check-views-bad`` is not part of ``make signoff``. On the builds of runs/top_005.rst it showed that the check
 rejects the typical view handed over as the slow one, and a slow view whose
 clock-to-output delays are 3 ps late.
 
 The SRAM views are typical only. Timing and power figures that rest on them
 are estimates, and the timing views of both levels inherit that.
 
-Changes from the views of c49b2da
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Changes from the views of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We changed these things in the flow since the views of c49b2da:
+The ports, the pin order and the format of every view are those of release
+1.0 (e6d0b6a). We changed these things since then:
 
-- The slice's Liberty views are now written from constraints that carry the
-  5% early and late derates and the 10% derate on the typical-only SRAM views.
-  Each input's setup and hold check arc then carries the on-chip variation as
-  flat timing counts it. The clock-to-output arcs are written without derate,
-  as before, and the top's own derate applies to them once. Against the views
-  of c49b2da the slice's input check arcs rise by about 14 ps at the slow
-  corner and 8 ps at the fast corner (runs/top_005.rst).
-- Each of the top's 18 scan inputs drives a buffer at its pin. The top's view
-  of a scan input is therefore the buffer's input capacitance, not the lumped
-  wire to the first stage.
-- The top's ECO repairs the hold of its clocked inputs against an estimate of
-  flat timing's mean clock arrival (runs/top_005.rst).
-- The top's placement keeps its logic out of the south strip, the channels
-  between the slices and the side margins, the top uses no DC clock gate
-  cells, and its tree stage removes the buffers that the chain order leaves
-  without a load (runs/top_006.rst). None of these changes a port or a view's
-  format.
+- Each SRAM in the slice is clocked through a clock gate of its own, enabled
+  by the macro's chip enable and held open by ``test_mode``. The slice's tree
+  stage places each gate beside its macro's clock pin and drives it from an
+  ungated tap of the slice's clock pin, so the slice's view has a shorter min
+  clock tree path. At the slow corner and the least input slew it reads
+  107.2 ps against 120.0 ps in release 1.0, and the max clock tree path
+  182.8 ps against 173.4 ps.
+- The slice's outline follows its synthesized cell area, which grew a little,
+  so the slice is one site wider (171.936 um against 171.882 um) and its
+  signal pins stand one M5 track (0.048 um) further east. The top is 0.216 um
+  wider (735.75 um against 735.534 um). The slices keep their origins, and the
+  top's pins keep their places.
+- The slice's ``busy`` output, the enable of its root gate at the top, leaves
+  out a response that the spine takes in a cycle with nothing behind it. Each
+  slice's root gate therefore closes one edge sooner after a lookup, and is
+  open on 62.5% of the one-port edges against 75.0% (``make gate-terms`` on
+  the release build, and runs/power_004.rst for release 1.0). The top also
+  asserts in simulation that no response or miss waits at a slice whose gate
+  enable is low.
+- The top's tree came out later. Its tree stage reports a latency of 386.1 to
+  597.8 ps against 338.2 to 545.8 ps, and the top's flops sit 210.4 ps behind
+  the slices' clock pins against 184.7 ps (runs/top_006.rst for release 1.0).
+- The top holds 4,705 hold buffers against 3,201 (``make top-cell-classes``,
+  and runs/top_006.rst for release 1.0), most of the increase behind the port
+  inputs (2,129 against 1,307) and behind the slice outputs (1,622 against
+  1,198). The ECO counts the inputs' hold budgets from its estimate of flat
+  timing's mean arrival, which now lies 34.2 ps ahead of the top's own at the
+  slow corner against 17.3 ps. Each path from a slice's flop to a top flop has
+  about 26 ps less hold slack, as the top's flops sit further behind the
+  slices' clock pins.
 
 Open items
 ----------
 
 The block is not signed off. In the release run both sign-off runs gave
-SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29),
-and so did ``signoff run --release`` on the same build (29 and 30 checks). One
-of the project's own checks failed, and the block is signed off only when
-every project check passes as well. These items are open:
+SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29).
+``signoff run --release`` on the same build gave SIGNOFF PASS as well (29 and
+30 checks). One of the project's own checks failed, and the block is signed
+off only when every project check passes as well. One-port power, which
+release 1.0 missed, is met at 37.2% of full load (18.05 of 48.55 mW, see Power
+and drop). These items are open:
 
-- One-port power is 40.9% of full load (21.22 of 51.91 mW) against at most 40%
-  (``make power-workloads``, see Power and drop). It stays in
-  ``signoff/pending`` until a run meets it. Each slice's tree ahead of its
-  clock gates runs whenever the slice's root gate is open. Three changes to
-  the slice's clock tree and a payload gate ahead of the request queue's gates
-  did not bring the share below 40% (runs/power_002.rst, runs/power_003.rst).
-- No workload measures the idle power of a request bus whose data toggles
-  while valid is low, since the testbench changes request data only with a
-  request. The KINDERSLEY-TLB design review estimates it at 0.9 to 1.1 mW (row
-  PP2).
+- The view check fails on setup at the shift outputs, where the top's slow
+  view reads 4.34 ps less slack than flat timing against the 2 ps allowed (see
+  Hand-off views). The view is pessimistic there. The miss stays in
+  ``signoff/pending`` until a run meets the check.
+- ``make power-idle-toggle`` measures idle power while the lookup, fill and
+  invalidate data change on every edge with every valid low (KINDERSLEY-TLB
+  design review, row PP2). It is not part of ``make signoff``. Run on the
+  release build afterwards, it read 5.52 mW, 11.4% of full load, against at
+  most 15% (5.11 mW and 9.8% on the netlists of release 1.0,
+  runs/power_005.rst).
 - Sign-off's mutants check caught 30 of 30 mutants on the slice and 28 of 30
   on the top in the release run. The top's mutants 4 and 11 survive, and
   sign-off counts both as survivors. Mutant 4 is proved equal to the RTL
@@ -971,9 +1012,15 @@ every project check passes as well. These items are open:
   legal reset is (runs/runs.csv, row equiv-mutant-001). The broadcast check
   fails on mutant 11, as ``make broadcast-check-bad`` showed in the release
   run.
-- Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
+- Sign-off's rtl check of the slice rests 4 of its 11,254 compare points on
   20,000 random cycles, not on a proof. The count stands in the sign-off
   report of the release run, and no run record gives it.
+- The SRAM models give unknown read data after every edge that is not a read.
+  The gated macro clock sees no such edge in func or BIST, so a unit that
+  wrongly used a macro's read data two edges after its read would get the old
+  row. The testbench's scoreboard would see it only as wrong data, and a
+  four-state run can no longer flag it (KINDERSLEY-TLB design review, row
+  SG1).
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -987,8 +1034,8 @@ run:
 - Memory BIST runs on behavioural models of the SRAMs, since the kit's macros
   have no netlist or layout.
 - DRC ran the kit's deck on 444 of the top's 2,220 windows and 44 of the
-  slice's 216. Markers in the rules that stock blocks break too (271,570 in 13
-  rules at the top and 28,115 in 12 rules in the slice) are not judged.
+  slice's 216. Markers in the rules that stock blocks break too (269,062 in 14
+  rules at the top and 27,147 in 12 rules in the slice) are not judged.
 - The kit has no LVS deck. Metal and vias were traced to the cells' pins, no
   device was extracted, and the slices were traced to their pins at the top.
 - The kit has no antenna rules, so no antenna check was made.

@@ -1,40 +1,39 @@
-KINDERSLEY-TLB release 1.0
+KINDERSLEY-TLB release 1.1
 ==========================
 
 KINDERSLEY-TLB (``kindersley_tlb``) is the L2 translation lookaside buffer of
 one GPU L2 half in ASAP7 at 1.1 GHz, and the GPU places two of them. Four
 lookup ports from the L2 crossbar enter on the south edge, eight hardened
 ``tlb_slice`` partitions hold the translations in 40 SRAM macros, and misses go
-to the page walker over one miss port. Release 1.0 is the block as it is handed
-to chip integration.
+to the page walker over one miss port. Release 1.1 is the block as it is handed
+to chip integration, after release 1.0 (commit e6d0b6a) missed its one-port
+power target.
 
 The block is not signed off. Both levels gave SIGNOFF PASS in the release
 run, but the block is signed off only when every project check passes as
 well, and one of them failed. The items below are open. The release run is
 ``make signoff`` from a clean checkout of the release commit, and every figure
 in these notes comes from it unless an item says otherwise. The release commit
-is e6d0b6a, and the tag ``v1.0`` names it.
+is b616f18. Release commits are named by their hash, and the repository holds
+no tag for them.
 
 Open items
 ----------
 
-- One-port power is 40.9% of full load (21.22 of 51.91 mW) against at most
-  40% (``make power-workloads``), the one project check that failed. Each
-  slice's clock tree ahead of its clock gates runs whenever the top's root gate
-  of the slice is open, and that gate follows every lookup in the slice.
-  Smaller buffers ahead of the gates are in the flow (runs/power_001.rst).
-  Three other trees in the slice did not bring the share below 40%
-  (runs/power_002.rst), and a payload gate ahead of the request queue's gates
-  lowered it only by raising full load, so it was not taken
-  (runs/power_003.rst, design review H4 and PG1 to PG15). In the release run
-  the power report also failed on the 18 buffers at the top's scan inputs,
-  which its script had no kind of cell for. The script was fixed after the
-  release commit (2d0ac0b), and its rerun on the same build failed on the
-  one-port share alone, with the same totals.
-- No workload measures the idle power of a request bus whose data toggles
-  while valid is low, since the testbench changes request data only with a
-  request. The KINDERSLEY-TLB design review estimates it at 0.9 to 1.1 mW (row
-  PP2), and no run has measured it.
+- The top's slow timing view reads the setup of the shift outputs 4.34 ps
+  below flat timing (4,948.13 against 4,952.47 ps at ``scan_out[9]``),
+  against the view check's 2 ps. It is the one project check that failed,
+  and it stands in the pending list. The view is pessimistic there, and every
+  other port group agrees within 1.37 ps. About 1.7 ps come from the slice's
+  views, which are written on the router's own extraction while flat timing
+  reads sign-off's, and most of the rest from the model writer's table for
+  ``scan_out[9]``, whose loads jump from 2.56 to 46.08 fF
+  (runs/signoff_006.rst). Release 1.0 read 1.32 ps on the same path.
+- The SRAM models give unknown read data after an edge that is not a read.
+  Each macro is now clocked only on its own accesses, so a unit that wrongly
+  used a macro's read data later than the cycle after its read would read the
+  old row, and a four-state run could no longer flag it. The testbench's
+  scoreboard would see it only as wrong data (design review, row SG1).
 - Sign-off's mutants check caught 30 of 30 mutants on the slice and 28 of 30
   on the top. The top's mutants 4 and 11 survive, and sign-off counts both as
   survivors. Mutant 4 ties off the logic reset of port 2's output FIFO, which
@@ -47,16 +46,90 @@ Open items
   broadcast-check-bad`` showed in the release run. The slice's mutants 10 and
   18 are caught by two sections of the invalidate run
   (runs/slice_mutants_001.rst).
-- Sign-off's rtl check of the slice rests 4 of its 11,249 compare points on
-  20,000 random cycles, not on a proof. The count stands in the sign-off report
-  of the release run. No run record gives it, and none covers a try to prove
-  them.
+- Sign-off's rtl check of the slice rests 4 of its 11,254 compare points on
+  20,000 random cycles, not on a proof (the SRAMs' write data bit 127). The
+  count stands in the sign-off report of the release run. No run record covers
+  a try to prove them.
+- The top holds 4,705 hold buffers against 3,201 in release 1.0. Its netlist
+  and scripts are unchanged, but on the new slice views its clock tree came
+  out deeper and stands its flops 210 ps behind the slices' clock pins, where
+  1.0 had 185 ps. The ports' paths and the paths out of the slices then need
+  more hold delay. The buffers draw 0.71 mW at full load and 0.10 mW with one
+  port (runs/signoff_006.rst).
+- The drop report's SRAM estimate read every macro as enabled on every edge in
+  the release run, since a macro's clock now rises only on its enabled edges.
+  The 1.25-times figures use sign-off's own power and are not affected. The
+  report script was fixed after the release commit (1d5169b) and run again on
+  the same build, where it gives 68.0 mW for the 40 macros and the same drops.
 
-Flat timing, the hand-off view check and ``make ir-report``, which failed in
-the release run at c49b2da, pass in this one.
+Flat timing passes with 3.3 ps of hold in shift at the fast corner, on a path
+from ``lk1_req_data[57]`` into port 1's input register, against 7.8 ps in
+release 1.0.
 
 What sign-off and the project's checks leave unchecked is listed in the
 KINDERSLEY-TLB integration notes, section What was not checked.
+
+Changes since release 1.0
+-------------------------
+
+We measured where the one-port power above a quarter of full load went in
+release 1.0 (runs/power_004.rst), and changed the slice's clocking for it. Each
+change was reviewed before it was built (KINDERSLEY-TLB design review,
+sections "Root gate response term review" and "SRAM clock gate review"):
+
+- The top's root gate of each slice closes one edge sooner after a lookup. The
+  slice's ``busy`` output leaves out a response that the spine takes in the
+  cycle with nothing behind it, since the edge that pops it is already open.
+  With one port each root gate is open on five edges a lookup (62.5% of the
+  one-port edges) in place of six (75.0%), and ``make gate-terms`` holds it to
+  at most 63%. The top checks in ``slice_clock_control`` that no response or
+  miss waits at a slice whose gate enable is low.
+- Each SRAM is clocked through a clock gate of its own in its wrapper, enabled
+  by the macro's chip enable, with ``test_mode`` on its test enable. The
+  slice's tree stage places the gate beside the macro's clock pin and drives
+  it from an ungated tap. The SRAM read data then holds between accesses, and
+  the logic behind it no longer switches after each lookup.
+- The slice's ECO holds its shift inputs to the flow's 8 ps hold margin, after
+  a build outside a release run missed sign-off's shift hold by 2.9 ps at
+  ``scan_in[1]``.
+- New checks: ``make gate-terms``, ``make power-units`` and ``make
+  power-idle-toggle``, each with a bad case that fails.
+
+The slice's ports, the top's ports and the interface's timing budgets are
+unchanged. Standard-cell power of the workloads on sign-off's extraction
+(``make power-workloads``, mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - workload
+     - release 1.0
+     - release 1.1
+     - limit
+   * - four ports sustained (full load)
+     - 51.91
+     - 48.55
+     -
+   * - one port
+     - 21.22 (40.9%)
+     - 18.05 (37.2%)
+     - at most 40%
+   * - idle
+     - 2.31 (4.5%)
+     - 2.30 (4.7%)
+     - at most 15%
+   * - idle with toggling request data
+     - 5.11 (9.8%)
+     - 5.52 (11.4%)
+     - at most 15%
+
+The one-port saving lies mostly in the slices' logic (4.53 to 2.45 mW) and in
+the slices' tree ahead of their gates (3.98 to 3.30 mW). The idle figures
+with toggling data come from ``make power-idle-toggle`` on each release's
+build, run after its release run (runs/power_005.rst, runs/signoff_006.rst).
+Sign-off's own power of the slice, SRAMs included, fell from 19.75 to
+12.26 mW, and that of the top from 170.5 to 110.6 mW.
 
 What the release holds
 ----------------------
@@ -105,8 +178,9 @@ levels are synthesized from the committed RTL in every build.
      - power of the workloads, static drop at 1.25 times full load, flat
        timing, the hand-off view check, clock gating, SRAM enables, design
        figures, the floorplan check, the port gate paths, the invalidate
-       broadcast check, the runs of the slice's mutants and the proof of the
-       top's mutant 4
+       broadcast check, the runs of the slice's mutants, the proof of the
+       top's mutant 4, the root gate's open edges, power by unit and idle
+       power with toggling request data
    * - documents
      - ``doc/``
      - the specification, the interface, the integration notes, the
@@ -120,33 +194,11 @@ The layouts
 -----------
 
 The release rebuilds both levels from a clean checkout. The slice is the
-layout of run route-008, which the build gives again unchanged, and the top is
-that of run top-047:
-
-- The top's netlist is synthesized from its RTL in every build. Synthesis
-  charges every clock gating check with the 90 ps by which the tree clocks a
-  port's clock gate ahead of the registers that the port budgets count from.
-- The top's two scan chains are ordered by clock branch after the clock tree.
-- The ECO gives every switching input pin that reaches logic a port buffer of
-  its own again, where a repair had taken it out.
-- The top's clock tree keeps the buffer sizes that it was balanced with, and
-  hold is repaired at the clock tree stage and in the ECO only.
-- The top's M8 and M9 straps are 2.0 um wide, M8 10 um apart and M9 8 um apart.
-
-Since the release run at c49b2da we changed these:
-
-- The top's ECO repairs the hold of its clocked inputs against an estimate of
-  the mean clock arrival that flat timing counts the port budgets from, which
-  takes in the slices' registers (runs/top_005.rst).
-- The slice's timing views are written with the derates of its constraints,
-  and the top is built on them.
-- Each of the top's scan inputs drives a buffer at its pin.
-- Soft placement blockages keep the top's logic out of the south strip, the
-  channels between the slices and the side margins, and the top uses no DC
-  clock gate cells.
-- The top's tree stage removes the buffers that the chain order leaves
-  without a load, one of which had given ``scan_out[0]`` a second driver
-  (runs/top_006.rst).
+layout of run route-018, which the build gives again unchanged, and the top is
+that of run top-050. Against release 1.0, whose layouts were route-008 and
+top-047, the slice carries the two clocking changes above and the ECO's shift
+input hold, and the top was built from the same netlist and scripts on the
+new slice views.
 
 Building the views
 ------------------
@@ -173,7 +225,7 @@ folder leaves the layouts alone.
 This builds the same views, then runs a whole sign-off of the slice and then
 of the top, and then the project's own checks. With ``--record`` it writes each
 level's figures to the table of recorded sign-off figures in ``runs/``. The
-release run took 85 minutes on 15 cores. Only SIGNOFF PASS at both levels,
+release run took 82 minutes on 15 cores. Only SIGNOFF PASS at both levels,
 with every project check passing, signs the block off.
 
 Hand-off views
@@ -191,10 +243,9 @@ Figures
 -------
 
 Every value in this table is taken from the release run and the project's
-checks on the same build, and the power shares from the power report's rerun
-on that build (see Open items). ``signoff run --release`` was also run on
-each level, in a folder of its own on the release run's build, and its check
-count stands beside that of the whole run.
+checks on the same build. ``signoff run --release`` was also run on each
+level, in a folder of its own on the release run's build, and its check count
+stands beside that of the whole run.
 
 .. list-table::
    :header-rows: 1
@@ -219,31 +270,32 @@ count stands beside that of the whole run.
      - 9 cycles
    * - setup and hold slack, slice, every mode and corner
      - at least 0
-     - setup +27.4 ps, hold +8.1 ps
+     - setup +16.6 ps, hold +7.9 ps
    * - setup and hold slack, top, every mode and corner
      - at least 0
-     - setup +16.6 ps, hold +7.8 ps
+     - setup +10.1 ps, hold +8.0 ps
    * - flat setup and hold slack across the hierarchy
      - at least 0
-     - setup +30.2 ps, hold +7.8 ps
+     - setup +14.6 ps, hold +3.3 ps
    * - top's slow timing view against flat timing, every port group
      - within 2 ps
-     - within 1.32 ps
+     - 4.34 ps at the shift outputs (missed), every other group within
+       1.37 ps
    * - idle standard-cell power, share of full load
      - at most 15%
-     - 4.5%
+     - 4.7%
    * - one port at full rate, share of full load
      - at most 40%
-     - 40.9% (missed)
+     - 37.2%
    * - static drop of the slice, VDD and VSS
      - at most 0.8%
-     - 0.36% and 0.51%
+     - 0.20% and 0.41%
    * - static drop of the top, VDD and VSS
      - at most 1.6%
-     - 1.23% and 1.33%
+     - 0.77% and 0.83%
    * - both levels at 1.25 times full load, VDD and VSS
      - at most 3% a rail
-     - 1.99% VDD and 2.29% VSS
+     - 1.20% VDD and 1.56% VSS
    * - flops behind clock gates, slice, top and block
      - at least 95%
      - slice 100.0% (97.8% behind its own gates), top 95.9%, block 99.5%
@@ -252,7 +304,7 @@ count stands beside that of the whole run.
      - none (0 in both runs)
    * - SLVT share of cells
      - at most 25%
-     - slice 1.7%, top 1.2%, block 1.6%
+     - slice 4.1%, top 2.8%, block 3.9%
    * - scan chains that shift on the final netlist
      - 18 of 18
      - 18 of 18

@@ -10,11 +10,11 @@ Release run
 
 Unless a table says otherwise, every figure below comes from the release
 run, which is ``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean
-checkout of the release commit. The release commit is e6d0b6a. The run
+checkout of the release commit. The release commit is b616f18. The run
 synthesizes both levels from their RTL, builds them to GDS, runs one whole
 sign-off of the slice and then of the top, and then the project's own checks
-on the same layouts. It took 85 minutes on 15 cores. The slice came out as the
-layout of run route-008 and the top as that of run top-047.
+on the same layouts. It took 82 minutes on 15 cores. The slice came out as the
+layout of run route-018 and the top as that of run top-050.
 ``signoff run --release`` then ran on each level, in a folder of its own on
 the same build.
 
@@ -31,21 +31,28 @@ the same build.
    ===================  ================================================  =================================
 
 Both sign-off runs passed, but the block is not signed off, because one of
-the project's checks failed in the same run. ``make power-workloads`` gave
-one-port power at 40.9% of full load (21.22 of 51.91 mW), against at most
-40%. In the run itself the report also failed on 18 scan input buffers of the
-top, for which its script had no kind of cell. The script was fixed after the
-release commit (2d0ac0b) and ``make power-workloads`` was run again on the
-same build. It gave the same totals and failed on the one-port share alone,
-and the power tables below come from that rerun.
+the project's checks failed in the same run. ``make check-views`` times the
+top's slow timing view alone, in a shell of the top's ports, and compares the
+worst slack of each port group with flat timing. For the outputs in shift the
+view reads a setup slack of 4948.13 ps and flat timing 4952.47 ps, which is
+4.34 ps apart against a tolerance of 2 ps. The worst flat path runs from
+``u_slice3/u_fill.victim[39]`` to ``scan_out[9]``. The other 27 comparisons
+agree within 1.37 ps.
 
-The other steps of the run passed: the hand-off views and their check against
-flat timing, scan shift, clock gating, SRAM enables, the invalidate broadcast
-check, the runs of the slice's mutants, memory BIST on the netlists, the
-static drop at 1.25 times full load, the drop map, flat timing, the design
-figures, the four-state reset check and the protocol models. Each of the bad
-inputs of the scan, gating, SRAM enable, broadcast and BIST checks was
-rejected. ``make signoff`` ended with exit code 2.
+The view reads less slack than flat timing, so it errs on the safe side, but
+the check stays open. Part of the gap comes from the extraction, because the
+slice's timing views are written on the router's own extraction while flat
+timing reads the slice's hand-off parasitics. Measurements outside the release
+run put the rest on the view's timing table for ``scan_out[9]`` and on the
+clock slew in the shell.
+
+The other steps of the run passed: the hand-off views, scan shift, clock
+gating, SRAM enables, the invalidate broadcast check, the runs of the slice's
+mutants, memory BIST on the netlists, workload power, the static drop at 1.25
+times full load, the drop map, flat timing, the design figures, the four-state
+reset check and the protocol models. Each of the bad inputs of the scan,
+gating, SRAM enable, broadcast and BIST checks was rejected. ``make signoff``
+ended with exit code 2.
 
 SRAM figures are estimates. The kit's SRAM macros have typical-only abstract
 views with no layout, so their power, and every drop figure that draws on it,
@@ -66,45 +73,52 @@ mode and corner, and every limit is 0.
    =====  =======  ===========  ==========  =========  ========  ==========  =============
    mode   corner   slice setup  slice hold  top setup  top hold  flat setup  flat hold
    =====  =======  ===========  ==========  =========  ========  ==========  =============
-   func   slow     27.4         22.6        16.6       26.2      30.2        22.6
-   func   typical  75.2         14.6        131.1      15.2      not run     not run
-   func   fast     89.9         8.1         189.0      7.8       192.0       7.8
-   shift  slow     4662.3       18.5        4916.6     26.2      4877.6      22.6
-   shift  typical  4746.5       13.3        5224.7     15.2      not run     not run
-   shift  fast     4780.0       8.1         5396.2     7.8       5379.5      7.8
-   bist   slow     27.4         22.6        16.6       26.2      30.2        22.6
-   bist   typical  75.2         14.6        131.1      15.2      not run     not run
-   bist   fast     89.9         8.1         189.0      7.8       192.0       7.8
+   func   slow     16.6         20.0        10.1       21.3      14.6        19.9
+   func   typical  70.1         13.1        118.7      14.4      not run     not run
+   func   fast     87.9         7.9         180.0      8.0       194.6       7.9
+   shift  slow     4647.6       20.0        4911.1     21.3      4902.4      19.9
+   shift  typical  4724.2       13.1        5206.9     14.4      not run     not run
+   shift  fast     4765.1       7.9         5375.2     8.0       5360.4      3.3
+   bist   slow     16.6         20.0        10.1       21.3      14.6        19.9
+   bist   typical  70.1         13.1        118.7      14.4      not run     not run
+   bist   fast     87.9         7.9         180.0      8.0       194.6       7.9
    =====  =======  ===========  ==========  =========  ========  ==========  =============
 
 Both levels meet setup and hold in every mode and corner at sign-off, and so
-does flat timing. The worst flat setup path is a port path of the top, from
-``lk3_req_data[44]`` to ``u_port_input3.g_entry[0].slice_q[3]``, in func and
-bist at the slow corner.
+does flat timing. The worst flat setup path runs into a slice, from
+``u_invalidate_control.data_q[41]`` to ``u_slice4/u_miss.miss_marked[12]``,
+in func and bist at the slow corner.
 
-The worst flat hold is 7.8 ps at the fast corner in every mode, on a shift
-step between two flops of the top, from ``u_port_output3.g_entry[0].entry_q[9]``
-to the scan input of ``u_port_output3.g_entry[1].entry_q[44]``. The top timed
-alone gives the same 7.8 ps there. The port budgets count from the mean clock
-arrival at the registers, and flat timing takes that mean over the slices'
-registers as well, so its mean differs from the top's own, to which the chip
-balances its tree through the hand-off constraints. The flat mean is 13.5 ps
-(slow) and 8.7 ps (fast) earlier than the top's own for ``core_clk``, and
-13.7 ps and 8.4 ps earlier for ``test_clk``, and flat timing launches every
-input that much earlier. The top's ECO therefore repairs the hold of its
-clocked inputs against an estimate of the flat mean (runs/top_005.rst).
+The worst flat hold is 3.3 ps in shift at the fast corner, on a lookup input
+of the top, from ``lk1_req_data[57]`` to
+``u_port_input1.g_entry[0].data_q[45]``. The top timed alone gives 8.0 ps as
+its worst hold there. In func and bist the
+worst flat hold at the fast corner is 7.9 ps, on a shift step inside each
+slice, from ``u_queue.g_entry[14].data[59]`` to the scan input of
+``u_input.g_lane[1].data[33]``, as in the slice's sign-off.
+
+The port budgets count from the mean clock arrival at the registers, and flat
+timing takes that mean over the slices' registers as well, so its mean differs
+from the top's own, to which the chip balances its tree through the hand-off
+constraints. The flat mean is 35.3 ps (slow) and 24.0 ps (fast) earlier than
+the top's own for ``core_clk``, and 33.9 ps and 22.7 ps earlier for
+``test_clk``, and flat timing launches every input that much earlier. The
+top's ECO therefore repairs the hold of its clocked inputs against an estimate
+of the flat mean (runs/top_005.rst). In this run the ECO estimated the lead at
+34.2 ps and 21.4 ps for ``core_clk`` and 32.8 ps and 20.2 ps for ``test_clk``
+(``build/flow/kindersley_tlb/eco.log``), a little less than flat timing found.
 
 .. table:: Mean clock arrival for the port budgets, flat and each level alone (ps), ``make flat-timing``, release run
 
    =====  ======  ============  =============  =============  =============
    mode   corner  clock         flat           slice          top
    =====  ======  ============  =============  =============  =============
-   func   slow    ``core_clk``  488.3          175.1          501.8
-   func   slow    ``reg_clk``   142.3                         142.3
-   func   fast    ``core_clk``  311.2          100.0          319.9
-   func   fast    ``reg_clk``   81.3                          81.3
-   shift  slow    ``test_clk``  557.3          175.1          571.0
-   shift  fast    ``test_clk``  352.6          100.0          361.0
+   func   slow    ``core_clk``  530.6          171.8          565.9
+   func   slow    ``reg_clk``   147.2                         147.2
+   func   fast    ``core_clk``  341.0          97.6           365.0
+   func   fast    ``reg_clk``   86.1                          86.1
+   shift  slow    ``test_clk``  608.9          171.8          642.8
+   shift  fast    ``test_clk``  387.8          97.6           410.5
    =====  ======  ============  =============  =============  =============
 
 Clock arrival
@@ -121,16 +135,16 @@ uncertainty and CRPR included.
    ==================  ======  ============  =============  =============  =============  =============  =============
    level               corner  clock         flops          earliest       latest         spread         worst skew
    ==================  ======  ============  =============  =============  =============  =============  =============
-   ``tlb_slice``       slow    ``core_clk``  3,436          145.0          207.0          62.0           163.0
-   ``tlb_slice``       fast    ``core_clk``  3,436          81.3           117.1          35.8           107.5
-   ``kindersley_tlb``  slow    ``core_clk``  3,977          450.4          558.7          108.4          274.9
-   ``kindersley_tlb``  slow    ``reg_clk``   78             121.0          166.5          45.5           274.9
-   ``kindersley_tlb``  fast    ``core_clk``  3,977          285.7          353.1          67.5           182.4
-   ``kindersley_tlb``  fast    ``reg_clk``   78             68.8           99.7           30.9           182.4
-   flat                slow    ``core_clk``  31,465         419.9          558.7          138.8          274.9
-   flat                slow    ``reg_clk``   78             121.0          166.5          45.5           274.9
-   flat                fast    ``core_clk``  31,465         263.1          353.1          90.1           182.4
-   flat                fast    ``reg_clk``   78             68.8           99.7           30.9           182.4
+   ``tlb_slice``       slow    ``core_clk``  3,436          138.6          209.1          70.5           173.0
+   ``tlb_slice``       fast    ``core_clk``  3,436          79.9           120.2          40.3           108.6
+   ``kindersley_tlb``  slow    ``core_clk``  3,977          506.9          617.2          110.3          297.4
+   ``kindersley_tlb``  slow    ``reg_clk``   78             125.1          181.4          56.2           297.4
+   ``kindersley_tlb``  fast    ``core_clk``  3,977          322.3          403.4          81.2           185.8
+   ``kindersley_tlb``  fast    ``reg_clk``   78             73.1           107.9          34.7           185.8
+   flat                slow    ``core_clk``  31,465         464.1          617.2          153.1          297.4
+   flat                slow    ``reg_clk``   78             125.1          181.4          56.2           297.4
+   flat                fast    ``core_clk``  31,465         299.3          403.4          104.1          185.8
+   flat                fast    ``reg_clk``   78             73.1           107.9          34.7           185.8
    ==================  ======  ============  =============  =============  =============  =============  =============
 
 Sign-off's clocks item gives the mean arrival at each level's registers, from
@@ -144,11 +158,11 @@ its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
    ==================  ============  ==========  =============  =============  =============
    level               clock         modes       SS             TT             FF
    ==================  ============  ==========  =============  =============  =============
-   ``tlb_slice``       ``core_clk``  func, bist  175.2          126.9          100.0
-   ``tlb_slice``       ``test_clk``  shift       175.2          126.9          100.0
-   ``kindersley_tlb``  ``core_clk``  func, bist  501.8          385.8          319.9
-   ``kindersley_tlb``  ``reg_clk``   func, bist  142.3          103.2          81.3
-   ``kindersley_tlb``  ``test_clk``  shift       571.1          437.7          361.0
+   ``tlb_slice``       ``core_clk``  func, bist  171.7          124.0          97.6
+   ``tlb_slice``       ``test_clk``  shift       171.7          124.0          97.6
+   ``kindersley_tlb``  ``core_clk``  func, bist  565.8          437.8          365.0
+   ``kindersley_tlb``  ``reg_clk``   func, bist  147.3          108.1          86.1
+   ``kindersley_tlb``  ``test_clk``  shift       642.8          495.2          410.6
    ==================  ============  ==========  =============  =============  =============
 
 .. table:: Clock figures of sign-off's clocks item, release run
@@ -156,9 +170,14 @@ its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
    ==================  ==============  ==============  =============  ===============
    level               port skew (ps)  tree skew (ps)  latency (ps)   clock slew (ps)
    ==================  ==============  ==============  =============  ===============
-   ``tlb_slice``       15.5            29.7            175.2          40.2
-   ``kindersley_tlb``  23.7            36.5            571.1          41.9
+   ``tlb_slice``       20.8            38.7            171.7          43.2
+   ``kindersley_tlb``  77.5            89.1            642.8          42.8
    ==================  ==============  ==============  =============  ===============
+
+The top's port skew of 77.5 ps is that of shift, at ``u_reg_port_sync.ack_q``
+on ``test_clk``, against a limit of 500 ps in that mode. In func and bist its
+port registers lie at most 18.2 ps from the mean on ``core_clk``, against
+45.45 ps, and 20.6 ps on ``reg_clk``, against 500 ps.
 
 Workload power
 --------------
@@ -179,19 +198,18 @@ not counted, because the activity comes from a zero-delay run.
 The specification sets the idle and the one-port power as shares of full load,
 which is the sustained workload (KINDERSLEY-TLB specification, section Power
 targets). A share over its limit fails the report, and the miss then stands in
-``signoff/pending``. In the release run the one-port workload draws 40.9% of
-full load, so the report fails on it. The tables of this section come from
-the rerun of ``make power-workloads`` on the release run's build (see Release
-run), which reused that run's power runs.
+``signoff/pending``. In the release run the one-port workload draws 37.2% of
+full load and the idle workload 4.7%, so both meet their limits. Release 1.0
+missed the one-port limit at 40.9% (21.22 of 51.91 mW).
 
-.. table:: Standard-cell power of the workloads (mW), ``make power-workloads`` rerun on the release run's build
+.. table:: Standard-cell power of the workloads (mW), ``make power-workloads``, release run
 
    ====================  =============  =============  =============  =============  =============  ===========  =============
    workload              internal       switching      leakage        total          of full load   limit        verdict
    ====================  =============  =============  =============  =============  =============  ===========  =============
-   four ports sustained  25.82          25.69          0.396          51.91          100.0%
-   one port              10.17          10.63          0.425          21.22          40.9%          at most 40%  missed
-   idle                  0.90           0.96           0.454          2.31           4.5%           at most 15%  met
+   four ports sustained  24.54          23.52          0.487          48.55          100.0%
+   one port              8.66           8.88           0.514          18.05          37.2%          at most 40%  met
+   idle                  0.82           0.93           0.544          2.30           4.7%           at most 15%  met
    ====================  =============  =============  =============  =============  =============  ===========  =============
 
 The report also splits each workload by level and by the kind of cell. The
@@ -204,28 +222,33 @@ those that the other repairs and the tree builder added, with the port buffers
 that the ECO gives back to the top's input pins and the buffers at the top's
 scan inputs. Logic is every other cell. The eight slices are summed.
 
-.. table:: Standard-cell power by level and cell kind (mW), ``make power-workloads`` rerun on the release run's build
+Clock gates are every clock gate cell, from the RTL or copied by the tree
+builder. Each SRAM of a slice is clocked through a gate of its own in its
+wrapper, enabled by the macro's chip enable, so the slices' row counts five
+such gates a slice among its 222 (see Design figures).
+
+.. table:: Standard-cell power by level and cell kind (mW), ``make power-workloads``, release run
 
    ======  =============================  =============  =============  =============  =============
    level   kind                           cells          sustained      one port       idle
    ======  =============================  =============  =============  =============  =============
-   slices  clock tree ahead of the gates  392            5.308          3.981          0.002
-   slices  clock gates                    1,352          2.135          0.978          0.008
-   slices  clock tree behind the gates    1,328          0.794          0.190          0.006
-   slices  flops                          27,488         8.293          2.715          0.084
-   slices  hold buffers                   22,560         2.899          0.707          0.038
-   slices  repair buffers and inverters   23,120         5.550          1.723          0.065
-   slices  logic                          133,808        10.351         4.531          0.185
-   slices  all                            210,048        35.329         14.826         0.388
-   top     clock tree ahead of the gates  119            1.423          1.423          1.423
-   top     clock gates                    340            0.892          0.405          0.156
-   top     clock tree behind the gates    53             0.068          0.047          0.000
-   top     flops                          4,055          3.443          1.220          0.262
-   top     hold buffers                   3,201          0.374          0.084          0.005
-   top     repair buffers and inverters   14,749         9.061          2.773          0.060
-   top     logic                          7,176          1.316          0.446          0.016
-   top     all                            29,693         16.578         6.398          1.922
-   both    all                            239,741        51.907         21.224         2.310
+   slices  clock tree ahead of the gates  440            5.277          3.299          0.002
+   slices  clock gates                    1,776          2.706          1.051          0.010
+   slices  clock tree behind the gates    368            0.370          0.157          0.002
+   slices  flops                          27,488         8.032          2.520          0.087
+   slices  hold buffers                   23,288         3.121          0.764          0.042
+   slices  repair buffers and inverters   23,544         4.791          1.529          0.089
+   slices  logic                          135,856        7.545          2.450          0.223
+   slices  all                            212,760        31.842         11.770         0.455
+   top     clock tree ahead of the gates  102            1.308          1.308          1.308
+   top     clock gates                    338            0.903          0.403          0.171
+   top     clock tree behind the gates    27             0.036          0.036          0.000
+   top     flops                          4,055          3.433          1.215          0.260
+   top     hold buffers                   4,705          0.713          0.101          0.008
+   top     repair buffers and inverters   14,018         8.926          2.752          0.079
+   top     logic                          7,137          1.392          0.468          0.016
+   top     all                            30,382         16.712         6.283          1.843
+   both    all                            243,142        48.554         18.053         2.297
    ======  =============================  =============  =============  =============  =============
 
 Static drop at full load
@@ -247,8 +270,8 @@ figures.
    ==================  ===================  ===========  ======  =========================================
    level               source               whole level  macros  macros are
    ==================  ===================  ===========  ======  =========================================
-   ``tlb_slice``       sign-off power item  19.75        15.51   the five SRAMs (estimate)
-   ``kindersley_tlb``  sign-off power item  170.48       158.03  the eight slices at their own run's power
+   ``tlb_slice``       sign-off power item  12.26        8.34    the five SRAMs (estimate)
+   ``kindersley_tlb``  sign-off power item  110.63       98.05   the eight slices at their own run's power
    ==================  ===================  ===========  ======  =========================================
 
 .. table:: Static drop at full load, sign-off ir item, release run
@@ -256,10 +279,10 @@ figures.
    ==================  ====================  ====  ======  =======  ============  ==================================================
    level               fed at                rail  drop %  drop mV  limit         worst point (um)
    ==================  ====================  ====  ======  =======  ============  ==================================================
-   ``tlb_slice``       its M6 supply pins    VDD   0.36    2.53     at most 0.8%  ``sram_clock_buffer_26282`` at (78.138, 48.33)
-   ``tlb_slice``       its M6 supply pins    VSS   0.51    3.54     at most 0.8%  ``sram_clock_buffer_26279`` at (38.232, 85.32)
-   ``kindersley_tlb``  the bump feed points  VDD   1.23    8.59     at most 1.6%  ``u_slice5`` at (275.589, 235.17)
-   ``kindersley_tlb``  the bump feed points  VSS   1.33    9.30     at most 1.6%  ``u_slice5`` at (275.589, 235.17)
+   ``tlb_slice``       its M6 supply pins    VDD   0.20    1.37     at most 0.8%  ``clkbuf_leaf_28_clk`` at (94.824, 92.61)
+   ``tlb_slice``       its M6 supply pins    VSS   0.41    2.90     at most 0.8%  ``clkbuf_0_clk`` at (85.104, 106.92)
+   ``kindersley_tlb``  the bump feed points  VDD   0.77    5.37     at most 1.6%  ``u_slice5`` at (275.616, 235.17)
+   ``kindersley_tlb``  the bump feed points  VSS   0.83    5.83     at most 1.6%  ``u_slice5`` at (275.616, 235.17)
    ==================  ====================  ====  ======  =======  ============  ==================================================
 
 The two levels' drops add, since the slices' supply pins sit on the top's
@@ -272,9 +295,18 @@ level's own limit is its share of that limit at full load, so when both levels
 meet their own limits the sum stays within it.
 
 Both levels meet their own limits in the release run. ``make ir-report`` in
-the same run gives both levels added at 1.25 times full load as 1.99%
-(13.90 mV) on VDD and 2.29% (16.04 mV) on VSS against 3%, with 68.0 mW
-estimated for the 40 SRAMs.
+the same run gives both levels added at 1.25 times full load as 1.20%
+(8.42 mV) on VDD and 1.56% (10.91 mV) on VSS against 3%.
+
+Its estimate of the 40 SRAMs reads 168.0 mW, which is their power when
+enabled on every edge, and it overstates them. The report counted each
+macro's enable rate against the edges of the macro's own clock, which now
+passes through the wrapper's gate and has an edge only when the macro is
+enabled, so every rate read 1.00. The report was corrected after the release
+commit (1d5169b) and run again, alone, on the release run's build: it gives
+68.0 mW for the 40 macros, at enable rates of 0.25 to 0.50, and the same drops
+(runs/reports/checks/ir_report_rerun.txt). The drop figures above are
+sign-off's and do not draw on this estimate.
 
 The limit covers the path from the feed points to the cells. The package, the
 bumps and the chip's own grid must hold their drop outside it.
@@ -416,7 +448,8 @@ Design figures
 flop's clock back to a clock gate. The specification asks for every slice to
 have a gate at the top that stops it as a whole, and for the share of flops
 behind gates to reach its target (KINDERSLEY-TLB specification, section
-Clocking and clock gating).
+Clocking and clock gating). The gates in the SRAM wrappers clock only their
+macros, so they add nothing to these counts.
 
 .. table:: Flops behind clock gates, ``make gating-report``, release run
 
@@ -452,20 +485,29 @@ core. Sign-off's placement item gives the same ratio from its own reading of
 the final layout. The top's macros are its eight slices, and the block's are
 its 40 SRAMs.
 
+The slice's 222 clock gates are its 43 gates from the RTL and 179 copies of
+them that the tree builder made (named ``clone_N``). Five of the 43 are new
+since release 1.0, one in each SRAM wrapper, and release 1.0 had 38 gates from
+the RTL and 131 copies, 169 in all. The top has 91 gates from the RTL, as
+before, and 338 in all.
+
 .. table:: Cells, SLVT share and utilization, ``make design-figures`` and the sign-off placement item, release run
 
    ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
    level               cells          flops          clock gates    macros         SLVT %         limit        utilization %  sign-off utilization %
    ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
-   ``tlb_slice``       26,256         3,436          169            5              1.7            at most 25%  56.3           56.28
-   ``kindersley_tlb``  29,693         4,055          340            8              1.2            at most 25%  77.3           77.32
-   block               239,741        31,543         1,692          40             1.6            at most 25%
+   ``tlb_slice``       26,595         3,436          222            5              4.1            at most 25%  56.3           56.33
+   ``kindersley_tlb``  30,382         4,055          338            8              2.8            at most 25%  77.4           77.38
+   block               243,142        31,543         2,114          40             3.9            at most 25%
    ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
 
 What these results leave out
 ----------------------------
 
-The power tables come from the rerun of ``make power-workloads`` described
-under Release run, and every other figure from the release run itself.
-Everything that sign-off and the project's checks leave unchecked is listed in
-the KINDERSLEY-TLB integration notes, section What was not checked.
+Every figure comes from the release run or from the runs of the release bars
+on its build, except the figures of release 1.0 given for comparison. The
+check of the top's timing view against flat timing failed in the release run
+on the shift outputs, by 4.34 ps against a tolerance of 2 ps, and stays open
+(see Release run). Everything that sign-off and the project's checks leave
+unchecked is listed in the KINDERSLEY-TLB integration notes, section What was
+not checked.

@@ -9,46 +9,49 @@ hardened `tlb_slice` partitions in two rows of four, each with four 256x128 bank
 
 ![routed top level](doc/images/kindersley_tlb_routed.png)
 
-The block is **not signed off**. The release run, `make signoff` from a clean checkout at e6d0b6a
-(runs/signoff_005.rst), built both levels from the committed RTL to GDS, ran a whole `signoff` run of each in
-func, shift and bist at the slow, typical and fast corners, then built the hand-off views and ran the project's
-checks. Both sign-off runs gave **SIGNOFF PASS** (`tlb_slice` 28 checks, `kindersley_tlb` 29), and `signoff run
---release` on the same build gave SIGNOFF PASS at both levels (29 and 30 checks). One of the project's own checks
-failed: one-port power at 40.9% of full load, which stands in `signoff/pending` with its figure and below. The
-release commit is e6d0b6a, named by the tag v1.0 in this repository. Excerpts of the reports are in runs/reports/,
-the recorded figures in runs/signoff.csv, and the results handed to chip integration in doc/results.rst,
-doc/integration.rst and doc/release_notes.rst.
+The block is **not signed off**. The release run of release 1.1, `make signoff` from a clean checkout at
+b616f18 (runs/signoff_006.rst), built both levels from the committed RTL to GDS, ran a whole `signoff` run of
+each in func, shift and bist at the slow, typical and fast corners, then built the hand-off views and ran the
+project's checks. Both sign-off runs gave **SIGNOFF PASS** (`tlb_slice` 28 checks, `kindersley_tlb` 29), and
+`signoff run --release` on the same build gave SIGNOFF PASS on the slice (29 checks) and on the top (30 checks).
+One of the project's own checks failed: the top's slow timing view reads the setup of the shift outputs 4.34 ps
+below flat timing, against 2 ps, which stands in `signoff/pending` with its figure and below. One-port power,
+which release 1.0 (e6d0b6a) missed, now reads 37.2% of full load. Release commits are named by their hash; this
+repository holds no release tag. Excerpts of the reports are in runs/reports/, the recorded figures in
+runs/signoff.csv, and the results handed to chip integration in doc/results.rst, doc/integration.rst and
+doc/release_notes.rst.
 
 RTL freeze is declared (doc/plan.rst, section RTL freeze). Both levels are synthesized from the committed RTL in
 every build, as tools/README.rst describes.
 
 ## Targets and measured results
 
-Every figure is from the release run at e6d0b6a unless the row says otherwise.
+Every figure is from the release run at b616f18 unless the row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | lookups per 1,000 cycles, four ports sustained | at least 4,000 | 4,000 | sign-off goals |
 | the same at `QUEUE_DEPTH` 8, 16 and 24 | at least 4,000 | 4,000 at each depth | `make depth-sweep` on the RTL after c1dbe0f |
 | hit latency, request pin to response pin | at most 11 cycles | 9 (one spare cycle used, runs/rtl_001_spare_cycles.rst) | sign-off goals |
-| slack, slice, worst of every mode and corner | at least 0 | setup +27.4 ps, hold +8.1 ps | sign-off of the slice |
-| slack, top, worst of every mode and corner | at least 0 | setup +16.6 ps, hold +7.8 ps | sign-off of the top |
-| flat timing across the hierarchy | at least 0 | setup +30.2 ps, hold +7.8 ps | `make flat-timing` |
-| idle standard-cell power | at most 15% of full load | 4.5% (2.31 of 51.91 mW) | `make power-workloads`, sign-off's extraction |
-| one port at full rate | at most 40% of full load | **40.9%** (21.22 mW), open | the same |
-| static IR drop, slice | at most 0.8% | 0.36% VDD, 0.51% VSS | sign-off ir |
-| static IR drop, top | at most 1.6% | 1.23% VDD, 1.33% VSS at 170.5 mW | sign-off ir |
-| the same, both levels at 1.25 times full load | at most 3% a rail | 1.99% VDD, 2.29% VSS | `make ir-report` |
-| flops behind clock gates | at least 95% | slice 97.8%, top 95.9%, block 99.5% | `make gating-report` |
+| slack, slice, worst of every mode and corner | at least 0 | setup +16.6 ps, hold +7.9 ps | sign-off of the slice |
+| slack, top, worst of every mode and corner | at least 0 | setup +10.1 ps, hold +8.0 ps | sign-off of the top |
+| flat timing across the hierarchy | at least 0 | setup +14.6 ps, hold +3.3 ps | `make flat-timing` |
+| idle standard-cell power | at most 15% of full load | 4.7% (2.30 of 48.55 mW) | `make power-workloads`, sign-off's extraction |
+| idle with toggling request data | at most 15% of full load | 11.4% (5.52 of 48.55 mW; release 1.0 9.8%) | `make power-idle-toggle` on the release build |
+| one port at full rate | at most 40% of full load | 37.2% (18.05 mW; release 1.0 40.9%, 21.22 mW) | `make power-workloads`, sign-off's extraction |
+| static IR drop, slice | at most 0.8% | 0.20% VDD, 0.41% VSS | sign-off ir |
+| static IR drop, top | at most 1.6% | 0.77% VDD, 0.83% VSS at 110.6 mW | sign-off ir |
+| the same, both levels at 1.25 times full load | at most 3% a rail | 1.20% VDD, 1.56% VSS | `make ir-report` |
+| flops behind clock gates | at least 95% | slice 97.8% (100% with its root gate), top 95.9%, block 99.5% | `make gating-report` |
 | SRAM enabled without an access | none | none in idle and sustained | `make sram-enables` |
-| SLVT share | at most 25% of cells | slice 1.7%, top 1.2%, block 1.6% | `make design-figures` |
-| outline | slice 20,300 to 20,720 um2, top 215,600 to 224,500 um2 at 2.4 to 2.6:1 | slice 20,512 um2 (56.3% routed), top 220,042 um2 at 2.46:1 | sign-off goals |
+| SLVT share | at most 25% of cells | slice 4.1%, top 2.8%, block 3.9% | `make design-figures` |
+| outline | slice 20,300 to 20,720 um2, top 215,600 to 224,500 um2 at 2.4 to 2.6:1 | slice 20,519 um2 (56.3% routed), top 220,107 um2 at 2.46:1 | sign-off goals |
 | scan, 18 chains | every chain shifts | 18 of 18 on the top netlist, 2 of 2 on the slice's, 100 MHz | `make scan-shift-levels` |
 | memory BIST on the netlist | done, no fail, south row first | 8 of 8 done, none failing, 11,725 cycles, and an injected fault fails its slice alone | `make bist-netlist` |
 | no control output unknown after reset | none | none | `make xcheck` |
 | mutants caught | sign-off's bars | slice 30 of 30, top 28 of 30, every control mutant | sign-off mutants |
 | coverage | sign-off's bars | lines 99.7% and 99.6%, branches 99.4% and 99.1% (slice, top) | sign-off coverage |
-| hand-off views | the top's slow view agrees with flat timing within 2 ps | every port group, largest difference 1.32 ps | `make check-views` |
+| hand-off views | the top's slow view agrees with flat timing within 2 ps | **4.34 ps** at the shift outputs (the view pessimistic), open; every other group within 1.37 ps | `make check-views` |
 
 SRAM power and timing rest on the kit's typical-only abstract views and are estimates.
 
@@ -59,21 +62,21 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
   self-checking testbench with twelve runs, constraints for both levels in func, shift and bist, both levels
   synthesized from the RTL, placed, routed and streamed to GDS, the hand-off views of both levels (`make
   handoff`, doc/integration.rst), the results and integration notes (doc/results.rst, doc/integration.rst),
-  release notes (doc/release_notes.rst), coverage in CI.
+  release notes (doc/release_notes.rst), coverage in CI, and one-port power after five tries, the last a
+  shorter root gate enable and a clock gate for each SRAM (runs/power_004.rst, review rows RT1 to RT4 and SG1
+  to SG3).
 - Open, each in `signoff/pending` or below with its figure and cause:
-  - one-port power at 40.9% of full load after four tries, the last a second gate level in the slice that was
-    reviewed, built and not taken (runs/power_002.rst, runs/power_003.rst, review rows H4 and PG1 to PG15)
-  - idle power with request data that toggles while valid is low, which no workload measures (an estimate of
-    0.9 to 1.1 mW, review row PP2)
+  - the view check at the shift outputs, 4.34 ps against 2 ps: about 1.7 ps come from the slice's views,
+    written on the router's own extraction, and most of the rest from the model writer's load table for
+    `scan_out[9]` (runs/signoff_006.rst)
   - the top's mutants 4 and 11, which survive sign-off's mutants check (below)
-  - sign-off's rtl check of the slice, which rests 4 of 11,249 compare points on random cycles, not a proof
+  - sign-off's rtl check of the slice, which rests 4 of 11,254 compare points on random cycles, not a proof
+  - the SRAM models no longer flag a unit that reads a macro's data later than the cycle after its read, since
+    a gated macro sees no edge without an access (review row SG1)
 
-The top is built on slice views that carry the slice's derates. Soft blockages keep its logic out of the south
-strip, the channels and the side margins, apart from 28 registers and 7 clock gates that repair and legalization
-leave there, so that an enable from a pin crosses the south row once, and its port gate paths meet at the tree
-stage and at sign-off on slice views with and without the derates (runs/top_006.rst, review row H8). Its 3,201
-hold buffers are 13 more than in the release at a5c9364, 236 more behind the slice outputs and fewer in every
-other class.
+The top's hold buffers are 4,705 against 3,201 in release 1.0. The top's netlist and scripts are unchanged, but
+on the new slice views its clock tree came out deeper and puts the top's flops 210 ps behind the slices' clock
+pins against 185 ps, so the inputs and the paths out of the slices need more hold delay (runs/signoff_006.rst).
 
 Sign-off's mutants check passes at 30 of 30 on the slice and 28 of 30 on the top. The slice's mutants 10 and 18
 are caught by two sections of the invalidate run, an invalidate by address of a region that shares a spill row
@@ -106,6 +109,8 @@ rumur.
 | `make check-views-bad` | shows the view check rejecting the typical view handed over as the slow one and a view 3 ps late |
 | `make top-cell-classes` | the top's cells by kind, its hold buffers by class and the clock insertion at its flops and slice pins, into build/analysis/top_cells.txt |
 | `make port-gate-paths` | the worst setup from each valid, ready, fill and invalidate pin into the top's clock gate enables, after routing or (with `PORT_GATES_ODB` and an empty `PORT_GATES_SPEF`) at the tree stage |
+| `make gate-terms` | the edges on which each slice's root gate is open in the one-port and sustained windows, and the term that held each, held to at most 63% since the specification gives five edges in eight; `make gate-terms-bad` shows it failing |
+| `make power-units` | the workloads' power by unit of the slice and the top, with the toggle rates of the spine lanes and the slice pins; `make power-units-bad` shows it failing |
 | `make power-idle-toggle` | idle power with the lookup, fill and invalidate data changing on every edge and every valid low, beside sustained and plain idle against the 15% idle limit (runs/power_005.rst), and `make power-idle-toggle-bad` shows its checks failing |
 | `make drop-map` | the top's static drop and rise as a picture, doc/images/kindersley_tlb_drop.png, from sign-off's drop analysis |
 | `make equiv-mutants` | proves the top's mutant 4 equal to the RTL under the core reset rule (tools/README.rst) |
@@ -114,4 +119,4 @@ rumur.
 | `make signoff` | every level from a clean checkout to GDS, a whole sign-off run of each, then the hand-off views and the project's own checks, and `SIGNOFF_FLAGS=--record` records the figures. Its last step runs the Murphi models, so install the Debian package rumur first (`apt-get install rumur`) |
 
 `build/` is a working folder, and every result in it is rebuilt by `make` from the committed files. A `make signoff`
-from a clean checkout took 85 minutes on 15 cores (runs/signoff_005.rst).
+from a clean checkout took 82 minutes on 15 cores (runs/signoff_006.rst).
