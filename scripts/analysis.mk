@@ -251,7 +251,7 @@ design-figures-bad: $(ANALYSIS_INPUTS) scripts/figures.tcl
 	@echo "design figures rejected an SLVT limit of 1%, as they must"
 
 # Every bad case at once.
-analysis-bad: power-workloads-bad gate-terms-bad ir-report-bad drop-map-bad flat-timing-bad design-figures-bad top-cell-classes-bad
+analysis-bad: power-workloads-bad gate-terms-bad ir-report-bad drop-map-bad flat-timing-bad design-figures-bad top-cell-classes-bad clock-offsets-bad
 
 # TOP CELLS AND HOLD BUFFERS
 # Any database of the top can be read through TOP_CELLS_ODB and TOP_CELLS_SPEF, with TOP_CELLS_OUT and
@@ -298,3 +298,42 @@ port-gate-paths:
 		PORT_GATES_REPORT=$(abspath $(PORT_GATES_REPORT)) FLOW_THREADS=$(ANALYSIS_THREADS) \
 		$(PNR) -exit scripts/port_gates.tcl > $(PORT_GATES_REPORT).log 2>&1 || { tail -5 $(PORT_GATES_REPORT).log; exit 1; }
 	cat $(PORT_GATES_REPORT)
+
+# CLOCK OFFSETS
+# The clock offset between the top's registers and the slices', and the hold buffers that it costs, read from any
+# build folder that holds flow/ and analysis/inputs.json. The target never builds it, and a missing file fails it.
+CLOCK_OFFSETS_BUILD ?= $(BUILD)
+CLOCK_OFFSETS_ODB ?= $(CLOCK_OFFSETS_BUILD)/flow/kindersley_tlb/final.odb
+CLOCK_OFFSETS_SPEF ?= $(CLOCK_OFFSETS_BUILD)/flow/kindersley_tlb/final.spef
+CLOCK_OFFSETS_VIEWS ?= $(CLOCK_OFFSETS_BUILD)/flow/tlb_slice
+CLOCK_OFFSETS_INPUTS ?= $(CLOCK_OFFSETS_BUILD)/analysis/inputs.json
+CLOCK_OFFSETS_OUT ?= $(ANALYSIS_OUT)/clock_offsets
+CLOCK_OFFSETS_REPORT ?= $(ANALYSIS_OUT)/clock_offsets.txt
+# A figures file of another build, from its CLOCK_OFFSETS_OUT, to compare against.
+CLOCK_OFFSETS_COMPARE ?=
+CLOCK_OFFSETS = $(PYTHON) scripts/clock_offsets.py --pnr "$(PNR)" --threads $(ANALYSIS_THREADS) \
+	--views $(CLOCK_OFFSETS_VIEWS) --inputs $(CLOCK_OFFSETS_INPUTS) --root $(CLOCK_OFFSETS_BUILD)
+
+.PHONY: clock-offsets clock-offsets-bad
+clock-offsets:
+	$(CLOCK_OFFSETS) --odb $(CLOCK_OFFSETS_ODB) --spef $(CLOCK_OFFSETS_SPEF) --out $(CLOCK_OFFSETS_OUT) \
+		--report $(CLOCK_OFFSETS_REPORT) --json $(CLOCK_OFFSETS_OUT)/figures.json \
+		$(if $(CLOCK_OFFSETS_COMPARE),--compare $(CLOCK_OFFSETS_COMPARE))
+
+# Bad cases: a missing top parasitics file, and a slice sinks file cut off before its mean arrival, must each
+# fail on that file.
+CLOCK_OFFSETS_BAD := $(ANALYSIS_OUT)/bad/clock_offsets
+clock-offsets-bad:
+	@rm -rf $(CLOCK_OFFSETS_BAD) && mkdir -p $(CLOCK_OFFSETS_BAD)/tlb_slice
+	@if $(CLOCK_OFFSETS) --odb $(CLOCK_OFFSETS_ODB) --spef $(CLOCK_OFFSETS_BAD)/missing.spef --corners slow \
+		--out $(CLOCK_OFFSETS_BAD)/missing --report $(CLOCK_OFFSETS_BAD)/missing.txt > $(CLOCK_OFFSETS_BAD)/missing.log 2>&1 \
+		|| ! grep -q '^- no file .*missing.spef$$' $(CLOCK_OFFSETS_BAD)/missing.txt; then \
+		echo "clock offsets passed a missing parasitics file, or failed for another reason"; exit 1; fi
+	@ln -s $(abspath $(CLOCK_OFFSETS_VIEWS))/tlb_slice_slow.lib $(CLOCK_OFFSETS_BAD)/tlb_slice/tlb_slice_slow.lib
+	@head -n 1 $(CLOCK_OFFSETS_VIEWS)/tlb_slice_slow.clock > $(CLOCK_OFFSETS_BAD)/tlb_slice/tlb_slice_slow.clock
+	@if $(PYTHON) scripts/clock_offsets.py --pnr "$(PNR)" --threads $(ANALYSIS_THREADS) --views $(CLOCK_OFFSETS_BAD)/tlb_slice \
+		--inputs $(CLOCK_OFFSETS_INPUTS) --root $(CLOCK_OFFSETS_BUILD) --odb $(CLOCK_OFFSETS_ODB) --spef $(CLOCK_OFFSETS_SPEF) \
+		--corners slow --out $(CLOCK_OFFSETS_BAD)/cut --report $(CLOCK_OFFSETS_BAD)/cut.txt > $(CLOCK_OFFSETS_BAD)/cut.log 2>&1 \
+		|| ! grep -q 'tlb_slice_slow.clock has no mean_arrival_ps' $(CLOCK_OFFSETS_BAD)/cut/top.slow.func.log; then \
+		echo "clock offsets passed a cut sinks file, or failed for another reason"; exit 1; fi
+	@echo "clock offsets rejected a missing parasitics file and a cut sinks file, as they must"
