@@ -53,7 +53,8 @@ early: $(TOP_NETLIST)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after an earlier one failed, so that one run shows every failure.
-CI_STEPS := model-test cases design-bench slice-place equiv early check-floorplan-slice check-floorplan-bad
+CI_STEPS := model-test cases design-bench sim sram-read-check-bad slice-place equiv early check-floorplan-slice \
+	check-floorplan-bad
 
 .PHONY: ci
 ci:

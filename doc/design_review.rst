@@ -539,8 +539,8 @@ found each reads a macro's data only in the cycle after its own read.
    * - SG1
      - The SRAM models give unknown read data after every edge that is not a read. With the macro clock gated they see no such edge in function or BIST, so a unit that wrongly read a macro two edges after its read would now read the old row. The testbench would see it only as wrong data when two lookups meet one bank, and a four-state run could no longer flag it.
      - minor
-     - No design change. The specification states the rule that read data is used only in the cycle after its own read. The check that the models gave is weaker and stands as a known weakness; a simulation-only unknown on the wrappers' read data was not added, since the RTL would then differ from the netlist that equivalence proves.
-     - testbench scoreboard only; listed in the release notes
+     - No design change. The specification states the rule that read data is used only in the cycle after its own read. A simulation-only unknown on the wrappers' read data was not added, since the RTL would then differ from the netlist that equivalence proves. Instead, every register-level bench binds a monitor into the RTL (``tb/sram_read_monitor.sv``). Whenever the hit stage, the fill, the walker or the memory test takes the data of one of the 40 macros, the macro must have been read on the previous edge, by that unit and at the row the unit expects. The memory test's row is not compared, since it has moved on by the compare. Sign-off's bench and the netlist runs leave the monitor out, because a sign-off bench may not reach inside the design, so CI runs ``make sim`` for it.
+     - ``make sim``, ``make sim-alt`` and ``make xcheck`` pass with the monitor in every run. ``make sram-read-check-bad`` holds the walker's probe one cycle between read and write-back. The invalidate run then passes the testbench's own checks and fails on the monitor alone.
    * - SG2
      - The wrapper's comment said that read data holds between reads and that the logic behind switches only on a new read. After a write the model's read data is unknown, and the gate's own clock pin still sees every edge.
      - minor

@@ -1,7 +1,10 @@
 # TESTBENCH
 TB_OUT := $(BUILD)/tb
+# The register-level design as every bench builds it: the RTL, the SRAM models and the monitors bound into the
+# RTL. The netlist benches take only the package from this list.
+TB_MONITORS := tb/sram_read_monitor.sv
 TB_RTL = rtl/common/tlb_pkg.sv $(filter-out rtl/common/tlb_pkg.sv,$(wildcard rtl/common/*.sv)) \
-         $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv) $(wildcard tb/models/*.sv)
+         $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv) $(wildcard tb/models/*.sv) $(TB_MONITORS)
 TB_SOURCES := tb/kit_cells.sv tb/kindersley_tb.sv
 TB_DEPENDS = $(TB_RTL) $(TB_SOURCES) $(wildcard tb/*.svh) $(wildcard tests/cases/*.hex)
 TB_RUNS := sustained one_port idle latency miss_fill invalidate parity registers resets bist random:1 random:2
@@ -12,7 +15,7 @@ TB_SRAM_FAULTS := 0:1:0:100,2:2:255:86,5:4:31:230,7:4:63:126
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 
-.PHONY: sim sim-alt depth-sweep mutant-runs cases model-test xcheck
+.PHONY: sim sim-alt depth-sweep mutant-runs sram-read-check-bad cases model-test xcheck
 
 # Runs a bench command for each run, keeps its log and passes only when the bench's last line is
 # BENCH PASS (the simulator's own closing lines start with "- ").
@@ -108,6 +111,29 @@ mutant-runs: $(TB_DEPENDS) $(MUTANT_PATCHES)
 	    echo "FAIL $$name: the $(MUTANT_RUN) run did not fail on a bench check: $$last ($$dir/$(MUTANT_RUN).log)"; status=1; \
 	  else echo "PASS $$name: the $(MUTANT_RUN) run failed, $$first"; fi; \
 	done; exit $$status
+
+# LATE SRAM READ
+# The patch holds the walker's by-address probe one cycle between its read and its write-back, so it takes
+# the banks' and spill array's data two edges after reading them. The gated macros keep the row, the
+# invalidate still does its work and the bench's own checks pass, so only the SRAM read check can fail it.
+SRAM_READ_BAD_OUT := $(BUILD)/tb_sram_check
+SRAM_READ_BAD_PATCH := tests/cases/late_sram_read.patch
+SRAM_READ_BAD_RUN := invalidate
+
+sram-read-check-bad: $(TB_DEPENDS) $(SRAM_READ_BAD_PATCH)
+	@dir=$(SRAM_READ_BAD_OUT)/late_sram_read; rm -rf $$dir; mkdir -p $$dir; \
+	cp -r rtl tb tests $$dir/; \
+	patch -d $$dir -p1 --quiet < $(SRAM_READ_BAD_PATCH) || { echo "FAIL: the late read patch does not apply to the RTL"; exit 1; }; \
+	(cd $$dir && $(VERILATOR) $(VERILATOR_FLAGS) --Mdir obj -Itb --top-module kindersley_tb \
+	  $(TB_RTL) $(TB_SOURCES) > verilator.log 2>&1) || { echo "FAIL: build failed ($$dir/verilator.log)"; exit 1; }; \
+	(cd $$dir && timeout 300 obj/Vkindersley_tb +test=$(SRAM_READ_BAD_RUN) +period_ns=$(TB_PERIOD_NS) > $(SRAM_READ_BAD_RUN).log 2>&1); \
+	log=$$dir/$(SRAM_READ_BAD_RUN).log; \
+	first=$$(grep -m 1 '^BENCH FAIL' $$log); \
+	if ! echo "$$first" | grep -q 'SRAM read check .*not read on the previous edge'; then \
+	  echo "FAIL: the $(SRAM_READ_BAD_RUN) run did not fail first on the SRAM read check: $${first:-no failure} ($$log)"; exit 1; \
+	elif grep -q '^BENCH FAIL cycle' $$log; then \
+	  echo "FAIL: the bench's own checks failed too, so the run does not show the SRAM read check alone ($$log)"; exit 1; \
+	else echo "PASS late_sram_read: the $(SRAM_READ_BAD_RUN) run failed, $$first"; fi
 
 # CASES AND MODEL
 cases:

@@ -71,8 +71,6 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
     `scan_out[9]` (runs/signoff_006.rst)
   - the top's mutants 4 and 11, which survive sign-off's mutants check (below)
   - sign-off's rtl check of the slice, which rests 4 of 11,254 compare points on random cycles, not a proof
-  - the SRAM models no longer flag a unit that reads a macro's data later than the cycle after its read, since
-    a gated macro sees no edge without an access (review row SG1)
 
 The top's hold buffers are 4,705 against 3,201 in release 1.0. The top's netlist and scripts are unchanged, but
 on the new slice views its clock tree came out deeper and puts the top's flops 210 ps behind the slices' clock
@@ -101,8 +99,9 @@ rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, vectors, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through placement, the equivalence check, the early runs and the floorplan check |
-| `make sim` | the twelve testbench runs in Verilator |
+| `make ci` | the test command: model tests, vectors, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the testbench runs with the SRAM read check and its bad case, the slice through placement, the equivalence check, the early runs and the floorplan check |
+| `make sim` | the twelve testbench runs in Verilator, with the SRAM read check bound into every slice (`make sim-alt` in the second simulator) |
+| `make sram-read-check-bad` | applies a walker that writes back its probe one cycle late to a copy of the RTL and requires the invalidate run to fail on the SRAM read check (review row SG1) |
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-final top-final` | both levels to GDS |
 | `make handoff` | each level's GDS, DEF, netlist, LEF, and Liberty and SPEF at slow, typical and fast, with SDC for every mode and corner, under build/handoff/, and ends with `make check-views`, the top's slow view against flat timing (doc/integration.rst, Hand-off views) |
