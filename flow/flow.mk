@@ -24,6 +24,18 @@ TOP_TIMED_SDC_FILES := $(TOP_SDC_FILES) constraints/kindersley_tlb_shift.sdc
 
 SLICE_OUT := $(FLOW_BUILD)/tlb_slice
 TOP_OUT := $(FLOW_BUILD)/kindersley_tlb
+
+# Hand-off folders. The slice's views are written on the parasitics of the hand-off, which sign-off's
+# extractor makes, so the top is built and checked on the same delays as flat timing.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_DIR := $(HANDOFF)
+export HANDOFF_DIR
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift bist
+SLICE_HANDOFF := $(HANDOFF)/tlb_slice
+TOP_HANDOFF := $(HANDOFF)/kindersley_tlb
+SLICE_HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_HANDOFF)/tlb_slice_$(corner).spef)
+TOP_HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/kindersley_tlb_$(corner).spef)
 SLICE_VIEW_FILES := $(SLICE_OUT)/tlb_slice.lef $(SLICE_OUT)/tlb_slice_slow.lib $(SLICE_OUT)/tlb_slice_typical.lib \
 	$(SLICE_OUT)/tlb_slice_fast.lib $(SLICE_OUT)/tlb_slice_slow.clock $(SLICE_OUT)/tlb_slice_typical.clock \
 	$(SLICE_OUT)/tlb_slice_fast.clock
@@ -63,7 +75,7 @@ $(SLICE_OUT)/eco.inputs: $(SLICE_OUT)/route.odb $(SLICE_SETUP) flow/tlb_slice/ec
 $(SLICE_OUT)/final.inputs: $(SLICE_OUT)/eco.odb $(SLICE_SETUP) flow/tlb_slice/final.tcl FORCE
 	$(content_stamp)
 
-$(SLICE_OUT)/views.inputs: $(SLICE_OUT)/final.odb $(SLICE_OUT)/final.spef $(SLICE_SETUP) flow/tlb_slice/views.tcl \
+$(SLICE_OUT)/views.inputs: $(SLICE_OUT)/final.odb $(SLICE_HANDOFF_SPEF) $(SLICE_SETUP) flow/tlb_slice/views.tcl \
 		flow/common/clock_sinks.tcl constraints/tlb_slice_views.sdc FORCE
 	$(content_stamp)
 
@@ -131,15 +143,6 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/gds.inputs
 # Parasitics of each level at every corner, the clock arrivals that the hand-off constraints count their port
 # budgets from, and the top's timing views and abstract; each session reruns when the content of its inputs
 # changes.
-HANDOFF ?= $(BUILD)/handoff
-HANDOFF_DIR := $(HANDOFF)
-export HANDOFF_DIR
-HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift bist
-SLICE_HANDOFF := $(HANDOFF)/tlb_slice
-TOP_HANDOFF := $(HANDOFF)/kindersley_tlb
-SLICE_HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_HANDOFF)/tlb_slice_$(corner).spef)
-TOP_HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/kindersley_tlb_$(corner).spef)
 
 $(SLICE_OUT)/handoff/parasitics.inputs: $(SLICE_OUT)/final.def $(SLICE_SETUP) flow/common/parasitics.tcl FORCE
 	$(content_stamp)

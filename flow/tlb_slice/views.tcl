@@ -6,7 +6,8 @@ set corner $::env(FLOW_CORNER)
 read_libraries $corner
 read_db $flow_build/$level/final.odb
 set_layer_settings $top_signal_layer
-read_spef $flow_build/$level/final.spef
+# Sign-off's extraction, as the hand-off carries it and flat timing links it, in place of the router's own.
+read_spef $::env(HANDOFF_DIR)/$level/${level}_$corner.spef
 
 # The views' constraints leave the mode pins free and name no port drivers, so one view serves every mode of
 # the top and no arc carries the clock port's driver. The clock is propagated, so the model carries the
