@@ -790,6 +790,48 @@ unknown read data after every edge that is not a read, the read data then
 took a new value after each lookup and switched the hit, fill, invalidate and
 BIST logic behind it (runs/power_004.rst).
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's trunk feeds three kinds of sinks: the eight slices' clock pins, the
+top's own flops and its clock gates. A slice register sees its edge at the
+slice pin's arrival plus the slice's own tree. The plan puts the top's flops
+on the same edge as the slices' registers, and counts the port budgets from
+the mean of both:
+
+==============================  ==========================================
+sink                            aim, at the slow and at the fast corner
+==============================  ==========================================
+slice clock pin                 ``T_pin``, where the trunk reaches it
+slice registers (mean)          ``T_pin`` plus the slice's mean register
+                                arrival (156.2 ps slow and 90.0 ps fast in
+                                release 1.1's views)
+top flops (mean)                within 10 ps of the flat mean over all
+                                registers, the slices' included
+port budgets' clock reference   the register nearest the flat mean, as in
+                                release 1.1
+==============================  ==========================================
+
+The tree builder balances a block's clock pin with the clock tree latency of
+the block's timing view, and the model writer gives that of the latest
+register (182.8 ps slow at no slew in release 1.1, against a mean of 156.2).
+Release 1.1's top tree therefore placed the top's flops about 54 ps behind the
+slices' registers. The top's clock tree stage now reads copies of the slice's
+slow and fast views in which both clock tree arcs are moved, so that at no
+slew they read the slice's mean register arrival. That mean comes with the
+views, in the slice's clock sink file. The copies are made at each build and
+used only by the tree stage. Timing, repair after the tree and the hand-off
+read the views unchanged, since no timing check reads the clock tree arcs.
+
+The tree is balanced at the slow corner, and the fast corner is held to the
+same bar. Both corners are checked on the final database and in flat timing.
+The constraints, uncertainties, derates and margins are those of release 1.1.
+
+The slice's views, and their clock sink files, are written from the
+parasitics that sign-off's extractor gives and the hand-off carries, one
+corner a session, so that the top is built and checked on the delays that
+flat timing links.
+
 Test
 ----
 

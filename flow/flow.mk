@@ -87,7 +87,16 @@ $(TOP_OUT)/place.inputs: $(TOP_OUT)/floorplan.odb $(SLICE_VIEW_FILES) $(TOP_SETU
 		$(TOP_SDC_FILES) FORCE
 	$(content_stamp)
 
-$(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/cts.tcl flow/common/clock_power.tcl \
+# Copies of the slice's slow and fast views for the top's tree builder, whose clock tree latency is the slice's
+# mean register arrival in place of its latest register's (doc/plan.rst, Clocking).
+SLICE_TREE_VIEWS := $(TOP_OUT)/tlb_slice_slow_tree.lib $(TOP_OUT)/tlb_slice_fast_tree.lib
+
+$(TOP_OUT)/tlb_slice_%_tree.lib: $(SLICE_OUT)/tlb_slice_%.lib $(SLICE_OUT)/tlb_slice_%.clock scripts/tree_liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/tree_liberty.py --liberty $< --sinks $(word 2,$^) --out $@
+
+$(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb $(SLICE_VIEW_FILES) $(SLICE_TREE_VIEWS) $(TOP_SETUP) flow/kindersley_tlb/cts.tcl \
+		flow/common/clock_power.tcl \
 		flow/common/scan_order.tcl \
 		$(TOP_TIMED_SDC_FILES) FORCE
 	$(content_stamp)

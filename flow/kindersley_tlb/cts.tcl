@@ -1,5 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# SLICE LATENCY
+# The tree builder balances the top's flops against each slice's clock pin plus the clock tree latency of the
+# slice's view, which is that of the slice's latest register. It reads copies of the views that give the slice's
+# mean register arrival instead, so that the top's flops line up with the slices' registers. Only the clock
+# tree arcs differ, and no timing check reads them.
+set block_liberty(slow) $flow_build/$level/tlb_slice_slow_tree.lib
+set block_liberty(fast) $flow_build/$level/tlb_slice_fast_tree.lib
 read_libraries slow
 read_libraries fast
 read_db $flow_build/$level/place.odb
@@ -20,9 +27,11 @@ set dbu [$block getDbUnitsPerMicron]
 # The buffers keep the sizes that the tree was balanced with. Bringing each one down to the smallest that met a
 # 55 ps slew moved the branches apart: the top's flops spread over 43 ps in place of 9 ps at placement and over
 # 68 ps after the route (runs/top_004.rst).
+# The tree is built without looking at the data paths. Timing-driven on the slices' mean latency, it delayed the
+# whole tree by about 140 ps, and the derates on the longer branches cost hold buffers (runs/top_007.rst).
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -clone_clock_gates -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 15 \
-    -sink_clustering_size 24 -max_slew 60
+    -sink_clustering_size 24 -max_slew 60 -no_timing
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
