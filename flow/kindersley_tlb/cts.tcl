@@ -92,6 +92,51 @@ foreach port [$block getBTerms] {
         -buffer_name scan_input -net_name scan_input
     set_dont_touch [get_nets [$net getName]]
 }
+
+# PORT BUFFERS AT THE PINS
+# The model writer lumps a port's net into the pin's capacitance or into the output table, whose few load points
+# bend between them for a weak driver. Repair had taken the buffers off most data inputs, and the chain order
+# drives each scan output from the chain's last step, often a small hold buffer. The view then read
+# lk3_req_data[39] (10.7 fF of wire from its pin) 2.1 ps and scan_out[1] 1.9 ps slow against flat timing. Every
+# data input and scan output gets a buffer at its pin, which repair keeps at its size, so that the view's pins see
+# a short net (runs/top_007.rst). The clocks, test_mode and scan_en keep their own trees, and the scan inputs
+# have theirs.
+set inset [expr {2 * $dbu}]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || $name in $clock_ports} continue
+    if {[$port getIoType] eq "INPUT"} {
+        if {[string match scan_in* $name] || $name in {test_mode scan_en}} continue
+        set prefix input
+    } elseif {[string match scan_out* $name]} {
+        set prefix output
+    } else {
+        continue
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_area xMin] + $inset), [$core_area xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_area yMin] + $inset), [$core_area yMax] - $inset)}]
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$prefix eq "input"} {
+        set buffer [insert_buffer -buffer_cell $port_input_buffer -net [$net getName] -location $location \
+            -buffer_name $prefix -net_name $prefix]
+    } else {
+        set buffer [insert_buffer -buffer_cell $scan_output_buffer -load_pins [get_ports $name] -location $location \
+            -buffer_name $prefix -net_name $prefix]
+    }
+    lappend port_buffers $buffer
+    set_dont_touch [get_nets [[$port getNet] getName]]
+}
+set_dont_touch $port_buffers
+puts "port buffers at the pins: [llength $port_buffers]"
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE

@@ -68,6 +68,8 @@ set scan_band_height 5.4
 set scan_enable_buffer BUFx4f_ASAP7_75t_L
 set scan_enable_fanout 24
 set scan_input_buffer BUFx4f_ASAP7_75t_L
+set scan_output_buffer BUFx6f_ASAP7_75t_L
+set port_input_buffer BUFx4f_ASAP7_75t_L
 set synchronizer_first_stages {*sync*stage1*}
 
 # TIMING AFTER PLACEMENT
