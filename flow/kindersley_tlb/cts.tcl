@@ -135,6 +135,22 @@ foreach port [$block getBTerms] {
     lappend port_buffers $buffer
     set_dont_touch [get_nets [[$port getNet] getName]]
 }
+
+# The slices' scan outputs drive the long shift wires of the top. The slice's view reads its table between
+# load points of 5.76 and 23.04 fF, and u_slice7's scan_out[0] saw 9.0 fF, so every slice scan output gets a
+# buffer at its pin too.
+foreach slice [get_cells -filter "ref_name == $slice_master"] {
+    foreach pin [get_pins [get_full_name $slice]/scan_out*] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set box [$iterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        lappend port_buffers [insert_buffer -buffer_cell $scan_output_buffer -net [$net getName] -location $location \
+            -buffer_name port_buffer -net_name port_buffer]
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+}
 set_dont_touch $port_buffers
 puts "port buffers at the pins: [llength $port_buffers]"
 detailed_placement
