@@ -121,3 +121,8 @@ signoff-028,2026-12-24,b616f18,tlb_slice,signoff,16.6,0.0,7.9,0,0,3750.4,26595,5
 signoff-029,2026-12-24,b616f18,kindersley_tlb,signoff,10.1,0.0,8.0,0,0,4078.5,30382,77.4,release run: SIGNOFF PASS (29 checks); the top came out as top-050; flat timing +14.6/+3.3; one port 37.2% (18.05 of 48.55 mW) met; view check fails (shift outputs setup -4.34 ps against 2 ps); see signoff_006.rst
 signoff-030,2026-12-24,b616f18,tlb_slice,release,16.6,0.0,7.9,,,,26595,,signoff run --release -j 4 on the release run's build: SIGNOFF PASS (29 checks) in 24 minutes; see signoff_006.rst
 signoff-031,2026-12-24,b616f18,kindersley_tlb,release,10.1,0.0,8.0,,,,30382,,signoff run --release -j 4 on the release run's build: SIGNOFF PASS (30 checks) in 74 minutes; see signoff_006.rst
+top-051,2026-12-24,uncommitted,kindersley_tlb,eco,14.6,0.0,9.5,,,,30195,,slice views from the hand-off parasitics on route-018; 4013 hold buffers; hand-off views not written; see top_007.rst
+top-052,2026-12-24,uncommitted,kindersley_tlb,eco,15.5,0.0,6.9,,,,30109,,and tree copies of the slice views at the mean register arrival; tree 524.1-708.4 ps; 3932 hold buffers; offset +1.8/+8.1 ps; view check -3.22 ps; see top_007.rst
+top-053,2026-12-24,uncommitted,kindersley_tlb,eco,30.3,0.0,9.5,,,,28913,,and the tree built without the data paths (379.6-557.5 ps); 2827 hold buffers; offset -3.3/+3.2 ps; view check -2.05 ps (lk3_req_data[39]); see top_007.rst
+top-054,2026-12-24,uncommitted,kindersley_tlb,eco,17.4,0.0,9.6,,,,29076,,and buffers kept at 524 data input and scan output pins; 2756 hold buffers; view check -2.81 ps (scan_out[16]); see top_007.rst
+top-055,2026-12-24,649baaf,kindersley_tlb,eco,15.1,0.0,9.5,,0,4280.4,29027,77.3,and buffers kept at the 16 slice scan output pins; 2637 hold buffers (port inputs 1217; behind slice outputs 733; other registers 524; scan inputs 163); offset -3.4/+3.2 ps; flat setup +5.8 ps; view check -2.10 ps (scan_out[1]); see top_007.rst
