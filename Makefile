@@ -107,7 +107,7 @@ $(HANDOFF)/MD5SUMS: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
 	for file in $(filter-out $^,$(wildcard $(SLICE_HANDOFF)/* $(TOP_HANDOFF)/*)); do echo "removing $$file"; rm -rf $$file; done
 	cd $(HANDOFF) && md5sum $(patsubst $(HANDOFF)/%,%,$^) > MD5SUMS.new && mv MD5SUMS.new MD5SUMS
 
-.PHONY: handoff handoff-views check-views check-views-bad
+.PHONY: handoff handoff-views check-views check-views-bad check-views-session check-views-session-bad
 handoff: slice-final top-final
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory handoff-views && $(MAKE) --no-print-directory check-views || exit 1; \
@@ -149,11 +149,33 @@ check-views-bad: $(VIEWS_CHECK_INPUTS) $(TOP_HANDOFF)/kindersley_tlb_typical.lib
 	@grep -h -A2 '^Failed' $(ANALYSIS_OUT)/bad/views.txt $(ANALYSIS_OUT)/bad/views_late.txt
 	@echo "the view check rejected the typical view as the slow one and a view 3 ps late, as it must"
 
+# VIEW WRITER'S INPUTS
+# The model writer's late clock-to-output arcs read up to 2.8 ps slower than its own inputs time the same paths
+# (runs/view_writer_001.rst), so the view check above stays open. This check times what the writer reads, the
+# top's netlist and parasitics on the slice's slow view, against flat timing in every port group within the same
+# 2 ps; the bad case hands it the slice's typical view as the slow one and must fail on a difference.
+check-views-session: $(CHECKS_OUT)/views_session.txt
+
+$(CHECKS_OUT)/views_session.txt: $(VIEWS_CHECK_INPUTS)
+	$(VIEWS_CHECK) --scope session --out $(ANALYSIS_OUT)/views_session --report $@.new
+	mv $@.new $@
+
+check-views-session-bad: $(VIEWS_CHECK_INPUTS) $(SLICE_HANDOFF)/tlb_slice_typical.lib
+	@mkdir -p $(ANALYSIS_OUT)/bad
+	@rm -f $(ANALYSIS_OUT)/bad/views_session.txt
+	@if $(VIEWS_CHECK) --scope session --slice-liberty $(SLICE_HANDOFF)/tlb_slice_typical.lib \
+		--out $(ANALYSIS_OUT)/bad/views_session --report $(ANALYSIS_OUT)/bad/views_session.txt \
+		> $(ANALYSIS_OUT)/bad/views_session.log 2>&1 || ! grep -q DIFFERS $(ANALYSIS_OUT)/bad/views_session.txt; then \
+		echo "the session check did not reject the slice's typical view as the slow one (log $(ANALYSIS_OUT)/bad/views_session.log)"; \
+		exit 1; fi
+	@grep -h -A3 '^Failed' $(ANALYSIS_OUT)/bad/views_session.txt
+	@echo "the session check rejected the slice's typical view as the slow one, as it must"
+
 # WHOLE SIGN-OFF
 # Every level to GDS, then one whole sign-off run at a time (slice first, since the top reads its verdict),
 # then the hand-off views and the project's own checks. Each step runs after a failed one, and the target fails
 # if any did.
-SIGNOFF_CHECKS := handoff-views check-views netlist-checks power-workloads ir-report drop-map flat-timing design-figures xcheck model
+SIGNOFF_CHECKS := handoff-views check-views check-views-session netlist-checks power-workloads ir-report drop-map flat-timing design-figures xcheck model
 
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv, for a run whose figures are to be kept.
 SIGNOFF_FLAGS ?=

@@ -337,3 +337,30 @@ clock-offsets-bad:
 		|| ! grep -q 'tlb_slice_slow.clock has no mean_arrival_ps' $(CLOCK_OFFSETS_BAD)/cut/top.slow.func.log; then \
 		echo "clock offsets passed a cut sinks file, or failed for another reason"; exit 1; fi
 	@echo "clock offsets rejected a missing parasitics file and a cut sinks file, as they must"
+
+# MODEL WRITER'S OFFSETS
+# The top's slow model against the session that writes it, port by port and load by load (runs/view_writer_001.rst).
+# A measurement for the view check's open row, not a check: it fails only when it cannot read its inputs.
+VIEW_OFFSETS_OUT := $(ANALYSIS_OUT)/view_writer
+VIEW_OFFSETS_PORTS ?= scan_out[1] scan_out[8] scan_out[0] lk0_rsp_valid miss_valid reg_rdata[0]
+VIEW_OFFSETS_LOADS ?= 0 2 4 8 16 23.04 46.08 92.16 184.32
+
+.PHONY: view-writer-offsets view-writer-offsets-bad
+view-writer-offsets: $(TOP_OUT)/final.odb $(TOP_HANDOFF)/kindersley_tlb_slow.spef
+	@rm -rf $(VIEW_OFFSETS_OUT) && mkdir -p $(VIEW_OFFSETS_OUT)
+	VIEW_OFFSETS_OUT=$(VIEW_OFFSETS_OUT) VIEW_OFFSETS_PORTS="$(VIEW_OFFSETS_PORTS)" VIEW_OFFSETS_LOADS="$(VIEW_OFFSETS_LOADS)" \
+		FLOW_THREADS=$(ANALYSIS_THREADS) $(PNR) -exit scripts/view_writer_offsets.tcl > $(VIEW_OFFSETS_OUT)/session.log 2>&1 \
+		|| (grep -E "ERROR|^Error" $(VIEW_OFFSETS_OUT)/session.log | tail -5; exit 1)
+	$(PYTHON) scripts/view_writer_offsets.py --model $(VIEW_OFFSETS_OUT)/kindersley_tlb_slow.lib \
+		--arrivals $(VIEW_OFFSETS_OUT)/arrivals.txt --report $(VIEW_OFFSETS_OUT)/report.txt
+
+# Bad case: an arrivals file with a line cut short must fail on that line.
+view-writer-offsets-bad:
+	@test -f $(VIEW_OFFSETS_OUT)/arrivals.txt || { echo "run make view-writer-offsets first"; exit 1; }
+	@mkdir -p $(ANALYSIS_OUT)/bad && { cat $(VIEW_OFFSETS_OUT)/arrivals.txt; echo "scan_out[1] 4 max"; } > $(ANALYSIS_OUT)/bad/arrivals_cut.txt
+	@if $(PYTHON) scripts/view_writer_offsets.py --model $(VIEW_OFFSETS_OUT)/kindersley_tlb_slow.lib \
+		--arrivals $(ANALYSIS_OUT)/bad/arrivals_cut.txt --report $(ANALYSIS_OUT)/bad/view_writer.txt \
+		> $(ANALYSIS_OUT)/bad/view_writer.log 2>&1 || ! grep -q "unparsed line" $(ANALYSIS_OUT)/bad/view_writer.log; then \
+		echo "the view writer's offsets passed a cut arrivals file, or failed for another reason"; exit 1; fi
+	@cat $(ANALYSIS_OUT)/bad/view_writer.log
+	@echo "the view writer's offsets failed on a cut arrivals file, as they must"

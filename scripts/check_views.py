@@ -104,6 +104,10 @@ def lef_pin_failures(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the top's slow timing view against flat timing and its abstract's pin order.")
+    parser.add_argument("--scope", choices=["view", "session"], default="view",
+                        help="view: the top's slow view timed alone; session: the top's netlist and parasitics on the "
+                        "slice's slow view, which is what the model writer reads when it writes the top's view")
+    parser.add_argument("--slice-liberty", help="slice view for --scope session; default the slice's slow view in --handoff")
     parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
     parser.add_argument("--liberty", help="timing view to check; default the top's slow view in --handoff")
     parser.add_argument("--out", required=True)
@@ -118,6 +122,9 @@ def main():
     modes = args.modes.split(",")
 
     liberty = args.liberty or os.path.join(args.handoff, TOP, f"{TOP}_slow.lib")
+    slice_liberty = args.slice_liberty or os.path.join(args.handoff, SLICE, f"{SLICE}_slow.lib")
+    if args.scope == "session":
+        liberty = slice_liberty
     needed = [liberty] + [os.path.join(args.handoff, level, f"{level}{suffix}") for level in (SLICE, TOP)
                           for suffix in (".v", "_slow.spef")]
     needed += [os.path.join(args.handoff, TOP, f"{TOP}_{mode}_slow.sdc") for mode in modes]
@@ -140,17 +147,18 @@ def main():
     # Two sessions at a time, flat and view, sharing the threads.
     jobs = {}
     for mode in modes:
-        for scope in ("flat", "view"):
+        for scope in ("flat", args.scope):
             prefix = os.path.join(args.out, f"{scope}.{mode}")
             jobs[scope, mode] = (prefix, {"BUDGET_SCOPE": scope, "BUDGET_MODE": mode, "BUDGET_OUT": prefix,
                                           "ANALYSIS_INPUTS": inputs, "BUDGET_LIBERTY": os.path.abspath(liberty),
+                                          "BUDGET_SLICE_LIBERTY": os.path.abspath(slice_liberty),
                                           "BUDGET_SHELL": os.path.abspath(shell),
                                           "BUDGET_SDC": os.path.abspath(os.path.join(args.handoff, TOP, f"{TOP}_{mode}_slow.sdc"))})
     threads = max(1, args.threads // 2)
     with ThreadPoolExecutor(max_workers=2) as pool:
         done = {key: pool.submit(run_session, args.pnr, "port_budgets.tcl", prefix + ".log", threads, env)
                 for key, (prefix, env) in jobs.items()}
-    failures, pin_count = lef_pin_failures(lef)
+    failures, pin_count = lef_pin_failures(lef) if args.scope == "view" else ([], 0)
     results = {}
     for key, future in done.items():
         prefix = jobs[key][0]
@@ -164,9 +172,9 @@ def main():
     rows = []
     worst = 0.0
     for mode in modes:
-        if ("flat", mode) not in results or ("view", mode) not in results:
+        if ("flat", mode) not in results or (args.scope, mode) not in results:
             continue
-        flat, view = results["flat", mode], results["view", mode]
+        flat, view = results["flat", mode], results[args.scope, mode]
         keys = [key for key in flat if key.endswith("_ps")]
         if not keys or sorted(keys) != sorted(key for key in view if key.endswith("_ps")):
             failures.append(f"{mode}: the flat run and the view report different port groups")
@@ -177,10 +185,21 @@ def main():
             worst = max(worst, abs(difference))
             verdict = "agrees" if abs(difference) <= args.tolerance else "DIFFERS"
             if verdict != "agrees":
-                failures.append(f"{mode} {group} {side}: the view reads {view[key]:.2f} ps, flat timing "
+                failures.append(f"{mode} {group} {side}: the {args.scope} reads {view[key]:.2f} ps, flat timing "
                                 f"{flat[key]:.2f} ps ({difference:+.2f} ps)")
             rows.append([mode, group, side, f"{flat[key]:.2f}", f"{view[key]:.2f}", f"{difference:+.2f}", verdict])
 
+    if args.scope == "session":
+        sections = [
+            f"The top's netlist and slow parasitics on the slice's view {slice_liberty}, as the model writer reads "
+            f"them, against flat timing. Each mode's worst setup and hold slack at the slow corner, from or to each "
+            f"port group of the hand-off constraints of the mode. Tolerance {args.tolerance:.1f} ps; the largest "
+            f"difference is {worst:.2f} ps.",
+            table(["mode", "group", "side", "flat (ps)", "session (ps)", "session - flat", ""], rows)]
+        if not rows and not failures:
+            failures.append("no port group was compared")
+        sys.exit(write_report(args.report, "Top timing session on the slice's view against flat timing", sections,
+                              failures))
     sections = [
         f"Timing view: {liberty}. Each mode's worst setup and hold slack at the slow corner, from or to each port "
         f"group of the constraints. Flat timing links both levels' hand-off netlists with their slow parasitics; "
