@@ -126,3 +126,4 @@ top-052,2026-12-24,uncommitted,kindersley_tlb,eco,15.5,0.0,6.9,,,,30109,,and tre
 top-053,2026-12-24,uncommitted,kindersley_tlb,eco,30.3,0.0,9.5,,,,28913,,and the tree built without the data paths (379.6-557.5 ps); 2827 hold buffers; offset -3.3/+3.2 ps; view check -2.05 ps (lk3_req_data[39]); see top_007.rst
 top-054,2026-12-24,uncommitted,kindersley_tlb,eco,17.4,0.0,9.6,,,,29076,,and buffers kept at 524 data input and scan output pins; 2756 hold buffers; view check -2.81 ps (scan_out[16]); see top_007.rst
 top-055,2026-12-24,649baaf,kindersley_tlb,eco,15.1,0.0,9.5,,0,4280.4,29027,77.3,and buffers kept at the 16 slice scan output pins; 2637 hold buffers (port inputs 1217; behind slice outputs 733; other registers 524; scan inputs 163); offset -3.4/+3.2 ps; flat setup +5.8 ps; view check -2.10 ps (scan_out[1]); see top_007.rst
+top-056,2026-12-24,uncommitted,kindersley_tlb,eco,19.5,0.0,9.6,,0,4322.1,29400,77.3,the build of 4e4f319 with each of the top's chains ending on its flop nearest its scan output pin; 2851 hold buffers; SLVT 3.8%; view check -2.81 ps (scan_out[8] from u_slice3); dropped; see view_writer_001.rst

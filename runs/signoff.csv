@@ -1,20 +1,20 @@
 name,figure,value
 kindersley_tlb,bench_hit_latency_cycles,9
 kindersley_tlb,bench_lookups_per_kcycle,4000
-kindersley_tlb,cell_area_um2,4078.48
+kindersley_tlb,cell_area_um2,3917.69
 kindersley_tlb,core_area_um2,217876
 kindersley_tlb,die_area_um2,220107
 kindersley_tlb,die_aspect_ratio,2.45939
-kindersley_tlb,excepted_endpoints,602
+kindersley_tlb,excepted_endpoints,610
 kindersley_tlb,exceptions,18
-kindersley_tlb,hold_slack_ns,0.007996
+kindersley_tlb,hold_slack_ns,0.008093
 kindersley_tlb,max_delays_ns,0.909
 kindersley_tlb,period_ns,0.909
-kindersley_tlb,power_mw,110.632
-kindersley_tlb,setup_slack_ns,0.010074
+kindersley_tlb,power_mw,110.299
+kindersley_tlb,setup_slack_ns,0.013328
 kindersley_tlb,synth_cells,11220
-kindersley_tlb,timed_endpoints,35672
-kindersley_tlb,wire_length_um,752723
+kindersley_tlb,timed_endpoints,35489
+kindersley_tlb,wire_length_um,752882
 tlb_slice,bench_hit_latency_cycles,9
 tlb_slice,bench_lookups_per_kcycle,4000
 tlb_slice,cell_area_um2,3750.4

@@ -59,15 +59,15 @@ through 24 buffers, because the chain is reordered by clock branch after the tre
 anywhere in the east half of the top. One build (not kept) ended each of the top's two chains on its flop
 nearest the chain's scan output pin:
 
-================================  ==================  ==================================
-figure                            4e4f319             chains ending near their pins
-================================  ==================  ==================================
-worst shift output, view check    -2.10 (scan_out[1])  -2.81 (scan_out[8], from u_slice3)
-top cells                         29,027              29,400
-SLVT share of the top             1.3%                3.8%
-func slow setup, top alone        15.1 ps             19.5 ps
-hold buffers of the final repair  892                 941
-================================  ==================  ==================================
+==============================  ===================  ==================================
+figure                          4e4f319              chains ending near their pins
+==============================  ===================  ==================================
+worst shift output, view check  -2.10 (scan_out[1])  -2.81 (scan_out[8], from u_slice3)
+top cells                       29,027               29,400
+SLVT share of the top           1.3%                 3.8%
+func slow setup, top alone      15.1 ps              19.5 ps
+hold buffers, all stages        2,637                2,851
+==============================  ===================  ==================================
 
 The worst shift output moved to a scan output driven from a slice across the top, where the writer's offset is
 3.03 ps as well, and the view check read -2.81 ps. A shift output path from a slice to the west edge cannot be
