@@ -324,13 +324,13 @@ Found in closure
    * - H9
      - In the release run of b616f18 the top's slow timing view read the setup of the shift outputs 4.34 ps below flat timing at ``scan_out[9]``, against the view check's 2 ps. The slice's views are written on the router's own extraction, while flat timing reads the hand-off parasitics of sign-off's extractor (about 1.7 ps), and the model writer's table for ``scan_out[9]`` jumps from 2.56 to 46.08 fF of load, which the check reads at 6.56 fF (about 1.7 ps). Release 1.0 read 1.32 ps on the same path.
      - minor
-     - Open. The view is pessimistic there. Writing the slice's views from the hand-off parasitics left 2.64 ps in a scratch build; it moves the top's layout and was not done in release 1.1 (runs/signoff_006.rst).
-     - ``make check-views``
+     - The slice's views are written from the hand-off parasitics, and every data input and scan output pin of the top has a buffer kept at the pin. In the release run of 4e4f319 the view reads 2.10 ps below flat timing at ``scan_out[1]`` and every other group within 1.00 ps. Measured against the session that writes it, the model writer's latest arcs stand 3.03 to 3.07 ps high at the two longest scan outputs at every load point, and its earliest arcs match, so the load table is not the cause; ending the top's chains near their pins moved the miss to ``scan_out[8]`` (2.81 ps). Open, with a ``tool:`` reason; the project's check of what the writer reads agrees within 0.25 ps (runs/view_writer_001.rst, runs/signoff_007.rst).
+     - ``make check-views``, ``make check-views-session`` and its bad case, ``make view-writer-offsets``
    * - H10
      - The top built on the route-018 slice views has 4,705 hold buffers against 3,201 in release 1.0, with the same netlist and scripts. Its tree came out deeper (latency 386.1 to 597.8 ps against 338.2 to 545.8 ps) and stands the top's flops 210 ps behind the slices' clock pins against 185 ps, so flat timing's mean clock arrival lies 35.3 ps ahead of the top's own (13.5 ps in 1.0), and the ports' paths and the paths out of the slices need more hold delay.
      - minor
-     - Open. Timing, power and every check but the view check pass; the buffers draw 0.71 mW at full load and 0.10 mW with one port (runs/signoff_006.rst).
-     - ``make top-cell-classes``, ``make flat-timing``
+     - The tree builder reads copies of the slice's views whose clock tree arcs give the slices' mean register arrival, and builds the tree without the data paths (doc/plan.rst, Top clock tree). In the release run of 4e4f319 the top's mean register arrival lies 0.2 ps (slow) and 5.9 ps (fast) from flat timing's mean, and the top holds 2,637 hold buffers: 1,217 behind the input ports and 733 behind slice outputs, against 1,307 and 1,198 in release 1.0. The aim of half of 1.0's total (1,600) is not reached and stays listed (runs/signoff_007.rst, runs/clock_offset_001.rst).
+     - ``make top-cell-classes``, ``make clock-offsets``, ``make flat-timing``
    * - M1
      - Sign-off's mutants check leaves the top's mutant 4 alive, which ties the logic reset of ``u_port_output2`` off, so that port 2's output FIFO is reset by the handshake reset alone and leaves reset one edge early. No pin sequence within the interface's resets shows it.
      - minor

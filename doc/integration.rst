@@ -14,8 +14,9 @@ The pins, bus fields, registers and reset timing are specified in the
 KINDERSLEY-TLB interface document, and the design behind them in the
 KINDERSLEY-TLB specification. The layout is that of the release run, a
 ``make signoff`` from a clean checkout of the release commit. The release
-commit is b616f18 (release 1.1). The run rebuilds the slice of run route-018
-unchanged, and its top is run top-050, whose netlist is synthesized from the
+commit is 4e4f319 (release 1.2, runs/signoff_007.rst). The run rebuilds the
+slice of run route-018 unchanged, and its top is run top-055, whose netlist is
+synthesized from the
 committed RTL as in every build. The sign-off figures below come from that
 run's whole sign-off runs of both levels, and the project's own checks ran on
 the same pair of layouts.
@@ -428,26 +429,28 @@ flat timing of both levels:
      - hold
      - corners
    * - sign-off of the top in the release run, timed with the slices' views, every mode
-     - +10.1 ps
-     - +8.0 ps
+     - +13.3 ps
+     - +8.1 ps
      - SS, TT, FF
    * - ``make flat-timing`` in the release run, both levels flat, every mode
-     - +14.6 ps
-     - +3.3 ps
+     - +1.8 ps
+     - +7.9 ps
      - slow, fast
 
-The worst flat setup path runs into a slice, from
-``u_invalidate_control.data_q[41]`` to ``u_slice4/u_miss.miss_marked[12]``, in
-func and bist at the slow corner. The flat run takes the mean arrival over the
-slices' registers too (530.6 ps slow, 341.0 ps fast for ``core_clk``), which
-moves the port paths by 35.3 and 24.0 ps against the top alone. In shift the
-flat mean of ``test_clk`` is 33.9 ps (slow) and 22.7 ps (fast) earlier than
-the top's own. The top's ECO repairs the hold of its clocked inputs against an
-estimate of that flat mean (runs/top_005.rst), which put the shift inputs at
-the fast corner 20.2 ps earlier. The worst flat hold, 3.3 ps in shift at the
-fast corner, lies on such a port path, from ``lk1_req_data[57]`` to
-``u_port_input1.g_entry[0].data_q[45]``. In func and bist it is 7.9 ps, on a
-shift step inside a slice.
+The worst flat setup path, +1.8 ps in func and bist at the slow corner, runs
+from the input ``lk2_req_data[34]`` to ``u_port_input2.g_entry[0].slice_q[2]``;
+the top timed alone reads +9.4 ps there. Each input launches at the clock pin
+of its budget's reference register, the register nearest the mean arrival:
+flat timing's lies behind ``u_fill_router``'s route gate, with its clock at
+582.6 ps under the late derate, the top's own behind a gate of
+``u_port_output3``, at 575.0 ps, so the flat run launches every input 7.5 ps
+later (runs/signoff_007.rst). The flat run takes the mean arrival over the slices' registers
+too (530.6 ps slow, 342.1 ps fast for ``core_clk``), and the top's tree now
+puts its own flops on the slices' registers, so the flat mean lies within
+0.2 ps (slow) and 5.9 ps (fast) of the top's own (``make clock-offsets`` on the
+release build), where release 1.1 had 35.3 ps at the slow corner. The worst
+flat hold, 7.9 ps at the fast corner in every mode, lies on a shift step
+inside a slice.
 
 Neighbours in normal operation
 ------------------------------
@@ -793,15 +796,17 @@ release run its report gives 168.0 mW for the 40 macros, with every rate at
 macro's own clock, which is now gated. The report was fixed after the release
 commit (1d5169b) to count against the 1,000 edges of the window, and run again
 on the release build it gives 68.0 mW, as in release 1.0
-(runs/reports/checks/ir_report_rerun.txt). The drop below does not use this
+(runs/reports/checks/ir_report_rerun.txt). This paragraph is release 1.1's;
+in the release run of release 1.2 the report gives 68.0 mW at enable rates of
+0.25 to 0.50 (runs/reports/checks/ir_report.txt). The drop below does not use this
 estimate. No SRAM is enabled without an access in the idle or the sustained
 run, and in idle none is enabled after the array clear (``make
 sram-enables``).
 
-Sign-off's own power run of the sustained workload gives 110.6 mW for the
+Sign-off's own power run of the sustained workload gives 110.3 mW for the
 block at the typical corner. It counts each slice at the 12.26 mW of the
 slice's run, of which 8.34 mW are SRAMs at their Liberty figures, and the
-top's own cells at 12.6 mW (sign-off of both levels in the release run). A
+top's own cells at 12.2 mW (sign-off of both levels in the release run). A
 slice's SRAMs drew 15.51 mW in release 1.0, and they draw less now because
 each macro is clocked only on an access. The drop below rests on this
 figure. At 0.70 V it is 158 mA, or about 4.5 mA for each bump of a net.
@@ -897,7 +902,7 @@ here were made by the release run. After the layouts the target takes about
    * - ``tlb_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - the slice's timing views, which the top was built and signed off with
      - ``flow/tlb_slice/views.tcl`` with ``constraints/tlb_slice_views.sdc``,
-       one session a corner, on the slice's own extraction
+       one session a corner, on the slice's hand-off parasitics above
    * - ``tlb_slice_<corner>.spef``, ``tlb_slice_<mode>_<corner>.sdc``
      - as for the top
      - as for the top
@@ -927,25 +932,52 @@ alone and the flat block with both levels' netlists and parasitics, each with
 the hand-off constraints, and compares the worst setup and hold slack at every
 port group of each mode, and allows 2 ps. It also holds the abstract to the
 pin order above. The check fails in the release run. The top's slow view reads
-the setup slack of the shift outputs 4.34 ps below flat timing (4,948.13
-against 4,952.47 ps), on the path from ``u_slice3/u_fill.victim[39]`` to
-``scan_out[9]``. Every other port group agrees within 1.37 ps, the shift
-inputs within 0.72 ps, and the abstract held the pin order. The view is
-pessimistic there, since it reads less slack than flat timing. The cause was
-measured on a scratch build outside the release run (runs/signoff_006.rst).
-About 1.7 ps come from the slice's timing views, which are written on the
-router's own extraction while flat timing reads the hand-off extraction. With
-a slow view of the slice rewritten from the hand-off SPEF the difference was
-2.64 ps. Of the rest, about 1.7 ps come from the model writer's table for
-``scan_out[9]``, whose load index steps from 2.56 fF to 46.08 fF and is read
-at 6.56 fF by linear interpolation, and 0.66 ps from the slew of the clock pin
-in the view's shell. The miss is open (see Open items). ``make
+the setup slack of the shift outputs 2.10 ps below flat timing (4,808.40
+against 4,810.50 ps), on the path from the top's chain end
+``u_invalidate_control.data_q[45]`` to ``scan_out[1]``. Every other port group
+agrees within 1.00 ps, and the abstract held the pin order. The view is
+pessimistic there, since it reads less slack than flat timing. The slice's
+views are now written from the hand-off parasitics that flat timing links, so
+the extraction no longer differs. The rest is the model writer's: measured
+against the timing session that writes it, its latest clock-to-output arcs
+stand 3.03 to 3.07 ps high at ``scan_out[1]`` and ``scan_out[8]`` at every
+point of their load tables, and 0.85 to 1.26 ps at the other outputs measured,
+while its earliest arcs match within 0.02 ps (``make view-writer-offsets``,
+runs/view_writer_001.rst). A view that reads later clock-to-output delays is
+pessimistic for setup at chip level and exact for hold. ``make
+check-views-session``, added after the release run and run on its build, times
+what the writer reads, the top's netlist and parasitics on the slice's slow
+view, against flat timing, and agrees within 0.25 ps in every port group. The
+miss is open (see Open items). ``make
 check-views-bad`` is not part of ``make signoff``. On the builds of runs/top_005.rst it showed that the check
 rejects the typical view handed over as the slow one, and a slow view whose
 clock-to-output delays are 3 ps late.
 
 The SRAM views are typical only. Timing and power figures that rest on them
 are estimates, and the timing views of both levels inherit that.
+
+Changes from the views of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, the pin order and the format of every view are those of release
+1.1 (b616f18). These changed in release 1.2:
+
+- The slice's timing views and clock sink files are written from the hand-off
+  parasitics, one corner a session, so the slice's views and the hand-off
+  SPEF agree.
+- The top's clock tree is built to the slices' mean register arrival. The top's
+  flops now sit 530.8 ps after the clock port at the slow corner, and the
+  slices' registers 530.5 ps, in flat timing (``make clock-offsets``). The
+  top's hold buffers fell from 4,705 to 2,637: 1,217 behind the port inputs,
+  163 on the scan inputs, 733 behind the slice outputs and 524 between the
+  top's own registers (``make top-cell-classes``).
+- Every data input and scan output pin of the top, and each slice's scan output
+  pin, has a buffer of fixed size beside it, so the load that a pin of the top
+  presents, and the net behind each output pin, are short.
+- The top's mean clock arrival at the slow corner, which the hand-off
+  constraints' port delays count from, fell from 565.8 to 530.7 ps for
+  ``core_clk`` and from 642.8 to 588.5 ps for ``test_clk`` (sign-off's clocks
+  item).
 
 Changes from the views of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -991,20 +1023,25 @@ The block is not signed off. In the release run both sign-off runs gave
 SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29).
 ``signoff run --release`` on the same build gave SIGNOFF PASS as well (29 and
 30 checks). One of the project's own checks failed, and the block is signed
-off only when every project check passes as well. One-port power, which
-release 1.0 missed, is met at 37.2% of full load (18.05 of 48.55 mW, see Power
-and drop). These items are open:
+off only when every project check passes as well. These items are open:
 
 - The view check fails on setup at the shift outputs, where the top's slow
-  view reads 4.34 ps less slack than flat timing against the 2 ps allowed (see
+  view reads 2.10 ps less slack than flat timing against the 2 ps allowed (see
   Hand-off views). The view is pessimistic there. The miss stays in
-  ``signoff/pending`` until a run meets the check.
+  ``signoff/pending`` with a reason that starts with ``tool:``, since the model
+  writer's latest arcs are the cause, and ``make check-views-session`` stands
+  beside it.
+- Flat setup is +1.8 ps, on a path from ``lk2_req_data[34]`` into port 2's
+  input register, against +9.4 ps for the top alone. It meets; the cause of
+  the difference was not measured.
+- The top holds 2,637 hold buffers, fewer than release 1.0's 3,201, but not
+  the 1,600 aimed at.
 - ``make power-idle-toggle`` measures idle power while the lookup, fill and
   invalidate data change on every edge with every valid low (KINDERSLEY-TLB
   design review, row PP2). It is not part of ``make signoff``. Run on the
-  release build afterwards, it read 5.52 mW, 11.4% of full load, against at
-  most 15% (5.11 mW and 9.8% on the netlists of release 1.0,
-  runs/power_005.rst).
+  release build afterwards, it read 5.20 mW, 10.8% of full load, against at
+  most 15% (5.52 mW and 11.4% in release 1.1). The top's hold buffers draw
+  0.376 mW of it, against 0.91 mW in release 1.1.
 - Sign-off's mutants check caught 30 of 30 mutants on the slice and 28 of 30
   on the top in the release run. The top's mutants 4 and 11 survive, and
   sign-off counts both as survivors. Mutant 4 is proved equal to the RTL
@@ -1015,12 +1052,12 @@ and drop). These items are open:
 - Sign-off's rtl check of the slice rests 4 of its 11,254 compare points on
   20,000 random cycles, not on a proof. The count stands in the sign-off
   report of the release run, and no run record gives it.
-- The SRAM models give unknown read data after every edge that is not a read.
-  The gated macro clock sees no such edge in func or BIST, so a unit that
-  wrongly used a macro's read data two edges after its read would get the old
-  row. The testbench's scoreboard would see it only as wrong data, and a
-  four-state run can no longer flag it (KINDERSLEY-TLB design review, row
-  SG1).
+- The SRAM read check (KINDERSLEY-TLB design review, row SG1) binds a monitor
+  into every slice, SRAM wrapper and reading unit of the RTL in every
+  register-level bench that the project builds, and flags a unit that takes a
+  macro's read data without its own read of that macro on the previous edge.
+  Sign-off's own bench does not carry it, its conditions are written unit by
+  unit, and the memory test's reads are not checked.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -1034,7 +1071,7 @@ run:
 - Memory BIST runs on behavioural models of the SRAMs, since the kit's macros
   have no netlist or layout.
 - DRC ran the kit's deck on 444 of the top's 2,220 windows and 44 of the
-  slice's 216. Markers in the rules that stock blocks break too (269,062 in 14
+  slice's 216. Markers in the rules that stock blocks break too (268,449 in 14
   rules at the top and 27,147 in 12 rules in the slice) are not judged.
 - The kit has no LVS deck. Metal and vias were traced to the cells' pins, no
   device was extracted, and the slices were traced to their pins at the top.

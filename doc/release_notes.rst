@@ -1,76 +1,168 @@
-KINDERSLEY-TLB release 1.1
+KINDERSLEY-TLB release 1.2
 ==========================
 
 KINDERSLEY-TLB (``kindersley_tlb``) is the L2 translation lookaside buffer of
 one GPU L2 half in ASAP7 at 1.1 GHz, and the GPU places two of them. Four
 lookup ports from the L2 crossbar enter on the south edge, eight hardened
 ``tlb_slice`` partitions hold the translations in 40 SRAM macros, and misses go
-to the page walker over one miss port. Release 1.1 is the block as it is handed
-to chip integration, after release 1.0 (commit e6d0b6a) missed its one-port
-power target.
+to the page walker over one miss port. Release 1.2 is the block as it is handed
+to chip integration, after release 1.1 (commit b616f18) came with a top that
+held 4,705 hold buffers, a slow timing view 4.34 ps off flat timing, and no
+check against a unit that uses SRAM read data late.
 
 The block is not signed off. Both levels gave SIGNOFF PASS in the release
 run, but the block is signed off only when every project check passes as
 well, and one of them failed. The items below are open. The release run is
 ``make signoff`` from a clean checkout of the release commit, and every figure
 in these notes comes from it unless an item says otherwise. The release commit
-is b616f18. Release commits are named by their hash, and the repository holds
-no tag for them.
+is 4e4f319 (runs/signoff_007.rst). Release commits are named by their hash,
+and the repository holds no tag for them.
 
 Open items
 ----------
 
-- The top's slow timing view reads the setup of the shift outputs 4.34 ps
-  below flat timing (4,948.13 against 4,952.47 ps at ``scan_out[9]``),
-  against the view check's 2 ps. It is the one project check that failed,
-  and it stands in the pending list. The view is pessimistic there, and every
-  other port group agrees within 1.37 ps. About 1.7 ps come from the slice's
-  views, which are written on the router's own extraction while flat timing
-  reads sign-off's, and most of the rest from the model writer's table for
-  ``scan_out[9]``, whose loads jump from 2.56 to 46.08 fF
-  (runs/signoff_006.rst). Release 1.0 read 1.32 ps on the same path.
-- The SRAM models give unknown read data after an edge that is not a read.
-  Each macro is now clocked only on its own accesses, so a unit that wrongly
-  used a macro's read data later than the cycle after its read would read the
-  old row, and a four-state run could no longer flag it. The testbench's
-  scoreboard would see it only as wrong data (design review, row SG1).
+- The top's slow timing view reads the setup of the shift outputs 2.10 ps
+  below flat timing (4,808.40 against 4,810.50 ps at ``scan_out[1]``), against
+  the view check's 2 ps. It is the one project check that failed, and it
+  stands in the pending list with a reason that starts with ``tool:``. The
+  model writer of the place-and-route tool writes its latest clock-to-output
+  arcs 3.03 to 3.07 ps above the timing session that writes them at the two
+  longest scan outputs, at every load point of their tables, while its
+  earliest arcs match (runs/view_writer_001.rst). The view is pessimistic
+  there, every other port group agrees within 1.00 ps, and ``make
+  check-views-session``, which times what the writer reads against flat
+  timing, agrees within 0.25 ps.
+- Flat setup is +1.8 ps, on a path from ``lk2_req_data[34]`` into port 2's
+  input register, against +9.4 ps for the top alone and +14.6 ps in release
+  1.1. It meets. Each input launches at its budget's reference register,
+  and flat timing's has its clock 7.5 ps later with the late derate than the
+  top's own, which launches every input that much later
+  (runs/signoff_007.rst).
+- The top holds 2,637 hold buffers. That is fewer than release 1.0's 3,201,
+  with each of the port-input and behind-slice-output classes below 1.0's,
+  but not the half of 1.0's total that was aimed at. The port budgets count
+  from the register nearest the mean arrival with a minimum input delay of 0,
+  the hold uncertainty is 8 ps and the derates act on about 530 ps of clock
+  latency; none of these changed.
 - Sign-off's mutants check caught 30 of 30 mutants on the slice and 28 of 30
-  on the top. The top's mutants 4 and 11 survive, and sign-off counts both as
-  survivors. Mutant 4 ties off the logic reset of port 2's output FIFO, which
-  then leaves a core reset one edge early, and it is proved equal to the RTL
-  whenever the core reset is held for two sampled edges or more. Mutant 11
-  resets the invalidate broadcast register to 1, and every slice then takes an
-  invalidate during a core reset, which the array clear hides at the pins. Its
-  proof ended without an answer (runs/runs.csv, rows equiv-mutant-001 and
-  equiv-mutant-002), and the broadcast check fails on it, as ``make
-  broadcast-check-bad`` showed in the release run. The slice's mutants 10 and
-  18 are caught by two sections of the invalidate run
-  (runs/slice_mutants_001.rst).
+  on the top. The top's mutants 4 and 11 survive, as in release 1.1
+  (KINDERSLEY-TLB design review, rows M1 and M2; runs/slice_mutants_001.rst
+  for the slice's mutants 10 and 18).
 - Sign-off's rtl check of the slice rests 4 of its 11,254 compare points on
-  20,000 random cycles, not on a proof (the SRAMs' write data bit 127). The
-  count stands in the sign-off report of the release run. No run record covers
-  a try to prove them.
-- The top holds 4,705 hold buffers against 3,201 in release 1.0. Its netlist
-  and scripts are unchanged, but on the new slice views its clock tree came
-  out deeper and stands its flops 210 ps behind the slices' clock pins, where
-  1.0 had 185 ps. The ports' paths and the paths out of the slices then need
-  more hold delay. The buffers draw 0.71 mW at full load and 0.10 mW with one
-  port (runs/signoff_006.rst).
-- The drop report's SRAM estimate read every macro as enabled on every edge in
-  the release run, since a macro's clock now rises only on its enabled edges.
-  The 1.25-times figures use sign-off's own power and are not affected. The
-  report script was fixed after the release commit (1d5169b) and run again on
-  the same build, where it gives 68.0 mW for the 40 macros and the same drops.
-
-Flat timing passes with 3.3 ps of hold in shift at the fast corner, on a path
-from ``lk1_req_data[57]`` into port 1's input register, against 7.8 ps in
-release 1.0.
+  20,000 random cycles, not on a proof (the SRAMs' write data bit 127).
+- The SRAM read check runs in every register-level bench that the project
+  builds, but sign-off's own bench does not carry it. Its conditions are
+  written unit by unit, and the memory test's reads are not checked.
 
 What sign-off and the project's checks leave unchecked is listed in the
 KINDERSLEY-TLB integration notes, section What was not checked.
 
-Changes since release 1.0
+Changes since release 1.1
 -------------------------
+
+- The top's clock plan (KINDERSLEY-TLB plan, section Top clock tree): the
+  tree builder reads copies of the slice's slow and fast views whose clock
+  tree arcs give the slices' mean register arrival in place of the latest
+  register's, and builds the tree without looking at the data paths. The top's
+  mean register arrival now lies 0.2 ps (slow) and 5.9 ps (fast) from flat
+  timing's mean over every register, against 35.3 ps at the slow corner in
+  release 1.1 (``make clock-offsets``).
+- The slice's timing views and clock sink files are written from the hand-off
+  parasitics of sign-off's extractor, one corner a session, so the top is
+  built and checked on the delays that flat timing links.
+- Every data input and scan output pin of the top, and each slice's scan
+  output pin, has a buffer kept at its size beside the pin, so the timing
+  view's pins see a short net.
+- Every register-level bench binds an SRAM read monitor into the RTL, which
+  flags a unit that uses a macro's read data without its own read of that
+  macro on the previous edge (design review, row SG1); ``make
+  sram-read-check-bad`` shows it failing on a walker that writes back a cycle
+  late, and CI runs it.
+- New checks: ``make clock-offsets``, ``make check-views-session`` and ``make
+  view-writer-offsets``, each with a bad case that fails. The last two were
+  added after the release run and ran on its build (runs/signoff_007.rst).
+
+The top's hold buffers by class (``make top-cell-classes`` on each release's
+final database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - class
+     - release 1.0
+     - release 1.1
+     - release 1.2
+   * - port inputs
+     - 1,307
+     - 2,129
+     - 1,217
+   * - scan inputs
+     - 149
+     - 130
+     - 163
+   * - behind slice outputs
+     - 1,198
+     - 1,622
+     - 733
+   * - other registers
+     - 547
+     - 824
+     - 524
+   * - total
+     - 3,201
+     - 4,705
+     - 2,637
+
+Standard-cell power of the workloads on sign-off's extraction (``make
+power-workloads``, mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - workload
+     - release 1.1
+     - release 1.2
+     - limit
+   * - four ports sustained (full load)
+     - 48.55
+     - 48.17
+     -
+   * - one port
+     - 18.05 (37.2%)
+     - 17.75 (36.8%)
+     - at most 40%
+   * - idle
+     - 2.30 (4.7%)
+     - 2.08 (4.3%)
+     - at most 15%
+   * - idle with toggling request data
+     - 5.52 (11.4%)
+     - 5.20 (10.8%)
+     - at most 15%
+   * - the top's hold buffers, full load
+     - 0.713
+     - 0.353
+     -
+   * - the top's tree ahead of its gates, full load
+     - 1.308
+     - 1.146
+     - at most 1.308 (release 1.1)
+
+The slices are release 1.1's layout and draw the same. The idle figure with
+toggling data comes from ``make power-idle-toggle`` on the release build, run
+after the release run. Sign-off's own power of the top fell from 110.6 to
+110.3 mW.
+
+Release 1.1
+-----------
+
+Changes of release 1.1 against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 (b616f18, runs/signoff_006.rst) changed the slice's clocking for
+one-port power:
 
 We measured where the one-port power above a quarter of full load went in
 release 1.0 (runs/power_004.rst), and changed the slice's clocking for it. Each
@@ -179,8 +271,10 @@ levels are synthesized from the committed RTL in every build.
        timing, the hand-off view check, clock gating, SRAM enables, design
        figures, the floorplan check, the port gate paths, the invalidate
        broadcast check, the runs of the slice's mutants, the proof of the
-       top's mutant 4, the root gate's open edges, power by unit and idle
-       power with toggling request data
+       top's mutant 4, the root gate's open edges, power by unit, idle
+       power with toggling request data, the SRAM read check, the clock
+       offsets, the session check beside the view check and the model
+       writer's offsets
    * - documents
      - ``doc/``
      - the specification, the interface, the integration notes, the
@@ -194,11 +288,10 @@ The layouts
 -----------
 
 The release rebuilds both levels from a clean checkout. The slice is the
-layout of run route-018, which the build gives again unchanged, and the top is
-that of run top-050. Against release 1.0, whose layouts were route-008 and
-top-047, the slice carries the two clocking changes above and the ECO's shift
-input hold, and the top was built from the same netlist and scripts on the
-new slice views.
+layout of run route-018, as in release 1.1, which the build gives again
+unchanged, and the top is that of run top-055 (runs/top_007.rst). Against
+release 1.1, whose top was top-050, the top's netlist is unchanged and its
+clock tree, pin buffers and the slice views it was built on are new.
 
 Building the views
 ------------------
@@ -225,7 +318,7 @@ folder leaves the layouts alone.
 This builds the same views, then runs a whole sign-off of the slice and then
 of the top, and then the project's own checks. With ``--record`` it writes each
 level's figures to the table of recorded sign-off figures in ``runs/``. The
-release run took 82 minutes on 15 cores. Only SIGNOFF PASS at both levels,
+release run took 92 minutes on 15 cores. Only SIGNOFF PASS at both levels,
 with every project check passing, signs the block off.
 
 Hand-off views
@@ -273,20 +366,23 @@ stands beside that of the whole run.
      - setup +16.6 ps, hold +7.9 ps
    * - setup and hold slack, top, every mode and corner
      - at least 0
-     - setup +10.1 ps, hold +8.0 ps
+     - setup +13.3 ps, hold +8.1 ps
    * - flat setup and hold slack across the hierarchy
      - at least 0
-     - setup +14.6 ps, hold +3.3 ps
+     - setup +1.8 ps, hold +7.9 ps
    * - top's slow timing view against flat timing, every port group
      - within 2 ps
-     - 4.34 ps at the shift outputs (missed), every other group within
-       1.37 ps
+     - 2.10 ps at the shift outputs (missed, ``tool:`` row), every other
+       group within 1.00 ps
+   * - what the model writer reads against flat timing, every port group
+     - within 2 ps
+     - 0.25 ps (``make check-views-session`` after the run, on its build)
    * - idle standard-cell power, share of full load
      - at most 15%
-     - 4.7%
+     - 4.3%
    * - one port at full rate, share of full load
      - at most 40%
-     - 37.2%
+     - 36.8%
    * - static drop of the slice, VDD and VSS
      - at most 0.8%
      - 0.20% and 0.41%
@@ -304,7 +400,7 @@ stands beside that of the whole run.
      - none (0 in both runs)
    * - SLVT share of cells
      - at most 25%
-     - slice 4.1%, top 2.8%, block 3.9%
+     - slice 4.1%, top 1.3%, block 3.7%
    * - scan chains that shift on the final netlist
      - 18 of 18
      - 18 of 18

@@ -10,13 +10,13 @@ Release run
 
 Unless a table says otherwise, every figure below comes from the release
 run, which is ``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean
-checkout of the release commit. The release commit is b616f18. The run
-synthesizes both levels from their RTL, builds them to GDS, runs one whole
-sign-off of the slice and then of the top, and then the project's own checks
-on the same layouts. It took 82 minutes on 15 cores. The slice came out as the
-layout of run route-018 and the top as that of run top-050.
-``signoff run --release`` then ran on each level, in a folder of its own on
-the same build.
+checkout of the release commit. The release commit is 4e4f319 (release 1.2,
+runs/signoff_007.rst). The run synthesizes both levels from their RTL, builds
+them to GDS, runs one whole sign-off of the slice and then of the top, and
+then the project's own checks on the same layouts. It took 92 minutes on 15
+cores. The slice came out as the layout of run route-018, as in release 1.1,
+and the top as that of run top-055. ``signoff run --release`` then ran on each
+level, in a folder of its own on the same build.
 
 .. table:: Runs of the release
 
@@ -34,17 +34,20 @@ Both sign-off runs passed, but the block is not signed off, because one of
 the project's checks failed in the same run. ``make check-views`` times the
 top's slow timing view alone, in a shell of the top's ports, and compares the
 worst slack of each port group with flat timing. For the outputs in shift the
-view reads a setup slack of 4948.13 ps and flat timing 4952.47 ps, which is
-4.34 ps apart against a tolerance of 2 ps. The worst flat path runs from
-``u_slice3/u_fill.victim[39]`` to ``scan_out[9]``. The other 27 comparisons
-agree within 1.37 ps.
+view reads a setup slack of 4808.40 ps and flat timing 4810.50 ps, which is
+2.10 ps apart against a tolerance of 2 ps. The worst flat path runs from the
+top's chain end ``u_invalidate_control.data_q[45]`` to ``scan_out[1]``. The
+other 27 comparisons agree within 1.00 ps.
 
 The view reads less slack than flat timing, so it errs on the safe side, but
-the check stays open. Part of the gap comes from the extraction, because the
-slice's timing views are written on the router's own extraction while flat
-timing reads the slice's hand-off parasitics. Measurements outside the release
-run put the rest on the view's timing table for ``scan_out[9]`` and on the
-clock slew in the shell.
+the check stays open. The slice's views are now written from the same
+parasitics that flat timing links, and the remaining gap is the model
+writer's: its latest clock-to-output arcs stand 3.03 to 3.07 ps above the
+timing session that writes them at the two longest scan outputs, at every load
+point, while its earliest arcs match (runs/view_writer_001.rst). ``make
+check-views-session``, added after the run and run on its build, times what the
+writer reads, the top's netlist and parasitics on the slice's view, against
+flat timing and agrees within 0.25 ps in every port group.
 
 The other steps of the run passed: the hand-off views, scan shift, clock
 gating, SRAM enables, the invalidate broadcast check, the runs of the slice's
@@ -73,52 +76,52 @@ mode and corner, and every limit is 0.
    =====  =======  ===========  ==========  =========  ========  ==========  =============
    mode   corner   slice setup  slice hold  top setup  top hold  flat setup  flat hold
    =====  =======  ===========  ==========  =========  ========  ==========  =============
-   func   slow     16.6         20.0        10.1       21.3      14.6        19.9
-   func   typical  70.1         13.1        118.7      14.4      not run     not run
-   func   fast     87.9         7.9         180.0      8.0       194.6       7.9
-   shift  slow     4647.6       20.0        4911.1     21.3      4902.4      19.9
-   shift  typical  4724.2       13.1        5206.9     14.4      not run     not run
-   shift  fast     4765.1       7.9         5375.2     8.0       5360.4      3.3
-   bist   slow     16.6         20.0        10.1       21.3      14.6        19.9
-   bist   typical  70.1         13.1        118.7      14.4      not run     not run
-   bist   fast     87.9         7.9         180.0      8.0       194.6       7.9
+   func   slow     16.6         20.0        13.3       27.2      1.8         19.9
+   func   typical  70.1         13.1        126.2      16.3      not run     not run
+   func   fast     87.9         7.9         186.2      8.1       197.5       7.9
+   shift  slow     4647.6       20.0        4812.4     27.2      4766.6      19.9
+   shift  typical  4724.2       13.1        5142.7     16.3      not run     not run
+   shift  fast     4765.1       7.9         5331.8     8.1       5297.5      7.9
+   bist   slow     16.6         20.0        13.3       27.2      1.8         19.9
+   bist   typical  70.1         13.1        126.2      16.3      not run     not run
+   bist   fast     87.9         7.9         186.2      8.1       197.5       7.9
    =====  =======  ===========  ==========  =========  ========  ==========  =============
 
 Both levels meet setup and hold in every mode and corner at sign-off, and so
-does flat timing. The worst flat setup path runs into a slice, from
-``u_invalidate_control.data_q[41]`` to ``u_slice4/u_miss.miss_marked[12]``,
-in func and bist at the slow corner.
+does flat timing. The worst flat setup path, +1.8 ps in func and bist at the
+slow corner, runs from the input ``lk2_req_data[34]`` to
+``u_port_input2.g_entry[0].slice_q[2]``; the top timed alone reads +9.4 ps as
+its worst setup in the same flat report, and sign-off's top +13.3 ps. The
+input launches at the clock pin of its budget's reference register, the
+register nearest the mean arrival. Flat timing's lies behind
+``u_fill_router``'s route gate, with its clock at 582.6 ps under the late
+derate, the top's own behind a gate of ``u_port_output3``, at 575.0 ps, so flat
+timing launches the input 7.5 ps later; the data path and the capture clock are the
+same to the hundredth (runs/signoff_007.rst).
 
-The worst flat hold is 3.3 ps in shift at the fast corner, on a lookup input
-of the top, from ``lk1_req_data[57]`` to
-``u_port_input1.g_entry[0].data_q[45]``. The top timed alone gives 8.0 ps as
-its worst hold there. In func and bist the
-worst flat hold at the fast corner is 7.9 ps, on a shift step inside each
-slice, from ``u_queue.g_entry[14].data[59]`` to the scan input of
-``u_input.g_lane[1].data[33]``, as in the slice's sign-off.
+The worst flat hold is 7.9 ps at the fast corner in every mode, on a shift
+step inside each slice, from ``u_queue.g_entry[14].data[59]`` to the scan
+input of ``u_input.g_lane[1].data[33]``, as in the slice's sign-off. Release
+1.1's worst flat hold, 3.3 ps on a lookup input of the top, is gone.
 
 The port budgets count from the mean clock arrival at the registers, and flat
-timing takes that mean over the slices' registers as well, so its mean differs
-from the top's own, to which the chip balances its tree through the hand-off
-constraints. The flat mean is 35.3 ps (slow) and 24.0 ps (fast) earlier than
-the top's own for ``core_clk``, and 33.9 ps and 22.7 ps earlier for
-``test_clk``, and flat timing launches every input that much earlier. The
-top's ECO therefore repairs the hold of its clocked inputs against an estimate
-of the flat mean (runs/top_005.rst). In this run the ECO estimated the lead at
-34.2 ps and 21.4 ps for ``core_clk`` and 32.8 ps and 20.2 ps for ``test_clk``
-(``build/flow/kindersley_tlb/eco.log``), a little less than flat timing found.
+timing takes that mean over the slices' registers as well. The top's clock
+plan puts the top's flops on the slices' registers (KINDERSLEY-TLB plan,
+section Top clock tree), and the flat mean now equals the top's own within
+0.2 ps at the slow corner for ``core_clk`` (530.6 against 530.8 ps), where
+release 1.1 had 35.3 ps between them.
 
 .. table:: Mean clock arrival for the port budgets, flat and each level alone (ps), ``make flat-timing``, release run
 
    =====  ======  ============  =============  =============  =============
    mode   corner  clock         flat           slice          top
    =====  ======  ============  =============  =============  =============
-   func   slow    ``core_clk``  530.6          171.8          565.9
-   func   slow    ``reg_clk``   147.2                         147.2
-   func   fast    ``core_clk``  341.0          97.6           365.0
-   func   fast    ``reg_clk``   86.1                          86.1
-   shift  slow    ``test_clk``  608.9          171.8          642.8
-   shift  fast    ``test_clk``  387.8          97.6           410.5
+   func   slow    ``core_clk``  530.6          171.8          530.8
+   func   slow    ``reg_clk``   145.3                         145.3
+   func   fast    ``core_clk``  342.1          97.6           348.0
+   func   fast    ``reg_clk``   83.5                          83.5
+   shift  slow    ``test_clk``  588.6          171.8          588.5
+   shift  fast    ``test_clk``  377.3          97.6           382.4
    =====  ======  ============  =============  =============  =============
 
 Clock arrival
@@ -137,14 +140,14 @@ uncertainty and CRPR included.
    ==================  ======  ============  =============  =============  =============  =============  =============
    ``tlb_slice``       slow    ``core_clk``  3,436          138.6          209.1          70.5           173.0
    ``tlb_slice``       fast    ``core_clk``  3,436          79.9           120.2          40.3           108.6
-   ``kindersley_tlb``  slow    ``core_clk``  3,977          506.9          617.2          110.3          297.4
-   ``kindersley_tlb``  slow    ``reg_clk``   78             125.1          181.4          56.2           297.4
-   ``kindersley_tlb``  fast    ``core_clk``  3,977          322.3          403.4          81.2           185.8
-   ``kindersley_tlb``  fast    ``reg_clk``   78             73.1           107.9          34.7           185.8
-   flat                slow    ``core_clk``  31,465         464.1          617.2          153.1          297.4
-   flat                slow    ``reg_clk``   78             125.1          181.4          56.2           297.4
-   flat                fast    ``core_clk``  31,465         299.3          403.4          104.1          185.8
-   flat                fast    ``reg_clk``   78             73.1           107.9          34.7           185.8
+   ``kindersley_tlb``  slow    ``core_clk``  3,977          475.0          585.9          110.9          266.6
+   ``kindersley_tlb``  slow    ``reg_clk``   78             126.9          168.5          41.6           266.6
+   ``kindersley_tlb``  fast    ``core_clk``  3,977          308.1          385.2          77.1           175.1
+   ``kindersley_tlb``  fast    ``reg_clk``   78             73.3           101.0          27.8           175.1
+   flat                slow    ``core_clk``  31,465         469.8          596.0          126.2          266.6
+   flat                slow    ``reg_clk``   78             126.9          168.5          41.6           266.6
+   flat                fast    ``core_clk``  31,465         304.5          385.2          80.7           175.1
+   flat                fast    ``reg_clk``   78             73.3           101.0          27.8           175.1
    ==================  ======  ============  =============  =============  =============  =============  =============
 
 Sign-off's clocks item gives the mean arrival at each level's registers, from
@@ -160,9 +163,9 @@ its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
    ==================  ============  ==========  =============  =============  =============
    ``tlb_slice``       ``core_clk``  func, bist  171.7          124.0          97.6
    ``tlb_slice``       ``test_clk``  shift       171.7          124.0          97.6
-   ``kindersley_tlb``  ``core_clk``  func, bist  565.8          437.8          365.0
-   ``kindersley_tlb``  ``reg_clk``   func, bist  147.3          108.1          86.1
-   ``kindersley_tlb``  ``test_clk``  shift       642.8          495.2          410.6
+   ``kindersley_tlb``  ``core_clk``  func, bist  530.7          414.3          348.0
+   ``kindersley_tlb``  ``reg_clk``   func, bist  145.3          105.7          83.6
+   ``kindersley_tlb``  ``test_clk``  shift       588.5          457.6          382.4
    ==================  ============  ==========  =============  =============  =============
 
 .. table:: Clock figures of sign-off's clocks item, release run
@@ -171,13 +174,13 @@ its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
    level               port skew (ps)  tree skew (ps)  latency (ps)   clock slew (ps)
    ==================  ==============  ==============  =============  ===============
    ``tlb_slice``       20.8            38.7            171.7          43.2
-   ``kindersley_tlb``  77.5            89.1            642.8          42.8
+   ``kindersley_tlb``  47.5            60.1            588.5          41.7
    ==================  ==============  ==============  =============  ===============
 
-The top's port skew of 77.5 ps is that of shift, at ``u_reg_port_sync.ack_q``
-on ``test_clk``, against a limit of 500 ps in that mode. In func and bist its
-port registers lie at most 18.2 ps from the mean on ``core_clk``, against
-45.45 ps, and 20.6 ps on ``reg_clk``, against 500 ps.
+The top's port skew of 47.5 ps is that of shift at the fast corner, at
+``u_reg_port_sync.ack_q`` on ``test_clk``, against a limit of 500 ps in that
+mode. In func and bist its port registers lie at most 16.1 ps from the mean on
+``core_clk``, against 45.45 ps, and 9.8 ps on ``reg_clk``, against 500 ps.
 
 Workload power
 --------------
@@ -198,18 +201,19 @@ not counted, because the activity comes from a zero-delay run.
 The specification sets the idle and the one-port power as shares of full load,
 which is the sustained workload (KINDERSLEY-TLB specification, section Power
 targets). A share over its limit fails the report, and the miss then stands in
-``signoff/pending``. In the release run the one-port workload draws 37.2% of
-full load and the idle workload 4.7%, so both meet their limits. Release 1.0
-missed the one-port limit at 40.9% (21.22 of 51.91 mW).
+``signoff/pending``. In the release run the one-port workload draws 36.8% of
+full load and the idle workload 4.3%, so both meet their limits. Release 1.1
+read 37.2% and 4.7%, and release 1.0 missed the one-port limit at 40.9% (21.22
+of 51.91 mW).
 
 .. table:: Standard-cell power of the workloads (mW), ``make power-workloads``, release run
 
    ====================  =============  =============  =============  =============  =============  ===========  =============
    workload              internal       switching      leakage        total          of full load   limit        verdict
    ====================  =============  =============  =============  =============  =============  ===========  =============
-   four ports sustained  24.54          23.52          0.487          48.55          100.0%
-   one port              8.66           8.88           0.514          18.05          37.2%          at most 40%  met
-   idle                  0.82           0.93           0.544          2.30           4.7%           at most 15%  met
+   four ports sustained  24.23          23.48          0.466          48.17          100.0%
+   one port              8.50           8.76           0.492          17.75          36.8%          at most 40%  met
+   idle                  0.73           0.82           0.522          2.08           4.3%           at most 15%  met
    ====================  =============  =============  =============  =============  =============  ===========  =============
 
 The report also splits each workload by level and by the kind of cell. The
@@ -236,19 +240,19 @@ such gates a slice among its 222 (see Design figures).
    slices  clock gates                    1,776          2.706          1.051          0.010
    slices  clock tree behind the gates    368            0.370          0.157          0.002
    slices  flops                          27,488         8.032          2.520          0.087
-   slices  hold buffers                   23,288         3.121          0.764          0.042
-   slices  repair buffers and inverters   23,544         4.791          1.529          0.089
+   slices  hold buffers                   23,288         3.120          0.764          0.042
+   slices  repair buffers and inverters   23,544         4.799          1.532          0.089
    slices  logic                          135,856        7.545          2.450          0.223
-   slices  all                            212,760        31.842         11.770         0.455
-   top     clock tree ahead of the gates  102            1.308          1.308          1.308
-   top     clock gates                    338            0.903          0.403          0.171
-   top     clock tree behind the gates    27             0.036          0.036          0.000
-   top     flops                          4,055          3.433          1.215          0.260
-   top     hold buffers                   4,705          0.713          0.101          0.008
-   top     repair buffers and inverters   14,018         8.926          2.752          0.079
-   top     logic                          7,137          1.392          0.468          0.016
-   top     all                            30,382         16.712         6.283          1.843
-   both    all                            243,142        48.554         18.053         2.297
+   slices  all                            212,760        31.849         11.772         0.455
+   top     clock tree ahead of the gates  87             1.146          1.146          1.146
+   top     clock gates                    277            0.799          0.372          0.133
+   top     clock tree behind the gates    37             0.117          0.043          0.000
+   top     flops                          4,055          3.449          1.223          0.260
+   top     hold buffers                   2,637          0.353          0.042          0.004
+   top     repair buffers and inverters   14,805         9.088          2.694          0.062
+   top     logic                          7,129          1.369          0.458          0.016
+   top     all                            29,027         16.321         5.978          1.622
+   both    all                            241,787        48.171         17.750         2.077
    ======  =============================  =============  =============  =============  =============
 
 Static drop at full load
@@ -271,7 +275,7 @@ figures.
    level               source               whole level  macros  macros are
    ==================  ===================  ===========  ======  =========================================
    ``tlb_slice``       sign-off power item  12.26        8.34    the five SRAMs (estimate)
-   ``kindersley_tlb``  sign-off power item  110.63       98.05   the eight slices at their own run's power
+   ``kindersley_tlb``  sign-off power item  110.30       98.05   the eight slices at their own run's power
    ==================  ===================  ===========  ======  =========================================
 
 .. table:: Static drop at full load, sign-off ir item, release run
@@ -281,8 +285,8 @@ figures.
    ==================  ====================  ====  ======  =======  ============  ==================================================
    ``tlb_slice``       its M6 supply pins    VDD   0.20    1.37     at most 0.8%  ``clkbuf_leaf_28_clk`` at (94.824, 92.61)
    ``tlb_slice``       its M6 supply pins    VSS   0.41    2.90     at most 0.8%  ``clkbuf_0_clk`` at (85.104, 106.92)
-   ``kindersley_tlb``  the bump feed points  VDD   0.77    5.37     at most 1.6%  ``u_slice5`` at (275.616, 235.17)
-   ``kindersley_tlb``  the bump feed points  VSS   0.83    5.83     at most 1.6%  ``u_slice5`` at (275.616, 235.17)
+   ``kindersley_tlb``  the bump feed points  VDD   0.77    5.36     at most 1.6%  ``u_slice5`` at (275.616, 235.17)
+   ``kindersley_tlb``  the bump feed points  VSS   0.83    5.82     at most 1.6%  ``u_slice5`` at (275.616, 235.17)
    ==================  ====================  ====  ======  =======  ============  ==================================================
 
 The two levels' drops add, since the slices' supply pins sit on the top's
@@ -296,16 +300,11 @@ meet their own limits the sum stays within it.
 
 Both levels meet their own limits in the release run. ``make ir-report`` in
 the same run gives both levels added at 1.25 times full load as 1.20%
-(8.42 mV) on VDD and 1.56% (10.91 mV) on VSS against 3%.
+(8.42 mV) on VDD and 1.56% (10.90 mV) on VSS against 3%.
 
-Its estimate of the 40 SRAMs reads 168.0 mW, which is their power when
-enabled on every edge, and it overstates them. The report counted each
-macro's enable rate against the edges of the macro's own clock, which now
-passes through the wrapper's gate and has an edge only when the macro is
-enabled, so every rate read 1.00. The report was corrected after the release
-commit (1d5169b) and run again, alone, on the release run's build: it gives
-68.0 mW for the 40 macros, at enable rates of 0.25 to 0.50, and the same drops
-(runs/reports/checks/ir_report_rerun.txt). The drop figures above are
+Its estimate of the 40 SRAMs reads 68.0 mW, at enable rates of 0.25 to 0.50.
+Release 1.1's run read 168.0 mW, before the report counted each rate against
+every edge of its window (runs/signoff_006.rst). The drop figures above are
 sign-off's and do not draw on this estimate.
 
 The limit covers the path from the feed points to the cells. The package, the
@@ -489,7 +488,8 @@ The slice's 222 clock gates are its 43 gates from the RTL and 179 copies of
 them that the tree builder made (named ``clone_N``). Five of the 43 are new
 since release 1.0, one in each SRAM wrapper, and release 1.0 had 38 gates from
 the RTL and 131 copies, 169 in all. The top has 91 gates from the RTL, as
-before, and 338 in all.
+before, and 277 in all with the tree builder's 186 copies (338 and 247 in
+release 1.1).
 
 .. table:: Cells, SLVT share and utilization, ``make design-figures`` and the sign-off placement item, release run
 
@@ -497,17 +497,18 @@ before, and 338 in all.
    level               cells          flops          clock gates    macros         SLVT %         limit        utilization %  sign-off utilization %
    ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
    ``tlb_slice``       26,595         3,436          222            5              4.1            at most 25%  56.3           56.33
-   ``kindersley_tlb``  30,382         4,055          338            8              2.8            at most 25%  77.4           77.38
-   block               243,142        31,543         2,114          40             3.9            at most 25%
+   ``kindersley_tlb``  29,027         4,055          277            8              1.3            at most 25%  77.3           77.31
+   block               241,787        31,543         2,053          40             3.7            at most 25%
    ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
 
 What these results leave out
 ----------------------------
 
 Every figure comes from the release run or from the runs of the release bars
-on its build, except the figures of release 1.0 given for comparison. The
-check of the top's timing view against flat timing failed in the release run
-on the shift outputs, by 4.34 ps against a tolerance of 2 ps, and stays open
-(see Release run). Everything that sign-off and the project's checks leave
+on its build, except the figures of releases 1.0 and 1.1 given for comparison
+and the session check, which was added after the run and ran on its build.
+The check of the top's timing view against flat timing failed in the release
+run on the shift outputs, by 2.10 ps against a tolerance of 2 ps, and stays
+open (see Release run). Everything that sign-off and the project's checks leave
 unchecked is listed in the KINDERSLEY-TLB integration notes, section What was
 not checked.

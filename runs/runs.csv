@@ -43,8 +43,8 @@ top-014,2026-12-23,ba615ad,kindersley_tlb,eco,15.2,0.0,7.8,0,0,,31908,,top repai
 top-015,2026-12-23,uncommitted,kindersley_tlb,groute,-59.4,,,,,,,,top synthesized again against route-008's view (11203 cells): -90.4 ps after the tree on lk0_req_valid into u_port_input0 clock gates; stopped; see tools/frozen/README.rst
 top-016,2026-12-23,0fc9e71,kindersley_tlb,cts,-68.3,,2.8,,,,21490,,clean checkout with the top synthesized against the slice's RTL port list (11228 cells); run stopped after the tree
 signoff-002,2026-12-23,6d722ef,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,56.3,make signoff from a clean checkout: SIGNOFF PASS; see signoff_001.rst
-signoff-003,2026-12-23,6d722ef,kindersley_tlb,signoff,27.8,0.0,7.7,0,0,4116.3,31908,77.4,make signoff from a clean checkout (top-014): SIGNOFF FAIL on ir only (2.99% VDD, 2.93% VSS); one port 40.1%; see signoff_001.rst
-signoff-004,2026-12-23,19a97ec,kindersley_tlb,signoff,,,,,,,,,feed points along the straps on top-014: VDD 1.54% passes, VSS 1.91% fails; stopped during drc; see signoff_002.rst
+signoff-003,2026-12-23,6d722ef,kindersley_tlb,signoff,27.8,0.0,7.7,0,0,4116.3,31908,77.4,"make signoff from a clean checkout (top-014): SIGNOFF FAIL on ir only (2.99% VDD, 2.93% VSS); one port 40.1%; see signoff_001.rst"
+signoff-004,2026-12-23,19a97ec,kindersley_tlb,signoff,,,,,,,,,"feed points along the straps on top-014: VDD 1.54% passes, VSS 1.91% fails; stopped during drc; see signoff_002.rst"
 top-017,2026-12-23,652d6d6,kindersley_tlb,eco,15.8,0.0,7.8,0,0,,31906,77.4,M9 straps 8 um apart; rebuilt from the floorplan
 signoff-005,2026-12-23,652d6d6,kindersley_tlb,signoff,33.1,0.0,7.8,0,0,4116.8,31906,77.4,whole run on top-017: SIGNOFF PASS; drop 1.54% VDD and 1.59% VSS; one port 40.1% (own check); see signoff_002.rst
 top-018,2026-12-23,35fd02a,kindersley_tlb,eco,15.4,0.0,7.4,0,0,4647.0,33105,77.5,netlist synthesized from the RTL with the 90 ps gating charge; M8 and M9 straps 2.0 um; see top_003.rst
@@ -56,7 +56,7 @@ top-021,2026-12-23,uncommitted,kindersley_tlb,cts,,,,,,,,,input registers' gates
 top-022,2026-12-23,uncommitted,kindersley_tlb,groute,-52.5,,7.6,0,,,33600,,input registers' gates one level up the tree: pin-to-gate setup -49.6 at cts; stopped; see top_003.rst
 route-013,2026-12-23,uncommitted,tlb_slice,eco,7.2,0.0,8.1,0,0,,26320,,buffers ahead of the gates at a 55 ps aim; see power_002.rst
 top-023,2026-12-23,uncommitted,kindersley_tlb,eco,15.6,0.0,8.9,0,0,,31756,,top on route-013; one port 40.0% (21.32 of 53.31 mW) with the flow's extraction; see power_002.rst
-signoff-006,2026-12-23,5b99dd7,kindersley_tlb,signoff,11.1,0.0,,0,0,4200.7,,,whole run on top-019: FAIL on lock (limits copied again after), electrical (inv_valid without a port buffer), levels and record; see top_003.rst
+signoff-006,2026-12-23,5b99dd7,kindersley_tlb,signoff,11.1,0.0,,0,0,4200.7,,,"whole run on top-019: FAIL on lock (limits copied again after), electrical (inv_valid without a port buffer), levels and record; see top_003.rst"
 top-024,2026-12-23,uncommitted,kindersley_tlb,groute,-50.1,,7.5,0,,,31098,,nets between pins and port buffers kept from repair: cts -93.0; stopped; see top_003.rst
 top-025,2026-12-23,uncommitted,kindersley_tlb,groute,-60.7,,,0,,,34335,,port buffers kept from repair: cts -32.5 and 8083 hold buffers; stopped; see top_003.rst
 route-014,2026-12-23,uncommitted,tlb_slice,eco,18.2,0.0,7.9,0,0,,26870,,clusters of 48 sinks: 167 clock gates; see power_002.rst
@@ -70,7 +70,7 @@ top-030,2026-12-23,611a2c1,kindersley_tlb,eco,15.1,0.0,8.0,0,0,,31308,77.4,hold 
 top-031,2026-12-23,uncommitted,kindersley_tlb,eco,16.7,0.0,8.8,0,0,,29484,,smaller tree buffers kept and no hold repair on global routes: 71.9 ps spread; 3234 hold buffers; one port 40.4% with the flow's extraction; see top_004.rst
 signoff-009,2026-12-23,cf7aa3d,kindersley_tlb,handoff,15.1,0.0,8.0,0,0,,31309,77.4,make signoff from a clean checkout: route-008 and top-030 rebuilt unchanged; stopped at the view check (shift input setup 8.96 ps off flat timing) before sign-off; see signoff_003.rst
 signoff-010,2026-12-23,c49b2da,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,56.3,release run: make signoff from a clean checkout; SIGNOFF PASS; see signoff_003.rst
-signoff-011,2026-12-23,c49b2da,kindersley_tlb,signoff,8.3,0.0,7.8,0,0,4027.0,31309,77.4,release run: SIGNOFF PASS; drop 1.22% VDD and 1.33% VSS; project checks: one port 40.7%, flat hold -3.1 ps in shift at fast, view check 8.96 ps at shift inputs, ir-report stopped on a script error (1.98%/2.29% at 1.25x when mended); see signoff_003.rst
+signoff-011,2026-12-23,c49b2da,kindersley_tlb,signoff,8.3,0.0,7.8,0,0,4027.0,31309,77.4,"release run: SIGNOFF PASS; drop 1.22% VDD and 1.33% VSS; project checks: one port 40.7%, flat hold -3.1 ps in shift at fast, view check 8.96 ps at shift inputs, ir-report stopped on a script error (1.98%/2.29% at 1.25x when mended); see signoff_003.rst"
 signoff-012,2026-12-23,c49b2da,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,56.3,signoff run --release on the release run's build: SIGNOFF PASS; see signoff_003.rst
 signoff-013,2026-12-23,c49b2da,kindersley_tlb,signoff,8.3,0.0,7.8,0,0,4027.0,31309,77.4,signoff run --release on the release run's build: SIGNOFF PASS (30 checks); see signoff_003.rst
 mutants-001,2026-12-23,438f8da,kindersley_tlb,mutants,,,,,,,,,signoff run --only mutants -j 4: mutants PASS in 579 s; 28 of 30 caught over all modules (2 more proved equivalent) and 20 of 20 in control logic (1 set aside); survivors 4 (u_port_output2 reset) and 11 (u_invalidate_control.send_q reset value)
@@ -78,15 +78,15 @@ equiv-mutant-001,2026-12-23,fd0970a,kindersley_tlb,equiv,,,,,,,5470,,make equiv-
 equiv-mutant-002,2026-12-23,fd0970a,kindersley_tlb,equiv,,,,,,,181713,,make equiv-mutant-broadcast_reset with 4 threads: INCONCLUSIVE exit 2 after 13 min (search share spent at 750 s); the mutant changes the SRAM enables during the reset
 broadcast-001,2026-12-23,fd0970a,kindersley_tlb,bench,,,,,,,,,make broadcast-check PASS: resets run 15 acceptances 15 broadcasts 64 core resets and invalidate run 262 and 262 with no error; broadcast-check-bad fails on mutant 11 at the first checked core reset
 route-015,2026-12-23,uncommitted,tlb_slice,eco,5.5,0.0,7.7,0,0,,26962,56.6,payload gate ahead of the queue's entry and age gates: 3 copies on the first net after the clock pin; 3274 hold buffers; see power_003.rst
-top-034,2026-12-23,uncommitted,kindersley_tlb,eco,12.4,0.0,8.0,0,0,,31650,77.4,top on route-015: 5235 hold buffers; one port 39.8% (22.64 of 56.85 mW) with the flow's extraction, against 40.5% (21.65 of 53.51) on route-008 and top-030; not taken; see power_003.rst
+top-034,2026-12-23,uncommitted,kindersley_tlb,eco,12.4,0.0,8.0,0,0,,31650,77.4,"top on route-015: 5235 hold buffers; one port 39.8% (22.64 of 56.85 mW) with the flow's extraction, against 40.5% (21.65 of 53.51) on route-008 and top-030; not taken; see power_003.rst"
 top-032,2026-12-23,08a3b5f,kindersley_tlb,eco,15.1,0.0,8.0,0,0,,31661,77.4,release layout with input hold repaired at the ECO against the estimated flat reference; 3188 hold buffers (+352); see top_005.rst
 signoff-014,2026-12-23,08a3b5f,tlb_slice,timing,27.4,0.0,8.1,,,,26256,,signoff run --only timing on route-008 unchanged: pass; see top_005.rst
 signoff-015,2026-12-23,08a3b5f,kindersley_tlb,timing,8.3,0.0,7.8,,,,31661,,signoff run --only timing on top-032: pass; flat timing met in every mode and corner (shift fast hold +7.8); view check +8.96 ps at shift inputs; see top_005.rst
 top-033,2026-12-23,uncommitted,kindersley_tlb,eco,-8.2,-16.4,8.3,0,0,,30841,77.4,top rebuilt on slice views with derates: new placement and tree (core clock about 40 ps later); 4082 hold buffers; not taken; see top_005.rst
 signoff-016,2026-12-23,uncommitted,kindersley_tlb,timing,-23.9,-84.7,8.1,,,,30841,,signoff run --only timing on top-033: setup misses from lk0_req_valid into u_port_input0's gates (12 endpoints); flat timing met; view check -2.48 ps at shift inputs; see top_005.rst
-mutants-002,2026-12-23,bdc61fc,tlb_slice,mutants,,,,,,,,,signoff run --only bench,coverage,mutants -j 4: mutants PASS in 169 s; 30 of 30 caught over all modules and 20 of 20 in control logic with the release run's draw; mutants 10 and 18 caught by test=invalidate; lines 99.7% branches 99.4%; see slice_mutants_001.rst
-mutant-runs-001,2026-12-23,bdc61fc,tlb_slice,bench,,,,,,,,,make mutant-runs: the invalidate run fails on both patches, mutant_spill_way_high at script line 2349 (a spill victim missed) and mutant_queue_spill_row at line 2571 (8 misses among queued spill hits); make sim 12 of 12 in 12.2 s and sim-alt 12 of 12 in 36.3 s on the RTL
-mutants-003,2026-12-23,c43e8a1,kindersley_tlb,mutants,,,,,,,,,signoff run --only coverage,mutants -j 4 on the new cases: mutants PASS in 569 s; 28 of 30 (2 proved equivalent) and 20 of 20 (1 set aside); survivors 4 and 11 as before; lines 99.6% branches 99.1%; bench 17 of 17
+mutants-002,2026-12-23,bdc61fc,tlb_slice,mutants,,,,,,,,,"signoff run --only bench,coverage,mutants -j 4: mutants PASS in 169 s; 30 of 30 caught over all modules and 20 of 20 in control logic with the release run's draw; mutants 10 and 18 caught by test=invalidate; lines 99.7% branches 99.4%; see slice_mutants_001.rst"
+mutant-runs-001,2026-12-23,bdc61fc,tlb_slice,bench,,,,,,,,,"make mutant-runs: the invalidate run fails on both patches, mutant_spill_way_high at script line 2349 (a spill victim missed) and mutant_queue_spill_row at line 2571 (8 misses among queued spill hits); make sim 12 of 12 in 12.2 s and sim-alt 12 of 12 in 36.3 s on the RTL"
+mutants-003,2026-12-23,c43e8a1,kindersley_tlb,mutants,,,,,,,,,"signoff run --only coverage,mutants -j 4 on the new cases: mutants PASS in 569 s; 28 of 30 (2 proved equivalent) and 20 of 20 (1 set aside); survivors 4 and 11 as before; lines 99.6% branches 99.1%; bench 17 of 17"
 signoff-017,2026-12-24,a5c9364,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,56.3,release run: make signoff from a clean checkout; SIGNOFF PASS; see signoff_004.rst
 signoff-018,2026-12-24,a5c9364,kindersley_tlb,signoff,8.3,0.0,7.8,0,0,,31661,77.4,release run: SIGNOFF PASS; flat timing met (shift fast hold +7.8); project checks failed: one port 40.7% (21.35 of 52.45 mW) and view check +8.96 ps at shift inputs; see signoff_004.rst
 top-035,2026-12-24,4d2951e,kindersley_tlb,eco,15.1,0.0,8.0,0,0,4414.8,31661,77.4,release layout rebuilt from 4d2951e on another machine: same cells and 3188 hold buffers as top-032; core clock tree 364.9-557.9 ps; port gates +15.7 ps at the tree stage and +29.7 after the ECO; see top_006.rst
@@ -106,7 +106,7 @@ signoff-020,2026-12-24,87d354d,kindersley_tlb,timing,12.4,0.0,7.3,,,,29589,,sign
 signoff-021,2026-12-24,d6b9550,tlb_slice,signoff,,,,,,,26256,,release run attempt (make signoff SIGNOFF_FLAGS=--record from a clean checkout): SIGNOFF PASS (28 checks); the slice came out as route-008; see top_006.rst
 signoff-022,2026-12-24,d6b9550,kindersley_tlb,signoff,,,,,,,29589,,release run attempt: structure failed (scan_out[0] with a second driver from a dead port buffer left by the chain order); the layout was top-046 again; run stopped before the project checks; see top_006.rst
 top-047,2026-12-24,uncommitted,kindersley_tlb,eco,23.1,0.0,8.0,0,0,4309.4,29693,77.3,top-046 with the dead buffers removed after the chain order (45 at the tree stage): same tree; port gates +23.4 at the tree stage and +33.5 after the ECO; 3201 hold buffers; see top_006.rst
-signoff-023,2026-12-24,uncommitted,kindersley_tlb,timing,16.6,0.0,7.8,,,,29693,,signoff run --only structure,timing on top-047: pass; make handoff view check passes (shift inputs +0.43 ps; largest difference 1.32 ps); see top_006.rst
+signoff-023,2026-12-24,uncommitted,kindersley_tlb,timing,16.6,0.0,7.8,,,,29693,,"signoff run --only structure,timing on top-047: pass; make handoff view check passes (shift inputs +0.43 ps; largest difference 1.32 ps); see top_006.rst"
 signoff-024,2026-12-24,e6d0b6a,tlb_slice,signoff,27.4,0.0,8.1,0,0,3736.4,26256,56.3,release run: make signoff from a clean checkout (85 minutes); SIGNOFF PASS (28 checks); signoff run --release SIGNOFF PASS (29 checks); the slice came out as route-008; see signoff_005.rst
 signoff-025,2026-12-24,e6d0b6a,kindersley_tlb,signoff,16.6,0.0,7.8,0,0,3946.7,29693,77.3,release run: SIGNOFF PASS (29 checks); the top came out as top-047; flat timing +30.2/+7.8; view check passes (1.32 ps); one port 40.9% (21.22 of 51.91 mW) fails; see signoff_005.rst
 signoff-026,2026-12-24,e6d0b6a,tlb_slice,release,27.4,0.0,8.1,,,,26256,,signoff run --release -j 4 on the release run's build: SIGNOFF PASS (29 checks); see signoff_005.rst
@@ -127,3 +127,8 @@ top-053,2026-12-24,uncommitted,kindersley_tlb,eco,30.3,0.0,9.5,,,,28913,,and the
 top-054,2026-12-24,uncommitted,kindersley_tlb,eco,17.4,0.0,9.6,,,,29076,,and buffers kept at 524 data input and scan output pins; 2756 hold buffers; view check -2.81 ps (scan_out[16]); see top_007.rst
 top-055,2026-12-24,649baaf,kindersley_tlb,eco,15.1,0.0,9.5,,0,4280.4,29027,77.3,and buffers kept at the 16 slice scan output pins; 2637 hold buffers (port inputs 1217; behind slice outputs 733; other registers 524; scan inputs 163); offset -3.4/+3.2 ps; flat setup +5.8 ps; view check -2.10 ps (scan_out[1]); see top_007.rst
 top-056,2026-12-24,uncommitted,kindersley_tlb,eco,19.5,0.0,9.6,,0,4322.1,29400,77.3,the build of 4e4f319 with each of the top's chains ending on its flop nearest its scan output pin; 2851 hold buffers; SLVT 3.8%; view check -2.81 ps (scan_out[8] from u_slice3); dropped; see view_writer_001.rst
+top-057,2026-12-24,4e4f319,kindersley_tlb,eco,15.1,0.0,9.5,,0,4280.4,29027,77.3,the top of the release run of release 1.2 on route-018; its stage figures equal those of top-055; 2637 hold buffers (port inputs 1217; behind slice outputs 733; other registers 524; scan inputs 163); see signoff_007.rst
+signoff-032,2026-12-24,4e4f319,tlb_slice,signoff,16.6,0.0,7.9,0,0,3750.4,26595,56.3,release run of release 1.2: make signoff from a clean checkout (92 minutes); SIGNOFF PASS (28 checks); the slice came out as route-018; see signoff_007.rst
+signoff-033,2026-12-24,4e4f319,kindersley_tlb,signoff,13.3,0.0,8.1,0,0,3917.7,29027,77.3,release run of release 1.2: SIGNOFF PASS (29 checks); the top came out as top-055; flat timing +1.8/+7.9; one port 36.8% (17.75 of 48.17 mW); offset +0.2/+5.9 ps; view check fails (shift outputs setup -2.10 ps against 2 ps); see signoff_007.rst
+signoff-034,2026-12-24,4e4f319,tlb_slice,release,16.6,0.0,7.9,,,,26595,,signoff run --release -j 4 on the release run's build: SIGNOFF PASS (29 checks) in 25 minutes; see signoff_007.rst
+signoff-035,2026-12-25,4e4f319,kindersley_tlb,release,13.3,0.0,8.1,,,,29027,,signoff run --release -j 4 on the release run's build: SIGNOFF PASS (30 checks) in 89 minutes; see signoff_007.rst
