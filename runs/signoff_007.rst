@@ -10,7 +10,8 @@ of the slice's views whose clock tree arcs give the slices' mean register arriva
 the data paths, every data input, scan output and slice scan output pin has a buffer kept at the pin, and every
 register-level bench carries the SRAM read monitor (runs/top_007.rst, runs/clock_offset_001.rst). The slice's
 layout is release 1.1's (route-018): its netlist, scripts and sign-off figures are unchanged. The top came out
-as top-055.
+with the figures of top-055. A working build of the same commit, its view checks, and a CI run on a clean clone
+shared the machine during parts of the run, so its time is not a clean measure.
 
 =======================  ==============================  ==============================
 figure                   tlb_slice                       kindersley_tlb
