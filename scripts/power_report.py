@@ -33,8 +33,10 @@ HOLD_BUFFER = re.compile(r"^hold\d")
 REPAIR_NAME = re.compile(r"^(clone_\d+_)?(rebuffer|load_slew|max_length|max_cap|max_fanout|split|wire|gain|input|port_buffer|"
                          r"output|remap|clkgate_enable|test_enable|scan_enable|scan_input)_?\d")
 SYNTHESIZED = re.compile(r"^(_\d+_|[ug]_\S+)$")
+# Spare cells and their tie cells, placed for metal-only changes.
+SPARE = re.compile(r"^spare_\d+_[a-z]+\d*$")
 KINDS = ["clock tree ahead of the gates", "clock gates", "clock tree behind the gates", "flops", "hold buffers",
-         "repair buffers and inverters", "logic"]
+         "repair buffers and inverters", "logic", "spare cells"]
 # Largest difference between the kinds' sum and the standard-cell total.
 KINDS_TOLERANCE = 0.005
 
@@ -171,6 +173,8 @@ def clock_tree(cells, ports):
 
 
 def cell_kind(name, master, tree):
+    if SPARE.match(name):
+        return "spare cells"
     if name in tree:
         return KINDS[0] if tree[name] == "ahead" else KINDS[2]
     if CLOCK_GATE.match(master):
@@ -445,7 +449,8 @@ def main():
             "their tree ahead of their own gates still runs behind the top's gate of each slice. Clock gates are "
             "every ICG cell, from the RTL or copied by the tree builder. Hold buffers are the buffers named holdN. "
             "Repair buffers and inverters are the other buffers and inverters that repair and the tree builder add "
-            "(rebufferN, load_slewN, inputN, clkgate_enableN, scan_inputN and alike). Logic is every other cell, synthesis's own "
+            "(rebufferN, load_slewN, inputN, clkgate_enableN, scan_inputN and alike). Spare cells are the cells named "
+            "spare_N_KIND and spare_N_tie, spare flops and tie cells included. Logic is every other cell, synthesis's own "
             f"inverters and tie cells included. The kinds add up to the standard-cell totals above within "
             f"{100 * spread:.2f}% (at most {100 * KINDS_TOLERANCE:.1f}% allowed).")
         sections.append(table(["level", "kind", "cells", *shown], rows))
