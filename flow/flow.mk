@@ -180,9 +180,11 @@ $(TOP_OUT)/handoff/abstract.inputs: $(TOP_OUT)/final.odb $(TOP_SETUP) flow/kinde
 	$(content_stamp)
 
 # FLOORPLAN AND SCAN CHECK
-FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py
+# The cell LEFs give the check each cell's size and pin directions, for the spare cells' reach and ties.
+FLOORPLAN_LEFS := $(addprefix --lef ,$(KIT_LEFS))
+FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_LEFS)
 
-.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad check-floorplan-spares-bad
 check-floorplan: check-floorplan-slice check-floorplan-top check-floorplan-bad
 
 check-floorplan-slice: $(SLICE_OUT)/place.def
@@ -191,12 +193,25 @@ check-floorplan-slice: $(SLICE_OUT)/place.def
 check-floorplan-top: $(TOP_OUT)/place.def
 	$(FLOORPLAN_CHECK) kindersley_tlb $(TOP_OUT)/place.def $(TOP_OUT)/place.figures
 
-# The committed bad case must fail the check.
-check-floorplan-bad:
+# The committed bad case must fail the check, and so must the placed slice with one spare cluster taken out.
+check-floorplan-bad: check-floorplan-spares-bad
 	@if $(FLOORPLAN_CHECK) tlb_slice tests/cases/floorplan_bad/slice.def tests/cases/floorplan_bad/slice.figures; then \
 		echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else \
 		echo "check_floorplan rejected the bad floorplan, as it must"; \
+	fi
+
+SPARES_BAD := $(SLICE_OUT)/spares_bad
+check-floorplan-spares-bad: $(SLICE_OUT)/place.def
+	@mkdir -p $(SPARES_BAD)
+	$(PYTHON) scripts/drop_spare_cluster.py tlb_slice $(SLICE_OUT)/place.def $(SPARES_BAD)/place.def $(FLOORPLAN_LEFS)
+	@if $(FLOORPLAN_CHECK) tlb_slice $(SPARES_BAD)/place.def $(SLICE_OUT)/place.figures > $(SPARES_BAD)/check.log; then \
+		echo "check_floorplan passed a slice with a spare cluster missing"; exit 1; \
+	elif ! grep -q '^MISS  every flop and logic cell has each spare kind' $(SPARES_BAD)/check.log; then \
+		cat $(SPARES_BAD)/check.log; echo "check_floorplan failed the slice without a spare cluster, but not on the reach"; exit 1; \
+	else \
+		grep '^MISS' $(SPARES_BAD)/check.log; \
+		echo "check_floorplan rejected the slice with a spare cluster missing, as it must"; \
 	fi
 
 endif

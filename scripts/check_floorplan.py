@@ -4,6 +4,8 @@ import fnmatch
 import re
 import sys
 
+from power_report import cell_kind, clock_ports, clock_tree
+
 ROW_HEIGHT = 0.27
 SLICE_UTIL = (53.0, 4.0)
 SYNCHRONIZER_FIRST_STAGES = ["*sync*stage1*"]
@@ -15,6 +17,15 @@ CHANNEL_UM = 12.0
 # The top's own cells in the port strip, the spine and the channels are fed by M5 straps of each net at this
 # pitch. A wider gap leaves their M1 rails to carry the current.
 TOP_M5_STRAP_PITCH_UM = 5.4
+
+# SPARE CELLS
+SPARE_MIN_CELLS = {"tlb_slice": 270, "kindersley_tlb": 290}
+SPARE_FLOP_SHARE = 0.1
+SPARE_REACH_UM = 40.0
+SPARE_KINDS = {"flop": "SDFH", "nand": "NAND2", "nor": "NOR2", "xor": "XOR2", "inv": "INV", "buf": "BUF",
+               "ao": "AO21", "oa": "OA21"}
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z]+?)(\d+)?$")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
 # DEF READING
@@ -40,6 +51,7 @@ def read_def(path):
             "master": master,
             "place": (int(place.group(1)), int(place.group(2))) if place else None,
             "orient": place.group(3) if place else None,
+            "fixed": "+ FIXED" in rest,
             "halo": "+ HALO" in rest,
         }
 
@@ -99,6 +111,32 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+# Class, size and signal pin directions of every macro of the LEF files.
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            fields = line.split()
+            if len(fields) >= 2 and fields[0] == "MACRO":
+                macro = fields[1]
+                masters[macro] = {"class": None, "size": None, "inputs": set(), "outputs": set()}
+            elif macro and not pin and len(fields) >= 2 and fields[0] == "CLASS":
+                masters[macro]["class"] = " ".join(field for field in fields[1:] if field != ";")
+            elif macro and len(fields) >= 4 and fields[0] == "SIZE" and fields[2] == "BY":
+                masters[macro]["size"] = (float(fields[1]), float(fields[3]))
+            elif macro and len(fields) >= 2 and fields[0] == "PIN":
+                pin = fields[1]
+            elif macro and pin and len(fields) >= 2 and fields[0] == "DIRECTION":
+                if fields[1] in ("INPUT", "OUTPUT"):
+                    masters[macro]["inputs" if fields[1] == "INPUT" else "outputs"].add(pin)
+            elif len(fields) >= 2 and fields[0] == "END" and fields[1] in (macro, pin):
+                if fields[1] == macro:
+                    macro = None
+                pin = None
+    return masters
+
+
 def read_figures(path):
     figures = {}
     for line in open(path):
@@ -139,7 +177,10 @@ def check_chains(design, report, patterns):
     for net, pins in by_net.items():
         for owner, pin in pins:
             net_of[(owner, pin)] = net
-    scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
+    scan_flops = {name for name, component in design["components"].items()
+                  if component["master"].startswith("SDFH") and not SPARE_NAME.match(name)}
+    spare_flops = {name for name, component in design["components"].items()
+                   if component["master"].startswith("SDFH") and SPARE_NAME.match(name)}
     plain_flops = [name for name, component in design["components"].items()
                    if re.match(r"DFF[HL]Q", component["master"])]
     report.check(not plain_flops, f"every flop is a scan flop ({len(plain_flops)} plain)")
@@ -164,7 +205,9 @@ def check_chains(design, report, patterns):
                          f"chain {chain} does not end on a synchronizer's first stage ({last})")
         chained.update(order)
     report.check(scan_flops and chained == scan_flops,
-                 f"all {len(scan_flops)} scan flops are in the chains ({len(chained)} chained)")
+                 f"all {len(scan_flops)} scan flops but the spares are in the chains ({len(chained)} chained)")
+    report.check(not chained & spare_flops, f"the {len(spare_flops)} spare flops stay out of the chains "
+                 f"({len(chained & spare_flops)} chained)")
 
 
 # Scan inputs and ports that a net reaches, through the buffers and inverters that repair put on it.
@@ -300,6 +343,145 @@ def check_top_straps(design, figures, report):
                      f"({len(bands)} bands, widest gap {widest / dbu:.2f} um)")
 
 
+# SPARE CELLS
+def check_spares(design, masters, report, level):
+    dbu = design["dbu"]
+    components = design["components"]
+    net_of = {(owner, pin): net for net, pins in design["nets"].items() for owner, pin in pins}
+    clusters = {}
+    ties = {}
+    for name, component in components.items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        cluster, kind = int(match.group(1)), match.group(2)
+        if kind == "tie" and match.group(3) is None:
+            ties[cluster] = name
+        else:
+            clusters.setdefault(cluster, []).append((kind, name))
+
+    # COUNT AND KINDS
+    cells = sum(len(members) for members in clusters.values())
+    flops = sum(kind == "flop" for members in clusters.values() for kind, _ in members)
+    report.check(cells >= SPARE_MIN_CELLS[level],
+                 f"{cells} spare cells in {len(clusters)} clusters (at least {SPARE_MIN_CELLS[level]})")
+    report.check(cells and flops >= SPARE_FLOP_SHARE * cells,
+                 f"{flops} spare scan flops (at least {100 * SPARE_FLOP_SHARE:.0f}% of the spares)")
+    wrong = [name for members in clusters.values() for kind, name in members
+             if kind not in SPARE_KINDS or not components[name]["master"].startswith(SPARE_KINDS[kind])]
+    report.check(not wrong, f"every spare's master matches its kind ({len(wrong)} do not{', ' + wrong[0] if wrong else ''})")
+    short = [cluster for cluster, members in clusters.items() if {kind for kind, _ in members} != set(SPARE_KINDS)]
+    report.check(not short, f"every cluster holds each of {' '.join(SPARE_KINDS)} ({len(short)} do not)")
+    loose = [name for members in clusters.values() for _, name in members if not components[name]["fixed"]]
+    loose += [name for name in ties.values() if not components[name]["fixed"]]
+    report.check(not loose, f"every spare and tie cell is fixed ({len(loose)} not)")
+
+    # TIES AND CLOCKS
+    drivers = {}
+    for (owner, pin), net in net_of.items():
+        if owner != "PIN" and pin in masters.get(components.get(owner, {}).get("master"), {}).get("outputs", ()):
+            drivers[net] = (owner, pin)
+    untied = []
+    unclocked = []
+    for cluster, members in clusters.items():
+        tie = ties.get(cluster)
+        low = net_of.get((tie, "L")) if tie else None
+        for kind, name in members:
+            master = masters.get(components[name]["master"])
+            if master is None:
+                untied.append(f"{name} (no LEF)")
+                continue
+            for pin in sorted(master["inputs"]):
+                if kind == "flop" and pin == "CLK":
+                    if not gated_clock(design, drivers, net_of, net_of.get((name, pin))):
+                        unclocked.append(name)
+                elif low is None or net_of.get((name, pin)) != low or low != f"spare_{cluster}_low":
+                    untied.append(f"{name}/{pin}")
+    report.check(clusters and len(ties) == len(clusters) and not untied,
+                 f"every spare input is on its cluster's tie net spare_N_low ({len(ties)} tie cells, "
+                 f"{len(untied)} inputs off{', ' + untied[0] if untied else ''})")
+    report.check(not unclocked, f"every spare flop is clocked by a clock gate ({len(unclocked)} not"
+                 f"{', ' + unclocked[0] if unclocked else ''})")
+
+    # REACH
+    centres = {}
+    unsized = set()
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master and master["size"] and component["place"]:
+            width, height = master["size"]
+            if component["orient"] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            centres[name] = (component["place"][0] + width * dbu / 2, component["place"][1] + height * dbu / 2)
+        elif "_ASAP7_" in component["master"]:
+            unsized.add(name)
+    kinds = cell_kinds(design, masters, level)
+    targets = [name for name, kind in kinds.items() if kind in ("flops", "logic")]
+    report.check(targets and not unsized & set(targets),
+                 f"{len(targets)} flops and logic cells to cover, each placed and sized ({len(unsized & set(targets))} not)")
+    groups = []
+    for cluster, members in clusters.items():
+        by_kind = {}
+        for kind, name in members:
+            if name in centres:
+                by_kind.setdefault(kind, []).append(centres[name])
+        if set(by_kind) == set(SPARE_KINDS):
+            points = [point for points in by_kind.values() for point in points]
+            box = (min(x for x, _ in points), min(y for _, y in points), max(x for x, _ in points), max(y for _, y in points))
+            groups.append((box, list(by_kind.values())))
+    reach = SPARE_REACH_UM * dbu
+    worst, worst_name, missed = 0.0, "", 0
+    for name in targets:
+        if name not in centres:
+            continue
+        x, y = centres[name]
+        best = float("inf")
+        ordered = sorted((max(0, box[0] - x, x - box[2]) + max(0, box[1] - y, y - box[3]), index)
+                         for index, (box, _) in enumerate(groups))
+        for near, index in ordered:
+            if near >= best:
+                break
+            distance = max(min(abs(x - px) + abs(y - py) for px, py in points) for points in groups[index][1])
+            best = min(best, distance)
+        if best > worst:
+            worst, worst_name = best, name
+        missed += best > reach
+    report.check(groups and not missed,
+                 f"every flop and logic cell has each spare kind of one cluster within {SPARE_REACH_UM:g} um "
+                 f"({missed} farther; farthest {worst / dbu:.1f} um, {worst_name})")
+
+
+# Whether a clock net comes from a clock gate's output, through buffers and inverters.
+def gated_clock(design, drivers, net_of, net):
+    for _ in range(100):
+        if net not in drivers:
+            return False
+        owner, pin = drivers[net]
+        master = design["components"][owner]["master"]
+        if master.startswith("ICG") and pin == "GCLK":
+            return True
+        if not PASS_THROUGH.match(master):
+            return False
+        net = net_of.get((owner, "A"))
+    return False
+
+
+# Power report's kind of every standard cell of the DEF.
+def cell_kinds(design, masters, level):
+    cells = {name: (component["master"], {}) for name, component in design["components"].items()}
+    port_nets = {}
+    for net, pins in design["nets"].items():
+        for owner, pin in pins:
+            if owner == "PIN":
+                port_nets[pin] = net
+            elif owner in cells:
+                cells[owner][1].setdefault(pin, []).append(net)
+    tree, _ = clock_tree(cells, {port_nets[port] for port in clock_ports(level) if port in port_nets})
+    signal = {name for name, master in masters.items() if master["class"] == "CORE"}
+    return {name: cell_kind(name, master, tree) for name, (master, _) in cells.items()
+            if "_ASAP7_75t_" in master and master in signal}
+
+
 # PORT ORDER
 def bus(name, width):
     return [f"{name}[{bit}]" for bit in range(width)]
@@ -332,9 +514,11 @@ def main():
     parser.add_argument("level", choices=sorted(SIGNAL_LAYERS))
     parser.add_argument("def_file")
     parser.add_argument("figures")
+    parser.add_argument("--lef", action="append", required=True, help="cell LEF, for sizes and pin directions")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
+    masters = read_lef(args.lef)
     figures = read_figures(args.figures)
     report = Report()
     if args.level == "tlb_slice":
@@ -343,6 +527,7 @@ def main():
         check_top(design, figures, report)
     check_chains(design, report, SYNCHRONIZER_FIRST_STAGES)
     check_layers(design, figures, report, args.level)
+    check_spares(design, masters, report, args.level)
     slvt = float(figures.get("slvt_pct", "nan"))
     report.check(slvt <= SLVT_SHARE, f"SLVT cells {slvt:.1f}% of the cells (at most {SLVT_SHARE:g}%)")
     print(f"{args.level}: {report.misses} misses")
