@@ -10,6 +10,8 @@ SLICE_MODULE = "tlb_slice"
 FLOP = re.compile(r"^(S?DFF|SDF)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 GATE = re.compile(r"^ICG")
+# Spare flops count as flops; each is clocked from a clock gate's branch.
+SPARE_FLOP = re.compile(r"^spare_\d+_flop\d+$")
 
 
 # LEF PIN DIRECTIONS
@@ -182,6 +184,12 @@ class Design:
                 yield name, pins["CLK"][0]
 
 
+# Spare flops of a design and how many of them a clock gate stops.
+def spare_gating(design):
+    spares = [(name, design.clock_source(clock)) for name, clock in design.flops() if SPARE_FLOP.match(name)]
+    return len(spares), sum(source[0] == "gate" for _, source in spares)
+
+
 def describe(source):
     kind = source[0]
     if kind == "gate":
@@ -240,7 +248,11 @@ def report(args):
         if source not in (("gate",), ("port", "clk")):
             lines.append(f"  clocked from {describe(source)}: {count}")
     slice_share = share(slice_gated, slice_flops)
-    lines += [f"  behind a clock gate, root included     {slice_gated} ({slice_share:.1f}%)", ""]
+    spares, spares_gated = spare_gating(slice_design)
+    lines += [f"  spare flops, counted above             {spares} ({spares_gated} behind the slice's own gates)",
+              f"  behind a clock gate, root included     {slice_gated} ({slice_share:.1f}%)", ""]
+    if spares_gated < spares:
+        failures.append(f"tlb_slice has {spares - spares_gated} spare flops that no clock gate of its own stops")
     if slice_share < TARGET_PCT:
         failures.append(f"tlb_slice has {slice_share:.1f}% of its flops behind clock gates, below {TARGET_PCT:.0f}%")
 
@@ -259,6 +271,10 @@ def report(args):
         f"  own flops                              {top_flops}",
         f"  own flops behind clock gates           {top_gated} ({share(top_gated, top_flops):.1f}%)",
     ]
+    spares, spares_gated = spare_gating(top_design)
+    lines.append(f"  spare flops, counted above             {spares} ({spares_gated} behind clock gates)")
+    if spares_gated < spares:
+        failures.append(f"kindersley_tlb has {spares - spares_gated} spare flops that no clock gate stops")
     for source, count in top_sources.most_common():
         if source != ("gate",):
             lines.append(f"  own flops clocked from {describe(source)}: {count}")
