@@ -58,8 +58,8 @@ def main():
     # CELLS AND VT
     own = {level: results.get((level, "slow")) for level in (SLICE, TOP)}
     if all(own.values()):
-        block = {key: copies * own[SLICE][key] + own[TOP][key] for key in ("cells", "flops", "clock_gates", "vt_L",
-                                                                             "vt_SL", "vt_R")}
+        block = {key: copies * own[SLICE][key] + own[TOP][key] for key in ("cells", "flops", "clock_gates", "spare_cells",
+                                                                             "spare_flops", "vt_L", "vt_SL", "vt_R")}
         block["macros"] = copies * own[SLICE]["macros"] + own[TOP]["macros"] - copies
         rows = []
         for name, figures, count in ((SLICE, own[SLICE], 1), (TOP, own[TOP], 1), ("block", block, 1)):
@@ -69,14 +69,17 @@ def main():
                 failures.append(f"{name}: {share:.1f}% of cells in SLVT, at most {args.slvt_limit:.0f}% allowed")
             limit = locked_cells(name) if name != "block" else ""
             rows.append([name, int(figures["cells"]), PLANNED_CELLS[name], limit, int(figures["flops"]),
-                         int(figures["clock_gates"]), int(figures["macros"]), int(figures["vt_L"]), int(figures["vt_SL"]),
+                         int(figures["clock_gates"]), int(figures["spare_cells"]), int(figures["spare_flops"]),
+                         int(figures["macros"]), int(figures["vt_L"]), int(figures["vt_SL"]),
                          int(figures["vt_R"]), f"{share:.1f}", verdict])
         sections.append(f"Cells by level (the top's own, without its slices; the block counts {copies} slices), "
                         f"against the estimate and the size set in the locked limits (sign-off holds the synthesized "
                         f"count to 1.5 times that), and the SLVT share against "
-                        f"{args.slvt_limit:.0f}%. The top's macros are its slices, and the block's its SRAMs:")
-        sections.append(table(["level", "cells", "planned", "size set", "flops", "clock gates", "macros", "LVT", "SLVT",
-                               "RVT", "SLVT %", ""], rows))
+                        f"{args.slvt_limit:.0f}%. Spare cells (spare_*, their tie cells and spare flops included) are a class "
+                        f"of their own: they count among the cells and the Vt mix, and the flops column leaves the "
+                        f"spare flops out. The top's macros are its slices, and the block's its SRAMs:")
+        sections.append(table(["level", "cells", "planned", "size set", "flops", "clock gates", "spare cells",
+                               "spare flops", "macros", "LVT", "SLVT", "RVT", "SLVT %", ""], rows))
 
         rows = [[level, f"{own[level]['core_area_um2']:.0f}", f"{own[level]['cell_area_um2']:.0f}",
                  f"{own[level]['tap_area_um2']:.0f}", f"{own[level]['macro_area_um2']:.0f}",

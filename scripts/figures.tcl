@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] analysis_design.tcl]
 proc block_figures {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set counts [dict create cells 0 flops 0 clock_gates 0 macros 0 vt_L 0 vt_SL 0 vt_R 0]
+    set counts [dict create cells 0 flops 0 clock_gates 0 spare_cells 0 spare_flops 0 macros 0 vt_L 0 vt_SL 0 vt_R 0]
     set logic_area 0.0
     set tap_area 0.0
     set macro_area 0.0
@@ -33,8 +33,13 @@ proc block_figures {} {
         }
         dict incr counts cells
         set logic_area [expr {$logic_area + $area}]
+        # Spare cells and their tie cells are a class of their own, so flops holds the working flops alone.
+        set spare [string match spare_* [$inst getName]]
+        if {$spare} {
+            dict incr counts spare_cells
+        }
         if {[regexp {^(DFF|SDF|DHL|DLL)} $name]} {
-            dict incr counts flops
+            dict incr counts [expr {$spare ? "spare_flops" : "flops"}]
         }
         if {[string match ICG* $name]} {
             dict incr counts clock_gates
