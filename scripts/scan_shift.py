@@ -69,6 +69,24 @@ def write_stimulus(args):
     print(cycles)
 
 
+# SPARE FLOPS
+# Spare flops stay out of the chains, with SI on their cluster's tie net; an ECO that takes one into use threads
+# it into its chain between two flops of its clock leaf, and the shift test then runs on the new chain file.
+SPARE_FLOP = re.compile(r"\bSDFH\w*\s+\\?(spare_(\d+)_flop\d+)\s*\((.*?)\);", re.S)
+
+
+def spare_flops(netlists):
+    tied, chained = [], []
+    for path in netlists:
+        for match in SPARE_FLOP.finditer(Path(path).read_text()):
+            pin = re.search(r"\.SI\(\s*\\?(\S+?)\s*\)", match.group(3))
+            if pin and pin.group(1) == f"spare_{match.group(2)}_low":
+                tied.append(match.group(1))
+            else:
+                chained.append(match.group(1))
+    return tied, chained
+
+
 # CHECK
 def bits_of(words, chain):
     value = 0
@@ -127,6 +145,10 @@ def check(args):
                 measured = str(length)
                 result = "pass"
             lines.append(f"{chain:>5} {length:>6} {'yes' if inverts else 'no':>7} {errors:>7} {measured:>8}  {result}")
+    tied, chained = spare_flops(args.netlist.split())
+    lines += ["", f"spare flops: {len(tied)} outside the chains with SI on their cluster's tie net, {len(chained)} taken "
+              f"into a chain" + (f" ({', '.join(chained[:3])})" if chained else ""),
+              "  spare flops join no chain at placement; an ECO that uses one threads it into its chain by metal"]
     lines += ["", f"SCAN SHIFT {'FAIL' if failed else 'PASS'}: {len(lengths) - failed} of {len(lengths)} chains shift"
               " their patterns out after exactly their length"]
     Path(args.report).write_text("\n".join(lines) + "\n")
