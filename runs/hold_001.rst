@@ -127,8 +127,8 @@ another one. The two worst paths are these:
 
 We timed both paths with ``report_checks -path_delay min -format full_clock_expanded`` in func at fast, in
 four setups: flat timing's slice session as it stands (constraints read before the parasitics), the same with
-the parasitics read first, sign-off's setup (its timer, its exported database and parasitics, the helper
-sourced before the constraints), and flat timing's flat design. Slack in ps:
+the parasitics read first, sign-off's setup (its timer, its exported database and parasitics, and its port
+budget procedures sourced before the constraints), and flat timing's flat design. Slack in ps:
 
 =====================  ================  ================  ==============  ===========
 path                   slice alone,      slice alone,      sign-off's      flat design
