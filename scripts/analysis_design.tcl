@@ -14,15 +14,17 @@ proc read_flat_design {corner mode {sdc ""}} {
     read_verilog $level_netlist(kindersley_tlb)
     link_design kindersley_tlb
 
+    # The parasitics come first, so that the port budgets count from a register chosen on the extracted tree,
+    # as in sign-off.
+    read_spef $level_spef(kindersley_tlb,$corner)
+    foreach instance $slice_instances {
+        read_spef -path $instance $level_spef(tlb_slice,$corner)
+    }
+
     set ::clock_tree_built $level_tree(kindersley_tlb)
     read_sdc [expr {$sdc ne "" ? $sdc : "$constraint_dir/kindersley_tlb_$mode.sdc"}]
     if {$level_tree(kindersley_tlb) && $level_tree(tlb_slice)} {
         set_propagated_clock [all_clocks]
-    }
-
-    read_spef $level_spef(kindersley_tlb,$corner)
-    foreach instance $slice_instances {
-        read_spef -path $instance $level_spef(tlb_slice,$corner)
     }
 }
 
@@ -36,12 +38,12 @@ proc read_level_design {level corner mode} {
     read_verilog $level_netlist($level)
     link_design $level
 
+    read_spef $level_spef($level,$corner)
     set ::clock_tree_built $level_tree($level)
     read_sdc $constraint_dir/${level}_$mode.sdc
     if {$level_tree($level)} {
         set_propagated_clock [all_clocks]
     }
-    read_spef $level_spef($level,$corner)
 }
 
 proc write_figures {path figures} {

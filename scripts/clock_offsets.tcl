@@ -24,10 +24,10 @@ if {$scope eq "top"} {
     set ::block_liberty($corner) $::env(CLOCK_OFFSETS_VIEW)
     read_libraries $corner
     read_db $::env(CLOCK_OFFSETS_ODB)
+    read_spef $::env(CLOCK_OFFSETS_SPEF)
     set ::clock_tree_built 1
     read_sdc $constraint_dir/kindersley_tlb_$mode.sdc
     set_propagated_clock [all_clocks]
-    read_spef $::env(CLOCK_OFFSETS_SPEF)
 } else {
     source $project_dir/scripts/analysis_design.tcl
     source $project_dir/flow/common/clock_sinks.tcl

@@ -92,10 +92,10 @@ if {$scope eq "flat"} {
     read_db $level_odb($scope)
     set figures [block_figures]
     if {$level_tree($scope)} {
+        read_spef $level_spef($scope,$corner)
         set ::clock_tree_built 1
         read_sdc $constraint_dir/${scope}_func.sdc
         set_propagated_clock [all_clocks]
-        read_spef $level_spef($scope,$corner)
         set figures [concat $figures [clock_figures]]
     }
 }

@@ -4,7 +4,7 @@
 # builds it, and a missing file fails it.
 HOLD_CLASSES_BUILD ?= $(BUILD)
 HOLD_CLASSES_ODB ?= $(HOLD_CLASSES_BUILD)/flow/tlb_slice/final.odb
-HOLD_CLASSES_CHAINS ?= $(HOLD_CLASSES_BUILD)/flow/tlb_slice/place.chains
+HOLD_CLASSES_CHAINS ?= $(firstword $(wildcard $(HOLD_CLASSES_BUILD)/flow/tlb_slice/cts.chains) $(HOLD_CLASSES_BUILD)/flow/tlb_slice/place.chains)
 HOLD_CLASSES_SPEF_SLOW ?= $(HOLD_CLASSES_BUILD)/handoff/tlb_slice/tlb_slice_slow.spef
 HOLD_CLASSES_SPEF_FAST ?= $(HOLD_CLASSES_BUILD)/handoff/tlb_slice/tlb_slice_fast.spef
 HOLD_CLASSES_OUT ?= $(ANALYSIS_OUT)/hold_classes

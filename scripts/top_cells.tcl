@@ -57,10 +57,10 @@ close $pins
 # CLOCK ARRIVALS
 # Functional mode at the slow corner with the extracted parasitics. From each clock's source the walk follows
 # every pin that the timer places on a clock network, so data pins of gates and flops end it.
+read_spef $parasitics
 set ::clock_tree_built 1
 read_sdc $constraint_dir/${level}_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $parasitics
 
 proc clock_names {pin} {
     join [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]] ,
