@@ -832,6 +832,45 @@ parasitics that sign-off's extractor gives and the hand-off carries, one
 corner a session, so that the top is built and checked on the delays that
 flat timing links.
 
+Hold repair
+~~~~~~~~~~~
+
+Release 1.2 carried 2,911 hold buffers in each slice and 2,637 in the top,
+about a tenth of the cells, and 3.12 mW of the 48.17 mW full load in the
+slices alone. Most of them come from three habits of the flow, which release
+1.3 changes at both levels:
+
+- The chains are stitched by location after the first global placement, so a
+  shift step often joins flops of two clock leaves and meets their skew as a
+  hold miss. Once the tree is built, each chain is stitched again leaf by leaf:
+  the flops of one leaf net follow each other in placement order, and the
+  leaves follow in the order in which the placed chain first reaches them.
+  The top has done this since release 1.1; the slice now does too. The chain
+  count, the scan ports and their pins stay.
+- The slice repaired hold at the tree stage on estimated wires and again at
+  global route, and each round padded to the flow's 8 ps margin. The estimate
+  leaves out much of the routed data wire, so the first round added delay that
+  the route then supplied. The slice now repairs hold once, at global route.
+  The top keeps hold at the tree stage and the ECO, because its global routes
+  time its flops about 60 ps later than the routed tree does.
+- Hold repair drew on ``BUFx2`` and ``BUFx4`` alone, since the dont-use list bars
+  every ``xp`` cell. The kit's delay cells ``HB1xp67`` to ``HB4xp67`` (LVT) give a
+  hold path two to four buffers' delay in a cell of a buffer's footprint.
+  They are freed for hold repair alone, so setup repair never picks a slow cell.
+
+The ECO stage, on the extracted wires, first takes out every hold buffer whose
+worst hold path keeps the 8 ps margin without the buffer's own delay, in every
+mode at both corners. Of two buffers on one net only one goes in a round, so a
+string is never taken out whole on the strength of each buffer alone. The
+ECO's own hold repair then mends whatever the removal broke, as before.
+
+The constraints, uncertainties, derates and margins are release 1.2's: 8 ps
+of hold uncertainty in the constraints, and repair margins of 8 ps in the flow
+and 2 ps in the ECO. The bars are at most 2,000 hold buffers in a slice (aim
+1,500) and no more than release 1.2's in the top, in total and in each class
+(aim 1,600), with setup within 5 ps of release 1.2 at both levels and flat
+setup no lower than its +1.8 ps.
+
 Test
 ----
 
@@ -839,8 +878,9 @@ Scan is full, with 18 chains. ``scan_in[1:0]`` and ``scan_out[1:0]`` serve the
 top's own flops, and ``scan_in[2k+3:2k+2]`` and ``scan_out[2k+3:2k+2]`` serve
 slice k. The RTL ties ``scan_out`` low. The flow swaps the flops for scan flops
 after the floorplan and stitches the chains by location after the first
-global placement, at each level. A chain never ends on the first stage of a
-synchronizer. In shift all gates are open through their test enable and the
+global placement, at each level, and stitches them again leaf by leaf once the
+clock tree is built (see Hold repair). A chain never ends on the first stage
+of a synchronizer. In shift all gates are open through their test enable and the
 reset synchronizers pass the pin level, which the tester holds high. A scan
 shift simulation through every chain on the final netlist shows the chains.
 
@@ -986,6 +1026,111 @@ once, as the array clear does, for 1,152 or 576 cycles. That is at most about
 workload's 68 mW that the static IR analysis uses, and lookups stop in every
 slice meanwhile. Walking all four banks at once would have drawn 128 mW
 (design review F10).
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a late logic change can be made in metal alone, with the
+base layers of the frozen layout kept. We size them for these changes:
+
+- an added or inverted term in a slice's control logic (queue, fill, replacement or BIST control),
+- a register field of up to 16 bits in the register block, with its read path into ``reg_rdata``,
+- a gate on the request or response path of any lookup port, or of the miss, fill and invalidate ports.
+
+Recipe
+~~~~~~
+
+A cluster holds 12 spare cells and one tie cell, all LVT:
+
+=============  ========================  =====
+kind           cell                      count
+=============  ========================  =====
+flop           SDFHx1_ASAP7_75t_L        2
+nand           NAND2x1_ASAP7_75t_L       2
+nor            NOR2x1_ASAP7_75t_L        2
+xor            XOR2x1_ASAP7_75t_L        1
+inv            INVx2_ASAP7_75t_L         2
+buf            BUFx2_ASAP7_75t_L         1
+ao             AO21x1_ASAP7_75t_L        1
+oa             OA21x2_ASAP7_75t_L        1
+tie            TIELOx1_ASAP7_75t_L       1
+=============  ========================  =====
+
+NAND, NOR and the inverters build any added or inverted term. XOR covers a compare or a parity bit, AO21 and
+OA21 a two-level term or a reset term in one cell, and the buffer a long new wire. The flops hold a new register
+bit or a pipeline stage. The kit has no OA21x1, so OA21x2 is taken. Two of twelve cells are flops, so a 16-bit
+field takes the flops of eight clusters.
+
+Each level holds at least 1% of its standard cells as spares. Release 1.2 has 26,595 cells in a slice and 29,027
+of the top's own, so the slice needs at least 270 spares (23 clusters) and the top at least 290 (25 clusters).
+Cells are named ``spare_<cluster>_<kind><n>``, the tie cell ``spare_<cluster>_tie`` and its net
+``spare_<cluster>_low``.
+
+Where the clusters go
+~~~~~~~~~~~~~~~~~~~~~
+
+A change lands where the logic is, so the clusters follow the flops and logic cells (as the power report classes
+them) and not the outline. Every such cell must have one cluster within 40 um, Manhattan distance between cell
+centres, for every kind of cell in it.
+
+``place_spare_cells`` runs after the timing-driven global placement. It starts with the clusters that the count
+needs, places their centres by k-means on the flops and logic cells (a deterministic start at the cell nearest
+the mean, then the cell farthest from the centres taken), and moves each centre onto the nearest occupied spot,
+so that no centre lands on a macro or in an empty channel. It then adds clusters at the cells left out of reach
+until all are covered. The centres are planned 5 um inside the reach, because legalisation spreads a cluster's
+cells and repair still moves the logic afterwards.
+
+We measured on release 1.2's placed databases of both levels, with the spares added and legalised:
+
+=====================================  ===============  ===============
+figure                                 tlb_slice        kindersley_tlb
+=====================================  ===============  ===============
+flops and logic cells to cover         20,420           11,149
+extent of that logic (um)              138 x 115        668 x 257
+area in 10 um tiles that it occupies   8,500 um2        19,600 um2
+clusters for the count                 23               25
+clusters added for the reach           0                5
+spare cells (spare flops)              276 (46)         360 (60)
+farthest cell from a whole cluster     30.8 um          35.8 um
+=====================================  ===============  ===============
+
+In the slice the count decides, and the 23 clusters stand about 19 um apart over the logic north of the SRAMs.
+The top's logic lies in a long spine, the port strip and the channels, so 5 clusters are added for the reach and
+the pitch is about 26 um.
+
+Ties, clocks and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a cluster's spares is tied to its tie net, the flops' D, SI and SE included. An ECO cuts the
+inputs it needs off that net. Outputs are left open.
+
+A spare flop takes its clock from the gated clock (GCLK) of the nearest clock gate whose branch clocks flops
+alone, so that no spare joins a slice's root clock or an SRAM's clock. The spare flops thus count as gated, and
+on release 1.2's placement the top's own flops stand at 3,947 of 4,115 behind gates (95.9%).
+
+ASAP7 scan flops have no reset. A reset term goes into D through a spare OA21 or AO21. An OA21 with A1 on the
+data, A2 tied low and B on ``rst_n`` resets to 0, and an AO21 with A1 and A2 on the data and B on ``rst_n``
+through a spare inverter resets to 1.
+
+Spare flops stay out of the scan chains, since a tied flop adds nothing to the test. An ECO that puts a spare
+flop into use threads it into its chain by metal, between two flops of the same clock leaf, and writes a new
+chain file. The shift test is then run on that chain file, and the scan report counts the spare flops that stand
+outside the chains and those that an ECO has taken in.
+
+How the spares stay in place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``fix_spare_cells`` runs after the first detailed placement, checks the 40 um reach on the legal positions and
+  stops the flow if a cell is left out. It then fixes every spare, so later legalisation, repair and fill place
+  around them.
+- The spare gates, the tie cells and the tie nets are dont_touch, so repair neither buffers, resizes nor removes
+  them. The spare flops are not dont_touch, because a dont_touch flop stops the tree builder (ODB-0370).
+- The tree builder will take each spare flop as a sink of its gate's branch and put it on a leaf there.
+- The router routes the tie nets and the flops' clocks like any other net.
+
+
+The floorplan check holds each placed level to the count, the kinds, the ties and the reach. Its bad case drops
+one cluster from the placed slice and must fail on the reach.
 
 Sizes and margins
 -----------------

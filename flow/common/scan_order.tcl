@@ -65,3 +65,34 @@ proc restitch_scan_chains_by_clock {placed_chain_file first_stage_patterns chain
     close $listing
     puts "scan: shift steps between clock branches, $hops_before before and $hops_after after"
 }
+
+# A new order leaves buffers driving nothing. Each goes with its output net, until none is left; spare cells,
+# whose outputs stay open, are kept.
+proc remove_dead_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while 1 {
+        set dead {}
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+            if {[string match spare_* [$inst getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+                    lappend dead [list $inst $net]
+                }
+            }
+        }
+        if {[llength $dead] == 0} break
+        foreach item $dead {
+            lassign $item inst net
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+        }
+    }
+    puts "scan: $removed buffers without a load removed"
+}

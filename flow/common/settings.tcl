@@ -81,7 +81,9 @@ proc read_physical {} {
 # MODES
 # Each mode's constraints time a scene of its own at each corner read, so that repair sees every mode together.
 # With one corner a scene takes the mode's name, else MODE_CORNER.
-proc read_modes {level modes} {
+# The constraints are read once every scene is defined and its parasitics are read, so that their port budgets
+# find the clock tree with its wires, as sign-off's timer does.
+proc read_modes {level modes {spef ""}} {
     global constraint_dir
     set corners [array names ::corner_libraries]
     foreach mode $modes {
@@ -90,7 +92,11 @@ proc read_modes {level modes} {
             set scene [expr {[llength $corners] > 1 ? "${mode}_$corner" : $mode}]
             define_scene $scene -mode $mode -liberty $::corner_libraries($corner)
         }
-        # The constraints are read once the mode is timed, so that their port budgets find the clock tree.
+    }
+    if {$spef ne ""} {
+        read_spef $spef
+    }
+    foreach mode $modes {
         read_sdc -mode $mode $constraint_dir/${level}_$mode.sdc
     }
 }
@@ -236,6 +242,74 @@ proc detailed_route_violations {report} {
 # Buffers that hold repair added, by the name that repair gives them.
 proc hold_buffer_count {} {
     llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] hold*]
+}
+
+# HOLD REPAIR
+# The kit's delay cells give a hold path two to four buffers' delay in one cell of a buffer's size. The dont-use
+# list bars them, so setup repair never picks a slow cell; they are freed for hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {margin args} {
+    global hold_cells
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin -hold_missed_only {*}$args
+    set_dont_use $hold_cells
+}
+
+# Takes out the hold buffers whose worst hold path in every scene keeps the margin without the buffer's own
+# delay. Of two buffers that touch on one net, only one goes in a round, so a string of buffers is never taken
+# out whole on the strength of each one alone. Returns the number taken out.
+proc remove_unneeded_hold_buffers {margin} {
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match hold* $name]} continue
+        set output [get_pins $name/Y]
+        set slack [get_property $output slack_min]
+        if {![string is double -strict $slack] || $slack < $margin} continue
+        set left Inf
+        foreach scene [sta::scenes] {
+            set ends [find_timing_paths -path_delay min -through $output -scenes [$scene name] \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $ends]} continue
+            set path_end [lindex $ends 0]
+            set before ""
+            set delay ""
+            foreach point [get_property $path_end points] {
+                set pin_name [get_full_name [get_property $point pin]]
+                if {$pin_name eq "$name/A"} {
+                    set before [get_property $point arrival]
+                } elseif {$pin_name eq "$name/Y" && $before ne ""} {
+                    set delay [expr {[get_property $point arrival] - $before}]
+                    break
+                }
+            }
+            if {$delay eq "" || $before eq ""} {
+                set left -Inf
+                break
+            }
+            set left [expr {min($left, [get_property $path_end slack] - $delay)}]
+        }
+        if {$left >= $margin && $left < Inf} {
+            lappend candidates [list $left $inst]
+        }
+    }
+
+    set touched {}
+    set removed {}
+    foreach item [lsort -real -decreasing -index 0 $candidates] {
+        set inst [lindex $item 1]
+        set nets [lmap pin {A Y} {[[$inst findITerm $pin] getNet] getName}]
+        if {[lindex $nets 0] in $touched || [lindex $nets 1] in $touched} continue
+        lappend touched {*}$nets
+        lappend removed [$inst getName]
+    }
+    if {[llength $removed]} {
+        remove_buffers $removed
+    }
+    puts "hold buffers: [llength $removed] of [llength $candidates] that keep $margin ps in every scene taken out"
+    return [llength $removed]
 }
 
 # EXTRACTED TIMING

@@ -50,31 +50,8 @@ restitch_scan_chains_by_clock $flow_build/$level/place.chains $synchronizer_firs
 # DEAD BUFFERS
 # The new order leaves the repair buffers of old shift steps, and the port buffer of a chain end that moved,
 # driving nothing. A dead port buffer keeps its net under the port's name, which a netlist written from the
-# layout then joins to the port as a second driver. Each dead buffer goes with its output net, until none is left.
-set removed 0
-while 1 {
-    set dead {}
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-                lappend dead [list $inst $net]
-            }
-        }
-    }
-    if {[llength $dead] == 0} break
-    foreach item $dead {
-        lassign $item inst net
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-            odb::dbNet_destroy $net
-        }
-        incr removed
-    }
-}
-puts "scan: $removed buffers without a load removed"
+# layout then joins to the port as a second driver.
+remove_dead_buffers
 
 # SCAN INPUT BUFFERS
 # Port buffering leaves the scan inputs to the slices alone, and the chain order takes each chain head from the
@@ -167,7 +144,8 @@ report_clock_latency -digits 1
 # REPAIR
 set cells_before_repair [llength [$block getInsts]]
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
 recover_lvt $lvt_recovery_margin
 detailed_placement
 check_placement

@@ -58,14 +58,15 @@ foreach mode $timed_modes {
         define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $corner_libraries($corner)
     }
 }
+# New cells keep no wires until the route; the rest keep the extraction from before the edits. The constraints
+# follow, so that their port budgets count from the extracted tree.
+read_spef $flow_build/$level/eco_before.spef
 foreach mode $timed_modes {
     foreach corner $corners {
         read_sdc -mode ${mode}_$corner $constraint_dir/${level}_$mode.sdc
     }
 }
 set_propagated_clock [all_clocks]
-# New cells keep no wires until the route; the rest keep the extraction from before the edits.
-read_spef $flow_build/$level/eco_before.spef
 
 # HOLD AGAINST THE FLAT REFERENCE
 # Flat timing counts the port budgets from the mean arrival over the slices' registers as well, and that mean
@@ -98,7 +99,12 @@ foreach {mode clock ports} [list func core_clk $core_inputs bist core_clk $core_
     }
 }
 
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
+# HOLD BUFFERS NO LONGER NEEDED
+# On the extracted wires, buffers put in at the tree stage whose paths keep the flow's margin without them in
+# every scene come out; what that breaks is mended with the rest.
+remove_unneeded_hold_buffers $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $eco_hold_margin
 foreach {scene reference ports} $flat_counted {
     set_mode $scene
     set_input_delay {*}$reference -min 0 $ports

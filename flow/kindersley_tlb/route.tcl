@@ -14,6 +14,11 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment $min_signal_layer-$top_signal_layer 0.05
 global_route_overflow -congestion_report_file $flow_build/$level/route.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
+# The port budgets count from the mean register arrival on the global routes.
+foreach mode $timed_modes {
+    read_sdc -mode $mode $constraint_dir/${level}_$mode.sdc
+}
+set_propagated_clock [all_clocks]
 
 # REPAIR ON GLOBAL ROUTES
 # Only setup is repaired here. The global routes time the top's flops nearly 60 ps later than the extraction

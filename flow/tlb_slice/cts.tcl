@@ -129,6 +129,14 @@ estimate_parasitics -placement
 rebuild_fanout_tree test_mode $scan_enable_buffer $scan_enable_fanout test_enable
 detailed_placement
 
+# SCAN ORDER
+# A shift step between flops of two clock leaves meets their skew as a hold miss, and took 927 hold buffers at
+# the scan inputs in placement order (runs/cts_001.rst). Each chain now runs leaf by leaf, as in the top.
+source $flow_dir/common/scan_order.tcl
+restitch_scan_chains_by_clock $flow_build/$level/place.chains $synchronizer_first_stages $flow_build/$level/cts.chains
+remove_dead_buffers
+detailed_placement
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the registers, which the constraints find once the tree is
 # built; they are read again for that.
@@ -143,8 +151,10 @@ report_clock_latency -digits 1
 
 # REPAIR
 set cells_before_repair [llength [$block getInsts]]
+# Hold is left to the global route. Repaired here on estimated wires as well, it was padded twice, since the
+# routed data wires add delay that the estimate leaves out.
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
 recover_lvt $lvt_recovery_margin
 detailed_placement
 check_placement

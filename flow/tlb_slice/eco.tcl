@@ -22,10 +22,9 @@ repair_design
 # Hold is mended only to 2 ps, since the route already carries the flow's margin.
 read_libraries fast
 set ::clock_tree_built 1
-read_modes $level $timed_modes
-set_propagated_clock [all_clocks]
 # New cells keep no wires until the route; the rest keep the extraction from before the edits.
-read_spef $flow_build/$level/eco_before.spef
+read_modes $level $timed_modes $flow_build/$level/eco_before.spef
+set_propagated_clock [all_clocks]
 
 # SHIFT INPUT HOLD
 # Sign-off's extraction read hold from the shift inputs up to 6 ps below the flow's after this stage (scan_in[1]
@@ -36,7 +35,13 @@ set shift_reference [at_mean_arrival test_clk]
 set shift_ports [get_ports {rst_n scan_in lane_valid lane_data rsp_ready miss_ready fill_valid fill_data inv_valid inv_data
                             err_inject bist_start}]
 set_input_delay {*}$shift_reference -min [expr {-($hold_margin - 2)}] $shift_ports
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 2
+
+# HOLD BUFFERS NO LONGER NEEDED
+# On the extracted wires, buffers put in at global route whose paths keep the flow's margin without them in
+# every scene come out; what that breaks is mended with the rest.
+remove_unneeded_hold_buffers $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold 2
 set_mode shift
 set_input_delay {*}$shift_reference -min 0 $shift_ports
 detailed_placement

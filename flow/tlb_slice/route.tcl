@@ -14,10 +14,16 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment $min_signal_layer-$top_signal_layer 0.10
 global_route_overflow -congestion_report_file $flow_build/$level/route.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
+# The port budgets count from the mean register arrival on the global routes.
+foreach mode $timed_modes {
+    read_sdc -mode $mode $constraint_dir/${level}_$mode.sdc
+}
+set_propagated_clock [all_clocks]
 
 # REPAIR ON GLOBAL ROUTES
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
 recover_lvt $lvt_recovery_margin
 global_route -start_incremental
 detailed_placement
