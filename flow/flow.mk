@@ -11,7 +11,7 @@ export FLOW_BUILD SLICE_NETLIST TOP_NETLIST
 PLACE_THREADS ?= 8
 REPORT_THREADS ?= 4
 
-FLOW_COMMON := flow/common/settings.tcl flow/common/scan.tcl flow/common/pins.tcl
+FLOW_COMMON := flow/common/settings.tcl flow/common/scan.tcl flow/common/pins.tcl flow/common/spares.tcl
 SLICE_SETUP := $(FLOW_COMMON) flow/tlb_slice/setup.tcl
 TOP_SETUP := $(FLOW_COMMON) flow/kindersley_tlb/setup.tcl
 SLICE_SDC_FILES := constraints/common.sdc constraints/tlb_slice_core.sdc constraints/tlb_slice_func.sdc \
@@ -63,7 +63,8 @@ $(SLICE_OUT)/floorplan.inputs: $(SLICE_NETLIST) $(SLICE_SETUP) flow/tlb_slice/fl
 $(SLICE_OUT)/place.inputs: $(SLICE_OUT)/floorplan.odb $(SLICE_SETUP) flow/tlb_slice/place.tcl $(SLICE_SDC_FILES) FORCE
 	$(content_stamp)
 
-$(SLICE_OUT)/cts.inputs: $(SLICE_OUT)/place.odb $(SLICE_SETUP) flow/tlb_slice/cts.tcl flow/common/clock_power.tcl $(SLICE_TIMED_SDC_FILES) FORCE
+$(SLICE_OUT)/cts.inputs: $(SLICE_OUT)/place.odb $(SLICE_SETUP) flow/tlb_slice/cts.tcl flow/common/clock_power.tcl \
+		flow/common/scan_order.tcl $(SLICE_TIMED_SDC_FILES) FORCE
 	$(content_stamp)
 
 $(SLICE_OUT)/route.inputs: $(SLICE_OUT)/cts.odb $(SLICE_SETUP) flow/tlb_slice/route.tcl $(SLICE_TIMED_SDC_FILES) FORCE

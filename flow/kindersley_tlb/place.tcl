@@ -136,11 +136,17 @@ buffer_fanout_tree scan_en $scan_enable_buffer $scan_enable_fanout scan_enable
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -skip_initial_place -density $placement_density
+
+# SPARE CELLS
+# Clusters go where the logic has settled, and stay fixed once legal, so repair, the tree, fill and the router
+# work around them.
+place_spare_cells $spare_recipe $spare_min_count $spare_reach
 estimate_parasitics -placement
 # Every port that switches meets a buffer of its own.
 buffer_ports -inputs -outputs
 repair_design
 detailed_placement
+fix_spare_cells $spare_reach
 
 # FIRST REPAIR
 repair_timing -setup

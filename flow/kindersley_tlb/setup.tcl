@@ -2,6 +2,7 @@ set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/common/settings.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/pins.tcl
+source $flow_dir/common/spares.tcl
 
 set level kindersley_tlb
 set top_signal_layer M7
@@ -79,3 +80,19 @@ set timed_modes {func bist shift}
 # u_port_output3, -2.0 against +6.2 ps, runs/power_001.rst), so setup is repaired to 15 ps.
 set setup_margin 15
 set hold_margin 4
+
+# SPARE CELLS
+# One cluster for metal-only changes; at least 1% of the level's cells, each flop and logic cell within reach
+# of every kind.
+set spare_recipe {
+    flop {SDFHx1_ASAP7_75t_L 2}
+    nand {NAND2x1_ASAP7_75t_L 2}
+    nor {NOR2x1_ASAP7_75t_L 2}
+    xor {XOR2x1_ASAP7_75t_L 1}
+    inv {INVx2_ASAP7_75t_L 2}
+    buf {BUFx2_ASAP7_75t_L 1}
+    ao {AO21x1_ASAP7_75t_L 1}
+    oa {OA21x2_ASAP7_75t_L 1}
+}
+set spare_min_count 290
+set spare_reach 40.0

@@ -2,6 +2,7 @@ set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/common/settings.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/pins.tcl
+source $flow_dir/common/spares.tcl
 
 set level tlb_slice
 set top_signal_layer M6
@@ -49,3 +50,19 @@ set synchronizer_first_stages {*sync*stage1*}
 set timed_modes {func bist shift}
 set setup_margin 5
 set hold_margin 8
+
+# SPARE CELLS
+# One cluster for metal-only changes; at least 1% of the level's cells, each flop and logic cell within reach
+# of every kind.
+set spare_recipe {
+    flop {SDFHx1_ASAP7_75t_L 2}
+    nand {NAND2x1_ASAP7_75t_L 2}
+    nor {NOR2x1_ASAP7_75t_L 2}
+    xor {XOR2x1_ASAP7_75t_L 1}
+    inv {INVx2_ASAP7_75t_L 2}
+    buf {BUFx2_ASAP7_75t_L 1}
+    ao {AO21x1_ASAP7_75t_L 1}
+    oa {OA21x2_ASAP7_75t_L 1}
+}
+set spare_min_count 270
+set spare_reach 40.0
