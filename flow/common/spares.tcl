@@ -81,7 +81,6 @@ proc place_spare_cells {recipe min_count reach_um} {
         }
         incr per_cluster $count
     }
-    set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 
     # TARGETS IN BINS
     # Bins of 2 um keep the clustering fast; each carries its weight and mean position.
@@ -194,44 +193,56 @@ proc place_spare_cells {recipe min_count reach_um} {
 
     # CELLS
     set gates [spare_clock_gates]
-    set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+    set rows [spare_rows]
     set created 0
     set cluster 0
     foreach centre $centres {
-        lassign $centre x y
-        set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie]
-        set low [odb::dbNet_create $block spare_${cluster}_low]
-        [$tie findITerm L] connect $low
-        set clock [lindex [lindex $gates [lindex [nearest_centre $x $y [lmap gate $gates {lrange $gate 0 1}]] 0]] 2]
-        set cells [list $tie]
-        dict for {kind entry} $recipe {
-            lassign $entry master_name count
-            set master [$db findMaster $master_name]
-            for {set n 0} {$n < $count} {incr n} {
-                set inst [odb::dbInst_create $block $master spare_${cluster}_$kind$n]
-                foreach mterm [$master getMTerms] {
-                    if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
-                    set pin [$inst findITerm [$mterm getName]]
-                    if {[$master isSequential] && [$mterm getName] eq "CLK"} {
-                        $pin connect $clock
-                    } else {
-                        $pin connect $low
-                    }
-                }
-                # A dont_touch flop stops the tree builder, so only the gates are held.
-                if {![$master isSequential]} {
-                    $inst setDoNotTouch 1
-                }
-                lappend cells $inst
-                incr created
-            }
-        }
-        $tie setDoNotTouch 1
-        $low setDoNotTouch 1
-        place_spare_cluster $cells $x $y $rows
+        incr created [add_spare_cluster $recipe $cluster {*}$centre $gates $rows]
         incr cluster
     }
     puts "spares: $created cells and $cluster tie cells placed, [llength $gates] clock gates to choose from"
+}
+
+proc spare_rows {} {
+    lsort -integer -index 0 [lmap row [[ord::get_db_block] getRows] {list [[$row getBBox] yMin] $row}]
+}
+
+# One cluster of the recipe with its tie cell, laid out at (x, y); returns the number of spares made.
+proc add_spare_cluster {recipe cluster x y gates rows} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_${cluster}_tie]
+    set low [odb::dbNet_create $block spare_${cluster}_low]
+    [$tie findITerm L] connect $low
+    set clock [lindex [lindex $gates [lindex [nearest_centre $x $y [lmap gate $gates {lrange $gate 0 1}]] 0]] 2]
+    set cells [list $tie]
+    set created 0
+    dict for {kind entry} $recipe {
+        lassign $entry master_name count
+        set master [$db findMaster $master_name]
+        for {set n 0} {$n < $count} {incr n} {
+            set inst [odb::dbInst_create $block $master spare_${cluster}_$kind$n]
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+                set pin [$inst findITerm [$mterm getName]]
+                if {[$master isSequential] && [$mterm getName] eq "CLK"} {
+                    $pin connect $clock
+                } else {
+                    $pin connect $low
+                }
+            }
+            # A dont_touch flop stops the tree builder, so only the gates are held.
+            if {![$master isSequential]} {
+                $inst setDoNotTouch 1
+            }
+            lappend cells $inst
+            incr created
+        }
+    }
+    $tie setDoNotTouch 1
+    $low setDoNotTouch 1
+    place_spare_cluster $cells $x $y $rows
+    return $created
 }
 
 # Lays a cluster's cells side by side on the row at its centre and the rows above and below it, for the
@@ -263,9 +274,9 @@ proc place_spare_cluster {cells x y rows} {
     }
 }
 
-# Checks on the legal positions that every flop and logic cell has a cluster with each kind within reach,
-# prints the figures and fixes the spares in place.
-proc fix_spare_cells {reach_um} {
+# Measures on the legal positions how far each flop and logic cell is from a cluster with each kind; returns the
+# spare and flop counts, the clusters, the kinds, the farthest cell with its distance, and the cells out of reach.
+proc spare_reach {reach_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
@@ -306,9 +317,8 @@ proc fix_spare_cells {reach_um} {
     set reach [expr {$reach_um * $dbu}]
     set worst 0
     set worst_name ""
-    set missed 0
-    set targets [spare_targets]
-    foreach target $targets {
+    set missed {}
+    foreach target [spare_targets] {
         lassign $target x y name
         set order [lsort -integer -index 0 [lmap box $boxes {
             lassign $box cluster x0 y0 x1 y1
@@ -333,14 +343,48 @@ proc fix_spare_cells {reach_um} {
             set worst_name $name
         }
         if {$best > $reach} {
-            incr missed
+            lappend missed [list $best $x $y $name]
         }
     }
-    puts [format "spares: %d cells (%d flops) in %d clusters of kinds %s" $cells $flops [array size members] $kinds]
-    puts [format "spares: %d flops and logic cells, the farthest %.1f um from a whole cluster (%s)" [llength $targets] \
-        [expr {$worst / double($dbu)}] $worst_name]
-    if {$missed} {
-        error "spares: $missed flops and logic cells lie farther than $reach_um um from a whole cluster"
+    list $cells $flops [array size members] $kinds [expr {$worst / double($dbu)}] $worst_name $missed
+}
+
+# Checks on the legal positions that every flop and logic cell has a cluster with each kind within reach, and
+# fixes the spares in place. Where legalisation or repair left a cell out of reach, a cluster is added at the
+# farthest such cell and the placement legalised again, up to three times.
+proc fix_spare_cells {recipe reach_um} {
+    set block [ord::get_db_block]
+    for {set round 0} {1} {incr round} {
+        lassign [spare_reach $reach_um] cells flops clusters kinds worst worst_name missed
+        puts [format "spares: %d cells (%d flops) in %d clusters of kinds %s" $cells $flops $clusters $kinds]
+        puts [format "spares: %d flops and logic cells, the farthest %.1f um from a whole cluster (%s)" \
+            [llength [spare_targets]] $worst $worst_name]
+        if {![llength $missed]} break
+        if {$round == 3} {
+            error "spares: [llength $missed] flops and logic cells lie farther than $reach_um um from a whole cluster"
+        }
+        set gates [spare_clock_gates]
+        set rows [spare_rows]
+        set ids [lmap inst [$block getInsts] {
+            if {![regexp {^spare_(\d+)_tie$} [$inst getName] -> cluster]} continue
+            set cluster
+        }]
+        set next [expr {[tcl::mathfunc::max -1 {*}$ids] + 1}]
+        set dbu [$block getDbUnitsPerMicron]
+        set near [expr {($reach_um - 5.0) * $dbu}]
+        set missed [lsort -real -decreasing -index 0 $missed]
+        while {[llength $missed]} {
+            lassign [lindex $missed 0] distance x y name
+            puts [format "spares: %s lies %.1f um from a whole cluster; cluster %d added there" $name \
+                [expr {$distance / double($dbu)}] $next]
+            add_spare_cluster $recipe $next $x $y $gates $rows
+            incr next
+            set missed [lmap item $missed {
+                if {[manhattan $x $y {*}[lrange $item 1 2]] <= $near} continue
+                set item
+            }]
+        }
+        detailed_placement
     }
 
     # FIX

@@ -146,7 +146,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 detailed_placement
-fix_spare_cells $spare_reach
+fix_spare_cells $spare_recipe $spare_reach
 
 # FIRST REPAIR
 repair_timing -setup
