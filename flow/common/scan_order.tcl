@@ -19,6 +19,8 @@ proc restitch_scan_chains_by_clock {placed_chain_file first_stage_patterns chain
     set listing [open $chain_file w]
     set hops_before 0
     set hops_after 0
+    set length_before 0
+    set length_after 0
     dict for {chain flops} $chains {
         set branches {}
         set branch_of {}
@@ -33,8 +35,10 @@ proc restitch_scan_chains_by_clock {placed_chain_file first_stage_patterns chain
                 incr hops_before
             }
         }
-        set order [concat {*}[dict values $branches]]
+        set order [order_by_branch $branches [lindex $flops 0]]
         set hops_after [expr {$hops_after + [dict size $branches] - 1}]
+        set length_before [expr {$length_before + [chain_length $flops]}]
+        set length_after [expr {$length_after + [chain_length $order]}]
 
         if {[matches_any [[lindex $order end] getName] $first_stage_patterns]} {
             for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
@@ -64,6 +68,68 @@ proc restitch_scan_chains_by_clock {placed_chain_file first_stage_patterns chain
     }
     close $listing
     puts "scan: shift steps between clock branches, $hops_before before and $hops_after after"
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "scan: chain wire between flop origins %.0f um before and %.0f um after" \
+        [expr {$length_before / double($dbu)}] [expr {$length_after / double($dbu)}]]
+}
+
+# Branches and the flops in each are taken nearest first: the chain starts at the first placed flop, runs
+# through its branch from flop to nearest flop, and goes on to the branch whose nearest flop is closest to the
+# one it ended on. Long shift wires would load the flops' outputs, which the functional paths share.
+proc order_by_branch {branches first} {
+    set left {}
+    dict for {key flops} $branches {
+        dict set left $key [lmap inst $flops {list {*}[$inst getLocation] $inst}]
+    }
+    lassign [$first getLocation] x y
+    dict for {key flops} $branches {
+        if {$first in $flops} break
+    }
+    set order {}
+    while {[dict size $left]} {
+        set members [dict get $left $key]
+        dict unset left $key
+        while {[llength $members]} {
+            set best 0
+            set distance Inf
+            set index 0
+            foreach member $members {
+                set d [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
+                if {$d < $distance} {
+                    set distance $d
+                    set best $index
+                }
+                incr index
+            }
+            lassign [lindex $members $best] x y inst
+            lappend order $inst
+            set members [lreplace $members $best $best]
+        }
+        set distance Inf
+        dict for {other members} $left {
+            foreach member $members {
+                set d [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
+                if {$d < $distance} {
+                    set distance $d
+                    set key $other
+                }
+            }
+        }
+    }
+    return $order
+}
+
+proc chain_length {flops} {
+    set length 0
+    set previous ""
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        if {$previous ne ""} {
+            set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+        }
+        set previous [list $x $y]
+    }
+    return $length
 }
 
 # A new order leaves buffers driving nothing. Each goes with its output net, until none is left; spare cells,

@@ -135,6 +135,29 @@ detailed_placement
 source $flow_dir/common/scan_order.tcl
 restitch_scan_chains_by_clock $flow_build/$level/place.chains $synchronizer_first_stages $flow_build/$level/cts.chains
 remove_dead_buffers
+
+# SCAN OUTPUT BUFFERS
+# A chain end that moved drives its scan output straight, so an output without a buffer gets one at its pin.
+set scan_output_buffer BUFx4f_ASAP7_75t_L
+set core_area [$block getCoreArea]
+set inset [expr {2 * $dbu}]
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![string match scan_out* $name]} continue
+    set driver ""
+    foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    if {[string match BUF* $driver]} continue
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_area xMin] + $inset), [$core_area xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_area yMin] + $inset), [$core_area yMax] - $inset)}]
+    insert_buffer -buffer_cell $scan_output_buffer -load_pins [get_ports $name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name output -net_name output
+    puts "scan: $name buffered at its pin"
+}
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
