@@ -175,7 +175,8 @@ check-views-session-bad: $(VIEWS_CHECK_INPUTS) $(SLICE_HANDOFF)/tlb_slice_typica
 # Every level to GDS, then one whole sign-off run at a time (slice first, since the top reads its verdict),
 # then the hand-off views and the project's own checks. Each step runs after a failed one, and the target fails
 # if any did.
-SIGNOFF_CHECKS := handoff-views check-views check-views-session netlist-checks power-workloads ir-report drop-map flat-timing design-figures xcheck model
+SIGNOFF_CHECKS := handoff-views check-views check-views-session netlist-checks power-workloads power-idle-toggle ir-report drop-map \
+	flat-timing design-figures slice-hold-classes top-cell-classes clock-offsets xcheck model
 
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv, for a run whose figures are to be kept.
 SIGNOFF_FLAGS ?=

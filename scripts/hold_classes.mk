@@ -10,7 +10,7 @@ HOLD_CLASSES_SPEF_FAST ?= $(HOLD_CLASSES_BUILD)/handoff/tlb_slice/tlb_slice_fast
 HOLD_CLASSES_OUT ?= $(ANALYSIS_OUT)/hold_classes
 HOLD_CLASSES_REPORT ?= $(ANALYSIS_OUT)/hold_classes.txt
 # A figures file of another build, from its HOLD_CLASSES_OUT, to report beside this one.
-HOLD_CLASSES_COMPARE ?=
+HOLD_CLASSES_COMPARE ?= runs/reports/checks/hold_classes_1.2.json
 HOLD_CLASSES = $(PYTHON) scripts/hold_classes.py --pnr "$(PNR)" --threads $(ANALYSIS_THREADS) --odb $(HOLD_CLASSES_ODB) \
 	--chains $(HOLD_CLASSES_CHAINS) --spef slow=$(HOLD_CLASSES_SPEF_SLOW) --spef fast=$(HOLD_CLASSES_SPEF_FAST)
 
