@@ -5,7 +5,10 @@ PNR ?= laypnr
 LAYOUT_VIEWER ?= openroad
 
 # One session of the router on a flow script: pnr_run(script, log, threads, extra environment)
-pnr_run = FLOW_THREADS=$(3) $(4) $(PNR) -exit $(1) > $(2) 2>&1 || (grep -E "ERROR|Error" $(2) | tail -5; tail -5 $(2); exit 1)
+# Hold repair pads only the ends that miss its margin (laypnr's own option; the flow reads it as HOLD_REPAIR_OPTIONS).
+PNR_HOLD_REPAIR_OPTIONS ?= -hold_missed_only
+pnr_run = FLOW_THREADS=$(3) HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR_OPTIONS)" $(4) $(PNR) -exit $(1) > $(2) 2>&1 \
+	|| (grep -E "ERROR|Error" $(2) | tail -5; tail -5 $(2); exit 1)
 
 .PHONY: slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-views top-floorplan top-place \
 	top-cts top-route top-eco top-final pictures
