@@ -249,10 +249,16 @@ proc hold_buffer_count {} {
 # list bars them, so setup repair never picks a slow cell; they are freed for hold repair alone.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# The tool settings may add the router's own hold repair options in HOLD_REPAIR_OPTIONS, such as one that pads
+# only the ends that miss the margin.
 proc repair_hold {margin args} {
     global hold_cells
+    set options {}
+    if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+        set options $::env(HOLD_REPAIR_OPTIONS)
+    }
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $margin -hold_missed_only {*}$args
+    repair_timing -hold -hold_margin $margin {*}$options {*}$args
     set_dont_use $hold_cells
 }
 
