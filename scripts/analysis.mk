@@ -267,7 +267,7 @@ TOP_CELLS = $(PYTHON) scripts/top_cells.py --pnr "$(PNR)" --threads $(ANALYSIS_T
 top-cell-classes:
 	$(TOP_CELLS) --odb $(TOP_CELLS_ODB) --spef $(TOP_CELLS_SPEF) --out $(TOP_CELLS_OUT) --report $(TOP_CELLS_REPORT)
 
-# Bad cases: a missing database, and a copy of the database with a spare gate that no rule names, must fail.
+# Bad cases: a missing database, and a copy of the database with a gate that no rule names, must fail.
 top-cell-classes-bad:
 	@mkdir -p $(ANALYSIS_OUT)/bad
 	@if $(TOP_CELLS) --odb $(ANALYSIS_OUT)/bad/missing.odb --spef $(TOP_CELLS_SPEF) --out $(ANALYSIS_OUT)/bad/top_cells \
@@ -279,10 +279,10 @@ top-cell-classes-bad:
 		|| { tail -5 $(ANALYSIS_OUT)/bad/spare_cell.log; exit 1; }
 	@if $(TOP_CELLS) --odb $(ANALYSIS_OUT)/bad/spare_cell.odb --spef $(TOP_CELLS_SPEF) --out $(ANALYSIS_OUT)/bad/top_cells \
 		--report $(ANALYSIS_OUT)/bad/top_cells_spare.txt > $(ANALYSIS_OUT)/bad/top_cells_spare.log 2>&1 \
-		|| ! grep -q '^- no rule matches 1 of the cells, for example spare_nand' $(ANALYSIS_OUT)/bad/top_cells_spare.txt; then \
-		echo "top cells passed a database with a spare gate, or failed for another reason"; exit 1; fi
+		|| ! grep -q '^- no rule matches 1 of the cells, for example stray_nand' $(ANALYSIS_OUT)/bad/top_cells_spare.txt; then \
+		echo "top cells passed a database with a stray gate, or failed for another reason"; exit 1; fi
 	@rm -f $(ANALYSIS_OUT)/bad/spare_cell.odb
-	@echo "top cells rejected a missing database and a spare gate that no rule names, as they must"
+	@echo "top cells rejected a missing database and a stray gate that no rule names, as they must"
 
 # PORT GATE PATHS
 # The worst setup from each valid, ready and fill or invalidate pin into the top's clock gate enables, at the

@@ -201,7 +201,7 @@ while {[gets $chains line] >= 0} {
         set driver_inst [$driver getInst]
         set driver_name [plain [$driver_inst getName]]
         set master [[$driver_inst getMaster] getName]
-        if {![string match BUF* $master] && ![string match INV* $master]} break
+        if {![regexp {^(BUF|HB|INV)} $master]} break
         if {[regexp {^hold[0-9]+$} $driver_name]} {
             incr hold_buffers
         }

@@ -29,6 +29,7 @@ GATE_COPY = re.compile(r"^clone_\d+_")
 SYNTHESIZED = re.compile(r"^(_\d+_|u_\S+)$")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 SCAN_PORT = re.compile(r"^scan_(in|out)\[\d+\]$")
+SPARE = re.compile(r"^spare_\d+_[a-z]+\d*$")
 MODE_AND_RESET_PORTS = {"test_mode", "scan_en", "mbist_mode", "scan_in", "rst_n", "reg_rst_n"}
 
 
@@ -125,6 +126,7 @@ def is_clock_net(design, instance):
 
 KINDS = [
     ("slices", "an instance of the slice's block", lambda d, n, c: c["master"] == SLICE_MASTER),
+    ("spare cells", "spare_N_KIND and spare_N_tie, placed for metal-only changes", lambda d, n, c: SPARE.match(n)),
     ("taps", "master class CORE WELLTAP", lambda d, n, c: c["type"] == "CORE_WELLTAP"),
     ("fillers", "FILLER masters", lambda d, n, c: c["master"].startswith("FILLER")),
     ("decaps", "DECAP masters", lambda d, n, c: c["master"].startswith("DECAP")),
