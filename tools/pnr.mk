@@ -107,6 +107,10 @@ openroad_run = FLOW_THREADS=$(3) $(4) $(OPENROAD) -no_init -no_splash -threads $
 # The mode and corner of a stem such as func_slow.
 handoff_mode = FLOW_MODE=$(word 1,$(subst _, ,$(1))) FLOW_CORNER=$(word 2,$(subst _, ,$(1)))
 
+# Sign-off's extraction of the routed layout, which the ECO times on.
+$(FLOW_BUILD)/%/route_signoff.spef: $(FLOW_BUILD)/%/route.odb flow/common/parasitics.tcl
+	$(call openroad_run,flow/common/parasitics.tcl,$(FLOW_BUILD)/$*/route_signoff.log,$(REPORT_THREADS),FLOW_LEVEL=$* FLOW_STAGE=route)
+
 $(SLICE_HANDOFF_SPEF) $(SLICE_OUT)/handoff/final.odb &: $(SLICE_OUT)/handoff/parasitics.inputs
 	mkdir -p $(SLICE_HANDOFF)
 	$(call openroad_run,flow/common/parasitics.tcl,$(SLICE_OUT)/handoff/parasitics.log,$(HANDOFF_THREADS),FLOW_LEVEL=tlb_slice)
