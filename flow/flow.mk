@@ -70,7 +70,8 @@ $(SLICE_OUT)/cts.inputs: $(SLICE_OUT)/place.odb $(SLICE_SETUP) flow/tlb_slice/ct
 $(SLICE_OUT)/route.inputs: $(SLICE_OUT)/cts.odb $(SLICE_SETUP) flow/tlb_slice/route.tcl $(SLICE_TIMED_SDC_FILES) FORCE
 	$(content_stamp)
 
-$(SLICE_OUT)/eco.inputs: $(SLICE_OUT)/route.odb $(SLICE_SETUP) flow/tlb_slice/eco.tcl $(SLICE_TIMED_SDC_FILES) FORCE
+$(SLICE_OUT)/eco.inputs: $(SLICE_OUT)/route.odb $(SLICE_OUT)/route_signoff.spef $(SLICE_SETUP) flow/tlb_slice/eco.tcl \
+		$(SLICE_TIMED_SDC_FILES) FORCE
 	$(content_stamp)
 
 $(SLICE_OUT)/final.inputs: $(SLICE_OUT)/eco.odb $(SLICE_SETUP) flow/tlb_slice/final.tcl FORCE
@@ -106,7 +107,8 @@ $(TOP_OUT)/route.inputs: $(TOP_OUT)/cts.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flo
 		$(TOP_TIMED_SDC_FILES) FORCE
 	$(content_stamp)
 
-$(TOP_OUT)/eco.inputs: $(TOP_OUT)/route.odb $(SLICE_VIEW_FILES) $(TOP_SETUP) flow/kindersley_tlb/eco.tcl \
+$(TOP_OUT)/eco.inputs: $(TOP_OUT)/route.odb $(TOP_OUT)/route_signoff.spef $(SLICE_VIEW_FILES) $(TOP_SETUP) \
+		flow/kindersley_tlb/eco.tcl \
 		flow/common/clock_sinks.tcl $(TOP_TIMED_SDC_FILES) FORCE
 	$(content_stamp)
 

@@ -13,7 +13,10 @@ set hold_before [hold_buffer_count]
 read_sdc $constraint_dir/${level}_func.sdc
 unset_case_analysis [get_ports {test_mode scan_en mbist_mode scan_in*}]
 set_propagated_clock [all_clocks]
-time_extracted $flow_build/$level/eco_before.spef
+# The ECO times the routed layout on sign-off's extraction, so that its repairs see the clock and data wires
+# as sign-off does. The router's own extraction read the top's core clock tree up to 14 ps early at the fast
+# corner, and left a shift hold path into the register block 10 ps short in sign-off.
+read_spef $flow_build/$level/route_signoff.spef
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -60,7 +63,7 @@ foreach mode $timed_modes {
 }
 # New cells keep no wires until the route; the rest keep the extraction from before the edits. The constraints
 # follow, so that their port budgets count from the extracted tree.
-read_spef $flow_build/$level/eco_before.spef
+read_spef $flow_build/$level/route_signoff.spef
 foreach mode $timed_modes {
     foreach corner $corners {
         read_sdc -mode ${mode}_$corner $constraint_dir/${level}_$mode.sdc
@@ -100,11 +103,15 @@ foreach {mode clock ports} [list func core_clk $core_inputs bist core_clk $core_
 }
 
 # HOLD BUFFERS NO LONGER NEEDED
-# On the extracted wires, buffers put in at the tree stage whose paths keep the flow's margin without them in
-# every scene come out; what that breaks is mended with the rest.
+# On sign-off's extraction, buffers put in at the tree stage whose paths keep the flow's margin without them in
+# every scene come out; what that breaks is mended with the rest. A delay cell that hold repair puts on a port
+# input can take the setup of its hash logic at the slow corner, where it is about three times slower than at
+# the fast one (an HB3xp67 on lk1_req_data[31] took 63 ps there and left the path 5.4 ps in sign-off), so setup
+# is repaired once more behind the hold repair.
 remove_unneeded_hold_buffers $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $eco_hold_margin
+repair_timing -setup -setup_margin $setup_margin
 foreach {scene reference ports} $flat_counted {
     set_mode $scene
     set_input_delay {*}$reference -min 0 $ports

@@ -12,7 +12,10 @@ set hold_before [hold_buffer_count]
 # the views' constraints, which leave the mode pins free. Fillers make way for the new cells.
 read_sdc $constraint_dir/${level}_views.sdc
 set_propagated_clock [all_clocks]
-time_extracted $flow_build/$level/eco_before.spef
+# The ECO times the routed layout on sign-off's extraction, so that its repairs see the clock and data wires
+# as sign-off does. The router's own extraction read the top's core clock tree up to 14 ps early at the fast
+# corner, and left a shift hold path into the register block 10 ps short in sign-off.
+read_spef $flow_build/$level/route_signoff.spef
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -23,7 +26,7 @@ repair_design
 read_libraries fast
 set ::clock_tree_built 1
 # New cells keep no wires until the route; the rest keep the extraction from before the edits.
-read_modes $level $timed_modes $flow_build/$level/eco_before.spef
+read_modes $level $timed_modes $flow_build/$level/route_signoff.spef
 set_propagated_clock [all_clocks]
 
 # SHIFT INPUT HOLD
