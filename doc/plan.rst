@@ -862,7 +862,12 @@ The ECO stage, on the extracted wires, first takes out every hold buffer whose
 worst hold path keeps the 8 ps margin without the buffer's own delay, in every
 mode at both corners. Of two buffers on one net only one goes in a round, so a
 string is never taken out whole on the strength of each buffer alone. The
-ECO's own hold repair then mends whatever the removal broke, as before.
+ECO's own hold repair then mends whatever the removal broke, as before. The
+ECO times the routed layout on sign-off's extraction, not on the router's, so
+that what it takes out and puts in is judged on the delays that sign-off
+reads. At the top, setup is repaired once more behind the hold repair, since
+a delay cell on a port input is about three times slower at the slow corner
+than at the fast one.
 
 The constraints, uncertainties, derates and margins are release 1.2's: 8 ps
 of hold uncertainty in the constraints, and repair margins of 8 ps in the flow
