@@ -31,9 +31,11 @@ detailed_placement
 fix_spare_cells $spare_recipe $spare_reach
 
 # FIRST REPAIR
+# Repair adds and moves logic, so the spares' reach is checked again on what the stage hands on.
 repair_timing -setup
 detailed_placement
 recover_lvt $lvt_recovery_margin
+fix_spare_cells $spare_recipe $spare_reach
 check_placement
 
 save_stage $level place
