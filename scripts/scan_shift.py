@@ -148,7 +148,8 @@ def check(args):
     tied, chained = spare_flops(args.netlist.split())
     lines += ["", f"spare flops: {len(tied)} outside the chains with SI on their cluster's tie net, {len(chained)} taken "
               f"into a chain" + (f" ({', '.join(chained[:3])})" if chained else ""),
-              "  spare flops join no chain at placement; an ECO that uses one threads it into its chain by metal"]
+              "  spare flops join no chain: a flop with its inputs tied adds nothing to the test, and the chains keep the",
+              "  length and timing of the functional flops alone; an ECO that uses one threads it into its chain by metal"]
     lines += ["", f"SCAN SHIFT {'FAIL' if failed else 'PASS'}: {len(lengths) - failed} of {len(lengths)} chains shift"
               " their patterns out after exactly their length"]
     Path(args.report).write_text("\n".join(lines) + "\n")
