@@ -28,6 +28,8 @@ h5     ECO timed on sign-off's extraction                          718        1,
 h6     h5, top ECO hold repair with buffers only                   718        1,486        not run
 h7     h6 without the removal pass at the top                      718        1,757        top -0.4/+2.1
 h8     h5, top ECO repairs setup again behind hold repair          718        1,182        top +16.7/+2.1
+h9     h8, spares' reach checked again after placement's first     718        699          top +31.3/+2.0
+       repair (two more clusters at the top)
 =====  ==========================================================  =========  ===========  ==========================
 
 What each step found
@@ -41,7 +43,7 @@ What each step found
   2 ps, left the worst end at +9.7 ps and put in 380 buffers at 56 ends. The router setting that pads only the
   ends that miss the margin brought the slice from 1,080 to 715 buffers.
 - Taking each leaf's flops in placement order made long shift wires, which load the flops' functional outputs.
-  In h3 the slice's ``busy`` output lost 8 ps to a QN that drove a far scan input (99.6 ps against 73.0 in
+  In the build before h4, with the scan outputs already buffered, the slice's ``busy`` output lost 8 ps to a QN that drove a far scan input (99.6 ps against 73.0 in
   release 1.2). Nearest first, the chains measure 10,938 um between flop origins (7,796 um in placement order).
 - The restitch moved both chain ends of the slice, and sign-off's electrical check found ``scan_out[1]`` driven
   straight by a flop. Each scan output whose driver is not a buffer now gets one at its pin.
@@ -50,9 +52,12 @@ What each step found
   extraction the same path read -9.97 ps: the capture clock through the core tree arrives 13.9 ps later than the
   router's extraction gives. The ECO now times both levels on sign-off's extraction of the routed layout.
 - In h5 sign-off setup at the top fell to +5.4 ps on ``lk1_req_data[31]``, whose path held an HB3xp67 that the
-  ECO's hold repair had put in (63 ps at the slow corner). Buffers only (h6) or no removal (h7) put in 338 to 600
-  buffers at 387 to 417 ends and left setup at -0.4 ps. A second setup repair behind the hold repair (h8) gave
+  ECO's hold repair had put in (63 ps at the slow corner). Buffers only (h6) put in 642 buffers at 417 ends, and
+  buffers only without the removal pass (h7) 600 at 387 ends, which left setup at -0.4 ps. A second setup repair behind the hold repair (h8) gave
   +16.7 ps with 1,182 buffers.
+- h9 changed only the top's placement, by two spare clusters, and its hold buffers fell from 1,182 to 699: the
+  top's count moves with its placement by hundreds of buffers, so one build's figure says little about a
+  setting. Release 1.3 is h9 (5a96491).
 
 Bars
 ----

@@ -132,3 +132,11 @@ signoff-032,2026-12-24,4e4f319,tlb_slice,signoff,16.6,0.0,7.9,0,0,3750.4,26595,5
 signoff-033,2026-12-24,4e4f319,kindersley_tlb,signoff,13.3,0.0,8.1,0,0,3917.7,29027,77.3,release run of release 1.2: SIGNOFF PASS (29 checks); the top came out as top-055; flat timing +1.8/+7.9; one port 36.8% (17.75 of 48.17 mW); offset +0.2/+5.9 ps; view check fails (shift outputs setup -2.10 ps against 2 ps); see signoff_007.rst
 signoff-034,2026-12-24,4e4f319,tlb_slice,release,16.6,0.0,7.9,,,,26595,,signoff run --release -j 4 on the release run's build: SIGNOFF PASS (29 checks) in 25 minutes; see signoff_007.rst
 signoff-035,2026-12-25,4e4f319,kindersley_tlb,release,13.3,0.0,8.1,,,,29027,,signoff run --release -j 4 on the release run's build: SIGNOFF PASS (30 checks) in 89 minutes; see signoff_007.rst
+route-019,2026-12-25,uncommitted,tlb_slice,eco,13.3,0.0,9.6,,0,,,,"hold recovery h1: chains leaf by leaf after the tree; hold repaired once at global route with the delay cells HB1xp67 to HB4xp67; removal pass in the ECO; 1080 hold buffers; see hold_002.rst"
+route-020,2026-12-25,uncommitted,tlb_slice,eco,12.5,0.0,6.4,,0,,,,"h2: repair pads only the ends that miss its margin; parasitics before constraints; 276 spares in 23 clusters; 715 hold buffers; sign-off +15.5/+6.6 ps with scan_out[1] unbuffered; see hold_002.rst"
+route-021,2026-12-25,uncommitted,tlb_slice,eco,11.2,0.0,5.9,,0,3663.2,24486,55.5,"h5: scan outputs buffered; leaves nearest first; ECO on sign-off's extraction; 718 hold buffers (scan inputs 89; pins 436; SRAM inputs 111; other 77 at h4); sign-off +12.3/+3.5 ps; see hold_002.rst"
+top-058,2026-12-25,uncommitted,kindersley_tlb,eco,35.4,0.0,1.8,,0,,,,"h4: hold repair with delay cells and removal pass in the ECO on the router's extraction; 1193 hold buffers; sign-off hold -10.2 ps in shift (reg port into register block); see hold_002.rst"
+top-059,2026-12-25,uncommitted,kindersley_tlb,eco,3.6,0.0,2.7,,0,,,,"h5: ECO on sign-off's extraction; 1182 hold buffers; sign-off setup +5.4 ps on lk1_req_data[31] behind an HB3xp67; see hold_002.rst"
+top-060,2026-12-25,uncommitted,kindersley_tlb,eco,2.5,0.0,2.7,,0,,,,"h7: ECO hold repair with buffers only and no removal pass; 1757 hold buffers; sign-off setup -0.4 ps; dropped; see hold_002.rst"
+top-061,2026-12-25,uncommitted,kindersley_tlb,eco,16.3,0.0,2.7,,0,,,,"h8: setup repaired again behind the ECO's hold repair; 1182 hold buffers; sign-off +16.7/+2.1 ps; see hold_002.rst"
+top-062,2026-12-25,5a96491,kindersley_tlb,eco,30.4,0.0,0.6,,0,4150.5,27256,77.2,"h9: spares' reach checked again after the first repair (408 spares in 34 clusters); 699 hold buffers; sign-off +31.3/+2.0 ps; see hold_002.rst"
