@@ -839,6 +839,62 @@ the bump to the cells with ideal supplies at the feed points. In the release
 run it gives 1.20% on VDD and 1.56% on VSS. The package, the bumps and the
 chip's own grid must hold their drop outside that 3%.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells, so that a late change can be made in the
+metal layers alone with the base layers of the taped-out layout kept. A
+cluster holds twelve LVT spares and a tie cell:
+
+=============  ==========================  =====
+kind           cell                        count
+=============  ==========================  =====
+flop           ``SDFHx1_ASAP7_75t_L``      2
+nand           ``NAND2x1_ASAP7_75t_L``     2
+nor            ``NOR2x1_ASAP7_75t_L``      2
+xor            ``XOR2x1_ASAP7_75t_L``      1
+inv            ``INVx2_ASAP7_75t_L``       2
+buf            ``BUFx2_ASAP7_75t_L``       1
+ao             ``AO21x1_ASAP7_75t_L``      1
+oa             ``OA21x2_ASAP7_75t_L``      1
+tie            ``TIELOx1_ASAP7_75t_L``     1
+=============  ==========================  =====
+
+In the release run each slice holds 276 spares (46 flops) in 23 clusters and
+the top 408 (68 flops) in 34, and every flop and logic cell of a level has each
+kind of one cluster within 40 um, Manhattan distance between cell centres
+(farthest 31.3 um in the slice and 34.9 um in the top). The clusters follow
+the logic, so the slice's lie north of the SRAMs, and the top's along the
+port strip, the spine and the channels.
+
+A spare is found by its name: ``spare_<cluster>_<kind><n>`` for the cells and
+``spare_<cluster>_tie`` for the tie cell, whose output net is
+``spare_<cluster>_low``. Every input of a cluster, the flops' D, SI and SE
+included, is on that net, and every output is open. The spare gates, tie cells
+and tie nets are dont_touch and every spare is placed FIRM, so repair, the
+clock tree, fill and the router left them where placement put them. Each
+spare flop is clocked from the gated clock of the nearest clock gate whose
+branch clocks flops alone, so it counts as gated and draws clock power only
+while that gate is open. No spare flop is on a scan chain.
+
+An ECO that uses a spare:
+
+1. cuts the inputs it needs off the cluster's tie net and wires them to the
+   new logic, leaving the unused inputs tied;
+2. for a flop, moves its clock to a leaf net of the branch that the new
+   register belongs to, if that is not its present gate, and puts a reset
+   term in front of D with the cluster's AO21 or OA21 (the kit's scan flops
+   have no reset);
+3. threads a flop that is put into use into its chain between two flops of the
+   same clock leaf, and writes a new chain file, on which the shift test is
+   run again;
+4. routes only the nets it changed, with an incremental global route and a
+   detailed route, and runs sign-off on the result.
+
+The floorplan check (``make check-floorplan``) holds each level's placed spares
+to their count, kinds, ties, placement and reach, and fails on a copy of the
+placed slice with one cluster removed.
+
 Hand-off views
 --------------
 
