@@ -14,10 +14,9 @@ The pins, bus fields, registers and reset timing are specified in the
 KINDERSLEY-TLB interface document, and the design behind them in the
 KINDERSLEY-TLB specification. The layout is that of the release run, a
 ``make signoff`` from a clean checkout of the release commit. The release
-commit is 4e4f319 (release 1.2, runs/signoff_007.rst). The run rebuilds the
-slice of run route-018 unchanged, and its top is run top-055, whose netlist is
-synthesized from the
-committed RTL as in every build. The sign-off figures below come from that
+commit is 5a96491 (release 1.3, runs/signoff_008.rst). The slice came out
+with the figures of run route-021 and the top with those of run top-062, both
+synthesized from the committed RTL as in every build. The sign-off figures below come from that
 run's whole sign-off runs of both levels, and the project's own checks ran on
 the same pair of layouts.
 
@@ -64,14 +63,11 @@ the die on every side.
 
 Soft placement blockages keep the top's logic out of the south strip, the
 channels and the side margins, and repair and hold buffers may still go
-there. The blockages are soft, so a few cells of logic still stand in those
-areas in the final DEF of the release run. The strip holds 16, among them
-the 11 buffers and two tie cells of the constant ``miss_data`` bits next to
-their pins. Two gates stand in the channel between ``u_slice0`` and
-``u_slice1``, and none in the other channels. The west margin holds 20
-registers of the register port, one of its clock gates with a copy, and 30
-gates, three of those registers and two of the gates at its north end above
-the north row.
+there. The blockages are soft, so a few cells of logic can still stand in
+those areas. In release 1.2's final DEF the strip held 16, among them the 11
+buffers and two tie cells of the constant ``miss_data`` bits next to their
+pins, and the west margin 20 registers of the register port. These cells were
+not counted in release 1.3's layout.
 
 Pin map
 -------
@@ -274,35 +270,36 @@ It is measured from the clock pin, with the pin driven by a
      - fast (FF)
    * - ``core_clk``
      - func, bist
-     - 565.8
-     - 437.8
-     - 365.0
+     - 520.0
+     - 402.5
+     - 335.2
    * - ``reg_clk``
      - func, bist
-     - 147.3
-     - 108.1
-     - 86.1
+     - 176.5
+     - 129.9
+     - 103.9
    * - ``test_clk``
      - shift
-     - 642.8
-     - 495.2
-     - 410.6
+     - 572.7
+     - 442.2
+     - 367.0
 
 The registers at the ports sit close to that mean. Sign-off's clocks check
-found the 1,132 port registers of ``core_clk`` within 18.2 ps (slow), 15.7 ps
-(typical) and 15.3 ps (fast) of it, against 45.5 ps allowed, and the 73 of
-``reg_clk`` within 20.6 ps. No register clock pin sees more than 42.8 ps of
+found the 1,132 port registers of ``core_clk`` within 16.4 ps (slow), 10.8 ps
+(typical) and 11.6 ps (fast) of it, against 45.5 ps allowed, and the 73 of
+``reg_clk`` within 6.8 ps. No register clock pin sees more than 45.1 ps of
 slew at the typical corner, against 60 ps allowed (sign-off of the top in the
 release run).
 
 Behind the ports the arrivals spread further. The top's tree drives the
 slices' clock pins ahead of its own registers to bring the two levels
-together. The slice's own mean arrival from its clock pin is 171.7 ps slow,
-124.0 ps typical and 97.6 ps fast (sign-off of the slice in the release run).
-In the release run the top's flops sit 210.4 ps behind the slices' clock pins
-at the slow corner (589.4 against 379.0 ps, ``make top-cell-classes`` on the
-top's final database), which is more than the slice's own arrival, so the
-slices' flops clock ahead of the top's own.
+together. The slice's own mean arrival from its clock pin is 206.0 ps slow,
+145.6 ps typical and 111.9 ps fast (sign-off of the slice in the release run).
+In the release run the top's flops sit 186.0 ps behind the slices' clock pins
+at the slow corner (544.8 against 358.8 ps, ``make top-cell-classes`` on the
+top's final database), which is less than the slice's own arrival, so the
+slices' flops clock slightly behind the top's own (by 20.1 ps in flat timing,
+``make clock-offsets``).
 
 .. list-table:: Clock arrival at the flops in func (ps), ``make design-figures`` in the release run
    :header-rows: 1
@@ -315,29 +312,31 @@ slices' flops clock ahead of the top's own.
      - latest
    * - top's own, ``core_clk``
      - slow
-     - 3,977
-     - 506.9
-     - 617.2
+     - 4,037
+     - 465.0
+     - 576.2
    * - top's own, ``core_clk``
      - fast
-     - 3,977
-     - 322.3
-     - 403.4
+     - 4,037
+     - 301.9
+     - 375.2
    * - top's own, ``reg_clk``
      - slow
-     - 78
-     - 125.1
-     - 181.4
+     - 86
+     - 155.2
+     - 194.0
    * - whole block, ``core_clk``
      - slow
-     - 31,465
-     - 464.1
-     - 617.2
+     - 31,893
+     - 458.5
+     - 614.8
    * - whole block, ``core_clk``
      - fast
-     - 31,465
-     - 299.3
-     - 403.4
+     - 31,893
+     - 291.9
+     - 388.9
+
+The counts take in the spare flops.
 
 Skew between the block's mean arrival and the chip's registers at a port is
 not inside the block's budgets. For setup it comes out of the neighbour's
@@ -429,28 +428,23 @@ flat timing of both levels:
      - hold
      - corners
    * - sign-off of the top in the release run, timed with the slices' views, every mode
-     - +13.3 ps
-     - +8.1 ps
+     - +31.3 ps
+     - +2.0 ps
      - SS, TT, FF
    * - ``make flat-timing`` in the release run, both levels flat, every mode
-     - +1.8 ps
-     - +7.9 ps
+     - +11.0 ps
+     - +2.6 ps
      - slow, fast
 
-The worst flat setup path, +1.8 ps in func and bist at the slow corner, runs
-from the input ``lk2_req_data[34]`` to ``u_port_input2.g_entry[0].slice_q[2]``;
-the top timed alone reads +9.4 ps there. Each input launches at the clock pin
-of its budget's reference register, the register nearest the mean arrival:
-flat timing's lies behind ``u_fill_router``'s route gate, with its clock at
-582.6 ps under the late derate, the top's own behind a gate of
-``u_port_output3``, at 575.0 ps, so the flat run launches every input 7.5 ps
-later (runs/signoff_007.rst). The flat run takes the mean arrival over the slices' registers
-too (530.6 ps slow, 342.1 ps fast for ``core_clk``), and the top's tree now
-puts its own flops on the slices' registers, so the flat mean lies within
-0.2 ps (slow) and 5.9 ps (fast) of the top's own (``make clock-offsets`` on the
-release build), where release 1.1 had 35.3 ps at the slow corner. The worst
-flat hold, 7.9 ps at the fast corner in every mode, lies on a shift step
-inside a slice.
+The worst flat setup path, +11.0 ps in func and bist at the slow corner, runs
+from the input ``lk1_req_data[34]`` to ``u_port_input1.g_entry[1].slice_q[3]``;
+the top timed alone reads +31.1 ps there, and the cause of the difference was
+not measured. The flat run takes the mean arrival over the slices' registers
+too (537.7 ps slow, 340.1 ps fast for ``core_clk``), which lies 17.6 ps (slow)
+and 4.8 ps (fast) after the top's own (``make clock-offsets``), against 10 ps
+held since release 1.2. The worst flat hold, 2.6 ps in shift at the fast
+corner, lies on the top's path from ``u_reg_port_sync.rdata_q[28]`` to
+``reg_rdata[28]``.
 
 Neighbours in normal operation
 ------------------------------
@@ -645,8 +639,8 @@ cycles, then hold ``rst_n`` and ``reg_rst_n`` high and shift on ``test_clk``.
 The top's two chains are ordered by clock branch after the clock tree, so
 that a shift step seldom joins flops of two branches. Each scan flop passes
 its inverted output along the chain, so a chain of odd length delivers the
-complement of the bits shifted in. The 31,543 flops are every flop of the
-block. The shift simulation on the top's final netlist with the slices' final
+complement of the bits shifted in. The chains hold all 31,543 flops of the
+block, and the 436 spare flops stay out of them. The shift simulation on the top's final netlist with the slices' final
 netlists ran 14,196 ``test_clk`` cycles, and all 18 chains delivered their
 patterns after exactly their length.
 
@@ -760,56 +754,44 @@ figures.
      - slices (mW)
      - clock network (mW)
    * - four ports sustained
-     - 48.55
+     - 46.12
      - 100%
      -
-     - 16.71
-     - 31.84
-     - 10.59
+     - 16.35
+     - 29.78
+     - 10.78
    * - one port
-     - 18.05
-     - 37.2%
+     - 17.50
+     - 37.9%
      - 40%
-     - 6.28
-     - 11.77
-     - 6.24
+     - 6.14
+     - 11.36
+     - 6.25
    * - idle
-     - 2.30
+     - 2.15
      - 4.7%
      - 15%
-     - 1.84
-     - 0.45
-     - 1.48
+     - 1.69
+     - 0.46
+     - 1.34
 
 Both shares meet their limits, and ``make power-workloads`` passes in the
-release run. One port was 40.9% of full load in release 1.0 (21.22 of
-51.91 mW). Each slice's root gate now closes one edge sooner after a lookup,
-and each SRAM is clocked through a gate of its own (see Changes from the views
-of release 1.0). The clock network (gates and tree buffers) is part of the
-top's and the slices' figures.
+release run. The clock network (gates and tree buffers) is part of the top's
+and the slices' figures.
 
 ``make ir-report`` estimates what the SRAMs draw in the sustained workload
 from the KINDERSLEY-TLB specification's 4 mW a bank and 5 mW a spill array
-(section Power grid and IR drop), scaled by each macro's enable rate. In the
-release run its report gives 168.0 mW for the 40 macros, with every rate at
-1.00, because it divides each macro's enabled edges by the edges of the
-macro's own clock, which is now gated. The report was fixed after the release
-commit (1d5169b) to count against the 1,000 edges of the window, and run again
-on the release build it gives 68.0 mW, as in release 1.0
-(runs/reports/checks/ir_report_rerun.txt). This paragraph is release 1.1's;
-in the release run of release 1.2 the report gives 68.0 mW at enable rates of
-0.25 to 0.50 (runs/reports/checks/ir_report.txt). The drop below does not use this
-estimate. No SRAM is enabled without an access in the idle or the sustained
-run, and in idle none is enabled after the array clear (``make
-sram-enables``).
+(section Power grid and IR drop), scaled by each macro's enable rate, and
+gives 68.0 mW for the 40 macros at rates of 0.25 to 0.50 in the release run.
+The drop below does not use this estimate. No SRAM is enabled without an
+access in the idle or the sustained run (``make sram-enables``).
 
-Sign-off's own power run of the sustained workload gives 110.3 mW for the
-block at the typical corner. It counts each slice at the 12.26 mW of the
+Sign-off's own power run of the sustained workload gives 108.86 mW for the
+block at the typical corner. It counts each slice at the 12.08 mW of the
 slice's run, of which 8.34 mW are SRAMs at their Liberty figures, and the
-top's own cells at 12.2 mW (sign-off of both levels in the release run). A
-slice's SRAMs drew 15.51 mW in release 1.0, and they draw less now because
-each macro is clocked only on an access. The drop below rests on this
-figure. At 0.70 V it is 158 mA, or about 4.5 mA for each bump of a net.
+top's own cells at 12.25 mW (sign-off of both levels in the release run). The
+drop below rests on this figure. At 0.70 V it is 156 mA, or about 4.4 mA for
+each bump of a net.
 
 .. list-table:: Static drop at full load
    :header-rows: 1
@@ -821,13 +803,13 @@ figure. At 0.70 V it is 158 mA, or about 4.5 mA for each bump of a net.
      - limit
      - run
    * - ``tlb_slice``, fed at its M6 pins
-     - 0.20% (1.37 mV)
-     - 0.41% (2.90 mV)
+     - 0.24% (1.66 mV)
+     - 0.24% (1.66 mV)
      - 0.8%
      - sign-off of the slice
    * - ``kindersley_tlb``, fed at the bumps
-     - 0.77% (5.37 mV)
-     - 0.83% (5.83 mV)
+     - 0.75% (5.28 mV)
+     - 0.82% (5.74 mV)
      - 1.6%
      - sign-off of the top
 
@@ -836,7 +818,7 @@ top lies at ``u_slice5`` (275.616, 235.17 um) on both rails, the point at
 which the top's analysis sees that slice. ``make ir-report`` adds both levels
 up at 1.25 times full load, which the specification's 3% per rail holds from
 the bump to the cells with ideal supplies at the feed points. In the release
-run it gives 1.20% on VDD and 1.56% on VSS. The package, the bumps and the
+run it gives 1.24% on VDD and 1.32% on VSS. The package, the bumps and the
 chip's own grid must hold their drop outside that 3%.
 
 Spare cells and metal-only changes
@@ -863,7 +845,8 @@ tie            ``TIELOx1_ASAP7_75t_L``     1
 In the release run each slice holds 276 spares (46 flops) in 23 clusters and
 the top 408 (68 flops) in 34, and every flop and logic cell of a level has each
 kind of one cluster within 40 um, Manhattan distance between cell centres
-(farthest 31.3 um in the slice and 34.9 um in the top). The clusters follow
+(farthest 31.3 um in the slice and 34.9 um in the top, checked after
+placement's first repair). The clusters follow
 the logic, so the slice's lie north of the SRAMs, and the top's along the
 port strip, the spine and the channels.
 
@@ -987,30 +970,51 @@ once by hand, on the views of top-017, and is not part of ``make handoff``
 alone and the flat block with both levels' netlists and parasitics, each with
 the hand-off constraints, and compares the worst setup and hold slack at every
 port group of each mode, and allows 2 ps. It also holds the abstract to the
-pin order above. The check fails in the release run. The top's slow view reads
-the setup slack of the shift outputs 2.10 ps below flat timing (4,808.40
-against 4,810.50 ps), on the path from the top's chain end
-``u_invalidate_control.data_q[45]`` to ``scan_out[1]``. Every other port group
-agrees within 1.00 ps, and the abstract held the pin order. The view is
-pessimistic there, since it reads less slack than flat timing. The slice's
-views are now written from the hand-off parasitics that flat timing links, so
-the extraction no longer differs. The rest is the model writer's: measured
-against the timing session that writes it, its latest clock-to-output arcs
-stand 3.03 to 3.07 ps high at ``scan_out[1]`` and ``scan_out[8]`` at every
-point of their load tables, and 0.85 to 1.26 ps at the other outputs measured,
-while its earliest arcs match within 0.02 ps (``make view-writer-offsets``,
-runs/view_writer_001.rst). A view that reads later clock-to-output delays is
-pessimistic for setup at chip level and exact for hold. ``make
-check-views-session``, added after the release run and run on its build, times
-what the writer reads, the top's netlist and parasitics on the slice's slow
-view, against flat timing, and agrees within 0.25 ps in every port group. The
-miss is open (see Open items). ``make
-check-views-bad`` is not part of ``make signoff``. On the builds of runs/top_005.rst it showed that the check
+pin order above. The check fails in the release run on two rows in shift, and
+every other port group agrees within 1.00 ps, while the abstract held the pin
+order. The view reads less slack than flat timing in both, so it is
+pessimistic there:
+
+- Shift inputs: 4,962.51 against 4,965.30 ps (-2.79 ps), ``scan_in[17]`` into
+  ``u_slice7``. The slice's ``scan_in[1]`` reaches its first hold buffer over
+  8.78 fF of wire inside the slice, since the chains are stitched again after
+  the tree, and the slice's view lumps that wire into the pin
+  (runs/view_writer_002.rst). ``make check-views-session``, which times what
+  the model writer reads against flat timing, reads the same row 2.63 ps low.
+  A buffer at the slice's scan input pins is the fix, and it is not built in
+  release 1.3.
+- Shift outputs: 4,825.58 against 4,828.13 ps (-2.55 ps). The session check
+  reads them 0.66 ps low, so the rest is the model writer's, whose latest
+  clock-to-output arcs stood 3.03 to 3.07 ps above its own session at the two
+  longest scan outputs in release 1.2 (runs/view_writer_001.rst).
+
+Both misses are open (see Open items). ``make check-views-bad`` is not part of
+``make signoff``. On the builds of runs/top_005.rst it showed that the check
 rejects the typical view handed over as the slow one, and a slow view whose
 clock-to-output delays are 3 ps late.
 
 The SRAM views are typical only. Timing and power figures that rest on them
 are estimates, and the timing views of both levels inherit that.
+
+Changes from the views of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, the pin order and the format of every view are those of release
+1.2 (4e4f319). These changed in release 1.3:
+
+- The slice's chains are stitched again after the clock tree, and hold repair
+  at both levels pads only the ends that miss its margin, with the kit's delay
+  cells as well as buffers. The slice holds 718 hold buffers against 2,911 and
+  the top 699 against 2,637 (``make slice-hold-classes``, ``make
+  top-cell-classes``).
+- Both levels carry spare cells (see Spare cells and metal-only changes).
+- The mean clock arrival from which the hand-off constraints' port delays
+  count fell at the slow corner from 530.7 to 520.0 ps for ``core_clk`` and
+  from 588.5 to 572.7 ps for ``test_clk``, and rose from 145.3 to 176.5 ps for
+  ``reg_clk`` (sign-off's clocks item). The slice's own rose from 171.7 to
+  206.0 ps.
+- Worst hold slack is lower, +3.5 ps in the slice and +2.0 ps in the top at
+  sign-off against +7.9 and +8.1 ps.
 
 Changes from the views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1077,27 +1081,20 @@ Open items
 
 The block is not signed off. In the release run both sign-off runs gave
 SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29).
-``signoff run --release`` on the same build gave SIGNOFF PASS as well (29 and
-30 checks). One of the project's own checks failed, and the block is signed
-off only when every project check passes as well. These items are open:
+RELEASE-BARS-PENDING: the results of ``signoff run --release`` on each level
+go here. Two of the project's own checks failed, and the block is signed off
+only when every project check passes as well. These items are open:
 
-- The view check fails on setup at the shift outputs, where the top's slow
-  view reads 2.10 ps less slack than flat timing against the 2 ps allowed (see
-  Hand-off views). The view is pessimistic there. The miss stays in
-  ``signoff/pending`` with a reason that starts with ``tool:``, since the model
-  writer's latest arcs are the cause, and ``make check-views-session`` stands
-  beside it.
-- Flat setup is +1.8 ps, on a path from ``lk2_req_data[34]`` into port 2's
-  input register, against +9.4 ps for the top alone. It meets; the cause of
-  the difference was not measured.
-- The top holds 2,637 hold buffers, fewer than release 1.0's 3,201, but not
-  the 1,600 aimed at.
-- ``make power-idle-toggle`` measures idle power while the lookup, fill and
-  invalidate data change on every edge with every valid low (KINDERSLEY-TLB
-  design review, row PP2). It is not part of ``make signoff``. Run on the
-  release build afterwards, it read 5.20 mW, 10.8% of full load, against at
-  most 15% (5.52 mW and 11.4% in release 1.1). The top's hold buffers draw
-  0.376 mW of it, against 0.91 mW in release 1.1.
+- The view check fails on setup at the shift inputs (2.79 ps) and the shift
+  outputs (2.55 ps) against the 2 ps allowed, and the session check at the
+  shift inputs (2.63 ps). See Hand-off views. The output row has a reason that
+  starts with ``tool:`` in ``signoff/pending``.
+- The top's mean register arrival lies 17.6 ps ahead of flat timing's mean at
+  the slow corner, against the 10 ps held since release 1.2 (``make
+  clock-offsets``, runs/signoff_008.rst).
+- Flat setup is +11.0 ps against +31.1 ps for the top alone on the same
+  input path. It meets; the cause of the difference was not measured.
+- Worst hold slack is +2.0 ps in the top and +2.6 ps in flat timing. It meets.
 - Sign-off's mutants check caught 30 of 30 mutants on the slice and 28 of 30
   on the top in the release run. The top's mutants 4 and 11 survive, and
   sign-off counts both as survivors. Mutant 4 is proved equal to the RTL
@@ -1106,14 +1103,13 @@ off only when every project check passes as well. These items are open:
   fails on mutant 11, as ``make broadcast-check-bad`` showed in the release
   run.
 - Sign-off's rtl check of the slice rests 4 of its 11,254 compare points on
-  20,000 random cycles, not on a proof. The count stands in the sign-off
-  report of the release run, and no run record gives it.
+  20,000 random cycles, not on a proof.
 - The SRAM read check (KINDERSLEY-TLB design review, row SG1) binds a monitor
   into every slice, SRAM wrapper and reading unit of the RTL in every
-  register-level bench that the project builds, and flags a unit that takes a
-  macro's read data without its own read of that macro on the previous edge.
-  Sign-off's own bench does not carry it, its conditions are written unit by
-  unit, and the memory test's reads are not checked.
+  register-level bench that the project builds. Sign-off's own bench does not
+  carry it, its conditions are written unit by unit, and the memory test's
+  reads are not checked.
+- No ECO has used a spare cell yet, so the procedure above is untried.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -1127,8 +1123,8 @@ run:
 - Memory BIST runs on behavioural models of the SRAMs, since the kit's macros
   have no netlist or layout.
 - DRC ran the kit's deck on 444 of the top's 2,220 windows and 44 of the
-  slice's 216. Markers in the rules that stock blocks break too (268,449 in 14
-  rules at the top and 27,147 in 12 rules in the slice) are not judged.
+  slice's 216. Markers in the rules that stock blocks break too (268,628 in 14
+  rules at the top and 26,744 in 12 rules in the slice) are not judged.
 - The kit has no LVS deck. Metal and vias were traced to the cells' pins, no
   device was extracted, and the slices were traced to their pins at the top.
 - The kit has no antenna rules, so no antenna check was made.
@@ -1145,3 +1141,5 @@ run:
   simulated, and no test patterns or fault coverage exist.
 - The flow places filler cells but no metal fill.
 - No mirrored copy of the block was built, timed or checked.
+- The spares' reach is checked at placement, and no check holds the final
+  layout to the 40 um.

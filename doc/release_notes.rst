@@ -1,227 +1,308 @@
-KINDERSLEY-TLB release 1.2
+KINDERSLEY-TLB release 1.3
 ==========================
 
 KINDERSLEY-TLB (``kindersley_tlb``) is the L2 translation lookaside buffer of
 one GPU L2 half in ASAP7 at 1.1 GHz, and the GPU places two of them. Four
 lookup ports from the L2 crossbar enter on the south edge, eight hardened
 ``tlb_slice`` partitions hold the translations in 40 SRAM macros, and misses go
-to the page walker over one miss port. Release 1.2 is the block as it is handed
-to chip integration, after release 1.1 (commit b616f18) came with a top that
-held 4,705 hold buffers, a slow timing view 4.34 ps off flat timing, and no
-check against a unit that uses SRAM read data late.
+to the page walker over one miss port. Release 1.3 takes out most of the hold
+buffers of release 1.2 (commit 4e4f319), which carried 2,911 in each slice and
+2,637 in the top, and places spare cells at both levels for metal-only
+changes.
 
-The block is not signed off. Both levels gave SIGNOFF PASS in the release
-run, but the block is signed off only when every project check passes as
-well, and one of them failed. The items below are open. The release run is
-``make signoff`` from a clean checkout of the release commit, and every figure
-in these notes comes from it unless an item says otherwise. The release commit
-is 4e4f319 (runs/signoff_007.rst). Release commits are named by their hash,
-and the repository holds no tag for them.
+The block is not signed off. Both levels gave SIGNOFF PASS in the release run
+(``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29), but two of
+the project's own checks failed, and a third missed the bar it is held to.
+Each is listed below.
+RELEASE-BARS-PENDING: the results of ``signoff run --release`` on each level
+go here. The release run is ``make signoff`` from a clean checkout of the
+release commit 5a96491 (runs/signoff_008.rst), and every figure in these notes
+comes from it unless an item says otherwise. Release commits are named by their
+hash, and the repository holds no tag for them.
 
 Open items
 ----------
 
-- The top's slow timing view reads the setup of the shift outputs 2.10 ps
-  below flat timing (4,808.40 against 4,810.50 ps at ``scan_out[1]``), against
-  the view check's 2 ps. It is the one project check that failed, and it
-  stands in the pending list with a reason that starts with ``tool:``. The
-  model writer of the place-and-route tool writes its latest clock-to-output
-  arcs 3.03 to 3.07 ps above the timing session that writes them at the two
-  longest scan outputs, at every load point of their tables, while its
-  earliest arcs match (runs/view_writer_001.rst). The view is pessimistic
-  there, every other port group agrees within 1.00 ps, and ``make
-  check-views-session``, which times what the writer reads against flat
-  timing, agrees within 0.25 ps.
-- Flat setup is +1.8 ps, on a path from ``lk2_req_data[34]`` into port 2's
-  input register, against +9.4 ps for the top alone and +14.6 ps in release
-  1.1. It meets. Each input launches at its budget's reference register,
-  and flat timing's has its clock 7.5 ps later with the late derate than the
-  top's own, which launches every input that much later
-  (runs/signoff_007.rst).
-- The top holds 2,637 hold buffers. That is fewer than release 1.0's 3,201,
-  with each of the port-input and behind-slice-output classes below 1.0's,
-  but not the half of 1.0's total that was aimed at. The port budgets count
-  from the register nearest the mean arrival with a minimum input delay of 0,
-  the hold uncertainty is 8 ps and the derates act on about 530 ps of clock
-  latency; none of these changed.
+- ``make check-views`` reads the top's slow view 2.79 ps below flat timing on
+  the setup of the shift inputs (4,962.51 against 4,965.30 ps, ``scan_in[17]``
+  into ``u_slice7``), against its 2 ps. ``make check-views-session`` reads the
+  same row 2.63 ps below flat timing. The slice's ``scan_in[1]`` now reaches
+  its first hold buffer over 8.78 fF of wire inside the slice, since the chains
+  are stitched again after the tree, and the slice's view lumps that wire into
+  the pin (runs/view_writer_002.rst). A buffer at the slice's scan input pins,
+  as the scan outputs have, is the fix. It is not built in release 1.3.
+- ``make check-views`` reads the shift outputs' setup 2.55 ps below flat timing
+  (4,825.58 against 4,828.13 ps), against its 2 ps. The session check reads
+  them 0.66 ps below, so the rest is the model writer's, whose latest
+  clock-to-output arcs stood 3.03 to 3.07 ps above its session at the two
+  longest scan outputs in release 1.2 (runs/view_writer_001.rst). The row
+  stands in the pending list with a reason that starts with ``tool:``.
+- The top's mean register arrival lies 17.6 ps ahead of flat timing's mean over
+  every register at the slow corner (520.1 against 537.7 ps) and 4.8 ps at the
+  fast corner (``make clock-offsets``), against the 10 ps held since release
+  1.2, which read +0.2 and +5.9 ps. The top alone reads its registers 13.2 ps
+  ahead of its own estimate of the slices' registers, and flat timing reads
+  the slice clock pins 12.2 ps later than the top alone does. No change to the
+  tree was tried. The check reports the offset without judging it, and the
+  miss stands in the pending list (runs/signoff_008.rst).
+- Hold slack is lower than in release 1.2, since hold repair now pads only the
+  ends that miss its margin: +3.5 ps in the slice and +2.0 ps in the top at
+  sign-off (+7.9 and +8.1 ps), and +2.6 ps in flat timing (+7.9 ps). Every
+  figure meets 0.
 - Sign-off's mutants check caught 30 of 30 mutants on the slice and 28 of 30
-  on the top. The top's mutants 4 and 11 survive, as in release 1.1
-  (KINDERSLEY-TLB design review, rows M1 and M2; runs/slice_mutants_001.rst
-  for the slice's mutants 10 and 18).
+  on the top. The top's mutants 4 and 11 survive, as in release 1.2
+  (KINDERSLEY-TLB design review, rows M1 and M2).
 - Sign-off's rtl check of the slice rests 4 of its 11,254 compare points on
   20,000 random cycles, not on a proof (the SRAMs' write data bit 127).
 - The SRAM read check runs in every register-level bench that the project
   builds, but sign-off's own bench does not carry it. Its conditions are
   written unit by unit, and the memory test's reads are not checked.
+- No ECO has used a spare cell yet, so the procedure in the integration notes
+  is untried. The spares' reach is checked at placement, and no check holds
+  the final layout to it.
 
 What sign-off and the project's checks leave unchecked is listed in the
 KINDERSLEY-TLB integration notes, section What was not checked.
 
-Changes since release 1.1
+Changes since release 1.2
 -------------------------
 
-- The top's clock plan (KINDERSLEY-TLB plan, section Top clock tree): the
-  tree builder reads copies of the slice's slow and fast views whose clock
-  tree arcs give the slices' mean register arrival in place of the latest
-  register's, and builds the tree without looking at the data paths. The top's
-  mean register arrival now lies 0.2 ps (slow) and 5.9 ps (fast) from flat
-  timing's mean over every register, against 35.3 ps at the slow corner in
-  release 1.1 (``make clock-offsets``).
-- The slice's timing views and clock sink files are written from the hand-off
-  parasitics of sign-off's extractor, one corner a session, so the top is
-  built and checked on the delays that flat timing links.
-- Every data input and scan output pin of the top, and each slice's scan
-  output pin, has a buffer kept at its size beside the pin, so the timing
-  view's pins see a short net.
-- Every register-level bench binds an SRAM read monitor into the RTL, which
-  flags a unit that uses a macro's read data without its own read of that
-  macro on the previous edge (design review, row SG1); ``make
-  sram-read-check-bad`` shows it failing on a walker that writes back a cycle
-  late, and CI runs it.
-- New checks: ``make clock-offsets``, ``make check-views-session`` and ``make
-  view-writer-offsets``, each with a bad case that fails. The last two were
-  added after the release run and ran on its build (runs/signoff_007.rst).
+The approach is written in the KINDERSLEY-TLB specification, sections Hold
+repair and Spare cells, and the builds that led to it in runs/hold_002.rst and
+runs/spares_001.rst. Constraints, uncertainties, derates and repair margins are
+those of release 1.2.
 
-The top's hold buffers by class (``make top-cell-classes`` on each release's
-final database):
+- The slice's chains are stitched again after the clock tree, leaf by leaf and
+  nearest flop first. Shift steps between clock leaves fell from 2,382 to 319
+  (``make slice-hold-classes``).
+- The slice repairs hold once, at global route, where it also repaired at the
+  tree stage before.
+- Hold repair draws on the kit's delay cells ``HB1xp67`` to ``HB4xp67`` as well
+  as buffers, and pads only the ends that miss its margin.
+- The ECO of each level first takes out every hold buffer whose worst path
+  keeps the 8 ps margin without it, and it times the routed layout on
+  sign-off's extraction. The top's ECO repairs setup once more behind its hold
+  repair.
+- A scan output whose chain end is not a buffer gets one at its pin.
+- Both levels carry spare cells in clusters of twelve with a tie cell: 276 in
+  each slice and 408 in the top, each flop and logic cell within 31.3 um
+  (slice) and 34.9 um (top) of every kind of one cluster at placement. The
+  integration notes, section Spare cells and metal-only changes, say how an ECO
+  uses them.
+- The analysis sessions read the parasitics before the constraints, as
+  sign-off does, so the port budgets count from a register chosen on extracted
+  arrivals. Flat timing's slice column and the clock offsets moved with it.
+- ``make signoff`` also runs ``make power-idle-toggle``, ``make
+  slice-hold-classes``, ``make top-cell-classes`` and ``make clock-offsets``,
+  so that the release run itself gives every figure below.
+
+Hold buffers by class in the final databases of each release (``make
+slice-hold-classes`` for the slice, against runs/reports/checks/hold_classes_1.2.json;
+``make top-cell-classes`` for the top, against runs/signoff_007.rst):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 16 44 20 20
 
-   * - class
-     - release 1.0
-     - release 1.1
+   * - level
+     - class
      - release 1.2
-   * - port inputs
-     - 1,307
-     - 2,129
+     - release 1.3
+   * - slice
+     - shift paths into scan inputs
+     - 1,426
+     - 90
+   * - slice
+     - flop data inputs behind the pins
+     - 1,136
+     - 438
+   * - slice
+     - SRAM inputs
+     - 275
+     - 112
+   * - slice
+     - other
+     - 74
+     - 78
+   * - slice
+     - total (bar at most 2,000, aim 1,500)
+     - 2,911
+     - 718
+   * - top
+     - port inputs
      - 1,217
-   * - scan inputs
-     - 149
-     - 130
+     - 424
+   * - top
+     - scan inputs
      - 163
-   * - behind slice outputs
-     - 1,198
-     - 1,622
+     - 54
+   * - top
+     - behind slice outputs
      - 733
-   * - other registers
-     - 547
-     - 824
+     - 107
+   * - top
+     - slice inputs
+     - 0
+     - 0
+   * - top
+     - other registers
      - 524
-   * - total
-     - 3,201
-     - 4,705
+     - 114
+   * - top
+     - total (bar at most 2,637 and no class above 1.2's, aim 1,600)
      - 2,637
+     - 699
 
-Standard-cell power of the workloads on sign-off's extraction (``make
-power-workloads``, mW):
+Only the slice's other class grew, by 4 buffers. At the flow's 8 ps margin,
+4 of the slice's 718 buffers are needed in no mode and corner, against 1,065
+of 2,911 in release 1.2.
+
+Worst slack of every mode and corner (ps), sign-off of each level and ``make
+flat-timing``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - level
+     - setup, 1.2
+     - setup, 1.3
+     - hold, 1.2
+     - hold, 1.3
+   * - slice
+     - +16.6
+     - +12.3
+     - +7.9
+     - +3.5
+   * - top
+     - +13.3
+     - +31.3
+     - +8.1
+     - +2.0
+   * - flat, both levels
+     - +1.8
+     - +11.0
+     - +7.9
+     - +2.6
+
+The bars of the hold work held: setup stays within 5 ps of release 1.2 in the
+slice (at least +11.6 ps) and above it in the top, and flat setup above
++1.8 ps.
+
+Standard-cell power by kind at full load, the sustained workload (``make
+power-workloads``, mW, eight slices summed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - kind
+     - slices, 1.2
+     - slices, 1.3
+     - top, 1.2
+     - top, 1.3
+   * - clock tree ahead of the gates
+     - 5.277
+     - 5.469
+     - 1.146
+     - 1.175
+   * - clock gates
+     - 2.706
+     - 2.736
+     - 0.799
+     - 0.860
+   * - clock tree behind the gates
+     - 0.370
+     - 0.409
+     - 0.117
+     - 0.143
+   * - flops
+     - 8.032
+     - 8.357
+     - 3.449
+     - 3.516
+   * - hold buffers
+     - 3.120
+     - 0.503
+     - 0.353
+     - 0.097
+   * - repair buffers and inverters
+     - 4.799
+     - 4.727
+     - 9.088
+     - 9.117
+   * - logic
+     - 7.545
+     - 7.556
+     - 1.369
+     - 1.411
+   * - spare cells
+     -
+     - 0.020
+     -
+     - 0.028
+   * - all
+     - 31.849
+     - 29.777
+     - 16.321
+     - 16.347
+
+Standard-cell power of the workloads (``make power-workloads`` and ``make
+power-idle-toggle``, mW, with the share of full load):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - workload
-     - release 1.1
      - release 1.2
+     - release 1.3
      - limit
    * - four ports sustained (full load)
-     - 48.55
      - 48.17
+     - 46.12
      -
    * - one port
-     - 18.05 (37.2%)
      - 17.75 (36.8%)
+     - 17.50 (37.9%)
      - at most 40%
    * - idle
-     - 2.30 (4.7%)
      - 2.08 (4.3%)
+     - 2.15 (4.7%)
      - at most 15%
    * - idle with toggling request data
-     - 5.52 (11.4%)
      - 5.20 (10.8%)
+     - 5.09 (11.0%)
      - at most 15%
-   * - the top's hold buffers, full load
-     - 0.713
-     - 0.353
-     -
-   * - the top's tree ahead of its gates, full load
-     - 1.308
-     - 1.146
-     - at most 1.308 (release 1.1)
 
-The slices are release 1.1's layout and draw the same. The idle figure with
-toggling data comes from ``make power-idle-toggle`` on the release build, run
-after the release run. Sign-off's own power of the top fell from 110.6 to
-110.3 mW.
+Full load fell by 2.05 mW, most of it the slices' hold buffers (2.62 mW less).
+The one-port and idle shares rose, because their power fell less than full
+load did. Sign-off's own power of the sustained workload, SRAMs included, is
+12.08 mW for the slice (12.26 mW in release 1.2) and 108.86 mW for the top
+(110.30 mW).
 
-Release 1.1
+Release 1.2
 -----------
 
-Changes of release 1.1 against release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.2 (4e4f319, runs/signoff_007.rst) changed the top's clock plan and
+the slice's views:
 
-Release 1.1 (b616f18, runs/signoff_006.rst) changed the slice's clocking for
-one-port power:
+- The top's tree builder reads copies of the slice's views whose clock tree
+  arcs give the slices' mean register arrival, so the top's mean register
+  arrival came to within 0.2 ps (slow) and 5.9 ps (fast) of flat timing's
+  mean, against 35.3 ps at the slow corner in release 1.1. The top's hold
+  buffers fell from 4,705 to 2,637.
+- The slice's timing views and clock sink files are written from the hand-off
+  parasitics of sign-off's extractor.
+- Every data input and scan output pin of the top, and each slice's scan
+  output pin, has a buffer kept at its size beside the pin.
+- Every register-level bench binds an SRAM read monitor into the RTL (design
+  review, row SG1).
+- New checks: ``make clock-offsets``, ``make check-views-session`` and ``make
+  view-writer-offsets``.
 
-We measured where the one-port power above a quarter of full load went in
-release 1.0 (runs/power_004.rst), and changed the slice's clocking for it. Each
-change was reviewed before it was built (KINDERSLEY-TLB design review,
-sections "Root gate response term review" and "SRAM clock gate review"):
-
-- The top's root gate of each slice closes one edge sooner after a lookup. The
-  slice's ``busy`` output leaves out a response that the spine takes in the
-  cycle with nothing behind it, since the edge that pops it is already open.
-  With one port each root gate is open on five edges a lookup (62.5% of the
-  one-port edges) in place of six (75.0%), and ``make gate-terms`` holds it to
-  at most 63%. The top checks in ``slice_clock_control`` that no response or
-  miss waits at a slice whose gate enable is low.
-- Each SRAM is clocked through a clock gate of its own in its wrapper, enabled
-  by the macro's chip enable, with ``test_mode`` on its test enable. The
-  slice's tree stage places the gate beside the macro's clock pin and drives
-  it from an ungated tap. The SRAM read data then holds between accesses, and
-  the logic behind it no longer switches after each lookup.
-- The slice's ECO holds its shift inputs to the flow's 8 ps hold margin, after
-  a build outside a release run missed sign-off's shift hold by 2.9 ps at
-  ``scan_in[1]``.
-- New checks: ``make gate-terms``, ``make power-units`` and ``make
-  power-idle-toggle``, each with a bad case that fails.
-
-The slice's ports, the top's ports and the interface's timing budgets are
-unchanged. Standard-cell power of the workloads on sign-off's extraction
-(``make power-workloads``, mW):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - workload
-     - release 1.0
-     - release 1.1
-     - limit
-   * - four ports sustained (full load)
-     - 51.91
-     - 48.55
-     -
-   * - one port
-     - 21.22 (40.9%)
-     - 18.05 (37.2%)
-     - at most 40%
-   * - idle
-     - 2.31 (4.5%)
-     - 2.30 (4.7%)
-     - at most 15%
-   * - idle with toggling request data
-     - 5.11 (9.8%)
-     - 5.52 (11.4%)
-     - at most 15%
-
-The one-port saving lies mostly in the slices' logic (4.53 to 2.45 mW) and in
-the slices' tree ahead of their gates (3.98 to 3.30 mW). The idle figures
-with toggling data come from ``make power-idle-toggle`` on each release's
-build, run after its release run (runs/power_005.rst, runs/signoff_006.rst).
-Sign-off's own power of the slice, SRAMs included, fell from 19.75 to
-12.26 mW, and that of the top from 170.5 to 110.6 mW.
+Its one open project check was the view check at the shift outputs, 2.10 ps
+against 2 ps. One port drew 36.8% of full load (17.75 of 48.17 mW).
 
 What the release holds
 ----------------------
@@ -273,8 +354,9 @@ levels are synthesized from the committed RTL in every build.
        broadcast check, the runs of the slice's mutants, the proof of the
        top's mutant 4, the root gate's open edges, power by unit, idle
        power with toggling request data, the SRAM read check, the clock
-       offsets, the session check beside the view check and the model
-       writer's offsets
+       offsets, the session check beside the view check, the model
+       writers' offsets at both levels, the slice's hold buffers by class and
+       the top's cells by kind
    * - documents
      - ``doc/``
      - the specification, the interface, the integration notes, the
@@ -287,11 +369,11 @@ levels are synthesized from the committed RTL in every build.
 The layouts
 -----------
 
-The release rebuilds both levels from a clean checkout. The slice is the
-layout of run route-018, as in release 1.1, which the build gives again
-unchanged, and the top is that of run top-055 (runs/top_007.rst). Against
-release 1.1, whose top was top-050, the top's netlist is unchanged and its
-clock tree, pin buffers and the slice views it was built on are new.
+The release rebuilds both levels from a clean checkout. The slice came out
+with the figures of run route-021 and the top with those of run top-062
+(builds h5 and h9 of runs/hold_002.rst). The RTL, constraints and synthesis are
+those of release 1.2, and the placement, scan order, hold repair and ECO of
+both levels are new.
 
 Building the views
 ------------------
@@ -318,7 +400,7 @@ folder leaves the layouts alone.
 This builds the same views, then runs a whole sign-off of the slice and then
 of the top, and then the project's own checks. With ``--record`` it writes each
 level's figures to the table of recorded sign-off figures in ``runs/``. The
-release run took 92 minutes on 15 cores. Only SIGNOFF PASS at both levels,
+release run took 106 minutes on 15 cores. Only SIGNOFF PASS at both levels,
 with every project check passing, signs the block off.
 
 Hand-off views
@@ -336,9 +418,7 @@ Figures
 -------
 
 Every value in this table is taken from the release run and the project's
-checks on the same build. ``signoff run --release`` was also run on each
-level, in a folder of its own on the release run's build, and its check count
-stands beside that of the whole run.
+checks on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -349,12 +429,10 @@ stands beside that of the whole run.
      - release
    * - sign-off verdict, ``tlb_slice``
      - SIGNOFF PASS
-     - SIGNOFF PASS, 28 checks passed in the whole run and 29 with
-       ``--release``
+     - SIGNOFF PASS, 28 checks passed. RELEASE-BARS-PENDING
    * - sign-off verdict, ``kindersley_tlb``
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks passed in the whole run and 30 with
-       ``--release``
+     - SIGNOFF PASS, 29 checks passed. RELEASE-BARS-PENDING
    * - lookups per 1,000 cycles, four ports sustained
      - at least 4,000
      - 4,000
@@ -363,35 +441,44 @@ stands beside that of the whole run.
      - 9 cycles
    * - setup and hold slack, slice, every mode and corner
      - at least 0
-     - setup +16.6 ps, hold +7.9 ps
+     - setup +12.3 ps, hold +3.5 ps
    * - setup and hold slack, top, every mode and corner
      - at least 0
-     - setup +13.3 ps, hold +8.1 ps
+     - setup +31.3 ps, hold +2.0 ps
    * - flat setup and hold slack across the hierarchy
      - at least 0
-     - setup +1.8 ps, hold +7.9 ps
+     - setup +11.0 ps, hold +2.6 ps
    * - top's slow timing view against flat timing, every port group
      - within 2 ps
-     - 2.10 ps at the shift outputs (missed, ``tool:`` row), every other
-       group within 1.00 ps
+     - 2.79 ps at the shift inputs and 2.55 ps at the shift outputs (both
+       missed), every other group within 1.00 ps
    * - what the model writer reads against flat timing, every port group
      - within 2 ps
-     - 0.25 ps (``make check-views-session`` after the run, on its build)
+     - 2.63 ps at the shift inputs (missed), every other group within 0.66 ps
+   * - hold buffers, slice
+     - at most 2,000 (aim 1,500)
+     - 718
+   * - hold buffers, top
+     - at most 2,637, and no class above release 1.2's (aim 1,600)
+     - 699
+   * - spare cells within 40 um of every flop and logic cell
+     - slice at least 270, top at least 290
+     - slice 276 (31.3 um), top 408 (34.9 um), at placement
    * - idle standard-cell power, share of full load
      - at most 15%
-     - 4.3%
+     - 4.7%
    * - one port at full rate, share of full load
      - at most 40%
-     - 36.8%
+     - 37.9%
    * - static drop of the slice, VDD and VSS
      - at most 0.8%
-     - 0.20% and 0.41%
+     - 0.24% and 0.24%
    * - static drop of the top, VDD and VSS
      - at most 1.6%
-     - 0.77% and 0.83%
+     - 0.75% and 0.82%
    * - both levels at 1.25 times full load, VDD and VSS
      - at most 3% a rail
-     - 1.20% VDD and 1.56% VSS
+     - 1.24% VDD and 1.32% VSS
    * - flops behind clock gates, slice, top and block
      - at least 95%
      - slice 100.0% (97.8% behind its own gates), top 95.9%, block 99.5%
@@ -400,7 +487,7 @@ stands beside that of the whole run.
      - none (0 in both runs)
    * - SLVT share of cells
      - at most 25%
-     - slice 4.1%, top 1.3%, block 3.7%
+     - slice 5.4%, top 2.2%, block 5.0%
    * - scan chains that shift on the final netlist
      - 18 of 18
      - 18 of 18

@@ -10,13 +10,13 @@ Release run
 
 Unless a table says otherwise, every figure below comes from the release
 run, which is ``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean
-checkout of the release commit. The release commit is 4e4f319 (release 1.2,
-runs/signoff_007.rst). The run synthesizes both levels from their RTL, builds
+checkout of the release commit. The release commit is 5a96491 (release 1.3,
+runs/signoff_008.rst). The run synthesizes both levels from their RTL, builds
 them to GDS, runs one whole sign-off of the slice and then of the top, and
-then the project's own checks on the same layouts. It took 92 minutes on 15
-cores. The slice came out as the layout of run route-018, as in release 1.1,
-and the top as that of run top-055. ``signoff run --release`` then ran on each
-level, in a folder of its own on the same build.
+then the project's own checks on the same layouts. It took 106 minutes on 15
+cores. The
+slice came out with the figures of run route-021 and the top with those of
+run top-062.
 
 .. table:: Runs of the release
 
@@ -25,37 +25,41 @@ level, in a folder of its own on the same build.
    ===================  ================================================  =================================
    slice sign-off       ``signoff run signoff/tlb_slice.toml``            SIGNOFF PASS, 28 checks passed
    top sign-off         ``signoff run signoff/kindersley_tlb.toml``       SIGNOFF PASS, 29 checks passed
-   project checks       the checks that ``make signoff`` runs after them  one failed, given below
-   slice, release bars  ``signoff run --release`` on the same build       SIGNOFF PASS, 29 checks passed
-   top, release bars    ``signoff run --release`` on the same build       SIGNOFF PASS, 30 checks passed
+   project checks       the checks that ``make signoff`` runs after them  two failed, given below
    ===================  ================================================  =================================
 
-Both sign-off runs passed, but the block is not signed off, because one of
+RELEASE-BARS-PENDING: the results of ``signoff run --release`` on each level
+go here.
+
+Both sign-off runs passed, but the block is not signed off, because two of
 the project's checks failed in the same run. ``make check-views`` times the
 top's slow timing view alone, in a shell of the top's ports, and compares the
-worst slack of each port group with flat timing. For the outputs in shift the
-view reads a setup slack of 4808.40 ps and flat timing 4810.50 ps, which is
-2.10 ps apart against a tolerance of 2 ps. The worst flat path runs from the
-top's chain end ``u_invalidate_control.data_q[45]`` to ``scan_out[1]``. The
-other 27 comparisons agree within 1.00 ps.
+worst slack of each port group with flat timing. In shift the view reads the
+setup of the shift inputs at 4,962.51 ps against flat timing's 4,965.30 ps
+(-2.79 ps, ``scan_in[17]`` into ``u_slice7``), and of the outputs at
+4,825.58 ps against 4,828.13 ps (-2.55 ps), against a tolerance of 2 ps. The
+other 26 comparisons agree within 1.00 ps. ``make check-views-session`` times
+what the model writer reads, the top's netlist and parasitics on the slice's
+slow view, and reads the shift inputs 2.63 ps below flat timing; every other
+group agrees within 0.66 ps.
 
-The view reads less slack than flat timing, so it errs on the safe side, but
-the check stays open. The slice's views are now written from the same
-parasitics that flat timing links, and the remaining gap is the model
-writer's: its latest clock-to-output arcs stand 3.03 to 3.07 ps above the
-timing session that writes them at the two longest scan outputs, at every load
-point, while its earliest arcs match (runs/view_writer_001.rst). ``make
-check-views-session``, added after the run and run on its build, times what the
-writer reads, the top's netlist and parasitics on the slice's view, against
-flat timing and agrees within 0.25 ps in every port group.
+The view reads less slack than flat timing in both rows, so it errs on the
+safe side, but both checks stay open. Since the chains are stitched again
+after the tree, the slice's ``scan_in[1]`` reaches its first hold buffer over
+8.78 fF of wire inside the slice, which the slice's view can only show as a
+lumped pin capacitance (runs/view_writer_002.rst). A buffer at the slice's
+scan input pins would close it, and it is not built in this release. At the
+shift outputs the rest is the model writer's, whose latest clock-to-output
+arcs stand above its own session (runs/view_writer_001.rst).
 
 The other steps of the run passed: the hand-off views, scan shift, clock
 gating, SRAM enables, the invalidate broadcast check, the runs of the slice's
-mutants, memory BIST on the netlists, workload power, the static drop at 1.25
-times full load, the drop map, flat timing, the design figures, the four-state
-reset check and the protocol models. Each of the bad inputs of the scan,
-gating, SRAM enable, broadcast and BIST checks was rejected. ``make signoff``
-ended with exit code 2.
+mutants, memory BIST on the netlists, workload power, idle power with toggling
+data, the static drop at 1.25 times full load, the drop map, flat timing, the
+design figures, the slice's hold classes, the top's cell classes, the clock
+offsets, the four-state reset check and the protocol models. Each of the bad
+inputs of the scan, gating, SRAM enable, broadcast and BIST checks was
+rejected. ``make signoff`` ended with exit code 2.
 
 SRAM figures are estimates. The kit's SRAM macros have typical-only abstract
 views with no layout, so their power, and every drop figure that draws on it,
@@ -76,52 +80,55 @@ mode and corner, and every limit is 0.
    =====  =======  ===========  ==========  =========  ========  ==========  =============
    mode   corner   slice setup  slice hold  top setup  top hold  flat setup  flat hold
    =====  =======  ===========  ==========  =========  ========  ==========  =============
-   func   slow     16.6         20.0        13.3       27.2      1.8         19.9
-   func   typical  70.1         13.1        126.2      16.3      not run     not run
-   func   fast     87.9         7.9         186.2      8.1       197.5       7.9
-   shift  slow     4647.6       20.0        4812.4     27.2      4766.6      19.9
-   shift  typical  4724.2       13.1        5142.7     16.3      not run     not run
-   shift  fast     4765.1       7.9         5331.8     8.1       5297.5      7.9
-   bist   slow     16.6         20.0        13.3       27.2      1.8         19.9
-   bist   typical  70.1         13.1        126.2      16.3      not run     not run
-   bist   fast     87.9         7.9         186.2      8.1       197.5       7.9
+   func   slow     12.3         9.8         31.3       13.9      11.0        12.5
+   func   typical  83.7         8.5         141.0      10.1      not run     not run
+   func   fast     94.5         3.5         193.7      3.6       189.3       3.5
+   shift  slow     4643.3       9.8         4829.7     2.0       4804.5      2.7
+   shift  typical  4726.9       8.5         5161.8     3.7       not run     not run
+   shift  fast     4767.7       3.5         5351.1     2.3       5332.1      2.6
+   bist   slow     12.3         9.8         31.3       13.9      11.0        12.5
+   bist   typical  83.7         8.5         141.0      10.1      not run     not run
+   bist   fast     94.5         3.5         193.7      3.6       189.3       3.5
    =====  =======  ===========  ==========  =========  ========  ==========  =============
 
 Both levels meet setup and hold in every mode and corner at sign-off, and so
-does flat timing. The worst flat setup path, +1.8 ps in func and bist at the
-slow corner, runs from the input ``lk2_req_data[34]`` to
-``u_port_input2.g_entry[0].slice_q[2]``; the top timed alone reads +9.4 ps as
-its worst setup in the same flat report, and sign-off's top +13.3 ps. The
-input launches at the clock pin of its budget's reference register, the
-register nearest the mean arrival. Flat timing's lies behind
-``u_fill_router``'s route gate, with its clock at 582.6 ps under the late
-derate, the top's own behind a gate of ``u_port_output3``, at 575.0 ps, so flat
-timing launches the input 7.5 ps later; the data path and the capture clock are the
-same to the hundredth (runs/signoff_007.rst).
+does flat timing. The worst flat setup path, +11.0 ps in func and bist at the
+slow corner, runs from the input ``lk1_req_data[34]`` to
+``u_port_input1.g_entry[1].slice_q[3]``, the same endpoint as sign-off's worst
+setup of the top (+31.3 ps). The top alone reads +31.1 ps in the same flat
+report. The cause of the 20 ps between the two was not measured; release 1.2
+traced 7.5 ps of such a gap to the launch at the budget's reference register
+(runs/signoff_007.rst).
 
-The worst flat hold is 7.9 ps at the fast corner in every mode, on a shift
-step inside each slice, from ``u_queue.g_entry[14].data[59]`` to the scan
-input of ``u_input.g_lane[1].data[33]``, as in the slice's sign-off. Release
-1.1's worst flat hold, 3.3 ps on a lookup input of the top, is gone.
+Hold slack is lower than in release 1.2 (7.9 ps in the slice, 8.1 ps in the
+top), because hold repair now pads only the ends that miss its margin. The
+worst flat hold is 2.6 ps in shift at the fast corner, on the top's path from
+``u_reg_port_sync.rdata_q[28]`` to ``reg_rdata[28]``, and 3.5 ps in func and
+bist, inside a slice, from ``u_hit.result_data[39]`` to
+``u_response.g_back[2].data[39]``, as in the slice's sign-off. The top's worst
+sign-off hold, 2.0 ps in shift at the slow corner, runs from ``reg_wdata[14]``
+to ``u_reg_port_sync.wdata_q[14]``.
 
 The port budgets count from the mean clock arrival at the registers, and flat
-timing takes that mean over the slices' registers as well. The top's clock
-plan puts the top's flops on the slices' registers (KINDERSLEY-TLB plan,
-section Top clock tree), and the flat mean now equals the top's own within
-0.2 ps at the slow corner for ``core_clk`` (530.6 against 530.8 ps), where
-release 1.1 had 35.3 ps between them.
+timing takes that mean over the slices' registers as well. Every analysis
+session now reads the parasitics before the constraints, as sign-off does, so
+the reference register is chosen on extracted arrivals. The top's mean lies
+17.6 ps ahead of the flat mean at the slow corner (520.1 against 537.7 ps) and
+4.8 ps at the fast corner, where release 1.2 read +0.2 and +5.9 ps (``make
+clock-offsets``). The slow figure misses the 10 ps held since release 1.2 and
+stands in ``signoff/pending`` (runs/signoff_008.rst).
 
 .. table:: Mean clock arrival for the port budgets, flat and each level alone (ps), ``make flat-timing``, release run
 
    =====  ======  ============  =============  =============  =============
    mode   corner  clock         flat           slice          top
    =====  ======  ============  =============  =============  =============
-   func   slow    ``core_clk``  530.6          171.8          530.8
-   func   slow    ``reg_clk``   145.3                         145.3
-   func   fast    ``core_clk``  342.1          97.6           348.0
-   func   fast    ``reg_clk``   83.5                          83.5
-   shift  slow    ``test_clk``  588.6          171.8          588.5
-   shift  fast    ``test_clk``  377.3          97.6           382.4
+   func   slow    ``core_clk``  537.7          205.9          520.1
+   func   slow    ``reg_clk``   176.5                         176.5
+   func   fast    ``core_clk``  340.1          111.8          335.3
+   func   fast    ``reg_clk``   103.9                         103.9
+   shift  slow    ``test_clk``  589.4          205.9          572.7
+   shift  fast    ``test_clk``  371.8          111.8          367.0
    =====  ======  ============  =============  =============  =============
 
 Clock arrival
@@ -138,17 +145,20 @@ uncertainty and CRPR included.
    ==================  ======  ============  =============  =============  =============  =============  =============
    level               corner  clock         flops          earliest       latest         spread         worst skew
    ==================  ======  ============  =============  =============  =============  =============  =============
-   ``tlb_slice``       slow    ``core_clk``  3,436          138.6          209.1          70.5           173.0
-   ``tlb_slice``       fast    ``core_clk``  3,436          79.9           120.2          40.3           108.6
-   ``kindersley_tlb``  slow    ``core_clk``  3,977          475.0          585.9          110.9          266.6
-   ``kindersley_tlb``  slow    ``reg_clk``   78             126.9          168.5          41.6           266.6
-   ``kindersley_tlb``  fast    ``core_clk``  3,977          308.1          385.2          77.1           175.1
-   ``kindersley_tlb``  fast    ``reg_clk``   78             73.3           101.0          27.8           175.1
-   flat                slow    ``core_clk``  31,465         469.8          596.0          126.2          266.6
-   flat                slow    ``reg_clk``   78             126.9          168.5          41.6           266.6
-   flat                fast    ``core_clk``  31,465         304.5          385.2          80.7           175.1
-   flat                fast    ``reg_clk``   78             73.3           101.0          27.8           175.1
+   ``tlb_slice``       slow    ``core_clk``  3,482          156.9          243.5          86.6           181.7
+   ``tlb_slice``       fast    ``core_clk``  3,482          88.6           132.3          43.7           114.4
+   ``kindersley_tlb``  slow    ``core_clk``  4,037          465.0          576.2          111.2          284.7
+   ``kindersley_tlb``  slow    ``reg_clk``   86             155.2          194.0          38.8           284.7
+   ``kindersley_tlb``  fast    ``core_clk``  4,037          301.9          375.2          73.3           180.9
+   ``kindersley_tlb``  fast    ``reg_clk``   86             91.6           114.1          22.5           180.9
+   flat                slow    ``core_clk``  31,893         458.5          614.8          156.3          289.8
+   flat                slow    ``reg_clk``   86             155.2          194.0          38.8           289.8
+   flat                fast    ``core_clk``  31,893         291.9          388.9          96.9           180.9
+   flat                fast    ``reg_clk``   86             91.6           114.1          22.5           180.9
    ==================  ======  ============  =============  =============  =============  =============  =============
+
+The flop counts take in the spare flops (46 in a slice, 68 in the top), which
+are clocked from gated clocks.
 
 Sign-off's clocks item gives the mean arrival at each level's registers, from
 which the port budgets count, at every corner. Its port skew is the largest
@@ -161,11 +171,11 @@ its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
    ==================  ============  ==========  =============  =============  =============
    level               clock         modes       SS             TT             FF
    ==================  ============  ==========  =============  =============  =============
-   ``tlb_slice``       ``core_clk``  func, bist  171.7          124.0          97.6
-   ``tlb_slice``       ``test_clk``  shift       171.7          124.0          97.6
-   ``kindersley_tlb``  ``core_clk``  func, bist  530.7          414.3          348.0
-   ``kindersley_tlb``  ``reg_clk``   func, bist  145.3          105.7          83.6
-   ``kindersley_tlb``  ``test_clk``  shift       588.5          457.6          382.4
+   ``tlb_slice``       ``core_clk``  func, bist  206.0          145.6          111.9
+   ``tlb_slice``       ``test_clk``  shift       206.0          145.6          111.9
+   ``kindersley_tlb``  ``core_clk``  func, bist  520.0          402.5          335.2
+   ``kindersley_tlb``  ``reg_clk``   func, bist  176.5          129.9          103.9
+   ``kindersley_tlb``  ``test_clk``  shift       572.7          442.2          367.0
    ==================  ============  ==========  =============  =============  =============
 
 .. table:: Clock figures of sign-off's clocks item, release run
@@ -173,14 +183,17 @@ its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
    ==================  ==============  ==============  =============  ===============
    level               port skew (ps)  tree skew (ps)  latency (ps)   clock slew (ps)
    ==================  ==============  ==============  =============  ===============
-   ``tlb_slice``       20.8            38.7            171.7          43.2
-   ``kindersley_tlb``  47.5            60.1            588.5          41.7
+   ``tlb_slice``       14.1            52.9            206.0          42.8
+   ``kindersley_tlb``  51.5            70.3            572.7          45.1
    ==================  ==============  ==============  =============  ===============
 
-The top's port skew of 47.5 ps is that of shift at the fast corner, at
-``u_reg_port_sync.ack_q`` on ``test_clk``, against a limit of 500 ps in that
-mode. In func and bist its port registers lie at most 16.1 ps from the mean on
-``core_clk``, against 45.45 ps, and 9.8 ps on ``reg_clk``, against 500 ps.
+The top's port skew of 51.5 ps is that of shift at the slow corner, at
+``u_reg_port_sync.rdata_q[20]`` on ``test_clk``, against a limit of 500 ps in
+that mode. In func and bist its port registers lie at most 16.4 ps from the
+mean on ``core_clk``, against 45.45 ps, and 6.8 ps on ``reg_clk``, against
+500 ps. The slice's mean arrival rose from 171.7 to 206.0 ps at the slow
+corner with the new scan order, hold repair and spare flops; the release run
+does not split that rise by cause.
 
 Workload power
 --------------
@@ -201,59 +214,69 @@ not counted, because the activity comes from a zero-delay run.
 The specification sets the idle and the one-port power as shares of full load,
 which is the sustained workload (KINDERSLEY-TLB specification, section Power
 targets). A share over its limit fails the report, and the miss then stands in
-``signoff/pending``. In the release run the one-port workload draws 36.8% of
-full load and the idle workload 4.3%, so both meet their limits. Release 1.1
-read 37.2% and 4.7%, and release 1.0 missed the one-port limit at 40.9% (21.22
-of 51.91 mW).
+``signoff/pending``. In the release run the one-port workload draws 37.9% of
+full load and the idle workload 4.7%, so both meet their limits. Release 1.2
+read 36.8% and 4.3%. Full load fell from 48.17 to 46.12 mW, most of it in the
+slices' hold buffers, so both shares rose although the one-port power fell.
 
-.. table:: Standard-cell power of the workloads (mW), ``make power-workloads``, release run
+.. table:: Standard-cell power of the workloads (mW), ``make power-workloads`` and ``make power-idle-toggle``, release run
 
    ====================  =============  =============  =============  =============  =============  ===========  =============
    workload              internal       switching      leakage        total          of full load   limit        verdict
    ====================  =============  =============  =============  =============  =============  ===========  =============
-   four ports sustained  24.23          23.48          0.466          48.17          100.0%
-   one port              8.50           8.76           0.492          17.75          36.8%          at most 40%  met
-   idle                  0.73           0.82           0.522          2.08           4.3%           at most 15%  met
+   four ports sustained  22.30          23.34          0.480          46.12          100.0%
+   one port              8.14           8.85           0.503          17.50          37.9%          at most 40%  met
+   idle                  0.73           0.89           0.531          2.15           4.7%           at most 15%  met
+   idle, toggling data   2.03           2.53           0.525          5.09           11.0%          at most 15%  met
    ====================  =============  =============  =============  =============  =============  ===========  =============
+
+In the idle run with toggling data, every bit of the four lookup request
+buses and of the fill and invalidate data takes a new value on each edge while
+every valid stays low.
 
 The report also splits each workload by level and by the kind of cell. The
 clock tree is traced from the clock ports of each level through buffers,
 inverters and the clock selects, and its cells count as ahead of the gates
 until the trace passes a clock gate. The slices' own tree ahead of their gates
 still runs behind the top's root gate of each slice. Hold buffers are those
-that the hold repair added (named holdN), and repair buffers and inverters are
-those that the other repairs and the tree builder added, with the port buffers
-that the ECO gives back to the top's input pins and the buffers at the top's
-scan inputs. Logic is every other cell. The eight slices are summed.
+that the hold repair added (named holdN), delay cells included, and repair
+buffers and inverters are those that the other repairs and the tree builder
+added, with the port buffers that the ECO gives back to the top's input pins
+and the buffers at the top's scan inputs. Spare cells are the spares and their
+tie cells. Logic is every other cell. The eight slices are summed.
 
 Clock gates are every clock gate cell, from the RTL or copied by the tree
 builder. Each SRAM of a slice is clocked through a gate of its own in its
 wrapper, enabled by the macro's chip enable, so the slices' row counts five
-such gates a slice among its 222 (see Design figures).
+such gates a slice among its 223 (see Design figures).
 
 .. table:: Standard-cell power by level and cell kind (mW), ``make power-workloads``, release run
 
    ======  =============================  =============  =============  =============  =============
    level   kind                           cells          sustained      one port       idle
    ======  =============================  =============  =============  =============  =============
-   slices  clock tree ahead of the gates  440            5.277          3.299          0.002
-   slices  clock gates                    1,776          2.706          1.051          0.010
-   slices  clock tree behind the gates    368            0.370          0.157          0.002
-   slices  flops                          27,488         8.032          2.520          0.087
-   slices  hold buffers                   23,288         3.120          0.764          0.042
-   slices  repair buffers and inverters   23,544         4.799          1.532          0.089
-   slices  logic                          135,856        7.545          2.450          0.223
-   slices  all                            212,760        31.849         11.772         0.455
-   top     clock tree ahead of the gates  87             1.146          1.146          1.146
-   top     clock gates                    277            0.799          0.372          0.133
-   top     clock tree behind the gates    37             0.117          0.043          0.000
-   top     flops                          4,055          3.449          1.223          0.260
-   top     hold buffers                   2,637          0.353          0.042          0.004
-   top     repair buffers and inverters   14,805         9.088          2.694          0.062
-   top     logic                          7,129          1.369          0.458          0.016
-   top     all                            29,027         16.321         5.978          1.622
-   both    all                            241,787        48.171         17.750         2.077
+   slices  clock tree ahead of the gates  320            5.469          3.419          0.002
+   slices  clock gates                    1,784          2.736          1.105          0.011
+   slices  clock tree behind the gates    568            0.409          0.104          0.003
+   slices  flops                          27,488         8.357          2.640          0.106
+   slices  hold buffers                   5,744          0.503          0.113          0.003
+   slices  repair buffers and inverters   22,760         4.727          1.510          0.084
+   slices  logic                          134,832        7.556          2.466          0.252
+   slices  spare cells                    2,392          0.020          0.006          0.003
+   slices  all                            195,888        29.777         11.362         0.463
+   top     clock tree ahead of the gates  93             1.175          1.175          1.175
+   top     clock gates                    302            0.860          0.396          0.163
+   top     clock tree behind the gates    52             0.143          0.063          0.000
+   top     flops                          4,055          3.516          1.260          0.273
+   top     hold buffers                   699            0.097          0.010          0.001
+   top     repair buffers and inverters   14,482         9.117          2.745          0.058
+   top     logic                          7,131          1.411          0.484          0.017
+   top     spare cells                    442            0.028          0.007          0.001
+   top     all                            27,256         16.347         6.139          1.687
+   both    all                            223,144        46.124         17.501         2.151
    ======  =============================  =============  =============  =============  =============
+
+The flops row leaves out the spare flops, which count among the spare cells.
 
 Static drop at full load
 ------------------------
@@ -274,8 +297,8 @@ figures.
    ==================  ===================  ===========  ======  =========================================
    level               source               whole level  macros  macros are
    ==================  ===================  ===========  ======  =========================================
-   ``tlb_slice``       sign-off power item  12.26        8.34    the five SRAMs (estimate)
-   ``kindersley_tlb``  sign-off power item  110.30       98.05   the eight slices at their own run's power
+   ``tlb_slice``       sign-off power item  12.08        8.34    the five SRAMs (estimate)
+   ``kindersley_tlb``  sign-off power item  108.86       96.61   the eight slices at their own run's power
    ==================  ===================  ===========  ======  =========================================
 
 .. table:: Static drop at full load, sign-off ir item, release run
@@ -283,10 +306,10 @@ figures.
    ==================  ====================  ====  ======  =======  ============  ==================================================
    level               fed at                rail  drop %  drop mV  limit         worst point (um)
    ==================  ====================  ====  ======  =======  ============  ==================================================
-   ``tlb_slice``       its M6 supply pins    VDD   0.20    1.37     at most 0.8%  ``clkbuf_leaf_28_clk`` at (94.824, 92.61)
-   ``tlb_slice``       its M6 supply pins    VSS   0.41    2.90     at most 0.8%  ``clkbuf_0_clk`` at (85.104, 106.92)
-   ``kindersley_tlb``  the bump feed points  VDD   0.77    5.36     at most 1.6%  ``u_slice5`` at (275.616, 235.17)
-   ``kindersley_tlb``  the bump feed points  VSS   0.83    5.82     at most 1.6%  ``u_slice5`` at (275.616, 235.17)
+   ``tlb_slice``       its M6 supply pins    VDD   0.24    1.66     at most 0.8%  ``clkbuf_leaf_12_clk`` at (65.88, 114.75)
+   ``tlb_slice``       its M6 supply pins    VSS   0.24    1.66     at most 0.8%  ``clkbuf_leaf_21_clk`` at (117.936, 106.92)
+   ``kindersley_tlb``  the bump feed points  VDD   0.75    5.28     at most 1.6%  ``u_slice5`` at (275.616, 235.17)
+   ``kindersley_tlb``  the bump feed points  VSS   0.82    5.74     at most 1.6%  ``u_slice5`` at (275.616, 235.17)
    ==================  ====================  ====  ======  =======  ============  ==================================================
 
 The two levels' drops add, since the slices' supply pins sit on the top's
@@ -299,13 +322,12 @@ level's own limit is its share of that limit at full load, so when both levels
 meet their own limits the sum stays within it.
 
 Both levels meet their own limits in the release run. ``make ir-report`` in
-the same run gives both levels added at 1.25 times full load as 1.20%
-(8.42 mV) on VDD and 1.56% (10.90 mV) on VSS against 3%.
+the same run gives both levels added at 1.25 times full load as 1.24%
+(8.68 mV) on VDD and 1.32% (9.25 mV) on VSS against 3%.
 
-Its estimate of the 40 SRAMs reads 68.0 mW, at enable rates of 0.25 to 0.50.
-Release 1.1's run read 168.0 mW, before the report counted each rate against
-every edge of its window (runs/signoff_006.rst). The drop figures above are
-sign-off's and do not draw on this estimate.
+Its estimate of the 40 SRAMs reads 68.0 mW, at enable rates of 0.25 to 0.50,
+as in release 1.2. The drop figures above are sign-off's and do not draw on
+this estimate.
 
 The limit covers the path from the feed points to the cells. The package, the
 bumps and the chip's own grid must hold their drop outside it.
@@ -450,15 +472,18 @@ behind gates to reach its target (KINDERSLEY-TLB specification, section
 Clocking and clock gating). The gates in the SRAM wrappers clock only their
 macros, so they add nothing to these counts.
 
+The counts take in the spare flops, 46 in each slice and 68 in the top, each
+behind a clock gate.
+
 .. table:: Flops behind clock gates, ``make gating-report``, release run
 
    ======================================  =============  =============  =============  ============
    flops                                   count          behind a gate  share          target
    ======================================  =============  =============  =============  ============
-   slice, behind its own gates             3,436          3,359          97.8%
-   slice, its own gates and the root gate  3,436          3,436          100.0%         at least 95%
-   top's own                               4,055          3,887          95.9%
-   whole block, root gates included        31,543         31,375         99.5%          at least 95%
+   slice, behind its own gates             3,482          3,405          97.8%
+   slice, its own gates and the root gate  3,482          3,482          100.0%         at least 95%
+   top's own                               4,123          3,955          95.9%
+   whole block, root gates included        31,979         31,811         99.5%          at least 95%
    slices with a root gate at the top      8              8                             every slice
    ======================================  =============  =============  =============  ============
 
@@ -484,31 +509,31 @@ core. Sign-off's placement item gives the same ratio from its own reading of
 the final layout. The top's macros are its eight slices, and the block's are
 its 40 SRAMs.
 
-The slice's 222 clock gates are its 43 gates from the RTL and 179 copies of
-them that the tree builder made (named ``clone_N``). Five of the 43 are new
-since release 1.0, one in each SRAM wrapper, and release 1.0 had 38 gates from
-the RTL and 131 copies, 169 in all. The top has 91 gates from the RTL, as
-before, and 277 in all with the tree builder's 186 copies (338 and 247 in
-release 1.1).
+The slice's 223 clock gates are its 43 gates from the RTL and 180 copies of
+them that the tree builder made (named ``clone_N``), against 222 in release
+1.2. The top has 91 gates from the RTL, as before, and 302 in all with the
+tree builder's 211 copies (277 in release 1.2). Spare cells, with their tie
+cells and spare flops, count among the cells and the SLVT share, and the
+flops column leaves the spare flops out.
 
 .. table:: Cells, SLVT share and utilization, ``make design-figures`` and the sign-off placement item, release run
 
-   ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
-   level               cells          flops          clock gates    macros         SLVT %         limit        utilization %  sign-off utilization %
-   ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
-   ``tlb_slice``       26,595         3,436          222            5              4.1            at most 25%  56.3           56.33
-   ``kindersley_tlb``  29,027         4,055          277            8              1.3            at most 25%  77.3           77.31
-   block               241,787        31,543         2,053          40             3.7            at most 25%
-   ==================  =============  =============  =============  =============  =============  ===========  =============  ======================
+   ==================  =============  =============  =============  =============  =============  =============  ===========  =============  ======================
+   level               cells          flops          clock gates    spare cells    macros         SLVT %         limit        utilization %  sign-off utilization %
+   ==================  =============  =============  =============  =============  =============  =============  ===========  =============  ======================
+   ``tlb_slice``       24,486         3,436          223            299            5              5.4            at most 25%  55.5           55.50
+   ``kindersley_tlb``  27,256         4,055          302            442            8              2.2            at most 25%  77.2           77.25
+   block               223,144        31,543         2,086          2,834          40             5.0            at most 25%
+   ==================  =============  =============  =============  =============  =============  =============  ===========  =============  ======================
 
 What these results leave out
 ----------------------------
 
-Every figure comes from the release run or from the runs of the release bars
-on its build, except the figures of releases 1.0 and 1.1 given for comparison
-and the session check, which was added after the run and ran on its build.
-The check of the top's timing view against flat timing failed in the release
-run on the shift outputs, by 2.10 ps against a tolerance of 2 ps, and stays
-open (see Release run). Everything that sign-off and the project's checks leave
-unchecked is listed in the KINDERSLEY-TLB integration notes, section What was
-not checked.
+Every figure comes from the release run, except the figures of release 1.2
+given for comparison. The check of the top's timing view against flat timing
+failed in the release run at the shift inputs and outputs, by 2.79 and
+2.55 ps against a tolerance of 2 ps, the session check at the shift inputs by
+2.63 ps, and the top's mean register arrival lies 17.6 ps from flat timing's
+against 10 ps. All stay open (see Release run and Timing). Everything that
+sign-off and the project's checks leave unchecked is listed in the
+KINDERSLEY-TLB integration notes, section What was not checked.

@@ -9,55 +9,59 @@ hardened `tlb_slice` partitions in two rows of four, each with four 256x128 bank
 
 ![routed top level](doc/images/kindersley_tlb_routed.png)
 
-The block is **not signed off**. The release run of release 1.2, `make signoff` from a clean checkout at
-4e4f319 (runs/signoff_007.rst), built both levels from the committed RTL to GDS, ran a whole `signoff` run of
+The block is **not signed off**. The release run of release 1.3, `make signoff` from a clean checkout at
+5a96491 (runs/signoff_008.rst), built both levels from the committed RTL to GDS, ran a whole `signoff` run of
 each in func, shift and bist at the slow, typical and fast corners, then built the hand-off views and ran the
-project's checks. Both sign-off runs gave **SIGNOFF PASS** (`tlb_slice` 28 checks, `kindersley_tlb` 29), and
-`signoff run --release` on the same build gave SIGNOFF PASS on the slice (29 checks) and on the top (30
-checks). One of the project's own checks failed: the top's slow timing view reads the setup of the
-shift outputs 2.10 ps below flat timing, against 2 ps. Its row in `signoff/pending` gives a reason that starts
-with `tool:`, since the model writer of the place-and-route tool writes its latest clock-to-output arcs up to
-3.07 ps above its own timing session (runs/view_writer_001.rst). The project's own check beside it, `make
-check-views-session`, times what the writer reads against flat timing and agrees within 0.25 ps. Release
-commits are named by their hash; this repository holds no release tag. Excerpts of the reports are in
-runs/reports/, the recorded figures in runs/signoff.csv, and the results handed to chip integration in
-doc/results.rst, doc/integration.rst and doc/release_notes.rst.
+project's checks. Both sign-off runs gave **SIGNOFF PASS** (`tlb_slice` 28 checks, `kindersley_tlb` 29).
+RELEASE-BARS-PENDING: the results of `signoff run --release` on each level go here. Two of the project's own
+checks failed, and `make clock-offsets` missed its bar. Their four rows stand in `signoff/pending`. The top's slow timing view reads the setup of
+the shift inputs 2.79 ps and of the shift outputs 2.55 ps below flat timing, against 2 ps, and the session
+that writes the view reads the shift inputs 2.63 ps below. The shift inputs miss because the slice's
+`scan_in[1]` reaches its first hold buffer over 8.78 fF of wire inside the slice, which the slice's view lumps
+into the pin (runs/view_writer_002.rst). A buffer at the slice's scan input pins is the fix, and it is not built
+in release 1.3. The shift outputs' row has a reason that starts with `tool:`, since the model writer writes
+its latest clock-to-output arcs above its own session (runs/view_writer_001.rst). Release commits are named by
+their hash; this repository holds no release tag. Excerpts of the reports are in runs/reports/, the recorded
+figures in runs/signoff.csv, and the results handed to chip integration in doc/results.rst,
+doc/integration.rst and doc/release_notes.rst.
 
 RTL freeze is declared (doc/plan.rst, section RTL freeze). Both levels are synthesized from the committed RTL in
 every build, as tools/README.rst describes.
 
 ## Targets and measured results
 
-Every figure is from the release run at 4e4f319 unless the row says otherwise.
+Every figure is from the release run at 5a96491 unless the row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | lookups per 1,000 cycles, four ports sustained | at least 4,000 | 4,000 | sign-off goals |
 | the same at `QUEUE_DEPTH` 8, 16 and 24 | at least 4,000 | 4,000 at each depth | `make depth-sweep` on the RTL after c1dbe0f |
 | hit latency, request pin to response pin | at most 11 cycles | 9 (one spare cycle used, runs/rtl_001_spare_cycles.rst) | sign-off goals |
-| slack, slice, worst of every mode and corner | at least 0 | setup +16.6 ps, hold +7.9 ps | sign-off of the slice |
-| slack, top, worst of every mode and corner | at least 0 | setup +13.3 ps, hold +8.1 ps | sign-off of the top |
-| flat timing across the hierarchy | at least 0 | setup +1.8 ps, hold +7.9 ps | `make flat-timing` |
-| idle standard-cell power | at most 15% of full load | 4.3% (2.08 of 48.17 mW) | `make power-workloads`, sign-off's extraction |
-| idle with toggling request data | at most 15% of full load | 10.8% (5.20 of 48.17 mW; release 1.1 11.4%) | `make power-idle-toggle` on the release build |
-| one port at full rate | at most 40% of full load | 36.8% (17.75 mW; release 1.1 37.2%, 18.05 mW) | `make power-workloads`, sign-off's extraction |
-| static IR drop, slice | at most 0.8% | 0.20% VDD, 0.41% VSS | sign-off ir |
-| static IR drop, top | at most 1.6% | 0.77% VDD, 0.83% VSS at 110.3 mW | sign-off ir |
-| the same, both levels at 1.25 times full load | at most 3% a rail | 1.20% VDD, 1.56% VSS | `make ir-report` |
+| slack, slice, worst of every mode and corner | at least 0 | setup +12.3 ps, hold +3.5 ps | sign-off of the slice |
+| slack, top, worst of every mode and corner | at least 0 | setup +31.3 ps, hold +2.0 ps | sign-off of the top |
+| flat timing across the hierarchy | at least 0 | setup +11.0 ps, hold +2.6 ps | `make flat-timing` |
+| idle standard-cell power | at most 15% of full load | 4.7% (2.15 of 46.12 mW) | `make power-workloads`, sign-off's extraction |
+| idle with toggling request data | at most 15% of full load | 11.0% (5.09 of 46.12 mW; release 1.2 10.8%) | `make power-idle-toggle` |
+| one port at full rate | at most 40% of full load | 37.9% (17.50 mW; release 1.2 36.8%, 17.75 mW) | `make power-workloads`, sign-off's extraction |
+| static IR drop, slice | at most 0.8% | 0.24% VDD, 0.24% VSS | sign-off ir |
+| static IR drop, top | at most 1.6% | 0.75% VDD, 0.82% VSS at 108.9 mW | sign-off ir |
+| the same, both levels at 1.25 times full load | at most 3% a rail | 1.24% VDD, 1.32% VSS | `make ir-report` |
 | flops behind clock gates | at least 95% | slice 97.8% (100% with its root gate), top 95.9%, block 99.5% | `make gating-report` |
 | SRAM enabled without an access | none | none in idle and sustained | `make sram-enables` |
-| SLVT share | at most 25% of cells | slice 4.1%, top 1.3%, block 3.7% | `make design-figures` |
-| outline | slice 20,300 to 20,720 um2, top 215,600 to 224,500 um2 at 2.4 to 2.6:1 | slice 20,519 um2 (56.3% routed), top 220,107 um2 at 2.46:1 | sign-off goals |
+| SLVT share | at most 25% of cells | slice 5.4%, top 2.2%, block 5.0% | `make design-figures` |
+| outline | slice 20,300 to 20,720 um2, top 215,600 to 224,500 um2 at 2.4 to 2.6:1 | slice 20,519 um2 (55.5% utilization), top 220,107 um2 at 2.46:1 | sign-off goals |
 | scan, 18 chains | every chain shifts | 18 of 18 on the top netlist, 2 of 2 on the slice's, 100 MHz | `make scan-shift-levels` |
 | memory BIST on the netlist | done, no fail, south row first | 8 of 8 done, none failing, 11,725 cycles, and an injected fault fails its slice alone | `make bist-netlist` |
 | no control output unknown after reset | none | none | `make xcheck` |
 | mutants caught | sign-off's bars | slice 30 of 30, top 28 of 30, every control mutant | sign-off mutants |
 | coverage | sign-off's bars | lines 99.7% and 99.6%, branches 99.4% and 99.1% (slice, top) | sign-off coverage |
-| hand-off views | the top's slow view agrees with flat timing within 2 ps | **2.10 ps** at the shift outputs (the view pessimistic), open with a `tool:` reason; every other group within 1.00 ps | `make check-views` |
-| what the model writer reads | agrees with flat timing within 2 ps | 0.25 ps, at 4e4f319's build after the run (ec49fef) | `make check-views-session` |
-| top's hold buffers | fewer than release 1.0's 3,201; port inputs below 1,307 and behind slice outputs below 1,198 | 2,637; 1,217 and 733 (release 1.1 4,705; aim of 1,600 not reached) | `make top-cell-classes` on the release build |
-| top's mean register arrival against flat timing's mean | within 10 ps at the slow and the fast corner | +0.2 ps slow, +5.9 ps fast (release 1.1 35.3 ps slow) | `make clock-offsets` on the release build |
-| top's clock tree ahead of its gates, full load | at most release 1.1's 1.308 mW | 1.146 mW | `make power-workloads` |
+| hand-off views | the top's slow view agrees with flat timing within 2 ps | **2.79 ps** at the shift inputs and **2.55 ps** at the shift outputs (the view pessimistic), both open; every other group within 1.00 ps | `make check-views` |
+| what the model writer reads | agrees with flat timing within 2 ps | **2.63 ps** at the shift inputs, open; every other group within 0.66 ps | `make check-views-session` |
+| slice's hold buffers | at most 2,000 (aim 1,500) | 718: scan inputs 90, behind the pins 438, SRAM inputs 112, other 78 (release 1.2 2,911) | `make slice-hold-classes` |
+| top's hold buffers | at most release 1.2's 2,637 in total and in each class (aim 1,600) | 699: port inputs 424, scan inputs 54, behind slice outputs 107, other registers 114 (release 1.2 1,217, 163, 733 and 524) | `make top-cell-classes` |
+| spare cells | at least 1% of cells (slice 270, top 290), every flop and logic cell within 40 um of each kind of one cluster | slice 276, farthest cell 31.3 um; top 408, farthest 34.9 um | the flow's spare placement, checked after placement's first repair |
+| top's mean register arrival against flat timing's mean | within 10 ps at the slow and the fast corner (release 1.2) | **-17.6 ps** slow (missed), -4.8 ps fast (release 1.2 +0.2 and +5.9 ps) | `make clock-offsets` |
+| top's clock tree ahead of its gates, full load | at most release 1.1's 1.308 mW | 1.175 mW | `make power-workloads` |
 
 SRAM power and timing rest on the kit's typical-only abstract views and are estimates.
 
@@ -72,20 +76,22 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
   shorter root gate enable and a clock gate for each SRAM (runs/power_004.rst, review rows RT1 to RT4 and SG1
   to SG3), the top's clock tree built to the slices' mean register arrival (doc/plan.rst, Top clock tree;
   review row H10), the slice's views written from the hand-off parasitics, and the SRAM read check in every
-  register-level bench (review row SG1).
+  register-level bench (review row SG1), hold recovery at both levels (doc/plan.rst, Hold repair;
+  runs/hold_002.rst) and spare cells at both levels (doc/plan.rst, Spare cells; runs/spares_001.rst).
 - Open, each in `signoff/pending` or below with its figure and cause:
-  - the view check at the shift outputs, 2.10 ps against 2 ps: the model writer's latest arcs stand 3.03 to
-    3.07 ps above its own session at the two longest scan outputs (`tool:` row, runs/view_writer_001.rst);
-    `make check-views-session` stands beside it
+  - the view check at the shift inputs, 2.79 ps against 2 ps, and the session check there, 2.63 ps: the slice's
+    `scan_in[1]` drives 8.78 fF of wire inside the slice to its first hold buffer, and a buffer at the slice's
+    scan input pins is not built (runs/view_writer_002.rst)
+  - the view check at the shift outputs, 2.55 ps against 2 ps: the session check reads them 0.66 ps below flat
+    timing, and the model writer's latest arcs stand above its own session (`tool:` row,
+    runs/view_writer_001.rst)
+  - the top's mean register arrival, 17.6 ps ahead of flat timing's mean at the slow corner against the 10 ps
+    that release 1.2 held; no change to the tree was tried (runs/signoff_008.rst)
   - the top's mutants 4 and 11, which survive sign-off's mutants check (below)
   - sign-off's rtl check of the slice, which rests 4 of 11,254 compare points on random cycles, not a proof
-  - flat setup of +1.8 ps on a path from `lk2_req_data[34]` into port 2's input register, against +9.4 ps for
-    the top alone; it meets. The input launches at its budget's reference register, and flat timing's (behind
-    `u_fill_router`'s route gate) has its clock 7.5 ps later with the late derate than the top's own (behind a
-    gate of `u_port_output3`), so every input path reads 7.5 ps less slack flat (runs/signoff_007.rst)
-  - the top's 2,637 hold buffers, against the aim of half of release 1.0's 3,201 (runs/signoff_007.rst)
   - the SRAM read check runs in every register-level bench that the project builds, but sign-off's own bench
     does not carry it, and its conditions are written unit by unit; the memory test's reads are not checked
+  - no ECO has used a spare cell yet, and the spares' reach is checked at placement, not on the final layout
 
 Sign-off's mutants check passes at 30 of 30 on the slice and 28 of 30 on the top. The slice's mutants 10 and 18
 are caught by two sections of the invalidate run, an invalidate by address of a region that shares a spill row
@@ -119,6 +125,9 @@ rumur.
 | `make check-views-bad` | shows the view check rejecting the typical view handed over as the slow one and a view 3 ps late |
 | `make check-views-session` | times what the model writer reads, the top's netlist and slow parasitics on the slice's slow view, against flat timing in every port group within 2 ps; it stands beside the view check while that is open, and `make check-views-session-bad` shows it rejecting the slice's typical view as the slow one |
 | `make view-writer-offsets` | sets the top's slow model beside the session that writes it, output by output and load point by load point (runs/view_writer_001.rst); `make view-writer-offsets-bad` shows it failing on a cut input |
+| `make slice-hold-classes` | the slice's hold buffers by the end of their worst path, the buffers that each mode and corner needs at 0 and 8 ps, and the chain order against the clock tree; `HOLD_CLASSES_COMPARE` sets another build's figures beside them, and `make slice-hold-classes-bad` shows it failing |
+| `make slice-view-writer-offsets` | sets the slice's slow model beside the session that writes it, input by input and index point by index point (runs/view_writer_002.rst); `make slice-view-writer-offsets-bad` shows it failing |
+| `make check-floorplan` | holds the placed levels to the floorplan, scan and spare cell targets, and fails on a copy of the placed slice with one spare cluster removed |
 | `make top-cell-classes` | the top's cells by kind, its hold buffers by class and the clock insertion at its flops and slice pins, into build/analysis/top_cells.txt |
 | `make clock-offsets` | each slice pin's clock arrival against its view's clock tree path, the slices' and the top's mean register arrival in flat timing at the slow and the fast corner, and the top's hold buffers by class and clock offset; `CLOCK_OFFSETS_COMPARE` sets another build's figures beside them, and `make clock-offsets-bad` shows it failing |
 | `make port-gate-paths` | the worst setup from each valid, ready, fill and invalidate pin into the top's clock gate enables, after routing or (with `PORT_GATES_ODB` and an empty `PORT_GATES_SPEF`) at the tree stage |
@@ -132,4 +141,4 @@ rumur.
 | `make signoff` | every level from a clean checkout to GDS, a whole sign-off run of each, then the hand-off views and the project's own checks, and `SIGNOFF_FLAGS=--record` records the figures. Its last step runs the Murphi models, so install the Debian package rumur first (`apt-get install rumur`) |
 
 `build/` is a working folder, and every result in it is rebuilt by `make` from the committed files. A `make signoff`
-from a clean checkout took 92 minutes on 15 cores (runs/signoff_007.rst).
+from a clean checkout took 106 minutes on 15 cores (runs/signoff_008.rst).
