@@ -140,3 +140,8 @@ top-059,2026-12-25,uncommitted,kindersley_tlb,eco,3.6,0.0,2.7,,0,,,,"h5: ECO on 
 top-060,2026-12-25,uncommitted,kindersley_tlb,eco,2.5,0.0,2.7,,0,,,,"h7: ECO hold repair with buffers only and no removal pass; 1757 hold buffers; sign-off setup -0.4 ps; dropped; see hold_002.rst"
 top-061,2026-12-25,uncommitted,kindersley_tlb,eco,16.3,0.0,2.7,,0,,,,"h8: setup repaired again behind the ECO's hold repair; 1182 hold buffers; sign-off +16.7/+2.1 ps; see hold_002.rst"
 top-062,2026-12-25,5a96491,kindersley_tlb,eco,30.4,0.0,0.6,,0,4150.5,27256,77.2,"h9: spares' reach checked again after the first repair (408 spares in 34 clusters); 699 hold buffers; sign-off +31.3/+2.0 ps; see hold_002.rst"
+route-022,2026-12-25,uncommitted,tlb_slice,final,,,,,,,,,"working build of 5a0e256 with a BUFx4f at each scan_in pin of the slice after the chains are stitched again; make check-views-session passes (shift inputs +0.32 ps); make check-views: shift inputs +0.08, shift outputs -2.67, walker inputs -2.25 ps; not adopted, no sign-off run; see view_writer_002.rst"
+signoff-036,2026-12-25,5a96491,tlb_slice,signoff,12.3,0.0,3.5,0,0,3587.6,24486,55.5,"release run of release 1.3: make signoff from a clean checkout (106 minutes); SIGNOFF PASS (28 checks); 718 hold buffers; 276 spares; see signoff_008.rst"
+signoff-037,2026-12-25,5a96491,kindersley_tlb,signoff,31.3,0.0,2.0,0,0,3787.8,27256,77.2,"release run of release 1.3: SIGNOFF PASS (29 checks); 699 hold buffers; 408 spares; flat timing +11.0/+2.6; view checks fail at the shift ports (2.55, 2.79 and 2.63 ps); clock offset -17.6/-4.8 ps; see signoff_008.rst"
+signoff-038,2026-12-25,5a96491,tlb_slice,release,12.3,0.0,3.5,,,,24486,,"signoff run --release -j 6 on the release run's build: SIGNOFF PASS (29 checks) in 15.6 minutes; see signoff_008.rst"
+signoff-039,2026-12-25,5a96491,kindersley_tlb,release,31.3,0.0,2.0,,,,27256,,"signoff run --release -j 6 on the release run's build: SIGNOFF PASS (30 checks) in 48.8 minutes; see signoff_008.rst"

@@ -16,7 +16,7 @@ run's time is not a clean measure.
 figure                   tlb_slice                       kindersley_tlb
 =======================  ==============================  ==============================
 verdict                  SIGNOFF PASS (28 checks)        SIGNOFF PASS (29 checks)
-release bars             RELEASE-SLICE                   RELEASE-TOP
+release bars             SIGNOFF PASS (29 checks)        SIGNOFF PASS (30 checks)
 setup / hold, worst      +12.3 / +3.5 ps (1.2: +16.6 /   +31.3 / +2.0 ps (1.2: +13.3 /
                          +7.9)                           +8.1)
 static drop              0.24%                           0.82%
@@ -155,15 +155,25 @@ What failed
   flat timing, on sign-off's extraction, reads the slice clock pins 12.2 ps later than the top alone does, on the
   router's (347.4 against 335.2 ps). Release 1.2 read +0.2 ps. No change to the tree was tried.
 
-signoff/pending holds the two view check rows and the session check row with these figures.
+signoff/pending holds the two view check rows, the session check row and the clock offset row with these figures.
 
 Release bars
 ------------
 
-RELEASE-BARS
+``signoff run --release -j 6`` ran on the build in folders of their own, the top first, as soon as both sign-off
+runs of ``make signoff`` had ended, and the slice once the top's had ended. The top took 48.8 minutes while the
+project checks ran beside it, the slice 15.6 minutes beside a working build's view checks:
+
+::
+
+    SIGNOFF PASS kindersley_tlb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tlb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The excerpts are in runs/reports/signoff-slice-release.txt and runs/reports/signoff-top-release.txt.
 
 After the run
 -------------
 
 - The scan report's text on spare flops was mended at 85a1bf9 to say why they stay out of the chains.
-  SCAN-RERUN
+  ``make scan-shift-levels`` ran again on the release build at 5a0e256 and passed, 18 of 18 chains on the top's
+  netlist and 2 of 2 on the slice's; its reports in runs/reports/checks/ are from that rerun.

@@ -100,8 +100,12 @@ Not measured
 ------------
 
 - The typical and fast views, and the slice's other inputs beyond the five above.
-- No design change was built. The buffer at ``scan_in[1]`` is a proposal, and the session check was not run
-  again.
+- The buffer at the scan inputs was built once, after the release run, in a working build of 5a0e256 with the
+  slice's tree stage changed to put a ``BUFx4f`` at each ``scan_in`` pin (not committed; the release keeps the
+  layout of 5a96491). ``make check-views-session`` then passed, shift inputs +0.32 ps and every group within
+  0.70 ps. ``make check-views`` on that build read the shift inputs within 0.08 ps, but still failed at the shift
+  outputs (-2.67 ps, the top's writer) and now also at the walker inputs (setup -2.25 ps), which was not traced.
+  No sign-off run was made on that build.
 - The table's interpolation error was measured only at the two slew pairs of the check's path.
 - ``make slice-view-writer-offsets`` fails on the release build, since ``scan_in[1]`` setup stands 2.65 ps
   from its session against a tolerance of 1 ps.
