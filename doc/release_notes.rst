@@ -41,8 +41,9 @@ Open items
   fast corner (``make clock-offsets``), against the 10 ps held since release
   1.2, which read +0.2 and +5.9 ps. The top alone reads its registers 13.2 ps
   ahead of its own estimate of the slices' registers, and flat timing reads
-  the slice clock pins 12.2 ps later than the top alone does. No change to the
-  tree was tried. The check reports the offset without judging it, and the
+  the slice clock pins 12.2 ps later than the top alone does. A working build
+  after the run gave the tree builder the slices' latency 13 ps later, which
+  overshot to 16.4 ps the other way, and was dropped. The check reports the offset without judging it, and the
   miss stands in the pending list (runs/signoff_008.rst).
 - Hold slack is lower than in release 1.2, since hold repair now pads only the
   ends that miss its margin: +3.5 ps in the slice and +2.0 ps in the top at

@@ -145,3 +145,4 @@ signoff-036,2026-12-25,5a96491,tlb_slice,signoff,12.3,0.0,3.5,0,0,3587.6,24486,5
 signoff-037,2026-12-25,5a96491,kindersley_tlb,signoff,31.3,0.0,2.0,0,0,3787.8,27256,77.2,"release run of release 1.3: SIGNOFF PASS (29 checks); 699 hold buffers; 408 spares; flat timing +11.0/+2.6; view checks fail at the shift ports (2.55, 2.79 and 2.63 ps); clock offset -17.6/-4.8 ps; see signoff_008.rst"
 signoff-038,2026-12-25,5a96491,tlb_slice,release,12.3,0.0,3.5,,,,24486,,"signoff run --release -j 6 on the release run's build: SIGNOFF PASS (29 checks) in 15.6 minutes; see signoff_008.rst"
 signoff-039,2026-12-25,5a96491,kindersley_tlb,release,31.3,0.0,2.0,,,,27256,,"signoff run --release -j 6 on the release run's build: SIGNOFF PASS (30 checks) in 48.8 minutes; see signoff_008.rst"
+top-063,2026-12-25,uncommitted,kindersley_tlb,eco,14.3,0.0,,,,,,,"working build of 84a8cc0 whose tree builder reads the slices' slow latency 13 ps later, to move the top's flops later against flat timing; the ECO's estimate reads the top's mean 16.4 ps behind the flat mean (release -12.5 ps), the tree 75 ps later, 1529 hold buffers; dropped; see signoff_008.rst"

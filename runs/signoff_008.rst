@@ -153,7 +153,11 @@ What failed
 - The top's mean register arrival is 17.6 ps ahead of flat timing's mean at the slow corner. The top alone
   reads its registers 13.2 ps ahead of its own estimate of the slices' registers (506.1 against 519.3 ps), and
   flat timing, on sign-off's extraction, reads the slice clock pins 12.2 ps later than the top alone does, on the
-  router's (347.4 against 335.2 ps). Release 1.2 read +0.2 ps. No change to the tree was tried.
+  router's (347.4 against 335.2 ps). Release 1.2 read +0.2 ps. After the run, one working build (not committed)
+  gave the tree builder the slices' latency 13 ps later at the slow corner, to move the top's flops later. The
+  ECO's own estimate then read the top's mean 16.4 ps behind the flat mean (594.8 against 578.4 ps; 520.1 against
+  532.6 ps in the release), the whole tree 75 ps later and 1,529 hold buffers at the top, so the change was
+  dropped. The working build had no sign-off extraction, so ``make clock-offsets`` was not run on it.
 
 signoff/pending holds the two view check rows, the session check row and the clock offset row with these figures.
 

@@ -86,7 +86,8 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
     timing, and the model writer's latest arcs stand above its own session (`tool:` row,
     runs/view_writer_001.rst)
   - the top's mean register arrival, 17.6 ps ahead of flat timing's mean at the slow corner against the 10 ps
-    that release 1.2 held; no change to the tree was tried (runs/signoff_008.rst)
+    that release 1.2 held; a working build that gave the tree builder the slices' latency 13 ps later overshot
+    to 16.4 ps the other way and was dropped (runs/signoff_008.rst)
   - the top's mutants 4 and 11, which survive sign-off's mutants check (below)
   - sign-off's rtl check of the slice, which rests 4 of 11,254 compare points on random cycles, not a proof
   - the SRAM read check runs in every register-level bench that the project builds, but sign-off's own bench
