@@ -8,7 +8,7 @@ hold buffers by class, the top's cell classes and the clock offsets. Then ``sign
 level, in folders of their own, on the same build. Against release 1.2 (4e4f319, runs/signoff_007.rst) the
 flow recovers hold buffers at both levels (specification, section Hold repair; runs/hold_002.rst), both levels
 carry spare cells (section Spare cells; runs/spares_001.rst), and the analysis sessions read parasitics before
-constraints. A CI run on a clean clone (11.7 minutes, during the flow), a helper session on the view checks and
+constraints. A CI run on a clean clone (11.7 minutes, during the flow), a measurement of the slice's view writer and
 the top's ``signoff run --release``, which started once both sign-off runs had ended, shared the machine, so the
 run's time is not a clean measure.
 
