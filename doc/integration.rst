@@ -1081,7 +1081,9 @@ Open items
 
 The block is not signed off. In the release run both sign-off runs gave
 SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29).
-``signoff run --release`` on the same build gave SIGNOFF PASS on the slice (29 checks, 15.6 minutes) and on the top (30 checks, 48.8 minutes). Two of the project's own checks failed, and the block is signed off
+``signoff run --release`` on the same build gave SIGNOFF PASS on the slice (29
+checks, 15.6 minutes) and on the top (30 checks, 48.8 minutes). Two of the
+project's own checks failed, and the block is signed off
 only when every project check passes as well. These items are open:
 
 - The view check fails on setup at the shift inputs (2.79 ps) and the shift

@@ -14,7 +14,9 @@ The block is not signed off. Both levels gave SIGNOFF PASS in the release run
 (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29), but two of
 the project's own checks failed, and a third missed the bar it is held to.
 Each is listed below.
-``signoff run --release`` on the same build gave SIGNOFF PASS on the slice (29 checks, 15.6 minutes) and on the top (30 checks, 48.8 minutes). The release run is ``make signoff`` from a clean checkout of the
+``signoff run --release`` on the same build gave SIGNOFF PASS on the slice (29
+checks, 15.6 minutes) and on the top (30 checks, 48.8 minutes). The release
+run is ``make signoff`` from a clean checkout of the
 release commit 5a96491 (runs/signoff_008.rst), and every figure in these notes
 comes from it unless an item says otherwise. Release commits are named by their
 hash, and the repository holds no tag for them.
@@ -29,7 +31,8 @@ Open items
   its first hold buffer over 8.78 fF of wire inside the slice, since the chains
   are stitched again after the tree, and the slice's view lumps that wire into
   the pin (runs/view_writer_002.rst). A buffer at the slice's scan input pins,
-  as the scan outputs have, is the fix. It is not built in release 1.3.
+  as the scan outputs have, is the fix. It is not built in release 1.3; a
+  working build with it passed the session check (+0.32 ps) after the run.
 - ``make check-views`` reads the shift outputs' setup 2.55 ps below flat timing
   (4,825.58 against 4,828.13 ps), against its 2 ps. The session check reads
   them 0.66 ps below, so the rest is the model writer's, whose latest

@@ -28,7 +28,8 @@ run top-062.
    project checks       the checks that ``make signoff`` runs after them  two failed, given below
    ===================  ================================================  =================================
 
-``signoff run --release`` on the same build gave SIGNOFF PASS on the slice (29 checks, 15.6 minutes) and on the top (30 checks, 48.8 minutes).
+``signoff run --release`` on the same build gave SIGNOFF PASS on the slice (29
+checks, 15.6 minutes) and on the top (30 checks, 48.8 minutes).
 
 Both sign-off runs passed, but the block is not signed off, because two of
 the project's checks failed in the same run. ``make check-views`` times the
