@@ -404,10 +404,10 @@ equals ``va[20:12]``. The upper bits come from the page's base.
      - content
    * - 1:0
      - op
-     - 0 by address, 1 by context, 2 all, 3 is treated as all
+     - 0 by address, 1 by context, 2 all, 3 all other contexts (release 1.4; release 1.3 treats 3 as all)
    * - 9:2
      - ctx
-     - context (by address and by context)
+     - context (by address, by context and all other contexts)
    * - 46:10
      - vpn
      - 4 KB page number of the address (by address only)
@@ -486,6 +486,9 @@ Invalidations
    * - all
      - every entry
      - every miss
+   * - all other contexts (op 3, release 1.4)
+     - every entry whose context is not ctx, in the main array and the spill array
+     - every miss whose context is not ctx
 
 ``inv_ready`` is low from the edge that accepts an invalidate until
 ``inv_done``, so one invalidate is outstanding at a time. ``inv_done`` pulses
@@ -503,6 +506,30 @@ A marked miss still has its fill. That fill answers the requests that merged
 with the miss before the mark, with the fill's translation, and is not
 written into the array. A request that misses after the mark never merges
 with a marked miss and sends a new miss.
+
+All other contexts
+~~~~~~~~~~~~~~~~~~
+
+Op 3 is the metal-only change of release 1.4. Release 1.3 treats op 3 as all,
+and ops 0 to 2 are the same in both releases. Release 1.4 reads op 3 as the
+complement of by context. Every entry and every outstanding miss whose ctx
+differs from the invalidate's ctx is covered, and the entries and misses of
+ctx itself stay as they are. Every rule of this section holds with "covered"
+read as "of another context":
+
+- The marks are taken on the edge on which the slice takes the invalidate, so
+  a miss of another context that is outstanding then, including one whose
+  fill already waits in the slice, is marked. Its fill answers the requests
+  that merged before the mark and is not written. A fill of ctx is written as
+  usual.
+- A lookup accepted after the edge that samples ``inv_done`` high never
+  returns a translation of another context that was held before the
+  invalidate, and the translations of ctx still hit.
+- Op 3 takes as long as by context (1,152 cycles in each slice), so the bound
+  of 1,200 cycles on ``inv_done`` holds, and one invalidate is outstanding at
+  a time as before.
+
+vpn is ignored by op 3, as by context and all.
 
 Register port
 -------------
@@ -570,6 +597,11 @@ clock edge between the rise of ``reg_req`` and the rise of ``reg_ack``.
      - RO, any write clears
      - 0
      - [15:0] fills dropped because the slot held no matching miss, saturating at 0xFFFF
+   * - 0x20
+     - PORT_FENCE
+     - RW
+     - 0
+     - [3:0] fence, one bit per lookup port (release 1.4). While bit p is 1, port p takes no request (see Port fence)
    * - other
      -
      - RO
@@ -585,6 +617,41 @@ add 2. A clearing write on the edge of an event leaves that event counted
 (the counter reads 1 afterwards for one event). Each lookup that found at
 least one bad entry counts once. The bad entry is cleared a few cycles later,
 so a second lookup of it in those cycles counts again.
+
+Port fence
+~~~~~~~~~~
+
+PORT_FENCE is the metal-only change of release 1.4 at the top. In release 1.3,
+0x20 reads 0 and ignores writes, as every address from 0x24 to 0x3C still
+does. The register is reset to 0 by ``rst_n`` and keeps its value through a
+register port reset alone. Bits [31:4] read 0 and ignore writes.
+
+Let edge W be the core clock edge that performs a write to PORT_FENCE. The
+register holds the new value from edge W on, and a read performed on W + 1 or
+later returns it. For each port p whose bit the write changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - write
+     - ``lk<p>_req_ready``
+   * - bit p set (0 to 1)
+     - can still be 1 in the cycle between W and W + 1, so a request can be taken on edge W + 1. It is 0 after edge W + 1 and stays 0 until a clearing write
+   * - bit p cleared (1 to 0)
+     - stays 0 through edge W + 1. After edge W + 1 it is 1 when the port's two input entries have room, as for any other cycle, so the first request can be taken on edge W + 2
+
+A write that leaves bit p unchanged does not affect port p. A fenced port
+takes no request, and ``lk<p>_req_valid`` may be held high at the pins for
+as long as the fence lasts. Every request taken before the fence is answered
+as usual, and the other ports, the miss, fill and invalidate ports and the
+registers go on. In bist mode the readies stay 0 whatever PORT_FENCE holds,
+and after a core reset the readies rise as the reset table gives, since the
+reset clears PORT_FENCE.
+
+Edge W lies between the rise of ``reg_req`` and the rise of ``reg_ack`` of the
+write. It is not visible at the pins, so a test finds it inside the block (the
+register file's write strobe).
 
 The master writes a BIST start after STATUS init_done reads 1. A slice that
 receives the start during its array clear begins BIST when the clear has
@@ -851,7 +918,7 @@ output is registered.
    * - ``inv_data``
      - in
      - 47
-     - op [1:0], ctx [9:2], vpn [46:10]
+     - op [1:0], ctx [9:2], vpn [46:10]; the slice reads op 3 as all other contexts from release 1.4 on
    * - ``inv_done``
      - out
      - 1

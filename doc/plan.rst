@@ -1137,6 +1137,87 @@ How the spares stay in place
 The floorplan check holds each placed level to the count, the kinds, the ties and the reach. Its bad case drops
 one cluster from the placed slice and must fail on the reach.
 
+Release 1.4 ECO
+---------------
+
+Release 1.3 is the tape-out database, and its base layers are frozen. Release 1.4 makes two functional changes
+in metal and vias alone, with the spare cells of both levels:
+
+- in the slice, invalidate op 3 becomes all other contexts (interface document, section All other contexts),
+- at the top, the register PORT_FENCE at 0x20 gates each lookup port's ready (interface document, section Port
+  fence).
+
+The frozen RTL, testbench, model, constraints and flow scripts stay as release 1.3 has them, so that make still
+rebuilds its databases. The changes to the RTL, the testbench, the reference model and the protocol models are
+patches in ``eco/`` that make applies to a copy under the build folder.
+
+RTL of the change
+~~~~~~~~~~~~~~~~~
+
+Slice, ``invalidate_walker`` and ``miss_control``:
+
+- The invalidate register keeps op as it arrives, so op 3 is no longer folded into all (2). Only the D input of
+  ``inv_op[0]`` changes, and it becomes the op bit itself.
+- The walker sends op 3 from the lock to the by-context walk in place of the all sequence. The walk's write of a
+  bank entry and the clear of a spill way become ``valid & (ctx_match ^ other)``, with ``other`` true for op 3.
+  The all sequence stays for op 2.
+- The miss slots mark on op 3 where ``ctx_equal`` is false. The marks of ops 0 to 2 are unchanged.
+
+Top, ``register_block``, ``port_input`` and the top module:
+
+- PORT_FENCE is four flops on the ungated core clock, reset to 0 through D by the core reset, loaded by a write
+  to index 0x08 with ``access_wdata[3:0]``, and read back on ``read_data[3:0]`` at that index.
+- Each ``port_input`` takes its fence bit, and ``ready_q`` loads 0 while the bit is 1. The ready pin stays a
+  flop output, the push term is unchanged, and ready falls one edge after the register, as the interface
+  document gives.
+
+The fence flops stay ungated because no clock gate of release 1.3 opens on every register write and on every
+reset edge. Four ungated flops lower the top's gated share by about 0.1 point.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+Each level's ECO starts from its routed database of release 1.3 as make rebuilds it (``final.odb``). A digest
+of every instance's name, master, location and orientation, written on the build of release 1.3 and on the
+ECO's start, shows that both are the same layout.
+
+The patched RTL is synthesized with the frozen synthesis script. The mapping script then compares the frozen
+netlist with that netlist, with registers and SRAMs as cut points matched by name:
+
+1. Both netlists are simulated on the same random values of every cut point and input, with the scan enable
+   held low. An end point (a flop's D, a clock gate's enable, an SRAM input or an output) whose values differ
+   is a changed end point. A register of the patched netlist that the frozen one lacks is a new register.
+2. Nets of the frozen netlist whose values equal those of a net of the patched netlist, or their complement,
+   are matches. The patch is the smallest set of frozen nets whose replacement by patched nets makes every
+   changed end point match and breaks none, found greedily among the nets that feed the changed end points.
+3. Each replacement's logic, from the patched netlist down to matched nets, is mapped by synthesis onto the
+   spare kinds alone (NAND2, NOR2, XOR2, INV, BUF, AO21, OA21).
+4. Each new gate takes the nearest unused spare of its kind to the pins that it connects, in topological order,
+   and each new register takes the nearest unused spare flop. The script writes which spares it took.
+
+The equivalence check of the ECO configuration then proves the ECO netlist equal to the patched netlist, so the
+simulation in step 1 only proposes the patch.
+
+A spare flop put into use is clocked from a leaf of the branch that clocks the register's neighbours in the
+patched netlist (the same clock gate, or the ungated core clock). Its present clock is the nearest gate that
+clocks flops alone, which is not such a branch for PORT_FENCE. Its reset is the D term of the patched netlist,
+since ASAP7's scan flops have none. It is threaded into the scan chain of the nearest flop on its new leaf, its
+scan enable is taken from the nearest scan enable net, and the chain file is rewritten.
+
+The layout change is made on the routed database with the cells fixed: every touched net loses its wires,
+incremental global routing and detailed routing route them again, and no cell is added, removed, moved or
+resized. Timing repair, if needed, uses spare buffers and inverters in the same way. At the top, M8 and M9 carry
+supplies alone, and they stay as they are.
+
+Nets rerouted
+~~~~~~~~~~~~~
+
+The ECO touches three nets for each spare gate (two inputs and the output), five for each spare flop (D, clock,
+scan in, scan enable and the next flop's scan in), one for each changed end point that moves to a new driver,
+and the tie net of each cluster whose spares it takes. The detailed router rips up and reroutes other nets where
+the new wires cross them. The bound on ``nets_rerouted`` in each ECO configuration is four times the touched
+nets of the mapping, which the run record gives with the figure that the router reached.
+
 Sizes and margins
 -----------------
 
