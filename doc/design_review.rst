@@ -556,3 +556,48 @@ found each reads a macro's data only in the cycle after its own read.
      - minor
      - The rate counts against every edge of the window, and a macro enabled on more edges than its window has fails the report (1d5169b). Run again on the release build, the estimate reads 68.0 mW.
      - ``make ir-report``, ``make ir-report-bad``
+
+Release 1.4 ECO review
+----------------------
+
+The release 1.4 ECO (invalidate op 3 as all other contexts in the slice, and PORT_FENCE at 0x20 at the top) was
+reviewed before its patch was written, by a review that read only the requirements, the interface, the plan
+and the frozen release 1.3 RTL that the patch would change. Worked through the walker, the miss slots and the
+fill sequence, op 3 behaves as specified, and so do the fence's ready edges in ``port_input``, its resets and its
+modes. The rows below are gaps in the interface's wording and in the plan's mapping method, none of them a fault
+of the planned RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Three statements outside the Port fence subsection contradict it. The register map says that port p takes no request while bit p is 1, but the register holds 1 from edge W and the table lets a request be taken on W + 1. The Lookups section says that ``lk<p>_req_ready`` falls only when the request cannot be passed on, but a fence write lowers it with both input entries free. The core reset table promises the readies between R + 576 and R + 600, but a write of 0x1 to PORT_FENCE performed on R + 3 (the first access after the reset) keeps ``lk0_req_ready`` at 0 past R + 600. The table's "stays 0 until a clearing write" also leaves out the core reset, which clears the bit.
+     - minor
+     - The register map row refers to the table alone ("port p takes no request from edge W + 2 of the setting write until the bit is cleared"). Lookups adds the fence as a second reason for ready to fall. The reset row reads "rise for every port whose PORT_FENCE bit is 0", and the table row ends "until a clearing write or a core reset".
+     - new run ``test=port_fence`` in the ECO's test patch: set and clear writes with ``lk<p>_req_valid`` held high, with the last and first transfers checked at W + 1 and W + 2 against the register file's write strobe, and a fence write in the first access after a core reset with the other ports' readies rising on time. ``test=resets`` with ``reg_rst_n`` alone while a port is fenced.
+   * - E2
+     - The All other contexts subsection promises that "the translations of ctx still hit" after ``inv_done``, which is false. Op 3 for ctx 5 is taken while a fill of context 2 holds the lock on main row r. The fill's victim is ctx 5 page A, whose spill row already holds ctx 5 pages B and C, so the toggle evicts one of them, say B. After ``inv_done`` a lookup of B misses and sends a miss. A testbench that checks the promise fails on a correct RTL. One that drops it cannot tell op 3 from op 2, because removing more entries only costs misses and breaks no other pin-level rule. An RTL that still reads op 3 as all would then pass.
+     - minor
+     - Replace the promise with a rule that a test can hold. Op 3 removes no entry of ctx, and such an entry can still be replaced by a fill or cleared by a parity clear as at any other time. When no fill or parity clear runs in the slice from edge A to ``inv_done``, every entry of ctx held at A hits after ``inv_done`` and sends no miss.
+     - new run ``test=invalidate_other``: op 3 on a quiet block, checking that ctx's pages send no miss afterwards and that every other context's pages miss, then op 3 with fills held in the fill buffer, holding the lock and taken on edge A + 2, with ctx checked for translations only. It also runs op 3 straight after op 2 and op 2 straight after op 3.
+   * - E3
+     - The mapping's random signatures miss rare end points and confuse sparse nets. With uniform values on every cut point, a bank write enable of the walk differs between the netlists only with the walker state at WALK_WRITE (1 code in 32), ``inv_op`` at 3 (1 in 4), the entry valid and the bank in the current half (1 in 4), and the lock owned by the walker (1 in 2). That is about one vector in a thousand. The frozen nets that the patch needs (each bank's and way's context compare against ``inv_ctx``, and the 16 slots' ``ctx_equal``) are 1 in 256 vectors. With a few hundred vectors most of them read all zeros, like the tie net and like each other, so step 2 can match a constant or the wrong compare. The equivalence check then fails, and the plan gives no vector count and no next step. Step 2 is also greedy, so its set is not the smallest, and no step maps the D cone of a new register, such as PORT_FENCE's write and reset term.
+     - minor
+     - The plan states the number of vectors and draws them with constraints. Context fields of bank data, spill data, queue entries and ``inv_data`` take one of two values, state registers take their legal codes, and a share of the vectors forces each changed end point's condition. A failed equivalence check adds its counterexample to the vectors and the mapping runs again, up to a stated number of rounds. Step 2 reads "a small set found greedily", and step 3 also maps each new register's D cone.
+     - the equivalence check of both ECO configurations; the ECO run record gives the vectors, the rounds and the changed end points that were found
+   * - E4
+     - The plan does not say whether the frozen netlist is release 1.3's synthesized netlist or the routed one (``final.v``), nor which of several equal-valued nets a patch takes. The patch makes the D input of ``inv_op[0]`` the op bit itself, which enters on a slice port with a minimum input delay of 0. In release 1.3, 438 of the slice's hold buffers sit on flop data inputs behind the pins. In the routed netlist the op bit is several equal segments, before and after such buffers, and the synthesized netlist's names do not survive repair. A patch that takes the segment at the pin leaves ``inv_op[0]`` with no hold delay. The spares hold no delay cell, only BUFx2 and INVx2.
+     - minor
+     - Map on the routed netlist. Among equal-valued nets, prefer a patch that keeps the end point's present driver and its hold buffers, changing an input of the last gate (tying an input of the present gate to the cluster's low net where that gives the new function), and otherwise take the segment nearest the end point. The ECO times hold at the fast corner before routing the patch and lists the spare buffers that timing repair took.
+     - sign-off ``timing`` (hold, fast corner) on the slice's ECO database; the ECO run record's hold slack at each end point that the patch moved
+   * - E5
+     - The ``nets_rerouted`` bound is not derived. The factor of four has no source. The count gives three nets to every spare gate, but AO21 and OA21 have three inputs and an output, and INVx2 and BUFx2 have two nets. It leaves out the gated clock net that each taken spare flop leaves and the nets of timing repair's buffers. The bound is also computed from the same run's mapping, so an oversized patch raises its own limit and cannot fail it.
+     - minor
+     - Count the touched nets pin by pin, including each taken flop's old clock net and the repair buffers. Take the rip-up factor from a measured reroute of the patch on the release 1.3 databases, or from the router's report of a first ECO run, with that run named. Write the bound as a number into each ECO configuration before the run that is signed off.
+     - the frozen check's ``nets_rerouted`` figure in both ECO configurations, against the written bound
