@@ -435,7 +435,8 @@ each cycle going to four different slices and every lookup a hit, the block
 takes a request on every port in every cycle and delivers 4,000 responses in
 every 1,000 cycles. ``lk<p>_req_ready`` falls only when the request cannot be
 passed on (the slice it hashes to has no free queue entry, for example because
-an invalidate or fill holds that slice).
+an invalidate or fill holds that slice), or, from release 1.4, when PORT_FENCE
+fences the port.
 
 The slice that serves an address depends only on ``va[48:21]`` and ctx. All
 4 KB pages of one 2 MB region (one context) therefore share one slice, one
@@ -524,7 +525,11 @@ read as "of another context":
   usual.
 - A lookup accepted after the edge that samples ``inv_done`` high never
   returns a translation of another context that was held before the
-  invalidate, and the translations of ctx still hit.
+  invalidate.
+- Op 3 removes no entry of ctx. Such an entry can still be replaced by a fill
+  or cleared by a parity clear, as at any other time. When no fill or parity
+  clear runs in the slice from edge A to ``inv_done``, every entry of ctx held
+  at edge A hits after ``inv_done`` and sends no miss.
 - Op 3 takes as long as by context (1,152 cycles in each slice), so the bound
   of 1,200 cycles on ``inv_done`` holds, and one invalidate is outstanding at
   a time as before.
@@ -601,7 +606,7 @@ clock edge between the rise of ``reg_req`` and the rise of ``reg_ack``.
      - PORT_FENCE
      - RW
      - 0
-     - [3:0] fence, one bit per lookup port (release 1.4). While bit p is 1, port p takes no request (see Port fence)
+     - [3:0] fence, one bit per lookup port (release 1.4). Port p takes no request from edge W + 2 of a write that sets bit p until the bit is cleared (see Port fence)
    * - other
      -
      - RO
@@ -637,7 +642,7 @@ later returns it. For each port p whose bit the write changes:
    * - write
      - ``lk<p>_req_ready``
    * - bit p set (0 to 1)
-     - can still be 1 in the cycle between W and W + 1, so a request can be taken on edge W + 1. It is 0 after edge W + 1 and stays 0 until a clearing write
+     - can still be 1 in the cycle between W and W + 1, so a request can be taken on edge W + 1. It is 0 after edge W + 1 and stays 0 until a clearing write or a core reset
    * - bit p cleared (1 to 0)
      - stays 0 through edge W + 1. After edge W + 1 it is 1 when the port's two input entries have room, as for any other cycle, so the first request can be taken on edge W + 2
 
@@ -692,7 +697,7 @@ low, and edge R is the first edge that samples it high again.
    * - R + 3 onwards
      - the register file is out of reset (register accesses are performed)
    * - R + 576 to R + 600
-     - ``lk<p>_req_ready``, ``fill_ready`` and ``inv_ready`` rise (in func mode), and STATUS init_done becomes 1
+     - ``lk<p>_req_ready`` of every port whose PORT_FENCE bit is 0, ``fill_ready`` and ``inv_ready`` rise (in func mode), and STATUS init_done becomes 1
 
 The readies rise when every slice has written its whole array invalid (576
 cycles), not before R + 576 and not after R + 600. ``lk<p>_rsp_valid``,

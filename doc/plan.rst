@@ -1182,21 +1182,31 @@ of every instance's name, master, location and orientation, written on the build
 ECO's start, shows that both are the same layout.
 
 The patched RTL is synthesized with the frozen synthesis script. The mapping script then compares the frozen
-netlist with that netlist, with registers and SRAMs as cut points matched by name:
+routed netlist (``final.v``) with that netlist, with registers and SRAMs as cut points matched by name:
 
-1. Both netlists are simulated on the same random values of every cut point and input, with the scan enable
-   held low. An end point (a flop's D, a clock gate's enable, an SRAM input or an output) whose values differ
-   is a changed end point. A register of the patched netlist that the frozen one lacks is a new register.
-2. Nets of the frozen netlist whose values equal those of a net of the patched netlist, or their complement,
-   are matches. The patch is the smallest set of frozen nets whose replacement by patched nets makes every
-   changed end point match and breaks none, found greedily among the nets that feed the changed end points.
-3. Each replacement's logic, from the patched netlist down to matched nets, is mapped by synthesis onto the
-   spare kinds alone (NAND2, NOR2, XOR2, INV, BUF, AO21, OA21).
-4. Each new gate takes the nearest unused spare of its kind to the pins that it connects, in topological order,
-   and each new register takes the nearest unused spare flop. The script writes which spares it took.
+1. Both netlists are simulated on the same 16,384 vectors of every cut point and input, with the scan enable
+   held low. A third of the vectors is uniform, a third has each bit 1 with probability 1/8 and a third with
+   7/8, so that two 8-bit contexts are equal in about one vector in seven and rare control codes still occur.
+   An end point (a flop's D, a clock gate's enable, an SRAM input or an output) whose values differ is a
+   changed end point. A register of the patched netlist that the frozen one lacks is a new register.
+2. For each frozen net behind the changed end points, the script simulates its forward cone with the net at 0
+   and at 1, and finds where each value makes every end point that it reaches match the patched netlist. A net
+   where one of them always does is a rectification point, with its required values and its free vectors.
+3. The new function of a rectification point is found over at most six frozen nets near it or matching nets of
+   the patched cone (the point's old value first), chosen greedily by the conflicts they resolve, and written as
+   a small sum of products. Where that fails, the patched netlist's own cone down to matching nets is taken.
+   Points are taken greedily, most changed end points first and fewest cells next. A new register's D is a
+   point of its own.
+4. The patch is mapped by synthesis onto the spare kinds alone (NAND2, NOR2, XOR2, INV, BUF, AO21, OA21).
+   Each new gate takes the nearest unused spare of its kind to the pins that it connects, in topological order,
+   and each new register takes the nearest unused spare flop. Among nets of equal value, the one nearest the
+   point is taken, so a moved end point keeps the hold buffers behind it. The script writes which spares it
+   took.
 
 The equivalence check of the ECO configuration then proves the ECO netlist equal to the patched netlist, so the
-simulation in step 1 only proposes the patch.
+simulation only proposes the patch. If the proof fails, the mapping runs again with four times the vectors, and
+the run record gives the vectors, the points and the changed end points. The ECO stage times hold at the fast
+corner before it routes and lists the slack at every end point that the patch moved.
 
 A spare flop put into use is clocked from a leaf of the branch that clocks the register's neighbours in the
 patched netlist (the same clock gate, or the ungated core clock). Its present clock is the nearest gate that
@@ -1212,11 +1222,13 @@ supplies alone, and they stay as they are.
 Nets rerouted
 ~~~~~~~~~~~~~
 
-The ECO touches three nets for each spare gate (two inputs and the output), five for each spare flop (D, clock,
-scan in, scan enable and the next flop's scan in), one for each changed end point that moves to a new driver,
-and the tie net of each cluster whose spares it takes. The detailed router rips up and reroutes other nets where
-the new wires cross them. The bound on ``nets_rerouted`` in each ECO configuration is four times the touched
-nets of the mapping, which the run record gives with the figure that the router reached.
+The ECO touches, pin by pin, every net that a taken spare connects to: four for an AO21 or OA21, three for a
+NAND2, NOR2 or XOR2, two for an inverter or buffer, and for a spare flop its D, its new and its old clock, its
+scan input and enable and the next flop's scan input. It also touches each moved end point's old net, the tie
+net of every cluster whose spares it takes, and the nets of any repair buffer. The detailed router then rips up
+and reroutes other nets where the new wires cross them. The bound on ``nets_rerouted`` is a number written into
+each ECO configuration before the signed-off run, from the touched nets of a first ECO run on the release 1.3
+databases and the rip-up that the router showed there, as the run record gives them.
 
 Sizes and margins
 -----------------
