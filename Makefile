@@ -8,7 +8,7 @@ export BUILD
 all: sim
 
 include tools/tools.mk
-include $(wildcard tb/tb.mk tb/netlist.mk formal/formal.mk flow/flow.mk signoff/signoff.mk scripts/scripts.mk scripts/analysis.mk scripts/power_units.mk scripts/idle_toggle.mk scripts/hold_classes.mk scripts/slice_view_offsets.mk)
+include $(wildcard eco/eco.mk tb/tb.mk tb/netlist.mk formal/formal.mk flow/flow.mk signoff/signoff.mk scripts/scripts.mk scripts/analysis.mk scripts/power_units.mk scripts/idle_toggle.mk scripts/hold_classes.mk scripts/slice_view_offsets.mk)
 
 # SIGN-OFF
 SIGNOFF ?= signoff
