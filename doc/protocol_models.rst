@@ -370,3 +370,50 @@ Liveness and the stalled-port checks run only in the quiet states. The stale
 translation check follows one watched invalidate at a time. After its
 ``inv_done``, the watch ends once no old copy is left anywhere, so the next
 invalidate can be watched.
+
+Release 1.4
+-----------
+
+Release 1.4 adds invalidate op 3, all other contexts (KINDERSLEY-TLB
+interface, section All other contexts). The frozen models stay as release 1.3
+has them, and the ECO's patch adds op 3 to both models of the patched copy as
+``OTHER_C1``, every context but context 1. It removes P0, P1 and R, keeps Q,
+and marks the misses of K0 and K1. The pipeline model runs it as a walk, like
+by context and all. Op 3 of context 0 removes and marks exactly what by
+context 1 does, so it adds no case.
+
+The checks hold op 3 to its removals and marks only. Removing or marking too
+much breaks none of them, so the models do not show that the entries of ctx
+survive, and the testbench must check that at the pins.
+
+We ran ``make model`` on the patched copy with the same rumur and four
+verifier threads. The whole run took 2 min 43 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 12 30
+
+   * - configuration
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``pipeline``
+     - 3,314,275
+     - 9,976,638
+     - 45 s
+     - no error
+   * - ``pipeline_parity``
+     - 1,701,484
+     - 4,004,390
+     - 27 s
+     - no error (no invalidates, so unchanged)
+   * - ``messages``
+     - 5,340,066
+     - 26,866,212
+     - 74 s
+     - no error
+
+``make model-counterexamples`` on the patched copy still found all six
+counterexamples. A pipeline model in which op 3 marks no miss fails with
+"stale translation returned after inv_done".
