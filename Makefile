@@ -29,20 +29,25 @@ equiv: equiv-slice
 lock:
 	$(SIGNOFF) lock
 
-# Both levels side by side, each with its own log, since the mutants take most of CI's time.
+# Both levels side by side, each with its own log, since the mutants take most of CI's time. The ECO's pair
+# (eco/eco.mk) runs after this one with the same cores, so that no more than 2 x DESIGN_BENCH_CORES are busy.
+define design_bench
+mkdir -p $(BUILD)/signoff
+status=0; \
+for config in $(1); do \
+    ( $(SIGNOFF) run signoff/$$config.toml --only $(DESIGN_BENCH_CHECKS) -j $(DESIGN_BENCH_CORES) > $(BUILD)/signoff/$$config.design_bench.log 2>&1; \
+      echo $$? > $(BUILD)/signoff/$$config.design_bench.rc ) & \
+done; \
+wait; \
+for config in $(1); do \
+    cat $(BUILD)/signoff/$$config.design_bench.log; \
+    test "$$(cat $(BUILD)/signoff/$$config.design_bench.rc)" = 0 || status=1; \
+done; \
+exit $$status
+endef
+
 design-bench:
-	mkdir -p $(BUILD)/signoff
-	status=0; \
-	for level in $(LEVELS); do \
-	    ( $(SIGNOFF) run signoff/$$level.toml --only $(DESIGN_BENCH_CHECKS) -j $(DESIGN_BENCH_CORES) > $(BUILD)/signoff/$$level.design_bench.log 2>&1; \
-	      echo $$? > $(BUILD)/signoff/$$level.design_bench.rc ) & \
-	done; \
-	wait; \
-	for level in $(LEVELS); do \
-	    cat $(BUILD)/signoff/$$level.design_bench.log; \
-	    test "$$(cat $(BUILD)/signoff/$$level.design_bench.rc)" = 0 || status=1; \
-	done; \
-	exit $$status
+	$(call design_bench,$(LEVELS))
 
 early: $(TOP_NETLIST)
 	status=0; \
@@ -53,8 +58,8 @@ early: $(TOP_NETLIST)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after an earlier one failed, so that one run shows every failure.
-CI_STEPS := model-test cases design-bench sim sram-read-check-bad slice-place equiv early check-floorplan-slice \
-	check-floorplan-bad
+CI_STEPS := model-test cases design-bench eco-design-bench eco-frozen-check eco-frozen-check-bad sim \
+	sram-read-check-bad slice-place equiv early check-floorplan-slice check-floorplan-bad
 
 .PHONY: ci
 ci:

@@ -29,3 +29,71 @@ eco-sim: $(ECO_SRC)/applied
 
 eco-model-test: $(ECO_SRC)/applied
 	$(MAKE) -C $(ECO_SRC) --no-print-directory model-test BUILD=$(abspath $(ECO_BUILD))/sim
+
+# ECO START
+# Each level's ECO starts from its routed layout of release 1.3 as make rebuilds it. Its instances (name, master,
+# location, orientation) must give the digests that were taken on the release build of 5a96491.
+ECO_START_DEFS = $(FLOW_BUILD)/tlb_slice/final.def $(FLOW_BUILD)/kindersley_tlb/final.def
+eco_start_check = for def in $(1); do $(PYTHON) scripts/layout_digest.py $$def || exit 1; done > $(2) \
+	&& grep -v '^\#' eco/start_digest.txt | diff - $(2)
+
+.PHONY: eco-start-digest eco-start-digest-bad
+
+eco-start-digest:
+	@mkdir -p $(ECO_BUILD)
+	@$(call eco_start_check,$(ECO_START_DEFS),$(ECO_BUILD)/start_digest.txt) \
+		|| { echo "the ECO's start is not release 1.3's layout (eco/start_digest.txt)"; exit 1; }
+	@cat $(ECO_BUILD)/start_digest.txt
+	@echo "the ECO's start is release 1.3's layout"
+
+# The bad copy moves the slice's first placed cell that is not a filler by one site. Both digests must still be
+# written, so that the check fails on the difference and not on a file it could not read.
+ECO_DIGEST_BAD := $(ECO_BUILD)/start_digest_bad
+eco-start-digest-bad:
+	@mkdir -p $(ECO_DIGEST_BAD)
+	@awk '/^ROW / && !step { for (i = 1; i < NF; i++) if ($$i == "STEP") step = $$(i + 1) } \
+		/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+		inside && !moved && step && / PLACED \( / && $$2 !~ /^(FILLER|TAP)/ { \
+			for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += step; moved = 1; break } \
+			print "moved " $$2 " by " step > "/dev/stderr" } \
+		{ print } END { exit !moved }' $(FLOW_BUILD)/tlb_slice/final.def > $(ECO_DIGEST_BAD)/final.def
+	@if $(call eco_start_check,$(ECO_DIGEST_BAD)/final.def $(FLOW_BUILD)/kindersley_tlb/final.def,$(ECO_DIGEST_BAD)/digest.txt); then \
+		echo "the start digest passed a slice with a moved cell"; exit 1; fi
+	@test "$$(wc -l < $(ECO_DIGEST_BAD)/digest.txt)" = 2 || { echo "the start digest could not read the bad copy"; exit 1; }
+	@echo "the start digest rejected a slice with one cell moved by one site, as it must"
+
+# FROZEN TREE
+# Release 1.3's RTL, testbench, model, constraints, flow scripts and sign-off configurations stay as they are,
+# so that make rebuilds its layout. Flow files added since then are the ECO's own.
+ECO_FROZEN_COMMIT ?= 5a96491
+ECO_FROZEN_PATHS := rtl tb model constraints signoff/tlb_slice.toml signoff/kindersley_tlb.toml
+eco_frozen_diff = git diff --quiet $(1) -- $(ECO_FROZEN_PATHS) && git diff --quiet --diff-filter=a $(1) -- flow
+
+.PHONY: eco-frozen-check eco-frozen-check-bad
+
+eco-frozen-check:
+	@$(call eco_frozen_diff,$(ECO_FROZEN_COMMIT)) || { \
+		git diff --stat $(ECO_FROZEN_COMMIT) -- $(ECO_FROZEN_PATHS); \
+		git diff --stat --diff-filter=a $(ECO_FROZEN_COMMIT) -- flow; \
+		echo "the frozen tree differs from release 1.3 ($(ECO_FROZEN_COMMIT))"; exit 1; }
+	@echo "the frozen tree is release 1.3's ($(ECO_FROZEN_COMMIT))"
+
+# The parent of release 1.3's last RTL change differs from it in rtl/. git diff exits with 1 on a difference and
+# with 128 when it cannot compare, so only 1 counts as a rejection.
+eco-frozen-check-bad:
+	@rtl_change=$$(git log -1 --format=%h $(ECO_FROZEN_COMMIT) -- rtl) && test -n "$$rtl_change" \
+		|| { echo "no RTL change found up to $(ECO_FROZEN_COMMIT)"; exit 1; }; \
+	$(call eco_frozen_diff,$$rtl_change~1); status=$$?; \
+	git diff --stat $$rtl_change~1 -- rtl; \
+	test $$status = 1 || { echo "the frozen check gave $$status against $$rtl_change~1, not a difference"; exit 1; }; \
+	echo "the frozen check rejected $$rtl_change~1, whose rtl/ differs, as it must"
+
+# ECO SIGN-OFF IN CI
+# The ECO configurations read the patched copy at build/eco/src, so a copy elsewhere would leave them on a stale
+# one. The run therefore needs the default BUILD of a checkout.
+.PHONY: eco-design-bench
+eco-design-bench:
+	@test "$(ECO_SRC)" = build/eco/src \
+		|| { echo "the ECO configurations read build/eco/src, not $(ECO_SRC): run with BUILD=build"; exit 1; }
+	$(MAKE) --no-print-directory eco-source
+	$(call design_bench,tlb_slice_eco kindersley_tlb_eco)
