@@ -61,3 +61,40 @@ $(SYNTH_DIR)/kindersley_tlb/units.txt: $(TOP_NETLIST) scripts/cells_by_unit.py
 	$(SYNTH) -units -top kindersley_tlb -out $(@D)/units -sdc $(TOP_SDC) $(TOP_SLICE) $(TOP_FILES) > $(@D)/units.log 2>&1 || (tail -20 $(@D)/units.log; exit 1)
 	$(PYTHON) scripts/cells_by_unit.py $(@D)/units/kindersley_tlb.v --top kindersley_tlb > $@
 	cat $@
+
+# RELEASE 1.4 ECO NETLISTS
+# The patched copy under the ECO build folder, synthesized by the frozen script with the frozen constraints,
+# is what the ECO maps onto spare cells and what the ECO configurations' equivalence check compares with.
+ECO_BUILD ?= $(BUILD)/eco
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_SLICE_NETLIST := $(ECO_SYNTH_DIR)/tlb_slice/tlb_slice.v
+ECO_TOP_NETLIST := $(ECO_SYNTH_DIR)/kindersley_tlb/kindersley_tlb.v
+eco_files = $(addprefix $(ECO_BUILD)/src/,$(1))
+
+.PHONY: eco-synth eco-synth-slice eco-synth-top
+eco-synth: eco-synth-slice eco-synth-top
+eco-synth-slice: $(ECO_SLICE_NETLIST)
+eco-synth-top: $(ECO_TOP_NETLIST)
+
+$(ECO_SYNTH_DIR)/tlb_slice.inputs: $(ECO_BUILD)/src/applied $(SLICE_SDC) constraints/tlb_slice_core.sdc \
+		constraints/common.sdc tools/synth.tcl FORCE
+	$(content_stamp)
+
+$(ECO_SYNTH_DIR)/kindersley_tlb.inputs: $(ECO_BUILD)/src/applied $(TOP_SDC) constraints/kindersley_tlb_core.sdc \
+		constraints/common.sdc tools/synth.tcl tools/synth.mk FORCE
+	$(content_stamp)
+
+$(ECO_SLICE_NETLIST): $(ECO_SYNTH_DIR)/tlb_slice.inputs
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH) -top tlb_slice -out $(@D) -sdc $(SLICE_SDC) $(call eco_files,$(SLICE_FILES)) > $(@D)/synth.log 2>&1 \
+		|| (tail -20 $(@D)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]" $(@D)/synth.log
+
+$(ECO_TOP_NETLIST): $(ECO_SYNTH_DIR)/kindersley_tlb.inputs
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH) -top kindersley_tlb -out $(@D) -sdc $(TOP_SDC) -gate_lead $(TOP_GATE_LEAD) \
+		-box tlb_slice $(call eco_files,rtl/slice/tlb_slice.sv) $(call eco_files,$(TOP_FILES)) > $(@D)/synth.log 2>&1 \
+		|| (tail -20 $(@D)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]" $(@D)/synth.log
