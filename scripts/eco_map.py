@@ -1,0 +1,694 @@
+#!/usr/bin/env python3
+"""Maps the difference between a frozen netlist and the patched RTL's netlist onto spare cells."""
+
+import argparse
+import glob
+import json
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_netlist as netlists  # noqa: E402
+
+SPARE_KINDS = {
+    "nand": "NAND2x1_ASAP7_75t_L",
+    "nor": "NOR2x1_ASAP7_75t_L",
+    "xor": "XOR2x1_ASAP7_75t_L",
+    "inv": "INVx2_ASAP7_75t_L",
+    "buf": "BUFx2_ASAP7_75t_L",
+    "ao": "AO21x1_ASAP7_75t_L",
+    "oa": "OA21x2_ASAP7_75t_L",
+}
+KIND_OF_MASTER = {master: kind for kind, master in SPARE_KINDS.items()}
+FLOP_MASTER = "SDFHx1_ASAP7_75t_L"
+DEPTH = 5
+MAX_CONE = 600
+
+
+def fail(message):
+    print("eco_map: " + message, file=sys.stderr)
+    sys.exit(1)
+
+MAX_SUPPORT = 10
+POOL_SIZE = 48
+
+
+def truth_table(support, values, ones, care, mask):
+    """Pattern of the support nets -> required value, for the patterns that the care vectors show."""
+    table = {}
+    columns = [values[net] for net in support]
+    remaining = care
+    while remaining:
+        bit = remaining & -remaining
+        pattern = tuple(1 if column & bit else 0 for column in columns)
+        same = mask
+        for column, level in zip(columns, pattern):
+            same &= column if level else ~column & mask
+        table[pattern] = 1 if ones & bit else 0
+        remaining &= ~same
+    return table
+
+
+def minimise(count, table):
+    """A small sum of products: each term is a dict index -> level, covering the ones and no zero."""
+    ones = [p for p, v in table.items() if v]
+    zeros = [p for p, v in table.items() if not v]
+    terms = []
+    uncovered = set(ones)
+    while uncovered:
+        seed = min(uncovered)
+        term = {i: seed[i] for i in range(count)}
+        # Drop literals while no zero is covered, largest coverage first.
+        for index in range(count):
+            trial = {k: v for k, v in term.items() if k != index}
+            if not any(all(z[k] == v for k, v in trial.items()) for z in zeros):
+                term = trial
+        terms.append(term)
+        uncovered = {p for p in uncovered if not all(p[k] == v for k, v in term.items())}
+    return terms
+
+# CONES
+
+class Graph:
+    def __init__(self, model):
+        self.model = model
+        self.netlist = model.netlist
+
+    def driver_cell(self, net):
+        driver = self.model.drivers.get(net)
+        if driver and self.model.kind[driver[0]] == "logic":
+            return self.netlist.instances[driver[0]]
+        return None
+
+    def input_nets(self, instance):
+        return [net for pin, net in instance.pins.items() if self.model.direction(instance, pin) == "input"]
+
+    def output_nets(self, instance):
+        return [net for pin, net in instance.pins.items() if self.model.direction(instance, pin) == "output"]
+
+    def fanin(self, nets, depth):
+        """Nets within depth logic cells behind the given nets, with their distance."""
+        seen = {net: 0 for net in nets}
+        frontier = list(nets)
+        for level in range(1, depth + 1):
+            following = []
+            for net in frontier:
+                cell = self.driver_cell(net)
+                if cell is None:
+                    continue
+                for source in self.input_nets(cell):
+                    if source not in seen:
+                        seen[source] = level
+                        following.append(source)
+            frontier = following
+        return seen
+
+    def fanout_cells(self, net, limit=MAX_CONE):
+        """Logic cells in the forward cone of a net, in topological order, and the load pins it reaches."""
+        cells = set()
+        frontier = [net]
+        while frontier:
+            following = []
+            for current in frontier:
+                for name, pin in self.model.loads.get(current, []):
+                    if self.model.kind[name] != "logic" or name in cells:
+                        continue
+                    cells.add(name)
+                    if len(cells) > limit:
+                        return None
+                    following += self.output_nets(self.netlist.instances[name])
+            frontier = following
+        return [name for name in self.model.topological if name in cells]
+
+# END POINTS
+
+def end_pins(model):
+    """End point name -> (instance, pin) whose net decides it."""
+    pins = {}
+    for instance in model.netlist.instances.values():
+        kind = model.kind[instance.name]
+        if kind == "flop":
+            pins["flop:" + instance.name] = (instance.name, "D")
+        elif kind == "gate":
+            pins["gate:" + instance.name] = (instance.name, "ENA")
+        elif kind == "macro":
+            for pin in instance.pins:
+                if model.direction(instance, pin) == "input" and not model.is_clock_pin(instance, pin):
+                    pins["macro:%s/%s" % (instance.name, pin)] = (instance.name, pin)
+    for port in model.netlist.outputs:
+        pins["port:" + port] = ("", port)
+    return pins
+
+
+def pin_net(model, instance_name, pin):
+    if not instance_name:
+        return model.netlist.resolve(pin)
+    return model.netlist.instances[instance_name].pins.get(pin)
+
+
+class Mapper:
+    def __init__(self, frozen, patched, excluded_ports):
+        self.frozen = frozen
+        self.patched = patched
+        self.graph = Graph(frozen)
+        self.patched_graph = Graph(patched)
+        self.mask = frozen.mask
+        self.excluded_ports = excluded_ports
+        self.verbose = False
+
+    def targets(self):
+        """Frozen end points and the values that the patched netlist gives them."""
+        frozen_ends = self.frozen.endpoints()
+        patched_ends = self.patched.endpoints()
+        self.frozen_pins = end_pins(self.frozen)
+        self.patched_pins = end_pins(self.patched)
+        wanted = {}
+        for name, value in frozen_ends.items():
+            if name.startswith("port:") and any(name[5:].startswith(p) for p in self.excluded_ports):
+                continue
+            if name in patched_ends:
+                wanted[name] = patched_ends[name]
+            elif name.startswith("gate:"):
+                # A clock gate cloned by the tree (clone_N_ and the gate's name with _ for . [ and ]) follows
+                # its original.
+                match = re.match(r"gate:clone_\d+_(.*)$", name)
+                twins = [other for other in patched_ends if match and other.startswith("gate:")
+                         and re.sub(r"[.\[\]]", "_", other[5:]) == match.group(1)]
+                if not twins:
+                    fail("clock gate %s has no twin in the patched netlist" % name)
+                wanted[name] = patched_ends[twins[0]]
+            elif name.startswith("flop:spare_"):
+                continue
+            else:
+                fail("end point %s is missing from the patched netlist" % name)
+        missing = [name for name in patched_ends if name not in frozen_ends]
+        self.new_flops = [name[5:] for name in missing if name.startswith("flop:")]
+        others = [name for name in missing if not name.startswith("flop:")]
+        if others:
+            fail("end points of the patched netlist without a frozen twin: %s" % ", ".join(others[:10]))
+        return frozen_ends, wanted
+
+    def run(self, spare_flop_names):
+        frozen_ends, wanted = self.targets()
+        values = self.frozen.values
+
+        # New registers take spare flops: their state becomes a cut point of the frozen netlist.
+        self.flop_of = {}
+        for register, spare in zip(sorted(self.new_flops), spare_flop_names):
+            self.flop_of[register] = spare
+        if len(self.flop_of) < len(self.new_flops):
+            fail("%d new registers, %d spare flops" % (len(self.new_flops), len(spare_flop_names)))
+        self.new_state_nets = {}
+        for register, spare in self.flop_of.items():
+            state = self.patched.states[register]
+            net = "eco_state_" + spare
+            values[net] = state
+            self.new_state_nets[register] = net
+
+        self.substitutions = []
+        changed = {name for name in wanted if frozen_ends[name] != wanted[name]}
+        for register in self.new_flops:
+            changed.add("new:" + register)
+        print("eco_map: %d changed end points, %d new registers" % (len(changed) - len(self.new_flops), len(self.new_flops)))
+        self.changed_initial = sorted(changed)
+        rounds = 0
+        while changed:
+            rounds += 1
+            if rounds > 200:
+                fail("no convergence after 200 replacements")
+            best = self.best_replacement(changed, wanted)
+            if best is None:
+                fail("no replacement fixes %s" % ", ".join(sorted(changed)[:8]))
+            self.apply(best, wanted)
+            frozen_ends = self.current_ends()
+            changed = {name for name in wanted if frozen_ends[name] != wanted[name]}
+            changed |= {"new:" + r for r in self.new_flops if not any(s["target"] == ("new", r) for s in self.substitutions)}
+            print("eco_map: replacement %d at %s fixes to %d left, %d cells" % (
+                rounds, best["describe"], len(changed), best["cost"]))
+        return self.substitutions
+
+    def current_ends(self):
+        return self.frozen.endpoints(self.frozen.values)
+
+    # CANDIDATES
+
+    def patched_value(self, name):
+        return self.patched.values[name]
+
+    def end_value_pin(self, end):
+        if end.startswith("new:"):
+            return None
+        instance, pin = self.frozen_pins[end]
+        return instance, pin
+
+    def best_replacement(self, changed, wanted):
+        values = self.frozen.values
+        ends_now = self.current_ends()
+
+        # New registers first: their D is a point of its own, fully specified by the patched netlist.
+        for end in sorted(changed):
+            if end.startswith("new:"):
+                register = end[4:]
+                net = self.patched.netlist.instances[register].pins["D"]
+                need = self.patched.values[net]
+                pool = self.pool([], [net], set())
+                found = self.resubstitute(pool, need, self.mask, None)
+                if found is None:
+                    found = self.cone(net, set())
+                if found is None:
+                    fail("no logic found for the D input of new register " + register)
+                return {"target": ("new", register), "value": need, "cost": found["cost"], "logic": found,
+                        "fixed": 1, "describe": "new register " + register}
+
+        changed_ends = [end for end in changed if not end.startswith("new:")]
+        end_nets = {}
+        for end in wanted:
+            instance, pin = self.frozen_pins[end]
+            end_nets[end] = pin_net(self.frozen, instance, pin)
+        changed_nets = [end_nets[end] for end in changed_ends]
+        patched_nets = [pin_net(self.patched, *self.patched_pins[end]) for end in changed_ends]
+        by_net = {}
+        for end, net in end_nets.items():
+            by_net.setdefault(net, []).append(end)
+
+        # Rectification points: frozen nets behind the changed end points, and the end pins themselves.
+        options = []
+        for end in changed_ends:
+            options.append(("pin", end, end_nets[end], [], [end]))
+        for net in self.graph.fanin(changed_nets, DEPTH):
+            if self.graph.driver_cell(net) is None or net not in values:
+                continue
+            cone_cells = self.graph.fanout_cells(net)
+            if cone_cells is None:
+                continue
+            forward = self.forward_nets(net, cone_cells)
+            reached = [end for n in forward for end in by_net.get(n, [])]
+            if any(end in changed for end in reached):
+                options.append(("net", net, net, cone_cells, reached))
+        # Points whose end points all change come first: a point that also reaches unchanged end points
+        # is mostly a shared decode that no new function can serve.
+        def rank(option):
+            count = sum(1 for end in option[4] if end in changed)
+            return (-round(count / max(1, len(option[4])), 1), -count)
+        options.sort(key=rank)
+
+        best = None
+        evaluated = 0
+        for kind, handle, net, cone_cells, reached in options:
+            count = sum(1 for end in reached if end in changed)
+            if best is not None and count <= best["fixed"]:
+                continue
+            if kind == "net":
+                evaluated += 1
+                if evaluated > 200:
+                    continue
+            care = self.care(kind, handle, net, cone_cells, reached, wanted)
+            if self.verbose and kind == "net":
+                print("eco_map:   point %s reaches %d changed, %d cells, %s" % (
+                    net, count, len(cone_cells), "infeasible" if care is None else "feasible"))
+            if care is None:
+                continue
+            care1, care0 = care
+            excluded = set() if kind == "pin" else set(self.forward_nets(net, cone_cells))
+            pool = self.pool([net] + [end_nets[end] for end in reached], patched_nets, excluded)
+            found = self.resubstitute(pool, care1, care1 | care0, net if net in values else None)
+            if self.verbose and kind == "net":
+                print("eco_map:     %s" % ("no function of %d pool nets" % len(pool) if found is None else "cost %d" % found["cost"]))
+            if found is None:
+                continue
+            if best is None or (count, -found["cost"]) > (best["fixed"], -best["cost"]):
+                target = ("pin", self.frozen_pins[handle]) if kind == "pin" else ("net", net)
+                best = {"target": target, "value": found["value"], "fixed": count, "cost": found["cost"],
+                        "logic": found, "describe": "%s %s" % (kind, handle)}
+        return best
+
+    def care(self, kind, handle, net, cone_cells, reached, wanted):
+        """Vectors where the point must be 1 and where it must be 0 for every end point that it reaches."""
+        ok = []
+        for level in (0, self.mask):
+            if kind == "pin":
+                values = self.frozen.values
+                instance, pin = self.frozen_pins[handle]
+                if not instance:
+                    return None
+                cell = self.frozen.netlist.instances[instance]
+                old_net = cell.pins[pin]
+                cell.pins[pin] = "eco_trial"
+                values["eco_trial"] = level
+                try:
+                    passing = ~(self.end_value(handle, values) ^ wanted[handle]) & self.mask
+                finally:
+                    cell.pins[pin] = old_net
+                    del values["eco_trial"]
+            else:
+                values = dict(self.frozen.values)
+                values[net] = level
+                for name in cone_cells:
+                    self.frozen.evaluate_instance(self.frozen.netlist.instances[name], values)
+                passing = self.mask
+                for end in reached:
+                    passing &= ~(self.end_value(end, values) ^ wanted[end]) & self.mask
+            ok.append(passing)
+        ok0, ok1 = ok
+        if (ok0 | ok1) != self.mask:
+            return None
+        return ok1 & ~ok0 & self.mask, ok0 & ~ok1 & self.mask
+
+    def pool(self, frozen_nets, patched_nets, excluded):
+        """Frozen nets that a new function may read: those near the point, and those equal to a net of the
+        patched cone (either polarity), with the new registers' states."""
+        values = self.frozen.values
+        index = self.value_index(excluded)
+        nets = []
+        seen = set()
+
+        def add(net):
+            value = values.get(net)
+            if net in excluded or value is None or value in (0, self.mask) or net.startswith("1'b"):
+                return
+            if value in seen or (value ^ self.mask) in seen:
+                return
+            driver = self.frozen.drivers.get(net)
+            if driver and self.frozen.kind[driver[0]] == "gate":
+                return
+            seen.add(value)
+            nets.append(net)
+
+        for net in self.graph.fanin(frozen_nets[:8], DEPTH + 2):
+            add(net)
+        for net in self.patched_graph.fanin(patched_nets, DEPTH + 2):
+            value = self.patched.values.get(net)
+            if value is None:
+                continue
+            if value in index:
+                add(index[value])
+            elif (value ^ self.mask) in index:
+                add(index[value ^ self.mask])
+        for net in self.new_state_nets.values():
+            add(net)
+        for done in self.substitutions:
+            if done.get("new_net") in values:
+                add(done["new_net"])
+        return nets
+
+    def trial_pin(self, end, new, wanted):
+        instance, pin = self.frozen_pins[end]
+        values = self.frozen.values
+        if not instance:
+            return (1, 0) if new == wanted[end] else (0, 1)
+        cell = self.frozen.netlist.instances[instance]
+        old_net = cell.pins[pin]
+        cell.pins[pin] = "eco_trial"
+        values["eco_trial"] = new
+        try:
+            after = self.end_value(end, values)
+        finally:
+            cell.pins[pin] = old_net
+            del values["eco_trial"]
+        return (1, 0) if after == wanted[end] else (0, 1)
+
+    def twin_pin(self, end):
+        fail("no patched end point for " + end)
+
+    def forward_nets(self, net, cone_cells):
+        nets = [net]
+        for name in cone_cells:
+            nets += self.graph.output_nets(self.frozen.netlist.instances[name])
+        return nets
+
+    def trial(self, net, new, cone_cells, wanted, ends_now):
+        values = dict(self.frozen.values)
+        values[net] = new
+        for name in cone_cells:
+            self.frozen.evaluate_instance(self.frozen.netlist.instances[name], values)
+        touched = set(self.forward_nets(net, cone_cells))
+        fixed = broken = 0
+        for end, (instance, pin) in self.frozen_pins.items():
+            if end not in wanted:
+                continue
+            end_net = pin_net(self.frozen, instance, pin)
+            if end_net not in touched:
+                continue
+            now = self.end_value(end, values)
+            before = ends_now[end] == wanted[end]
+            after = now == wanted[end]
+            if after and not before:
+                fixed += 1
+            elif before and not after:
+                broken += 1
+        return fixed, broken
+
+    def end_value(self, end, values):
+        instance, pin = self.frozen_pins[end]
+        if end.startswith("gate:"):
+            cell = self.frozen.netlist.instances[instance]
+            return values.get(cell.pins.get("ENA"), 0) | values.get(cell.pins.get("SE"), 0)
+        if end.startswith("flop:"):
+            cell = self.frozen.netlist.instances[instance]
+            library = self.frozen.cells[cell.cell]
+            pins = {p: values.get(n, 0) for p, n in cell.pins.items() if self.frozen.direction(cell, p) == "input"}
+            expression = self.frozen.expression(library["next_state"])
+            for variable in netlists.expression_variables(expression):
+                pins.setdefault(variable, 0)
+            return netlists.evaluate(expression, pins, self.mask)
+        return values.get(pin_net(self.frozen, instance, pin), 0)
+
+    def value_index(self, excluded):
+        index = {}
+        for net, value in self.frozen.values.items():
+            if net in excluded or net.startswith("1'b"):
+                continue
+            if value == 0 or value == self.mask:
+                continue
+            driver = self.frozen.drivers.get(net)
+            if driver and self.frozen.kind[driver[0]] == "gate":
+                continue
+            index.setdefault(value, net)
+        for register, net in self.new_state_nets.items():
+            index.setdefault(self.frozen.values[net], net)
+        return index
+
+    def cone(self, net, excluded):
+        """The patched cells behind net down to nets that the frozen netlist already has."""
+        index = self.value_index(excluded)
+        cells = []
+        leaves = {}
+        seen = set()
+
+        def visit(current, top):
+            value = self.patched.values.get(current)
+            if value is None:
+                return False
+            if True:
+                if value in index:
+                    leaves[current] = (index[value], False)
+                    return True
+                if (value ^ self.mask) in index:
+                    leaves[current] = (index[value ^ self.mask], True)
+                    return True
+                if value == 0 or value == self.mask:
+                    if current.startswith("1'b") or self.patched_graph.driver_cell(current) is None:
+                        leaves[current] = ("1'b1" if value else "1'b0", False)
+                        return True
+            cell = self.patched_graph.driver_cell(current)
+            if cell is None:
+                return False
+            if cell.name in seen:
+                return True
+            seen.add(cell.name)
+            for source in self.patched_graph.input_nets(cell):
+                if not visit(source, False):
+                    return False
+            cells.append(cell.name)
+            return True
+
+        if not visit(net, True):
+            return None
+        return {"cells": cells, "leaves": leaves, "cost": len(cells)}
+
+    def resubstitute(self, pool, ones, care, first):
+        """A function of at most MAX_SUPPORT pool nets that is 1 on ones and 0 on the rest of care, with the
+        nets chosen greedily by the conflicts that they resolve, first the point's own old value."""
+        values = self.frozen.values
+        zeros = care & ~ones & self.mask
+
+        def split(patterns, value):
+            result = []
+            for pattern in patterns:
+                for part in (pattern & value, pattern & ~value & self.mask):
+                    if part & care:
+                        result.append(part)
+            return result
+
+        # Impurity of the patterns: it falls with every literal that narrows the vectors that must change,
+        # where a plain count of conflicts would stay level until the last one.
+        def conflicts(patterns):
+            total = 0.0
+            for pattern in patterns:
+                high = (pattern & ones).bit_count()
+                low = (pattern & zeros).bit_count()
+                if high and low:
+                    total += high * low / (high + low)
+            return total
+
+        support = []
+        patterns = [self.mask]
+        current = conflicts(patterns)
+        if first is not None and current:
+            trial = split(patterns, values[first])
+            if conflicts(trial) < current:
+                support.append(first)
+                patterns = trial
+                current = conflicts(trial)
+        # Only the candidates that help most on their own are searched further.
+        ranked = sorted(pool, key=lambda candidate: conflicts(split(patterns, values[candidate])))
+        pool = ranked[:POOL_SIZE]
+        while current:
+            if len(support) >= MAX_SUPPORT:
+                return None
+            choice = None
+            for candidate in pool:
+                if candidate in support:
+                    continue
+                trial = split(patterns, values[candidate])
+                score = conflicts(trial)
+                if choice is None or score < choice[0]:
+                    choice = (score, candidate, trial)
+            if choice is None or choice[0] >= current - 1e-9:
+                return None
+            current, candidate, patterns = choice
+            support.append(candidate)
+        table = truth_table(support, values, ones, care, self.mask)
+        terms = minimise(len(support), table)
+        value = 0
+        for term in terms:
+            product = self.mask
+            for index, level in term.items():
+                product &= values[support[index]] if level else ~values[support[index]] & self.mask
+            value |= product
+        literals = sum(len(term) for term in terms)
+        cost = max(0, literals - 1) + max(0, len(terms) - 1)
+        return {"support": support, "terms": terms, "value": value, "cost": cost}
+
+    def apply(self, best, wanted):
+        values = self.frozen.values
+        value = best["value"]
+        self.substitutions.append(best)
+        kind, handle = best["target"]
+        if kind == "net":
+            # The replaced net keeps its driver, which the patch may still read; its loads move to a new net.
+            cone_cells = self.graph.fanout_cells(handle)
+            new_net = "eco_net_%d" % len(self.substitutions)
+            best["new_net"] = new_net
+            best["moved_loads"] = list(self.frozen.loads.get(handle, []))
+            for name, pin in best["moved_loads"]:
+                self.frozen.netlist.instances[name].pins[pin] = new_net
+            self.frozen.loads[new_net] = best["moved_loads"]
+            self.frozen.loads[handle] = []
+            values[new_net] = value
+            for name in cone_cells:
+                self.frozen.evaluate_instance(self.frozen.netlist.instances[name], values)
+        elif kind == "pin":
+            instance, pin = handle
+            new_net = "eco_pin_%d" % len(self.substitutions)
+            best["new_net"] = new_net
+            best["old_net"] = self.frozen.netlist.instances[instance].pins[pin]
+            best["moved_loads"] = [(instance, pin)]
+            self.frozen.netlist.instances[instance].pins[pin] = new_net
+            self.frozen.loads.setdefault(new_net, []).append((instance, pin))
+            loads = self.frozen.loads.get(best["old_net"], [])
+            if (instance, pin) in loads:
+                loads.remove((instance, pin))
+            values[new_net] = value
+        else:
+            best["new_net"] = "eco_d_" + self.flop_of[handle]
+            values[best["new_net"]] = value
+
+# MAIN
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--frozen", required=True, help="netlist of the frozen layout")
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--liberty", action="append", default=[], help="Liberty file or glob of the cells")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of the macros")
+    parser.add_argument("--hold", action="append", default=["scan_en=0"], help="input held at a value")
+    parser.add_argument("--exclude-port", action="append", default=["scan_out"], help="outputs not compared")
+    parser.add_argument("--spares", help="unused spare cells: name master x y, one a line")
+    parser.add_argument("--width", type=int, default=16384)
+    parser.add_argument("--bias", action="append", default=[], help="cut point pattern held mostly at 0 or 1")
+    parser.add_argument("--seeds-per-end", type=int, default=4)
+    parser.add_argument("--max-seeds", type=int, default=256)
+    parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    frozen_netlist = netlists.Netlist(args.frozen)
+    patched_netlist = netlists.Netlist(args.patched)
+    wanted = {i.cell for i in frozen_netlist.instances.values()} | {i.cell for i in patched_netlist.instances.values()}
+    paths = sorted({p for pattern in args.liberty for p in glob.glob(pattern)})
+    if not paths:
+        fail("no Liberty files")
+    cells = netlists.read_liberty(paths, wanted)
+    netlists.Model.macro_directions = netlists.read_lef_directions(args.lef)
+    held = {}
+    for item in args.hold:
+        name, value = item.split("=")
+        held[name] = int(value)
+    biased = []
+    for item in args.bias:
+        pattern, level = item.rsplit("=", 1)
+        biased.append((pattern, int(level)))
+    frozen = netlists.Model(frozen_netlist, cells, held=held, width=args.width, biased=biased)
+    patched = netlists.Model(patched_netlist, cells, held=held, width=args.width, biased=biased)
+    frozen.simulate()
+    patched.simulate()
+
+    # Rare differences: blocks of vectors near the vectors that show each changed end point.
+    mapper = Mapper(frozen, patched, args.exclude_port)
+    frozen_ends, wanted_ends = mapper.targets()
+    seeds = []
+    for name in sorted(wanted_ends):
+        difference = frozen_ends[name] ^ wanted_ends[name]
+        taken = 0
+        while difference and taken < args.seeds_per_end:
+            bit = difference & -difference
+            position = bit.bit_length() - 1
+            if position not in seeds:
+                seeds.append(position)
+            difference &= ~bit
+            taken += 1
+    seeds = seeds[:args.max_seeds]
+    print("eco_map: %d vectors, %d changed end points, %d seed vectors" % (
+        args.width, sum(1 for n in wanted_ends if frozen_ends[n] != wanted_ends[n]), len(seeds)))
+    frozen_netlist = netlists.Netlist(args.frozen)
+    patched_netlist = netlists.Netlist(args.patched)
+    frozen = netlists.Model(frozen_netlist, cells, held=held, width=args.width, biased=biased, seeds=seeds)
+    patched = netlists.Model(patched_netlist, cells, held=held, width=args.width, biased=biased, seeds=seeds)
+    frozen.simulate()
+    patched.simulate()
+
+    spare_flops = []
+    if args.spares:
+        for line in open(args.spares):
+            words = line.split()
+            if words and words[1] == FLOP_MASTER:
+                spare_flops.append(words[0])
+    mapper = Mapper(frozen, patched, args.exclude_port)
+    mapper.verbose = args.verbose
+    substitutions = mapper.run(spare_flops)
+    total = sum(s["cost"] for s in substitutions)
+    print("eco_map: %d replacements, about %d two-input gates" % (len(substitutions), total))
+    for s in substitutions:
+        logic = s["logic"]
+        if "support" in logic:
+            detail = "%d terms over %s" % (len(logic["terms"]), ", ".join(logic["support"]))
+        else:
+            detail = "%d patched cells" % len(logic["cells"])
+        print("  %-55s %3d  %s" % (s["describe"][:55], s["cost"], detail[:150]))
+
+
+if __name__ == "__main__":
+    main()
