@@ -53,20 +53,18 @@
       "build/eco/src/tests/cases"
     ],
     "plusargs": [
-      "+test=sustained",
-      "+test=one_port",
-      "+test=idle",
-      "+test=latency",
-      "+test=miss_fill",
-      "+test=invalidate",
-      "+test=parity",
-      "+test=registers",
-      "+test=resets",
-      "+test=bist +sram_fault=0:1:0:100,2:2:255:86,5:4:31:230,7:4:63:126",
-      "+test=invalidate_other",
-      "+test=port_fence",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=sustained +cases=build/eco/src/tests/cases",
+      "+test=idle,one_port,latency +cases=build/eco/src/tests/cases",
+      "+test=miss_fill +cases=build/eco/src/tests/cases",
+      "+test=invalidate +cases=build/eco/src/tests/cases",
+      "+test=parity +cases=build/eco/src/tests/cases",
+      "+test=registers +cases=build/eco/src/tests/cases",
+      "+test=resets +cases=build/eco/src/tests/cases",
+      "+test=bist +sram_fault=0:1:0:100,2:2:255:86,5:4:31:230,7:4:63:126 +cases=build/eco/src/tests/cases",
+      "+test=invalidate_other +cases=build/eco/src/tests/cases",
+      "+test=port_fence +cases=build/eco/src/tests/cases",
+      "+test=random +seed=1 +cases=build/eco/src/tests/cases",
+      "+test=random +seed=2 +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
