@@ -33,6 +33,8 @@ def fail(message):
 
 MAX_SUPPORT = 10
 POOL_SIZE = 48
+MAX_HELPERS = 12
+HELPER_COST = 6
 
 
 def truth_table(support, values, ones, care, mask):
@@ -208,6 +210,7 @@ class Mapper:
             self.new_state_nets[register] = net
 
         self.substitutions = []
+        self.helpers(frozen_ends, wanted)
         changed = {name for name in wanted if frozen_ends[name] != wanted[name]}
         for register in self.new_flops:
             changed.add("new:" + register)
@@ -228,6 +231,43 @@ class Mapper:
             print("eco_map: replacement %d at %s fixes to %d left, %d cells" % (
                 rounds, best["describe"], len(changed), best["cost"]))
         return self.substitutions
+
+    def helpers(self, frozen_ends, wanted):
+        """New functions that several changed end points share (a decode of the new op, a register's write
+        enable), made once from frozen nets and offered to every later point."""
+        changed = [end for end in wanted if frozen_ends[end] != wanted[end]]
+        patched_nets = [pin_net(self.patched, *self.patched_pins[end]) for end in changed if end in self.patched_pins]
+        patched_nets += [self.patched.netlist.instances[r].pins["D"] for r in self.new_flops]
+        index = self.value_index(set())
+        reach = {}
+        for end_net in patched_nets:
+            for net in self.patched_graph.fanin([end_net], DEPTH):
+                reach[net] = reach.get(net, 0) + 1
+        candidates = []
+        for net, count in reach.items():
+            value = self.patched.values.get(net)
+            if count < 3 or value is None or value in (0, self.mask) or self.patched_graph.driver_cell(net) is None:
+                continue
+            if value in index or (value ^ self.mask) in index:
+                continue
+            candidates.append((-count, net))
+        made = 0
+        seen = set()
+        for _, net in sorted(candidates):
+            value = self.patched.values[net]
+            if value in seen or (value ^ self.mask) in seen or made >= MAX_HELPERS:
+                continue
+            pool = self.pool([], [net], set())
+            found = self.resubstitute(pool, value, self.mask, None)
+            if found is None or found["cost"] > HELPER_COST:
+                continue
+            seen.add(value)
+            made += 1
+            helper = {"target": ("helper", net), "value": found["value"], "fixed": 0, "cost": found["cost"],
+                      "logic": found, "describe": "shared %s" % net, "new_net": "eco_help_%d" % made}
+            self.substitutions.append(helper)
+            self.frozen.values[helper["new_net"]] = found["value"]
+            print("eco_map: shared function %s of %d changed end points, %d cells" % (net, reach[net], found["cost"]))
 
     def current_ends(self):
         return self.frozen.endpoints(self.frozen.values)
@@ -468,6 +508,9 @@ class Mapper:
             index.setdefault(value, net)
         for register, net in self.new_state_nets.items():
             index.setdefault(self.frozen.values[net], net)
+        for done in getattr(self, "substitutions", []):
+            if done.get("new_net") in self.frozen.values and done["target"][0] == "helper":
+                index.setdefault(self.frozen.values[done["new_net"]], done["new_net"])
         return index
 
     def cone(self, net, excluded):
@@ -509,6 +552,19 @@ class Mapper:
         return {"cells": cells, "leaves": leaves, "cost": len(cells)}
 
     def resubstitute(self, pool, ones, care, first):
+        """The cheapest of the searches that start from the point's old value alone and from it with each
+        shared function, since the greedy choice alone can miss a shared decode."""
+        best = self.resubstitute_from(pool, ones, care, [first] if first else [])
+        for done in self.substitutions:
+            if done["target"][0] != "helper":
+                continue
+            start = ([first] if first else []) + [done["new_net"]]
+            found = self.resubstitute_from(pool, ones, care, start)
+            if found is not None and (best is None or found["cost"] < best["cost"]):
+                best = found
+        return best
+
+    def resubstitute_from(self, pool, ones, care, start):
         """A function of at most MAX_SUPPORT pool nets that is 1 on ones and 0 on the rest of care, with the
         nets chosen greedily by the conflicts that they resolve, first the point's own old value."""
         values = self.frozen.values
@@ -536,10 +592,12 @@ class Mapper:
         support = []
         patterns = [self.mask]
         current = conflicts(patterns)
-        if first is not None and current:
-            trial = split(patterns, values[first])
+        for net in start:
+            if not current:
+                break
+            trial = split(patterns, values[net])
             if conflicts(trial) < current:
-                support.append(first)
+                support.append(net)
                 patterns = trial
                 current = conflicts(trial)
         # Only the candidates that help most on their own are searched further.
