@@ -93,6 +93,14 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
   - the SRAM read check runs in every register-level bench that the project builds, but sign-off's own bench
     does not carry it, and its conditions are written unit by unit; the memory test's reads are not checked
   - no ECO has used a spare cell yet, and the spares' reach is checked at placement, not on the final layout
+- Release 1.4, a metal-only ECO on release 1.3's layout with the spare cells, is in progress. Invalidate op 3
+  becomes all other contexts in the slice, and the register PORT_FENCE at 0x20 gates each lookup port's ready
+  (doc/interface.rst, sections All other contexts and Port fence; doc/plan.rst, Release 1.4 ECO; review rows E1
+  to E5). The frozen tree still builds release 1.3. The RTL, model, protocol model and test changes are patches
+  in `eco/`, which `make eco-source` applies to a copy under `build/eco/src`, and the sign-off configurations
+  `signoff/tlb_slice_eco.toml` and `signoff/kindersley_tlb_eco.toml` read that copy. The mapping of the change
+  onto spares is found but not yet built into either layout (runs/eco_map_001.rst, `signoff/pending` rows
+  eco_slice and eco_top).
 
 Sign-off's mutants check passes at 30 of 30 on the slice and 28 of 30 on the top. The slice's mutants 10 and 18
 are caught by two sections of the invalidate run, an invalidate by address of a region that shares a spill row
@@ -117,7 +125,7 @@ rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, vectors, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the testbench runs with the SRAM read check and its bad case, the slice through placement, the equivalence check, the early runs and the floorplan check |
+| `make ci` | the test command: model tests, vectors, `signoff run --only lock,design,bench,coverage,mutants` on both levels and on both ECO configurations (after the patches of `eco/` apply to a copy), the check that the frozen tree is release 1.3's, the testbench runs with the SRAM read check and its bad case, the slice through placement, the equivalence check, the early runs and the floorplan check |
 | `make sim` | the twelve testbench runs in Verilator, with the SRAM read check bound into every slice (`make sim-alt` in the second simulator) |
 | `make sram-read-check-bad` | applies a walker that writes back its probe one cycle late to a copy of the RTL and requires the invalidate run to fail on the SRAM read check (review row SG1) |
 | `make model` | the two Murphi models (outside CI) |
