@@ -565,7 +565,7 @@ reviewed before its patch was written, by a review that read only the requiremen
 and the frozen release 1.3 RTL that the patch would change. Worked through the walker, the miss slots and the
 fill sequence, op 3 behaves as specified, and so do the fence's ready edges in ``port_input``, its resets and its
 modes. The rows below are gaps in the interface's wording and in the plan's mapping method, none of them a fault
-of the planned RTL.
+of the planned RTL. Each fix was taken into the interface document and the plan before the patch was written.
 
 .. list-table::
    :header-rows: 1
