@@ -944,7 +944,7 @@ state (page table, script player) has no other place that reads the op.
        "sustained": run_sustained();
        "one_port": run_one_port();
        "idle": run_idle();
-@@ -1050,7 +1639,44 @@
+@@ -1050,7 +1639,46 @@
        "resets": run_resets();
        "bist": run_bist();
        "random": run_random();
@@ -958,7 +958,6 @@ state (page table, script player) has no other place that reads the op.
 +  initial begin
 +    string parts [$];
 +    init_state();
-+    part_name = "";
 +    if (!$value$plusargs("test=%s", test_name)) begin
 +      test_name = "random";
 +    end
@@ -974,11 +973,14 @@ state (page table, script player) has no other place that reads the op.
 +    random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), 32'(seed) * 32'h2545_F491};
 +    void'(random32());
 +    note($sformatf("run %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns));
++    part_name = test_name;
 +    load_cases();
++    power_on();
++
++    // checked once time has passed, since the probe sets its flag in an initial block of its own
 +    if ($test$plusargs("write_probe") && !probe_bound) begin
 +      fail("+write_probe is given, but no write strobe probe is bound into the register file");
 +    end
-+    power_on();
 +    foreach (parts[i]) begin
 +      part_name = (parts.size() > 1) ? parts[i] : test_name;
 +      if (i > 0) begin
