@@ -98,3 +98,7 @@ $(ECO_TOP_NETLIST): $(ECO_SYNTH_DIR)/kindersley_tlb.inputs
 		-box tlb_slice $(call eco_files,rtl/slice/tlb_slice.sv) $(call eco_files,$(TOP_FILES)) > $(@D)/synth.log 2>&1 \
 		|| (tail -20 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]" $(@D)/synth.log
+
+# The ECO patch onto the spare masters alone: the mapping script fills in the library, the patch, the netlist
+# and the log.
+ECO_PATCH_MAP := gatesyn --top eco_patch --lib {library} -o {output} {input} > {log} 2>&1
