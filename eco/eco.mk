@@ -97,3 +97,79 @@ eco-design-bench:
 		|| { echo "the ECO configurations read build/eco/src, not $(ECO_SRC): run with BUILD=build"; exit 1; }
 	$(MAKE) --no-print-directory eco-source
 	$(call design_bench,tlb_slice_eco kindersley_tlb_eco)
+
+# ECO STAGES
+# Each level's ECO starts from its routed database of release 1.3 as make rebuilds it under $(BUILD)/flow and
+# writes its result to the same place under $(ECO_FLOW), where the frozen flow's view, hand-off and GDS rules
+# then run unchanged with FLOW_BUILD set to $(ECO_FLOW). The slice's ECO comes first, since the top's reads the
+# slice ECO's views.
+ECO_FLOW := $(BUILD)/flow_eco
+ECO_START_FLOW := $(BUILD)/flow
+ECO_HANDOFF := $(BUILD)/handoff_eco
+ECO_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_CELL_LIBERTY := --liberty "$(ECO_KIT_LIB)/asap7sc7p5t_*_[LS]*VT_SS_*.lib*" --liberty "$(ECO_KIT_LIB)/asap7sc7p5t_SEQ_*VT_SS_*.lib"
+ECO_MACRO_LEFS := --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+ECO_SPARE_MASTERS := NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+	AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L
+# Reset stages and mode pins lean to their working levels in most of the random vectors, so that changes
+# behind them show; every vector still counts, and the equivalence check proves the result.
+ECO_SLICE_MAP_OPTIONS := --bias "reset_stage*=1" --bias "rst_n=1" --bias "mbist_mode=0"
+ECO_TOP_MAP_OPTIONS := --bias "u_reset_control.*=1" --bias "rst_n=1" --bias "reg_rst_n=1" --bias "mbist_mode=0" \
+	--lef $(ECO_FLOW)/tlb_slice/tlb_slice.lef
+ECO_MAP_WIDTH ?= 32768
+ECO_SUBMAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF)
+
+.PHONY: eco-slice eco-top eco-layouts
+
+$(ECO_FLOW)/spare.lib: scripts/spare_liberty.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/spare_liberty.py $(foreach group,INVBUF SIMPLE AO OA,--liberty "$(ECO_KIT_LIB)/asap7sc7p5t_$(group)_LVT_SS_*") \
+		$(addprefix --cell ,$(ECO_SPARE_MASTERS)) --out $@
+
+# The start: release 1.3's database, its unused spares and every instance's centre.
+$(ECO_FLOW)/%/start/spares.txt $(ECO_FLOW)/%/start/places.txt &: $(ECO_START_FLOW)/%/final.odb flow/common/eco_start.tcl
+	mkdir -p $(ECO_FLOW)/$*/start
+	$(call pnr_run,flow/common/eco_start.tcl,$(ECO_FLOW)/$*/start/start.log,$(REPORT_THREADS),FLOW_LEVEL=$* FLOW_BUILD=$(ECO_START_FLOW) ECO_DIR=$(ECO_FLOW)/$*/start)
+
+eco_map = $(PYTHON) scripts/eco_map.py --width $(ECO_MAP_WIDTH) --frozen $(ECO_START_FLOW)/$(1)/final.v --patched $(2) \
+	$(ECO_CELL_LIBERTY) $(ECO_MACRO_LEFS) $(3) --spares $(ECO_FLOW)/$(1)/start/spares.txt \
+	--places $(ECO_FLOW)/$(1)/start/places.txt --chains $(ECO_START_FLOW)/$(1)/cts.chains \
+	--spare-liberty $(ECO_FLOW)/spare.lib --map-command '$(ECO_PATCH_MAP)' --out $(ECO_FLOW)/$(1)/start \
+	> $(ECO_FLOW)/$(1)/start/map.log 2>&1 || (tail -5 $(ECO_FLOW)/$(1)/start/map.log; exit 1)
+ECO_MAP_SCRIPTS := scripts/eco_map.py scripts/eco_netlist.py $(ECO_FLOW)/spare.lib
+
+$(ECO_FLOW)/tlb_slice/start/edits.tcl: $(ECO_FLOW)/tlb_slice/start/spares.txt $(ECO_SLICE_NETLIST) $(ECO_MAP_SCRIPTS)
+	$(call eco_map,tlb_slice,$(ECO_SLICE_NETLIST),$(ECO_SLICE_MAP_OPTIONS))
+
+$(ECO_FLOW)/kindersley_tlb/start/edits.tcl: $(ECO_FLOW)/kindersley_tlb/start/spares.txt $(ECO_TOP_NETLIST) \
+		$(ECO_FLOW)/tlb_slice/tlb_slice.lef $(ECO_MAP_SCRIPTS)
+	$(call eco_map,kindersley_tlb,$(ECO_TOP_NETLIST),$(ECO_TOP_MAP_OPTIONS))
+
+# The change on the routed database, with the chain file that it rewrote.
+eco_change = $(call pnr_run,flow/common/eco_change.tcl,$(ECO_FLOW)/$(1)/eco.log,$(ROUTE_THREADS),FLOW_BUILD=$(ECO_FLOW) \
+	FLOW_SETUP=flow/$(1)/setup.tcl ECO_DIR=$(ECO_FLOW)/$(1)/start ECO_START=$(ECO_START_FLOW)/$(1)/final.odb) \
+	&& cp $(ECO_FLOW)/$(1)/start/final.chains $(ECO_FLOW)/$(1)/final.chains
+
+$(ECO_FLOW)/tlb_slice/final.odb: $(ECO_FLOW)/tlb_slice/start/edits.tcl flow/common/eco_change.tcl $(SLICE_SETUP)
+	$(call eco_change,tlb_slice)
+
+$(ECO_FLOW)/kindersley_tlb/final.odb: $(ECO_FLOW)/kindersley_tlb/start/edits.tcl flow/common/eco_change.tcl $(TOP_SETUP) \
+		$(ECO_FLOW)/tlb_slice/tlb_slice.lef $(ECO_FLOW)/tlb_slice/tlb_slice_slow.lib
+	$(call eco_change,kindersley_tlb)
+
+$(ECO_FLOW)/%/final.def $(ECO_FLOW)/%/final.v $(ECO_FLOW)/%/final.spef: $(ECO_FLOW)/%/final.odb ;
+
+# The slice ECO's views and GDS come from the frozen rules, run on the ECO's folder by a make of its own, in
+# which these files are the frozen rules' own targets.
+ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(ECO_FLOW)))
+$(ECO_FLOW)/tlb_slice/tlb_slice.lef $(ECO_FLOW)/tlb_slice/tlb_slice_slow.lib &: $(ECO_FLOW)/tlb_slice/final.odb
+	$(ECO_SUBMAKE) slice-views
+endif
+
+eco-slice: $(ECO_FLOW)/tlb_slice/final.odb
+	$(ECO_SUBMAKE) slice-views $(ECO_FLOW)/tlb_slice/final.gds
+
+eco-top: eco-slice $(ECO_FLOW)/kindersley_tlb/final.odb
+	$(ECO_SUBMAKE) $(ECO_FLOW)/kindersley_tlb/final.gds
+
+eco-layouts: eco-top

@@ -680,6 +680,10 @@ def main():
     parser.add_argument("--seeds-per-end", type=int, default=4)
     parser.add_argument("--max-seeds", type=int, default=256)
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--places", help="instance centres of the frozen layout")
+    parser.add_argument("--chains", help="scan chain file of the frozen layout")
+    parser.add_argument("--spare-liberty", help="Liberty of the spare masters alone")
+    parser.add_argument("--map-command", help="maps the patch; {library}, {input}, {output} and {log} are filled in")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -739,6 +743,8 @@ def main():
     substitutions = mapper.run(spare_flops)
     total = sum(s["cost"] for s in substitutions)
     print("eco_map: %d replacements, about %d two-input gates" % (len(substitutions), total))
+    if args.places:
+        emit(mapper, substitutions, args)
     for s in substitutions:
         logic = s["logic"]
         if "support" in logic:
@@ -746,6 +752,365 @@ def main():
         else:
             detail = "%d patched cells" % len(logic["cells"])
         print("  %-55s %3d  %s" % (s["describe"][:55], s["cost"], detail[:150]))
+
+
+
+# PATCH
+# The replacements' functions become one module, which synthesis maps onto the spare masters alone; each of
+# its cells then takes the nearest unused spare of its master.
+
+def read_places(path):
+    places = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) < 4:
+            fail("unparsed line in %s: %s" % (path, line.strip()))
+        places[words[0].replace("\\", "")] = (words[1], float(words[2]), float(words[3]))
+    return places
+
+
+def read_spares(path):
+    spares = []
+    for line in open(path):
+        words = line.split()
+        if len(words) != 4:
+            fail("unparsed line in %s: %s" % (path, line.strip()))
+        spares.append({"name": words[0].replace("\\", ""), "master": words[1], "x": float(words[2]), "y": float(words[3])})
+    return spares
+
+
+def used_helpers(substitutions):
+    """Shared functions that a point reads, directly or through another shared function."""
+    helpers = {s["new_net"]: s for s in substitutions if s["target"][0] == "helper"}
+    needed = set()
+    frontier = [s for s in substitutions if s["target"][0] != "helper"]
+    while frontier:
+        following = []
+        for s in frontier:
+            for net in s["logic"].get("support", []):
+                if net in helpers and net not in needed:
+                    needed.add(net)
+                    following.append(helpers[net])
+        frontier = following
+    return [s for s in substitutions if s["target"][0] != "helper" or s["new_net"] in needed]
+
+
+def verilog_name(index):
+    return "n%d" % index
+
+
+def write_patch(substitutions, path):
+    """The patch as a module: inputs are frozen nets, outputs the replacements' new nets."""
+    produced = {s["new_net"] for s in substitutions}
+    inputs = []
+    for s in substitutions:
+        if "support" not in s["logic"]:
+            fail("replacement %s has no sum of products" % s["describe"])
+        for net in s["logic"]["support"]:
+            if net not in produced and net not in inputs:
+                inputs.append(net)
+    names = {}
+    for net in inputs + [s["new_net"] for s in substitutions]:
+        names[net] = verilog_name(len(names))
+    lines = ["module eco_patch (%s);" % ", ".join(names[n] for n in inputs + [s["new_net"] for s in substitutions])]
+    for net in inputs:
+        lines.append("  input %s;" % names[net])
+    for s in substitutions:
+        lines.append("  output %s;" % names[s["new_net"]])
+    for s in substitutions:
+        support = s["logic"]["support"]
+        products = []
+        for term in s["logic"]["terms"]:
+            literals = [("" if level else "~") + names[support[index]] for index, level in sorted(term.items())]
+            products.append("(" + " & ".join(literals) + ")" if literals else "1'b1")
+        lines.append("  assign %s = %s;" % (names[s["new_net"]], " | ".join(products) if products else "1'b0"))
+    lines.append("endmodule")
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    return names, inputs
+
+
+# Cells of a kind that the spares hold too few of, in two-input cells: AO21 is NAND(NAND(A1, A2), INV(B)) and
+# OA21 is NOR(NOR(A1, A2), INV(B)); a buffer is two inverters.
+DECOMPOSITIONS = {
+    "AO21x1_ASAP7_75t_L": [("INVx2_ASAP7_75t_L", {"A": "B"}, "b"), ("NAND2x1_ASAP7_75t_L", {"A": "A1", "B": "A2"}, "a"),
+                           ("NAND2x1_ASAP7_75t_L", {"A": ":a", "B": ":b"}, "Y")],
+    "OA21x2_ASAP7_75t_L": [("INVx2_ASAP7_75t_L", {"A": "B"}, "b"), ("NOR2x1_ASAP7_75t_L", {"A": "A1", "B": "A2"}, "a"),
+                           ("NOR2x1_ASAP7_75t_L", {"A": ":a", "B": ":b"}, "Y")],
+    "BUFx2_ASAP7_75t_L": [("INVx2_ASAP7_75t_L", {"A": "A"}, "a"), ("INVx2_ASAP7_75t_L", {"A": ":a"}, "Y")],
+}
+
+
+def decompose_excess(mapped, placement):
+    counts = {}
+    for instance in mapped.instances.values():
+        counts[instance.cell] = counts.get(instance.cell, 0) + 1
+    for master, rule in DECOMPOSITIONS.items():
+        excess = counts.get(master, 0) - len(placement.free.get(master, []))
+        if excess <= 0:
+            continue
+        victims = sorted(name for name, instance in mapped.instances.items() if instance.cell == master)[-excess:]
+        for name in victims:
+            instance = mapped.instances.pop(name)
+            for cell, pins, output in rule:
+                part = netlists.Instance("%s_%s" % (name, output), cell)
+                for pin, source in pins.items():
+                    part.pins[pin] = "%s_%s" % (name, source[1:]) if source.startswith(":") else instance.pins[source]
+                part.pins["Y"] = instance.pins["Y"] if output == "Y" else "%s_%s" % (name, output)
+                mapped.instances[part.name] = part
+        print("eco_map: %d %s made of two-input spares, %d left of that kind" % (excess, master, len(placement.free.get(master, []))))
+
+
+class Placement:
+    def __init__(self, places, spares, model):
+        self.places = places
+        self.free = {}
+        for spare in spares:
+            self.free.setdefault(spare["master"], []).append(spare)
+        self.model = model
+        self.taken = []
+
+    def net_points(self, net):
+        points = []
+        driver = self.model.drivers.get(net)
+        if driver and driver[0] in self.places:
+            points.append(self.places[driver[0]][1:])
+        for name, pin in self.model.loads.get(net, [])[:16]:
+            if name in self.places:
+                points.append(self.places[name][1:])
+        return points
+
+    def take(self, master, points):
+        choices = self.free.get(master, [])
+        if not choices:
+            fail("no unused spare %s left" % master)
+        if points:
+            x = sum(p[0] for p in points) / len(points)
+            y = sum(p[1] for p in points) / len(points)
+        else:
+            x = y = 0.0
+        best = min(choices, key=lambda spare: abs(spare["x"] - x) + abs(spare["y"] - y))
+        choices.remove(best)
+        best["target"] = (round(x, 2), round(y, 2))
+        best["distance"] = round(abs(best["x"] - x) + abs(best["y"] - y), 2)
+        self.taken.append(best)
+        return best
+
+
+def odb_name(name):
+    """Database names escape the brackets of a name that is not a plain bus bit."""
+    return name
+
+
+def tcl_word(name):
+    return "{%s}" % name
+
+
+def read_chains(path):
+    chains = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) != 3:
+            fail("unparsed line in %s: %s" % (path, line.strip()))
+        chains.setdefault(int(words[0]), []).append(words[2].replace("\\", ""))
+    return chains
+
+
+def write_chains(chains, path):
+    with open(path, "w") as out:
+        for chain in sorted(chains):
+            for index, name in enumerate(chains[chain]):
+                out.write("%d %d %s\n" % (chain, index + 1, name.replace("[", "\\[").replace("]", "\\]")))
+
+
+def emit(mapper, substitutions, args):
+    os.makedirs(args.out, exist_ok=True)
+    frozen = mapper.frozen
+    substitutions = used_helpers(substitutions)
+    patch_path = os.path.join(args.out, "patch.v")
+    mapped_path = os.path.join(args.out, "patch_mapped.v")
+    names, inputs = write_patch(substitutions, patch_path)
+    command = args.map_command.format(library=args.spare_liberty, input=patch_path, output=mapped_path,
+                                      log=os.path.join(args.out, "patch_map.log"))
+    if subprocess.call(command, shell=True) != 0 or not os.path.exists(mapped_path):
+        fail("mapping the patch onto spare cells failed: " + command)
+    mapped = netlists.Netlist(mapped_path)
+    port_net = {name: net for net, name in names.items()}
+    allowed = set(SPARE_KINDS.values())
+    for instance in mapped.instances.values():
+        if instance.cell not in allowed:
+            fail("the mapped patch uses %s, which is no spare master" % instance.cell)
+
+    places = read_places(args.places)
+    placement = Placement(places, read_spares(args.spares), frozen)
+    decompose_excess(mapped, placement)
+    edits = ["# Generated by scripts/eco_map.py; the release 1.4 ECO's connections on spare cells."]
+    record = {"substitutions": [], "spares": [], "flops": []}
+
+    # NEW REGISTERS
+    # Each takes the unused spare flop nearest to the cells that its state and D reach.
+    state_net = {}
+    flop_spare = {}
+    for register in sorted(mapper.new_flops):
+        placeholder = mapper.new_state_nets[register]
+        points = []
+        for s in substitutions:
+            if placeholder in s["logic"].get("support", []):
+                for name, pin in s.get("moved_loads", []):
+                    if name in places:
+                        points.append(places[name][1:])
+        own = [s for s in substitutions if s["target"] == ("new", register)][0]
+        for net in own["logic"]["support"]:
+            points += placement.net_points(net)
+        spare = placement.take(FLOP_MASTER, points)
+        flop_spare[register] = spare
+        state_net[placeholder] = "eco_%s_qn" % spare["name"]
+        own["spare"] = spare["name"]
+
+    def frozen_net(net):
+        if net in state_net:
+            return state_net[net]
+        return net
+
+    # NETS OF THE PATCH
+    out_net = {}
+    for index, s in enumerate(substitutions):
+        if s["target"][0] == "new":
+            out_net[s["new_net"]] = "eco_d_%s" % s["spare"]
+        else:
+            out_net[s["new_net"]] = "eco_%d" % (index + 1)
+
+    def resolve(net):
+        net = mapped.resolve(net)
+        if net in ("1'b0", "1'b1"):
+            fail("the mapped patch ties a pin to a constant")
+        if net in port_net:
+            original = port_net[net]
+            if original in out_net:
+                return out_net[original]
+            return frozen_net(original)
+        return "eco_m%s" % net.strip("_")
+
+    # Outputs that the mapping joined straight to an input need no new net.
+    for port, alias in mapped.aliases.items():
+        if port in port_net and port_net[port] in out_net:
+            source = mapped.resolve(alias)
+            if source in port_net and port_net[source] not in out_net:
+                out_net[port_net[port]] = frozen_net(port_net[source])
+
+    # SPARE CELLS
+    drivers = {}
+    for instance in mapped.instances.values():
+        for pin, net in instance.pins.items():
+            if pin == "Y":
+                drivers[resolve(net)] = instance.name
+    located = {}
+    pending = list(mapped.instances.values())
+    rounds = 0
+    while pending:
+        rounds += 1
+        if rounds > 1000:
+            fail("the mapped patch has a loop")
+        instance = pending.pop(0)
+        sources = [resolve(net) for pin, net in instance.pins.items() if pin != "Y"]
+        if any(net in drivers and drivers[net] not in located for net in sources):
+            pending.append(instance)
+            continue
+        points = []
+        for net in sources:
+            if net in drivers:
+                points.append(located[drivers[net]])
+            else:
+                points += placement.net_points(net)
+        output = resolve(instance.pins["Y"])
+        for s in substitutions:
+            if out_net[s["new_net"]] == output:
+                for name, pin in s.get("moved_loads", []):
+                    if name in places:
+                        points.append(places[name][1:])
+        spare = placement.take(instance.cell, points)
+        located[instance.name] = (spare["x"], spare["y"])
+        for pin, net in sorted(instance.pins.items()):
+            edits.append("eco_pin %s %s %s" % (tcl_word(spare["name"]), pin, tcl_word(resolve(net))))
+        record["spares"].append({"spare": spare["name"], "master": instance.cell, "kind": KIND_OF_MASTER[instance.cell],
+                                 "x": spare["x"], "y": spare["y"], "distance": spare["distance"]})
+
+    # MOVED LOADS
+    for s in substitutions:
+        kind, handle = s["target"]
+        net = out_net[s["new_net"]]
+        if kind in ("net", "pin"):
+            for name, pin in s["moved_loads"]:
+                edits.append("eco_pin %s %s %s" % (tcl_word(name), pin, tcl_word(net)))
+        record["substitutions"].append({"point": s["describe"], "cost": s["cost"], "net": net,
+                                        "loads": len(s.get("moved_loads", []))})
+
+    # SPARE FLOPS: DATA, CLOCK, SCAN
+    chains = read_chains(args.chains) if args.chains else {}
+    position = {}
+    scan_input = {}
+    for chain, members in chains.items():
+        for index, name in enumerate(members):
+            position[name] = (chain, index)
+    for register, spare in sorted(flop_spare.items()):
+        name = spare["name"]
+        edits.append("eco_pin %s D %s" % (tcl_word(name), tcl_word("eco_d_" + name)))
+        edits.append("eco_pin %s QN %s" % (tcl_word(name), tcl_word("eco_%s_qn" % name)))
+        # The patched register's neighbours on its clock net in the patched netlist give the branch.
+        clock = mapper.patched.netlist.instances[register].pins["CLK"]
+        neighbours = [load for load, pin in mapper.patched.loads.get(clock, []) if pin == "CLK"
+                      and load in frozen.netlist.instances and load in position]
+        if not neighbours:
+            fail("no frozen flop in a chain shares the clock of " + register)
+        def distance(load):
+            x, y = places[load][1:]
+            return abs(x - spare["x"]) + abs(y - spare["y"])
+        candidates = sorted(neighbours, key=distance)
+        chosen = None
+        for load in candidates:
+            chain, index = position[load]
+            if index + 1 < len(chains[chain]):
+                chosen = load
+                break
+        if chosen is None:
+            fail("no chain place for " + register)
+        chain, index = position[chosen]
+        following = chains[chain][index + 1]
+        neighbour = frozen.netlist.instances[chosen]
+        after = frozen.netlist.instances.get(following) or frozen.netlist.instances[chosen]
+        leaf = neighbour.pins["CLK"]
+        edits.append("eco_pin %s CLK %s" % (tcl_word(name), tcl_word(leaf)))
+        edits.append("eco_pin %s SE %s" % (tcl_word(name), tcl_word(neighbour.pins["SE"])))
+        link = scan_input.get(following, after.pins["SI"])
+        edits.append("eco_pin %s SI %s" % (tcl_word(name), tcl_word(link)))
+        edits.append("eco_pin %s SI %s" % (tcl_word(following), tcl_word("eco_%s_qn" % name)))
+        scan_input[name] = link
+        scan_input[following] = "eco_%s_qn" % name
+        chains[chain].insert(index + 1, name)
+        for other, (c, i) in list(position.items()):
+            if c == chain and i > index:
+                position[other] = (c, i + 1)
+        position[name] = (chain, index + 1)
+        record["flops"].append({"register": register, "spare": name, "x": spare["x"], "y": spare["y"],
+                                "clock": leaf, "after": chosen, "chain": chain, "scan_enable": neighbour.pins["SE"]})
+    if chains:
+        write_chains(chains, os.path.join(args.out, "final.chains"))
+
+    with open(os.path.join(args.out, "edits.tcl"), "w") as out:
+        out.write("\n".join(edits) + "\n")
+    counts = {}
+    for spare in record["spares"]:
+        counts[spare["kind"]] = counts.get(spare["kind"], 0) + 1
+    counts["flop"] = len(record["flops"])
+    record["counts"] = counts
+    left = {}
+    for master, free in placement.free.items():
+        left[KIND_OF_MASTER.get(master, "flop")] = len(free)
+    record["left"] = left
+    with open(os.path.join(args.out, "record.json"), "w") as out:
+        json.dump(record, out, indent=1)
+    print("eco_map: spares taken %s, left %s" % (counts, left))
+    print("eco_map: farthest spare %.1f um from its pins" % max([s["distance"] for s in record["spares"]] or [0]))
 
 
 if __name__ == "__main__":

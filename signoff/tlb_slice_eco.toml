@@ -25,8 +25,8 @@ max = 0
 
 [files]
 synth = "build/eco/synth/tlb_slice/tlb_slice.v"
-def = "build/flow/tlb_slice_eco/final.def"
-gds = "build/flow/tlb_slice_eco/final.gds"
+def = "build/flow_eco/tlb_slice/final.def"
+gds = "build/flow_eco/tlb_slice/final.gds"
 
 [[mode]]
 name = "func"
@@ -85,4 +85,4 @@ stage = "layout"
 reason = "scan flops and chains are put in by the flow after placement; the RTL ties scan_out low"
 
 [power]
-workload = "test=sustained"
+workload = "test=sustained,cases=cases"
