@@ -1204,8 +1204,11 @@ routed netlist (``final.v``) with that netlist, with registers and SRAMs as cut 
    took.
 
 The equivalence check of the ECO configuration then proves the ECO netlist equal to the patched netlist, so the
-simulation only proposes the patch. If the proof fails, the mapping runs again with four times the vectors, and
-the run record gives the vectors, the points and the changed end points. The ECO stage times hold at the fast
+simulation only proposes the patch. Before that, each patch is applied on a fresh set of 65,536 vectors drawn
+with another seed. Where an end point still differs there, those vectors join the next round's set as seeds and
+the mapping runs again, up to four rounds, and a patch that still differs stops the stage. The first build of
+the slice showed why: a patch found on 32,768 vectors differed from the patched netlist at three miss slots and
+the spill array's second way in the equivalence check, and the same 134 end points differed on the fresh set. The ECO stage times hold at the fast
 corner before it routes and lists the slack at every end point that the patch moved.
 
 A spare flop put into use is clocked from a leaf of the branch that clocks the register's neighbours in the
@@ -1216,7 +1219,9 @@ scan enable is taken from the nearest scan enable net, and the chain file is rew
 
 The layout change is made on the routed database with the cells fixed: every touched net loses its wires,
 incremental global routing and detailed routing route them again, and no cell is added, removed, moved or
-resized. Timing repair, if needed, uses spare buffers and inverters in the same way. At the top, M8 and M9 carry
+resized. Repair uses spares too. A patch net with more than ten sinks, or with sinks more than 30 um from its
+driver, gets a spare buffer near each group of up to ten of them, so that no two-input spare drives a long or
+wide net. Where the spares hold too few AO21, OA21 or buffers, such a cell is made of two-input spares. At the top, M8 and M9 carry
 supplies alone, and they stay as they are.
 
 Nets rerouted
@@ -1226,9 +1231,12 @@ The ECO touches, pin by pin, every net that a taken spare connects to: four for 
 NAND2, NOR2 or XOR2, two for an inverter or buffer, and for a spare flop its D, its new and its old clock, its
 scan input and enable and the next flop's scan input. It also touches each moved end point's old net, the tie
 net of every cluster whose spares it takes, and the nets of any repair buffer. The detailed router then rips up
-and reroutes other nets where the new wires cross them. The bound on ``nets_rerouted`` is a number written into
-each ECO configuration before the signed-off run, from the touched nets of a first ECO run on the release 1.3
-databases and the rip-up that the router showed there, as the run record gives them.
+and reroutes other nets where the new wires cross them.
+
+The first ECO build on release 1.3's databases touched 195 nets in the slice and 79 at the top, and sign-off
+counted 365 nets rerouted in the slice, 1.87 for each touched net. The bound on ``nets_rerouted`` is the touched
+nets of that build times 1.87, times 1.5 for the repair buffers that it did not yet have: 550 in the slice and
+225 at the top.
 
 Sizes and margins
 -----------------

@@ -5,6 +5,7 @@ import argparse
 import glob
 import json
 import os
+import pickle
 import re
 import subprocess
 import sys
@@ -680,6 +681,9 @@ def main():
     parser.add_argument("--seeds-per-end", type=int, default=4)
     parser.add_argument("--max-seeds", type=int, default=256)
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--rounds", type=int, default=4)
+    parser.add_argument("--reuse", action="store_true", help="take the mapping of an earlier run from --out")
+    parser.add_argument("--check-width", type=int, default=65536)
     parser.add_argument("--places", help="instance centres of the frozen layout")
     parser.add_argument("--chains", help="scan chain file of the frozen layout")
     parser.add_argument("--spare-liberty", help="Liberty of the spare masters alone")
@@ -725,22 +729,53 @@ def main():
     seeds = seeds[:args.max_seeds]
     print("eco_map: %d vectors, %d changed end points, %d seed vectors" % (
         args.width, sum(1 for n in wanted_ends if frozen_ends[n] != wanted_ends[n]), len(seeds)))
-    frozen_netlist = netlists.Netlist(args.frozen)
-    patched_netlist = netlists.Netlist(args.patched)
-    frozen = netlists.Model(frozen_netlist, cells, held=held, width=args.width, biased=biased, seeds=seeds)
-    patched = netlists.Model(patched_netlist, cells, held=held, width=args.width, biased=biased, seeds=seeds)
-    frozen.simulate()
-    patched.simulate()
-
     spare_flops = []
     if args.spares:
         for line in open(args.spares):
             words = line.split()
             if words and words[1] == FLOP_MASTER:
                 spare_flops.append(words[0])
-    mapper = Mapper(frozen, patched, args.exclude_port)
-    mapper.verbose = args.verbose
-    substitutions = mapper.run(spare_flops)
+
+    reuse = os.path.join(args.out, "mapping.pickle")
+    if args.reuse and os.path.exists(reuse):
+        with open(reuse, "rb") as handle:
+            mapper, substitutions = pickle.load(handle)
+        args.rounds = 0
+    # Each patch is checked on a fresh set of vectors. Vectors of that set where an end point still differs
+    # join the next round's set as seeds, up to --rounds rounds; a patch that still fails stops the script.
+    for round_index in range(args.rounds):
+        frozen_netlist = netlists.Netlist(args.frozen)
+        patched_netlist = netlists.Netlist(args.patched)
+        frozen = netlists.Model(frozen_netlist, cells, held=held, width=args.width, biased=biased, seeds=seeds)
+        patched = netlists.Model(patched_netlist, cells, held=held, width=args.width, biased=biased, seeds=seeds)
+        frozen.simulate()
+        patched.simulate()
+        mapper = Mapper(frozen, patched, args.exclude_port)
+        mapper.verbose = args.verbose
+        substitutions = mapper.run(spare_flops)
+        salt = "check%d" % (round_index + 1)
+        failing = replay(args, cells, held, biased, substitutions, mapper, salt)
+        print("eco_map: round %d, check on %d fresh vectors (%s): %d end points differ" % (
+            round_index + 1, args.check_width, salt, len(failing)))
+        if not failing:
+            break
+        added = 0
+        for name, difference in failing:
+            taken = 0
+            while difference and taken < args.seeds_per_end:
+                bit = difference & -difference
+                seeds.append((salt, args.check_width, bit.bit_length() - 1))
+                difference &= ~bit
+                taken += 1
+                added += 1
+        print("eco_map: %d seed vectors from the check join the next round" % added)
+    else:
+        if not args.reuse:
+            fail("the patch still differs on fresh vectors after %d rounds" % args.rounds)
+    if not args.reuse:
+        os.makedirs(args.out, exist_ok=True)
+        with open(reuse, "wb") as handle:
+            pickle.dump((mapper, substitutions), handle)
     total = sum(s["cost"] for s in substitutions)
     print("eco_map: %d replacements, about %d two-input gates" % (len(substitutions), total))
     if args.places:
@@ -753,6 +788,54 @@ def main():
             detail = "%d patched cells" % len(logic["cells"])
         print("  %-55s %3d  %s" % (s["describe"][:55], s["cost"], detail[:150]))
 
+
+
+def replay(args, cells, held, biased, substitutions, mapper, salt):
+    """The end points that still differ when the patch is applied on a fresh set of vectors, with the vectors
+    where they differ."""
+    frozen = netlists.Model(netlists.Netlist(args.frozen), cells, held=held, width=args.check_width, biased=biased, salt=salt)
+    patched = netlists.Model(netlists.Netlist(args.patched), cells, held=held, width=args.check_width, biased=biased, salt=salt)
+    frozen.simulate()
+    patched.simulate()
+    check = Mapper(frozen, patched, args.exclude_port)
+    frozen_ends, wanted = check.targets()
+    check.new_state_nets = {}
+    for register, net in mapper.new_state_nets.items():
+        frozen.values[net] = patched.states[register]
+        check.new_state_nets[register] = net
+    check.flop_of = dict(mapper.flop_of)
+    check.substitutions = []
+    for done in substitutions:
+        logic = done["logic"]
+        if "support" not in logic:
+            fail("a replacement without a sum of products cannot be checked: " + done["describe"])
+        value = 0
+        for term in logic["terms"]:
+            product = check.mask
+            for index, level in term.items():
+                support = frozen.values[logic["support"][index]]
+                product &= support if level else ~support & check.mask
+            value |= product
+        replica = dict(done, value=value)
+        kind, handle = done["target"]
+        if kind == "helper":
+            check.substitutions.append(replica)
+            frozen.values[done["new_net"]] = value
+        elif kind == "new":
+            check.substitutions.append(replica)
+            new_flop = patched.netlist.instances[handle].pins["D"]
+            difference = value ^ patched.values[new_flop]
+            if difference:
+                return [("new:" + handle, difference)]
+        else:
+            before = len(check.substitutions)
+            check.apply(replica, wanted)
+            # apply names the new net by its count, as the mapping did.
+            check.substitutions[-1]["new_net"] = done["new_net"]
+            if check.substitutions[-1]["new_net"] not in frozen.values:
+                frozen.values[done["new_net"]] = value
+    ends = check.current_ends()
+    return [(name, ends[name] ^ wanted[name]) for name in sorted(wanted) if ends[name] != wanted[name]]
 
 
 # PATCH
@@ -880,21 +963,119 @@ class Placement:
                 points.append(self.places[name][1:])
         return points
 
+    def nearest(self, master, points):
+        choices = self.free.get(master, [])
+        if not choices or not points:
+            return float("inf")
+        x = sum(p[0] for p in points) / len(points)
+        y = sum(p[1] for p in points) / len(points)
+        return min(abs(spare["x"] - x) + abs(spare["y"] - y) for spare in choices)
+
     def take(self, master, points):
         choices = self.free.get(master, [])
         if not choices:
             fail("no unused spare %s left" % master)
-        if points:
-            x = sum(p[0] for p in points) / len(points)
-            y = sum(p[1] for p in points) / len(points)
-        else:
-            x = y = 0.0
-        best = min(choices, key=lambda spare: abs(spare["x"] - x) + abs(spare["y"] - y))
+        if not points:
+            points = [(0.0, 0.0)]
+        # The spare with the least wire to all its pins, which lies on the way between them rather than at
+        # their centre, where there may be no logic and no spare.
+        def wire(spare):
+            return sum(abs(spare["x"] - x) + abs(spare["y"] - y) for x, y in points)
+        best = min(choices, key=wire)
         choices.remove(best)
-        best["target"] = (round(x, 2), round(y, 2))
-        best["distance"] = round(abs(best["x"] - x) + abs(best["y"] - y), 2)
+        best["distance"] = round(min(abs(best["x"] - x) + abs(best["y"] - y) for x, y in points), 2)
         self.taken.append(best)
         return best
+
+
+# REPAIR ON SPARES
+# A patch net with many sinks, or with sinks far from its driver, gets spare buffers near groups of its sinks,
+# so that a two-input spare never drives a long or wide net.
+MAX_SINKS = 12
+MAX_REACH = 40.0
+
+
+def buffer_nets(edits, places, placement, frozen, record):
+    parsed = []
+    for line in edits:
+        match = re.match(r"eco_pin \{(.*)\} (\w+) \{(.*)\}$", line)
+        parsed.append([match.group(1), match.group(2), match.group(3)] if match else line)
+    where = {spare["name"]: (spare["x"], spare["y"]) for spare in placement.taken}
+
+    def position(instance):
+        if instance in where:
+            return where[instance]
+        if instance in places:
+            return places[instance][1:]
+        return None
+
+    sinks = {}
+    drivers = {}
+    for index, item in enumerate(parsed):
+        if isinstance(item, str):
+            continue
+        instance, pin, net = item
+        if pin in ("Y", "QN"):
+            drivers[net] = instance
+        elif pin not in ("CLK", "SE", "SI"):
+            sinks.setdefault(net, []).append(index)
+    added = []
+    for net, indices in sorted(sinks.items()):
+        if net in drivers:
+            source = position(drivers[net])
+        else:
+            driver = frozen.drivers.get(net)
+            source = position(driver[0]) if driver else None
+        if source is None:
+            continue
+        points = [(index, position(parsed[index][0])) for index in indices]
+        points = [(index, point) for index, point in points if point is not None]
+        far = [(index, point) for index, point in points
+               if abs(point[0] - source[0]) + abs(point[1] - source[1]) > MAX_REACH]
+        if net not in drivers:
+            points = far
+        elif len(points) <= MAX_SINKS and not far:
+            continue
+        if not points:
+            continue
+        # Groups of nearby sinks, taken west to east.
+        points.sort(key=lambda item: (round(item[1][0] / 20), item[1][1]))
+        for start in range(0, len(points), MAX_SINKS):
+            group = points[start:start + MAX_SINKS]
+            centre = [(sum(p[0] for _, p in group) + source[0]) / (len(group) + 1),
+                      (sum(p[1] for _, p in group) + source[1]) / (len(group) + 1)]
+            branch = "eco_b%d" % (len(added) + 1)
+            wanted_points = [tuple(centre)] + [p for _, p in group]
+            # A buffer helps only near its sinks: a group with no free buffer or inverter pair within reach of
+            # its centre keeps its wire.
+            master = "BUFx2_ASAP7_75t_L" if placement.free.get("BUFx2_ASAP7_75t_L") else "INVx2_ASAP7_75t_L"
+            if placement.nearest(master, wanted_points) > MAX_REACH:
+                continue
+            # Two inverters stand in for a buffer once the spare buffers are used up.
+            if master == "BUFx2_ASAP7_75t_L":
+                cells = [placement.take("BUFx2_ASAP7_75t_L", wanted_points)]
+                pins = [("A", net), ("Y", branch)]
+                added.append(["eco_pin {%s} A {%s}" % (cells[0]["name"], net),
+                              "eco_pin {%s} Y {%s}" % (cells[0]["name"], branch)])
+            else:
+                cells = [placement.take("INVx2_ASAP7_75t_L", wanted_points) for _ in range(2)]
+                added.append(["eco_pin {%s} A {%s}" % (cells[0]["name"], net),
+                              "eco_pin {%s} Y {%s_n}" % (cells[0]["name"], branch),
+                              "eco_pin {%s} A {%s_n}" % (cells[1]["name"], branch),
+                              "eco_pin {%s} Y {%s}" % (cells[1]["name"], branch)])
+            for index, _ in group:
+                parsed[index][2] = branch
+            for cell in cells:
+                where[cell["name"]] = (cell["x"], cell["y"])
+                record["spares"].append({"spare": cell["name"], "master": cell["master"], "kind": KIND_OF_MASTER[cell["master"]],
+                                         "x": cell["x"], "y": cell["y"], "distance": cell["distance"], "repair": net})
+    out = []
+    for item in parsed:
+        out.append(item if isinstance(item, str) else "eco_pin {%s} %s {%s}" % tuple(item))
+    for pair in added:
+        out += pair
+    print("eco_map: %d spare buffers on long or wide patch nets" % len(added))
+    return out
 
 
 def odb_name(name):
@@ -1004,6 +1185,33 @@ def emit(mapper, substitutions, args):
         for pin, net in instance.pins.items():
             if pin == "Y":
                 drivers[resolve(net)] = instance.name
+    # Where each net of the patch ends up: the frozen loads of the points it reaches, through the patch's cells.
+    loads_of = {}
+    for instance in mapped.instances.values():
+        for pin, net in instance.pins.items():
+            if pin != "Y":
+                loads_of.setdefault(resolve(net), []).append(instance)
+    final_points = {}
+    for s in substitutions:
+        points = [places[name][1:] for name, pin in s.get("moved_loads", []) if name in places]
+        if s["target"][0] == "new":
+            spare = flop_spare[s["target"][1]]
+            points.append((spare["x"], spare["y"]))
+        final_points.setdefault(out_net[s["new_net"]], []).extend(points)
+    for register, spare in flop_spare.items():
+        final_points.setdefault("eco_%s_qn" % spare["name"], [])
+    state_points = {"eco_%s_qn" % spare["name"]: (spare["x"], spare["y"]) for spare in flop_spare.values()}
+
+    def reach(net, seen=None):
+        seen = set() if seen is None else seen
+        if net in seen:
+            return []
+        seen.add(net)
+        points = list(final_points.get(net, []))
+        for load in loads_of.get(net, []):
+            points += reach(resolve(load.pins["Y"]), seen)
+        return points
+
     located = {}
     pending = list(mapped.instances.values())
     rounds = 0
@@ -1020,14 +1228,14 @@ def emit(mapper, substitutions, args):
         for net in sources:
             if net in drivers:
                 points.append(located[drivers[net]])
+            elif net in state_points:
+                points.append(state_points[net])
             else:
-                points += placement.net_points(net)
+                points += placement.net_points(net)[:1]
         output = resolve(instance.pins["Y"])
-        for s in substitutions:
-            if out_net[s["new_net"]] == output:
-                for name, pin in s.get("moved_loads", []):
-                    if name in places:
-                        points.append(places[name][1:])
+        points += reach(output)
+        if not points:
+            fail("no place known for the patch cell %s" % instance.name)
         spare = placement.take(instance.cell, points)
         located[instance.name] = (spare["x"], spare["y"])
         for pin, net in sorted(instance.pins.items()):
@@ -1096,6 +1304,7 @@ def emit(mapper, substitutions, args):
     if chains:
         write_chains(chains, os.path.join(args.out, "final.chains"))
 
+    edits = buffer_nets(edits, places, placement, frozen, record)
     with open(os.path.join(args.out, "edits.tcl"), "w") as out:
         out.write("\n".join(edits) + "\n")
     counts = {}

@@ -338,16 +338,15 @@ def biased_bits(key, width, salt, level):
     return rare ^ ((1 << width) - 1) if level else rare
 
 
-def seeded_bits(key, base, seeds, block, salt):
-    """Blocks of vectors near chosen vectors: each block repeats one vector of base with 1 bit in 16 flipped."""
+def seeded_bits(key, levels, block, salt):
+    """Blocks of vectors near chosen vectors: each block repeats one vector's level with 1 bit in 16 flipped."""
     seed = int.from_bytes(hashlib.md5((salt + "/seeded/" + key).encode()).digest()[:8], "little")
     generator = random.Random(seed)
     ones = (1 << block) - 1
     value = 0
-    for index, position in enumerate(seeds):
+    for index, level in enumerate(levels):
         flips = generator.getrandbits(block) & generator.getrandbits(block) & generator.getrandbits(block) & generator.getrandbits(block)
-        level = ones if (base >> position) & 1 else 0
-        value |= (level ^ flips) << (index * block)
+        value |= ((ones if level else 0) ^ flips) << (index * block)
     return value
 
 
@@ -441,17 +440,28 @@ class Model:
             self.parsed[text] = parse_expression(text)
         return self.parsed[text]
 
-    def cut_bits(self, key):
+    def base_bits(self, key, width, salt):
         name = key.split(":", 1)[1]
-        base = None
         for pattern, level in self.biased:
             if fnmatch.fnmatchcase(name, pattern):
-                base = biased_bits(key, self.base_width, self.salt, level)
-                break
-        if base is None:
-            base = key_bits(key, self.base_width, self.salt)
+                return biased_bits(key, width, salt, level)
+        return key_bits(key, width, salt)
+
+    def cut_bits(self, key):
+        base = self.base_bits(key, self.base_width, self.salt)
         if self.seeds:
-            base |= seeded_bits(key, base, self.seeds, self.block, self.salt) << self.base_width
+            # A seed is a vector of this set (a position) or of another set (salt, width, position).
+            levels = []
+            others = {}
+            for seed in self.seeds:
+                if isinstance(seed, int):
+                    levels.append((base >> seed) & 1)
+                else:
+                    salt, width, position = seed
+                    if (salt, width) not in others:
+                        others[(salt, width)] = self.base_bits(key, width, salt)
+                    levels.append((others[(salt, width)] >> position) & 1)
+            base |= seeded_bits(key, levels, self.block, self.salt) << self.base_width
         return base
 
     def sources(self):

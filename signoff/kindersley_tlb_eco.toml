@@ -24,6 +24,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Nets that the ECO's first build on release 1.3 touched (slice 195, top 79), times the slice's rip-up there
+# (365 rerouted of 195 touched), times 1.5 for the repair buffers (doc/plan.rst, Nets rerouted).
+[[goal]]
+figure = "nets_rerouted"
+max = 225
+
 [files]
 synth = "build/eco/synth/kindersley_tlb/kindersley_tlb.v"
 def = "build/flow_eco/kindersley_tlb/final.def"
