@@ -35,6 +35,7 @@ def fail(message):
 MAX_SUPPORT = 10
 POOL_SIZE = 48
 MAX_HELPERS = 12
+CONE_ALLOWANCE = 4
 HELPER_COST = 6
 
 
@@ -296,8 +297,9 @@ class Mapper:
                 need = self.patched.values[net]
                 pool = self.pool([], [net], set())
                 found = self.resubstitute(pool, need, self.mask, None)
-                if found is None:
-                    found = self.cone(net, set())
+                exact = self.cone(net, set())
+                if exact is not None and (found is None or exact["cost"] <= found["cost"] + CONE_ALLOWANCE):
+                    found = exact
                 if found is None:
                     fail("no logic found for the D input of new register " + register)
                 return {"target": ("new", register), "value": need, "cost": found["cost"], "logic": found,
@@ -355,6 +357,14 @@ class Mapper:
             excluded = set() if kind == "pin" else set(self.forward_nets(net, cone_cells))
             pool = self.pool([net] + [end_nets[end] for end in reached], patched_nets, excluded)
             found = self.resubstitute(pool, care1, care1 | care0, net if net in values else None)
+            # At a flop's D the patched netlist's own cone, down to nets that the frozen one has, is exact where a
+            # learned function is only as good as its vectors, so it is taken unless it costs far more.
+            if kind == "pin" and handle in self.patched_pins:
+                exact = self.cone(pin_net(self.patched, *self.patched_pins[handle]), set())
+                if exact is not None and (found is None or exact["cost"] <= found["cost"] + CONE_ALLOWANCE):
+                    exact["value"] = self.patched.values[pin_net(self.patched, *self.patched_pins[handle])]
+                    exact["net"] = pin_net(self.patched, *self.patched_pins[handle])
+                    found = exact
             if self.verbose and kind == "net":
                 print("eco_map:     %s" % ("no function of %d pool nets" % len(pool) if found is None else "cost %d" % found["cost"]))
             if found is None:
@@ -550,7 +560,15 @@ class Mapper:
 
         if not visit(net, True):
             return None
-        return {"cells": cells, "leaves": leaves, "cost": len(cells)}
+        logic = []
+        for name in cells:
+            cell = self.patched.netlist.instances[name]
+            library = self.patched.cells[cell.cell]
+            for pin, text in library["functions"].items():
+                if pin in cell.pins:
+                    inputs = {p: n for p, n in cell.pins.items() if self.patched.direction(cell, p) == "input"}
+                    logic.append((cell.pins[pin], self.patched.expression(text), inputs))
+        return {"cells": cells, "leaves": leaves, "cost": len(cells), "gates": logic, "net": net}
 
     def resubstitute(self, pool, ones, care, first):
         """The cheapest of the searches that start from the point's old value alone and from it with each
@@ -678,7 +696,7 @@ def main():
     parser.add_argument("--spares", help="unused spare cells: name master x y, one a line")
     parser.add_argument("--width", type=int, default=16384)
     parser.add_argument("--bias", action="append", default=[], help="cut point pattern held mostly at 0 or 1")
-    parser.add_argument("--seeds-per-end", type=int, default=4)
+    parser.add_argument("--seeds-per-end", type=int, default=8)
     parser.add_argument("--max-seeds", type=int, default=256)
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("--rounds", type=int, default=4)
@@ -790,6 +808,46 @@ def main():
 
 
 
+def logic_sources(logic):
+    if "support" in logic:
+        return list(logic["support"])
+    return [net for net, invert in logic["leaves"].values() if not net.startswith("1'b")]
+
+
+def logic_value(logic, values, mask):
+    """A replacement's value: its sum of products over frozen nets, or the patched cone over its leaves."""
+    if "support" in logic:
+        value = 0
+        for term in logic["terms"]:
+            product = mask
+            for index, level in term.items():
+                support = values[logic["support"][index]]
+                product &= support if level else ~support & mask
+            value |= product
+        return value
+    local = {}
+    for patched_net, (frozen_net, invert) in logic["leaves"].items():
+        if frozen_net in ("1'b0", "1'b1"):
+            local[patched_net] = mask if frozen_net == "1'b1" else 0
+        else:
+            local[patched_net] = values[frozen_net] ^ (mask if invert else 0)
+    for output, expression, inputs in logic["gates"]:
+        local[output] = netlists.evaluate(expression, {pin: local[net] for pin, net in inputs.items()}, mask)
+    return local[logic["net"]]
+
+
+def verilog_expression(node, names):
+    kind = node[0]
+    if kind == "var":
+        return names[node[1]]
+    if kind == "const":
+        return "1'b%d" % node[1]
+    if kind == "not":
+        return "~(%s)" % verilog_expression(node[1], names)
+    operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+    return "(%s %s %s)" % (verilog_expression(node[1], names), operator, verilog_expression(node[2], names))
+
+
 def replay(args, cells, held, biased, substitutions, mapper, salt):
     """The end points that still differ when the patch is applied on a fresh set of vectors, with the vectors
     where they differ."""
@@ -806,16 +864,7 @@ def replay(args, cells, held, biased, substitutions, mapper, salt):
     check.flop_of = dict(mapper.flop_of)
     check.substitutions = []
     for done in substitutions:
-        logic = done["logic"]
-        if "support" not in logic:
-            fail("a replacement without a sum of products cannot be checked: " + done["describe"])
-        value = 0
-        for term in logic["terms"]:
-            product = check.mask
-            for index, level in term.items():
-                support = frozen.values[logic["support"][index]]
-                product &= support if level else ~support & check.mask
-            value |= product
+        value = logic_value(done["logic"], frozen.values, check.mask)
         replica = dict(done, value=value)
         kind, handle = done["target"]
         if kind == "helper":
@@ -870,7 +919,7 @@ def used_helpers(substitutions):
     while frontier:
         following = []
         for s in frontier:
-            for net in s["logic"].get("support", []):
+            for net in logic_sources(s["logic"]):
                 if net in helpers and net not in needed:
                     needed.add(net)
                     following.append(helpers[net])
@@ -887,9 +936,11 @@ def write_patch(substitutions, path):
     produced = {s["new_net"] for s in substitutions}
     inputs = []
     for s in substitutions:
-        if "support" not in s["logic"]:
-            fail("replacement %s has no sum of products" % s["describe"])
-        for net in s["logic"]["support"]:
+        if "support" in s["logic"]:
+            sources = s["logic"]["support"]
+        else:
+            sources = [net for net, invert in s["logic"]["leaves"].values() if not net.startswith("1'b")]
+        for net in sources:
             if net not in produced and net not in inputs:
                 inputs.append(net)
     names = {}
@@ -900,7 +951,22 @@ def write_patch(substitutions, path):
         lines.append("  input %s;" % names[net])
     for s in substitutions:
         lines.append("  output %s;" % names[s["new_net"]])
+    wires = 0
     for s in substitutions:
+        if "support" not in s["logic"]:
+            logic = s["logic"]
+            local = {}
+            for patched_net, (frozen_net, invert) in logic["leaves"].items():
+                source = frozen_net if frozen_net.startswith("1'b") else names[frozen_net]
+                local[patched_net] = ("~" if invert else "") + source
+            for output, expression, pins in logic["gates"]:
+                wires += 1
+                wire = "w%d" % wires
+                lines.append("  wire %s;" % wire)
+                lines.append("  assign %s = %s;" % (wire, verilog_expression(expression, {p: local[n] for p, n in pins.items()})))
+                local[output] = wire
+            lines.append("  assign %s = %s;" % (names[s["new_net"]], local[logic["net"]]))
+            continue
         support = s["logic"]["support"]
         products = []
         for term in s["logic"]["terms"]:
@@ -1136,12 +1202,12 @@ def emit(mapper, substitutions, args):
         placeholder = mapper.new_state_nets[register]
         points = []
         for s in substitutions:
-            if placeholder in s["logic"].get("support", []):
+            if placeholder in logic_sources(s["logic"]):
                 for name, pin in s.get("moved_loads", []):
                     if name in places:
                         points.append(places[name][1:])
         own = [s for s in substitutions if s["target"] == ("new", register)][0]
-        for net in own["logic"]["support"]:
+        for net in logic_sources(own["logic"]):
             points += placement.net_points(net)
         spare = placement.take(FLOP_MASTER, points)
         flop_spare[register] = spare
