@@ -1115,6 +1115,8 @@ def buffer_nets(edits, places, placement, frozen, record):
             # A buffer helps only near its sinks: a group with no free buffer or inverter pair within reach of
             # its centre keeps its wire.
             master = "BUFx2_ASAP7_75t_L" if placement.free.get("BUFx2_ASAP7_75t_L") else "INVx2_ASAP7_75t_L"
+            if master == "INVx2_ASAP7_75t_L" and len(placement.free.get(master, [])) < 2:
+                continue
             if placement.nearest(master, wanted_points) > MAX_REACH:
                 continue
             # Two inverters stand in for a buffer once the spare buffers are used up.
@@ -1302,11 +1304,17 @@ def emit(mapper, substitutions, args):
         points += reach(output)
         if not points:
             fail("no place known for the patch cell %s" % instance.name)
-        spare = placement.take(instance.cell, points)
+        # Once the spare inverters are used up, a NAND2 or NOR2 with both inputs joined stands in for one.
+        master = instance.cell
+        pins = dict(instance.pins)
+        if master == "INVx2_ASAP7_75t_L" and not placement.free.get(master):
+            master = "NAND2x1_ASAP7_75t_L" if placement.free.get("NAND2x1_ASAP7_75t_L") else "NOR2x1_ASAP7_75t_L"
+            pins = {"A": pins["A"], "B": pins["A"], "Y": pins["Y"]}
+        spare = placement.take(master, points)
         located[instance.name] = (spare["x"], spare["y"])
-        for pin, net in sorted(instance.pins.items()):
+        for pin, net in sorted(pins.items()):
             edits.append("eco_pin %s %s %s" % (tcl_word(spare["name"]), pin, tcl_word(resolve(net))))
-        record["spares"].append({"spare": spare["name"], "master": instance.cell, "kind": KIND_OF_MASTER[instance.cell],
+        record["spares"].append({"spare": spare["name"], "master": master, "kind": KIND_OF_MASTER[master],
                                  "x": spare["x"], "y": spare["y"], "distance": spare["distance"]})
 
     # MOVED LOADS
