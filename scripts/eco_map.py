@@ -161,6 +161,8 @@ class Mapper:
         self.mask = frozen.mask
         self.excluded_ports = excluded_ports
         self.verbose = False
+        self.prover = netlists.Prover()
+        self.counterexamples = []
 
     def targets(self):
         """Frozen end points and the values that the patched netlist gives them."""
@@ -210,6 +212,7 @@ class Mapper:
             net = "eco_state_" + spare
             values[net] = state
             self.new_state_nets[register] = net
+            self.prover.rename(net, "S_" + re.sub(r"\W", "_", register))
 
         self.substitutions = []
         self.helpers(frozen_ends, wanted)
@@ -262,6 +265,12 @@ class Mapper:
             pool = self.pool([], [net], set())
             found = self.resubstitute(pool, value, self.mask, None)
             if found is None or found["cost"] > HELPER_COST:
+                continue
+            # A shared function is kept only where it is proved equal to the patched net.
+            name = "eco_help_%d" % (made + 1)
+            self.prover.define(name, found["support"], found["terms"])
+            if not self.prover.equal(self.patched, net, self.frozen, name):
+                del self.prover.virtual[name]
                 continue
             seen.add(value)
             made += 1
@@ -360,7 +369,16 @@ class Mapper:
             # At a flop's D the patched netlist's own cone, down to nets that the frozen one has, is exact where a
             # learned function is only as good as its vectors, so it is taken unless it costs far more.
             if kind == "pin" and handle in self.patched_pins:
-                exact = self.cone(pin_net(self.patched, *self.patched_pins[handle]), set())
+                target_net = pin_net(self.patched, *self.patched_pins[handle])
+                exact = self.cone(target_net, set())
+                if found is not None:
+                    self.prover.define("eco_trial", found["support"], found["terms"])
+                    if not self.prover.equal(self.patched, target_net, self.frozen, "eco_trial"):
+                        found = None
+                        if self.prover.counterexample:
+                            self.counterexamples.append(self.prover.counterexample)
+                    del self.prover.virtual["eco_trial"]
+                    self.prover.cache = {key: proved for key, proved in self.prover.cache.items() if key[3] != "eco_trial"}
                 if exact is not None and (found is None or exact["cost"] <= found["cost"] + CONE_ALLOWANCE):
                     exact["value"] = self.patched.values[pin_net(self.patched, *self.patched_pins[handle])]
                     exact["net"] = pin_net(self.patched, *self.patched_pins[handle])
@@ -525,8 +543,20 @@ class Mapper:
         return index
 
     def cone(self, net, excluded):
-        """The patched cells behind net down to nets that the frozen netlist already has."""
-        index = self.value_index(excluded)
+        """The patched cells behind net down to nets that the frozen netlist already has, each match proved."""
+        index = {}
+        for frozen_net, value in self.frozen.values.items():
+            if frozen_net in excluded or frozen_net.startswith("1'b") or value in (0, self.mask):
+                continue
+            driver = self.frozen.drivers.get(frozen_net)
+            if driver and self.frozen.kind[driver[0]] == "gate":
+                continue
+            index.setdefault(value, []).append(frozen_net)
+        for done in self.substitutions:
+            if done["target"][0] == "helper" and done["new_net"] in self.frozen.values:
+                index.setdefault(self.frozen.values[done["new_net"]], []).insert(0, done["new_net"])
+        for register, state in self.new_state_nets.items():
+            index.setdefault(self.frozen.values[state], []).insert(0, state)
         cells = []
         leaves = {}
         seen = set()
@@ -535,13 +565,12 @@ class Mapper:
             value = self.patched.values.get(current)
             if value is None:
                 return False
+            for invert, key in ((False, value), (True, value ^ self.mask)):
+                for candidate in index.get(key, [])[:4]:
+                    if self.prover.equal(self.patched, current, self.frozen, candidate, invert):
+                        leaves[current] = (candidate, invert)
+                        return True
             if True:
-                if value in index:
-                    leaves[current] = (index[value], False)
-                    return True
-                if (value ^ self.mask) in index:
-                    leaves[current] = (index[value ^ self.mask], True)
-                    return True
                 if value == 0 or value == self.mask:
                     if current.startswith("1'b") or self.patched_graph.driver_cell(current) is None:
                         leaves[current] = ("1'b1" if value else "1'b0", False)
@@ -773,10 +802,16 @@ def main():
         substitutions = mapper.run(spare_flops)
         salt = "check%d" % (round_index + 1)
         failing = replay(args, cells, held, biased, substitutions, mapper, salt)
-        print("eco_map: round %d, check on %d fresh vectors (%s): %d end points differ" % (
-            round_index + 1, args.check_width, salt, len(failing)))
-        if not failing:
+        print("eco_map: round %d, check on %d fresh vectors (%s): %d end points differ, %d learned functions "
+              "disproved" % (round_index + 1, args.check_width, salt, len(failing), len(mapper.counterexamples)))
+        # A learned function that the prover disproved was replaced by the patched cone; its counterexample
+        # joins the next round's vectors, so that a smaller proved function can be learned there.
+        for index, example in enumerate(mapper.counterexamples):
+            seeds.append(dict(example, **{"#": len(seeds) * 7919 + index}))
+        if not failing and (not mapper.counterexamples or round_index + 1 >= args.rounds - 1):
             break
+        if not failing:
+            continue
         added = 0
         for name, difference in failing:
             taken = 0

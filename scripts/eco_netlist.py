@@ -3,8 +3,10 @@
 import fnmatch
 import gzip
 import hashlib
+import os
 import random
 import re
+import subprocess
 
 # LIBERTY
 
@@ -456,6 +458,12 @@ class Model:
             for seed in self.seeds:
                 if isinstance(seed, int):
                     levels.append((base >> seed) & 1)
+                elif isinstance(seed, dict):
+                    # A counterexample gives some cut points; the others keep a random level.
+                    if key in seed:
+                        levels.append(seed[key])
+                    else:
+                        levels.append((base >> (seed["#"] % self.base_width)) & 1)
                 else:
                     salt, width, position = seed
                     if (salt, width) not in others:
@@ -567,3 +575,151 @@ class Model:
 
     def is_clock_pin(self, instance, pin):
         return pin.lower() in ("clk", "clock")
+
+
+# PROOFS
+# Two nets, each in its own netlist, are proved equal by a SAT check of their cones, cut at registers, SRAMs
+# and inputs that both netlists name alike, in the open logic prover.
+
+class Prover:
+    def __init__(self, command="yosys-abc", limit=6000, folder="/tmp"):
+        self.command = command
+        self.limit = limit
+        self.folder = folder
+        self.cache = {}
+        self.virtual = {}
+        self.renamed = {}
+        self.proofs = 0
+        self.keys = {}
+        self.counterexample = None
+
+    def define(self, net, support, terms):
+        """A net of the frozen side that a sum of products over other frozen nets gives."""
+        self.virtual[net] = (support, terms)
+
+    def rename(self, net, variable):
+        """A frozen-side net that stands for a cut point of the other side (a new register's state)."""
+        self.renamed[net] = variable
+
+    def cone(self, model, net, prefix, lines, names, inputs, virtual):
+        stack = [net]
+        count = 0
+        while stack:
+            current = stack.pop()
+            if (prefix, current) in names:
+                continue
+            name = "%s%d" % (prefix, len(names))
+            names[(prefix, current)] = name
+            count += 1
+            if count > self.limit:
+                return False
+            if virtual and current in self.renamed:
+                variable = self.renamed[current]
+                inputs.add(variable)
+                lines.append(".names %s %s\n1 1" % (variable, name))
+                continue
+            if virtual and current in self.virtual:
+                support, terms = self.virtual[current]
+                lines.append(("virtual", name, support, terms))
+                stack.extend(support)
+                continue
+            if current in ("1'b0", "1'b1"):
+                lines.append(".names %s" % name + ("\n1" if current == "1'b1" else ""))
+                continue
+            driver = model.drivers.get(current)
+            if driver is None:
+                variable = "P_" + re.sub(r"\W", "_", current)
+                self.keys[variable] = "port:" + current
+                if current not in [model.netlist.resolve(p) for p in model.netlist.inputs]:
+                    variable = "U_%s_%s" % (prefix, re.sub(r"\W", "_", current))
+                if current in model.netlist.inputs and current in model.held:
+                    lines.append(".names %s" % name + ("\n1" if model.held[current] else ""))
+                    continue
+                inputs.add(variable)
+                lines.append(".names %s %s\n1 1" % (variable, name))
+                continue
+            instance = model.netlist.instances[driver[0]]
+            kind = model.kind[instance.name]
+            if kind == "logic":
+                cell = model.cells[instance.cell]
+                expression = model.expression(cell["functions"][driver[1]])
+                pins = sorted(netlists_variables(expression))
+                lines.append(("cell", name, [instance.pins[p] for p in pins], pins, expression))
+                stack.extend(instance.pins[p] for p in pins)
+            elif kind == "flop":
+                cell = model.cells[instance.cell]
+                iq, iqn = cell["state"]
+                variable = "S_" + re.sub(r"\W", "_", instance.name)
+                self.keys[variable] = "flop:" + instance.name
+                inputs.add(variable)
+                function = evaluate(model.expression(cell["functions"][driver[1]]), {iq: 1, iqn: 0}, 1)
+                lines.append(".names %s %s\n%d 1" % (variable, name, function))
+            else:
+                variable = "M_%s_%s" % (re.sub(r"\W", "_", instance.name), re.sub(r"\W", "_", driver[1]))
+                self.keys[variable] = "macro:%s/%s" % (instance.name, driver[1])
+                if kind == "gate":
+                    variable = "U_%s_%s" % (prefix, variable)
+                inputs.add(variable)
+                lines.append(".names %s %s\n1 1" % (variable, name))
+        return True
+
+    def equal(self, model_a, net_a, model_b, net_b, invert=False):
+        key = (id(model_a), net_a, id(model_b), net_b, invert)
+        if key in self.cache:
+            return self.cache[key]
+        lines, names, inputs = [], {}, set()
+        if not self.cone(model_a, net_a, "a", lines, names, inputs, False) or \
+                not self.cone(model_b, net_b, "b", lines, names, inputs, True):
+            self.cache[key] = False
+            return False
+        text = [".model miter", ".inputs " + " ".join(sorted(inputs)), ".outputs miter"]
+        for line in lines:
+            if isinstance(line, str):
+                text.append(line)
+            elif line[0] == "cell":
+                _, name, nets, pins, expression = line
+                prefix = name[0]
+                sources = [names[(prefix, net)] for net in nets]
+                rows = []
+                for row in range(1 << len(pins)):
+                    levels = {pin: (row >> index) & 1 for index, pin in enumerate(pins)}
+                    if evaluate(expression, levels, 1):
+                        rows.append("".join(str(levels[pin]) for pin in pins) + " 1")
+                text.append(".names %s %s" % (" ".join(sources), name) + ("\n" + "\n".join(rows) if rows else ""))
+            else:
+                _, name, support, terms = line
+                sources = [names[("b", net)] for net in support]
+                rows = []
+                for term in terms:
+                    rows.append("".join(str(term[i]) if i in term else "-" for i in range(len(support))) + " 1")
+                text.append(".names %s %s" % (" ".join(sources), name) + ("\n" + "\n".join(rows) if rows else ""))
+        a, b = names[("a", net_a)], names[("b", net_b)]
+        text.append(".names %s %s miter\n%s" % (a, b, "11 1\n00 1" if invert else "10 1\n01 1"))
+        text.append(".end")
+        path = os.path.join(self.folder, "eco_miter_%d.blif" % os.getpid())
+        with open(path, "w") as out:
+            out.write("\n".join(text) + "\n")
+        cex_path = path + ".cex"
+        if os.path.exists(cex_path):
+            os.remove(cex_path)
+        result = subprocess.run([self.command, "-c", "read_blif %s; strash; iprove; write_cex -n %s" % (path, cex_path)],
+                                capture_output=True, text=True, timeout=600)
+        proved = "UNSATISFIABLE" in result.stdout
+        if not proved and "SATISFIABLE" not in result.stdout:
+            raise RuntimeError("the logic prover gave no answer: " + result.stdout[-300:] + result.stderr[-300:])
+        self.counterexample = None
+        if not proved and os.path.exists(cex_path):
+            # The values of the cut points under which the two nets differ, for the mapping's next vectors.
+            values = {}
+            for line in open(cex_path):
+                match = re.match(r"(\w+)@0=([01])", line.strip())
+                if match and match.group(1) in self.keys:
+                    values[self.keys[match.group(1)]] = int(match.group(2))
+            self.counterexample = values
+        self.proofs += 1
+        self.cache[key] = proved
+        return proved
+
+
+def netlists_variables(expression):
+    return expression_variables(expression)
