@@ -119,3 +119,7 @@ $(addprefix equiv-mutant-,$(MUTANT_NAMES)): equiv-mutant-%: tests/cases/mutant_%
 	    "budget_wall_s: $(MUTANT_WALL)" >> $(MUTANT_DIR)/$*/job.yaml
 	cd $(MUTANT_DIR)/$* && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -E "Verdict" run.log; echo "equiv-mutant-$* (MUTANT_EDGES=$(MUTANT_EDGES)): exit $$status"; exit $$status
+
+# The solver alone, for the ECO mapping's proofs of the nets it matches: a CNF file and a proof file; it exits
+# 20 when the miter has no solution and 10 with one, printed as v lines.
+ECO_SAT := eqcheck sat {cnf} {proof}
