@@ -134,7 +134,7 @@ $(ECO_FLOW)/%/start/spares.txt $(ECO_FLOW)/%/start/places.txt &: $(ECO_START_FLO
 eco_map = $(PYTHON) scripts/eco_map.py --width $(ECO_MAP_WIDTH) --frozen $(ECO_START_FLOW)/$(1)/final.v --patched $(2) \
 	$(ECO_CELL_LIBERTY) $(ECO_MACRO_LEFS) $(3) --spares $(ECO_FLOW)/$(1)/start/spares.txt \
 	--places $(ECO_FLOW)/$(1)/start/places.txt --chains $(ECO_START_FLOW)/$(1)/cts.chains \
-	--spare-liberty $(ECO_FLOW)/spare.lib --map-command '$(ECO_PATCH_MAP)' --out $(ECO_FLOW)/$(1)/start \
+	--spare-liberty $(ECO_FLOW)/spare.lib --map-command '$(ECO_PATCH_MAP)' --sat-command '$(ECO_SAT)' --out $(ECO_FLOW)/$(1)/start \
 	> $(ECO_FLOW)/$(1)/start/map.log 2>&1 || (tail -5 $(ECO_FLOW)/$(1)/start/map.log; exit 1)
 ECO_MAP_SCRIPTS := scripts/eco_map.py scripts/eco_netlist.py $(ECO_FLOW)/spare.lib
 

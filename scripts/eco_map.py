@@ -153,6 +153,8 @@ def pin_net(model, instance_name, pin):
 
 
 class Mapper:
+    sat_command = None
+
     def __init__(self, frozen, patched, excluded_ports):
         self.frozen = frozen
         self.patched = patched
@@ -161,7 +163,7 @@ class Mapper:
         self.mask = frozen.mask
         self.excluded_ports = excluded_ports
         self.verbose = False
-        self.prover = netlists.Prover()
+        self.prover = netlists.Prover(Mapper.sat_command)
         self.counterexamples = []
 
     def targets(self):
@@ -729,6 +731,7 @@ def main():
     parser.add_argument("--max-seeds", type=int, default=256)
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("--rounds", type=int, default=4)
+    parser.add_argument("--sat-command", required=True, help="SAT solver; {cnf} and {proof} are filled in")
     parser.add_argument("--reuse", action="store_true", help="take the mapping of an earlier run from --out")
     parser.add_argument("--check-width", type=int, default=65536)
     parser.add_argument("--places", help="instance centres of the frozen layout")
@@ -738,6 +741,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    Mapper.sat_command = args.sat_command
     frozen_netlist = netlists.Netlist(args.frozen)
     patched_netlist = netlists.Netlist(args.patched)
     wanted = {i.cell for i in frozen_netlist.instances.values()} | {i.cell for i in patched_netlist.instances.values()}

@@ -579,10 +579,11 @@ class Model:
 
 # PROOFS
 # Two nets, each in its own netlist, are proved equal by a SAT check of their cones, cut at registers, SRAMs
-# and inputs that both netlists name alike, in the open logic prover.
+# and inputs that both netlists name alike. The solver is a command that takes a CNF file and a proof file and
+# exits 20 for no solution (the nets are equal) and 10 with one.
 
 class Prover:
-    def __init__(self, command="yosys-abc", limit=6000, folder="/tmp"):
+    def __init__(self, command, limit=6000, folder="/tmp"):
         self.command = command
         self.limit = limit
         self.folder = folder
@@ -672,49 +673,66 @@ class Prover:
                 not self.cone(model_b, net_b, "b", lines, names, inputs, True):
             self.cache[key] = False
             return False
-        text = [".model miter", ".inputs " + " ".join(sorted(inputs)), ".outputs miter"]
+        # CNF of the miter: every node's table as clauses, and the miter's output asserted.
+        numbers = {}
+
+        def number(name):
+            if name not in numbers:
+                numbers[name] = len(numbers) + 1
+            return numbers[name]
+
+        clauses = []
+
+        def table(sources, output, function):
+            out = number(output)
+            ids = [number(source) for source in sources]
+            for row in range(1 << len(ids)):
+                levels = [(row >> index) & 1 for index in range(len(ids))]
+                clause = [-ident if level else ident for ident, level in zip(ids, levels)]
+                clause.append(out if function(levels) else -out)
+                clauses.append(clause)
+
         for line in lines:
             if isinstance(line, str):
-                text.append(line)
+                words = line.split("\n")[0].split()[1:]
+                rows = line.split("\n")[1:]
+                sources, output = words[:-1], words[-1]
+                ones = {row.split()[0] if sources else "" for row in rows if row.endswith("1")}
+                table(sources, output, lambda levels, ones=ones: "".join(map(str, levels)) in ones)
             elif line[0] == "cell":
                 _, name, nets, pins, expression = line
-                prefix = name[0]
-                sources = [names[(prefix, net)] for net in nets]
-                rows = []
-                for row in range(1 << len(pins)):
-                    levels = {pin: (row >> index) & 1 for index, pin in enumerate(pins)}
-                    if evaluate(expression, levels, 1):
-                        rows.append("".join(str(levels[pin]) for pin in pins) + " 1")
-                text.append(".names %s %s" % (" ".join(sources), name) + ("\n" + "\n".join(rows) if rows else ""))
+                sources = [names[(name[0], net)] for net in nets]
+                table(sources, name, lambda levels, pins=pins, expression=expression:
+                      evaluate(expression, dict(zip(pins, levels)), 1))
             else:
                 _, name, support, terms = line
                 sources = [names[("b", net)] for net in support]
-                rows = []
-                for term in terms:
-                    rows.append("".join(str(term[i]) if i in term else "-" for i in range(len(support))) + " 1")
-                text.append(".names %s %s" % (" ".join(sources), name) + ("\n" + "\n".join(rows) if rows else ""))
+                table(sources, name, lambda levels, terms=terms:
+                      any(all(levels[i] == v for i, v in term.items()) for term in terms))
         a, b = names[("a", net_a)], names[("b", net_b)]
-        text.append(".names %s %s miter\n%s" % (a, b, "11 1\n00 1" if invert else "10 1\n01 1"))
-        text.append(".end")
-        path = os.path.join(self.folder, "eco_miter_%d.blif" % os.getpid())
+        table([a, b], "miter", lambda levels: (levels[0] == levels[1]) if invert else (levels[0] != levels[1]))
+        clauses.append([number("miter")])
+        path = os.path.join(self.folder, "eco_miter_%d.cnf" % os.getpid())
         with open(path, "w") as out:
-            out.write("\n".join(text) + "\n")
-        cex_path = path + ".cex"
-        if os.path.exists(cex_path):
-            os.remove(cex_path)
-        result = subprocess.run([self.command, "-c", "read_blif %s; strash; iprove; write_cex -n %s" % (path, cex_path)],
-                                capture_output=True, text=True, timeout=600)
-        proved = "UNSATISFIABLE" in result.stdout
-        if not proved and "SATISFIABLE" not in result.stdout:
-            raise RuntimeError("the logic prover gave no answer: " + result.stdout[-300:] + result.stderr[-300:])
+            out.write("p cnf %d %d\n" % (len(numbers), len(clauses)))
+            for clause in clauses:
+                out.write(" ".join(map(str, clause)) + " 0\n")
+        command = self.command.format(cnf=path, proof=path + ".proof")
+        result = subprocess.run(command, shell=True, capture_output=True, text=True, timeout=600)
+        if result.returncode not in (10, 20):
+            raise RuntimeError("the SAT check gave no answer (%d): %s" % (result.returncode, result.stdout[-300:] + result.stderr[-300:]))
+        proved = result.returncode == 20
         self.counterexample = None
-        if not proved and os.path.exists(cex_path):
+        if not proved:
             # The values of the cut points under which the two nets differ, for the mapping's next vectors.
+            true = set()
+            for line in result.stdout.splitlines():
+                if line.startswith("v "):
+                    true |= {int(word) for word in line.split()[1:] if int(word) > 0}
             values = {}
-            for line in open(cex_path):
-                match = re.match(r"(\w+)@0=([01])", line.strip())
-                if match and match.group(1) in self.keys:
-                    values[self.keys[match.group(1)]] = int(match.group(2))
+            for variable, key in self.keys.items():
+                if variable in numbers:
+                    values[key] = 1 if numbers[variable] in true else 0
             self.counterexample = values
         self.proofs += 1
         self.cache[key] = proved
