@@ -35,7 +35,7 @@ def fail(message):
 MAX_SUPPORT = 10
 POOL_SIZE = 48
 MAX_HELPERS = 12
-CONE_ALLOWANCE = 4
+CONE_ALLOWANCE = 1
 HELPER_COST = 6
 
 
@@ -599,7 +599,9 @@ class Mapper:
                 if pin in cell.pins:
                     inputs = {p: n for p, n in cell.pins.items() if self.patched.direction(cell, p) == "input"}
                     logic.append((cell.pins[pin], self.patched.expression(text), inputs))
-        return {"cells": cells, "leaves": leaves, "cost": len(cells), "gates": logic, "net": net}
+        # Cost in two-input gates, as a learned function's is counted: a cell of n inputs is about n - 1.
+        cost = sum(max(1, len(netlists.expression_variables(expression)) - 1) for _, expression, _ in logic)
+        return {"cells": cells, "leaves": leaves, "cost": cost, "gates": logic, "net": net}
 
     def resubstitute(self, pool, ones, care, first):
         """The cheapest of the searches that start from the point's old value alone and from it with each
