@@ -1224,6 +1224,15 @@ driver, gets a spare buffer near each group of up to ten of them, so that no two
 wide net. Where the spares hold too few AO21, OA21 or buffers, such a cell is made of two-input spares. At the top, M8 and M9 carry
 supplies alone, and they stay as they are.
 
+What the change took
+~~~~~~~~~~~~~~~~~~~~
+
+The sizing above counted one added or inverted term. Op 3 changes the walk's compare in four banks and two
+spill ways and the mark of all sixteen miss slots, and the third slice build of the ECO took 136 of the 276
+spares, every buffer and AO21 and all but one OA21 among them (runs/eco_build_001.rst). The top's change took
+46 spare gates and 4 flops of 408. A change of op 3's size is about the most that a slice's spares hold, and
+the clusters that the slice's patch emptied leave some cells over 100 um from an unused inverter.
+
 Nets rerouted
 ~~~~~~~~~~~~~
 

@@ -146,3 +146,11 @@ signoff-037,2026-12-25,5a96491,kindersley_tlb,signoff,31.3,0.0,2.0,0,0,3787.8,27
 signoff-038,2026-12-25,5a96491,tlb_slice,release,12.3,0.0,3.5,,,,24486,,"signoff run --release -j 6 on the release run's build: SIGNOFF PASS (29 checks) in 15.6 minutes; see signoff_008.rst"
 signoff-039,2026-12-25,5a96491,kindersley_tlb,release,31.3,0.0,2.0,,,,27256,,"signoff run --release -j 6 on the release run's build: SIGNOFF PASS (30 checks) in 48.8 minutes; see signoff_008.rst"
 top-063,2026-12-25,uncommitted,kindersley_tlb,eco,14.3,0.0,,,,,,,"working build of 84a8cc0 whose tree builder reads the slices' slow latency 13 ps later, to move the top's flops later against flat timing; the ECO's estimate reads the top's mean 16.4 ps behind the flat mean (release -12.5 ps), the tree 75 ps later, 1529 hold buffers; dropped; see signoff_008.rst"
+eco-001,2026-12-25,uncommitted,tlb_slice,eco,,,,,0,3587.6,24486,,"release 1.4 ECO, first slice build on release 1.3's database (code landed at a25992d): 85 spares, 195 nets touched, 0 routing violations; see eco_build_001.rst"
+eco-002,2026-12-25,uncommitted,kindersley_tlb,eco,,,,,0,3787.8,27256,,"release 1.4 ECO, first top build (code landed at a25992d): 35 spare gates and 4 spare flops on clknet_leaf_28__05025_, 79 nets touched, 0 violations; scan 18 of 18 and 2 of 2; see eco_build_001.rst"
+signoff-040,2026-12-25,uncommitted,tlb_slice,eco-signoff,-415.6,,3.7,,,3587.6,24486,,"signoff run signoff/tlb_slice_eco.toml on eco-001: 22 passed; equiv 5 registers and 132 SRAM inputs differ (patches learned from too few vectors), setup -415.6 ps at inv_data into a miss slot, slew and load misses on spares, gatesim 2 runs; see eco_build_001.rst"
+eco-003,2026-12-25,uncommitted,tlb_slice,eco,,,,,0,3587.6,24486,,"second slice build (code at f69772e): fresh-vector check, repair buffers, patched cones at flop D: 200 spares, 343 nets touched; see eco_build_001.rst"
+signoff-041,2026-12-25,uncommitted,tlb_slice,eco-signoff,-1271.3,,3.9,,,3587.6,24486,,"signoff on eco-003: equiv 15 miss slots differ (an unproved match), setup -1271.3 ps, 762 nets rerouted; power and ir pass; see eco_build_001.rst"
+signoff-042,2026-12-25,uncommitted,kindersley_tlb,eco-signoff,-1261.2,,2.1,,,3787.8,27256,,"signoff run signoff/kindersley_tlb_eco.toml on eco-002 over eco-003's slice views: 27 passed incl. frozen, equiv, rtl, gatesim 24 of 24; setup -1261.2 ps from the slice view's inv_data requirement, slew and load on patch nets, 183 nets rerouted; see eco_build_001.rst"
+eco-004,2026-12-25,uncommitted,tlb_slice,eco,,,,,0,3587.6,24486,,"third slice build (code at 3512369: every match proved, two-input cone cost): 136 spares, 247 nets touched, 0 violations; see eco_build_001.rst"
+signoff-043,2026-12-25,uncommitted,tlb_slice,eco-signoff,-781.2,,3.5,,,3587.6,24486,,"signoff on eco-004: 27 passed incl. equiv 6 of 6, rtl, frozen (496 nets rerouted, bound 550), gatesim 24 of 24; setup -781.2 ps (unbuffered op 3 decode and three spares in series), slew and load misses; see eco_build_001.rst"

@@ -1127,7 +1127,8 @@ def buffer_nets(edits, places, placement, frozen, record):
         elif pin not in ("CLK", "SE", "SI"):
             sinks.setdefault(net, []).append(index)
     added = []
-    for net, indices in sorted(sinks.items()):
+    # The widest nets first, so that the spare buffers go where one two-input spare drives the most sinks.
+    for net, indices in sorted(sinks.items(), key=lambda item: (-len(item[1]), item[0])):
         if net in drivers:
             source = position(drivers[net])
         else:

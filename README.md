@@ -97,10 +97,13 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
   becomes all other contexts in the slice, and the register PORT_FENCE at 0x20 gates each lookup port's ready
   (doc/interface.rst, sections All other contexts and Port fence; doc/plan.rst, Release 1.4 ECO; review rows E1
   to E5). The frozen tree still builds release 1.3. The RTL, model, protocol model and test changes are patches
-  in `eco/`, which `make eco-source` applies to a copy under `build/eco/src`, and the sign-off configurations
-  `signoff/tlb_slice_eco.toml` and `signoff/kindersley_tlb_eco.toml` read that copy. The mapping of the change
-  onto spares is found but not yet built into either layout (runs/eco_map_001.rst, `signoff/pending` rows
-  eco_slice and eco_top).
+  in `eco/`, which `make eco-source` applies to a copy under `build/eco/src`; `make eco-slice eco-top` maps the
+  change onto spares on release 1.3's rebuilt databases (its start shown equal by `make eco-start-digest`) and
+  routes it, and `signoff/tlb_slice_eco.toml` and `signoff/kindersley_tlb_eco.toml` sign it off. Both ECO
+  layouts pass equivalence, the frozen check (no cell added, removed, moved or resized) and the patched bench on
+  their netlists, but miss setup (slice -781.2 ps on release 1.3's critical path into the miss slots, top
+  -1261.2 ps through the slice's view) and the slew and load limits on spare nets (runs/eco_build_001.rst,
+  `signoff/pending` rows eco_slice and eco_top). Release 1.4 is not released.
 
 Sign-off's mutants check passes at 30 of 30 on the slice and 28 of 30 on the top. The slice's mutants 10 and 18
 are caught by two sections of the invalidate run, an invalidate by address of a region that shares a spill row
