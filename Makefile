@@ -186,11 +186,14 @@ SIGNOFF_CHECKS := handoff-views check-views check-views-session netlist-checks p
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv, for a run whose figures are to be kept.
 SIGNOFF_FLAGS ?=
 
+# From release 1.4 on, the signed-off layouts are the ECO's on release 1.3's rebuilt databases.
+SIGNOFF_CONFIGS := tlb_slice_eco kindersley_tlb_eco
+
 .PHONY: signoff
-signoff: slice-final top-final
+signoff: slice-final top-final eco-layouts
 	status=0; \
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/$$level.toml || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/$$config.toml || status=1; \
 	done; \
 	for step in $(SIGNOFF_CHECKS); do \
 	    echo "=== $$step"; \

@@ -129,6 +129,9 @@ $(ECO_FLOW)/spare.lib: scripts/spare_liberty.py
 # The start: release 1.3's database, its unused spares and every instance's centre.
 $(ECO_FLOW)/%/start/spares.txt $(ECO_FLOW)/%/start/places.txt &: $(ECO_START_FLOW)/%/final.odb flow/common/eco_start.tcl
 	mkdir -p $(ECO_FLOW)/$*/start
+	$(PYTHON) scripts/layout_digest.py $(ECO_START_FLOW)/$*/final.def > $(ECO_FLOW)/$*/start/digest.txt
+	grep -qxF "$$(cat $(ECO_FLOW)/$*/start/digest.txt)" eco/start_digest.txt \
+		|| { echo "the ECO's start of $* is not release 1.3's layout (eco/start_digest.txt)"; exit 1; }
 	$(call pnr_run,flow/common/eco_start.tcl,$(ECO_FLOW)/$*/start/start.log,$(REPORT_THREADS),FLOW_LEVEL=$* FLOW_BUILD=$(ECO_START_FLOW) ECO_DIR=$(ECO_FLOW)/$*/start)
 
 eco_map = $(PYTHON) scripts/eco_map.py --width $(ECO_MAP_WIDTH) --frozen $(ECO_START_FLOW)/$(1)/final.v --patched $(2) \
