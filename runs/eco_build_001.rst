@@ -148,3 +148,35 @@ The miss slots lie on release 1.3's critical path with 12.3 ps to spare, so a me
 add more than one fast gate and its wire. What is still to try is a mapping that orders each slot's function by
 arrival (the op decode, which arrives last, into the last gate), buffers the decode at its source and takes the
 spares nearest to the slot flops.
+
+Top, second build
+-----------------
+
+Mapped again with every match proved and with repair buffers, over the slice's third build, the top took 46
+spare gates (10 NAND2, 6 NOR2, 12 inverters, 8 AO21, 10 buffers) and 4 spare flops of its 408 spares, touched
+94 nets and routed with no violation; M2 to M7 and V1 to V6 changed, M8 and M9 did not. ``signoff run
+signoff/kindersley_tlb_eco.toml`` passed 27 checks, among them frozen (9 of 9, 95 nets rerouted against the
+bound of 225), equiv and rtl (6 of 6), gatesim (24 of 24), bench, coverage, mutants, power, ir, lvs and drc,
+with hold at +2.5 ps and the capacitance limits now met. It failed::
+
+    FAIL  slack        setup/func/SS: -0.78767 ns, u_invalidate_control.data_q[0]$_DFF_P_/QN to u_slice4/inv_data[0];
+                       min_period/func/SS: -0.42747 ns, u_slice0/clk
+    FAIL  electrical   slew/func/SS: 19 pins over; worst spare_14_nand0/A 0.5384 ns (at most 0.32)
+    FAIL  levels       tlb_slice: the slice's sign-off says FAIL
+
+The setup and minimum period misses are the slice's, seen through its view. The slew misses are the inputs of
+spares that the fence flops and the shared write decode drive across the register block.
+
+Spares at the top after the change:
+
+::
+
+    kind    unused  taken   left  farthest cell from one (um)
+    flop        68      4     64                         35.7
+    nand        68     10     58                         42.0
+    nor         68      6     62                         59.6
+    xor         34      0     34                         35.7
+    inv         68     12     56                         59.6
+    buf         34     10     24                        135.3
+    ao          34      8     26                        103.0
+    oa          34      0     34                         35.7
