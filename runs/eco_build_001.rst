@@ -142,7 +142,15 @@ first ECO build                            -415.6 ps      two AO21 spares 20 to 
 second ECO build (buffers, cones)          -1,271.3 ps    many more spares and inverter pairs
 third ECO build (proved, two-input cost)   -781.2 ps      the op 3 decode unbuffered, three
                                                           spares in series
+fourth: the widest nets buffered first      -655.3 ps      three spares in series after the op 3
+                                                          decode, now buffered
 =========================================  =============  ======================================
+
+The fourth slice build reused the third's proved patch and only placed the spare buffers widest net first (30
+buffers and inverter pairs). ``signoff run signoff/tlb_slice_eco.toml --only slack,electrical,frozen,equiv`` on
+it passed frozen and equiv and read setup at -655.3 ps (inv_data[9] into ``u_miss.miss_marked[12]``), 19 spare
+inputs over the slew limit (worst 0.42 ns, against 1.06 ns in the third build) and one capacitance miss, the
+frozen ``remap4242`` now driving 27.1 fF. The top was not rebuilt or signed off again over it.
 
 The miss slots lie on release 1.3's critical path with 12.3 ps to spare, so a metal-only patch there must not
 add more than one fast gate and its wire. What is still to try is a mapping that orders each slot's function by

@@ -156,3 +156,4 @@ eco-004,2026-12-25,uncommitted,tlb_slice,eco,,,,,0,3587.6,24486,,"third slice bu
 signoff-043,2026-12-25,uncommitted,tlb_slice,eco-signoff,-781.2,,3.5,,,3587.6,24486,,"signoff on eco-004: 27 passed incl. equiv 6 of 6, rtl, frozen (496 nets rerouted, bound 550), gatesim 24 of 24; setup -781.2 ps (unbuffered op 3 decode and three spares in series), slew and load misses; see eco_build_001.rst"
 eco-005,2026-12-25,3512369,kindersley_tlb,eco,,,,,0,3787.8,27256,,"second top build: every match proved, repair buffers; 46 spare gates and 4 spare flops, 94 nets touched, 0 violations; see eco_build_001.rst"
 signoff-044,2026-12-25,3512369,kindersley_tlb,eco-signoff,-787.7,,2.5,,,3787.8,27256,,"signoff on eco-005 over eco-004's slice: 27 passed incl. frozen (95 nets rerouted of 225), equiv, rtl, gatesim, drc; setup -787.7 ps and min period -427.5 ps through the slice's view, 19 slew misses on spare inputs; see eco_build_001.rst"
+signoff-045,2026-12-25,16af036,tlb_slice,eco-signoff,-655.3,,,,,3587.6,24486,,"signoff --only slack,electrical,frozen,equiv on the fourth slice build (the third's patch, buffers placed widest net first): frozen and equiv pass; setup -655.3 ps, 19 slew misses (worst 0.42 ns), remap4242 at 27.1 fF; see eco_build_001.rst"
