@@ -101,9 +101,10 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
   change onto spares on release 1.3's rebuilt databases (its start shown equal by `make eco-start-digest`) and
   routes it, and `signoff/tlb_slice_eco.toml` and `signoff/kindersley_tlb_eco.toml` sign it off. Both ECO
   layouts pass equivalence, the frozen check (no cell added, removed, moved or resized) and the patched bench on
-  their netlists, but miss setup (slice -781.2 ps on release 1.3's critical path into the miss slots, top
-  -1261.2 ps through the slice's view) and the slew and load limits on spare nets (runs/eco_build_001.rst,
-  `signoff/pending` rows eco_slice and eco_top). Release 1.4 is not released.
+  their netlists, but miss setup and the slew and load limits on spare nets. The slice reads -655.3 ps in its
+  latest build (-781.2 ps in its last full sign-off) on release 1.3's critical path into the miss slots, and the
+  top -787.7 ps through the slice's view (runs/eco_build_001.rst, `signoff/pending` rows eco_slice and eco_top).
+  Release 1.4 is not released.
 
 Sign-off's mutants check passes at 30 of 30 on the slice and 28 of 30 on the top. The slice's mutants 10 and 18
 are caught by two sections of the invalidate run, an invalidate by address of a region that shares a spill row
