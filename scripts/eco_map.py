@@ -34,9 +34,9 @@ def fail(message):
 
 MAX_SUPPORT = 10
 POOL_SIZE = 48
-MAX_HELPERS = 12
+MAX_SHARED = 12
 CONE_ALLOWANCE = 1
-HELPER_COST = 6
+SHARED_COST = 6
 
 
 def truth_table(support, values, ones, care, mask):
@@ -217,7 +217,7 @@ class Mapper:
             self.prover.rename(net, "S_" + re.sub(r"\W", "_", register))
 
         self.substitutions = []
-        self.helpers(frozen_ends, wanted)
+        self.shared_functions(frozen_ends, wanted)
         changed = {name for name in wanted if frozen_ends[name] != wanted[name]}
         for register in self.new_flops:
             changed.add("new:" + register)
@@ -239,7 +239,7 @@ class Mapper:
                 rounds, best["describe"], len(changed), best["cost"]))
         return self.substitutions
 
-    def helpers(self, frozen_ends, wanted):
+    def shared_functions(self, frozen_ends, wanted):
         """New functions that several changed end points share (a decode of the new op, a register's write
         enable), made once from frozen nets and offered to every later point."""
         changed = [end for end in wanted if frozen_ends[end] != wanted[end]]
@@ -262,24 +262,24 @@ class Mapper:
         seen = set()
         for _, net in sorted(candidates):
             value = self.patched.values[net]
-            if value in seen or (value ^ self.mask) in seen or made >= MAX_HELPERS:
+            if value in seen or (value ^ self.mask) in seen or made >= MAX_SHARED:
                 continue
             pool = self.pool([], [net], set())
             found = self.resubstitute(pool, value, self.mask, None)
-            if found is None or found["cost"] > HELPER_COST:
+            if found is None or found["cost"] > SHARED_COST:
                 continue
             # A shared function is kept only where it is proved equal to the patched net.
-            name = "eco_help_%d" % (made + 1)
+            name = "eco_shared_%d" % (made + 1)
             self.prover.define(name, found["support"], found["terms"])
             if not self.prover.equal(self.patched, net, self.frozen, name):
                 del self.prover.virtual[name]
                 continue
             seen.add(value)
             made += 1
-            helper = {"target": ("helper", net), "value": found["value"], "fixed": 0, "cost": found["cost"],
-                      "logic": found, "describe": "shared %s" % net, "new_net": "eco_help_%d" % made}
-            self.substitutions.append(helper)
-            self.frozen.values[helper["new_net"]] = found["value"]
+            function = {"target": ("shared", net), "value": found["value"], "fixed": 0, "cost": found["cost"],
+                      "logic": found, "describe": "shared %s" % net, "new_net": "eco_shared_%d" % made}
+            self.substitutions.append(function)
+            self.frozen.values[function["new_net"]] = found["value"]
             print("eco_map: shared function %s of %d changed end points, %d cells" % (net, reach[net], found["cost"]))
 
     def current_ends(self):
@@ -540,7 +540,7 @@ class Mapper:
         for register, net in self.new_state_nets.items():
             index.setdefault(self.frozen.values[net], net)
         for done in getattr(self, "substitutions", []):
-            if done.get("new_net") in self.frozen.values and done["target"][0] == "helper":
+            if done.get("new_net") in self.frozen.values and done["target"][0] == "shared":
                 index.setdefault(self.frozen.values[done["new_net"]], done["new_net"])
         return index
 
@@ -555,7 +555,7 @@ class Mapper:
                 continue
             index.setdefault(value, []).append(frozen_net)
         for done in self.substitutions:
-            if done["target"][0] == "helper" and done["new_net"] in self.frozen.values:
+            if done["target"][0] == "shared" and done["new_net"] in self.frozen.values:
                 index.setdefault(self.frozen.values[done["new_net"]], []).insert(0, done["new_net"])
         for register, state in self.new_state_nets.items():
             index.setdefault(self.frozen.values[state], []).insert(0, state)
@@ -608,7 +608,7 @@ class Mapper:
         shared function, since the greedy choice alone can miss a shared decode."""
         best = self.resubstitute_from(pool, ones, care, [first] if first else [])
         for done in self.substitutions:
-            if done["target"][0] != "helper":
+            if done["target"][0] != "shared":
                 continue
             start = ([first] if first else []) + [done["new_net"]]
             found = self.resubstitute_from(pool, ones, care, start)
@@ -908,7 +908,7 @@ def replay(args, cells, held, biased, substitutions, mapper, salt):
         value = logic_value(done["logic"], frozen.values, check.mask)
         replica = dict(done, value=value)
         kind, handle = done["target"]
-        if kind == "helper":
+        if kind == "shared":
             check.substitutions.append(replica)
             frozen.values[done["new_net"]] = value
         elif kind == "new":
@@ -952,20 +952,20 @@ def read_spares(path):
     return spares
 
 
-def used_helpers(substitutions):
+def used_shared(substitutions):
     """Shared functions that a point reads, directly or through another shared function."""
-    helpers = {s["new_net"]: s for s in substitutions if s["target"][0] == "helper"}
+    shared = {s["new_net"]: s for s in substitutions if s["target"][0] == "shared"}
     needed = set()
-    frontier = [s for s in substitutions if s["target"][0] != "helper"]
+    frontier = [s for s in substitutions if s["target"][0] != "shared"]
     while frontier:
         following = []
         for s in frontier:
             for net in logic_sources(s["logic"]):
-                if net in helpers and net not in needed:
+                if net in shared and net not in needed:
                     needed.add(net)
-                    following.append(helpers[net])
+                    following.append(shared[net])
         frontier = following
-    return [s for s in substitutions if s["target"][0] != "helper" or s["new_net"] in needed]
+    return [s for s in substitutions if s["target"][0] != "shared" or s["new_net"] in needed]
 
 
 def verilog_name(index):
@@ -1217,7 +1217,7 @@ def write_chains(chains, path):
 def emit(mapper, substitutions, args):
     os.makedirs(args.out, exist_ok=True)
     frozen = mapper.frozen
-    substitutions = used_helpers(substitutions)
+    substitutions = used_shared(substitutions)
     patch_path = os.path.join(args.out, "patch.v")
     mapped_path = os.path.join(args.out, "patch_mapped.v")
     names, inputs = write_patch(substitutions, patch_path)
