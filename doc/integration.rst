@@ -537,9 +537,10 @@ those edges, and the neighbours must ignore every response, miss and
 ``inv_done`` that they receive on them. From then on the block's readies and
 valids are 0, so a core reset lowers ``lk<p>_rsp_valid`` and ``miss_valid``
 without a transfer, and the crossbar and the walker must accept that. An open
-register access stays open and is performed on the reset register file once
-the core has left reset, three edges after the release, so a read then returns
-the reset value.
+register access stays open and is performed once. One that the core performed
+before edge 3 keeps its result, so a read returns the value read then and the
+reset clears a write. Any other is performed after edge R + 3 on the reset
+register file, and a read returns the reset value.
 
 A register port reset alone leaves the core and the register contents as they
 are. An open access is abandoned, and a write may or may not have taken effect.

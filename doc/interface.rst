@@ -716,9 +716,10 @@ counted unless its tag, ctx and vpn match a miss sent after the reset, which
 it would then wrongly answer.
 
 A core reset alone resets the register contents and the BIST state. An open
-register access stays open. Its ``reg_ack`` is only delayed, the access is
-performed after edge R + 3 on the reset register file, and a read returns the
-reset value.
+register access stays open and is performed once. One that the core performed
+before edge 3 keeps its result, so a read returns the value read then and the
+reset clears a write. Any other is performed after edge R + 3 on the reset
+register file, and a read returns the reset value.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -805,7 +806,7 @@ case marked free may end either way, and both ways are correct.
    * - ERR_INJECT armed while a fill of that slice is being written
      - Free. The error goes into that fill's entry or the next one.
    * - A register access during a core reset
-     - Stays open and is performed on the reset register file after edge R + 3.
+     - An open register access stays open and is performed once. One that the core performed before edge 3 keeps its result, so a read returns the value read then and the reset clears a write. Any other is performed after edge R + 3 on the reset register file, and a read returns the reset value.
    * - A register access during a register port reset
      - Abandoned. A write is free to have taken effect or not.
    * - Responses of one port from different slices

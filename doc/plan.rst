@@ -684,10 +684,13 @@ into the core domain. The register contents belong to ``rst_n``.
 
 - A core reset alone ends every open lookup, miss and invalidate, clears the
   arrays and resets the register contents and the BIST state. An open
-  register access stays open. The core side performs it only when the top
-  has left reset, on the reset register file, and then acknowledges it. This
-  is the fix for review R5, where a reset core acknowledged a stale access and
-  the next access took that acknowledge.
+  register access stays open and is performed once. One that the core
+  performed before edge 3 keeps its result, so a read returns the value read
+  then and the reset clears a write. Any other is performed after edge R + 3
+  on the reset register file, and a read returns the reset value. Holding the
+  access back until the top has left reset is the fix for review R5, where a
+  reset core acknowledged a stale access and the next access took that
+  acknowledge.
 - A register reset alone leaves the core function and the register contents
   as they are. An open access is abandoned and a write may or may not have
   been performed. The master starts again with ``reg_req`` low.
