@@ -655,8 +655,9 @@ time. It is driven entirely through the register port:
    cycles and release it.
 2. Wait until STATUS (0x08) reads init_done 1.
 3. Write 1 to BIST_CTRL (0x0C). Slices 0 to 3 run first, then slices 4 to 7.
-4. Poll BIST_CTRL until it reads 0. The run ends within 12,000 core cycles of
-   the start.
+4. Poll BIST_CTRL until it reads 0. The whole run ends within 12,000 core
+   cycles of the start, or of the end of the array clear for a start written
+   during it.
 5. Read BIST_STATUS (0x10). Bits [7:0] are done and bits [15:8] fail, one bit
    per slice.
 

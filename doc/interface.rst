@@ -660,7 +660,8 @@ register file's write strobe).
 
 The master writes a BIST start after STATUS init_done reads 1. A slice that
 receives the start during its array clear begins BIST when the clear has
-finished. The whole run ends within 12,000 core cycles of the start.
+finished. The whole run ends within 12,000 core cycles of the start, or of the
+end of the array clear for a start written during it.
 
 Resets
 ------
