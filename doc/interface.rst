@@ -793,7 +793,7 @@ case marked free may end either way, and both ways are correct.
    * - A fill and an invalidate on one row or one 2 MB region (design review, R1 and R2)
      - The slice runs one of them at a time. An invalidate waits for a fill already being written and then removes every entry of that fill (new page or victim) that it covers. No fill starts while the invalidate is open in that slice. Misses covered by the invalidate are marked when the slice takes it, including misses whose fill is already waiting in the slice, and their fills are not written. After ``inv_done`` nothing covered can be found.
    * - A fill whose victim belongs to another region or context (design review, R3)
-     - The victim moves to its own spill row (into an empty way, or else the way a per-slice toggle chooses). A later lookup of the victim hits in the spill array, and an invalidate that covers the victim removes it.
+     - The victim moves to its own spill row (into an empty or bad way, way 0 first, or else the way of a per-slice toggle that is 0 after reset and changes each time it chooses). A later lookup of the victim hits in the spill array, and an invalidate that covers the victim removes it.
    * - Two fills to one row
      - Written one after the other, in fill port order. For two different pages the first becomes the second's victim and moves to its spill row.
    * - A parity error on a spill row while an invalidate walks it (design review, S2)

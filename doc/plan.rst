@@ -435,8 +435,8 @@ runs a locked sequence:
    read-modify-write of its own even when that row is the new page's spill
    row, so it sees the clearing of step 2.
 
-The victim goes to an empty way, or a way with bad parity, and otherwise to
-the way chosen by a per-slice toggle. The sequence uses the spill array up to
+The victim goes into an empty or bad way, way 0 first, or else the way of a
+per-slice toggle that is 0 after reset and changes each time it chooses. The sequence uses the spill array up to
 four cycles. After the sequence every request that waits on the slot is
 answered, one a cycle, from the fill's translation.
 
