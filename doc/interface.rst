@@ -491,6 +491,8 @@ Invalidations
      - every entry whose context is not ctx, in the main array and the spill array
      - every miss whose context is not ctx
 
+An entry is covered by its stored fields, whatever its parity.
+
 ``inv_ready`` is low from the edge that accepts an invalidate until
 ``inv_done``, so one invalidate is outstanding at a time. ``inv_done`` pulses
 once per accepted invalidate, after all eight slices have finished. The

@@ -428,7 +428,8 @@ runs a locked sequence:
 
 1. Read the target row (bank and row of the fill's size) and the new page's
    spill row.
-2. Write the new entry. Clear any spill way that holds the same page.
+2. Write the new entry. Clear any spill way that holds the same page,
+   whatever its parity.
 3. When the old entry of the target row (the victim) is valid, has good
    parity and is another page, read the victim's own spill row (from the
    victim's page and context) and write the victim into it. This is a
