@@ -499,7 +499,8 @@ Register master
   ``reg_wdata`` and ``reg_write`` stable from the rise of ``reg_req`` until
   ``reg_ack`` rises, and start the next access only after ``reg_ack`` is low.
 - While the core is out of reset, ``reg_ack`` rises no later than the sixth
-  ``reg_clk`` edge after ``reg_req`` is first sampled high.
+  ``reg_clk`` edge after ``reg_req`` is first sampled high. These bounds hold
+  for any ``clk`` period up to half the ``reg_clk`` period.
 
 Resets
 ------

@@ -550,7 +550,8 @@ stable until ``reg_ack`` rises.
 
 While the core is out of reset, ``reg_ack`` rises no later than the sixth
 ``reg_clk`` edge after the edge that first samples ``reg_req`` high, and falls
-no later than the sixth edge after the edge that first samples it low. The
+no later than the sixth edge after the edge that first samples it low. These
+bounds hold for any ``clk`` period up to half the ``reg_clk`` period. The
 register file lives in the core domain, so an access is performed on a core
 clock edge between the rise of ``reg_req`` and the rise of ``reg_ack``.
 ``reg_rdata`` has no meaning after a write.
