@@ -42,6 +42,7 @@
     outputs_trusted = 1'b0;
     edge_rst_n = 1'b0;
     edge_mbist = 1'b0;
+    edge_test_mode = 1'b0;
     s_lk_req_ready = '0;
     s_lk_rsp_valid = '0;
     s_miss_valid = 1'b0;
@@ -51,6 +52,7 @@
     s_inv_done = 1'b0;
     reg_edge_rst_n = 1'b0;
     reg_edge_req = 1'b0;
+    reg_edge_test_mode = 1'b0;
     reset_total = 0;
     init_waiting = 1'b0;
     init_complete = 1'b0;
