@@ -579,7 +579,10 @@ Test and BIST
 
 The mode pins are static within a mode. They change only while ``rst_n`` is
 low, and ``rst_n`` then stays low for at least 16 ``clk`` cycles after the last
-change. A mode is left through a core reset.
+change. A mode is left through a core reset. After a mode pin change, edge 0 of
+the core reset table is the first ``clk`` edge after the change. Leaving a mode
+needs no register port reset, but ``reg_req`` must be low at the first
+``reg_clk`` edge after a mode pin change.
 
 .. list-table::
    :header-rows: 1

@@ -699,7 +699,7 @@ low, and edge R is the first edge that samples it high again.
    * - 3 onwards
      - no transfer completes on any L2 port while the reset lasts
    * - R + 3 onwards
-     - the register file is out of reset (register accesses are performed)
+     - the register file is out of reset. Register accesses are performed from R + 4, and not before three ``reg_clk`` edges have followed edge 3
    * - R + 576 to R + 600
      - ``lk<p>_req_ready`` of every port whose PORT_FENCE bit is 0, ``fill_ready`` and ``inv_ready`` rise (in func mode), and STATUS init_done becomes 1
 
@@ -767,7 +767,14 @@ Modes
 
 The mode pins change only while ``rst_n`` is low, and ``rst_n`` stays low for
 at least 16 core cycles after the last mode pin change. A mode is left through
-a core reset.
+a core reset. After a mode pin change, edge 0 of the core reset table is the
+first ``clk`` edge after the change.
+
+Leaving a mode needs no register port reset. ``reg_req`` must be low at the
+first ``reg_clk`` edge after a mode pin change. ``reg_ack`` is then low from
+the fifth ``reg_clk`` edge after the change until the master raises
+``reg_req``, and no register access is performed that the master did not
+make.
 
 Where requests meet
 -------------------

@@ -674,7 +674,11 @@ register reset takes 2 core edges, well inside one ``reg_clk`` cycle.
 
 Each clock must run while its reset is low. The mode pins change only while
 ``rst_n`` is low, and ``rst_n`` stays low 16 core cycles after the last
-change, so the clock select and every flop settle before the reset releases.
+change, so every core flop settles before the reset releases. The register
+side of the crossing is live while its clock select switches and is not reset
+when a mode is left, so a scan pattern or a short pulse from the select can
+leave its flops in any state. Section One domain alone gives how the crossing
+clears them.
 
 One domain alone
 ~~~~~~~~~~~~~~~~
@@ -692,6 +696,19 @@ into the core domain. The register contents belong to ``rst_n``.
   access back until the top has left reset is the fix for review R5, where a
   reset core acknowledged a stale access and the next access took that
   acknowledge.
+- Leaving a mode resets the core alone. The register side withdraws its
+  request and clears its command on any ``reg_clk`` edge at which the pin
+  ``reg_req`` is low, and raises ``reg_ack`` only on an edge at which
+  ``reg_req`` is high. The core side holds back every access from edge 3 of a
+  core reset until a tick has come back from the register side. The hold
+  crosses to the register side through a synchronizer, where each ``reg_clk``
+  edge that sees it toggles the tick, and the core side synchronizes the
+  tick. A tick seen after the top has left reset shows a ``reg_clk`` edge
+  after the mode change, so a request that a pattern left has been withdrawn
+  by then. The hold delays register accesses after every core reset until
+  three ``reg_clk`` edges have followed edge 3. ``reg_req`` must be low at the
+  first ``reg_clk`` edge after a mode change, because on that edge no
+  synchronous logic can tell a pattern's state from a real request.
 - A register reset alone leaves the core function and the register contents
   as they are. An open access is abandoned and a write may or may not have
   been performed. The master starts again with ``reg_req`` low.
@@ -728,7 +745,9 @@ Clocking and clock gating
 
 ``clk`` and ``test_clk`` meet in a ``clock_mux`` at the west edge, and so do
 ``reg_clk`` and ``test_clk``. The mux select is ``test_mode``, which changes
-only in reset, so the AND-OR select cell is safe. The core trunk runs east
+only while the core is in reset, so the core flops settle before it releases.
+The register side is live when its mux switches, and the crossing clears what
+a short pulse there leaves (section One domain alone). The core trunk runs east
 along the spine, where the eight root gates sit beside the slices' clock
 pins at the middle of each slice's north edge.
 

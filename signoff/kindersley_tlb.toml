@@ -52,7 +52,7 @@ reason = "four-phase request level, held on the register side until the core ack
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port_sync.write_q*", "u_reg_port_sync.index_q*", "u_reg_port_sync.wdata_q*"]
-reason = "command loaded at the start of an access and held until its acknowledge has fallen; the core reads it only behind the synchronized request"
+reason = "command loaded at the start of an access and cleared when its request is withdrawn; the core reads it only behind the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -60,9 +60,26 @@ from = ["u_reg_port_sync.xfer_ack_q*"]
 reason = "four-phase acknowledge level from the core side"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port_sync.hold_q*"]
+reason = "core reset hold level, held from the core reset until a register clock tick has come back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port_sync.tick_q*"]
+reason = "register clock tick level, changed only on register clock edges that see the hold"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_port_sync.core_rdata_q*"]
 reason = "read data loaded with the core acknowledge and held until the next access; the register side takes it only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_reg_port_sync.*"]
+to = ["scan_out*"]
+modes = ["func", "bist"]
+reason = "a register-side flop that the chain order puts last on a top chain drives its scan output, which has a meaning only in shift, where every flop runs on test_clk; func and bist leave scan_out unread (interface, Modes)"
 
 # Port bits that the interface specification defines as zero or ignored (KINDERSLEY-TLB interface, section Bus fields).
 [[allow]]

@@ -8,7 +8,9 @@ module clock_mux (
 
   logic select_n;
 
-  // The select changes only while reset is asserted, so an AND-OR cell is glitch-free here.
+  // The select changes only while the core reset is asserted, so the core flops settle before it
+  // releases. The register port's select switches with its domain live, and the register crossing
+  // clears whatever a short pulse leaves there.
   // Kit cells are instantiated to keep synthesis from moving logic into the clock path.
   INVx1_ASAP7_75t_L u_select_inv (
     .A (select),

@@ -29,6 +29,9 @@ module reg_port_sync (
   logic        xfer_ack_sync;
   logic        start;
   logic        complete;
+  logic        withdraw;
+  logic        hold_sync;
+  logic        tick_q;
   logic        command_clk;
   logic        rdata_clk;
   logic [1:0]  unused_byte;
@@ -38,10 +41,18 @@ module reg_port_sync (
   logic [31:0] core_rdata_q;
   logic        perform;
   logic        core_rdata_clk;
+  logic        hold_q;
+  logic        tick_sync;
+  logic        tick_seen_q;
 
   // REGISTER PORT SIDE
+  // A mode change can leave these flops in any state, from a scan pattern or from a short pulse at the
+  // clock select, while only the core is reset. The request is therefore withdrawn and the acknowledge
+  // held back on any edge at which the pin reg_req is low, and the core side waits for a register clock
+  // edge after each core reset before it performs anything.
   assign start = req_q & ~xfer_req_q & ~ack_q & ~xfer_ack_sync;
-  assign complete = xfer_req_q & xfer_ack_sync & ~ack_q;
+  assign complete = xfer_req_q & xfer_ack_sync & ~ack_q & reg_req;
+  assign withdraw = xfer_req_q & ~reg_req;
   assign unused_byte = reg_addr[1:0];
 
   always_ff @(posedge reg_clock) begin
@@ -51,10 +62,10 @@ module reg_port_sync (
       ack_q <= 1'b0;
     end else begin
       req_q <= reg_req;
-      if (start) begin
-        xfer_req_q <= 1'b1;
-      end else if (ack_q && !req_q) begin
+      if (!reg_req) begin
         xfer_req_q <= 1'b0;
+      end else if (start) begin
+        xfer_req_q <= 1'b1;
       end
       if (complete) begin
         ack_q <= 1'b1;
@@ -64,19 +75,20 @@ module reg_port_sync (
     end
   end
 
-  // The command is held from start to the end of the core acknowledge, so the core
-  // samples it only after its synchronized request has risen.
+  // The command is loaded at the start and cleared when the request is withdrawn, so the core
+  // samples it only behind its synchronized request. A core reset also clears a command that no
+  // request holds.
   clock_gate u_command_gate (
     .clk         (reg_clock),
-    .enable      (start),
+    .enable      (start | withdraw | (hold_sync & ~xfer_req_q)),
     .test_enable (test_mode),
     .gated_clk   (command_clk)
   );
 
   always_ff @(posedge command_clk) begin
-    write_q <= reg_write;
-    index_q <= reg_addr[7:2];
-    wdata_q <= reg_wdata;
+    write_q <= reg_write & reg_req & start;
+    index_q <= reg_addr[7:2] & {6{reg_req & start}};
+    wdata_q <= reg_wdata & {32{reg_req & start}};
   end
 
   clock_gate u_rdata_gate (
@@ -105,9 +117,28 @@ module reg_port_sync (
     .data_out (xfer_ack_sync)
   );
 
+  // CORE RESET HOLD, REGISTER SIDE
+  // The tick changes on each register clock edge that sees the core side's hold.
+  sync_cell #(
+    .WIDTH (1)
+  ) u_hold_sync (
+    .clk      (reg_clock),
+    .data_in  (hold_q),
+    .data_out (hold_sync)
+  );
+
+  always_ff @(posedge reg_clock) begin
+    if (!reg_rst_n) begin
+      tick_q <= 1'b0;
+    end else if (hold_sync) begin
+      tick_q <= ~tick_q;
+    end
+  end
+
   // CORE SIDE
-  // Only the register reset clears this side. A core reset holds back the access until the
-  // register file has left reset, so an open access keeps its own acknowledge.
+  // Only the register reset clears the handshake on this side. A core reset holds back the access
+  // until the register file has left reset and a tick has shown a register clock edge since, so an
+  // open access keeps its own acknowledge and a request left by a mode change has been withdrawn.
 
   sync_cell #(
     .WIDTH (1)
@@ -117,7 +148,24 @@ module reg_port_sync (
     .data_out (xfer_req_sync)
   );
 
-  assign perform = xfer_req_sync & ~xfer_ack_q & core_live & core_reg_rst_n;
+  sync_cell #(
+    .WIDTH (1)
+  ) u_tick_sync (
+    .clk      (clk),
+    .data_in  (tick_q),
+    .data_out (tick_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    tick_seen_q <= tick_sync;
+    if (!core_live) begin
+      hold_q <= 1'b1;
+    end else if (tick_sync != tick_seen_q) begin
+      hold_q <= 1'b0;
+    end
+  end
+
+  assign perform = xfer_req_sync & ~xfer_ack_q & ~hold_q & core_live & core_reg_rst_n;
 
   always_ff @(posedge clk) begin
     if (!core_reg_rst_n) begin
