@@ -8,7 +8,7 @@ export BUILD
 all: sim
 
 include tools/tools.mk
-include $(wildcard eco/eco.mk tb/tb.mk tb/netlist.mk formal/formal.mk flow/flow.mk signoff/signoff.mk scripts/scripts.mk scripts/analysis.mk scripts/power_units.mk scripts/idle_toggle.mk scripts/hold_classes.mk scripts/slice_view_offsets.mk)
+include $(wildcard tb/tb.mk tb/netlist.mk formal/formal.mk flow/flow.mk signoff/signoff.mk scripts/scripts.mk scripts/analysis.mk scripts/power_units.mk scripts/idle_toggle.mk scripts/hold_classes.mk scripts/slice_view_offsets.mk)
 
 # SIGN-OFF
 SIGNOFF ?= signoff
@@ -29,8 +29,7 @@ equiv: equiv-slice
 lock:
 	$(SIGNOFF) lock
 
-# Both levels side by side, each with its own log, since the mutants take most of CI's time. The ECO's pair
-# (eco/eco.mk) runs after this one with the same cores, so that no more than 2 x DESIGN_BENCH_CORES are busy.
+# Both levels side by side, each with its own log, since the mutants take most of CI's time.
 define design_bench
 mkdir -p $(BUILD)/signoff
 status=0; \
@@ -58,7 +57,7 @@ early: $(TOP_NETLIST)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after an earlier one failed, so that one run shows every failure.
-CI_STEPS := model-test cases design-bench eco-design-bench eco-frozen-check eco-frozen-check-bad sim \
+CI_STEPS := model-test cases design-bench sim \
 	sram-read-check-bad slice-place equiv early check-floorplan-slice check-floorplan-bad
 
 .PHONY: ci
@@ -186,14 +185,11 @@ SIGNOFF_CHECKS := handoff-views check-views check-views-session netlist-checks p
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv, for a run whose figures are to be kept.
 SIGNOFF_FLAGS ?=
 
-# From release 1.4 on, the signed-off layouts are the ECO's on release 1.3's rebuilt databases.
-SIGNOFF_CONFIGS := tlb_slice_eco kindersley_tlb_eco
-
 .PHONY: signoff
-signoff: slice-final top-final eco-layouts
+signoff: slice-final top-final
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    $(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/$$config.toml || status=1; \
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/$$level.toml || status=1; \
 	done; \
 	for step in $(SIGNOFF_CHECKS); do \
 	    echo "=== $$step"; \

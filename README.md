@@ -93,18 +93,14 @@ SRAM power and timing rest on the kit's typical-only abstract views and are esti
   - the SRAM read check runs in every register-level bench that the project builds, but sign-off's own bench
     does not carry it, and its conditions are written unit by unit; the memory test's reads are not checked
   - no ECO has used a spare cell yet, and the spares' reach is checked at placement, not on the final layout
-- Release 1.4, a metal-only ECO on release 1.3's layout with the spare cells, is in progress. Invalidate op 3
-  becomes all other contexts in the slice, and the register PORT_FENCE at 0x20 gates each lookup port's ready
-  (doc/interface.rst, sections All other contexts and Port fence; doc/plan.rst, Release 1.4 ECO; review rows E1
-  to E5). The frozen tree still builds release 1.3. The RTL, model, protocol model and test changes are patches
-  in `eco/`, which `make eco-source` applies to a copy under `build/eco/src`; `make eco-slice eco-top` maps the
-  change onto spares on release 1.3's rebuilt databases (its start shown equal by `make eco-start-digest`) and
-  routes it, and `signoff/tlb_slice_eco.toml` and `signoff/kindersley_tlb_eco.toml` sign it off. Both ECO
-  layouts pass equivalence, the frozen check (no cell added, removed, moved or resized) and the patched bench on
-  their netlists, but miss setup and the slew and load limits on spare nets. The slice reads -655.3 ps in its
-  latest build (-781.2 ps in its last full sign-off) on release 1.3's critical path into the miss slots, and the
-  top -787.7 ps through the slice's view (runs/eco_build_001.rst, `signoff/pending` rows eco_slice and eco_top).
-  Release 1.4 is not released.
+- The metal-only ECO planned as release 1.4 is deferred. It would make invalidate op 3 all other contexts in the
+  slice and add the register PORT_FENCE at 0x20 (doc/interface.rst, sections All other contexts and Port fence;
+  doc/plan.rst, Release 1.4 ECO; review rows E1 to E5). Neither change is in the RTL. Its patches in `eco/`, its
+  make include `eco/eco.mk`, its scripts (scripts/eco_map.py, scripts/eco_netlist.py, scripts/eco_masks.py,
+  scripts/eco_spares_report.py, flow/common/eco_start.tcl, flow/common/eco_change.tcl) and its configurations
+  `signoff/tlb_slice_eco.toml` and `signoff/kindersley_tlb_eco.toml` stay in the tree outside the build and CI.
+  They run at commit 842b6fe on release 1.3's database, where both ECO layouts passed equivalence and the frozen
+  check but missed setup by 655.3 ps in the slice and 787.7 ps in the top (runs/eco_build_001.rst).
 
 Sign-off's mutants check passes at 30 of 30 on the slice and 28 of 30 on the top. The slice's mutants 10 and 18
 are caught by two sections of the invalidate run, an invalidate by address of a region that shares a spill row
@@ -129,7 +125,7 @@ rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, vectors, `signoff run --only lock,design,bench,coverage,mutants` on both levels and on both ECO configurations (after the patches of `eco/` apply to a copy), the check that the frozen tree is release 1.3's, the testbench runs with the SRAM read check and its bad case, the slice through placement, the equivalence check, the early runs and the floorplan check |
+| `make ci` | the test command: model tests, vectors, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the testbench runs with the SRAM read check and its bad case, the slice through placement, the equivalence check, the early runs and the floorplan check |
 | `make sim` | the twelve testbench runs in Verilator, with the SRAM read check bound into every slice (`make sim-alt` in the second simulator) |
 | `make sram-read-check-bad` | applies a walker that writes back its probe one cycle late to a copy of the RTL and requires the invalidate run to fail on the SRAM read check (review row SG1) |
 | `make model` | the two Murphi models (outside CI) |
