@@ -35,16 +35,11 @@ module kindersley_tb;
     end
   end
 
-  // A stopped test clock finishes its high phase and then stays low.
-  bit test_clk_running = 1'b1;
-
   initial begin
     #1.3;
     forever begin
       #5.0;
-      if (test_clk || test_clk_running) begin
-        test_clk = ~test_clk;
-      end
+      test_clk = ~test_clk;
     end
   end
 

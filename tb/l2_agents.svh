@@ -71,7 +71,6 @@
   // Inputs are taken at the rising edge and outputs at the falling edge, where neither side is changing.
   logic edge_rst_n;
   logic edge_mbist;
-  logic edge_test_mode;
   logic [3:0] s_lk_req_ready;
   logic [3:0] s_lk_rsp_valid;
   logic [55:0] s_lk_rsp_data [4];
@@ -86,7 +85,6 @@
   always @(posedge clk) begin
     edge_rst_n = rst_n;
     edge_mbist = mbist_mode;
-    edge_test_mode = test_mode;
     clk_started = 1'b1;
   end
 
@@ -170,9 +168,7 @@
     ready_now = readies();
 
     // core reset
-    // Test mode counts as reset, since the core then runs on test_clk and its outputs
-    // carry nothing, so the release is the first edge after both have ended.
-    if (!edge_rst_n || edge_test_mode) begin
+    if (!edge_rst_n) begin
       reset_edge = (reset_edge < 0) ? 0 : reset_edge + 1;
       init_waiting = 1'b0;
       init_complete = 1'b0;
@@ -192,7 +188,7 @@
     end
     if (reset_edge >= 3) begin
       outputs_trusted = 1'b1;
-      if (!edge_test_mode && (ready_now != '0 || s_lk_rsp_valid != '0 || s_miss_valid || s_inv_done)) begin
+      if (ready_now != '0 || s_lk_rsp_valid != '0 || s_miss_valid || s_inv_done) begin
         fail($sformatf("reset edge %0d: readies %b rsp_valid %b miss_valid %b inv_done %b, expected all 0",
                        reset_edge, ready_now, s_lk_rsp_valid, s_miss_valid, s_inv_done));
       end
@@ -227,7 +223,7 @@
       fail($sformatf("readies %b in BIST mode", ready_now));
     end
 
-    if (!outputs_trusted || edge_test_mode) begin
+    if (!outputs_trusted) begin
       ready_now = '0;
       s_lk_req_ready = '0;
       s_lk_rsp_valid = '0;

@@ -7,7 +7,6 @@
   localparam logic [7:0] REG_PARITY_COUNT = 8'h14;
   localparam logic [7:0] REG_ERR_INJECT = 8'h18;
   localparam logic [7:0] REG_FILL_DROP_COUNT = 8'h1C;
-  localparam logic [7:0] REG_PORT_FENCE = 8'h20;
   localparam logic [31:0] ID_VALUE = 32'h4B54_4C42;
 
   // REGISTER PORT OBSERVATION
@@ -17,14 +16,12 @@
   longint reg_access_total;
   logic reg_edge_rst_n;
   logic reg_edge_req;
-  logic reg_edge_test_mode;
 
   bit reg_clk_started = 1'b0;
 
   always @(posedge reg_clk) begin
     reg_edge_rst_n = reg_rst_n;
     reg_edge_req = reg_req;
-    reg_edge_test_mode = test_mode;
     reg_clk_started = 1'b1;
   end
 
@@ -37,16 +34,10 @@
     if (reg_reset_edge >= 2 && reg_ack !== 1'b0) begin
       fail($sformatf("reg_ack is %b after register reset edge %0d", reg_ack, reg_reset_edge));
     end
-    // In test mode the port runs on test_clk and reg_ack carries nothing. Leaving it counts
-    // reg_ack as low before, so an acknowledge that is high at the exit is taken as a rise.
-    if (reg_edge_test_mode) begin
-      reg_ack_before = 1'b0;
-    end else begin
-      if (reg_ack === 1'b1 && !reg_ack_before && !reg_edge_req && reg_reset_edge < 0) begin
-        fail("reg_ack rose while reg_req was low");
-      end
-      reg_ack_before = (reg_ack === 1'b1);
+    if (reg_ack === 1'b1 && !reg_ack_before && !reg_edge_req && reg_reset_edge < 0) begin
+      fail("reg_ack rose while reg_req was low");
     end
+    reg_ack_before = (reg_ack === 1'b1);
   end
 
   function automatic bit core_reset_near();

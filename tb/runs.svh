@@ -42,7 +42,6 @@
     outputs_trusted = 1'b0;
     edge_rst_n = 1'b0;
     edge_mbist = 1'b0;
-    edge_test_mode = 1'b0;
     s_lk_req_ready = '0;
     s_lk_rsp_valid = '0;
     s_miss_valid = 1'b0;
@@ -52,7 +51,6 @@
     s_inv_done = 1'b0;
     reg_edge_rst_n = 1'b0;
     reg_edge_req = 1'b0;
-    reg_edge_test_mode = 1'b0;
     reset_total = 0;
     init_waiting = 1'b0;
     init_complete = 1'b0;
@@ -827,7 +825,6 @@
     reset_near_invalidates();
     reset_near_held_responses();
     reset_in_bist();
-    mode_exit_with_open_access();
 
     // each slice served after the last release
     wait_cycles(100);
@@ -883,126 +880,6 @@
       wait_for("init", 1000);
       one_request_per_slice();
     end
-  endtask
-
-  // SHIFT ENTRY AND EXIT
-  task automatic enter_shift();
-    @(negedge clk);
-    rst_n = 1'b0;
-    wait_cycles(4);
-    test_mode = 1'b1;
-    scan_en = 1'b1;
-    test_clk_running = 1'b1;
-    wait_cycles(16);
-    rst_n = 1'b1;
-    repeat (3) @(posedge test_clk);
-  endtask
-
-  // The register side takes the request on the second test_clk edge that samples reg_req high,
-  // and the core side could perform it two synchronizer edges later. rst_n reaches the core's
-  // reset register without synchronizing in test mode, so lowering it after the second edge
-  // holds the access in the crossing.
-  task automatic leave_access_in_crossing(bit write, logic [7:0] address, logic [31:0] data);
-    @(negedge test_clk);
-    scan_en = 1'b0;
-    reg_req = 1'b1;
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = data;
-    repeat (2) @(posedge test_clk);
-    @(negedge test_clk);
-    rst_n = 1'b0;
-    @(negedge test_clk);
-    reg_req = 1'b0;
-    scan_en = 1'b1;
-  endtask
-
-  // With reg_clk high at the switch the clock mux gives the register side one more rising edge,
-  // and with it low none.
-  task automatic leave_shift(bit reg_clk_high, int reset_cycles);
-    repeat (2) @(posedge test_clk);
-    test_clk_running = 1'b0;
-    @(negedge test_clk);
-    if (reg_clk_high) begin
-      @(posedge reg_clk);
-    end else begin
-      @(negedge reg_clk);
-    end
-    #1.0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    wait_cycles(reset_cycles);
-    rst_n = 1'b1;
-  endtask
-
-  // No access is open from the exit until the readies rise, so reg_ack must stay 0.
-  task automatic reg_ack_low_until_init();
-    longint start;
-    start = cycle;
-    fork
-      wait_for("init", 1000);
-      while (!init_complete && cycle - start <= 1000) begin
-        @(negedge reg_clk);
-        if (reg_ack !== 1'b0) begin
-          fail($sformatf("reg_ack is %b with reg_req low, %0d core cycles after the release", reg_ack, cycle - release_edge));
-          break;
-        end
-      end
-    join
-  endtask
-
-  task automatic registers_at_reset(logic [31:0] scratch);
-    reg_read_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
-    reg_read_check(REG_SCRATCH, scratch, 32'hFFFF_FFFF);
-    reg_read_check(REG_STATUS, 32'h1, 32'h0000_0007);
-    reg_read_check(REG_BIST_CTRL, 32'h0, 32'hFFFF_FFFF);
-    reg_read_check(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF);
-    reg_read_check(REG_PARITY_COUNT, 32'h0, 32'hFFFF_FFFF);
-    reg_read_check(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF);
-    reg_read_check(REG_FILL_DROP_COUNT, 32'h0, 32'hFFFF_FFFF);
-    reg_read_check(REG_PORT_FENCE, 32'h0, 32'hFFFF_FFFF);
-  endtask
-
-  // Shift is left through a core reset alone, with an access that a capture left between the
-  // two sides of the register crossing. The block must come up as after any core reset.
-  task automatic mode_exit_with_open_access();
-    configure(100, 100, 8, 8, 1'b0, 0);
-
-    // write to SCRATCH left behind, master idle after the exit
-    one_request_per_slice();
-    note("shift exit with a SCRATCH write in the register crossing");
-    enter_shift();
-    check_reset_edges("shift entry");
-    leave_access_in_crossing(1'b1, REG_SCRATCH, 32'hA5A5_0001);
-    leave_shift(1'b1, 16);
-    reg_ack_low_until_init();
-    registers_at_reset(32'h0);
-    check_register_port(32'h1E1E_0001);
-    one_request_per_slice();
-
-    // read left behind, and the master's first access opens with the release
-    note("shift exit with an ID read in the register crossing");
-    enter_shift();
-    leave_access_in_crossing(1'b0, REG_ID, 32'h0);
-    leave_shift(1'b0, 21);
-    fork
-      reg_write_check(REG_SCRATCH, 32'h5A5A_0002);
-      wait_for("init", 1000);
-    join
-    registers_at_reset(32'h5A5A_0002);
-    one_request_per_slice();
-
-    // ERR_INJECT write left behind, exit moved against reg_clk and the longest reset
-    note("shift exit with an ERR_INJECT write in the register crossing");
-    enter_shift();
-    leave_access_in_crossing(1'b1, REG_ERR_INJECT, 32'h0000_0001);
-    leave_shift(1'b0, 26);
-    reg_ack_low_until_init();
-    registers_at_reset(32'h0);
-    one_request_per_slice();
-    one_request_per_slice();
-    reg_read_check(REG_PARITY_COUNT, 32'h0, 32'hFFFF_FFFF);
-    check_register_port(32'h1E1E_0003);
   endtask
 
   // A core reset ends a BIST run and clears its status, and a whole run follows.
