@@ -15,7 +15,7 @@ TB_SRAM_FAULTS := 0:1:0:100,2:2:255:86,5:4:31:230,7:4:63:126
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 
-.PHONY: sim sim-alt depth-sweep mutant-runs sram-read-check-bad cases model-test xcheck
+.PHONY: sim sim-alt depth-sweep mutant-runs sram-read-check-bad mode-exit mode-exit-bad cases model-test xcheck
 
 # Runs a bench command for each run, keeps its log and passes only when the bench's last line is
 # BENCH PASS (the simulator's own closing lines start with "- ").
@@ -134,6 +134,67 @@ sram-read-check-bad: $(TB_DEPENDS) $(SRAM_READ_BAD_PATCH)
 	elif grep -q '^BENCH FAIL cycle' $$log; then \
 	  echo "FAIL: the bench's own checks failed too, so the run does not show the SRAM read check alone ($$log)"; exit 1; \
 	else echo "PASS late_sram_read: the $(SRAM_READ_BAD_RUN) run failed, $$first"; fi
+
+# MODE EXIT
+# A bench on the RTL alone that writes a scan pattern's register access into the crossing at a shift
+# exit. It passes on its verdict line only.
+MODE_EXIT_OUT := $(BUILD)/mode_exit
+MODE_EXIT_SOURCES := tb/kit_cells.sv tb/mode_exit_tb.sv
+
+# mode_exit_verdict(log): prints the errors and the verdict, and fails unless the verdict is PASS
+define mode_exit_verdict
+	verdict=$$(grep '^MODE EXIT ' $(1) | tail -n 1); \
+	grep '^error' $(1) | head -10; \
+	echo "$${verdict:-MODE EXIT FAIL: no verdict line (log $(1))}"; \
+	case "$$verdict" in "MODE EXIT PASS"*) ;; *) exit 1;; esac
+endef
+
+$(MODE_EXIT_OUT)/obj/Vmode_exit_tb: $(TB_RTL) $(MODE_EXIT_SOURCES)
+	@mkdir -p $(MODE_EXIT_OUT)
+	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(MODE_EXIT_OUT)/obj --top-module mode_exit_tb \
+	  $(TB_RTL) $(MODE_EXIT_SOURCES) > $(MODE_EXIT_OUT)/verilator.log 2>&1 || (grep -E '%Error' $(MODE_EXIT_OUT)/verilator.log | head -20; exit 1)
+
+mode-exit: $(MODE_EXIT_OUT)/obj/Vmode_exit_tb
+	@timeout 120 $< > $(MODE_EXIT_OUT)/mode_exit.log 2>&1; \
+	$(call mode_exit_verdict,$(MODE_EXIT_OUT)/mode_exit.log)
+
+# Each bad copy of the crossing must make the bench fail:
+# - no_hold drops the core side's hold from the perform term,
+# - no_withdraw withdraws the register side's request on reg_req low only after reg_ack, as a plain
+#   four-phase port would,
+# - no_ack_gate raises reg_ack without reg_req,
+# - ack_held keeps the core side's acknowledge while the hold lasts, so reg_ack falls late.
+MODE_EXIT_BAD_OUT := $(BUILD)/mode_exit_bad
+MODE_EXIT_CROSSING := rtl/top/reg_port_sync.sv
+
+# mode_exit_bad(name, sed script)
+define mode_exit_bad
+	dir=$(MODE_EXIT_BAD_OUT)/$(1); rm -rf $$dir; mkdir -p $$dir; \
+	cp -r rtl tb $$dir/; \
+	sed -i '$(2)' $$dir/$(MODE_EXIT_CROSSING); \
+	if cmp -s $(MODE_EXIT_CROSSING) $$dir/$(MODE_EXIT_CROSSING); then \
+	  echo "FAIL $(1): the edit did not change $(MODE_EXIT_CROSSING)"; status=1; \
+	elif ! (cd $$dir && $(VERILATOR) $(VERILATOR_FLAGS) --Mdir obj --top-module mode_exit_tb \
+	    $(TB_RTL) $(MODE_EXIT_SOURCES) > verilator.log 2>&1); then \
+	  echo "FAIL $(1): build failed ($$dir/verilator.log)"; status=1; \
+	else \
+	  (cd $$dir && timeout 120 obj/Vmode_exit_tb > mode_exit.log 2>&1); \
+	  verdict=$$(grep '^MODE EXIT ' $$dir/mode_exit.log | tail -n 1); \
+	  first=$$(grep -m 1 '^error' $$dir/mode_exit.log); \
+	  case "$$verdict" in \
+	    "MODE EXIT FAIL"*) echo "PASS $(1): the bench failed, $$verdict"; echo "  $$first";; \
+	    *) echo "FAIL $(1): the bench did not fail: $${verdict:-no verdict line} ($$dir/mode_exit.log)"; status=1;; \
+	  esac; \
+	fi
+endef
+
+mode-exit-bad: $(TB_RTL) $(MODE_EXIT_SOURCES)
+	@status=0; \
+	$(call mode_exit_bad,no_hold,s/ & ~hold_q & core_live/ \& core_live/); \
+	$(call mode_exit_bad,no_withdraw,s/if (!reg_req) begin/if (!reg_req \&\& ack_q) begin/); \
+	$(call mode_exit_bad,no_ack_gate,s/ & ~ack_q & reg_req;/ \& ~ack_q;/); \
+	$(call mode_exit_bad,ack_held,s/end else if (!xfer_req_sync) begin/end else if (!xfer_req_sync \&\& !hold_q) begin/); \
+	exit $$status
 
 # CASES AND MODEL
 cases:

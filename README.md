@@ -128,6 +128,7 @@ rumur.
 | `make ci` | the test command: model tests, vectors, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the testbench runs with the SRAM read check and its bad case, the slice through placement, the equivalence check, the early runs and the floorplan check |
 | `make sim` | the twelve testbench runs in Verilator, with the SRAM read check bound into every slice (`make sim-alt` in the second simulator) |
 | `make sram-read-check-bad` | applies a walker that writes back its probe one cycle late to a copy of the RTL and requires the invalidate run to fail on the SRAM read check (review row SG1) |
+| `make mode-exit` | eight shift exits on the RTL with a scan pattern's register access written into the register crossing at the mode change, with `reg_clk` at 10 and 40 ns; `make mode-exit-bad` requires it to fail on four bad copies of the crossing |
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-final top-final` | both levels to GDS |
 | `make handoff` | each level's GDS, DEF, netlist, LEF, and Liberty and SPEF at slow, typical and fast, with SDC for every mode and corner, under build/handoff/, and ends with `make check-views`, the top's slow view against flat timing (doc/integration.rst, Hand-off views) |
