@@ -58,7 +58,7 @@ early: $(TOP_NETLIST)
 # CONTINUOUS INTEGRATION
 # Each step runs even after an earlier one failed, so that one run shows every failure.
 CI_STEPS := model-test cases design-bench sim \
-	sram-read-check-bad slice-place equiv early check-floorplan-slice check-floorplan-bad
+	sram-read-check-bad mode-exit mode-exit-bad slice-place equiv early check-floorplan-slice check-floorplan-bad
 
 .PHONY: ci
 ci:
@@ -180,7 +180,7 @@ check-views-session-bad: $(VIEWS_CHECK_INPUTS) $(SLICE_HANDOFF)/tlb_slice_typica
 # then the hand-off views and the project's own checks. Each step runs after a failed one, and the target fails
 # if any did.
 SIGNOFF_CHECKS := handoff-views check-views check-views-session netlist-checks power-workloads power-idle-toggle ir-report drop-map \
-	flat-timing design-figures slice-hold-classes top-cell-classes clock-offsets xcheck model
+	flat-timing design-figures slice-hold-classes top-cell-classes clock-offsets xcheck mode-exit model
 
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv, for a run whose figures are to be kept.
 SIGNOFF_FLAGS ?=
