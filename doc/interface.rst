@@ -404,7 +404,7 @@ equals ``va[20:12]``. The upper bits come from the page's base.
      - content
    * - 1:0
      - op
-     - 0 by address, 1 by context, 2 all, 3 all other contexts (release 1.4; release 1.3 treats 3 as all)
+     - 0 by address, 1 by context, 2 all, 3 all other contexts (release 1.4; releases 1.3 and 1.3.1 treat 3 as all)
    * - 9:2
      - ctx
      - context (by address, by context and all other contexts)
@@ -513,8 +513,8 @@ with a marked miss and sends a new miss.
 All other contexts
 ~~~~~~~~~~~~~~~~~~
 
-Op 3 is the metal-only change of release 1.4. Release 1.3 treats op 3 as all,
-and ops 0 to 2 are the same in both releases. Release 1.4 reads op 3 as the
+Op 3 is the metal-only change of release 1.4, which is deferred. Releases 1.3
+and 1.3.1 treat op 3 as all, and ops 0 to 2 are the same in every release. Release 1.4 reads op 3 as the
 complement of by context. Every entry and every outstanding miss whose ctx
 differs from the invalidate's ctx is covered, and the entries and misses of
 ctx itself stay as they are. Every rule of this section holds with "covered"
@@ -629,8 +629,8 @@ so a second lookup of it in those cycles counts again.
 Port fence
 ~~~~~~~~~~
 
-PORT_FENCE is the metal-only change of release 1.4 at the top. In release 1.3,
-0x20 reads 0 and ignores writes, as every address from 0x24 to 0x3C still
+PORT_FENCE is the metal-only change of release 1.4 at the top, which is
+deferred. In releases 1.3 and 1.3.1, 0x20 reads 0 and ignores writes, as every address from 0x24 to 0x3C still
 does. The register is reset to 0 by ``rst_n`` and keeps its value through a
 register port reset alone. Bits [31:4] read 0 and ignore writes.
 

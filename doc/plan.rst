@@ -1163,6 +1163,11 @@ one cluster from the placed slice and must fail on the reach.
 Release 1.4 ECO
 ---------------
 
+This ECO is deferred, and neither of its changes is in the RTL. Release 1.3.1 mends the register crossing in
+the RTL (section One domain alone) and is laid out again from it, so its base layers are new. The ECO's patches,
+scripts and configurations stay in the tree outside the build and CI, and run at commit 842b6fe on release
+1.3's database. What follows is the plan as it stood there.
+
 Release 1.3 is the tape-out database, and its base layers are frozen. Release 1.4 makes two functional changes
 in metal and vias alone, with the spare cells of both levels:
 
