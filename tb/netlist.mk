@@ -356,7 +356,7 @@ bist-netlist-bad: sram-enables $(BIST_OUT)/obj/Vbist_netlist_tb
 
 # ALL
 # Every check on both levels and each bad input, going on after a failure so that one run shows them all.
-NETLIST_CHECKS := scan-shift-levels scan-shift-bad gating-report gating-report-bad sram-enables sram-enables-bad \
+NETLIST_CHECKS := scan-shift-levels scan-shift-bad scan-mode-exit gating-report gating-report-bad sram-enables sram-enables-bad \
 	broadcast-check broadcast-check-bad mutant-runs bist-netlist bist-netlist-bad
 
 .PHONY: netlist-checks
