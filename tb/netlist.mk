@@ -140,39 +140,39 @@ scan-shift-levels:
 # loaded into the register crossing, three times: with the core side out of reset (16 and 26 reset
 # cycles) and in reset (16).
 .PHONY: scan-mode-exit scan-mode-exit-model
-MODE_EXIT_OUT := $(CHECKS_OUT)/scan_mode_exit
-MODE_EXIT_BENCH := tb/netlist/scan_mode_exit_tb.sv
-MODE_EXIT_NETLISTS = $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
-MODE_EXIT_REPORT := $(CHECKS_OUT)/scan_mode_exit.txt
-MODE_EXIT_SEED ?= 1
+SCAN_EXIT_OUT := $(CHECKS_OUT)/scan_mode_exit
+SCAN_EXIT_BENCH := tb/netlist/scan_mode_exit_tb.sv
+SCAN_EXIT_NETLISTS = $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+SCAN_EXIT_REPORT := $(CHECKS_OUT)/scan_mode_exit.txt
+SCAN_EXIT_SEED ?= 1
 
-$(MODE_EXIT_OUT)/obj/Vscan_mode_exit_tb: $(NETSIM_CELLS) $(MODE_EXIT_NETLISTS) $(MODE_EXIT_BENCH) \
-    $(MODE_EXIT_OUT)/pattern/probes.svh $(wildcard tb/models/*.sv)
+$(SCAN_EXIT_OUT)/obj/Vscan_mode_exit_tb: $(NETSIM_CELLS) $(SCAN_EXIT_NETLISTS) $(SCAN_EXIT_BENCH) \
+    $(SCAN_EXIT_OUT)/pattern/probes.svh $(wildcard tb/models/*.sv)
 	$(netsim_kit_present)
 	@mkdir -p $(@D)
-	$(VERILATOR) $(NETSIM_FLAGS) --Mdir $(@D) --top-module scan_mode_exit_tb +incdir+$(MODE_EXIT_OUT)/pattern \
-	  $(NETSIM_CELLS) $(wildcard tb/models/*.sv) $(MODE_EXIT_NETLISTS) $(MODE_EXIT_BENCH) > $(@D)/build.log 2>&1 \
+	$(VERILATOR) $(NETSIM_FLAGS) --Mdir $(@D) --top-module scan_mode_exit_tb +incdir+$(SCAN_EXIT_OUT)/pattern \
+	  $(NETSIM_CELLS) $(wildcard tb/models/*.sv) $(SCAN_EXIT_NETLISTS) $(SCAN_EXIT_BENCH) > $(@D)/build.log 2>&1 \
 	  || { grep -E '%Error' $(@D)/build.log | head -20; echo "mode exit bench build failed ($(@D)/build.log)"; exit 1; }
 
-scan-mode-exit-model: $(MODE_EXIT_OUT)/obj/Vscan_mode_exit_tb
+scan-mode-exit-model: $(SCAN_EXIT_OUT)/obj/Vscan_mode_exit_tb
 
 # The pattern is written first, since the bench is compiled around its probe file, and every way
 # out of the recipe ends in a verdict.
-scan-mode-exit: $(MODE_EXIT_NETLISTS)
-	@rm -f $(MODE_EXIT_REPORT); mkdir -p $(MODE_EXIT_OUT)/pattern
+scan-mode-exit: $(SCAN_EXIT_NETLISTS)
+	@rm -f $(SCAN_EXIT_REPORT); mkdir -p $(SCAN_EXIT_OUT)/pattern
 	@cycles=$$($(PYTHON) scripts/scan_mode_exit.py --top-chains $(TOP_CHAINS) --slice-chains $(SLICE_CHAINS) \
-	    --netlist $(TOP_CHECK_NETLIST) --seed $(MODE_EXIT_SEED) --out $(MODE_EXIT_OUT)/pattern) \
+	    --netlist $(TOP_CHECK_NETLIST) --seed $(SCAN_EXIT_SEED) --out $(SCAN_EXIT_OUT)/pattern) \
 	  || { echo "SCAN MODE EXIT FAIL: no pattern for this netlist"; exit 1; }; \
 	$(MAKE) --no-print-directory scan-mode-exit-model || { echo "SCAN MODE EXIT FAIL: the bench did not build"; exit 1; }; \
-	timeout $(NETSIM_TIMEOUT) $(MODE_EXIT_OUT)/obj/Vscan_mode_exit_tb $(NETSIM_RUN) \
-	  +stimulus=$(MODE_EXIT_OUT)/pattern/stimulus.hex +cycles=$$cycles +report=$(MODE_EXIT_REPORT) \
-	  +netlists=$(subst $(netsim_space),$(netsim_comma),$(strip $(MODE_EXIT_NETLISTS))) > $(MODE_EXIT_OUT)/run.log 2>&1; \
+	timeout $(NETSIM_TIMEOUT) $(SCAN_EXIT_OUT)/obj/Vscan_mode_exit_tb $(NETSIM_RUN) \
+	  +stimulus=$(SCAN_EXIT_OUT)/pattern/stimulus.hex +cycles=$$cycles +report=$(SCAN_EXIT_REPORT) \
+	  +netlists=$(subst $(netsim_space),$(netsim_comma),$(strip $(SCAN_EXIT_NETLISTS))) > $(SCAN_EXIT_OUT)/run.log 2>&1; \
 	status=$$?; \
-	verdict=$$(tail -n 1 $(MODE_EXIT_REPORT) 2>/dev/null | grep '^SCAN MODE EXIT'); \
+	verdict=$$(tail -n 1 $(SCAN_EXIT_REPORT) 2>/dev/null | grep '^SCAN MODE EXIT'); \
 	if [ -z "$$verdict" ]; then \
-	  tail -5 $(MODE_EXIT_OUT)/run.log; echo "SCAN MODE EXIT FAIL: the simulation gave no verdict (status $$status)"; exit 1; \
+	  tail -5 $(SCAN_EXIT_OUT)/run.log; echo "SCAN MODE EXIT FAIL: the simulation gave no verdict (status $$status)"; exit 1; \
 	fi; \
-	cat $(MODE_EXIT_REPORT); case "$$verdict" in "SCAN MODE EXIT PASS"*) test $$status = 0 ;; *) exit 1 ;; esac
+	cat $(SCAN_EXIT_REPORT); case "$$verdict" in "SCAN MODE EXIT PASS"*) test $$status = 0 ;; *) exit 1 ;; esac
 
 # CLOCK GATING
 .PHONY: gating-report gating-report-bad
