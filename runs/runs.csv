@@ -157,3 +157,9 @@ signoff-043,2026-12-25,uncommitted,tlb_slice,eco-signoff,-781.2,,3.5,,,3587.6,24
 eco-005,2026-12-25,3512369,kindersley_tlb,eco,,,,,0,3787.8,27256,,"second top build: every match proved, repair buffers; 46 spare gates and 4 spare flops, 94 nets touched, 0 violations; see eco_build_001.rst"
 signoff-044,2026-12-25,3512369,kindersley_tlb,eco-signoff,-787.7,,2.5,,,3787.8,27256,,"signoff on eco-005 over eco-004's slice: 27 passed incl. frozen (95 nets rerouted of 225), equiv, rtl, gatesim, drc; setup -787.7 ps and min period -427.5 ps through the slice's view, 19 slew misses on spare inputs; see eco_build_001.rst"
 signoff-045,2026-12-25,16af036,tlb_slice,eco-signoff,-655.3,,,,,3587.6,24486,,"signoff --only slack,electrical,frozen,equiv on the fourth slice build (the third's patch, buffers placed widest net first): frozen and equiv pass; setup -655.3 ps, 19 slew misses (worst 0.42 ns), remap4242 at 27.1 fF; see eco_build_001.rst"
+top-064,2026-12-25,uncommitted,kindersley_tlb,final,15.9,0.0,2.0,,0,3803.0,27920,77.3,"working build of the mended register crossing (a892129's RTL) on release 1.3's rebuilt slice, whose digest equals release 1.3's; signoff --only slack,electrical,crossings,equiv,rtl passed after a static crossing entry for scan_out; see rtl_003_mode_exit.rst"
+signoff-046,2026-12-25,fe96684,tlb_slice,signoff,12.3,0.0,3.5,0,0,3587.6,24486,55.5,"release run begun at fe96684, stopped after the slice's sign-off: lock failed on four locked bench files that the shift exit phase had changed, and gatesim failed its resets run on the slice's netlist; see signoff_009.rst"
+signoff-047,2026-12-25,4788527,tlb_slice,signoff,12.3,0.0,3.5,0,0,3587.6,24486,55.5,"release run of release 1.3.1: make signoff from a clean clone; SIGNOFF PASS (28 checks); the slice's layout equals release 1.3's; see signoff_009.rst"
+signoff-048,2026-12-25,4788527,kindersley_tlb,signoff,15.9,0.0,2.0,0,0,3803.0,27920,77.3,"release run of release 1.3.1: SIGNOFF PASS (29 checks); full load 45.84 mW; view checks fail at the shift ports (2.22 and 2.91 ps, session 2.12 ps); see signoff_009.rst"
+signoff-049,2026-12-26,4788527,tlb_slice,release,12.3,0.0,3.5,,,,24486,,"signoff run --release -j 6 on the release run's build: SIGNOFF PASS (29 checks) in about 24 minutes; see signoff_009.rst"
+signoff-050,2026-12-26,4788527,kindersley_tlb,release,15.9,0.0,2.0,,,,27920,,"signoff run --release -j 8 on the release run's build: SIGNOFF PASS (30 checks) in about 41 minutes; see signoff_009.rst"

@@ -1,20 +1,20 @@
 name,figure,value
 kindersley_tlb,bench_hit_latency_cycles,9
 kindersley_tlb,bench_lookups_per_kcycle,4000
-kindersley_tlb,cell_area_um2,3787.83
+kindersley_tlb,cell_area_um2,3802.96
 kindersley_tlb,core_area_um2,217876
 kindersley_tlb,die_area_um2,220107
 kindersley_tlb,die_aspect_ratio,2.45939
-kindersley_tlb,excepted_endpoints,578
+kindersley_tlb,excepted_endpoints,588
 kindersley_tlb,exceptions,18
-kindersley_tlb,hold_slack_ns,0.002025
+kindersley_tlb,hold_slack_ns,0.001973
 kindersley_tlb,max_delays_ns,0.909
 kindersley_tlb,period_ns,0.909
-kindersley_tlb,power_mw,108.856
-kindersley_tlb,setup_slack_ns,0.031267
-kindersley_tlb,synth_cells,11220
-kindersley_tlb,timed_endpoints,35564
-kindersley_tlb,wire_length_um,746460
+kindersley_tlb,power_mw,108.652
+kindersley_tlb,setup_slack_ns,0.015943
+kindersley_tlb,synth_cells,11283
+kindersley_tlb,timed_endpoints,35504
+kindersley_tlb,wire_length_um,751152
 tlb_slice,bench_hit_latency_cycles,9
 tlb_slice,bench_lookups_per_kcycle,4000
 tlb_slice,cell_area_um2,3587.6
