@@ -1,74 +1,138 @@
-KINDERSLEY-TLB release 1.3
-==========================
+KINDERSLEY-TLB release 1.3.1
+============================
 
 KINDERSLEY-TLB (``kindersley_tlb``) is the L2 translation lookaside buffer of
 one GPU L2 half in ASAP7 at 1.1 GHz, and the GPU places two of them. Four
 lookup ports from the L2 crossbar enter on the south edge, eight hardened
 ``tlb_slice`` partitions hold the translations in 40 SRAM macros, and misses go
-to the page walker over one miss port. Release 1.3 takes out most of the hold
-buffers of release 1.2 (commit 4e4f319), which carried 2,911 in each slice and
-2,637 in the top, and places spare cells at both levels for metal-only
-changes.
+to the page walker over one miss port. Release 1.3.1 mends the register port
+crossing of release 1.3 (commit 5a96491). Leaving a mode through a core reset
+alone, as the interface document gives it, let the crossing perform a register
+access that a scan pattern or the register clock select had left in it, and
+raise ``reg_ack`` with ``reg_req`` low (runs/rtl_003_mode_exit.rst). The
+change is in the RTL, so both levels were laid out again from it. The slice's
+RTL is unchanged and its layout came out equal to release 1.3's. The top is a
+new layout. No pin changed.
 
 The block is not signed off. Both levels gave SIGNOFF PASS in the release run
-(``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29), but two of
-the project's own checks failed, and a third missed the bar it is held to.
-Each is listed below.
+(``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29), and
 ``signoff run --release`` on the same build gave SIGNOFF PASS on the slice (29
-checks, 15.6 minutes) and on the top (30 checks, 48.8 minutes). The release
-run is ``make signoff`` from a clean checkout of the
-release commit 5a96491 (runs/signoff_008.rst), and every figure in these notes
+checks) and on the top (30 checks), but two of the project's own checks
+failed. The release run is ``make signoff`` from a clean checkout of the
+release commit 4788527 (runs/signoff_009.rst), and every figure in these notes
 comes from it unless an item says otherwise. Release commits are named by their
 hash, and the repository holds no tag for them.
 
 Open items
 ----------
 
-- ``make check-views`` reads the top's slow view 2.79 ps below flat timing on
-  the setup of the shift inputs (4,962.51 against 4,965.30 ps, ``scan_in[17]``
-  into ``u_slice7``), against its 2 ps. ``make check-views-session`` reads the
-  same row 2.63 ps below flat timing. The slice's ``scan_in[1]`` now reaches
-  its first hold buffer over 8.78 fF of wire inside the slice, since the chains
-  are stitched again after the tree, and the slice's view lumps that wire into
-  the pin (runs/view_writer_002.rst). A buffer at the slice's scan input pins,
-  as the scan outputs have, is the fix. It is not built in release 1.3; a
-  working build with it passed the session check (+0.32 ps) after the run.
-- ``make check-views`` reads the shift outputs' setup 2.55 ps below flat timing
-  (4,825.58 against 4,828.13 ps), against its 2 ps. The session check reads
-  them 0.66 ps below, so the rest is the model writer's, whose latest
-  clock-to-output arcs stood 3.03 to 3.07 ps above its session at the two
-  longest scan outputs in release 1.2 (runs/view_writer_001.rst). The row
-  stands in the pending list with a reason that starts with ``tool:``.
-- The top's mean register arrival lies 17.6 ps ahead of flat timing's mean over
-  every register at the slow corner (520.1 against 537.7 ps) and 4.8 ps at the
-  fast corner (``make clock-offsets``), against the 10 ps held since release
-  1.2, which read +0.2 and +5.9 ps. The top alone reads its registers 13.2 ps
-  ahead of its own estimate of the slices' registers, and flat timing reads
-  the slice clock pins 12.2 ps later than the top alone does. A working build
-  after the run gave the tree builder the slices' latency 13 ps later, which
-  overshot to 16.4 ps the other way, and was dropped. The check reports the offset without judging it, and the
-  miss stands in the pending list (runs/signoff_008.rst).
-- Hold slack is lower than in release 1.2, since hold repair now pads only the
-  ends that miss its margin: +3.5 ps in the slice and +2.0 ps in the top at
-  sign-off (+7.9 and +8.1 ps), and +2.6 ps in flat timing (+7.9 ps). Every
-  figure meets 0.
+- ``make check-views`` reads the top's slow view 2.22 ps below flat timing on
+  the setup of the shift inputs (5,002.34 against 5,004.56 ps, ``scan_in[17]``
+  into ``u_slice7``) and 2.91 ps below at the shift outputs (4,815.63 against
+  4,818.54 ps), against its 2 ps. ``make check-views-session`` reads the shift
+  inputs 2.12 ps below. The causes are those of release 1.3: the slice's
+  ``scan_in[1]`` reaches its first hold buffer over 8.78 fF of wire inside the
+  slice, which the slice's view lumps into the pin, and a buffer at the
+  slice's scan input pins, the fix, is not built (runs/view_writer_002.rst);
+  at the outputs the model writer's latest arcs stand above its own session,
+  whose reading is 0.74 ps (runs/view_writer_001.rst, a ``tool:`` row).
+- After a mode pin change ``reg_req`` must be low at the first ``reg_clk``
+  edge. On that edge the register side can hold any state that a pattern left,
+  and no synchronous logic can tell it from a real request.
 - Sign-off's mutants check caught 30 of 30 mutants on the slice and 28 of 30
   on the top. The top's mutants 4 and 11 survive, as in release 1.2
   (KINDERSLEY-TLB design review, rows M1 and M2).
 - Sign-off's rtl check of the slice rests 4 of its 11,254 compare points on
-  20,000 random cycles, not on a proof (the SRAMs' write data bit 127).
+  random cycles, not on a proof (the SRAMs' write data bit 127).
 - The SRAM read check runs in every register-level bench that the project
   builds, but sign-off's own bench does not carry it. Its conditions are
   written unit by unit, and the memory test's reads are not checked.
-- No ECO has used a spare cell yet, so the procedure in the integration notes
-  is untried. The spares' reach is checked at placement, and no check holds
-  the final layout to it.
+- No released layout has used a spare cell. The spares' reach is checked at
+  placement, and no check holds the final layout to it.
+- The metal-only ECO planned as release 1.4 (invalidate op 3 as all other
+  contexts, the register PORT_FENCE) is deferred and not in this release. Its
+  patches and scripts run at commit 842b6fe on release 1.3's database.
 
 What sign-off and the project's checks leave unchecked is listed in the
 KINDERSLEY-TLB integration notes, section What was not checked.
 
-Changes since release 1.2
+Changes since release 1.3
 -------------------------
+
+- The register side of the crossing withdraws its request and clears its
+  command on any ``reg_clk`` edge at which ``reg_req`` is low, and raises
+  ``reg_ack`` only on an edge at which ``reg_req`` is high. The core side holds
+  every access back from edge 3 of a core reset until a tick has come back
+  from the register side, so register accesses after a core reset are
+  performed from R + 4 and not before three ``reg_clk`` edges have followed
+  edge 3 (interface, Core reset and Modes). Leaving a mode needs no
+  ``reg_rst_n``.
+- ``make mode-exit`` runs eight shift exits on the RTL with the crossing's
+  flops loaded as a pattern can leave them, with ``reg_clk`` at 10 and 40 ns,
+  and ``make mode-exit-bad`` requires it to fail on four bad crossings; both
+  are in CI. ``make scan-mode-exit`` loads a SCRATCH write into the crossing
+  through the top's chains and leaves shift as documented; it passed on this
+  build after the run and fails on release 1.3's top.
+- The interface, the specification and the integration notes say what a
+  register access open at a core reset does, from when the BIST bound counts
+  for a start written during the array clear, which edge starts the core
+  reset table after a mode change, which spill way takes a victim, that
+  covered entries and spill copies are judged by their stored fields whatever
+  their parity, and for which clocks the register port's bounds hold.
+- The top's tree builder and flow settings are those of release 1.3. The new
+  tree puts the top's mean register arrival 0.1 ps ahead of flat timing's at
+  the slow corner and 9.2 ps behind at the fast corner (release 1.3 read 17.6
+  ps ahead at the slow corner), so the clock offset item is closed.
+
+.. list-table:: The top and flat timing, release 1.3 against 1.3.1
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - release 1.3
+     - release 1.3.1
+   * - top setup / hold, worst of every mode and corner
+     - +31.3 / +2.0 ps
+     - +15.9 / +2.0 ps
+   * - flat setup / hold
+     - +11.0 / +2.6 ps
+     - +13.9 / +1.9 ps
+   * - full load, standard cells
+     - 46.12 mW
+     - 45.84 mW
+   * - one port, share of full load
+     - 17.50 mW, 37.9%
+     - 17.40 mW, 38.0%
+   * - idle, and idle with toggling request data
+     - 2.15 and 5.09 mW
+     - 2.14 and 5.04 mW
+   * - top's cells, utilization
+     - 27,256, 77.2%
+     - 27,920, 77.3%
+   * - top's hold buffers (port inputs, scan inputs, behind slice outputs, other)
+     - 699 (424, 54, 107, 114)
+     - 1,229 (333, 63, 580, 253)
+   * - top's spare cells, farthest flop or logic cell
+     - 408, 34.9 um
+     - 396, 36.1 um
+   * - top's static drop, VDD and VSS
+     - 0.75% and 0.82%
+     - 0.76% and 0.82%
+   * - top's mean register arrival against flat timing, slow and fast
+     - -17.6 and -4.8 ps
+     - -0.1 and +9.2 ps
+
+The slice's figures are those of release 1.3, since its layout is the same:
+setup +12.3 ps, hold +3.5 ps, 718 hold buffers and 276 spares. The top's hold
+buffers stay below release 1.2's 2,637 in total and in every class. The top's
+setup fell by 15.4 ps and stays positive in every mode and corner.
+
+Release 1.3
+-----------
+
+Release 1.3 (5a96491, runs/signoff_008.rst) took out most of the hold buffers
+of release 1.2, which carried 2,911 in each slice and 2,637 in the top, and
+placed spare cells at both levels for metal-only changes.
 
 The approach is written in the KINDERSLEY-TLB specification, sections Hold
 repair and Spare cells, and the builds that led to it in runs/hold_002.rst and
