@@ -14,11 +14,12 @@ The pins, bus fields, registers and reset timing are specified in the
 KINDERSLEY-TLB interface document, and the design behind them in the
 KINDERSLEY-TLB specification. The layout is that of the release run, a
 ``make signoff`` from a clean checkout of the release commit. The release
-commit is 5a96491 (release 1.3, runs/signoff_008.rst). The slice came out
-with the figures of run route-021 and the top with those of run top-062, both
-synthesized from the committed RTL as in every build. The sign-off figures below come from that
-run's whole sign-off runs of both levels, and the project's own checks ran on
-the same pair of layouts.
+commit is 4788527 (release 1.3.1, runs/signoff_009.rst). Both levels were
+synthesized from the committed RTL as in every build. The slice's layout
+equals that of release 1.3 (run route-021), and the top's is new. The
+sign-off figures below come from that run's whole sign-off runs of both
+levels, and the project's own checks ran on the same pair of layouts. What
+changed since release 1.3 is listed under Hand-off views.
 
 Outline
 -------
@@ -67,7 +68,7 @@ there. The blockages are soft, so a few cells of logic can still stand in
 those areas. In release 1.2's final DEF the strip held 16, among them the 11
 buffers and two tie cells of the constant ``miss_data`` bits next to their
 pins, and the west margin 20 registers of the register port. These cells were
-not counted in release 1.3's layout.
+not counted in the layouts of release 1.3 and 1.3.1.
 
 Pin map
 -------
@@ -270,24 +271,24 @@ It is measured from the clock pin, with the pin driven by a
      - fast (FF)
    * - ``core_clk``
      - func, bist
-     - 520.0
-     - 402.5
-     - 335.2
+     - 591.1
+     - 451.9
+     - 373.0
    * - ``reg_clk``
      - func, bist
-     - 176.5
-     - 129.9
-     - 103.9
+     - 148.9
+     - 109.2
+     - 86.9
    * - ``test_clk``
      - shift
-     - 572.7
-     - 442.2
-     - 367.0
+     - 642.6
+     - 490.8
+     - 404.0
 
 The registers at the ports sit close to that mean. Sign-off's clocks check
-found the 1,132 port registers of ``core_clk`` within 16.4 ps (slow), 10.8 ps
-(typical) and 11.6 ps (fast) of it, against 45.5 ps allowed, and the 73 of
-``reg_clk`` within 6.8 ps. No register clock pin sees more than 45.1 ps of
+found the 1,132 port registers of ``core_clk`` within 28.2 ps (slow), 23.4 ps
+(typical) and 20.2 ps (fast) of it, against 45.5 ps allowed, and the 74 of
+``reg_clk`` within 12.0 ps. No register clock pin sees more than 44.8 ps of
 slew at the typical corner, against 60 ps allowed (sign-off of the top in the
 release run).
 
@@ -295,11 +296,11 @@ Behind the ports the arrivals spread further. The top's tree drives the
 slices' clock pins ahead of its own registers to bring the two levels
 together. The slice's own mean arrival from its clock pin is 206.0 ps slow,
 145.6 ps typical and 111.9 ps fast (sign-off of the slice in the release run).
-In the release run the top's flops sit 186.0 ps behind the slices' clock pins
-at the slow corner (544.8 against 358.8 ps, ``make top-cell-classes`` on the
-top's final database), which is less than the slice's own arrival, so the
-slices' flops clock slightly behind the top's own (by 20.1 ps in flat timing,
-``make clock-offsets``).
+In the release run the top's flops sit 204.6 ps behind the slices' clock pins
+at the slow corner (611.8 against 407.2 ps, ``make top-cell-classes`` on the
+top's final database), close to the slice's own arrival. In flat timing the
+top's registers clock 0.1 ps ahead of the slices' registers at the slow
+corner and 10.5 ps behind them at the fast corner (``make clock-offsets``).
 
 .. list-table:: Clock arrival at the flops in func (ps), ``make design-figures`` in the release run
    :header-rows: 1
@@ -312,29 +313,29 @@ slices' flops clock slightly behind the top's own (by 20.1 ps in flat timing,
      - latest
    * - top's own, ``core_clk``
      - slow
-     - 4,037
-     - 465.0
-     - 576.2
+     - 4,039
+     - 522.2
+     - 661.0
    * - top's own, ``core_clk``
      - fast
-     - 4,037
-     - 301.9
-     - 375.2
+     - 4,039
+     - 328.1
+     - 421.6
    * - top's own, ``reg_clk``
      - slow
-     - 86
-     - 155.2
-     - 194.0
+     - 89
+     - 124.7
+     - 171.4
    * - whole block, ``core_clk``
      - slow
-     - 31,893
-     - 458.5
-     - 614.8
+     - 31,895
+     - 500.1
+     - 669.0
    * - whole block, ``core_clk``
      - fast
-     - 31,893
-     - 291.9
-     - 388.9
+     - 31,895
+     - 305.7
+     - 421.6
 
 The counts take in the spare flops.
 
@@ -428,23 +429,23 @@ flat timing of both levels:
      - hold
      - corners
    * - sign-off of the top in the release run, timed with the slices' views, every mode
-     - +31.3 ps
+     - +15.9 ps
      - +2.0 ps
      - SS, TT, FF
    * - ``make flat-timing`` in the release run, both levels flat, every mode
-     - +11.0 ps
-     - +2.6 ps
+     - +13.9 ps
+     - +1.9 ps
      - slow, fast
 
-The worst flat setup path, +11.0 ps in func and bist at the slow corner, runs
-from the input ``lk1_req_data[34]`` to ``u_port_input1.g_entry[1].slice_q[3]``;
-the top timed alone reads +31.1 ps there, and the cause of the difference was
+The worst flat setup path, +13.9 ps in func and bist at the slow corner, runs
+from the input ``lk0_req_data[21]`` to ``u_port_input0.g_entry[0].slice_q[2]``.
+The top timed alone reads +16.2 ps there, and the cause of the difference was
 not measured. The flat run takes the mean arrival over the slices' registers
-too (537.7 ps slow, 340.1 ps fast for ``core_clk``), which lies 17.6 ps (slow)
-and 4.8 ps (fast) after the top's own (``make clock-offsets``), against 10 ps
-held since release 1.2. The worst flat hold, 2.6 ps in shift at the fast
-corner, lies on the top's path from ``u_reg_port_sync.rdata_q[28]`` to
-``reg_rdata[28]``.
+too (591.3 ps slow, 363.8 ps fast for ``core_clk``). The top's own mean lies
+0.1 ps ahead of it at the slow corner and 9.2 ps behind it at the fast corner
+(``make clock-offsets``), within the 10 ps held since release 1.2. The worst
+flat hold, 1.9 ps at the fast corner, lies on the path from
+``u_slice5/u_miss.miss_data[2]`` to ``u_miss_arbiter.g_slice[5].data_q[2]``.
 
 Neighbours in normal operation
 ------------------------------
@@ -540,8 +541,10 @@ valids are 0, so a core reset lowers ``lk<p>_rsp_valid`` and ``miss_valid``
 without a transfer, and the crossbar and the walker must accept that. An open
 register access stays open and is performed once. One that the core performed
 before edge 3 keeps its result, so a read returns the value read then and the
-reset clears a write. Any other is performed after edge R + 3 on the reset
-register file, and a read returns the reset value.
+reset clears a write. Any other is performed on the reset register file from
+edge R + 4, and not before three ``reg_clk`` edges have followed edge 3. A
+read then returns the reset value. The same wait holds for every access after
+a core reset.
 
 A register port reset alone leaves the core and the register contents as they
 are. An open access is abandoned, and a write may or may not have taken effect.
@@ -625,16 +628,11 @@ cycles, then hold ``rst_n`` and ``reg_rst_n`` high and shift on ``test_clk``.
      - flops
      - count
      - output
-   * - 0
-     - ``scan_in[0]``, ``scan_out[0]``, top
-     - 2,027
-     - 1
+   * - 0, 1
+     - ``scan_in[0]``, ``scan_in[1]`` and the same ``scan_out`` bits, top
+     - 2,031
+     - 2
      - complement of the input
-   * - 1
-     - ``scan_in[1]``, ``scan_out[1]``, top
-     - 2,028
-     - 1
-     - the input
    * - 2 to 17
      - ``scan_in[2k+2]``, ``scan_in[2k+3]`` and the same ``scan_out`` bits, slice k
      - 1,718
@@ -644,10 +642,11 @@ cycles, then hold ``rst_n`` and ``reg_rst_n`` high and shift on ``test_clk``.
 The top's two chains are ordered by clock branch after the clock tree, so
 that a shift step seldom joins flops of two branches. Each scan flop passes
 its inverted output along the chain, so a chain of odd length delivers the
-complement of the bits shifted in. The chains hold all 31,543 flops of the
-block, and the 436 spare flops stay out of them. The shift simulation on the top's final netlist with the slices' final
-netlists ran 14,196 ``test_clk`` cycles, and all 18 chains delivered their
-patterns after exactly their length.
+complement of the bits shifted in. The chains hold all 31,550 flops of the
+block, and the 434 spare flops stay out of them. The shift simulation on the
+top's final netlist with the slices' final netlists ran 14,217 ``test_clk``
+cycles, and all 18 chains delivered their patterns after exactly their
+length.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -666,7 +665,7 @@ time. It is driven entirely through the register port:
    per slice.
 
 BIST_STATUS is cleared by a new start and by a core reset. ``make bist-netlist``
-on the final netlists of the release run ran 11,725 core cycles from the
+on the final netlists of the release run ran 11,758 core cycles from the
 start write until BIST_CTRL read 0, with all eight slices done and none
 failing (BIST_STATUS 0x000000ff). With read bit 17 of bank 2 of slice 5 stuck
 at 0, slice 5 alone failed (0x000020ff). At most two macros of a slice and
@@ -760,26 +759,26 @@ figures.
      - slices (mW)
      - clock network (mW)
    * - four ports sustained
-     - 46.12
+     - 45.84
      - 100%
      -
-     - 16.35
-     - 29.78
-     - 10.78
+     - 16.07
+     - 29.77
+     - 10.70
    * - one port
-     - 17.50
-     - 37.9%
+     - 17.40
+     - 38.0%
      - 40%
-     - 6.14
+     - 6.04
      - 11.36
-     - 6.25
+     - 6.24
    * - idle
-     - 2.15
+     - 2.14
      - 4.7%
      - 15%
-     - 1.69
+     - 1.67
      - 0.46
-     - 1.34
+     - 1.33
 
 Both shares meet their limits, and ``make power-workloads`` passes in the
 release run. The clock network (gates and tree buffers) is part of the top's
@@ -792,11 +791,11 @@ gives 68.0 mW for the 40 macros at rates of 0.25 to 0.50 in the release run.
 The drop below does not use this estimate. No SRAM is enabled without an
 access in the idle or the sustained run (``make sram-enables``).
 
-Sign-off's own power run of the sustained workload gives 108.86 mW for the
+Sign-off's own power run of the sustained workload gives 108.65 mW for the
 block at the typical corner. It counts each slice at the 12.08 mW of the
 slice's run, of which 8.34 mW are SRAMs at their Liberty figures, and the
-top's own cells at 12.25 mW (sign-off of both levels in the release run). The
-drop below rests on this figure. At 0.70 V it is 156 mA, or about 4.4 mA for
+top's own cells at 12.04 mW (sign-off of both levels in the release run). The
+drop below rests on this figure. At 0.70 V it is 155 mA, or about 4.4 mA for
 each bump of a net.
 
 .. list-table:: Static drop at full load
@@ -814,8 +813,8 @@ each bump of a net.
      - 0.8%
      - sign-off of the slice
    * - ``kindersley_tlb``, fed at the bumps
-     - 0.75% (5.28 mV)
-     - 0.82% (5.74 mV)
+     - 0.76% (5.29 mV)
+     - 0.82% (5.75 mV)
      - 1.6%
      - sign-off of the top
 
@@ -849,9 +848,9 @@ tie            ``TIELOx1_ASAP7_75t_L``     1
 =============  ==========================  =====
 
 In the release run each slice holds 276 spares (46 flops) in 23 clusters and
-the top 408 (68 flops) in 34, and every flop and logic cell of a level has each
+the top 396 (66 flops) in 33, and every flop and logic cell of a level has each
 kind of one cluster within 40 um, Manhattan distance between cell centres
-(farthest 31.3 um in the slice and 34.9 um in the top, checked after
+(farthest 31.3 um in the slice and 36.1 um in the top, checked after
 placement's first repair). The clusters follow
 the logic, so the slice's lie north of the SRAMs, and the top's along the
 port strip, the spine and the channels.
@@ -977,20 +976,20 @@ alone and the flat block with both levels' netlists and parasitics, each with
 the hand-off constraints, and compares the worst setup and hold slack at every
 port group of each mode, and allows 2 ps. It also holds the abstract to the
 pin order above. The check fails in the release run on two rows in shift, and
-every other port group agrees within 1.00 ps, while the abstract held the pin
+every other port group agrees within 1.75 ps, while the abstract held the pin
 order. The view reads less slack than flat timing in both, so it is
 pessimistic there:
 
-- Shift inputs: 4,962.51 against 4,965.30 ps (-2.79 ps), ``scan_in[17]`` into
+- Shift inputs: 5,002.34 against 5,004.56 ps (-2.22 ps), ``scan_in[17]`` into
   ``u_slice7``. The slice's ``scan_in[1]`` reaches its first hold buffer over
   8.78 fF of wire inside the slice, since the chains are stitched again after
   the tree, and the slice's view lumps that wire into the pin
   (runs/view_writer_002.rst). ``make check-views-session``, which times what
-  the model writer reads against flat timing, reads the same row 2.63 ps low.
+  the model writer reads against flat timing, reads the same row 2.12 ps low.
   A buffer at the slice's scan input pins is the fix, and it is not built in
-  release 1.3.
-- Shift outputs: 4,825.58 against 4,828.13 ps (-2.55 ps). The session check
-  reads them 0.66 ps low, so the rest is the model writer's, whose latest
+  release 1.3.1, whose slice is release 1.3's.
+- Shift outputs: 4,815.63 against 4,818.54 ps (-2.91 ps). The session check
+  reads them 0.74 ps low, so the rest is the model writer's, whose latest
   clock-to-output arcs stood 3.03 to 3.07 ps above its own session at the two
   longest scan outputs in release 1.2 (runs/view_writer_001.rst).
 
@@ -1001,6 +1000,32 @@ clock-to-output delays are 3 ps late.
 
 The SRAM views are typical only. Timing and power figures that rest on them
 are estimates, and the timing views of both levels inherit that.
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 (4788527) mends the register port crossing (``reg_port_sync``)
+in the RTL, and both levels are laid out again from the RTL. The ports, the
+pin order and the format of every view are those of release 1.3 (5a96491).
+These changed:
+
+- Leaving a mode needs no ``reg_rst_n``. ``reg_req`` must be low at the first
+  ``reg_clk`` edge after a mode pin change (see Test and BIST).
+- After a core reset, register accesses wait until three ``reg_clk`` edges
+  have followed edge 3, and are performed from R + 4 (see Resets).
+- The slice's RTL is unchanged, and its layout equals release 1.3's in every
+  instance's name, master, place and orientation (``scripts/layout_digest.py``).
+  Its views describe the same layout as those of release 1.3.
+- The top's layout and views are new. Its mean clock arrival at the slow
+  corner, from which the hand-off constraints' port delays count, rose from
+  520.0 to 591.1 ps for ``core_clk`` and from 572.7 to 642.6 ps for
+  ``test_clk``, and fell from 176.5 to 148.9 ps for ``reg_clk`` (sign-off's
+  clocks item). In flat timing the top's registers now lie 0.1 ps ahead of
+  the mean over every register at the slow corner, against 17.6 ps (``make
+  clock-offsets``).
+- The top holds 1,229 hold buffers against 699 (``make top-cell-classes``).
+  Its worst setup slack at sign-off is +15.9 ps against +31.3 ps, and its
+  worst hold slack stays +2.0 ps.
 
 Changes from the views of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1088,20 +1113,17 @@ Open items
 The block is not signed off. In the release run both sign-off runs gave
 SIGNOFF PASS (``tlb_slice`` with 28 checks passed, ``kindersley_tlb`` with 29).
 ``signoff run --release`` on the same build gave SIGNOFF PASS on the slice (29
-checks, 15.6 minutes) and on the top (30 checks, 48.8 minutes). Two of the
+checks, about 24 minutes) and on the top (30 checks, about 41 minutes). Two of the
 project's own checks failed, and the block is signed off
 only when every project check passes as well. These items are open:
 
-- The view check fails on setup at the shift inputs (2.79 ps) and the shift
-  outputs (2.55 ps) against the 2 ps allowed, and the session check at the
-  shift inputs (2.63 ps). See Hand-off views. The output row has a reason that
+- The view check fails on setup at the shift inputs (2.22 ps) and the shift
+  outputs (2.91 ps) against the 2 ps allowed, and the session check at the
+  shift inputs (2.12 ps). See Hand-off views. The output row has a reason that
   starts with ``tool:`` in ``signoff/pending``.
-- The top's mean register arrival lies 17.6 ps ahead of flat timing's mean at
-  the slow corner, against the 10 ps held since release 1.2 (``make
-  clock-offsets``, runs/signoff_008.rst).
-- Flat setup is +11.0 ps against +31.1 ps for the top alone on the same
-  input path. It meets; the cause of the difference was not measured.
-- Worst hold slack is +2.0 ps in the top and +2.6 ps in flat timing. It meets.
+- Flat setup is +13.9 ps against +16.2 ps for the top alone on the same
+  input path. It meets, and the cause of the difference was not measured.
+- Worst hold slack is +2.0 ps in the top and +1.9 ps in flat timing. It meets.
 - Sign-off's mutants check caught 30 of 30 mutants on the slice and 28 of 30
   on the top in the release run. The top's mutants 4 and 11 survive, and
   sign-off counts both as survivors. Mutant 4 is proved equal to the RTL
@@ -1116,7 +1138,10 @@ only when every project check passes as well. These items are open:
   register-level bench that the project builds. Sign-off's own bench does not
   carry it, its conditions are written unit by unit, and the memory test's
   reads are not checked.
-- No ECO has used a spare cell yet, so the procedure above is untried.
+- No released layout uses a spare cell. The release 1.4 ECO took spares in
+  its working builds on release 1.3's databases (runs/eco_build_001.rst), and
+  it is deferred and not in the build (KINDERSLEY-TLB specification, section
+  Release 1.4 ECO).
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -1130,7 +1155,7 @@ run:
 - Memory BIST runs on behavioural models of the SRAMs, since the kit's macros
   have no netlist or layout.
 - DRC ran the kit's deck on 444 of the top's 2,220 windows and 44 of the
-  slice's 216. Markers in the rules that stock blocks break too (268,628 in 14
+  slice's 216. Markers in the rules that stock blocks break too (268,850 in 14
   rules at the top and 26,744 in 12 rules in the slice) are not judged.
 - The kit has no LVS deck. Metal and vias were traced to the cells' pins, no
   device was extracted, and the slices were traced to their pins at the top.
@@ -1141,6 +1166,9 @@ run:
 - Equivalence was proved with ``scan_en`` at 0, and the scan outputs were not
   compared. The crossing check reads structure only and does not search shift.
 - The four-state reset check and the SRAM enable check run on the RTL only.
+- ``make scan-mode-exit`` was not part of the release run. It ran after it on
+  its final netlists and passed (see the KINDERSLEY-TLB results, section
+  Register crossing mode exit).
 - Power activity comes from zero-delay simulation, so glitch power is left out.
 - The drop is static. No dynamic drop, electromigration or package analysis
   was run, and no analysis covers both blocks together.

@@ -9,14 +9,21 @@ Release run
 -----------
 
 Unless a table says otherwise, every figure below comes from the release
-run, which is ``make signoff BUILD=build SIGNOFF_FLAGS=--record`` from a clean
-checkout of the release commit. The release commit is 5a96491 (release 1.3,
-runs/signoff_008.rst). The run synthesizes both levels from their RTL, builds
-them to GDS, runs one whole sign-off of the slice and then of the top, and
-then the project's own checks on the same layouts. It took 106 minutes on 15
-cores. The
-slice came out with the figures of run route-021 and the top with those of
-run top-062.
+run, which is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+the release commit. The release commit is 4788527 (release 1.3.1,
+runs/signoff_009.rst). Release 1.3.1 mends the register port crossing
+(``reg_port_sync``) in the RTL. The run synthesizes both levels from their
+RTL, builds them to GDS, runs one whole sign-off of the slice and then of the
+top, and then the project's own checks on the same layouts. It took 137
+minutes on 15 cores, which it shared for part of that time with the
+``signoff run --release`` runs below.
+
+The slice's RTL is unchanged, and its rebuilt layout equals release 1.3's
+(run route-021) in every instance's name, master, place and orientation
+(``scripts/layout_digest.py``). The slice's own sign-off figures below are
+therefore those of release 1.3. The top is a new layout. Where a comparison
+gives release 1.3's figures, they come from its release run of 5a96491
+(runs/signoff_008.rst).
 
 .. table:: Runs of the release
 
@@ -29,26 +36,28 @@ run top-062.
    ===================  ================================================  =================================
 
 ``signoff run --release`` on the same build gave SIGNOFF PASS on the slice (29
-checks, 15.6 minutes) and on the top (30 checks, 48.8 minutes).
+checks, about 24 minutes) and on the top (30 checks, about 41 minutes).
 
 Both sign-off runs passed, but the block is not signed off, because two of
 the project's checks failed in the same run. ``make check-views`` times the
 top's slow timing view alone, in a shell of the top's ports, and compares the
 worst slack of each port group with flat timing. In shift the view reads the
-setup of the shift inputs at 4,962.51 ps against flat timing's 4,965.30 ps
-(-2.79 ps, ``scan_in[17]`` into ``u_slice7``), and of the outputs at
-4,825.58 ps against 4,828.13 ps (-2.55 ps), against a tolerance of 2 ps. The
-other 26 comparisons agree within 1.00 ps. ``make check-views-session`` times
+setup of the shift inputs at 5,002.34 ps against flat timing's 5,004.56 ps
+(-2.22 ps, ``scan_in[17]`` into ``u_slice7``), and of the outputs at
+4,815.63 ps against 4,818.54 ps (-2.91 ps), against a tolerance of 2 ps. The
+other 26 comparisons agree within 1.75 ps. ``make check-views-session`` times
 what the model writer reads, the top's netlist and parasitics on the slice's
-slow view, and reads the shift inputs 2.63 ps below flat timing; every other
-group agrees within 0.66 ps.
+slow view. It reads the shift inputs 2.12 ps below flat timing, and every
+other group within 0.74 ps. Release 1.3 failed the same three rows, by 2.79,
+2.55 and 2.63 ps.
 
 The view reads less slack than flat timing in both rows, so it errs on the
 safe side, but both checks stay open. Since the chains are stitched again
 after the tree, the slice's ``scan_in[1]`` reaches its first hold buffer over
 8.78 fF of wire inside the slice, which the slice's view can only show as a
 lumped pin capacitance (runs/view_writer_002.rst). A buffer at the slice's
-scan input pins would close it, and it is not built in this release. At the
+scan input pins would close it, and it is not built in release 1.3.1, whose
+slice is release 1.3's. At the
 shift outputs the rest is the model writer's, whose latest clock-to-output
 arcs stand above its own session (runs/view_writer_001.rst).
 
@@ -57,9 +66,10 @@ gating, SRAM enables, the invalidate broadcast check, the runs of the slice's
 mutants, memory BIST on the netlists, workload power, idle power with toggling
 data, the static drop at 1.25 times full load, the drop map, flat timing, the
 design figures, the slice's hold classes, the top's cell classes, the clock
-offsets, the four-state reset check and the protocol models. Each of the bad
-inputs of the scan, gating, SRAM enable, broadcast and BIST checks was
-rejected. ``make signoff`` ended with exit code 2.
+offsets, the four-state reset check, the register crossing's mode exit and
+the protocol models. Each of the bad inputs of the scan, gating, SRAM enable,
+broadcast and BIST checks was rejected. ``make signoff`` ended with exit
+code 2.
 
 SRAM figures are estimates. The kit's SRAM macros have typical-only abstract
 views with no layout, so their power, and every drop figure that draws on it,
@@ -80,55 +90,55 @@ mode and corner, and every limit is 0.
    =====  =======  ===========  ==========  =========  ========  ==========  =============
    mode   corner   slice setup  slice hold  top setup  top hold  flat setup  flat hold
    =====  =======  ===========  ==========  =========  ========  ==========  =============
-   func   slow     12.3         9.8         31.3       13.9      11.0        12.5
-   func   typical  83.7         8.5         141.0      10.1      not run     not run
-   func   fast     94.5         3.5         193.7      3.6       189.3       3.5
-   shift  slow     4643.3       9.8         4829.7     2.0       4804.5      2.7
-   shift  typical  4726.9       8.5         5161.8     3.7       not run     not run
-   shift  fast     4767.7       3.5         5351.1     2.3       5332.1      2.6
-   bist   slow     12.3         9.8         31.3       13.9      11.0        12.5
-   bist   typical  83.7         8.5         141.0      10.1      not run     not run
-   bist   fast     94.5         3.5         193.7      3.6       189.3       3.5
+   func   slow     12.3         9.8         15.9       10.9      13.9        10.8
+   func   typical  83.7         8.5         130.6      7.2       not run     not run
+   func   fast     94.5         3.5         181.2      2.1       192.9       1.9
+   shift  slow     4643.3       9.8         4828.1     2.0       4776.3      2.4
+   shift  typical  4726.9       8.5         5168.3     7.2       not run     not run
+   shift  fast     4767.7       3.5         5359.5     2.1       5330.9      1.9
+   bist   slow     12.3         9.8         15.9       10.9      13.9        10.8
+   bist   typical  83.7         8.5         130.6      7.2       not run     not run
+   bist   fast     94.5         3.5         181.2      2.1       192.9       1.9
    =====  =======  ===========  ==========  =========  ========  ==========  =============
 
 Both levels meet setup and hold in every mode and corner at sign-off, and so
-does flat timing. The worst flat setup path, +11.0 ps in func and bist at the
-slow corner, runs from the input ``lk1_req_data[34]`` to
-``u_port_input1.g_entry[1].slice_q[3]``, the same endpoint as sign-off's worst
-setup of the top (+31.3 ps). The top alone reads +31.1 ps in the same flat
-report. The cause of the 20 ps between the two was not measured; release 1.2
-traced 7.5 ps of such a gap to the launch at the budget's reference register
-(runs/signoff_007.rst).
+does flat timing. The worst flat setup path, +13.9 ps in func and bist at the
+slow corner, runs from the input ``lk0_req_data[21]`` to
+``u_port_input0.g_entry[0].slice_q[2]``, the same endpoint as sign-off's worst
+setup of the top (+15.9 ps). The top alone reads +16.2 ps in the same flat
+report. In release 1.3 the worst flat setup was +11.0 ps against +31.3 ps at
+sign-off. The cause of the difference was not measured in either release.
 
-Hold slack is lower than in release 1.2 (7.9 ps in the slice, 8.1 ps in the
-top), because hold repair now pads only the ends that miss its margin. The
-worst flat hold is 2.6 ps in shift at the fast corner, on the top's path from
-``u_reg_port_sync.rdata_q[28]`` to ``reg_rdata[28]``, and 3.5 ps in func and
-bist, inside a slice, from ``u_hit.result_data[39]`` to
-``u_response.g_back[2].data[39]``, as in the slice's sign-off. The top's worst
-sign-off hold, 2.0 ps in shift at the slow corner, runs from ``reg_wdata[14]``
-to ``u_reg_port_sync.wdata_q[14]``.
+Hold slack has been lower since release 1.3 (release 1.2 read 7.9 ps in the
+slice and 8.1 ps in the top), because hold repair pads only the ends that miss
+its margin. The worst flat hold is 1.9 ps at the fast corner in every mode, on
+the path out of a slice from ``u_slice5/u_miss.miss_data[2]`` to
+``u_miss_arbiter.g_slice[5].data_q[2]``, which is also the top's worst
+sign-off hold at the fast corner (2.1 ps). At the slow corner the worst flat
+hold is 2.4 ps in shift, from ``u_reg_port_sync.core_rdata_q[16]`` to
+``u_reg_port_sync.rdata_q[16]``, the path of the top's worst sign-off hold
+(2.0 ps). Release 1.3 read 2.6 ps flat and 2.0 ps at sign-off.
 
 The port budgets count from the mean clock arrival at the registers, and flat
 timing takes that mean over the slices' registers as well. Every analysis
-session now reads the parasitics before the constraints, as sign-off does, so
-the reference register is chosen on extracted arrivals. The top's mean lies
-17.6 ps ahead of the flat mean at the slow corner (520.1 against 537.7 ps) and
-4.8 ps at the fast corner, where release 1.2 read +0.2 and +5.9 ps (``make
-clock-offsets``). The slow figure misses the 10 ps held since release 1.2 and
-stands in ``signoff/pending`` (runs/signoff_008.rst).
+session reads the parasitics before the constraints, as sign-off does, so the
+reference register is chosen on extracted arrivals. The top's mean lies
+0.1 ps ahead of the flat mean at the slow corner (591.2 against 591.3 ps) and
+9.2 ps behind it at the fast corner (373.0 against 363.8 ps), both within the
+10 ps held since release 1.2 (``make clock-offsets``). Release 1.3 read
+17.6 ps and 4.8 ps ahead (runs/signoff_008.rst).
 
 .. table:: Mean clock arrival for the port budgets, flat and each level alone (ps), ``make flat-timing``, release run
 
    =====  ======  ============  =============  =============  =============
    mode   corner  clock         flat           slice          top
    =====  ======  ============  =============  =============  =============
-   func   slow    ``core_clk``  537.7          205.9          520.1
-   func   slow    ``reg_clk``   176.5                         176.5
-   func   fast    ``core_clk``  340.1          111.8          335.3
-   func   fast    ``reg_clk``   103.9                         103.9
-   shift  slow    ``test_clk``  589.4          205.9          572.7
-   shift  fast    ``test_clk``  371.8          111.8          367.0
+   func   slow    ``core_clk``  591.3          205.9          591.2
+   func   slow    ``reg_clk``   148.9                         148.9
+   func   fast    ``core_clk``  363.8          111.8          373.0
+   func   fast    ``reg_clk``   86.9                          86.9
+   shift  slow    ``test_clk``  642.8          205.9          642.6
+   shift  fast    ``test_clk``  395.3          111.8          404.0
    =====  ======  ============  =============  =============  =============
 
 Clock arrival
@@ -147,17 +157,17 @@ uncertainty and CRPR included.
    ==================  ======  ============  =============  =============  =============  =============  =============
    ``tlb_slice``       slow    ``core_clk``  3,482          156.9          243.5          86.6           181.7
    ``tlb_slice``       fast    ``core_clk``  3,482          88.6           132.3          43.7           114.4
-   ``kindersley_tlb``  slow    ``core_clk``  4,037          465.0          576.2          111.2          284.7
-   ``kindersley_tlb``  slow    ``reg_clk``   86             155.2          194.0          38.8           284.7
-   ``kindersley_tlb``  fast    ``core_clk``  4,037          301.9          375.2          73.3           180.9
-   ``kindersley_tlb``  fast    ``reg_clk``   86             91.6           114.1          22.5           180.9
-   flat                slow    ``core_clk``  31,893         458.5          614.8          156.3          289.8
-   flat                slow    ``reg_clk``   86             155.2          194.0          38.8           289.8
-   flat                fast    ``core_clk``  31,893         291.9          388.9          96.9           180.9
-   flat                fast    ``reg_clk``   86             91.6           114.1          22.5           180.9
+   ``kindersley_tlb``  slow    ``core_clk``  4,039          522.2          661.0          138.8          301.8
+   ``kindersley_tlb``  slow    ``reg_clk``   89             124.7          171.4          46.7           301.8
+   ``kindersley_tlb``  fast    ``core_clk``  4,039          328.1          421.6          93.5           206.4
+   ``kindersley_tlb``  fast    ``reg_clk``   89             71.8           104.1          32.3           206.4
+   flat                slow    ``core_clk``  31,895         500.1          669.0          168.8          294.5
+   flat                slow    ``reg_clk``   89             124.7          171.4          46.7           294.5
+   flat                fast    ``core_clk``  31,895         305.7          421.6          115.9          198.8
+   flat                fast    ``reg_clk``   89             71.8           104.1          32.3           198.8
    ==================  ======  ============  =============  =============  =============  =============  =============
 
-The flop counts take in the spare flops (46 in a slice, 68 in the top), which
+The flop counts take in the spare flops (46 in a slice, 66 in the top), which
 are clocked from gated clocks.
 
 Sign-off's clocks item gives the mean arrival at each level's registers, from
@@ -173,9 +183,9 @@ its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
    ==================  ============  ==========  =============  =============  =============
    ``tlb_slice``       ``core_clk``  func, bist  206.0          145.6          111.9
    ``tlb_slice``       ``test_clk``  shift       206.0          145.6          111.9
-   ``kindersley_tlb``  ``core_clk``  func, bist  520.0          402.5          335.2
-   ``kindersley_tlb``  ``reg_clk``   func, bist  176.5          129.9          103.9
-   ``kindersley_tlb``  ``test_clk``  shift       572.7          442.2          367.0
+   ``kindersley_tlb``  ``core_clk``  func, bist  591.1          451.9          373.0
+   ``kindersley_tlb``  ``reg_clk``   func, bist  148.9          109.2          86.9
+   ``kindersley_tlb``  ``test_clk``  shift       642.6          490.8          404.0
    ==================  ============  ==========  =============  =============  =============
 
 .. table:: Clock figures of sign-off's clocks item, release run
@@ -184,16 +194,18 @@ its figures ``clock_skew_ns``, ``clock_latency_ns`` and ``clock_slew_ps``.
    level               port skew (ps)  tree skew (ps)  latency (ps)   clock slew (ps)
    ==================  ==============  ==============  =============  ===============
    ``tlb_slice``       14.1            52.9            206.0          42.8
-   ``kindersley_tlb``  51.5            70.3            572.7          45.1
+   ``kindersley_tlb``  32.6            55.5            642.6          44.8
    ==================  ==============  ==============  =============  ===============
 
-The top's port skew of 51.5 ps is that of shift at the slow corner, at
-``u_reg_port_sync.rdata_q[20]`` on ``test_clk``, against a limit of 500 ps in
-that mode. In func and bist its port registers lie at most 16.4 ps from the
-mean on ``core_clk``, against 45.45 ps, and 6.8 ps on ``reg_clk``, against
-500 ps. The slice's mean arrival rose from 171.7 to 206.0 ps at the slow
-corner with the new scan order, hold repair and spare flops; the release run
-does not split that rise by cause.
+The top's port skew of 32.6 ps is that of shift at the fast corner, at
+``u_reg_port_sync.rdata_q[17]`` on ``test_clk``, against a limit of 500 ps in
+that mode. In func and bist its port registers lie at most 28.2 ps from the
+mean on ``core_clk`` (at the slow corner), against 45.45 ps, and 12.0 ps on
+``reg_clk``, against 500 ps. The top's mean arrival on ``core_clk`` rose from
+520.0 ps in release 1.3 to 591.1 ps at the slow corner. The slice's figures
+are release 1.3's, in which its mean arrival rose from 171.7 to 206.0 ps at
+the slow corner with the new scan order, hold repair and spare flops. Neither
+release run splits its change by cause.
 
 Workload power
 --------------
@@ -214,20 +226,21 @@ not counted, because the activity comes from a zero-delay run.
 The specification sets the idle and the one-port power as shares of full load,
 which is the sustained workload (KINDERSLEY-TLB specification, section Power
 targets). A share over its limit fails the report, and the miss then stands in
-``signoff/pending``. In the release run the one-port workload draws 37.9% of
-full load and the idle workload 4.7%, so both meet their limits. Release 1.2
-read 36.8% and 4.3%. Full load fell from 48.17 to 46.12 mW, most of it in the
-slices' hold buffers, so both shares rose although the one-port power fell.
+``signoff/pending``. In the release run the one-port workload draws 38.0% of
+full load and the idle workload 4.7%, so both meet their limits. Release 1.3
+read 37.9% and 4.7%. Full load fell from 46.12 to 45.84 mW, nearly all of it
+in the top's own cells (16.35 to 16.07 mW), while the slices' figures moved
+by no more than 0.01 mW.
 
 .. table:: Standard-cell power of the workloads (mW), ``make power-workloads`` and ``make power-idle-toggle``, release run
 
    ====================  =============  =============  =============  =============  =============  ===========  =============
    workload              internal       switching      leakage        total          of full load   limit        verdict
    ====================  =============  =============  =============  =============  =============  ===========  =============
-   four ports sustained  22.30          23.34          0.480          46.12          100.0%
-   one port              8.14           8.85           0.503          17.50          37.9%          at most 40%  met
-   idle                  0.73           0.89           0.531          2.15           4.7%           at most 15%  met
-   idle, toggling data   2.03           2.53           0.525          5.09           11.0%          at most 15%  met
+   four ports sustained  22.22          23.14          0.479          45.84          100.0%
+   one port              8.12           8.78           0.501          17.40          38.0%          at most 40%  met
+   idle                  0.73           0.88           0.529          2.14           4.7%           at most 15%  met
+   idle, toggling data   1.93           2.58           0.524          5.04           11.0%          at most 15%  met
    ====================  =============  =============  =============  =============  =============  ===========  =============
 
 In the idle run with toggling data, every bit of the four lookup request
@@ -260,20 +273,20 @@ such gates a slice among its 223 (see Design figures).
    slices  clock tree behind the gates    568            0.409          0.104          0.003
    slices  flops                          27,488         8.357          2.640          0.106
    slices  hold buffers                   5,744          0.503          0.113          0.003
-   slices  repair buffers and inverters   22,760         4.727          1.510          0.084
+   slices  repair buffers and inverters   22,760         4.721          1.509          0.084
    slices  logic                          134,832        7.556          2.466          0.252
    slices  spare cells                    2,392          0.020          0.006          0.003
-   slices  all                            195,888        29.777         11.362         0.463
-   top     clock tree ahead of the gates  93             1.175          1.175          1.175
-   top     clock gates                    302            0.860          0.396          0.163
-   top     clock tree behind the gates    52             0.143          0.063          0.000
-   top     flops                          4,055          3.516          1.260          0.273
-   top     hold buffers                   699            0.097          0.010          0.001
-   top     repair buffers and inverters   14,482         9.117          2.745          0.058
-   top     logic                          7,131          1.411          0.484          0.017
-   top     spare cells                    442            0.028          0.007          0.001
-   top     all                            27,256         16.347         6.139          1.687
-   both    all                            223,144        46.124         17.501         2.151
+   slices  all                            195,888        29.771         11.362         0.463
+   top     clock tree ahead of the gates  100            1.190          1.190          1.190
+   top     clock gates                    268            0.840          0.363          0.138
+   top     clock tree behind the gates    52             0.068          0.070          0.000
+   top     flops                          4,062          3.428          1.214          0.261
+   top     hold buffers                   1,229          0.193          0.024          0.002
+   top     repair buffers and inverters   14,571         8.972          2.712          0.064
+   top     logic                          7,209          1.359          0.457          0.017
+   top     spare cells                    429            0.020          0.005          0.001
+   top     all                            27,920         16.072         6.037          1.673
+   both    all                            223,808        45.842         17.399         2.136
    ======  =============================  =============  =============  =============  =============
 
 The flops row leaves out the spare flops, which count among the spare cells.
@@ -298,7 +311,7 @@ figures.
    level               source               whole level  macros  macros are
    ==================  ===================  ===========  ======  =========================================
    ``tlb_slice``       sign-off power item  12.08        8.34    the five SRAMs (estimate)
-   ``kindersley_tlb``  sign-off power item  108.86       96.61   the eight slices at their own run's power
+   ``kindersley_tlb``  sign-off power item  108.65       96.61   the eight slices at their own run's power
    ==================  ===================  ===========  ======  =========================================
 
 .. table:: Static drop at full load, sign-off ir item, release run
@@ -308,8 +321,8 @@ figures.
    ==================  ====================  ====  ======  =======  ============  ==================================================
    ``tlb_slice``       its M6 supply pins    VDD   0.24    1.66     at most 0.8%  ``clkbuf_leaf_12_clk`` at (65.88, 114.75)
    ``tlb_slice``       its M6 supply pins    VSS   0.24    1.66     at most 0.8%  ``clkbuf_leaf_21_clk`` at (117.936, 106.92)
-   ``kindersley_tlb``  the bump feed points  VDD   0.75    5.28     at most 1.6%  ``u_slice5`` at (275.616, 235.17)
-   ``kindersley_tlb``  the bump feed points  VSS   0.82    5.74     at most 1.6%  ``u_slice5`` at (275.616, 235.17)
+   ``kindersley_tlb``  the bump feed points  VDD   0.76    5.29     at most 1.6%  ``u_slice5`` at (275.616, 235.17)
+   ``kindersley_tlb``  the bump feed points  VSS   0.82    5.75     at most 1.6%  ``u_slice5`` at (275.616, 235.17)
    ==================  ====================  ====  ======  =======  ============  ==================================================
 
 The two levels' drops add, since the slices' supply pins sit on the top's
@@ -323,10 +336,10 @@ meet their own limits the sum stays within it.
 
 Both levels meet their own limits in the release run. ``make ir-report`` in
 the same run gives both levels added at 1.25 times full load as 1.24%
-(8.68 mV) on VDD and 1.32% (9.25 mV) on VSS against 3%.
+(8.69 mV) on VDD and 1.32% (9.26 mV) on VSS against 3%.
 
 Its estimate of the 40 SRAMs reads 68.0 mW, at enable rates of 0.25 to 0.50,
-as in release 1.2. The drop figures above are sign-off's and do not draw on
+as in release 1.3. The drop figures above are sign-off's and do not draw on
 this estimate.
 
 The limit covers the path from the feed points to the cells. The package, the
@@ -363,7 +376,7 @@ so a chain of odd length returns the complement of its pattern.
    =========================  ======  ===================  ==========================
    netlists                   chains  ``test_clk`` cycles  verdict
    =========================  ======  ===================  ==========================
-   top with its eight slices  18      14,196               pass, 18 of 18 chains
+   top with its eight slices  18      14,217               pass, 18 of 18 chains
    slice alone                2       12,026               pass, 2 of 2 chains
    =========================  ======  ===================  ==========================
 
@@ -372,8 +385,8 @@ so a chain of odd length returns the complement of its pattern.
    ===============  ============  ===============  =============  ===============  =============  =============
    chain            flops of      input            flops          output inverted  errors         result
    ===============  ============  ===============  =============  ===============  =============  =============
-   0                top           ``scan_in[0]``   2,027          yes              0              pass
-   1                top           ``scan_in[1]``   2,028          no               0              pass
+   0                top           ``scan_in[0]``   2,031          yes              0              pass
+   1                top           ``scan_in[1]``   2,031          yes              0              pass
    2                ``u_slice0``  ``scan_in[2]``   1,718          no               0              pass
    3                ``u_slice0``  ``scan_in[3]``   1,718          no               0              pass
    4                ``u_slice1``  ``scan_in[4]``   1,718          no               0              pass
@@ -408,8 +421,8 @@ count.
    ===========================================  =============  =============  =============  =======================================  =============
    run                                          array clear    BIST cycles    BIST_STATUS    expected                                 verdict
    ===========================================  =============  =============  =============  =======================================  =============
-   clean                                        728            11,725         0x000000ff     every slice done, none failing           pass
-   read bit 17 of bank 2 of slice 5 stuck at 0  728            11,725         0x000020ff     every slice done, slice 5 alone failing  pass
+   clean                                        772            11,758         0x000000ff     every slice done, none failing           pass
+   read bit 17 of bank 2 of slice 5 stuck at 0  772            11,758         0x000020ff     every slice done, slice 5 alone failing  pass
    ===========================================  =============  =============  =============  =======================================  =============
 
 The array clear counts core cycles from the release of reset until STATUS reads
@@ -462,6 +475,50 @@ the verdict line only.
    verdict                              ``PASS xcheck``
    ===================================  =============
 
+Register crossing mode exit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Leaving a mode resets the core alone, while the register side of the crossing
+keeps whatever a scan pattern left in it. ``make mode-exit`` runs the RTL
+through the mode exit in 8 cases, with ``reg_clk`` at 10 and 40 ns, and ran
+in the release run. ``make scan-mode-exit`` checks the same exit on the final
+netlists. It shifts a pattern into all 18 chains that leaves a SCRATCH write
+(a5a50001) loaded in the crossing, leaves shift as the KINDERSLEY-TLB
+integration notes give it (section Test and BIST) and releases the core
+reset. The bench fails unless the crossing holds the loaded state when
+``test_mode`` falls, ``reg_ack`` never rises with ``reg_req`` low, the readies
+rise within R + 576 to R + 600, SCRATCH, ERR_INJECT, PARITY_COUNT and
+FILL_DROP_COUNT read 0, ID reads 4b544c42, and the master's first write reads
+back.
+
+``make scan-mode-exit`` was added after the release run. It ran from a later
+commit of the project on the release run's final netlists, which it took from
+that run's build folder. On release 1.3's final netlists the same bench
+failed with 12 failures, among them 3 rises of ``reg_ack`` with ``reg_req``
+low (commit f36da99).
+
+.. table:: Register crossing mode exit, ``make mode-exit`` in the release run and ``make scan-mode-exit`` on the release run's final netlists
+
+   ===========================  ==============  ==========================================  ==========================================================
+   check                        runs on         cases                                       verdict
+   ===========================  ==============  ==========================================  ==========================================================
+   ``make mode-exit``           RTL             8                                           ``MODE EXIT PASS: 8 cases``
+   ``make scan-mode-exit``      netlists        3 exits, 70 of 70 crossing flops loaded     ``SCAN MODE EXIT PASS``, 0 failures, 65.6 us simulated
+   ===========================  ==============  ==========================================  ==========================================================
+
+.. table:: Exits of ``make scan-mode-exit`` on the release run's final netlists
+
+   ===================  ======================  =====================  ==================  ====================================
+   core reset cycles    ``reg_clk`` at switch   core side in pattern   readies first high  ``reg_ack`` low with ``reg_req`` low
+   ===================  ======================  =====================  ==================  ====================================
+   16                   high                    out of reset           R + 587             54 ``reg_clk`` edges
+   26                   low                     out of reset           R + 587             56 ``reg_clk`` edges
+   16                   low                     in reset               R + 587             55 ``reg_clk`` edges
+   ===================  ======================  =====================  ==================  ====================================
+
+Every exit read the five registers as expected and read back its first
+write.
+
 Design figures
 --------------
 
@@ -472,7 +529,7 @@ behind gates to reach its target (KINDERSLEY-TLB specification, section
 Clocking and clock gating). The gates in the SRAM wrappers clock only their
 macros, so they add nothing to these counts.
 
-The counts take in the spare flops, 46 in each slice and 68 in the top, each
+The counts take in the spare flops, 46 in each slice and 66 in the top, each
 behind a clock gate.
 
 .. table:: Flops behind clock gates, ``make gating-report``, release run
@@ -482,8 +539,8 @@ behind a clock gate.
    ======================================  =============  =============  =============  ============
    slice, behind its own gates             3,482          3,405          97.8%
    slice, its own gates and the root gate  3,482          3,482          100.0%         at least 95%
-   top's own                               4,123          3,955          95.9%
-   whole block, root gates included        31,979         31,811         99.5%          at least 95%
+   top's own                               4,128          3,953          95.8%
+   whole block, root gates included        31,984         31,809         99.5%          at least 95%
    slices with a root gate at the top      8              8                             every slice
    ======================================  =============  =============  =============  ============
 
@@ -497,7 +554,7 @@ it. No SRAM may be enabled in a cycle without an access.
    =========  =============  ===================  =================  =============  =========================
    run        cycles         most macros a cycle  most in one slice  most slices    enabled without an access
    =========  =============  ===================  =================  =============  =========================
-   idle       3,255          16                   2                  8              0
+   idle       3,244          16                   2                  8              0
    sustained  3,295          18                   4                  8              0
    =========  =============  ===================  =================  =============  =========================
 
@@ -509,12 +566,13 @@ core. Sign-off's placement item gives the same ratio from its own reading of
 the final layout. The top's macros are its eight slices, and the block's are
 its 40 SRAMs.
 
-The slice's 223 clock gates are its 43 gates from the RTL and 180 copies of
-them that the tree builder made (named ``clone_N``), against 222 in release
-1.2. The top has 91 gates from the RTL, as before, and 302 in all with the
-tree builder's 211 copies (277 in release 1.2). Spare cells, with their tie
-cells and spare flops, count among the cells and the SLVT share, and the
-flops column leaves the spare flops out.
+The slice's 223 clock gates, as in release 1.3, are its 43 gates from the RTL
+and 180 copies of them that the tree builder made (named ``clone_N``). The top
+has 91 gates from the RTL, as before, and 268 in all with the tree builder's
+177 copies (302 in release 1.3). Spare cells, with their tie cells and spare
+flops, count among the cells and the SLVT share, and the flops column leaves
+the spare flops out. The top holds 33 spare clusters against 34 in release
+1.3, with 396 spares (66 flops) against 408 (68 flops).
 
 .. table:: Cells, SLVT share and utilization, ``make design-figures`` and the sign-off placement item, release run
 
@@ -522,18 +580,18 @@ flops column leaves the spare flops out.
    level               cells          flops          clock gates    spare cells    macros         SLVT %         limit        utilization %  sign-off utilization %
    ==================  =============  =============  =============  =============  =============  =============  ===========  =============  ======================
    ``tlb_slice``       24,486         3,436          223            299            5              5.4            at most 25%  55.5           55.50
-   ``kindersley_tlb``  27,256         4,055          302            442            8              2.2            at most 25%  77.2           77.25
-   block               223,144        31,543         2,086          2,834          40             5.0            at most 25%
+   ``kindersley_tlb``  27,920         4,062          268            429            8              2.1            at most 25%  77.2           77.25
+   block               223,808        31,550         2,052          2,821          40             5.0            at most 25%
    ==================  =============  =============  =============  =============  =============  =============  ===========  =============  ======================
 
 What these results leave out
 ----------------------------
 
-Every figure comes from the release run, except the figures of release 1.2
-given for comparison. The check of the top's timing view against flat timing
-failed in the release run at the shift inputs and outputs, by 2.79 and
-2.55 ps against a tolerance of 2 ps, the session check at the shift inputs by
-2.63 ps, and the top's mean register arrival lies 17.6 ps from flat timing's
-against 10 ps. All stay open (see Release run and Timing). Everything that
-sign-off and the project's checks leave unchecked is listed in the
-KINDERSLEY-TLB integration notes, section What was not checked.
+Every figure comes from the release run, except the figures of earlier
+releases given for comparison and those of ``make scan-mode-exit``, which ran
+after it on its final netlists. The check of the top's timing view against
+flat timing failed in the release run at the shift inputs and outputs, by 2.22
+and 2.91 ps against a tolerance of 2 ps, and the session check at the shift
+inputs by 2.12 ps. These stay open (see Release run). Everything that sign-off
+and the project's checks leave unchecked is listed in the KINDERSLEY-TLB
+integration notes, section What was not checked.
