@@ -101,3 +101,5 @@ After the run
   it ran again on the release build (runs/reports/checks/scan_mode_exit.txt).
 - A CI run on a clean clone of 26dd807 passed 11 of its 12 steps in 981 s. ``make mode-exit`` failed there with
   no verdict line, because the netlist check's make variables shared the RTL bench's names; 3d167cf renamed them.
+  A CI run on a clean clone of b07819b then passed 12 of 12 steps in 1,025 s with an empty HOME; the commits
+  after it change documents alone.
